@@ -14,7 +14,7 @@ PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth equivalence lint ci scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad FORCE
+.PHONY: all synth equivalence lint ci signoff scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -37,6 +37,12 @@ ci:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+
+# SIGN-OFF
+# From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off and the
+# project's own checks on that same database. One line per step goes to build/make_signoff/summary.txt.
+signoff:
+	@MAKE="$(MAKE)" scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make
 
 FORCE:
 

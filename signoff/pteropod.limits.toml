@@ -96,3 +96,12 @@ max = 1000
 [[goal]]
 figure = "bench_blob_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze: 2,804.76 x 1,402.38 um, the 2:1 die that 53% utilization gives. The bounds allow rounding
+# only, less than one site column or one row.
+
+[[goal]]
+figure = "die_area_um2"
+min = 3933280
+max = 3933400

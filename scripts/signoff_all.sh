@@ -1,0 +1,50 @@
+#!/bin/sh
+# signoff_all.sh LOGDIR OUT: rebuild the block and sign it off, one verdict line per step.
+logs=$1
+out=$2
+make=${MAKE:-make}
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+status=0
+
+step() {
+    name=$1
+    shift
+    start=$(date +%s)
+    "$@" > "$logs/$name.log" 2>&1
+    code=$?
+    seconds=$(( $(date +%s) - start ))
+    if [ $code -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi
+    printf '%-18s %s %6d s\n' "$name" "$verdict" "$seconds" | tee -a "$summary"
+    return $code
+}
+
+# The sign-off command ends with 0 on an open verdict too, so only its last line decides.
+signoff_step() {
+    signoff run signoff/pteropod.toml --out "$out" || return 1
+    tail -1 "$logs/signoff.log" | grep -q '^SIGNOFF PASS'
+}
+
+# BUILD
+# Each build step needs the one before it, so the first failure ends the build.
+step synthesis $make --no-print-directory synth &&
+step layout $make --no-print-directory place route gds &&
+step handoff $make --no-print-directory handoff
+built=$?
+
+# CHECKS
+# Every check runs on the same database, whatever the others gave.
+if [ $built -eq 0 ]; then
+    step signoff signoff_step
+    step scan-sim $make --no-print-directory scan-sim
+    step scan-sim-routed $make --no-print-directory scan-sim-routed
+    step xcheck $make --no-print-directory xcheck
+    step check-clocks $make --no-print-directory check-clocks
+    step check-gray $make --no-print-directory check-gray
+    step check-floorplan $make --no-print-directory check-floorplan
+    grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" | tee -a "$summary"
+fi
+
+if [ $status -eq 0 ]; then echo "make signoff: PASS" | tee -a "$summary"; else echo "make signoff: FAIL" | tee -a "$summary"; fi
+exit $status
