@@ -219,6 +219,7 @@ $(HANDOFF_DIR)/pteropod_$(1).lib: $(HANDOFF_RUN)/model_$(1).sha
 	@echo "handoff: $(1) timing model"
 	@FLOW_THREADS=$(HANDOFF_MODEL_THREADS) FLOW_INPUT=$(PNR_DIR)/final.odb FLOW_OUTPUT=$$@ HANDOFF_CORNER=$(1) \
 	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_slow.spef \
+	    HANDOFF_LIBRARIES=$(HANDOFF_RUN)/model_$(1).libraries \
 	    /usr/bin/time -f '$(1) model %e s %M KB' -o $(HANDOFF_RUN)/model_$(1).time \
 	    $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) flow/timing_model.tcl \
 	    > $(HANDOFF_RUN)/model_$(1).log 2>&1 || { tail -20 $(HANDOFF_RUN)/model_$(1).log; rm -f $$@; exit 1; }
@@ -233,3 +234,4 @@ $(eval $(call handoff_model,fast))
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+

@@ -34,3 +34,10 @@ read_sdc $::env(HANDOFF_SDC)
 
 # MODEL
 write_timing_model -library_name pteropod_$::env(HANDOFF_CORNER) -cell_name pteropod $::env(FLOW_OUTPUT)
+
+# The libraries that the session held, for the hand-off check.
+set file [open $::env(HANDOFF_LIBRARIES) w]
+foreach library [get_libs *] {
+    puts $file [get_name $library]
+}
+close $file
