@@ -235,3 +235,65 @@ $(eval $(call handoff_model,fast))
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
+# HANDOFF CHECK
+# Each corner is timed in sessions of its own: the hand-off netlist with its SPEF (flat), the corner's model in a
+# wrapper with the block's ports (model), and the routed database with the router's extraction (tree). The script
+# then holds the abstract to the routed DEF and the sessions' tables to one another. Sessions run on 4 threads, so
+# that two in parallel stay within 8.
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
+HANDOFF_CORNERS = slow fast
+HANDOFF_SIDES = flat model tree
+HANDOFF_TABLES = $(foreach corner,$(HANDOFF_CORNERS),\
+                 $(foreach side,$(HANDOFF_SIDES),$(HANDOFF_CHECK_DIR)/$(side)_$(corner).tsv))
+HANDOFF_CHECK = python3 scripts/check_handoff.py
+
+# handoff_table SIDE, CORNER
+define handoff_table
+$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: scripts/handoff_timing.tcl $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/pteropod_$(2).lib \
+    $(PNR_DIR)/final.odb
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "handoff check: $(1) $(2)"
+	@HANDOFF_SIDE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TABLE=$$@ HANDOFF_RUN=$(HANDOFF_CHECK_DIR) \
+	    HANDOFF_NETLIST=$(HANDOFF_DIR)/pteropod.v HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_slow.spef \
+	    HANDOFF_MODEL=$(HANDOFF_DIR)/pteropod_$(2).lib FLOW_INPUT=$(PNR_DIR)/final.odb \
+	    FLOW_THREADS=$(HANDOFF_MODEL_THREADS) /usr/bin/time -f '$(1) $(2) %e s %M KB' \
+	    -o $(HANDOFF_CHECK_DIR)/$(1)_$(2).time $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) \
+	    scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
+	@cat $(HANDOFF_CHECK_DIR)/$(1)_$(2).time
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(HANDOFF_SIDES),$(eval $(call handoff_table,$(side),$(corner)))))
+
+.PHONY: check-handoff check-handoff-bad
+
+check-handoff: $(HANDOFF_TABLES) $(HANDOFF_DIR)/pteropod.lef $(FINAL_DEF)
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/pteropod.lef --def $(FINAL_DEF) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--model $(HANDOFF_DIR)/pteropod_$(corner).lib) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--model-libraries $(HANDOFF_RUN)/model_$(corner).libraries) \
+	    --model-sdc $(HANDOFF_MODEL_SDC) --tables $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/results.tsv
+
+# Each wrong case must fail with exactly the faults that it was built to show: the first with wrong views and
+# figures, the second with tables and lists that are missing, cut short or unreadable, and a DEF without its pins.
+HANDOFF_BAD = tests/cases/handoff_bad
+HANDOFF_BAD_TABLES = tests/cases/handoff_bad_tables
+
+# handoff_bad CASE
+define handoff_bad
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_BAD)/pteropod.lef --def $(1)/final.def --model $(HANDOFF_BAD)/pteropod_slow.lib \
+	    --model $(HANDOFF_BAD)/pteropod_fast.lib --model-libraries $(1)/model_slow.libraries \
+	    --model-libraries $(1)/model_fast.libraries --model-sdc $(1)/model_func.sdc --tables $(1) \
+	    > $(HANDOFF_CHECK_DIR)/$(notdir $(1)).out 2>&1; \
+	    status=$$?; grep "^FAIL" $(HANDOFF_CHECK_DIR)/$(notdir $(1)).out; \
+	    test $$status -eq 1 || { echo "hand-off check ended with $$status on $(1)"; exit 1; }; \
+	    sort -u $(1)/expected_faults.txt > $(HANDOFF_CHECK_DIR)/$(notdir $(1)).expected; \
+	    sed -n 's/^FAIL \([^ ]*\): .*/\1/p' $(HANDOFF_CHECK_DIR)/$(notdir $(1)).out | sort -u \
+	    | diff $(HANDOFF_CHECK_DIR)/$(notdir $(1)).expected - \
+	    || { echo "hand-off check: faults on $(1) differ from $(1)/expected_faults.txt"; exit 1; }
+	@echo "hand-off check fails on $(1) as it must"
+endef
+
+check-handoff-bad:
+	$(call handoff_bad,$(HANDOFF_BAD))
+	$(call handoff_bad,$(HANDOFF_BAD_TABLES))

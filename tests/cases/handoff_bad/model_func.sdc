@@ -1,0 +1,7 @@
+create_clock -name clk_core -period 8.51 [get_ports clk_core]
+create_clock -name clk_lane0 -period 9.998 [get_ports clk_lane0]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
