@@ -164,6 +164,7 @@ def read_def(path):
                         raise Unreadable(f"DIEAREA is no rectangle: {line}")
                     die = tuple(int(value) for point in points for value in point)
                 elif line.startswith("PINS "):
+                    declared = int(line.split()[1])
                     in_pins = True
                 continue
             if line.startswith("END PINS"):
@@ -176,6 +177,8 @@ def read_def(path):
             raise Unreadable("no complete PINS section")
     if die is None or scale is None:
         raise Unreadable("no DIEAREA or UNITS")
+    if len(entries) != declared:
+        raise Unreadable(f"PINS {declared} declared, {len(entries)} found")
     if scale != 1000:
         raise Unreadable(f"{scale} units per micron, the check reads 1000")
     pins = {}
@@ -292,6 +295,8 @@ def check_abstract(report, lef_path, def_path, model_paths):
     for name in sorted(set(lef_pins) - set(def_pins)):
         report.fail("abstract:pins", f"{name} is in the LEF, not in the routed DEF", item="abstract", subject=name)
     common = sorted(set(lef_pins) & set(def_pins))
+    if not common:
+        report.fail("abstract:pins", "no pin in both the LEF and the routed DEF", item="abstract")
 
     counts = {"layers": 0, "shapes": 0, "edges": 0, "use": 0}
     tally = {}
