@@ -2,7 +2,7 @@ H1: the hand-off views against the routed block
 ================================================
 
 We checked the chip's views of the R3 layout (``build/pnr/final.odb`` with metal fill) with ``make check-handoff``
-on commit 0b5072f. Three of the four items pass. The fourth, parasitic annotation, fails on 85 one-pin nets and
+on commit 9bb3269. Three of the four items pass. The fourth, parasitic annotation, fails on 85 one-pin nets and
 stays in as a listed miss.
 
 Stale views
