@@ -11,6 +11,10 @@ SCENE = "func_slow"
 DELAY_NS = 4.0
 SKEW_NS = 1.0
 BUSES = [f"u_lane{lane}.{pointer}" for lane in range(3) for pointer in ("wr_gray", "rd_gray")]
+CLOCKS = {}
+for lane in range(3):
+    CLOCKS[f"u_lane{lane}.wr_gray"] = (f"clk_lane{lane}", "clk_core")
+    CLOCKS[f"u_lane{lane}.rd_gray"] = ("clk_core", f"clk_lane{lane}")
 BITS = 4
 COLUMNS = ["bus", "launch", "capture", "scene", "launch_clock_ns", "data_arrival_ns", "capture_clock_ns"]
 
@@ -35,7 +39,8 @@ def main():
     except OSError as error:
         sys.exit(f"FAIL table: {error}")
 
-    print(f"{'bus':<18}{'bits':>5}{'worst delay ns':>16}{'skew ns':>10}")
+    print(f"{'bus':<18}{'launch':>11}{'capture':>10}{'bits':>5}{'delay ns':>10}{'limit':>7}{'margin':>8}"
+          f"{'skew ns':>9}{'limit':>7}{'margin':>8}")
     for bus in BUSES:
         bits = [row for row in rows if row["bus"] == bus and row["scene"] == SCENE]
         captures = {row["capture"] for row in bits}
@@ -52,7 +57,9 @@ def main():
         offsets = [float(row["data_arrival_ns"]) - float(row["capture_clock_ns"]) for row in bits]
         worst = max(delays, key=delays.get)
         skew = max(offsets) - min(offsets)
-        print(f"{bus:<18}{len(bits):>5}{delays[worst]:>16.3f}{skew:>10.3f}")
+        launch_clock, capture_clock = CLOCKS[bus]
+        print(f"{bus:<18}{launch_clock:>11}{capture_clock:>10}{len(bits):>5}{delays[worst]:>10.3f}{DELAY_NS:>7.1f}"
+              f"{DELAY_NS - delays[worst]:>8.3f}{skew:>9.3f}{SKEW_NS:>7.1f}{SKEW_NS - skew:>8.3f}")
         if delays[worst] > DELAY_NS:
             fail(f"{bus}:delay", f"{worst} reached {delays[worst]:.3f} ns after its launch clock, limit {DELAY_NS} ns")
         if skew > SKEW_NS:
