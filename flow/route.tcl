@@ -28,39 +28,24 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 
-# DANGLING OUTPUTS
-# Repair can leave a buffer or inverter that drives nothing, and the SRAM outputs that no logic reads sit on nets
-# of one pin. Neither gets metal, so the extraction writes no parasitics for them, and the hand-off netlist with its
-# SPEF would read with unannotated nets. Such cells are removed and such macro pins are left open.
+# DANGLING CELLS
+# Repair can leave a buffer or inverter that drives nothing. It would stay in the layout as dead logic, with an
+# output net of one pin.
 set removed 0
-set opened 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set outputs 0
-    set dangling {}
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
-        incr outputs
         set net [$iterm getNet]
         if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            lappend dangling $iterm
-        }
-    }
-    if {[$master isBlock]} {
-        foreach iterm $dangling {
-            set net [$iterm getNet]
-            $iterm disconnect
+            odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
-            incr opened
+            incr removed
         }
-    } elseif {$outputs > 0 && [llength $dangling] == $outputs && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-        set net [[lindex $dangling 0] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
+        break
     }
 }
-puts "dangling outputs: $removed buffers and inverters removed, $opened macro pins left open"
+puts "dangling cells: $removed buffers and inverters removed"
 detailed_placement
 check_placement
 set overflow [route_globally]
