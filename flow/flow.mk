@@ -171,10 +171,17 @@ check-gray-bad:
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_RUN = $(HANDOFF_DIR)/run
 HANDOFF_MODEL_THREADS = 4
-HANDOFF_LAYOUT = $(HANDOFF_DIR)/pteropod.lef $(HANDOFF_DIR)/pteropod.v $(HANDOFF_DIR)/pteropod_slow.spef
+HANDOFF_SPEF = $(HANDOFF_RUN)/pteropod_nominal.spef
+HANDOFF_LAYOUT = $(HANDOFF_DIR)/pteropod.lef $(HANDOFF_DIR)/pteropod.v $(HANDOFF_SPEF)
 HANDOFF_MODEL_SDC = $(HANDOFF_RUN)/model_func.sdc
-HANDOFF_VIEWS = $(HANDOFF_DIR)/pteropod.gds $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/pteropod_slow.lib \
+HANDOFF_VIEWS = $(HANDOFF_DIR)/pteropod.gds $(HANDOFF_DIR)/pteropod.lef $(HANDOFF_DIR)/pteropod.v \
+                $(HANDOFF_DIR)/pteropod_slow.spef $(HANDOFF_DIR)/pteropod_fast.spef $(HANDOFF_DIR)/pteropod_slow.lib \
                 $(HANDOFF_DIR)/pteropod_fast.lib $(HANDOFF_DIR)/pteropod_func.sdc $(HANDOFF_DIR)/pteropod_shift.sdc
+
+# The extraction rules are nominal. Sign-off times the slow corner with every capacitance 12% above them and the
+# fast corner 12% below, so each corner's SPEF and model take the same factor.
+HANDOFF_RC_slow = 1.12
+HANDOFF_RC_fast = 0.88
 
 # handoff_copy VIEW, SOURCE
 define handoff_copy
@@ -195,12 +202,16 @@ $(HANDOFF_RUN)/layout.sha: flow/handoff.tcl $(PNR_DIR)/final.odb FORCE
 $(HANDOFF_LAYOUT) &: $(HANDOFF_RUN)/layout.sha
 	@echo "handoff: abstract, netlist and parasitics"
 	@rm -f $(HANDOFF_LAYOUT)
-	@FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(PNR_DIR)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	@mkdir -p $(HANDOFF_RUN)
+	@FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(PNR_DIR)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	    /usr/bin/time -f 'layout %e s %M KB' -o $(HANDOFF_RUN)/layout.time \
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/handoff.tcl > $(HANDOFF_RUN)/layout.log 2>&1 \
 	    || { tail -20 $(HANDOFF_RUN)/layout.log; rm -f $(HANDOFF_LAYOUT); exit 1; }
 	@for view in $(HANDOFF_LAYOUT); do test -s $$view || { echo "$$view is missing"; exit 1; }; done
 	@cat $(HANDOFF_RUN)/layout.time
+
+$(HANDOFF_DIR)/pteropod_%.spef: $(HANDOFF_SPEF) scripts/handoff_spef.py
+	python3 scripts/handoff_spef.py --spef $< --factor $(HANDOFF_RC_$*) --out $@
 
 # The driving-cell lines name a library cell, so they are filtered out here rather than kept in a second copy of
 # the constraints.
@@ -211,14 +222,14 @@ $(HANDOFF_MODEL_SDC): $(PNR_SDC)
 
 # handoff_model CORNER
 define handoff_model
-$(HANDOFF_RUN)/model_$(1).sha: flow/timing_model.tcl $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/pteropod_slow.spef \
+$(HANDOFF_RUN)/model_$(1).sha: flow/timing_model.tcl $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/pteropod_$(1).spef \
     $(PNR_DIR)/final.odb FORCE
 	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(HANDOFF_MODEL_THREADS) $(1)" $$(filter-out FORCE,$$^)
 
 $(HANDOFF_DIR)/pteropod_$(1).lib: $(HANDOFF_RUN)/model_$(1).sha
 	@echo "handoff: $(1) timing model"
 	@FLOW_THREADS=$(HANDOFF_MODEL_THREADS) FLOW_INPUT=$(PNR_DIR)/final.odb FLOW_OUTPUT=$$@ HANDOFF_CORNER=$(1) \
-	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_slow.spef \
+	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_$(1).spef \
 	    HANDOFF_LIBRARIES=$(HANDOFF_RUN)/model_$(1).libraries \
 	    /usr/bin/time -f '$(1) model %e s %M KB' -o $(HANDOFF_RUN)/model_$(1).time \
 	    $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) flow/timing_model.tcl \
@@ -249,12 +260,13 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py
 
 # handoff_table SIDE, CORNER
 define handoff_table
-$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: scripts/handoff_timing.tcl $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/pteropod_$(2).lib \
+$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: scripts/handoff_timing.tcl scripts/handoff_spef.py $(HANDOFF_VIEWS) \
     $(PNR_DIR)/final.odb
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@echo "handoff check: $(1) $(2)"
 	@HANDOFF_SIDE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TABLE=$$@ HANDOFF_RUN=$(HANDOFF_CHECK_DIR) \
-	    HANDOFF_NETLIST=$(HANDOFF_DIR)/pteropod.v HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_slow.spef \
+	    HANDOFF_NETLIST=$(HANDOFF_DIR)/pteropod.v HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_$(2).spef \
+	    HANDOFF_RC=$(HANDOFF_RC_$(2)) \
 	    HANDOFF_MODEL=$(HANDOFF_DIR)/pteropod_$(2).lib FLOW_INPUT=$(PNR_DIR)/final.odb \
 	    FLOW_THREADS=$(HANDOFF_MODEL_THREADS) /usr/bin/time -f '$(1) $(2) %e s %M KB' \
 	    -o $(HANDOFF_CHECK_DIR)/$(1)_$(2).time $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) \

@@ -28,7 +28,7 @@ proc read_kit_libraries {} {
 
 # DESIGN
 # flat: the hand-off netlist and SPEF. model: the corner's Liberty model in a wrapper with the block's ports.
-# tree: the routed database, extracted anew.
+# tree: the routed database, extracted anew, with the corner's capacitance factor.
 switch $side {
     flat {
         read_lef $platform/lef/sg13g2_tech.lef
@@ -81,7 +81,9 @@ switch $side {
         read_kit_libraries
         read_db $::env(FLOW_INPUT)
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $::env(HANDOFF_RUN)/tree_$corner.spef
+        write_spef $::env(HANDOFF_RUN)/tree_${corner}_nominal.spef
+        exec python3 scripts/handoff_spef.py --spef $::env(HANDOFF_RUN)/tree_${corner}_nominal.spef \
+            --factor $::env(HANDOFF_RC) --out $::env(HANDOFF_RUN)/tree_$corner.spef
         read_spef $::env(HANDOFF_RUN)/tree_$corner.spef
     }
     default { error "handoff timing: unknown side $side" }
