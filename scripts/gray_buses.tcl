@@ -2,7 +2,10 @@ source flow/setup.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_modes
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set spef [file rootname $::env(FLOW_TABLE)].spef
+write_spef $spef
+read_spef $spef
 
 # The latest arrival of a clock's edges at a pin, and the earliest.
 proc arrival {pin clock scene} {

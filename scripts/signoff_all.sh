@@ -43,6 +43,7 @@ if [ $built -eq 0 ]; then
     step check-clocks $make --no-print-directory check-clocks
     step check-gray $make --no-print-directory check-gray
     step check-floorplan $make --no-print-directory check-floorplan
+    step check-handoff $make --no-print-directory check-handoff
     grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" | tee -a "$summary"
 fi
 
