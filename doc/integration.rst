@@ -1,9 +1,15 @@
 Integration notes
 =================
 
-Pteropod is delivered as a hard block for the readout chip, with one instance per chip. These notes cover what the chip
-needs to place, feed, clock and time it. The function and the registers are in the interface note (``doc/interface.rst``), and the derivations
-in the plan (``doc/plan.rst``).
+Pteropod is delivered as a hard block for the readout chip, with one instance per chip. It measures 2,804.76 x
+1,402.38 um and is placed with its lane pins on the west edge, facing the digitizers. These notes cover what the chip
+needs to place, feed, clock and time it. The function and the registers are in the interface note
+(``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
+
+Figures marked as measured come from the routed database that ``make signoff`` builds, through ``make check-clocks``
+and ``make check-handoff`` (runs R4 and H2 in ``runs/``) and the sign-off run. The SRAM timing comes from the kit's
+slow and fast Liberty views, so it is measured in the same sense. Figures marked as estimates are derived here and
+were not measured.
 
 Views
 -----
@@ -13,55 +19,81 @@ Views
 ============================  ========================================================================
 view                          content
 ============================  ========================================================================
-``pteropod.gds``              the block with the kit's cells and SRAMs streamed in
-``pteropod.lef``              abstract with pins on Metal2 and Metal3 and supply pins on TopMetal1
-``pteropod_slow.lib``         ``func`` timing model, cells and SRAMs at slow_1p08V_125C
-``pteropod_fast.lib``         ``func`` timing model, cells at fast_1p32V_m40C, SRAMs at fast_1p32V_m55C
+``pteropod.gds``              the block with the kit's cells and SRAMs streamed in, metal fill included
+``pteropod.lef``              abstract with signal pins on Metal2 and Metal3 and supply pins on TopMetal1
+``pteropod_slow.lib``         ``func`` timing model, cells and SRAMs at slow_1p08V_125C, max RC
+``pteropod_fast.lib``         ``func`` timing model, cells at fast_1p32V_m40C, SRAMs at fast_1p32V_m55C, min RC
 ``pteropod.v``                the routed netlist, fill and decap cells left out
-``pteropod_slow.spef``        extracted parasitics, from the flow's one set of extraction rules
+``pteropod_slow.spef``        parasitics with every capacitance 12% above the nominal extraction
+``pteropod_fast.spef``        parasitics with every capacitance 12% below the nominal extraction
 ``pteropod_func.sdc``         the ``func`` constraints, ``constraints/func.sdc``
 ``pteropod_shift.sdc``        the ``shift`` constraints, ``constraints/shift.sdc``
 ============================  ========================================================================
 
+The kit's extraction rules are nominal only. Sign-off times the slow corner with max RC and the fast corner with min
+RC, 12% above and below the nominal capacitance, so each corner's SPEF is scaled by the same factor and each timing
+model is written on its own corner's SPEF, with only that corner's libraries loaded. Nets without metal (unread SRAM
+outputs and the unread APB inputs, 88 in all) are written with no capacitance, so the netlist reads with every driver
+annotated.
+
+The models are written from the ``func`` constraints without their driving cell, because the chip drives the ports.
+In that mode ``scan_en`` and ``scan_mode`` are held low, and ``apb_penable`` and ``apb_pprot`` are not read by the
+block, so these six ports have no arcs. No ``shift`` model is written.
+
+The setup and hold arcs of the models include the block's 5% derates. Their clock-to-output arcs do not, so the chip
+must apply 0.95 early and 1.05 late to the model's delay arcs, as the block's own constraints do. Timed without
+these derates, the clk_core outputs read up to 175 ps better in setup and 162 ps better in hold at the slow corner.
+With them, every compared port agrees with flat timing of the routed block within 2.6 ps at both corners (H2).
+
 The abstract closes every layer from Metal1 to TopMetal1 over the whole block, so the chip can route over it only on
-TopMetal2.
+TopMetal2. The GDS holds metal fill on Metal1 to TopMetal1 inside the core. It holds no TopMetal2 fill, since the
+chip's straps land there, and no Activ or GatPoly fill. The chip's fill pass must cover those layers over the block.
 
-The GDS holds metal fill on Metal1 to TopMetal1 inside the core, placed by the platform's fill rules. It holds no
-TopMetal2 fill, since the chip's straps land there, and no Activ or GatPoly fill. The chip's fill pass must cover
-those layers over the block, and the density rules are checked on the chip, not on the block.
+Pins
+----
 
-Each timing view is written with only its own corner loaded. With both corners loaded, the fast view took the slow
-corner's minimum clock periods (7.50 ns in place of 3.31 ns at clk_core), so values of one corner can leak into the
-other's view. Both models are timed on the parasitics of ``pteropod_slow.spef``, from the ``func`` constraints without
-their driving cell, since the chip drives the ports and the models' tables span the input slew. In that mode ``scan_en``
-and ``scan_mode`` are held low, and ``apb_penable`` and ``apb_pprot`` are not read by the block, so these six ports have
-no arcs.
+Positions are the pin centres along their edge, from the south-west corner of the block, in the routed DEF.
 
-Pins and edges
---------------
+=======  ========  ======================================  =====================  ====================
+edge     layer     pins                                    position (um)          notes
+=======  ========  ======================================  =====================  ====================
+west     Metal3    ``lane2_data[11:0]``, ``lane2_sync``    y 616.56 to 626.64     ``clk_lane2`` 627.48
+west     Metal3    ``lane1_data[11:0]``, ``lane1_sync``    y 714.84 to 724.92     ``clk_lane1`` 725.76
+west     Metal3    ``lane0_data[11:0]``, ``lane0_sync``    y 774.48 to 784.56     ``clk_lane0`` 785.40
+east     Metal3    ``rec_data[63:0]``, ``rec_valid``,      y 676.20 to 734.16
+                   ``rec_ready``
+east     Metal3    ``pix_score[15:0]``, ``pix_valid``,     y 755.16 to 794.64
+                   ``pix_column[8:0]``
+north    Metal2    ``apb_pprot[2:0]``, ``apb_penable``     x 432.96 to 435.84     not read
+north    Metal2    ``apb_prdata[31:0]``, ``presetn``,      x 845.76 to 1,142.40
+                   ``apb_pslverr``, ``apb_pready``,
+                   ``apb_pwrite``, ``apb_psel``,
+                   ``apb_paddr[11:0]``, ``apb_pwdata``,
+                   ``apb_pstrb``, ``clk_apb``
+north    Metal2    ``rst_n``, ``clk_core``                 x 1,358.88, 1,362.72
+south    Metal2    ``scan_in[11:0]``, ``scan_out[11:0]``,  x 432.96 to 1,840.32   in the gaps between
+                   ``scan_en``, ``scan_mode``                                     the south SRAMs
+=======  ========  ======================================  =====================  ====================
 
-- West edge, middle: the three lanes, each as ``clk_laneC`` between its ``laneC_data`` and ``laneC_sync`` pins.
-- North edge, pin window between ALN0 and BLOB0: ``clk_core`` in the middle, ``rst_n``, the APB pins, ``clk_apb`` and
-  ``presetn``.
-- East edge: ``pix_*``, ``rec_*``.
-- South edge, in the gaps between the macros of the south row: ``scan_*``.
-
-Every input is timed with ``sg13g2_buf_4`` as its driver and every output with a 20 fF load. The block buffers every
-port that switches.
+The exact shape of every pin is in ``pteropod.lef``, which ``make check-handoff`` holds to the routed DEF: 254 pins
+with the same names, layers, shapes and edges (H2).
 
 Supply
 ------
 
-The block supply pins are TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, which run south to north across the whole
-core. The chip's TopMetal2 straps must cross them west to east and drop vias onto them, and TopMetal2 is otherwise
-unused by the block. Below them, Metal1 rails feed the rows, and Metal5 straps run west to east across every SRAM to
-meet its upright Metal4 supply pins. The static IR drop limit is 3% of the supply on each rail for the block alone. The
-chip's own grid must keep its share on top of that.
+The block's supply pins are TopMetal1 straps, 2.2 um wide, which run south to north across the whole core. Each rail
+has one every 75.6 um, and the VDD and VSS straps alternate 37.8 um apart. Below them, Metal1 rails feed the rows, and Metal5 straps run west to east across
+every SRAM to meet its upright Metal4 supply pins.
 
-The block's drop is analysed with the supply fed only where the chip's TopMetal2 straps land: one strap of each rail
-at least every 350 um, VDD at 87.5 + 350k um and VSS at 262.5 + 350k um from the south edge, which gives 148 VDD and
-149 VSS feed points on the TopMetal1 pins (``scripts/power_sources.py`` writes them into the sign-off configuration).
-A chip grid with denser straps feeds the block at more points and drops less inside it.
+The chip's TopMetal2 straps must cross the block west to east and drop vias onto the TopMetal1 pins. TopMetal2 is
+otherwise unused by the block. The block was analysed with one strap of each rail every 350 um, VDD at y = 87.5 +
+350k um and VSS at y = 262.5 + 350k um from the south edge, which gives 148 VDD and 149 VSS feed points. The chip's
+straps must be at least that dense. Denser straps feed the block at more points and drop less inside it.
+
+The static IR drop limit is 3% of the supply on each rail. Inside the block, fed at those points as ideal sources,
+the drop is 0.093% on VDD and 0.089% on VSS at 69.75 mW (typical corner, workload activity, sign-off run). The chip's
+own grid and bumps drop in series with the block, so their drop up to the strap crossings must stay within the
+remaining 2.9% of each rail. That share is an estimate from these two figures, not a chip measurement.
 
 Clocks
 ------
@@ -69,27 +101,91 @@ Clocks
 =========  ==========  ===================================================================
 clock      period      notes
 =========  ==========  ===================================================================
-clk_core   8.51 ns     balanced tree from the north pin, insertion at most 3.0 ns
-clk_laneC  9.998 ns    forwarded by digitizer C, tree inside the lane group, at most 1.5 ns
+clk_core   8.51 ns     balanced tree from the north pin
+clk_laneC  9.998 ns    forwarded by digitizer C, 100 MHz +/-200 ppm, tree inside the lane group
 clk_apb    20 ns       APB side of the bridge only
 =========  ==========  ===================================================================
 
 The five clocks are asynchronous to each other. Every crossing has its own synchronizer inside the block, so the chip
-must not time them together. The lane inputs are captured directly at the pins with 1.0 ns of minimum input delay
-against the lane clock at its pin. The chip must keep the digitizer's data and its forwarded clock matched to that
-budget.
+must not time them together.
+
+Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed block with the
+corner's SPEF, a 0.15 ns transition at the pin and the block's derates (H2):
+
+=========  ======  =================  =================
+clock      sinks   slow corner        fast corner
+=========  ======  =================  =================
+clk_core   9,101   1.357 to 1.712 ns  0.577 to 0.728 ns
+clk_lane0  137     0.416 to 0.486 ns  0.200 to 0.229 ns
+clk_lane1  137     0.447 to 0.520 ns  0.209 to 0.241 ns
+clk_lane2  137     0.475 to 0.548 ns  0.219 to 0.255 ns
+clk_apb    91      0.412 to 0.471 ns  0.193 to 0.221 ns
+=========  ======  =================  =================
+
+The chip should balance its clk_core and clk_apb trees to the middle of these ranges. The models' own clock tree
+delay for clk_core (1.428 to 1.631 ns slow) is narrower than the span of the sinks, so the table above is the one to
+balance to.
+
+In shift mode every clock pin runs at 25 MHz from the tester, and the trees are the same.
+
+Port timing
+-----------
+
+The block's constraints count every port budget from the mean arrival of the clock at the port registers, as
+sign-off does. At the pins the chip sees the figures below, from flat timing of the routed block with each budget
+counted from the clock edge at its pin, 5% derates and the constraints' uncertainties included (H2, worst port of
+each group, setup at the slow corner and hold at the worse corner).
+
+=================================  ==========  =================================================================
+ports                              clock       requirement or timing at the pins
+=================================  ==========  =================================================================
+``laneC_data``, ``laneC_sync``     clk_laneC   setup 0.67 ns before the edge, hold 0.08 ns after it (fast)
+``rec_ready``                      clk_core    setup 1.12 ns before the edge, hold 0.99 ns after it (slow)
+APB inputs                         clk_apb     setup 2.29 ns before the edge, hold 0.05 ns after it (fast)
+``rec_data``, ``rec_valid``        clk_core    clock to output at most 3.88 ns (slow), at least 0.81 ns (fast)
+``pix_*``                          clk_core    clock to output at most 3.08 ns (slow), at least 0.81 ns (fast)
+``apb_prdata``, ``pready``,        clk_apb     clock to output at most 1.24 ns (slow), at least 0.40 ns (fast)
+``pslverr``
+=================================  ==========  =================================================================
+
+The lane inputs are signed off with 1.0 ns of minimum input delay against the lane clock at its pin, and that stays
+the budget that the chip and the digitizer must keep: data must not change earlier than 1.0 ns after the lane clock
+edge at the pin. The measured need is 0.08 ns, so the budget leaves 0.92 ns of margin. The hold needs of
+``rec_ready`` and the APB inputs come from the clock insertion above, and a chip tree balanced to that insertion
+removes them.
+
+Every input is timed with ``sg13g2_buf_4`` as its driver and every output with a 20 fF load. The block buffers every
+port that switches.
 
 Resets and modes
 ----------------
 
-``rst_n`` must be low for at least 100 ns and ``presetn`` for at least 60 ns. Both may be released in any order.
-In functional mode ``scan_en`` and ``scan_mode`` must be tied low. In shift mode both are high and every clock port
-runs at 25 MHz from the tester. ``scan_out`` is low in functional mode, because each chain's last flop
-reaches its port through an AND with ``scan_mode``.
+==========  ==========  ==================================================================================
+reset       min. low    notes
+==========  ==========  ==================================================================================
+``rst_n``   100 ns      asserted asynchronously, released through each domain's reset synchronizer
+``presetn`` 60 ns       APB bridge only
+==========  ==========  ==================================================================================
+
+Both may be released in any order. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. In shift mode
+both are high. ``scan_out`` is low in functional mode, because each chain's last flop reaches its port through an
+AND with ``scan_mode``.
 
 Scan
 ----
 
-There are 12 chains: chains 0 to 7 on clk_core, chain 8 + C on clk_laneC and chain 11 on clk_apb. ``scan_in[i]`` feeds
-chain ``i`` and ``scan_out[i]`` ends it. Lengths are in ``build/pnr/reports/scan_chains.txt`` after ``make place``.
-No chain ends on a synchronizer's first stage.
+There are 12 chains. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. Lengths are from the stitched
+placement, and ``make scan-sim-routed`` shifts random patterns through every chain of the routed netlist.
+
+========  ==========  ======
+chains    clock       flops
+========  ==========  ======
+0 to 7    clk_core    1,135 or 1,136 each (9,084 in all)
+8         clk_lane0   137
+9         clk_lane1   137
+10        clk_lane2   137
+11        clk_apb     91
+========  ==========  ======
+
+The tester must shift at least 1,136 cycles to load the longest chain. No chain ends on a synchronizer's first
+stage.
