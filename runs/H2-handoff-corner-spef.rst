@@ -14,7 +14,7 @@ The kit's extraction rules are nominal only, and sign-off takes max and min RC a
 - Nets without metal are written into the SPEF with no capacitance. There are 88: the 84 unread SRAM outputs and the
   four unread APB inputs. A net of more than one pin without metal stops the view, since it would be an open.
 
-``make handoff check-handoff`` on commit 73eefb9, excerpt::
+``make handoff check-handoff`` on commit 73eefb9 passed every item and ended with exit code 0. Excerpt::
 
     handoff: 88 nets without metal written with no capacitance
     ok   annotation:slow: 0 unannotated drivers (0 of them with a load), 0 partly annotated
@@ -22,7 +22,6 @@ The kit's extraction rules are nominal only, and sign-off takes max and min RC a
          (pix_column[6]), hold -2.6 ps (rec_valid)
     ok   latency:clk_core:slow: 1.357 to 1.712 ns over 9101 pins, hand-off SPEF 1.357 to 1.712 ns; model's own
          clock tree 1.428 to 1.631 ns
-    hand-off check: every item passes
 
 Worst port of each group in flat timing, with the budgets counted from the clock at its pin:
 
