@@ -70,6 +70,7 @@ class Config:
     cal_diameter: list = field(default_factory=lambda: [0] * 16)
     cal_slope: list = field(default_factory=lambda: [0] * 15)
     between_lines: dict = field(default_factory=dict)      # aligned line -> DELAY writes made before it
+    timeout_before: list = field(default_factory=list)     # aligned lines that start after a line timeout
 
     def enabled(self):
         return [c for c in range(CHANNELS) if self.enable >> c & 1]
@@ -173,17 +174,20 @@ class AlignedLine:
         return max(len(s) for s in self.samples)
 
 
-def lane_streams(lanes, words_per_line, blanking=None, exact=False):
+def lane_streams(lanes, words_per_line, blanking=None, exact=False, lost=None):
     """Lane words as the testbench drives them: every line but the last followed by its blanking.
 
     Blanking of the testbench's choice is marked with data None, so that a line
     taking it is reported as an ill-formed case. The lanes stop after the last line.
+    lost maps a lane to the indices of its file words that a slip drops.
     """
+    lost = lost or {}
     streams = []
-    for words in lanes:
+    for c, words in enumerate(lanes):
         stream = []
         for start in range(0, len(words), words_per_line):
-            stream += [(w >> 12 & 1, w & 0xFFF) for w in words[start:start + words_per_line]]
+            stream += [(w >> 12 & 1, w & 0xFFF) for index, w in enumerate(words[start:start + words_per_line], start)
+                       if index not in lost.get(c, ())]
             if start + words_per_line >= len(words):
                 break
             if exact:
@@ -192,6 +196,36 @@ def lane_streams(lanes, words_per_line, blanking=None, exact=False):
                 stream += [(0, None)] * (blanking or 1)
         streams.append(stream)
     return streams
+
+
+BUFFER_DEPTH = 8
+POINTER_CROSSING = 2                   # lane edges before a read reaches the lane side
+
+
+def elastic_losses(bursts):
+    """Words that a lane's elastic buffer drops in bursts of lane edges, from a stop with the buffer empty.
+
+    bursts: (edges, core running) in order, and the core empties the buffer between bursts. Edge n writes
+    the word that the pin register took on edge n - 1, so offset n - 2 from the word on the pins at the stop.
+    A held core reads nothing, and a running core is taken to read each word before the next edge. Returns
+    the offsets of the words lost.
+    """
+    lost = []
+    sampled = [0] * POINTER_CROSSING    # read pointer as the lane side took it on each edge
+    written = read = edge = 0
+    for edges, running in bursts:
+        read = written
+        for _ in range(edges):
+            edge += 1
+            seen = sampled[-POINTER_CROSSING]
+            sampled.append(read)
+            if written - seen >= BUFFER_DEPTH:
+                lost.append(edge - 2)
+            else:
+                written += 1
+            if running:
+                read = written
+    return lost
 
 
 def deskew(streams, enable, line_length):
@@ -552,8 +586,8 @@ def line_delays(config, count):
     return delays
 
 
-def run(config, lanes, words_per_line, blanking=None, exact=False):
-    streams = lane_streams(lanes, words_per_line, blanking, exact)
+def run(config, lanes, words_per_line, blanking=None, exact=False, lost=None):
+    streams = lane_streams(lanes, words_per_line, blanking, exact, lost)
     lines = deskew(streams, config.enable, config.line_length)
     enabled = config.enabled()
     delays = line_delays(config, len(lines))
@@ -578,7 +612,11 @@ def run(config, lanes, words_per_line, blanking=None, exact=False):
     views = {c: delayed_lines(lines, c, [delay[c] for delay in delays]) for c in enabled}
     normalizers = [Normalizer() for _ in range(CHANNELS)]
     pixels, events, counts = [], [], []
+    if config.timeout_before and not config.line_timeout:
+        raise ValueError("lanes pause for a line timeout, but the timeout is off")
     for index, line in enumerate(lines):
+        if index in config.timeout_before:
+            events.append(("timeout",))
         count = line_pixels(line.length, config)
         counts.append(count)
         ys = {c: [] for c in enabled}
@@ -614,8 +652,9 @@ def run(config, lanes, words_per_line, blanking=None, exact=False):
             if particle.closing == len(lines) - 1:
                 particle.closing = TIMEOUT if config.line_timeout else None
 
+    # a timeout between lines sends its closures before those of the next scan
     closed = [p for p in particles if p.closing is not None]
-    closed.sort(key=lambda p: (p.closing, p.col_min, p.last))
+    closed.sort(key=lambda p: (p.closing if p.closing != TIMEOUT else p.last[0] + 0.5, p.col_min, p.last))
     records = [(record_word(p, config), p.closing, p.last[0], p.last[1]) for p in closed]
 
     merges = []

@@ -212,6 +212,22 @@ class DeskewTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.deskew(streams, 0b111, 4)
 
+    def test_lost_word_is_replaced_by_the_next(self):
+        words = lane([[1, 2, 3, 4, 5, 6]])
+        lines = model.deskew(model.lane_streams([words] * 3, 6, lost={1: {2}}), 0b111, 4)
+        self.assertEqual([line.samples for line in lines], [[[1, 2, 3, 4], [1, 2, 4, 5], [1, 2, 3, 4]]])
+
+    def test_elastic_buffer_holds_eight(self):
+        self.assertEqual(model.elastic_losses([(8, False)]), [])
+        self.assertEqual(model.elastic_losses([(9, False)]), [7])
+        self.assertEqual(model.elastic_losses([(12, False)]), [7, 8, 9, 10])
+        # the read pointer reaches the lane side two edges after the core emptied the buffer
+        self.assertEqual(model.elastic_losses([(8, False), (4, True)]), [7, 8])
+        self.assertEqual(model.elastic_losses([(7, False), (4, True)]), [7])
+        self.assertEqual(model.elastic_losses([(6, False), (4, True)]), [])
+        self.assertEqual(model.elastic_losses([(40, True)]), [])
+        self.assertEqual(model.elastic_losses([(8, False), (4, True), (9, False), (4, True)]), [7, 8, 19, 20, 21])
+
     def test_delay_reads_back_across_lines(self):
         words = lane([[10, 11, 12, 13, 14], [20, 21, 22, 23, 24]])
         streams = [[(w >> 12 & 1, w & 0xFFF) for w in words]] * 3
@@ -500,6 +516,20 @@ class RunTest(unittest.TestCase):
         self.assertEqual([(r[1], r[2], r[3]) for r in result.records], [(model.TIMEOUT, 2, cut - 1)])
         config.line_timeout = 0
         self.assertEqual(model.run(config, lanes, 10, blanking=90).records, [])
+
+    def test_timeout_between_lines_starts_a_new_image(self):
+        # one column lit on every line: a single particle, or two with a timeout before line 2
+        config = tiny_config(line_length=10, line_timeout=0x100)
+        lanes = [lane([[100] * 10] * 4)] * 3
+        joined = model.run(config, lanes, 10, blanking=90)
+        self.assertEqual([(r[1], r[2]) for r in joined.records], [(model.TIMEOUT, 3)])
+        config.timeout_before = [2]
+        split = model.run(config, lanes, 10, blanking=90)
+        self.assertEqual([(r[1], r[2]) for r in split.records], [(model.TIMEOUT, 1), (model.TIMEOUT, 3)])
+        self.assertEqual(split.merges, [0, 0, 0, 0])
+        config.line_timeout = 0
+        with self.assertRaises(ValueError):
+            model.run(config, lanes, 10, blanking=90)
 
     def test_short_line_with_exact_blanking(self):
         config = tiny_config(line_length=12)
