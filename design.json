@@ -80,11 +80,11 @@
       "+test=reset_alone +case=reset_restart +seed=3",
       "+test=reset_together +case=reset_restart +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=apb +case=skew_ppm +seed=5",
-      "+test=cases +case=labeler_shapes,merge_log +gap=0 +ready=70 +seed=6",
+      "+test=cases +case=labeler_shapes,merge_log,timeout_emission +gap=0 +ready=70 +seed=6",
       "+test=cases +case=labeler_shapes +gap=8 +tight +seed=12",
       "+test=cases +case=pitch_low,delay_edges,delay_edges_510,delay_change +ppm=200 +seed=7",
       "+test=lane_errors +case=skew_ppm +seed=8",
-      "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow +seed=9",
+      "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow,timeout_emission +seed=9",
       "+test=backpressure +case=label_stall,label_overflow,long_stall +seed=10",
       "+test=cases +case=coef_access,reset_restart,merge_repeat +seed=11"
     ]

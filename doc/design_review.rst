@@ -90,7 +90,7 @@ R1 to R8 come from the first review and S1 to S5 from the second. Testbench runs
        particle through the stored labels.
      - medium
      - On a line timeout the labeler closes every open particle and treats the stored labels as background.
-     - case ``timeout_last_line``
+     - cases ``timeout_last_line`` and ``timeout_emission`` (the timeout while records wait for ``rec_ready``)
    * - S4
      - After a short line the labeler read labels of the line before at the columns that the short line never wrote,
        and joined a new particle to a freed label.

@@ -122,6 +122,7 @@ class Layout:
     files: per file line, M entries of a stream position or None (dropped word).
     syncs: per file line, the word indices that carry sync.
     lengths: samples of every aligned line, in order.
+    stall_line: aligned line from whose start rec_ready is held low until a line timeout has passed, or 0.
     """
 
     def __init__(self, words_per_line):
@@ -129,6 +130,7 @@ class Layout:
         self.files = []
         self.syncs = []
         self.lengths = []
+        self.stall_line = 0
 
     @property
     def starts(self):
@@ -288,7 +290,11 @@ def write_case(name, config, lanes, layout, result, gap, exact_blanking=None, me
         gap,
         0 if exact_blanking is None else exact_blanking + 1,
         sum(len(pairs) for pairs in config.between_lines.values()),
+        config.timeout_before[0] if config.timeout_before else 0,
+        layout.stall_line,
     ]
+    assert len(config.timeout_before) <= 1 and 0 not in config.timeout_before
+    assert not (config.timeout_before and config.between_lines), "one hold of the lanes per case"
     hex_file(folder / "meta.hex", meta)
     hex_file(folder / "regs.hex", [address << 32 | data for address, data in writes])
     for c in range(model.CHANNELS):
@@ -693,6 +699,48 @@ def case_timeout_last_line():
     return config, lanes, layout, result, gap, None, 0, ""
 
 
+def case_timeout_emission():
+    config = base_config(31)
+    config.delay = [7, 7, 7]
+    config.line_length = line_length_for(config)
+    config.line_timeout = 0x100
+    config.timeout_before = [8]
+    layout = plain_layout(12, config.line_length, config.line_length)
+    layout.stall_line = 6
+    scene = Scene(config, layout, 3101, baseline=[300, 280, 310], noise=[3, 3, 3])
+    rng = random.Random(3102)
+
+    # Single pixels that close at the ends of lines 6 and 7 and at the timeout after line 7, with
+    # rec_ready low from the start of line 6, so the emitter holds a record of line 6's group when
+    # the timeout closes line 7's. Line 8 starts the next scan right under line 7's pixels, and
+    # must label them afresh.
+    rows = {
+        5: [20 + 60 * index for index in range(8)],
+        6: [46 + 52 * index for index in range(9)],
+        7: [100 + 70 * index for index in range(6)],
+        8: [100 + 70 * index for index in range(6)],
+        10: [150, 250, 350],
+        11: [200, 300],
+    }
+    image = {(line, column) for line, columns in rows.items() for column in columns}
+    for line, column in sorted(image):
+        scene.pixel(line, column, [rng.randrange(340, 460) for _ in range(3)])
+
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, model.line_gap(4))
+    gap = check_common("timeout_emission", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"timeout_emission: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert all(p.area == 1 for p in result.particles)
+    joined = copy.deepcopy(config)
+    joined.timeout_before = []
+    assert len(simulate(joined, lanes, layout, model.line_gap(4)).records) < len(result.records) - 5
+    closing = [(r[1], r[2]) for r in result.records]
+    assert closing == ([(6, 5)] * 8 + [(7, 6)] * 9 + [(model.TIMEOUT, 7)] * 6 + [(9, 8)] * 6 + [(11, 10)] * 3
+                       + [(model.TIMEOUT, 11)] * 2), closing
+    return config, lanes, layout, result, gap, None, 0, "timeout before line 8, rec_ready low from line 6"
+
+
 def case_reset_restart():
     config = base_config(19)
     config.delay = [32] * 3
@@ -910,6 +958,7 @@ CASES = {
     "merge_repeat": case_merge_repeat,
     "short_line": case_short_line,
     "timeout_last_line": case_timeout_last_line,
+    "timeout_emission": case_timeout_emission,
     "reset_restart": case_reset_restart,
     "coef_access": case_coef_access,
     "overrun": case_overrun,

@@ -158,6 +158,8 @@ module pteropod_tb;
   int          case_line_timeout;
   logic [15:0] case_pitch [3];
   logic [8:0]  case_delay [3];
+  int          pause_line;      // 0: none, else the lanes wait before this aligned line for a line timeout
+  int          stall_line;      // 0: none, else rec_ready is low from this line until after the timeout
 
   // CHECK MODES
   bit          scores_defined;
@@ -632,6 +634,8 @@ module pteropod_tb;
     gap_need = int'(meta[7]);
     exact_blank = int'(meta[8]) - 1;
     change_total = int'(meta[9]);
+    pause_line = int'(meta[10]);
+    stall_line = int'(meta[11]);
     stride = exact_blank >= 0 ? samples + exact_blank : samples;
     if (line_total < 1 || line_total > MaxLines || samples < 1 || line_total * stride > MaxLaneWords ||
         reg_total < 1 || reg_total > MaxRegs || pixel_total > MaxPixels || 2 * record_total > MaxRecordWords) begin
@@ -700,6 +704,9 @@ module pteropod_tb;
           end
     if (reg_words[reg_total - 1][43:32] != AddrCtrl)
       report_error($sformatf("case %s does not write CTRL last", name));
+    if (pause_line != 0 && (pause_line >= aligned_total || aligned_offset[reference_lane][pause_line] != 0 ||
+                            change_total > 0 || exact_blank >= 0 || stall_line >= pause_line))
+      report_error($sformatf("case %s: the pause before line %0d cannot be placed", name, pause_line));
     for (int i = 0; i < change_total; i++) begin
       int line = int'(change_words[i][63:48]);
       if (line < 1 || line >= aligned_total || aligned_offset[reference_lane][line] != 0 ||
@@ -748,6 +755,8 @@ module pteropod_tb;
           case_pitch[c] = value[15:0];
       end
     end
+    if (pause_line != 0 && case_line_timeout == 0)
+      report_error($sformatf("case %s pauses for a line timeout, but sets none", name));
 
     set_check_modes();
     if (!run_done)
@@ -1480,6 +1489,48 @@ module pteropod_tb;
     end
   endtask
 
+  // The lanes wait before the case's pause line until the line timeout has closed the open particles. Rec_ready
+  // stays low from the stall line until some time after the timeout, so the timeout meets records on their way
+  // out and closures still queued in the labeler.
+  localparam int StallAfterTimeout = 200;
+
+  task automatic pause_for_timeout();
+    logic [31:0] data;
+    int saved_ready = ready_mode;
+    int polls = 0;
+    int poll_limit = $rtoi((line_period + 16.0 * case_line_timeout * core_period) / 1000.0) + 20;
+    hold_line = aligned_file[reference_lane][pause_line];
+    if (stall_line > 0) begin
+      wait_line_started(stall_line);
+      ready_mode = 2;
+    end
+    while (!player_holding && player_running)
+      @(negedge clk_core);
+    if (!player_holding) begin
+      report_error($sformatf("lines ran out before the pause ahead of line %0d", pause_line));
+      return;
+    end
+
+    do begin
+      #(1000.0);
+      apb_read(AddrError, data);
+      polls++;
+    end while (!data[7] && polls < poll_limit && !run_done);
+    if (!data[7])
+      report_error($sformatf("no line timeout within %0d us of the pause before line %0d", polls, pause_line));
+    apb_read(AddrStatus, data);
+    if (stall_line > 0 && data[7] !== 1'b1)
+      report_error($sformatf("STATUS %h shows no records pending while rec_ready is low", data));
+    repeat (StallAfterTimeout) @(negedge clk_core);
+    ready_mode = saved_ready;
+    if (!run_done)
+      $display("BENCH PAUSE before line %0d: line timeout seen after %0d us, rec_ready low from line %0d with %0d records out",
+               pause_line, polls, stall_line, records_received);
+    hold_release = 1;
+    while (player_holding)
+      @(negedge clk_core);
+  endtask
+
   // GENERIC CASE
   task automatic run_case(string name);
     load_case(name);
@@ -1492,7 +1543,10 @@ module pteropod_tb;
     begin_segment();
     arm_watchdog(line_total * line_period * 2.0 + 200000.0, {"traffic of ", name});
     start_lines(0, line_total, 1);
-    write_between_lines();
+    if (pause_line > 0)
+      pause_for_timeout();
+    else
+      write_between_lines();
     finish_case();
   endtask
 
@@ -2081,6 +2135,8 @@ module pteropod_tb;
     error_count = 0;
     core_cycle = 0;
     last_core_edge = 0;
+    pause_line = 0;
+    stall_line = 0;
     reset_tail = 0;
     reset_seen = 0;
     last_output_time = 0;

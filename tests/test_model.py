@@ -689,5 +689,18 @@ class DelayChangeCaseTest(unittest.TestCase):
         self.assertEqual(result.flags, 0)
 
 
+class LaneHoldCaseTest(unittest.TestCase):
+    def test_timeout_meets_held_records(self):
+        config, _, _, result, _, _, _, _ = make_cases.case_timeout_emission()
+        meta = case_words("timeout_emission", "meta.hex")
+        self.assertEqual(meta[10:12], [8, 6])
+        self.assertEqual(config.timeout_before, [8])
+        # the closures of lines 6 and 7 and of the timeout, in that order, then the next scan
+        closing = [r[1] for r in result.records]
+        self.assertEqual(closing[:23], [6] * 8 + [7] * 9 + [model.TIMEOUT] * 6)
+        self.assertEqual(closing[23:29], [9] * 6)
+        self.assertEqual(case_words("timeout_emission", "flags.hex"), [1 << model.ERR_LINE_TIMEOUT])
+
+
 if __name__ == "__main__":
     unittest.main()
