@@ -45,6 +45,10 @@ trigger, so the same line starts on each lane within 8 samples of the others.
 A sample is read from the lane's elastic buffer at most one lane period plus four core periods (44.1 ns at the nominal
 clocks) after the lane edge that captures it at the pin. This bound is used by the pixel latency below.
 
+Each lane's elastic buffer holds exactly 8 samples. A sample that arrives while 8 samples of its lane are unread is lost
+and sets ``slip``. The read pointer reaches the lane side through two lane clock flops, so a write on either of the first
+two lane edges after a read still finds the entry taken.
+
 Fused pixels
 ------------
 

@@ -122,7 +122,10 @@ class Layout:
     files: per file line, M entries of a stream position or None (dropped word).
     syncs: per file line, the word indices that carry sync.
     lengths: samples of every aligned line, in order.
+    lost: per lane, the file words that the testbench makes its elastic buffer drop.
     stall_line: aligned line from whose start rec_ready is held low until a line timeout has passed, or 0.
+    depth_line, depth_stop: first file line of the elastic-buffer bursts and the word before which each lane
+    stops, or 0.
     """
 
     def __init__(self, words_per_line):
@@ -130,7 +133,10 @@ class Layout:
         self.files = []
         self.syncs = []
         self.lengths = []
+        self.lost = {}
         self.stall_line = 0
+        self.depth_line = 0
+        self.depth_stop = 0
 
     @property
     def starts(self):
@@ -292,6 +298,8 @@ def write_case(name, config, lanes, layout, result, gap, exact_blanking=None, me
         sum(len(pairs) for pairs in config.between_lines.values()),
         config.timeout_before[0] if config.timeout_before else 0,
         layout.stall_line,
+        layout.depth_line,
+        layout.depth_stop,
     ]
     assert len(config.timeout_before) <= 1 and 0 not in config.timeout_before
     assert not (config.timeout_before and config.between_lines), "one hold of the lanes per case"
@@ -330,8 +338,8 @@ def line_length_for(config):
 
 def simulate(config, lanes, layout, gap, exact_blanking=None):
     if exact_blanking is not None:
-        return model.run(config, lanes, layout.words_per_line, exact_blanking, exact=True)
-    return model.run(config, lanes, layout.words_per_line, gap)
+        return model.run(config, lanes, layout.words_per_line, exact_blanking, exact=True, lost=layout.lost)
+    return model.run(config, lanes, layout.words_per_line, gap, lost=layout.lost)
 
 
 def check_common(name, result, layout, rate=model.LANE_RATE, merge_overflow=False):
@@ -420,6 +428,43 @@ def case_skew_ppm():
     result = simulate(config, lanes, layout, model.line_gap(4))
     gap = check_common("skew_ppm", result, layout)
     return config, lanes, layout, result, gap, None, 0, ""
+
+
+# ELASTIC BUFFER
+# The testbench stops every lane before the same word, and then gives one lane 8 edges with clk_core held, 4 with
+# it running, 9 with it held and 4 with it running, emptying the buffer after each burst.
+DEPTH_BURSTS = ((8, False), (4, True), (9, False), (4, True))
+
+
+def case_buffer_depth():
+    config = base_config(32)
+    config.delay = [2, 2, 2]
+    config.line_length = line_length_for(config)
+    losses = model.elastic_losses(DEPTH_BURSTS)
+    layout = plain_layout(9, config.line_length + 8, config.line_length)
+    layout.depth_line = 3
+    layout.depth_stop = 300
+    for c in range(model.CHANNELS):
+        first = (layout.depth_line + c) * layout.words_per_line + layout.depth_stop
+        layout.lost[c] = {first + offset for offset in losses}
+    scene = Scene(config, layout, 3201, baseline=[300, 290, 310], noise=[3, 3, 3])
+    rng = random.Random(3202)
+    random_particles(scene, rng, (3.0, 7.0), 16)
+    # one particle over the words that each lane loses
+    for line in range(3):
+        scene.blob(layout.depth_line + line, layout.depth_stop + 14, 0.8, 9, [500, 420, 460])
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, model.line_gap(4))
+    gap = check_common("buffer_depth", result, layout)
+    # each lane's loss shows in the scores of its own line
+    whole = model.run(config, lanes, layout.words_per_line, gap)
+    for c in range(model.CHANNELS):
+        alone = model.run(config, lanes, layout.words_per_line, gap, lost={c: layout.lost[c]})
+        changed = [p.line for p, q in zip(alone.pixels, whole.pixels) if p.score != q.score]
+        assert changed and changed[0] == layout.depth_line + c, (c, changed[:4])
+    assert not result.flags
+    return config, lanes, layout, result, gap, None, 0, f"lane c loses words {[layout.depth_stop + w for w in losses]} " \
+        f"of file line {layout.depth_line} + c"
 
 
 def case_delay_edges(name, delays, seed):
@@ -949,6 +994,7 @@ def case_merge_overflow():
 CASES = {
     "workload": case_workload,
     "skew_ppm": case_skew_ppm,
+    "buffer_depth": case_buffer_depth,
     "delay_edges": lambda: case_delay_edges("delay_edges", (0, 1, 511), 13),
     "delay_edges_510": lambda: case_delay_edges("delay_edges_510", (510, 510, 510), 15),
     "pitch_low": case_pitch_low,

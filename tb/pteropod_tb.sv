@@ -126,6 +126,8 @@ module pteropod_tb;
   logic [31:0] random_state;
   longint  core_cycle;
   realtime last_core_edge;
+  bit      core_hold;         // clk_core stops low before its next rising edge
+  bit      core_held;
 
   // CASE DATA
   string       case_name;
@@ -160,6 +162,8 @@ module pteropod_tb;
   logic [8:0]  case_delay [3];
   int          pause_line;      // 0: none, else the lanes wait before this aligned line for a line timeout
   int          stall_line;      // 0: none, else rec_ready is low from this line until after the timeout
+  int          depth_line;      // 0: none, else the first file line of the elastic-buffer bursts
+  int          depth_stop;
 
   // CHECK MODES
   bit          scores_defined;
@@ -169,6 +173,7 @@ module pteropod_tb;
   logic [12:0] flags_required;
   logic [12:0] flags_ignored;
   bit          content_checked;
+  bit          latency_free;         // clocks stopped by the test: no latency bound applies
 
   // LANE TIMING
   realtime     lane_period [3];
@@ -199,6 +204,11 @@ module pteropod_tb;
   int          lane_syncs_sent [3];
   bit          lane_bogus [3];
   realtime     lane_edge_time [3];
+  bit          lane_hold [3];        // the lane clock stops low before its next rising edge
+  bit          lane_held [3];
+  int          lane_pulses [3];      // edges still to give while held
+  int          lane_stop_line [3];
+  int          lane_stop_word [3];
 
   // LINE PLAYER
   bit          player_running;
@@ -322,7 +332,13 @@ module pteropod_tb;
     clk_core = 0;
     wait (clocks_on);
     forever begin
-      #(core_period / 2.0) clk_core = 1;
+      #(core_period / 2.0);
+      if (core_hold) begin
+        core_held = 1;
+        wait (!core_hold);
+        core_held = 0;
+      end
+      clk_core = 1;
       #(core_period / 2.0) clk_core = 0;
     end
   end
@@ -343,7 +359,15 @@ module pteropod_tb;
       wait (clocks_on);
       #(1.3 + 2.9 * c);
       forever begin
-        #(lane_period[c] / 2.0) lane_clk[c] = 1;
+        #(lane_period[c] / 2.0);
+        if (lane_hold[c]) begin
+          lane_held[c] = 1;
+          wait (!lane_hold[c] || lane_pulses[c] > 0);
+          lane_held[c] = 0;
+          if (lane_hold[c])
+            lane_pulses[c]--;
+        end
+        lane_clk[c] = 1;
         #(lane_period[c] / 2.0) lane_clk[c] = 0;
       end
     end
@@ -400,6 +424,8 @@ module pteropod_tb;
       end
       if (word[12])
         lane_syncs_sent[c]++;
+      if (lane_record[c] && lane_line[c] == lane_stop_line[c] && lane_pos[c] == lane_stop_word[c])
+        lane_hold[c] = 1;
       lane_pos[c]++;
       if (lane_pos[c] == samples) begin
         if (exact_blank >= 0 && lane_line[c] < lane_exact_last[c]) begin
@@ -636,6 +662,8 @@ module pteropod_tb;
     change_total = int'(meta[9]);
     pause_line = int'(meta[10]);
     stall_line = int'(meta[11]);
+    depth_line = int'(meta[12]);
+    depth_stop = int'(meta[13]);
     stride = exact_blank >= 0 ? samples + exact_blank : samples;
     if (line_total < 1 || line_total > MaxLines || samples < 1 || line_total * stride > MaxLaneWords ||
         reg_total < 1 || reg_total > MaxRegs || pixel_total > MaxPixels || 2 * record_total > MaxRecordWords) begin
@@ -707,6 +735,10 @@ module pteropod_tb;
     if (pause_line != 0 && (pause_line >= aligned_total || aligned_offset[reference_lane][pause_line] != 0 ||
                             change_total > 0 || exact_blank >= 0 || stall_line >= pause_line))
       report_error($sformatf("case %s: the pause before line %0d cannot be placed", name, pause_line));
+    if (depth_line != 0 && (depth_line + 3 > line_total || depth_stop < 1 || depth_stop + 24 > samples ||
+                            exact_blank >= 0))
+      report_error($sformatf("case %s: the bursts at line %0d word %0d cannot be placed", name, depth_line,
+                             depth_stop));
     for (int i = 0; i < change_total; i++) begin
       int line = int'(change_words[i][63:48]);
       if (line < 1 || line >= aligned_total || aligned_offset[reference_lane][line] != 0 ||
@@ -774,6 +806,7 @@ module pteropod_tb;
     flags_required = expected_flags;
     flags_ignored = '0;
     content_checked = 1;
+    latency_free = 0;
   endtask
 
   task automatic begin_segment();
@@ -823,7 +856,7 @@ module pteropod_tb;
     int need = int'(pixel_words[index][35:25]);
     realtime latest = -1;
     // A line that follows a long gap pass waits for the inbox, so it has no latency bound.
-    if (tight_gap)
+    if (tight_gap || latency_free)
       return -1;
     for (int c = 0; c < 3; c++)
       if (case_enable[c]) begin
@@ -913,7 +946,7 @@ module pteropod_tb;
     int index = find_pixel(line, column);
     realtime base;
     realtime span = 0;
-    if (record_words[2 * q + 1][15:0] == 16'hFFFF || tight_gap)
+    if (record_words[2 * q + 1][15:0] == 16'hFFFF || tight_gap || latency_free)
       return -1;
     if (index < 0 || index >= pixel_next)
       return -1;
@@ -1997,6 +2030,100 @@ module pteropod_tb;
     finish_case();
   endtask
 
+  // TEST: ELASTIC BUFFER DEPTH
+  // Every lane stops before the same word of a line, and the core empties the buffers. One lane then gets 8 edges
+  // with clk_core held, 4 with it running, 9 with it held and 4 with it running, and the buffer is emptied after
+  // each burst. Each edge writes the word that the pin register took on the edge before. The 8 words fit, and the
+  // ninth is lost with a slip. A read reaches the lane side two edges later, so the first two edges after a full
+  // buffer was emptied are lost as well. The case's pixels are those of the lanes without these words.
+  localparam int DrainCycles = 40;
+
+  task automatic hold_core();
+    core_hold = 1;
+    wait (core_held);
+  endtask
+
+  task automatic release_core();
+    core_hold = 0;
+    wait (!core_held);
+  endtask
+
+  task automatic pulse_lane(int c, int edges);
+    lane_pulses[c] = edges;
+    wait (lane_pulses[c] == 0 && lane_held[c]);
+  endtask
+
+  task automatic expect_slip(int lane, int line, string what, logic [2:0] slip);
+    logic [31:0] data;
+    repeat (DrainCycles) @(negedge clk_core);
+    apb_read(AddrError, data);
+    if (!run_done)
+      $display("BENCH DEPTH lane %0d line %0d: %s, ERROR %h", lane, line, what, data[12:0]);
+    if (data[12:0] !== {10'h0, slip})
+      report_error($sformatf("ERROR %h after %s on lane %0d, expected %h", data, what, lane, slip));
+    if (data[12:0] != '0) begin
+      apb_write(AddrError, {19'h0, data[12:0]});
+      apb_expect(AddrError, 32'h0, "ERROR cleared after the slip");
+    end
+  endtask
+
+  task automatic buffer_bursts(int lane, int line);
+    int other1 = (lane + 1) % 3;
+    int other2 = (lane + 2) % 3;
+    logic [2:0] slip = 3'(1 << lane);
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = line;
+      lane_stop_word[c] = depth_stop;
+    end
+    wait (lane_held[0] && lane_held[1] && lane_held[2]);
+    repeat (DrainCycles) @(negedge clk_core);
+
+    hold_core();
+    pulse_lane(lane, 8);
+    release_core();
+    expect_slip(lane, line, "8 words written with clk_core held", 3'b000);
+    fork
+      pulse_lane(lane, 4);
+      pulse_lane(other1, 12);
+      pulse_lane(other2, 12);
+    join
+    expect_slip(lane, line, "4 more edges with clk_core running", slip);
+
+    hold_core();
+    pulse_lane(lane, 9);
+    release_core();
+    expect_slip(lane, line, "9 words written with clk_core held", slip);
+    fork
+      pulse_lane(lane, 4);
+      pulse_lane(other1, 13);
+      pulse_lane(other2, 13);
+    join
+    expect_slip(lane, line, "4 more edges with clk_core running", slip);
+
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = -1;
+      lane_hold[c] = 0;
+    end
+    wait (!lane_held[0] && !lane_held[1] && !lane_held[2]);
+  endtask
+
+  task automatic test_buffer_depth();
+    load_case(case_list);
+    if (depth_line == 0) begin
+      report_error($sformatf("case %s has no elastic-buffer bursts", case_name));
+      return;
+    end
+    update_line_period();
+    configure(0);
+    begin_segment();
+    latency_free = 1;
+    arm_watchdog(line_total * line_period * 3.0 + 400000.0, "elastic buffer bursts");
+    start_lines(0, line_total, 1);
+    for (int c = 0; c < 3; c++)
+      buffer_bursts(c, depth_line + c);
+    finish_case();
+  endtask
+
   // TEST: LANE ERRORS AND SKEW
   task automatic test_lane_errors();
     logic [31:0] data;
@@ -2135,8 +2262,13 @@ module pteropod_tb;
     error_count = 0;
     core_cycle = 0;
     last_core_edge = 0;
+    core_hold = 0;
+    core_held = 0;
+    latency_free = 0;
     pause_line = 0;
     stall_line = 0;
+    depth_line = 0;
+    depth_stop = 0;
     reset_tail = 0;
     reset_seen = 0;
     last_output_time = 0;
@@ -2198,12 +2330,17 @@ module pteropod_tb;
       lane_bogus[c] = 0;
       lane_edge_time[c] = 0;
       lane_skew[c] = 2 * c;
+      lane_hold[c] = 0;
+      lane_held[c] = 0;
+      lane_pulses[c] = 0;
+      lane_stop_line[c] = -1;
+      lane_stop_word[c] = -1;
     end
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "cases";
     if (!(test_name inside {"workload", "reset_alone", "reset_together", "apb", "lane_errors", "backpressure",
-                            "cases"})) begin
+                            "buffer_depth", "cases"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2284,6 +2421,14 @@ module pteropod_tb;
     wait (test_started);
     if (test_name == "backpressure") begin
       test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin : buffer_depth_test
+    wait (test_started);
+    if (test_name == "buffer_depth") begin
+      test_buffer_depth();
       finish_run();
     end
   end

@@ -701,6 +701,15 @@ class LaneHoldCaseTest(unittest.TestCase):
         self.assertEqual(closing[23:29], [9] * 6)
         self.assertEqual(case_words("timeout_emission", "flags.hex"), [1 << model.ERR_LINE_TIMEOUT])
 
+    def test_buffer_depth_loses_five_words_a_lane(self):
+        _, _, layout, result, _, _, _, _ = make_cases.case_buffer_depth()
+        meta = case_words("buffer_depth", "meta.hex")
+        self.assertEqual(meta[10:14], [0, 0, 3, 300])
+        self.assertEqual(meta[1] - len(result.lines[0].samples[0]), 8)
+        for c in range(model.CHANNELS):
+            self.assertEqual(sorted(layout.lost[c]), [(3 + c) * meta[1] + 300 + w for w in (7, 8, 19, 20, 21)])
+        self.assertEqual(case_words("buffer_depth", "flags.hex"), [0])
+
 
 if __name__ == "__main__":
     unittest.main()
