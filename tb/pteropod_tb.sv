@@ -186,6 +186,12 @@ module pteropod_tb;
   int          lane_skew [3];
   bit          skew_random;
   bit          capacity_mode;
+  int          lane_ppm [3];
+  int          lane_edges [3];             // rising edges in this segment
+  realtime     lane_first_edge [3];
+  realtime     lane_last_edge [3];
+  realtime     lane_start [3][MaxLines];   // first word of each file line at the lane's pins
+  int          lane_delay [3][MaxLines];   // samples by which the trigger delayed each file line
 
   // LANE STATE
   int          lane_line [3];
@@ -226,6 +232,9 @@ module pteropod_tb;
   // PIXEL CHECK
   int          pixel_next;
   int          pixels_checked;
+  int          pixels_compared;       // in this segment
+  int          pixels_matched;
+  int          line_matched [MaxLines];
   int          pixels_total_run;
   realtime     pixel_time [MaxPixels];
   realtime     capacity_first [MaxLines];
@@ -379,6 +388,10 @@ module pteropod_tb;
       forever begin
         @(posedge lane_clk[c]);
         lane_edge_time[c] = $realtime;
+        if (lane_edges[c] == 0)
+          lane_first_edge[c] = $realtime;
+        lane_last_edge[c] = $realtime;
+        lane_edges[c]++;
         if (lane_pin_index[c] >= 0)
           write_time[c][lane_pin_index[c]] = $realtime + lane_period[c];
         if (lane_pin_first[c] >= 0 && line_start_time[lane_pin_first[c]] < 0)
@@ -409,6 +422,8 @@ module pteropod_tb;
       lane_pos[c] = 0;
       lane_record[c] = lane_pending_record[c];
       lane_pending[c] = 0;
+      if (lane_record[c])
+        lane_start[c][lane_line[c]] = $realtime;
     end
 
     if (lane_line[c] >= 0) begin
@@ -458,6 +473,7 @@ module pteropod_tb;
   endfunction
 
   task automatic set_lane_clocks(int ppm0, int ppm1, int ppm2);
+    lane_ppm = '{ppm0, ppm1, ppm2};
     lane_period[0] = period_from_ppm(ppm0);
     lane_period[1] = period_from_ppm(ppm1);
     lane_period[2] = period_from_ppm(ppm2);
@@ -509,6 +525,8 @@ module pteropod_tb;
         skew[c] = lane_skew[c];
     end
     for (int c = 0; c < 3; c++) begin
+      if (record)
+        lane_delay[c][line] = skew[c];
       lane_pending_line[c] = line;
       lane_pending_time[c] = $realtime + skew[c] * lane_period[c];
       lane_pending_record[c] = record;
@@ -819,7 +837,14 @@ module pteropod_tb;
       line_start_time[line] = -1;
       line_capacity[line] = 0;
       capacity_count[line] = 0;
+      line_matched[line] = 0;
     end
+    for (int line = 0; line < line_total; line++)
+      for (int c = 0; c < 3; c++)
+        lane_start[c][line] = -1;
+    lane_edges = '{0, 0, 0};
+    pixels_compared = 0;
+    pixels_matched = 0;
     for (int q = 0; q < record_total; q++) begin
       record_matched[q] = 0;
       record_accept_time[q] = -1;
@@ -889,6 +914,11 @@ module pteropod_tb;
     end
     word = pixel_words[pixel_next];
     line = int'(word[51:36]);
+    pixels_compared++;
+    if (pix_column == word[24:16] && scores_defined && pix_score == word[15:0]) begin
+      pixels_matched++;
+      line_matched[line]++;
+    end
     if (pix_column != word[24:16])
       report_error($sformatf("pixel %0d (line %0d): column %0d, expected %0d", pixel_next, line, pix_column,
                              word[24:16]));
@@ -1393,6 +1423,8 @@ module pteropod_tb;
     end
   end
 
+  logic [31:0] case_error_value;     // ERROR as the end of the last case read it
+
   task automatic end_case();
     logic [31:0] data;
     realtime horizon;
@@ -1425,6 +1457,7 @@ module pteropod_tb;
       records_lost = record_total - records_matched;
 
     apb_read(AddrError, data);
+    case_error_value = data;
     if ((data[12:0] & ~flags_ignored) !== (expected_flags & ~flags_ignored) || (data[12:0] & flags_required) !== flags_required)
       report_error($sformatf("ERROR reads %h, expected %h (ignored bits %h)", data, expected_flags, flags_ignored));
     if (data[31:13] !== '0)
@@ -2185,6 +2218,86 @@ module pteropod_tb;
     run_case(case_list);
     if ((expected_flags & FlagSlip) != 0)
       report_error("the skew case expects a slip");
+    report_skew_run();
+  endtask
+
+  // Lane offsets as the lines reached the pins, pixels against the model, and the slip flags at the end.
+  task automatic report_skew_run();
+    logic [31:0] data;
+    int low [3];
+    int high [3];
+    int largest [3];
+    int spread = 0;
+    int measured = 0;
+    int aligned = 0;
+    int line_pixels [MaxLines];
+    real ppm [3];
+    for (int c = 0; c < 3; c++) begin
+      low[c] = 1 << 20;
+      high[c] = -(1 << 20);
+      largest[c] = 0;
+    end
+    // A line reaches each lane at the first lane edge after its trigger, so a measured offset is within one sample
+    // of the one applied.
+    for (int line = 0; line < line_total; line++) begin
+      if (lane_start[0][line] < 0 || lane_start[1][line] < 0 || lane_start[2][line] < 0)
+        continue;
+      measured++;
+      for (int c = 0; c < 3; c++) begin
+        int applied = lane_delay[c][line] - lane_delay[0][line];
+        real offset = (lane_start[c][line] - lane_start[0][line]) / lane_period[0];
+        if (applied < low[c]) low[c] = applied;
+        if (applied > high[c]) high[c] = applied;
+        if (lane_delay[c][line] > largest[c]) largest[c] = lane_delay[c][line];
+        if (offset < applied - 1.0 || offset > applied + 1.0)
+          report_error($sformatf("line %0d reached lane %0d %0.2f samples after lane 0, %0d applied", line, c, offset,
+                                 applied));
+        for (int d = 0; d < 3; d++)
+          if (lane_delay[c][line] - lane_delay[d][line] > spread)
+            spread = lane_delay[c][line] - lane_delay[d][line];
+      end
+    end
+    // Lane clocks from their edges in the case, against 10 ns
+    for (int c = 0; c < 3; c++) begin
+      ppm[c] = lane_edges[c] < 2 ? 0.0 :
+               (10.0 * (lane_edges[c] - 1) / (lane_last_edge[c] - lane_first_edge[c]) - 1.0) * 1.0e6;
+      $display("BENCH SKEW lane %0d: %0.1f ppm over %0d edges, starts %0d to %0d samples from lane 0, largest delay %0d samples",
+               c, ppm[c], lane_edges[c], low[c], high[c], largest[c]);
+    end
+    $display("BENCH SKEW %0d lines, largest spread between lanes %0d samples, range %0d", measured, spread, skew_range);
+    if (measured != line_total)
+      report_error($sformatf("line starts seen on every lane for %0d of %0d lines", measured, line_total));
+    if (spread != skew_range || low[1] != -skew_range || high[1] != skew_range)
+      report_error($sformatf("the skew swept %0d to %0d samples on lane 1 and spread %0d, expected -%0d to %0d",
+                             low[1], high[1], spread, skew_range, skew_range));
+    for (int c = 0; c < 3; c++)
+      if (ppm[c] < lane_ppm[c] - 1.0 || ppm[c] > lane_ppm[c] + 1.0)
+        report_error($sformatf("lane %0d ran at %0.1f ppm, set to %0d", c, ppm[c], lane_ppm[c]));
+    if (lane_ppm[0] != 200 || lane_ppm[1] != -200)
+      report_error($sformatf("lanes 0 and 1 set to %0d and %0d ppm, expected +200 and -200", lane_ppm[0],
+                             lane_ppm[1]));
+
+    foreach (line_pixels[i])
+      line_pixels[i] = 0;
+    for (int k = 0; k < pixel_total; k++)
+      line_pixels[int'(pixel_words[k][51:36])]++;
+    for (int line = 0; line < aligned_total; line++)
+      if (line_pixels[line] > 0 && line_matched[line] == line_pixels[line])
+        aligned++;
+    $display("BENCH SKEW pixels: %0d of %0d compared with the model, %0d matched in column and score", pixels_compared,
+             pixel_total, pixels_matched);
+    $display("BENCH SKEW alignment: %0d of %0d aligned lines matched in every pixel", aligned, aligned_total);
+    if (pixels_compared != pixel_total || pixels_matched != pixel_total)
+      report_error($sformatf("%0d of %0d pixels compared, %0d matched", pixels_compared, pixel_total, pixels_matched));
+    if (aligned != aligned_total)
+      report_error($sformatf("%0d of %0d aligned lines matched in every pixel", aligned, aligned_total));
+    apb_read(AddrLineCount, data);
+    $display("BENCH SKEW LINE_COUNT %0d, ERROR at the end of the case %h, slip %b", data, case_error_value[12:0],
+             case_error_value[2:0]);
+    if (data !== 32'(aligned_total))
+      report_error($sformatf("LINE_COUNT %0d after the skew case, expected %0d", data, aligned_total));
+    if (case_error_value[2:0] !== 3'b000)
+      report_error($sformatf("slip %b at the end of the skew case", case_error_value[2:0]));
   endtask
 
   // TEST: LABEL OVERFLOW
@@ -2294,6 +2407,9 @@ module pteropod_tb;
     records_matched = 0;
     records_received = 0;
     pixels_checked = 0;
+    pixels_compared = 0;
+    pixels_matched = 0;
+    case_error_value = '0;
     pixels_total_run = 0;
     records_total_run = 0;
     record_presented = 0;
@@ -2335,6 +2451,7 @@ module pteropod_tb;
       lane_pulses[c] = 0;
       lane_stop_line[c] = -1;
       lane_stop_word[c] = -1;
+      lane_edges[c] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
