@@ -126,6 +126,8 @@ module pteropod_tb;
   logic [31:0] random_state;
   longint  core_cycle;
   realtime last_core_edge;
+  bit      core_hold;         // clk_core stops low before its next rising edge
+  bit      core_held;
 
   // CASE DATA
   string       case_name;
@@ -158,6 +160,10 @@ module pteropod_tb;
   int          case_line_timeout;
   logic [15:0] case_pitch [3];
   logic [8:0]  case_delay [3];
+  int          pause_line;      // 0: none, else the lanes wait before this aligned line for a line timeout
+  int          stall_line;      // 0: none, else rec_ready is low from this line until after the timeout
+  int          depth_line;      // 0: none, else the first file line of the elastic-buffer bursts
+  int          depth_stop;
 
   // CHECK MODES
   bit          scores_defined;
@@ -167,6 +173,7 @@ module pteropod_tb;
   logic [12:0] flags_required;
   logic [12:0] flags_ignored;
   bit          content_checked;
+  bit          latency_free;         // clocks stopped by the test: no latency bound applies
 
   // LANE TIMING
   realtime     lane_period [3];
@@ -179,6 +186,12 @@ module pteropod_tb;
   int          lane_skew [3];
   bit          skew_random;
   bit          capacity_mode;
+  int          lane_ppm [3];
+  int          lane_edges [3];             // rising edges in this segment
+  realtime     lane_first_edge [3];
+  realtime     lane_last_edge [3];
+  realtime     lane_start [3][MaxLines];   // first word of each file line at the lane's pins
+  int          lane_delay [3][MaxLines];   // samples by which the trigger delayed each file line
 
   // LANE STATE
   int          lane_line [3];
@@ -197,6 +210,11 @@ module pteropod_tb;
   int          lane_syncs_sent [3];
   bit          lane_bogus [3];
   realtime     lane_edge_time [3];
+  bit          lane_hold [3];        // the lane clock stops low before its next rising edge
+  bit          lane_held [3];
+  int          lane_pulses [3];      // edges still to give while held
+  int          lane_stop_line [3];
+  int          lane_stop_word [3];
 
   // LINE PLAYER
   bit          player_running;
@@ -214,6 +232,9 @@ module pteropod_tb;
   // PIXEL CHECK
   int          pixel_next;
   int          pixels_checked;
+  int          pixels_compared;       // in this segment
+  int          pixels_matched;
+  int          line_matched [MaxLines];
   int          pixels_total_run;
   realtime     pixel_time [MaxPixels];
   realtime     capacity_first [MaxLines];
@@ -320,7 +341,13 @@ module pteropod_tb;
     clk_core = 0;
     wait (clocks_on);
     forever begin
-      #(core_period / 2.0) clk_core = 1;
+      #(core_period / 2.0);
+      if (core_hold) begin
+        core_held = 1;
+        wait (!core_hold);
+        core_held = 0;
+      end
+      clk_core = 1;
       #(core_period / 2.0) clk_core = 0;
     end
   end
@@ -341,7 +368,15 @@ module pteropod_tb;
       wait (clocks_on);
       #(1.3 + 2.9 * c);
       forever begin
-        #(lane_period[c] / 2.0) lane_clk[c] = 1;
+        #(lane_period[c] / 2.0);
+        if (lane_hold[c]) begin
+          lane_held[c] = 1;
+          wait (!lane_hold[c] || lane_pulses[c] > 0);
+          lane_held[c] = 0;
+          if (lane_hold[c])
+            lane_pulses[c]--;
+        end
+        lane_clk[c] = 1;
         #(lane_period[c] / 2.0) lane_clk[c] = 0;
       end
     end
@@ -353,6 +388,10 @@ module pteropod_tb;
       forever begin
         @(posedge lane_clk[c]);
         lane_edge_time[c] = $realtime;
+        if (lane_edges[c] == 0)
+          lane_first_edge[c] = $realtime;
+        lane_last_edge[c] = $realtime;
+        lane_edges[c]++;
         if (lane_pin_index[c] >= 0)
           write_time[c][lane_pin_index[c]] = $realtime + lane_period[c];
         if (lane_pin_first[c] >= 0 && line_start_time[lane_pin_first[c]] < 0)
@@ -383,6 +422,8 @@ module pteropod_tb;
       lane_pos[c] = 0;
       lane_record[c] = lane_pending_record[c];
       lane_pending[c] = 0;
+      if (lane_record[c])
+        lane_start[c][lane_line[c]] = $realtime;
     end
 
     if (lane_line[c] >= 0) begin
@@ -398,6 +439,8 @@ module pteropod_tb;
       end
       if (word[12])
         lane_syncs_sent[c]++;
+      if (lane_record[c] && lane_line[c] == lane_stop_line[c] && lane_pos[c] == lane_stop_word[c])
+        lane_hold[c] = 1;
       lane_pos[c]++;
       if (lane_pos[c] == samples) begin
         if (exact_blank >= 0 && lane_line[c] < lane_exact_last[c]) begin
@@ -430,6 +473,7 @@ module pteropod_tb;
   endfunction
 
   task automatic set_lane_clocks(int ppm0, int ppm1, int ppm2);
+    lane_ppm = '{ppm0, ppm1, ppm2};
     lane_period[0] = period_from_ppm(ppm0);
     lane_period[1] = period_from_ppm(ppm1);
     lane_period[2] = period_from_ppm(ppm2);
@@ -481,6 +525,8 @@ module pteropod_tb;
         skew[c] = lane_skew[c];
     end
     for (int c = 0; c < 3; c++) begin
+      if (record)
+        lane_delay[c][line] = skew[c];
       lane_pending_line[c] = line;
       lane_pending_time[c] = $realtime + skew[c] * lane_period[c];
       lane_pending_record[c] = record;
@@ -632,6 +678,10 @@ module pteropod_tb;
     gap_need = int'(meta[7]);
     exact_blank = int'(meta[8]) - 1;
     change_total = int'(meta[9]);
+    pause_line = int'(meta[10]);
+    stall_line = int'(meta[11]);
+    depth_line = int'(meta[12]);
+    depth_stop = int'(meta[13]);
     stride = exact_blank >= 0 ? samples + exact_blank : samples;
     if (line_total < 1 || line_total > MaxLines || samples < 1 || line_total * stride > MaxLaneWords ||
         reg_total < 1 || reg_total > MaxRegs || pixel_total > MaxPixels || 2 * record_total > MaxRecordWords) begin
@@ -700,6 +750,13 @@ module pteropod_tb;
           end
     if (reg_words[reg_total - 1][43:32] != AddrCtrl)
       report_error($sformatf("case %s does not write CTRL last", name));
+    if (pause_line != 0 && (pause_line >= aligned_total || aligned_offset[reference_lane][pause_line] != 0 ||
+                            change_total > 0 || exact_blank >= 0 || stall_line >= pause_line))
+      report_error($sformatf("case %s: the pause before line %0d cannot be placed", name, pause_line));
+    if (depth_line != 0 && (depth_line + 3 > line_total || depth_stop < 1 || depth_stop + 24 > samples ||
+                            exact_blank >= 0))
+      report_error($sformatf("case %s: the bursts at line %0d word %0d cannot be placed", name, depth_line,
+                             depth_stop));
     for (int i = 0; i < change_total; i++) begin
       int line = int'(change_words[i][63:48]);
       if (line < 1 || line >= aligned_total || aligned_offset[reference_lane][line] != 0 ||
@@ -748,6 +805,8 @@ module pteropod_tb;
           case_pitch[c] = value[15:0];
       end
     end
+    if (pause_line != 0 && case_line_timeout == 0)
+      report_error($sformatf("case %s pauses for a line timeout, but sets none", name));
 
     set_check_modes();
     if (!run_done)
@@ -765,6 +824,7 @@ module pteropod_tb;
     flags_required = expected_flags;
     flags_ignored = '0;
     content_checked = 1;
+    latency_free = 0;
   endtask
 
   task automatic begin_segment();
@@ -777,7 +837,14 @@ module pteropod_tb;
       line_start_time[line] = -1;
       line_capacity[line] = 0;
       capacity_count[line] = 0;
+      line_matched[line] = 0;
     end
+    for (int line = 0; line < line_total; line++)
+      for (int c = 0; c < 3; c++)
+        lane_start[c][line] = -1;
+    lane_edges = '{0, 0, 0};
+    pixels_compared = 0;
+    pixels_matched = 0;
     for (int q = 0; q < record_total; q++) begin
       record_matched[q] = 0;
       record_accept_time[q] = -1;
@@ -814,7 +881,7 @@ module pteropod_tb;
     int need = int'(pixel_words[index][35:25]);
     realtime latest = -1;
     // A line that follows a long gap pass waits for the inbox, so it has no latency bound.
-    if (tight_gap)
+    if (tight_gap || latency_free)
       return -1;
     for (int c = 0; c < 3; c++)
       if (case_enable[c]) begin
@@ -847,6 +914,11 @@ module pteropod_tb;
     end
     word = pixel_words[pixel_next];
     line = int'(word[51:36]);
+    pixels_compared++;
+    if (pix_column == word[24:16] && scores_defined && pix_score == word[15:0]) begin
+      pixels_matched++;
+      line_matched[line]++;
+    end
     if (pix_column != word[24:16])
       report_error($sformatf("pixel %0d (line %0d): column %0d, expected %0d", pixel_next, line, pix_column,
                              word[24:16]));
@@ -904,7 +976,7 @@ module pteropod_tb;
     int index = find_pixel(line, column);
     realtime base;
     realtime span = 0;
-    if (record_words[2 * q + 1][15:0] == 16'hFFFF || tight_gap)
+    if (record_words[2 * q + 1][15:0] == 16'hFFFF || tight_gap || latency_free)
       return -1;
     if (index < 0 || index >= pixel_next)
       return -1;
@@ -1351,6 +1423,8 @@ module pteropod_tb;
     end
   end
 
+  logic [31:0] case_error_value;     // ERROR as the end of the last case read it
+
   task automatic end_case();
     logic [31:0] data;
     realtime horizon;
@@ -1383,6 +1457,7 @@ module pteropod_tb;
       records_lost = record_total - records_matched;
 
     apb_read(AddrError, data);
+    case_error_value = data;
     if ((data[12:0] & ~flags_ignored) !== (expected_flags & ~flags_ignored) || (data[12:0] & flags_required) !== flags_required)
       report_error($sformatf("ERROR reads %h, expected %h (ignored bits %h)", data, expected_flags, flags_ignored));
     if (data[31:13] !== '0)
@@ -1480,6 +1555,48 @@ module pteropod_tb;
     end
   endtask
 
+  // The lanes wait before the case's pause line until the line timeout has closed the open particles. Rec_ready
+  // stays low from the stall line until some time after the timeout, so the timeout meets records on their way
+  // out and closures still queued in the labeler.
+  localparam int StallAfterTimeout = 200;
+
+  task automatic pause_for_timeout();
+    logic [31:0] data;
+    int saved_ready = ready_mode;
+    int polls = 0;
+    int poll_limit = $rtoi((line_period + 16.0 * case_line_timeout * core_period) / 1000.0) + 20;
+    hold_line = aligned_file[reference_lane][pause_line];
+    if (stall_line > 0) begin
+      wait_line_started(stall_line);
+      ready_mode = 2;
+    end
+    while (!player_holding && player_running)
+      @(negedge clk_core);
+    if (!player_holding) begin
+      report_error($sformatf("lines ran out before the pause ahead of line %0d", pause_line));
+      return;
+    end
+
+    do begin
+      #(1000.0);
+      apb_read(AddrError, data);
+      polls++;
+    end while (!data[7] && polls < poll_limit && !run_done);
+    if (!data[7])
+      report_error($sformatf("no line timeout within %0d us of the pause before line %0d", polls, pause_line));
+    apb_read(AddrStatus, data);
+    if (stall_line > 0 && data[7] !== 1'b1)
+      report_error($sformatf("STATUS %h shows no records pending while rec_ready is low", data));
+    repeat (StallAfterTimeout) @(negedge clk_core);
+    ready_mode = saved_ready;
+    if (!run_done)
+      $display("BENCH PAUSE before line %0d: line timeout seen after %0d us, rec_ready low from line %0d with %0d records out",
+               pause_line, polls, stall_line, records_received);
+    hold_release = 1;
+    while (player_holding)
+      @(negedge clk_core);
+  endtask
+
   // GENERIC CASE
   task automatic run_case(string name);
     load_case(name);
@@ -1492,7 +1609,10 @@ module pteropod_tb;
     begin_segment();
     arm_watchdog(line_total * line_period * 2.0 + 200000.0, {"traffic of ", name});
     start_lines(0, line_total, 1);
-    write_between_lines();
+    if (pause_line > 0)
+      pause_for_timeout();
+    else
+      write_between_lines();
     finish_case();
   endtask
 
@@ -1943,6 +2063,100 @@ module pteropod_tb;
     finish_case();
   endtask
 
+  // TEST: ELASTIC BUFFER DEPTH
+  // Every lane stops before the same word of a line, and the core empties the buffers. One lane then gets 8 edges
+  // with clk_core held, 4 with it running, 9 with it held and 4 with it running, and the buffer is emptied after
+  // each burst. Each edge writes the word that the pin register took on the edge before. The 8 words fit, and the
+  // ninth is lost with a slip. A read reaches the lane side two edges later, so the first two edges after a full
+  // buffer was emptied are lost as well. The case's pixels are those of the lanes without these words.
+  localparam int DrainCycles = 40;
+
+  task automatic hold_core();
+    core_hold = 1;
+    wait (core_held);
+  endtask
+
+  task automatic release_core();
+    core_hold = 0;
+    wait (!core_held);
+  endtask
+
+  task automatic pulse_lane(int c, int edges);
+    lane_pulses[c] = edges;
+    wait (lane_pulses[c] == 0 && lane_held[c]);
+  endtask
+
+  task automatic expect_slip(int lane, int line, string what, logic [2:0] slip);
+    logic [31:0] data;
+    repeat (DrainCycles) @(negedge clk_core);
+    apb_read(AddrError, data);
+    if (!run_done)
+      $display("BENCH DEPTH lane %0d line %0d: %s, ERROR %h", lane, line, what, data[12:0]);
+    if (data[12:0] !== {10'h0, slip})
+      report_error($sformatf("ERROR %h after %s on lane %0d, expected %h", data, what, lane, slip));
+    if (data[12:0] != '0) begin
+      apb_write(AddrError, {19'h0, data[12:0]});
+      apb_expect(AddrError, 32'h0, "ERROR cleared after the slip");
+    end
+  endtask
+
+  task automatic buffer_bursts(int lane, int line);
+    int other1 = (lane + 1) % 3;
+    int other2 = (lane + 2) % 3;
+    logic [2:0] slip = 3'(1 << lane);
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = line;
+      lane_stop_word[c] = depth_stop;
+    end
+    wait (lane_held[0] && lane_held[1] && lane_held[2]);
+    repeat (DrainCycles) @(negedge clk_core);
+
+    hold_core();
+    pulse_lane(lane, 8);
+    release_core();
+    expect_slip(lane, line, "8 words written with clk_core held", 3'b000);
+    fork
+      pulse_lane(lane, 4);
+      pulse_lane(other1, 12);
+      pulse_lane(other2, 12);
+    join
+    expect_slip(lane, line, "4 more edges with clk_core running", slip);
+
+    hold_core();
+    pulse_lane(lane, 9);
+    release_core();
+    expect_slip(lane, line, "9 words written with clk_core held", slip);
+    fork
+      pulse_lane(lane, 4);
+      pulse_lane(other1, 13);
+      pulse_lane(other2, 13);
+    join
+    expect_slip(lane, line, "4 more edges with clk_core running", slip);
+
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = -1;
+      lane_hold[c] = 0;
+    end
+    wait (!lane_held[0] && !lane_held[1] && !lane_held[2]);
+  endtask
+
+  task automatic test_buffer_depth();
+    load_case(case_list);
+    if (depth_line == 0) begin
+      report_error($sformatf("case %s has no elastic-buffer bursts", case_name));
+      return;
+    end
+    update_line_period();
+    configure(0);
+    begin_segment();
+    latency_free = 1;
+    arm_watchdog(line_total * line_period * 3.0 + 400000.0, "elastic buffer bursts");
+    start_lines(0, line_total, 1);
+    for (int c = 0; c < 3; c++)
+      buffer_bursts(c, depth_line + c);
+    finish_case();
+  endtask
+
   // TEST: LANE ERRORS AND SKEW
   task automatic test_lane_errors();
     logic [31:0] data;
@@ -2004,6 +2218,86 @@ module pteropod_tb;
     run_case(case_list);
     if ((expected_flags & FlagSlip) != 0)
       report_error("the skew case expects a slip");
+    report_skew_run();
+  endtask
+
+  // Lane offsets as the lines reached the pins, pixels against the model, and the slip flags at the end.
+  task automatic report_skew_run();
+    logic [31:0] data;
+    int low [3];
+    int high [3];
+    int largest [3];
+    int spread = 0;
+    int measured = 0;
+    int aligned = 0;
+    int line_pixels [MaxLines];
+    real ppm [3];
+    for (int c = 0; c < 3; c++) begin
+      low[c] = 1 << 20;
+      high[c] = -(1 << 20);
+      largest[c] = 0;
+    end
+    // A line reaches each lane at the first lane edge after its trigger, so a measured offset is within one sample
+    // of the one applied.
+    for (int line = 0; line < line_total; line++) begin
+      if (lane_start[0][line] < 0 || lane_start[1][line] < 0 || lane_start[2][line] < 0)
+        continue;
+      measured++;
+      for (int c = 0; c < 3; c++) begin
+        int applied = lane_delay[c][line] - lane_delay[0][line];
+        real offset = (lane_start[c][line] - lane_start[0][line]) / lane_period[0];
+        if (applied < low[c]) low[c] = applied;
+        if (applied > high[c]) high[c] = applied;
+        if (lane_delay[c][line] > largest[c]) largest[c] = lane_delay[c][line];
+        if (offset < applied - 1.0 || offset > applied + 1.0)
+          report_error($sformatf("line %0d reached lane %0d %0.2f samples after lane 0, %0d applied", line, c, offset,
+                                 applied));
+        for (int d = 0; d < 3; d++)
+          if (lane_delay[c][line] - lane_delay[d][line] > spread)
+            spread = lane_delay[c][line] - lane_delay[d][line];
+      end
+    end
+    // Lane clocks from their edges in the case, against 10 ns
+    for (int c = 0; c < 3; c++) begin
+      ppm[c] = lane_edges[c] < 2 ? 0.0 :
+               (10.0 * (lane_edges[c] - 1) / (lane_last_edge[c] - lane_first_edge[c]) - 1.0) * 1.0e6;
+      $display("BENCH SKEW lane %0d: %0.1f ppm over %0d edges, starts %0d to %0d samples from lane 0, largest delay %0d samples",
+               c, ppm[c], lane_edges[c], low[c], high[c], largest[c]);
+    end
+    $display("BENCH SKEW %0d lines, largest spread between lanes %0d samples, range %0d", measured, spread, skew_range);
+    if (measured != line_total)
+      report_error($sformatf("line starts seen on every lane for %0d of %0d lines", measured, line_total));
+    if (spread != skew_range || low[1] != -skew_range || high[1] != skew_range)
+      report_error($sformatf("the skew swept %0d to %0d samples on lane 1 and spread %0d, expected -%0d to %0d",
+                             low[1], high[1], spread, skew_range, skew_range));
+    for (int c = 0; c < 3; c++)
+      if (ppm[c] < lane_ppm[c] - 1.0 || ppm[c] > lane_ppm[c] + 1.0)
+        report_error($sformatf("lane %0d ran at %0.1f ppm, set to %0d", c, ppm[c], lane_ppm[c]));
+    if (lane_ppm[0] != 200 || lane_ppm[1] != -200)
+      report_error($sformatf("lanes 0 and 1 set to %0d and %0d ppm, expected +200 and -200", lane_ppm[0],
+                             lane_ppm[1]));
+
+    foreach (line_pixels[i])
+      line_pixels[i] = 0;
+    for (int k = 0; k < pixel_total; k++)
+      line_pixels[int'(pixel_words[k][51:36])]++;
+    for (int line = 0; line < aligned_total; line++)
+      if (line_pixels[line] > 0 && line_matched[line] == line_pixels[line])
+        aligned++;
+    $display("BENCH SKEW pixels: %0d of %0d compared with the model, %0d matched in column and score", pixels_compared,
+             pixel_total, pixels_matched);
+    $display("BENCH SKEW alignment: %0d of %0d aligned lines matched in every pixel", aligned, aligned_total);
+    if (pixels_compared != pixel_total || pixels_matched != pixel_total)
+      report_error($sformatf("%0d of %0d pixels compared, %0d matched", pixels_compared, pixel_total, pixels_matched));
+    if (aligned != aligned_total)
+      report_error($sformatf("%0d of %0d aligned lines matched in every pixel", aligned, aligned_total));
+    apb_read(AddrLineCount, data);
+    $display("BENCH SKEW LINE_COUNT %0d, ERROR at the end of the case %h, slip %b", data, case_error_value[12:0],
+             case_error_value[2:0]);
+    if (data !== 32'(aligned_total))
+      report_error($sformatf("LINE_COUNT %0d after the skew case, expected %0d", data, aligned_total));
+    if (case_error_value[2:0] !== 3'b000)
+      report_error($sformatf("slip %b at the end of the skew case", case_error_value[2:0]));
   endtask
 
   // TEST: LABEL OVERFLOW
@@ -2081,6 +2375,13 @@ module pteropod_tb;
     error_count = 0;
     core_cycle = 0;
     last_core_edge = 0;
+    core_hold = 0;
+    core_held = 0;
+    latency_free = 0;
+    pause_line = 0;
+    stall_line = 0;
+    depth_line = 0;
+    depth_stop = 0;
     reset_tail = 0;
     reset_seen = 0;
     last_output_time = 0;
@@ -2106,6 +2407,9 @@ module pteropod_tb;
     records_matched = 0;
     records_received = 0;
     pixels_checked = 0;
+    pixels_compared = 0;
+    pixels_matched = 0;
+    case_error_value = '0;
     pixels_total_run = 0;
     records_total_run = 0;
     record_presented = 0;
@@ -2142,12 +2446,18 @@ module pteropod_tb;
       lane_bogus[c] = 0;
       lane_edge_time[c] = 0;
       lane_skew[c] = 2 * c;
+      lane_hold[c] = 0;
+      lane_held[c] = 0;
+      lane_pulses[c] = 0;
+      lane_stop_line[c] = -1;
+      lane_stop_word[c] = -1;
+      lane_edges[c] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "cases";
     if (!(test_name inside {"workload", "reset_alone", "reset_together", "apb", "lane_errors", "backpressure",
-                            "cases"})) begin
+                            "buffer_depth", "cases"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2228,6 +2538,14 @@ module pteropod_tb;
     wait (test_started);
     if (test_name == "backpressure") begin
       test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin : buffer_depth_test
+    wait (test_started);
+    if (test_name == "buffer_depth") begin
+      test_buffer_depth();
       finish_run();
     end
   end
