@@ -47,7 +47,9 @@ clocks) after the lane edge that captures it at the pin. This bound is used by t
 
 Each lane's elastic buffer holds exactly 8 samples. A sample that arrives while 8 samples of its lane are unread is lost
 and sets ``slip``. The read pointer reaches the lane side through two lane clock flops, so a write on either of the first
-two lane edges after a read still finds the entry taken.
+two lane edges after a read still finds the entry taken. The lane passes each slip to clk_core as a toggle, so the flag
+is exact while clk_core runs faster than the lane clock, as at the nominal clocks. With clk_core stopped or slower,
+an even number of lost samples can leave ``slip`` clear.
 
 Fused pixels
 ------------

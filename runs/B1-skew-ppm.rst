@@ -6,7 +6,7 @@ The ``lane_errors`` run ends with the clean case ``skew_ppm`` after ``rst_n``. L
 taken to -8 and to +8 samples against lane 0 in turn. Before commit b5a7e18 the run printed only the case lines. It
 now prints the figures below and fails if any of them is off.
 
-The run was the sign-off's bench check on commit b5a7e18, from the worktree's root::
+The run was the sign-off's bench check on commit b5a7e18::
 
     signoff run signoff/pteropod.toml --only bench,coverage --out /var/cache/pteropod/tbw/bench
 
