@@ -160,12 +160,12 @@ port that switches.
 Resets and modes
 ----------------
 
-==========  ==========  ==================================================================================
-reset       min. low    notes
-==========  ==========  ==================================================================================
-``rst_n``   100 ns      asserted asynchronously, released through each domain's reset synchronizer
-``presetn`` 60 ns       APB bridge only
-==========  ==========  ==================================================================================
+===========  ==========  ==================================================================================
+reset        min. low    notes
+===========  ==========  ==================================================================================
+``rst_n``    100 ns      asserted asynchronously, released through each domain's reset synchronizer
+``presetn``  60 ns       APB bridge only
+===========  ==========  ==================================================================================
 
 Both may be released in any order. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. In shift mode
 both are high. ``scan_out`` is low in functional mode, because each chain's last flop reaches its port through an
