@@ -22,7 +22,7 @@ WNS, flow extraction (slow)            +0.875 ns                  +0.875 ns
 worst hold, flow extraction (fast)     +0.071 ns                  +0.071 ns
 global route, repaired (func_slow)     setup +0.715 ns            setup +0.715 ns
 router DRC markers, antennas           0, 0                       0, 0
-instances, 139,817 fillers in both    204,120                    204,119
+instances, 139,817 fillers in both     204,120                    204,119
 unannotated drivers, hand-off          85 (H1)                    0 (H2)
 =====================================  =========================  =========================
 
