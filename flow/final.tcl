@@ -36,10 +36,8 @@ write_def $stem.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stem.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set spef [file rootname $::env(FLOW_OUTPUT)]_extracted.spef
-write_spef $spef
-read_spef $spef
+source flow/extracted.tcl
+read_extracted [file rootname $::env(FLOW_OUTPUT)]_extracted
 report_scenes final
 set timing $reports/final_timing.txt
 set file [open $timing w]

@@ -8,8 +8,13 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 PLACED_PICTURE = doc/figures/placed.png
 OPENROAD = openroad
 
+# The extraction rules are nominal. Sign-off times the slow corner with every capacitance 12% above them and the
+# fast corner 12% below, so the flow's timing on extracted wires and the hand-off views take the same factors.
+RC_FACTOR_slow = 1.12
+RC_FACTOR_fast = 0.88
+
 PNR_ENV = FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
-    FLOW_DEF=$(PLACED_DEF) FLOW_VERILOG=$(PLACED_NETLIST)
+    FLOW_DEF=$(PLACED_DEF) FLOW_VERILOG=$(PLACED_NETLIST) FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
 
 # Stage NAME, its inputs beyond the scripts, the stage whose database it reads, and settings of its own. Each
 # stage reruns only when the hash of its scripts, inputs and command changes.
@@ -92,7 +97,7 @@ ROUTED_PICTURE = doc/figures/routed.png
 
 $(eval $(call pnr_stage,clock_tree,$(BACKEND_INPUTS),repair))
 $(eval $(call pnr_stage,route,$(BACKEND_INPUTS),clock_tree,FLOW_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)))
-$(eval $(call pnr_stage,final,$(BACKEND_INPUTS),route))
+$(eval $(call pnr_stage,final,$(BACKEND_INPUTS) flow/extracted.tcl scripts/scale_spef.py,route,FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/final.odb
 	@test -s $@ || { echo "$@ is missing: remove $< to finish again"; exit 1; }
@@ -132,11 +137,11 @@ gds: $(FINAL_GDS)
 CLOCK_TABLE = $(PNR_DIR)/reports/clock_latency.tsv
 GRAY_TABLE = $(PNR_DIR)/reports/gray_buses.tsv
 
-$(CLOCK_TABLE): $(PNR_DIR)/final.odb scripts/clock_latency.tcl flow/corners.tcl $(PNR_SDC)
+$(CLOCK_TABLE): $(PNR_DIR)/final.odb scripts/clock_latency.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
 	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/clock_latency.tcl \
 	    > $(PNR_DIR)/logs/clock_latency.log 2>&1 || { tail -20 $(PNR_DIR)/logs/clock_latency.log; rm -f $@; exit 1; }
 
-$(GRAY_TABLE): $(PNR_DIR)/final.odb scripts/gray_buses.tcl flow/corners.tcl $(PNR_SDC)
+$(GRAY_TABLE): $(PNR_DIR)/final.odb scripts/gray_buses.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
 	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/gray_buses.tcl \
 	    > $(PNR_DIR)/logs/gray_buses.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gray_buses.log; rm -f $@; exit 1; }
 
@@ -178,11 +183,6 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/pteropod.gds $(HANDOFF_DIR)/pteropod.lef $(HANDOF
                 $(HANDOFF_DIR)/pteropod_slow.spef $(HANDOFF_DIR)/pteropod_fast.spef $(HANDOFF_DIR)/pteropod_slow.lib \
                 $(HANDOFF_DIR)/pteropod_fast.lib $(HANDOFF_DIR)/pteropod_func.sdc $(HANDOFF_DIR)/pteropod_shift.sdc
 
-# The extraction rules are nominal. Sign-off times the slow corner with every capacitance 12% above them and the
-# fast corner 12% below, so each corner's SPEF and model take the same factor.
-HANDOFF_RC_slow = 1.12
-HANDOFF_RC_fast = 0.88
-
 # handoff_copy VIEW, SOURCE
 define handoff_copy
 $(HANDOFF_RUN)/$(1).sha: $(2) FORCE
@@ -210,8 +210,8 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_RUN)/layout.sha
 	@for view in $(HANDOFF_LAYOUT); do test -s $$view || { echo "$$view is missing"; exit 1; }; done
 	@cat $(HANDOFF_RUN)/layout.time
 
-$(HANDOFF_DIR)/pteropod_%.spef: $(HANDOFF_SPEF) scripts/handoff_spef.py
-	python3 scripts/handoff_spef.py --spef $< --factor $(HANDOFF_RC_$*) --out $@
+$(HANDOFF_DIR)/pteropod_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.py
+	python3 scripts/scale_spef.py --spef $< --factor $(RC_FACTOR_$*) --out $@
 
 # The driving-cell lines name a library cell, so they are filtered out here rather than kept in a second copy of
 # the constraints.
@@ -260,13 +260,13 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py
 
 # handoff_table SIDE, CORNER
 define handoff_table
-$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: scripts/handoff_timing.tcl scripts/handoff_spef.py $(HANDOFF_VIEWS) \
+$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: scripts/handoff_timing.tcl scripts/scale_spef.py $(HANDOFF_VIEWS) \
     $(PNR_DIR)/final.odb
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@echo "handoff check: $(1) $(2)"
 	@HANDOFF_SIDE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TABLE=$$@ HANDOFF_RUN=$(HANDOFF_CHECK_DIR) \
 	    HANDOFF_NETLIST=$(HANDOFF_DIR)/pteropod.v HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_$(2).spef \
-	    HANDOFF_RC=$(HANDOFF_RC_$(2)) \
+	    HANDOFF_RC=$(RC_FACTOR_$(2)) \
 	    HANDOFF_MODEL=$(HANDOFF_DIR)/pteropod_$(2).lib FLOW_INPUT=$(PNR_DIR)/final.odb \
 	    FLOW_THREADS=$(HANDOFF_MODEL_THREADS) /usr/bin/time -f '$(1) $(2) %e s %M KB' \
 	    -o $(HANDOFF_CHECK_DIR)/$(1)_$(2).time $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) \

@@ -82,7 +82,7 @@ switch $side {
         read_db $::env(FLOW_INPUT)
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $::env(HANDOFF_RUN)/tree_${corner}_nominal.spef
-        exec python3 scripts/handoff_spef.py --spef $::env(HANDOFF_RUN)/tree_${corner}_nominal.spef \
+        exec python3 scripts/scale_spef.py --spef $::env(HANDOFF_RUN)/tree_${corner}_nominal.spef \
             --factor $::env(HANDOFF_RC) --out $::env(HANDOFF_RUN)/tree_$corner.spef
         read_spef $::env(HANDOFF_RUN)/tree_$corner.spef
     }
