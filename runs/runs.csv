@@ -17,7 +17,7 @@ F5,2026-12-23,f487cc7,TAPS 3,whole sign-off,0.908,0.000,0.033,0,0,53953,1116604,
 D1,2026-12-23,bd7d28f,TAPS 3,DRC with the extra rules,,,,,0,,,,R3 GDS; main and extra rules without a marker in 2614 s
 M1,2026-12-23,bd7d28f,TAPS 3,make signoff from a clean clone,0.908,0.000,0.033,0,0,53953,1116604,53.98,SIGNOFF PASS with the outline goal and the extra DRC rules; own checks pass; 52 min
 H1,2026-12-23,9bb3269,TAPS 3,hand-off check,,,,,,,,,R3 views; annotation fails on 85 drivers of one-pin nets; models within 0.7 ps of flat at nominal RC
-R4,2026-12-23,40db887,TAPS 3,routed + fill + GDS,0.875,0.000,0.071,0,0,,1116618,53.98,one dangling inverter removed; at corner RC (690fd42) 0.753 / 0.036 ns and clk_core 1.687 / 0.358 ns
+R4,2026-12-23,40db887,TAPS 3,routed + fill + GDS,0.875,0.000,0.071,0,0,,1116613,53.98,one dangling inverter removed; at corner RC (690fd42) 0.753 / 0.036 ns and clk_core 1.687 / 0.358 ns
 H2,2026-12-23,73eefb9,TAPS 3,hand-off check,,,,,,,,,R4 views with a SPEF per corner; every item passes; models within 2.6 ps of flat
 G1,2026-12-23,690fd42,TAPS 3,Gray bus report,,,,,,,,,R4 at max RC; worst bus 0.490 ns delay and 0.077 ns skew
 B1,2026-12-23,b5a7e18,,bench lane_errors,,,,,,,,,+200 and -200 ppm lanes with skew to +/-8 samples; 6144 of 6144 pixels matched; no slip
