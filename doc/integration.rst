@@ -6,10 +6,9 @@ Pteropod is delivered as a hard block for the readout chip, with one instance pe
 needs to place, feed, clock and time it. The function and the registers are in the interface note
 (``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
 
-Figures marked as measured come from the routed database that ``make signoff`` builds, through ``make check-clocks``
-and ``make check-handoff`` (runs R4 and H2 in ``runs/``) and the sign-off run. The SRAM timing comes from the kit's
-slow and fast Liberty views, so it is measured in the same sense. Figures marked as estimates are derived here and
-were not measured.
+The figures are measured on the routed database that ``make signoff`` builds, by ``make check-handoff`` (run H2 in
+``runs/``) and the sign-off run, unless they are called estimates. The SRAMs are timed from the kit's slow and fast
+Liberty views.
 
 Views
 -----
