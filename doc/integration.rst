@@ -45,8 +45,11 @@ these derates, the clk_core outputs read up to 175 ps better in setup and 162 ps
 With them, every compared port agrees with flat timing of the routed block within 2.6 ps at both corners (H2).
 
 The abstract closes every layer from Metal1 to TopMetal1 over the whole block, so the chip can route over it only on
-TopMetal2. The GDS holds metal fill on Metal1 to TopMetal1 inside the core. It holds no TopMetal2 fill, since the
-chip's straps land there, and no Activ or GatPoly fill. The chip's fill pass must cover those layers over the block.
+TopMetal2. The GDS holds metal fill on Metal1 to TopMetal1 inside the core, placed by the platform's fill rules. It
+holds no TopMetal2 fill, since the chip's straps land there, and no Activ or GatPoly fill. The kit's density rules
+are not part of the block's sign-off. Run once on the block (D2), they found Metal1 to Metal5 at 22.5 to 34.9% and
+Activ at 32.9%, below the 35% minimum, with 37 windows of 800 um on Metal1 to Metal4 under 25%. The chip's fill pass
+must therefore cover the block on every layer, and not only on TopMetal2.
 
 Pins
 ----
