@@ -24,3 +24,4 @@ B1,2026-12-23,b5a7e18,,bench lane_errors,,,,,,,,,+200 and -200 ppm lanes with sk
 T1,2026-12-23,1aa420b,,bench + coverage + mutants,,,,,,,,,cases timeout_emission and buffer_depth; mutants 28 of 30 and 16 of 20; coverage 98.92% and 96.94%
 D2,2026-12-23,a327f38,TAPS 3,DRC with density rules (probe),,,,,11,,,,R4 GDS; main and extra rules pass; density fails: Metal1-5 22.5-34.9% and Activ 32.9% below 35%; TopMetal2 0%
 M2,2026-12-23,a327f38,TAPS 3,make signoff from a clean clone (release 1.0),0.908,0.000,0.033,0,0,53953,1116613,53.98,SIGNOFF PASS; every own check passes including the hand-off check; mutants 28 of 30 and 16 of 20; 57 min
+F6,2026-12-23,a327f38,TAPS 3,release sign-off,0.908,0.000,0.033,0,0,53953,1116613,53.98,SIGNOFF PASS with --release on the M2 database; record compared 17 of 17
