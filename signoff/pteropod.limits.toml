@@ -105,3 +105,11 @@ max = 10
 figure = "die_area_um2"
 min = 3933280
 max = 3933400
+
+# POWER
+# Release 1.1 recovers clock power: release 1.0 drew 69.75 mW on the workload at the typical corner, 54 mW of it in
+# flop clock pins and the clock tree, and the labeler's 3,708 flops ran ungated.
+
+[[goal]]
+figure = "power_mw"
+max = 56.0
