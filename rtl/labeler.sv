@@ -2,6 +2,7 @@
 module labeler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,             // test enable of the clock gates
 
   // PIXEL STREAM
   input  logic        px_valid,
@@ -206,7 +207,7 @@ module labeler (
   localparam int INBOX_READY = 12;          // entries below which new pixels may be issued
   localparam int INBOX_W = 26;              // {end, fg, scatter2, scatter1, scatter0}
 
-  logic [INBOX_W-1:0] inbox [INBOX_DEPTH];
+  logic [INBOX_W-1:0] inbox [INBOX_DEPTH];   // the registers of the entries below
   logic [4:0]         inbox_count;
   logic               inbox_hold;           // a line end went in, the next line waits
   logic               arrive;
@@ -584,7 +585,7 @@ module labeler (
   assign lbl_b_addr = s0_next_column[8:0];
 
   // MERGE LOG
-  logic [8:0]  log_first [LOG_DEPTH];
+  logic [8:0]  log_first [LOG_DEPTH];    // the registers of the entries below
   logic [8:0]  log_second [LOG_DEPTH];
   logic [5:0]  log_count;
   logic        last_ok;
@@ -613,23 +614,43 @@ module labeler (
   assign log_push = pair_valid && !pair_repeat && log_count != 6'(LOG_DEPTH);
   assign log_full_drop = pair_valid && !pair_repeat && log_count == 6'(LOG_DEPTH);
 
+  // Each log entry is clocked behind its own clock gate, open only in the cycles that write it.
+  for (genvar i = 0; i < LOG_DEPTH; i++) begin : g_log
+    logic       gclk;
+    logic       write;
+    logic [8:0] first;
+    logic [8:0] second;
+
+    assign write = log_write && log_write_index == 5'(i);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        first <= '0;
+        second <= '0;
+      end else if (write) begin
+        first <= log_write_first;
+        second <= log_write_second;
+      end
+    end
+
+    assign log_first[i] = first;
+    assign log_second[i] = second;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < LOG_DEPTH; i++) begin
-        log_first[i] <= '0;
-        log_second[i] <= '0;
-      end
       log_count <= '0;
       last_ok <= 1'b0;
       last_first <= '0;
       last_second <= '0;
     end else begin
-      for (int i = 0; i < LOG_DEPTH; i++) begin
-        if (log_write && log_write_index == 5'(i)) begin
-          log_first[i] <= log_write_first;
-          log_second[i] <= log_write_second;
-        end
-      end
       if (log_push) begin
         log_count <= log_count + 6'd1;
       end
@@ -1018,21 +1039,45 @@ module labeler (
     in_scatter   = head_entry[23:0];
   end
 
+  // Each inbox entry is clocked behind its own clock gate, open only in the cycles that load it: a push into
+  // it, or a take that moves every entry one place towards the head.
+  for (genvar i = 0; i < INBOX_DEPTH; i++) begin : g_inbox
+    localparam int NEXT = i < INBOX_DEPTH - 1 ? i + 1 : i;
+
+    logic               gclk;
+    logic               fill;
+    logic               shift;
+    logic [INBOX_W-1:0] entry;
+
+    assign fill = push && (i == int'(inbox_count) - int'(take_stored));
+    assign shift = take_stored && (i < INBOX_DEPTH - 1);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill || shift),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n)
+        entry <= '0;
+      else if (fill)
+        entry <= arrive_entry;
+      else if (shift)
+        entry <= inbox[NEXT];
+    end
+
+    assign inbox[i] = entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inbox_count   <= '0;
       inbox_hold    <= 1'b0;
       labeler_ready <= 1'b0;
-      for (int i = 0; i < INBOX_DEPTH; i++)
-        inbox[i] <= '0;
     end else begin
       inbox_count <= inbox_count + 5'(push) - 5'(take_stored);
-      for (int i = 0; i < INBOX_DEPTH; i++) begin
-        if (push && (i == int'(inbox_count) - int'(take_stored)))
-          inbox[i] <= arrive_entry;
-        else if (take_stored && (i < INBOX_DEPTH - 1))
-          inbox[i] <= inbox[i+1];
-      end
 
       if (in_end)
         inbox_hold <= 1'b1;
@@ -1136,6 +1181,7 @@ module labeler (
   labeler_table u_table (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid),
     .op_touch        (op_touch),
     .op_alloc        (op_alloc),

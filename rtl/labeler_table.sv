@@ -2,6 +2,7 @@
 module labeler_table (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,        // test enable of the clock gates
 
   // SINGLE-LABEL OPERATION
   input  logic       op_valid,
@@ -24,7 +25,7 @@ module labeler_table (
 
   // A label holds FREE or the index modulo 7 of the last line that touched it. Whether that
   // means open or closed follows from the current line index alone, so nothing is updated in bulk.
-  logic [2:0] code_q [512];
+  logic [2:0] code_q [512];          // the registers of the groups below
 
   // DECODER
   logic [7:0] pre_high;
@@ -44,20 +45,42 @@ module labeler_table (
   end
 
   // CODES
+  // The codes are clocked in groups of 8 labels, each behind a clock gate that opens only in the cycles in which
+  // the decoder selects one of its labels. Label 0 is never written and keeps FREE from reset.
   logic [2:0] new_code;
   assign new_code = op_touch ? touch_code : FREE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 512; i++) begin
-        code_q[i] <= FREE;
-      end
-    end else begin
-      for (int i = 1; i < 512; i++) begin
-        if (select[i]) begin
-          code_q[i] <= new_code;
+  logic [63:0] group_enable;
+
+  for (genvar g = 0; g < 64; g++) begin : g_group
+    logic       gclk;
+    logic [2:0] codes [8];
+
+    assign group_enable[g] = pre_high[g / 8] & pre_mid[g % 8];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable[g]),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int j = 0; j < 8; j++) begin
+          codes[j] <= FREE;
+        end
+      end else begin
+        for (int j = 0; j < 8; j++) begin
+          if (8 * g + j != 0 && select[8 * g + j]) begin
+            codes[j] <= new_code;
+          end
         end
       end
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_label
+      assign code_q[8 * g + j] = codes[j];
     end
   end
 

@@ -545,6 +545,7 @@ module pteropod (
   labeler u_labeler (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .px_valid        (px_valid),
     .px_fg           (px_fg),
     .px_column       (px_column),
