@@ -2,8 +2,40 @@ source [file dirname [info script]]/setup.tcl
 read_constraints
 check_macros $block
 
+# CLOCK GATES
+# Each gate moves to the centre of the clock pins it drives, so that its branch of the tree starts among its
+# registers and not where the placer pulled it towards the enable logic.
+set gates [open $::env(FLOW_REPORTS)/clock_gates.txt w]
+puts $gates "gate\tsinks\tx_um\ty_um\tmoved_um\tspan_x_um\tspan_y_um"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} { error "clock gate [$inst getName] drives nothing" }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set old [$inst getBBox]
+    set master [$inst getMaster]
+    set moved [expr {hypot($x - [$master getWidth] / 2 - [$old xMin], $y - [$master getHeight] / 2 - [$old yMin])}]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    puts $gates [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" [$inst getName] [llength $xs] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$moved / $dbu}] \
+        [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
+        [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+}
+close $gates
+
 # LEGALIZE
-# The stitched chains add wires, so the cells are legalized before the timer reads the placement.
+# The stitched chains add wires and the gates have moved, so the cells are legalized before the timer reads
+# the placement.
 detailed_placement
 
 # REPAIR
