@@ -108,3 +108,13 @@ endef
 
 $(eval $(call xcheck_run,rtl,$(XCHECK_RTL)))
 $(eval $(call xcheck_run,netlist,$(XCHECK_NETLIST)))
+
+# SCAN SHIFT SIMULATION
+# The netlist starts from a state drawn from the seed and runs in two states, while the bench stays in four.
+# Two-state is a trial mode in this release, so after a version change the same seeds are run again without the
+# --two-state options and the PASS lines compared.
+SCAN_SIM_THREADS = 4
+
+# scan_sim_run FILE LIST, SEED
+scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) --threads $(SCAN_SIM_THREADS) \
+    --build-threads $(SCAN_SIM_THREADS) --two-state=random:$(2) --two-state-module $(TOP)
