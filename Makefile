@@ -63,24 +63,20 @@ $(SCAN_DIR)/inputs.sha: $(SCAN_SOURCES) tb/scan/quiet_macros.py FORCE
 	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
 	    test -s $$file || { echo "scan: $$file is missing"; exit 1; }; \
 	done
-	@tools/stamp.sh $@ "$$(verilator --version) $$(yosys -V) $(SCAN_NETLIST)" $(filter-out FORCE,$^) $(SCAN_NETLIST)
+	@tools/stamp.sh $@ "$$(yosys -V) $(SCAN_NETLIST)" $(filter-out FORCE,$^) $(SCAN_NETLIST)
 
-$(SCAN_DIR)/obj/scan_sim: $(SCAN_DIR)/inputs.sha
-	rm -rf $(SCAN_DIR)/obj
+$(SCAN_DIR)/files.f: $(SCAN_DIR)/inputs.sha
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $(SCAN_DIR)/cells.v" \
 	    > $(SCAN_DIR)/cells.log 2>&1 || { cat $(SCAN_DIR)/cells.log; exit 1; }
 	python3 tb/scan/quiet_macros.py $(SCAN_MODELS) $(SCAN_DIR)/macros.v
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	    --x-initial unique --x-assign unique --top-module scan_tb -Mdir $(SCAN_DIR)/obj -o scan_sim \
-	    $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v $(SCAN_SOURCES) $(SCAN_NETLIST) > $(SCAN_DIR)/build.log 2>&1 \
-	    || { grep -m 20 "%Error" $(SCAN_DIR)/build.log; exit 1; }
+	printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v $(SCAN_SOURCES) $(SCAN_NETLIST) > $@
 
 # Flops start from random values, and each seed also draws its own patterns.
-scan-sim: $(SCAN_DIR)/obj/scan_sim
+scan-sim: $(SCAN_DIR)/files.f
 	python3 tb/scan/chain_lengths.py --report $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) $(SCAN_DIR)/lengths.txt
 	@status=0; for seed in $(SCAN_SEEDS); do \
-	    $(SCAN_DIR)/obj/scan_sim +lengths=$(SCAN_DIR)/lengths.txt +seed=$$seed +verilator+seed+$$seed \
-	        +verilator+rand+reset+2 > $(SCAN_DIR)/seed$$seed.log 2>&1 || status=1; \
+	    $(call scan_sim_run,$(SCAN_DIR)/files.f,$$seed) +lengths=$(SCAN_DIR)/lengths.txt +seed=$$seed \
+	        > $(SCAN_DIR)/seed$$seed.log 2>&1 || status=1; \
 	    grep -q "^scan: all 12 chains shift with seed $$seed" $(SCAN_DIR)/seed$$seed.log || status=1; \
 	    grep -h "^FAIL\|^scan:" $(SCAN_DIR)/seed$$seed.log || tail -5 $(SCAN_DIR)/seed$$seed.log; \
 	done; exit $$status

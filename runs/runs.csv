@@ -25,3 +25,4 @@ T1,2026-12-23,1aa420b,,bench + coverage + mutants,,,,,,,,,cases timeout_emission
 D2,2026-12-23,a327f38,TAPS 3,DRC with density rules (probe),,,,,11,,,,R4 GDS; main and extra rules pass; density fails: Metal1-5 22.5-34.9% and Activ 32.9% below 35%; TopMetal2 0%
 M2,2026-12-23,a327f38,TAPS 3,make signoff from a clean clone (release 1.0),0.908,0.000,0.033,0,0,53953,1116613,53.98,SIGNOFF PASS; every own check passes including the hand-off check; mutants 28 of 30 and 16 of 20; 57 min
 F6,2026-12-23,a327f38,TAPS 3,release sign-off,0.908,0.000,0.033,0,0,53953,1116613,53.98,SIGNOFF PASS with --release on the M2 database; record compared 17 of 17
+S5,2026-12-23,a327f38,TAPS 3,scan shift simulation (team's simulator),,,,,,,,,release 1.0 placed and routed netlists: 12 of 12 chains shift with seeds 1-4; scan_bad fails on 5 9 11 only; 11.6 s and 10.7 s against 48.4 s and 55.7 s in Verilator
