@@ -1328,6 +1328,10 @@ module labeler (
     run_record |=> !run_record);
   labeler_log_single: assert property (@(posedge clk) disable iff (!checking)
     !(log_push && log_back));
+  // The gap pass reads and writes back only entries pushed since the last close, so an entry's reset value
+  // and a write into an entry at or above the count are never seen.
+  labeler_log_read_written: assert property (@(posedge clk) disable iff (!checking)
+    gap_state inside {[GAP_LOAD:GAP_FLAT_WRITE]} |-> 6'(gap_index) < log_count);
   labeler_touch_single: assert property (@(posedge clk) disable iff (!checking)
     !(run_touch && gap_touch));
   labeler_blob_stable: assert property (@(posedge clk) disable iff (!checking)
