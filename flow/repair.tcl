@@ -4,11 +4,18 @@ check_macros $block
 
 # CLOCK GATES
 # Each gate moves to the centre of the clock pins it drives, so that its branch of the tree starts among its
-# registers and not where the placer pulled it towards the enable logic.
+# registers and not where the placer pulled it towards the enable logic. Gates whose registers spread over more
+# than 600 um (the channel gates and the sizer's FIFO gates) stay where the placer put them: from the centre of
+# such a spread every register is far, and with them moved the clk_core skew at the slow corner was 0.50 ns
+# against 0.38 ns.
+set spread_limit [expr {600 * $dbu}]
 set gates [open $::env(FLOW_REPORTS)/clock_gates.txt w]
 puts $gates "gate\tsinks\tx_um\ty_um\tmoved_um\tspan_x_um\tspan_y_um"
+set gate_count 0
+set moved_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gate_count
     set net [[$inst findITerm GCLK] getNet]
     set xs {}
     set ys {}
@@ -19,19 +26,29 @@ foreach inst [$block getInsts] {
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {[llength $xs] == 0} { error "clock gate [$inst getName] drives nothing" }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set old [$inst getBBox]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set master [$inst getMaster]
-    set moved [expr {hypot($x - [$master getWidth] / 2 - [$old xMin], $y - [$master getHeight] / 2 - [$old yMin])}]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
+    set old [$inst getBBox]
+    if {$span_x > $spread_limit || $span_y > $spread_limit} {
+        set x [expr {[$old xMin] + [$master getWidth] / 2}]
+        set y [expr {[$old yMin] + [$master getHeight] / 2}]
+        set moved 0
+    } else {
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set moved [expr {hypot($x - [$master getWidth] / 2 - [$old xMin], $y - [$master getHeight] / 2 - [$old yMin])}]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved_count
+    }
     puts $gates [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" [$inst getName] [llength $xs] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$moved / $dbu}] \
-        [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
-        [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+        [expr {double($span_x) / $dbu}] [expr {double($span_y) / $dbu}]]
 }
 close $gates
+if {$gate_count == 0} { error "clock gates: no sg13g2_slgcp_1 in the design" }
+puts "clock gates: $moved_count of $gate_count moved to the centre of their clock pins"
 
 # LEGALIZE
 # The stitched chains add wires and the gates have moved, so the cells are legalized before the timer reads
