@@ -124,7 +124,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(PNR_DIR)/logs/gds.log
 
-.PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad
+.PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad report-gates
 
 route: $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_PICTURE)
 	@cat $(PNR_DIR)/reports/global_route.txt $(PNR_DIR)/reports/route_summary.json
@@ -147,6 +147,18 @@ $(GRAY_TABLE): $(PNR_DIR)/final.odb scripts/gray_buses.tcl flow/corners.tcl flow
 
 check-clocks: $(CLOCK_TABLE)
 	python3 scripts/check_clocks.py $(CLOCK_TABLE)
+
+# CLOCK GATE ENABLES
+# A report, not a check: the enable slack of every clock gate and the delay of the branch below it, by group.
+# Sign-off times these paths with the rest.
+GATE_TABLE = $(PNR_DIR)/reports/gate_enables.tsv
+
+$(GATE_TABLE): $(PNR_DIR)/final.odb scripts/gate_enables.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
+	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/gate_enables.tcl \
+	    > $(PNR_DIR)/logs/gate_enables.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gate_enables.log; rm -f $@; exit 1; }
+
+report-gates: $(GATE_TABLE)
+	python3 scripts/gate_enables.py $(GATE_TABLE)
 
 check-gray: $(GRAY_TABLE)
 	python3 scripts/check_gray.py $(GRAY_TABLE)
