@@ -118,3 +118,54 @@ SCAN_SIM_THREADS = 4
 # scan_sim_run FILE LIST, SEED
 scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) --threads $(SCAN_SIM_THREADS) \
     --build-threads $(SCAN_SIM_THREADS) --two-state=random:$(2) --two-state-module $(TOP)
+
+# EQUIVALENCE WITH THE PREVIOUS RELEASE
+# The netlist against the RTL of release 1.0, whose registers load through enables where later releases gate
+# their clocks. The checker reads each library clock gate as the enable of the flops behind it (clock_gates:
+# as_enables), so a gate whose enable misses a load of 1.0 fails the proof. The reference comes from the
+# repository's history, so the checkout needs that commit.
+PREVIOUS_RELEASE = a327f38
+PREVIOUS_DIR ?= $(BUILD)/eqcheck_previous
+PREVIOUS_NETLIST ?= $(SYNTH_NETLIST)
+PREVIOUS_PASS = $(PREVIOUS_DIR)/pass
+
+$(PREVIOUS_DIR)/inputs.sha: $(PREVIOUS_NETLIST) tools/eqcheck_previous.job tools/strip_ports.py FORCE
+	@mkdir -p $(PREVIOUS_DIR)
+	@tools/stamp.sh $@ "$$($(SYNTH) --version) $$($(EQCHECK) --version) $(PREVIOUS_RELEASE) $(PREVIOUS_NETLIST)" \
+	    $(filter-out FORCE,$^)
+
+$(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
+	rm -rf $(PREVIOUS_DIR)/source $(PREVIOUS_DIR)/run $@ && mkdir -p $(PREVIOUS_DIR)/source $(PREVIOUS_DIR)/run/in
+	git archive $(PREVIOUS_RELEASE) rtl design.json | tar -x -C $(PREVIOUS_DIR)/source
+	cd $(PREVIOUS_DIR)/source && $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --threads $(EQCHECK_THREADS) -o $(abspath $(PREVIOUS_DIR))/run/in/ref.v \
+	    --findings $(abspath $(PREVIOUS_DIR))/run/in/ref.findings \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    > $(abspath $(PREVIOUS_DIR))/run/ref.log 2>&1 || { tail -20 $(PREVIOUS_DIR)/run/ref.log; exit 1; }
+	python3 tools/strip_ports.py --top $(TOP) --port scan_out $(PREVIOUS_NETLIST) $(PREVIOUS_DIR)/run/in/net.v
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
+	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	    tools/eqcheck_previous.job > $(PREVIOUS_DIR)/run/job.yaml
+	cd "$$(realpath $(PREVIOUS_DIR)/run)" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" run.log eqcheck.log | tail -1; exit $$status
+	touch $@
+
+# The wrong case is the 1.1 RTL with the take term removed from the inbox gates' enable. The proof must not pass:
+# the checker either shows a difference (exit 1) or, as seen, pairs none of the inbox registers and ends without
+# a proof (exit 2).
+PREVIOUS_BAD = tests/cases/equiv_previous_bad
+PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
+
+equivalence-previous-bad:
+	@rm -rf $(PREVIOUS_BAD_DIR) && mkdir -p $(PREVIOUS_BAD_DIR)/rtl && cp $(RTL) $(PREVIOUS_BAD_DIR)/rtl
+	@patch -s -p1 -d $(PREVIOUS_BAD_DIR) < $(PREVIOUS_BAD)/inbox_take.patch
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(PREVIOUS_BAD_DIR)/synth \
+	    RTL="$(addprefix $(PREVIOUS_BAD_DIR)/rtl/,$(notdir $(RTL)))" > $(PREVIOUS_BAD_DIR)/synth.out 2>&1 \
+	    || { tail -20 $(PREVIOUS_BAD_DIR)/synth.out; exit 1; }
+	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/run \
+	    PREVIOUS_NETLIST=$(PREVIOUS_BAD_DIR)/synth/$(TOP).v > $(PREVIOUS_BAD_DIR)/out 2>&1; status=$$?; \
+	    test $$status -ne 0 || { cat $(PREVIOUS_BAD_DIR)/out; echo "equivalence passed on $(PREVIOUS_BAD)"; exit 1; }
+	@grep -q "Verdict: \(NOT EQUIVALENT (exit 1)\|INCONCLUSIVE (exit 2)\)" $(PREVIOUS_BAD_DIR)/run/run/run.log \
+	    || { cat $(PREVIOUS_BAD_DIR)/out; echo "equivalence ended without a verdict on $(PREVIOUS_BAD)"; exit 1; }
+	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/run/run/run.log
+	@echo "equivalence with $(PREVIOUS_RELEASE) fails on $(PREVIOUS_BAD) as it must"
