@@ -14,17 +14,21 @@ PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth equivalence lint ci signoff scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad FORCE
+.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff scan-sim scan-sim-routed \
+        scan-sim-bad xcheck xcheck-bad FORCE
 .DELETE_ON_ERROR:
 
 all: synth
 
 include tools/tools.mk
+-include tools/gate_cover.mk
 -include flow/flow.mk
 
 synth: $(SYNTH_NETLIST)
 
 equivalence: $(EQUIV_PASS)
+
+equivalence-previous: $(PREVIOUS_PASS)
 
 lint: $(LINT_DIR)/pass
 
