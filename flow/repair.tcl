@@ -5,9 +5,9 @@ check_macros $block
 # CLOCK GATES
 # Each gate moves to the centre of the clock pins it drives, so that its branch of the tree starts among its
 # registers and not where the placer pulled it towards the enable logic. Gates whose registers spread over more
-# than 600 um (the channel gates and the sizer's FIFO gates) stay where the placer put them: from the centre of
-# such a spread every register is far, and with them moved the clk_core skew at the slow corner was 0.50 ns
-# against 0.38 ns.
+# than 600 um (the channel gates, the sizer's FIFO gates and the register file's active gate) stay where the
+# placer put them. From the centre of such a spread every register is far, and with them moved the clk_core skew
+# at the slow corner was 0.50 ns against 0.38 ns.
 set spread_limit [expr {600 * $dbu}]
 set gates [open $::env(FLOW_REPORTS)/clock_gates.txt w]
 puts $gates "gate\tsinks\tx_um\ty_um\tmoved_um\tspan_x_um\tspan_y_um"

@@ -16,7 +16,7 @@ step() {
     code=$?
     seconds=$(( $(date +%s) - start ))
     if [ $code -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi
-    printf '%-18s %s %6d s\n' "$name" "$verdict" "$seconds" | tee -a "$summary"
+    printf '%-20s %s %6d s\n' "$name" "$verdict" "$seconds" | tee -a "$summary"
     return $code
 }
 
@@ -44,6 +44,9 @@ if [ $built -eq 0 ]; then
     step check-gray $make --no-print-directory check-gray
     step check-floorplan $make --no-print-directory check-floorplan
     step check-handoff $make --no-print-directory check-handoff
+    step equivalence-previous $make --no-print-directory equivalence-previous
+    step gate-cover $make --no-print-directory gate-cover
+    step report-gates $make --no-print-directory report-gates
     grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" | tee -a "$summary"
 fi
 
