@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before the RTL was written, and again later from the written plan. Each
 row gives the failing case that was shown, its severity, what was changed and the test or run that covers it. Rows
-R1 to R8 come from the first review and S1 to S5 from the second. Testbench runs are named by their plusargs
+R1 to R8 come from the first review and S1 to S5 from the second. Rows G1 to G18 come from the review of the clock
+gating plan of release 1.1 (``doc/plan.rst``, Clock gating), made from the specification and the plan alone. Rows
+with severity none record a case that was worked through and found to hold. Testbench runs are named by their plusargs
 (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
 .. list-table::
@@ -103,3 +105,104 @@ R1 to R8 come from the first review and S1 to S5 from the second. Testbench runs
      - medium
      - A 2-entry FIFO after the macro's pin register lets reads keep pace with writes during backlog.
      - case ``pitch_low`` (delay 511, pitch 0.875, +200 ppm)
+   * - G1
+     - A gate's clock pin is early by the branch below it, so its enable has less than a period, and timing before
+       the tree uses ideal clocks and cannot see the loss.
+     - high
+     - Budget given in the plan. The layout moves each gate among its registers, the repair after the tree times the
+       gates with propagated clocks, and sign-off times every enable. ``make report-gates`` lists each gate's enable
+       slack and branch delay.
+     - run C3: worst enable setup 1.408 ns at the slow corner over all 300 gates (labeler gates 1.697 ns and more),
+       branch 0.50 to 0.57 ns; sign-off slack in M3
+   * - G2
+     - Hold at a gate's enable at the fast corner.
+     - none
+     - None needed: the branch delay is margin.
+     - run C3: worst enable hold 0.350 ns at the fast corner
+   * - G3
+     - Scan shift: every gate must pass the clock, and chains run through gated and free flops side by side, so shift
+       hold depends on skew between branches.
+     - medium
+     - Every test enable is ``scan_en``. Sign-off and the flow time the ``shift`` mode at both corners.
+     - ``make scan-sim`` and ``scan-sim-routed`` (12 chains, 4 seeds) and shift-mode hold in M3. A copy with one
+       gate's test enable tied low was not run.
+   * - G4
+     - Reset of one domain with a gate closed.
+     - none
+     - None needed: the gated flops keep their asynchronous reset, and every enable comes from flops held in reset.
+     - ``test=reset_alone``, ``test=reset_together``, ``make xcheck``
+   * - G5
+     - An APB write or a lane soft reset in the cycle a gate opens.
+     - none
+     - None needed: no APB register and no lane reset reaches the new enables.
+     - ``test=apb``, ``test=lane_errors``
+   * - G6
+     - The merge loop with a gated code written and read back in the next cycle.
+     - none
+     - None needed: a code written in one cycle opens its gate for that cycle's edge.
+     - ``test=backpressure`` and the merge cases, which pass on the gated RTL, and the proof of G8
+   * - G7
+     - The enables could miss a writer of a code, an inbox entry or a log entry, which would fail silently until
+       labels leak.
+     - high
+     - Each gate's enable is the same signal that selects the load in its registers' next-state logic, and every
+       writer of a code passes through the table's one write port.
+     - ``make equivalence-previous`` (run E1)
+   * - G8
+     - Equivalence of RTL to netlist cannot judge an enable, because the gates are cells on both sides.
+     - medium
+     - The gated netlist is proved equal to the RTL of release 1.0, with each library gate read as the enable of its
+       flops.
+     - run E1: equivalent; the case ``equiv_previous_bad`` (take term removed from the inbox gates) gives no proof
+   * - G9
+     - Gates that no test opens are dead logic or holes in the tests.
+     - medium
+     - A counter bound to every gate counts its enabled edges in each bench run.
+     - run C2: 299 of 300 gates open; inbox entry 23 never does, which is listed as open
+   * - G10
+     - An unknown latch or enable after reset would make gated clocks unknown.
+     - medium
+     - None beyond the checks that exist.
+     - ``make xcheck`` on RTL and netlist; run C2 saw no unknown enable at any clock edge in 12 four-state runs
+   * - G11
+     - A gated register fed by a free one could load a cycle early in RTL simulation.
+     - medium
+     - None needed: the cell model drives the gated clock through a latch and a plain AND, with no non-blocking
+       assignment.
+     - bench on RTL in two simulators (M3, C2), gate-level bench on the netlist (M3), run E1
+   * - G12
+     - Skew between gated and free branches depends on how the tree builder balances them.
+     - medium
+     - Gates whose registers spread over more than 600 um stay where placed, which took clk_core skew from 0.50 to
+       0.38 ns.
+     - runs C1 and C3, ``make check-clocks``
+   * - G13
+     - A gate-placing step that finds no gate would pass in silence.
+     - medium
+     - The step finds gates by their cell, stops if there are none, and logs how many it moved.
+     - run C3: 291 of 300 moved, 9 spread gates kept
+   * - G14
+     - The power estimate was 53.8 mW, not 53, and the saving depends on the workload.
+     - medium
+     - The plan gives 53.8 mW and says the saving holds for this workload.
+     - runs C1, C3 and M3
+   * - G15
+     - The cost of a gate per label was overstated as a third of the saving.
+     - low
+     - Corrected to about a fifth.
+     - ``doc/plan.rst``
+   * - G16
+     - The clock tree and size sections still described release 1.0.
+     - low
+     - Both updated for 300 gates.
+     - ``doc/plan.rst``
+   * - G17
+     - A stuck-at-1 fault on an enable cannot be detected by scan.
+     - low
+     - Accepted and stated in the plan.
+     - none; the project runs no ATPG
+   * - G18
+     - Glitches on an enable.
+     - none
+     - None needed: the latch holds the enable while the clock is high.
+     - G1 and G2

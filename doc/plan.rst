@@ -263,6 +263,78 @@ periods that it needs.
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, every clock port runs at 25 MHz, reset synchronizers are bypassed
 and every clock gate is forced on through its test enable. There is no timed capture mode.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 gated the register file, the deskew FIFO entries, the sizer's record FIFO and each channel's datapath,
+with 180 gates in front of 3,943 flops. Its power on the workload was 69.75 mW at the typical corner (run M2), and
+the flops and the clock tree drew 54 mW of it. The 5,643 flops that were clocked every cycle drew 4.5 to 5.4 uW
+each whether they loaded or not, and 3,708 of them were in the labeler. Release 1.1 must draw at most 56 mW on
+the same workload.
+
+We measured how often each large register group changes from the workload's activity in the sign-off power check
+of run M2 (the workload run with the lanes at their nominal period), as output toggles per 1,000 cycles and flop.
+For the gated groups of 1.1 the table also gives the fraction of cycles in which their gates' enables are high in
+the same run of the 1.1 netlist (run C1), and those enables are exactly the groups' load conditions in 1.0. The
+flop counts are those of the layout's netlist, which keeps every register bit.
+
+===============================  =====  ======  =================  ===================  ==========================
+free-running group in 1.0        flops  mW      toggles per 1,000  enable high in 1.1   decision
+===============================  =====  ======  =================  ===================  ==========================
+label table codes                1,533  7.62    0.03               0.04% (group mean)   64 gates, one per 8 labels
+labeler inbox                    624    3.15    0                  0                    24 gates, one per entry
+merge log                        576    2.90    0                  0                    32 gates, one per entry
+rest of the labeler              963    4.62    24                                      not gated in 1.1
+delay lines, three               522    2.66    67                                      not gated
+fusion                           399    2.15    80                                      not gated in 1.1
+sizer arithmetic                 276    1.24    5.9                                     not gated in 1.1
+lane elastic buffers, each       104    0.40    29                                      not gated in 1.1
+===============================  =====  ======  =================  ===================  ==========================
+
+The label table, the inbox and the merge log hold 2,733 flops and 13.7 mW but load in almost no cycle. The inbox
+fills only while a line end drains or the gap pass runs and pixels keep arriving, and the merge log only when a line
+joins two labels. Neither happens in the workload. These three groups are gated:
+
+- Label codes are gated in groups of 8 labels (24 flops). The enable is the decoder's group select, so a group
+  opens only in the cycle that writes one of its labels. Every writer of a code (allocation, touch, free, the gap
+  pass and the timeout) goes through the table's single write port and that decoder. A gate per label would need
+  511 gates of 3 flops, whose own clock power (about 1.9 uW each, the 1.0 gates' mean) and clock pins on the tree
+  would cost about a fifth of the saving.
+- Each inbox entry (26 flops) has a gate that opens on a push into it or on a take, which moves every entry one
+  place towards the head.
+- Each merge-log entry (18 flops) has a gate that opens when the log writes that entry.
+
+Each gate's enable is the same signal that selects the load in its registers' next-state logic, so the two
+cannot differ, and the next-state logic is that of 1.0. A gate therefore removes only edges in cycles that load
+nothing. The saving we expect is the groups' 13.7 mW of flop power less 0.23 mW for the 120 new gates, plus about
+2.5 mW of clock tree, because some 340 leaf buffers (about 7.4 uW each in run M2) no longer switch every cycle. That
+gives about 53.8 mW, 2.2 mW under the goal. The saving holds for the workload, which has no merges and no line that
+waits in the inbox, and shrinks on images that have them.
+
+The other groups are left as they are. The delay lines and the fusion change at a high rate, so their gates would
+stay open in many cycles. The rest of the labeler and the sizer change rarely, but their registers are many small
+pipeline and accumulator fields, each with its own enable, and the goal does not need them. Gates on the lane buffers
+would save about 0.35 mW per lane and add gated branches to lane trees that must stay within 1.5 ns of insertion.
+
+The gates are the kit's latch-based integrated clock gate behind the ``clock_gate`` wrapper, placed in the RTL. We
+chose instances over gates inferred by synthesis because the test enable is wired to ``scan_en`` in the source, the
+grain follows the decoder rather than a cost estimate, and the gates keep stable names for the layout scripts. In
+shift mode ``scan_en`` holds every gate open, so every chain shifts through the gated flops. The gated flops keep
+their asynchronous reset, which acts whether the gate is open or closed.
+
+An enable must reach its gate before the rising edge at the gate, which comes earlier than at the flops by the
+delay of the branch below the gate, about 0.4 ns for the labeler's gates at the slow corner. The enables come from
+clk_core registers a few gates away, so the budget is the period less that branch, the gate's setup of about
+0.25 ns and OCV. Hold at the gate has the branch delay as margin. The layout moves each gate to the centre of the
+clock pins that it drives before legalizing, unless they spread over more than 600 um, and the tree builder then
+builds a branch under each gate and balances it with the rest of the clk_core tree. Sign-off times every gate's
+enable with the other paths, and ``make report-gates`` lists the slack and branch delay of each gate.
+
+The equivalence check against release 1.0 (``make equivalence-previous``) reads each gate as the enable of its
+flops and proves the gated netlist equal to the 1.0 RTL, so an enable that misses a load of 1.0 fails it. Scan
+cannot detect a stuck-at-1 fault on an enable, because the registers then reload the value they hold, so those
+faults count as untestable.
+
 Latency and throughput
 ----------------------
 
@@ -323,6 +395,10 @@ APB bridge and register file           3,263
 resets, clock gates and top            635
 total                                  48,651
 =====================================  =======
+
+Later synthesis keeps every register bit under its RTL name, so the synthesized netlist of release 1.0 held 53,963
+cells with 9,586 flip-flops and 180 clock gates. Release 1.1 adds 120 clock gates in the labeler with their enable
+logic, and its netlist holds 54,298 cells with the same 9,586 flip-flops and 300 clock gates.
 
 The labeler is the largest unit. Its label table keeps a line code for each of the 511 labels, so that closing and
 freeing need no bulk logic, and it carries a 32-pair merge log. Each normalizer holds a bit-exact 17 x 21 multiplier.
@@ -423,8 +499,9 @@ minimum input delay against the clock at the pin, a lane tree over about 1 ns ne
 The Gray pointer buses are placed with their launch and first synchronizer flops together. Bit-to-bit skew must be at
 most 1.0 ns and launch to first synchronizer at most 4.0 ns, which the constraints bound with ``set_max_delay``.
 
-Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate the register file, the FIFO entries and disabled
-channels. Their test enable is ``scan_en``.
+Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate the register file, the FIFO entries, disabled
+channels and, from release 1.1, the labeler's label codes, inbox and merge log (300 gates in all). Their test enable is
+``scan_en``. The kit marks the cell as not for synthesis, so each gate is placed in the RTL.
 
 Test structures
 ---------------
