@@ -109,6 +109,15 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	    || { tail -20 $(PNR_DIR)/logs/routed_picture.log; exit 1; }
 	@test -s $@
 
+# The same layout with only the clock gates drawn, the labeler's in green.
+GATES_PICTURE = doc/figures/clock_gates.png
+
+$(GATES_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(abspath $@) FLOW_GATES=1 \
+	    $(OPENROAD) -exit -no_splash -threads 4 flow/picture.tcl > $(PNR_DIR)/logs/gates_picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/gates_picture.log; exit 1; }
+	@test -s $@
+
 # GDS
 # The routed DEF is streamed with the same LEF views as the layout, and every cell and SRAM takes its layout
 # from the kit's GDS.
@@ -126,7 +135,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 
 .PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad report-gates
 
-route: $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_PICTURE)
+route: $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_PICTURE) $(GATES_PICTURE)
 	@cat $(PNR_DIR)/reports/global_route.txt $(PNR_DIR)/reports/route_summary.json
 
 gds: $(FINAL_GDS)

@@ -34,6 +34,22 @@ proc draw {} {
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(FLOW_GATES)]} { show_gates }
     save_image -width 1600 $::env(FLOW_PICTURE)
+}
+
+# CLOCK GATES
+# The gate picture leaves the wires out and highlights each clock gate, the labeler's in green and the rest in
+# yellow.
+proc show_gates {} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        gui::highlight_inst [$inst getName] [expr {[string match u_labeler.* [$inst getName]] ? 0 : 1}]
+    }
 }
 gui::show draw false
