@@ -1,16 +1,16 @@
 name,figure,value
 pteropod,bench_blob_cycles,8
 pteropod,bench_pixel_cycles_milli,1000
-pteropod,cell_area_um2,1.1166e+06
+pteropod,cell_area_um2,1.11868e+06
 pteropod,core_area_um2,3.84175e+06
 pteropod,die_area_um2,3.93334e+06
-pteropod,excepted_endpoints,650
+pteropod,excepted_endpoints,648
 pteropod,exceptions,42
-pteropod,hold_slack_ns,0.033114
+pteropod,hold_slack_ns,0.060758
 pteropod,max_delays_ns,4
 pteropod,period_ns,8.51
-pteropod,power_mw,69.7463
-pteropod,setup_slack_ns,0.908383
-pteropod,synth_cells,53953
-pteropod,timed_endpoints,59551
-pteropod,wire_length_um,3.4087e+06
+pteropod,power_mw,51.9061
+pteropod,setup_slack_ns,0.762419
+pteropod,synth_cells,54288
+pteropod,timed_endpoints,59790
+pteropod,wire_length_um,3.37268e+06
