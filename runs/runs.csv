@@ -26,3 +26,8 @@ D2,2026-12-23,a327f38,TAPS 3,DRC with density rules (probe),,,,,11,,,,R4 GDS; ma
 M2,2026-12-23,a327f38,TAPS 3,make signoff from a clean clone (release 1.0),0.908,0.000,0.033,0,0,53953,1116613,53.98,SIGNOFF PASS; every own check passes including the hand-off check; mutants 28 of 30 and 16 of 20; 57 min
 F6,2026-12-23,a327f38,TAPS 3,release sign-off,0.908,0.000,0.033,0,0,53953,1116613,53.98,SIGNOFF PASS with --release on the M2 database; record compared 17 of 17
 S5,2026-12-23,a327f38,TAPS 3,scan shift simulation (team's simulator),,,,,,,,,release 1.0 placed and routed netlists: 12 of 12 chains shift with seeds 1-4; scan_bad fails on 5 9 11 only; 11.6 s and 10.7 s against 48.4 s and 55.7 s in Verilator
+W1,2026-12-23,a327f38,TAPS 3,power analysis of release 1.0,,,,,,,,,M2 power by class/unit/register group: flops 37.53 mW and clock tree 16.31 mW of 69.75; labeler 3708 free-running flops 18.36 mW; label table/inbox/merge log 2733 flops 13.7 mW load almost never
+C1,2026-12-23,a505080,TAPS 3,route + power/slack/clocks (gated labeler),0.762,0.000,0.035,0,0,54298,1116558,53.98,120 labeler gates at the centre of their registers; power 53.13 mW; clk_core skew 0.500 ns (limit 0.6) from the channel gates' centred branches
+C2,2026-12-23,a505080,,clock gate coverage (RTL bench),,,,,,,,,299 of 300 gates open in the 12 bench runs; inbox entry 23 never; no unknown enable
+E1,2026-12-23,4fa411a,TAPS 3,equivalence with the release 1.0 RTL,,,,,,54298,,,gated netlist equivalent to the 1.0 RTL with gates read as enables; wrong case (inbox take term removed) gives no proof
+C3,2026-12-23,e112e49,TAPS 3,route + power/slack/clocks (spread gates kept),0.762,0.000,0.061,0,0,54298,1118681,54.04,291 of 300 gates moved; power 51.91 mW; clk_core insertion/skew 1.838/0.382 ns; worst enable setup 1.408 ns; IR 0.084%
