@@ -124,8 +124,9 @@ with severity none record a case that was worked through and found to hold. Test
        hold depends on skew between branches.
      - medium
      - Every test enable is ``scan_en``. Sign-off and the flow time the ``shift`` mode at both corners.
-     - ``make scan-sim`` and ``scan-sim-routed`` (12 chains, 4 seeds) and shift-mode hold in M3. A copy with one
-       gate's test enable tied low was not run.
+     - ``make scan-sim`` and ``scan-sim-routed`` (12 chains, 4 seeds) and shift-mode hold in M3. The placed netlist
+       with the test enable of ``u_labeler.g_log[5]``'s gate tied low failed on chains 4 and 5 with every seed (a
+       probe, not kept).
    * - G4
      - Reset of one domain with a gate closed.
      - none

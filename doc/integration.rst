@@ -93,9 +93,12 @@ otherwise unused by the block. The block was analysed with one strap of each rai
 straps must be at least that dense. Denser straps feed the block at more points and drop less inside it.
 
 The static IR drop limit is 3% of the supply on each rail. Inside the block, fed at those points as ideal sources,
-the drop is 0.093% on VDD and 0.089% on VSS at 69.75 mW (typical corner, workload activity, sign-off run). The chip's
-own grid and bumps drop in series with the block, so their drop up to the strap crossings must stay within the
-remaining 2.9% of each rail. That share is an estimate from these two figures, not a chip measurement.
+the drop is 0.081% on VDD and 0.084% on VSS at 51.91 mW (typical corner, workload activity, run M3 of release 1.1;
+release 1.0 drew 69.75 mW and dropped 0.093% and 0.089%). The chip's own grid and bumps drop in series with the
+block, so their drop up to the strap crossings must stay within the remaining 2.9% of each rail. That share is an
+estimate from these two figures, not a chip measurement. The block's power depends on the image: the labeler's clock
+gates save most where lines need few merges, so a scene with many merges or lines that wait in the inbox draws more
+than the workload.
 
 Clocks
 ------

@@ -308,8 +308,8 @@ Each gate's enable is the same signal that selects the load in its registers' ne
 cannot differ, and the next-state logic is that of 1.0. A gate therefore removes only edges in cycles that load
 nothing. The saving we expect is the groups' 13.7 mW of flop power less 0.23 mW for the 120 new gates, plus about
 2.5 mW of clock tree, because some 340 leaf buffers (about 7.4 uW each in run M2) no longer switch every cycle. That
-gives about 53.8 mW, 2.2 mW under the goal. The saving holds for the workload, which has no merges and no line that
-waits in the inbox, and shrinks on images that have them.
+gives about 53.8 mW, 2.2 mW under the goal. The saving holds for the workload at the nominal lane clocks, which has
+no merges and no line that waits in the inbox, and shrinks on images that have them.
 
 The other groups are left as they are. The delay lines and the fusion change at a high rate, so their gates would
 stay open in many cycles. The rest of the labeler and the sizer change rarely, but their registers are many small

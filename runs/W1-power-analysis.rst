@@ -128,6 +128,7 @@ entries) are left alone. The channel gates are open 92% of the time on the workl
 Not checked here
 ----------------
 
-The activity comes from a simulation without cell delays, so glitch power is not in any figure. The workload
-has no merges and no line that waits in the inbox, so the saving in those two groups holds for this workload and
-shrinks on images with many merges.
+The activity comes from a simulation without cell delays, so glitch power is not in any figure. The power run of
+the workload, with every line at the nominal lane clocks, has no merges and no line that waits in the inbox, so the
+saving in those two groups holds for it and shrinks on images with many merges. The plain workload run, whose
+second half drives the lanes at the core period, fills up to 5 inbox entries (run C2).
