@@ -158,6 +158,19 @@ foreach {low high} [list $macro(coef1) $macro(coef0) $macro(coef2) $macro(coef2)
         [expr {double([[$high getBBox] yMax]) / $dbu + $turn_margin}]]
 }
 
+# COEF2 SOUTH SIDE
+# COEF2's pins face north, but resampler 2 also reads the delay line under it, and the gated netlist of release
+# 1.1 drew 58% of the resampler's cells beside the macro into the strip on its south side. A partial blockage over
+# that strip, from COEF2's west end to ALN2, keeps cells there to 30% and leaves ALN2's pin side to its delay line.
+# Over the whole width the delay logic crowded ALN2's corner and left a track of overflow there.
+set strip_density 30
+set low [$macro(aln1) getBBox]
+set high [$macro(coef2) getBBox]
+set east [$macro(aln2) getBBox]
+create_blockage -max_density $strip_density -region [list [expr {double([$high xMin]) / $dbu}] \
+    [expr {double([$low yMax]) / $dbu + $halo}] [expr {double([$east xMin]) / $dbu - $halo}] \
+    [expr {double([$high yMin]) / $dbu - $halo}]]
+
 check_macros $block
 
 # REPORT
