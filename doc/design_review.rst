@@ -112,19 +112,19 @@ with severity none record a case that was worked through and found to hold. Test
      - Budget given in the plan. The layout moves each gate among its registers, the repair after the tree times the
        gates with propagated clocks, and sign-off times every enable. ``make report-gates`` lists each gate's enable
        slack and branch delay.
-     - run C3: worst enable setup 1.408 ns at the slow corner over all 300 gates (labeler gates 1.697 ns and more),
-       branch 0.50 to 0.57 ns; sign-off slack in M3
+     - run C4: worst enable setup 1.454 ns at the slow corner over all 300 gates (labeler gates 2.157 ns and more),
+       branch 0.40 to 0.51 ns; sign-off slack in M4
    * - G2
      - Hold at a gate's enable at the fast corner.
      - none
      - None needed: the branch delay is margin.
-     - run C3: worst enable hold 0.350 ns at the fast corner
+     - run C4: worst enable hold 0.327 ns at the fast corner
    * - G3
      - Scan shift: every gate must pass the clock, and chains run through gated and free flops side by side, so shift
        hold depends on skew between branches.
      - medium
      - Every test enable is ``scan_en``. Sign-off and the flow time the ``shift`` mode at both corners.
-     - ``make scan-sim`` and ``scan-sim-routed`` (12 chains, 4 seeds) and shift-mode hold in M3. The placed netlist
+     - ``make scan-sim`` and ``scan-sim-routed`` (12 chains, 4 seeds) and shift-mode hold in M4. The placed netlist
        with the test enable of ``u_labeler.g_log[5]``'s gate tied low failed on chains 4 and 5 with every seed (a
        probe, not kept).
    * - G4
@@ -170,23 +170,23 @@ with severity none record a case that was worked through and found to hold. Test
      - medium
      - None needed: the cell model drives the gated clock through a latch and a plain AND, with no non-blocking
        assignment.
-     - bench on RTL in two simulators (M3, C2), gate-level bench on the netlist (M3), run E1
+     - bench on RTL in two simulators (M4, C2), gate-level bench on the netlist (M4), run E1
    * - G12
      - Skew between gated and free branches depends on how the tree builder balances them.
      - medium
      - Gates whose registers spread over more than 600 um stay where placed, which took clk_core skew from 0.50 to
        0.38 ns.
-     - runs C1 and C3, ``make check-clocks``
+     - runs C1, C3 and C4 (0.377 ns), ``make check-clocks``
    * - G13
      - A gate-placing step that finds no gate would pass in silence.
      - medium
      - The step finds gates by their cell, stops if there are none, and logs how many it moved.
-     - run C3: 291 of 300 moved, 9 spread gates kept
+     - runs C3 and C4: 291 of 300 moved, 9 spread gates kept
    * - G14
      - The power estimate was 53.8 mW, not 53, and the saving depends on the workload.
      - medium
      - The plan gives 53.8 mW and says the saving holds for this workload.
-     - runs C1, C3 and M3
+     - runs C1, C3, C4 and M4 (51.72 mW)
    * - G15
      - The cost of a gate per label was overstated as a third of the saving.
      - low

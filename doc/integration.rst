@@ -93,7 +93,7 @@ otherwise unused by the block. The block was analysed with one strap of each rai
 straps must be at least that dense. Denser straps feed the block at more points and drop less inside it.
 
 The static IR drop limit is 3% of the supply on each rail. Inside the block, fed at those points as ideal sources,
-the drop is 0.081% on VDD and 0.084% on VSS at 51.91 mW (typical corner, workload activity, run M3 of release 1.1;
+the drop is 0.128% on VDD and 0.088% on VSS at 51.72 mW (typical corner, workload activity, run M4 of release 1.1;
 release 1.0 drew 69.75 mW and dropped 0.093% and 0.089%). The chip's own grid and bumps drop in series with the
 block, so their drop up to the strap crossings must stay within the remaining 2.9% of each rail. That share is an
 estimate from these two figures, not a chip measurement. The block's power depends on the image: the labeler's clock
@@ -115,12 +115,13 @@ The five clocks are asynchronous to each other. Every crossing has its own synch
 must not time them together.
 
 Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed block with the
-corner's SPEF, a 0.15 ns transition at the pin and the block's derates (H2):
+corner's SPEF, a 0.15 ns transition at the pin and the block's derates (clk_core from M4 of release 1.1, the
+other clocks from H2 of release 1.0):
 
 =========  ======  =================  =================
 clock      sinks   slow corner        fast corner
 =========  ======  =================  =================
-clk_core   9,101   1.357 to 1.712 ns  0.577 to 0.728 ns
+clk_core   9,101   1.365 to 1.743 ns  0.578 to 0.737 ns
 clk_lane0  137     0.416 to 0.486 ns  0.200 to 0.229 ns
 clk_lane1  137     0.447 to 0.520 ns  0.209 to 0.241 ns
 clk_lane2  137     0.475 to 0.548 ns  0.219 to 0.255 ns
@@ -128,7 +129,7 @@ clk_apb    91      0.412 to 0.471 ns  0.193 to 0.221 ns
 =========  ======  =================  =================
 
 The chip should balance its clk_core and clk_apb trees to the middle of these ranges. The models' own clock tree
-delay for clk_core (1.428 to 1.631 ns slow) is narrower than the span of the sinks, so the table above is the one to
+delay for clk_core (1.437 to 1.660 ns slow, M4) is narrower than the span of the sinks, so the table above is the one to
 balance to.
 
 In shift mode every clock pin runs at 25 MHz from the tester, and the trees are the same.

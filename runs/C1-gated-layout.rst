@@ -1,5 +1,5 @@
-C1 and C3: the gated labeler at the frozen outline
-==================================================
+C1, C3 and C4: the gated labeler at the frozen outline
+======================================================
 
 Both runs build the RTL with the labeler's 120 new clock gates (commit 4fa411a) through the unchanged floorplan,
 pins and grid to a routed, filled GDS, and then run the sign-off's power, IR, slack, clocks and electrical checks on
@@ -70,4 +70,40 @@ Everything outside the labeler and the tree is within 0.02 mW of 1.0, as expecte
 labeler's 2,733 gated flops draw 0.02 mW in all. The 64 code-group gates are open in 0.04% of the cycles on average,
 and the inbox and merge-log gates in none of the power run's cycles.
 
-What was not checked here: DRC, LVS and the rest of the sign-off ran only in the whole runs that followed.
+C4: resampler 2 back on COEF2's pin side
+-----------------------------------------
+
+``make signoff`` of C3's commit (run M3) passed the whole sign-off but failed the floorplan check::
+
+    FAIL orientation: coef2 pins face north, but 42% of the resampler cells beside it lie north
+
+Release 1.0 had passed it with 55%. The gated netlist changes only the labeler, but global placement moved
+resampler 2 south as a whole (median y 446 um in 1.0, 261 um in C3), into the 100 um strip between ALN1 and ALN2
+below COEF2, because the resampler also reads delay line 2, whose macro ALN2 lies in the south row. The layout
+was not wrong in timing, but COEF2's 64 read-data pins faced away from most of their loads.
+
+A partial placement blockage over that strip keeps cells there to 30% (commit 381dc0e). Over COEF2's whole width it
+moved 99% of the cells north but left one track of overflow at ALN2's north-west corner, where delay line 2's
+logic was pushed against its own macro's pins. Ending the blockage at ALN2 leaves that pin side to the delay line:
+
+=======================================  ============  ============
+figure                                   C3            C4
+=======================================  ============  ============
+resampler 2 cells beside COEF2, north    42%           75%
+placement overflow                       0             0
+placement WNS (ideal clocks)             +0.662 ns     +0.946 ns
+power on the workload, typical           51.91 mW      51.72 mW
+setup slack, func slow                   +0.762 ns     +0.872 ns
+hold slack, func fast                    +0.061 ns     +0.048 ns
+clk_core insertion / skew, slow          1.838 / 0.382 1.707 / 0.377
+worst lane insertion / skew at ports     0.533 / 0.065 0.620 / 0.075
+worst Gray bus delay / skew              0.470 / 0.094 0.926 / 0.537
+worst enable setup, slow / hold, fast    1.408 / 0.350 1.454 / 0.327
+IR drop VDD / VSS                        0.081 / 0.084% 0.128 / 0.088%
+=======================================  ============  ============
+
+Every check of the floorplan passes again, as do the clock, Gray bus and gate reports. The Gray bus of lane 1's
+write pointer has the widest spread of the six (0.926 ns launch to first synchronizer, 0.537 ns between bits) against
+limits of 4.0 and 1.0 ns. The sign-off's slack, power, routing, IR, clocks and electrical checks passed on the C4
+database (``build/signoff/rec2`` and ``c4``), and ``runs/signoff.csv`` was written from that run. DRC, LVS and the
+rest ran in the whole run M4.
