@@ -30,18 +30,18 @@ e112e49): 291 of 300 gates move, and the 9 spread ones keep their place. All 120
 160 um and move. Skew at the slow corner fell to 0.382 ns, hold at the fast corner rose, and power fell further,
 because the tree is shorter where the spread gates sit near their enable logic.
 
-=======================================  ============  ============  ============
-figure                                   1.0 (M2, R4)  C1            C3
-=======================================  ============  ============  ============
-power on the workload, typical           69.75 mW      53.13 mW      51.91 mW
-clock tree buffers                       16.31 mW      13.09 mW      11.86 mW
-setup slack, func slow                   +0.908 ns     +0.762 ns     +0.762 ns
-hold slack, func fast                    +0.033 ns     +0.035 ns     +0.061 ns
-clk_core insertion / skew, slow          1.687 / 0.358 1.769 / 0.500 1.838 / 0.382
-worst enable setup, slow (300 gates)                   1.844 ns      1.408 ns
-worst enable hold, fast                                0.339 ns      0.350 ns
-IR drop, worst rail                      0.093%                      0.084%
-=======================================  ============  ============  ============
+=======================================  ================  ================  ================
+figure                                   1.0 (M2, R4)      C1                C3
+=======================================  ================  ================  ================
+power on the workload, typical           69.75 mW          53.13 mW          51.91 mW
+clock tree buffers                       16.31 mW          13.09 mW          11.86 mW
+setup slack, func slow                   +0.908 ns         +0.762 ns         +0.762 ns
+hold slack, func fast                    +0.033 ns         +0.035 ns         +0.061 ns
+clk_core insertion / skew, slow          1.687 / 0.358     1.769 / 0.500     1.838 / 0.382
+worst enable setup, slow (300 gates)                       1.844 ns          1.408 ns
+worst enable hold, fast                                    0.339 ns          0.350 ns
+IR drop, worst rail                      0.093%                              0.084%
+=======================================  ================  ================  ================
 
 The clock figures are those of ``make check-clocks`` on the routed database with max RC, and the enable figures
 those of ``make report-gates``. The worst setup path in both runs is the BLOB0 macro's read into ``pb0_q``
@@ -86,24 +86,25 @@ A partial placement blockage over that strip keeps cells there to 30% (commit 38
 moved 99% of the cells north but left one track of overflow at ALN2's north-west corner, where delay line 2's
 logic was pushed against its own macro's pins. Ending the blockage at ALN2 leaves that pin side to the delay line:
 
-=======================================  ============  ============
-figure                                   C3            C4
-=======================================  ============  ============
-resampler 2 cells beside COEF2, north    42%           75%
-placement overflow                       0             0
-placement WNS (ideal clocks)             +0.662 ns     +0.946 ns
-power on the workload, typical           51.91 mW      51.72 mW
-setup slack, func slow                   +0.762 ns     +0.872 ns
-hold slack, func fast                    +0.061 ns     +0.048 ns
-clk_core insertion / skew, slow          1.838 / 0.382 1.707 / 0.377
-worst lane insertion / skew at ports     0.533 / 0.065 0.620 / 0.075
-worst Gray bus delay / skew              0.470 / 0.094 0.926 / 0.537
-worst enable setup, slow / hold, fast    1.408 / 0.350 1.454 / 0.327
-IR drop VDD / VSS                        0.081 / 0.084% 0.128 / 0.088%
-=======================================  ============  ============
+=======================================  ================  ================
+figure                                   C3                C4
+=======================================  ================  ================
+resampler 2 cells beside COEF2, north    42%               75%
+placement overflow                       0                 0
+placement WNS (ideal clocks)             +0.662 ns         +0.946 ns
+power on the workload, typical           51.91 mW          51.72 mW
+setup slack, func slow                   +0.762 ns         +0.872 ns
+hold slack, func fast                    +0.061 ns         +0.048 ns
+clk_core insertion / skew, slow          1.838 / 0.382     1.707 / 0.377
+worst lane insertion / skew at ports     0.533 / 0.065     0.620 / 0.075
+worst Gray bus delay / skew              0.470 / 0.094     0.926 / 0.537
+worst enable setup, slow / hold, fast    1.408 / 0.350     1.454 / 0.327
+IR drop VDD / VSS                        0.081 / 0.084%    0.128 / 0.088%
+=======================================  ================  ================
 
 Every check of the floorplan passes again, as do the clock, Gray bus and gate reports. The Gray bus of lane 1's
 write pointer has the widest spread of the six (0.926 ns launch to first synchronizer, 0.537 ns between bits) against
 limits of 4.0 and 1.0 ns. The sign-off's slack, power, routing, IR, clocks and electrical checks passed on the C4
 database (``build/signoff/rec2`` and ``c4``), and ``runs/signoff.csv`` was written from that run. DRC, LVS and the
 rest ran in the whole run M4.
+
