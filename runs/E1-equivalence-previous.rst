@@ -7,7 +7,7 @@ RTL of release 1.0 (commit a327f38, taken from the repository's history), whose 
 merge-log entries load through enables in every cycle's clock. The checker reads each library clock gate of the
 netlist as the enable of the flops behind it, pairs no register by name (the register names changed with the
 generate blocks), holds ``scan_en`` at 0 and compares every output from any start state of the netlist
-(``make equivalence-previous``, ``tools/eqcheck_previous.job``).
+(``make equivalence-previous``, with its job file in ``tools/``).
 
 The proof passed in 5 min 33 s on 8 threads, with the certificate accepted by the checker's proof checker and no
 compare point left to simulation. Glitches on clocks and resets are not looked for, as in the RTL-to-netlist check.
