@@ -33,4 +33,5 @@ E1,2026-12-23,4fa411a,TAPS 3,equivalence with the release 1.0 RTL,,,,,,54298,,,g
 C3,2026-12-23,e112e49,TAPS 3,route + power/slack/clocks (spread gates kept),0.762,0.000,0.061,0,0,54298,1118681,54.04,291 of 300 gates moved; power 51.91 mW; clk_core insertion/skew 1.838/0.382 ns; worst enable setup 1.408 ns; IR 0.084%
 M3,2026-12-23,662a5f2,TAPS 3,make signoff from a clean clone,0.762,0.000,0.061,0,0,54288,1118681,54.04,SIGNOFF PASS (29 checks, 5 goals, 51.91 mW) but make signoff FAIL: check-floorplan orientation of COEF2 (42% north); every other step passed
 C4,2026-12-23,381dc0e,TAPS 3,route + sign-off record (COEF2 south strip blockage),0.872,0.000,0.048,0,0,54288,1116444,53.98,M3 failed the floorplan orientation check (42% of resampler 2 north of COEF2); 30% blockage on the strip up to ALN2 gives 75%; power 51.72 mW; skew 0.377 ns; IR 0.128%
-M4,2026-12-23,48e22be,TAPS 3,make signoff from a clean clone (release 1.1),0.872,0.000,0.048,0,0,54288,1116444,53.98,SIGNOFF PASS with power 51.72 mW against the 56.0 goal; every own check passes; 50 min; release run F7 not run
+M4,2026-12-23,48e22be,TAPS 3,make signoff from a clean clone (release 1.1),0.872,0.000,0.048,0,0,54288,1116444,53.98,SIGNOFF PASS with power 51.72 mW against the 56.0 goal; every own check passes; 50 min; release run in F7
+F7,2026-12-23,48e22be,TAPS 3,release sign-off (release 1.1),0.872,0.000,0.048,0,0,54288,1116444,53.98,SIGNOFF PASS with --release on the M4 database; 5 of 5 goals; record compared 17 of 17; 753 s
