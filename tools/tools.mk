@@ -17,15 +17,16 @@ SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # SYNTHESIS
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = constraints/func.sdc
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL) tools/synth.tcl $(SYNTH_SDC) FORCE
 	@tools/stamp.sh $@ "$$($(SYNTH) --version) $(SYNTH_THREADS) $(TOP)" $(filter-out FORCE,$^)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@test -n "$(RTL)" || { echo "no RTL files in $(DESIGN)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	printf '%s\n' $(RTL) > $(SYNTH_DIR)/files.f
-	$(SYNTH) tools/synth.tcl top=$(TOP) files=$(SYNTH_DIR)/files.f sdc=constraints/func.sdc \
+	$(SYNTH) tools/synth.tcl top=$(TOP) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
 	    out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
