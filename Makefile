@@ -23,6 +23,7 @@ all: synth
 include tools/tools.mk
 -include tools/gate_cover.mk
 -include flow/flow.mk
+-include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -46,7 +47,8 @@ ci:
 # From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off and the
 # project's own checks on that same database. One line per step goes to build/make_signoff/summary.txt.
 signoff:
-	@MAKE="$(MAKE)" scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make
+	@MAKE="$(MAKE)" scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
+	    $(BUILD)/signoff/$(TOP)_eco.make
 
 FORCE:
 

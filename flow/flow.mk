@@ -3,6 +3,7 @@ PNR_DIR = $(BUILD)/pnr
 PNR_THREADS = 8
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
+PNR_SHIFT_SDC = $(dir $(PNR_SDC))shift.sdc
 PLACED_DEF = $(PNR_DIR)/placed.def
 PLACED_NETLIST = $(PNR_DIR)/placed.v
 PLACED_PICTURE = doc/figures/placed.png
@@ -89,7 +90,7 @@ check-floorplan-bad:
 # Every stage from the tree on times both modes at both corners. A trial may let global routing through with
 # ROUTE_MAX_OVERFLOW tracks of overflow; the layout is then no result.
 ROUTE_MAX_OVERFLOW = 0
-BACKEND_INPUTS = $(PNR_SDC) constraints/shift.sdc flow/corners.tcl
+BACKEND_INPUTS = $(PNR_SDC) $(PNR_SHIFT_SDC) flow/corners.tcl
 FINAL_DEF = $(PNR_DIR)/final.def
 FINAL_NETLIST = $(PNR_DIR)/final.v
 FINAL_GDS = $(PNR_DIR)/final.gds
@@ -215,7 +216,7 @@ endef
 
 $(eval $(call handoff_copy,pteropod.gds,$(FINAL_GDS)))
 $(eval $(call handoff_copy,pteropod_func.sdc,$(PNR_SDC)))
-$(eval $(call handoff_copy,pteropod_shift.sdc,constraints/shift.sdc))
+$(eval $(call handoff_copy,pteropod_shift.sdc,$(PNR_SHIFT_SDC)))
 
 $(HANDOFF_RUN)/layout.sha: flow/handoff.tcl $(PNR_DIR)/final.odb FORCE
 	@tools/stamp.sh $@ "$$($(PNR) -version) $(PNR_THREADS)" $(filter-out FORCE,$^)
