@@ -42,10 +42,16 @@ ci:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) eco-source
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco.ci
+	$(MAKE) eco-unit
+	$(MAKE) eco-unit-previous
+	$(MAKE) eco-case-previous
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off and the
-# project's own checks on that same database. One line per step goes to build/make_signoff/summary.txt.
+# project's own checks on that same database; then the ECO of release 1.2 on that database, its sign-off and the
+# same checks on it. One line per step goes to build/make_signoff/summary.txt.
 signoff:
 	@MAKE="$(MAKE)" scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
 	    $(BUILD)/signoff/$(TOP)_eco.make

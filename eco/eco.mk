@@ -164,3 +164,48 @@ eco-timing-after: eco-layout
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_after.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/eco_timing_after.log; exit 1; }
 	@head -4 $(ECO_PNR)/reports/eco_timing_after.txt
+
+# BENCHES OF THE CROSSING
+# The unit bench of the slip crossing and the bench's lane_errors run, which holds clk_core and runs it at a third
+# of the lane clocks. Each must pass on the patched copy and fail on release 1.1's RTL, whose toggle misses
+# losses whenever clk_core is slower than the lane.
+ECO_UNIT_FILES = rtl/lane_receiver.sv rtl/sync_bus.sv rtl/reset_sync.sv
+ECO_UNIT_BENCH = $(ECO_SRC)/tb/slip_crossing_tb.sv
+ECO_CASE = +test=lane_errors +case=skew_ppm +seed=8 +period_ns=8.51
+ECO_RUNS = $(ECO_DIR)/runs
+
+# eco_sim NAME, FILES, TOP, PLUSARGS
+define eco_sim
+	@mkdir -p $(ECO_RUNS)
+	@printf '%s\n' $(2) > $(ECO_RUNS)/$(1).f
+	@$(SIM) sim -f $(ECO_RUNS)/$(1).f --top $(3) --timescale 1ns/1ps --seed 1 $(4) > $(ECO_RUNS)/$(1).log 2>&1; \
+	    echo $$? > $(ECO_RUNS)/$(1).status
+endef
+
+.PHONY: eco-unit eco-unit-previous eco-case eco-case-previous
+
+eco-unit: eco-source
+	$(call eco_sim,unit,$(addprefix $(ECO_SRC)/,$(ECO_UNIT_FILES)) $(ECO_UNIT_BENCH),slip_crossing_tb,)
+	@grep -h "^BENCH\|^slip:" $(ECO_RUNS)/unit.log | tail -12
+	@test "$$(cat $(ECO_RUNS)/unit.status)" = 0 && test "$$(tail -1 $(ECO_RUNS)/unit.log)" = "BENCH PASS" \
+	    || { echo "eco-unit: the crossing's bench failed on the patched RTL"; exit 1; }
+
+eco-unit-previous: eco-source
+	$(call eco_sim,unit_previous,$(ECO_UNIT_FILES) $(ECO_UNIT_BENCH),slip_crossing_tb,)
+	@grep -h "^BENCH FAIL" $(ECO_RUNS)/unit_previous.log | head -8
+	@grep -q "^BENCH FAIL" $(ECO_RUNS)/unit_previous.log && ! grep -q "^BENCH PASS" $(ECO_RUNS)/unit_previous.log \
+	    || { echo "eco-unit-previous: the crossing's bench did not fail on release 1.1's RTL"; exit 1; }
+	@echo "the crossing's bench fails on release 1.1's RTL as it must"
+
+eco-case: eco-source
+	$(call eco_sim,case,$(XCHECK_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/pteropod_tb.sv,pteropod_tb,$(ECO_CASE))
+	@grep -h "^BENCH SLIP\|^BENCH PASS\|^BENCH FAIL" $(ECO_RUNS)/case.log | head -12
+	@test "$$(tail -1 $(ECO_RUNS)/case.log)" = "BENCH PASS" \
+	    || { echo "eco-case: the lane_errors run failed on the patched RTL"; exit 1; }
+
+eco-case-previous: eco-source
+	$(call eco_sim,case_previous,$(XCHECK_MODELS) $(RTL) $(ECO_SRC)/tb/pteropod_tb.sv,pteropod_tb,$(ECO_CASE))
+	@grep -h "^BENCH SLIP\|ERROR .* after\|^BENCH FAIL" $(ECO_RUNS)/case_previous.log | head -12
+	@grep -q "^BENCH FAIL" $(ECO_RUNS)/case_previous.log && ! grep -q "^BENCH PASS" $(ECO_RUNS)/case_previous.log \
+	    || { echo "eco-case-previous: the lane_errors run did not fail on release 1.1's RTL"; exit 1; }
+	@echo "the lane_errors run fails on release 1.1's RTL as it must"
