@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, and again later from the written plan. Each
 row gives the failing case that was shown, its severity, what was changed and the test or run that covers it. Rows
 R1 to R8 come from the first review and S1 to S5 from the second. Rows G1 to G18 come from the review of the clock
-gating plan of release 1.1 (``doc/plan.rst``, Clock gating), made from the specification and the plan alone. Rows
+gating plan of release 1.1 (``doc/plan.rst``, Clock gating), made from the specification and the plan alone. Rows K1
+to K17 come from the review of release 1.2's slip crossing and ECO plan (``doc/plan.rst``, Slip crossing and Release
+1.2 ECO), made in the same way. Rows
 with severity none record a case that was worked through and found to hold. Testbench runs are named by their plusargs
 (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
@@ -207,3 +209,88 @@ with severity none record a case that was worked through and found to hold. Test
      - none
      - None needed: the latch holds the enable while the clock is high.
      - G1 and G2
+   * - K1
+     - Core at a third of the lane clock with two losses in every core period, traced edge by edge.
+     - none
+     - None needed: each loss launches a request or waits in ``slip_pending``, and the flag is set within the bound.
+     - unit bench ``slip_crossing_tb`` at ratio 1/3 (run U1); ECO bench run ``test=lane_errors``
+   * - K2
+     - clk_core stopped while a lane overflows, the lane clock stopped with a request out, and both stopped.
+     - none
+     - None needed: the request or the pending bit holds until both clocks run.
+     - unit bench, stop phases (run U1)
+   * - K3
+     - A write of 1 to the flag in every core cycle of one handshake.
+     - none
+     - None needed: every loss gives a pulse after its own write edge, and a set wins over a clear.
+     - unit bench, clear sweep (run U1)
+   * - K4
+     - A lane reset alone, and a core reset alone, in each cycle of a handshake.
+     - none
+     - None needed: the acknowledge is held high through a lane reset, and both synchronizers and the acknowledge reset high.
+     - unit bench, reset sweeps (run U1)
+   * - K5
+     - The bound's derivation counted four receiving edges a phase and left out the crossing delay ``d`` (up to 4.0 ns). The worst case is ``10 Tc + 5 Tl + 5 d`` (155 ns nominal).
+     - medium
+     - Derivation rewritten with ``d + 3T`` a phase. The stated bound of 8 lane plus 13 core periods stays, with the condition that makes it cover the worst case.
+     - ``doc/plan.rst``; worst latencies measured by the unit bench (run U1)
+   * - K6
+     - Three like lanes should remove a multiple of 3 gates, not 14.
+     - none
+     - None needed: the count is measured. Synthesis and repair built the lanes differently (5, 4 and 4 gates and one repair inverter), now stated in the plan.
+     - ``make eco`` report ``eco_diff.txt`` (run E2)
+   * - K7
+     - Random patterns on the scan ports would make every scan flop differ from its synthesized twin.
+     - none
+     - None needed: the comparison reads only the D, clock and reset pins of a register, and finds 3 changed registers.
+     - ``eco_diff.txt`` (run E2); sign-off equivalence of the ECO netlist (runs E2, M5)
+   * - K8
+     - A chain could end on a synchronizer's first stage if a new first stage took a chain end, and the core-side mapping was not given.
+     - medium
+     - Stages map to the stage of the same name and the acknowledge to the edge detector. The scan step orders a chain's last group so that no first stage is last, and stops otherwise.
+     - chain report of run E2; sign-off crossings (runs E2, M5)
+   * - K9
+     - The new lane flops may sit on different leaves, so a late capture leaf could fail fast-corner hold on the synchronizer or scan hops, and the cell target allowed only two repair cells a lane.
+     - medium
+     - Hold measured on the routed ECO before any repair: the worst hold of every scene is that of release 1.1, and no repair cell was needed. The plan names a hold buffer as the only repair.
+     - sign-off slack (runs E2, M5)
+   * - K10
+     - New sinks on leaves that drive lane port registers raise their insertion and cut the lane inputs' hold, and only skew was to be rechecked.
+     - medium
+     - Insertion and skew at the port registers and the lane inputs' hold are all measured on the ECO.
+     - ``make eco-check-clocks``, sign-off clocks and slack (runs E2, M5)
+   * - K11
+     - The frozen check would fail on the clock trees' new sinks and on repair cells, and the toggle's crossing entry would match nothing.
+     - medium
+     - The table excepts the removed and added registers, which the clock trees count, and the removed gates. The ECO configuration replaces the toggle's entry with the request and acknowledge entries.
+     - sign-off frozen and crossings (runs E2, M5)
+   * - K12
+     - Fillers are removed and placed again, so counting them would break the cell targets.
+     - medium
+     - Sign-off's figures leave fillers out, which a probe with one filler removed from 1.1's DEF showed (0 cells removed). The plan says so.
+     - run E2 (45 added, 26 removed, 0 moved)
+   * - K13
+     - The routing text said every other wire is kept, while the target allows for ripped-up neighbours.
+     - low
+     - Text changed to keep wires where it can.
+     - run E2: 164 nets rerouted, 132 of them with changed pins
+   * - K14
+     - The metal-only statement counted 21 spare flops, but the four removed flops a lane could be rewired.
+     - low
+     - Restated: 9 spare lane flops and about 30 gates.
+     - ``doc/plan.rst``
+   * - K15
+     - "Each request gives exactly one pulse" is false when a reset cuts the request.
+     - low
+     - At most one, and exactly one outside resets.
+     - ``doc/plan.rst``
+   * - K16
+     - The interface gave 44.1 ns for one lane period plus four core periods, which is 44.04 ns.
+     - low
+     - 44.0 ns.
+     - ``doc/interface.rst``
+   * - K17
+     - Capture of the crossing in a test mode was not described.
+     - low
+     - The plan states that shift bypasses the reset synchronizers and gates the lane reset, and that there is no timed capture mode.
+     - ``doc/plan.rst``; scan shift simulation of the routed ECO (runs E2, M5)

@@ -42,14 +42,26 @@ A lane delivers one sample on every rising edge of its clock. ``laneC_sync`` is 
 low on every other sample. A line is followed by blanking samples, which are dropped. The three lanes share one line
 trigger, so the same line starts on each lane within 8 samples of the others.
 
-A sample is read from the lane's elastic buffer at most one lane period plus four core periods (44.1 ns at the nominal
+A sample is read from the lane's elastic buffer at most one lane period plus four core periods (44.0 ns at the nominal
 clocks) after the lane edge that captures it at the pin. This bound is used by the pixel latency below.
 
 Each lane's elastic buffer holds exactly 8 samples. A sample that arrives while 8 samples of its lane are unread is lost
 and sets ``slip``. The read pointer reaches the lane side through two lane clock flops, so a write on either of the first
-two lane edges after a read still finds the entry taken. The lane passes each slip to clk_core as a toggle, so the flag
-is exact while clk_core runs faster than the lane clock, as at the nominal clocks. With clk_core stopped or slower,
-an even number of lost samples can leave ``slip`` clear.
+two lane edges after a read still finds the entry taken.
+
+Every lost sample sets ``slip[c]`` in ``ERROR_FLAGS`` at most 8 lane periods plus 13 core periods after the lane edge at
+which it is lost, at any ratio of the two clocks. Where either clock stops, the bound counts from the time both run
+again. Several losses may set the flag once. A write of 1 that clears the flag never hides a loss after it, whatever the
+cycle it lands in, because the flag is set after the loss and a set wins over a clear in the same cycle. The flag is
+never set without a loss within the bound before it.
+
+A lane reset drops the report of a loss that has not reached clk_core when the reset starts, and every loss after the
+reset ends is reported. ``rst_n`` clears both sides. The bound comes from the crossing in the plan (``doc/plan.rst``,
+"Slip crossing").
+
+Release 1.1 and earlier pass each loss to clk_core as a toggle. The flag is exact there only while clk_core samples
+every toggle, and with clk_core stopped or slower than the lane clock an even number of losses can leave ``slip``
+clear.
 
 Fused pixels
 ------------

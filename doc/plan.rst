@@ -37,7 +37,8 @@ Lane receiver
 Each lane's data and sync are registered at the pins on the rising edge of the lane clock. The next lane edge writes the
 13-bit word ``{sync, data}`` into an 8-entry elastic buffer. The write and read pointers are 4-bit Gray counts, and each
 crosses to the other clock through a 2-flop synchronizer. A sample that finds the buffer full is dropped and sets
-``slip``. The lane domain signals a slip by toggling a flag that is synchronized into clk_core.
+``slip``. Release 1.1 and earlier signal a slip by toggling a flag that is synchronized into clk_core. Release 1.2
+passes it by a request and acknowledge handshake (see "Slip crossing" below).
 
 The core side reads the buffer whenever it is not empty. The read is registered, so the word reaches the deskew one cycle
 after the read. Pin to read takes at most one lane period plus four core periods.
@@ -246,7 +247,7 @@ The five clocks are asynchronous. Every crossing is one of:
 
 - the Gray write and read pointers of each elastic buffer (six 4-bit buses), through 2-flop synchronizers, with the
   buffer words as held data,
-- the slip toggle of each lane into clk_core,
+- the slip request of each lane into clk_core and its acknowledge back (the slip toggle in release 1.1),
 - the reset release of each domain through its reset synchronizer, and the lane reset bits into the lane domains,
 - the APB request and acknowledge levels, with the held address, data and read data,
 - the core reset indicator into clk_apb.
@@ -508,3 +509,150 @@ Test structures
 
 Full scan with 12 chains: 8 on clk_core, one in each lane domain and one on clk_apb. No chain crosses a domain and none
 ends on a synchronizer's first stage. SRAM BIST ports are tied off and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Slip crossing
+-------------
+
+Release 1.1 passes each lost sample to clk_core as a toggle of ``slip_toggle``, and the core pulses ``slip`` on
+each edge that its 2-flop synchronizer shows. Two losses between two core samples cancel. That happens whenever the
+core runs slower than the lane, for example at a third of the lane clock with two losses in every core period, and
+when clk_core stops while a lane keeps writing into a full buffer. Release 1.2 replaces the toggle by a four-phase
+handshake with a sticky pending bit on the lane side. Nothing else changes.
+
+Lane side, on the lane clock and its reset:
+
+- ``lost`` is high in a cycle in which a captured sample finds the buffer full.
+- ``launch = !slip_request && !slip_ack_lane && (slip_pending || lost)``.
+- ``slip_request`` rises on ``launch`` and falls once ``slip_ack_lane`` is high.
+- ``slip_pending`` holds every loss that did not launch a request, and clears when a request launches.
+- ``slip_ack_lane`` is the core's acknowledge through ``u_slip_ack_sync`` (2 flops, reset to 1).
+
+Core side, on clk_core and its reset:
+
+- ``slip_request_core`` is the request through ``u_slip_sync`` (2 flops, reset to 1).
+- ``slip_ack <= slip_request_core || lane_reset``, reset to 1.
+- ``slip <= slip_request_core && !slip_ack``, a one-cycle pulse that sets ``ERROR_FLAGS.slip[c]``.
+
+A loss that arrives while a request is out waits in ``slip_pending`` until the acknowledge has fallen, so it is
+never merged into a request that the core may already have counted. Each request gives at most one pulse, and
+exactly one outside resets. Both
+synchronizers and the acknowledge reset to 1 so that neither side starts a handshake from a stale level: after a
+lane reset the lane waits for the acknowledge to fall before it raises a request, and after a core reset a request
+that is still high is taken as counted. ``lane_reset`` is a clk_core level, so the core holds the acknowledge high
+for as long as it lasts. A request that the core has half sampled when the lane reset starts then cannot produce an
+acknowledge that the lane would take for the answer to its next request.
+
+Bound. A level that changes at time ``t`` arrives at the first synchronizer stage by ``t + d``, where ``d`` is at
+most the crossing's 4.0 ns bound. The stage may miss the first edge after that, so it holds the level one period
+later, the second stage one more, and the register behind it one more: ``d + 3T`` per phase, with ``T`` the
+receiving clock's period. In the worst case a loss comes one lane period after a request has launched, and waits
+for that request's four phases (core sees it, lane sees the acknowledge, core sees the request fall, lane sees the
+acknowledge fall) before its own request launches and reaches the core:
+
+- ``d + 3Tc`` to ``slip_ack`` high, ``d + 3Tl`` to ``slip_request`` low,
+- ``d + 3Tc`` to ``slip_ack`` low, ``d + 3Tl`` to the new request,
+- ``d + 3Tc`` to the ``slip`` pulse and ``Tc`` more to the flag.
+
+From the lost sample's write edge that is ``10 Tc + 5 Tl + 5 d``, 155.1 ns at the nominal clocks. We state the bound
+as 8 lane periods plus 13 core periods (190.6 ns nominal). It covers the worst case at any clock ratio, because
+``5 d = 20 ns`` is less than ``3 (Tc + Tl)`` for any lane and core periods at or above the signed-off ones. The bound holds from the time both clocks run, so a stopped clock only delays
+the report. The interface note gives it as the specification. A clear of the flag in any cycle cannot hide a loss
+after it, because that loss produces its own pulse later, and the register file's set wins over a clear in the same
+cycle. A lane reset (``CTRL.lane_reset`` or ``rst_n``) clears ``slip_pending`` and the request, so a loss whose
+request had not reached the core is dropped, and a loss after the reset is reported within the bound.
+
+In shift mode the reset synchronizers are bypassed and ``CTRL.lane_reset`` is gated off, so the new registers shift
+like any other. There is no timed capture mode. The paths from ``slip_request`` and ``slip_ack`` to the first
+synchronizer stages are bounded only by ``set_max_delay``, like the Gray pointers.
+
+The throughput and latency of the elastic buffer do not change. The crossing's two levels are bounded by
+``set_max_delay 4.0`` to their first synchronizer stage, like the Gray pointers, with no hold relation.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is made on release 1.1's routed database (commit 48e22be, runs M4 and F7) and not as a new layout.
+Release 1.1's sources and scripts stay as they are, so ``make route`` still rebuilds that database. The RTL and
+constraint change is ``eco/rtl.patch`` and the bench change ``eco/tests.patch``, both applied to a copy under
+``build/eco/src`` by ``make eco-source``.
+
+The patch is found by comparing the netlist synthesized from the patched copy, with the project's synthesis
+script, against the routed database's netlist (``eco/netlist_diff.py``). Registers pair by name. The two netlists
+are simulated over the same 2,048 random patterns of registers and ports, so logic that synthesis has restructured
+elsewhere still matches. A register that only one side has, or whose inputs are other functions, is changed, and
+its fan-in is copied from the new netlist up to the first net that the database already has on the same registers
+and ports. The equivalence check of sign-off then proves the result against the new netlist. For the change above
+the comparison gives:
+
+===============================  =====  =============================================================
+cells                            count  what
+===============================  =====  =============================================================
+registers removed                12     per lane the toggle, the two synchronizer stages, the edge
+                                        detector's register
+registers added                  21     per lane the request, pending bit, two acknowledge stages,
+                                        acknowledge, and the two synchronizer stages with reset 1
+registers changed                3      ``slip`` of each lane, whose input becomes the AND of the new
+                                        synchronizer output and the inverted acknowledge
+gates added                      24     handshake logic and the inverters of the reset-1 registers
+gates removed                    14     the toggle's XOR and the edge detector, which then drive nothing
+===============================  =====  =============================================================
+
+Synthesis and timing repair built the three lanes' old logic slightly differently, so the 14 removed gates are 5, 4
+and 4 of the lanes' own and one repair inverter. Fillers
+and other physical cells are not counted here or in sign-off's figures.
+
+No spare cells were placed in release 1.1, so the ECO changes the base layers. A metal-only form of the same change
+could keep the four registers that each lane loses, rewired: the toggle as the request, and the two synchronizer
+stages and the edge detector with inverters at their input and output, which makes a reset-0 flop behave as a
+reset-1 one. It would still have needed, near each lane's receiver, 3 spare lane-clock flops with asynchronous reset
+(the pending bit and the acknowledge synchronizer), already on a leaf of the lane tree and in the lane's chain, and
+about 10 spare gates (inverters, NOR2B, AND2, A21OI): 9 flops and about 30 gates for the block.
+
+Placement. The fillers are removed, every cell of release 1.1 is locked, and each new cell starts at the centre of
+the cells that it connects to, or at the register that it replaces, before the detailed placer legalizes the new
+cells alone. The fillers are then placed again. Sign-off's frozen check ignores fillers and holds every other cell of
+release 1.1 to its place.
+
+Clocks. No tree is rebuilt. Each new register is connected to the existing leaf net of its own clock that is
+nearest to it and still has fewer than 8 sinks, which is the kit's fanout limit. The core-side registers take the
+leaves of the registers they replace, which lose the same number of sinks. Each lane tree gains 3 sinks net
+(4 added, 1 removed). The new lane registers are not port registers, but they join leaves that may also drive port
+registers, so the lane trees' insertion and skew at their port registers (``make eco-check-clocks``) and the hold of
+the lane inputs (sign-off's slack check) are measured again on the routed ECO. A miss would be mended by a hold
+buffer on the failing path, which the cell target allows for, and not by changing the tree. Reset and scan enable
+pins join the nearest net of their reset or scan enable tree with fewer than 8 loads.
+
+Scan. The new registers keep full scan. Each takes the chain position of the register of its own clock that it
+replaces: the lane-side registers follow one another in the position of ``slip_toggle`` in chain 8 + c, and on the
+core side each synchronizer stage takes the place of the stage of the same name and ``slip_ack`` that of the edge
+detector. Registers that replace a chain's last register are ordered so that a first stage is never last, and the
+scan step stops if a chain would end on one. The chain report is written again for the scan shift
+simulation.
+
+Routing. Only the nets whose pins changed lose their wires and are routed again, by an incremental global route and
+a detailed route that keeps every other wire where it can. The target allows for neighbours that the detailed router
+rips up. Antennas are checked on the result, and the metal
+fill is taken out before routing and drawn again by the final stage of the layout, which also writes the views.
+
+Targets, derived before the first layout run:
+
+=================  ======  ================================================================================
+figure             bound   derivation
+=================  ======  ================================================================================
+cells_added        51      21 registers and 24 gates, and up to two repair cells a lane (antenna diode or
+                           hold buffer)
+cells_removed      26      12 registers and 14 gates
+cells_resized      0       no timing repair on existing cells
+cells_moved        0       every release 1.1 cell is locked
+nets_rerouted      300     about 130 nets whose pins change (45 new, about 40 that lose pins, about 45 that
+                           gain clock, reset, scan enable, data or chain pins), and as many neighbours again
+                           that the detailed router may rip up
+=================  ======  ================================================================================
+
+The ECO's sign-off configuration (``signoff/pteropod_eco.toml``) has the same limits, modes and macros as release
+1.1's, its constraints with the toggle's pair of exceptions replaced by one pair for the request and one for the
+acknowledge, the two crossing entries of the handshake, these targets as goals and a ``[frozen]`` table against
+release 1.1's routed DEF. The table keeps ports, pins, pin order, outline, placement and the clock trees. It
+excepts the removed registers and gates, which placement counts, and the removed and added registers, which the
+clock trees count as sinks. The added gates change neither.
+
