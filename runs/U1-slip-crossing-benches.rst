@@ -71,5 +71,11 @@ only when the lane runs again. The interface allows that (the bound counts from 
 patched bench expects the flag clear after that burst and set after the next, which it is.
 
 While writing the case we saw the resampler's assertion ``a_emit_has_window`` fire on the first edge after a
-clk_core stop that follows the third-rate part, on release 1.1 and 1.2 alike. The case stops clk_core only before
-that part. The cause was not analysed and is listed as open.
+clk_core stop that follows the third-rate part, on release 1.1 and 1.2 alike, and the case therefore stops clk_core
+only before that part. We tried to reproduce it later on the patched copy, outside the repository, with five
+variants of the case: one stop of 40 lane periods after the third-rate part, the same stop while clk_core still ran
+at a third, eight stops of 40 to 131 lane periods alternating with both rates, the two checked stop rounds moved
+after the third-rate part, and those rounds with the first part left out. None fired the assertion, and each run
+ended with ``BENCH PASS``. The simulator does report the assertion: a copy with its bound tightened to ``gap_now <=
+-5`` fired it in all three resamplers. The earlier firing came from a draft of the case that was not kept, so its
+cause is unknown and it stays listed as open.

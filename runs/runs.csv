@@ -35,3 +35,7 @@ M3,2026-12-23,662a5f2,TAPS 3,make signoff from a clean clone,0.762,0.000,0.061,0
 C4,2026-12-23,381dc0e,TAPS 3,route + sign-off record (COEF2 south strip blockage),0.872,0.000,0.048,0,0,54288,1116444,53.98,M3 failed the floorplan orientation check (42% of resampler 2 north of COEF2); 30% blockage on the strip up to ALN2 gives 75%; power 51.72 mW; skew 0.377 ns; IR 0.128%
 M4,2026-12-23,48e22be,TAPS 3,make signoff from a clean clone (release 1.1),0.872,0.000,0.048,0,0,54288,1116444,53.98,SIGNOFF PASS with power 51.72 mW against the 56.0 goal; every own check passes; 50 min; release run in F7
 F7,2026-12-23,48e22be,TAPS 3,release sign-off (release 1.1),0.872,0.000,0.048,0,0,54288,1116444,53.98,SIGNOFF PASS with --release on the M4 database; 5 of 5 goals; record compared 17 of 17; 753 s
+U1,2026-12-23,e94a96f,RTL,slip unit bench and lane_errors case on release 1.1 and patched RTL,,,,,,,,,1.1 fails (5217 losses late at 1/3 lane rate; ERROR 0000 in the case); patched RTL passes at 7 ratios with clock stops/clears/resets
+E2,2026-12-23,a333110,ECO on 1.1 routed DB,ECO patch/place/scan/route/final + sign-off (in M5),0.872,0.000,0.048,0,0,54307,1117055,54.00,45 cells added 26 removed 0 moved 0 resized; 164 nets rerouted; power 51.79 mW; IR 0.128%; ECO steps 41 s against 215 s for the 1.1 build
+M5,2026-12-23,a333110,TAPS 3 + ECO,make signoff from a clean clone (1.1 and ECO),0.872,0.000,0.048,0,0,54307,1117055,54.00,1.1 SIGNOFF PASS with record 17/17 and DEF equal to M4's; ECO passed 29 checks and 10 goals but failed record (no pteropod_eco row yet); every own check passed
+F8,2026-12-23,a333110,TAPS 3 + ECO,sign-off --record of the ECO on M5's database,0.872,0.000,0.048,0,0,54307,1117055,54.00,SIGNOFF PASS (29 checks and 10 goals); 15 figures written to runs/signoff.csv under pteropod_eco
