@@ -6,14 +6,27 @@ Pteropod is delivered as a hard block for the readout chip, with one instance pe
 needs to place, feed, clock and time it. The function and the registers are in the interface note
 (``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
 
-The figures are measured on the routed database that ``make signoff`` builds, by ``make check-handoff`` (run H2 in
-``runs/``) and the sign-off run, unless they are called estimates. The SRAMs are timed from the kit's slow and fast
-Liberty views.
+The figures are measured on the routed database of release 1.2 that ``make signoff`` builds, by ``make
+eco-check-handoff`` and the ECO's sign-off run (run M6 in ``runs/``), unless another run is named or they are called
+estimates. The SRAMs are timed from the kit's slow and fast Liberty views.
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on release 1.1's routed block. The chip sees one change, in the behaviour of ``slip`` in
+``ERROR_FLAGS``: every lost sample now sets it within 8 lane plus 13 core periods, at any ratio of clk_core to the
+lane clock and after either clock has stopped (``doc/interface.rst``). Release 1.1 and earlier behave as before.
+The outline, pins, LEF, register map and supply straps are those of release 1.1, and sign-off's frozen
+check holds the ports, pins, pin order and outline to release 1.1's routed DEF. Each lane clock now has 140 sinks
+instead of 137, so the lane insertion figures below are new, and scan chains 8 to 10 hold 140 flops. The block
+draws 51.79 mW on the workload instead of 51.72 mW. The views of release 1.2 are built by ``make eco-handoff``
+into ``build/eco/handoff/``, with the same names as below.
 
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into ``build/handoff/``. Nothing in that folder is committed.
+``make handoff`` builds release 1.1's views from a clean checkout into ``build/handoff/``, and ``make eco-handoff``
+those of release 1.2 into ``build/eco/handoff/``. Nothing in those folders is committed.
 
 ============================  ========================================================================
 view                          content
@@ -93,8 +106,8 @@ otherwise unused by the block. The block was analysed with one strap of each rai
 straps must be at least that dense. Denser straps feed the block at more points and drop less inside it.
 
 The static IR drop limit is 3% of the supply on each rail. Inside the block, fed at those points as ideal sources,
-the drop is 0.128% on VDD and 0.088% on VSS at 51.72 mW (typical corner, workload activity, run M4 of release 1.1;
-release 1.0 drew 69.75 mW and dropped 0.093% and 0.089%). The chip's own grid and bumps drop in series with the
+the drop is 0.128% on VDD and 0.089% on VSS at 51.79 mW (typical corner, workload activity, run M6 of release 1.2;
+release 1.1 drew 51.72 mW and dropped 0.128% and 0.088%, release 1.0 69.75 mW with 0.093% and 0.089%). The chip's own grid and bumps drop in series with the
 block, so their drop up to the strap crossings must stay within the remaining 2.9% of each rail. That share is an
 estimate from these two figures, not a chip measurement. The block's power depends on the image: the labeler's clock
 gates save most where lines need few merges, so a scene with many merges or lines that wait in the inbox draws more
@@ -114,22 +127,26 @@ clk_apb    20 ns       APB side of the bridge only
 The five clocks are asynchronous to each other. Every crossing has its own synchronizer inside the block, so the chip
 must not time them together.
 
-Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed block with the
-corner's SPEF, a 0.15 ns transition at the pin and the block's derates (clk_core from M4 of release 1.1, the
-other clocks from H2 of release 1.0):
+Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed ECO block with the
+corner's hand-off SPEF, a 0.15 ns transition at the pin and the block's derates (M6, ``make eco-check-handoff``):
 
 =========  ======  =================  =================
 clock      sinks   slow corner        fast corner
 =========  ======  =================  =================
 clk_core   9,101   1.365 to 1.743 ns  0.578 to 0.737 ns
-clk_lane0  137     0.416 to 0.486 ns  0.200 to 0.229 ns
-clk_lane1  137     0.447 to 0.520 ns  0.209 to 0.241 ns
-clk_lane2  137     0.475 to 0.548 ns  0.219 to 0.255 ns
-clk_apb    91      0.412 to 0.471 ns  0.193 to 0.221 ns
+clk_lane0  140     0.413 to 0.514 ns  0.198 to 0.244 ns
+clk_lane1  140     0.526 to 0.673 ns  0.235 to 0.294 ns
+clk_lane2  140     0.427 to 0.508 ns  0.203 to 0.241 ns
+clk_apb    91      0.299 to 0.342 ns  0.149 to 0.172 ns
 =========  ======  =================  =================
 
+The same check on release 1.1 (M5) gives the same clk_core and clk_apb figures, and 137 sinks per lane at 0.417 to
+0.478, 0.525 to 0.605 and 0.426 to 0.491 ns at the slow corner. The new sinks are internal registers of the slip
+crossing, and the insertion at the lane port registers, to which the port budgets count, is 0.544, 0.621 and
+0.566 ns at most (E2).
+
 The chip should balance its clk_core and clk_apb trees to the middle of these ranges. The models' own clock tree
-delay for clk_core (1.437 to 1.660 ns slow, M4) is narrower than the span of the sinks, so the table above is the one to
+delay for clk_core (1.437 to 1.660 ns slow, M6) is narrower than the span of the sinks, so the table above is the one to
 balance to.
 
 In shift mode every clock pin runs at 25 MHz from the tester, and the trees are the same.
@@ -187,9 +204,9 @@ placement, and ``make scan-sim-routed`` shifts random patterns through every cha
 chains    clock       flops
 ========  ==========  ======
 0 to 7    clk_core    1,135 or 1,136 each (9,084 in all)
-8         clk_lane0   137
-9         clk_lane1   137
-10        clk_lane2   137
+8         clk_lane0   140
+9         clk_lane1   140
+10        clk_lane2   140
 11        clk_apb     91
 ========  ==========  ======
 

@@ -39,3 +39,4 @@ U1,2026-12-23,e94a96f,RTL,slip unit bench and lane_errors case on release 1.1 an
 E2,2026-12-23,a333110,ECO on 1.1 routed DB,ECO patch/place/scan/route/final + sign-off (in M5),0.872,0.000,0.048,0,0,54307,1117055,54.00,45 cells added 26 removed 0 moved 0 resized; 164 nets rerouted; power 51.79 mW; IR 0.128%; ECO steps 41 s against 215 s for the 1.1 build
 M5,2026-12-23,a333110,TAPS 3 + ECO,make signoff from a clean clone (1.1 and ECO),0.872,0.000,0.048,0,0,54307,1117055,54.00,1.1 SIGNOFF PASS with record 17/17 and DEF equal to M4's; ECO passed 29 checks and 10 goals but failed record (no pteropod_eco row yet); every own check passed
 F8,2026-12-23,a333110,TAPS 3 + ECO,sign-off --record of the ECO on M5's database,0.872,0.000,0.048,0,0,54307,1117055,54.00,SIGNOFF PASS (29 checks and 10 goals); 15 figures written to runs/signoff.csv under pteropod_eco
+M6,2026-12-23,1410088,TAPS 3 + ECO,make signoff from a clean clone (release 1.2),0.872,0.000,0.048,0,0,54307,1117055,54.00,both sign-offs SIGNOFF PASS with records compared 17/17; ECO goals 10/10; every own check passes on both databases; DEFs equal to M4's and M5's; 94 min
