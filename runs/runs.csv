@@ -40,3 +40,4 @@ E2,2026-12-23,a333110,ECO on 1.1 routed DB,ECO patch/place/scan/route/final + si
 M5,2026-12-23,a333110,TAPS 3 + ECO,make signoff from a clean clone (1.1 and ECO),0.872,0.000,0.048,0,0,54307,1117055,54.00,1.1 SIGNOFF PASS with record 17/17 and DEF equal to M4's; ECO passed 29 checks and 10 goals but failed record (no pteropod_eco row yet); every own check passed
 F8,2026-12-23,a333110,TAPS 3 + ECO,sign-off --record of the ECO on M5's database,0.872,0.000,0.048,0,0,54307,1117055,54.00,SIGNOFF PASS (29 checks and 10 goals); 15 figures written to runs/signoff.csv under pteropod_eco
 M6,2026-12-23,1410088,TAPS 3 + ECO,make signoff from a clean clone (release 1.2),0.872,0.000,0.048,0,0,54307,1117055,54.00,both sign-offs SIGNOFF PASS with records compared 17/17; ECO goals 10/10; every own check passes on both databases; DEFs equal to M4's and M5's; 94 min
+F9,2026-12-24,1410088,TAPS 3 + ECO,release sign-off of the ECO (release 1.2),0.872,0.000,0.048,0,0,54307,1117055,54.00,SIGNOFF PASS with --release on M6's database; 10 of 10 goals; record compared 17 of 17
