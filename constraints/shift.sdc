@@ -122,10 +122,15 @@ foreach lane {0 1 2} {
 foreach lane {0 1 2} {
     set unit u_lane$lane$divider
 
-    # The slip flag is a toggle that the core side samples through a two-flop synchronizer.
-    set_max_delay 4.0 -ignore_clock_latency -from [get_cells ${unit}slip_toggle*] -to [get_cells ${unit}u_slip_sync${divider}stage1*]
+    # The slip request is a level that the core side samples through a two-flop synchronizer.
+    set_max_delay 4.0 -ignore_clock_latency -from [get_cells ${unit}slip_request*] -to [get_cells ${unit}u_slip_sync${divider}stage1*]
     # Asynchronous capture, no hold relation.
-    set_false_path -hold -from [get_cells ${unit}slip_toggle*] -to [get_cells ${unit}u_slip_sync${divider}stage1*]
+    set_false_path -hold -from [get_cells ${unit}slip_request*] -to [get_cells ${unit}u_slip_sync${divider}stage1*]
+
+    # Its acknowledge is a level that crosses back through a two-flop synchronizer on the lane clock.
+    set_max_delay 4.0 -ignore_clock_latency -from [get_cells ${unit}slip_ack*] -to [get_cells ${unit}u_slip_ack_sync${divider}stage1*]
+    # Asynchronous capture, no hold relation.
+    set_false_path -hold -from [get_cells ${unit}slip_ack*] -to [get_cells ${unit}u_slip_ack_sync${divider}stage1*]
 }
 
 # CROSSINGS: APB HANDSHAKE

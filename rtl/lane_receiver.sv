@@ -54,23 +54,17 @@ module lane_receiver (
   logic [3:0]  wr_bin_next;
   logic [3:0]  rd_gray_lane;
   logic        full;
-  logic        slip_toggle;
 
   assign full = wr_gray == {~rd_gray_lane[3:2], rd_gray_lane[1:0]};
   assign wr_bin_next = wr_bin + 4'd1;
 
   always_ff @(posedge clk_lane or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
-      wr_bin      <= '0;
-      wr_gray     <= '0;
-      slip_toggle <= 1'b0;
-    end else if (pin_valid) begin
-      if (full) begin
-        slip_toggle <= ~slip_toggle;
-      end else begin
-        wr_bin  <= wr_bin_next;
-        wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
-      end
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (pin_valid && !full) begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
 
@@ -129,24 +123,56 @@ module lane_receiver (
   end
 
   // SLIP
-  logic slip_core;
-  logic slip_seen;
+  // A lost sample raises a request level that holds until the core's acknowledge comes back, and the next
+  // request waits until the acknowledge has fallen again. Losses while a request is out are kept in
+  // slip_pending for the next request, so a loss is never absorbed by a request that the core has already
+  // counted.
+  logic lost;
+  logic launch;
+  logic slip_pending;
+  logic slip_request;
+  logic slip_ack_lane;
+  logic slip_request_core;
+  logic slip_ack;
 
-  sync_bus #(.WIDTH(1)) u_slip_sync (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (slip_toggle),
-    .q     (slip_core)
+  assign lost = pin_valid && full;
+  assign launch = !slip_request && !slip_ack_lane && (slip_pending || lost);
+
+  always_ff @(posedge clk_lane or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      slip_pending <= 1'b0;
+      slip_request <= 1'b0;
+    end else begin
+      slip_pending <= (slip_pending || lost) && !launch;
+      slip_request <= launch || (slip_request && !slip_ack_lane);
+    end
+  end
+
+  // The lane side comes out of reset seeing the acknowledge high, so that it starts no request before the core
+  // has dropped the acknowledge of an earlier one.
+  sync_bus #(.WIDTH(1), .RESET(1'b1)) u_slip_ack_sync (
+    .clk   (clk_lane),
+    .rst_n (lane_rst_n),
+    .d     (slip_ack),
+    .q     (slip_ack_lane)
   );
 
-  // A lane reset clears the toggle, which must not count as a slip.
+  // The core side comes out of reset taking a high request as counted, and holds the acknowledge high through a
+  // lane reset, so that neither reset alone raises the flag for a loss from before it.
+  sync_bus #(.WIDTH(1), .RESET(1'b1)) u_slip_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (slip_request),
+    .q     (slip_request_core)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      slip_seen <= 1'b0;
-      slip      <= 1'b0;
+      slip_ack <= 1'b1;
+      slip     <= 1'b0;
     end else begin
-      slip_seen <= slip_core;
-      slip      <= (slip_core ^ slip_seen) && !lane_reset;
+      slip_ack <= slip_request_core || lane_reset;
+      slip     <= slip_request_core && !slip_ack;
     end
   end
 

@@ -1,6 +1,7 @@
 // Two-flop synchronizer for each bit of a bus.
 module sync_bus #(
-  parameter int WIDTH = 1
+  parameter int             WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +14,8 @@ module sync_bus #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage1 <= RESET;
+      stage2 <= RESET;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

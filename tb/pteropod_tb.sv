@@ -2067,8 +2067,8 @@ module pteropod_tb;
   // Every lane stops before the same word of a line, and the core empties the buffers. One lane then gets 8 edges
   // with clk_core held, 4 with it running, 9 with it held and 4 with it running, and the buffer is emptied after
   // each burst. Each edge writes the word that the pin register took on the edge before. The 8 words fit, and the
-  // ninth is lost with a slip. A read reaches the lane side two edges later, so the first two edges after a full
-  // buffer was emptied are lost as well. The case's pixels are those of the lanes without these words.
+  // ninth is lost with a slip, which is reported once the lane clock runs again. A read reaches the lane side two
+  // edges later, so the first two edges after a full buffer was emptied are lost as well. The case's pixels are those of the lanes without these words.
   localparam int DrainCycles = 40;
 
   task automatic hold_core();
@@ -2122,10 +2122,13 @@ module pteropod_tb;
     join
     expect_slip(lane, line, "4 more edges with clk_core running", slip);
 
+    // The second loss of the burst before is still pending on the lane side, and the ninth word joins it. Its
+    // request waits until the lane sees the acknowledge fall, which takes lane edges, so the flag stays clear
+    // until the next burst.
     hold_core();
     pulse_lane(lane, 9);
     release_core();
-    expect_slip(lane, line, "9 words written with clk_core held", slip);
+    expect_slip(lane, line, "9 words written with clk_core held", 3'b000);
     fork
       pulse_lane(lane, 4);
       pulse_lane(other1, 13);
@@ -2155,6 +2158,63 @@ module pteropod_tb;
     for (int c = 0; c < 3; c++)
       buffer_bursts(c, depth_line + c);
     finish_case();
+  endtask
+
+  // TEST: SLIP REPORTS
+  // With clk_core at exactly a third of the lane clocks, a full buffer loses two samples in every core cycle, so
+  // a crossing that passes each loss as a toggle sees no change. Each check clears the flags it finds.
+  localparam int SlipDivider = 3;
+  localparam int SlipRounds = 3;
+
+  task automatic expect_slip_again(string what);
+    logic [31:0] data;
+    apb_read(AddrError, data);
+    if (!run_done)
+      $display("BENCH SLIP %s: ERROR %h", what, data[12:0]);
+    if (data[2:0] !== 3'b111)
+      report_error($sformatf("ERROR %h after %s, expected slip on every lane", data, what));
+    apb_write(AddrError, {19'h0, data[12:0]});
+  endtask
+
+  task automatic slip_reports();
+    logic [31:0] data;
+    realtime nominal = core_period;
+    set_lane_clocks(0, 0, 0);
+    update_line_period();
+    start_lines(0, line_total, 0);
+
+    // Clk_core stopped while the lanes fill their buffers, then running again
+    for (int round = 0; round < 2; round++) begin
+      hold_core();
+      #((40 + 7 * round) * lane_period[0]);
+      release_core();
+      repeat (DrainCycles) @(negedge clk_core);
+      expect_slip_again($sformatf("clk_core held for %0d lane periods", 40 + 7 * round));
+      apb_read(AddrError, data);
+      if (data[2:0] !== 3'b000)
+        report_error($sformatf("ERROR %h with clk_core running after the clear, expected no slip", data));
+    end
+
+    // Clk_core at a third of the lane rate while every buffer overflows
+    // The core is held only before this part. A core stop after it makes the resampler emit a pixel whose window
+    // lacks a sample.
+    core_period = SlipDivider * lane_period[0];
+    #(40.0 * lane_period[0] + 2.0 * core_period);
+    expect_slip_again($sformatf("every lane ran %0d times faster than clk_core", SlipDivider));
+    for (int round = 0; round < SlipRounds; round++) begin
+      // The waits differ, so each clear lands at another point of the lanes' reports.
+      #((60 + 17 * round) * lane_period[0] + core_period);
+      expect_slip_again($sformatf("more losses after the clear (round %0d)", round + 1));
+    end
+    core_period = nominal;
+
+    stop_lines();
+    #(64.0 * core_period);
+    apb_read(AddrError, data);
+    apb_write(AddrError, {19'h0, data[12:0]});
+    apb_expect(AddrError, 32'h0, "ERROR cleared after the slip reports");
+    set_lane_clocks(100, -100, 0);
+    update_line_period();
   endtask
 
   // TEST: LANE ERRORS AND SKEW
@@ -2194,6 +2254,8 @@ module pteropod_tb;
       apb_write(AddrError, {19'h0, data[12:0]});
       apb_expect(AddrError, 32'h0, "ERROR cleared after the slip");
     end
+
+    slip_reports();
 
     // Lane 2 twenty-four samples behind the others
     // Lanes 0 and 1 fill their FIFOs 16 samples after their syncs, and a full FIFO drops its head while hunting, so
