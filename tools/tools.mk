@@ -110,6 +110,10 @@ endef
 $(eval $(call xcheck_run,rtl,$(XCHECK_RTL)))
 $(eval $(call xcheck_run,netlist,$(XCHECK_NETLIST)))
 
+# UNIT BENCHES
+# unit_sim_run FILE LIST, TOP
+unit_sim_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1
+
 # SCAN SHIFT SIMULATION
 # The netlist starts from a state drawn from the seed and runs in two states, while the bench stays in four.
 # Two-state is a trial mode in this release, so after a version change the same seeds are run again without the
