@@ -14,7 +14,7 @@ PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff scan-sim scan-sim-routed \
+.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff slip-unit scan-sim scan-sim-routed \
         scan-sim-bad xcheck xcheck-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -37,24 +37,34 @@ lint: $(LINT_DIR)/pass
 ci:
 	python3 -m unittest
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).ci
+	$(MAKE) slip-unit
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
-	$(MAKE) eco-source
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco.ci
-	$(MAKE) eco-unit
-	$(MAKE) eco-unit-previous
-	$(MAKE) eco-case-previous
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off and the
-# project's own checks on that same database; then the ECO of release 1.2 on that database, its sign-off and the
-# same checks on it. One line per step goes to build/make_signoff/summary.txt.
+# project's own checks on that same database. Where eco/ holds a patch, the ECO follows on that database with its
+# own sign-off and the same checks. One line per step goes to build/make_signoff/summary.txt.
 signoff:
-	@MAKE="$(MAKE)" scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
-	    $(BUILD)/signoff/$(TOP)_eco.make
+	@MAKE="$(MAKE)" ECO_PATCHES="$(ECO_PATCHES)" ECO_CONFIG="$(ECO_CONFIG)" scripts/signoff_all.sh \
+	    $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make $(BUILD)/signoff/$(TOP)_eco.make
+
+# UNIT BENCH OF THE SLIP CROSSING
+# The request and acknowledge crossing of one lane, with clk_core at several ratios to the lane clock.
+SLIP_UNIT_DIR = $(BUILD)/slip_unit
+SLIP_UNIT_FILES = rtl/lane_receiver.sv rtl/sync_bus.sv rtl/reset_sync.sv tb/slip_crossing_tb.sv
+
+slip-unit:
+	@mkdir -p $(SLIP_UNIT_DIR)
+	@printf '%s\n' $(SLIP_UNIT_FILES) > $(SLIP_UNIT_DIR)/files.f
+	@$(call unit_sim_run,$(SLIP_UNIT_DIR)/files.f,slip_crossing_tb) > $(SLIP_UNIT_DIR)/run.log 2>&1; \
+	    echo $$? > $(SLIP_UNIT_DIR)/status
+	@grep -h "^BENCH\|^slip:" $(SLIP_UNIT_DIR)/run.log | tail -12
+	@test "$$(cat $(SLIP_UNIT_DIR)/status)" = 0 && test "$$(tail -1 $(SLIP_UNIT_DIR)/run.log)" = "BENCH PASS" \
+	    || { echo "slip-unit: the crossing's bench failed"; exit 1; }
 
 FORCE:
 

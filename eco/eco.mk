@@ -1,9 +1,12 @@
-# RELEASE 1.2: FUNCTIONAL ECO ON RELEASE 1.1'S ROUTED DATABASE
-# Release 1.1's sources and layout scripts stay as they are, so that the layout above rebuilds its routed
-# database. The changed sources are a copy under build/eco/src, patched by eco/rtl.patch and eco/tests.patch.
+# FUNCTIONAL ECO ON THE ROUTED DATABASE
+# The base's sources and layout scripts stay as they are, so that the layout above rebuilds its routed database.
+# A change is a set of patches in eco/ (*.patch), applied to a copy of the sources under build/eco/src, and its
+# own sign-off configuration (ECO_CONFIG) with the locked limits, a [frozen] table and the change's targets. While
+# eco/ holds no patch, make signoff runs no ECO.
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch eco/tests.patch
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_CONFIG = signoff/$(TOP)_eco.toml
 ECO_SOURCES = rtl constraints tb design.json
 
 # SOURCES
@@ -43,7 +46,7 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json FORCE
 endif
 
 # PATCH
-# The resynthesized netlist against the netlist of release 1.1's routed database.
+# The resynthesized netlist against the netlist of the base's routed database.
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_BASE = $(BUILD)/pnr
 ECO_PATCH = $(ECO_PNR)/patch_data.tcl
@@ -94,7 +97,7 @@ endif
 
 # VIEWS AND CHECKS
 # The layout's own targets, pointed at the ECO's database. Its final stage is made above, so make takes it as
-# it is (-o) and never starts release 1.1's flow in the ECO's folder.
+# it is (-o) and never starts the base's flow in the ECO's folder.
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) PNR_SDC=$(ECO_SDC) PNR_NETLIST=$(ECO_NETLIST) \
     HANDOFF_DIR=$(ECO_DIR)/handoff -o $(ECO_PNR)/final.odb
 ECO_PICTURE = doc/figures/eco_cells.png
@@ -141,71 +144,27 @@ $(ECO_PICTURE): $(ECO_PNR)/final.odb eco/picture.tcl
 	    || { tail -20 $(ECO_PNR)/logs/picture.log; exit 1; }
 	@test -s $@
 
-# TIMING OF THE CROSSING ON SIGN-OFF'S PARASITICS
-# Before: release 1.1's routed database with the parasitics of its own sign-off run. After: the ECO's database with
-# those of the ECO's sign-off run. Each report gives the worst slack of every scene and the worst paths through
-# the slip crossing of each lane.
+# TIMING ON SIGN-OFF'S PARASITICS
+# Before: the base's routed database with the parasitics of its own sign-off run. After: the ECO's database with
+# those of the ECO's sign-off run. Each report gives the worst slack of every scene, and the worst paths through
+# the cells that ECO_TIMING_CELLS names (patterns of the change's cells, on make's command line) where it is set.
 ECO_SPEF_BEFORE = $(BUILD)/signoff/$(TOP).make/parasitics
 ECO_SPEF_AFTER = $(BUILD)/signoff/$(TOP)_eco.make/parasitics
+ECO_TIMING_CELLS ?=
 
 .PHONY: eco-timing-before eco-timing-after
 
 eco-timing-before:
 	@mkdir -p $(ECO_PNR)/reports $(ECO_PNR)/logs
 	FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_BASE)/final.odb FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(ECO_PNR)/reports \
-	    ECO_SPEF_DIR=$(ECO_SPEF_BEFORE) ECO_TIMING=$(ECO_PNR)/reports/eco_timing_before.txt \
+	    ECO_SPEF_DIR=$(ECO_SPEF_BEFORE) ECO_TIMING_CELLS="$(ECO_TIMING_CELLS)" ECO_TIMING=$(ECO_PNR)/reports/eco_timing_before.txt \
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_before.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/eco_timing_before.log; exit 1; }
 	@head -4 $(ECO_PNR)/reports/eco_timing_before.txt
 
 eco-timing-after: eco-layout
 	FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_PNR)/final.odb FLOW_SDC=$(ECO_SDC) FLOW_REPORTS=$(ECO_PNR)/reports \
-	    ECO_SPEF_DIR=$(ECO_SPEF_AFTER) ECO_TIMING=$(ECO_PNR)/reports/eco_timing_after.txt \
+	    ECO_SPEF_DIR=$(ECO_SPEF_AFTER) ECO_TIMING_CELLS="$(ECO_TIMING_CELLS)" ECO_TIMING=$(ECO_PNR)/reports/eco_timing_after.txt \
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_after.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/eco_timing_after.log; exit 1; }
 	@head -4 $(ECO_PNR)/reports/eco_timing_after.txt
-
-# BENCHES OF THE CROSSING
-# The unit bench of the slip crossing and the bench's lane_errors run, which holds clk_core and runs it at a third
-# of the lane clocks. Each must pass on the patched copy and fail on release 1.1's RTL, whose toggle misses
-# losses whenever clk_core is slower than the lane.
-ECO_UNIT_FILES = rtl/lane_receiver.sv rtl/sync_bus.sv rtl/reset_sync.sv
-ECO_UNIT_BENCH = $(ECO_SRC)/tb/slip_crossing_tb.sv
-ECO_CASE = +test=lane_errors +case=skew_ppm +seed=8 +period_ns=8.51
-ECO_RUNS = $(ECO_DIR)/runs
-
-# eco_sim NAME, FILES, TOP, PLUSARGS
-define eco_sim
-	@mkdir -p $(ECO_RUNS)
-	@printf '%s\n' $(2) > $(ECO_RUNS)/$(1).f
-	@$(SIM) sim -f $(ECO_RUNS)/$(1).f --top $(3) --timescale 1ns/1ps --seed 1 $(4) > $(ECO_RUNS)/$(1).log 2>&1; \
-	    echo $$? > $(ECO_RUNS)/$(1).status
-endef
-
-.PHONY: eco-unit eco-unit-previous eco-case eco-case-previous
-
-eco-unit: eco-source
-	$(call eco_sim,unit,$(addprefix $(ECO_SRC)/,$(ECO_UNIT_FILES)) $(ECO_UNIT_BENCH),slip_crossing_tb,)
-	@grep -h "^BENCH\|^slip:" $(ECO_RUNS)/unit.log | tail -12
-	@test "$$(cat $(ECO_RUNS)/unit.status)" = 0 && test "$$(tail -1 $(ECO_RUNS)/unit.log)" = "BENCH PASS" \
-	    || { echo "eco-unit: the crossing's bench failed on the patched RTL"; exit 1; }
-
-eco-unit-previous: eco-source
-	$(call eco_sim,unit_previous,$(ECO_UNIT_FILES) $(ECO_UNIT_BENCH),slip_crossing_tb,)
-	@grep -h "^BENCH FAIL" $(ECO_RUNS)/unit_previous.log | head -8
-	@grep -q "^BENCH FAIL" $(ECO_RUNS)/unit_previous.log && ! grep -q "^BENCH PASS" $(ECO_RUNS)/unit_previous.log \
-	    || { echo "eco-unit-previous: the crossing's bench did not fail on release 1.1's RTL"; exit 1; }
-	@echo "the crossing's bench fails on release 1.1's RTL as it must"
-
-eco-case: eco-source
-	$(call eco_sim,case,$(XCHECK_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/pteropod_tb.sv,pteropod_tb,$(ECO_CASE))
-	@grep -h "^BENCH SLIP\|^BENCH PASS\|^BENCH FAIL" $(ECO_RUNS)/case.log | head -12
-	@test "$$(tail -1 $(ECO_RUNS)/case.log)" = "BENCH PASS" \
-	    || { echo "eco-case: the lane_errors run failed on the patched RTL"; exit 1; }
-
-eco-case-previous: eco-source
-	$(call eco_sim,case_previous,$(XCHECK_MODELS) $(RTL) $(ECO_SRC)/tb/pteropod_tb.sv,pteropod_tb,$(ECO_CASE))
-	@grep -h "^BENCH SLIP\|ERROR .* after\|^BENCH FAIL" $(ECO_RUNS)/case_previous.log | head -12
-	@grep -q "^BENCH FAIL" $(ECO_RUNS)/case_previous.log && ! grep -q "^BENCH PASS" $(ECO_RUNS)/case_previous.log \
-	    || { echo "eco-case-previous: the lane_errors run did not fail on release 1.1's RTL"; exit 1; }
-	@echo "the lane_errors run fails on release 1.1's RTL as it must"

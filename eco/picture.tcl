@@ -18,7 +18,7 @@ foreach fill [[ord::get_db_block] getFills] {
 }
 
 # PICTURE
-# The view is the box around the patch's cells, with a margin. The cells of release 1.1 are drawn dim, the
+# The view is the box around the patch's cells, with a margin. The base's cells are drawn dim, the
 # patch's registers are highlighted in green and its gates in yellow, and the nets that the patch creates in cyan.
 proc draw {} {
     set block [ord::get_db_block]

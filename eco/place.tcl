@@ -3,7 +3,7 @@ source $::env(ECO_PATCH)
 set reports $::env(FLOW_REPORTS)
 
 # LEGALIZATION OF THE NEW CELLS
-# Every cell of release 1.1 is locked, so the detailed placer moves only the new cells, each from its anchor to
+# Every cell of the base is locked, so the detailed placer moves only the new cells, each from its anchor to
 # the nearest free sites. The fillers give way and are placed again afterwards.
 set new_names [lmap item $eco_new_cells {lindex $item 0}]
 set anchors [dict create]

@@ -53,7 +53,7 @@ proc first_stage {inst} {
     return 0
 }
 
-# CHAINS OF RELEASE 1.1
+# CHAINS OF THE BASE
 set chains [dict create]
 set input [open $::env(ECO_CHAINS)]
 foreach line [split [read $input] \n] {

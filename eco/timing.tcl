@@ -14,15 +14,18 @@ foreach corner {slow fast} {
 }
 
 # REPORT
-# The worst slack of each scene, and the worst paths into and out of each lane's slip crossing.
 set report [open $::env(ECO_TIMING) w]
 foreach scene {func_slow func_fast shift_slow shift_fast} {
     puts $report [format "%s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 close $report
-set crossing [get_cells -quiet {u_lane*.slip* u_lane*.u_slip_sync.* u_lane*.u_slip_ack_sync.*}]
-if {[llength $crossing] == 0} { error "timing: no slip crossing cells" }
-foreach scene {func_slow func_fast} {
-    report_checks -scenes $scene -path_delay max -through $crossing -group_path_count 6 -digits 3 >> $::env(ECO_TIMING)
-    report_checks -scenes $scene -path_delay min -through $crossing -group_path_count 6 -digits 3 >> $::env(ECO_TIMING)
+
+# PATHS THROUGH THE CHANGE
+if {[string trim $::env(ECO_TIMING_CELLS)] ne ""} {
+    set focus [get_cells -quiet $::env(ECO_TIMING_CELLS)]
+    if {[llength $focus] == 0} { error "timing: no cell matches $::env(ECO_TIMING_CELLS)" }
+    foreach scene {func_slow func_fast} {
+        report_checks -scenes $scene -path_delay max -through $focus -group_path_count 6 -digits 3 >> $::env(ECO_TIMING)
+        report_checks -scenes $scene -path_delay min -through $focus -group_path_count 6 -digits 3 >> $::env(ECO_TIMING)
+    }
 }

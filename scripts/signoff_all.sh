@@ -1,5 +1,6 @@
 #!/bin/sh
-# signoff_all.sh LOGDIR OUT ECO_OUT: rebuild the block and its ECO and sign both off, one verdict line per step.
+# signoff_all.sh LOGDIR OUT ECO_OUT: rebuild the block, and its ECO where eco/ holds a patch, and sign each off,
+# one verdict line per step.
 logs=$1
 out=$2
 eco_out=$3
@@ -27,7 +28,7 @@ signoff_step() {
     tail -1 "$logs/signoff.log" | grep -q '^SIGNOFF PASS'
 }
 eco_signoff_step() {
-    signoff run signoff/pteropod_eco.toml --out "$eco_out" || return 1
+    signoff run "$ECO_CONFIG" --out "$eco_out" || return 1
     tail -1 "$logs/eco-signoff.log" | grep -q '^SIGNOFF PASS'
 }
 
@@ -45,6 +46,7 @@ if [ $built -eq 0 ]; then
     step scan-sim $make --no-print-directory scan-sim
     step scan-sim-routed $make --no-print-directory scan-sim-routed
     step xcheck $make --no-print-directory xcheck
+    step slip-unit $make --no-print-directory slip-unit
     step check-clocks $make --no-print-directory check-clocks
     step check-gray $make --no-print-directory check-gray
     step check-floorplan $make --no-print-directory check-floorplan
@@ -55,26 +57,29 @@ if [ $built -eq 0 ]; then
     grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" | tee -a "$summary"
 fi
 
-# RELEASE 1.2 ECO
+# ECO
 # The ECO starts from the database just signed off and reads that run's parasitics.
-if [ $built -eq 0 ]; then
-    step eco-timing-before $make --no-print-directory eco-timing-before &&
-    step eco-build $make --no-print-directory eco
-    eco_built=$?
-fi
-if [ $built -eq 0 ] && [ $eco_built -eq 0 ]; then
-    step eco-signoff eco_signoff_step
-    step eco-timing-after $make --no-print-directory eco-timing-after
-    step eco-scan-sim $make --no-print-directory eco-scan-sim
-    step eco-xcheck $make --no-print-directory eco-xcheck
-    step eco-unit $make --no-print-directory eco-unit
-    step eco-check-clocks $make --no-print-directory eco-check-clocks
-    step eco-check-gray $make --no-print-directory eco-check-gray
-    step eco-check-handoff $make --no-print-directory eco-check-handoff
-    grep -h '^figures:\|^SIGNOFF' "$logs/eco-signoff.log" | tee -a "$summary"
+if [ -z "$ECO_PATCHES" ]; then
+    echo "eco                  no patch in eco/" | tee -a "$summary"
 else
-    echo "eco                  not built" | tee -a "$summary"
-    status=1
+    if [ $built -eq 0 ]; then
+        step eco-timing-before $make --no-print-directory eco-timing-before &&
+        step eco-build $make --no-print-directory eco
+        eco_built=$?
+    fi
+    if [ $built -eq 0 ] && [ $eco_built -eq 0 ]; then
+        step eco-signoff eco_signoff_step
+        step eco-timing-after $make --no-print-directory eco-timing-after
+        step eco-scan-sim $make --no-print-directory eco-scan-sim
+        step eco-xcheck $make --no-print-directory eco-xcheck
+        step eco-check-clocks $make --no-print-directory eco-check-clocks
+        step eco-check-gray $make --no-print-directory eco-check-gray
+        step eco-check-handoff $make --no-print-directory eco-check-handoff
+        grep -h '^figures:\|^SIGNOFF' "$logs/eco-signoff.log" | tee -a "$summary"
+    else
+        echo "eco                  not built" | tee -a "$summary"
+        status=1
+    fi
 fi
 
 if [ $status -eq 0 ]; then echo "make signoff: PASS" | tee -a "$summary"; else echo "make signoff: FAIL" | tee -a "$summary"; fi
