@@ -171,6 +171,18 @@ create_blockage -max_density $strip_density -region [list [expr {double([$high x
     [expr {double([$low yMax]) / $dbu + $halo}] [expr {double([$east xMin]) / $dbu - $halo}] \
     [expr {double([$high yMin]) / $dbu - $halo}]]
 
+# ALN1 NORTH-EAST CORNER
+# The tie cells of ALN1's constant BIST and mask pins gathered in the column just east of its halo, and their
+# routes up to the pin edge left a track of overflow on Metal2 at the corner. A partial blockage there keeps the
+# cells to 30% and spreads the ties along the pin edge.
+set corner_width 40.0
+set corner_depth 60.0
+set corner_density 30
+set low [$macro(aln1) getBBox]
+create_blockage -max_density $corner_density -region [list [expr {double([$low xMax]) / $dbu + $halo}] \
+    [expr {double([$low yMax]) / $dbu - $corner_depth}] [expr {double([$low xMax]) / $dbu + $halo + $corner_width}] \
+    [expr {double([$low yMax]) / $dbu + $halo}]]
+
 check_macros $block
 
 # REPORT
