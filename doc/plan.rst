@@ -656,3 +656,169 @@ release 1.1's routed DEF. The table keeps ports, pins, pin order, outline, place
 excepts the removed registers and gates, which placement counts, and the removed and added registers, which the
 clock trees count as sinks. The added gates change neither.
 
+
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a later logic fix can be made in metal only. Each cluster
+stands among the logic of one unit and holds flops and gates whose inputs sit on tie cells and whose outputs are
+open.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+Release 1.2 is the one logic change so far. By the comparison of its netlist with release 1.1's
+(``eco/netlist_diff.py``), each lane took:
+
+==============================  =====  ====================================================================
+cells in each lane              count  kinds
+==============================  =====  ====================================================================
+lane-clock registers            4      ``slip_pending``, ``slip_request``, ``u_slip_ack_sync`` stages 1
+                                       and 2 (the two stages reset to 1)
+clk_core registers              3      ``u_slip_sync`` stages 1 and 2, ``slip_ack`` (all reset to 1)
+gates                           8      lanes 0 and 2: 3 ``inv_1``, ``nor2b_1``, ``and2_1``, 3 ``a21oi_1``;
+                                       lane 1: 3 ``inv_1``, 2 ``nor2b_1``, 3 ``a21oi_1``
+==============================  =====  ====================================================================
+
+Synthesis maps every register to ``sg13g2_dfrbpq_1`` and builds a reset-1 register from a reset flop with
+inverters at its input and output, so some of the inverters above belong to the five reset-1 registers. A typical
+metal fix elsewhere needs inverters, NAND and NOR gates, an AND-OR, an XOR, a multiplexer, and flops with reset or
+with set.
+
+Kits
+~~~~
+
+The spare flops are the kit's scan flops with reset (``sg13g2_sdfrbp_1``) and with set and reset
+(``sg13g2_sdfbbp_1``). An ECO can then splice one into a chain like any other register, and its ``Q_N`` saves an
+inverter. A set flop gives a reset-1 register without the two inverters.
+
+=================  ===========  =========
+cell               logic kit    lane kit
+=================  ===========  =========
+``sdfrbp_1``       2            7
+``sdfbbp_1``       1            2
+``inv_1``          3            4
+``nand2_1``        2            2
+``nor2_1``         2            2
+``nor2b_1``        1            2
+``and2_1``         0            1
+``a21oi_1``        2            3
+``o21ai_1``        1            1
+``xor2_1``         1            1
+``mux2_1``         1            1
+logic cells        16           26
+tie cells          6            10
+area               359 um2      829 um2
+=================  ===========  =========
+
+The lane kit covers the whole of release 1.2 in its lane (7 reset flops and the 8 gates) with two set flops to
+spare. Its first four reset flops and one set flop are clocked by the lane clock, the other four by clk_core.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+A unit gets one cluster for about 1,600 cells of the synthesized netlist, and at least one. Every lane and the APB
+bridge get one, so both clock domains of each lane and the APB domain are covered.
+
+======================  ======  ========  =====  ===========================
+unit                    cells   clusters  kit    flop clock
+======================  ======  ========  =====  ===========================
+``u_lane0..2``          600     1 each    lane   ``clk_laneC`` and clk_core
+``u_apb``               295     1         logic  ``clk_apb``
+``u_regs``              2,979   2         logic  clk_core
+``u_deskew``            2,700   2         logic  clk_core
+``u_delay0..2``         930     1 each    logic  clk_core
+``u_resampler0..2``     3,190   2 each    logic  channel C's gated clock
+``u_normalizer0..2``    2,960   2 each    logic  channel C's gated clock
+``u_fusion``            1,392   1         logic  clk_core
+``u_labeler``           19,557  12        logic  clk_core
+``u_sizer``             3,162   2         logic  clk_core
+total                           38
+======================  ======  ========  =====  ===========================
+
+The 38 clusters hold 638 logic cells, 1.2% of the 54,217 cells of the synthesized netlist, with 132 flops, and
+240 tie cells, 15,060 um2 in all (1.4% of the placed cell area). The resets, clock gates and top-level glue have no
+cluster, because their cells lie under other units.
+
+Connections
+~~~~~~~~~~~
+
+- Every input but the clock sits on a tie cell of its own cluster (``sg13g2_tielo`` or ``sg13g2_tiehi``), at most
+  8 pins to a tie, which is the kit's fanout limit.
+- D, SCD and SCE are tied low, so a spare flop holds its reset value and shifts nothing. RESET_B and SET_B are tied
+  high, inactive.
+- Outputs stay open. The ties drive only their cluster's spares.
+- No chain runs through a spare. A spare on its own domain's chain would not need stitching when it is used, but an
+  unused one lengthens the chain and loads ``scan_en`` and adds nothing to test, since its data input is constant.
+  An ECO splices a used spare into a chain with two data connections and SCE to ``scan_en``, as release 1.2's scan
+  step did.
+- The clock pin is on the clock of its unit before the tree is built, so every spare flop is a leaf sink.
+
+The clock pin could instead be tied low, which costs no clock power but leaves the register unclocked. The
+timer's ``check_setup`` reports such a flop as an unclocked register pin, and sign-off's ``constrained`` check
+asks for a clean ``check_setup``, which no ``[[allow]]`` entry can waive. A tied-low spare would also need a clock
+wire to a leaf with fewer than 8 sinks when it is used. On a leaf the spares cost the following (layout without
+and with spares, same flow, slow corner, the flow's default switching activity):
+
+====================================  ===============  ===============
+figure                                without spares   with spares
+====================================  ===============  ===============
+clk_core sinks / tree buffers         9,101 / 1,917    9,215 / 2,016
+lane tree sinks, clk_apb sinks        140, 91          145, 94
+clock group power                     11.1 mW          11.4 mW
+spare flops' own clock power          n/a              0.24 mW
+clk_core skew, flow estimate          0.353 ns         0.433 ns
+====================================  ===============  ===============
+
+The spares add about 0.5 mW, or 0.5% of the flow's power figure, and the clk_core skew stays within its 0.6 ns
+limit. We keep the spares on the leaves.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs between the power grid and global placement. A second session on the
+same database runs the placement stage's own global placement and writes each unit's cell centres, and is never
+saved. A unit with several clusters is split by k-means, and each part's cluster aims at the densest 20 um square
+of its cells. The cluster, two rows high, then takes the nearest spot where both rows are free, away from every
+blockage and 30 um clear of every macro, so that none stands in a channel. The cells are FIRM, so the placer,
+the legalizer, the tree and the fillers work around them. Spares and tie nets are marked don't-touch for repair.
+The route stage's sweep of dangling cells passes them over, because their outputs have no net.
+
+The floorplan check holds the placed DEF to this plan. Every cluster must be present with its kit and have at
+least 20 cells of its unit within 30 um of its centre, no chain may pass a spare, every spare input must sit on a
+tie of the right level with at most 8 pins, every spare flop must trace to a clock port, and spare outputs must
+drive nothing. ``make report-spares`` lists each cluster of the routed layout with its place and cells
+(``build/pnr/reports/spares.tsv``).
+
+Release 1.2 in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Each register and gate of release 1.2 pairs with a spare of the same kind in its lane's cluster. The distance is
+from the spare to the cell that it would replace, where the placer put that logic in the layout with spares. Lane
+0:
+
+=====================================  ===========  ==================  ==========
+release 1.2 cell                       kind         spare               distance
+=====================================  ===========  ==================  ==========
+``slip_pending``                       reset flop   ``spare_lane0_6``   104 um
+``slip_request``                       reset flop   ``spare_lane0_4``   135 um
+``u_slip_ack_sync.stage1``             reset flop   ``spare_lane0_3``   166 um
+``u_slip_ack_sync.stage2``             reset flop   ``spare_lane0_0``   184 um
+``u_slip_sync.stage1`` (clk_core)      reset flop   ``spare_lane0_7``   106 um
+``u_slip_sync.stage2`` (clk_core)      reset flop   ``spare_lane0_10``  185 um
+``slip_ack`` (clk_core)                reset flop   ``spare_lane0_8``   214 um
+``_0461_``                             inv_1        ``spare_lane0_18``  49 um
+``_0508_``                             nor2b_1      ``spare_lane0_26``  127 um
+``_0509_``                             inv_1        ``spare_lane0_17``  109 um
+``_0510_``                             inv_1        ``spare_lane0_16``  102 um
+``_0794_``                             and2_1       ``spare_lane0_27``  115 um
+``_0795_``                             a21oi_1      ``spare_lane0_31``  61 um
+``_0796_``                             a21oi_1      ``spare_lane0_29``  74 um
+``_0797_``                             a21oi_1      ``spare_lane0_28``  78 um
+=====================================  ===========  ==================  ==========
+
+Lanes 1 and 2 pair the same way (lane 1 with its second ``nor2b_1`` in place of the ``and2_1``). Their flops lie
+110 to 182 um and 96 to 130 um from the registers they stand for, and their gates 84 to 128 um and 81 to 114 um.
+The lane logic of release 1.2 sits between the receiver and the deskew, so the wires of such an ECO would run up to
+about 210 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um. Their timing, the crossing's
+4.0 ns bound included, is not checked here.
