@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -30,6 +31,27 @@ MACROS = {
     "coef1": ("u_resampler1", "u_coef", "u_macro"),
     "coef2": ("u_resampler2", "u_coef", "u_macro"),
 }
+# Spare clusters by unit: how many, and the kit of each, as the spare stage places them.
+SPARE_PLAN = {
+    "u_lane0": (1, "lane"), "u_lane1": (1, "lane"), "u_lane2": (1, "lane"), "u_apb": (1, "logic"),
+    "u_regs": (2, "logic"), "u_deskew": (2, "logic"), "u_delay0": (1, "logic"), "u_delay1": (1, "logic"),
+    "u_delay2": (1, "logic"), "u_resampler0": (2, "logic"), "u_resampler1": (2, "logic"),
+    "u_resampler2": (2, "logic"), "u_normalizer0": (2, "logic"), "u_normalizer1": (2, "logic"),
+    "u_normalizer2": (2, "logic"), "u_fusion": (1, "logic"), "u_labeler": (12, "logic"), "u_sizer": (2, "logic"),
+}
+SPARE_KITS = {
+    "logic": {"sg13g2_sdfrbp_1": 2, "sg13g2_sdfbbp_1": 1, "sg13g2_inv_1": 3, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+              "sg13g2_nor2b_1": 1, "sg13g2_a21oi_1": 2, "sg13g2_o21ai_1": 1, "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1},
+    "lane": {"sg13g2_sdfrbp_1": 7, "sg13g2_sdfbbp_1": 2, "sg13g2_inv_1": 4, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+             "sg13g2_nor2b_1": 2, "sg13g2_and2_1": 1, "sg13g2_a21oi_1": 3, "sg13g2_o21ai_1": 1, "sg13g2_xor2_1": 1,
+             "sg13g2_mux2_1": 1},
+}
+SPARE_NEAR_UM = 30.0      # a cluster's centre must have this many cells of its unit this close
+SPARE_NEAR_CELLS = 20
+TIE_FANOUT = 8
+TIE_LEVELS = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+SPARE_HIGH_PINS = ("RESET_B", "SET_B")
+
 NORTH_ROW = ["aln0", "blob0", "blob1"]
 SOUTH_ROW = ["aln1", "aln2", "lbl", "blob2"]
 BAND = ["coef0", "coef1", "coef2"]
@@ -436,12 +458,13 @@ def check_chains(design, masters, chains_path, report):
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             index[terminal] = net
-    flops = {name for name, c in design["components"].items() if "SCD" in masters[c["master"]]["pins"]}
+    scan = {name for name, c in design["components"].items() if "SCD" in masters[c["master"]]["pins"]}
+    flops = {name for name in scan if not name.startswith("spare_")}
     plain = [name for name, c in design["components"].items()
              if re.match(r"sg13g2_dfr", c["master"]) or re.match(r"sg13g2_dl[hl]", c["master"])]
     if plain:
         report.fail("chains", f"{len(plain)} registers are not scan flops, such as {plain[0]}")
-    domain = {name: clock_source(design, masters, index, name) for name in flops}
+    domain = {name: clock_source(design, masters, index, name) for name in scan}
 
     def port_behind(net):
         """The input port that drives a net, in its own polarity, through buffers and inverters."""
@@ -481,7 +504,7 @@ def check_chains(design, masters, chains_path, report):
                     if pin == f"scan_out[{chain}]":
                         found.append((pin, inverted))
                     continue
-                if pin == "SCD" and component in flops:
+                if pin == "SCD" and component in scan:
                     found.append((component, inverted))
                     continue
                 master = masters[design["components"][component]["master"]]
@@ -549,6 +572,138 @@ def check_chains(design, masters, chains_path, report):
     if not any(key == "chains" for key, _ in report.faults):
         lengths = ", ".join(str(len(order)) for order in traced)
         report.passed("chains", f"12 chains, one domain each, lengths {lengths}")
+    return traced, listed
+
+
+def spare_cluster(name):
+    """The cluster of a spare instance or tie net, from names like spare_labeler_3_low0."""
+    match = re.fullmatch(r"spare_(.+)_(?:low|high)?\d+", name)
+    return match.group(1) if match else None
+
+
+def planned_clusters():
+    clusters = {}
+    for unit, (count, kit) in SPARE_PLAN.items():
+        base = unit[2:]
+        for index in range(count):
+            clusters[base if count == 1 else f"{base}_{index}"] = (unit, kit)
+    return clusters
+
+
+def check_spares(design, masters, traced, listed, report):
+    index = {}
+    for net, terminals in design["nets"].items():
+        for terminal in terminals:
+            index[terminal] = net
+    spares = {name: c for name, c in design["components"].items() if name.startswith("spare_")}
+    plan = planned_clusters()
+
+    # Clusters, kits and places
+    members = {}
+    for name, component in spares.items():
+        cluster = spare_cluster(name)
+        if cluster not in plan:
+            report.fail("spare_clusters", f"{name} belongs to no planned cluster")
+            continue
+        members.setdefault(cluster, []).append(name)
+    cells = {}
+    for name, component in design["components"].items():
+        match = re.match(r"(u_[a-z]+\d?)[./]", name)
+        if match and match.group(1) in SPARE_PLAN and component["place"] is not None \
+                and not component["master"].startswith("RM_"):
+            cells.setdefault(match.group(1), []).append(component)
+    for cluster, (unit, kit) in sorted(plan.items()):
+        names = members.get(cluster, [])
+        if not names:
+            report.fail("spare_clusters", f"cluster {cluster} of {unit} is missing")
+            continue
+        kinds = {}
+        for name in names:
+            master = spares[name]["master"]
+            if master not in TIE_LEVELS:
+                kinds[master] = kinds.get(master, 0) + 1
+        if kinds != SPARE_KITS[kit]:
+            short = {m: n - kinds.get(m, 0) for m, n in SPARE_KITS[kit].items() if kinds.get(m, 0) < n}
+            report.fail("spare_clusters", f"cluster {cluster} holds {sum(kinds.values())} cells, not the {kit} kit "
+                        f"(short of {short or 'nothing'})")
+        placed = [spares[name] for name in names if spares[name]["place"] is not None]
+        if len(placed) != len(names):
+            report.fail("spare_clusters", f"cluster {cluster} has {len(names) - len(placed)} unplaced cells")
+            continue
+        boxes = [footprint(component, masters) for component in placed]
+        x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2.0
+        y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2.0
+        near = sum(1 for c in cells.get(unit, []) if math.hypot(c["place"][0] - x, c["place"][1] - y) <= SPARE_NEAR_UM)
+        if near < SPARE_NEAR_CELLS:
+            report.fail("spare_clusters", f"cluster {cluster} at ({x:.1f}, {y:.1f}) has {near} cells of {unit} within "
+                        f"{SPARE_NEAR_UM:.0f} um")
+    if not any(key == "spare_clusters" for key, _ in report.faults):
+        report.passed("spare_clusters", f"{len(plan)} clusters, {len(spares)} cells, each beside its unit")
+
+    # No spare on a chain
+    chained = sorted({name for order in traced for name in order if name in spares}
+                     | {name for order in listed.values() for name in order if name in spares})
+    if chained:
+        report.fail("spare_chains", f"{len(chained)} spares are on a scan chain, such as {chained[0]}")
+    else:
+        report.passed("spare_chains", "no chain passes a spare")
+
+    # Inputs on their cluster's ties, within the fanout limit
+    def tie_level(net):
+        source = driver(design, masters, net) if net is not None else None
+        if source is None:
+            return None
+        return TIE_LEVELS.get(design["components"][source[0]]["master"])
+
+    faults = []
+    for name, component in sorted(spares.items()):
+        master = masters[component["master"]]
+        for pin, (direction, use) in master["pins"].items():
+            if direction != "INPUT" or use != "SIGNAL" or pin == "CLK":
+                continue
+            net = index.get((name, pin))
+            level = tie_level(net)
+            wanted = "high" if pin in SPARE_HIGH_PINS else "low"
+            if level is None:
+                faults.append(f"{name}/{pin} is not on a tie cell")
+            elif level != wanted and (wanted == "high" or "SCD" in master["pins"]):
+                faults.append(f"{name}/{pin} is tied {level}, not {wanted}")
+    for name, component in spares.items():
+        if component["master"] in TIE_LEVELS:
+            net = index.get((name, "L_LO" if component["master"] == "sg13g2_tielo" else "L_HI"))
+            loads = len(design["nets"].get(net, [])) - 1
+            if loads > TIE_FANOUT:
+                faults.append(f"{name} drives {loads} pins, more than {TIE_FANOUT}")
+    for fault in faults[:5]:
+        report.fail("spare_inputs", fault)
+    if len(faults) > 5:
+        report.fail("spare_inputs", f"{len(faults) - 5} more inputs")
+    if not faults:
+        report.passed("spare_inputs", "every spare input on a tie cell, resets and sets high")
+
+    # Clocks
+    unclocked = [name for name, component in sorted(spares.items())
+                 if "CLK" in masters[component["master"]]["pins"] and clock_source(design, masters, index, name) is None]
+    if unclocked:
+        report.fail("spare_clocks", f"{len(unclocked)} spare flops trace to no clock port, such as {unclocked[0]}")
+    else:
+        report.passed("spare_clocks", "every spare flop on a clock tree")
+
+    # Outputs open, and ties serve only their spares
+    loaded = []
+    for name, component in sorted(spares.items()):
+        for pin, (direction, use) in masters[component["master"]]["pins"].items():
+            if direction != "OUTPUT":
+                continue
+            others = [terminal for terminal in design["nets"].get(index.get((name, pin)), []) if terminal != (name, pin)]
+            if component["master"] in TIE_LEVELS:
+                others = [terminal for terminal in others if not terminal[0].startswith("spare_")]
+            if others:
+                loaded.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+    for fault in loaded[:5]:
+        report.fail("spare_outputs", fault)
+    if not loaded:
+        report.passed("spare_outputs", "spare outputs open")
 
 
 def check_layers(design, summary, report):
@@ -607,7 +762,8 @@ def main():
     macros = find_macros(design, masters, report)
     check_macros(design, masters, core, macros, report)
     check_pins(design, masters, macros, report)
-    check_chains(design, masters, args.chains, report)
+    traced, listed = check_chains(design, masters, args.chains, report)
+    check_spares(design, masters, traced, listed, report)
     check_layers(design, summary, report)
     check_congestion(summary, report)
 
