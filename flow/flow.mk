@@ -37,7 +37,8 @@ $(eval $(call pnr_stage,macros,,floorplan))
 $(eval $(call pnr_stage,pins,$(PNR_SDC),macros))
 $(eval $(call pnr_stage,scan_swap,,pins))
 $(eval $(call pnr_stage,grid,,scan_swap))
-$(eval $(call pnr_stage,global_place,$(PNR_SDC),grid))
+$(eval $(call pnr_stage,spares,$(PNR_SDC),grid))
+$(eval $(call pnr_stage,global_place,$(PNR_SDC),spares))
 $(eval $(call pnr_stage,scan_stitch,,global_place))
 $(eval $(call pnr_stage,repair,$(PNR_SDC),scan_stitch))
 
@@ -134,7 +135,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(PNR_DIR)/logs/gds.log
 
-.PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad report-gates
+.PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad report-gates report-spares
 
 route: $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_PICTURE) $(GATES_PICTURE)
 	@cat $(PNR_DIR)/reports/global_route.txt $(PNR_DIR)/reports/route_summary.json
@@ -157,6 +158,15 @@ $(GRAY_TABLE): $(PNR_DIR)/final.odb scripts/gray_buses.tcl flow/corners.tcl flow
 
 check-clocks: $(CLOCK_TABLE)
 	python3 scripts/check_clocks.py $(CLOCK_TABLE)
+
+# SPARE CELLS
+# A report: each spare cluster of the routed layout with its unit, place and cells by kind. SPARES_DEF =
+# $(PLACED_DEF) reports the placed layout instead.
+SPARES_DEF ?= $(FINAL_DEF)
+SPARES_TABLE = $(PNR_DIR)/reports/spares.tsv
+
+report-spares: $(SPARES_DEF) scripts/report_spares.py
+	python3 scripts/report_spares.py --def $(SPARES_DEF) --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref --out $(SPARES_TABLE)
 
 # CLOCK GATE ENABLES
 # A report, not a check: the enable slack of every clock gate and the delay of the branch below it, by group.

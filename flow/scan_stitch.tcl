@@ -70,9 +70,10 @@ proc data_source {iterm} {
     return ""
 }
 
+# Spare flops stay off the chains until an ECO uses them.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend flops $inst }
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { lappend flops $inst }
 }
 foreach inst $flops {
     set domain($inst) [clock_source [$inst findITerm CLK]]
