@@ -236,6 +236,7 @@ module pteropod_tb;
   int          pixels_matched;
   int          line_matched [MaxLines];
   int          pixels_total_run;
+  int          column_next;           // a line's next column, or 0
   realtime     pixel_time [MaxPixels];
   realtime     capacity_first [MaxLines];
   realtime     capacity_last [MaxLines];
@@ -850,6 +851,7 @@ module pteropod_tb;
       record_accept_time[q] = -1;
     end
     pixel_next = 0;
+    column_next = 0;
     record_group_start = 0;
     records_matched = 0;
     records_lost = 0;
@@ -867,6 +869,7 @@ module pteropod_tb;
   task automatic abort_segment();
     segment_open = 0;
     segment_aborted = 1;
+    column_next = 0;
     for (int c = 0; c < 3; c++) begin
       lane_record[c] = 0;
       lane_pending_record[c] = 0;
@@ -904,6 +907,10 @@ module pteropod_tb;
       return;
     end
     pixels_total_run++;
+    // Columns count up from 0 in every line, whatever the content
+    if (pix_column != 9'(column_next) && pix_column != 9'd0)
+      report_error($sformatf("pixel column %0d after column %0d", pix_column, column_next - 1));
+    column_next = int'(pix_column) + 1;
     if (!content_checked)
       return;
     if (pixel_next >= pixel_total) begin
@@ -2176,28 +2183,23 @@ module pteropod_tb;
     apb_write(AddrError, {19'h0, data[12:0]});
   endtask
 
-  task automatic slip_reports();
+  // A stop of clk_core for the given lane periods while the lanes fill their buffers, and the slips it reports
+  task automatic core_stop(int periods, string what, bit expect_quiet);
     logic [31:0] data;
-    realtime nominal = core_period;
-    set_lane_clocks(0, 0, 0);
-    update_line_period();
-    start_lines(0, line_total, 0);
-
-    // Clk_core stopped while the lanes fill their buffers, then running again
-    for (int round = 0; round < 2; round++) begin
-      hold_core();
-      #((40 + 7 * round) * lane_period[0]);
-      release_core();
-      repeat (DrainCycles) @(negedge clk_core);
-      expect_slip_again($sformatf("clk_core held for %0d lane periods", 40 + 7 * round));
+    hold_core();
+    #(periods * lane_period[0]);
+    release_core();
+    repeat (DrainCycles) @(negedge clk_core);
+    expect_slip_again($sformatf("clk_core held for %0d lane periods%s", periods, what));
+    if (expect_quiet) begin
       apb_read(AddrError, data);
       if (data[2:0] !== 3'b000)
         report_error($sformatf("ERROR %h with clk_core running after the clear, expected no slip", data));
     end
+  endtask
 
-    // Clk_core at a third of the lane rate while every buffer overflows
-    // The core is held only before this part. A core stop after it makes the resampler emit a pixel whose window
-    // lacks a sample.
+  task automatic third_rate_part();
+    realtime nominal = core_period;
     core_period = SlipDivider * lane_period[0];
     #(40.0 * lane_period[0] + 2.0 * core_period);
     expect_slip_again($sformatf("every lane ran %0d times faster than clk_core", SlipDivider));
@@ -2207,6 +2209,56 @@ module pteropod_tb;
       expect_slip_again($sformatf("more losses after the clear (round %0d)", round + 1));
     end
     core_period = nominal;
+  endtask
+
+  task automatic slip_reports();
+    logic [31:0] data;
+    realtime nominal = core_period;
+    set_lane_clocks(0, 0, 0);
+    update_line_period();
+    start_lines(0, line_total, 0);
+
+    // Clk_core stopped while the lanes fill their buffers, then running again
+    for (int round = 0; round < 2; round++)
+      core_stop(40 + 7 * round, "", 1);
+
+    // Clk_core at a third of the lane rate while every buffer overflows
+    third_rate_part();
+
+    // Stops after the third-rate part
+    // One stop at the third rate and one at the nominal rate, eight of 40 to 131 lane periods with the rates
+    // alternating, the two rounds above, and one stop at each of twelve points of a line.
+    core_period = SlipDivider * lane_period[0];
+    core_stop(40, " at a third of the lane rate", 0);
+    core_period = nominal;
+    core_stop(40, " after the third-rate part", 1);
+    for (int stop = 0; stop < 8; stop++) begin
+      core_period = stop % 2 == 0 ? SlipDivider * lane_period[0] : nominal;
+      #((17 * stop % 23) * lane_period[0] + 0.13 * stop * core_period);
+      core_stop(40 + 13 * stop, $sformatf(" in the alternating rates (stop %0d)", stop + 1), 0);
+    end
+    core_period = nominal;
+    for (int round = 0; round < 2; round++)
+      core_stop(40 + 7 * round, " after the alternating rates", 1);
+    for (int point = 0; point < 12; point++) begin
+      #((29 * point % 97) * lane_period[0] + 0.37 * point * core_period);
+      core_stop(40, $sformatf(" at line point %0d", point), 1);
+    end
+
+    // The two rounds after the third-rate part alone, from rst_n
+    stop_lines();
+    pulse_core_reset(100.0);
+    @(posedge clk_apb);
+    access_after_core_reset();
+    configure(0);
+    begin_segment();
+    scores_defined = 0;
+    records_defined = 0;
+    content_checked = 0;
+    start_lines(0, line_total, 0);
+    third_rate_part();
+    for (int round = 0; round < 2; round++)
+      core_stop(40 + 7 * round, " after the third-rate part alone", 1);
 
     stop_lines();
     #(64.0 * core_period);
@@ -2215,6 +2267,61 @@ module pteropod_tb;
     apb_expect(AddrError, 32'h0, "ERROR cleared after the slip reports");
     set_lane_clocks(100, -100, 0);
     update_line_period();
+  endtask
+
+  // CHECKED STOPS
+  // Clk_core stops twice near the end of each line, at 0 to 23 running cycles after the line's column 497 leaves,
+  // and one lane clock stops in the middle of each line. The stops of clk_core last one or two lane periods and
+  // those of a lane four, which the elastic buffers and the skew FIFOs take, so no sample is lost and every pixel
+  // must equal the model's.
+  localparam int LineEndColumn = 497;
+  localparam int LineEndSpan = 12;
+
+  task automatic stop_at_line_ends();
+    for (int line = 0; line < aligned_total && !run_done; line++) begin
+      do @(negedge clk_core);
+      while (!(pix_valid && pix_column == 9'(LineEndColumn)) && !run_done);
+      for (int stop = 0; stop < 2; stop++) begin
+        repeat (stop == 0 ? line : LineEndSpan) @(negedge clk_core);
+        hold_core();
+        #((1 + (line + stop) % 2) * lane_period[0]);
+        release_core();
+      end
+    end
+  endtask
+
+  task automatic hold_lanes_mid_line();
+    for (int line = 0; line < line_total && !run_done; line++) begin
+      int c = line % 3;
+      while ((lane_line[c] != line || lane_pos[c] < samples / 2) && !run_done)
+        @(negedge lane_clk[c]);
+      lane_hold[c] = 1;
+      wait (lane_held[c]);
+      #(4.0 * lane_period[c]);
+      lane_hold[c] = 0;
+      wait (!lane_held[c]);
+    end
+  endtask
+
+  task automatic checked_stops();
+    load_case(case_list);
+    update_line_period();
+    configure(0);
+    begin_segment();
+    latency_free = 1;
+    arm_watchdog(line_total * line_period * 3.0 + 400000.0, "stops at line ends");
+    start_lines(0, line_total, 1);
+    fork
+      stop_at_line_ends();
+      hold_lanes_mid_line();
+    join
+    finish_case();
+    if (!run_done)
+      $display("BENCH STOPS %0d pixels of %0d lines compared with the model, %0d matched", pixels_compared,
+               aligned_total, pixels_matched);
+    if (pixels_compared != pixel_total || pixels_matched != pixel_total)
+      report_error($sformatf("%0d of %0d pixels compared after the stops, %0d matched", pixels_compared, pixel_total,
+                             pixels_matched));
   endtask
 
   // TEST: LANE ERRORS AND SKEW
@@ -2257,6 +2364,28 @@ module pteropod_tb;
 
     slip_reports();
 
+    // Each lane clock held for 40 periods in the middle of a line while clk_core runs
+    // The other lanes fill their skew FIFOs and lose samples there, and no elastic buffer overflows.
+    for (int c = 0; c < 3; c++) begin
+      start_lines(0, 1, 0);
+      while ((lane_line[c] != 0 || lane_pos[c] < samples / 2) && !run_done)
+        @(negedge lane_clk[c]);
+      lane_hold[c] = 1;
+      wait (lane_held[c]);
+      #(40.0 * lane_period[c]);
+      lane_hold[c] = 0;
+      wait (!lane_held[c]);
+      wait_lines_done();
+      #(64.0 * core_period);
+      apb_read(AddrError, data);
+      if (!run_done)
+        $display("BENCH HOLD lane %0d held for 40 periods in mid-line: ERROR %h", c, data[12:0]);
+      if (data[5:3] !== (3'b111 & ~3'(1 << c)) || data[2:0] !== 3'b000)
+        report_error($sformatf("ERROR %h after lane %0d was held in mid-line, expected skew_overflow on the others alone",
+                               data, c));
+      apb_write(AddrError, {19'h0, data[12:0]});
+    end
+
     // Lane 2 twenty-four samples behind the others
     // Lanes 0 and 1 fill their FIFOs 16 samples after their syncs, and a full FIFO drops its head while hunting, so
     // their syncs are gone 8 samples before lane 2's arrives. Lane 2 then holds the only sync and fills in turn, so
@@ -2272,8 +2401,21 @@ module pteropod_tb;
       report_error($sformatf("ERROR %h after a skew of 24 samples on lane 2, expected skew_overflow on every lane",
                              data));
 
-    // The clean case after rst_n, at +/-200 ppm and a skew that sweeps +/-8 samples
+    // Stops near line ends and lane clocks held in mid-line, on the clean case
     core_reset_between_cases();
+    lane_skew = '{0, 2, 4};
+    skew_range = 4;
+    checked_stops();
+
+    // The clean case after rst_n, at +/-200 ppm and a skew that sweeps +/-8 samples
+    // Rst_n falls alone at the first falling edge of clk_core after a stop that loses samples on every lane.
+    hold_core();
+    #(40.0 * lane_period[0]);
+    release_core();
+    @(negedge clk_core);
+    pulse_core_reset(100.0);
+    @(posedge clk_apb);
+    access_after_core_reset();
     set_lane_clocks(200, -200, 0);
     skew_random = 1;
     skew_range = 8;
@@ -2473,6 +2615,7 @@ module pteropod_tb;
     pixels_matched = 0;
     case_error_value = '0;
     pixels_total_run = 0;
+    column_next = 0;
     records_total_run = 0;
     record_presented = 0;
     record_check_tick = 0;
