@@ -72,6 +72,14 @@ line, or a ``line_length`` too small for the pitch), and the pixels it has are s
 
 The score is the sum of the three normalized channels, saturated to 16 bits (see the plan (``doc/plan.rst``)). A disabled channel adds 0.
 
+Lines that lost samples
+  A sample lost in an elastic buffer (``slip``) or a skew FIFO (``skew_overflow``) is missing from the aligned stream,
+  and the samples after it move up by the number lost. Such a line still sends its pixels as any other line does: in
+  column order from column 0, at most 512, one ``pix_valid`` cycle each. The scores of the pixels whose windows lie at
+  or after the loss are not defined, and neither are their foreground bits, the records built from them, or the
+  normalization of the two lines that follow. A stop of clk_core or of a lane clock that the buffers absorb loses
+  nothing, and every pixel is then exact.
+
 Latency: a pixel leaves at most 16 core cycles after the elastic-buffer read of the last lane sample of its own line that
 any enabled channel needs for it. For channel ``c`` and pixel ``k`` that is sample ``i(k,c) + TAPS - 1`` of the line,
 where ``i(k,c)`` is the integer part of the pixel's input position (see the resampler in the plan (``doc/plan.rst``)). With a delay ``d``

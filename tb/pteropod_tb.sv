@@ -347,6 +347,9 @@ module pteropod_tb;
         core_held = 1;
         wait (!core_hold);
         core_held = 0;
+        // The first edge after a hold follows a low phase of its own. Raised in the time step of the release, it
+        // was missed in Verilator by the flops on clk_core and taken by those behind the channel clock gates.
+        #(core_period / 2.0);
       end
       clk_core = 1;
       #(core_period / 2.0) clk_core = 0;
