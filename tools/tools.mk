@@ -125,11 +125,11 @@ scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) 
     --build-threads $(SCAN_SIM_THREADS) --two-state=random:$(2) --two-state-module $(TOP)
 
 # EQUIVALENCE WITH THE PREVIOUS RELEASE
-# The netlist against the RTL of release 1.0, whose registers load through enables where later releases gate
-# their clocks. The checker reads each library clock gate as the enable of the flops behind it (clock_gates:
-# as_enables), so a gate whose enable misses a load of 1.0 fails the proof. The reference comes from the
-# repository's history, so the checkout needs that commit.
-PREVIOUS_RELEASE = a327f38
+# The netlist against the RTL of release 1.2, which commit 4b91be2 holds in rtl/ (the fold of eco/rtl.patch into
+# release 1.1's sources). Release 1.3 changes no RTL, so the proof must pass with no point changed. The checker
+# reads each library clock gate as the enable of the flops behind it (clock_gates: as_enables), as it did against
+# release 1.0's enables. The reference comes from the repository's history, so the checkout needs that commit.
+PREVIOUS_RELEASE = 4b91be2
 PREVIOUS_DIR ?= $(BUILD)/eqcheck_previous
 PREVIOUS_NETLIST ?= $(SYNTH_NETLIST)
 PREVIOUS_PASS = $(PREVIOUS_DIR)/pass
@@ -155,7 +155,7 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 	    grep -h "Verdict" run.log eqcheck.log | tail -1; exit $$status
 	touch $@
 
-# The wrong case is the 1.1 RTL with the take term removed from the inbox gates' enable. The proof must not pass:
+# The wrong case is the RTL with the take term removed from the inbox gates' enable. The proof must not pass:
 # the checker either shows a difference (exit 1) or, as seen, pairs none of the inbox registers and ends without
 # a proof (exit 2).
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
