@@ -51,6 +51,23 @@ SPARE_NEAR_CELLS = 20
 TIE_FANOUT = 8
 TIE_LEVELS = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
 SPARE_HIGH_PINS = ("RESET_B", "SET_B")
+SPARE_GATE_LEVEL = "low"
+# Clock of each spare flop in kit order, the last entry holding for the rest. A channel clock is the output of
+# that channel's gate.
+SPARE_CLOCKS = {
+    "u_lane0": ["lane0"] * 4 + ["core"] * 3 + ["lane0", "core"],
+    "u_lane1": ["lane1"] * 4 + ["core"] * 3 + ["lane1", "core"],
+    "u_lane2": ["lane2"] * 4 + ["core"] * 3 + ["lane2", "core"],
+    "u_apb": ["apb"], "u_regs": ["core"], "u_deskew": ["core"], "u_delay0": ["core"], "u_delay1": ["core"],
+    "u_delay2": ["core"], "u_resampler0": ["channel0"], "u_resampler1": ["channel1"],
+    "u_resampler2": ["channel2"], "u_normalizer0": ["channel0"], "u_normalizer1": ["channel1"],
+    "u_normalizer2": ["channel2"], "u_fusion": ["core"], "u_labeler": ["core"], "u_sizer": ["core"],
+}
+SPARE_CLOCK_PORTS = {"core": "clk_core", "apb": "clk_apb", "lane0": "clk_lane0", "lane1": "clk_lane1",
+                     "lane2": "clk_lane2"}
+# Two clusters of one unit whose centres are closer than two cluster heights stand on top of each other, as they
+# do when their targets coincide.
+SPARE_SPREAD_UM = 15.0
 
 NORTH_ROW = ["aln0", "blob0", "blob1"]
 SOUTH_ROW = ["aln1", "aln2", "lbl", "blob2"]
@@ -437,6 +454,34 @@ def clock_source(design, masters, index, component):
     return None
 
 
+def clock_path(design, masters, index, component):
+    """The clock port behind a clock pin, the clock gates passed on the way and whether the path inverts."""
+    net = net_of(design, component, "CLK", index)
+    gates = []
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return None
+        for name, pin in design["nets"][net]:
+            if name == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT":
+                return pin, gates, inverted
+        source = driver(design, masters, net)
+        if source is None:
+            return None
+        master_name = design["components"][source[0]]["master"]
+        master = masters[master_name]
+        if "CLK" in master["pins"]:
+            gates.append(source[0])
+            net = net_of(design, source[0], "CLK", index)
+            continue
+        inputs = [p for p, (direction, use) in master["pins"].items() if direction == "INPUT" and use == "SIGNAL"]
+        if len(inputs) != 1:
+            return None
+        inverted = inverted != master_name.startswith("sg13g2_inv")
+        net = net_of(design, source[0], inputs[0], index)
+    return None
+
+
 def data_source(design, masters, index, component):
     net = net_of(design, component, "D", index)
     for _ in range(16):
@@ -612,6 +657,7 @@ def check_spares(design, masters, traced, listed, report):
         if match and match.group(1) in SPARE_PLAN and component["place"] is not None \
                 and not component["master"].startswith("RM_"):
             cells.setdefault(match.group(1), []).append(component)
+    centres = {}
     for cluster, (unit, kit) in sorted(plan.items()):
         names = members.get(cluster, [])
         if not names:
@@ -633,6 +679,7 @@ def check_spares(design, masters, traced, listed, report):
         boxes = [footprint(component, masters) for component in placed]
         x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2.0
         y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2.0
+        centres[cluster] = (x, y)
         near = sum(1 for c in cells.get(unit, []) if math.hypot(c["place"][0] - x, c["place"][1] - y) <= SPARE_NEAR_UM)
         if near < SPARE_NEAR_CELLS:
             report.fail("spare_clusters", f"cluster {cluster} at ({x:.1f}, {y:.1f}) has {near} cells of {unit} within "
@@ -656,6 +703,7 @@ def check_spares(design, masters, traced, listed, report):
         return TIE_LEVELS.get(design["components"][source[0]]["master"])
 
     faults = []
+    gate_levels = []
     for name, component in sorted(spares.items()):
         master = masters[component["master"]]
         for pin, (direction, use) in master["pins"].items():
@@ -668,6 +716,8 @@ def check_spares(design, masters, traced, listed, report):
                 faults.append(f"{name}/{pin} is not on a tie cell")
             elif level != wanted and (wanted == "high" or "SCD" in master["pins"]):
                 faults.append(f"{name}/{pin} is tied {level}, not {wanted}")
+            elif "SCD" not in master["pins"] and level != SPARE_GATE_LEVEL:
+                gate_levels.append(f"{name}/{pin} is tied {level}, not {SPARE_GATE_LEVEL}")
     for name, component in spares.items():
         if component["master"] in TIE_LEVELS:
             net = index.get((name, "L_LO" if component["master"] == "sg13g2_tielo" else "L_HI"))
@@ -680,6 +730,39 @@ def check_spares(design, masters, traced, listed, report):
         report.fail("spare_inputs", f"{len(faults) - 5} more inputs")
     if not faults:
         report.passed("spare_inputs", "every spare input on a tie cell, resets and sets high")
+    for fault in gate_levels[:5]:
+        report.fail("spare_gate_levels", fault)
+    if len(gate_levels) > 5:
+        report.fail("spare_gate_levels", f"{len(gate_levels) - 5} more gate inputs")
+    if not gate_levels:
+        report.passed("spare_gate_levels", f"every spare gate input tied {SPARE_GATE_LEVEL}")
+
+    # Ties shared only within their cluster
+    sharing = []
+    for name, component in sorted(spares.items()):
+        master = component["master"]
+        if master in TIE_LEVELS:
+            output = "L_LO" if master == "sg13g2_tielo" else "L_HI"
+            for other, pin in design["nets"].get(index.get((name, output)), []):
+                if (other, pin) == (name, output):
+                    continue
+                if (other == "PIN" or other not in spares or spare_cluster(other) != spare_cluster(name) or pin == "CLK"
+                        or masters[spares[other]["master"]]["pins"].get(pin, ("",))[0] != "INPUT"):
+                    sharing.append(f"{name} of {spare_cluster(name)} drives {other}/{pin}")
+            continue
+        for pin, (direction, use) in masters[master]["pins"].items():
+            if direction != "INPUT" or use != "SIGNAL" or pin == "CLK":
+                continue
+            source = driver(design, masters, index.get((name, pin)))
+            if source is not None and design["components"][source[0]]["master"] in TIE_LEVELS \
+                    and spare_cluster(source[0]) != spare_cluster(name):
+                sharing.append(f"{name}/{pin} of {spare_cluster(name)} is on {source[0]}, not a tie of its cluster")
+    for fault in sharing[:5]:
+        report.fail("spare_ties", fault)
+    if len(sharing) > 5:
+        report.fail("spare_ties", f"{len(sharing) - 5} more pins")
+    if not sharing:
+        report.passed("spare_ties", "every tie serves only the inputs of its own cluster")
 
     # Clocks
     unclocked = [name for name, component in sorted(spares.items())
@@ -688,6 +771,45 @@ def check_spares(design, masters, traced, listed, report):
         report.fail("spare_clocks", f"{len(unclocked)} spare flops trace to no clock port, such as {unclocked[0]}")
     else:
         report.passed("spare_clocks", "every spare flop on a clock tree")
+
+    # Clock of each kit position
+    kit_flops = {kit: [master for master in cells if "CLK" in masters[master]["pins"] for _ in range(cells[master])]
+                 for kit, cells in SPARE_KITS.items()}
+    domains = []
+    checked = 0
+    for cluster, (unit, kit) in sorted(plan.items()):
+        flops = sorted((name for name in members.get(cluster, []) if "CLK" in masters[spares[name]["master"]]["pins"]),
+                       key=lambda name: int(re.search(r"\d+$", name).group()))
+        order = [spares[name]["master"] for name in flops]
+        if order != kit_flops[kit][:len(order)]:
+            domains.append(f"flops of {cluster} are not in the order of the {kit} kit")
+            continue
+        for position, name in enumerate(flops):
+            path = clock_path(design, masters, index, name)
+            if path is None:
+                continue
+            port, gates, inverted = path
+            key = SPARE_CLOCKS[unit][min(position, len(SPARE_CLOCKS[unit]) - 1)]
+            channel = re.fullmatch(r"channel(\d)", key)
+            if channel:
+                wanted = f"the gated clock of channel {channel.group(1)}"
+                right = (port == "clk_core" and len(gates) == 1
+                         and re.match(rf"u_gate_channel{channel.group(1)}[./]", gates[0]) is not None
+                         and design["components"][gates[0]]["master"].startswith("sg13g2_slgcp"))
+            else:
+                wanted = SPARE_CLOCK_PORTS[key]
+                right = port == wanted and not gates
+            checked += 1
+            if not right or inverted:
+                through = f" through {', '.join(gates)}" if gates else ""
+                domains.append(f"{name}, flop {position} of {cluster}, is clocked by {port}{through}"
+                               f"{' inverted' if inverted else ''}, not {wanted}")
+    for fault in domains[:5]:
+        report.fail("spare_clock_domains", fault)
+    if len(domains) > 5:
+        report.fail("spare_clock_domains", f"{len(domains) - 5} more flops")
+    if not domains:
+        report.passed("spare_clock_domains", f"{checked} spare flops on the clock of their kit position")
 
     # Outputs open, and ties serve only their spares
     loaded = []
@@ -704,6 +826,29 @@ def check_spares(design, masters, traced, listed, report):
         report.fail("spare_outputs", fault)
     if not loaded:
         report.passed("spare_outputs", "spare outputs open")
+
+    # Clusters of one unit apart
+    closest = None
+    close = []
+    for unit in SPARE_PLAN:
+        placed = sorted(cluster for cluster, (owner, _) in plan.items() if owner == unit and cluster in centres)
+        for number, first in enumerate(placed):
+            for second in placed[number + 1:]:
+                distance = math.dist(centres[first], centres[second])
+                if closest is None or distance < closest[0]:
+                    closest = (distance, first, second)
+                if distance < SPARE_SPREAD_UM:
+                    close.append(f"clusters {first} and {second} of {unit} are {distance:.1f} um apart, "
+                                 f"less than {SPARE_SPREAD_UM:.0f} um")
+    for fault in close[:5]:
+        report.fail("spare_spread", fault)
+    if len(close) > 5:
+        report.fail("spare_spread", f"{len(close) - 5} more pairs")
+    if closest is None:
+        report.fail("spare_spread", "no unit has two placed clusters")
+    elif not close:
+        report.passed("spare_spread", f"clusters of one unit at least {SPARE_SPREAD_UM:.0f} um apart, closest "
+                      f"{closest[1]} and {closest[2]} at {closest[0]:.1f} um")
 
 
 def check_layers(design, summary, report):

@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 3000000 1000000 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 695000 FS DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 10080 980000 N DO 6000 BY 1 STEP 480 0 ;
-COMPONENTS 14 ;
+COMPONENTS 24 ;
     - u_delay0.u_ram.u_macro RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 10080 700000 ) FS ;
     - u_labeler.u_blob0.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 430000 700000 ) N + HALO 10000 10000 10000 10000 ;
     - u_lane0.pin\[0\]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 100320 11340 ) N ;
@@ -22,6 +22,16 @@ COMPONENTS 14 ;
     - spare_lane0_low0 sg13g2_tielo + FIXED ( 450240 11340 ) N ;
     - spare_lane0_high0 sg13g2_tiehi + FIXED ( 455040 11340 ) N ;
     - spare_extra_0 sg13g2_inv_1 + FIXED ( 460320 11340 ) N ;
+    - spare_lane0_4 sg13g2_sdfrbp_1 + FIXED ( 470400 11340 ) N ;
+    - spare_lane0_low1 sg13g2_tielo + FIXED ( 490560 11340 ) N ;
+    - spare_apb_low0 sg13g2_tielo + FIXED ( 495360 11340 ) N ;
+    - spare_regs_0_0 sg13g2_inv_1 + FIXED ( 600000 11340 ) N ;
+    - spare_regs_0_low0 sg13g2_tielo + FIXED ( 601920 11340 ) N ;
+    - spare_regs_1_0 sg13g2_inv_1 + FIXED ( 606720 11340 ) N ;
+    - spare_regs_1_low0 sg13g2_tielo + FIXED ( 608640 11340 ) N ;
+    - spare_resampler0_0_0 sg13g2_sdfrbp_1 + FIXED ( 700320 11340 ) N ;
+    - spare_resampler0_0_low0 sg13g2_tielo + FIXED ( 720480 11340 ) N ;
+    - spare_resampler0_0_high0 sg13g2_tiehi + FIXED ( 725280 11340 ) N ;
 END COMPONENTS
 PINS 6 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -54,14 +64,21 @@ SPECIALNETS 1 ;
       + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 10080 11340 ) ( 970080 * )
       NEW TopMetal2 2200 + SHAPE STRIPE ( 500000 0 ) ( * 1000000 ) + USE POWER ;
 END SPECIALNETS
-NETS 11 ;
-    - clk_core ( PIN clk_core ) ( u_lane0.u_wr_sync.first\[0\]$_DFF_PP0_ CLK ) ( u_reset_core.stage\[0\]$_DFF_PN0_ CLK ) + USE SIGNAL ;
+NETS 17 ;
+    - clk_core ( PIN clk_core ) ( u_lane0.u_wr_sync.first\[0\]$_DFF_PP0_ CLK ) ( u_reset_core.stage\[0\]$_DFF_PN0_ CLK ) ( spare_lane0_4 CLK ) ( spare_resampler0_0_0 CLK ) + USE SIGNAL ;
     - clk_lane0 ( PIN clk_lane0 ) ( u_lane0.pin\[0\]$_DFF_PP0_ CLK ) ( spare_lane0_0 CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( spare_lane0_0 SCD ) + USE SIGNAL ;
     - spare_q ( spare_lane0_0 Q ) ( u_lane0.pin\[0\]$_DFF_PP0_ SCD ) + USE SIGNAL ;
     - spare_lane0_tie_low0 ( spare_lane0_low0 L_LO ) ( spare_lane0_0 D ) ( spare_lane0_0 SCE ) ( spare_lane0_1 A )
-      ( spare_lane0_2 A ) ( spare_lane0_3 D ) ( spare_lane0_3 SCD ) ( spare_lane0_3 SCE ) ( spare_extra_0 A ) ( spare_lane0_0 RESET_B ) + USE SIGNAL ;
-    - spare_lane0_tie_high0 ( spare_lane0_high0 L_HI ) ( spare_lane0_3 RESET_B ) + USE SIGNAL ;
+      ( spare_lane0_3 D ) ( spare_lane0_3 SCD ) ( spare_lane0_3 SCE ) ( spare_extra_0 A ) ( spare_lane0_0 RESET_B ) ( spare_lane0_4 SCE ) + USE SIGNAL ;
+    - spare_lane0_tie_high0 ( spare_lane0_high0 L_HI ) ( spare_lane0_3 RESET_B ) ( spare_lane0_4 RESET_B ) ( spare_lane0_1 B ) + USE SIGNAL ;
+    - spare_lane0_tie_low1 ( spare_lane0_low1 L_LO ) ( spare_lane0_4 D ) ( spare_lane0_4 SCD ) + USE SIGNAL ;
+    - spare_apb_tie_low0 ( spare_apb_low0 L_LO ) ( spare_lane0_2 A ) + USE SIGNAL ;
+    - spare_regs_0_tie_low0 ( spare_regs_0_low0 L_LO ) ( spare_regs_0_0 A ) + USE SIGNAL ;
+    - spare_regs_1_tie_low0 ( spare_regs_1_low0 L_LO ) ( spare_regs_1_0 A ) + USE SIGNAL ;
+    - spare_resampler0_0_tie_low0 ( spare_resampler0_0_low0 L_LO ) ( spare_resampler0_0_0 D ) ( spare_resampler0_0_0 SCD )
+      ( spare_resampler0_0_0 SCE ) + USE SIGNAL ;
+    - spare_resampler0_0_tie_high0 ( spare_resampler0_0_high0 L_HI ) ( spare_resampler0_0_0 RESET_B ) + USE SIGNAL ;
     - spare_load ( spare_lane0_2 Y ) ( u_reset_core.stage\[0\]$_DFF_PN0_ RESET_B ) + USE SIGNAL ;
     - pin_q ( u_lane0.pin\[0\]$_DFF_PP0_ Q ) ( buffer_0 A ) + USE SIGNAL ;
     - pin_q_buffered ( buffer_0 X ) ( u_lane0.u_wr_sync.first\[0\]$_DFF_PP0_ SCD ) ( u_lane0.u_wr_sync.first\[0\]$_DFF_PP0_ D ) + USE SIGNAL ;
