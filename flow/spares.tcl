@@ -133,8 +133,11 @@ proc kmeans {points count} {
         set centres $moved
     }
 
-    # The target of each part is the densest 20 um square of its cells, counted with its eight neighbours.
+    # The target of each part is the densest 20 um square of its own cells, counted with its eight neighbours.
+    # Counting every part's cells drew two parts of the labeler and of normalizer 1 to the dense border between
+    # them, and their clusters stood 19 and 23 um apart.
     set bin [expr {20 * $::dbu}]
+    set density [dict create]
     foreach point $points {
         lassign $point x y
         set best 0
@@ -145,25 +148,23 @@ proc kmeans {points count} {
             if {$distance < $best_distance} { lassign [list $distance $k] best_distance best }
             incr k
         }
-        set key "[expr {$x / $bin}] [expr {$y / $bin}]"
-        dict incr density $key
-        dict set part $key $best
+        dict incr density "$best [expr {$x / $bin}] [expr {$y / $bin}]"
     }
     set targets {}
     for {set k 0} {$k < $count} {incr k} {
         set best ""
         set best_count -1
-        dict for {key owner} $part {
+        dict for {key cells} $density {
+            lassign $key owner i j
             if {$owner != $k} continue
-            lassign $key i j
             set around 0
             foreach di {-1 0 1} {
                 foreach dj {-1 0 1} {
-                    set neighbour "[expr {$i + $di}] [expr {$j + $dj}]"
+                    set neighbour "$k [expr {$i + $di}] [expr {$j + $dj}]"
                     if {[dict exists $density $neighbour]} { incr around [dict get $density $neighbour] }
                 }
             }
-            if {$around > $best_count} { lassign [list $around $key] best_count best }
+            if {$around > $best_count} { lassign [list $around "$i $j"] best_count best }
         }
         lassign $best i j
         lappend targets [list [expr {round(($i + 0.5) * $bin)}] [expr {round(($j + 0.5) * $bin)}]]

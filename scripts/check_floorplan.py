@@ -65,9 +65,9 @@ SPARE_CLOCKS = {
 }
 SPARE_CLOCK_PORTS = {"core": "clk_core", "apb": "clk_apb", "lane0": "clk_lane0", "lane1": "clk_lane1",
                      "lane2": "clk_lane2"}
-# Two clusters of one unit whose centres are closer than two cluster heights stand on top of each other, as they
-# do when their targets coincide.
-SPARE_SPREAD_UM = 15.0
+# Each cluster of a unit serves its own part of the unit's cells. The placed layout's closest pair of one unit
+# stands 120 um apart, and two clusters within 100 um would serve the same logic.
+SPARE_SPREAD_UM = 100.0
 
 NORTH_ROW = ["aln0", "blob0", "blob1"]
 SOUTH_ROW = ["aln1", "aln2", "lbl", "blob2"]
