@@ -35,6 +35,37 @@ scan_out           out    12                  scan chain outputs, low in functio
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held low, and ``scan_out`` is then low.
 
+Clocks
+------
+
+The five clocks are asynchronous to one another. The layout is signed off at the periods below, and no clock may run
+faster. clk_core may run slower, down to a stop.
+
+==========  =========  ==============================================================================
+clock       period     slower or stopped
+==========  =========  ==============================================================================
+clk_core    8.51 ns    legal, with losses flagged by ``slip``. No sample is lost while the clk_core period
+                       is at most the lane periods, apart from the stops below.
+clk_laneC   9.998 ns   legal. A lane clock is the lane's sample rate (see "Lanes").
+clk_apb     20 ns      legal. Accesses take longer.
+==========  =========  ==============================================================================
+
+Clock stops
+  Any clock may stop and start again, provided its source keeps these rules at the stop and at the restart:
+
+  - the clock stops low, after a high phase of at least half the signed-off period,
+  - the first rising edge after a restart comes at least half the signed-off period after the last falling edge,
+    and is followed by a full high phase,
+  - no interval between two rising edges is shorter than the signed-off period.
+
+  A runt pulse or a short period can leave flops, Gray pointers and clock gates in states that the design never
+  reaches otherwise, so the behaviour after a stop that breaks a rule is not defined. ``rst_n`` recovers from it. The
+  testbench's clocks keep these rules whenever it stops one.
+
+  While clk_core is stopped and ``rst_n`` is high, an APB access waits with ``pready`` low until clk_core runs again,
+  and then completes normally, because the register file answers on clk_core. If ``rst_n`` falls while the access
+  waits, it completes with ``pslverr`` as described under "APB".
+
 Lanes
 -----
 
@@ -50,14 +81,15 @@ and sets ``slip``. The read pointer reaches the lane side through two lane clock
 two lane edges after a read still finds the entry taken.
 
 Every lost sample sets ``slip[c]`` in ``ERROR_FLAGS`` at most 8 lane periods plus 13 core periods after the lane edge at
-which it is lost, at any ratio of the two clocks. Where either clock stops, the bound counts from the time both run
-again. Several losses may set the flag once. A write of 1 that clears the flag never hides a loss after it, whatever the
-cycle it lands in, because the flag is set after the loss and a set wins over a clear in the same cycle. The flag is
-never set without a loss within the bound before it.
+which it is lost. The bound holds for any lane and core periods at or above the signed-off ones, whatever their
+ratio. Where either clock stops, the bound counts from the time both run again. Several losses may set the flag once.
+A write of 1 that clears the flag never hides a loss after it, whatever the cycle it lands in, because the flag is
+set after the loss and a set wins over a clear in the same cycle. The flag is never set without a loss within the
+bound before it.
 
 A lane reset drops the report of a loss that has not reached clk_core when the reset starts, and every loss after the
-reset ends is reported. ``rst_n`` clears both sides. The bound comes from the crossing in the plan (``doc/plan.rst``,
-"Slip crossing").
+lane reset ends is reported. ``rst_n`` clears both sides (see Resets for ``rst_n`` released while clk_core is held).
+The bound comes from the crossing in the plan (``doc/plan.rst``, "Slip crossing").
 
 Release 1.1 and earlier pass each loss to clk_core as a toggle. The flag is exact there only while clk_core samples
 every toggle, and with clk_core stopped or slower than the lane clock an even number of losses can leave ``slip``
@@ -73,12 +105,49 @@ line, or a ``line_length`` too small for the pitch), and the pixels it has are s
 The score is the sum of the three normalized channels, saturated to 16 bits (see the plan (``doc/plan.rst``)). A disabled channel adds 0.
 
 Lines that lost samples
-  A sample lost in an elastic buffer (``slip``) or a skew FIFO (``skew_overflow``) is missing from the aligned stream,
-  and the samples after it move up by the number lost. Such a line still sends its pixels as any other line does: in
-  column order from column 0, at most 512, one ``pix_valid`` cycle each. The scores of the pixels whose windows lie at
-  or after the loss are not defined, and neither are their foreground bits, the records built from them, or the
-  normalization of the two lines that follow. A stop of clk_core or of a lane clock that the buffers absorb loses
-  nothing, and every pixel is then exact.
+  A sample lost in an elastic buffer (``slip``) or a skew FIFO (``skew_overflow``) is missing from the aligned stream.
+  The samples of that lane after it move up by the number lost, until the next aligned line start realigns the
+  lanes. A line that lost a sample other than its line sync still sends its pixels as any other line does: in column
+  order from column 0, at most 512, one ``pix_valid`` cycle each. The following are then not defined:
+
+  - the scores and foreground bits of the pixels whose windows hold an aligned position at or after the loss in that
+    line, and the records built from them,
+  - with a delay above 0, the same for pixels of the next line, because each line is read from ``d`` positions
+    earlier in the aligned stream and so takes the end of the line before,
+  - if the line has 512 pixels, the normalization of the next two lines that have 512 pixels, because only such
+    lines update the statistics.
+
+Lost line sync
+  If the lost sample is a lane's line sync, the deskew drops that lane's words up to its next line sync. The other
+  enabled lanes keep their sync words at the head of their skew FIFOs until the FIFOs are full, then drop them and
+  set ``skew_overflow``, and drop their words up to the next sync in turn. The line then starts on no lane
+  and sends no pixels, ``LINE_COUNT`` does not count it, and the next line starts normally. Unless the line timeout
+  expires in the gap, the labeler takes the lines on either side as neighbours, so particles can join across it.
+  A clk_core stop that loses the sync words of a line has the same effect.
+
+Clk_core stops
+  A stop of clk_core loses nothing as long as every elastic buffer keeps room for the samples that arrive. The lane
+  side sees a read two lane edges late, so at the nominal clocks the longest interval between two rising edges of
+  clk_core that loses no sample is about 43 ns, a little over four lane periods (measured on the lane receiver
+  alone). Longer stops lose samples and set ``slip``. A loss of samples that the deskew drops anyway (blanking, or
+  samples beyond ``line_length``) leaves every pixel exact but still sets ``slip``, so the flag alone does not tell
+  which line lost samples, if any.
+
+Lane clock stops
+  Each rising edge of a lane clock is one sample, so the block cannot tell a digitizer that paused from one that
+  skipped samples while its clock was held. Either way, each line must show its sync on every lane within 8 samples
+  of the others after a stop as before it. During a stop in a line the deskew waits for the stopped lane, and the
+  other enabled lanes fill their skew FIFOs. If the stop lets a FIFO fill, the words that then arrive on that lane
+  are dropped and set ``skew_overflow``, and the line's pixels from there on are not defined. Samples that the source
+  skipped are not flagged, and the lane's later samples take their place in the line. A stop that outlasts the line
+  timeout ends the line with ``line_timeout``, and with ``LINE_TIMEOUT`` at 0 the line waits for the lane. A stop of
+  four lane periods in mid-line, with the source paused, loses nothing in the testbench. The longest stop that the
+  skew FIFOs absorb depends on how far the other lanes lead, and is not stated.
+
+  A source that pauses while the other lanes run keeps its later lines behind theirs by the length of the stop.
+  Once the lead exceeds what the skew FIFOs hold, the leading lanes drop their sync words before the late lane's sync
+  arrives, so no line starts (a lane 24 samples behind does this in the testbench) and ``line_timeout`` repeats
+  until the source realigns its lanes.
 
 Latency: a pixel leaves at most 16 core cycles after the elastic-buffer read of the last lane sample of its own line that
 any enabled channel needs for it. For channel ``c`` and pixel ``k`` that is sample ``i(k,c) + TAPS - 1`` of the line,
@@ -119,8 +188,9 @@ APB
 ---
 
 The slave follows APB4. Every access is 32 bits wide. ``pprot`` is ignored. ``pstrb`` selects the bytes written, for
-registers and coefficient words alike. Reads return 0 in fields marked reserved. An access completes after between 2 and
-12 APB cycles of wait state, because it is carried out in the clk_core domain.
+registers and coefficient words alike. Reads return 0 in fields marked reserved. With every clock at its signed-off
+period, an access completes after between 2 and 12 APB cycles of wait state, because it is carried out in the
+clk_core domain. A slower clk_core lengthens the wait, and a stopped one holds it (see "Clock stops").
 
 ``pslverr`` is high only in a cycle with ``pready`` high, and ``presetn`` clears both as soon as it falls.
 
@@ -248,6 +318,17 @@ pixel's foreground forced off, for any sample further back than the samples writ
 the previous line's labels as background until it has written one whole line. The first aligned line after ``rst_n``
 starts at the first line sync that all enabled lanes show together.
 
-A lane reset alone drops that lane's samples until it ends. An aligned line in progress then stalls on the missing lane
-and is ended by the line timeout. ``presetn`` alone completes an outstanding access without effect; a write may or may
-not have reached the register, and software must repeat it.
+``rst_n`` released while clk_core is held keeps clk_core's domain in reset until clk_core gives two rising edges,
+while the lanes leave reset on their own clocks. Each elastic buffer then takes the first 8 samples and loses the
+rest, and ``slip`` is set for those losses once clk_core runs. No channel is enabled after ``rst_n``, so the deskew
+drops these samples and no pixel is affected. Software clears ``slip`` before it enables the channels. APB accesses
+end with ``pslverr`` until clk_core's domain leaves reset.
+
+A lane reset alone drops the samples at that lane's pins until it ends, without a flag. During a line the deskew
+waits for the lane, and the other enabled lanes fill their skew FIFOs and set ``skew_overflow`` once they are full.
+If the line timeout expires first, the line ends with ``line_timeout``. If the reset ends first, or ``LINE_TIMEOUT``
+is 0, the line goes on with that lane's samples from where its source then is, and its pixels from the reset on
+are not defined. A line sync that reaches the head of an enabled FIFO ends the line as a short line.
+
+``presetn`` alone completes an outstanding access without effect; a write may or may not have reached the register,
+and software must repeat it.
