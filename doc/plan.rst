@@ -605,8 +605,9 @@ No spare cells were placed in release 1.1, so the ECO changes the base layers. A
 could keep the four registers that each lane loses, rewired: the toggle as the request, and the two synchronizer
 stages and the edge detector with inverters at their input and output, which makes a reset-0 flop behave as a
 reset-1 one. It would still have needed, near each lane's receiver, 3 spare lane-clock flops with asynchronous reset
-(the pending bit and the acknowledge synchronizer), already on a leaf of the lane tree and in the lane's chain, and
-about 10 spare gates (inverters, NOR2B, AND2, A21OI): 9 flops and about 30 gates for the block.
+(the pending bit and the acknowledge synchronizer) on a leaf of the lane tree, which the ECO would then splice into
+the lane's chain (see "Using a spare" below), and about 10 spare gates (inverters, NOR2B, AND2, A21OI): 9 flops and
+about 30 gates for the block.
 
 Placement. The fillers are removed, every cell of release 1.1 is locked, and each new cell starts at the centre of
 the cells that it connects to, or at the register that it replaces, before the detailed placer legalizes the new
@@ -712,7 +713,13 @@ area               359 um2      829 um2
 =================  ===========  =========
 
 The lane kit covers the whole of release 1.2 in its lane (7 reset flops and the 8 gates) with two set flops to
-spare. Its first four reset flops and one set flop are clocked by the lane clock, the other four by clk_core.
+spare. Its first four reset flops and one set flop are clocked by the lane clock, the other four by clk_core. The
+areas include the ties (7.26 um2 each), and are 359.3 and 829.2 um2 before rounding.
+
+The kits hold no buffer, delay cell or antenna diode, although release 1.2's cell target allowed up to two such
+repair cells a lane. In a metal fix a hold miss is to be mended with a pair of the kit's spare inverters, or with a
+longer wire, and an antenna fault with a layer change in the routing. Whether an inverter pair gives enough delay
+for a hold miss at the lane inputs has not been checked.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -736,22 +743,29 @@ unit                    cells   clusters  kit    flop clock
 total                           38
 ======================  ======  ========  =====  ===========================
 
-The 38 clusters hold 638 logic cells, 1.2% of the 54,217 cells of the synthesized netlist, with 132 flops, and
-240 tie cells, 15,060 um2 in all (1.4% of the placed cell area). The resets, clock gates and top-level glue have no
-cluster, because their cells lie under other units.
+The 38 clusters hold 638 logic cells, 1.2% of the 54,207 cells of the synthesized netlist (sign-off's
+``synth_cells``, which leaves out the ten SRAM macros that synthesis counts in its 54,217), with 132 flops, and 240
+tie cells, 15,061 um2 in all (1.4% of the placed standard-cell area). The resets, clock gates and top-level glue
+have no cluster, because their cells lie under other units.
+
+A spare is named ``spare_<cluster>_<n>``. The cluster is the unit's name without ``u_``, followed by ``_<k>`` where
+the unit has several clusters (``labeler_3``). ``n`` counts the cells of the cluster made before it, in kit order,
+ties included, because a tie is made when a pin needs one and the cluster's last tie of that level has 8 pins. The
+ties are named ``spare_<cluster>_low<i>`` and ``spare_<cluster>_high<i>``, so the numbers of the spares skip a value
+for each tie. In a lane cluster the reset flops are ``_0``, ``_3``, ``_4`` and ``_6`` on the lane clock and ``_7``,
+``_8`` and ``_10`` on clk_core, and the set flops ``_11`` (lane clock) and ``_13`` (clk_core).
 
 Connections
 ~~~~~~~~~~~
 
 - Every input but the clock sits on a tie cell of its own cluster (``sg13g2_tielo`` or ``sg13g2_tiehi``), at most
   8 pins to a tie, which is the kit's fanout limit.
-- D, SCD and SCE are tied low, so a spare flop holds its reset value and shifts nothing. RESET_B and SET_B are tied
-  high, inactive.
+- D, SCD and SCE are tied low, so a spare flop shifts nothing and loads 0 at each clock edge. RESET_B and SET_B are
+  tied high, inactive, so a spare flop is never reset (see "Unknown state" below).
 - Outputs stay open. The ties drive only their cluster's spares.
 - No chain runs through a spare. A spare on its own domain's chain would not need stitching when it is used, but an
   unused one lengthens the chain and loads ``scan_en`` and adds nothing to test, since its data input is constant.
-  An ECO splices a used spare into a chain with two data connections and SCE to ``scan_en``, as release 1.2's scan
-  step did.
+  An ECO splices a used spare into a chain (see "Using a spare" below).
 - The clock pin is on the clock of its unit before the tree is built, so every spare flop is a leaf sink.
 
 The clock pin could instead be tied low, which costs no clock power but leaves the register unclocked. The
@@ -783,6 +797,37 @@ of its cells. The cluster, two rows high, then takes the nearest spot where both
 blockage and 30 um clear of every macro, so that none stands in a channel. The cells are FIRM, so the placer,
 the legalizer, the tree and the fillers work around them. Spares and tie nets are marked don't-touch for repair.
 The route stage's sweep of dangling cells passes them over, because their outputs have no net.
+
+Unknown state
+  A spare flop is never reset, so it powers up unknown and stays so until its first clock edge loads the tied-low D.
+  The spares on a channel's gated clock get no edge while the channel is stopped, which it is from ``rst_n`` until
+  it is first enabled or its coefficient words are reached, and stay unknown for that long. No spare output drives
+  anything, so no unknown reaches a port or a control. The four-state check (``tb/xcheck_tb.sv``, ``make xcheck``)
+  looks at the ports ``pix_valid``, ``rec_valid``, ``scan_out``, ``apb_pready`` and ``apb_pslverr`` alone, and runs
+  on the RTL and the synthesized netlist, which hold no spares. A check that lists unknown registers of the routed
+  netlist must leave out the instances named ``spare_*``.
+
+Scan and test
+  An unused spare is in no chain, its inputs are tied and its outputs are open, so its faults can be neither
+  controlled nor observed. The project runs no ATPG. Where a fault coverage figure is made, the spares' faults
+  (about 1.6% of the cells with their ties) are classed as untestable and the coverage is given over the testable
+  faults, with the untestable count beside it. Unused spares do not change the shift or capture of any chain.
+
+Using a spare
+  An ECO that turns a spare flop into a register takes these steps:
+
+  - its D, and SCD and SCE, leave their ties. D takes the function, SCD the chain net of the register before it,
+    and SCE the nearest ``scan_en`` net with fewer than 8 loads,
+  - RESET_B (or SET_B, for a set flop) leaves its tie for the nearest net of its domain's reset with fewer than 8
+    loads, and the other stays tied high,
+  - its clock stays on the leaf it has, and Q or ``Q_N`` drives the new loads and the next register's SCD,
+  - the chain order is chosen as in release 1.2's scan step, with no chain ending on a synchronizer's first stage,
+    and the chain report (``build/pnr/reports/scan_chains.txt``) is written again,
+  - the scan shift simulation (``make scan-sim-routed``) runs on the new netlist and chain report, and where test
+    patterns exist they are generated again.
+
+  The kit has no buffer, so a net that already has 8 loads takes a pair of spare inverters or the next net of the
+  same tree.
 
 The floorplan check holds the placed DEF to this plan. Every cluster must be present with its kit and have at
 least 20 cells of its unit within 30 um of its centre, no chain may pass a spare, every spare input must sit on a
@@ -820,5 +865,5 @@ release 1.2 cell                       kind         spare               distance
 Lanes 1 and 2 pair the same way (lane 1 with its second ``nor2b_1`` in place of the ``and2_1``). Their flops lie
 110 to 182 um and 96 to 130 um from the registers they stand for, and their gates 84 to 128 um and 81 to 114 um.
 The lane logic of release 1.2 sits between the receiver and the deskew, so the wires of such an ECO would run up to
-about 210 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um. Their timing, the crossing's
+214 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um. Their timing, the crossing's
 4.0 ns bound included, is not checked here.
