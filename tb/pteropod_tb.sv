@@ -2201,6 +2201,62 @@ module pteropod_tb;
     end
   endtask
 
+  // APB ACROSS A CLK_CORE STOP
+  // An access that starts while clk_core is held must keep pready low until clk_core runs again, and then complete
+  // without error. The stop is kept short enough that the access stays within the server's 64 wait states.
+  localparam int StopApbCycles = 40;
+
+  bit core_stop_access;   // an access is out while clk_core is held
+
+  always @(negedge clk_apb)
+    if (core_stop_access && core_held && apb_pready !== 1'b0)
+      report_error($sformatf("pready %b while clk_core is held", apb_pready));
+
+  task automatic access_across_core_stop(bit write, logic [31:0] value, output logic [31:0] rdata);
+    bit failed;
+    realtime released;
+    realtime completed;
+    hold_core();
+    core_stop_access = 1;
+    fork
+      begin
+        apb_access(write, AddrThreshold, value, 4'hF, rdata, failed);
+        completed = $realtime;
+      end
+      begin
+        repeat (StopApbCycles) @(negedge clk_apb);
+        released = $realtime;
+        release_core();
+      end
+    join
+    core_stop_access = 0;
+    if (!run_done)
+      $display("BENCH APB STOP %s across %0d APB cycles of clk_core held: %0d wait states, rdata %h",
+               write ? "write" : "read", StopApbCycles, apb_waits, rdata);
+    if (failed || apb_aborted)
+      report_error($sformatf("%s across a clk_core stop ended with PSLVERR %b, aborted %b", write ? "write" : "read",
+                             failed, apb_aborted));
+    if (apb_waits < StopApbCycles - 2 || completed < released)
+      report_error($sformatf("%s across a clk_core stop completed after %0d wait states, before clk_core ran",
+                             write ? "write" : "read", apb_waits));
+  endtask
+
+  task automatic apb_across_core_stops();
+    logic [31:0] original;
+    logic [31:0] data;
+    logic [31:0] pattern = 32'h35A6_C95A;
+    apb_read(AddrThreshold, original);
+    access_across_core_stop(1, pattern, data);
+    access_across_core_stop(0, '0, data);
+    if (data !== pattern)
+      report_error($sformatf("THRESHOLD read across a clk_core stop gives %h, expected %h written across one", data,
+                             pattern));
+    apb_write(AddrThreshold, original);
+    apb_expect(AddrThreshold, original, "THRESHOLD restored after the stops");
+    repeat (DrainCycles) @(negedge clk_core);
+    expect_slip_again("APB accesses across clk_core stops");
+  endtask
+
   task automatic third_rate_part();
     realtime nominal = core_period;
     core_period = SlipDivider * lane_period[0];
@@ -2262,6 +2318,7 @@ module pteropod_tb;
     third_rate_part();
     for (int round = 0; round < 2; round++)
       core_stop(40 + 7 * round, " after the third-rate part alone", 1);
+    apb_across_core_stops();
 
     stop_lines();
     #(64.0 * core_period);
