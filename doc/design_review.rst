@@ -6,7 +6,9 @@ row gives the failing case that was shown, its severity, what was changed and th
 R1 to R8 come from the first review and S1 to S5 from the second. Rows G1 to G18 come from the review of the clock
 gating plan of release 1.1 (``doc/plan.rst``, Clock gating), made from the specification and the plan alone. Rows K1
 to K17 come from the review of release 1.2's slip crossing and ECO plan (``doc/plan.rst``, Slip crossing and Release
-1.2 ECO), made in the same way. Rows
+1.2 ECO), made in the same way. Rows V1 to V16 come from the review of release 1.3's statement of lines that lost
+samples and of its spare cells (``doc/interface.rst``, Clocks and Lines that lost samples; ``doc/plan.rst``, Spare
+cells), made from the plan and the interface alone. Rows
 with severity none record a case that was worked through and found to hold. Testbench runs are named by their plusargs
 (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
@@ -294,3 +296,83 @@ with severity none record a case that was worked through and found to hold. Test
      - low
      - The plan states that shift bypasses the reset synchronizers and gates the lane reset, and that there is no timed capture mode.
      - ``doc/plan.rst``; scan shift simulation of the routed ECO (runs E2, M5)
+   * - V1
+     - Neither document said what the chip's clock sources must do at a stop and a restart. The bench's clk_core rose in the time step of a hold's release, and Verilator dropped that edge for the flops on clk_core but not behind the channel gates (run U2). A runt pulse in silicon would do the same.
+     - high
+     - Interface, Clock stops: a clock stops low after a high phase of at least half its signed-off period, its first edge after a restart comes at least half a period after the last falling edge, and no period is shorter than the signed-off one. Outside these rules behaviour is undefined and ``rst_n`` recovers. The bench's clk_core keeps the rules.
+     - ``test=lane_errors`` (the draft's stop at 12 points of a line, U1's five variants, 6,144 of 6,144 pixels matched), run U2. No checker watches the bench's own clock ports, and no timed gate-level run was made (open).
+   * - V2
+     - A lost line-sync sample was said to leave the line's pixels in place. By the deskew rules the line starts on no lane: it sends no pixel, ``LINE_COUNT`` skips it, the other lanes set ``skew_overflow``, and the labeler joins the lines on either side.
+     - high
+     - Interface, Lost line sync, states exactly that (``deskew.sv``, ``pteropod.sv``, ``register_file.sv``).
+     - A unit simulation of the deskew with lane 0's sync of line 3 dropped: line 3 never started, lanes 1 and 2 set ``skew_overflow``, line 4 started aligned. No bench run drops a sync sample (open).
+   * - V3
+     - A lane clock held in mid-line had no defined outcome: the block cannot tell a paused source from one that skipped samples, and a source that stays behind stops every later line.
+     - high
+     - Interface: the block assumes the 8-sample line-start alignment holds across a stop. It reports ``skew_overflow`` on the running lanes once their FIFOs fill, nothing for skipped samples, and ``line_timeout`` when the stop outlasts the timeout. A source that stays 24 samples behind starts no line.
+     - ``test=lane_errors``: one lane held 4 periods in mid-line, content checked against the model; each lane held 40 periods, the other two show ``skew_overflow`` (0070, 0028, 0018) and no lane ``slip``. The longest lane stop the FIFOs absorb is not stated (open).
+   * - V4
+     - The clk_core stop that the buffers absorb was not quantified.
+     - medium
+     - Interface: at nominal clocks an interval of about 43 ns between clk_core edges loses nothing, 44.5 ns loses one sample. A loss in the blanking sets ``slip`` with every pixel exact, so ``slip`` does not name the line.
+     - A unit simulation of ``lane_receiver`` over 109 phase points (43.51 ns lossless, 44.51 ns one loss). Not a whole-block bench figure; no per-line loss flag (open).
+   * - V5
+     - "Any ratio" of the slip bound and the legal clk_core range were unstated, and the APB wait of 2 to 12 cycles is false while clk_core is stopped.
+     - medium
+     - Interface: no clock faster than its signed-off period, clk_core may run slower or stop, losses flagged by ``slip``. An APB access waits through a clk_core stop (``pready`` needs the core's acknowledge).
+     - ``test=lane_errors``: a write and a read of THRESHOLD across 40 APB cycles of clk_core held, ``pready`` low throughout, no error, read data equal to the write. A bridge that completes after 31 cycles failed all three checks in one simulator run; that case is not kept in ``tests/cases/``.
+   * - V6
+     - The scope of undefined output after a loss was too narrow: with a delay above 0 the next line's pixels are affected, and the statistics need two further 512-pixel lines.
+     - low
+     - Interface, Lines that lost samples, lists the affected pixels, the next line at a delay above 0, and the normalization of the next two 512-pixel lines. The shift ends at the next aligned line start.
+     - ``doc/interface.rst``. No bench run combines a loss with delay 32 (open).
+   * - V7
+     - Resets after a stop were not covered: ``rst_n`` released while clk_core is held, and a lane reset alone in mid-line.
+     - medium
+     - Interface, Resets: with clk_core held the lanes leave reset first and lose samples into the pending bit, and ``slip`` is set once clk_core runs. A lane reset alone drops samples without a flag, sets ``skew_overflow`` on the other lanes, and the line times out or carries that lane's samples out of place.
+     - A unit simulation (19 samples lost during 300 ns with clk_core held, one ``slip`` pulse after it ran); ``test=lane_errors`` (``rst_n`` at the first falling edge after a lossy stop, then a checked clean case); ``test=reset_alone``. A lane reset with ``LINE_TIMEOUT`` 0 is not run (open).
+   * - V8
+     - The release 1.2 ECO paragraph put spares on a chain, against the new rule that no chain passes a spare. Unused spares' faults are untestable, and the steps of an ECO that uses a spare were not listed.
+     - medium
+     - Plan: the contradiction is removed; unused spares' faults are classed as untestable in any coverage figure; the steps of a spare flop's use are listed (D, SCD, SCE to ``scan_en``, the reset net, chain order, chain report, scan shift simulation).
+     - Floorplan check ``spare_chains``; ``make scan-sim-routed`` (12 chains, spares in none). No ATPG and no trial splice of a spare were run (open).
+   * - V9
+     - Spare flops were said to hold their reset value, but their resets are tied inactive: they power up unknown, and those on a stopped channel's gated clock stay unknown.
+     - low
+     - Plan, Unknown state: stated as such. No spare output drives anything, so no unknown reaches a port or a control.
+     - ``make xcheck`` checks the ports on the RTL and the synthesized netlist, which hold no spares; sign-off's gate-level runs on the routed netlist, which holds them, pass. A listing of unknown registers of the routed netlist was not made.
+   * - V10
+     - The spares' cost in power, tree buffers, lane trees and IR drop was given at the flow's slow corner with default activity only.
+     - medium
+     - Measured by sign-off on the workload at the typical corner, with and without spares (run P5), and by ``make check-clocks``. A clock gate per cluster with its enable tied low was considered and not taken, because a spare flop behind it would need the gate's enable rewired before use.
+     - Run P5: power, IR drop, clk_core and lane insertion and skew with and without spares.
+   * - V11
+     - The floorplan check let a flop sit on the wrong clock domain, a tie serve another cluster, gate inputs take any level, and clusters of one unit stack together.
+     - medium
+     - Four rules added: clock of the kit position, tie level of every input, ties only in their own cluster, clusters of one unit at least 100 um apart. The spare stage now aims each part at its own cells' density, which moved the two stacked pairs (18.9 and 22.7 um) to at least 120 um.
+     - ``make check-floorplan``, ``make check-floorplan-bad`` (100 faults expected, each new rule among them), seven single edits of the placed DEF that the earlier check passed six of.
+   * - V12
+     - Figures and names in the spare section did not add up: 54,217 cells, 15,060 um2, spare names, 210 um, and no buffer or delay cell in the kits.
+     - low
+     - 54,207 synthesized cells (54,217 counts the SRAMs), 15,061 um2 from the LEF, naming as the spare stage writes it, distances measured on the routed layout, and a hold fix in metal by a pair of spare inverters, which is unchecked.
+     - ``make report-spares`` (38 clusters, 878 cells, 132 flops, 506 gates, 240 ties); ``doc/plan.rst``.
+   * - V13
+     - Case 1 of the slip bound after a third-rate part and a stop.
+     - none
+     - The bound holds: losses collect in the pending bit during a stop and are reported after the restart.
+     - ``test=lane_errors``, ``make slip-unit``
+   * - V14
+     - Case 3 on the core side: a clean clk_core stop in each cycle of a line end.
+     - none
+     - Every line-end step runs on clk_core and counts core cycles, so a clean stop freezes it.
+     - ``test=lane_errors``: two stops per line at 0 to 23 cycles after column 497, every pixel compared with the model
+   * - V15
+     - ``rst_n`` with every clock running after a lossy stop.
+     - none
+     - The reset clears the flags, the statistics, the labeler's previous line and the delay lines' validity.
+     - ``test=lane_errors`` (reset part), ``test=reset_alone``
+   * - V16
+     - Cluster counts, kit sums, tie capacity and sink counts of the spare plan.
+     - none
+     - They add up: 38 clusters, 638 logic cells, 132 flops, 240 ties; kits of 16 and 26 cells; the lane kit's 73 inputs fill exactly 10 ties.
+     - ``make report-spares``, floorplan check ``spare_clusters`` and ``spare_inputs``

@@ -793,7 +793,8 @@ Placement
 The spare stage (``flow/spares.tcl``) runs between the power grid and global placement. A second session on the
 same database runs the placement stage's own global placement and writes each unit's cell centres, and is never
 saved. A unit with several clusters is split by k-means, and each part's cluster aims at the densest 20 um square
-of its cells. The cluster, two rows high, then takes the nearest spot where both rows are free, away from every
+of that part's own cells. Counted over every part, the density drew two parts of the labeler and of normalizer 1 to
+the dense border between them, and their clusters stood 19 and 23 um apart. The cluster, two rows high, then takes the nearest spot where both rows are free, away from every
 blockage and 30 um clear of every macro, so that none stands in a channel. The cells are FIRM, so the placer,
 the legalizer, the tree and the fillers work around them. Spares and tie nets are marked don't-touch for repair.
 The route stage's sweep of dangling cells passes them over, because their outputs have no net.
@@ -829,41 +830,49 @@ Using a spare
   The kit has no buffer, so a net that already has 8 loads takes a pair of spare inverters or the next net of the
   same tree.
 
-The floorplan check holds the placed DEF to this plan. Every cluster must be present with its kit and have at
-least 20 cells of its unit within 30 um of its centre, no chain may pass a spare, every spare input must sit on a
-tie of the right level with at most 8 pins, every spare flop must trace to a clock port, and spare outputs must
-drive nothing. ``make report-spares`` lists each cluster of the routed layout with its place and cells
+The floorplan check holds the placed DEF to this plan:
+
+- every cluster is present with its kit and has at least 20 cells of its unit within 30 um of its centre
+- no two clusters of one unit stand within 100 um of each other (the layout's closest pair is 120 um apart)
+- no chain passes a spare
+- every spare input sits on a tie of its own cluster with at most 8 pins, gate inputs, D, SCD and SCE on a low tie
+  and RESET_B and SET_B on a high one
+- every spare flop is on the clock that its kit position gives: its lane clock, clk_core, clk_apb, or its channel's
+  gated clock through that channel's gate alone
+- spare outputs drive nothing
+
+The check copies the kit and plan tables of ``flow/spares.tcl``, and nothing compares the two copies. ``make report-spares`` lists each cluster of the routed layout with its place and cells
 (``build/pnr/reports/spares.tsv``).
 
 Release 1.2 in metal
 ~~~~~~~~~~~~~~~~~~~~
 
 Each register and gate of release 1.2 pairs with a spare of the same kind in its lane's cluster. The distance is
-from the spare to the cell that it would replace, where the placer put that logic in the layout with spares. Lane
-0:
+from the spare to the cell that it would replace, both at their lower-left corners in the routed layout of release
+1.3. Lane 0:
 
 =====================================  ===========  ==================  ==========
 release 1.2 cell                       kind         spare               distance
 =====================================  ===========  ==================  ==========
-``slip_pending``                       reset flop   ``spare_lane0_6``   104 um
-``slip_request``                       reset flop   ``spare_lane0_4``   135 um
-``u_slip_ack_sync.stage1``             reset flop   ``spare_lane0_3``   166 um
-``u_slip_ack_sync.stage2``             reset flop   ``spare_lane0_0``   184 um
-``u_slip_sync.stage1`` (clk_core)      reset flop   ``spare_lane0_7``   106 um
-``u_slip_sync.stage2`` (clk_core)      reset flop   ``spare_lane0_10``  185 um
-``slip_ack`` (clk_core)                reset flop   ``spare_lane0_8``   214 um
-``_0461_``                             inv_1        ``spare_lane0_18``  49 um
-``_0508_``                             nor2b_1      ``spare_lane0_26``  127 um
-``_0509_``                             inv_1        ``spare_lane0_17``  109 um
-``_0510_``                             inv_1        ``spare_lane0_16``  102 um
-``_0794_``                             and2_1       ``spare_lane0_27``  115 um
-``_0795_``                             a21oi_1      ``spare_lane0_31``  61 um
-``_0796_``                             a21oi_1      ``spare_lane0_29``  74 um
-``_0797_``                             a21oi_1      ``spare_lane0_28``  78 um
+``slip_pending``                       reset flop   ``spare_lane0_6``   113 um
+``slip_request``                       reset flop   ``spare_lane0_4``   141 um
+``u_slip_ack_sync.stage1``             reset flop   ``spare_lane0_3``   157 um
+``u_slip_ack_sync.stage2``             reset flop   ``spare_lane0_0``   176 um
+``u_slip_sync.stage1`` (clk_core)      reset flop   ``spare_lane0_7``   120 um
+``u_slip_sync.stage2`` (clk_core)      reset flop   ``spare_lane0_10``  188 um
+``slip_ack`` (clk_core)                reset flop   ``spare_lane0_8``   193 um
+``_0461_``                             inv_1        ``spare_lane0_18``  72 um
+``_0508_``                             nor2b_1      ``spare_lane0_26``  113 um
+``_0509_``                             inv_1        ``spare_lane0_17``  113 um
+``_0510_``                             inv_1        ``spare_lane0_16``  121 um
+``_0794_``                             and2_1       ``spare_lane0_27``  99 um
+``_0795_``                             a21oi_1      ``spare_lane0_31``  76 um
+``_0796_``                             a21oi_1      ``spare_lane0_29``  95 um
+``_0797_``                             a21oi_1      ``spare_lane0_28``  94 um
 =====================================  ===========  ==================  ==========
 
 Lanes 1 and 2 pair the same way (lane 1 with its second ``nor2b_1`` in place of the ``and2_1``). Their flops lie
-110 to 182 um and 96 to 130 um from the registers they stand for, and their gates 84 to 128 um and 81 to 114 um.
-The lane logic of release 1.2 sits between the receiver and the deskew, so the wires of such an ECO would run up to
-214 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um. Their timing, the crossing's
-4.0 ns bound included, is not checked here.
+130 to 180 um and 72 to 130 um from the registers they stand for, and their spare gates 120 to 125 um and 92 to
+101 um from the centre of the seven registers. The lane logic of release 1.2 sits between the receiver and the
+deskew, so the wires of such an ECO would run up to 193 um on Metal2 to Metal5, where release 1.2's own cells landed
+within 44 um. Their timing, the crossing's 4.0 ns bound included, is not checked here.

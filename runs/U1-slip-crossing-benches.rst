@@ -79,3 +79,6 @@ after the third-rate part, and those rounds with the first part left out. None f
 ended with ``BENCH PASS``. The simulator does report the assertion: a copy with its bound tightened to ``gap_now <=
 -5`` fired it in all three resamplers. The earlier firing came from a draft of the case that was not kept, so its
 cause is unknown and it stays listed as open.
+
+Release 1.3 rebuilt the draft's stop and the five variants in the bench and found the cause in the bench's clock,
+not in the RTL (U2).
