@@ -156,8 +156,8 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 	touch $@
 
 # The wrong case is the RTL with the take term removed from the inbox gates' enable. The proof must not pass:
-# the checker either shows a difference (exit 1) or, as seen, pairs none of the inbox registers and ends without
-# a proof (exit 2).
+# the checker either shows a difference (exit 1, printed NOT-EQUIVALENT, as against release 1.2) or pairs none of
+# the inbox registers and ends without a proof (exit 2, as against release 1.0).
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
@@ -170,7 +170,7 @@ equivalence-previous-bad:
 	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/run \
 	    PREVIOUS_NETLIST=$(PREVIOUS_BAD_DIR)/synth/$(TOP).v > $(PREVIOUS_BAD_DIR)/out 2>&1; status=$$?; \
 	    test $$status -ne 0 || { cat $(PREVIOUS_BAD_DIR)/out; echo "equivalence passed on $(PREVIOUS_BAD)"; exit 1; }
-	@grep -q "Verdict: \(NOT EQUIVALENT (exit 1)\|INCONCLUSIVE (exit 2)\)" $(PREVIOUS_BAD_DIR)/run/run/run.log \
+	@grep -q "Verdict: \(NOT[ -]EQUIVALENT (exit 1)\|INCONCLUSIVE (exit 2)\)" $(PREVIOUS_BAD_DIR)/run/run/run.log \
 	    || { cat $(PREVIOUS_BAD_DIR)/out; echo "equivalence ended without a verdict on $(PREVIOUS_BAD)"; exit 1; }
 	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/run/run/run.log
 	@echo "equivalence with $(PREVIOUS_RELEASE) fails on $(PREVIOUS_BAD) as it must"
