@@ -137,7 +137,16 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 
 .PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad report-gates report-spares
 
-route: $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_PICTURE) $(GATES_PICTURE)
+# The same layout with only the spare cells drawn, lane clusters in green and their ties in red.
+SPARES_PICTURE = doc/figures/spares.png
+
+$(SPARES_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$(abspath $@) FLOW_SPARES=1 \
+	    $(OPENROAD) -exit -no_splash -threads 4 flow/picture.tcl > $(PNR_DIR)/logs/spares_picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/spares_picture.log; exit 1; }
+	@test -s $@
+
+route: $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_PICTURE) $(GATES_PICTURE) $(SPARES_PICTURE)
 	@cat $(PNR_DIR)/reports/global_route.txt $(PNR_DIR)/reports/route_summary.json
 
 gds: $(FINAL_GDS)

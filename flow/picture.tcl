@@ -35,6 +35,7 @@ proc draw {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     if {[info exists ::env(FLOW_GATES)]} { show_gates }
+    if {[info exists ::env(FLOW_SPARES)]} { show_spares }
     save_image -width 1600 $::env(FLOW_PICTURE)
 }
 
@@ -50,6 +51,25 @@ proc show_gates {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
         gui::highlight_inst [$inst getName] [expr {[string match u_labeler.* [$inst getName]] ? 0 : 1}]
+    }
+}
+# SPARE CELLS
+# The spare picture leaves the wires out and highlights the spare cells, lane clusters in green, the others in
+# yellow, and their tie cells in red.
+proc show_spares {} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            gui::highlight_inst $name 2
+        } else {
+            gui::highlight_inst $name [expr {[string match spare_lane* $name] ? 0 : 1}]
+        }
     }
 }
 gui::show draw false
