@@ -32,7 +32,7 @@ SECTIONS = {
     "port": ["port", "clock", "direction", "setup_ns", "hold_ns"],
     "latency": ["clock", "pins", "unreached", "min_ns", "max_ns"],
 }
-ANNOTATION_KEYS = ["unannotated", "partial", "unannotated_with_load"]
+ANNOTATION_KEYS = ["unannotated", "partial", "unannotated_with_load", "spare_open"]
 NEEDED = {"flat": ["annotation", "port", "latency"], "model": ["port", "latency"], "tree": ["latency"]}
 
 
@@ -460,9 +460,11 @@ def check_annotation(report, tables):
             report.fail(f"annotation:{corner}", f"counts {sorted(counts)}, expected {ANNOTATION_KEYS}",
                         item="annotation", corner=corner)
             continue
-        figures = (f"{counts['unannotated']} unannotated drivers ({counts['unannotated_with_load']} of them with a "
-                   f"load), {counts['partial']} partly annotated")
-        if counts["unannotated"] or counts["partial"]:
+        # Open spare outputs have no net, so there is nothing to annotate.
+        figures = (f"{counts['unannotated'] - counts['spare_open']} unannotated drivers "
+                   f"({counts['unannotated_with_load']} of them with a load), {counts['partial']} partly annotated, "
+                   f"{counts['spare_open']} open spare outputs")
+        if counts["unannotated"] != counts["spare_open"] or counts["partial"]:
             report.fail(f"annotation:{corner}", figures, item="annotation", subject="hand-off netlist and SPEF",
                         corner=corner, figures=figures)
         else:

@@ -147,7 +147,7 @@ row session $side $corner
 
 # ANNOTATION
 # Every driver of the netlist must have parasitics from the SPEF. Unannotated drivers are also counted by load,
-# to tell dangling nets from real gaps.
+# to tell dangling nets from real gaps, and the open outputs of spare cells, which have no net, are counted apart.
 if {$side eq "flat"} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated]
@@ -156,15 +156,19 @@ if {$side eq "flat"} {
     }
     set loaded 0
     set listed 0
+    set spare_open 0
     foreach line [split $text \n] {
         if {![regexp {^ +(\S+)$} $line -> name]} continue
         incr listed
         set pin [get_pins -quiet $name]
         if {[llength $pin] == 0} { set pin [get_ports -quiet $name] }
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] == 0} continue
-        set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+        set ends 0
+        if {[llength $net] > 0} {
+            set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+        }
         if {$ends > 1} { incr loaded }
+        if {$ends <= 1 && [string match spare_* $name]} { incr spare_open }
     }
     if {$listed != $unannotated + $partial} {
         error "handoff timing: $listed drivers listed, $unannotated unannotated and $partial partial counted"
@@ -172,6 +176,7 @@ if {$side eq "flat"} {
     row annotation unannotated $unannotated
     row annotation partial $partial
     row annotation unannotated_with_load $loaded
+    row annotation spare_open $spare_open
 }
 
 # PORT SLACK
