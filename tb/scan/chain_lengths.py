@@ -5,7 +5,7 @@ import re
 import sys
 
 PORTS = 12
-SCAN_CELL = re.compile(r'^\s*(sg13g2_sdf\w+)\s+\S', re.M)
+SCAN_CELL = re.compile(r'^\s*(sg13g2_sdf\w+)\s+(\S+)', re.M)
 
 
 def fail(message):
@@ -56,15 +56,19 @@ def main():
         netlist = open(options.netlist).read()
     except OSError as error:
         fail(f'cannot read {options.netlist}: {error.strerror}')
-    flops = len(SCAN_CELL.findall(netlist))
+    # Spare flops are scan cells that no chain passes.
+    names = [name for _, name in SCAN_CELL.findall(netlist)]
+    flops = sum(1 for name in names if not name.startswith('spare_'))
+    spares = len(names) - flops
     stitched = sum(entry['length'] for entry in chains.values())
     if flops != stitched:
-        fail(f'{options.netlist} holds {flops} scan flops but the chains hold {stitched}')
+        fail(f'{options.netlist} holds {flops} scan flops besides {spares} spares but the chains hold {stitched}')
 
     with open(options.output, 'w') as target:
         for chain in range(PORTS):
             target.write(f'{chain} {chains[chain]["clock"]} {chains[chain]["length"]}\n')
-    print(f'chain_lengths: {PORTS} chains, {stitched} flops, longest {max(e["length"] for e in chains.values())}')
+    print(f'chain_lengths: {PORTS} chains, {stitched} flops, longest {max(e["length"] for e in chains.values())}, '
+          f'{spares} spare flops on no chain')
 
 
 if __name__ == '__main__':
