@@ -6,27 +6,46 @@ Pteropod is delivered as a hard block for the readout chip, with one instance pe
 needs to place, feed, clock and time it. The function and the registers are in the interface note
 (``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
 
-The figures are measured on the routed database of release 1.2 that ``make signoff`` builds, by ``make
-eco-check-handoff`` and the ECO's sign-off run (run M6 in ``runs/``), unless another run is named or they are called
+The figures are measured on the routed database of release 1.3 that ``make signoff`` builds, by ``make
+check-handoff`` and its sign-off run (runs F10 and M7 in ``runs/``), unless another run is named or they are called
 estimates. The SRAMs are timed from the kit's slow and fast Liberty views.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is an ECO on release 1.1's routed block. The chip sees one change, in the behaviour of ``slip`` in
-``ERROR_FLAGS``: every lost sample now sets it within 8 lane plus 13 core periods, at any ratio of clk_core to the
-lane clock and after either clock has stopped (``doc/interface.rst``). Release 1.1 and earlier behave as before.
-The outline, pins, LEF, register map and supply straps are those of release 1.1, and sign-off's frozen
-check holds the ports, pins, pin order and outline to release 1.1's routed DEF. Each lane clock now has 140 sinks
-instead of 137, so the lane insertion figures below are new, and scan chains 8 to 10 hold 140 flops. The block
-draws 51.79 mW on the workload instead of 51.72 mW. The views of release 1.2 are built by ``make eco-handoff``
-into ``build/eco/handoff/``, with the same names as below.
+Release 1.3 is a new layout of release 1.2's RTL at the same outline, with the same pins placed by the same script
+and the same register map. The chip sees the following changes:
+
+- The block now states the clock stop rules that its clock sources must keep (``doc/interface.rst``, Clocks): a
+  clock stops low after a high phase of at least half its signed-off period, its first rising edge after a restart
+  comes at least half a period after the last falling edge, and no period is shorter than the signed-off one. An
+  APB access waits through a clk_core stop. These rules describe what every release has needed, and they are now
+  written down because a bench clock that broke the second one made flops of one clock see different edges (U2).
+- What a line that lost samples carries is stated: its pixels in column order, at most 512, with undefined scores
+  from the loss on, and no pixel at all for a line whose sync sample was lost. ``slip`` and ``skew_overflow`` say
+  that a loss happened, not in which line.
+- The layout holds 38 clusters of spare cells (below), so the cell count, power and clock figures differ from
+  release 1.2's. Each lane clock has 145 sinks and clk_core 9,215. The block draws 53.49 mW on the workload
+  instead of 51.79 mW.
+- The views are built by ``make handoff`` into ``build/handoff/`` as before. There is no ECO view any more.
+
+Spare cells
+-----------
+
+The block holds 38 clusters of spare cells, 132 scan flops with reset or with set and reset and 506 gates, with 240
+tie cells (``doc/plan.rst``, Spare cells). Each lane cluster stands beside its receiver and holds enough for a change
+of release 1.2's size in that lane. Every spare input sits on a tie cell of its own cluster, every output is open,
+no scan chain passes a spare, and every spare flop is on a leaf of its area's clock tree. ``make report-spares``
+lists each cluster with its unit, place and cells.
+
+A fix in metal cuts the spares' tie connections and wires them to the logic, and the steps for a spare flop,
+including its place in a chain, are listed in the plan. Such a fix changes the block's GDS, netlist, SPEF and
+timing models, but not its outline, pins, abstract or supply, so the chip takes new views of the same footprint. The spares draw clock power on their leaves and are counted in the power figure above.
 
 Views
 -----
 
-``make handoff`` builds release 1.1's views from a clean checkout into ``build/handoff/``, and ``make eco-handoff``
-those of release 1.2 into ``build/eco/handoff/``. Nothing in those folders is committed.
+``make handoff`` builds the views from a clean checkout into ``build/handoff/``. Nothing in that folder is committed.
 
 ============================  ========================================================================
 view                          content
@@ -55,7 +74,8 @@ block, so these six ports have no arcs. No ``shift`` model is written.
 The setup and hold arcs of the models include the block's 5% derates. Their clock-to-output arcs do not, so the chip
 must apply 0.95 early and 1.05 late to the model's delay arcs, as the block's own constraints do. Timed without
 these derates, the clk_core outputs read up to 175 ps better in setup and 162 ps better in hold at the slow corner.
-With them, every compared port agrees with flat timing of the routed block within 2.6 ps at both corners (H2).
+With them, every compared port agrees with flat timing of the routed block within 2.6 ps at both corners (H2, and
+``make check-handoff`` on release 1.3).
 
 The abstract closes every layer from Metal1 to TopMetal1 over the whole block, so the chip can route over it only on
 TopMetal2. The GDS holds metal fill on Metal1 to TopMetal1 inside the core, placed by the platform's fill rules. It
@@ -106,8 +126,8 @@ otherwise unused by the block. The block was analysed with one strap of each rai
 straps must be at least that dense. Denser straps feed the block at more points and drop less inside it.
 
 The static IR drop limit is 3% of the supply on each rail. Inside the block, fed at those points as ideal sources,
-the drop is 0.128% on VDD and 0.089% on VSS at 51.79 mW (typical corner, workload activity, run M6 of release 1.2;
-release 1.1 drew 51.72 mW and dropped 0.128% and 0.088%, release 1.0 69.75 mW with 0.093% and 0.089%). The chip's own grid and bumps drop in series with the
+the drop is 0.128% on VDD and 0.100% on VSS at 53.49 mW (typical corner, workload activity, run F10 of release
+1.3; release 1.2 drew 51.79 mW and dropped 0.128% and 0.089%, release 1.0 69.75 mW with 0.093% and 0.089%). The chip's own grid and bumps drop in series with the
 block, so their drop up to the strap crossings must stay within the remaining 2.9% of each rail. That share is an
 estimate from these two figures, not a chip measurement. The block's power depends on the image: the labeler's clock
 gates save most where lines need few merges, so a scene with many merges or lines that wait in the inbox draws more
@@ -127,26 +147,25 @@ clk_apb    20 ns       APB side of the bridge only
 The five clocks are asynchronous to each other. Every crossing has its own synchronizer inside the block, so the chip
 must not time them together.
 
-Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed ECO block with the
-corner's hand-off SPEF, a 0.15 ns transition at the pin and the block's derates (M6, ``make eco-check-handoff``):
+Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed block with the
+corner's hand-off SPEF, a 0.15 ns transition at the pin and the block's derates (``make check-handoff`` on the
+database of F10):
 
 =========  ======  =================  =================
 clock      sinks   slow corner        fast corner
 =========  ======  =================  =================
-clk_core   9,101   1.365 to 1.743 ns  0.578 to 0.737 ns
-clk_lane0  140     0.413 to 0.514 ns  0.198 to 0.244 ns
-clk_lane1  140     0.526 to 0.673 ns  0.235 to 0.294 ns
-clk_lane2  140     0.427 to 0.508 ns  0.203 to 0.241 ns
-clk_apb    91      0.299 to 0.342 ns  0.149 to 0.172 ns
+clk_core   9,215   1.464 to 1.841 ns  0.612 to 0.767 ns
+clk_lane0  145     0.428 to 0.500 ns  0.203 to 0.238 ns
+clk_lane1  145     0.447 to 0.511 ns  0.207 to 0.238 ns
+clk_lane2  145     0.615 to 0.707 ns  0.277 to 0.324 ns
+clk_apb    94      0.549 to 0.622 ns  0.238 to 0.277 ns
 =========  ======  =================  =================
 
-The same check on release 1.1 (M5) gives the same clk_core and clk_apb figures, and 137 sinks per lane at 0.417 to
-0.478, 0.525 to 0.605 and 0.426 to 0.491 ns at the slow corner. The new sinks are internal registers of the slip
-crossing, and the insertion at the lane port registers, to which the port budgets count, is 0.544, 0.621 and
-0.566 ns at most (E2).
+The sinks include the spare flops: 114 on clk_core, 5 on each lane clock and 3 on clk_apb. Release 1.2 had 9,101,
+140 and 91 sinks, and its clk_core arrived 1.365 to 1.743 ns at the slow corner (M6).
 
 The chip should balance its clk_core and clk_apb trees to the middle of these ranges. The models' own clock tree
-delay for clk_core (1.437 to 1.660 ns slow, M6) is narrower than the span of the sinks, so the table above is the one to
+delay for clk_core (1.542 to 1.754 ns slow) is narrower than the span of the sinks, so the table above is the one to
 balance to.
 
 In shift mode every clock pin runs at 25 MHz from the tester, and the trees are the same.
@@ -155,9 +174,12 @@ Port timing
 -----------
 
 The block's constraints count every port budget from the mean arrival of the clock at the port registers, as
-sign-off does. At the pins the chip sees the figures below, from flat timing of the routed block with each budget
-counted from the clock edge at its pin, 5% derates and the constraints' uncertainties included (H2, worst port of
-each group, setup at the slow corner and hold at the worse corner).
+sign-off does. At the pins the chip sees the figures below, from flat timing of release 1.1's routed block with each
+budget counted from the clock edge at its pin, 5% derates and the constraints' uncertainties included (H2, worst
+port of each group, setup at the slow corner and hold at the worse corner). They were not measured again in this
+form on release 1.3, whose lane 2 tree arrives about 0.2 ns later. Release 1.3's timing models agree with its flat
+timing within 2.6 ps at every compared port and both corners (``make check-handoff``), so the models are the
+figures to time against.
 
 =================================  ==========  =================================================================
 ports                              clock       requirement or timing at the pins
@@ -211,4 +233,4 @@ chains    clock       flops
 ========  ==========  ======
 
 The tester must shift at least 1,136 cycles to load the longest chain. No chain ends on a synchronizer's first
-stage.
+stage, and no chain passes a spare flop.

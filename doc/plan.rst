@@ -771,21 +771,24 @@ Connections
 The clock pin could instead be tied low, which costs no clock power but leaves the register unclocked. The
 timer's ``check_setup`` reports such a flop as an unclocked register pin, and sign-off's ``constrained`` check
 asks for a clean ``check_setup``, which no ``[[allow]]`` entry can waive. A tied-low spare would also need a clock
-wire to a leaf with fewer than 8 sinks when it is used. On a leaf the spares cost the following (layout without
-and with spares, same flow, slow corner, the flow's default switching activity):
+wire to a leaf with fewer than 8 sinks when it is used. On a leaf the spares cost the following, from sign-off on
+the workload at the typical corner and the flow's clock check at the slow corner (runs R5 and P5):
 
-====================================  ===============  ===============
-figure                                without spares   with spares
-====================================  ===============  ===============
-clk_core sinks / tree buffers         9,101 / 1,917    9,215 / 2,016
-lane tree sinks, clk_apb sinks        140, 91          145, 94
-clock group power                     11.1 mW          11.4 mW
-spare flops' own clock power          n/a              0.24 mW
-clk_core skew, flow estimate          0.353 ns         0.433 ns
-====================================  ===============  ===============
+==============================  =====================  =====================
+figure                          without spares (R5)    with spares (P5)
+==============================  =====================  =====================
+clk_core sinks                  9,101                  9,215
+lane sinks each, clk_apb sinks  140, 91                145, 94
+power on the workload           51.63 mW               53.49 mW
+clock power                     12.24 mW               13.39 mW
+flop power                      23.87 mW               24.56 mW
+static IR drop, worst rail      0.088%                 0.128%
+clk_core insertion / skew       2.071 / 0.531 ns       1.816 / 0.379 ns
+==============================  =====================  =====================
 
-The spares add about 0.5 mW, or 0.5% of the flow's power figure, and the clk_core skew stays within its 0.6 ns
-limit. We keep the spares on the leaves.
+The spares add 1.86 mW, 3.6% of the block's power, and leave it 2.5 mW under its 56.0 mW goal. A clock gate per
+cluster with its enable tied low would save most of it, but a spare flop used in an ECO would then need that gate
+rewired too. We keep the spares on the leaves.
 
 Placement
 ~~~~~~~~~

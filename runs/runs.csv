@@ -41,3 +41,7 @@ M5,2026-12-23,a333110,TAPS 3 + ECO,make signoff from a clean clone (1.1 and ECO)
 F8,2026-12-23,a333110,TAPS 3 + ECO,sign-off --record of the ECO on M5's database,0.872,0.000,0.048,0,0,54307,1117055,54.00,SIGNOFF PASS (29 checks and 10 goals); 15 figures written to runs/signoff.csv under pteropod_eco
 M6,2026-12-23,1410088,TAPS 3 + ECO,make signoff from a clean clone (release 1.2),0.872,0.000,0.048,0,0,54307,1117055,54.00,both sign-offs SIGNOFF PASS with records compared 17/17; ECO goals 10/10; every own check passes on both databases; DEFs equal to M4's and M5's; 94 min
 F9,2026-12-24,1410088,TAPS 3 + ECO,release sign-off of the ECO (release 1.2),0.872,0.000,0.048,0,0,54307,1117055,54.00,SIGNOFF PASS with --release on M6's database; 10 of 10 goals; record compared 17 of 17
+U2,2026-12-24,30a397a / 8fea5ac,TAPS 3 (release 1.2 RTL),bench only,,,,,,54207,,,new lane_errors parts fail on the RTL with the old bench clock (a_emit_has_window in resampler 1; pixel column 36 twice); cause: clk_core raised in the time step of a hold's release and dropped by Verilator for flops on clk_core only; bench fix: half a period low after a hold; RTL unchanged
+R5,2026-12-24,e2d9562,TAPS 3 (release 1.2 RTL folded),route + whole sign-off,0.853,0.000,0.058,0,0,64738,1124342,54.19,first run at 4b91be2 stopped on 1 track of Metal2 overflow at ALN1's corner; 30% blockage there; sign-off 29 passed; record failed only against 1.1's rows; 51.63 mW; IR 0.088%
+P5,2026-12-24,daddee7,TAPS 3 + 38 spare clusters,route + checks,0.838,0.000,0.038,0,0,65737,1137041,54.52,flow's figures; 878 spare cells; floorplan check with spare rules passes; clk_core 1.816/0.379 ns; lane 0.780/0.102 ns; Gray 0.464/0.114 ns; first spare placement stacked two pairs of clusters (18.9 and 22.7 um)
+F10,2026-12-24,daddee7 (sources of a08fdb2),TAPS 3 + spares,whole sign-off --record,0.905,0.000,0.025,0,0,65737,1137041,54.52,SIGNOFF PASS 29 checks; 17 figures written under pteropod; 53.49 mW; IR 0.128%; worst hold at the label table's A_ADDR[1]
