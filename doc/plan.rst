@@ -574,7 +574,8 @@ Release 1.2 ECO
 Release 1.2 is made on release 1.1's routed database (commit 48e22be, runs M4 and F7) and not as a new layout.
 Release 1.1's sources and scripts stay as they are, so ``make route`` still rebuilds that database. The RTL and
 constraint change is ``eco/rtl.patch`` and the bench change ``eco/tests.patch``, both applied to a copy under
-``build/eco/src`` by ``make eco-source``.
+``build/eco/src`` by ``make eco-source``. Release 1.3 folded both patches into the sources, so this section and the
+ECO's configuration (``signoff/pteropod_eco.toml``) describe commit 1410088, which still builds the ECO.
 
 The patch is found by comparing the netlist synthesized from the patched copy, with the project's synthesis
 script, against the routed database's netlist (``eco/netlist_diff.py``). Registers pair by name. The two netlists
