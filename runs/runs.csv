@@ -46,3 +46,4 @@ R5,2026-12-24,e2d9562,TAPS 3 (release 1.2 RTL folded),route + whole sign-off,0.8
 P5,2026-12-24,daddee7,TAPS 3 + 38 spare clusters,route + checks,0.838,0.000,0.038,0,0,65737,1137041,54.52,flow's figures; 878 spare cells; floorplan check with spare rules passes; clk_core 1.816/0.379 ns; lane 0.780/0.102 ns; Gray 0.464/0.114 ns; first spare placement stacked two pairs of clusters (18.9 and 22.7 um)
 F10,2026-12-24,daddee7 (sources of a08fdb2),TAPS 3 + spares,whole sign-off --record,0.905,0.000,0.025,0,0,65737,1137041,54.52,SIGNOFF PASS 29 checks; 17 figures written under pteropod; 53.49 mW; IR 0.128%; worst hold at the label table's A_ADDR[1]
 M7,2026-12-24,a08fdb2,TAPS 3 + spares,make signoff from a clean clone (release 1.3),0.905,0.000,0.025,0,0,65737,1137041,54.52,every step PASS in 60 min; SIGNOFF PASS 30 checks with lock and record 17/17; DEF equal to F10's (ff17cd3b3be8); no ECO (eco/ holds no patch); every own check passes
+F11,2026-12-24,a08fdb2,TAPS 3 + spares,release sign-off on M7's database (release 1.3),0.905,0.000,0.025,0,0,65737,1137041,54.52,SIGNOFF PASS with --release; release true; not_run empty; 5 of 5 goals; record compared 17 of 17
