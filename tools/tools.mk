@@ -20,13 +20,13 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/func.sdc
 
 $(SYNTH_DIR)/inputs.sha: $(RTL) tools/synth.tcl $(SYNTH_SDC) FORCE
-	@tools/stamp.sh $@ "$$($(SYNTH) --version) $(SYNTH_THREADS) $(TOP)" $(filter-out FORCE,$^)
+	@tools/stamp.sh $@ "$$($(SYNTH) --version) $(SYNTH_THREADS) $(TOP) $(CORE_PERIOD)" $(filter-out FORCE,$^)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@test -n "$(RTL)" || { echo "no RTL files in $(DESIGN)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	printf '%s\n' $(RTL) > $(SYNTH_DIR)/files.f
-	$(SYNTH) tools/synth.tcl top=$(TOP) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
+	CORE_PERIOD=$(CORE_PERIOD) $(SYNTH) tools/synth.tcl top=$(TOP) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
 	    out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -125,11 +125,11 @@ scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) 
     --build-threads $(SCAN_SIM_THREADS) --two-state=random:$(2) --two-state-module $(TOP)
 
 # EQUIVALENCE WITH THE PREVIOUS RELEASE
-# The netlist against the RTL of release 1.2, which commit 4b91be2 holds in rtl/ (the fold of eco/rtl.patch into
-# release 1.1's sources). Release 1.3 changes no RTL, so the proof must pass with no point changed. The checker
-# reads each library clock gate as the enable of the flops behind it (clock_gates: as_enables), as it did against
-# release 1.0's enables. The reference comes from the repository's history, so the checkout needs that commit.
-PREVIOUS_RELEASE = 4b91be2
+# The netlist against the RTL of release 1.3 (commit a08fdb2). Release 2.0 changes no RTL, so the proof must pass
+# with no point changed. The checker reads each library clock gate as the enable of the flops behind it
+# (clock_gates: as_enables), as it did against release 1.0's enables. The reference comes from the repository's
+# history, so the checkout needs that commit.
+PREVIOUS_RELEASE = a08fdb2
 PREVIOUS_DIR ?= $(BUILD)/eqcheck_previous
 PREVIOUS_NETLIST ?= $(SYNTH_NETLIST)
 PREVIOUS_PASS = $(PREVIOUS_DIR)/pass
