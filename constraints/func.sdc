@@ -4,14 +4,27 @@ if {![info exists divider]} {
     set divider .
 }
 
+# SPEED GRADE
+# One layout serves two grades of clk_core: 8.51 ns (117.5 MHz), the standard grade, and 7.5 ns (133 MHz). The
+# environment variable CORE_PERIOD names the grade's period, and the standard grade applies where it is unset.
+# Setup uncertainty is 3% of the period in both grades; every other clock, budget and bound is the same in both.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.51
+}
+if {$core_period ni {8.51 7.5}} {
+    error "func.sdc: CORE_PERIOD $core_period is no grade of this block (8.51 or 7.5)"
+}
+
 # CLOCKS
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_lane0 -period 9.998 [get_ports clk_lane0]
 create_clock -name clk_lane1 -period 9.998 [get_ports clk_lane1]
 create_clock -name clk_lane2 -period 9.998 [get_ports clk_lane2]
 create_clock -name clk_apb -period 20.0 [get_ports clk_apb]
 
-set_clock_uncertainty -setup 0.2553 [get_clocks clk_core]
+set_clock_uncertainty -setup [format %.4f [expr {0.03 * $core_period}]] [get_clocks clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk_lane0 clk_lane1 clk_lane2}]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_apb]
 set_clock_uncertainty -hold 0.05 [all_clocks]
