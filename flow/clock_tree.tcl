@@ -20,6 +20,76 @@ check_placement
 # because only then does it balance every branch as far as it can. At 0.25 ns it reported 0.52 ns of skew as
 # a pass and left the branch behind u_gate_channel2, which spans COEF2 and COEF1 and reaches the normalizer
 # 600 um east, 0.17 ns after the rest of the tree.
+
+# SRAM READ CLUSTERS
+# An SRAM read takes nearly the whole 7.5 ns period from the macro's clock pin to the register that captures its
+# output. Left to itself, the tree clocks the two from branches that part near the root, and the early and late
+# derates of the unshared branches then cost more than the read has left. Each read port with at most 56 capture
+# registers gets a cluster of its own before the tree: a buffer in place of the macro's clock pin drives that pin
+# and one leaf buffer for every eight capture registers. The tree builder counts the time behind the cluster's
+# buffer and taps it early, so the registers arrive with the rest of the tree, the macro leads them by one leaf
+# buffer, and both share the tree down to the cluster. The COEF ports, with 64 registers each, are left out:
+# their reads keep about 0.7 ns.
+set sram_cluster_limit 56
+proc sram_read_ports {} {
+    set ports {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach port {A B} {
+            if {[$inst findITerm ${port}_CLK] eq "NULL"} continue
+            set registers [get_fanout -from [get_pins [$inst getName]/${port}_DOUT*] -endpoints_only -only_cells]
+            if {[llength $registers] > 0} { lappend ports [$inst getName] $port [llength $registers] }
+        }
+    }
+    return $ports
+}
+proc pin_x {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set clusters {}
+foreach {macro port count} [sram_read_ports] {
+    if {$count <= $sram_cluster_limit} { lappend clusters $macro $port }
+}
+if {[llength $clusters] != 22} { error "clock tree: [expr {[llength $clusters] / 2}] SRAM read clusters, not 11" }
+
+set cluster_cells {}
+set cluster_rows {}
+foreach {macro port} $clusters {
+    set clock_net [[[$block findInst $macro] findITerm ${port}_CLK] getNet]
+    set registers {}
+    foreach register [get_fanout -from [get_pins $macro/${port}_DOUT*] -endpoints_only -only_cells] {
+        set iterm [[$block findInst [get_full_name $register]] findITerm CLK]
+        # Moving a register behind the cluster must not take it off a clock gate.
+        if {[$iterm getNet] ne $clock_net} {
+            error "clock tree: [get_full_name $register] is clocked from [[$iterm getNet] getName], $macro from [$clock_net getName]"
+        }
+        lappend registers $iterm
+    }
+    set root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $macro/${port}_CLK] \
+        -buffer_name sram_clock -net_name sram_clock]
+    lappend cluster_cells [get_full_name $root]
+    set net [[[$block findInst $macro] findITerm ${port}_CLK] getNet]
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set sorted [lsort -command {apply {{a b} { expr {[pin_x $a] - [pin_x $b]} }}} $registers]
+    set leaves 0
+    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+        set pins [lmap iterm [lrange $sorted $first [expr {$first + 7}]] {
+            get_pins [[$iterm getInst] getName]/CLK
+        }]
+        lappend cluster_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+            -buffer_name sram_capture -net_name sram_capture_clock]]
+        incr leaves
+    }
+    lappend cluster_rows [list $macro/${port}_CLK [llength $registers] $leaves]
+}
+foreach name $cluster_cells { set_dont_touch [get_cells $name] }
+detailed_placement
+puts "sram clusters: [expr {[llength $clusters] / 2}] ports, [llength $cluster_cells] buffers"
+
 set_cts_config -sink_clustering_size 8
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -apply_ndr none
 
@@ -29,6 +99,18 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 report_scenes tree
+
+# CLUSTER REPORT
+proc read_slack {macro port} {
+    set paths [find_timing_paths -path_delay max -scene func_slow -from [get_pins $macro/${port}_CLK]]
+    return [get_property [lindex $paths 0] slack]
+}
+set report [open $::env(FLOW_REPORTS)/sram_clusters.txt w]
+puts $report "port\tcapture_registers\tleaf_buffers\tread_slack_ns"
+foreach {macro port} $clusters row $cluster_rows {
+    puts $report [format "%s\t%d\t%d\t%.3f" {*}$row [read_slack $macro $port]]
+}
+close $report
 
 # REPAIR
 # The SRAMs' data and address pins ask for more hold than the flops, so hold is repaired with a margin.

@@ -14,14 +14,14 @@ OPENROAD = openroad
 RC_FACTOR_slow = 1.12
 RC_FACTOR_fast = 0.88
 
-PNR_ENV = FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
+PNR_ENV = CORE_PERIOD=$(CORE_PERIOD) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
     FLOW_DEF=$(PLACED_DEF) FLOW_VERILOG=$(PLACED_NETLIST) FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
 
 # Stage NAME, its inputs beyond the scripts, the stage whose database it reads, and settings of its own. Each
 # stage reruns only when the hash of its scripts, inputs and command changes.
 define pnr_stage
 $(PNR_DIR)/$(1).sha: flow/setup.tcl flow/$(1).tcl $(2) $(if $(3),$(PNR_DIR)/$(3).odb) FORCE
-	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(PNR_THREADS) $(PNR_NETLIST) $(PNR_SDC)$(if $(4), $(4))" $$(filter-out FORCE,$$^)
+	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(PNR_THREADS) $(PNR_NETLIST) $(PNR_SDC) $(CORE_PERIOD)$(if $(4), $(4))" $$(filter-out FORCE,$$^)
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
 	@mkdir -p $(PNR_DIR)/logs
@@ -40,7 +40,8 @@ $(eval $(call pnr_stage,grid,,scan_swap))
 $(eval $(call pnr_stage,spares,$(PNR_SDC),grid))
 $(eval $(call pnr_stage,global_place,$(PNR_SDC),spares))
 $(eval $(call pnr_stage,scan_stitch,,global_place))
-$(eval $(call pnr_stage,repair,$(PNR_SDC),scan_stitch))
+$(eval $(call pnr_stage,reset_tree,,scan_stitch))
+$(eval $(call pnr_stage,repair,$(PNR_SDC),reset_tree))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/repair.odb
 	@test -s $@ || { echo "$@ is missing: remove $< to place again"; exit 1; }
@@ -154,19 +155,26 @@ gds: $(FINAL_GDS)
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # The router measures the routed database with extracted wires and writes a table, and a short script holds
 # the table to the limits. Each script must also fail on its wrong case.
-CLOCK_TABLE = $(PNR_DIR)/reports/clock_latency.tsv
-GRAY_TABLE = $(PNR_DIR)/reports/gray_buses.tsv
+# These read the constraints, so each runs at one grade: CORE_PERIOD = 7.5 (the default) or 8.51, each with a
+# folder of its own.
+GRADE_DIR = $(PNR_DIR)/grade_$(CORE_PERIOD)
+CLOCK_TABLE = $(GRADE_DIR)/clock_latency.tsv
+SRAM_CLOCK_TABLE = $(GRADE_DIR)/sram_clocks.tsv
+GRAY_TABLE = $(GRADE_DIR)/gray_buses.tsv
 
 $(CLOCK_TABLE): $(PNR_DIR)/final.odb scripts/clock_latency.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
-	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/clock_latency.tcl \
-	    > $(PNR_DIR)/logs/clock_latency.log 2>&1 || { tail -20 $(PNR_DIR)/logs/clock_latency.log; rm -f $@; exit 1; }
+	@mkdir -p $(GRADE_DIR)
+	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ FLOW_MACRO_TABLE=$(SRAM_CLOCK_TABLE) $(PNR) -exit -no_splash \
+	    -threads $(PNR_THREADS) scripts/clock_latency.tcl > $(GRADE_DIR)/clock_latency.log 2>&1 \
+	    || { tail -20 $(GRADE_DIR)/clock_latency.log; rm -f $@; exit 1; }
 
 $(GRAY_TABLE): $(PNR_DIR)/final.odb scripts/gray_buses.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
+	@mkdir -p $(GRADE_DIR)
 	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/gray_buses.tcl \
-	    > $(PNR_DIR)/logs/gray_buses.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gray_buses.log; rm -f $@; exit 1; }
+	    > $(GRADE_DIR)/gray_buses.log 2>&1 || { tail -20 $(GRADE_DIR)/gray_buses.log; rm -f $@; exit 1; }
 
 check-clocks: $(CLOCK_TABLE)
-	python3 scripts/check_clocks.py $(CLOCK_TABLE)
+	python3 scripts/check_clocks.py $(CLOCK_TABLE) --macros $(SRAM_CLOCK_TABLE)
 
 # SPARE CELLS
 # A report: each spare cluster of the routed layout with its unit, place and cells by kind. SPARES_DEF =
@@ -180,11 +188,12 @@ report-spares: $(SPARES_DEF) scripts/report_spares.py
 # CLOCK GATE ENABLES
 # A report, not a check: the enable slack of every clock gate and the delay of the branch below it, by group.
 # Sign-off times these paths with the rest.
-GATE_TABLE = $(PNR_DIR)/reports/gate_enables.tsv
+GATE_TABLE = $(GRADE_DIR)/gate_enables.tsv
 
 $(GATE_TABLE): $(PNR_DIR)/final.odb scripts/gate_enables.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
+	@mkdir -p $(GRADE_DIR)
 	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/gate_enables.tcl \
-	    > $(PNR_DIR)/logs/gate_enables.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gate_enables.log; rm -f $@; exit 1; }
+	    > $(GRADE_DIR)/gate_enables.log 2>&1 || { tail -20 $(GRADE_DIR)/gate_enables.log; rm -f $@; exit 1; }
 
 report-gates: $(GATE_TABLE)
 	python3 scripts/gate_enables.py $(GATE_TABLE)
@@ -205,7 +214,7 @@ define expect_faults
 endef
 
 check-clocks-bad:
-	$(call expect_faults,scripts/check_clocks.py,tests/cases/clocks_bad,clock_latency.tsv)
+	$(call expect_faults,scripts/check_clocks.py,tests/cases/clocks_bad,clock_latency.tsv --macros tests/cases/clocks_bad/sram_clocks.tsv)
 
 check-gray-bad:
 	$(call expect_faults,scripts/check_gray.py,tests/cases/gray_bad,gray_buses.tsv)
