@@ -20,13 +20,13 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/func.sdc
 
 $(SYNTH_DIR)/inputs.sha: $(RTL) tools/synth.tcl $(SYNTH_SDC) FORCE
-	@tools/stamp.sh $@ "$$($(SYNTH) --version) $(SYNTH_THREADS) $(TOP) $(CORE_PERIOD)" $(filter-out FORCE,$^)
+	@tools/stamp.sh $@ "$$($(SYNTH) --version) $(SYNTH_THREADS) $(TOP) $(LAYOUT_PERIOD)" $(filter-out FORCE,$^)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@test -n "$(RTL)" || { echo "no RTL files in $(DESIGN)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	printf '%s\n' $(RTL) > $(SYNTH_DIR)/files.f
-	CORE_PERIOD=$(CORE_PERIOD) $(SYNTH) tools/synth.tcl top=$(TOP) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
+	CORE_PERIOD=$(LAYOUT_PERIOD) $(SYNTH) tools/synth.tcl top=$(TOP) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
 	    out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
