@@ -7,10 +7,14 @@ DESIGN = design.json
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 
 # SPEED GRADES
-# One layout serves both grades of clk_core (constraints/func.sdc): synthesis and the layout are closed at the
-# 133 MHz grade's 7.5 ns, and sign-off judges the same database at 8.51 ns (signoff/pteropod.toml) and at 7.5 ns
-# (signoff/pteropod_133.toml). Recipes that read the constraints pass the period on as CORE_PERIOD.
-CORE_PERIOD ?= 7.5
+# One layout serves both grades of clk_core (constraints/func.sdc, which reads the period from CORE_PERIOD):
+# synthesis and the layout are closed at the 133 MHz grade's 7.5 ns (LAYOUT_PERIOD, part of every stage's hash),
+# and sign-off judges the same database at 8.51 ns (signoff/pteropod.toml) and at 7.5 ns
+# (signoff/pteropod_133.toml). The project's own checks that read the constraints run at GRADE, 7.5 or 8.51, each
+# in a folder of its own, and never rebuild the layout for it.
+LAYOUT_PERIOD = 7.5
+GRADE ?= 7.5
+CHECK_THREADS = 4
 
 # Layout results that CI checks; the flow include may set them.
 PNR_DIR ?= $(BUILD)/pnr

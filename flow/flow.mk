@@ -14,14 +14,14 @@ OPENROAD = openroad
 RC_FACTOR_slow = 1.12
 RC_FACTOR_fast = 0.88
 
-PNR_ENV = CORE_PERIOD=$(CORE_PERIOD) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
+PNR_ENV = CORE_PERIOD=$(LAYOUT_PERIOD) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
     FLOW_DEF=$(PLACED_DEF) FLOW_VERILOG=$(PLACED_NETLIST) FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
 
 # Stage NAME, its inputs beyond the scripts, the stage whose database it reads, and settings of its own. Each
 # stage reruns only when the hash of its scripts, inputs and command changes.
 define pnr_stage
 $(PNR_DIR)/$(1).sha: flow/setup.tcl flow/$(1).tcl $(2) $(if $(3),$(PNR_DIR)/$(3).odb) FORCE
-	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(PNR_THREADS) $(PNR_NETLIST) $(PNR_SDC) $(CORE_PERIOD)$(if $(4), $(4))" $$(filter-out FORCE,$$^)
+	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(PNR_THREADS) $(PNR_NETLIST) $(PNR_SDC) $(LAYOUT_PERIOD)$(if $(4), $(4))" $$(filter-out FORCE,$$^)
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
 	@mkdir -p $(PNR_DIR)/logs
@@ -155,22 +155,22 @@ gds: $(FINAL_GDS)
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # The router measures the routed database with extracted wires and writes a table, and a short script holds
 # the table to the limits. Each script must also fail on its wrong case.
-# These read the constraints, so each runs at one grade: CORE_PERIOD = 7.5 (the default) or 8.51, each with a
-# folder of its own.
-GRADE_DIR = $(PNR_DIR)/grade_$(CORE_PERIOD)
+# These read the constraints, so each runs at one grade (GRADE) in a folder of its own.
+GRADE_DIR = $(PNR_DIR)/grade_$(GRADE)
+CHECK_ENV = $(PNR_ENV) CORE_PERIOD=$(GRADE) FLOW_THREADS=$(CHECK_THREADS)
 CLOCK_TABLE = $(GRADE_DIR)/clock_latency.tsv
 SRAM_CLOCK_TABLE = $(GRADE_DIR)/sram_clocks.tsv
 GRAY_TABLE = $(GRADE_DIR)/gray_buses.tsv
 
 $(CLOCK_TABLE): $(PNR_DIR)/final.odb scripts/clock_latency.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
 	@mkdir -p $(GRADE_DIR)
-	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ FLOW_MACRO_TABLE=$(SRAM_CLOCK_TABLE) $(PNR) -exit -no_splash \
-	    -threads $(PNR_THREADS) scripts/clock_latency.tcl > $(GRADE_DIR)/clock_latency.log 2>&1 \
+	$(CHECK_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ FLOW_MACRO_TABLE=$(SRAM_CLOCK_TABLE) $(PNR) -exit -no_splash \
+	    -threads $(CHECK_THREADS) scripts/clock_latency.tcl > $(GRADE_DIR)/clock_latency.log 2>&1 \
 	    || { tail -20 $(GRADE_DIR)/clock_latency.log; rm -f $@; exit 1; }
 
 $(GRAY_TABLE): $(PNR_DIR)/final.odb scripts/gray_buses.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
 	@mkdir -p $(GRADE_DIR)
-	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/gray_buses.tcl \
+	$(CHECK_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/gray_buses.tcl \
 	    > $(GRADE_DIR)/gray_buses.log 2>&1 || { tail -20 $(GRADE_DIR)/gray_buses.log; rm -f $@; exit 1; }
 
 check-clocks: $(CLOCK_TABLE)
@@ -192,7 +192,7 @@ GATE_TABLE = $(GRADE_DIR)/gate_enables.tsv
 
 $(GATE_TABLE): $(PNR_DIR)/final.odb scripts/gate_enables.tcl flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py $(PNR_SDC)
 	@mkdir -p $(GRADE_DIR)
-	$(PNR_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/gate_enables.tcl \
+	$(CHECK_ENV) FLOW_INPUT=$< FLOW_TABLE=$@ $(PNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/gate_enables.tcl \
 	    > $(GRADE_DIR)/gate_enables.log 2>&1 || { tail -20 $(GRADE_DIR)/gate_enables.log; rm -f $@; exit 1; }
 
 report-gates: $(GATE_TABLE)
