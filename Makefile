@@ -55,12 +55,14 @@ ci:
 	$(MAKE) check-floorplan-bad
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off and the
-# project's own checks on that same database. Where eco/ holds a patch, the ECO follows on that database with its
+# From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off of each
+# speed grade, one after the other, and the project's own checks on that same database, at each grade where they
+# read the constraints. Where eco/ holds a patch, the ECO follows on that database with its
 # own sign-off and the same checks. One line per step goes to build/make_signoff/summary.txt.
 signoff:
 	@MAKE="$(MAKE)" ECO_PATCHES="$(ECO_PATCHES)" ECO_CONFIG="$(ECO_CONFIG)" scripts/signoff_all.sh \
-	    $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make $(BUILD)/signoff/$(TOP)_eco.make
+	    $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make $(BUILD)/signoff/$(TOP)_133.make \
+	    $(BUILD)/signoff/$(TOP)_eco.make
 
 # UNIT BENCH OF THE SLIP CROSSING
 # The request and acknowledge crossing of one lane, with clk_core at several ratios to the lane clock.

@@ -1,9 +1,10 @@
 #!/bin/sh
-# signoff_all.sh LOGDIR OUT ECO_OUT: rebuild the block, and its ECO where eco/ holds a patch, and sign each off,
-# one verdict line per step.
+# signoff_all.sh LOGDIR OUT OUT_133 ECO_OUT: rebuild the block, and its ECO where eco/ holds a patch, and sign
+# each off, one verdict line per step. The one layout is signed off at both speed grades, one run after the other.
 logs=$1
 out=$2
-eco_out=$3
+out_133=$3
+eco_out=$4
 make=${MAKE:-make}
 mkdir -p "$logs"
 summary=$logs/summary.txt
@@ -24,8 +25,8 @@ step() {
 
 # The sign-off command ends with 0 on an open verdict too, so only its last line decides.
 signoff_step() {
-    signoff run signoff/pteropod.toml --out "$out" || return 1
-    tail -1 "$logs/signoff.log" | grep -q '^SIGNOFF PASS'
+    signoff run "$1" --out "$2" || return 1
+    tail -1 "$logs/$3.log" | grep -q '^SIGNOFF PASS'
 }
 eco_signoff_step() {
     signoff run "$ECO_CONFIG" --out "$eco_out" || return 1
@@ -42,19 +43,22 @@ built=$?
 # CHECKS
 # Every check runs on the same database, whatever the others gave.
 if [ $built -eq 0 ]; then
-    step signoff signoff_step
+    step signoff signoff_step signoff/pteropod.toml "$out" signoff
+    step signoff-133 signoff_step signoff/pteropod_133.toml "$out_133" signoff-133
     step scan-sim $make --no-print-directory scan-sim
     step scan-sim-routed $make --no-print-directory scan-sim-routed
     step xcheck $make --no-print-directory xcheck
     step slip-unit $make --no-print-directory slip-unit
-    step check-clocks $make --no-print-directory check-clocks
-    step check-gray $make --no-print-directory check-gray
     step check-floorplan $make --no-print-directory check-floorplan
-    step check-handoff $make --no-print-directory check-handoff
     step equivalence-previous $make --no-print-directory equivalence-previous
     step gate-cover $make --no-print-directory gate-cover
-    step report-gates $make --no-print-directory report-gates
-    grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" | tee -a "$summary"
+    for grade in 8.51 7.5; do
+        step check-clocks-$grade $make --no-print-directory check-clocks GRADE=$grade
+        step check-gray-$grade $make --no-print-directory check-gray GRADE=$grade
+        step check-handoff-$grade $make --no-print-directory check-handoff GRADE=$grade
+        step report-gates-$grade $make --no-print-directory report-gates GRADE=$grade
+    done
+    grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" "$logs/signoff-133.log" | tee -a "$summary"
 fi
 
 # ECO
