@@ -47,6 +47,7 @@ lint: $(LINT_DIR)/pass
 ci:
 	python3 -m unittest
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).ci
+	signoff run signoff/$(TOP)_133.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_133.ci
 	$(MAKE) slip-unit
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)

@@ -297,7 +297,7 @@ with severity none record a case that was worked through and found to hold. Test
      - The plan states that shift bypasses the reset synchronizers and gates the lane reset, and that there is no timed capture mode.
      - ``doc/plan.rst``; scan shift simulation of the routed ECO (runs E2, M5)
    * - V1
-     - Neither document said what the chip's clock sources must do at a stop and a restart. The bench's clk_core rose in the time step of a hold's release, and Verilator dropped that edge for the flops on clk_core but not behind the channel gates (run U2). A runt pulse in silicon would do the same.
+     - Neither document said what the chip's clock sources must do at a stop and a restart. The bench's clk_core rose in the time step of a hold's release, and Verilator dropped that edge for the flops on clk_core but not behind the channel gates (run U2). That clock kept the rules below (its low phase before the restart edge was half a period plus the stop), so the lost edge was the simulator's scheduling, not a clock shape that silicon would see. A bench of two counting flops in ``tools/repro/clock_restart`` shows it: Verilator 5.046 counts 6 edges on the flop on the clock against 7 raised, the gated flop and the team's simulator count 7.
      - high
      - Interface, Clock stops: a clock stops low after a high phase of at least half its signed-off period, its first edge after a restart comes at least half a period after the last falling edge, and no period is shorter than the signed-off one. Outside these rules behaviour is undefined and ``rst_n`` recovers. The bench's clk_core keeps the rules.
      - ``test=lane_errors`` (the draft's stop at 12 points of a line, U1's five variants, 6,144 of 6,144 pixels matched), run U2. No checker watches the bench's own clock ports, and no timed gate-level run was made (open).

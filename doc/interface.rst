@@ -39,13 +39,15 @@ Clocks
 ------
 
 The five clocks are asynchronous to one another. The layout is signed off at the periods below, and no clock may run
-faster. clk_core may run slower, down to a stop.
+faster. clk_core may run slower, down to a stop. The block comes in two speed grades from one layout and one GDS:
+the standard grade runs clk_core at up to 117.5 MHz (8.51 ns), the 133 MHz grade at up to 133.3 MHz (7.5 ns). The
+grades differ in nothing else, and every rule below that names the signed-off period means the grade's own.
 
 ==========  =========  ==============================================================================
 clock       period     slower or stopped
 ==========  =========  ==============================================================================
 clk_core    8.51 ns    legal, with losses flagged by ``slip``. No sample is lost while the clk_core period
-                       is at most the lane periods, apart from the stops below.
+            (7.5 ns)   is at most the lane periods, apart from the stops below.
 clk_laneC   9.998 ns   legal. A lane clock is the lane's sample rate (see "Lanes").
 clk_apb     20 ns      legal. Accesses take longer.
 ==========  =========  ==============================================================================

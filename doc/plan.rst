@@ -239,6 +239,7 @@ Clocks, resets and modes
 clock                   period       registers
 ======================  ===========  ==================================================================
 clk_core                8.51 ns      datapath, register file, all SRAMs, core side of every crossing
+                        (7.5 ns)     (133 MHz grade, see "Speed grades")
 clk_lane0..2            9.998 ns     pin registers and write side of that lane's elastic buffer
 clk_apb                 20 ns        APB side of the bridge
 ======================  ===========  ==================================================================
@@ -428,6 +429,78 @@ Minimum line gap
   therefore keeps the next line's pixel latency when ``B >= 3 + 11 P + 2 H``. For ``P = 4`` and ``H = 9`` that is 65
   cycles, or 56 lane samples at 0.851 samples per cycle. The latency bounds hold only with that gap. A shorter gap,
   down to one sample, delays the next line's pixels but loses nothing and changes no record. The cases use at least 84 samples, and the merge-overflow case 656.
+
+Speed grades
+------------
+
+Release 2.0 adds a faster grade of the same block for inspection heads that scan faster. Both grades are one
+layout and one GDS, signed off at each grade's clk_core period. Every other clock, port budget, mode and limit is
+the same in both.
+
+=========  ===============  =================  ==========  =================================
+grade      clk_core         setup uncertainty  power       configuration
+=========  ===============  =================  ==========  =================================
+standard   8.51 ns          0.2553 ns          56.0 mW     ``signoff/pteropod.toml``
+133 MHz    7.5 ns           0.225 ns           63.5 mW     ``signoff/pteropod_133.toml``
+=========  ===============  =================  ==========  =================================
+
+The constraints are one file. ``constraints/func.sdc`` takes the period from ``CORE_PERIOD`` (8.51 ns where it is
+unset) and sets the setup uncertainty to 3% of it. Synthesis and the layout are closed at 7.5 ns, so the standard grade
+gains about 1 ns on every clk_core path. The external port budgets stay in ns, so the internal budgets of ``pix_*`` and
+``rec_*`` are 1.01 ns shorter in the 133 MHz grade.
+
+In cycles the design is unchanged, so latency and throughput follow the period. The aligned stream runs at up to
+100.02 / 133.33 = 0.750 samples per core cycle, the 16-cycle latency bound is 120 ns, and the line gap of 65 cycles
+that keeps the pixel latency with four merges is 49 lane samples. A lane at 100 MHz fills its elastic buffer more
+slowly than clk_core empties it, so the buffers and skew FIFOs run nearer empty than in the standard grade. The slip
+bound of 8 lane and 13 core periods is 177.5 ns at 7.5 ns against 190.6 ns at 8.51 ns.
+
+SRAM reads
+~~~~~~~~~~
+
+An SRAM read takes nearly the whole 7.5 ns period. From ``B_CLK`` to ``B_DOUT`` the slow corner takes 6.9 ns with
+derate, and the capture register asks for 0.32 ns of setup, which leaves about 0.05 ns before the clock tree is
+counted. The tree of release 1.3 clocked the macros and their capture registers from branches that part near the
+root, and the early and late derates of the unshared branches cost up to 0.2 ns. At 7.5 ns that gave 70 failing read
+endpoints (run R6).
+
+Each SRAM read port with at most 56 capture registers therefore gets a cluster of its own before the tree is built.
+A buffer (``sram_clock*``, ``sg13g2_buf_8``) takes the macro's clock pin and drives it together with one leaf buffer
+(``sram_capture*``, ``sg13g2_buf_2``) for every eight capture registers. The tree builder counts the time behind the
+cluster and taps it early, so the capture registers arrive with the rest of the tree, the macro leads them by one leaf
+buffer (about 0.15 ns), and both share the tree down to the cluster, where pessimism removal gives the common path
+back. This covers the delay lines' read ports and both ports of the label table and the three blob stores, 11 ports
+in all. The COEF ports have 64 capture registers each and keep about 0.8 ns on their reads, so they are left to the
+tree. ``make check-clocks`` lists every SRAM clock pin with its arrival, its earliest capture register, the lead, and
+the worst read, write and input hold slack, and fails where a macro lags its registers by more than 0.1 ns.
+
+The write side loses nothing by it, because the macro still sits at the tree's own latency. Address, data and enables
+keep at least 0.67 ns at 7.5 ns, and hold at the macro inputs at the fast corner keeps at least 25 ps (run R7).
+
+Core reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves ``u_reset_core`` through the scan bypass mux and reaches the asynchronous clear of 9,084 clk_core
+registers. Through release 1.3 the flow left that net to repair, which grew chains of up to 35 buffers in series, and
+in release 1.2 it held the block's worst path. A flow stage (``flow/reset_tree.tcl``) now builds a planned tree on the
+placed design, between scan stitching and repair. It removes the buffers that timing-driven placement put on the
+net, splits the sinks by location into at most eight groups at each level, and drives each group from a buffer at its
+centre, sized by the span that it drives. Five levels serve 9,084 sinks, so every register sees the same depth, and
+repair may neither resize nor rebuild the tree.
+
+=====  =======  ==========================================  ============
+level  buffers  cells                                       longest span
+=====  =======  ==========================================  ============
+5      1        ``buf_16``                                  1,771 um
+4      3        ``buf_16``                                  1,608 um
+3      18       16 ``buf_8``, 2 ``buf_16``                  908 um
+2      144      131 ``buf_4``, 13 ``buf_8``                 507 um
+1      1,152    1,056 ``buf_2``, 93 ``buf_4``, 3 ``buf_8``  409 um
+=====  =======  ==========================================  ============
+
+The release reaches every register within one clk_core period at both grades, and recovery and removal are checked by
+sign-off in both modes. The reset lengths of the interface still hold at 7.5 ns, because ``rst_n``'s 100 ns covers
+the two clk_core stages at either period and the two clk_apb stages of the bridge.
 
 Floorplan
 ---------

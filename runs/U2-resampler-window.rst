@@ -108,3 +108,25 @@ Open
 - The lane clock processes raise the first edge after a hold the same way. The lane domain has no gated clock, and
   the mirror cases match the model exactly, so they were left as they are.
 - The netlist runs of the new parts come from the release sign-off, not from this run.
+
+Reproduction
+------------
+
+The cause above was later reproduced outside the bench, in ``tools/repro/clock_restart``: one flop on a clock and
+one behind ``clock_gate``, each counting edges, with release 1.2's clock process and a release from another process.
+
+=====================================  ========  ===============================  ===============================
+variant                                raised    Verilator 5.046 (direct, gated)  team's simulator (direct, gated)
+=====================================  ========  ===============================  ===============================
+release 1.2's clock, enable tied high  7         6, 7                             7, 7
+enable from a flop on the clock        8         7, 6                             8, 6
+enable from a bench variable           8         7, 7                             8, 7
+one more ``@(posedge clk)`` wait       8         8, 8                             8, 8
+one more ``@(negedge clk)`` wait       8         7, 8                             8, 8
+today's clock (half a period low)      7         7, 7                             7, 7
+=====================================  ========  ===============================  ===============================
+
+With the enable tied high or driven from a flop, as in the design, Verilator loses the restart edge on the flop on the
+clock and not behind the gate. With the enable from a bench variable it loses it behind the gate too, so the split
+depends on how the gate's enable is driven. The old clock kept the interface's clock stop rules: its low phase before
+the restart edge was half a period plus the stop. The lost edge is the simulator's scheduling, not a runt pulse.
