@@ -220,18 +220,32 @@ check-gray-bad:
 	$(call expect_faults,scripts/check_gray.py,tests/cases/gray_bad,gray_buses.tsv)
 
 # HANDOFF
-# The chip's views of the block, from the routed database. Each timing model is written in a session that loads
-# only its own corner, from the functional constraints without the driving cell, which the chip supplies. The
-# models run on 4 threads each, so that two in parallel stay within 8.
+# The chip's views of the block, from the routed database. GDS, abstract, netlist and parasitics serve both speed
+# grades. Each grade has its own constraints and timing models, named pteropod_ at the standard grade's 8.51 ns and
+# pteropod_133_ at 7.5 ns. Each timing model is written in a session that loads only its own corner, from its
+# grade's constraints without the driving cell, which the chip supplies. The models run on 4 threads each, so that
+# two in parallel stay within 8.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_RUN = $(HANDOFF_DIR)/run
 HANDOFF_MODEL_THREADS = 4
 HANDOFF_SPEF = $(HANDOFF_RUN)/pteropod_nominal.spef
 HANDOFF_LAYOUT = $(HANDOFF_DIR)/pteropod.lef $(HANDOFF_DIR)/pteropod.v $(HANDOFF_SPEF)
-HANDOFF_MODEL_SDC = $(HANDOFF_RUN)/model_func.sdc
-HANDOFF_VIEWS = $(HANDOFF_DIR)/pteropod.gds $(HANDOFF_DIR)/pteropod.lef $(HANDOFF_DIR)/pteropod.v \
-                $(HANDOFF_DIR)/pteropod_slow.spef $(HANDOFF_DIR)/pteropod_fast.spef $(HANDOFF_DIR)/pteropod_slow.lib \
-                $(HANDOFF_DIR)/pteropod_fast.lib $(HANDOFF_DIR)/pteropod_func.sdc $(HANDOFF_DIR)/pteropod_shift.sdc
+HANDOFF_CORNERS = slow fast
+HANDOFF_GRADES = 8.51 7.5
+HANDOFF_NAME_8.51 = pteropod
+HANDOFF_NAME_7.5 = pteropod_133
+
+# Views of one grade, by period (and corner)
+handoff_sdc = $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))_func.sdc
+handoff_model = $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))_$(2).lib
+handoff_grade_run = $(HANDOFF_RUN)/grade_$(1)
+handoff_model_sdc = $(call handoff_grade_run,$(1))/model_func.sdc
+handoff_libraries = $(call handoff_grade_run,$(1))/model_$(2).libraries
+handoff_grade_views = $(call handoff_sdc,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(1),$(corner)))
+
+HANDOFF_SHARED = $(HANDOFF_DIR)/pteropod.gds $(HANDOFF_DIR)/pteropod.lef $(HANDOFF_DIR)/pteropod.v \
+                 $(HANDOFF_DIR)/pteropod_slow.spef $(HANDOFF_DIR)/pteropod_fast.spef $(HANDOFF_DIR)/pteropod_shift.sdc
+HANDOFF_VIEWS = $(HANDOFF_SHARED) $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_views,$(grade)))
 
 # handoff_copy VIEW, SOURCE
 define handoff_copy
@@ -243,7 +257,6 @@ $(HANDOFF_DIR)/$(1): $(HANDOFF_RUN)/$(1).sha
 endef
 
 $(eval $(call handoff_copy,pteropod.gds,$(FINAL_GDS)))
-$(eval $(call handoff_copy,pteropod_func.sdc,$(PNR_SDC)))
 $(eval $(call handoff_copy,pteropod_shift.sdc,$(PNR_SHIFT_SDC)))
 
 $(HANDOFF_RUN)/layout.sha: flow/handoff.tcl $(PNR_DIR)/final.odb FORCE
@@ -263,33 +276,45 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_RUN)/layout.sha
 $(HANDOFF_DIR)/pteropod_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.py
 	python3 scripts/scale_spef.py --spef $< --factor $(RC_FACTOR_$*) --out $@
 
-# The driving-cell lines name a library cell, so they are filtered out here rather than kept in a second copy of
-# the constraints.
-$(HANDOFF_MODEL_SDC): $(PNR_SDC)
-	@mkdir -p $(dir $@)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@! grep -n set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm -f $@; exit 1; }
+# handoff_constraints PERIOD
+# Each grade's SDC is generated from the functional constraints with the period fixed, because the chip reads it
+# without CORE_PERIOD. The driving-cell lines name a library cell, so they are filtered out of the models' copy
+# rather than kept in a second copy of the constraints.
+define handoff_constraints
+$(call handoff_sdc,$(1)): $(PNR_SDC) scripts/grade_sdc.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/grade_sdc.py --period $(1) $$< $$@
 
-# handoff_model CORNER
-define handoff_model
-$(HANDOFF_RUN)/model_$(1).sha: flow/timing_model.tcl $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/pteropod_$(1).spef \
-    $(PNR_DIR)/final.odb FORCE
-	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(HANDOFF_MODEL_THREADS) $(1)" $$(filter-out FORCE,$$^)
-
-$(HANDOFF_DIR)/pteropod_$(1).lib: $(HANDOFF_RUN)/model_$(1).sha
-	@echo "handoff: $(1) timing model"
-	@FLOW_THREADS=$(HANDOFF_MODEL_THREADS) FLOW_INPUT=$(PNR_DIR)/final.odb FLOW_OUTPUT=$$@ HANDOFF_CORNER=$(1) \
-	    HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_$(1).spef \
-	    HANDOFF_LIBRARIES=$(HANDOFF_RUN)/model_$(1).libraries \
-	    /usr/bin/time -f '$(1) model %e s %M KB' -o $(HANDOFF_RUN)/model_$(1).time \
-	    $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) flow/timing_model.tcl \
-	    > $(HANDOFF_RUN)/model_$(1).log 2>&1 || { tail -20 $(HANDOFF_RUN)/model_$(1).log; rm -f $$@; exit 1; }
-	@test -s $$@
-	@cat $(HANDOFF_RUN)/model_$(1).time
+$(call handoff_model_sdc,$(1)): $(call handoff_sdc,$(1))
+	@mkdir -p $$(dir $$@)
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	@! grep -n set_driving_cell $$@ || { echo "$$@ still sets a driving cell"; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call handoff_model,slow))
-$(eval $(call handoff_model,fast))
+# handoff_timing_model PERIOD, CORNER
+define handoff_timing_model
+$(call handoff_grade_run,$(1))/model_$(2).sha: flow/timing_model.tcl $(call handoff_model_sdc,$(1)) \
+    $(HANDOFF_DIR)/pteropod_$(2).spef $(PNR_DIR)/final.odb FORCE
+	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(HANDOFF_MODEL_THREADS) $(2) $(call handoff_model,$(1),$(2))" \
+	    $$(filter-out FORCE,$$^)
+
+$(call handoff_model,$(1),$(2)): $(call handoff_grade_run,$(1))/model_$(2).sha
+	@echo "handoff: $(notdir $(call handoff_model,$(1),$(2))), clk_core at $(1) ns"
+	@FLOW_THREADS=$(HANDOFF_MODEL_THREADS) FLOW_INPUT=$(PNR_DIR)/final.odb FLOW_OUTPUT=$$@ HANDOFF_CORNER=$(2) \
+	    HANDOFF_SDC=$(call handoff_model_sdc,$(1)) HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_$(2).spef \
+	    HANDOFF_LIBRARIES=$(call handoff_libraries,$(1),$(2)) \
+	    /usr/bin/time -f '$(notdir $(call handoff_model,$(1),$(2))) %e s %M KB' \
+	    -o $(call handoff_grade_run,$(1))/model_$(2).time \
+	    $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) flow/timing_model.tcl \
+	    > $(call handoff_grade_run,$(1))/model_$(2).log 2>&1 \
+	    || { tail -20 $(call handoff_grade_run,$(1))/model_$(2).log; rm -f $$@; exit 1; }
+	@test -s $$@
+	@cat $(call handoff_grade_run,$(1))/model_$(2).time
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_constraints,$(grade))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_timing_model,$(grade),$(corner)))))
 
 .PHONY: handoff
 
@@ -299,10 +324,10 @@ handoff: $(HANDOFF_VIEWS)
 # HANDOFF CHECK
 # Each corner is timed in sessions of its own: the hand-off netlist with its SPEF (flat), the corner's model in a
 # wrapper with the block's ports (model), and the routed database with the router's extraction (tree). The script
-# then holds the abstract to the routed DEF and the sessions' tables to one another. Sessions run on 4 threads, so
-# that two in parallel stay within 8.
-HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
-HANDOFF_CORNERS = slow fast
+# then holds the abstract to the routed DEF and the sessions' tables to one another. Sessions run on CHECK_THREADS
+# (4), so that two in parallel stay within 8. The check runs at one grade (GRADE), with that grade's models and
+# constraints and a folder of its own.
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check_$(GRADE)
 HANDOFF_SIDES = flat model tree
 HANDOFF_TABLES = $(foreach corner,$(HANDOFF_CORNERS),\
                  $(foreach side,$(HANDOFF_SIDES),$(HANDOFF_CHECK_DIR)/$(side)_$(corner).tsv))
@@ -310,16 +335,16 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py
 
 # handoff_table SIDE, CORNER
 define handoff_table
-$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: scripts/handoff_timing.tcl scripts/scale_spef.py $(HANDOFF_VIEWS) \
-    $(PNR_DIR)/final.odb
+$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: scripts/handoff_timing.tcl scripts/scale_spef.py $(HANDOFF_SHARED) \
+    $(call handoff_grade_views,$(GRADE)) $(PNR_DIR)/final.odb
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@echo "handoff check: $(1) $(2)"
-	@HANDOFF_SIDE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TABLE=$$@ HANDOFF_RUN=$(HANDOFF_CHECK_DIR) \
+	@echo "handoff check: $(1) $(2), clk_core at $(GRADE) ns"
+	@CORE_PERIOD=$(GRADE) HANDOFF_SIDE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TABLE=$$@ HANDOFF_RUN=$(HANDOFF_CHECK_DIR) \
 	    HANDOFF_NETLIST=$(HANDOFF_DIR)/pteropod.v HANDOFF_SPEF=$(HANDOFF_DIR)/pteropod_$(2).spef \
 	    HANDOFF_RC=$(RC_FACTOR_$(2)) \
-	    HANDOFF_MODEL=$(HANDOFF_DIR)/pteropod_$(2).lib FLOW_INPUT=$(PNR_DIR)/final.odb \
-	    FLOW_THREADS=$(HANDOFF_MODEL_THREADS) /usr/bin/time -f '$(1) $(2) %e s %M KB' \
-	    -o $(HANDOFF_CHECK_DIR)/$(1)_$(2).time $(PNR) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) \
+	    HANDOFF_MODEL=$(call handoff_model,$(GRADE),$(2)) FLOW_INPUT=$(PNR_DIR)/final.odb \
+	    FLOW_THREADS=$(CHECK_THREADS) /usr/bin/time -f '$(1) $(2) %e s %M KB' \
+	    -o $(HANDOFF_CHECK_DIR)/$(1)_$(2).time $(PNR) -exit -no_splash -threads $(CHECK_THREADS) \
 	    scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
 	@cat $(HANDOFF_CHECK_DIR)/$(1)_$(2).time
@@ -330,10 +355,12 @@ $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(HANDOFF_SIDES),$(eval $(cal
 .PHONY: check-handoff check-handoff-bad
 
 check-handoff: $(HANDOFF_TABLES) $(HANDOFF_DIR)/pteropod.lef $(FINAL_DEF)
+	$(if $(HANDOFF_NAME_$(GRADE)),,$(error GRADE $(GRADE) is no grade of the block: 8.51 or 7.5))
 	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/pteropod.lef --def $(FINAL_DEF) \
-	    $(foreach corner,$(HANDOFF_CORNERS),--model $(HANDOFF_DIR)/pteropod_$(corner).lib) \
-	    $(foreach corner,$(HANDOFF_CORNERS),--model-libraries $(HANDOFF_RUN)/model_$(corner).libraries) \
-	    --model-sdc $(HANDOFF_MODEL_SDC) --tables $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/results.tsv
+	    $(foreach corner,$(HANDOFF_CORNERS),--model $(call handoff_model,$(GRADE),$(corner))) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--model-libraries $(call handoff_libraries,$(GRADE),$(corner))) \
+	    --model-sdc $(call handoff_model_sdc,$(GRADE)) --tables $(HANDOFF_CHECK_DIR) \
+	    --out $(HANDOFF_CHECK_DIR)/results.tsv
 
 # Each wrong case must fail with exactly the faults that it was built to show: the first with wrong views and
 # figures, the second with tables and lists that are missing, cut short or unreadable, and a DEF without its pins.

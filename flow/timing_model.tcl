@@ -33,7 +33,8 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
 # MODEL
-write_timing_model -library_name pteropod_$::env(HANDOFF_CORNER) -cell_name pteropod $::env(FLOW_OUTPUT)
+# The library takes the file's name (pteropod_slow, pteropod_133_slow), so that the grades' models can be told apart.
+write_timing_model -library_name [file rootname [file tail $::env(FLOW_OUTPUT)]] -cell_name pteropod $::env(FLOW_OUTPUT)
 
 # The libraries that the session held, for the hand-off check.
 set file [open $::env(HANDOFF_LIBRARIES) w]

@@ -6,7 +6,7 @@ from pathlib import Path
 
 # TARGETS
 # The model must give every compared port the flat netlist's setup and hold slack within 20 ps: less than the
-# 50 ps hold uncertainty that the constraints carry, and 0.2% of the clk_core period.
+# 50 ps hold uncertainty that the constraints carry, and under 0.3% of the clk_core period in either grade.
 PORT_TOLERANCE_NS = 0.020
 # The hand-off netlist and SPEF must give the clock latency that the database gives with the router's extraction.
 LATENCY_TOLERANCE_NS = 0.020

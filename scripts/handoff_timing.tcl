@@ -3,6 +3,10 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set side $::env(HANDOFF_SIDE)
 set corner $::env(HANDOFF_CORNER)
+if {![info exists ::env(CORE_PERIOD)] || $::env(CORE_PERIOD) ni {8.51 7.5}} {
+    error "handoff timing: CORE_PERIOD must name a grade of the block (8.51 or 7.5)"
+}
+set core_period $::env(CORE_PERIOD)
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -47,7 +51,7 @@ switch $side {
     }
     model {
         read_liberty $::env(HANDOFF_MODEL)
-        set library pteropod_$corner
+        set library [file rootname [file tail $::env(HANDOFF_MODEL)]]
         set buses {}
         set directions {}
         foreach pin [get_lib_pins $library/pteropod/*] {
@@ -91,15 +95,16 @@ switch $side {
 
 # PORT CONSTRAINTS
 # Every side takes the same clocks, port delays, slews and loads. Port delays count from the clock at its port,
-# because the chip sees no register inside the block.
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
+# because the chip sees no register inside the block. clk_core takes the grade's period and uncertainty as the
+# functional constraints give them.
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_lane0 -period 9.998 [get_ports clk_lane0]
 create_clock -name clk_lane1 -period 9.998 [get_ports clk_lane1]
 create_clock -name clk_lane2 -period 9.998 [get_ports clk_lane2]
 create_clock -name clk_apb -period 20.0 [get_ports clk_apb]
 set_propagated_clock [all_clocks]
 
-set_clock_uncertainty -setup 0.2553 [get_clocks clk_core]
+set_clock_uncertainty -setup [format %.4f [expr {0.03 * $core_period}]] [get_clocks clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk_lane0 clk_lane1 clk_lane2}]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_apb]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -1,4 +1,4 @@
-"""The 133 MHz grade's design description is design.json with only clk_core's period changed."""
+"""Each speed grade's design description and constraints differ from the standard grade's only in clk_core's period."""
 import json
 import subprocess
 import sys
@@ -8,6 +8,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "grade_design.py"
+SDC_SCRIPT = ROOT / "scripts" / "grade_sdc.py"
+SDC_BAD = ROOT / "tests" / "cases" / "grade_sdc_bad"
 
 
 def check(source, target):
@@ -40,6 +42,40 @@ class GradeDesign(unittest.TestCase):
             result = check(ROOT / "design.json", stale)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("is not the 133 MHz grade", result.stdout)
+
+
+def grade_sdc(period, source, target):
+    return subprocess.run([sys.executable, str(SDC_SCRIPT), "--period", period, str(source), str(target)],
+                          capture_output=True, text=True)
+
+
+class GradeSdc(unittest.TestCase):
+    def test_each_grade_fixes_only_the_period(self):
+        source = (ROOT / "constraints" / "func.sdc").read_text().splitlines()
+        start = source.index("# SPEED GRADE")
+        end = source.index("# CLOCKS")
+        for period in ("8.51", "7.5"):
+            with tempfile.TemporaryDirectory() as folder:
+                target = Path(folder) / "func.sdc"
+                result = grade_sdc(period, ROOT / "constraints" / "func.sdc", target)
+                self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+                lines = target.read_text().splitlines()
+            self.assertNotIn("::env(", "\n".join(lines))
+            self.assertEqual([line for line in lines if line.startswith("set core_period")],
+                             [f"set core_period {period}"])
+            self.assertEqual(lines[:start], source[:start])
+            self.assertEqual(lines[lines.index("# CLOCKS"):], source[end:])
+
+    def test_bad_sources_fail(self):
+        faults = {"env_outside.sdc": "a line outside SPEED GRADE reads the environment",
+                  "no_grade.sdc": "the SPEED GRADE section appears 0 times"}
+        for name, fault in faults.items():
+            with tempfile.TemporaryDirectory() as folder:
+                target = Path(folder) / "func.sdc"
+                result = grade_sdc("7.5", SDC_BAD / name, target)
+                self.assertEqual(result.returncode, 1, name + ": " + result.stdout + result.stderr)
+                self.assertIn(fault, result.stdout)
+                self.assertFalse(target.exists(), name)
 
 
 if __name__ == "__main__":
