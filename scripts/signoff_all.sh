@@ -24,8 +24,10 @@ step() {
 }
 
 # The sign-off command ends with 0 on an open verdict too, so only its last line decides.
+# Each sign-off leaves one core to the bench, whose twelve runs must end within 40 s.
+cores=$(( $(nproc) - 1 ))
 signoff_step() {
-    signoff run "$1" --out "$2" || return 1
+    signoff run "$1" -j "$cores" --out "$2" || return 1
     tail -1 "$logs/$3.log" | grep -q '^SIGNOFF PASS'
 }
 eco_signoff_step() {
