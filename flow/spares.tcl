@@ -78,23 +78,37 @@ if {[info exists ::env(SPARES_TRIAL)]} {
     close $trial
     exit
 }
-set trial_file $::env(FLOW_REPORTS)/spares_trial.txt
-exec env SPARES_TRIAL=$trial_file [info nameofexecutable] -exit -no_splash -threads $::env(FLOW_THREADS) \
-    [info script] > [file rootname $::env(FLOW_OUTPUT)]_trial.log 2>@1
-
-foreach {unit count kit clocks} $plan {
-    set points($unit) {}
+proc trial_points {input file} {
+    global plan points
+    exec env SPARES_TRIAL=$file FLOW_INPUT=$input [info nameofexecutable] -exit -no_splash -threads $::env(FLOW_THREADS) \
+        [info script] > [file rootname $file].log 2>@1
+    foreach {unit count kit clocks} $plan {
+        set points($unit) {}
+    }
+    set trial [open $file]
+    while {[gets $trial line] >= 0} {
+        lassign $line unit x y
+        if {[info exists points($unit)]} { lappend points($unit) [list $x $y] }
+    }
+    close $trial
 }
-set trial [open $trial_file]
-while {[gets $trial line] >= 0} {
-    lassign $line unit x y
-    if {[info exists points($unit)]} { lappend points($unit) [list $x $y] }
-}
-close $trial
+trial_points $::env(FLOW_INPUT) $::env(FLOW_REPORTS)/spares_trial.txt
 
 # CLUSTER TARGETS
 # A unit with several clusters is split by k-means, seeded at quantiles of its cells along the longer side of
 # their spread, and each part takes one cluster.
+# Clusters of one unit keep SPREAD apart, a little over the floorplan check's 100 um, because legalizing moves a
+# cluster by a few um.
+set spread [expr {110 * $dbu}]
+proc too_close {point others} {
+    foreach other $others {
+        if {hypot([lindex $point 0] - [lindex $other 0], [lindex $point 1] - [lindex $other 1]) < $::spread} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc kmeans {points count} {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
@@ -157,6 +171,7 @@ proc kmeans {points count} {
         dict for {key cells} $density {
             lassign $key owner i j
             if {$owner != $k} continue
+            if {[too_close [list [expr {round(($i + 0.5) * $bin)}] [expr {round(($j + 0.5) * $bin)}]] $targets]} continue
             set around 0
             foreach di {-1 0 1} {
                 foreach dj {-1 0 1} {
@@ -251,6 +266,28 @@ proc legal_spot {target_x target_y width} {
     error "spares: no room for a cluster near [expr {$target_x / $::dbu}] [expr {$target_y / $::dbu}] um"
 }
 
+# Places a cluster's two rows at the free spot nearest its target and blocks that spot.
+proc place_cluster {cluster} {
+    global placed boxes blocked row_ys segments cluster_rows row_height
+    lassign $placed($cluster) unit rows_of_cells width target
+    lassign $target target_x target_y
+    lassign [legal_spot $target_x $target_y $width] x row_index
+    foreach row $rows_of_cells r [lsort -integer [lrange $row_ys $row_index [expr {$row_index + $cluster_rows - 1}]]] {
+        set cell_x $x
+        set orient [lindex $segments($r) 0 2]
+        foreach inst $row {
+            $inst setPlacementStatus PLACED
+            $inst setOrient $orient
+            $inst setLocation $cell_x $r
+            $inst setPlacementStatus FIRM
+            incr cell_x [[$inst getMaster] getWidth]
+        }
+    }
+    set y [lindex $row_ys $row_index]
+    set boxes($cluster) [list $x $y [expr {$x + $width}] [expr {$y + $cluster_rows * $row_height}]]
+    lappend blocked $boxes($cluster)
+}
+
 # CELLS
 # Every input sits on a tie cell of its cluster, at most eight to a tie. Flops take low on D, SCD and SCE and
 # high on their reset and set, so they hold still and stay out of the chains. Their clock pins join their
@@ -333,28 +370,83 @@ foreach {unit count kit clocks} $plan {
             set width [expr {max($width, $used)}]
         }
 
-        lassign $target target_x target_y
-        lassign [legal_spot $target_x $target_y $width] x row_index
-        foreach row $rows_of_cells r [lsort -integer [lrange $row_ys $row_index [expr {$row_index + $cluster_rows - 1}]]] {
-            set cell_x $x
-            set orient [lindex $segments($r) 0 2]
-            foreach inst $row {
-                $inst setOrient $orient
-                $inst setLocation $cell_x $r
-                $inst setPlacementStatus FIRM
-                incr cell_x [[$inst getMaster] getWidth]
-            }
-        }
-        set y [lindex $row_ys $row_index]
-        lappend blocked [list $x $y [expr {$x + $width}] [expr {$y + $cluster_rows * $row_height}]]
-        set centre_x [expr {$x + $width / 2.0}]
-        set centre_y [expr {$y + $cluster_rows * $row_height / 2.0}]
-        puts $report [format "%s %s %.2f %.2f %.2f %.2f %.1f %d" $cluster $unit [expr {$centre_x / $dbu}] \
-            [expr {$centre_y / $dbu}] [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] \
-            [expr {hypot($centre_x - $target_x, $centre_y - $target_y) / $dbu}] [llength $cluster_cells($cluster)]]
+        set placed($cluster) [list $unit $rows_of_cells $width $target]
+        place_cluster $cluster
         incr total [llength $cluster_cells($cluster)]
     }
 }
+
+# SECOND TRIAL
+# The placement that follows sees the clusters, and with them it can draw a unit's cells away from a cluster.
+# A second trial on the database with the clusters counts each cluster's own cells within 30 um, and a cluster
+# with fewer than 24 (the floorplan check asks for 20) moves to the densest square of its unit's cells that keeps
+# its distance to the unit's other clusters. This is repeated at most three times.
+proc cluster_centre {cluster} {
+    lassign $::boxes($cluster) x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+proc own_cells {cluster unit} {
+    lassign [cluster_centre $cluster] x y
+    set count 0
+    foreach point $::points($unit) {
+        if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= 30 * $::dbu} { incr count }
+    }
+    return $count
+}
+set moves {}
+for {set round 1} {$round <= 3} {incr round} {
+    write_db [file rootname $::env(FLOW_OUTPUT)]_round.odb
+    trial_points [file rootname $::env(FLOW_OUTPUT)]_round.odb $::env(FLOW_REPORTS)/spares_trial$round.txt
+    set moved 0
+    foreach cluster [lsort [array names placed]] {
+        set unit [lindex $placed($cluster) 0]
+        if {[own_cells $cluster $unit] >= 24} continue
+        set siblings {}
+        foreach other [array names placed] {
+            if {$other ne $cluster && [lindex $placed($other) 0] eq $unit} { lappend siblings [cluster_centre $other] }
+        }
+        set bin [expr {20 * $dbu}]
+        set density [dict create]
+        foreach point $points($unit) {
+            dict incr density "[expr {[lindex $point 0] / $bin}] [expr {[lindex $point 1] / $bin}]"
+        }
+        set best ""
+        set best_count -1
+        dict for {key cells} $density {
+            lassign $key i j
+            set candidate [list [expr {round(($i + 0.5) * $bin)}] [expr {round(($j + 0.5) * $bin)}]]
+            if {[too_close $candidate $siblings]} continue
+            set around 0
+            foreach di {-1 0 1} {
+                foreach dj {-1 0 1} {
+                    set neighbour "[expr {$i + $di}] [expr {$j + $dj}]"
+                    if {[dict exists $density $neighbour]} { incr around [dict get $density $neighbour] }
+                }
+            }
+            if {$around > $best_count} { lassign [list $around $candidate] best_count best }
+        }
+        if {$best eq ""} { error "spares: no room for $cluster apart from the other clusters of $unit" }
+        lappend moves [format "round %d: %s had %d own cells within 30 um, moved to %.1f %.1f um" $round $cluster \
+            [own_cells $cluster $unit] [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]]
+        set blocked [lsearch -all -inline -not -exact $blocked $boxes($cluster)]
+        lset placed($cluster) 3 $best
+        place_cluster $cluster
+        incr moved
+    }
+    if {$moved == 0} break
+}
+file delete [file rootname $::env(FLOW_OUTPUT)]_round.odb
+foreach line $moves { puts "spares: $line" }
+
+foreach cluster [lsort [array names placed]] {
+    lassign $placed($cluster) unit rows_of_cells width target
+    lassign $target target_x target_y
+    lassign [cluster_centre $cluster] centre_x centre_y
+    puts $report [format "%s %s %.2f %.2f %.2f %.2f %.1f %d" $cluster $unit [expr {$centre_x / $dbu}] \
+        [expr {$centre_y / $dbu}] [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] \
+        [expr {hypot($centre_x - $target_x, $centre_y - $target_y) / $dbu}] [llength $cluster_cells($cluster)]]
+}
+foreach line $moves { puts $report "# $line" }
 close $report
 foreach cluster [array names cluster_cells] {
     foreach inst $cluster_cells($cluster) { $inst setDoNotTouch 1 }
