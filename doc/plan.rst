@@ -799,26 +799,27 @@ Count and places
 ~~~~~~~~~~~~~~~~
 
 A unit gets one cluster for about 1,600 cells of the synthesized netlist, and at least one. Every lane and the APB
-bridge get one, so both clock domains of each lane and the APB domain are covered.
+bridge get one, so both clock domains of each lane and the APB domain are covered. The cell counts below are those of
+release 2.0's netlist, synthesized for 7.5 ns, and give the same clusters as release 1.3's.
 
 ======================  ======  ========  =====  ===========================
 unit                    cells   clusters  kit    flop clock
 ======================  ======  ========  =====  ===========================
-``u_lane0..2``          600     1 each    lane   ``clk_laneC`` and clk_core
-``u_apb``               295     1         logic  ``clk_apb``
-``u_regs``              2,979   2         logic  clk_core
-``u_deskew``            2,700   2         logic  clk_core
-``u_delay0..2``         930     1 each    logic  clk_core
-``u_resampler0..2``     3,190   2 each    logic  channel C's gated clock
-``u_normalizer0..2``    2,960   2 each    logic  channel C's gated clock
-``u_fusion``            1,392   1         logic  clk_core
-``u_labeler``           19,557  12        logic  clk_core
-``u_sizer``             3,162   2         logic  clk_core
+``u_lane0..2``          610     1 each    lane   ``clk_laneC`` and clk_core
+``u_apb``               294     1         logic  ``clk_apb``
+``u_regs``              2,962   2         logic  clk_core
+``u_deskew``            2,738   2         logic  clk_core
+``u_delay0..2``         970     1 each    logic  clk_core
+``u_resampler0..2``     3,220   2 each    logic  channel C's gated clock
+``u_normalizer0..2``    2,990   2 each    logic  channel C's gated clock
+``u_fusion``            1,391   1         logic  clk_core
+``u_labeler``           19,628  12        logic  clk_core
+``u_sizer``             3,200   2         logic  clk_core
 total                           38
 ======================  ======  ========  =====  ===========================
 
-The 38 clusters hold 638 logic cells, 1.2% of the 54,207 cells of the synthesized netlist (sign-off's
-``synth_cells``, which leaves out the ten SRAM macros that synthesis counts in its 54,217), with 132 flops, and 240
+The 38 clusters hold 638 logic cells, 1.2% of the 54,676 cells of the synthesized netlist without the ten SRAM
+macros (synthesis counts 54,686 with them, and sign-off's ``synth_cells`` leaves them out), with 132 flops, and 240
 tie cells, 15,061 um2 in all (1.4% of the placed standard-cell area). The resets, clock gates and top-level glue
 have no cluster, because their cells lie under other units.
 
@@ -910,7 +911,7 @@ Using a spare
 The floorplan check holds the placed DEF to this plan:
 
 - every cluster is present with its kit and has at least 20 cells of its unit within 30 um of its centre
-- no two clusters of one unit stand within 100 um of each other (the layout's closest pair is 120 um apart)
+- no two clusters of one unit stand within 100 um of each other
 - no chain passes a spare
 - every spare input sits on a tie of its own cluster with at most 8 pins, gate inputs, D, SCD and SCE on a low tie
   and RESET_B and SET_B on a high one
@@ -918,38 +919,50 @@ The floorplan check holds the placed DEF to this plan:
   gated clock through that channel's gate alone
 - spare outputs drive nothing
 
+The placed layout of release 2.0 fails this check on two counts. The two clusters of normalizer 2 stand 82.4 um
+apart, and ``labeler_4`` has 3 cells of the labeler within 30 um, where 20 are needed. In release 1.3 the closest
+pair stood 120 um apart.
+
 The check copies the kit and plan tables of ``flow/spares.tcl``, and nothing compares the two copies. ``make report-spares`` lists each cluster of the routed layout with its place and cells
 (``build/pnr/reports/spares.tsv``).
 
 Release 1.2 in metal
 ~~~~~~~~~~~~~~~~~~~~
 
-Each register and gate of release 1.2 pairs with a spare of the same kind in its lane's cluster. The distance is
-from the spare to the cell that it would replace, both at their lower-left corners in the routed layout of release
-1.3. Lane 0:
+Each register and gate of release 1.2 pairs with a spare of the same kind in its lane's cluster. A flop pairs with a
+reset flop on its own clock, and a gate with a spare of the same function. The cells take their spares in the order
+of the table, each the nearest one still free, and the distance is from the spare to the cell that it would replace,
+both at their lower-left corners. The gates of the change are found from the registers. A gate belongs to it when
+every load of its output is the D pin of a slip register (``slip`` included, whose function release 1.2 changed) or an
+input of another such gate. ``scripts/spare_pairs.py`` (``make spare-pairs``) writes the table from the routed DEF,
+and on release 1.3's layout it gives the table of that release in every name and distance. For the routed layout of
+release 2.0, lane 0:
 
 =====================================  ===========  ==================  ==========
 release 1.2 cell                       kind         spare               distance
 =====================================  ===========  ==================  ==========
-``slip_pending``                       reset flop   ``spare_lane0_6``   113 um
-``slip_request``                       reset flop   ``spare_lane0_4``   141 um
-``u_slip_ack_sync.stage1``             reset flop   ``spare_lane0_3``   157 um
-``u_slip_ack_sync.stage2``             reset flop   ``spare_lane0_0``   176 um
-``u_slip_sync.stage1`` (clk_core)      reset flop   ``spare_lane0_7``   120 um
-``u_slip_sync.stage2`` (clk_core)      reset flop   ``spare_lane0_10``  188 um
-``slip_ack`` (clk_core)                reset flop   ``spare_lane0_8``   193 um
-``_0461_``                             inv_1        ``spare_lane0_18``  72 um
-``_0508_``                             nor2b_1      ``spare_lane0_26``  113 um
-``_0509_``                             inv_1        ``spare_lane0_17``  113 um
-``_0510_``                             inv_1        ``spare_lane0_16``  121 um
-``_0794_``                             and2_1       ``spare_lane0_27``  99 um
-``_0795_``                             a21oi_1      ``spare_lane0_31``  76 um
-``_0796_``                             a21oi_1      ``spare_lane0_29``  95 um
-``_0797_``                             a21oi_1      ``spare_lane0_28``  94 um
+``slip_pending``                       reset flop   ``spare_lane0_6``   120 um
+``slip_request``                       reset flop   ``spare_lane0_4``   155 um
+``u_slip_ack_sync.stage1``             reset flop   ``spare_lane0_3``   174 um
+``u_slip_ack_sync.stage2``             reset flop   ``spare_lane0_0``   197 um
+``u_slip_sync.stage1`` (clk_core)      reset flop   ``spare_lane0_7``   116 um
+``u_slip_sync.stage2`` (clk_core)      reset flop   ``spare_lane0_10``  174 um
+``slip_ack`` (clk_core)                reset flop   ``spare_lane0_8``   198 um
+``_0458_``                             inv_1        ``spare_lane0_18``  106 um
+``_0486_``                             nor2b_1      ``spare_lane0_26``  115 um
+``_0494_``                             inv_1        ``spare_lane0_17``  121 um
+``_0495_``                             inv_1        ``spare_lane0_16``  126 um
+``_0822_``                             nor2b_1      ``spare_lane0_24``  125 um
+``_0823_``                             a21oi_1      ``spare_lane0_31``  93 um
+``_0824_``                             a21oi_1      ``spare_lane0_29``  107 um
+``_0825_``                             a21oi_1      ``spare_lane0_28``  107 um
 =====================================  ===========  ==================  ==========
 
-Lanes 1 and 2 pair the same way (lane 1 with its second ``nor2b_1`` in place of the ``and2_1``). Their flops lie
-130 to 180 um and 72 to 130 um from the registers they stand for, and their spare gates 120 to 125 um and 92 to
-101 um from the centre of the seven registers. The lane logic of release 1.2 sits between the receiver and the
-deskew, so the wires of such an ECO would run up to 193 um on Metal2 to Metal5, where release 1.2's own cells landed
-within 44 um. Their timing, the crossing's 4.0 ns bound included, is not checked here.
+Release 2.0's synthesis maps the change to other gates than release 1.3's. Lane 0 takes a second ``nor2b_1`` in place
+of the ``and2_1``. Lane 1 has seven gates, one inverter fewer, because synthesis feeds its ``_0535_``
+(``a21oi_1``) from an ``and4_1`` that also drives older logic. Lane 2 has the eight gates of the table in "What a fix
+needs". Lanes 1 and 2 pair the same way. Their flops lie 117 to 233 um and 120 to 183 um from their
+spares, and their gates 68 to 154 um and 110 to 135 um. In lane 0 the flops lie 116 to 198 um and the gates 93 to
+126 um from theirs. The lane logic of release 1.2 sits between the receiver and the deskew, so the wires of such an
+ECO would run up to 233 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um. Their timing, the
+crossing's 4.0 ns bound included, is not checked here.

@@ -136,7 +136,8 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(PNR_DIR)/logs/gds.log
 
-.PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad report-gates report-spares
+.PHONY: route gds check-clocks check-clocks-bad check-gray check-gray-bad report-gates report-spares spare-pairs \
+    spare-pairs-bad
 
 # The same layout with only the spare cells drawn, lane clusters in green and their ties in red.
 SPARES_PICTURE = doc/figures/spares.png
@@ -184,6 +185,25 @@ SPARES_TABLE = $(PNR_DIR)/reports/spares.tsv
 
 report-spares: $(SPARES_DEF) scripts/report_spares.py
 	python3 scripts/report_spares.py --def $(SPARES_DEF) --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref --out $(SPARES_TABLE)
+
+# Release 1.2's lane cells, each paired with the nearest free spare of its kind in its lane's cluster.
+SPARE_PAIRS = python3 scripts/spare_pairs.py --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SPARE_PAIRS_BAD = tests/cases/spare_pairs_bad
+
+spare-pairs: $(SPARES_DEF) scripts/spare_pairs.py
+	$(SPARE_PAIRS) $(SPARES_DEF)
+
+# The wrong case must end with 1 and print every line of its expected.txt.
+spare-pairs-bad:
+	@mkdir -p $(PNR_DIR)
+	@$(SPARE_PAIRS) $(SPARE_PAIRS_BAD)/final.def > $(PNR_DIR)/spare_pairs_bad.out 2>&1; status=$$?; \
+	    cat $(PNR_DIR)/spare_pairs_bad.out; \
+	    test $$status -eq 1 || { echo "scripts/spare_pairs.py ended with $$status on $(SPARE_PAIRS_BAD)"; exit 1; }; \
+	    while IFS= read -r line; do \
+	        grep -qxF "$$line" $(PNR_DIR)/spare_pairs_bad.out || { echo "scripts/spare_pairs.py missed: $$line"; exit 1; }; \
+	    done < $(SPARE_PAIRS_BAD)/expected.txt
+	@rm -f $(PNR_DIR)/spare_pairs_bad.out
+	@echo "scripts/spare_pairs.py fails on $(SPARE_PAIRS_BAD) as it must"
 
 # CLOCK GATE ENABLES
 # A report, not a check: the enable slack of every clock gate and the delay of the branch below it, by group.
