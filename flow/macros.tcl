@@ -186,14 +186,17 @@ create_blockage -max_density $corner_density -region [list [expr {double([$low x
 # COEF2 WEST END
 # Synthesized for 7.5 ns, the deskew logic packs the room west of COEF2, and its routes north past the macro's
 # west end left one to two tracks of vertical Metal2 overflow there, first at the south-west corner and, with that
-# corner blocked, higher up. A partial blockage along the whole west end keeps the cells there to 30%.
-set end_width 100.0
+# corner blocked, higher up. With the whole west end blocked, a later placement crowded the north-west corner
+# instead and left a track of Metal5 overflow beside COEF2's pin edge. A partial blockage from 100 um west of the
+# macro to 60 um along its pin edge keeps the cells there to 30%.
+set end_west 100.0
+set end_east 60.0
 set end_below 50.0
-set end_above 30.0
+set end_above 50.0
 set high [$macro(coef2) getBBox]
 create_blockage -max_density $corner_density -region [list \
-    [expr {double([$high xMin]) / $dbu - $halo - $end_width}] [expr {double([$high yMin]) / $dbu - $end_below}] \
-    [expr {double([$high xMin]) / $dbu - $halo}] [expr {double([$high yMax]) / $dbu + $end_above}]]
+    [expr {double([$high xMin]) / $dbu - $halo - $end_west}] [expr {double([$high yMin]) / $dbu - $end_below}] \
+    [expr {double([$high xMin]) / $dbu + $end_east}] [expr {double([$high yMax]) / $dbu + $end_above}]]
 
 check_macros $block
 
