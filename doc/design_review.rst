@@ -8,7 +8,8 @@ gating plan of release 1.1 (``doc/plan.rst``, Clock gating), made from the speci
 to K17 come from the review of release 1.2's slip crossing and ECO plan (``doc/plan.rst``, Slip crossing and Release
 1.2 ECO), made in the same way. Rows V1 to V16 come from the review of release 1.3's statement of lines that lost
 samples and of its spare cells (``doc/interface.rst``, Clocks and Lines that lost samples; ``doc/plan.rst``, Spare
-cells), made from the plan and the interface alone. Rows
+cells), made from the plan and the interface alone. Rows W1 to W15 come from the review of release 2.0's 133 MHz grade
+(``doc/plan.rst``, Speed grades), made from the requirements, the plan and the interface alone. Rows
 with severity none record a case that was worked through and found to hold. Testbench runs are named by their plusargs
 (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
@@ -376,3 +377,78 @@ with severity none record a case that was worked through and found to hold. Test
      - none
      - They add up: 38 clusters, 638 logic cells, 132 flops, 240 ties; kits of 16 and 26 cells; the lane kit's 73 inputs fill exactly 10 ties.
      - ``make report-spares``, floorplan check ``spare_clusters`` and ``spare_inputs``
+   * - W1
+     - An SRAM read at 7.5 ns: the plan's 0.05 ns left before the tree did not say that it already counts the 0.225 ns of uncertainty, and a check that passes a macro lagging its registers by up to 0.1 ns would pass reads that fail.
+     - medium
+     - Plan, SRAM reads: the figure names the kit's slow Liberty (6.58 ns, 6.9 ns with derate) and the uncertainty. ``make check-clocks`` fails on a lag over 0.1 ns and also on any negative read, write or input hold slack, so a small lag that fails the read is caught.
+     - ``make check-clocks`` at both grades on the layout of R7: the 11 clustered read ports lead their registers by 0.105 to 0.166 ns, worst read +0.139 ns at 7.5 ns; the wrong case ``clocks_bad`` fails on a lag of 0.25 ns and on a read of -0.05 ns.
+   * - W2
+     - The plan said the write side loses nothing, while the clustered macros are clocked one leaf buffer ahead of the tree.
+     - medium
+     - Plan, SRAM reads: the clustered ports' inputs lose that much setup and gain as much hold, both listed per port. Ports that only write (the delay lines' A ports) get no cluster.
+     - ``make check-clocks`` at 7.5 ns on R7: worst write +0.642 ns (COEF0, unclustered), worst clustered write +0.713 ns, worst input hold at the fast corner +45 ps (COEF2). The 45 ps leaves little for a later fix in metal (open).
+   * - W3
+     - The core reset tree had no stated arrival or recovery, and repair may not resize it, so a slew fault would reach sign-off unmended.
+     - medium
+     - Plan, Core reset distribution, gives the figures. The buffers are sized by span, not by slew, and sign-off's slew check covers their pins.
+     - Flow timing on the routed layout of R7: farthest register reached 4.62 ns after the edge, recovery +3.97 ns at 7.5 ns; sign-off ``slack`` (recovery, removal) and ``electrical`` (slew) at both grades, runs F13 and F14.
+   * - W4
+     - Reset lengths at 7.5 ns, and ``rst_n`` in shift mode, where the bypassed synchronizers take it straight to every clear.
+     - low
+     - The lengths hold (100 ns covers two clk_core and two clk_apb stages at either grade). The integration notes now say that ``rst_n`` and ``presetn`` must stay high while a pattern shifts. Their timing against the test clocks stays unsigned.
+     - ``make scan-sim`` and ``scan-sim-routed`` shift with both resets high; no run asserts a reset during shift.
+   * - W5
+     - A lane at 100 MHz -200 ppm with the core at 133 MHz: buffers and skew FIFOs run nearer empty, and the held-data paths seemed unbounded.
+     - low
+     - Plan, Speed grades: reads follow the crossed write pointer, so running nearer empty costs nothing. The held words (buffer entries, APB address, data and read data) are bounded by ``set_max_delay 4.0`` in ``constraints/func.sdc``, each with its reason. No synchronizer MTBF is stated (open).
+     - ``test=apb +case=skew_ppm`` and ``test=lane_errors`` at 7.5 ns (design_133.json) in run F13's bench check; sign-off ``crossings`` at both grades.
+   * - W6
+     - The slip bound of 8 lane and 13 core periods at the new ratio.
+     - none
+     - The worst case, 10 core, 5 lane periods and 5 crossing delays, is 145.0 ns at 7.5 ns against the bound's 177.5 ns.
+     - ``make slip-unit`` (ratios of clk_core to the lane clock), ``test=lane_errors`` at 7.5 ns in F13.
+   * - W7
+     - The APB handshake with the core at 133 MHz.
+     - none
+     - Only the core-side terms shrink, so the 2 to 12 wait cycles stay valid.
+     - ``test=apb +case=skew_ppm`` at 7.5 ns in F13.
+   * - W8
+     - The longest loss-free clk_core stop: the interface's 43 ns was measured at one phase, and a cycle model puts the worst phase at about 35 ns at 8.51 ns and 37 ns at 7.5 ns.
+     - medium
+     - Interface, Clk_core stops: the 43 ns is called one phase's figure, the model's worst phase is given, and sources should count on no more than three lane periods.
+     - None: no bench run sweeps the stop's phase over a lane period at either grade (open).
+   * - W9
+     - The spares under the new tree, and a fix in metal that could hang a flop on an SRAM cluster's net, which runs one leaf early.
+     - low
+     - Plan, What a fix needs: such a fix must not use the ``sram_clock*`` and ``sram_capture_clock*`` nets. Spare power and clock figures are measured again on the new layout.
+     - Floorplan check (spare rules) on R7; sign-off ``power`` at both grades in F13 and F14; ``make check-clocks``.
+   * - W10
+     - Throughput and latency at 7.5 ns, and the capacity lines, which run the lanes at the core period, faster than their 100 MHz limit.
+     - low
+     - Plan, Speed grades: 0.750 samples per cycle, 120 ns latency bound, 49-sample line gap, lanes filling 75% of cycles; the capacity lines are called a test of the datapath, not a condition the chip may set up.
+     - ``test=workload`` at 7.5 ns in F13 (goals ``bench_pixel_cycles_milli`` and ``bench_blob_cycles``).
+   * - W11
+     - The ``pix_*`` and ``rec_*`` budgets at 7.5 ns leave less than the 3.0 ns insertion limit if counted from the pin.
+     - medium
+     - Sign-off counts the budgets from the mean clock arrival at the port registers. The integration notes give the port timing at the pins for each grade and say that the chip must balance its clk_core tree to the block's insertion at 133 MHz, where the outputs take about 0.4 ns more than their budgets from the pin. The plan gives 0.98 ns as the net shortening.
+     - ``make check-handoff GRADE=7.5`` and ``GRADE=8.51`` (port timing at the pins); sign-off port budgets at both grades.
+   * - W12
+     - Text that still gave 117.5 MHz, 44.0 ns and 85% as the only figures.
+     - low
+     - The plan's opening and core-rate paragraph, the interface's port table and read bound now give both grades.
+     - Document review.
+   * - W13
+     - ``LINE_TIMEOUT`` counts core cycles, so the same value times out 12% sooner in the 133 MHz grade.
+     - low
+     - Interface, Clocks, and plan, Speed grades, say so.
+     - Document review; ``test=cases +case=timeout_last_line`` runs at 7.5 ns in F13.
+   * - W14
+     - The lane clocks keep their 100 MHz limit, so the pixel rate does not rise with the grade.
+     - low
+     - Plan, Speed grades, states what the grade gives: shorter latency in ns, a shorter line gap and more headroom per line. Raising the lane limit is left to the requirements.
+     - Document review.
+   * - W15
+     - Hand-off views, power at the standard grade after closing at 7.5 ns, and the paths at 7.5 ns were not restated per grade.
+     - low
+     - Each grade has its own SDC, timing models and hand-off check. The README and the integration notes give the sign-off figures of each grade.
+     - ``make handoff``, ``make check-handoff`` at both grades; runs F13 and F14.

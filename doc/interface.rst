@@ -12,7 +12,7 @@ Ports
 =================  =====  ======  ==========  =============================================================
 port               dir    width   clock       meaning
 =================  =====  ======  ==========  =============================================================
-clk_core           in     1                   core clock, 117.5 MHz
+clk_core           in     1                   core clock, 117.5 MHz (133 MHz grade: 133.3 MHz)
 rst_n              in     1       async       chip reset, active low, asserted asynchronously
 clk_laneC          in     1                   forwarded clock of lane C (C = 0, 1, 2), 100 MHz +/-200 ppm
 laneC_data         in     12      clk_laneC   unsigned sample, captured on the rising edge
@@ -42,6 +42,7 @@ The five clocks are asynchronous to one another. The layout is signed off at the
 faster. clk_core may run slower, down to a stop. The block comes in two speed grades from one layout and one GDS:
 the standard grade runs clk_core at up to 117.5 MHz (8.51 ns), the 133 MHz grade at up to 133.3 MHz (7.5 ns). The
 grades differ in nothing else, and every rule below that names the signed-off period means the grade's own.
+Times that the block counts in core cycles, such as ``LINE_TIMEOUT``, are 12% shorter in the 133 MHz grade.
 
 ==========  =========  ==============================================================================
 clock       period     slower or stopped
@@ -76,7 +77,7 @@ low on every other sample. A line is followed by blanking samples, which are dro
 trigger, so the same line starts on each lane within 8 samples of the others.
 
 A sample is read from the lane's elastic buffer at most one lane period plus four core periods (44.0 ns at the nominal
-clocks) after the lane edge that captures it at the pin. This bound is used by the pixel latency below.
+clocks, 40.0 ns in the 133 MHz grade) after the lane edge that captures it at the pin. This bound is used by the pixel latency below.
 
 Each lane's elastic buffer holds exactly 8 samples. A sample that arrives while 8 samples of its lane are unread is lost
 and sets ``slip``. The read pointer reaches the lane side through two lane clock flops, so a write on either of the first
@@ -131,7 +132,9 @@ Clk_core stops
   A stop of clk_core loses nothing as long as every elastic buffer keeps room for the samples that arrive. The lane
   side sees a read two lane edges late, so at the nominal clocks the longest interval between two rising edges of
   clk_core that loses no sample is about 43 ns, a little over four lane periods (measured on the lane receiver
-  alone). Longer stops lose samples and set ``slip``. A loss of samples that the deskew drops anyway (blanking, or
+  alone, at one phase of the stop against the lane clock). The phase matters. A cycle model of the buffer, not run
+  against the RTL, puts the worst phase at about 35 ns at 8.51 ns and 37 ns at 7.5 ns, so a source should count on no
+  more than three lane periods. Longer stops lose samples and set ``slip``. A loss of samples that the deskew drops anyway (blanking, or
   samples beyond ``line_length``) leaves every pixel exact but still sets ``slip``, so the flag alone does not tell
   which line lost samples, if any.
 

@@ -5,7 +5,8 @@ Pteropod is the particle counter of the inspection head's readout chip. It takes
 from their digitizers on the west edge, aligns them on line sync, delays and resamples each channel onto one 512-pixel
 scan line, normalizes each channel against its own background, fuses the three into one score, labels connected
 particles across lines and sizes each closed particle from its side-to-forward scatter ratio. Fused pixels and 64-bit
-particle records leave on the east edge. The core runs at 117.5 MHz (8.51 ns). The block is flat, one level named
+particle records leave on the east edge. The core runs at 117.5 MHz (8.51 ns), or 133 MHz (7.5 ns) in the faster grade
+of the same layout (see "Speed grades"). The block is flat, one level named
 ``pteropod``, in IHP SG13G2 with ten SRAM macros.
 
 The ports, registers and record formats are in the interface note (``doc/interface.rst``). This note gives the function to the bit, the timing of
@@ -26,7 +27,7 @@ Data flow
 
 Every unit after the elastic buffers runs on clk_core. At most one aligned three-channel sample enters the delay lines
 per core cycle, and at most one fused pixel leaves per core cycle. At the nominal lane rate of 100 MHz the lanes fill
-about 85% of core cycles.
+about 85% of core cycles, or 75% in the 133 MHz grade.
 
 Function
 --------
@@ -447,20 +448,33 @@ standard   8.51 ns          0.2553 ns          56.0 mW     ``signoff/pteropod.to
 The constraints are one file. ``constraints/func.sdc`` takes the period from ``CORE_PERIOD`` (8.51 ns where it is
 unset) and sets the setup uncertainty to 3% of it. Synthesis and the layout are closed at 7.5 ns, so the standard grade
 gains about 1 ns on every clk_core path. The external port budgets stay in ns, so the internal budgets of ``pix_*`` and
-``rec_*`` are 1.01 ns shorter in the 133 MHz grade.
+``rec_*`` are 1.01 ns shorter in the 133 MHz grade, 0.98 ns once the smaller uncertainty is counted. Sign-off counts
+them from the mean clock arrival at the port registers. At the pins the clk_core outputs of the 133 MHz grade take
+about 0.4 ns more than their budgets, so the chip must balance its clk_core tree to the block's insertion in that
+grade (``doc/integration.rst``, Port timing).
 
 In cycles the design is unchanged, so latency and throughput follow the period. The aligned stream runs at up to
 100.02 / 133.33 = 0.750 samples per core cycle, the 16-cycle latency bound is 120 ns, and the line gap of 65 cycles
-that keeps the pixel latency with four merges is 49 lane samples. A lane at 100 MHz fills its elastic buffer more
-slowly than clk_core empties it, so the buffers and skew FIFOs run nearer empty than in the standard grade. The slip
-bound of 8 lane and 13 core periods is 177.5 ns at 7.5 ns against 190.6 ns at 8.51 ns.
+that keeps the pixel latency with four merges is 49 lane samples. The lane clocks keep their 100 MHz limit, so the
+pixel rate does not rise with the grade. What the faster grade gives is a shorter latency in ns, a shorter line gap
+and more headroom for the core's work per line. The pitch floor of 0.875 keeps its reason from the standard grade.
+At 0.750 samples per cycle a lower pitch would not build a backlog, but the range stays the same in both grades.
+``LINE_TIMEOUT`` counts core cycles, so the same value times out 12% sooner in the 133 MHz grade.
+
+A lane at 100 MHz fills its elastic buffer more slowly than clk_core empties it, so the buffers and skew FIFOs run
+nearer empty than in the standard grade, as they already did there. The core side reads an entry only after its write
+pointer has crossed, so running nearer empty costs nothing. The slip bound of 8 lane and 13 core periods is 177.5 ns at
+7.5 ns against 190.6 ns at 8.51 ns.
+
+The bench's capacity lines run the lanes at the core period, faster than the lanes' 100 MHz limit, so as to measure
+the core's own rate in cycles. That is a test of the datapath, not a condition the chip may set up.
 
 SRAM reads
 ~~~~~~~~~~
 
-An SRAM read takes nearly the whole 7.5 ns period. From ``B_CLK`` to ``B_DOUT`` the slow corner takes 6.9 ns with
-derate, and the capture register asks for 0.32 ns of setup, which leaves about 0.05 ns before the clock tree is
-counted. The tree of release 1.3 clocked the macros and their capture registers from branches that part near the
+An SRAM read takes nearly the whole 7.5 ns period. From ``B_CLK`` to ``B_DOUT`` the kit's slow Liberty view of the
+macro gives 6.58 ns, 6.9 ns with the 5% derate, and the capture register asks for 0.32 ns of setup. With the 0.225 ns
+of uncertainty that leaves about 0.05 ns before the clock tree is counted. The tree of release 1.3 clocked the macros and their capture registers from branches that part near the
 root, and the early and late derates of the unshared branches cost up to 0.2 ns. At 7.5 ns that gave 70 failing read
 endpoints (run R6).
 
@@ -471,11 +485,14 @@ cluster and taps it early, so the capture registers arrive with the rest of the 
 buffer (about 0.15 ns), and both share the tree down to the cluster, where pessimism removal gives the common path
 back. This covers the delay lines' read ports and both ports of the label table and the three blob stores, 11 ports
 in all. The COEF ports have 64 capture registers each and keep about 0.8 ns on their reads, so they are left to the
-tree. ``make check-clocks`` lists every SRAM clock pin with its arrival, its earliest capture register, the lead, and
-the worst read, write and input hold slack, and fails where a macro lags its registers by more than 0.1 ns.
+tree. A port that only writes (the delay lines' A ports) has no capture registers and no cluster. ``make
+check-clocks`` lists every SRAM clock pin with its arrival, its earliest capture register, the lead, and the worst
+read, write and input hold slack. It fails where a macro lags its registers by more than 0.1 ns and wherever a read,
+a write or an input hold misses, so a small lag that still fails the read is caught by the read slack.
 
-The write side loses nothing by it, because the macro still sits at the tree's own latency. Address, data and enables
-keep at least 0.67 ns at 7.5 ns, and hold at the macro inputs at the fast corner keeps at least 25 ps (run R7).
+The clustered macros are clocked one leaf buffer ahead of the rest of the tree, so their inputs (address, data and
+enables, and the read addresses of the delay lines) lose that much setup and gain as much hold. Both are listed for
+every port by ``make check-clocks``, on the layout with the clusters (run R7).
 
 Core reset distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,6 +777,10 @@ inverters at its input and output, so some of the inverters above belong to the 
 metal fix elsewhere needs inverters, NAND and NOR gates, an AND-OR, an XOR, a multiplexer, and flops with reset or
 with set.
 
+A fix that hangs a flop on another leaf of clk_core must not use the nets of the SRAM read clusters
+(``sram_clock*`` and ``sram_capture_clock*``, see "SRAM reads"). They often have fewer than 8 loads, but the first
+runs one leaf buffer ahead of the tree and the second carries only an SRAM's capture registers.
+
 Kits
 ~~~~
 
@@ -919,9 +940,12 @@ The floorplan check holds the placed DEF to this plan:
   gated clock through that channel's gate alone
 - spare outputs drive nothing
 
-The placed layout of release 2.0 fails this check on two counts. The two clusters of normalizer 2 stand 82.4 um
-apart, and ``labeler_4`` has 3 cells of the labeler within 30 um, where 20 are needed. In release 1.3 the closest
-pair stood 120 um apart.
+On the first layout of the 7.5 ns netlist the spare stage left the two clusters of normalizer 2 82.4 um apart, and
+``labeler_4`` with 3 cells of the labeler within 30 um, because the placement after the stage drew the labeler away
+from it. The stage now keeps a unit's targets 110 um apart and places a second trial with the clusters in place,
+moving any cluster with fewer than 24 cells of its unit within 30 um (``labeler_4`` and ``deskew_1`` moved). On the
+layout of release 2.0 the check passes, and the closest pair of one unit stands 159.8 um apart (``labeler_7`` and
+``labeler_9``).
 
 The check copies the kit and plan tables of ``flow/spares.tcl``, and nothing compares the two copies. ``make report-spares`` lists each cluster of the routed layout with its place and cells
 (``build/pnr/reports/spares.tsv``).
@@ -941,28 +965,27 @@ release 2.0, lane 0:
 =====================================  ===========  ==================  ==========
 release 1.2 cell                       kind         spare               distance
 =====================================  ===========  ==================  ==========
-``slip_pending``                       reset flop   ``spare_lane0_6``   120 um
-``slip_request``                       reset flop   ``spare_lane0_4``   155 um
-``u_slip_ack_sync.stage1``             reset flop   ``spare_lane0_3``   174 um
-``u_slip_ack_sync.stage2``             reset flop   ``spare_lane0_0``   197 um
-``u_slip_sync.stage1`` (clk_core)      reset flop   ``spare_lane0_7``   116 um
-``u_slip_sync.stage2`` (clk_core)      reset flop   ``spare_lane0_10``  174 um
-``slip_ack`` (clk_core)                reset flop   ``spare_lane0_8``   198 um
-``_0458_``                             inv_1        ``spare_lane0_18``  106 um
-``_0486_``                             nor2b_1      ``spare_lane0_26``  115 um
-``_0494_``                             inv_1        ``spare_lane0_17``  121 um
-``_0495_``                             inv_1        ``spare_lane0_16``  126 um
-``_0822_``                             nor2b_1      ``spare_lane0_24``  125 um
-``_0823_``                             a21oi_1      ``spare_lane0_31``  93 um
-``_0824_``                             a21oi_1      ``spare_lane0_29``  107 um
-``_0825_``                             a21oi_1      ``spare_lane0_28``  107 um
+``slip_pending``                       reset flop   ``spare_lane0_6``   106 um
+``slip_request``                       reset flop   ``spare_lane0_4``   122 um
+``u_slip_ack_sync.stage1``             reset flop   ``spare_lane0_3``   147 um
+``u_slip_ack_sync.stage2``             reset flop   ``spare_lane0_0``   170 um
+``u_slip_sync.stage1`` (clk_core)      reset flop   ``spare_lane0_7``   92 um
+``u_slip_sync.stage2`` (clk_core)      reset flop   ``spare_lane0_10``  153 um
+``slip_ack`` (clk_core)                reset flop   ``spare_lane0_8``   174 um
+``_0458_``                             inv_1        ``spare_lane0_18``  92 um
+``_0486_``                             nor2b_1      ``spare_lane0_26``  104 um
+``_0494_``                             inv_1        ``spare_lane0_17``  112 um
+``_0495_``                             inv_1        ``spare_lane0_16``  112 um
+``_0822_``                             nor2b_1      ``spare_lane0_24``  96 um
+``_0823_``                             a21oi_1      ``spare_lane0_31``  88 um
+``_0824_``                             a21oi_1      ``spare_lane0_29``  96 um
+``_0825_``                             a21oi_1      ``spare_lane0_28``  98 um
 =====================================  ===========  ==================  ==========
 
 Release 2.0's synthesis maps the change to other gates than release 1.3's. Lane 0 takes a second ``nor2b_1`` in place
 of the ``and2_1``. Lane 1 has seven gates, one inverter fewer, because synthesis feeds its ``_0535_``
 (``a21oi_1``) from an ``and4_1`` that also drives older logic. Lane 2 has the eight gates of the table in "What a fix
-needs". Lanes 1 and 2 pair the same way. Their flops lie 117 to 233 um and 120 to 183 um from their
-spares, and their gates 68 to 154 um and 110 to 135 um. In lane 0 the flops lie 116 to 198 um and the gates 93 to
-126 um from theirs. The lane logic of release 1.2 sits between the receiver and the deskew, so the wires of such an
-ECO would run up to 233 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um. Their timing, the
-crossing's 4.0 ns bound included, is not checked here.
+needs". Lanes 1 and 2 pair the same way. Their flops lie 146 to 255 um and 137 to 174 um from their spares, and their
+gates 108 to 172 um and 104 to 167 um. The lane logic of release 1.2 sits between the receiver and the deskew, so the
+wires of such an ECO would run up to 255 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um.
+Their timing, the crossing's 4.0 ns bound included, is not checked here.

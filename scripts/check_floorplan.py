@@ -65,8 +65,8 @@ SPARE_CLOCKS = {
 }
 SPARE_CLOCK_PORTS = {"core": "clk_core", "apb": "clk_apb", "lane0": "clk_lane0", "lane1": "clk_lane1",
                      "lane2": "clk_lane2"}
-# Each cluster of a unit serves its own part of the unit's cells. The placed layout's closest pair of one unit
-# stands 120 um apart, and two clusters within 100 um would serve the same logic.
+# Each cluster of a unit serves its own part of the unit's cells, and two clusters within 100 um would serve the
+# same logic. The spare stage keeps them 110 um apart.
 SPARE_SPREAD_UM = 100.0
 
 NORTH_ROW = ["aln0", "blob0", "blob1"]
