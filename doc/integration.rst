@@ -6,9 +6,35 @@ Pteropod is delivered as a hard block for the readout chip, with one instance pe
 needs to place, feed, clock and time it. The function and the registers are in the interface note
 (``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
 
-The figures are measured on the routed database of release 1.3 that ``make signoff`` builds, by ``make
-check-handoff`` and its sign-off run (runs F10 and M7 in ``runs/``), unless another run is named or they are called
-estimates. The SRAMs are timed from the kit's slow and fast Liberty views.
+The figures are measured on the routed database of release 2.0, by ``make check-handoff`` at each grade and the
+sign-off runs of that database (runs F13 at 7.5 ns and F14 at 8.51 ns in ``runs/``), unless another run is named or
+they are called estimates. The SRAMs are timed from the kit's slow and fast Liberty views.
+
+Release 2.0
+-----------
+
+Release 2.0 is one layout and one GDS for two speed grades of the block, with the same outline, pins, register map
+and RTL as release 1.3. The chip team builds either part from the same views and picks the grade's constraints and
+timing models.
+
+=========================  ==========================  ==========================
+                           standard grade              133 MHz grade
+=========================  ==========================  ==========================
+clk_core                   8.51 ns (117.5 MHz)         7.5 ns (133.3 MHz)
+setup uncertainty          0.2553 ns                   0.225 ns
+constraints                ``pteropod_func.sdc``       ``pteropod_133_func.sdc``
+timing models              ``pteropod_slow.lib``,      ``pteropod_133_slow.lib``,
+                           ``pteropod_fast.lib``       ``pteropod_133_fast.lib``
+setup / hold, sign-off     +0.904 / +0.059 ns (F14)                 +0.143 / +0.059 ns (F13)
+power on the workload      53.71 mW (F14), limit 56.0                 57.31 mW (F13), limit 63.5
+static IR drop, VDD / VSS  0.089% / 0.083% (F14)                    0.100% / 0.094% (F13)
+=========================  ==========================  ==========================
+
+The clock insertion and the port timing at the pins are given below for both grades. Every other clock, port budget
+and mode is the same in both, and the lane and APB figures do not depend on the grade. At 133 MHz the clk_core
+outputs take about 0.4 ns more at the pins than their budgets, counted from the clock at the pin, so the chip must
+balance its clk_core tree to the block's insertion in that grade (Port timing). Times that the block counts in core
+cycles, such as ``LINE_TIMEOUT``, are 12% shorter in the 133 MHz grade.
 
 Release 1.3
 -----------
@@ -52,14 +78,24 @@ view                          content
 ============================  ========================================================================
 ``pteropod.gds``              the block with the kit's cells and SRAMs streamed in, metal fill included
 ``pteropod.lef``              abstract with signal pins on Metal2 and Metal3 and supply pins on TopMetal1
-``pteropod_slow.lib``         ``func`` timing model, cells and SRAMs at slow_1p08V_125C, max RC
-``pteropod_fast.lib``         ``func`` timing model, cells at fast_1p32V_m40C, SRAMs at fast_1p32V_m55C, min RC
+``pteropod_slow.lib``         ``func`` timing model at 8.51 ns, cells and SRAMs at slow_1p08V_125C, max RC
+``pteropod_fast.lib``         ``func`` timing model at 8.51 ns, cells at fast_1p32V_m40C, SRAMs at
+                              fast_1p32V_m55C, min RC
+``pteropod_133_slow.lib``     the same at 7.5 ns, slow corner
+``pteropod_133_fast.lib``     the same at 7.5 ns, fast corner
 ``pteropod.v``                the routed netlist, fill and decap cells left out
 ``pteropod_slow.spef``        parasitics with every capacitance 12% above the nominal extraction
 ``pteropod_fast.spef``        parasitics with every capacitance 12% below the nominal extraction
-``pteropod_func.sdc``         the ``func`` constraints, ``constraints/func.sdc``
-``pteropod_shift.sdc``        the ``shift`` constraints, ``constraints/shift.sdc``
+``pteropod_func.sdc``         the ``func`` constraints at 8.51 ns, ``constraints/func.sdc`` with the period fixed
+``pteropod_133_func.sdc``     the ``func`` constraints at 7.5 ns, made in the same way
+``pteropod_shift.sdc``        the ``shift`` constraints, ``constraints/shift.sdc``, for both grades
 ============================  ========================================================================
+
+Each grade's SDC is written by ``scripts/grade_sdc.py`` from ``constraints/func.sdc`` with only the period fixed, so
+it reads without the environment variable that the source file takes. Both SDCs still source the sign-off tool's
+helper ``/opt/signoff/sdc.tcl`` for the port budgets, as every release's did, so the chip needs that file or its own
+equivalent of ``at_mean_arrival`` to read them. The two grades' models differ only in their library name and
+clk_core's ``minimum_period`` arc, into which the uncertainty enters.
 
 The kit's extraction rules are nominal only. Sign-off times the slow corner with max RC and the fast corner with min
 RC, 12% above and below the nominal capacitance, so each corner's SPEF is scaled by the same factor and each timing
@@ -139,7 +175,7 @@ Clocks
 =========  ==========  ===================================================================
 clock      period      notes
 =========  ==========  ===================================================================
-clk_core   8.51 ns     balanced tree from the north pin
+clk_core   8.51 ns     balanced tree from the north pin; 7.5 ns in the 133 MHz grade
 clk_laneC  9.998 ns    forwarded by digitizer C, 100 MHz +/-200 ppm, tree inside the lane group
 clk_apb    20 ns       APB side of the bridge only
 =========  ==========  ===================================================================
@@ -148,24 +184,25 @@ The five clocks are asynchronous to each other. Every crossing has its own synch
 must not time them together.
 
 Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed block with the
-corner's hand-off SPEF, a 0.15 ns transition at the pin and the block's derates (``make check-handoff`` on the
-database of F10):
+corner's hand-off SPEF, a 0.15 ns transition at the pin and the block's derates (``make check-handoff``, the same at
+both grades):
 
 =========  ======  =================  =================
 clock      sinks   slow corner        fast corner
 =========  ======  =================  =================
-clk_core   9,215   1.464 to 1.841 ns  0.612 to 0.767 ns
-clk_lane0  145     0.428 to 0.500 ns  0.203 to 0.238 ns
-clk_lane1  145     0.447 to 0.511 ns  0.207 to 0.238 ns
-clk_lane2  145     0.615 to 0.707 ns  0.277 to 0.324 ns
-clk_apb    94      0.549 to 0.622 ns  0.238 to 0.277 ns
+clk_core   9,215   1.346 to 1.904 ns  0.578 to 0.794 ns
+clk_lane0  145     0.408 to 0.468 ns  0.197 to 0.226 ns
+clk_lane1  145     0.406 to 0.466 ns  0.194 to 0.223 ns
+clk_lane2  145     0.461 to 0.533 ns  0.210 to 0.245 ns
+clk_apb    94      0.393 to 0.452 ns  0.187 to 0.215 ns
 =========  ======  =================  =================
 
-The sinks include the spare flops: 114 on clk_core, 5 on each lane clock and 3 on clk_apb. Release 1.2 had 9,101,
-140 and 91 sinks, and its clk_core arrived 1.365 to 1.743 ns at the slow corner (M6).
+The sinks include the spare flops: 114 on clk_core, 5 on each lane clock and 3 on clk_apb. The SRAM clock pins of the
+read clusters (``doc/plan.rst``, SRAM reads) are among the earliest clk_core sinks, one leaf buffer ahead of their
+capture registers. Release 1.3's clk_core arrived 1.464 to 1.841 ns at the slow corner (F10).
 
 The chip should balance its clk_core and clk_apb trees to the middle of these ranges. The models' own clock tree
-delay for clk_core (1.542 to 1.754 ns slow) is narrower than the span of the sinks, so the table above is the one to
+delay for clk_core (1.417 to 1.814 ns slow) is narrower than the span of the sinks, so the table above is the one to
 balance to.
 
 In shift mode every clock pin runs at 25 MHz from the tester, and the trees are the same.
@@ -174,24 +211,30 @@ Port timing
 -----------
 
 The block's constraints count every port budget from the mean arrival of the clock at the port registers, as
-sign-off does. At the pins the chip sees the figures below, from flat timing of release 1.1's routed block with each
-budget counted from the clock edge at its pin, 5% derates and the constraints' uncertainties included (H2, worst
-port of each group, setup at the slow corner and hold at the worse corner). They were not measured again in this
-form on release 1.3, whose lane 2 tree arrives about 0.2 ns later. Release 1.3's timing models agree with its flat
-timing within 2.6 ps at every compared port and both corners (``make check-handoff``), so the models are the
-figures to time against.
+sign-off does. At the pins the chip sees the figures below, from flat timing of the hand-off netlist and each
+corner's SPEF with each budget counted from the clock edge at its pin, 5% derates and the constraints' uncertainties
+included (``make check-handoff GRADE=8.51`` and ``GRADE=7.5``, worst port of each group, setup at the slow corner
+and hold at the worse corner). Both grades' models agree with that flat timing within 1.0 ps at every compared port
+and both corners.
 
 =================================  ==========  =================================================================
-ports                              clock       requirement or timing at the pins
+ports                              clock       requirement or timing at the pins, standard grade (8.51 ns)
 =================================  ==========  =================================================================
-``laneC_data``, ``laneC_sync``     clk_laneC   setup 0.67 ns before the edge, hold 0.08 ns after it (fast)
-``rec_ready``                      clk_core    setup 1.12 ns before the edge, hold 0.99 ns after it (slow)
-APB inputs                         clk_apb     setup 2.29 ns before the edge, hold 0.05 ns after it (fast)
-``rec_data``, ``rec_valid``        clk_core    clock to output at most 3.88 ns (slow), at least 0.81 ns (fast)
-``pix_*``                          clk_core    clock to output at most 3.08 ns (slow), at least 0.81 ns (fast)
-``apb_prdata``, ``pready``,        clk_apb     clock to output at most 1.24 ns (slow), at least 0.40 ns (fast)
+``laneC_data``, ``laneC_sync``     clk_laneC   setup 0.76 ns before the edge, hold 0.09 ns after it (slow)
+``rec_ready``                      clk_core    setup 1.21 ns before the edge, hold 0.88 ns after it (slow)
+APB inputs                         clk_apb     setup 2.39 ns before the edge, hold 0.04 ns after it (fast)
+``rec_data``, ``rec_valid``        clk_core    clock to output at most 4.14 ns (slow), at least 0.83 ns (fast)
+``pix_*``                          clk_core    clock to output at most 3.58 ns (slow), at least 0.81 ns (fast)
+``apb_prdata``, ``pready``,        clk_apb     clock to output at most 1.80 ns (slow), at least 0.35 ns (fast)
 ``pslverr``
 =================================  ==========  =================================================================
+
+In the 133 MHz grade only the clk_core setup figures move, by the 30 ps of uncertainty: ``rec_ready`` needs 1.18 ns
+of setup, and ``rec_data``, ``rec_valid`` and ``pix_*`` take at most 4.11 ns and 3.55 ns. Their budgets leave the
+block 3.70 ns and 3.20 ns of the 7.5 ns period, so counted from the clock at the pin they miss by 0.41 ns and 0.35 ns,
+where the standard grade keeps 0.57 ns and 0.63 ns. Counted from the mean arrival at the port registers, 1.35 to
+1.90 ns after the pin, they pass, as sign-off shows. The chip must therefore balance its clk_core tree to the block's
+insertion in the 133 MHz grade, or take the figures above into its own budget.
 
 The lane inputs are signed off with 1.0 ns of minimum input delay against the lane clock at its pin, and that stays
 the budget that the chip and the digitizer must keep: data must not change earlier than 1.0 ns after the lane clock
@@ -213,7 +256,8 @@ reset        min. low    notes
 ===========  ==========  ==================================================================================
 
 Both may be released in any order. In functional mode ``scan_en`` and ``scan_mode`` must be tied low. In shift mode
-both are high. ``scan_out`` is low in functional mode, because each chain's last flop reaches its port through an
+both are high, and ``rst_n`` and ``presetn`` reach every clear straight past the bypassed synchronizers, so both
+must stay high while a pattern shifts. Their timing against the test clocks is not signed off. ``scan_out`` is low in functional mode, because each chain's last flop reaches its port through an
 AND with ``scan_mode``.
 
 Scan

@@ -501,22 +501,23 @@ The core reset leaves ``u_reset_core`` through the scan bypass mux and reaches t
 registers. Through release 1.3 the flow left that net to repair, which grew chains of up to 35 buffers in series, and
 in release 1.2 it held the block's worst path. A flow stage (``flow/reset_tree.tcl``) now builds a planned tree on the
 placed design, between scan stitching and repair. It removes the buffers that timing-driven placement put on the
-net, splits the sinks by location into at most eight groups at each level, and drives each group from a buffer at its
+net (1,588 on the layout of R7), splits the sinks by location into at most eight groups at each level, and drives each group from a buffer at its
 centre, sized by the span that it drives. Five levels serve 9,084 sinks, so every register sees the same depth, and
 repair may neither resize nor rebuild the tree.
 
-=====  =======  ==========================================  ============
-level  buffers  cells                                       longest span
-=====  =======  ==========================================  ============
-5      1        ``buf_16``                                  1,771 um
-4      3        ``buf_16``                                  1,608 um
-3      18       16 ``buf_8``, 2 ``buf_16``                  908 um
-2      144      131 ``buf_4``, 13 ``buf_8``                 507 um
-1      1,152    1,056 ``buf_2``, 93 ``buf_4``, 3 ``buf_8``  409 um
-=====  =======  ==========================================  ============
+=====  =======  ===========================================  ============
+level  buffers  cells                                        longest span
+=====  =======  ===========================================  ============
+5      1        ``buf_16``                                   1,777 um
+4      3        ``buf_16``                                   1,615 um
+3      18       16 ``buf_8``, 2 ``buf_16``                   914 um
+2      144      131 ``buf_4``, 13 ``buf_8``                  499 um
+1      1,152    1,041 ``buf_2``, 107 ``buf_4``, 4 ``buf_8``  414 um
+=====  =======  ===========================================  ============
 
-The release reaches every register within one clk_core period at both grades, and recovery and removal are checked by
-sign-off in both modes. The reset lengths of the interface still hold at 7.5 ns, because ``rst_n``'s 100 ns covers
+The release reaches the farthest register 4.62 ns after the clock edge, through the synchronizer, the mux and the five
+levels, and keeps 3.97 ns of recovery at 7.5 ns on the routed layout (run R7). Recovery and removal are checked by
+sign-off in both modes at both grades, and its slew check covers every pin of the tree. The reset lengths of the interface still hold at 7.5 ns, because ``rst_n``'s 100 ns covers
 the two clk_core stages at either period and the two clk_apb stages of the bridge.
 
 Floorplan

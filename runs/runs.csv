@@ -47,3 +47,8 @@ P5,2026-12-24,daddee7,TAPS 3 + 38 spare clusters,route + checks,0.838,0.000,0.03
 F10,2026-12-24,daddee7 (sources of a08fdb2),TAPS 3 + spares,whole sign-off --record,0.905,0.000,0.025,0,0,65737,1137041,54.52,SIGNOFF PASS 29 checks; 17 figures written under pteropod; 53.49 mW; IR 0.128%; worst hold at the label table's A_ADDR[1]
 M7,2026-12-24,a08fdb2,TAPS 3 + spares,make signoff from a clean clone (release 1.3),0.905,0.000,0.025,0,0,65737,1137041,54.52,every step PASS in 60 min; SIGNOFF PASS 30 checks with lock and record 17/17; DEF equal to F10's (ff17cd3b3be8); no ECO (eco/ holds no patch); every own check passes
 F11,2026-12-24,a08fdb2,TAPS 3 + spares,release sign-off on M7's database (release 1.3),0.905,0.000,0.025,0,0,65737,1137041,54.52,SIGNOFF PASS with --release; release true; not_run empty; 5 of 5 goals; record compared 17 of 17
+R6,2026-12-24,5f74bd2,TAPS 3 + spares (release 1.3 RTL) at 7.5 ns,route trial with 2 tracks let through,-0.061,-2.900,0.057,2,0,66945,1149724,54.85,release 1.3's flow with only the period at 7.5 ns; 70 SRAM reads fail (-0.072 after the tree); Metal2 overflow west of COEF2; layout is no result
+F12,2026-12-24,eee917b,TAPS 3 + spares at 7.5 ns,whole sign-off of pteropod_133 --record on a superseded layout,0.149,0.000,0.035,0,0,65635,1138039,54.54,SIGNOFF PASS 29 checks; rows not kept: the floorplan check then failed on two spare rules and the layout was rebuilt (R7)
+R7,2026-12-24,8dbaff4 + COEF2 blockage,TAPS 3 + spares at 7.5 ns,route + checks,0.038,0.000,0.045,0,0,65091,1135357,54.47,flow's figures; SRAM read clusters (11 ports) and planned core reset tree (1318 buffers); clk_core 1.878/0.557 ns; every own check passes at both grades
+F13,2026-12-24,ace54a7 (layout of R7),TAPS 3 + spares at 7.5 ns,whole sign-off of pteropod_133 --record,0.143,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 29 checks; 57.31 mW (63.5); IR 0.100%; mutants 27/30 and 14/20 (survivor 91 at 7.5 ns only); bench check 41 s
+F14,2026-12-24,ace54a7 (layout of R7),TAPS 3 + spares at 8.51 ns,whole sign-off of pteropod --record,0.904,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 29 checks; 53.71 mW (56.0); IR 0.089%; data setup +1.122 ns; mutants 27/30 and 15/20

@@ -1,19 +1,34 @@
 name,figure,value
 pteropod,bench_blob_cycles,8
 pteropod,bench_pixel_cycles_milli,1000
-pteropod,cell_area_um2,1.13704e+06
+pteropod,cell_area_um2,1.13536e+06
 pteropod,core_area_um2,3.84175e+06
 pteropod,die_area_um2,3.93334e+06
 pteropod,excepted_endpoints,660
 pteropod,exceptions,46
-pteropod,hold_slack_ns,0.024911
+pteropod,hold_slack_ns,0.059089
 pteropod,max_delays_ns,4
 pteropod,period_ns,8.51
-pteropod,power_mw,53.4912
-pteropod,setup_slack_ns,0.904797
-pteropod,synth_cells,54207
+pteropod,power_mw,53.7057
+pteropod,setup_slack_ns,0.903701
+pteropod,synth_cells,54676
 pteropod,timed_endpoints,59844
-pteropod,wire_length_um,3.4312e+06
+pteropod,wire_length_um,3.49725e+06
+pteropod_133,bench_blob_cycles,8
+pteropod_133,bench_pixel_cycles_milli,1000
+pteropod_133,cell_area_um2,1.13536e+06
+pteropod_133,core_area_um2,3.84175e+06
+pteropod_133,die_area_um2,3.93334e+06
+pteropod_133,excepted_endpoints,660
+pteropod_133,exceptions,46
+pteropod_133,hold_slack_ns,0.059089
+pteropod_133,max_delays_ns,4
+pteropod_133,period_ns,7.5
+pteropod_133,power_mw,57.3048
+pteropod_133,setup_slack_ns,0.142554
+pteropod_133,synth_cells,54676
+pteropod_133,timed_endpoints,59844
+pteropod_133,wire_length_um,3.49725e+06
 pteropod_eco,bench_blob_cycles,8
 pteropod_eco,bench_pixel_cycles_milli,1000
 pteropod_eco,cell_area_um2,1.11706e+06
