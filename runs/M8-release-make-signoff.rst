@@ -3,7 +3,7 @@ M8: make signoff of release 2.0
 
 We ran ``make signoff`` on a clean clone of commit 5516dc1, with ``build/`` and ``HOME`` empty and the
 specification's lock beside it. It built the layout once and signed it off at both grades, one sign-off after the
-other, then ran every check of the project on the same database. The whole run took 82 minutes. The routed DEF
+other, then ran every check of the project on the same database. The whole run took 80 minutes (79 min 38 s). The routed DEF
 equals that of the development runs F13 and F14 (SHA-256 ab0e8dc7c0be), so the layout rebuilds from the commit.
 
 Summary from ``build/make_signoff/summary.txt``::
