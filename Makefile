@@ -24,7 +24,7 @@ PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff slip-unit scan-sim scan-sim-routed \
+.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff slip-unit core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
         scan-sim-bad xcheck xcheck-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -49,6 +49,8 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).ci
 	signoff run signoff/$(TOP)_133.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_133.ci
 	$(MAKE) slip-unit
+	$(MAKE) core-stop-sweep
+	$(MAKE) core-stop-sweep-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
@@ -78,6 +80,37 @@ slip-unit:
 	@grep -h "^BENCH\|^slip:" $(SLIP_UNIT_DIR)/run.log | tail -12
 	@test "$$(cat $(SLIP_UNIT_DIR)/status)" = 0 && test "$$(tail -1 $(SLIP_UNIT_DIR)/run.log)" = "BENCH PASS" \
 	    || { echo "slip-unit: the crossing's bench failed"; exit 1; }
+
+# CLK_CORE STOP SWEEP
+# One lane receiver at the nominal lane period: the longest loss-free interval between two clk_core edges at 40
+# phases of the stop against the lane clock, at 8.51 ns and 7.5 ns. Less an allowance of one period of each clock
+# for synchronizers that resolve one edge late, it must reach the interface's two lane periods at every phase.
+# The wrong cases claim 50 ns, which no phase reaches, and end the sweep at 40 ns, before any phase loses a
+# sample; each must fail with its own message.
+STOP_SWEEP_DIR = $(BUILD)/core_stop_sweep
+STOP_SWEEP_FILES = rtl/lane_receiver.sv rtl/sync_bus.sv rtl/reset_sync.sv tb/core_stop_sweep_tb.sv
+
+core-stop-sweep:
+	@mkdir -p $(STOP_SWEEP_DIR)
+	@printf '%s\n' $(STOP_SWEEP_FILES) > $(STOP_SWEEP_DIR)/files.f
+	@$(call unit_sim_run,$(STOP_SWEEP_DIR)/files.f,core_stop_sweep_tb) > $(STOP_SWEEP_DIR)/run.log 2>&1; \
+	    echo $$? > $(STOP_SWEEP_DIR)/status
+	@grep -h "^stop:\|^BENCH" $(STOP_SWEEP_DIR)/run.log
+	@test "$$(cat $(STOP_SWEEP_DIR)/status)" = 0 && test "$$(tail -1 $(STOP_SWEEP_DIR)/run.log)" = "BENCH PASS" \
+	    || { echo "core-stop-sweep: the sweep failed"; exit 1; }
+
+core-stop-sweep-bad:
+	@mkdir -p $(STOP_SWEEP_DIR)
+	@printf '%s\n' $(STOP_SWEEP_FILES) > $(STOP_SWEEP_DIR)/files.f
+	@$(call unit_sim_run,$(STOP_SWEEP_DIR)/files.f,core_stop_sweep_tb) +claim_ns=50 > $(STOP_SWEEP_DIR)/bad_claim.log 2>&1; \
+	    grep -q "is under the claim 50.00 ns" $(STOP_SWEEP_DIR)/bad_claim.log \
+	    && test "$$(tail -1 $(STOP_SWEEP_DIR)/bad_claim.log | cut -c1-10)" = "BENCH FAIL" \
+	    || { echo "core-stop-sweep-bad: a claim of 50 ns was not refused"; exit 1; }
+	@$(call unit_sim_run,$(STOP_SWEEP_DIR)/files.f,core_stop_sweep_tb) +max_ns=40 > $(STOP_SWEEP_DIR)/bad_max.log 2>&1; \
+	    grep -q "no sample lost with intervals up to 40.00 ns" $(STOP_SWEEP_DIR)/bad_max.log \
+	    && test "$$(tail -1 $(STOP_SWEEP_DIR)/bad_max.log | cut -c1-10)" = "BENCH FAIL" \
+	    || { echo "core-stop-sweep-bad: a sweep that found no loss was not refused"; exit 1; }
+	@echo "core-stop-sweep-bad: both wrong cases fail"
 
 FORCE:
 

@@ -415,8 +415,8 @@ with severity none record a case that was worked through and found to hold. Test
    * - W8
      - The longest loss-free clk_core stop: the interface's 43 ns was measured at one phase, and a cycle model puts the worst phase at about 35 ns at 8.51 ns and 37 ns at 7.5 ns.
      - medium
-     - Interface, Clk_core stops: the 43 ns is called one phase's figure, the model's worst phase is given, and sources should count on no more than three lane periods.
-     - None: no bench run sweeps the stop's phase over a lane period at either grade (open).
+     - Interface, Clk_core stops: the figure is now the worst of 40 phases at each grade, less an allowance of one period of each clock for synchronizers that resolve one edge late (43.0 and 45.0 ns measured, 24.5 and 27.5 ns after the allowance), and sources should count on no more than two lane periods. The cycle model was pessimistic: no phase of the RTL loses a sample under 43 ns.
+     - ``make core-stop-sweep`` (run B2): 40 phases at 8.51 ns and 7.5 ns on the lane receiver, failing under two lane periods after the allowance; its two wrong cases (a 50 ns claim, a sweep ended at 40 ns before any loss) fail. The allowance is reasoned, not simulated, and the whole block was not swept.
    * - W9
      - The spares under the new tree, and a fix in metal that could hang a flop on an SRAM cluster's net, which runs one leaf early.
      - low

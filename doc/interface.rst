@@ -130,11 +130,14 @@ Lost line sync
 
 Clk_core stops
   A stop of clk_core loses nothing as long as every elastic buffer keeps room for the samples that arrive. The lane
-  side sees a read two lane edges late, so at the nominal clocks the longest interval between two rising edges of
-  clk_core that loses no sample is about 43 ns, a little over four lane periods (measured on the lane receiver
-  alone, at one phase of the stop against the lane clock). The phase matters. A cycle model of the buffer, not run
-  against the RTL, puts the worst phase at about 35 ns at 8.51 ns and 37 ns at 7.5 ns, so a source should count on no
-  more than three lane periods. Longer stops lose samples and set ``slip``. A loss of samples that the deskew drops anyway (blanking, or
+  side sees a read two lane edges late, and the phase of the stop against the lane clock matters. At the nominal
+  lane period, the longest interval between two rising edges of clk_core that loses no sample is 43.0 to 49.8 ns
+  at 8.51 ns and 45.0 to 49.8 ns at 7.5 ns over 40 phases of the stop (``make core-stop-sweep``, on the lane
+  receiver alone, in steps of 0.25 ns). That simulation resolves every synchronizer on its first edge. A write
+  pointer that reaches clk_core one edge late can delay the first read after the stop by a core period, and a read
+  pointer that reaches the lane side one edge late can cost a lane period, which leaves 24.5 ns at 8.51 ns and
+  27.5 ns at 7.5 ns. A source should count on no more than two lane periods. Longer stops lose samples and set
+  ``slip``. A loss of samples that the deskew drops anyway (blanking, or
   samples beyond ``line_length``) leaves every pixel exact but still sets ``slip``, so the flag alone does not tell
   which line lost samples, if any.
 

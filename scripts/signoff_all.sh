@@ -51,6 +51,7 @@ if [ $built -eq 0 ]; then
     step scan-sim-routed $make --no-print-directory scan-sim-routed
     step xcheck $make --no-print-directory xcheck
     step slip-unit $make --no-print-directory slip-unit
+    step core-stop-sweep $make --no-print-directory core-stop-sweep
     step check-floorplan $make --no-print-directory check-floorplan
     step equivalence-previous $make --no-print-directory equivalence-previous
     step gate-cover $make --no-print-directory gate-cover
