@@ -54,3 +54,5 @@ F13,2026-12-24,ace54a7 (layout of R7),TAPS 3 + spares at 7.5 ns,whole sign-off o
 F14,2026-12-24,ace54a7 (layout of R7),TAPS 3 + spares at 8.51 ns,whole sign-off of pteropod --record,0.904,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 29 checks; 53.71 mW (56.0); IR 0.089%; data setup +1.122 ns; mutants 27/30 and 15/20
 M8,2026-12-24,5516dc1,TAPS 3 + spares at 7.5 ns,make signoff from a clean clone (release 2.0),0.904 / 0.143,0.000,0.059,0,0,65091,1135357,54.47,every step PASS in 80 min; SIGNOFF PASS 30 checks at 8.51 ns and at 7.5 ns with lock and record compared; DEF equal to F13/F14 (ab0e8dc7c0be); own checks at both grades; no ECO
 B2,2026-12-24,5516dc1 RTL,TAPS 3,bench core_stop_sweep,,,,,,,,,longest lossless clk_core stop of one lane receiver over 40 phases: 43.0 ns (8.51 ns) and 45.0 ns (7.5 ns) worst; 24.5 and 27.5 ns after one period of each clock for late synchronizers; claim two lane periods; two wrong cases fail
+F15,2026-12-24,5516dc1 (M8's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod --release,0.904,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 30 checks with release bars; figures equal F14's; 53.71 mW; IR 0.089%; 945 s at 14 threads
+F16,2026-12-24,5516dc1 (M8's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod_133 --release,0.143,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 30 checks with release bars; figures equal F13's; 57.31 mW; IR 0.100%; control mutants 14/20; 983 s at 14 threads
