@@ -25,7 +25,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff slip-unit core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
-        scan-sim-bad xcheck xcheck-bad FORCE
+        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -186,3 +186,45 @@ xcheck-bad:
 	    done
 	@grep -h -m 3 "^FAIL" $(XCHECK_BAD_DIR)/run/netlist.log
 	@echo "xcheck fails on $(XCHECK_BAD) as it must"
+
+# SYNCHRONIZER MTBF
+# ngspice characterizes the first-stage flop of every synchronizer, one simulation at a time: the capture boundary
+# by bisection, clock-to-Q at offsets spaced logarithmically on both sides of it, and tau and T_w fitted where the
+# curve is log-linear, for rising and falling data and for the release of the reset. The resolution time of each
+# synchronizer bit comes from the routed database's clock arrivals at both grades. The check fails if the block's
+# MTBF at the slow corner is under 1,000 years at either grade, or if any characterization is refused. The netlist,
+# parasitics and clock tables are read and not made, so that a missing layout stops the check. Simulation results
+# are kept by the hash of the deck and the kit in MTBF_CACHE.
+MTBF_DIR = $(BUILD)/mtbf
+MTBF_CACHE = $(MTBF_DIR)/cache
+MTBF_SETTINGS = scripts/mtbf_settings.json
+MTBF_CROSSINGS = scripts/mtbf_crossings.tsv
+MTBF_BAD = tests/cases/mtbf_bad
+MTBF_INPUTS = --netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final_extracted_slow.spef --sdc constraints/func.sdc \
+              $(foreach grade,8.51 7.5,--clock-table $(grade)=$(PNR_DIR)/grade_$(grade)/clock_latency.tsv) \
+              --cache $(MTBF_CACHE) --pdk-root $(PDK_ROOT)
+
+mtbf:
+	@mkdir -p $(MTBF_DIR)
+	@python3 scripts/mtbf.py --settings $(MTBF_SETTINGS) --crossings $(MTBF_CROSSINGS) $(MTBF_INPUTS) \
+	    --out $(MTBF_DIR)/run > $(MTBF_DIR)/report.txt 2>&1; status=$$?; cat $(MTBF_DIR)/report.txt; exit $$status
+
+# Each wrong case must be refused with its own message (expected.tsv): a bracket that the data edge never takes
+# across the capture boundary, a sweep that stays too far from it to reach metastable points, clk_core at 2 ns,
+# and a crossing list that leaves one first stage out.
+# mtbf_bad_case NAME, OPTIONS
+define mtbf_bad_case
+	@python3 scripts/mtbf.py $(2) $(MTBF_INPUTS) --out $(MTBF_DIR)/bad_$(1) > $(MTBF_DIR)/bad_$(1).log 2>&1; \
+	    status=$$?; message="$$(awk -F '\t' '$$1 == "$(1)" { print $$2 }' $(MTBF_BAD)/expected.tsv)"; \
+	    test $$status -eq 1 && test -n "$$message" && grep -qF "$$message" $(MTBF_DIR)/bad_$(1).log \
+	    || { cat $(MTBF_DIR)/bad_$(1).log; echo "mtbf-bad: $(1) was not refused with its message"; exit 1; }; \
+	    grep -hF "$$message" $(MTBF_DIR)/bad_$(1).log
+endef
+
+mtbf-bad:
+	@mkdir -p $(MTBF_DIR)
+	$(call mtbf_bad_case,crossings_missing,--settings $(MTBF_SETTINGS) --crossings $(MTBF_BAD)/crossings_missing.tsv)
+	$(call mtbf_bad_case,bracket,--settings $(MTBF_SETTINGS) --settings $(MTBF_BAD)/bracket.json --crossings $(MTBF_CROSSINGS))
+	$(call mtbf_bad_case,far,--settings $(MTBF_SETTINGS) --settings $(MTBF_BAD)/far.json --crossings $(MTBF_CROSSINGS))
+	$(call mtbf_bad_case,short_clock,--settings $(MTBF_SETTINGS) --settings $(MTBF_BAD)/short_clock.json --crossings $(MTBF_CROSSINGS))
+	@echo "mtbf-bad: every wrong case is refused with its message"
