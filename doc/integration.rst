@@ -207,6 +207,49 @@ balance to.
 
 In shift mode every clock pin runs at 25 MHz from the tester, and the trees are the same.
 
+Synchronizers
+-------------
+
+Every crossing passes through two flops of the receiving clock, ``sync_bus`` for levels and Gray pointers and
+``reset_sync`` for reset releases. The routed block has 38 first stages. Each is an ``sg13g2_sdfrbpq_1`` whose output
+drives only its second stage and one scan input, at most 46.6 fF with the wire at the slow corner.
+
+================================  ======  ==========  ========================================
+crossing                          flops   into        changes at most
+================================  ======  ==========  ========================================
+write pointer, each lane          4       clk_core    one bit per lane period
+read pointer, each lane           4       clk_laneC   one bit per core period
+slip request, each lane           1       clk_core    once per lane period
+slip acknowledge, each lane       1       clk_laneC   once per lane period, as the request
+APB request                       1       clk_core    once per APB period
+APB acknowledge                   1       clk_apb     once per APB period, as the request
+lane reset release, each lane     1       clk_laneC   once per four APB periods (assumed)
+``presetn`` release               1       clk_apb     once per four APB periods (assumed)
+core reset into clk_apb           1       clk_apb     once per four APB periods (assumed)
+``rst_n`` release into clk_core   1       clk_core    once per four APB periods (assumed)
+================================  ======  ==========  ========================================
+
+A Gray pointer bit changes at a half, a quarter or an eighth of its counter's rate. A lane reset is released by an
+APB write, and we give every reset release that rate, although pin resets are far rarer.
+
+Each bit fails at the rate T_w f_clock f_data exp(-t_r / tau), and the rates of all bits add up to the block's. The
+regeneration time constant tau and the window T_w come from ngspice runs of the kit's cell netlist and models
+(``make mtbf``, run K1). T_w counts both sides of the balance point, although Q was seen to move only on the side that
+captures. The resolution time t_r is the receiving period less the flop's clock-to-Q with 50 fF (simulated), its
+Liberty setup, the clock skew between the two flops from the routed arrivals without common-path credit, 0.05 ns
+for the wire and the constraints' setup uncertainty.
+
+==========  ========  ==============  =================  ======================  ======================
+corner      tau       T_w, data       T_w, reset         block MTBF at 8.51 ns   block MTBF at 7.5 ns
+==========  ========  ==============  =================  ======================  ======================
+slow        102 ps    70 ps           51 ps              2.4e15 years            1.4e11 years
+typical     55 ps     33 ps           31 ps              1.4e44 years            2.1e36 years
+==========  ========  ==============  =================  ======================  ======================
+
+The clk_core crossings set the figure, with 5.96 ns of resolution time at 7.5 ns. The bar is 1,000 years at the slow
+corner in both grades. The cell netlist has no layout parasitics and the runs have no mismatch, so a silicon tau
+may be larger. At 7.5 ns the bar still holds for a tau of about 150 ps.
+
 Port timing
 -----------
 
