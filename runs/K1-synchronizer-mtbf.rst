@@ -66,6 +66,21 @@ block                                          2.36e15                          
 The run took 5 min 15 s with one ngspice at a time, and 408 simulations. A second run takes every result from the
 cache.
 
+We repeated the slow corner outside the check with a 2 ps time step, and with both ramps doubled (clock 0.3 ns, data
+0.5 ns). Tau moved by under 3%, and the block figure by less than a factor of three:
+
+=====================  ==========  ==========  =============  ======================  ======================
+slow corner            tau, data   T_w, data   t_cq nominal   block MTBF at 8.51 ns   block MTBF at 7.5 ns
+=====================  ==========  ==========  =============  ======================  ======================
+as checked (5 ps)      102.21 ps   69.53 ps    524.9 ps       2.36e15 years           1.43e11 years
+2 ps time step         102.69 ps   63.92 ps    524.8 ps       1.90e15 years           1.20e11 years
+ramps doubled          103.23 ps   59.20 ps    563.3 ps       9.93e14 years           6.61e10 years
+=====================  ==========  ==========  =============  ======================  ======================
+
+With the 2 ps step the edges gave tau 102.56, 102.69 and 102.32 ps and T_w 52.22, 80.88 and 52.58 ps (rise, fall,
+release), against 102.21, 99.95 and 102.90 ps and 53.60, 88.42 and 51.45 ps, and the boundaries moved by at most
+0.35 ps.
+
 Wrong cases
 -----------
 
@@ -92,4 +107,4 @@ Not checked
 - The rates are bounds. The read pointer is given one change per core period, although reads cannot outrun writes,
   and every reset release is given one per four APB periods.
 - The wire from first to second stage is an allowance of 0.05 ns, not extracted. The skew takes no common-path credit.
-- The fast corner was not run.
+- The fast corner was not run, and the sensitivity runs above were run once by hand and are not part of the check.
