@@ -67,7 +67,8 @@ The run took 5 min 15 s with one ngspice at a time, and 408 simulations. A secon
 cache.
 
 We repeated the slow corner outside the check with a 2 ps time step, and with both ramps doubled (clock 0.3 ns, data
-0.5 ns). Tau moved by under 3%, and the block figure by less than a factor of three:
+0.5 ns). The data tau moved by 1% and no single edge's tau by more than 3.3%, and the block figure fell by less
+than a factor of three:
 
 =====================  ==========  ==========  =============  ======================  ======================
 slow corner            tau, data   T_w, data   t_cq nominal   block MTBF at 8.51 ns   block MTBF at 7.5 ns
