@@ -400,8 +400,8 @@ with severity none record a case that was worked through and found to hold. Test
    * - W5
      - A lane at 100 MHz -200 ppm with the core at 133 MHz: buffers and skew FIFOs run nearer empty, and the held-data paths seemed unbounded.
      - low
-     - Plan, Speed grades: reads follow the crossed write pointer, so running nearer empty costs nothing. The held words (buffer entries, APB address, data and read data) are bounded by ``set_max_delay 4.0`` in ``constraints/func.sdc``, each with its reason. No synchronizer MTBF is stated (open).
-     - ``test=apb +case=skew_ppm`` and ``test=lane_errors`` at 7.5 ns (design_133.json) in run F13's bench check; sign-off ``crossings`` at both grades.
+     - Plan, Speed grades: reads follow the crossed write pointer, so running nearer empty costs nothing. The held words (buffer entries, APB address, data and read data) are bounded by ``set_max_delay 4.0`` in ``constraints/func.sdc``, each with its reason. The synchronizer MTBF is now stated in the integration notes, Synchronizers: 2.4e15 years at 8.51 ns and 1.4e11 years at 7.5 ns at the slow corner.
+     - ``test=apb +case=skew_ppm`` and ``test=lane_errors`` at 7.5 ns (design_133.json) in run F13's bench check; sign-off ``crossings`` at both grades; ``make mtbf`` (run K1, bar 1,000 years at both grades, four wrong cases refused).
    * - W6
      - The slip bound of 8 lane and 13 core periods at the new ratio.
      - none
