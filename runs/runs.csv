@@ -57,3 +57,4 @@ B2,2026-12-24,5516dc1 RTL,TAPS 3,bench core_stop_sweep,,,,,,,,,longest lossless 
 F15,2026-12-24,5516dc1 (M8's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod --release,0.904,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 30 checks with release bars; figures equal F14's; 53.71 mW; IR 0.089%; 945 s at 14 threads
 F16,2026-12-24,5516dc1 (M8's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod_133 --release,0.143,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 30 checks with release bars; figures equal F13's; 57.31 mW; IR 0.100%; control mutants 14/20; 983 s at 14 threads
 K1,2026-12-24,42b488f + mtbf (layout of R7; M8 database),TAPS 3 + spares,make mtbf (ngspice; slow and typical),,,,,,,,,sdfrbpq_1 first stages (38): tau 102 ps slow / 55 ps typical; T_w 70 / 33 ps; block MTBF 2.4e15 years at 8.51 ns and 1.4e11 years at 7.5 ns (slow); bar 1000 years; four wrong cases refused
+M9,2026-12-24,4fa0f34,TAPS 3 + spares at 7.5 ns,make signoff from a clean clone (release 2.0 + stop sweep + MTBF check),0.904 / 0.143,0.000,0.059,0,0,65091,1135357,54.47,every step PASS in 96 min; SIGNOFF PASS 30 checks at both grades; DEF equal to M8 (ab0e8dc7c0be); core-stop-sweep and mtbf pass with B2's and K1's figures
