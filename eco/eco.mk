@@ -7,6 +7,7 @@ ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_CONFIG_133 = signoff/$(TOP)_eco_133.toml
 ECO_SOURCES = rtl constraints tb design.json
 
 # SOURCES
@@ -27,12 +28,15 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
 	    design["flow"]["sdc"] = [root + "/" + name for name in design["flow"]["sdc"]]; \
 	    json.dump(design, open(path, "w"), indent=2)' $@ $(ECO_SRC)
 
+$(ECO_SRC)/design_133.json: $(ECO_SRC)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@
+
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null))
 ECO_SDC = $(ECO_SRC)/constraints/func.sdc
 
 .PHONY: eco-source
 
-eco-source: $(ECO_SRC)/design.json
+eco-source: $(ECO_SRC)/design.json $(ECO_SRC)/design_133.json
 
 # SYNTHESIS OF THE PATCHED COPY
 # The project's synthesis script and settings, on the copy's sources and constraints.
@@ -46,30 +50,29 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json FORCE
 endif
 
 # PATCH
-# The resynthesized netlist against the netlist of the base's routed database.
+# The resynthesized netlist against the netlist of the base's routed database: the changed registers, and for
+# each the pin of its cone that spare gates on existing nets can correct.
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_BASE = $(BUILD)/pnr
 ECO_PATCH = $(ECO_PNR)/patch_data.tcl
 ECO_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_PNR)/patch.sha: eco/netlist_diff.py $(ECO_NETLIST) $(ECO_BASE)/final.v FORCE
+$(ECO_PNR)/patch.sha: eco/rectify.py eco/netlist_diff.py $(ECO_NETLIST) $(ECO_BASE)/final.v FORCE
 	@tools/stamp.sh $@ "$(ECO_LIBERTY)" $(filter-out FORCE,$^)
 
 $(ECO_PATCH): $(ECO_PNR)/patch.sha
 	@mkdir -p $(ECO_PNR)/reports
-	python3 eco/netlist_diff.py --liberty $(ECO_LIBERTY) --database $(ECO_BASE)/final.v --new $(ECO_NETLIST) \
-	    --tcl $@.tmp --report $(ECO_PNR)/reports/eco_diff.txt > $(ECO_PNR)/eco_diff.log 2>&1 \
-	    || { tail -5 $(ECO_PNR)/eco_diff.log; rm -f $@.tmp; exit 1; }
+	python3 eco/rectify.py --liberty $(ECO_LIBERTY) --database $(ECO_BASE)/final.v --new $(ECO_NETLIST) \
+	    --tcl $@.tmp --report $(ECO_PNR)/reports/eco_rectify.txt > $(ECO_PNR)/eco_rectify.log 2>&1 \
+	    || { tail -5 $(ECO_PNR)/eco_rectify.log; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
-	@grep "^[a-z]" $(ECO_PNR)/reports/eco_diff.txt
+	@cat $(ECO_PNR)/reports/eco_rectify.txt
 
 # STEPS
 # Each step reads the database of the one before and saves its own, and reruns only when the hash of its script,
 # its inputs and its command changes.
-ECO_ENV = FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=$(ECO_SDC) FLOW_REPORTS=$(ECO_PNR)/reports ECO_PATCH=$(ECO_PATCH) \
-    ECO_CHAINS=$(ECO_BASE)/reports/scan_chains.txt \
-    ECO_TOUCHED="$(ECO_PNR)/reports/eco_touched_nets.txt $(ECO_PNR)/reports/eco_scan_nets.txt" \
-    FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
+ECO_ENV = CORE_PERIOD=$(LAYOUT_PERIOD) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=$(ECO_SDC) FLOW_REPORTS=$(ECO_PNR)/reports ECO_PATCH=$(ECO_PATCH) \
+    ECO_TOUCHED=$(ECO_PNR)/reports/eco_touched_nets.txt FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
 
 # eco_step NAME, SCRIPT, INPUT DATABASE, OTHER INPUTS
 define eco_step
@@ -88,10 +91,8 @@ endef
 # A call of the layout's targets on the ECO's folder (ECO_MAKE below) leaves the steps out, because there the
 # layout's own final stage names the same database.
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR)))
-$(eval $(call eco_step,eco_patch,eco/patch.tcl,$(ECO_BASE)/final.odb,$(ECO_PATCH) $(ECO_SDC)))
-$(eval $(call eco_step,eco_place,eco/place.tcl,$(ECO_PNR)/eco_patch.odb,$(ECO_PATCH)))
-$(eval $(call eco_step,eco_scan,eco/scan.tcl,$(ECO_PNR)/eco_place.odb,$(ECO_PATCH) $(ECO_BASE)/reports/scan_chains.txt))
-$(eval $(call eco_step,eco_route,eco/route.tcl,$(ECO_PNR)/eco_scan.odb,$(ECO_SDC) flow/corners.tcl))
+$(eval $(call eco_step,eco_spares,eco/spares.tcl,$(ECO_BASE)/final.odb,$(ECO_PATCH)))
+$(eval $(call eco_step,eco_route,eco/route.tcl,$(ECO_PNR)/eco_spares.odb,$(ECO_SDC) flow/corners.tcl))
 $(eval $(call eco_step,final,flow/final.tcl,$(ECO_PNR)/eco_route.odb,$(ECO_SDC) flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py))
 endif
 
@@ -100,7 +101,7 @@ endif
 # it is (-o) and never starts the base's flow in the ECO's folder.
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) PNR_SDC=$(ECO_SDC) PNR_NETLIST=$(ECO_NETLIST) \
     HANDOFF_DIR=$(ECO_DIR)/handoff -o $(ECO_PNR)/final.odb
-ECO_PICTURE = doc/figures/eco_cells.png
+ECO_PICTURE = doc/figures/eco_spares.png
 
 .PHONY: eco eco-synth eco-layout eco-gds eco-handoff eco-check-clocks eco-check-gray eco-check-handoff \
         eco-scan-sim eco-xcheck eco-picture
@@ -135,11 +136,12 @@ eco-xcheck: eco-synth
 	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_RTL="$(ECO_RTL)" \
 	    XCHECK_NETLIST=$(ECO_NETLIST)
 
-# The routed ECO with the patch's cells highlighted, from the names that the patch lists.
+# The routed ECO with the used spares highlighted, from the spare step's report.
 eco-picture: $(ECO_PICTURE)
 
 $(ECO_PICTURE): $(ECO_PNR)/final.odb eco/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_PNR)/final.def FLOW_PICTURE=$(abspath $@) ECO_PATCH=$(ECO_PATCH) \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_PNR)/final.def FLOW_PICTURE=$(abspath $@) \
+	    ECO_SPARES=$(ECO_PNR)/reports/eco_spares.txt ECO_PATCH=$(ECO_PATCH) \
 	    $(OPENROAD) -exit -no_splash -threads 4 eco/picture.tcl > $(ECO_PNR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/picture.log; exit 1; }
 	@test -s $@

@@ -104,9 +104,10 @@ class Signatures:
     BITS = 2048
     MASK = (1 << BITS) - 1
 
-    def __init__(self, netlist, liberty):
+    def __init__(self, netlist, liberty, salt=""):
         self.netlist = netlist
         self.liberty = liberty
+        self.salt = salt
         self.memo = {}
 
     def of(self, net):
@@ -154,10 +155,16 @@ class Signatures:
             return self.MASK
         if master.startswith("sg13g2_tielo"):
             return 0
-        return self.random("register", instance, pin)
+        # A compare of a whole register with a constant (an address decode, say) is true for one pattern in 2**N
+        # of plain random ones, so each register is also all 0 in a quarter of the patterns and all 1 in
+        # three sixteenths.
+        word = re.sub(r"\[\d+\]|\$_\w+$", "", instance)
+        zero = self.random("zero", word) & self.random("zero", word, "2")
+        one = self.random("one", word) & self.random("one", word, "2") & ~zero
+        return ((self.random("register", instance, pin) & ~zero) | one) & self.MASK
 
     def random(self, *parts):
-        seed = hashlib.sha256("\x00".join(parts).encode()).digest()
+        seed = hashlib.sha256("\x00".join(parts + (self.salt,) if self.salt else parts).encode()).digest()
         value = b""
         counter = 0
         while len(value) * 8 < self.BITS:

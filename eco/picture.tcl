@@ -17,15 +17,50 @@ foreach fill [[ord::get_db_block] getFills] {
     odb::dbFill_destroy $fill
 }
 
+# Used spares from the spare step's report: gate, spare, master, cluster, place.
+set used {}
+set input [open $::env(ECO_SPARES)]
+while {[gets $input line] >= 0} {
+    if {[regexp {^eco_\d+ (spare_\S+) } $line -> spare]} { lappend used $spare }
+}
+close $input
+if {$used eq ""} { error "picture: no used spare in $::env(ECO_SPARES)" }
+
 # PICTURE
-# The view is the box around the patch's cells, with a margin. The base's cells are drawn dim, the
-# patch's registers are highlighted in green and its gates in yellow, and the nets that the patch creates in cyan.
+# The view is the box around the used spares, the cells that drive their inputs and the cells that they now
+# drive, with a margin. The used spares are highlighted in green, the cells whose pins were moved in yellow,
+# the spares' output nets in cyan and their input nets in red.
 proc draw {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set cells {}
+    set inputs {}
+    foreach name $::used {
+        set inst [$block findInst $name]
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ni {SIGNAL}} continue
+            lappend inputs $net
+            set source [$net getFirstOutput]
+            if {$source ne "NULL"} { lappend cells [$source getInst] }
+        }
+    }
+    set readers {}
+    foreach rewire $::eco_rewires {
+        set name [lindex $rewire 0]
+        foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+            set inst [$block findInst $candidate]
+            if {$inst ne "NULL"} {
+                lappend cells $inst
+                lappend readers $candidate
+                break
+            }
+        }
+    }
     set box ""
-    foreach item $::eco_new_cells {
-        set cell [[$block findInst [lindex $item 0]] getBBox]
+    foreach inst $cells {
+        set cell [$inst getBBox]
         if {$box eq ""} {
             set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
         } else {
@@ -38,12 +73,11 @@ proc draw {} {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    foreach item $::eco_new_cells {
-        set name [lindex $item 0]
-        gui::highlight_inst $name [expr {$name in $::eco_added_registers ? 0 : 1}]
-    }
-    foreach name $::eco_new_nets {
-        if {[$block findNet $name] ne "NULL"} { gui::highlight_net $name 2 }
+    foreach name $::used { gui::highlight_inst $name 0 }
+    foreach name $readers { gui::highlight_inst $name 1 }
+    foreach item $::eco_gates { gui::highlight_net [lindex $item 0] 2 }
+    foreach net $inputs {
+        if {![string match eco_* [$net getName]]} { gui::highlight_net [$net getName] 3 }
     }
     set area [list [expr {double([lindex $box 0] - $margin) / $dbu}] [expr {double([lindex $box 1] - $margin) / $dbu}] \
         [expr {double([lindex $box 2] + $margin) / $dbu}] [expr {double([lindex $box 3] + $margin) / $dbu}]]

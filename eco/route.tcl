@@ -5,16 +5,8 @@ read_modes
 check_macros $block
 set reports $::env(FLOW_REPORTS)
 
-# Metal fill lies where the new wires go. The final stage draws it again.
-set fills 0
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-    incr fills
-}
-puts "eco: $fills fill shapes removed"
-
 # NETS TO ROUTE
-# Every net whose pins changed in the patch or scan step. Each loses its wires, and its pins are taken off and
+# Every net whose pins changed in the spare step. Each loses its wires, and its pins are taken off and
 # put back inside the incremental global route, so that the router routes it again.
 set names {}
 foreach file [split $::env(ECO_TOUCHED) " "] {
@@ -30,25 +22,73 @@ foreach name $names {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
 }
 
-# Same capacities as the layout's routing stage.
+# METAL FILL
+# Fill is taken out only around the nets that are routed again, over the box of each net's pins widened by 5 um,
+# and only on Metal1 to Metal4, so that the router stays below Metal5 where it can and the upper masks keep their
+# fill. The final stage fills the cleared boxes again and keeps the rest of the fill as it is.
+set fill_margin [expr {5 * $dbu}]
+set boxes {}
+foreach net $nets {
+    set box ""
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        if {$box eq ""} {
+            set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+                [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
+        }
+    }
+    if {$box eq ""} continue
+    lassign $box x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $fill_margin}] [expr {$y0 - $fill_margin}] [expr {$x1 + $fill_margin}] \
+        [expr {$y1 + $fill_margin}]]
+}
+set fills 0
+foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4}} continue
+    set rect [$fill getRect]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+            odb::dbFill_destroy $fill
+            incr fills
+            break
+        }
+    }
+}
+puts "eco: $fills fill shapes removed in [llength $boxes] boxes"
+
+# Same layers and capacities as the layout's routing stage. Held to Metal2 to Metal4, the router cured antennas
+# on 88 nets that the change does not touch, with jumpers.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
+# Ties and unused spares are dont_touch, so each is opened for the reconnection and closed again.
 foreach net $nets {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $inst setDoNotTouch $inst_held
     }
+    $net setDoNotTouch $net_held
 }
 global_route -end_incremental -verbose
 puts "eco: [llength $nets] nets routed again"
 
 # DETAILED ROUTE
 # Nets that keep their wires are left as they are, and the router completes the others.
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+# Antennas are cured by bridges to an upper layer, since a diode or a repeater would add a cell.
+detailed_route -output_drc $reports/eco_route_drc.rpt -bridge_antennas -verbose 1
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 puts "eco: $antennas antenna violations"
 

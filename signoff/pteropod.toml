@@ -1,6 +1,11 @@
 include = ["signoff/pteropod.limits.toml", "signoff/pteropod_common.toml"]
 design = "design.json"
 
+# A whole run of an earlier layout: -D synth_dir=... -D layout_dir=...
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/pnr"
+
 # MODES
 # The standard grade: clk_core at 8.51 ns (117.5 MHz).
 
