@@ -990,3 +990,111 @@ needs". Lanes 1 and 2 pair the same way. Their flops lie 146 to 255 um and 137 t
 gates 108 to 172 um and 104 to 167 um. The lane logic of release 1.2 sits between the receiver and the deskew, so the
 wires of such an ECO would run up to 255 um on Metal2 to Metal5, where release 1.2's own cells landed within 44 um.
 Their timing, the crossing's 4.0 ns bound included, is not checked here.
+
+Release 2.1 in metal
+--------------------
+
+Release 2.1 changes two things that software sees. ``ERROR.line_timeout`` is set only by a timeout that expires while
+at least one channel's active enable (``STATUS[2:0]``) is 1, and ``ID`` reads 0x50504302. The timer, the abandoned
+line and the flush of open particles stay as they are. The change is made on release 2.0's routed database (commit
+5516dc1, runs M8, F15 and F16) in metal only: every cell of the base layers keeps its master and place, and the new
+logic is built from spare gates. Release 2.0's sources and scripts stay as they are, so ``make route`` still
+rebuilds that database. The RTL change is ``eco/rtl.patch`` and the bench change ``eco/tests.patch``, applied to a
+copy under ``build/eco/src`` by ``make eco-source``.
+
+Logic that changes
+~~~~~~~~~~~~~~~~~~
+
+In the RTL the set term of ``error_flags[7]`` becomes ``timeout && enable != 0``, and the ID constant in the read
+multiplexer changes its two low bits. The netlist synthesized from the patched copy, with the project's synthesis
+script and settings, is compared with the routed database's netlist by ``eco/rectify.py``. Registers pair by name.
+Both netlists are simulated on the same patterns, in which every register is also all 0 or all 1 in part of the
+patterns, because a compare of a whole address with a constant is otherwise almost never true. Three register
+inputs change, and no output port:
+
+============================  ==========================================================================
+register                      new input
+============================  ==========================================================================
+``u_regs.error_flags[7]``     the flag's set term ANDed with the OR of the three active enables
+``u_regs.read_data[0]``       0 where the captured read result is the ID word
+``u_regs.read_data[1]``       1 where the captured read result is the ID word
+============================  ==========================================================================
+
+For each changed input the script tries the register's own pin and then every gate input of its cone, nearest
+first. Forcing a pin to 0 and to 1 gives the patterns on which that pin decides the register. Elsewhere the old cone
+must already give the new input, and on those patterns the pin must take a function that is either an existing net
+or one or two spare gates on two existing nets. A match is taken only if it also holds on a second set of patterns,
+and the whole patch must give every register its new input, and every other register its old one, on a third set.
+On the search's patterns the register's own pin of ``read_data`` needed three or more gates, and two deeper pins
+matched with one gate but missed on 2 of 8,192 patterns of the third set, because the read data is also selected by
+the coefficient handshake, which the patterns rarely complete. The nearest pin that matches is therefore taken
+before the cheapest. Sign-off's equivalence check proves the result against the resynthesized netlist.
+
+=====================================  ==========================================  ==================================
+pin                                    new function                                gates
+=====================================  ==========================================  ==================================
+``u_regs._3126_/B1`` (``a21o_1``,      ``timeout`` AND ``u_deskew._0855_``,        ``nand2_1``, ``inv_1``
+set term of ``error_flags[7]``)        the deskew's OR of the three enables
+``u_regs._3031_/D`` (``nand4_1``,      ``u_regs._1468_`` OR NOT ``u_regs._0339_``  ``nor2b_1``, ``inv_1``
+cone of ``read_data[0]``)
+``u_regs._3006_/A_N`` (``nand2b_1``,   ``u_regs._1443_`` AND ``u_regs._0339_``     ``nand2_1``, ``inv_1``
+cone of ``read_data[1]``)
+=====================================  ==========================================  ==================================
+
+``u_regs._0339_`` is an existing net of the read multiplexer's decode whose low level marks the ID word, so both
+bits use it. No gate is left dead: each pin that moves still leaves its old net loaded by the new gate's input.
+Had a gate been left without loads, it would keep its inputs on their drivers, so that none floats, and lose only
+its output net, because tying its inputs would need a tie net from a spare cluster to each.
+
+Spares that take the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pin's gates go to one cluster, the nearest one with free spares of every kind that they need. The distance is
+from the spare to the mean of the cells that drive the gates' inputs and of the cell whose pin moves. All six gates
+land in ``regs_0``, the register file's cluster at (1110, 1047) um:
+
+=======================  ============  =====================  ==========
+gate                     kind          spare                  distance
+=======================  ============  =====================  ==========
+timeout AND enables      ``nand2_1``   ``spare_regs_0_9``     300 um
+                         ``inv_1``     ``spare_regs_0_6``     297 um
+ID bit 0                 ``nor2b_1``   ``spare_regs_0_14``    179 um
+                         ``inv_1``     ``spare_regs_0_7``     167 um
+ID bit 1                 ``nand2_1``   ``spare_regs_0_10``    74 um
+                         ``inv_1``     ``spare_regs_0_8``     71 um
+=======================  ============  =====================  ==========
+
+The timeout gates are far from their logic because the timer's register (977, 692) um and the deskew's enable OR
+(747, 730) um sit 350 um south of the flag's register (938, 1077) um, and no cluster lies between them. The path
+from the timeout register through both spares to the flag is a clk_core path with one gate more and about 900 um
+of wire, against a 7.5 ns period. ``regs_0`` keeps 7 of its 13 gates and all three flops free. ``make
+report-spares`` on the ECO's DEF lists the used spares.
+
+Edits and routing
+~~~~~~~~~~~~~~~~~
+
+``eco/spares.tcl`` opens each used spare's dont_touch, takes its inputs off the cluster's tie nets, gives each
+output a net of its own and moves the three pins. No cell is created, removed, resized or moved, no flop is added, so
+the clock trees, the scan chains and the power grid do not change. Only the nets whose pins changed lose their wires
+and are routed again: the six new nets, the five existing nets that gain a spare input, and the two tie nets that lose
+loads, 13 in all. Fill is taken out on Metal1 to Metal4 only inside the box of each such net's pins, widened by 5 um,
+and the final stage fills those boxes again. Antennas are cured by bridges to an upper layer, because the kit's
+diode or a repeater would add a cell.
+
+Targets, derived before the first layout run:
+
+=================  ======  ================================================================================
+figure             bound   derivation
+=================  ======  ================================================================================
+cells_added        0       the six gates are spares already placed
+cells_removed      0       no gate is left dead, and a dead gate would stay placed
+cells_resized      0       no timing repair
+cells_moved        0       no placement step runs
+nets_rerouted      40      13 nets whose pins change, and up to as many neighbours and antenna bridges again
+=================  ======  ================================================================================
+
+Spare gates used: 6 of the 38 clusters' 506 gates, all in ``regs_0``. Spares left: 500 gates and all 132 flops.
+The ECO's configurations (``signoff/pteropod_eco.toml`` at 8.51 ns and ``signoff/pteropod_eco_133.toml`` at 7.5 ns)
+include their grade's locked limits unchanged, the same modes, macros, crossings and exceptions as release 2.0, these
+targets as goals and a ``[frozen]`` table against release 2.0's routed DEF that keeps ports, pins, pin order, outline,
+base layers and the clock trees, with no exception.
