@@ -218,7 +218,7 @@ next aligned line start, or at once while no aligned line is in progress.
 =======  ================  ====  ==========  =================================================================
 address  name              type  reset       fields
 =======  ================  ====  ==========  =================================================================
-0x000    ID                RO    0x50504301  identification
+0x000    ID                RO    0x50504302  identification, [7:0] revision (2; revision 1 reads 0x50504301)
 0x004    CTRL              RW    0x0         [2:0] enable (staged), [6:4] lane_reset
 0x008    STATUS            RO    0x38        [2:0] active enable, [5:3] stopped, [6] line_active,
                                              [7] records_pending
@@ -263,13 +263,26 @@ bit    flag                set when
 2:0    slip                lane ``c``'s elastic buffer was full when a sample arrived; the sample is lost
 5:3    skew_overflow       lane ``c``'s skew FIFO was full when a sample arrived; the sample is lost
 6      short_line          an enabled lane showed line sync before ``line_length`` samples of the line
-7      line_timeout        ``LINE_TIMEOUT`` passed with no aligned line start
+7      line_timeout        ``LINE_TIMEOUT`` passed with no aligned line start while a channel was enabled
 10:8   delay_overrun       channel ``c``'s delay line was written over a sample that the resampler still
                            needed; that pixel's content is not defined
 11     label_overflow      a run found no free label and was counted as background
 12     merge_overflow      a line held more label merges than the labeler can log; records of the merged
                            particles are not defined
 =====  ==================  ==============================================================================
+
+The line timeout sets its flag only while a channel is enabled. The timer expires in the core cycle in which
+``16 * LINE_TIMEOUT`` cycles have passed since the last aligned line start or the last expiry, and the timeout is
+signalled in the next cycle. ``line_timeout`` is set at the end of that cycle if ``STATUS.active enable`` is nonzero
+in it. An active enable that changes at the start of that cycle counts with its new value, so a channel whose enable
+falls then sets no flag and one whose enable rises then does. A staged ``CTRL.enable`` counts only once it has been
+copied to the active enable. A write of 1 to bit 7 in the cycle in which the flag is set leaves it set. The timer, the
+abandoned line and the closing of open particles do not depend on the enables: a stopped scan still closes and sends
+its last particles at the timeout, with the flag clear.
+
+Parts of revision 1 (``ID`` 0x50504301) set ``line_timeout`` at every expiry, whatever the enables. After ``rst_n``,
+and whenever every channel is stopped, such a part sets the flag every ``16 * LINE_TIMEOUT`` core cycles (4,096 at the
+reset value), so software must clear it before each start.
 
 Where requests meet
 -------------------
