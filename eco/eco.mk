@@ -147,26 +147,20 @@ $(ECO_PICTURE): $(ECO_PNR)/final.odb eco/picture.tcl
 	@test -s $@
 
 # TIMING ON SIGN-OFF'S PARASITICS
-# Before: the base's routed database with the parasitics of its own sign-off run. After: the ECO's database with
-# those of the ECO's sign-off run. Each report gives the worst slack of every scene, and the worst paths through
-# the cells that ECO_TIMING_CELLS names (patterns of the change's cells, on make's command line) where it is set.
-ECO_SPEF_BEFORE = $(BUILD)/signoff/$(TOP).make/parasitics
-ECO_SPEF_AFTER = $(BUILD)/signoff/$(TOP)_eco.make/parasitics
-ECO_TIMING_CELLS ?=
+# The ECO's database with the parasitics of its own sign-off run at GRADE. The report gives the worst slack of
+# every scene and the worst setup and hold paths through the used spares, which the spare step's report names.
+ECO_SPEF = $(BUILD)/signoff/$(TOP)_eco$(if $(filter 7.5,$(GRADE)),_133).make/parasitics
+ECO_TIMING = $(ECO_PNR)/reports/eco_timing_$(GRADE).txt
 
-.PHONY: eco-timing-before eco-timing-after
+.PHONY: eco-timing
 
-eco-timing-before:
-	@mkdir -p $(ECO_PNR)/reports $(ECO_PNR)/logs
-	FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_BASE)/final.odb FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(ECO_PNR)/reports \
-	    ECO_SPEF_DIR=$(ECO_SPEF_BEFORE) ECO_TIMING_CELLS="$(ECO_TIMING_CELLS)" ECO_TIMING=$(ECO_PNR)/reports/eco_timing_before.txt \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_before.log 2>&1 \
-	    || { tail -20 $(ECO_PNR)/logs/eco_timing_before.log; exit 1; }
-	@head -4 $(ECO_PNR)/reports/eco_timing_before.txt
-
-eco-timing-after: eco-layout
-	FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_PNR)/final.odb FLOW_SDC=$(ECO_SDC) FLOW_REPORTS=$(ECO_PNR)/reports \
-	    ECO_SPEF_DIR=$(ECO_SPEF_AFTER) ECO_TIMING_CELLS="$(ECO_TIMING_CELLS)" ECO_TIMING=$(ECO_PNR)/reports/eco_timing_after.txt \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_after.log 2>&1 \
-	    || { tail -20 $(ECO_PNR)/logs/eco_timing_after.log; exit 1; }
-	@head -4 $(ECO_PNR)/reports/eco_timing_after.txt
+eco-timing:
+	@test -s $(ECO_PNR)/final.odb && test -d $(ECO_SPEF) || { echo "eco-timing: no ECO database or no $(ECO_SPEF)"; exit 1; }
+	@mkdir -p $(ECO_PNR)/logs
+	CORE_PERIOD=$(GRADE) FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_PNR)/final.odb FLOW_SDC=$(ECO_SDC) \
+	    FLOW_REPORTS=$(ECO_PNR)/reports ECO_SPEF_DIR=$(ECO_SPEF) ECO_TIMING=$(ECO_TIMING) \
+	    ECO_TIMING_CELLS="$$(awk '/^eco_[0-9]+ spare_/ { print $$2 }' $(ECO_PNR)/reports/eco_spares.txt | tr '\n' ' ')" \
+	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_$(GRADE).log 2>&1 \
+	    || { tail -20 $(ECO_PNR)/logs/eco_timing_$(GRADE).log; exit 1; }
+	@head -4 $(ECO_TIMING)
+	@grep -h "^eco:" $(ECO_TIMING)
