@@ -92,10 +92,29 @@ view                          content
 ============================  ========================================================================
 
 Each grade's SDC is written by ``scripts/grade_sdc.py`` from ``constraints/func.sdc`` with only the period fixed, so
-it reads without the environment variable that the source file takes. Both SDCs still source the sign-off tool's
-helper ``/opt/signoff/sdc.tcl`` for the port budgets, as every release's did, so the chip needs that file or its own
-equivalent of ``at_mean_arrival`` to read them. The two grades' models differ only in their library name and
-clk_core's ``minimum_period`` arc, into which the uncertainty enters.
+it reads without the environment variable that the source file takes. The block's constraints count each port
+budget from the clock's arrival at one register clock pin, which the sign-off tool's helper ``/opt/signoff/sdc.tcl``
+picks near the mean arrival. The hand-off SDCs name these pins themselves in a ``PORT REFERENCES`` table and source
+no file, so the chip reads them with the views above and the kit's own. The flow asks the helper for each clock's pin
+in a session with the hand-off netlist and both corners' SPEFs, and ``scripts/handoff_sdc.py`` writes the pins in
+place of the helper. ``make check-handoff`` reads each hand-off SDC with nothing but these views, finds every object
+that it names, and gets every port's setup and hold slack at both corners equal to that of the original
+constraints in the same session. Release 2.0's hand-off SDCs still sourced the helper.
+
+=========  ====================================================================
+clock      reference pin on release 2.0's database, both grades and both modes
+=========  ====================================================================
+clk_apb    ``u_apb.apb_prdata[16]$_DFFE_PP0P_/CLK``
+clk_core   ``u_labeler.u_table.g_group[54].codes[3][1]$_DFFE_PP1P_/CLK``
+clk_lane0  ``u_lane0.buffer[6][7]$_DFFE_PP0P_/CLK``
+clk_lane1  ``u_lane1.buffer[0][6]$_DFFE_PP0P_/CLK``
+clk_lane2  ``u_lane2.buffer[7][1]$_DFFE_PP0P_/CLK``
+=========  ====================================================================
+
+Sign-off times each corner in a session of its own, where the helper picks the pin nearest that corner's mean. The
+port slacks then differ from those of the hand-off SDC by up to 0.8 ps at the slow corner and 1.5 ps at the fast one
+(standard grade, ``func``). The two grades' models differ only in their library name and clk_core's
+``minimum_period`` arc, into which the uncertainty enters.
 
 The kit's extraction rules are nominal only. Sign-off times the slow corner with max RC and the fast corner with min
 RC, 12% above and below the nominal capacitance, so each corner's SPEF is scaled by the same factor and each timing

@@ -277,7 +277,6 @@ $(HANDOFF_DIR)/$(1): $(HANDOFF_RUN)/$(1).sha
 endef
 
 $(eval $(call handoff_copy,pteropod.gds,$(FINAL_GDS)))
-$(eval $(call handoff_copy,pteropod_shift.sdc,$(PNR_SHIFT_SDC)))
 
 $(HANDOFF_RUN)/layout.sha: flow/handoff.tcl $(PNR_DIR)/final.odb FORCE
 	@tools/stamp.sh $@ "$$($(PNR) -version) $(PNR_THREADS)" $(filter-out FORCE,$^)
@@ -296,13 +295,50 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_RUN)/layout.sha
 $(HANDOFF_DIR)/pteropod_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.py
 	python3 scripts/scale_spef.py --spef $< --factor $(RC_FACTOR_$*) --out $@
 
+# STAND-ALONE CONSTRAINTS
+# The block's constraints source sign-off's helper, whose at_mean_arrival finds each clock's reference pin for the
+# port budgets. The chip has no such file, so a session on the hand-off netlist with both corners' SPEFs asks the
+# helper for each clock's pin (the open timer runs it, as sign-off does), and the hand-off SDC names those pins
+# in place of the helper. Each grade's SDC is generated from the functional constraints with the period fixed,
+# because the chip reads it without CORE_PERIOD.
+HANDOFF_VIEW_ENV = HANDOFF_NETLIST=$(HANDOFF_DIR)/pteropod.v HANDOFF_SPEF_SLOW=$(HANDOFF_DIR)/pteropod_slow.spef \
+    HANDOFF_SPEF_FAST=$(HANDOFF_DIR)/pteropod_fast.spef
+HANDOFF_NETLIST_VIEWS = flow/handoff_views.tcl $(HANDOFF_DIR)/pteropod.v $(HANDOFF_DIR)/pteropod_slow.spef \
+    $(HANDOFF_DIR)/pteropod_fast.spef
+handoff_helper_sdc = $(HANDOFF_RUN)/$(if $(filter shift,$(1)),shift,grade_$(1)/func)_helper.sdc
+handoff_references = $(HANDOFF_RUN)/$(if $(filter shift,$(1)),shift,grade_$(1)/func)_references.tsv
+
+# handoff_stand_alone GRADE or shift, MODE, HAND-OFF SDC
+define handoff_stand_alone
+$(basename $(call handoff_references,$(1))).sha: flow/handoff_references.tcl $(HANDOFF_NETLIST_VIEWS) \
+    $(call handoff_helper_sdc,$(1)) FORCE
+	@tools/stamp.sh $$@ "$$$$($(OPENROAD) -version) $(HANDOFF_MODEL_THREADS) $(2)" $$(filter-out FORCE,$$^)
+
+$(call handoff_references,$(1)): $(basename $(call handoff_references,$(1))).sha
+	@echo "handoff: port references of $(notdir $(3))"
+	@HANDOFF_MODE=$(2) HANDOFF_SDC=$(call handoff_helper_sdc,$(1)) HANDOFF_REFERENCES=$$@ $(HANDOFF_VIEW_ENV) \
+	    FLOW_THREADS=$(HANDOFF_MODEL_THREADS) /usr/bin/time -f 'references $(1) %e s %M KB' \
+	    -o $$(basename $$@).time $(OPENROAD) -exit -no_splash -threads $(HANDOFF_MODEL_THREADS) \
+	    flow/handoff_references.tcl > $$(basename $$@).log 2>&1 \
+	    || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
+	@cat $$@ $$(basename $$@).time
+
+$(3): $(call handoff_helper_sdc,$(1)) $(call handoff_references,$(1)) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --references $(call handoff_references,$(1)) $$< $$@
+endef
+
+$(call handoff_helper_sdc,shift): $(PNR_SHIFT_SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(eval $(call handoff_stand_alone,shift,shift,$(HANDOFF_DIR)/pteropod_shift.sdc))
+
 # handoff_constraints PERIOD
-# Each grade's SDC is generated from the functional constraints with the period fixed, because the chip reads it
-# without CORE_PERIOD. The driving-cell lines name a library cell, so they are filtered out of the models' copy
-# rather than kept in a second copy of the constraints.
+# The driving-cell lines name a library cell, so they are filtered out of the models' copy rather than kept in a
+# second copy of the constraints.
 define handoff_constraints
-$(call handoff_sdc,$(1)): $(PNR_SDC) scripts/grade_sdc.py
-	@mkdir -p $(HANDOFF_DIR)
+$(call handoff_helper_sdc,$(1)): $(PNR_SDC) scripts/grade_sdc.py
+	@mkdir -p $$(dir $$@)
 	python3 scripts/grade_sdc.py --period $(1) $$< $$@
 
 $(call handoff_model_sdc,$(1)): $(call handoff_sdc,$(1))
@@ -333,6 +369,7 @@ $(call handoff_model,$(1),$(2)): $(call handoff_grade_run,$(1))/model_$(2).sha
 endef
 
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_constraints,$(grade))))
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_stand_alone,$(grade),func,$(call handoff_sdc,$(grade)))))
 $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_timing_model,$(grade),$(corner)))))
 
@@ -343,8 +380,10 @@ handoff: $(HANDOFF_VIEWS)
 
 # HANDOFF CHECK
 # Each corner is timed in sessions of its own: the hand-off netlist with its SPEF (flat), the corner's model in a
-# wrapper with the block's ports (model), and the routed database with the router's extraction (tree). The script
-# then holds the abstract to the routed DEF and the sessions' tables to one another. Sessions run on CHECK_THREADS
+# wrapper with the block's ports (model), and the routed database with the router's extraction (tree). Each
+# hand-off SDC is read in a session of the open timer that loads only the hand-off netlist, both SPEFs and the
+# kit's views (handoff), beside the original constraints that source sign-off's helper (helper). The script then
+# holds the abstract to the routed DEF and the sessions' tables to one another. Sessions run on CHECK_THREADS
 # (4), so that two in parallel stay within 8. The check runs at one grade (GRADE), with that grade's models and
 # constraints and a folder of its own.
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check_$(GRADE)
@@ -372,28 +411,58 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(HANDOFF_SIDES),$(eval $(call handoff_table,$(side),$(corner)))))
 
+# handoff_constraint_table FOLDER, SIDE, MODE, SDC
+define handoff_constraint_table
+$(HANDOFF_DIR)/$(1)/$(2)_$(3).tsv: scripts/handoff_constraints.tcl $(HANDOFF_NETLIST_VIEWS) $(4)
+	@mkdir -p $$(dir $$@)
+	@echo "handoff check: $(notdir $(4)) ($(2)) in $(1)"
+	@HANDOFF_SIDE=$(2) HANDOFF_MODE=$(3) HANDOFF_SDC=$(4) HANDOFF_TABLE=$$@ $(HANDOFF_VIEW_ENV) \
+	    FLOW_THREADS=$(CHECK_THREADS) /usr/bin/time -f '$(2) $(3) %e s %M KB' -o $$(basename $$@).time \
+	    $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) scripts/handoff_constraints.tcl \
+	    > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
+	@cat $$(basename $$@).time
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),\
+    $(eval $(call handoff_constraint_table,check_$(grade),handoff,func,$(call handoff_sdc,$(grade)))) \
+    $(eval $(call handoff_constraint_table,check_$(grade),helper,func,$(call handoff_helper_sdc,$(grade)))) \
+    $(eval $(call handoff_constraint_table,check_$(grade),handoff,shift,$(HANDOFF_DIR)/pteropod_shift.sdc)) \
+    $(eval $(call handoff_constraint_table,check_$(grade),helper,shift,$(call handoff_helper_sdc,shift))))
+HANDOFF_CONSTRAINT_TABLES = $(foreach side,handoff helper,$(foreach mode,func shift,$(HANDOFF_CHECK_DIR)/$(side)_$(mode).tsv))
+
 .PHONY: check-handoff check-handoff-bad
 
-check-handoff: $(HANDOFF_TABLES) $(HANDOFF_DIR)/pteropod.lef $(FINAL_DEF)
+check-handoff: $(HANDOFF_TABLES) $(HANDOFF_CONSTRAINT_TABLES) $(HANDOFF_DIR)/pteropod.lef $(FINAL_DEF)
 	$(if $(HANDOFF_NAME_$(GRADE)),,$(error GRADE $(GRADE) is no grade of the block: 8.51 or 7.5))
 	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/pteropod.lef --def $(FINAL_DEF) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--model $(call handoff_model,$(GRADE),$(corner))) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--model-libraries $(call handoff_libraries,$(GRADE),$(corner))) \
-	    --model-sdc $(call handoff_model_sdc,$(GRADE)) --tables $(HANDOFF_CHECK_DIR) \
-	    --out $(HANDOFF_CHECK_DIR)/results.tsv
+	    --model-sdc $(call handoff_model_sdc,$(GRADE)) --sdc $(call handoff_sdc,$(GRADE)) \
+	    --sdc $(HANDOFF_DIR)/pteropod_shift.sdc --tables $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/results.tsv
 
 # Each wrong case must fail with exactly the faults that it was built to show: the first with wrong views and
 # figures, the second with tables and lists that are missing, cut short or unreadable, and a DEF without its pins.
+# The third holds the standard grade's SDC as release 2.0 handed it off, still sourcing the helper, and a
+# stand-alone shift SDC whose write pointer pattern names no cell. Both are read in real sessions on the hand-off
+# views and compared with the original constraints of the standard grade.
 HANDOFF_BAD = tests/cases/handoff_bad
 HANDOFF_BAD_TABLES = tests/cases/handoff_bad_tables
+HANDOFF_BAD_SDC = tests/cases/handoff_bad_sdc
+HANDOFF_BAD_SDC_DIR = $(HANDOFF_DIR)/check_bad_sdc
+HANDOFF_BAD_VIEWS = --lef $(HANDOFF_BAD)/pteropod.lef --model $(HANDOFF_BAD)/pteropod_slow.lib \
+    --model $(HANDOFF_BAD)/pteropod_fast.lib
 
-# handoff_bad CASE
+$(eval $(call handoff_constraint_table,check_bad_sdc,handoff,func,$(HANDOFF_BAD_SDC)/pteropod_func.sdc))
+$(eval $(call handoff_constraint_table,check_bad_sdc,handoff,shift,$(HANDOFF_BAD_SDC)/pteropod_shift.sdc))
+
+$(HANDOFF_BAD_SDC_DIR)/helper_%.tsv: $(HANDOFF_DIR)/check_8.51/helper_%.tsv
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# handoff_bad CASE, ARGUMENTS
 define handoff_bad
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_BAD)/pteropod.lef --def $(1)/final.def --model $(HANDOFF_BAD)/pteropod_slow.lib \
-	    --model $(HANDOFF_BAD)/pteropod_fast.lib --model-libraries $(1)/model_slow.libraries \
-	    --model-libraries $(1)/model_fast.libraries --model-sdc $(1)/model_func.sdc --tables $(1) \
-	    > $(HANDOFF_CHECK_DIR)/$(notdir $(1)).out 2>&1; \
+	@$(HANDOFF_CHECK) $(2) > $(HANDOFF_CHECK_DIR)/$(notdir $(1)).out 2>&1; \
 	    status=$$?; grep "^FAIL" $(HANDOFF_CHECK_DIR)/$(notdir $(1)).out; \
 	    test $$status -eq 1 || { echo "hand-off check ended with $$status on $(1)"; exit 1; }; \
 	    sort -u $(1)/expected_faults.txt > $(HANDOFF_CHECK_DIR)/$(notdir $(1)).expected; \
@@ -403,6 +472,13 @@ define handoff_bad
 	@echo "hand-off check fails on $(1) as it must"
 endef
 
-check-handoff-bad:
-	$(call handoff_bad,$(HANDOFF_BAD))
-	$(call handoff_bad,$(HANDOFF_BAD_TABLES))
+check-handoff-bad: $(foreach side,handoff helper,$(foreach mode,func shift,$(HANDOFF_BAD_SDC_DIR)/$(side)_$(mode).tsv))
+	$(call handoff_bad,$(HANDOFF_BAD),$(HANDOFF_BAD_VIEWS) --def $(HANDOFF_BAD)/final.def \
+	    --model-libraries $(HANDOFF_BAD)/model_slow.libraries --model-libraries $(HANDOFF_BAD)/model_fast.libraries \
+	    --model-sdc $(HANDOFF_BAD)/model_func.sdc --tables $(HANDOFF_BAD))
+	$(call handoff_bad,$(HANDOFF_BAD_TABLES),$(HANDOFF_BAD_VIEWS) --def $(HANDOFF_BAD_TABLES)/final.def \
+	    --model-libraries $(HANDOFF_BAD_TABLES)/model_slow.libraries \
+	    --model-libraries $(HANDOFF_BAD_TABLES)/model_fast.libraries \
+	    --model-sdc $(HANDOFF_BAD_TABLES)/model_func.sdc --tables $(HANDOFF_BAD_TABLES))
+	$(call handoff_bad,$(HANDOFF_BAD_SDC),--sdc-only --sdc $(HANDOFF_BAD_SDC)/pteropod_func.sdc \
+	    --sdc $(HANDOFF_BAD_SDC)/pteropod_shift.sdc --tables $(HANDOFF_BAD_SDC_DIR))

@@ -590,27 +590,148 @@ def check_latency(report, tables):
                 report.passed(f"latency:{clock}:{corner}", figures, "latency", clock, corner, figures)
 
 
+# HAND-OFF CONSTRAINTS
+# Each hand-off SDC is read with nothing but the hand-off netlist, its SPEFs and the kit's views (the handoff
+# table), and must source no file, query no object that is missing and raise no warning. Its port timing must equal
+# that of the original constraints, which source sign-off's helper, in the same session (the helper table).
+SDC_MODES = {"_func.sdc": "func", "_shift.sdc": "shift"}
+SDC_SCENES = ["slow", "fast"]
+SDC_SOURCE = re.compile(r"(^|[\s\[;{])source\s")
+
+
+def read_constraint_table(path, side, mode):
+    rows = {"source": [], "unmatched": [], "warning": [], "error": [], "port": {}}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["session", side, mode]:
+        raise Unreadable(f"line 1 is not a {side} session in {mode} mode")
+    for line_number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if fields[0] == "end":
+            if line_number != len(lines) or fields[1:] != [str(line_number - 1)]:
+                raise Unreadable(f"line {line_number}: end row '{line}' does not close {line_number - 1} rows")
+            break
+        if fields[0] in ("source", "error") and len(fields) == 2:
+            rows[fields[0]].append(fields[1])
+        elif fields[0] in ("unmatched", "warning") and len(fields) == 3:
+            rows[fields[0]].append(f"{fields[1]} {fields[2]}")
+        elif fields[0] == "port" and len(fields) == 5 and fields[2] in [f"{mode}_{scene}" for scene in SDC_SCENES]:
+            if (fields[1], fields[2]) in rows["port"]:
+                raise Unreadable(f"line {line_number}: {fields[1]} twice in {fields[2]}")
+            rows["port"][fields[1], fields[2]] = (number(fields[3], line_number), number(fields[4], line_number))
+        else:
+            raise Unreadable(f"line {line_number}: '{line}'")
+    else:
+        raise Unreadable("no end row, the table is cut short")
+    return rows
+
+
+def check_constraints(report, sdc_paths, folder):
+    if not sdc_paths:
+        report.fail("sdc:inputs", "no hand-off SDC given", item="constraints")
+    for path in sdc_paths:
+        name = Path(path).name
+        mode = next((mode for suffix, mode in SDC_MODES.items() if name.endswith(suffix)), None)
+        if mode is None:
+            report.fail("sdc:inputs", f"{name} names no mode (_func.sdc or _shift.sdc)", item="constraints")
+            continue
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            report.fail(f"sdc:{mode}:source", str(error), item="constraints", subject=name)
+            continue
+        sourced = [line.strip() for line in text.splitlines()
+                   if not line.lstrip().startswith("#") and SDC_SOURCE.search(line)]
+        if sourced:
+            report.fail(f"sdc:{mode}:source", f"{name} sources another file: {sourced[0]}", item="constraints",
+                        subject=name)
+
+        tables = {}
+        for side in ("handoff", "helper"):
+            table = Path(folder) / f"{side}_{mode}.tsv"
+            try:
+                tables[side] = read_constraint_table(table, side, mode)
+            except FileNotFoundError:
+                report.fail(f"sdc:{mode}:table", f"{table} is missing", item="constraints", subject=name)
+            except (OSError, Unreadable) as error:
+                report.fail(f"sdc:{mode}:table", f"{table}: {error}", item="constraints", subject=name)
+        alone = tables.get("handoff")
+        if alone is not None:
+            faults = 0
+            for kind, key, text_of in (("source", "source", "sources"), ("error", "read", "stops the read at"),
+                                       ("unmatched", "unmatched", "matches nothing in"),
+                                       ("warning", "warning", "warns at")):
+                for entry in alone[kind][:3]:
+                    report.fail(f"sdc:{mode}:{key}", f"{name} {text_of} {entry}", item="constraints", subject=name)
+                faults += len(alone[kind])
+                if len(alone[kind]) > 3:
+                    print(f"     and {len(alone[kind]) - 3} more of the kind")
+            if faults == 0:
+                report.passed(f"sdc:{mode}:read", f"{name} reads on the hand-off views alone, every object found",
+                              "constraints", name, "", "no source, unmatched query, warning or error")
+
+        helper = tables.get("helper")
+        if alone is None or helper is None:
+            continue
+        if not helper["port"] or helper["error"] or helper["unmatched"]:
+            report.fail(f"sdc:{mode}:helper", f"the original constraints give {len(helper['port'])} port rows, "
+                        f"{len(helper['error'])} errors and {len(helper['unmatched'])} unmatched queries",
+                        item="constraints", subject=name)
+            continue
+        timed = [key for key, figures in helper["port"].items() if figures != (None, None)]
+        differ = []
+        worst = 0.0
+        for key in sorted(set(alone["port"]) | set(helper["port"])):
+            ours, theirs = alone["port"].get(key), helper["port"].get(key)
+            if ours is None or theirs is None:
+                differ.append(f"{key[0]} in {key[1]} only in the {'helper' if ours is None else 'handoff'} table")
+                continue
+            for check, mine, original in zip(("setup", "hold"), ours, theirs):
+                if (mine is None) != (original is None):
+                    differ.append(f"{key[0]} {check} in {key[1]}: {fmt(mine)} against {fmt(original)}")
+                elif mine is not None:
+                    worst = max(worst, abs(mine - original))
+                    if f"{mine:.4f}" != f"{original:.4f}":
+                        differ.append(f"{key[0]} {check} in {key[1]}: {mine:+.4f} ns against {original:+.4f} ns")
+        figures = (f"{len(helper['port'])} port and scene rows, {len(timed)} with a path, largest difference "
+                   f"{worst * 1000:.1f} ps")
+        if not timed:
+            report.fail(f"sdc:{mode}:timing", "no port has a path", item="constraints", subject=name)
+        elif differ:
+            for entry in differ[:5]:
+                report.fail(f"sdc:{mode}:timing", entry, item="constraints", subject=name)
+            print(f"     {len(differ)} differences; {figures}")
+        else:
+            report.passed(f"sdc:{mode}:timing", f"{name} gives the original's port slacks: {figures}",
+                          "constraints", name, "", figures)
+
+
 def main():
     parser = argparse.ArgumentParser(description="The hand-off views against the routed block.")
-    parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--def", dest="routed", required=True, help="routed DEF")
+    parser.add_argument("--lef", help="abstract of the block")
+    parser.add_argument("--def", dest="routed", help="routed DEF")
     parser.add_argument("--model", action="append", default=[], help="Liberty model, in corner order")
     parser.add_argument("--model-libraries", action="append", default=[],
                         help="libraries that a model's session held, in corner order")
-    parser.add_argument("--model-sdc", required=True, help="constraints that the models were written from")
-    parser.add_argument("--tables", required=True, help="folder of the flat, model and tree session tables")
+    parser.add_argument("--model-sdc", help="constraints that the models were written from")
+    parser.add_argument("--sdc", action="append", default=[], help="hand-off SDC (NAME_func.sdc, NAME_shift.sdc)")
+    parser.add_argument("--sdc-only", action="store_true", help="check the hand-off SDCs alone")
+    parser.add_argument("--tables", required=True, help="folder of the session tables")
     parser.add_argument("--out", help="table of the results")
     args = parser.parse_args()
+    if not args.sdc_only and None in (args.lef, args.routed, args.model_sdc):
+        parser.error("--lef, --def and --model-sdc are needed unless --sdc-only is given")
 
     report = Report(args.out)
-    if len(args.model) != len(CORNERS):
-        report.fail("abstract:model_pins", f"{len(args.model)} models given, expected {len(CORNERS)}")
-    check_abstract(report, args.lef, args.routed, args.model)
-    check_model_sessions(report, args.model_libraries, args.model_sdc)
-    tables = read_tables(report, args.tables)
-    check_annotation(report, tables)
-    check_ports(report, tables)
-    check_latency(report, tables)
+    if not args.sdc_only:
+        if len(args.model) != len(CORNERS):
+            report.fail("abstract:model_pins", f"{len(args.model)} models given, expected {len(CORNERS)}")
+        check_abstract(report, args.lef, args.routed, args.model)
+        check_model_sessions(report, args.model_libraries, args.model_sdc)
+        tables = read_tables(report, args.tables)
+        check_annotation(report, tables)
+        check_ports(report, tables)
+        check_latency(report, tables)
+    check_constraints(report, args.sdc, args.tables)
     report.write()
     if report.faults:
         print(f"hand-off check: {len(report.faults)} faults")
