@@ -1,0 +1,263 @@
+Releases
+========
+
+Pteropod has had five releases, each rebuilt and signed off from its own commit. Release 2.0 is one layout, closed
+at 7.5 ns, that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes keep what each release
+changed, how we rebuilt it, and the open items in full. The short status, the targets and the release table are in
+``README.rst``.
+
+.. image:: figures/spares.png
+   :width: 480
+
+.. image:: figures/clock_gates.png
+   :width: 480
+
+The first picture shows only the spare cells: the three lane clusters in green beside the receivers on the west
+edge, the other 35 in yellow among their units, and their tie cells in red. The second shows only the clock gates,
+the labeler's 120 in green and the 180 of release 1.0 in yellow.
+
+Release 2.0
+-----------
+
+We changed the following:
+
+- A second configuration, ``signoff/pteropod_133.toml``, signs the same netlist, DEF and GDS off with clk_core at
+  7.5 ns and the 133 MHz grade's locked limits. ``constraints/func.sdc`` takes the period from ``CORE_PERIOD`` and
+  sets the setup uncertainty to 3% of it, so both grades read one constraint file. ``design_133.json`` is
+  ``design.json`` with clk_core's period at 7.5 ns, written by ``scripts/grade_design.py``, and a unit test fails on a
+  stale copy. The configurations share ``signoff/pteropod_common.toml``.
+- Synthesis and the layout are closed at 7.5 ns. Run R6, release 1.3's flow with only the period changed, failed 70
+  SRAM reads by up to 0.072 ns and left 2 tracks of Metal2 overflow. Each SRAM read port with at most 56 capture
+  registers now has a clock cluster built before the tree, so the macro leads its registers by one leaf buffer on a
+  shared branch. A flow stage builds the core reset's tree of 1,318 buffers in five levels in place of repair's
+  chains. Partial blockages along COEF2's west end cleared the overflow (R7). No RTL changed, and
+  ``make equivalence-previous`` against release 1.3's RTL passes with no point changed.
+- The spare stage keeps a unit's clusters 110 um apart and moves a cluster that a second trial placement leaves
+  among too few cells of its unit. ``make spare-pairs`` writes the plan's table of release 1.2's change in metal
+  from the routed DEF.
+- ``make check-clocks`` lists every SRAM clock pin against its capture registers, with read, write and input hold
+  slack, and fails on a lag over 0.1 ns. The own checks that read the constraints run at ``GRADE=8.51`` or
+  ``GRADE=7.5`` in folders of their own, and ``make signoff`` runs both sign-offs, one after the other, and those
+  checks at both grades.
+- The hand-off has an SDC and timing models for each grade, and ``make check-handoff`` runs at each. At 133 MHz the
+  clk_core outputs take about 0.4 ns more at the pins than their budgets, counted from the pin, so the chip must
+  balance its clk_core tree to the block's insertion in that grade (``doc/integration.rst``).
+- ``tools/repro/clock_restart`` reproduces run U2's simulator behaviour in a bench of two flops, and review row V1
+  and the U2 record now say that release 1.2's bench clock kept the clock stop rules.
+- The grade plan was reviewed from the requirements, plan and interface alone, and rows W1 to W15 of
+  ``doc/design_review.rst`` record the cases and the run that covers each.
+
+Release 2.0 is commit 5516dc1. ``make signoff`` on a clean clone of it, with ``build/`` and
+``HOME`` empty and the specification's lock beside it, passed every step in 80 minutes (M8): synthesis, the layout,
+the hand-off views of both grades, the whole sign-off of each grade one after the other (``SIGNOFF PASS``, 30
+checks each, lock and record compared with F14 and F13), both scan shift simulations, the four-state check, the
+slip crossing's unit bench, the floorplan check, the equivalence with release 1.3's RTL, the clock gate coverage,
+and the clock, Gray bus, hand-off and gate enable checks at both grades. Its routed DEF equals that of F13 and F14
+(SHA-256 ab0e8dc7c0be). ``signoff run --release`` on M8's database passed at 8.51 ns (F15) and then at 7.5 ns
+(F16), 30 checks each, with every figure equal to F14's and F13's. Later commits add the clk_core stop sweep (B2)
+and the synchronizer MTBF check (K1), which read the unchanged RTL and layout, and change records and documents.
+``make signoff`` on a clean clone of commit 4fa0f34, which holds both, passed every step in 96 minutes with the
+same routed DEF and sign-off figures (M9).
+
+Release 1.3
+-----------
+
+We changed the following:
+
+- Release 1.2's ``eco/rtl.patch`` and ``eco/tests.patch`` are folded into ``rtl/``, ``constraints/`` and ``tb/``
+  (commit 4b91be2), and ``diff -r`` shows the folded files equal to the copy that ``make eco-source`` wrote at
+  commit 1410088. ``eco/`` keeps its scripts as the block's ECO flow on this base's routed database, and
+  ``make signoff`` runs no ECO while ``eco/`` holds no patch. The release 1.2 ECO configuration and the CI steps
+  that ran release 1.1's RTL are gone, and their runs (U1, E2, M6, F9) stay as records.
+- ``make equivalence-previous`` now compares with release 1.2's RTL and passes with no point changed, because release
+  1.3 changes no RTL. Its wrong case ends with a trace on the 23 inbox gate inputs.
+- The bench rebuilds the clk_core stop that had fired ``a_emit_has_window`` in a draft of release 1.2's case, U1's
+  five variants, stops in each cycle of a line end, lane clocks held in mid-line, ``rst_n`` right after a lossy
+  stop and an APB access across a clk_core stop, all inside the ``lane_errors`` run. The new parts failed on the RTL
+  with release 1.2's bench clock (commit 30a397a): clk_core rose in the time step in which a hold was released, and
+  Verilator dropped that edge for the flops on clk_core while those behind the channel gates took it (U2). That clock
+  kept the interface's clock stop rules, so the fault lay in the simulator's scheduling and not in the clock's shape;
+  ``tools/repro/clock_restart`` reproduces it in a bench of two flops. The bench clock now gives half a period low
+  after a hold, and the interface states the clock stop rules that the chip must keep and what a line that lost
+  samples carries.
+- 38 spare clusters, 638 logic cells with 240 tie cells, stand among the units' logic in proportion to their cells,
+  with a lane kit beside each receiver that covers release 1.2's whole change in that lane (``doc/plan.rst``, Spare
+  cells). They are placed before global placement by ``flow/spares.tcl``, tied, left out of every chain, clocked on
+  their area's clock, and listed by ``make report-spares``. They cost 1.86 mW on the workload and leave timing,
+  skew and IR drop within their limits (P5).
+- A partial blockage at ALN1's north-east corner keeps the ties of its constant pins apart, which removed the one
+  track of Metal2 overflow that the folded sources left there.
+- The plan and interface were reviewed from the documents alone, and rows V1 to V16 of ``doc/design_review.rst``
+  record the cases and the run that covers each.
+
+Release 1.3 is commit a08fdb2. ``make signoff`` on a clean clone of it, with ``build/`` empty, passed every step
+in 60 minutes (M7): synthesis, the layout with its spare stage, the hand-off views, the whole sign-off with the
+kit's extra DRC rules (``SIGNOFF PASS``, all 5 goals, record compared with F10's), both scan shift simulations, the
+four-state check, the slip crossing's unit bench, the clock, Gray bus, floorplan and hand-off checks, the equivalence
+with release 1.2's RTL, the clock gate coverage and the gate enable report. ``signoff run --release`` on that
+database passed with all 5 goals and the record compared (F11). Later commits change only records and documents.
+
+==========================================  ======================  ======================
+figure                                      release 1.2 (M6)        release 1.3 (F10, P5)
+==========================================  ======================  ======================
+power on the workload, typical corner       51.79 mW                53.49 mW
+setup slack, func slow / shift slow         +0.872 / +2.206 ns      +0.905 / +1.948 ns
+hold slack, func fast / shift fast          +0.048 / +0.048 ns      +0.025 / +0.025 ns
+placed cells, standard cell area            54,307, 1,117,055 um2   65,737, 1,137,041 um2
+spare cells (logic and ties)                none                    878 in 38 clusters
+clk_core insertion / skew, slow             1.707 / 0.377 ns        1.816 / 0.379 ns
+lane sinks, each lane                       140                     145
+worst Gray bus, launch to sync / skew       0.995 / 0.606 ns        0.464 / 0.114 ns
+static IR drop, worst rail                  0.128%                  0.128%
+==========================================  ======================  ======================
+
+Release 1.2
+-----------
+
+We changed the following:
+
+- Release 1.1 passed each lost sample to clk_core as a toggle, so two losses between two core edges cancelled. Two
+  benches showed it on release 1.1's RTL (U1): a unit bench of the crossing found 5,217 losses reported late at a
+  third of the lane clock, and the bench's ``lane_errors`` run read ``ERROR 0000`` with every lane three times
+  faster than clk_core.
+- Each lane now holds a lost sample in a pending bit until a request, synchronized to clk_core, is acknowledged
+  back through a second synchronizer (``doc/plan.rst``, Slip crossing). ``slip[c]`` is set at most 8 lane plus 13
+  core periods after the loss, once both clocks run (``doc/interface.rst``). Rows K1 to K17 of
+  ``doc/design_review.rst`` record the review of that plan.
+- The change was an ECO on release 1.1's routed database: 45 cells added, 26 removed, none moved or resized and 164
+  nets rerouted, held to release 1.1's database by its own sign-off's ``[frozen]`` table (E2, M6).
+
+Release 1.1
+-----------
+
+We changed the following:
+
+- W1 split release 1.0's power by class, unit and register group. The flops and the clock tree drew 53.8 of the
+  69.75 mW, and the labeler's label table, inbox and merge log (2,733 flops, 13.7 mW) loaded in almost no cycle.
+- The labeler gates the label codes in 64 groups of 8 labels and each of the 24 inbox and 32 merge-log entries on
+  its own, 120 gates in all, each behind ``clock_gate`` with ``scan_en`` as test enable (``doc/plan.rst``, Clock
+  gating). The plan was reviewed from the specification alone, and rows G1 to G18 of ``doc/design_review.rst``
+  record the cases and the run that covers each.
+- ``make equivalence-previous`` proves the gated netlist equal to the release 1.0 RTL with each gate read as its
+  flops' enable (E1). ``make gate-cover`` shows 299 of the 300 gates opening in the bench runs (C2).
+- The layout moves each gate to the centre of its registers unless they spread over more than 600 um, which kept
+  clk_core skew at 0.377 ns (C1, C3, C4). ``make report-gates`` gives every enable's slack, at least 1.454 ns.
+- The gated netlist drew resampler 2 away from its COEF macro's pin side, which the floorplan check caught in M3. A
+  30% placement blockage on the strip south of COEF2 brings 75% of its cells beside the macro back north (C4).
+- The scan shift simulation runs in the team's simulator (S5).
+
+Rebuilds of releases 1.2 to 1.0
+-------------------------------
+
+Release 1.2 is commit 1410088. Its layout is release 1.1's routed database with the ECO of that commit's ``eco/``
+applied, and ``make signoff`` on a clean clone of it passed every step in 94 minutes (M6), with both sign-offs
+``SIGNOFF PASS``. ``signoff run --release`` on the ECO configuration passed on M6's database (F9). Release 1.1 is
+commit 48e22be, which ``make signoff`` rebuilt and signed off in 50 minutes (M4, F7). Release 1.0 is commit a327f38,
+57 minutes (M2, F6). The chip's side of the hand-off is in ``doc/integration.rst``.
+
+Open items
+----------
+
+These weak points stay open in release 2.0:
+
+- At 7.5 ns one more control mutant survives (F13), so that draw catches 14 of 20 there, within sign-off's bar of
+  14 but under the 15 of 20 that this release aims for and that 8.51 ns reaches (F14). Mutant 91 loads the APB
+  bridge's held strobe in every clk_apb cycle instead of at the access's start. A master that keeps ``apb_pstrb``
+  stable through an access, as APB requires, sees no difference; the 8.51 ns run catches it, most likely because
+  the core then copies the held access later than the bench's next change of ``apb_pstrb``. That reason is not
+  proved. A better test needs a bench change, and the bench is locked for this release.
+- Eight mutants of the fixed draw survive at 8.51 ns, the same eight as in release 1.1 and 1.2. Six are those of
+  release 1.0.
+  ``record_count[27]`` stuck at 0 needs 2^27 records. An inverted clock at one register-file byte gate writes the
+  byte half a cycle early, which no port shows. The inbox end marker taken as a background pixel causes extra label
+  reads only. The COEF macro's read enable during a write changes only the undefined read data of a coefficient
+  write. The lockstep's ``line_incoming`` term adds one cycle at delays above 0, within the latency bound. The
+  emitter's idle term in the flush step looks unreachable, which was argued from the RTL, not proved.
+- Two survivors came with the gated merge log, and neither changes a port. Merge-log entry 2 without its reset, and
+  entry 19 written whenever the log count points at it, touch only an entry at or above the count, which the gap
+  pass never reads (assertion ``labeler_log_read_written`` in every bench run). The second opens its gate more often,
+  so its only effect is on power.
+- No bench run opens the gate of inbox entry 23 (C2). The inbox stayed at 20 entries or fewer in every run, so the
+  entry looks unreachable while ``INBOX_READY`` is 12, but this is measured, not proved.
+- The power saving holds for the workload, which has no merges and no line waiting in the inbox. A scene with many
+  merges draws more.
+- A receiver stall that holds a group of closures back for five line ends or more loses the record order across line
+  ends, because the labeler's line codes are kept modulo 7. The interface states this, and case ``long_stall``
+  checks that every record still leaves exactly once.
+- Two faults of the slip crossing pass the unit bench (U1). A core synchronizer that resets to 0 reports a loss
+  already counted once more after ``rst_core_n`` alone, within the bound of that loss, which the bench allows. An
+  acknowledge synchronizer that resets to 0 acts only in the first lane edges after a lane reset, while the buffer
+  is empty and no loss can occur.
+- A line that lost samples keeps its pixel count and order, but its scores are undefined from the loss on, and
+  ``slip`` does not say which line lost samples. A defined outcome would need RTL that ends the line at the loss.
+- The longest lossless clk_core stop is measured on the lane receiver alone, at the nominal lane period, with every
+  synchronizer resolving on its first edge (``make core-stop-sweep``, B2): 43.0 ns at the worst of 40 phases at
+  8.51 ns, 45.0 ns at 7.5 ns. The allowance of one period of each clock for synchronizers that resolve one edge late
+  is reasoned, not simulated, and leaves 24.5 and 27.5 ns; the interface tells sources to count on two lane
+  periods. The whole block was not swept. The longest lane clock stop that the skew FIFOs absorb is not stated. No bench run drops a
+  line-sync sample, combines a loss with delay 32, or resets a lane with ``LINE_TIMEOUT`` at 0; these outcomes are
+  stated from the RTL and unit simulations (V2 to V7).
+- The bench's clocks keep the interface's stop rules, but no checker watches them, and no gate-level run with
+  timing was made. A task that ends on a falling edge of clk_core, followed by ``rst_n`` in the same time step, also races in
+  the bench, and is avoided rather than removed.
+- The 12 bench runs take 23 to 29 s together on a quiet machine, but one sum reached 40.5 s under load, over the
+  40 s that sign-off's help asks for. The locked bench can't be cut, so ``make signoff`` runs nothing beside a
+  sign-off and leaves it one core (``tools/README.rst``). Sign-off's bench check took 41 s of wall time in F13 and
+  42 s in F14, and passed.
+- The lane clock processes of the bench still raise the first edge after a hold in the time step of the release,
+  which ``tools/repro/clock_restart`` shows Verilator can drop. The bench is locked for this release, so the item
+  stays open; the lane domain has no gated clock and the mirror cases match the model.
+- The spares have not been used. No metal-only ECO script exists yet (``eco/`` adds cells in the base layers), no
+  spare has been spliced into a chain in a trial, and the lane spares stand 88 to 255 um from the release 1.2 logic
+  they could replace in release 2.0's layout, with the timing of such wires unchecked. A hold fix in metal would use a pair of spare
+  inverters, and whether that pair gives enough delay is unchecked. The spare flops are never reset and stay
+  unknown until clocked. The floorplan check keeps its own copy of the spare tables of ``flow/spares.tcl``, and a unit
+  test (``tests/test_spare_tables.py``) fails when the two differ.
+- 403 of 31,395 compare points of sign-off's RTL-to-netlist comparison rest on 20,000 random cycles, not a proof
+  (F13 to F16): the resamplers' multiplier products and accumulators, the normalizers' partial products and the
+  ``mean_scaled`` bits.
+- The SRAMs are black boxes in DRC and LVS. The kit's density rules are not part of sign-off. Run once on release
+  1.0 (D2), they fail: the platform's fill leaves Metal1 to Metal5 at 22.5 to 34.9% against a 35% minimum, the block
+  holds no Activ fill (32.9%), and TopMetal2 is left to the chip's straps. The chip's fill pass must cover the block.
+- The extraction rules are nominal. The hand-off SPEFs and the flow's own timing scale every capacitance by 1.12 and
+  0.88, as sign-off does, and leave resistance as extracted. Power leaves out glitches.
+- The timing models' clock-to-output arcs carry no derates, so the chip must apply the block's 5% derates to them.
+  No ``shift`` model is written.
+- The hand-off SDCs name, for each clock, the reference pin that sign-off's helper picks with both corners loaded.
+  Sign-off times each corner in a session of its own, where the helper picks the pin nearest that corner's mean, so
+  its port slacks differ from those of the hand-off SDC by up to 0.8 ps at the slow corner and 1.5 ps at the fast
+  one (standard grade, ``func``).
+- At 7.5 ns the flow's own worst path is resampler 2's product, +0.038 ns on its extraction, and sign-off's worst
+  is an SRAM read at +0.143 ns. Input hold at COEF2's address keeps +45 ps, and the clk_core skew of 0.557 ns,
+  which counts the clustered SRAMs' lead, keeps 43 ps below its limit (R7).
+- The core reset tree's buffers are sized by the span they drive, not by slew; sign-off's slew check passes on every
+  pin.
+- The synchronizer MTBF (K1) comes from ngspice runs of the kit's cell netlist without layout parasitics or
+  mismatch, with bounded rather than measured change rates and an allowance for the wire between the stages. At the
+  slow corner the block's figure is 2.4e15 years at 8.51 ns and 1.4e11 years at 7.5 ns; the bar of 1,000 years
+  still holds at 7.5 ns for a tau of about 150 ps against the simulated 102 ps. The fast corner was not run.
+- At 133 MHz the clk_core outputs miss their budgets by up to 0.41 ns when counted from the clock at the pin; the
+  block meets them from the mean arrival at its registers, as the constraints and sign-off count them.
+
+``doc/design_review.rst`` lists the review cases and the run that covers each.
+
+Repository
+----------
+
+==================  ==========================================================================
+folder              content
+==================  ==========================================================================
+``rtl/``            SystemVerilog, one module per file; ``pteropod.sv`` is the top
+``tb/``             the self-checking testbench, the slip crossing's unit bench, the scan shift and four-state
+                    benches
+``model/``          the bit-exact reference model and the case generator
+``tests/``          model unit tests; ``tests/cases/`` holds generated cases and bad inputs
+``constraints/``    ``func.sdc`` and ``shift.sdc``
+``flow/``           one Tcl script per layout stage, the spare stage among them, driven by ``flow/flow.mk``
+``eco/``            the ECO flow: netlist comparison and one script per ECO step; no patch in release 1.3
+``scripts/``        the project's own checks (floorplan, clocks, Gray buses, hand-off views) and reports
+``signoff/``        sign-off configuration, locked limits and the open items
+``tools/``          everything that names the team's tools
+``doc/``            specification, interface, integration notes and design review
+``runs/``           run table and records of the runs that decided something
+==================  ==========================================================================
