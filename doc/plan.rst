@@ -1066,7 +1066,7 @@ ID bit 1                 ``nand2_1``   ``spare_regs_0_10``    74 um
 
 The timeout gates are far from their logic because the timer's register (977, 692) um and the deskew's enable OR
 (747, 730) um sit 350 um south of the flag's register (938, 1077) um, and no cluster lies between them. The path
-from the timeout register through both spares to the flag is a clk_core path with one gate more and about 900 um
+from the timeout register through both spares to the flag is a clk_core path with two gates more and about 670 um
 of wire, against a 7.5 ns period. ``regs_0`` keeps 7 of its 13 gates and all three flops free. ``make
 report-spares`` on the ECO's DEF lists the used spares.
 
