@@ -174,3 +174,46 @@ equivalence-previous-bad:
 	    || { cat $(PREVIOUS_BAD_DIR)/out; echo "equivalence ended without a verdict on $(PREVIOUS_BAD)"; exit 1; }
 	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/run/run/run.log
 	@echo "equivalence with $(PREVIOUS_RELEASE) fails on $(PREVIOUS_BAD) as it must"
+
+# ECO AGAINST THE PREVIOUS RELEASE
+# Release 2.1's routed netlist against release 2.0 (commit 5516dc1). The proof against release 2.0's RTL must fail,
+# and a sweep that pairs every register by name between release 2.0's routed netlist and the ECO's must find
+# exactly the registers of eco/changed_registers.txt different and leave no point undecided.
+ECO_PREVIOUS_RELEASE = 5516dc1
+ECO_PAIRS_DIR = $(BUILD)/eco/eqcheck_pairs
+
+# eco_pairs_sweep FOLDER, BASE NETLIST, ECO NETLIST
+define eco_pairs_sweep
+	@rm -rf $(1) && mkdir -p $(1)/run/in
+	@cp $(2) $(1)/run/in/base.v && cp $(3) $(1)/run/in/eco.v
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
+	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	    tools/eqcheck_pairs.job > $(1)/run/job.yaml
+	@cd "$$(realpath $(1)/run)" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    grep -h "Verdict" run.log | tail -1
+endef
+
+.PHONY: eco-equivalence-previous eco-equivalence-previous-bad
+
+eco-equivalence-previous:
+	@test -s $(ECO_PNR)/final.v && test -s $(ECO_BASE)/final.v || { echo "eco-equivalence-previous: no routed netlists"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_RELEASE=$(ECO_PREVIOUS_RELEASE) \
+	    PREVIOUS_DIR=$(ECO_DIR)/eqcheck_previous PREVIOUS_NETLIST=$(ECO_PNR)/final.v > $(ECO_DIR)/eqcheck_previous.out 2>&1; \
+	    status=$$?; test $$status -ne 0 || { cat $(ECO_DIR)/eqcheck_previous.out; echo "the ECO is equivalent to release 2.0"; exit 1; }
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_DIR)/eqcheck_previous/run/run.log \
+	    || { cat $(ECO_DIR)/eqcheck_previous.out; echo "the proof against release 2.0 ended without a difference"; exit 1; }
+	@python3 -c 'import json, sys; print("against release 2.0 RTL:", json.load(open(sys.argv[1]))["why"])' \
+	    $(ECO_DIR)/eqcheck_previous/run/report.json
+	$(call eco_pairs_sweep,$(ECO_PAIRS_DIR),$(ECO_BASE)/final.v,$(ECO_PNR)/final.v)
+	python3 tools/eqcheck_points.py $(ECO_PAIRS_DIR)/run/report.json eco/changed_registers.txt
+
+# The sweep of release 2.0's netlist against itself, and the ECO's sweep held to a list that lacks one register,
+# must each fail.
+eco-equivalence-previous-bad:
+	$(call eco_pairs_sweep,$(ECO_PAIRS_DIR)_bad,$(ECO_BASE)/final.v,$(ECO_BASE)/final.v)
+	@python3 tools/eqcheck_points.py $(ECO_PAIRS_DIR)_bad/run/report.json eco/changed_registers.txt; \
+	    test $$? -eq 1 || { echo "the sweep of an unchanged netlist was accepted"; exit 1; }
+	@test -s $(ECO_PAIRS_DIR)/run/report.json || { echo "eco-equivalence-previous-bad: run eco-equivalence-previous first"; exit 1; }
+	@python3 tools/eqcheck_points.py $(ECO_PAIRS_DIR)/run/report.json tests/cases/eco_points_bad/expected.txt; \
+	    test $$? -eq 1 || { echo "a list without read_data[1] was accepted"; exit 1; }
+	@echo "eco-equivalence-previous fails on both wrong cases as it must"
