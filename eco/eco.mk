@@ -88,11 +88,18 @@ $(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).sha
 	@cat $(ECO_PNR)/logs/$(1).time
 endef
 
+# The edited netlist must be equivalent to the patched RTL before any wire is drawn, because the patterns of the
+# patch's search can miss a rare difference.
+$(ECO_PNR)/eco_spares.equivalent: $(ECO_PNR)/eco_spares.odb
+	@$(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(ECO_PNR)/equivalence RTL="$(ECO_RTL)" \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_NETLIST=$(ECO_PNR)/eco_spares.v
+	@echo "eco: the edited netlist is equivalent to the patched RTL" > $@
+
 # A call of the layout's targets on the ECO's folder (ECO_MAKE below) leaves the steps out, because there the
 # layout's own final stage names the same database.
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR)))
 $(eval $(call eco_step,eco_spares,eco/spares.tcl,$(ECO_BASE)/final.odb,$(ECO_PATCH)))
-$(eval $(call eco_step,eco_route,eco/route.tcl,$(ECO_PNR)/eco_spares.odb,$(ECO_SDC) flow/corners.tcl))
+$(eval $(call eco_step,eco_route,eco/route.tcl,$(ECO_PNR)/eco_spares.odb,$(ECO_SDC) flow/corners.tcl $(ECO_PNR)/eco_spares.equivalent))
 $(eval $(call eco_step,final,flow/final.tcl,$(ECO_PNR)/eco_route.odb,$(ECO_SDC) flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py))
 endif
 

@@ -24,8 +24,8 @@ foreach name $names {
 
 # METAL FILL
 # Fill is taken out only around the nets that are routed again, over the box of each net's pins widened by 5 um,
-# and only on Metal1 to Metal4, so that the router stays below Metal5 where it can and the upper masks keep their
-# fill. The final stage fills the cleared boxes again and keeps the rest of the fill as it is.
+# on the signal layers Metal1 to Metal5. The final stage fills the cleared boxes again and keeps the rest of the
+# fill as it is, and TopMetal1 keeps its fill.
 set fill_margin [expr {5 * $dbu}]
 set boxes {}
 foreach net $nets {
@@ -47,7 +47,7 @@ foreach net $nets {
 }
 set fills 0
 foreach fill [$block getFills] {
-    if {[[$fill getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4}} continue
+    if {[[$fill getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} continue
     set rect [$fill getRect]
     foreach box $boxes {
         lassign $box x0 y0 x1 y1

@@ -62,8 +62,9 @@ dict for {cluster points} $cluster_points {
 }
 
 # GROUPS
-# The gates that drive one changed pin go to one cluster: the nearest one with free spares of every kind that
-# they need, measured from the mean of the cells that drive their inputs and of the cell that reads them.
+# The gates that drive one changed pin go to one cluster: the one with free spares of every kind that they need
+# that is nearest, in the sum of Manhattan distances, to the cells that drive their inputs and the cell that
+# reads them. That sum estimates the new wire.
 set driver_of [dict create]
 foreach item $eco_gates {
     lassign $item output master connections
@@ -81,7 +82,7 @@ proc group_gates {output} {
 }
 
 set report [open $reports/eco_spares.txt w]
-puts $report "# gate spare master cluster x_um y_um distance_um"
+puts $report "# gate spare master cluster x_um y_um group_wire_um"
 set used [dict create]
 set gate_spare [dict create]
 foreach rewire $eco_rewires {
@@ -98,8 +99,6 @@ foreach rewire $eco_rewires {
             if {$source ne "NULL"} { lappend points [center [$source getInst]] }
         }
     }
-    set x [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
-    set y [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
 
     set best ""
     set best_distance Inf
@@ -113,7 +112,10 @@ foreach rewire $eco_rewires {
             if {$left < $count} { set enough 0 }
         }
         if {!$enough} continue
-        set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+        set distance 0
+        foreach point $points {
+            set distance [expr {$distance + abs([lindex $place 0] - [lindex $point 0]) + abs([lindex $place 1] - [lindex $point 1])}]
+        }
         if {$distance < $best_distance} { lassign [list $cluster $distance] best best_distance }
     }
     if {$best eq ""} { error "eco: no cluster has free spares for the gates that drive $reader/$pin" }
@@ -127,8 +129,7 @@ foreach rewire $eco_rewires {
         dict set gate_spare $output $spare
         lassign [center $spare] spare_x spare_y
         puts $report [format "%s %s %s %s %.2f %.2f %.1f" $output [$spare getName] $master $best \
-            [expr {double($spare_x) / $dbu}] [expr {double($spare_y) / $dbu}] \
-            [expr {hypot($spare_x - $x, $spare_y - $y) / $dbu}]]
+            [expr {double($spare_x) / $dbu}] [expr {double($spare_y) / $dbu}] [expr {$best_distance / $dbu}]]
     }
 }
 
@@ -224,3 +225,4 @@ close $file
 puts "eco: [dict size $touched] nets to route again"
 
 write_db $::env(FLOW_OUTPUT)
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} [file rootname $::env(FLOW_OUTPUT)].v
