@@ -147,15 +147,15 @@ Lane clock stops
   of the others after a stop as before it. During a stop in a line the deskew waits for the stopped lane, and the
   other enabled lanes fill their skew FIFOs. If the stop lets a FIFO fill, the words that then arrive on that lane
   are dropped and set ``skew_overflow``, and the line's pixels from there on are not defined. Samples that the source
-  skipped are not flagged, and the lane's later samples take their place in the line. A stop that outlasts the line
-  timeout ends the line with ``line_timeout``, and with ``LINE_TIMEOUT`` at 0 the line waits for the lane. A stop of
+  skipped are not flagged, and the lane's later samples take their place in the line. A stop that lasts until the line
+  timeout expires ends the line with ``line_timeout``, and with ``LINE_TIMEOUT`` at 0 the line waits for the lane. A stop of
   four lane periods in mid-line, with the source paused, loses nothing in the testbench. The longest stop that the
   skew FIFOs absorb depends on how far the other lanes lead, and is not stated.
 
   A source that pauses while the other lanes run keeps its later lines behind theirs by the length of the stop.
   Once the lead exceeds what the skew FIFOs hold, the leading lanes drop their sync words before the late lane's sync
-  arrives, so no line starts (a lane 24 samples behind does this in the testbench) and ``line_timeout`` repeats
-  until the source realigns its lanes.
+  arrives, so no line starts (a lane 24 samples behind does this in the testbench) and ``line_timeout`` is set again
+  after each clear until the source realigns its lanes.
 
 Latency: a pixel leaves at most 16 core cycles after the elastic-buffer read of the last lane sample of its own line that
 any enabled channel needs for it. For channel ``c`` and pixel ``k`` that is sample ``i(k,c) + TAPS - 1`` of the line,
@@ -263,7 +263,7 @@ bit    flag                set when
 2:0    slip                lane ``c``'s elastic buffer was full when a sample arrived; the sample is lost
 5:3    skew_overflow       lane ``c``'s skew FIFO was full when a sample arrived; the sample is lost
 6      short_line          an enabled lane showed line sync before ``line_length`` samples of the line
-7      line_timeout        ``LINE_TIMEOUT`` passed with no aligned line start while a channel was enabled
+7      line_timeout        a line timeout was signalled in a cycle in which ``STATUS.active enable`` was nonzero
 10:8   delay_overrun       channel ``c``'s delay line was written over a sample that the resampler still
                            needed; that pixel's content is not defined
 11     label_overflow      a run found no free label and was counted as background
@@ -271,17 +271,23 @@ bit    flag                set when
                            particles are not defined
 =====  ==================  ==============================================================================
 
-The line timeout sets its flag only while a channel is enabled. The timer expires in the core cycle in which
-``16 * LINE_TIMEOUT`` cycles have passed since the last aligned line start or the last expiry, and the timeout is
-signalled in the next cycle. ``line_timeout`` is set at the end of that cycle if ``STATUS.active enable`` is nonzero
+The line timeout sets its flag only while a channel is enabled. The timer counts core cycles from the release of the
+core reset, the last aligned line start or the last expiry. It expires in the cycle in which ``16 * LINE_TIMEOUT``
+cycles have passed, unless an aligned line starts in that cycle, and the timeout is signalled in the next cycle. ``line_timeout`` is set at the end of that cycle if ``STATUS.active enable`` is nonzero
 in it. An active enable that changes at the start of that cycle counts with its new value, so a channel whose enable
 falls then sets no flag and one whose enable rises then does. A staged ``CTRL.enable`` counts only once it has been
-copied to the active enable. A write of 1 to bit 7 in the cycle in which the flag is set leaves it set. The timer, the
-abandoned line and the closing of open particles do not depend on the enables: a stopped scan still closes and sends
-its last particles at the timeout, with the flag clear.
+copied to the active enable. The copy that a timeout itself makes, by ending the line, comes after the cycle in which
+the timeout is signalled, so that timeout is judged with the enables in force before it. A write of 1 to bit 7 that
+takes effect at the end of the cycle in which the flag is set leaves it set. The timer, the
+abandoned line and the closing of open particles do not depend on the enables. A scan that is stopped between lines,
+by clearing ``CTRL.enable`` after its last line has ended, is copied at once, and its last particles are still
+closed and sent at the timeout with the flag clear. A scan stopped in mid-line keeps its active enable until the
+timeout ends the line, so that timeout sets the flag. After ``rst_n`` every active enable is 0, so the flag stays
+clear until a channel is enabled. The first flag after an enable comes 1 to ``16 * LINE_TIMEOUT`` core cycles after
+the active enable rises, since the enable does not restart the timer.
 
-Parts of revision 1 (``ID`` 0x50504301) set ``line_timeout`` at every expiry, whatever the enables. After ``rst_n``,
-and whenever every channel is stopped, such a part sets the flag every ``16 * LINE_TIMEOUT`` core cycles (4,096 at the
+Parts of revision 1 (``ID`` 0x50504301) set ``line_timeout`` at every timeout, whatever the enables. After ``rst_n``,
+and whenever no active enable is set, such a part sets the flag every ``16 * LINE_TIMEOUT`` core cycles (4,096 at the
 reset value), so software must clear it before each start.
 
 Where requests meet

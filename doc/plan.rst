@@ -66,10 +66,12 @@ The assertion ``deskew_no_stall`` fails in any cycle in which the deskew is in a
 head ends the line, and no sample is issued.
 
 Line timeout
-  A counter counts core cycles since the last aligned line start, and is held at 0 while ``LINE_TIMEOUT`` is 0. When
-  it reaches ``16 * LINE_TIMEOUT`` it sets
-  ``line_timeout``, abandons any line in progress (downstream units end the line with the pixels they have), and makes
-  the labeler close every open particle and treat the stored labels as background. The counter then starts again.
+  A counter counts core cycles since the release of the core reset, the last aligned line start or the last expiry,
+  and is held at 0 while ``LINE_TIMEOUT`` is 0. When it reaches ``16 * LINE_TIMEOUT`` with no line starting in that
+  cycle, it signals a timeout in the next cycle, abandons any line in progress (downstream units end the line with the
+  pixels they have), and makes the labeler close every open particle and treat the stored labels as background. The
+  counter then starts again. From release 2.1 the timeout sets ``line_timeout`` only if the active enable is nonzero
+  in the cycle in which it is signalled. Release 2.0 and earlier set it at every timeout.
 
 Staged configuration
   ``enable``, ``line_length``, ``delay``, ``pitch``, ``offset`` and the thresholds are copied from the register file to
@@ -1005,8 +1007,10 @@ copy under ``build/eco/src`` by ``make eco-source``.
 Logic that changes
 ~~~~~~~~~~~~~~~~~~
 
-In the RTL the set term of ``error_flags[7]`` becomes ``timeout && enable != 0``, and the ID constant in the read
-multiplexer changes its two low bits. The netlist synthesized from the patched copy, with the project's synthesis
+In the RTL the set term of ``error_flags[7]`` becomes ``timeout && enable != 0``, where ``timeout`` is the deskew's
+registered timeout pulse and ``enable`` the register file's active copy of the enables, which ``STATUS[2:0]`` reads
+and the datapath uses, not the staged ``CTRL.enable``. The ID constant in the read multiplexer changes its two low
+bits. The netlist synthesized from the patched copy, with the project's synthesis
 script and settings, is compared with the routed database's netlist by ``eco/rectify.py``. Registers pair by name.
 Both netlists are simulated on the same patterns, in which every register is also all 0 or all 1 in part of the
 patterns, because a compare of a whole address with a constant is otherwise almost never true. Three register
@@ -1034,7 +1038,9 @@ before the cheapest. Sign-off's equivalence check proves the result against the 
 pin                                    new function                                gates
 =====================================  ==========================================  ==================================
 ``u_regs._3126_/B1`` (``a21o_1``,      ``timeout`` AND ``u_deskew._0855_``,        ``nand2_1``, ``inv_1``
-set term of ``error_flags[7]``)        the deskew's OR of the three enables
+set term of ``error_flags[7]``)        the deskew's OR of the three active
+                                       enables (a ``nand3_1`` of their
+                                       complements)
 ``u_regs._3031_/D`` (``nand4_1``,      ``u_regs._1468_`` OR NOT ``u_regs._0339_``  ``nor2b_1``, ``inv_1``
 cone of ``read_data[0]``)
 ``u_regs._3006_/A_N`` (``nand2b_1``,   ``u_regs._1443_`` AND ``u_regs._0339_``     ``nand2_1``, ``inv_1``
@@ -1042,33 +1048,37 @@ cone of ``read_data[1]``)
 =====================================  ==========================================  ==================================
 
 ``u_regs._0339_`` is an existing net of the read multiplexer's decode whose low level marks the ID word, so both
-bits use it. No gate is left dead: each pin that moves still leaves its old net loaded by the new gate's input.
+bits use it. The gates whose pins move drive nothing but the changed registers' cones, which the script requires,
+so no other register changes. No gate is left dead: the old nets of the three pins (``timeout``, ``u_regs._1468_``
+and ``u_regs._1443_``) each stay loaded by an input of the new gates.
 Had a gate been left without loads, it would keep its inputs on their drivers, so that none floats, and lose only
 its output net, because tying its inputs would need a tie net from a spare cluster to each.
 
 Spares that take the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each pin's gates go to one cluster, the nearest one with free spares of every kind that they need. The distance is
-from the spare to the mean of the cells that drive the gates' inputs and of the cell whose pin moves. All six gates
-land in ``regs_0``, the register file's cluster at (1110, 1047) um:
+Each pin's gates go to one cluster: the one with free spares of every kind that they need whose centre is nearest,
+in the sum of Manhattan distances, to the cells that drive the gates' inputs and the cell whose pin moves. That sum
+estimates the new wire of the group:
 
-=======================  ============  =====================  ==========
-gate                     kind          spare                  distance
-=======================  ============  =====================  ==========
-timeout AND enables      ``nand2_1``   ``spare_regs_0_9``     300 um
-                         ``inv_1``     ``spare_regs_0_6``     297 um
-ID bit 0                 ``nor2b_1``   ``spare_regs_0_14``    179 um
-                         ``inv_1``     ``spare_regs_0_7``     167 um
-ID bit 1                 ``nand2_1``   ``spare_regs_0_10``    74 um
-                         ``inv_1``     ``spare_regs_0_8``     71 um
-=======================  ============  =====================  ==========
+=======================  ============  =====================  ==============
+gate                     kind          spare                  group's wire
+=======================  ============  =====================  ==============
+timeout AND enables      ``nand2_1``   ``spare_delay2_9``     1,227 um
+                         ``inv_1``     ``spare_delay2_6``
+ID bit 0                 ``nor2b_1``   ``spare_regs_0_14``    621 um
+                         ``inv_1``     ``spare_regs_0_6``
+ID bit 1                 ``nand2_1``   ``spare_regs_0_9``     271 um
+                         ``inv_1``     ``spare_regs_0_7``
+=======================  ============  =====================  ==============
 
-The timeout gates are far from their logic because the timer's register (977, 692) um and the deskew's enable OR
-(747, 730) um sit 350 um south of the flag's register (938, 1077) um, and no cluster lies between them. The path
-from the timeout register through both spares to the flag is a clk_core path with two gates more and about 670 um
-of wire, against a 7.5 ns period. ``regs_0`` keeps 7 of its 13 gates and all three flops free. ``make
-report-spares`` on the ECO's DEF lists the used spares.
+The timeout gates need long wires wherever they stand, because the timer's register (977, 692) um and the deskew's
+enable OR (747, 730) um sit 350 um south of the flag's register (938, 1077) um. The ``delay2`` cluster at (950, 506)
+um gives 1,227 um against 1,350 um for the register file's own ``regs_0`` at (1110, 1047) um. The path from the timeout
+register through both spares to the flag is a clk_core path with two gates more and about 780 um of wire, and the path
+from the enables about 1,000 um, against a 7.5 ns period. Both wires are driven by x1 cells, which the ECO can't
+resize, so their slew and load are judged by sign-off's electrical check. ``make report-spares`` on the ECO's DEF lists
+the used spares.
 
 Edits and routing
 ~~~~~~~~~~~~~~~~~
@@ -1076,10 +1086,13 @@ Edits and routing
 ``eco/spares.tcl`` opens each used spare's dont_touch, takes its inputs off the cluster's tie nets, gives each
 output a net of its own and moves the three pins. No cell is created, removed, resized or moved, no flop is added, so
 the clock trees, the scan chains and the power grid do not change. Only the nets whose pins changed lose their wires
-and are routed again: the six new nets, the five existing nets that gain a spare input, and the two tie nets that lose
-loads, 13 in all. Fill is taken out on Metal1 to Metal4 only inside the box of each such net's pins, widened by 5 um,
-and the final stage fills those boxes again. Antennas are cured by bridges to an upper layer, because the kit's
-diode or a repeater would add a cell.
+and are routed again: the six new nets, the five existing nets that gain a spare input, and the three tie nets that
+lose loads, 14 in all. Before any wire is drawn, the edited netlist is proved equivalent to the patched RTL
+(``eco_spares.equivalent``), so that a match that the patterns missed stops the ECO there. Fill is taken out on
+Metal1 to Metal5 only inside the box of each such net's pins, widened by 5 um, and the final stage fills those boxes
+again. Antennas are cured by bridges to an upper layer, because the kit's diode or a repeater would add a cell. A net
+that the router can't bridge, such as a long run on Metal5 with no signal layer above, would end the metal-only
+route and need a base-layer change.
 
 Targets, derived before the first layout run:
 
@@ -1090,10 +1103,12 @@ cells_added        0       the six gates are spares already placed
 cells_removed      0       no gate is left dead, and a dead gate would stay placed
 cells_resized      0       no timing repair
 cells_moved        0       no placement step runs
-nets_rerouted      40      13 nets whose pins change, and up to as many neighbours and antenna bridges again
+nets_rerouted      40      13 nets whose pins change (14 once the timeout gates took a second cluster), up to
+                           13 neighbours that the router moves and up to 14 nets that take an antenna bridge
 =================  ======  ================================================================================
 
-Spare gates used: 6 of the 38 clusters' 506 gates, all in ``regs_0``. Spares left: 500 gates and all 132 flops.
+Spare gates used: 6 of the 38 clusters' 506 gates, two in ``delay2`` and four in ``regs_0``. Spares left: 500 gates and
+all 132 flops.
 The ECO's configurations (``signoff/pteropod_eco.toml`` at 8.51 ns and ``signoff/pteropod_eco_133.toml`` at 7.5 ns)
 include their grade's locked limits unchanged, the same modes, macros, crossings and exceptions as release 2.0, these
 targets as goals and a ``[frozen]`` table against release 2.0's routed DEF that keeps ports, pins, pin order, outline,
