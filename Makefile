@@ -58,14 +58,17 @@ ci:
 	$(MAKE) check-floorplan-bad
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off of each
-# speed grade, one after the other, and the project's own checks on that same database, at each grade where they
-# read the constraints. Where eco/ holds a patch, the ECO follows on that database with its
-# own sign-off and the same checks. One line per step goes to build/make_signoff/summary.txt.
+# From a clean checkout: synthesis, the layout to GDS and the hand-off views. Where eco/ holds no patch, the
+# whole sign-off of each speed grade follows, one after the other, with the project's own checks on that database at
+# each grade where they read the constraints. Where eco/ holds a patch, the ECO is built on that database and
+# signed off at both grades with the same checks, and the base's own sign-offs and checks run only with
+# BASE_SIGNOFF=1, since the base's commit signs it off. One line per step goes to build/make_signoff/summary.txt.
+BASE_SIGNOFF ?= 0
+
 signoff:
-	@MAKE="$(MAKE)" ECO_PATCHES="$(ECO_PATCHES)" ECO_CONFIG="$(ECO_CONFIG)" scripts/signoff_all.sh \
-	    $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make $(BUILD)/signoff/$(TOP)_133.make \
-	    $(BUILD)/signoff/$(TOP)_eco.make
+	@MAKE="$(MAKE)" ECO_PATCHES="$(ECO_PATCHES)" ECO_CONFIG="$(ECO_CONFIG)" ECO_CONFIG_133="$(ECO_CONFIG_133)" \
+	    BASE_SIGNOFF=$(BASE_SIGNOFF) scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
+	    $(BUILD)/signoff/$(TOP)_133.make $(BUILD)/signoff/$(TOP)_eco.make $(BUILD)/signoff/$(TOP)_eco_133.make
 
 # UNIT BENCH OF THE SLIP CROSSING
 # The request and acknowledge crossing of one lane, with clk_core at several ratios to the lane clock.

@@ -111,7 +111,7 @@ ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) PNR_SDC=$(ECO_SDC) PN
 ECO_PICTURE = doc/figures/eco_spares.png
 
 .PHONY: eco eco-synth eco-layout eco-gds eco-handoff eco-check-clocks eco-check-gray eco-check-handoff \
-        eco-scan-sim eco-xcheck eco-picture
+        eco-scan-sim eco-xcheck eco-picture eco-masks eco-masks-bad eco-report-gates eco-report-spares eco-mtbf
 
 eco-synth: $(ECO_NETLIST)
 
@@ -135,6 +135,16 @@ eco-check-gray: eco-layout
 eco-check-handoff: eco-handoff
 	@$(ECO_MAKE) check-handoff
 
+eco-report-gates: eco-layout
+	@$(ECO_MAKE) report-gates
+
+eco-report-spares: eco-layout
+	@$(ECO_MAKE) report-spares SPARES_DEF=$(ECO_PNR)/final.def
+
+# The clock tables of both grades come from eco-check-clocks.
+eco-mtbf:
+	@$(ECO_MAKE) mtbf MTBF_DIR=$(ECO_DIR)/mtbf
+
 eco-scan-sim: eco-layout
 	@$(ECO_MAKE) scan-sim SCAN_DIR=$(ECO_DIR)/scan_sim_routed SCAN_NETLIST=$(ECO_PNR)/final.v \
 	    SCAN_CHAINS=$(ECO_PNR)/reports/scan_chains.txt
@@ -142,6 +152,25 @@ eco-scan-sim: eco-layout
 eco-xcheck: eco-synth
 	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_RTL="$(ECO_RTL)" \
 	    XCHECK_NETLIST=$(ECO_NETLIST)
+
+# MASK LAYERS
+# The GDS layers whose shapes differ between release 2.0 and the ECO, which are the masks that the change needs.
+# A base layer that differs fails. The wrong case is release 2.0's GDS against the ECO's with one Activ shape
+# added, which must fail on Activ.
+ECO_MASKS = $(ECO_PNR)/reports/mask_layers.tsv
+MASKS = python3 scripts/mask_layers.py --map $(LAYER_MAP)
+
+eco-masks: eco-gds
+	$(MASKS) $(ECO_BASE)/final.gds $(ECO_PNR)/final.gds --out $(ECO_MASKS)
+
+eco-masks-bad:
+	python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.top_cells()[0]; top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); \
+	    layout.write(sys.argv[2])' $(ECO_PNR)/final.gds $(ECO_PNR)/masks_bad.gds
+	@$(MASKS) $(ECO_BASE)/final.gds $(ECO_PNR)/masks_bad.gds --out $(ECO_PNR)/masks_bad.tsv; \
+	    test $$? -eq 1 || { echo "mask_layers.py passed a changed Activ"; exit 1; }
+	@rm -f $(ECO_PNR)/masks_bad.gds
+	@echo "mask_layers.py fails on an Activ change as it must"
 
 # The routed ECO with the used spares highlighted, from the spare step's report.
 eco-picture: $(ECO_PICTURE)

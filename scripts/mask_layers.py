@@ -3,12 +3,17 @@
 
 Each layer of the top cell is flattened and the two layouts are compared by XOR. A layer is named by its
 number and datatype and, where the kit's layer map has it, by its name. The script ends with 1 if a layer that
-it is told to keep (--keep) differs, and with 2 if it can't read either file.
+is not a wiring layer (Metal, Via, TopMetal, TopVia, their fill, pins and text) differs, and with 2 if it can't
+read either file.
 """
 import argparse
 import sys
 
+import re
+
 import klayout.db as db
+
+WIRING = re.compile(r"^(NAME\.)?(Metal\d|TopMetal\d|Via\d|TopVia\d)\b")
 
 
 def layer_names(path):
@@ -44,7 +49,6 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--map", help="the kit's layer map, for names")
-    parser.add_argument("--keep", default="", help="comma-separated layer names that must not differ")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -71,17 +75,17 @@ def main():
         name = names.get((number, datatype), f"{number}/{datatype}")
         rows.append((name, number, datatype, regions[0].count(), regions[1].count(), difference.count(), area))
 
-    keep = {name for name in args.keep.split(",") if name}
     changed = [row for row in rows if row[5]]
     with open(args.out, "w") as out:
         out.write("layer\tgds\tshapes_before\tshapes_after\tdiffering_polygons\tdiffering_area_um2\n")
         for name, number, datatype, count_before, count_after, count_difference, area in rows:
             out.write(f"{name}\t{number}/{datatype}\t{count_before}\t{count_after}\t{count_difference}\t{area:.3f}\n")
     print(f"masks: {len(changed)} of {len(rows)} layers differ: " + ", ".join(row[0] for row in changed))
-    kept_changed = [row[0] for row in changed if row[0] in keep]
-    if kept_changed:
-        print("masks: layers that must not differ do: " + ", ".join(kept_changed))
+    base = [row[0] for row in changed if not WIRING.match(row[0])]
+    if base:
+        print("masks: base layers differ: " + ", ".join(base))
         sys.exit(1)
+    print("masks: no base layer differs")
 
 
 if __name__ == "__main__":
