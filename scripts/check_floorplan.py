@@ -18,6 +18,9 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_lane0", "clk_lane1", "clk_lane2", "clk_apb"]
 SUMMARY_FIELDS = ["cell_area_um2", "macro_area_um2", "core_area_um2", "utilization", "wns_ns", "tns_ns",
                   "overflow", "signal_layers"]
+ROUTED_FIELDS = ["cell_area_um2", "utilization", "fillers"]
+PHYSICAL_ONLY = "CORE SPACER"     # fillers and decaps, left out of the cell area
+WIRING = {"ROUTED", "FIXED", "COVER"}
 
 MACROS = {
     "aln0": ("u_delay0", "u_ram", "u_macro"),
@@ -112,7 +115,9 @@ def read_lef(path, masters):
     for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
         body = match.group(2)
         size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-        master = {"size": (float(size.group(1)), float(size.group(2))), "pins": {}, "boxes": []}
+        kind = re.search(r"CLASS ([A-Z ]+?)\s*;", body)
+        master = {"size": (float(size.group(1)), float(size.group(2))), "pins": {}, "boxes": [],
+                  "class": kind.group(1) if kind else None}
         for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
             direction = re.search(r"DIRECTION (\w+)", pin.group(2))
             use = re.search(r"USE (\w+)", pin.group(2))
@@ -128,7 +133,8 @@ def read_lef(path, masters):
 # DEF
 def read_def(path):
     text = Path(path).read_text()
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "blockages": []}
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "blockages": [],
+              "routed": False}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not units or not die:
@@ -175,14 +181,24 @@ def read_def(path):
                 pin["place"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
         design["pins"][unescape(words[1])] = pin
 
+    # A routed net lists its wires after the first "+", and their points are also in parentheses, so only the
+    # connections ahead of it are read.
     for entry in sections["NETS"].split(";"):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
             continue
         terminals = []
-        for index, word in enumerate(words):
-            if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
-                terminals.append((unescape(words[index + 1]), unescape(words[index + 2])))
+        index = 2
+        while index < len(words) and words[index] == "(":
+            close = words.index(")", index)
+            if close < index + 3:
+                raise ValueError(f"net {words[1]} has a connection without a pin")
+            terminals.append((unescape(words[index + 1]), unescape(words[index + 2])))
+            index = close + 1
+        if index < len(words) and words[index] != "+":
+            raise ValueError(f"net {words[1]} has {words[index]} where a connection or option should be")
+        if any(word in WIRING for word in words[index:]):
+            design["routed"] = True
         design["nets"][unescape(words[1])] = terminals
 
     if sections["SPECIALNETS"]:
@@ -253,19 +269,40 @@ def core_box(design, sites):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_utilization(design, masters, core, summary, report):
+def check_utilization(design, masters, core, summary, routed, report):
     area = 0.0
+    fillers = 0
     for name, component in design["components"].items():
-        width, height = masters[component["master"]]["size"]
+        master = masters[component["master"]]
+        if master["class"] == PHYSICAL_ONLY:
+            fillers += 1
+            continue
+        width, height = master["size"]
         area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        report.fail("utilization", f"{utilization:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
-    else:
-        report.passed("utilization", f"{utilization:.4f} of a {core_area / 1e6:.3f} mm2 core")
-    if abs(summary["utilization"] - utilization) > 0.005:
-        report.fail("utilization", f"the flow reports {summary['utilization']:.4f}, the DEF gives {utilization:.4f}")
+    if routed is None:
+        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+            report.fail("utilization", f"{utilization:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+        else:
+            report.passed("utilization", f"{utilization:.4f} of a {core_area / 1e6:.3f} mm2 core")
+        if abs(summary["utilization"] - utilization) > 0.005:
+            report.fail("utilization", f"the flow reports {summary['utilization']:.4f}, the DEF gives {utilization:.4f}")
+        return
+
+    # The target belongs to placement. The clock tree, hold repair and the timing repair after it change cells
+    # later, so the routed DEF is held to the routed summary instead.
+    placed = summary["utilization"]
+    if abs(placed - UTILIZATION) > UTILIZATION_TOLERANCE:
+        report.fail("utilization", f"placement reports {placed:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    if abs(routed["utilization"] - utilization) > 0.005:
+        report.fail("utilization", f"the routed summary reports {routed['utilization']:.4f}, the DEF gives "
+                    f"{utilization:.4f}")
+    if fillers != routed["fillers"]:
+        report.fail("utilization", f"the routed summary counts {routed['fillers']} fillers, the DEF holds {fillers}")
+    if not any(key == "utilization" for key, _ in report.faults):
+        report.passed("utilization", f"placed {placed:.4f}, routed {utilization:.4f} of a {core_area / 1e6:.3f} mm2 "
+                      f"core without its {fillers} fillers, {utilization - placed:+.4f} after placement")
 
 
 def find_macros(design, masters, report):
@@ -877,6 +914,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--routed-summary", help="the flow's summary of a routed DEF")
     args = parser.parse_args()
     report = Report()
 
@@ -885,7 +923,17 @@ def main():
         missing = [field for field in SUMMARY_FIELDS if field not in summary]
         if missing:
             raise ValueError(f"{args.summary} lacks {', '.join(missing)}")
+        routed = None
+        if args.routed_summary:
+            routed = json.loads(Path(args.routed_summary).read_text())
+            missing = [field for field in ROUTED_FIELDS if field not in routed]
+            if missing:
+                raise ValueError(f"{args.routed_summary} lacks {', '.join(missing)}")
         design = read_def(args.def_path)
+        if design["routed"] and routed is None:
+            raise ValueError(f"{args.def_path} is routed and needs the routed summary (--routed-summary)")
+        if routed is not None and not design["routed"]:
+            raise ValueError(f"{args.def_path} has no routed net, but a routed summary was given")
         if not Path(args.chains).is_file():
             raise ValueError(f"no chain listing {args.chains}")
         masters = {}
@@ -903,7 +951,7 @@ def main():
         return 1
 
     check_outline(design, report)
-    check_utilization(design, masters, core, summary, report)
+    check_utilization(design, masters, core, summary, routed, report)
     macros = find_macros(design, masters, report)
     check_macros(design, masters, core, macros, report)
     check_pins(design, masters, macros, report)
