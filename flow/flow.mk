@@ -54,7 +54,7 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	    || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
 	@test -s $@
 
-.PHONY: floorplan place check-floorplan check-floorplan-bad
+.PHONY: floorplan place check-floorplan check-floorplan-routed check-floorplan-bad
 
 floorplan: $(PNR_DIR)/grid.odb
 
@@ -62,16 +62,24 @@ place: $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_PICTURE)
 	@cat $(PNR_DIR)/reports/place_summary.json
 
 # FLOORPLAN CHECK
-# The check must pass on the placed design and fail on the deliberately wrong case.
+# The check must pass on the placed design and fail on the deliberately wrong case. On the routed DEF it also
+# reads the routed summary, because cells added after placement change the utilization there.
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOORPLAN_SUMMARY ?= $(PNR_DIR)/reports/place_summary.json
+FLOORPLAN_CHAINS ?= $(PNR_DIR)/reports/scan_chains.txt
 
 check-floorplan: $(PLACED_DEF)
-	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --summary $(PNR_DIR)/reports/place_summary.json \
-	    --chains $(PNR_DIR)/reports/scan_chains.txt
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --summary $(FLOORPLAN_SUMMARY) --chains $(FLOORPLAN_CHAINS)
+
+check-floorplan-routed: $(PNR_DIR)/final.def
+	$(FLOORPLAN_CHECK) --def $(PNR_DIR)/final.def --summary $(FLOORPLAN_SUMMARY) --chains $(FLOORPLAN_CHAINS) \
+	    --routed-summary $(PNR_DIR)/reports/route_summary.json
 
 # The wrong case must fail with every fault that it was built to show, and a summary that lacks a figure must
-# fail too.
+# fail too. The routed case must print every line of its expected.txt and no other half-used spare, because its
+# spare_regs_0_0 is used whole and its flop keeps only the reset on the high tie.
 FLOORPLAN_BAD = tests/cases/floorplan_bad
+SPARE_USED_BAD = tests/cases/spare_used_bad
 
 check-floorplan-bad:
 	@mkdir -p $(PNR_DIR)
@@ -85,8 +93,21 @@ check-floorplan-bad:
 	    --chains $(FLOORPLAN_BAD)/scan_chains.txt > $(PNR_DIR)/floorplan_bad.out; status=$$?; \
 	    test $$status -eq 1 && grep -q "^FAIL inputs:" $(PNR_DIR)/floorplan_bad.out \
 	    || { cat $(PNR_DIR)/floorplan_bad.out; echo "floorplan check accepted a summary without overflow"; exit 1; }
+	@$(FLOORPLAN_CHECK) --def $(SPARE_USED_BAD)/final.def --summary $(FLOORPLAN_BAD)/place_summary.json \
+	    --chains $(FLOORPLAN_BAD)/scan_chains.txt --routed-summary $(SPARE_USED_BAD)/route_summary.json \
+	    > $(PNR_DIR)/floorplan_bad.out; status=$$?; \
+	    test $$status -eq 1 || { cat $(PNR_DIR)/floorplan_bad.out; echo "floorplan check ended with $$status"; exit 1; }; \
+	    while read -r line; do \
+	        grep -qxF "$$line" $(PNR_DIR)/floorplan_bad.out || { echo "floorplan check missed: $$line"; exit 1; }; \
+	    done < $(SPARE_USED_BAD)/expected.txt; \
+	    test $$(grep -c "^FAIL spare_used:" $(PNR_DIR)/floorplan_bad.out) -eq $$(grep -c "^FAIL spare_used:" $(SPARE_USED_BAD)/expected.txt) \
+	    || { grep "^FAIL spare_used:" $(PNR_DIR)/floorplan_bad.out; echo "floorplan check faults a used spare that is whole"; exit 1; }
+	@$(FLOORPLAN_CHECK) --def $(SPARE_USED_BAD)/final.def --summary $(FLOORPLAN_BAD)/place_summary.json \
+	    --chains $(FLOORPLAN_BAD)/scan_chains.txt > $(PNR_DIR)/floorplan_bad.out; status=$$?; \
+	    test $$status -eq 1 && grep -q "^FAIL inputs: .* is routed" $(PNR_DIR)/floorplan_bad.out \
+	    || { cat $(PNR_DIR)/floorplan_bad.out; echo "floorplan check took a routed DEF without its routed summary"; exit 1; }
 	@rm -f $(PNR_DIR)/floorplan_bad.out
-	@echo "floorplan check fails on $(FLOORPLAN_BAD) as it must"
+	@echo "floorplan check fails on $(FLOORPLAN_BAD) and $(SPARE_USED_BAD) as it must"
 
 # CLOCK TREE AND ROUTE
 # Every stage from the tree on times both modes at both corners. A trial may let global routing through with

@@ -535,13 +535,13 @@ def data_source(design, masters, index, component):
     return None
 
 
-def check_chains(design, masters, chains_path, report):
+def check_chains(design, masters, chains_path, used, report):
     index = {}
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             index[terminal] = net
     scan = {name for name, c in design["components"].items() if "SCD" in masters[c["master"]]["pins"]}
-    flops = {name for name in scan if not name.startswith("spare_")}
+    flops = {name for name in scan if not name.startswith("spare_") or used.get(name) == []}
     plain = [name for name, c in design["components"].items()
              if re.match(r"sg13g2_dfr", c["master"]) or re.match(r"sg13g2_dl[hl]", c["master"])]
     if plain:
@@ -672,17 +672,67 @@ def planned_clusters():
     return clusters
 
 
-def check_spares(design, masters, traced, listed, report):
+def spare_use(design, masters):
+    """Spares that a change has taken, each with the faults that leave it half used."""
     index = {}
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             index[terminal] = net
-    spares = {name: c for name, c in design["components"].items() if name.startswith("spare_")}
+
+    def source(net):
+        terminals = design["nets"].get(net, [])
+        if any(name == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT" for name, pin in terminals):
+            return "logic"
+        found = driver(design, masters, net) if net is not None else None
+        if found is None:
+            return None
+        return "tie" if design["components"][found[0]]["master"] in TIE_LEVELS else "logic"
+
+    used = {}
+    for name, component in design["components"].items():
+        if not name.startswith("spare_") or component["master"] in TIE_LEVELS:
+            continue
+        inputs = {}
+        loaded = []
+        for pin, (direction, use) in masters[component["master"]]["pins"].items():
+            net = index.get((name, pin))
+            if direction == "INPUT" and use == "SIGNAL" and pin != "CLK":
+                inputs[pin] = (source(net), net)
+            elif direction == "OUTPUT" and any(t != (name, pin) for t in design["nets"].get(net, [])):
+                loaded.append(pin)
+        if not loaded and all(kind != "logic" for kind, _ in inputs.values()):
+            continue
+
+        # A used spare counts as logic, so every input must have left the ties and an output must drive a load.
+        # A used flop may keep its set and reset on the high tie, where they are inactive.
+        faults = []
+        for pin, (kind, net) in sorted(inputs.items()):
+            if kind is None:
+                faults.append(f"{name} is half used: {pin} is floating")
+            elif kind == "tie":
+                tie = driver(design, masters, net)[0]
+                if pin in SPARE_HIGH_PINS and TIE_LEVELS[design["components"][tie]["master"]] == "high":
+                    continue
+                faults.append(f"{name} is half used: {pin} is still on the tie {tie}")
+        if not loaded:
+            faults.append(f"{name} is used but drives nothing")
+        used[name] = faults
+    return used
+
+
+def check_spares(design, masters, traced, listed, used, report):
+    index = {}
+    for net, terminals in design["nets"].items():
+        for terminal in terminals:
+            index[terminal] = net
+    # A half-used spare stays under the rules of a free one as well.
+    every = {name: c for name, c in design["components"].items() if name.startswith("spare_")}
+    spares = {name: c for name, c in every.items() if name not in used or used[name]}
     plan = planned_clusters()
 
     # Clusters, kits and places
     members = {}
-    for name, component in spares.items():
+    for name, component in every.items():
         cluster = spare_cluster(name)
         if cluster not in plan:
             report.fail("spare_clusters", f"{name} belongs to no planned cluster")
@@ -702,14 +752,14 @@ def check_spares(design, masters, traced, listed, report):
             continue
         kinds = {}
         for name in names:
-            master = spares[name]["master"]
+            master = every[name]["master"]
             if master not in TIE_LEVELS:
                 kinds[master] = kinds.get(master, 0) + 1
         if kinds != SPARE_KITS[kit]:
             short = {m: n - kinds.get(m, 0) for m, n in SPARE_KITS[kit].items() if kinds.get(m, 0) < n}
             report.fail("spare_clusters", f"cluster {cluster} holds {sum(kinds.values())} cells, not the {kit} kit "
                         f"(short of {short or 'nothing'})")
-        placed = [spares[name] for name in names if spares[name]["place"] is not None]
+        placed = [every[name] for name in names if every[name]["place"] is not None]
         if len(placed) != len(names):
             report.fail("spare_clusters", f"cluster {cluster} has {len(names) - len(placed)} unplaced cells")
             continue
@@ -722,7 +772,21 @@ def check_spares(design, masters, traced, listed, report):
             report.fail("spare_clusters", f"cluster {cluster} at ({x:.1f}, {y:.1f}) has {near} cells of {unit} within "
                         f"{SPARE_NEAR_UM:.0f} um")
     if not any(key == "spare_clusters" for key, _ in report.faults):
-        report.passed("spare_clusters", f"{len(plan)} clusters, {len(spares)} cells, each beside its unit")
+        report.passed("spare_clusters", f"{len(plan)} clusters, {len(every)} cells, each beside its unit")
+
+    # Used spares
+    half = [fault for name in sorted(used) for fault in used[name]]
+    by_cluster = {}
+    for name in used:
+        by_cluster[spare_cluster(name)] = by_cluster.get(spare_cluster(name), 0) + 1
+    for fault in half[:5]:
+        report.fail("spare_used", fault)
+    if len(half) > 5:
+        report.fail("spare_used", f"{len(half) - 5} more half-used pins")
+    if not half:
+        total = sum(1 for c in every.values() if c["master"] not in TIE_LEVELS)
+        clusters = ", ".join(f"{cluster} {count}" for cluster, count in sorted(by_cluster.items()))
+        report.passed("spare_used", f"{len(used)} of {total} spares used as logic" + (f" ({clusters})" if used else ""))
 
     # No spare on a chain
     chained = sorted({name for order in traced for name in order if name in spares}
@@ -783,8 +847,8 @@ def check_spares(design, masters, traced, listed, report):
             for other, pin in design["nets"].get(index.get((name, output)), []):
                 if (other, pin) == (name, output):
                     continue
-                if (other == "PIN" or other not in spares or spare_cluster(other) != spare_cluster(name) or pin == "CLK"
-                        or masters[spares[other]["master"]]["pins"].get(pin, ("",))[0] != "INPUT"):
+                if (other == "PIN" or other not in every or spare_cluster(other) != spare_cluster(name) or pin == "CLK"
+                        or masters[every[other]["master"]]["pins"].get(pin, ("",))[0] != "INPUT"):
                     sharing.append(f"{name} of {spare_cluster(name)} drives {other}/{pin}")
             continue
         for pin, (direction, use) in masters[master]["pins"].items():
@@ -802,7 +866,7 @@ def check_spares(design, masters, traced, listed, report):
         report.passed("spare_ties", "every tie serves only the inputs of its own cluster")
 
     # Clocks
-    unclocked = [name for name, component in sorted(spares.items())
+    unclocked = [name for name, component in sorted(every.items())
                  if "CLK" in masters[component["master"]]["pins"] and clock_source(design, masters, index, name) is None]
     if unclocked:
         report.fail("spare_clocks", f"{len(unclocked)} spare flops trace to no clock port, such as {unclocked[0]}")
@@ -815,15 +879,15 @@ def check_spares(design, masters, traced, listed, report):
     domains = []
     checked = 0
     for cluster, (unit, kit) in sorted(plan.items()):
-        flops = sorted((name for name in members.get(cluster, []) if "CLK" in masters[spares[name]["master"]]["pins"]),
+        flops = sorted((name for name in members.get(cluster, []) if "CLK" in masters[every[name]["master"]]["pins"]),
                        key=lambda name: int(re.search(r"\d+$", name).group()))
-        order = [spares[name]["master"] for name in flops]
+        order = [every[name]["master"] for name in flops]
         if order != kit_flops[kit][:len(order)]:
             domains.append(f"flops of {cluster} are not in the order of the {kit} kit")
             continue
         for position, name in enumerate(flops):
             path = clock_path(design, masters, index, name)
-            if path is None:
+            if path is None or name not in spares:
                 continue
             port, gates, inverted = path
             key = SPARE_CLOCKS[unit][min(position, len(SPARE_CLOCKS[unit]) - 1)]
@@ -955,8 +1019,9 @@ def main():
     macros = find_macros(design, masters, report)
     check_macros(design, masters, core, macros, report)
     check_pins(design, masters, macros, report)
-    traced, listed = check_chains(design, masters, args.chains, report)
-    check_spares(design, masters, traced, listed, report)
+    used = spare_use(design, masters)
+    traced, listed = check_chains(design, masters, args.chains, used, report)
+    check_spares(design, masters, traced, listed, used, report)
     check_layers(design, summary, report)
     check_congestion(summary, report)
 
