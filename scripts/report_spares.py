@@ -4,7 +4,8 @@ import math
 import sys
 from pathlib import Path
 
-from check_floorplan import SPARE_NEAR_UM, TIE_LEVELS, footprint, planned_clusters, read_def, read_lef, spare_cluster
+from check_floorplan import (SPARE_NEAR_UM, TIE_LEVELS, footprint, planned_clusters, read_def, read_lef, spare_cluster,
+                             spare_use)
 
 
 def main():
@@ -18,7 +19,11 @@ def main():
     masters = {}
     library = Path(args.lef_dir)
     read_lef(library / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", masters)
+    for master in sorted({c["master"] for c in design["components"].values()}):
+        if master not in masters:
+            read_lef(library / f"sg13g2_sram/lef/{master}.lef", masters)
     plan = planned_clusters()
+    used = spare_use(design, masters)
 
     index = {}
     for net, terminals in design["nets"].items():
@@ -57,11 +62,15 @@ def main():
         clocks = sorted({index.get((name, "CLK"), "-") for name in names if (name, "CLK") in index})
         near = sum(1 for cx, cy in cells.get(unit, []) if math.hypot(cx - x, cy - y) <= SPARE_NEAR_UM)
         kind_text = " ".join(f"{master.replace('sg13g2_', '')}:{n}" for master, n in sorted(kinds.items()))
+        taken = sorted((name for name in names if name in used), key=lambda name: int(name.rsplit("_", 1)[1]))
+        taken_text = " ".join(f"{name}:{design['components'][name]['master'].replace('sg13g2_', '')}"
+                              for name in taken) or "-"
         rows.append([cluster, unit, f"{x:.1f}", f"{y:.1f}", str(len(names)), str(flops),
-                     str(len(names) - flops - ties), str(ties), str(near), str(len(clocks)), kind_text])
+                     str(len(names) - flops - ties), str(ties), str(near), str(len(clocks)), kind_text,
+                     str(len(taken)), str(len(names) - ties - len(taken)), taken_text])
 
     header = ["cluster", "unit", "x_um", "y_um", "cells", "flops", "gates", "ties",
-              f"unit_cells_within_{SPARE_NEAR_UM:.0f}um", "clock_nets", "kinds"]
+              f"unit_cells_within_{SPARE_NEAR_UM:.0f}um", "clock_nets", "kinds", "used", "free", "used_cells"]
     table = "\n".join("\t".join(row) for row in [header] + rows) + "\n"
     Path(args.out).write_text(table)
 
@@ -71,7 +80,8 @@ def main():
     total = sum(int(row[4]) for row in rows)
     print(f"spares: {len(rows)} clusters, {total} cells, "
           f"{sum(int(row[5]) for row in rows)} flops, {sum(int(row[6]) for row in rows)} gates, "
-          f"{sum(int(row[7]) for row in rows)} ties; table in {args.out}")
+          f"{sum(int(row[7]) for row in rows)} ties, {sum(int(row[11]) for row in rows)} used, "
+          f"{sum(int(row[12]) for row in rows)} free; table in {args.out}")
     return 0
 
 
