@@ -104,7 +104,7 @@ ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) PNR_SDC=$(ECO_SDC) PN
 ECO_PICTURE = doc/figures/eco_spares.png
 
 .PHONY: eco eco-synth eco-layout eco-gds eco-handoff eco-check-clocks eco-check-gray eco-check-handoff \
-        eco-scan-sim eco-xcheck eco-picture
+        eco-check-floorplan eco-report-spares eco-scan-sim eco-xcheck eco-picture
 
 eco-synth: $(ECO_NETLIST)
 
@@ -127,6 +127,15 @@ eco-check-gray: eco-layout
 
 eco-check-handoff: eco-handoff
 	@$(ECO_MAKE) check-handoff
+
+# A change in metal moves no cell and restitches no chain, so the base's placement summary and chain listing
+# stand for the ECO. The check reads no timing and is the same at either GRADE.
+eco-check-floorplan: eco-layout
+	@$(ECO_MAKE) check-floorplan-routed FLOORPLAN_SUMMARY=$(ECO_BASE)/reports/place_summary.json \
+	    FLOORPLAN_CHAINS=$(ECO_BASE)/reports/scan_chains.txt
+
+eco-report-spares: eco-layout
+	@$(ECO_MAKE) report-spares
 
 eco-scan-sim: eco-layout
 	@$(ECO_MAKE) scan-sim SCAN_DIR=$(ECO_DIR)/scan_sim_routed SCAN_NETLIST=$(ECO_PNR)/final.v \
