@@ -53,6 +53,7 @@ if [ $built -eq 0 ]; then
     step slip-unit $make --no-print-directory slip-unit
     step core-stop-sweep $make --no-print-directory core-stop-sweep
     step check-floorplan $make --no-print-directory check-floorplan
+    step check-floorplan-routed $make --no-print-directory check-floorplan-routed
     step equivalence-previous $make --no-print-directory equivalence-previous
     step gate-cover $make --no-print-directory gate-cover
     for grade in 8.51 7.5; do
@@ -84,6 +85,7 @@ else
         step eco-check-clocks $make --no-print-directory eco-check-clocks
         step eco-check-gray $make --no-print-directory eco-check-gray
         step eco-check-handoff $make --no-print-directory eco-check-handoff
+        step eco-check-floorplan $make --no-print-directory eco-check-floorplan
         grep -h '^figures:\|^SIGNOFF' "$logs/eco-signoff.log" | tee -a "$summary"
     else
         echo "eco                  not built" | tee -a "$summary"
