@@ -111,7 +111,8 @@ ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) PNR_SDC=$(ECO_SDC) PN
 ECO_PICTURE = doc/figures/eco_spares.png
 
 .PHONY: eco eco-synth eco-layout eco-gds eco-handoff eco-check-clocks eco-check-gray eco-check-handoff \
-        eco-scan-sim eco-xcheck eco-picture eco-masks eco-masks-bad eco-report-gates eco-report-spares eco-mtbf
+        eco-scan-sim eco-xcheck eco-picture eco-masks eco-masks-bad eco-report-gates eco-report-spares eco-mtbf \
+        eco-check-floorplan
 
 eco-synth: $(ECO_NETLIST)
 
@@ -139,11 +140,17 @@ eco-report-gates: eco-layout
 	@$(ECO_MAKE) report-gates
 
 eco-report-spares: eco-layout
-	@$(ECO_MAKE) report-spares SPARES_DEF=$(ECO_PNR)/final.def
+	@$(ECO_MAKE) report-spares
 
 # The clock tables of both grades come from eco-check-clocks.
 eco-mtbf:
 	@$(ECO_MAKE) mtbf MTBF_DIR=$(ECO_DIR)/mtbf
+
+# A change in metal moves no cell and restitches no chain, so the base's placement summary and chain listing
+# stand for the ECO. The check reads no timing and is the same at either GRADE.
+eco-check-floorplan: eco-layout
+	@$(ECO_MAKE) check-floorplan-routed FLOORPLAN_SUMMARY=$(ECO_BASE)/reports/place_summary.json \
+	    FLOORPLAN_CHAINS=$(ECO_BASE)/reports/scan_chains.txt
 
 eco-scan-sim: eco-layout
 	@$(ECO_MAKE) scan-sim SCAN_DIR=$(ECO_DIR)/scan_sim_routed SCAN_NETLIST=$(ECO_PNR)/final.v \

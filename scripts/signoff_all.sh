@@ -52,6 +52,7 @@ if [ $built -eq 0 ] && { [ -z "$ECO_PATCHES" ] || [ "$BASE_SIGNOFF" = 1 ]; }; th
     step slip-unit $make --no-print-directory slip-unit
     step core-stop-sweep $make --no-print-directory core-stop-sweep
     step check-floorplan $make --no-print-directory check-floorplan
+    step check-floorplan-routed $make --no-print-directory check-floorplan-routed
     step equivalence-previous $make --no-print-directory equivalence-previous
     step gate-cover $make --no-print-directory gate-cover
     for grade in 8.51 7.5; do
