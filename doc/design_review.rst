@@ -9,7 +9,9 @@ to K17 come from the review of release 1.2's slip crossing and ECO plan (``doc/p
 1.2 ECO), made in the same way. Rows V1 to V16 come from the review of release 1.3's statement of lines that lost
 samples and of its spare cells (``doc/interface.rst``, Clocks and Lines that lost samples; ``doc/plan.rst``, Spare
 cells), made from the plan and the interface alone. Rows W1 to W15 come from the review of release 2.0's 133 MHz grade
-(``doc/plan.rst``, Speed grades), made from the requirements, the plan and the interface alone. Rows
+(``doc/plan.rst``, Speed grades), made from the requirements, the plan and the interface alone. Rows X1 to X16 come
+from the review of release 2.1's metal-only ECO (``doc/plan.rst``, Release 2.1 in metal, and the new line timeout
+rule of ``doc/interface.rst``), made from the requirements, the plan and the interface alone. Rows
 with severity none record a case that was worked through and found to hold. Testbench runs are named by their plusargs
 (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
@@ -452,3 +454,83 @@ with severity none record a case that was worked through and found to hold. Test
      - low
      - Each grade has its own SDC, timing models and hand-off check. The README and the integration notes give the sign-off figures of each grade.
      - ``make handoff``, ``make check-handoff`` at both grades; runs F13 and F14.
+   * - X1
+     - A timeout while the last channel stops: the interface and the plan must name the same enable and the same cycle. An RTL term on the staged ``CTRL.enable`` would flag a lane stopped in mid-line after software cleared ``CTRL.enable``, where the rule says not to.
+     - medium
+     - The plan names the term: the registered timeout pulse ANDed with the active copy that ``STATUS[2:0]`` reads, and the spares take the deskew's OR of the active-enable outputs. The interface counts the active enable of the cycle in which the timeout is signalled.
+     - ``make eco-unit`` (the flag against the enable in the timeout's cycle, falling and rising at either edge); sign-off equivalence of the ECO netlist with the patched RTL.
+   * - X2
+     - Row 7 of the error table read as if the channel had to be enabled over the whole interval.
+     - low
+     - Row 7 now says a timeout signalled in a cycle in which the active enable was nonzero.
+     - Document review.
+   * - X3
+     - A W1C of bit 7 landing in the cycle in which the flag is set.
+     - none
+     - The set wins, as for every flag; the ECO edits only the set input of the flag's ``a21o``. The interface words the cycle exactly.
+     - ``make eco-unit``.
+   * - X4
+     - The first access after ``presetn`` with clk_core slow or stopped: a bridge that raised its request over the previous access's acknowledge would complete at once with stale data.
+     - none
+     - The bridge raises no request until the previous acknowledge has fallen, and its acknowledge synchronizer is not cleared by ``presetn`` (assertion in ``rtl/apb_bridge.sv``).
+     - ``make eco-case`` (ID read in the first access after ``rst_n``, ``presetn`` and both; ``presetn`` swept over the core's copy of a write).
+   * - X5
+     - A scan stopped in mid-line keeps its active enable until the timeout ends the line, so that timeout sets the flag, while the interface promised a clear flag for any stopped scan.
+     - medium
+     - The interface separates a scan stopped between lines (copied at once, flag clear, last particles still sent) from one stopped in mid-line (flag set by that timeout).
+     - ``make eco-case`` (scan stopped before its timeout with open particles; stop staged in mid-line).
+   * - X6
+     - Whether the copy that a timeout makes by ending the line counts for that timeout's own flag was not stated.
+     - medium
+     - The interface states that the copy comes after the cycle in which the timeout is signalled, so the enables in force before it count.
+     - ``make eco-case`` (stop staged in mid-line); ``make eco-unit``.
+   * - X7
+     - An aligned line start in the expiry cycle.
+     - low
+     - The interface and the plan state that the start takes precedence: the timer restarts and no timeout is signalled.
+     - Document review; the RTL's expiry term excludes a start.
+   * - X8
+     - The timer's start after ``rst_n`` and the time of the first flag after an enable were not stated.
+     - low
+     - The timer counts from the release of the core reset. The first flag comes 1 to ``16 * LINE_TIMEOUT`` cycles after the active enable rises.
+     - ``make eco-case`` (three timeouts with the channels stopped after ``rst_n``, then the lanes silent with the channels enabled).
+   * - X9
+     - The spare wires at 7.5 ns: two long x1-driven nets (timeout and enables) with no buffer or resize allowed, and no timing figure in the plan.
+     - medium
+     - Spares are chosen by estimated wire (``delay2`` for the timeout gates, 1,227 against 1,350 um). The record gives the slack through every used spare at both grades and sign-off's slew and load checks.
+     - ``make eco-timing`` at both grades; sign-off ``slack`` and ``electrical`` of both ECO configurations.
+   * - X10
+     - The read data pins moved inside the read multiplexer's cone could lengthen the coefficient read path.
+     - low
+     - The record gives the setup slack through each spare, which includes the coefficient read.
+     - ``make eco-timing GRADE=7.5``.
+   * - X11
+     - Antennas on long new wires with no diode allowed, and no fallback stated.
+     - medium
+     - The router cures antennas with bridges only. The plan states that an unbridgeable net would end the metal-only route. Fill is cleared on Metal5 too.
+     - Sign-off ``antenna`` (0) and DRC of both ECO configurations.
+   * - X12
+     - Pins deep in the read multiplexer's cone matched on patterns only, and a wrong match would be found after routing.
+     - medium
+     - A gate whose pin moves must drive no other register; every match is confirmed on a second set of patterns; the edited netlist is proved equal to the patched RTL before routing.
+     - ``eco_spares.equivalent`` in ``make eco``; ``make eco-equivalence-previous`` (exactly three registers differ from release 2.0).
+   * - X13
+     - The derivation of the 40 rerouted nets did not add up.
+     - low
+     - The plan gives its parts: 13 nets that change, up to 13 neighbours and 14 antenna bridges.
+     - Sign-off ``goals``.
+   * - X14
+     - The masks that change were not listed, and the claim of no dead gate rested on unnamed nets.
+     - low
+     - The record lists the GDS layers that differ. The plan names the three old nets, each still loaded.
+     - ``make eco-masks`` (no base layer differs); sign-off ``frozen`` ``base_layers``.
+   * - X15
+     - The ID's read data crossing to clk_apb.
+     - none
+     - The spares sit before the ``read_data`` registers, so the held-data crossing does not change.
+     - Sign-off ``crossings``.
+   * - X16
+     - Older text: the deskew's line timeout, the lane stop paragraph and the revision 1 paragraph.
+     - low
+     - Each now states the revision 2 rule or its own case.
+     - Document review.

@@ -152,9 +152,10 @@ eco-check-floorplan: eco-layout
 	@$(ECO_MAKE) check-floorplan-routed FLOORPLAN_SUMMARY=$(ECO_BASE)/reports/place_summary.json \
 	    FLOORPLAN_CHAINS=$(ECO_BASE)/reports/scan_chains.txt
 
+# A change in metal restitches no chain, so the base's chain listing stands for the ECO's netlist.
 eco-scan-sim: eco-layout
 	@$(ECO_MAKE) scan-sim SCAN_DIR=$(ECO_DIR)/scan_sim_routed SCAN_NETLIST=$(ECO_PNR)/final.v \
-	    SCAN_CHAINS=$(ECO_PNR)/reports/scan_chains.txt
+	    SCAN_CHAINS=$(ECO_BASE)/reports/scan_chains.txt
 
 eco-xcheck: eco-synth
 	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_RTL="$(ECO_RTL)" \
