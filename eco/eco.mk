@@ -168,3 +168,9 @@ eco-timing-after: eco-layout
 	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_after.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/eco_timing_after.log; exit 1; }
 	@head -4 $(ECO_PNR)/reports/eco_timing_after.txt
+
+# 133 MHz GRADE OF THE COPY
+$(ECO_SRC)/design_133.json: $(ECO_SRC)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@
+
+eco-source: $(ECO_SRC)/design_133.json
