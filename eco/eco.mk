@@ -174,3 +174,61 @@ $(ECO_SRC)/design_133.json: $(ECO_SRC)/design.json scripts/grade_design.py
 	python3 scripts/grade_design.py $< $@
 
 eco-source: $(ECO_SRC)/design_133.json
+
+# RELEASE 2.1 BENCHES
+# The unit bench drives the register file's timeout and enable to the cycle, and the case runs the bench's
+# line_timeout test, with ID read after each reset. Each must pass on the patched copy and fail on release 2.0's
+# RTL, on those checks alone.
+ECO_PERIOD ?= 8.51
+ECO_UNIT_FILES = $(XCHECK_MODELS) rtl/clock_gate.sv rtl/register_file.sv
+ECO_UNIT_BENCH = $(ECO_SRC)/tb/timeout_flag_tb.sv
+ECO_CASE = +test=line_timeout +seed=14 +period_ns=$(ECO_PERIOD)
+ECO_RUNS = $(ECO_DIR)/runs
+# The checks that release 2.0 fails in the case, as parts of their log lines
+ECO_CASE_MISSES = "ID reads 50504301" "ID in the first access after rst_n alone" \
+    "ID in the first access after presetn alone" "ID in the first access after rst_n and presetn" \
+    "line_timeout set with every channel stopped" "line_timeout set by a 16-cycle timeout" \
+    "line_timeout set by the timeout after the scan stopped"
+
+# eco_sim NAME, FILES, TOP, PLUSARGS
+define eco_sim
+	@mkdir -p $(ECO_RUNS)
+	@printf '%s\n' $(2) > $(ECO_RUNS)/$(1).f
+	@$(SIM) sim -f $(ECO_RUNS)/$(1).f --top $(3) --timescale 1ns/1ps --seed 1 $(4) > $(ECO_RUNS)/$(1).log 2>&1; \
+	    echo $$? > $(ECO_RUNS)/$(1).status
+endef
+
+.PHONY: eco-unit eco-unit-previous eco-case eco-case-previous
+
+eco-unit: eco-source
+	$(call eco_sim,unit,$(addprefix $(ECO_SRC)/,$(filter rtl/%,$(ECO_UNIT_FILES))) $(filter-out rtl/%,$(ECO_UNIT_FILES)) $(ECO_UNIT_BENCH),timeout_flag_tb,)
+	@grep -h "^BENCH" $(ECO_RUNS)/unit.log | tail -6
+	@test "$$(cat $(ECO_RUNS)/unit.status)" = 0 && test "$$(tail -1 $(ECO_RUNS)/unit.log)" = "BENCH PASS" \
+	    || { echo "eco-unit: the timeout flag's bench failed on the patched RTL"; exit 1; }
+
+eco-unit-previous: eco-source
+	$(call eco_sim,unit_previous,$(ECO_UNIT_FILES) $(ECO_UNIT_BENCH),timeout_flag_tb,)
+	@grep -h "^BENCH" $(ECO_RUNS)/unit_previous.log | head -8
+	@grep -q "^BENCH FAIL" $(ECO_RUNS)/unit_previous.log && ! grep -q "^BENCH PASS" $(ECO_RUNS)/unit_previous.log \
+	    || { echo "eco-unit-previous: the timeout flag's bench did not fail on release 2.0's RTL"; exit 1; }
+	@echo "the timeout flag's bench fails on release 2.0's RTL as it must"
+
+eco-case: eco-source
+	$(call eco_sim,case,$(XCHECK_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/pteropod_tb.sv,pteropod_tb,$(ECO_CASE))
+	@grep -h "^BENCH TIMEOUT\|^BENCH ERROR\|^BENCH PASS\|^BENCH FAIL" $(ECO_RUNS)/case.log | head -16
+	@test "$$(cat $(ECO_RUNS)/case.status)" = 0 && test "$$(tail -1 $(ECO_RUNS)/case.log)" = "BENCH PASS" \
+	    || { echo "eco-case: the line_timeout run failed on the patched RTL"; exit 1; }
+
+# Every expected miss must show, and no other error.
+eco-case-previous: eco-source
+	$(call eco_sim,case_previous,$(XCHECK_MODELS) $(RTL) $(ECO_SRC)/tb/pteropod_tb.sv,pteropod_tb,$(ECO_CASE))
+	@grep -h "^BENCH ERROR\|^BENCH FAIL" $(ECO_RUNS)/case_previous.log | head -16
+	@grep -q "^BENCH FAIL" $(ECO_RUNS)/case_previous.log && ! grep -q "^BENCH PASS" $(ECO_RUNS)/case_previous.log \
+	    || { echo "eco-case-previous: the line_timeout run did not fail on release 2.0's RTL"; exit 1; }
+	@printf '%s\n' $(ECO_CASE_MISSES) > $(ECO_RUNS)/case_misses.txt
+	@grep "^BENCH ERROR" $(ECO_RUNS)/case_previous.log > $(ECO_RUNS)/case_previous.errors || true
+	@while read -r miss; do grep -q -F "$$miss" $(ECO_RUNS)/case_previous.errors \
+	    || { echo "eco-case-previous: no miss '$$miss' on release 2.0's RTL"; exit 1; }; done < $(ECO_RUNS)/case_misses.txt
+	@! grep -v -F -f $(ECO_RUNS)/case_misses.txt $(ECO_RUNS)/case_previous.errors \
+	    || { echo "eco-case-previous: release 2.0's RTL failed a check that the release does not change"; exit 1; }
+	@echo "the line_timeout run fails on release 2.0's RTL on the release's checks alone"
