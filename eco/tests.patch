@@ -20,10 +20,11 @@
  
    // ERROR FLAGS
    localparam logic [12:0] FlagSlip = 13'h0007;
-@@ -260,12 +260,17 @@
+@@ -260,12 +260,18 @@
  
    // APB STATE
    bit          apb_busy;
++  bit          resets_released;      // the power-on pulse has released rst_n and presetn once
 +  int          idle_strobe;          // -1: random, else pstrb outside an access
    int          apb_waits;
    bit          apb_aborted;
@@ -38,7 +39,7 @@
    // UTILITIES
    function automatic logic [31:0] random_next();
      random_state ^= random_state << 13;
-@@ -379,6 +384,8 @@
+@@ -379,6 +385,8 @@
            lane_held[c] = 0;
            if (lane_hold[c])
              lane_pulses[c]--;
@@ -47,7 +48,7 @@
          end
          lane_clk[c] = 1;
          #(lane_period[c] / 2.0) lane_clk[c] = 0;
-@@ -1162,7 +1169,7 @@
+@@ -1162,14 +1170,16 @@
      apb_pwrite = random_next() % 2 == 1;
      apb_paddr = 12'(random_next());
      apb_pwdata = random_next();
@@ -56,7 +57,17 @@
      apb_pprot = 3'(random_next());
    endtask
  
-@@ -1442,6 +1449,17 @@
++  // The first fall of the power-on pulse may find a reset synchronizer that started asserted, whose output then has
++  // no edge for the flops behind it, so the check starts once the resets have been released.
+   always @(negedge presetn) begin
+     apb_idle_bus();
+     #0.2;
+-    if (clocks_on && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
++    if (clocks_on && resets_released && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+       report_error($sformatf("pready %b pslverr %b just after presetn fell", apb_pready, apb_pslverr));
+   end
+ 
+@@ -1442,6 +1452,17 @@
      realtime limit;
      wait_lines_done();
  
@@ -74,7 +85,15 @@
      // A record is due two line periods and 32 cycles after its last pixel, and the timeout fires 16 * LINE_TIMEOUT
      // cycles after the last line start. Records held back by rec_ready get a longer quiet time.
      horizon = last_trigger + 2.0 * line_period + 64.0 * core_period;
-@@ -1782,6 +1800,59 @@
+@@ -1513,6 +1534,7 @@
+     #(100.0);
+     rst_n = 1;
+     presetn = 1;
++    resets_released = 1;
+     #(100.0);
+     rst_n = 0;
+     presetn = 0;
+@@ -1782,6 +1804,59 @@
        report_error($sformatf("ID reads %h after presetn", data));
    endtask
  
@@ -134,7 +153,7 @@
    // A lane reset between lines, with a false sync sent while it holds, then the next line at once.
    task automatic lane_reset_between_lines(int c);
      if (lines_triggered + 1 >= line_total) begin
-@@ -1831,6 +1902,7 @@
+@@ -1831,6 +1906,7 @@
        presetn_in_transfer(1, 2.5 * step);
      presetn_at_refusal();
      finish_case();
@@ -142,7 +161,7 @@
  
      // Rst_n in mid-line with an access waiting, then the case again from a fresh start.
      // The traffic before this reset follows the first pass, so its content is left unchecked.
-@@ -2564,6 +2636,207 @@
+@@ -2564,6 +2640,207 @@
        report_error($sformatf("slip %b at the end of the skew case", case_error_value[2:0]));
    endtask
  
@@ -350,17 +369,18 @@
    // TEST: LABEL OVERFLOW
    // Each case runs with rec_ready held low from an empty blob table until its lanes stop.
    task automatic test_backpressure();
-@@ -2650,6 +2923,9 @@
+@@ -2650,6 +2927,10 @@
      reset_seen = 0;
      last_output_time = 0;
      apb_busy = 0;
++    resets_released = 0;
 +    apb_cycle = 0;
 +    idle_strobe = -1;
 +    stop_after_lines = 0;
      requests_made = 0;
      configures_made = 0;
      plays_made = 0;
-@@ -2721,11 +2997,14 @@
+@@ -2721,11 +3002,14 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "cases";
@@ -380,7 +400,7 @@
      if (!$value$plusargs("case=%s", case_list))
        case_list = "workload";
      if (!$value$plusargs("cases=%s", case_root))
-@@ -2757,70 +3036,22 @@
+@@ -2757,70 +3041,22 @@
      test_started = 1;
    end
  
