@@ -7,6 +7,7 @@ ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_CONFIG_133 = signoff/$(TOP)_eco_133.toml
 ECO_SOURCES = rtl constraints tb design.json
 
 # SOURCES
@@ -27,12 +28,15 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
 	    design["flow"]["sdc"] = [root + "/" + name for name in design["flow"]["sdc"]]; \
 	    json.dump(design, open(path, "w"), indent=2)' $@ $(ECO_SRC)
 
+$(ECO_SRC)/design_133.json: $(ECO_SRC)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@
+
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null))
 ECO_SDC = $(ECO_SRC)/constraints/func.sdc
 
 .PHONY: eco-source
 
-eco-source: $(ECO_SRC)/design.json
+eco-source: $(ECO_SRC)/design.json $(ECO_SRC)/design_133.json
 
 # SYNTHESIS OF THE PATCHED COPY
 # The project's synthesis script and settings, on the copy's sources and constraints.
@@ -46,30 +50,29 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json FORCE
 endif
 
 # PATCH
-# The resynthesized netlist against the netlist of the base's routed database.
+# The resynthesized netlist against the netlist of the base's routed database: the changed registers, and for
+# each the pin of its cone that spare gates on existing nets can correct.
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_BASE = $(BUILD)/pnr
 ECO_PATCH = $(ECO_PNR)/patch_data.tcl
 ECO_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_PNR)/patch.sha: eco/netlist_diff.py $(ECO_NETLIST) $(ECO_BASE)/final.v FORCE
+$(ECO_PNR)/patch.sha: eco/rectify.py eco/netlist_diff.py $(ECO_NETLIST) $(ECO_BASE)/final.v FORCE
 	@tools/stamp.sh $@ "$(ECO_LIBERTY)" $(filter-out FORCE,$^)
 
 $(ECO_PATCH): $(ECO_PNR)/patch.sha
 	@mkdir -p $(ECO_PNR)/reports
-	python3 eco/netlist_diff.py --liberty $(ECO_LIBERTY) --database $(ECO_BASE)/final.v --new $(ECO_NETLIST) \
-	    --tcl $@.tmp --report $(ECO_PNR)/reports/eco_diff.txt > $(ECO_PNR)/eco_diff.log 2>&1 \
-	    || { tail -5 $(ECO_PNR)/eco_diff.log; rm -f $@.tmp; exit 1; }
+	python3 eco/rectify.py --liberty $(ECO_LIBERTY) --database $(ECO_BASE)/final.v --new $(ECO_NETLIST) \
+	    --tcl $@.tmp --report $(ECO_PNR)/reports/eco_rectify.txt > $(ECO_PNR)/eco_rectify.log 2>&1 \
+	    || { tail -5 $(ECO_PNR)/eco_rectify.log; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
-	@grep "^[a-z]" $(ECO_PNR)/reports/eco_diff.txt
+	@cat $(ECO_PNR)/reports/eco_rectify.txt
 
 # STEPS
 # Each step reads the database of the one before and saves its own, and reruns only when the hash of its script,
 # its inputs and its command changes.
-ECO_ENV = FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=$(ECO_SDC) FLOW_REPORTS=$(ECO_PNR)/reports ECO_PATCH=$(ECO_PATCH) \
-    ECO_CHAINS=$(ECO_BASE)/reports/scan_chains.txt \
-    ECO_TOUCHED="$(ECO_PNR)/reports/eco_touched_nets.txt $(ECO_PNR)/reports/eco_scan_nets.txt" \
-    FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
+ECO_ENV = CORE_PERIOD=$(LAYOUT_PERIOD) FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=$(ECO_SDC) FLOW_REPORTS=$(ECO_PNR)/reports ECO_PATCH=$(ECO_PATCH) \
+    ECO_TOUCHED=$(ECO_PNR)/reports/eco_touched_nets.txt FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
 
 # eco_step NAME, SCRIPT, INPUT DATABASE, OTHER INPUTS
 define eco_step
@@ -85,13 +88,18 @@ $(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).sha
 	@cat $(ECO_PNR)/logs/$(1).time
 endef
 
+# The edited netlist must be equivalent to the patched RTL before any wire is drawn, because the patterns of the
+# patch's search can miss a rare difference.
+$(ECO_PNR)/eco_spares.equivalent: $(ECO_PNR)/eco_spares.odb
+	@$(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(ECO_PNR)/equivalence RTL="$(ECO_RTL)" \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_NETLIST=$(ECO_PNR)/eco_spares.v
+	@echo "eco: the edited netlist is equivalent to the patched RTL" > $@
+
 # A call of the layout's targets on the ECO's folder (ECO_MAKE below) leaves the steps out, because there the
 # layout's own final stage names the same database.
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR)))
-$(eval $(call eco_step,eco_patch,eco/patch.tcl,$(ECO_BASE)/final.odb,$(ECO_PATCH) $(ECO_SDC)))
-$(eval $(call eco_step,eco_place,eco/place.tcl,$(ECO_PNR)/eco_patch.odb,$(ECO_PATCH)))
-$(eval $(call eco_step,eco_scan,eco/scan.tcl,$(ECO_PNR)/eco_place.odb,$(ECO_PATCH) $(ECO_BASE)/reports/scan_chains.txt))
-$(eval $(call eco_step,eco_route,eco/route.tcl,$(ECO_PNR)/eco_scan.odb,$(ECO_SDC) flow/corners.tcl))
+$(eval $(call eco_step,eco_spares,eco/spares.tcl,$(ECO_BASE)/final.odb,$(ECO_PATCH)))
+$(eval $(call eco_step,eco_route,eco/route.tcl,$(ECO_PNR)/eco_spares.odb,$(ECO_SDC) flow/corners.tcl $(ECO_PNR)/eco_spares.equivalent))
 $(eval $(call eco_step,final,flow/final.tcl,$(ECO_PNR)/eco_route.odb,$(ECO_SDC) flow/corners.tcl flow/extracted.tcl scripts/scale_spef.py))
 endif
 
@@ -100,10 +108,11 @@ endif
 # it is (-o) and never starts the base's flow in the ECO's folder.
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) PNR_SDC=$(ECO_SDC) PNR_NETLIST=$(ECO_NETLIST) \
     HANDOFF_DIR=$(ECO_DIR)/handoff -o $(ECO_PNR)/final.odb
-ECO_PICTURE = doc/figures/eco_cells.png
+ECO_PICTURE = doc/figures/eco_spares.png
 
 .PHONY: eco eco-synth eco-layout eco-gds eco-handoff eco-check-clocks eco-check-gray eco-check-handoff \
-        eco-scan-sim eco-xcheck eco-picture
+        eco-scan-sim eco-xcheck eco-picture eco-masks eco-masks-bad eco-report-gates eco-report-spares eco-mtbf \
+        eco-check-floorplan
 
 eco-synth: $(ECO_NETLIST)
 
@@ -127,6 +136,22 @@ eco-check-gray: eco-layout
 eco-check-handoff: eco-handoff
 	@$(ECO_MAKE) check-handoff
 
+eco-report-gates: eco-layout
+	@$(ECO_MAKE) report-gates
+
+eco-report-spares: eco-layout
+	@$(ECO_MAKE) report-spares
+
+# The clock tables of both grades come from eco-check-clocks.
+eco-mtbf:
+	@$(ECO_MAKE) mtbf MTBF_DIR=$(ECO_DIR)/mtbf
+
+# A change in metal moves no cell and restitches no chain, so the base's placement summary and chain listing
+# stand for the ECO. The check reads no timing and is the same at either GRADE.
+eco-check-floorplan: eco-layout
+	@$(ECO_MAKE) check-floorplan-routed FLOORPLAN_SUMMARY=$(ECO_BASE)/reports/place_summary.json \
+	    FLOORPLAN_CHAINS=$(ECO_BASE)/reports/scan_chains.txt
+
 eco-scan-sim: eco-layout
 	@$(ECO_MAKE) scan-sim SCAN_DIR=$(ECO_DIR)/scan_sim_routed SCAN_NETLIST=$(ECO_PNR)/final.v \
 	    SCAN_CHAINS=$(ECO_PNR)/reports/scan_chains.txt
@@ -135,45 +160,53 @@ eco-xcheck: eco-synth
 	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_RTL="$(ECO_RTL)" \
 	    XCHECK_NETLIST=$(ECO_NETLIST)
 
-# The routed ECO with the patch's cells highlighted, from the names that the patch lists.
+# MASK LAYERS
+# The GDS layers whose shapes differ between release 2.0 and the ECO, which are the masks that the change needs.
+# A base layer that differs fails. The wrong case is release 2.0's GDS against the ECO's with one Activ shape
+# added, which must fail on Activ.
+ECO_MASKS = $(ECO_PNR)/reports/mask_layers.tsv
+MASKS = python3 scripts/mask_layers.py --map $(LAYER_MAP)
+
+eco-masks: eco-gds
+	$(MASKS) $(ECO_BASE)/final.gds $(ECO_PNR)/final.gds --out $(ECO_MASKS)
+
+eco-masks-bad:
+	python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.top_cells()[0]; top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); \
+	    layout.write(sys.argv[2])' $(ECO_PNR)/final.gds $(ECO_PNR)/masks_bad.gds
+	@$(MASKS) $(ECO_BASE)/final.gds $(ECO_PNR)/masks_bad.gds --out $(ECO_PNR)/masks_bad.tsv; \
+	    test $$? -eq 1 || { echo "mask_layers.py passed a changed Activ"; exit 1; }
+	@rm -f $(ECO_PNR)/masks_bad.gds
+	@echo "mask_layers.py fails on an Activ change as it must"
+
+# The routed ECO with the used spares highlighted, from the spare step's report.
 eco-picture: $(ECO_PICTURE)
 
 $(ECO_PICTURE): $(ECO_PNR)/final.odb eco/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_PNR)/final.def FLOW_PICTURE=$(abspath $@) ECO_PATCH=$(ECO_PATCH) \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_PNR)/final.def FLOW_PICTURE=$(abspath $@) \
+	    ECO_SPARES=$(ECO_PNR)/reports/eco_spares.txt ECO_PATCH=$(ECO_PATCH) \
 	    $(OPENROAD) -exit -no_splash -threads 4 eco/picture.tcl > $(ECO_PNR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/picture.log; exit 1; }
 	@test -s $@
 
 # TIMING ON SIGN-OFF'S PARASITICS
-# Before: the base's routed database with the parasitics of its own sign-off run. After: the ECO's database with
-# those of the ECO's sign-off run. Each report gives the worst slack of every scene, and the worst paths through
-# the cells that ECO_TIMING_CELLS names (patterns of the change's cells, on make's command line) where it is set.
-ECO_SPEF_BEFORE = $(BUILD)/signoff/$(TOP).make/parasitics
-ECO_SPEF_AFTER = $(BUILD)/signoff/$(TOP)_eco.make/parasitics
-ECO_TIMING_CELLS ?=
+# The ECO's database with the parasitics of its own sign-off run at GRADE. The report gives the worst slack of
+# every scene and the worst setup and hold paths through the used spares, which the spare step's report names.
+ECO_SPEF = $(BUILD)/signoff/$(TOP)_eco$(if $(filter 7.5,$(GRADE)),_133).make/parasitics
+ECO_TIMING = $(ECO_PNR)/reports/eco_timing_$(GRADE).txt
 
-.PHONY: eco-timing-before eco-timing-after
+.PHONY: eco-timing
 
-eco-timing-before:
-	@mkdir -p $(ECO_PNR)/reports $(ECO_PNR)/logs
-	FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_BASE)/final.odb FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(ECO_PNR)/reports \
-	    ECO_SPEF_DIR=$(ECO_SPEF_BEFORE) ECO_TIMING_CELLS="$(ECO_TIMING_CELLS)" ECO_TIMING=$(ECO_PNR)/reports/eco_timing_before.txt \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_before.log 2>&1 \
-	    || { tail -20 $(ECO_PNR)/logs/eco_timing_before.log; exit 1; }
-	@head -4 $(ECO_PNR)/reports/eco_timing_before.txt
-
-eco-timing-after: eco-layout
-	FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_PNR)/final.odb FLOW_SDC=$(ECO_SDC) FLOW_REPORTS=$(ECO_PNR)/reports \
-	    ECO_SPEF_DIR=$(ECO_SPEF_AFTER) ECO_TIMING_CELLS="$(ECO_TIMING_CELLS)" ECO_TIMING=$(ECO_PNR)/reports/eco_timing_after.txt \
-	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_after.log 2>&1 \
-	    || { tail -20 $(ECO_PNR)/logs/eco_timing_after.log; exit 1; }
-	@head -4 $(ECO_PNR)/reports/eco_timing_after.txt
-
-# 133 MHz GRADE OF THE COPY
-$(ECO_SRC)/design_133.json: $(ECO_SRC)/design.json scripts/grade_design.py
-	python3 scripts/grade_design.py $< $@
-
-eco-source: $(ECO_SRC)/design_133.json
+eco-timing:
+	@test -s $(ECO_PNR)/final.odb && test -d $(ECO_SPEF) || { echo "eco-timing: no ECO database or no $(ECO_SPEF)"; exit 1; }
+	@mkdir -p $(ECO_PNR)/logs
+	CORE_PERIOD=$(GRADE) FLOW_THREADS=$(PNR_THREADS) FLOW_INPUT=$(ECO_PNR)/final.odb FLOW_SDC=$(ECO_SDC) \
+	    FLOW_REPORTS=$(ECO_PNR)/reports ECO_SPEF_DIR=$(ECO_SPEF) ECO_TIMING=$(ECO_TIMING) \
+	    ECO_TIMING_CELLS="$$(awk '/^eco_[0-9]+ spare_/ { print $$2 }' $(ECO_PNR)/reports/eco_spares.txt | tr '\n' ' ')" \
+	    $(PNR) -exit -no_splash -threads $(PNR_THREADS) eco/timing.tcl > $(ECO_PNR)/logs/eco_timing_$(GRADE).log 2>&1 \
+	    || { tail -20 $(ECO_PNR)/logs/eco_timing_$(GRADE).log; exit 1; }
+	@head -4 $(ECO_TIMING)
+	@grep -h "^eco:" $(ECO_TIMING)
 
 # RELEASE 2.1 BENCHES
 # The unit bench drives the register file's timeout and enable to the cycle, and the case runs the bench's

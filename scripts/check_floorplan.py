@@ -18,6 +18,9 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_lane0", "clk_lane1", "clk_lane2", "clk_apb"]
 SUMMARY_FIELDS = ["cell_area_um2", "macro_area_um2", "core_area_um2", "utilization", "wns_ns", "tns_ns",
                   "overflow", "signal_layers"]
+ROUTED_FIELDS = ["cell_area_um2", "utilization", "fillers"]
+PHYSICAL_ONLY = "CORE SPACER"     # fillers and decaps, left out of the cell area
+WIRING = {"ROUTED", "FIXED", "COVER"}
 
 MACROS = {
     "aln0": ("u_delay0", "u_ram", "u_macro"),
@@ -112,7 +115,9 @@ def read_lef(path, masters):
     for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
         body = match.group(2)
         size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-        master = {"size": (float(size.group(1)), float(size.group(2))), "pins": {}, "boxes": []}
+        kind = re.search(r"CLASS ([A-Z ]+?)\s*;", body)
+        master = {"size": (float(size.group(1)), float(size.group(2))), "pins": {}, "boxes": [],
+                  "class": kind.group(1) if kind else None}
         for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
             direction = re.search(r"DIRECTION (\w+)", pin.group(2))
             use = re.search(r"USE (\w+)", pin.group(2))
@@ -128,7 +133,8 @@ def read_lef(path, masters):
 # DEF
 def read_def(path):
     text = Path(path).read_text()
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "blockages": []}
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "blockages": [],
+              "routed": False}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not units or not die:
@@ -175,14 +181,24 @@ def read_def(path):
                 pin["place"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
         design["pins"][unescape(words[1])] = pin
 
+    # A routed net lists its wires after the first "+", and their points are also in parentheses, so only the
+    # connections ahead of it are read.
     for entry in sections["NETS"].split(";"):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
             continue
         terminals = []
-        for index, word in enumerate(words):
-            if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
-                terminals.append((unescape(words[index + 1]), unescape(words[index + 2])))
+        index = 2
+        while index < len(words) and words[index] == "(":
+            close = words.index(")", index)
+            if close < index + 3:
+                raise ValueError(f"net {words[1]} has a connection without a pin")
+            terminals.append((unescape(words[index + 1]), unescape(words[index + 2])))
+            index = close + 1
+        if index < len(words) and words[index] != "+":
+            raise ValueError(f"net {words[1]} has {words[index]} where a connection or option should be")
+        if any(word in WIRING for word in words[index:]):
+            design["routed"] = True
         design["nets"][unescape(words[1])] = terminals
 
     if sections["SPECIALNETS"]:
@@ -253,19 +269,40 @@ def core_box(design, sites):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_utilization(design, masters, core, summary, report):
+def check_utilization(design, masters, core, summary, routed, report):
     area = 0.0
+    fillers = 0
     for name, component in design["components"].items():
-        width, height = masters[component["master"]]["size"]
+        master = masters[component["master"]]
+        if master["class"] == PHYSICAL_ONLY:
+            fillers += 1
+            continue
+        width, height = master["size"]
         area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        report.fail("utilization", f"{utilization:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
-    else:
-        report.passed("utilization", f"{utilization:.4f} of a {core_area / 1e6:.3f} mm2 core")
-    if abs(summary["utilization"] - utilization) > 0.005:
-        report.fail("utilization", f"the flow reports {summary['utilization']:.4f}, the DEF gives {utilization:.4f}")
+    if routed is None:
+        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+            report.fail("utilization", f"{utilization:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+        else:
+            report.passed("utilization", f"{utilization:.4f} of a {core_area / 1e6:.3f} mm2 core")
+        if abs(summary["utilization"] - utilization) > 0.005:
+            report.fail("utilization", f"the flow reports {summary['utilization']:.4f}, the DEF gives {utilization:.4f}")
+        return
+
+    # The target belongs to placement. The clock tree, hold repair and the timing repair after it change cells
+    # later, so the routed DEF is held to the routed summary instead.
+    placed = summary["utilization"]
+    if abs(placed - UTILIZATION) > UTILIZATION_TOLERANCE:
+        report.fail("utilization", f"placement reports {placed:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    if abs(routed["utilization"] - utilization) > 0.005:
+        report.fail("utilization", f"the routed summary reports {routed['utilization']:.4f}, the DEF gives "
+                    f"{utilization:.4f}")
+    if fillers != routed["fillers"]:
+        report.fail("utilization", f"the routed summary counts {routed['fillers']} fillers, the DEF holds {fillers}")
+    if not any(key == "utilization" for key, _ in report.faults):
+        report.passed("utilization", f"placed {placed:.4f}, routed {utilization:.4f} of a {core_area / 1e6:.3f} mm2 "
+                      f"core without its {fillers} fillers, {utilization - placed:+.4f} after placement")
 
 
 def find_macros(design, masters, report):
@@ -498,13 +535,13 @@ def data_source(design, masters, index, component):
     return None
 
 
-def check_chains(design, masters, chains_path, report):
+def check_chains(design, masters, chains_path, used, report):
     index = {}
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             index[terminal] = net
     scan = {name for name, c in design["components"].items() if "SCD" in masters[c["master"]]["pins"]}
-    flops = {name for name in scan if not name.startswith("spare_")}
+    flops = {name for name in scan if not name.startswith("spare_") or used.get(name) == []}
     plain = [name for name, c in design["components"].items()
              if re.match(r"sg13g2_dfr", c["master"]) or re.match(r"sg13g2_dl[hl]", c["master"])]
     if plain:
@@ -635,17 +672,67 @@ def planned_clusters():
     return clusters
 
 
-def check_spares(design, masters, traced, listed, report):
+def spare_use(design, masters):
+    """Spares that a change has taken, each with the faults that leave it half used."""
     index = {}
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             index[terminal] = net
-    spares = {name: c for name, c in design["components"].items() if name.startswith("spare_")}
+
+    def source(net):
+        terminals = design["nets"].get(net, [])
+        if any(name == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT" for name, pin in terminals):
+            return "logic"
+        found = driver(design, masters, net) if net is not None else None
+        if found is None:
+            return None
+        return "tie" if design["components"][found[0]]["master"] in TIE_LEVELS else "logic"
+
+    used = {}
+    for name, component in design["components"].items():
+        if not name.startswith("spare_") or component["master"] in TIE_LEVELS:
+            continue
+        inputs = {}
+        loaded = []
+        for pin, (direction, use) in masters[component["master"]]["pins"].items():
+            net = index.get((name, pin))
+            if direction == "INPUT" and use == "SIGNAL" and pin != "CLK":
+                inputs[pin] = (source(net), net)
+            elif direction == "OUTPUT" and any(t != (name, pin) for t in design["nets"].get(net, [])):
+                loaded.append(pin)
+        if not loaded and all(kind != "logic" for kind, _ in inputs.values()):
+            continue
+
+        # A used spare counts as logic, so every input must have left the ties and an output must drive a load.
+        # A used flop may keep its set and reset on the high tie, where they are inactive.
+        faults = []
+        for pin, (kind, net) in sorted(inputs.items()):
+            if kind is None:
+                faults.append(f"{name} is half used: {pin} is floating")
+            elif kind == "tie":
+                tie = driver(design, masters, net)[0]
+                if pin in SPARE_HIGH_PINS and TIE_LEVELS[design["components"][tie]["master"]] == "high":
+                    continue
+                faults.append(f"{name} is half used: {pin} is still on the tie {tie}")
+        if not loaded:
+            faults.append(f"{name} is used but drives nothing")
+        used[name] = faults
+    return used
+
+
+def check_spares(design, masters, traced, listed, used, report):
+    index = {}
+    for net, terminals in design["nets"].items():
+        for terminal in terminals:
+            index[terminal] = net
+    # A half-used spare stays under the rules of a free one as well.
+    every = {name: c for name, c in design["components"].items() if name.startswith("spare_")}
+    spares = {name: c for name, c in every.items() if name not in used or used[name]}
     plan = planned_clusters()
 
     # Clusters, kits and places
     members = {}
-    for name, component in spares.items():
+    for name, component in every.items():
         cluster = spare_cluster(name)
         if cluster not in plan:
             report.fail("spare_clusters", f"{name} belongs to no planned cluster")
@@ -665,14 +752,14 @@ def check_spares(design, masters, traced, listed, report):
             continue
         kinds = {}
         for name in names:
-            master = spares[name]["master"]
+            master = every[name]["master"]
             if master not in TIE_LEVELS:
                 kinds[master] = kinds.get(master, 0) + 1
         if kinds != SPARE_KITS[kit]:
             short = {m: n - kinds.get(m, 0) for m, n in SPARE_KITS[kit].items() if kinds.get(m, 0) < n}
             report.fail("spare_clusters", f"cluster {cluster} holds {sum(kinds.values())} cells, not the {kit} kit "
                         f"(short of {short or 'nothing'})")
-        placed = [spares[name] for name in names if spares[name]["place"] is not None]
+        placed = [every[name] for name in names if every[name]["place"] is not None]
         if len(placed) != len(names):
             report.fail("spare_clusters", f"cluster {cluster} has {len(names) - len(placed)} unplaced cells")
             continue
@@ -685,7 +772,21 @@ def check_spares(design, masters, traced, listed, report):
             report.fail("spare_clusters", f"cluster {cluster} at ({x:.1f}, {y:.1f}) has {near} cells of {unit} within "
                         f"{SPARE_NEAR_UM:.0f} um")
     if not any(key == "spare_clusters" for key, _ in report.faults):
-        report.passed("spare_clusters", f"{len(plan)} clusters, {len(spares)} cells, each beside its unit")
+        report.passed("spare_clusters", f"{len(plan)} clusters, {len(every)} cells, each beside its unit")
+
+    # Used spares
+    half = [fault for name in sorted(used) for fault in used[name]]
+    by_cluster = {}
+    for name in used:
+        by_cluster[spare_cluster(name)] = by_cluster.get(spare_cluster(name), 0) + 1
+    for fault in half[:5]:
+        report.fail("spare_used", fault)
+    if len(half) > 5:
+        report.fail("spare_used", f"{len(half) - 5} more half-used pins")
+    if not half:
+        total = sum(1 for c in every.values() if c["master"] not in TIE_LEVELS)
+        clusters = ", ".join(f"{cluster} {count}" for cluster, count in sorted(by_cluster.items()))
+        report.passed("spare_used", f"{len(used)} of {total} spares used as logic" + (f" ({clusters})" if used else ""))
 
     # No spare on a chain
     chained = sorted({name for order in traced for name in order if name in spares}
@@ -746,8 +847,8 @@ def check_spares(design, masters, traced, listed, report):
             for other, pin in design["nets"].get(index.get((name, output)), []):
                 if (other, pin) == (name, output):
                     continue
-                if (other == "PIN" or other not in spares or spare_cluster(other) != spare_cluster(name) or pin == "CLK"
-                        or masters[spares[other]["master"]]["pins"].get(pin, ("",))[0] != "INPUT"):
+                if (other == "PIN" or other not in every or spare_cluster(other) != spare_cluster(name) or pin == "CLK"
+                        or masters[every[other]["master"]]["pins"].get(pin, ("",))[0] != "INPUT"):
                     sharing.append(f"{name} of {spare_cluster(name)} drives {other}/{pin}")
             continue
         for pin, (direction, use) in masters[master]["pins"].items():
@@ -765,7 +866,7 @@ def check_spares(design, masters, traced, listed, report):
         report.passed("spare_ties", "every tie serves only the inputs of its own cluster")
 
     # Clocks
-    unclocked = [name for name, component in sorted(spares.items())
+    unclocked = [name for name, component in sorted(every.items())
                  if "CLK" in masters[component["master"]]["pins"] and clock_source(design, masters, index, name) is None]
     if unclocked:
         report.fail("spare_clocks", f"{len(unclocked)} spare flops trace to no clock port, such as {unclocked[0]}")
@@ -778,15 +879,15 @@ def check_spares(design, masters, traced, listed, report):
     domains = []
     checked = 0
     for cluster, (unit, kit) in sorted(plan.items()):
-        flops = sorted((name for name in members.get(cluster, []) if "CLK" in masters[spares[name]["master"]]["pins"]),
+        flops = sorted((name for name in members.get(cluster, []) if "CLK" in masters[every[name]["master"]]["pins"]),
                        key=lambda name: int(re.search(r"\d+$", name).group()))
-        order = [spares[name]["master"] for name in flops]
+        order = [every[name]["master"] for name in flops]
         if order != kit_flops[kit][:len(order)]:
             domains.append(f"flops of {cluster} are not in the order of the {kit} kit")
             continue
         for position, name in enumerate(flops):
             path = clock_path(design, masters, index, name)
-            if path is None:
+            if path is None or name not in spares:
                 continue
             port, gates, inverted = path
             key = SPARE_CLOCKS[unit][min(position, len(SPARE_CLOCKS[unit]) - 1)]
@@ -877,6 +978,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--routed-summary", help="the flow's summary of a routed DEF")
     args = parser.parse_args()
     report = Report()
 
@@ -885,7 +987,17 @@ def main():
         missing = [field for field in SUMMARY_FIELDS if field not in summary]
         if missing:
             raise ValueError(f"{args.summary} lacks {', '.join(missing)}")
+        routed = None
+        if args.routed_summary:
+            routed = json.loads(Path(args.routed_summary).read_text())
+            missing = [field for field in ROUTED_FIELDS if field not in routed]
+            if missing:
+                raise ValueError(f"{args.routed_summary} lacks {', '.join(missing)}")
         design = read_def(args.def_path)
+        if design["routed"] and routed is None:
+            raise ValueError(f"{args.def_path} is routed and needs the routed summary (--routed-summary)")
+        if routed is not None and not design["routed"]:
+            raise ValueError(f"{args.def_path} has no routed net, but a routed summary was given")
         if not Path(args.chains).is_file():
             raise ValueError(f"no chain listing {args.chains}")
         masters = {}
@@ -903,12 +1015,13 @@ def main():
         return 1
 
     check_outline(design, report)
-    check_utilization(design, masters, core, summary, report)
+    check_utilization(design, masters, core, summary, routed, report)
     macros = find_macros(design, masters, report)
     check_macros(design, masters, core, macros, report)
     check_pins(design, masters, macros, report)
-    traced, listed = check_chains(design, masters, args.chains, report)
-    check_spares(design, masters, traced, listed, report)
+    used = spare_use(design, masters)
+    traced, listed = check_chains(design, masters, args.chains, used, report)
+    check_spares(design, masters, traced, listed, used, report)
     check_layers(design, summary, report)
     check_congestion(summary, report)
 
