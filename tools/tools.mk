@@ -88,7 +88,8 @@ XCHECK_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell
                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-XCHECK_INPUTS = tb/xcheck_tb.sv $(wildcard $(XCHECK_CASE)/*.hex)
+XCHECK_BENCH ?= tb/xcheck_tb.sv
+XCHECK_INPUTS = $(XCHECK_BENCH) $(wildcard $(XCHECK_CASE)/*.hex)
 
 # xcheck_run NAME, DESIGN FILES
 define xcheck_run
@@ -97,7 +98,7 @@ $(XCHECK_DIR)/$(1).sha: $(2) $(XCHECK_INPUTS) FORCE
 
 $(XCHECK_DIR)/$(1).pass: $(XCHECK_DIR)/$(1).sha
 	@rm -f $$@
-	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/xcheck_tb.sv > $(XCHECK_DIR)/$(1).f
+	@printf '%s\n' $(XCHECK_MODELS) $(2) $(XCHECK_BENCH) > $(XCHECK_DIR)/$(1).f
 	@echo "xcheck: $(1)"
 	@$(SIM) sim -f $(XCHECK_DIR)/$(1).f --top xcheck_tb --timescale 1ns/1ps -nospecify --seed $(XCHECK_SEED) \
 	    +case=$(XCHECK_CASE) > $(XCHECK_DIR)/$(1).log 2>&1; status=$$$$?; \
