@@ -158,7 +158,7 @@ eco-scan-sim: eco-layout
 
 eco-xcheck: eco-synth
 	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_RTL="$(ECO_RTL)" \
-	    XCHECK_NETLIST=$(ECO_NETLIST)
+	    XCHECK_NETLIST=$(ECO_NETLIST) XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv
 
 # MASK LAYERS
 # The GDS layers whose shapes differ between release 2.0 and the ECO, which are the masks that the change needs.
