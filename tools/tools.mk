@@ -59,6 +59,9 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha
 	    grep -h "Verdict" run.log eqcheck.log | tail -1; exit $$status
 	touch $@
 
+# equivalence_in FOLDER, RTL, SYNTHESIS FOLDER, NETLIST: the same proof of another netlist and RTL in its own folder
+equivalence_in = $(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(1) RTL="$(2)" SYNTH_DIR=$(3) EQUIV_NETLIST=$(4)
+
 # LINT
 # The linters read port-only copies of the kit cells and macros that the RTL places.
 LINT_DIR = $(BUILD)/lint
