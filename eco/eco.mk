@@ -91,8 +91,7 @@ endef
 # The edited netlist must be equivalent to the patched RTL before any wire is drawn, because the patterns of the
 # patch's search can miss a rare difference.
 $(ECO_PNR)/eco_spares.equivalent: $(ECO_PNR)/eco_spares.odb
-	@$(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(ECO_PNR)/equivalence RTL="$(ECO_RTL)" \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_NETLIST=$(ECO_PNR)/eco_spares.v
+	@$(call equivalence_in,$(ECO_PNR)/equivalence,$(ECO_RTL),$(ECO_SYNTH_DIR),$(ECO_PNR)/eco_spares.v)
 	@echo "eco: the edited netlist is equivalent to the patched RTL" > $@
 
 # A call of the layout's targets on the ECO's folder (ECO_MAKE below) leaves the steps out, because there the
@@ -228,7 +227,7 @@ ECO_CASE_MISSES = "ID reads 50504301" "ID in the first access after rst_n alone"
 define eco_sim
 	@mkdir -p $(ECO_RUNS)
 	@printf '%s\n' $(2) > $(ECO_RUNS)/$(1).f
-	@$(SIM) sim -f $(ECO_RUNS)/$(1).f --top $(3) --timescale 1ns/1ps --seed 1 $(4) > $(ECO_RUNS)/$(1).log 2>&1; \
+	@$(call unit_sim_run,$(ECO_RUNS)/$(1).f,$(3)) $(4) > $(ECO_RUNS)/$(1).log 2>&1; \
 	    echo $$? > $(ECO_RUNS)/$(1).status
 endef
 
