@@ -56,6 +56,13 @@ ci:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) eco-source
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco.ci
+	signoff run signoff/$(TOP)_eco_133.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco_133.ci
+	$(MAKE) eco-unit
+	$(MAKE) eco-unit-previous
+	$(MAKE) eco-case
+	$(MAKE) eco-case-previous
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS and the hand-off views. Where eco/ holds no patch, the
