@@ -70,11 +70,13 @@ ci:
 # each grade where they read the constraints. Where eco/ holds a patch, the ECO is built on that database and
 # signed off at both grades with the same checks, and the base's own sign-offs and checks run only with
 # BASE_SIGNOFF=1, since the base's commit signs it off. One line per step goes to build/make_signoff/summary.txt.
+# RELEASE=1 runs each sign-off with the release bars.
 BASE_SIGNOFF ?= 0
+RELEASE ?= 0
 
 signoff:
 	@MAKE="$(MAKE)" ECO_PATCHES="$(ECO_PATCHES)" ECO_CONFIG="$(ECO_CONFIG)" ECO_CONFIG_133="$(ECO_CONFIG_133)" \
-	    BASE_SIGNOFF=$(BASE_SIGNOFF) scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
+	    BASE_SIGNOFF=$(BASE_SIGNOFF) SIGNOFF_RELEASE=$(RELEASE) scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
 	    $(BUILD)/signoff/$(TOP)_133.make $(BUILD)/signoff/$(TOP)_eco.make $(BUILD)/signoff/$(TOP)_eco_133.make
 
 # UNIT BENCH OF THE SLIP CROSSING

@@ -29,8 +29,11 @@ step() {
 # The sign-off command ends with 0 on an open verdict too, so only its last line decides.
 # Each sign-off leaves one core to the bench, whose twelve runs must end within 40 s.
 cores=$(( $(nproc) - 1 ))
+# With SIGNOFF_RELEASE=1 each sign-off holds the release bars and compares its record.
+release=
+[ "$SIGNOFF_RELEASE" = 1 ] && release=--release
 signoff_step() {
-    signoff run "$1" -j "$cores" --out "$2" || return 1
+    signoff run "$1" $release -j "$cores" --out "$2" || return 1
     tail -1 "$logs/$3.log" | grep -q '^SIGNOFF PASS'
 }
 
