@@ -50,6 +50,7 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--map", help="the kit's layer map, for names")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     names = layer_names(args.map)
@@ -61,6 +62,9 @@ def main():
             info = layout.get_info(index)
             layers.add((info.layer, info.datatype))
 
+    # The XOR runs on the hierarchy, where the cells of both layouts are alike, and only its result is flattened.
+    store = db.DeepShapeStore()
+    store.threads = args.threads
     rows = []
     for number, datatype in sorted(layers):
         regions = []
@@ -68,18 +72,20 @@ def main():
             index = layout.find_layer(number, datatype)
             region = db.Region()
             if index is not None:
-                region = db.Region(top.begin_shapes_rec(index))
+                region = db.Region(top.begin_shapes_rec(index), store)
             regions.append(region)
         difference = regions[0] ^ regions[1]
+        difference.flatten()
+        difference.merge()
         area = difference.area() / 1e6
         name = names.get((number, datatype), f"{number}/{datatype}")
-        rows.append((name, number, datatype, regions[0].count(), regions[1].count(), difference.count(), area))
+        rows.append((name, number, datatype, difference.count(), area))
 
-    changed = [row for row in rows if row[5]]
+    changed = [row for row in rows if row[3]]
     with open(args.out, "w") as out:
-        out.write("layer\tgds\tshapes_before\tshapes_after\tdiffering_polygons\tdiffering_area_um2\n")
-        for name, number, datatype, count_before, count_after, count_difference, area in rows:
-            out.write(f"{name}\t{number}/{datatype}\t{count_before}\t{count_after}\t{count_difference}\t{area:.3f}\n")
+        out.write("layer\tgds\tdiffering_polygons\tdiffering_area_um2\n")
+        for name, number, datatype, count_difference, area in rows:
+            out.write(f"{name}\t{number}/{datatype}\t{count_difference}\t{area:.3f}\n")
     print(f"masks: {len(changed)} of {len(rows)} layers differ: " + ", ".join(row[0] for row in changed))
     base = [row[0] for row in changed if not WIRING.match(row[0])]
     if base:
