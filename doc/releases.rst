@@ -1,7 +1,7 @@
 Releases
 ========
 
-Pteropod has had five releases, each rebuilt and signed off from its own commit. Release 2.0 is one layout, closed
+Pteropod has had six releases, each rebuilt and signed off from its own commit. Release 2.0 is one layout, closed
 at 7.5 ns, that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes keep what each release
 changed, how we rebuilt it, and the open items in full. The short status, the targets and the release table are in
 ``README.rst``.
@@ -15,6 +15,44 @@ changed, how we rebuilt it, and the open items in full. The short status, the ta
 The first picture shows only the spare cells: the three lane clusters in green beside the receivers on the west
 edge, the other 35 in yellow among their units, and their tie cells in red. The second shows only the clock gates,
 the labeler's 120 in green and the 180 of release 1.0 in yellow.
+
+Release 2.1
+-----------
+
+Release 2.1 changes two things that software sees, in metal only on release 2.0's routed database:
+``ERROR.line_timeout`` is set only by a timeout signalled while a channel's active enable is 1, and ``ID`` reads
+0x50504302 (``doc/interface.rst``). Release 2.0's sources and scripts are unchanged, so ``make route`` still rebuilds
+its database, and the change lives in ``eco/``:
+
+- ``eco/rtl.patch`` and ``eco/tests.patch`` change a copy of the sources (``make eco-source``). The bench patch adds
+  the ``line_timeout`` test, a unit bench of the flag, a ``presetn`` sweep that catches control mutant 91 at both
+  grades, and lane clocks that restart with half a period low after a hold. The new checks fail on release 2.0's RTL
+  on the release's seven checks alone (T2).
+- ``eco/rectify.py`` compares the synthesized patched netlist with the routed one and finds, for each changed
+  register, a pin of its cone that one or two spare gates on existing nets correct. ``eco/spares.tcl`` maps the six
+  gates to spares of ``delay2`` and ``regs_0``, takes their inputs off the ties and moves three pins. The edited
+  netlist is proved equal to the patched RTL before ``eco/route.tcl`` reroutes the 14 nets whose pins changed, with
+  fill cleared only around them and antennas cured by bridges. No cell is added, removed, resized or moved (E3).
+- ``signoff/pteropod_eco.toml`` (8.51 ns) and ``signoff/pteropod_eco_133.toml`` (7.5 ns) include their grade's locked
+  limits unchanged and ``signoff/pteropod_eco_common.toml``, which holds the ``[frozen]`` table against release 2.0's
+  routed DEF (ports, pins, pin order, outline, base layers and the clock trees, with no exception) and the ECO's
+  targets.
+- ``make eco-equivalence-previous`` shows that the ECO's routed netlist is not equivalent to release 2.0's RTL, and
+  a register-by-register sweep of release 2.0's and the ECO's routed netlists finds exactly ``error_flags[7]``,
+  ``read_data[0]`` and ``read_data[1]`` different, with no point undecided. ``make eco-masks`` lists the changed
+  masks: Via1 to Via4 and Metal2 to Metal5.
+- Every own check runs on the ECO's database: the floorplan check on the routed DEF, in which a used spare counts as
+  logic, the spare report with its used spares, both scan shift simulations through the ECO's routed netlist, the
+  four-state check with the patched bench, and the clock, Gray bus, hand-off and gate enable checks, the timing
+  through the spares and the MTBF at both grades.
+- The hand-off SDCs of both grades no longer source the sign-off command's helper file. The port references that it
+  computes are written out, and ``make check-handoff`` reads each SDC in a session with the hand-off views alone.
+- The README keeps the design, one picture, the targets, the status, the release table, the tools, the test
+  command and the build targets. The release notes and the open items moved here.
+- ``make signoff`` builds release 2.0 and the ECO and signs off both grades of the ECO, with every own check on the
+  ECO's database. Release 2.0's own two sign-offs and checks run only with ``BASE_SIGNOFF=1``, because its commit
+  signs it off and four whole sign-offs of up to 40 minutes here, and longer on a slower machine, would not fit a
+  working session. ``RELEASE=1`` runs the sign-offs with the release bars.
 
 Release 2.0
 -----------
@@ -158,14 +196,28 @@ commit 48e22be, which ``make signoff`` rebuilt and signed off in 50 minutes (M4,
 Open items
 ----------
 
-These weak points stay open in release 2.0:
+These weak points stay open in release 2.1, where release 2.0's items are kept unless 2.1 closed them:
 
-- At 7.5 ns one more control mutant survives (F13), so that draw catches 14 of 20 there, within sign-off's bar of
-  14 but under the 15 of 20 that this release aims for and that 8.51 ns reaches (F14). Mutant 91 loads the APB
-  bridge's held strobe in every clk_apb cycle instead of at the access's start. A master that keeps ``apb_pstrb``
-  stable through an access, as APB requires, sees no difference; the 8.51 ns run catches it, most likely because
-  the core then copies the held access later than the bench's next change of ``apb_pstrb``. That reason is not
-  proved. A better test needs a bench change, and the bench is locked for this release.
+- Release 2.1's ECO, in metal, is new (E3):
+
+  - The rectification is found on random patterns and proved afterwards. It tries one pin per changed register with
+    up to two gates, so a larger change would need a deeper search or hand work.
+  - The deskew's OR of the active enables now drives about 420 um of wire to the ``delay2`` spare from a
+    ``nand3_1``, and the clock gate enables of lane 1's skew FIFO lost 0.54 ns of setup slack (+0.250 ns at 7.5 ns).
+    The ECO may not resize that gate.
+  - The fill in the 14 cleared boxes was drawn again by the flow's fill, which does not meet the kit's density
+    rules (D2).
+  - ``model/pteropod_model.py`` still sets ``line_timeout`` at every timeout. The patched bench leaves bit 7 out of
+    the model's expected flags for the stopped scan, and the rule is checked by the bench's own checks and the
+    unit bench. When the change is folded into the sources, the model needs the rule.
+  - The patched bench's check of ``pready`` and ``pslverr`` just after ``presetn`` falls starts once the power-on
+    pulse has released the resets, since a reset synchronizer that powers up asserted gives its flops no edge at
+    that first fall (T2).
+  - The patched bench's runs take 32 to 37 s together, near sign-off's 40 s.
+
+- Release 2.0's bench, which its commit signs off, still catches 14 of 20 control mutants at 7.5 ns (F16), and
+  mutant 91 (``u_apb.start`` stuck at 1) survives there. Release 2.1's bench catches it at both grades with a
+  ``presetn`` sweep over the core's copy of a write, and reaches 15 of 20 at both (T2).
 - Eight mutants of the fixed draw survive at 8.51 ns, the same eight as in release 1.1 and 1.2. Six are those of
   release 1.0.
   ``record_count[27]`` stuck at 0 needs 2^27 records. An inverted clock at one register-file byte gate writes the
@@ -204,12 +256,12 @@ These weak points stay open in release 2.0:
   40 s that sign-off's help asks for. The locked bench can't be cut, so ``make signoff`` runs nothing beside a
   sign-off and leaves it one core (``tools/README.rst``). Sign-off's bench check took 41 s of wall time in F13 and
   42 s in F14, and passed.
-- The lane clock processes of the bench still raise the first edge after a hold in the time step of the release,
-  which ``tools/repro/clock_restart`` shows Verilator can drop. The bench is locked for this release, so the item
-  stays open; the lane domain has no gated clock and the mirror cases match the model.
-- The spares have not been used. No metal-only ECO script exists yet (``eco/`` adds cells in the base layers), no
-  spare has been spliced into a chain in a trial, and the lane spares stand 88 to 255 um from the release 1.2 logic
-  they could replace in release 2.0's layout, with the timing of such wires unchecked. A hold fix in metal would use a pair of spare
+- The lane clock processes of release 2.0's bench raise the first edge after a hold in the time step of the
+  release, which ``tools/repro/clock_restart`` shows Verilator can drop. Release 2.1's patched bench restarts them
+  with half a period low, as clk_core's process does; the locked bench in ``tb/`` keeps the old pattern.
+- Release 2.1 uses six spare gates. No spare flop has been used or spliced into a chain, and the lane spares stand
+  88 to 255 um from the release 1.2 logic they could replace in release 2.0's layout, with the timing of such
+  wires unchecked. A hold fix in metal would use a pair of spare
   inverters, and whether that pair gives enough delay is unchecked. The spare flops are never reset and stay
   unknown until clocked. The floorplan check keeps its own copy of the spare tables of ``flow/spares.tcl``, and a unit
   test (``tests/test_spare_tables.py``) fails when the two differ.

@@ -58,3 +58,7 @@ F15,2026-12-24,5516dc1 (M8's database),TAPS 3 + spares at 7.5 ns,signoff run pte
 F16,2026-12-24,5516dc1 (M8's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod_133 --release,0.143,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 30 checks with release bars; figures equal F13's; 57.31 mW; IR 0.100%; control mutants 14/20; 983 s at 14 threads
 K1,2026-12-24,42b488f + mtbf (layout of R7; M8 database),TAPS 3 + spares,make mtbf (ngspice; slow and typical),,,,,,,,,sdfrbpq_1 first stages (38): tau 102 ps slow / 55 ps typical; T_w 70 / 33 ps; block MTBF 2.4e15 years at 8.51 ns and 1.4e11 years at 7.5 ns (slow); bar 1000 years; four wrong cases refused
 M9,2026-12-24,4fa0f34,TAPS 3 + spares at 7.5 ns,make signoff from a clean clone (release 2.0 + stop sweep + MTBF check),0.904 / 0.143,0.000,0.059,0,0,65091,1135357,54.47,every step PASS in 96 min; SIGNOFF PASS 30 checks at both grades; DEF equal to M8 (ab0e8dc7c0be); core-stop-sweep and mtbf pass with B2's and K1's figures
+T2,2026-12-24,3099f59 + eco/tests.patch,TAPS 3,release 2.1 benches (eco-unit eco-case and -previous; function group on the patched copy),,,,,,,,,new checks fail on release 2.0's RTL on the release's 7 checks alone and pass on the patched copy at both grades; mutants 27/30 and control 15/20 at both grades with mutant 91 caught; lines 98.92% branches 97.10%
+E3,2026-12-24,main (release 2.0 database ab0e8dc7c0be),TAPS 3 + spares at 7.5 ns,metal-only ECO: rectify + spares + reroute + final,0.904 / 0.143,0.000,0.059,0,0,65091,1135357,54.47,6 spare gates (2 delay2 and 4 regs_0); 0 cells added/removed/resized/moved; 14 nets routed again (15 in sign-off); proved equal to the patched RTL before routing; masks Via1-Via4 and Metal2-Metal5; 53 s of layout steps
+F17,2026-12-24,main (E3's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod_eco --record,0.904,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 30 checks with every ECO goal; 53.71 mW; IR 0.089%; record written; 38 min at 14 threads
+H3,2026-12-24,main,TAPS 3 + spares at 7.5 ns,make check-handoff (stand-alone SDCs),,,,,,,,,each hand-off SDC reads on the hand-off views alone and gives the helper's port slacks within 0.0 ps at both grades on release 2.0's and 2.1's views; wrong case fails on source read and unmatched
