@@ -8,7 +8,34 @@ needs to place, feed, clock and time it. The function and the registers are in t
 
 The figures are measured on the routed database of release 2.0, by ``make check-handoff`` at each grade and the
 sign-off runs of that database (runs F13 at 7.5 ns and F14 at 8.51 ns in ``runs/``), unless another run is named or
-they are called estimates. The SRAMs are timed from the kit's slow and fast Liberty views.
+they are called estimates. Release 2.1, an ECO in metal on that database, keeps them within the figures of its own
+section. The SRAMs are timed from the kit's slow and fast Liberty views.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout changed in metal only, at both grades. The chip sees two changes in function:
+
+- ``ERROR.line_timeout`` is set only by a timeout signalled while a channel's active enable is 1, so it stays
+  clear after ``rst_n`` and while every channel is stopped (``doc/interface.rst``, Error flags). Parts of revision 1
+  set it at every timeout.
+- ``ID`` reads 0x50504302. Its low byte is the part's revision, 0x01 on release 2.0 and earlier.
+
+Everything else the chip sees is release 2.0's: outline, pins, LEF abstract, supply, clocks, modes, register map,
+throughput and latency, and both grades. The base layers and Metal1, TopVia1 and TopMetal1 are unchanged, and the
+masks Via1 to Via4 and Metal2 to Metal5 change. The GDS, netlist, SPEF, timing models and SDCs are new views of
+the same footprint, built by ``make eco-handoff`` into ``build/eco/handoff/``.
+
+=========================  ==========================  ==========================
+release 2.1                standard grade              133 MHz grade
+=========================  ==========================  ==========================
+setup / hold, sign-off     +0.904 / +0.059 ns (F17)    +0.143 / +0.059 ns (F18)
+power on the workload      53.71 mW (F17)              57.31 mW (F18)
+static IR drop, worst      0.089% (F17)                0.100% (F18)
+=========================  ==========================  ==========================
+
+The clock insertion, the port timing at the pins and the synchronizers' MTBF below are release 2.0's, and the
+ECO's checks give the same figures within 2.3 ps (E3).
 
 Release 2.0
 -----------

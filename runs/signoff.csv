@@ -44,3 +44,18 @@ pteropod_eco,setup_slack_ns,0.903601
 pteropod_eco,synth_cells,54648
 pteropod_eco,timed_endpoints,59844
 pteropod_eco,wire_length_um,3.49865e+06
+pteropod_eco_133,bench_blob_cycles,8
+pteropod_eco_133,bench_pixel_cycles_milli,1000
+pteropod_eco_133,cell_area_um2,1.13536e+06
+pteropod_eco_133,core_area_um2,3.84175e+06
+pteropod_eco_133,die_area_um2,3.93334e+06
+pteropod_eco_133,excepted_endpoints,660
+pteropod_eco_133,exceptions,46
+pteropod_eco_133,hold_slack_ns,0.059089
+pteropod_eco_133,max_delays_ns,4
+pteropod_eco_133,period_ns,7.5
+pteropod_eco_133,power_mw,57.3056
+pteropod_eco_133,setup_slack_ns,0.142554
+pteropod_eco_133,synth_cells,54648
+pteropod_eco_133,timed_endpoints,59844
+pteropod_eco_133,wire_length_um,3.49865e+06
