@@ -353,7 +353,7 @@ with severity none record a case that was worked through and found to hold. Test
      - The floorplan check let a flop sit on the wrong clock domain, a tie serve another cluster, gate inputs take any level, and clusters of one unit stack together.
      - medium
      - Four rules added: clock of the kit position, tie level of every input, ties only in their own cluster, clusters of one unit at least 100 um apart. The spare stage now aims each part at its own cells' density, which moved the two stacked pairs (18.9 and 22.7 um) to at least 120 um.
-     - ``make check-floorplan``, ``make check-floorplan-bad`` (100 faults expected, each new rule among them), seven single edits of the placed DEF that the earlier check passed six of.
+     - ``make check-floorplan``, ``make check-floorplan-bad`` (100 faults expected when written, each new rule among them; 104 since the used-spare rules of release 2.1), seven single edits of the placed DEF that the earlier check passed six of.
    * - V12
      - Figures and names in the spare section did not add up: 54,217 cells, 15,060 um2, spare names, 210 um, and no buffer or delay cell in the kits.
      - low
