@@ -124,7 +124,7 @@ eco-gds: eco-layout
 eco-handoff: eco-gds
 	@$(ECO_MAKE) handoff
 
-eco: eco-handoff eco-picture
+eco: eco-source eco-handoff eco-picture
 
 eco-check-clocks: eco-layout
 	@$(ECO_MAKE) check-clocks
