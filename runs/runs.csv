@@ -63,3 +63,4 @@ E3,2026-12-24,main (release 2.0 database ab0e8dc7c0be),TAPS 3 + spares at 7.5 ns
 F17,2026-12-24,main (E3's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod_eco --record,0.904,0.000,0.059,0,0,65091,1135357,54.47,SIGNOFF PASS 30 checks with every ECO goal; 53.71 mW; IR 0.089%; record written; 38 min at 14 threads
 H3,2026-12-24,main,TAPS 3 + spares at 7.5 ns,make check-handoff (stand-alone SDCs),,,,,,,,,each hand-off SDC reads on the hand-off views alone and gives the helper's port slacks within 0.0 ps at both grades on release 2.0's and 2.1's views; wrong case fails on source read and unmatched
 F18,2026-12-24,main (E3's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod_eco_133 --record --only function logic timing layout project,0.143,0.000,0.059,0,0,65091,1135357,54.47,28 checks PASS with every ECO goal (decks not run: F17 ran them on the same GDS); 57.31 mW; IR 0.100%; control mutants 15/20; record written; 12 min
+M10,2026-12-25,ac5716e,TAPS 3 + spares at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 2.0 + ECO),0.904,0.000,0.059,0,0,65091,1135357,54.47,FAIL: ECO sign-off at 8.51 ns PASS 31 checks with release bars and record 17/17; the 7.5 ns sign-off found no build/eco/src/design_133.json (make eco did not write it); DEFs equal E3's; stopped
