@@ -54,6 +54,12 @@ its database, and the change lives in ``eco/``:
   signs it off and four whole sign-offs of up to 40 minutes here, and longer on a slower machine, would not fit a
   working session. ``RELEASE=1`` runs the sign-offs with the release bars.
 
+Release 2.1 is commit 711dfcd. ``make signoff RELEASE=1`` on a clean clone of it, with ``build/`` and ``HOME`` empty
+and the specification's lock beside it, passed every step in 82 minutes (M11): release 2.0's database with its
+routed DEF unchanged, the ECO with E3's DEF, both ECO sign-offs with the release bars and the records of F17 and F18
+compared (``SIGNOFF PASS``, 31 checks each), and every own check on the ECO's database at both grades. A first such
+run (M10) stopped at the 7.5 ns sign-off, because ``make eco`` did not write the copy's 133 MHz design description.
+
 Release 2.0
 -----------
 
