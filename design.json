@@ -87,7 +87,7 @@
       "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow,timeout_emission +seed=9",
       "+test=backpressure +case=label_stall,label_overflow,long_stall +seed=10",
       "+test=cases +case=coef_access,reset_restart,merge_repeat +seed=11",
-      "+test=buffer_depth +case=buffer_depth +seed=13"
+      "+test=buffer_depth,line_timeout +case=buffer_depth +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

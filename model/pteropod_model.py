@@ -596,7 +596,9 @@ def run(config, lanes, words_per_line, blanking=None, exact=False, lost=None):
     # deskew flags
     if any(line.end == "short" for line in lines):
         flags |= 1 << ERR_SHORT_LINE
-    if config.line_timeout:
+    # revision 2: a timeout sets its flag only while an active enable is nonzero; the run's enables are written
+    # before it starts and are copied at once, since no line is then in progress
+    if config.line_timeout and config.enable:
         flags |= 1 << ERR_LINE_TIMEOUT
 
     # delay line overrun rule

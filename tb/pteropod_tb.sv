@@ -27,7 +27,7 @@ module pteropod_tb;
   localparam logic [11:0] AddrCalPoint = 12'h080;
   localparam logic [11:0] AddrCalSlope = 12'h0C0;
   localparam logic [11:0] AddrCoef = 12'h400;
-  localparam logic [31:0] IdValue = 32'h5050_4301;
+  localparam logic [31:0] IdValue = 32'h5050_4302;
 
   // ERROR FLAGS
   localparam logic [12:0] FlagSlip = 13'h0007;
@@ -260,11 +260,17 @@ module pteropod_tb;
 
   // APB STATE
   bit          apb_busy;
+  bit          resets_released;      // the power-on pulse has released rst_n and presetn once
+  int          idle_strobe;          // -1: random, else pstrb outside an access
   int          apb_waits;
   bit          apb_aborted;
 
   // REGISTER SHADOWS
   logic [31:0] ctrl_value;
+
+  // LINE TIMEOUT TEST
+  string       timeout_case;
+  bit          stop_after_lines;     // end_case stops every channel once the lanes are done
 
   // UTILITIES
   function automatic logic [31:0] random_next();
@@ -379,6 +385,8 @@ module pteropod_tb;
           lane_held[c] = 0;
           if (lane_hold[c])
             lane_pulses[c]--;
+          // The first edge after a hold follows a low phase of its own, as on clk_core.
+          #(lane_period[c] / 2.0);
         end
         lane_clk[c] = 1;
         #(lane_period[c] / 2.0) lane_clk[c] = 0;
@@ -1162,14 +1170,16 @@ module pteropod_tb;
     apb_pwrite = random_next() % 2 == 1;
     apb_paddr = 12'(random_next());
     apb_pwdata = random_next();
-    apb_pstrb = 4'(random_next());
+    apb_pstrb = idle_strobe >= 0 ? 4'(idle_strobe) : 4'(random_next());
     apb_pprot = 3'(random_next());
   endtask
 
+  // The first fall of the power-on pulse may find a reset synchronizer that started asserted, whose output then has
+  // no edge for the flops behind it, so the check starts once the resets have been released.
   always @(negedge presetn) begin
     apb_idle_bus();
     #0.2;
-    if (clocks_on && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+    if (clocks_on && resets_released && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       report_error($sformatf("pready %b pslverr %b just after presetn fell", apb_pready, apb_pslverr));
   end
 
@@ -1442,6 +1452,17 @@ module pteropod_tb;
     realtime limit;
     wait_lines_done();
 
+    // Every channel stopped once the lanes are done, well before the line timeout expires
+    if (stop_after_lines) begin
+      apb_write(AddrCtrl, ctrl_value & ~32'h7);
+      ctrl_value &= ~32'h7;
+      if ($realtime > last_trigger + 16.0 * case_line_timeout * core_period - line_period)
+        report_error("the channels stopped too close to the line timeout");
+      expect_status(8'h00, 8'h07, "after CTRL stopped every channel at the end of the lines");
+      flags_required &= ~FlagTimeout;
+      flags_ignored |= FlagTimeout;
+    end
+
     // A record is due two line periods and 32 cycles after its last pixel, and the timeout fires 16 * LINE_TIMEOUT
     // cycles after the last line start. Records held back by rec_ready get a longer quiet time.
     horizon = last_trigger + 2.0 * line_period + 64.0 * core_period;
@@ -1513,6 +1534,7 @@ module pteropod_tb;
     #(100.0);
     rst_n = 1;
     presetn = 1;
+    resets_released = 1;
     #(100.0);
     rst_n = 0;
     presetn = 0;
@@ -1782,6 +1804,59 @@ module pteropod_tb;
       report_error($sformatf("ID reads %h after presetn", data));
   endtask
 
+  // Presetn while the core may still copy a write's held access, with a strobe of two bytes on the bus from then on.
+  // The held access must not take it, so THRESHOLD holds the old or the new word and never a mix of their bytes.
+  // Presetn falls a little after clk_core's first edge past the access's setup edge, in three consecutive phases of
+  // clk_apb against clk_core, which at 7.5 ns are all the phases there are.
+  localparam int CapturePhases = 3;
+  localparam int CaptureDelays = 4;
+
+  longint  apb_cycle;
+
+  always @(posedge clk_apb)
+    apb_cycle++;
+
+  task automatic presetn_before_capture();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    realtime setup_edge;
+    realtime core_edge;
+    realtime delay;
+    bit failed;
+    arm_watchdog(CapturePhases * CaptureDelays * 4000.0 + 20000.0, "presetn before the core copies a write");
+    apb_settle(0, AddrThreshold, '0, old_value);
+    for (int step = 0; step < CapturePhases * CaptureDelays; step++) begin
+      new_value = ~old_value;
+      delay = 0.5 + 2.0 * (step / CapturePhases);
+      // The acknowledge of the access before has fallen, so the request rises at the setup edge.
+      repeat (6) @(posedge clk_apb);
+      do @(posedge clk_apb);
+      while (apb_cycle % CapturePhases != step % CapturePhases);
+      // The server raises psel after the next edge, so the setup edge is two edges away.
+      setup_edge = $realtime + 2.0 * apb_period;
+      core_edge = last_core_edge;
+      while (core_edge <= setup_edge)
+        core_edge += core_period;
+      fork
+        apb_access(1, AddrThreshold, new_value, 4'hF, data, failed);
+        begin
+          #(core_edge + delay - $realtime);
+          idle_strobe = 4'b0110;
+          presetn = 0;
+          #(60.0);
+          presetn = 1;
+        end
+      join
+      apb_settle(0, AddrThreshold, '0, data);
+      idle_strobe = -1;
+      if (data !== old_value && data !== new_value)
+        report_error($sformatf("THRESHOLD reads %h after presetn %0.1f ns past the setup edge of a write of %h over %h",
+                               data, core_edge + delay - setup_edge, new_value, old_value));
+      old_value = data;
+    end
+  endtask
+
   // A lane reset between lines, with a false sync sent while it holds, then the next line at once.
   task automatic lane_reset_between_lines(int c);
     if (lines_triggered + 1 >= line_total) begin
@@ -1831,6 +1906,7 @@ module pteropod_tb;
       presetn_in_transfer(1, 2.5 * step);
     presetn_at_refusal();
     finish_case();
+    presetn_before_capture();
 
     // Rst_n in mid-line with an access waiting, then the case again from a fresh start.
     // The traffic before this reset follows the first pass, so its content is left unchecked.
@@ -2564,6 +2640,207 @@ module pteropod_tb;
       report_error($sformatf("slip %b at the end of the skew case", case_error_value[2:0]));
   endtask
 
+  // TEST: LINE TIMEOUT AND STOPPED CHANNELS
+  // A timeout sets line_timeout only when some channel's active enable is 1 as it expires. The timer, the abandoned
+  // line and the closure of open particles do not depend on the enables.
+  localparam int ResetTimeout = 'h100;      // LINE_TIMEOUT after rst_n
+  localparam int ExpiryMargin = 8;          // core cycles around an expiry in which a read may show either value
+  localparam int ExpiryWindow = 80;         // core cycles either side of an expiry that are read
+  localparam int ShortTimeout = 1;
+  localparam int MidLineTimeout = 'h40;
+
+  longint reset_cycle;                      // core_cycle as rst_n rose
+
+  // Rst_n released just after a falling edge of clk_core, so that the core leaves reset at a known edge.
+  task automatic aligned_core_reset(bit with_presetn);
+    rst_n = 0;
+    if (with_presetn)
+      presetn = 0;
+    if (segment_open)
+      abort_segment();
+    #(100.0);
+    @(negedge clk_core);
+    rst_n = 1;
+    if (with_presetn)
+      presetn = 1;
+    reset_cycle = core_cycle;
+  endtask
+
+  // The core cycle of expiry n after rst_n, while no line has started and LINE_TIMEOUT keeps its reset value. The
+  // count starts once the reset synchronizer has released the core, two edges after rst_n, and the flag follows
+  // the expiry through two registers, well within the margin.
+  function automatic longint reset_expiry(int n);
+    return reset_cycle + 2 + longint'(n) * 16 * ResetTimeout;
+  endfunction
+
+  // Reads ERROR around an expiry. A read that ends more than the margin before it must show 'earlier' in bit 7, and
+  // one that starts more than the margin after it 'later'. Returns the number of reads against the rule.
+  task automatic read_around_expiry(longint expiry, bit earlier, bit later, output int wrong, output int reads);
+    logic [31:0] data;
+    longint first;
+    int early = 0;
+    int late = 0;
+    wrong = 0;
+    reads = 0;
+    while (core_cycle < expiry - ExpiryWindow)
+      @(negedge clk_core);
+    while (core_cycle < expiry + ExpiryWindow && !run_done) begin
+      first = core_cycle;
+      apb_read(AddrError, data);
+      reads++;
+      if (core_cycle < expiry - ExpiryMargin) begin
+        early++;
+        if (data[7] !== earlier)
+          wrong++;
+      end else if (first > expiry + ExpiryMargin) begin
+        late++;
+        if (data[7] !== later)
+          wrong++;
+      end
+      if ((data[12:0] & ~FlagTimeout) !== '0)
+        report_error($sformatf("ERROR %h near a line timeout with the lanes silent", data));
+    end
+    if (early == 0 || late == 0)
+      report_error($sformatf("%0d reads before and %0d after the expiry at core cycle %0d", early, late, expiry));
+  endtask
+
+  task automatic expect_status(logic [7:0] expected, logic [7:0] mask, string what);
+    logic [31:0] data;
+    apb_read(AddrStatus, data);
+    if ((data[7:0] & mask) !== (expected & mask))
+      report_error($sformatf("STATUS %h %s, expected %h in the bits of %h", data, what, expected, mask));
+  endtask
+
+  // The first access after a reset reads ID. It waits for both reset synchronizers, so it must not end with PSLVERR.
+  task automatic id_after_reset(bit core, bit bus, string what);
+    if (core) begin
+      aligned_core_reset(bus);
+    end else begin
+      presetn = 0;
+      #(60.0);
+      presetn = 1;
+    end
+    repeat (4) @(posedge clk_apb);
+    apb_expect(AddrId, IdValue, {"ID in the first access after ", what});
+  endtask
+
+  task automatic test_line_timeout();
+    logic [31:0] data;
+    int wrong;
+    int reads;
+    int total_wrong = 0;
+    int total_reads = 0;
+    realtime poll_limit;
+    arm_watchdog(5.0 * 16 * ResetTimeout * core_period + 400000.0, "line timeouts with stopped channels");
+    wait_lanes_idle();
+    lane_skew = '{0, 1, 2};
+    skew_range = 2;
+
+    // Stopped channels after rst_n alone
+    // Three expiries of the reset timeout pass with every channel stopped and the flag clear.
+    id_after_reset(1, 0, "rst_n alone");
+    for (int n = 1; n <= 3; n++) begin
+      read_around_expiry(reset_expiry(n), 0, 0, wrong, reads);
+      total_wrong += wrong;
+      total_reads += reads;
+    end
+    if (!run_done)
+      $display("BENCH TIMEOUT three expiries after rst_n with every channel stopped: %0d of %0d reads set", total_wrong,
+               total_reads);
+    if (total_wrong > 0)
+      report_error($sformatf("line_timeout set with every channel stopped in %0d of %0d reads around expiries 1 to 3",
+                             total_wrong, total_reads));
+
+    // Enabled channels with the lanes silent
+    // The flag is set at the fourth expiry, counted from rst_n as before.
+    apb_write(AddrError, 32'h1FFF);
+    apb_write(AddrCtrl, 32'h7);
+    ctrl_value = 32'h7;
+    expect_status(8'h07, 8'hC7, "with every channel enabled and the lanes silent");
+    read_around_expiry(reset_expiry(4), 0, 1, wrong, reads);
+    if (!run_done)
+      $display("BENCH TIMEOUT expiry 4 at core cycle %0d with every channel enabled: %0d of %0d reads against the rule",
+               reset_expiry(4) - reset_cycle, wrong, reads);
+    if (wrong > 0)
+      report_error($sformatf("line_timeout against the expiry at core cycle %0d after rst_n in %0d of %0d reads",
+                             reset_expiry(4) - reset_cycle, wrong, reads));
+
+    // A short timeout with every channel stopped
+    apb_write(AddrCtrl, 32'h0);
+    ctrl_value = 32'h0;
+    apb_write(AddrError, 32'h1FFF);
+    apb_write(AddrLineTimeout, ShortTimeout);
+    repeat (20 * 16 * ShortTimeout) @(negedge clk_core);
+    apb_read(AddrError, data);
+    if (!run_done)
+      $display("BENCH TIMEOUT twenty expiries of %0d core cycles with every channel stopped: ERROR %h",
+               16 * ShortTimeout, data[12:0]);
+    if (data[7] !== 1'b0)
+      report_error($sformatf("line_timeout set by a %0d-cycle timeout with every channel stopped: ERROR %h",
+                             16 * ShortTimeout, data));
+    apb_write(AddrLineTimeout, 32'h0);
+
+    // A scan whose open particles close at the timeout, after every channel has stopped
+    // The records are those of the case, and the flags too but for line_timeout, which stays clear.
+    core_reset_between_cases();
+    stop_after_lines = 1;
+    run_case(timeout_case);
+    stop_after_lines = 0;
+    if (case_line_timeout == 0 || record_total == 0 || (expected_flags & FlagTimeout) == 0)
+      report_error($sformatf("case %s has no line timeout, no records or no timeout in its flags", timeout_case));
+    if (!run_done)
+      $display("BENCH TIMEOUT scan stopped before its timeout: %0d of %0d records, ERROR %h", records_matched,
+               record_total, case_error_value[12:0]);
+    if (case_error_value[7] !== 1'b0)
+      report_error($sformatf("line_timeout set by the timeout after the scan stopped: ERROR %h", case_error_value));
+
+    // A stop staged in mid-line, made active by the timeout that ends the line
+    // The flag is set, because the active enables are still 1 as the timeout expires.
+    core_reset_between_cases();
+    load_case(timeout_case);
+    update_line_period();
+    configure(0);
+    apb_write(AddrLineTimeout, MidLineTimeout);
+    begin_segment();
+    content_checked = 0;
+    scores_defined = 0;
+    records_defined = 0;
+    latency_free = 1;
+    arm_watchdog(4.0 * line_period + 64.0 * MidLineTimeout * core_period + 200000.0, "stop staged in mid-line");
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = 1;
+      lane_stop_word[c] = samples / 2;
+    end
+    start_lines(0, 2, 1);
+    wait (lane_held[0] && lane_held[1] && lane_held[2]);
+    repeat (40) @(negedge clk_core);
+    apb_write(AddrCtrl, 32'h0);
+    ctrl_value = 32'h0;
+    expect_status(8'h47, 8'h47, "after CTRL stopped every channel in mid-line");
+    apb_write(AddrError, 32'h1FFF);
+    poll_limit = $realtime + (16.0 * MidLineTimeout + 200.0) * core_period;
+    do begin
+      #(500.0);
+      apb_read(AddrError, data);
+    end while (!data[7] && $realtime < poll_limit && !run_done);
+    if (!run_done)
+      $display("BENCH TIMEOUT stop staged in mid-line: ERROR %h after the timeout", data[12:0]);
+    if (data[7] !== 1'b1)
+      report_error($sformatf("no line_timeout from the timeout that ended a line with its stop staged: ERROR %h",
+                             data));
+    expect_status(8'h00, 8'h47, "after the timeout made the stop active");
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = -1;
+      lane_hold[c] = 0;
+    end
+    wait_lines_done();
+    segment_open = 0;
+
+    // ID after presetn alone and after both resets
+    id_after_reset(0, 1, "presetn alone");
+    id_after_reset(1, 1, "rst_n and presetn");
+  endtask
+
   // TEST: LABEL OVERFLOW
   // Each case runs with rec_ready held low from an empty blob table until its lanes stop.
   task automatic test_backpressure();
@@ -2650,6 +2927,10 @@ module pteropod_tb;
     reset_seen = 0;
     last_output_time = 0;
     apb_busy = 0;
+    resets_released = 0;
+    apb_cycle = 0;
+    idle_strobe = -1;
+    stop_after_lines = 0;
     requests_made = 0;
     configures_made = 0;
     plays_made = 0;
@@ -2721,11 +3002,14 @@ module pteropod_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "cases";
-    if (!(test_name inside {"workload", "reset_alone", "reset_together", "apb", "lane_errors", "backpressure",
-                            "buffer_depth", "cases"})) begin
-      report_error($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
+    for (int i = 0; i < count_items(test_name); i++)
+      if (!(item(test_name, i) inside {"workload", "reset_alone", "reset_together", "apb", "lane_errors",
+                                       "backpressure", "buffer_depth", "cases", "line_timeout"})) begin
+        report_error($sformatf("unknown test %s", item(test_name, i)));
+        finish_run();
+      end
+    if (!$value$plusargs("timeout_case=%s", timeout_case))
+      timeout_case = "timeout_last_line";
     if (!$value$plusargs("case=%s", case_list))
       case_list = "workload";
     if (!$value$plusargs("cases=%s", case_root))
@@ -2757,70 +3041,22 @@ module pteropod_tb;
     test_started = 1;
   end
 
-  // Each test runs in a process of its own.
-
-  initial begin : workload_test
+  // Tests of a list run one after the other, each from the state the one before left.
+  initial begin : sequencer
     wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_run();
-    end
-  end
-
-  initial begin : reset_alone_test
-    wait (test_started);
-    if (test_name == "reset_alone") begin
-      test_reset_alone();
-      finish_run();
-    end
-  end
-
-  initial begin : reset_together_test
-    wait (test_started);
-    if (test_name == "reset_together") begin
-      test_reset_together();
-      finish_run();
-    end
-  end
-
-  initial begin : apb_test
-    wait (test_started);
-    if (test_name == "apb") begin
-      test_apb();
-      finish_run();
-    end
-  end
-
-  initial begin : lane_errors_test
-    wait (test_started);
-    if (test_name == "lane_errors") begin
-      test_lane_errors();
-      finish_run();
-    end
-  end
-
-  initial begin : backpressure_test
-    wait (test_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      finish_run();
-    end
-  end
-
-  initial begin : buffer_depth_test
-    wait (test_started);
-    if (test_name == "buffer_depth") begin
-      test_buffer_depth();
-      finish_run();
-    end
-  end
-
-  initial begin : case_test
-    wait (test_started);
-    if (test_name == "cases") begin
-      run_case_list();
-      finish_run();
-    end
+    for (int i = 0; i < count_items(test_name) && !run_done; i++)
+      case (item(test_name, i))
+        "workload": test_workload();
+        "reset_alone": test_reset_alone();
+        "reset_together": test_reset_together();
+        "apb": test_apb();
+        "lane_errors": test_lane_errors();
+        "backpressure": test_backpressure();
+        "buffer_depth": test_buffer_depth();
+        "cases": run_case_list();
+        default: test_line_timeout();
+      endcase
+    finish_run();
   end
 
 endmodule

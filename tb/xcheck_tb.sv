@@ -213,7 +213,7 @@ module xcheck_tb;
     logic [31:0] read_data;
     logic error;
     apb_access(1'b0, AddrId, '0, read_data, error);
-    if (read_data !== 32'h5050_4301 || error !== 1'b0)
+    if (read_data !== 32'h5050_4302 || error !== 1'b0)
       $fatal(1, "xcheck: ID reads %h (pslverr %b)", read_data, error);
     for (int r = 0; r < reg_total; r++) begin
       logic [11:0] address = reg_words[r][43:32];

@@ -506,6 +506,18 @@ class RunTest(unittest.TestCase):
         result = model.run(config, lanes, 10, blanking=90)
         self.assertEqual((result.records, result.flags, len(result.open_particles)), ([], 0, 1))
 
+    def test_timeout_flag_needs_an_active_enable(self):
+        # revision 2: with every enable clear no line starts, and the timeout closes nothing and sets no flag;
+        # revision 1 set the flag at every timeout
+        config = tiny_config(line_length=10, line_timeout=0x100, enable=0)
+        lanes = [lane([[100] * 10] * 3)] * 3
+        result = model.run(config, lanes, 10, blanking=90)
+        self.assertEqual((result.lines, result.records, result.flags), ([], [], 0))
+        # one enabled channel is enough
+        config.enable = 0b010
+        result = model.run(config, lanes, 10, blanking=90)
+        self.assertEqual(result.flags, 1 << model.ERR_LINE_TIMEOUT)
+
     def test_line_cut_off_by_the_timeout(self):
         # the third line stops after 6 samples: 4, 3 or 2 pixels, and the particle of line 1 closes with it
         config = tiny_config(line_length=10, line_timeout=0x10)
