@@ -6,7 +6,7 @@ read_constraints
 # Utilization is standard cells after scan insertion and placement repair, plus macros, over the core. The
 # netlist has plain flops, so the scan twins' extra area is added here, and repair_growth is the growth of the
 # scan netlist through placement repair as measured on the placed database.
-set target_utilization 0.53
+set target_utilization [layout_value utilization placed]
 set repair_growth 1.057
 set cell_area 0.0
 set scan_area 0.0
@@ -32,19 +32,18 @@ set core_area [expr {($placed_area + $macro_area) / $target_utilization}]
 # The die is exactly twice as wide as high. Rows and sites are counted from the die's origin, so the bottom and
 # top margins are whole rows (11.34 um) and the west margin whole sites (10.08 um). The east margin takes the
 # remainder of a site, up to 0.48 um more.
-set site_width 0.48
-set row_height 3.78
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
+set site_width [layout_value outline site_um]
+set row_height [layout_value outline row_um]
+set margin_x [expr {[layout_value outline margin_sites] * $site_width}]
+set margin_y [expr {[layout_value outline margin_rows] * $row_height}]
 set a [expr {2.0 * $row_height * $row_height}]
 set b [expr {$row_height * (4.0 * $margin_y - 2.0 * $margin_x)}]
 set derived_rows [expr {int(round((-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)))}]
 
-# RTL FREEZE
-# The outline was fixed at the RTL freeze from the netlist of commit 1c257d5, for which the rule above gives 365 rows
-# (a 2,804.76 x 1,402.38 um die). Later netlists keep it, and the report shows how far they drift from 53%.
-set rows 365
-puts [format "floorplan: the area rule gives %d rows, the frozen outline has %d" $derived_rows $rows]
+# SLOT
+# The row count comes from the chip's slot, not from the area rule, which the report still gives for comparison.
+set rows [layout_value outline rows]
+puts [format "floorplan: the area rule gives %d rows at %.2f, the slot has %d" $derived_rows $target_utilization $rows]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {2.0 * $die_height}]

@@ -7,6 +7,14 @@ PNR_SHIFT_SDC = $(dir $(PNR_SDC))shift.sdc
 PLACED_DEF = $(PNR_DIR)/placed.def
 PLACED_NETLIST = $(PNR_DIR)/placed.v
 PLACED_PICTURE = doc/figures/placed.png
+
+# The compact part's outline, macro places, densities, pin windows and grid, read by the stages as a Tcl dictionary.
+LAYOUT_JSON = flow/compact.json
+LAYOUT_DESCRIPTION = $(PNR_DIR)/layout.tcl
+
+$(LAYOUT_DESCRIPTION): $(LAYOUT_JSON) scripts/layout_dict.py
+	@mkdir -p $(dir $@)
+	python3 scripts/layout_dict.py $< $@
 OPENROAD = openroad
 
 # The extraction rules are nominal. Sign-off times the slow corner with every capacitance 12% above them and the
@@ -14,13 +22,13 @@ OPENROAD = openroad
 RC_FACTOR_slow = 1.12
 RC_FACTOR_fast = 0.88
 
-PNR_ENV = CORE_PERIOD=$(LAYOUT_PERIOD) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
+PNR_ENV = CORE_PERIOD=$(LAYOUT_PERIOD) FLOW_LAYOUT=$(LAYOUT_DESCRIPTION) FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_REPORTS=$(PNR_DIR)/reports \
     FLOW_DEF=$(PLACED_DEF) FLOW_VERILOG=$(PLACED_NETLIST) FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)
 
 # Stage NAME, its inputs beyond the scripts, the stage whose database it reads, and settings of its own. Each
 # stage reruns only when the hash of its scripts, inputs and command changes.
 define pnr_stage
-$(PNR_DIR)/$(1).sha: flow/setup.tcl flow/$(1).tcl $(2) $(if $(3),$(PNR_DIR)/$(3).odb) FORCE
+$(PNR_DIR)/$(1).sha: flow/setup.tcl $(LAYOUT_DESCRIPTION) flow/$(1).tcl $(2) $(if $(3),$(PNR_DIR)/$(3).odb) FORCE
 	@tools/stamp.sh $$@ "$$$$($(PNR) -version) $(PNR_THREADS) $(PNR_NETLIST) $(PNR_SDC) $(LAYOUT_PERIOD)$(if $(4), $(4))" $$(filter-out FORCE,$$^)
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha

@@ -15,14 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The kit's cells tie their own wells, so the rows get no tap cells.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width [layout_value grid topmetal1_width_um] \
+    -pitch [layout_value grid topmetal1_pitch_um] -offset [layout_value grid topmetal1_offset_um]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRIDS
 # The SRAMs' supplies are upright Metal4 pins, which the core grid never reaches. Metal5 straps across each
 # macro meet every one of them and climb to the TopMetal1 straps above.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width [layout_value grid metal5_width_um] \
+    -pitch [layout_value grid metal5_pitch_um] -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -24,7 +24,7 @@ set aln1 [macro_box {u_delay1 u_ram u_macro}]
 set aln2 [macro_box {u_delay2 u_ram u_macro}]
 set lbl [macro_box {u_labeler u_lbl u_macro}]
 set blob2 [macro_box {u_labeler u_blob2 u_macro}]
-set clearance 20.0
+set clearance [layout_value pins clearance_um]
 
 proc span {from to} {
     return [format "%.2f-%.2f" $from $to]
@@ -43,7 +43,7 @@ set_io_pin_constraint -pin_names $apb_ports -region top:[span $window_left [expr
 
 # WEST
 # Each lane keeps its clock, data and sync together in the middle of the edge, lane 0 northmost.
-set lane_pitch 60.0
+set lane_pitch [layout_value pins lane_pitch_um]
 foreach lane {0 1 2} {
     set top [expr {$die_height / 2.0 + 1.5 * $lane_pitch - $lane * $lane_pitch}]
     set_io_pin_constraint -group -pin_names [get_ports [list clk_lane$lane lane${lane}_*]] \
@@ -54,7 +54,7 @@ foreach lane {0 1 2} {
 # Both streams leave between BLOB2 and BLOB1, pixels above the records.
 set east_bottom [expr {[lindex $blob2 3] + $clearance}]
 set east_top [expr {[lindex $blob1 1] - $clearance}]
-set east_split [expr {$east_bottom + 0.55 * ($east_top - $east_bottom)}]
+set east_split [expr {$east_bottom + [layout_value pins east_split] * ($east_top - $east_bottom)}]
 set_io_pin_constraint -pin_names [get_ports pix_*] -region right:[span [expr {$east_split + 10.0}] $east_top]
 set_io_pin_constraint -pin_names [get_ports rec_*] -region right:[span $east_bottom [expr {$east_split - 10.0}]]
 

@@ -4,6 +4,13 @@ set macro_masters {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bi
 
 set_thread_count $::env(FLOW_THREADS)
 
+# LAYOUT DESCRIPTION
+# Outline, macro places, densities, pin windows and grid pitches of the part being built.
+proc layout_value {args} {
+    if {![info exists ::layout]} { source $::env(FLOW_LAYOUT) }
+    return [dict get $::layout {*}$args]
+}
+
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
