@@ -136,21 +136,38 @@ create_blockage -max_density $corner_density -region [list [expr {double([$low x
     [expr {double([$low yMax]) / $dbu - $corner_depth}] [expr {double([$low xMax]) / $dbu + $halo + $corner_width}] \
     [expr {double([$low yMax]) / $dbu + $halo}]]
 
-# COEF2 WEST END
+# BLOB0 SOUTH-WEST CORNER
+# The register file fills the north pin window, and its configuration buses to the sizer and the normalizers run
+# down past BLOB0's south-west corner into the band. The compact part's first routes left a track of vertical
+# overflow at that corner. A partial blockage in the window's south-east corner keeps the cells there to 30% and
+# leaves the tracks to the buses.
+set corner_width [layout_value blockages blob0_corner width_um]
+set corner_depth [layout_value blockages blob0_corner depth_um]
+set corner_density [layout_value blockages blob0_corner density]
+set high [$macro(blob0) getBBox]
+create_blockage -max_density $corner_density -region [list \
+    [expr {double([$high xMin]) / $dbu - $halo - $corner_width}] [expr {double([$high yMin]) / $dbu - $halo}] \
+    [expr {double([$high xMin]) / $dbu}] [expr {double([$high yMin]) / $dbu + $corner_depth}]]
+
+# COEF WEST ENDS
 # Synthesized for 7.5 ns, the deskew logic packs the room west of COEF2, and its routes north past the macro's
 # west end left one to two tracks of vertical Metal2 overflow there, first at the south-west corner and, with that
 # corner blocked, higher up. With the whole west end blocked, a later placement crowded the north-west corner
 # instead and left a track of Metal5 overflow beside COEF2's pin edge. A partial blockage from 100 um west of the
-# macro to 60 um along its pin edge keeps the cells there to 30%.
-set end_west [layout_value blockages coef2_west west_um]
-set end_east [layout_value blockages coef2_west east_um]
-set end_below [layout_value blockages coef2_west below_um]
-set end_above [layout_value blockages coef2_west above_um]
-set end_density [layout_value blockages coef2_west density]
-set high [$macro(coef2) getBBox]
-create_blockage -max_density $end_density -region [list \
-    [expr {double([$high xMin]) / $dbu - $halo - $end_west}] [expr {double([$high yMin]) / $dbu - $end_below}] \
-    [expr {double([$high xMin]) / $dbu + $end_east}] [expr {double([$high yMax]) / $dbu + $end_above}]]
+# macro to 60 um along its pin edge keeps the cells there to 30%. In the compact part's lower band the west end
+# of the COEF0 and COEF1 pair overflowed the same way, so the pair gets one too.
+set end_west [layout_value blockages coef_west west_um]
+set end_east [layout_value blockages coef_west east_um]
+set end_below [layout_value blockages coef_west below_um]
+set end_above [layout_value blockages coef_west above_um]
+set end_density [layout_value blockages coef_west density]
+foreach {low high} [list $macro(coef2) $macro(coef2) $macro(coef1) $macro(coef0)] {
+    create_blockage -max_density $end_density -region [list \
+        [expr {double([[$high getBBox] xMin]) / $dbu - $halo - $end_west}] \
+        [expr {double([[$low getBBox] yMin]) / $dbu - $end_below}] \
+        [expr {double([[$high getBBox] xMin]) / $dbu + $end_east}] \
+        [expr {double([[$high getBBox] yMax]) / $dbu + $end_above}]]
+}
 
 check_macros $block
 
