@@ -72,14 +72,14 @@ place: $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_PICTURE)
 # FLOORPLAN CHECK
 # The check must pass on the placed design and fail on the deliberately wrong case. On the routed DEF it also
 # reads the routed summary, because cells added after placement change the utilization there.
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref --layout $(LAYOUT_JSON)
 FLOORPLAN_SUMMARY ?= $(PNR_DIR)/reports/place_summary.json
 FLOORPLAN_CHAINS ?= $(PNR_DIR)/reports/scan_chains.txt
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(PLACED_DEF) $(LAYOUT_JSON)
 	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --summary $(FLOORPLAN_SUMMARY) --chains $(FLOORPLAN_CHAINS)
 
-check-floorplan-routed: $(PNR_DIR)/final.def
+check-floorplan-routed: $(PNR_DIR)/final.def $(LAYOUT_JSON)
 	$(FLOORPLAN_CHECK) --def $(PNR_DIR)/final.def --summary $(FLOORPLAN_SUMMARY) --chains $(FLOORPLAN_CHAINS) \
 	    --routed-summary $(PNR_DIR)/reports/route_summary.json
 

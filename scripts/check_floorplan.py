@@ -7,12 +7,9 @@ import sys
 from pathlib import Path
 
 # TARGETS
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.01
-CHANNEL_UM = 40.0
+# Outline, utilization, macro places, halo, channels and column densities come from the layout description.
 NEAR_UM = 100.0       # a resampler's cells this close to its COEF macro count as beside it
 NEAR_CELLS = 100
-HALO_UM = 5.0
 ASPECT = 2.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_lane0", "clk_lane1", "clk_lane2", "clk_apb"]
@@ -21,6 +18,13 @@ SUMMARY_FIELDS = ["cell_area_um2", "macro_area_um2", "core_area_um2", "utilizati
 ROUTED_FIELDS = ["cell_area_um2", "utilization", "fillers"]
 PHYSICAL_ONLY = "CORE SPACER"     # fillers and decaps, left out of the cell area
 WIRING = {"ROUTED", "FIXED", "COVER"}
+LAYOUT_FIELDS = [("slot_um",), ("outline", "rows"), ("outline", "row_um"), ("outline", "site_um"),
+                 ("outline", "margin_rows"), ("outline", "margin_sites"), ("utilization", "placed"),
+                 ("utilization", "tolerance"), ("macros", "channel_um"), ("macros", "halo_um"), ("macros", "places"),
+                 ("bands", "columns"), ("bands", "max_density")]
+# Orientations as the description names them, and as DEF does
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS",
+                "MXR90": "FW"}
 
 MACROS = {
     "aln0": ("u_delay0", "u_ram", "u_macro"),
@@ -209,6 +213,35 @@ def read_def(path):
     return design
 
 
+# LAYOUT DESCRIPTION
+def read_layout(path):
+    layout = json.loads(Path(path).read_text())
+    for field in LAYOUT_FIELDS:
+        value = layout
+        for key in field:
+            if not isinstance(value, dict) or key not in value:
+                raise ValueError(f"{path} lacks {'.'.join(field)}")
+            value = value[key]
+        if field == ("macros", "places") or field == ("slot_um",):
+            continue
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or value < 0:
+            raise ValueError(f"{path}: {'.'.join(field)} is {value!r}, not a number of zero or more")
+    slot = layout["slot_um"]
+    if (not isinstance(slot, list) or len(slot) != 2
+            or not all(isinstance(v, (int, float)) and not isinstance(v, bool) and v > 0 for v in slot)):
+        raise ValueError(f"{path}: slot_um is {slot!r}, not a width and a height")
+    if not isinstance(layout["bands"]["columns"], int) or layout["bands"]["columns"] < 1:
+        raise ValueError(f"{path}: bands.columns is {layout['bands']['columns']!r}, not a count")
+    places = layout["macros"]["places"]
+    if not isinstance(places, dict) or sorted(places) != sorted(MACROS):
+        raise ValueError(f"{path}: macros.places does not name the macros {', '.join(MACROS)}")
+    for key, place in places.items():
+        if (not isinstance(place, list) or len(place) != 3 or place[2] not in ORIENTATIONS
+                or not all(isinstance(v, (int, float)) and not isinstance(v, bool) for v in place[:2])):
+            raise ValueError(f"{path}: the place of {key} is {place!r}, not x, y and an orientation")
+    return layout
+
+
 # GEOMETRY
 def footprint(component, masters):
     x, y, orientation, _ = component["place"]
@@ -250,14 +283,71 @@ def gap(first, second):
     return max(dx, dy)
 
 
+def clip(box, window):
+    x1, y1 = max(box[0], window[0]), max(box[1], window[1])
+    x2, y2 = min(box[2], window[2]), min(box[3], window[3])
+    return (x1, y1, x2, y2) if x1 < x2 and y1 < y2 else None
+
+
+def union_area(boxes):
+    """Area covered by boxes that may overlap."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
 # CHECKS
-def check_outline(design, report):
+def check_outline(design, core, layout, report):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
-    if abs(width / height - ASPECT) > 1e-3:
-        report.fail("outline", f"die {width:.2f} x {height:.2f} um is not {ASPECT:.0f}:1 west to east")
-    else:
-        report.passed("outline", f"die {width:.2f} x {height:.2f} um")
+    slot_width, slot_height = layout["slot_um"]
+    outline = layout["outline"]
+    row = outline["row_um"]
+    size = f"die {width:.2f} x {height:.2f} um"
+    faults = []
+
+    # Slot
+    for side, length, room, rows in (("width", width, slot_width, 2), ("height", height, slot_height, 1)):
+        if length > room + 1e-6:
+            faults.append(f"{size}: the {side} exceeds the slot's {room:g} um")
+        elif room - length >= rows * row - 1e-6:
+            faults.append(f"{size}: the {side} leaves {room - length:.2f} um of the slot's {room:g} um, "
+                          f"{'two rows' if rows == 2 else 'a row'} or more")
+    if abs(width - ASPECT * height) >= row - 1e-6 or width <= height:
+        faults.append(f"{size} is not {ASPECT:g}:1 west to east to within a row")
+
+    # Rows and margins
+    margin_y = outline["margin_rows"] * row
+    margin_x = outline["margin_sites"] * outline["site_um"]
+    wanted = (outline["rows"] + 2 * outline["margin_rows"]) * row
+    if abs(height - wanted) > 1e-3:
+        faults.append(f"{size}: the height is not {outline['rows']} rows with {outline['margin_rows']} margin rows "
+                      f"at each edge ({wanted:.2f} um)")
+    core_height = core[3] - core[1]
+    if abs(core_height - outline["rows"] * row) > 1e-3 or abs(core[1] - y1 - margin_y) > 1e-3:
+        faults.append(f"the rows span {core[1]:.2f} to {core[3]:.2f} um, not {outline['rows']} rows from "
+                      f"{y1 + margin_y:.2f} um")
+    east = x2 - core[2]
+    if abs(core[0] - x1 - margin_x) > 1e-3 or east < margin_x - 1e-3 or east >= margin_x + outline["site_um"] - 1e-3:
+        faults.append(f"the rows span {core[0]:.2f} to {core[2]:.2f} um across, not {outline['margin_sites']} sites "
+                      f"({margin_x:.2f} um) in from the west edge and within a site of that from the east edge")
+
+    for fault in faults:
+        report.fail("outline", fault)
+    if not faults:
+        report.passed("outline", f"{size} in the {slot_width:g} x {slot_height:g} um slot, {outline['rows']} rows")
 
 
 def core_box(design, sites):
@@ -269,7 +359,9 @@ def core_box(design, sites):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_utilization(design, masters, core, summary, routed, report):
+def check_utilization(design, masters, core, summary, routed, layout, report):
+    target = layout["utilization"]["placed"]
+    tolerance = layout["utilization"]["tolerance"]
     area = 0.0
     fillers = 0
     for name, component in design["components"].items():
@@ -282,8 +374,8 @@ def check_utilization(design, masters, core, summary, routed, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
     if routed is None:
-        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-            report.fail("utilization", f"{utilization:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+        if abs(utilization - target) > tolerance + 1e-9:
+            report.fail("utilization", f"{utilization:.4f}, target {target} +/- {tolerance}")
         else:
             report.passed("utilization", f"{utilization:.4f} of a {core_area / 1e6:.3f} mm2 core")
         if abs(summary["utilization"] - utilization) > 0.005:
@@ -293,8 +385,8 @@ def check_utilization(design, masters, core, summary, routed, report):
     # The target belongs to placement. The clock tree, hold repair and the timing repair after it change cells
     # later, so the routed DEF is held to the routed summary instead.
     placed = summary["utilization"]
-    if abs(placed - UTILIZATION) > UTILIZATION_TOLERANCE:
-        report.fail("utilization", f"placement reports {placed:.4f}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    if abs(placed - target) > tolerance + 1e-9:
+        report.fail("utilization", f"placement reports {placed:.4f}, target {target} +/- {tolerance}")
     if abs(routed["utilization"] - utilization) > 0.005:
         report.fail("utilization", f"the routed summary reports {routed['utilization']:.4f}, the DEF gives "
                     f"{utilization:.4f}")
@@ -321,9 +413,27 @@ def find_macros(design, masters, report):
     return found
 
 
-def check_macros(design, masters, core, macros, report):
+def check_macros(design, masters, core, macros, layout, report):
     boxes = {key: footprint(design["components"][name], masters) for key, name in macros.items()}
-    row_height = 3.78
+    row_height = layout["outline"]["row_um"]
+    halo_um = layout["macros"]["halo_um"]
+    channel_um = layout["macros"]["channel_um"]
+
+    # Places
+    named = {value: key for key, value in ORIENTATIONS.items()}
+    misplaced = 0
+    for key, name in macros.items():
+        x, y, orientation, _ = design["components"][name]["place"]
+        want_x, want_y, want_orientation = layout["macros"]["places"][key]
+        if abs(x - want_x) > 5e-4 or abs(y - want_y) > 5e-4:
+            report.fail("macros", f"{key} is at ({x:.2f}, {y:.2f}), not at ({want_x:.2f}, {want_y:.2f})")
+            misplaced += 1
+        if orientation != ORIENTATIONS[want_orientation]:
+            report.fail("macros", f"{key} is turned {orientation} ({named.get(orientation, 'unknown')}), not "
+                        f"{ORIENTATIONS[want_orientation]} ({want_orientation})")
+            misplaced += 1
+    if not misplaced and len(macros) == len(MACROS):
+        report.passed("macros", f"{len(macros)} macros at their places and orientations")
 
     # Keep-outs
     for key, name in macros.items():
@@ -331,8 +441,8 @@ def check_macros(design, masters, core, macros, report):
         halo = component["halo"]
         if component["place"][3] != "FIXED":
             report.fail("keepout", f"{key} is not fixed")
-        if halo is None or min(halo) < HALO_UM:
-            report.fail("keepout", f"{key} has halo {halo}, at least {HALO_UM} um on every side is required")
+        if halo is None or min(halo) < halo_um - 1e-6:
+            report.fail("keepout", f"{key} has halo {halo}, at least {halo_um:g} um on every side is required")
         keep = (boxes[key][0] - (halo or (0,) * 4)[0], boxes[key][1] - (halo or (0,) * 4)[1],
                 boxes[key][2] + (halo or (0,) * 4)[2], boxes[key][3] + (halo or (0,) * 4)[3])
         for site, x, y, length in design["rows"]:
@@ -348,10 +458,10 @@ def check_macros(design, masters, core, macros, report):
     for index, first in enumerate(keys):
         for second in keys[index + 1:]:
             distance = gap(boxes[first], boxes[second])
-            if distance < CHANNEL_UM - 1e-6:
+            if distance < channel_um - 1e-6:
                 report.fail("channels", f"{first} and {second} leave {distance:.2f} um")
     if not any(key == "channels" for key, _ in report.faults):
-        report.passed("channels", f"at least {CHANNEL_UM:.0f} um between macros")
+        report.passed("channels", f"at least {channel_um:g} um between macros")
 
     # Rows and orientation
     for row, side, keys_in_row in (("north", "south", NORTH_ROW), ("south", "north", SOUTH_ROW)):
@@ -394,6 +504,62 @@ def check_macros(design, masters, core, macros, report):
                         "lie north")
     if not any(key == "orientation" or key == "rows" for key, _ in report.faults):
         report.passed("rows", "north, south and band macros in place, pins facing the band and the resamplers")
+
+
+def check_bands(design, masters, core, layout, report):
+    columns = layout["bands"]["columns"]
+    bound = layout["bands"]["max_density"]
+    step = (core[2] - core[0]) / columns
+    windows = [(core[0] + index * step, core[1], core[0] + (index + 1) * step, core[3]) for index in range(columns)]
+
+    # Cells, and macros grown by their halos
+    keepouts = []
+    cells = []
+    unplaced = 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] == PHYSICAL_ONLY:
+            continue
+        if component["place"] is None:
+            unplaced += 1
+            continue
+        box = footprint(component, masters)
+        if master["class"] == "BLOCK" or component["master"].startswith("RM_IHPSG13_"):
+            halo = component["halo"] or (layout["macros"]["halo_um"],) * 4
+            keepouts.append((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]))
+        else:
+            cells.append(box)
+    if unplaced:
+        report.fail("bands", f"{unplaced} cells are not placed")
+    outside = sum(1 for box in cells if clip(box, core) != box)
+    if outside:
+        report.fail("bands", f"{outside} cells lie partly or wholly outside the rows")
+
+    # Cells by column
+    areas = [0.0] * columns
+    for box in cells:
+        first = max(0, min(columns - 1, int((box[0] - core[0]) // step)))
+        last = max(0, min(columns - 1, int((box[2] - core[0]) // step)))
+        for index in range(first, last + 1):
+            part = clip(box, windows[index])
+            if part is not None:
+                areas[index] += (part[2] - part[0]) * (part[3] - part[1])
+
+    for index, window in enumerate(windows):
+        column_area = (window[2] - window[0]) * (window[3] - window[1])
+        blocked = union_area([part for part in (clip(box, window) for box in keepouts) if part is not None])
+        free = column_area - blocked
+        where = f"column {index + 1} of {columns} (x {window[0]:.2f} to {window[2]:.2f} um)"
+        if free <= 0.0:
+            report.fail("bands", f"{where} has no free area, and {areas[index] / 1e6:.4f} mm2 of cells")
+            continue
+        density = areas[index] / free
+        figures = (f"{where}: {density:.3f}, {areas[index] / 1e6:.4f} mm2 of cells in {free / 1e6:.4f} mm2 "
+                   f"outside the macros and halos")
+        if density > bound + 1e-9:
+            report.fail("bands", f"{figures}, more than {bound}")
+        else:
+            report.passed("bands", f"{figures}, at most {bound}")
 
 
 def pin_side(pin, die):
@@ -978,11 +1144,13 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--layout", required=True, help="the layout description (JSON)")
     parser.add_argument("--routed-summary", help="the flow's summary of a routed DEF")
     args = parser.parse_args()
     report = Report()
 
     try:
+        layout = read_layout(args.layout)
         summary = json.loads(Path(args.summary).read_text())
         missing = [field for field in SUMMARY_FIELDS if field not in summary]
         if missing:
@@ -1014,10 +1182,11 @@ def main():
         report.fail("inputs", str(error))
         return 1
 
-    check_outline(design, report)
-    check_utilization(design, masters, core, summary, routed, report)
+    check_outline(design, core, layout, report)
+    check_utilization(design, masters, core, summary, routed, layout, report)
+    check_bands(design, masters, core, layout, report)
     macros = find_macros(design, masters, report)
-    check_macros(design, masters, core, macros, report)
+    check_macros(design, masters, core, macros, layout, report)
     check_pins(design, masters, macros, report)
     used = spare_use(design, masters)
     traced, listed = check_chains(design, masters, args.chains, used, report)
