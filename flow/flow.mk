@@ -89,7 +89,18 @@ check-floorplan-routed: $(PNR_DIR)/final.def $(LAYOUT_JSON)
 FLOORPLAN_BAD = tests/cases/floorplan_bad
 SPARE_USED_BAD = tests/cases/spare_used_bad
 
-check-floorplan-bad:
+# The compact part's wrong case is derived from the placed design: the die 40 um wider than the slot, BLOB1 moved,
+# COEF1 turned and a pile of cells in column 2 that also lifts the utilization. Each line of its expected.txt must
+# match the check's output on it and no line of the output on the placed design itself.
+FLOORPLAN_BAD_COMPACT = tests/cases/floorplan_bad_compact
+FLOORPLAN_BAD_COMPACT_DIR = $(PNR_DIR)/floorplan_bad_compact
+
+$(FLOORPLAN_BAD_COMPACT_DIR)/placed.def: $(PLACED_DEF) $(FLOORPLAN_SUMMARY) $(LAYOUT_JSON) \
+        $(FLOORPLAN_BAD_COMPACT)/derive.py scripts/check_floorplan.py
+	python3 $(FLOORPLAN_BAD_COMPACT)/derive.py --def $(PLACED_DEF) --summary $(FLOORPLAN_SUMMARY) \
+	    --layout $(LAYOUT_JSON) --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref --out $(FLOORPLAN_BAD_COMPACT_DIR)
+
+check-floorplan-bad: $(FLOORPLAN_BAD_COMPACT_DIR)/placed.def $(LAYOUT_JSON)
 	@mkdir -p $(PNR_DIR)
 	@$(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/placed.def --summary $(FLOORPLAN_BAD)/place_summary.json \
 	    --chains $(FLOORPLAN_BAD)/scan_chains.txt > $(PNR_DIR)/floorplan_bad.out; status=$$?; \
@@ -114,8 +125,22 @@ check-floorplan-bad:
 	    --chains $(FLOORPLAN_BAD)/scan_chains.txt > $(PNR_DIR)/floorplan_bad.out; status=$$?; \
 	    test $$status -eq 1 && grep -q "^FAIL inputs: .* is routed" $(PNR_DIR)/floorplan_bad.out \
 	    || { cat $(PNR_DIR)/floorplan_bad.out; echo "floorplan check took a routed DEF without its routed summary"; exit 1; }
-	@rm -f $(PNR_DIR)/floorplan_bad.out
-	@echo "floorplan check fails on $(FLOORPLAN_BAD) and $(SPARE_USED_BAD) as it must"
+	@$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --summary $(FLOORPLAN_SUMMARY) --chains $(FLOORPLAN_CHAINS) \
+	    > $(PNR_DIR)/floorplan_base.out; \
+	    grep -q "^floorplan check \(passed\|FAILED\)" $(PNR_DIR)/floorplan_base.out \
+	    && ! grep -q "^FAIL inputs:" $(PNR_DIR)/floorplan_base.out \
+	    || { cat $(PNR_DIR)/floorplan_base.out; echo "floorplan check did not run on $(PLACED_DEF)"; exit 1; }
+	@$(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD_COMPACT_DIR)/placed.def \
+	    --summary $(FLOORPLAN_BAD_COMPACT_DIR)/place_summary.json --chains $(FLOORPLAN_CHAINS) \
+	    > $(PNR_DIR)/floorplan_bad.out; status=$$?; \
+	    test $$status -eq 1 || { cat $(PNR_DIR)/floorplan_bad.out; echo "floorplan check ended with $$status"; exit 1; }; \
+	    while read -r pattern; do \
+	        grep -qE "$$pattern" $(PNR_DIR)/floorplan_bad.out || { echo "floorplan check missed: $$pattern"; exit 1; }; \
+	        ! grep -qE "$$pattern" $(PNR_DIR)/floorplan_base.out \
+	        || { echo "the placed design already shows: $$pattern"; exit 1; }; \
+	    done < $(FLOORPLAN_BAD_COMPACT)/expected.txt
+	@rm -f $(PNR_DIR)/floorplan_bad.out $(PNR_DIR)/floorplan_base.out
+	@echo "floorplan check fails on $(FLOORPLAN_BAD), $(SPARE_USED_BAD) and $(FLOORPLAN_BAD_COMPACT) as it must"
 
 # CLOCK TREE AND ROUTE
 # Every stage from the tree on times both modes at both corners. A trial may let global routing through with
