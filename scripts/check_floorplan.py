@@ -413,13 +413,7 @@ def find_macros(design, masters, report):
     return found
 
 
-def check_macros(design, masters, core, macros, layout, report):
-    boxes = {key: footprint(design["components"][name], masters) for key, name in macros.items()}
-    row_height = layout["outline"]["row_um"]
-    halo_um = layout["macros"]["halo_um"]
-    channel_um = layout["macros"]["channel_um"]
-
-    # Places
+def check_places(design, macros, layout, report):
     named = {value: key for key, value in ORIENTATIONS.items()}
     misplaced = 0
     for key, name in macros.items():
@@ -434,6 +428,13 @@ def check_macros(design, masters, core, macros, layout, report):
             misplaced += 1
     if not misplaced and len(macros) == len(MACROS):
         report.passed("macros", f"{len(macros)} macros at their places and orientations")
+
+
+def check_macros(design, masters, core, macros, layout, report):
+    boxes = {key: footprint(design["components"][name], masters) for key, name in macros.items()}
+    row_height = layout["outline"]["row_um"]
+    halo_um = layout["macros"]["halo_um"]
+    channel_um = layout["macros"]["channel_um"]
 
     # Keep-outs
     for key, name in macros.items():
@@ -1186,6 +1187,7 @@ def main():
     check_utilization(design, masters, core, summary, routed, layout, report)
     check_bands(design, masters, core, layout, report)
     macros = find_macros(design, masters, report)
+    check_places(design, macros, layout, report)
     check_macros(design, masters, core, macros, layout, report)
     check_pins(design, masters, macros, report)
     used = spare_use(design, masters)
