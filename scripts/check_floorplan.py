@@ -532,7 +532,8 @@ def check_bands(design, masters, core, layout, report):
             cells.append(box)
     if unplaced:
         report.fail("bands", f"{unplaced} cells are not placed")
-    outside = sum(1 for box in cells if clip(box, core) != box)
+    outside = sum(1 for box in cells if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6
+                  or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6)
     if outside:
         report.fail("bands", f"{outside} cells lie partly or wholly outside the rows")
 

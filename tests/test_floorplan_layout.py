@@ -176,6 +176,13 @@ class Bands(unittest.TestCase):
         self.assertIn("1 cells are not placed", texts)
         self.assertIn("1 cells lie partly or wholly outside the rows", texts)
 
+    def test_flush_east(self):
+        # 2452.8 + 16.8 comes to 2469.6000000000004 in floating point.
+        self.core = (10.08, 11.34, 2469.6, 15.12)
+        self.masters["flop"] = {"size": (16.8, 3.78), "class": "CORE"}
+        faults, _ = self.check({"flop": {"master": "flop", "place": (2452.8, 11.34, "N", "PLACED"), "halo": None}})
+        self.assertEqual(faults, [])
+
     def test_union_area(self):
         self.assertAlmostEqual(check_floorplan.union_area([(0, 0, 10, 10), (5, 5, 15, 15), (20, 0, 30, 5)]), 225.0)
         self.assertAlmostEqual(check_floorplan.union_area([(0, 0, 10, 10), (2, 2, 8, 8)]), 100.0)
