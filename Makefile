@@ -33,7 +33,6 @@ all: synth
 include tools/tools.mk
 -include tools/gate_cover.mk
 -include flow/flow.mk
--include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -56,28 +55,17 @@ ci:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
-	$(MAKE) eco-source
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco.ci
-	signoff run signoff/$(TOP)_eco_133.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco_133.ci
-	$(MAKE) eco-unit
-	$(MAKE) eco-unit-previous
-	$(MAKE) eco-case
-	$(MAKE) eco-case-previous
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS and the hand-off views. Where eco/ holds no patch, the
-# whole sign-off of each speed grade follows, one after the other, with the project's own checks on that database at
-# each grade where they read the constraints. Where eco/ holds a patch, the ECO is built on that database and
-# signed off at both grades with the same checks, and the base's own sign-offs and checks run only with
-# BASE_SIGNOFF=1, since the base's commit signs it off. One line per step goes to build/make_signoff/summary.txt.
-# RELEASE=1 runs each sign-off with the release bars.
-BASE_SIGNOFF ?= 0
+# From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off of each speed
+# grade, one after the other, and the project's own checks on that database at each grade where they read the
+# constraints. One line per step goes to build/make_signoff/summary.txt. RELEASE=1 runs each sign-off with the
+# release bars.
 RELEASE ?= 0
 
 signoff:
-	@MAKE="$(MAKE)" ECO_PATCHES="$(ECO_PATCHES)" ECO_CONFIG="$(ECO_CONFIG)" ECO_CONFIG_133="$(ECO_CONFIG_133)" \
-	    BASE_SIGNOFF=$(BASE_SIGNOFF) SIGNOFF_RELEASE=$(RELEASE) scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
-	    $(BUILD)/signoff/$(TOP)_133.make $(BUILD)/signoff/$(TOP)_eco.make $(BUILD)/signoff/$(TOP)_eco_133.make
+	@MAKE="$(MAKE)" SIGNOFF_RELEASE=$(RELEASE) scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
+	    $(BUILD)/signoff/$(TOP)_133.make
 
 # UNIT BENCH OF THE SLIP CROSSING
 # The request and acknowledge crossing of one lane, with clk_core at several ratios to the lane clock.

@@ -1,13 +1,9 @@
 #!/bin/sh
-# signoff_all.sh LOGDIR OUT OUT_133 ECO_OUT ECO_OUT_133: rebuild the block and, where eco/ holds a patch, its ECO,
-# and sign each off, one verdict line per step. One layout is signed off at both speed grades, one run after the
-# other. With an ECO, the base's own sign-offs and checks run only with BASE_SIGNOFF=1, because the base's commit
-# signs it off and four whole sign-offs would not fit in a working session on a slow machine.
+# signoff_all.sh LOGDIR OUT OUT_133: rebuild the block and sign it off, one verdict line per step. One layout is
+# signed off at both speed grades, one run after the other.
 logs=$1
 out=$2
 out_133=$3
-eco_out=$4
-eco_out_133=$5
 make=${MAKE:-make}
 mkdir -p "$logs"
 summary=$logs/summary.txt
@@ -44,9 +40,9 @@ step layout $make --no-print-directory place route gds &&
 step handoff $make --no-print-directory handoff
 built=$?
 
-# CHECKS OF THE BASE
+# CHECKS
 # Every check runs on the same database, whatever the others gave.
-if [ $built -eq 0 ] && { [ -z "$ECO_PATCHES" ] || [ "$BASE_SIGNOFF" = 1 ]; }; then
+if [ $built -eq 0 ]; then
     step signoff signoff_step signoff/pteropod.toml "$out" signoff
     step signoff-133 signoff_step signoff/pteropod_133.toml "$out_133" signoff-133
     step scan-sim $make --no-print-directory scan-sim
@@ -67,47 +63,6 @@ if [ $built -eq 0 ] && { [ -z "$ECO_PATCHES" ] || [ "$BASE_SIGNOFF" = 1 ]; }; th
     # The clock tables of both grades come from check-clocks above.
     step mtbf $make --no-print-directory mtbf
     grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" "$logs/signoff-133.log" | tee -a "$summary"
-fi
-
-# ECO
-# The ECO starts from the database just built, and every own check runs again on the ECO's database.
-if [ -z "$ECO_PATCHES" ]; then
-    echo "eco                          no patch in eco/" | tee -a "$summary"
-else
-    eco_built=1
-    if [ $built -eq 0 ]; then
-        step eco-build $make --no-print-directory eco
-        eco_built=$?
-    fi
-    if [ $eco_built -eq 0 ]; then
-        step eco-signoff signoff_step "$ECO_CONFIG" "$eco_out" eco-signoff
-        step eco-signoff-133 signoff_step "$ECO_CONFIG_133" "$eco_out_133" eco-signoff-133
-        step eco-equivalence-previous $make --no-print-directory eco-equivalence-previous
-        step eco-equivalence-previous-bad $make --no-print-directory eco-equivalence-previous-bad
-        step eco-masks $make --no-print-directory eco-masks
-        step eco-masks-bad $make --no-print-directory eco-masks-bad
-        step eco-report-spares $make --no-print-directory eco-report-spares
-        step eco-check-floorplan $make --no-print-directory eco-check-floorplan
-        step eco-scan-sim $make --no-print-directory eco-scan-sim
-        step eco-xcheck $make --no-print-directory eco-xcheck
-        step eco-case $make --no-print-directory eco-case
-        step eco-case-previous $make --no-print-directory eco-case-previous
-        step slip-unit $make --no-print-directory slip-unit
-        step core-stop-sweep $make --no-print-directory core-stop-sweep
-        for grade in 8.51 7.5; do
-            step eco-check-clocks-$grade $make --no-print-directory eco-check-clocks GRADE=$grade
-            step eco-check-gray-$grade $make --no-print-directory eco-check-gray GRADE=$grade
-            step eco-check-handoff-$grade $make --no-print-directory eco-check-handoff GRADE=$grade
-            step eco-report-gates-$grade $make --no-print-directory eco-report-gates GRADE=$grade
-            step eco-timing-$grade $make --no-print-directory eco-timing GRADE=$grade
-        done
-        # The clock tables of both grades come from eco-check-clocks above.
-        step eco-mtbf $make --no-print-directory eco-mtbf
-        grep -h '^figures:\|^SIGNOFF' "$logs/eco-signoff.log" "$logs/eco-signoff-133.log" | tee -a "$summary"
-    else
-        echo "eco                          not built" | tee -a "$summary"
-        status=1
-    fi
 fi
 
 if [ $status -eq 0 ]; then echo "make signoff: PASS" | tee -a "$summary"; else echo "make signoff: FAIL" | tee -a "$summary"; fi
