@@ -9,9 +9,9 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 # SPEED GRADES
 # One layout serves both grades of clk_core (constraints/func.sdc, which reads the period from CORE_PERIOD):
 # synthesis and the layout are closed at the 133 MHz grade's 7.5 ns (LAYOUT_PERIOD, part of every stage's hash),
-# and sign-off judges the same database at 8.51 ns (signoff/pteropod.toml) and at 7.5 ns
-# (signoff/pteropod_133.toml). The project's own checks that read the constraints run at GRADE, 7.5 or 8.51, each
-# in a folder of its own, and never rebuild the layout for it.
+# and sign-off judges the same database at 8.51 ns (signoff/pteropod_compact.toml) and at 7.5 ns
+# (signoff/pteropod_compact_133.toml). The project's own checks that read the constraints run at GRADE, 7.5 or
+# 8.51, each in a folder of its own, and never rebuild the layout for it.
 LAYOUT_PERIOD = 7.5
 GRADE ?= 7.5
 CHECK_THREADS = 4
@@ -45,14 +45,14 @@ lint: $(LINT_DIR)/pass
 # CI
 ci:
 	python3 -m unittest
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).ci
-	signoff run signoff/$(TOP)_133.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_133.ci
+	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP)_compact.ci
+	signoff run signoff/$(TOP)_compact_133.toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_compact_133.ci
 	$(MAKE) slip-unit
 	$(MAKE) core-stop-sweep
 	$(MAKE) core-stop-sweep-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
+	signoff run signoff/$(TOP)_compact.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP)_compact.early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 
@@ -64,8 +64,8 @@ ci:
 RELEASE ?= 0
 
 signoff:
-	@MAKE="$(MAKE)" SIGNOFF_RELEASE=$(RELEASE) scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP).make \
-	    $(BUILD)/signoff/$(TOP)_133.make
+	@MAKE="$(MAKE)" SIGNOFF_RELEASE=$(RELEASE) scripts/signoff_all.sh $(BUILD)/make_signoff $(BUILD)/signoff/$(TOP)_compact.make \
+	    $(BUILD)/signoff/$(TOP)_compact_133.make
 
 # UNIT BENCH OF THE SLIP CROSSING
 # The request and acknowledge crossing of one lane, with clk_core at several ratios to the lane clock.

@@ -43,8 +43,8 @@ built=$?
 # CHECKS
 # Every check runs on the same database, whatever the others gave.
 if [ $built -eq 0 ]; then
-    step signoff signoff_step signoff/pteropod.toml "$out" signoff
-    step signoff-133 signoff_step signoff/pteropod_133.toml "$out_133" signoff-133
+    step signoff signoff_step signoff/pteropod_compact.toml "$out" signoff
+    step signoff-133 signoff_step signoff/pteropod_compact_133.toml "$out_133" signoff-133
     step scan-sim $make --no-print-directory scan-sim
     step scan-sim-routed $make --no-print-directory scan-sim-routed
     step xcheck $make --no-print-directory xcheck

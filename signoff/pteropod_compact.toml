@@ -1,4 +1,4 @@
-include = ["signoff/pteropod.limits.toml", "signoff/pteropod_common.toml"]
+include = ["signoff/pteropod_compact.limits.toml", "signoff/pteropod_common.toml"]
 design = "design.json"
 
 # A whole run of an earlier layout: -D synth_dir=... -D layout_dir=...
@@ -7,7 +7,7 @@ synth_dir = "build/synth"
 layout_dir = "build/pnr"
 
 # MODES
-# The standard grade: clk_core at 8.51 ns (117.5 MHz).
+# The compact part's standard grade: clk_core at 8.51 ns (117.5 MHz).
 
 [[mode]]
 name = "func"
