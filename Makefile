@@ -24,7 +24,8 @@ PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff slip-unit core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
+.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff slip-unit flag-unit \
+        flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
         scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -80,6 +81,67 @@ slip-unit:
 	@grep -h "^BENCH\|^slip:" $(SLIP_UNIT_DIR)/run.log | tail -12
 	@test "$$(cat $(SLIP_UNIT_DIR)/status)" = 0 && test "$$(tail -1 $(SLIP_UNIT_DIR)/run.log)" = "BENCH PASS" \
 	    || { echo "slip-unit: the crossing's bench failed"; exit 1; }
+
+# UNIT BENCH OF THE TIMEOUT FLAG
+# tb/timeout_flag_tb.sv drives the register file's timeout input and channel enables to the cycle and reads ERROR
+# after each step. It must pass on rtl/ and fail on release 2.0's register file (commit 5516dc1), which set
+# line_timeout at every timeout. That file comes from the repository's history, so the checkout needs the commit.
+FLAG_UNIT_DIR = $(BUILD)/flag_unit
+FLAG_UNIT_RTL = rtl/clock_gate.sv rtl/register_file.sv
+FLAG_UNIT_BENCH = tb/timeout_flag_tb.sv
+FLAG_PREVIOUS_RELEASE = 5516dc1
+
+flag-unit:
+	@mkdir -p $(FLAG_UNIT_DIR)
+	@printf '%s\n' $(XCHECK_MODELS) $(FLAG_UNIT_RTL) $(FLAG_UNIT_BENCH) > $(FLAG_UNIT_DIR)/files.f
+	@$(call unit_sim_run,$(FLAG_UNIT_DIR)/files.f,timeout_flag_tb) > $(FLAG_UNIT_DIR)/run.log 2>&1; \
+	    echo $$? > $(FLAG_UNIT_DIR)/status
+	@grep -h "^BENCH" $(FLAG_UNIT_DIR)/run.log | tail -6
+	@test "$$(cat $(FLAG_UNIT_DIR)/status)" = 0 && test "$$(tail -1 $(FLAG_UNIT_DIR)/run.log)" = "BENCH PASS" \
+	    || { echo "flag-unit: the timeout flag's bench failed"; exit 1; }
+
+flag-unit-previous:
+	@rm -rf $(FLAG_UNIT_DIR)/previous && mkdir -p $(FLAG_UNIT_DIR)/previous
+	@git archive $(FLAG_PREVIOUS_RELEASE) $(FLAG_UNIT_RTL) | tar -x -C $(FLAG_UNIT_DIR)/previous
+	@printf '%s\n' $(XCHECK_MODELS) $(addprefix $(FLAG_UNIT_DIR)/previous/,$(FLAG_UNIT_RTL)) $(FLAG_UNIT_BENCH) \
+	    > $(FLAG_UNIT_DIR)/previous.f
+	@$(call unit_sim_run,$(FLAG_UNIT_DIR)/previous.f,timeout_flag_tb) > $(FLAG_UNIT_DIR)/previous.log 2>&1; \
+	    echo $$? > $(FLAG_UNIT_DIR)/previous.status
+	@grep -h "^BENCH" $(FLAG_UNIT_DIR)/previous.log | head -8
+	@grep -q "^BENCH FAIL" $(FLAG_UNIT_DIR)/previous.log && ! grep -q "^BENCH PASS" $(FLAG_UNIT_DIR)/previous.log \
+	    || { echo "flag-unit-previous: the timeout flag's bench did not fail on release $(FLAG_PREVIOUS_RELEASE)'s RTL"; exit 1; }
+	@! grep "^BENCH ERROR" $(FLAG_UNIT_DIR)/previous.log | grep -v "expected line_timeout 0$$" \
+	    || { echo "flag-unit-previous: release $(FLAG_PREVIOUS_RELEASE)'s RTL failed a check other than the flag's rule"; exit 1; }
+	@echo "the timeout flag's bench fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL as it must"
+
+# BENCH ON RELEASE 2.0
+# The bench's line_timeout test on release 2.0's RTL must fail on exactly the seven checks that release 2.1 changed,
+# and on no other. Each entry of BENCH_PREVIOUS_MISSES is part of one BENCH ERROR line.
+BENCH_PREVIOUS_DIR = $(BUILD)/bench_previous
+BENCH_PREVIOUS_RUN = +test=line_timeout +seed=14 +period_ns=8.51
+BENCH_PREVIOUS_MISSES = "ID reads 50504301" "ID in the first access after rst_n alone" \
+    "ID in the first access after presetn alone" "ID in the first access after rst_n and presetn" \
+    "line_timeout set with every channel stopped" "line_timeout set by a 16-cycle timeout" \
+    "line_timeout set by the timeout after the scan stopped"
+
+bench-previous:
+	@rm -rf $(BENCH_PREVIOUS_DIR) && mkdir -p $(BENCH_PREVIOUS_DIR)/source
+	@git archive $(FLAG_PREVIOUS_RELEASE) $(RTL) | tar -x -C $(BENCH_PREVIOUS_DIR)/source
+	@printf '%s\n' $(XCHECK_MODELS) $(addprefix $(BENCH_PREVIOUS_DIR)/source/,$(RTL)) tb/pteropod_tb.sv \
+	    > $(BENCH_PREVIOUS_DIR)/files.f
+	@$(call unit_sim_run,$(BENCH_PREVIOUS_DIR)/files.f,pteropod_tb) $(BENCH_PREVIOUS_RUN) \
+	    > $(BENCH_PREVIOUS_DIR)/run.log 2>&1; echo $$? > $(BENCH_PREVIOUS_DIR)/status
+	@grep -h "^BENCH ERROR\|^BENCH FAIL" $(BENCH_PREVIOUS_DIR)/run.log | head -16
+	@grep -q "^BENCH FAIL" $(BENCH_PREVIOUS_DIR)/run.log && ! grep -q "^BENCH PASS" $(BENCH_PREVIOUS_DIR)/run.log \
+	    || { echo "bench-previous: the line_timeout test did not fail on release $(FLAG_PREVIOUS_RELEASE)'s RTL"; exit 1; }
+	@printf '%s\n' $(BENCH_PREVIOUS_MISSES) > $(BENCH_PREVIOUS_DIR)/misses.txt
+	@grep "^BENCH ERROR" $(BENCH_PREVIOUS_DIR)/run.log > $(BENCH_PREVIOUS_DIR)/errors.txt || true
+	@while read -r miss; do grep -q -F "$$miss" $(BENCH_PREVIOUS_DIR)/errors.txt \
+	    || { echo "bench-previous: no miss '$$miss' on release $(FLAG_PREVIOUS_RELEASE)'s RTL"; exit 1; }; \
+	    done < $(BENCH_PREVIOUS_DIR)/misses.txt
+	@! grep -v -F -f $(BENCH_PREVIOUS_DIR)/misses.txt $(BENCH_PREVIOUS_DIR)/errors.txt \
+	    || { echo "bench-previous: release $(FLAG_PREVIOUS_RELEASE)'s RTL failed a check that release 2.1 does not change"; exit 1; }
+	@echo "the line_timeout test fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL on release 2.1's checks alone"
 
 # CLK_CORE STOP SWEEP
 # One lane receiver at the nominal lane period: the longest loss-free interval between two clk_core edges at 40
