@@ -129,52 +129,97 @@ scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) 
     --build-threads $(SCAN_SIM_THREADS) --two-state=random:$(2) --two-state-module $(TOP)
 
 # EQUIVALENCE WITH THE PREVIOUS RELEASE
-# The netlist against the RTL of release 1.3 (commit a08fdb2). Release 2.0 changes no RTL, so the proof must pass
-# with no point changed. The checker reads each library clock gate as the enable of the flops behind it
-# (clock_gates: as_enables), as it did against release 1.0's enables. The reference comes from the repository's
-# history, so the checkout needs that commit.
-PREVIOUS_RELEASE = a08fdb2
+# The netlist against release 2.0 (commit 5516dc1), whose line_timeout rule and ID value release 2.1 changes. Two
+# results must hold. The proof against release 2.0's RTL ends NOT-EQUIVALENT with a trace, not undecided. A sweep
+# with every register paired by name between release 2.0's netlist and this one finds exactly the registers of
+# PREVIOUS_POINTS different and leaves no point undecided. Release 2.0's netlist is its RTL through this synthesis
+# script and constraints, which that commit shares, built in a folder of its own. The proof reads each library clock
+# gate as the enable of the flops behind it (clock_gates: as_enables), while the sweep pairs gates as cells. The RTL
+# comes from the repository's history, so the checkout needs that commit.
+PREVIOUS_RELEASE = 5516dc1
 PREVIOUS_DIR ?= $(BUILD)/eqcheck_previous
 PREVIOUS_NETLIST ?= $(SYNTH_NETLIST)
+PREVIOUS_POINTS ?= tests/cases/equiv_previous_points/expected.txt
 PREVIOUS_PASS = $(PREVIOUS_DIR)/pass
+PREVIOUS_RELEASE_DIR = $(BUILD)/release_$(PREVIOUS_RELEASE)
+PREVIOUS_BASE = $(PREVIOUS_RELEASE_DIR)/synth/$(TOP).v
+PREVIOUS_RTL = python3 -c 'import json, sys; root = sys.argv[1]; \
+    print(" ".join(root + "/" + name for name in json.load(open(root + "/design.json"))["files"]))' \
+    $(PREVIOUS_RELEASE_DIR)/source
 
-$(PREVIOUS_DIR)/inputs.sha: $(PREVIOUS_NETLIST) tools/eqcheck_previous.job tools/strip_ports.py FORCE
+# Release 2.0's sources and netlist
+define previous_release_netlist
+	rm -rf $(PREVIOUS_RELEASE_DIR)/source && mkdir -p $(PREVIOUS_RELEASE_DIR)/source
+	git archive $(PREVIOUS_RELEASE) rtl design.json | tar -x -C $(PREVIOUS_RELEASE_DIR)/source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(PREVIOUS_RELEASE_DIR)/synth RTL="$$($(PREVIOUS_RTL))" \
+	    > $(PREVIOUS_RELEASE_DIR)/synth.out 2>&1 || { tail -20 $(PREVIOUS_RELEASE_DIR)/synth.out; exit 1; }
+endef
+
+# previous_sweep FOLDER, RELEASE 2.0 NETLIST, NETLIST
+define previous_sweep
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@python3 tools/strip_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/previous.v
+	@python3 tools/strip_ports.py --top $(TOP) --port scan_out $(3) $(1)/in/net.v
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
+	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	    tools/eqcheck_pairs.job > $(1)/job.yaml
+	@cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1; grep -h "Verdict" run.log | tail -1
+endef
+
+$(PREVIOUS_DIR)/inputs.sha: $(PREVIOUS_NETLIST) $(PREVIOUS_POINTS) tools/synth.tcl $(SYNTH_SDC) tools/eqcheck_previous.job \
+    tools/eqcheck_pairs.job tools/eqcheck_points.py tools/strip_ports.py FORCE
 	@mkdir -p $(PREVIOUS_DIR)
 	@tools/stamp.sh $@ "$$($(SYNTH) --version) $$($(EQCHECK) --version) $(PREVIOUS_RELEASE) $(PREVIOUS_NETLIST)" \
 	    $(filter-out FORCE,$^)
 
 $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
-	rm -rf $(PREVIOUS_DIR)/source $(PREVIOUS_DIR)/run $@ && mkdir -p $(PREVIOUS_DIR)/source $(PREVIOUS_DIR)/run/in
-	git archive $(PREVIOUS_RELEASE) rtl design.json | tar -x -C $(PREVIOUS_DIR)/source
-	cd $(PREVIOUS_DIR)/source && $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	    --threads $(EQCHECK_THREADS) -o $(abspath $(PREVIOUS_DIR))/run/in/ref.v \
-	    --findings $(abspath $(PREVIOUS_DIR))/run/in/ref.findings \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	    > $(abspath $(PREVIOUS_DIR))/run/ref.log 2>&1 || { tail -20 $(PREVIOUS_DIR)/run/ref.log; exit 1; }
+	rm -rf $(PREVIOUS_DIR)/run $(PREVIOUS_DIR)/sweep $@ && mkdir -p $(PREVIOUS_DIR)/run/in
+	$(previous_release_netlist)
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(EQCHECK_THREADS) \
+	    -o $(PREVIOUS_DIR)/run/in/ref.v --findings $(PREVIOUS_DIR)/run/in/ref.findings $$($(PREVIOUS_RTL)) \
+	    > $(PREVIOUS_DIR)/run/ref.log 2>&1 || { tail -20 $(PREVIOUS_DIR)/run/ref.log; exit 1; }
 	python3 tools/strip_ports.py --top $(TOP) --port scan_out $(PREVIOUS_NETLIST) $(PREVIOUS_DIR)/run/in/net.v
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
 	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
 	    tools/eqcheck_previous.job > $(PREVIOUS_DIR)/run/job.yaml
-	cd "$$(realpath $(PREVIOUS_DIR)/run)" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	    grep -h "Verdict" run.log eqcheck.log | tail -1; exit $$status
+	@cd "$$(realpath $(PREVIOUS_DIR)/run)" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" run.log eqcheck.log | tail -1; \
+	    test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" run.log \
+	    || { echo "equivalence-previous: the proof against $(PREVIOUS_RELEASE) ended with exit $$status, not with a difference"; exit 1; }
+	@python3 -c 'import json, sys; print("against $(PREVIOUS_RELEASE):", json.load(open(sys.argv[1]))["why"])' \
+	    $(PREVIOUS_DIR)/run/report.json
+	$(call previous_sweep,$(PREVIOUS_DIR)/sweep,$(PREVIOUS_BASE),$(PREVIOUS_NETLIST))
+	python3 tools/eqcheck_points.py $(PREVIOUS_DIR)/sweep/report.json $(PREVIOUS_POINTS)
 	touch $@
 
-# The wrong case is the RTL with the take term removed from the inbox gates' enable. The proof must not pass:
-# the checker either shows a difference (exit 1, printed NOT-EQUIVALENT, as against release 1.2) or pairs none of
-# the inbox registers and ends without a proof (exit 2, as against release 1.0).
+# Each wrong case must be refused. Release 2.0's own netlist ends its proof without a difference and finds none in
+# its sweep against itself. The sweep above, held to a list that lacks read_data[1], finds one register too many.
+# The netlist of the RTL with the take term removed from the inbox gates' enable, a change that release 2.1 does
+# not make, ends its proof with a difference as it must, and its sweep finds the 23 inbox gate inputs besides.
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
-equivalence-previous-bad:
+equivalence-previous-bad: $(PREVIOUS_PASS)
 	@rm -rf $(PREVIOUS_BAD_DIR) && mkdir -p $(PREVIOUS_BAD_DIR)/rtl && cp $(RTL) $(PREVIOUS_BAD_DIR)/rtl
+	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/itself \
+	    PREVIOUS_NETLIST=$(PREVIOUS_BASE) > $(PREVIOUS_BAD_DIR)/itself.out 2>&1; status=$$?; \
+	    test $$status -ne 0 && grep -q "^equivalence-previous: the proof .* not with a difference" $(PREVIOUS_BAD_DIR)/itself.out \
+	    || { cat $(PREVIOUS_BAD_DIR)/itself.out; echo "the proof of release $(PREVIOUS_RELEASE)'s own netlist was accepted"; exit 1; }
+	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/itself/run/run.log | tail -1
+	$(call previous_sweep,$(PREVIOUS_BAD_DIR)/itself/sweep,$(PREVIOUS_BASE),$(PREVIOUS_BASE))
+	@python3 tools/eqcheck_points.py $(PREVIOUS_BAD_DIR)/itself/sweep/report.json $(PREVIOUS_POINTS); \
+	    test $$? -eq 1 || { echo "the sweep of release $(PREVIOUS_RELEASE)'s netlist against itself was accepted"; exit 1; }
+	@python3 tools/eqcheck_points.py $(PREVIOUS_DIR)/sweep/report.json $(PREVIOUS_BAD)/points_short.txt; \
+	    test $$? -eq 1 || { echo "a list without read_data[1] was accepted"; exit 1; }
 	@patch -s -p1 -d $(PREVIOUS_BAD_DIR) < $(PREVIOUS_BAD)/inbox_take.patch
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(PREVIOUS_BAD_DIR)/synth \
 	    RTL="$(addprefix $(PREVIOUS_BAD_DIR)/rtl/,$(notdir $(RTL)))" > $(PREVIOUS_BAD_DIR)/synth.out 2>&1 \
 	    || { tail -20 $(PREVIOUS_BAD_DIR)/synth.out; exit 1; }
-	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/run \
-	    PREVIOUS_NETLIST=$(PREVIOUS_BAD_DIR)/synth/$(TOP).v > $(PREVIOUS_BAD_DIR)/out 2>&1; status=$$?; \
-	    test $$status -ne 0 || { cat $(PREVIOUS_BAD_DIR)/out; echo "equivalence passed on $(PREVIOUS_BAD)"; exit 1; }
-	@grep -q "Verdict: \(NOT[ -]EQUIVALENT (exit 1)\|INCONCLUSIVE (exit 2)\)" $(PREVIOUS_BAD_DIR)/run/run/run.log \
-	    || { cat $(PREVIOUS_BAD_DIR)/out; echo "equivalence ended without a verdict on $(PREVIOUS_BAD)"; exit 1; }
-	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/run/run/run.log
-	@echo "equivalence with $(PREVIOUS_RELEASE) fails on $(PREVIOUS_BAD) as it must"
+	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/inbox \
+	    PREVIOUS_NETLIST=$(PREVIOUS_BAD_DIR)/synth/$(TOP).v > $(PREVIOUS_BAD_DIR)/inbox.out 2>&1; status=$$?; \
+	    test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(PREVIOUS_BAD_DIR)/inbox/run/run.log \
+	    && grep -q "^points: FAIL differing point u_labeler.g_inbox" $(PREVIOUS_BAD_DIR)/inbox.out \
+	    || { cat $(PREVIOUS_BAD_DIR)/inbox.out; echo "the sweep passed or missed the inbox gates on $(PREVIOUS_BAD)"; exit 1; }
+	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/inbox/sweep/run.log | tail -1
+	@grep -h "^points: FAIL" $(PREVIOUS_BAD_DIR)/inbox.out | head -3
+	@echo "equivalence with $(PREVIOUS_RELEASE) fails on every wrong case as it must"
