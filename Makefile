@@ -44,6 +44,7 @@ equivalence-previous: $(PREVIOUS_PASS)
 lint: $(LINT_DIR)/pass
 
 # CI
+# Checks that need no layout come first, then placement and the checks on the placed design.
 ci:
 	python3 -m unittest
 	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP)_compact.ci
@@ -51,11 +52,15 @@ ci:
 	$(MAKE) slip-unit
 	$(MAKE) core-stop-sweep
 	$(MAKE) core-stop-sweep-bad
+	$(MAKE) flag-unit
+	$(MAKE) flag-unit-previous
+	$(MAKE) bench-previous
+	$(MAKE) spare-pairs-bad
+	$(MAKE) check-floorplan-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(TOP)_compact.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP)_compact.early
 	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off of each speed
