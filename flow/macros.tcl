@@ -99,16 +99,19 @@ create_blockage -soft -region [list [expr {double([$a xMin]) / $dbu}] [expr {dou
 # the vertical tracks beside them were full at a density of 0.45 (register file nets above all). Partial
 # blockages around each end, over the COEF0 and COEF1 pair as one, keep the cells there to 15% and leave the
 # tracks to the routes that turn round the ends. At 20% the fully balanced clock tree left 2 tracks of overflow
-# just above the north-east corner of COEF0.
+# just above the north-east corner of COEF0. In the compact part the register file's routes come down from a
+# pocket only 200 um above COEF0, and the placed design's global route overflowed beside the pair's east end, so
+# the pair's region reaches up to the north row's halo (pair_north_um above COEF0).
 set turn_west [layout_value blockages coef_turn west_um]
 set turn_east [layout_value blockages coef_turn east_um]
 set turn_margin [layout_value blockages coef_turn margin_um]
 set turn_density [layout_value blockages coef_turn density]
-foreach {low high} [list $macro(coef1) $macro(coef0) $macro(coef2) $macro(coef2)] {
+set pair_north [layout_value blockages coef_turn pair_north_um]
+foreach {low high above} [list $macro(coef1) $macro(coef0) $pair_north $macro(coef2) $macro(coef2) $turn_margin] {
     set end [expr {double([[$high getBBox] xMax]) / $dbu}]
     create_blockage -max_density $turn_density -region [list [expr {$end - $turn_west}] \
         [expr {double([[$low getBBox] yMin]) / $dbu - $turn_margin}] [expr {$end + $turn_east}] \
-        [expr {double([[$high getBBox] yMax]) / $dbu + $turn_margin}]]
+        [expr {double([[$high getBBox] yMax]) / $dbu + $above}]]
 }
 
 # COEF2 SOUTH SIDE

@@ -42,10 +42,14 @@ set apb_ports [get_ports {clk_apb presetn apb_*}]
 set_io_pin_constraint -pin_names $apb_ports -region top:[span $window_left [expr {$window_right - 15.0}]]
 
 # WEST
-# Each lane keeps its clock, data and sync together in the middle of the edge, lane 0 northmost.
+# Each lane keeps its clock, data and sync together in the middle third of the edge, lane 0 northmost. The groups
+# are centred on the description's lane_centre_um: in the compact part they face the open channel between COEF2
+# and COEF1, because at the edge's middle they faced the COEF0 and COEF1 pair and their routes east overflowed the
+# lane column beside it.
 set lane_pitch [layout_value pins lane_pitch_um]
+set lane_centre [layout_value pins lane_centre_um]
 foreach lane {0 1 2} {
-    set top [expr {$die_height / 2.0 + 1.5 * $lane_pitch - $lane * $lane_pitch}]
+    set top [expr {$lane_centre + 1.5 * $lane_pitch - $lane * $lane_pitch}]
     set_io_pin_constraint -group -pin_names [get_ports [list clk_lane$lane lane${lane}_*]] \
         -region left:[span [expr {$top - $lane_pitch + 5.0}] [expr {$top - 5.0}]]
 }

@@ -89,9 +89,9 @@ report_tns
 # Global route of the placed floorplan must end without overflow. Metal2 and Metal3 are reduced most because
 # crowding them is what slows the detailed router on this kit. The total overflow is the last figure of the
 # router's final table.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 [layout_value routing metal2_adjustment]
+set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustment]
+set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
 with_output_to_variable route_log { global_route -allow_congestion -verbose }
 puts $route_log
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> \

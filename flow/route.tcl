@@ -7,9 +7,9 @@ check_macros $block
 # GLOBAL ROUTE
 # The same reduced capacities as the placement's congestion check. The overflow is the last figure of the
 # router's final table, and global routing must end with none.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 [layout_value routing metal2_adjustment]
+set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustment]
+set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
 proc route_globally {args} {
     with_output_to_variable log { global_route -allow_congestion -verbose {*}$args }
     puts $log

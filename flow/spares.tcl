@@ -65,9 +65,9 @@ proc clock_net {key} {
 # the cell centres by unit and is never saved.
 if {[info exists ::env(SPARES_TRIAL)]} {
     read_constraints
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    set_global_routing_layer_adjustment Metal2 [layout_value routing metal2_adjustment]
+    set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustment]
+    set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
     global_placement -timing_driven -routability_driven -density 0.45
     set trial [open $::env(SPARES_TRIAL) w]
     foreach inst [$block getInsts] {
