@@ -65,3 +65,4 @@ H3,2026-12-24,main,TAPS 3 + spares at 7.5 ns,make check-handoff (stand-alone SDC
 F18,2026-12-24,main (E3's database),TAPS 3 + spares at 7.5 ns,signoff run pteropod_eco_133 --record --only function logic timing layout project,0.143,0.000,0.059,0,0,65091,1135357,54.47,28 checks PASS with every ECO goal (decks not run: F17 ran them on the same GDS); 57.31 mW; IR 0.100%; control mutants 15/20; record written; 12 min
 M10,2026-12-25,ac5716e,TAPS 3 + spares at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 2.0 + ECO),0.904,0.000,0.059,0,0,65091,1135357,54.47,FAIL: ECO sign-off at 8.51 ns PASS 31 checks with release bars and record 17/17; the 7.5 ns sign-off found no build/eco/src/design_133.json (make eco did not write it); DEFs equal E3's; stopped
 M11,2026-12-25,711dfcd,TAPS 3 + spares at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 2.1: release 2.0 + ECO),0.904 / 0.143,0.000,0.059,0,0,65091,1135357,54.47,every step PASS in 82 min; ECO SIGNOFF PASS 31 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEFs equal M8 (ab0e8dc7c0be) and E3 (3c459adead9a); every own check on the ECO database at both grades
+T3,2026-12-25,6da2daa,,function group on the folded sources at 8.51 and 7.5 ns (lock design bench coverage mutants) + xcheck slip-unit core-stop-sweep unittest,,,,,,,,,bench 12 of 12 runs (19/19 items) at both grades; lines 98.92% branches 97.10%; mutants 27/30 and control 15/20 at both grades with mutant 91 caught and the survivors of T2; run sums 39.1 s and 30.8 s; gatesim not run (no layout of the folded sources)
