@@ -7,6 +7,9 @@ HELPER = re.compile(r"^\s*source\s+\S*signoff/sdc\.tcl\s*$")
 SOURCE = re.compile(r"(^|[\s\[;{])source\s")
 CALL = re.compile(r"\[at_mean_arrival\s+([^\]\s]+)\s*\]")
 HELPER_PROCS = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
+PROPAGATED = re.compile(
+    r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n"
+    r"[ \t]+set_propagated_clock \[all_clocks\]\n\}\n", re.MULTILINE)
 
 
 def read_references(path):
@@ -41,6 +44,15 @@ def stand_alone(text, references):
     out = lines[:helpers[0]] + block + lines[helpers[0] + 1:]
 
     body = "".join(out)
+    # The block is routed, but the chip's tool never sets the flow's clock_tree_built, and clocks read ideal
+    # without it. The hand-off SDC propagates them outright.
+    conditions = PROPAGATED.findall(body)
+    if len(conditions) != 1:
+        raise ValueError(f"clocks are propagated behind clock_tree_built {len(conditions)} times, not once")
+    body = PROPAGATED.sub("set_propagated_clock [all_clocks]\n", body)
+    if "clock_tree_built" in body:
+        raise ValueError("clock_tree_built is still read outside the propagation block")
+
     for clock in CALL.findall(body):
         if "$" not in clock and clock not in references:
             raise ValueError(f"at_mean_arrival {clock}: no reference for that clock")
