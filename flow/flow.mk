@@ -463,9 +463,10 @@ check-handoff: $(HANDOFF_TABLES) $(HANDOFF_CONSTRAINT_TABLES) $(HANDOFF_DIR)/pte
 
 # Each wrong case must fail with exactly the faults that it was built to show: the first with wrong views and
 # figures, the second with tables and lists that are missing, cut short or unreadable, and a DEF without its pins.
-# The third holds the standard grade's SDC as release 2.0 handed it off, still sourcing the helper, and a
-# stand-alone shift SDC whose write pointer pattern names no cell. Both are read in real sessions on the hand-off
-# views and compared with the original constraints of the standard grade.
+# The third holds the standard grade's SDC as release 2.0 handed it off, still sourcing the helper, and the build's
+# own shift SDC with its write pointer pattern misspelt, so that it names no cell. Both are read in real sessions on
+# the hand-off views and compared with the original constraints of the standard grade. The shift SDC is taken from
+# the build because it names the build's own reference pins, which change with every layout.
 HANDOFF_BAD = tests/cases/handoff_bad
 HANDOFF_BAD_TABLES = tests/cases/handoff_bad_tables
 HANDOFF_BAD_SDC = tests/cases/handoff_bad_sdc
@@ -474,7 +475,12 @@ HANDOFF_BAD_VIEWS = --lef $(HANDOFF_BAD)/pteropod.lef --model $(HANDOFF_BAD)/pte
     --model $(HANDOFF_BAD)/pteropod_fast.lib
 
 $(eval $(call handoff_constraint_table,check_bad_sdc,handoff,func,$(HANDOFF_BAD_SDC)/pteropod_func.sdc))
-$(eval $(call handoff_constraint_table,check_bad_sdc,handoff,shift,$(HANDOFF_BAD_SDC)/pteropod_shift.sdc))
+$(eval $(call handoff_constraint_table,check_bad_sdc,handoff,shift,$(HANDOFF_BAD_SDC_DIR)/pteropod_shift.sdc))
+
+$(HANDOFF_BAD_SDC_DIR)/pteropod_shift.sdc: $(HANDOFF_DIR)/pteropod_shift.sdc $(HANDOFF_BAD_SDC)/misspelt.sed
+	@mkdir -p $(dir $@)
+	sed -f $(HANDOFF_BAD_SDC)/misspelt.sed $< > $@
+	@grep -q 'wr_grey' $@ || { echo "$@ has no misspelt pattern"; rm -f $@; exit 1; }
 
 $(HANDOFF_BAD_SDC_DIR)/helper_%.tsv: $(HANDOFF_DIR)/check_8.51/helper_%.tsv
 	@mkdir -p $(dir $@)
@@ -502,4 +508,4 @@ check-handoff-bad: $(foreach side,handoff helper,$(foreach mode,func shift,$(HAN
 	    --model-libraries $(HANDOFF_BAD_TABLES)/model_fast.libraries \
 	    --model-sdc $(HANDOFF_BAD_TABLES)/model_func.sdc --tables $(HANDOFF_BAD_TABLES))
 	$(call handoff_bad,$(HANDOFF_BAD_SDC),--sdc-only --sdc $(HANDOFF_BAD_SDC)/pteropod_func.sdc \
-	    --sdc $(HANDOFF_BAD_SDC)/pteropod_shift.sdc --tables $(HANDOFF_BAD_SDC_DIR))
+	    --sdc $(HANDOFF_BAD_SDC_DIR)/pteropod_shift.sdc --tables $(HANDOFF_BAD_SDC_DIR))

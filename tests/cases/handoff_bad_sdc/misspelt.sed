@@ -1,0 +1,1 @@
+/set write /s/wr_gray\*/wr_grey*/
