@@ -3,7 +3,8 @@ source flow/handoff_views.tcl
 # REFERENCES
 # The constraints source sign-off's helper, whose at_mean_arrival names, for each clock, the register clock pin
 # nearest the mean arrival at every corner of the session. With both corners loaded that is one pin per clock,
-# which the hand-off SDC then names itself.
+# which the hand-off SDC then names itself. The constraints are those of the routed block, so clocks are propagated.
+set ::clock_tree_built 1
 read_sdc -mode $handoff_mode $::env(HANDOFF_SDC)
 if {[info commands at_mean_arrival] eq ""} {
     error "hand-off references: $::env(HANDOFF_SDC) defines no at_mean_arrival"

@@ -38,6 +38,3 @@ foreach corner {slow fast} {
     read_spef -name ${corner}_rc $::env(HANDOFF_SPEF_[string toupper $corner])
     define_scene ${handoff_mode}_$corner -mode $handoff_mode -liberty $libraries($corner) -spef ${corner}_rc
 }
-
-# The constraints are those of the routed block, so clocks are propagated.
-set ::clock_tree_built 1

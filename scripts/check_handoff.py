@@ -592,15 +592,16 @@ def check_latency(report, tables):
 
 # HAND-OFF CONSTRAINTS
 # Each hand-off SDC is read with nothing but the hand-off netlist, its SPEFs and the kit's views (the handoff
-# table), and must source no file, query no object that is missing and raise no warning. Its port timing must equal
-# that of the original constraints, which source sign-off's helper, in the same session (the helper table).
+# table), and must source no file, query no object that is missing and raise no warning. It is read with no flow
+# variable set, and every clock that it creates must be propagated. Its port timing must equal that of the original
+# constraints, which source sign-off's helper and are read with clock_tree_built set (the helper table).
 SDC_MODES = {"_func.sdc": "func", "_shift.sdc": "shift"}
 SDC_SCENES = ["slow", "fast"]
 SDC_SOURCE = re.compile(r"(^|[\s\[;{])source\s")
 
 
 def read_constraint_table(path, side, mode):
-    rows = {"source": [], "unmatched": [], "warning": [], "error": [], "port": {}}
+    rows = {"source": [], "unmatched": [], "warning": [], "error": [], "clock": {}, "port": {}}
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0].split("\t") != ["session", side, mode]:
         raise Unreadable(f"line 1 is not a {side} session in {mode} mode")
@@ -614,6 +615,10 @@ def read_constraint_table(path, side, mode):
             rows[fields[0]].append(fields[1])
         elif fields[0] in ("unmatched", "warning") and len(fields) == 3:
             rows[fields[0]].append(f"{fields[1]} {fields[2]}")
+        elif fields[0] == "clock" and len(fields) == 3 and fields[2] in ("propagated", "ideal"):
+            if fields[1] in rows["clock"]:
+                raise Unreadable(f"line {line_number}: clock {fields[1]} twice")
+            rows["clock"][fields[1]] = fields[2]
         elif fields[0] == "port" and len(fields) == 5 and fields[2] in [f"{mode}_{scene}" for scene in SDC_SCENES]:
             if (fields[1], fields[2]) in rows["port"]:
                 raise Unreadable(f"line {line_number}: {fields[1]} twice in {fields[2]}")
@@ -669,14 +674,31 @@ def check_constraints(report, sdc_paths, folder):
                 report.passed(f"sdc:{mode}:read", f"{name} reads on the hand-off views alone, every object found",
                               "constraints", name, "", "no source, unmatched query, warning or error")
 
+        if alone is not None:
+            ideal = sorted(clock for clock, kind in alone["clock"].items() if kind == "ideal")
+            if not alone["clock"]:
+                report.fail(f"sdc:{mode}:ideal", f"{name} creates no clock", item="constraints", subject=name)
+            elif ideal:
+                report.fail(f"sdc:{mode}:ideal", f"{name} read alone leaves {len(ideal)} of {len(alone['clock'])} "
+                            f"clocks ideal: {' '.join(ideal)}", item="constraints", subject=name)
+            else:
+                report.passed(f"sdc:{mode}:propagated", f"{name} read alone propagates all {len(alone['clock'])} "
+                              "clocks", "constraints", name, "", f"{len(alone['clock'])} clocks propagated")
+
         helper = tables.get("helper")
         if alone is None or helper is None:
             continue
-        if not helper["port"] or helper["error"] or helper["unmatched"]:
+        helper_ideal = [clock for clock, kind in helper["clock"].items() if kind == "ideal"]
+        if not helper["port"] or helper["error"] or helper["unmatched"] or not helper["clock"] or helper_ideal:
             report.fail(f"sdc:{mode}:helper", f"the original constraints give {len(helper['port'])} port rows, "
-                        f"{len(helper['error'])} errors and {len(helper['unmatched'])} unmatched queries",
+                        f"{len(helper['error'])} errors, {len(helper['unmatched'])} unmatched queries and "
+                        f"{len(helper['clock'])} clocks, {len(helper_ideal)} of them ideal",
                         item="constraints", subject=name)
             continue
+        if sorted(alone["clock"]) != sorted(helper["clock"]):
+            report.fail(f"sdc:{mode}:clocks", f"{name} creates {' '.join(sorted(alone['clock'])) or 'no clock'}, the "
+                        f"original constraints {' '.join(sorted(helper['clock']))}", item="constraints",
+                        subject=name)
         timed = [key for key, figures in helper["port"].items() if figures != (None, None)]
         differ = []
         worst = 0.0

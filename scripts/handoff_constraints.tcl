@@ -39,6 +39,14 @@ if {$side eq "handoff"} {
     }
 }
 
+# The original constraints propagate clocks only where the flow sets clock_tree_built. The hand-off SDC is read
+# without it, as the chip's tool reads it, and must propagate them itself.
+if {$side eq "helper"} {
+    set ::clock_tree_built 1
+} else {
+    unset -nocomplain ::clock_tree_built
+}
+
 if {[catch {read_sdc -mode $handoff_mode $::env(HANDOFF_SDC)} message]} {
     row error [string map {\t { } \n { }} $message]
 }
@@ -52,6 +60,11 @@ rename ::sta::guarded_sta_warn ::sta::sta_warn
 foreach query $queries {
     rename ::$query {}
     rename ::guarded_$query ::$query
+}
+
+# CLOCKS
+foreach clock [all_clocks] {
+    row clock [get_name $clock] [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]
 }
 
 # PORT TIMING
