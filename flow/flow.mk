@@ -465,8 +465,10 @@ check-handoff: $(HANDOFF_TABLES) $(HANDOFF_CONSTRAINT_TABLES) $(HANDOFF_DIR)/pte
 # figures, the second with tables and lists that are missing, cut short or unreadable, and a DEF without its pins.
 # The third holds the standard grade's SDC as release 2.0 handed it off, still sourcing the helper, and the build's
 # own shift SDC with its write pointer pattern misspelt, so that it names no cell. Both are read in real sessions on
-# the hand-off views and compared with the original constraints of the standard grade. The shift SDC is taken from
-# the build because it names the build's own reference pins, which change with every layout.
+# the hand-off views and compared with the original constraints of the standard grade. The fourth is the build's own
+# standard grade SDC with set_propagated_clock put back behind clock_tree_built, as release 2.1 handed it off, so
+# that it reads with ideal clocks and fails on nothing else. The two taken from the build name the build's own
+# reference pins, which change with every layout.
 HANDOFF_BAD = tests/cases/handoff_bad
 HANDOFF_BAD_TABLES = tests/cases/handoff_bad_tables
 HANDOFF_BAD_SDC = tests/cases/handoff_bad_sdc
@@ -486,6 +488,20 @@ $(HANDOFF_BAD_SDC_DIR)/helper_%.tsv: $(HANDOFF_DIR)/check_8.51/helper_%.tsv
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+HANDOFF_IDEAL_SDC = tests/cases/handoff_ideal_sdc
+HANDOFF_IDEAL_SDC_DIR = $(HANDOFF_DIR)/check_ideal_sdc
+
+$(HANDOFF_IDEAL_SDC_DIR)/pteropod_func.sdc: $(call handoff_sdc,8.51) $(HANDOFF_IDEAL_SDC)/ideal.sed
+	@mkdir -p $(dir $@)
+	sed -f $(HANDOFF_IDEAL_SDC)/ideal.sed $< > $@
+	@grep -q '^if {\[info exists ::clock_tree_built\]' $@ || { echo "$@ has no conditional propagation"; rm -f $@; exit 1; }
+
+$(eval $(call handoff_constraint_table,check_ideal_sdc,handoff,func,$(HANDOFF_IDEAL_SDC_DIR)/pteropod_func.sdc))
+
+$(HANDOFF_IDEAL_SDC_DIR)/helper_func.tsv: $(HANDOFF_DIR)/check_8.51/helper_func.tsv
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # handoff_bad CASE, ARGUMENTS
 define handoff_bad
 	@mkdir -p $(HANDOFF_CHECK_DIR)
@@ -499,7 +515,8 @@ define handoff_bad
 	@echo "hand-off check fails on $(1) as it must"
 endef
 
-check-handoff-bad: $(foreach side,handoff helper,$(foreach mode,func shift,$(HANDOFF_BAD_SDC_DIR)/$(side)_$(mode).tsv))
+check-handoff-bad: $(foreach side,handoff helper,$(foreach mode,func shift,$(HANDOFF_BAD_SDC_DIR)/$(side)_$(mode).tsv)) \
+    $(HANDOFF_IDEAL_SDC_DIR)/handoff_func.tsv $(HANDOFF_IDEAL_SDC_DIR)/helper_func.tsv
 	$(call handoff_bad,$(HANDOFF_BAD),$(HANDOFF_BAD_VIEWS) --def $(HANDOFF_BAD)/final.def \
 	    --model-libraries $(HANDOFF_BAD)/model_slow.libraries --model-libraries $(HANDOFF_BAD)/model_fast.libraries \
 	    --model-sdc $(HANDOFF_BAD)/model_func.sdc --tables $(HANDOFF_BAD))
@@ -509,3 +526,5 @@ check-handoff-bad: $(foreach side,handoff helper,$(foreach mode,func shift,$(HAN
 	    --model-sdc $(HANDOFF_BAD_TABLES)/model_func.sdc --tables $(HANDOFF_BAD_TABLES))
 	$(call handoff_bad,$(HANDOFF_BAD_SDC),--sdc-only --sdc $(HANDOFF_BAD_SDC)/pteropod_func.sdc \
 	    --sdc $(HANDOFF_BAD_SDC_DIR)/pteropod_shift.sdc --tables $(HANDOFF_BAD_SDC_DIR))
+	$(call handoff_bad,$(HANDOFF_IDEAL_SDC),--sdc-only --sdc $(HANDOFF_IDEAL_SDC_DIR)/pteropod_func.sdc \
+	    --tables $(HANDOFF_IDEAL_SDC_DIR))
