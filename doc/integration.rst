@@ -37,6 +37,21 @@ static IR drop, worst      0.089% (F17)                0.100% (F18)
 The clock insertion, the port timing at the pins and the synchronizers' MTBF below are release 2.0's, and the
 ECO's checks give the same figures within 2.3 ps (E3).
 
+Erratum: clocks in release 2.1's SDCs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's hand-off SDCs (``pteropod_func.sdc``, ``pteropod_133_func.sdc`` and ``pteropod_shift.sdc``) propagate
+the clocks only where the Tcl variable ``::clock_tree_built`` is set and true, as the block's own flow does. The
+release keeps these views, so the chip's tool must either run ``set_propagated_clock [all_clocks]`` after reading
+them or set ``::clock_tree_built`` to 1 before.
+
+Read alone, the SDCs leave every clock ideal, and the routed block is timed without its clock trees. The lane inputs
+count their budgets from the lane clock at its pin, so their hold slack then reads better than on the routed block by
+the lane clock's insertion at the port registers, up to 0.549 ns (E3), and their setup slack worse by a little less.
+The ports counted from a reference pin move by the skew between that pin and their own registers. The flow now
+writes ``set_propagated_clock [all_clocks]`` into the hand-off SDCs without a condition, and ``make check-handoff``
+reads each of them with nothing set beforehand and fails on a clock left ideal.
+
 Release 2.0
 -----------
 
