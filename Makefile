@@ -24,8 +24,8 @@ PLACED_NETLIST ?= $(PNR_DIR)/placed.v
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth equivalence equivalence-previous equivalence-previous-bad lint ci signoff slip-unit flag-unit \
-        flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
+.PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
+        slip-unit flag-unit flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
         scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -40,6 +40,13 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(EQUIV_PASS)
 
 equivalence-previous: $(PREVIOUS_PASS)
+
+# The routed netlist pairs with release 2.0's by register name, and its spare flops stay without a partner and
+# carry no port. It is taken as it stands and never remade here.
+equivalence-previous-routed:
+	@test -s $(PNR_DIR)/final.v || { echo "equivalence-previous-routed: no $(PNR_DIR)/final.v"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(PNR_DIR)/final.v equivalence-previous PREVIOUS_DIR=$(BUILD)/eqcheck_previous_routed \
+	    PREVIOUS_NETLIST=$(PNR_DIR)/final.v
 
 lint: $(LINT_DIR)/pass
 

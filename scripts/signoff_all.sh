@@ -50,9 +50,13 @@ if [ $built -eq 0 ]; then
     step xcheck $make --no-print-directory xcheck
     step slip-unit $make --no-print-directory slip-unit
     step core-stop-sweep $make --no-print-directory core-stop-sweep
+    step flag-unit $make --no-print-directory flag-unit
+    step flag-unit-previous $make --no-print-directory flag-unit-previous
+    step bench-previous $make --no-print-directory bench-previous
     step check-floorplan $make --no-print-directory check-floorplan
     step check-floorplan-routed $make --no-print-directory check-floorplan-routed
-    step equivalence-previous $make --no-print-directory equivalence-previous
+    step equivalence-previous $make --no-print-directory equivalence-previous-routed
+    step equivalence-previous-bad $make --no-print-directory equivalence-previous-bad
     step gate-cover $make --no-print-directory gate-cover
     for grade in 8.51 7.5; do
         step check-clocks-$grade $make --no-print-directory check-clocks GRADE=$grade
