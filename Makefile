@@ -45,7 +45,7 @@ equivalence-previous: $(PREVIOUS_PASS)
 # carry no port. It is taken as it stands and never remade here.
 equivalence-previous-routed:
 	@test -s $(PNR_DIR)/final.v || { echo "equivalence-previous-routed: no $(PNR_DIR)/final.v"; exit 1; }
-	@$(MAKE) --no-print-directory -o $(PNR_DIR)/final.v equivalence-previous PREVIOUS_DIR=$(BUILD)/eqcheck_previous_routed \
+	@$(MAKE) --no-print-directory -o $(PNR_DIR)/final.v equivalence-previous PREVIOUS_DIR=$(BUILD)/equivalence_previous_routed \
 	    PREVIOUS_NETLIST=$(PNR_DIR)/final.v
 
 lint: $(LINT_DIR)/pass
