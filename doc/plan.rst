@@ -1119,10 +1119,11 @@ Compact part
 
 The compact part is release 2.1's function in a second chip's slot of 2,480 x 1,240 um, with the same neighbours on
 the same edges: lanes on the west, pixels and records on the east, clk_core, the resets and APB on the north and scan on
-the south. Both grades come from one layout. The outline, macro places, densities, pin windows and grid are given in
-``flow/compact.json``, which every layout stage reads, and the floorplan check holds the placed and routed DEFs to
-the same file. The figures below were derived from the folded netlist (54,658 cells before scan) before the first
-layout run of this part.
+the south. Both grades come from one layout. The outline, macro places, densities, pin windows, grid and global-route
+adjustments are given in ``flow/compact.json``, which every layout stage reads, and the floorplan check holds the
+placed and routed DEFs to the same file. The figures below were derived from the folded netlist (54,658 cells before
+scan) before the first layout run of this part. Where the layout runs L1 to L9 changed them, the change and its run
+are given (runs/L1-compact-floorplan.rst).
 
 Outline
 ~~~~~~~
@@ -1136,25 +1137,27 @@ Utilization
 
 The netlist holds 0.891 mm2 of standard cells. Scan adds 0.139 mm2 and placement repair about 5.7%, so about
 1.089 mm2 is placed. With the macros' 0.957 mm2 that is 68.4% of the core at placement, against 54.5% in the standard
-part (run R7), and the tree and hold repair add about 2 points more by routing. The floorplan check holds placement
-to 68.4% +/- 1.5%.
+part (run R7), and the tree and hold repair add about 1.5 points more by routing. The spare clusters' 15,061 um2 are
+part of the placed cells. The floorplan check holds placement to 68.4% +/- 1.5%.
 
 The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 57% of
 it on average (38% in the standard part). The placer's target density rises from 0.45 to 0.64, which leaves the
 spreading that routability-driven placement needs without reaching the average. The floorplan check divides the core
 into five columns of 492 um from west to east and holds each column's standard-cell area to 72% of its free area.
-The estimate, by the units' areas in the netlist, puts the deskew and lane logic in the first column (about 58%)
-and the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The third
-column is the one to watch at placement.
+The estimate, by the units' areas in the netlist, put the deskew and lane logic in the first column (about 58%) and
+the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The partial
+blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout reads
+53%, 57%, 48%, 62% and 63% (run L9).
 
 Macros
 ~~~~~~
 
-The rows of the standard part still fit, with less room between the macros:
+The rows of the standard part still fit, with less room between the macros. The band between them is 774 um high
+(940 um in the standard part), and the three COEF macros take 193 um of it.
 
-==========  ==========================  ===========  ===========  ========================================
+==========  ==========================  ===========  ===========  ==============================================
 macro       place (um, lower left)      orientation  pins face    room beside it
-==========  ==========================  ===========  ===========  ========================================
+==========  ==========================  ===========  ===========  ==============================================
 ALN0        10.08, 1,005.48             R0           south        west end of the north row
 BLOB0       1,057.92, 1,005.48          R0           south        pin window of 605 um to its west
 BLOB1       1,783.68, 1,005.48          R0           south        40 um channel to BLOB0
@@ -1162,23 +1165,40 @@ ALN1        10.08, 11.34                MX           north        west end of th
 ALN2        600.96, 11.34               MX           north        gaps of 188 um on each side
 LBL         1,191.84, 11.34             MX           north        gaps of 188 and 189 um
 BLOB2       1,783.68, 11.34             MX           north        east end of the south row
-COEF0       250.08, 771.12              MX           north        170 um channel up to the north row
-COEF1       250.08, 665.28              R0           south        41.5 um back-to-back channel with COEF0
-COEF2       250.08, 309.96              MX           north        291 um channel up to COEF1, 79 um strip below
-==========  ==========================  ===========  ===========  ========================================
+COEF0       259.68, 740.88              MX           north        200 um channel up to the north row
+COEF1       259.68, 635.04              R0           south        41.5 um back-to-back channel with COEF0
+COEF2       259.68, 412.02              R0           south        159 um channel up to COEF1, 181 um strip below
+==========  ==========================  ===========  ===========  ==============================================
 
-The band between the macro rows is 774 um high (940 um in the standard part), and the three COEF macros take 193 um
-of it. The standard part's shares of the rest would leave 163, 58, 279 and 81 um. We give the back-to-back channel
-only its 40 um minimum, since it holds nothing but buffers, and the rest to the channel that resamplers 1 and 2 share.
-The west column for the lanes and the deskew widens from 200 to 240 um: at 200 um and the lower band its 178,000 um2
-would hold the lanes' and deskew's 0.113 mm2 at 63% before the delay logic. The COEF macros then end at x = 1,034.6 um,
-west of BLOB0.
+Resampler 0 stands in the channel between ALN0 and COEF0, resampler 1 in the channel under COEF1, and resampler 2 in
+the strip between COEF2 and the delay lines ALN1 and ALN2, whose pins face it. The lanes and the deskew have a west
+column of 250 um.
+
+The plan first kept the standard part's band, with COEF2 facing north onto a channel shared by resamplers 1 and 2,
+a 79 um strip under COEF2 held to 30% by a partial blockage, and a 240 um west column. The runs changed it:
+
+- L1: global route overflowed at the corners of COEF0, on horizontal tracks above it. The channel under the north
+  row grew from 170 to 200 um (COEF0 and COEF1 30 um lower).
+- L2: one track of vertical overflow at each COEF pair's west end. The west column widened to 250 um, and the COEF0
+  and COEF1 pair got the same 30% partial blockage at its west end as COEF2.
+- L3: one track at BLOB0's south-west corner, where the register file's buses leave the pin window for the band.
+  A 30% partial blockage of 40 x 60 um in the window's south-east corner cleared it.
+- L4: routed, but the placed design overflowed beside the pair's east end, as row Y11 of the design review warned.
+  The pair's turn blockage now reaches the north row's halo.
+- L5 to L7: single tracks on Metal3 and Metal5 in the band, which moved from run to run, and the tightest area was
+  always beside the lane pins, which faced the COEF pair. Holding back a third of Metal3 (0.35 in place of 0.5, L6)
+  stayed, a tenth of the upper layers (L7) was dropped. The lane groups moved to face the open channel under COEF1.
+- L8: routed with no overflow, but the floorplan check found resampler 2 mostly south-east of COEF2, whose pins faced
+  north, and a spare cluster of normalizer 2 stranded in the south row's gap. With ALN2 wholly under COEF2 (row Y12),
+  resampler 2 follows its delay line. COEF2 turned to face the delay lines across a strip widened to 181 um, which
+  takes resampler 2 and the delay lines' read logic, and the strip's 30% blockage went.
+- L9: the clock tree left BLOB0's port A 0.2 ns behind its capture registers (read -0.085 ns at the clock tree). The
+  tree stage now moves a macro's clock pin up past the tree's last buffer on its branch while its read misses
+  (Clock and reset trees below).
 
 Channels between macros are at least 40 um. The soft blockages between BLOB0 and BLOB1 and between the backs of COEF0
-and COEF1, the partial blockages at the COEF ends, along COEF2's south side, at ALN1's north-east corner and at
-COEF2's west end are kept at the standard part's densities and follow the macros. They are judged again at placement
-against the congestion map, because at 57% average density a 15% blockage moves logic into a band that is already
-full.
+and COEF1, and the partial blockages at the COEF ends, at ALN1's north-east corner and at the COEF west ends keep the
+standard part's densities and follow the macros.
 
 Pins
 ~~~~
@@ -1187,40 +1207,46 @@ Pins
 edge     pins   window                                          need at two tracks
 =======  =====  ==============================================  ==============================
 north    92     ALN0 to BLOB0 less 20 um each side: 605 um      88 um on Metal2
-west     42     three lane groups of 60 um at the edge's middle   14 pins each in 50 um
+west     42     three lane groups of 60 um, centred at y = 556  14 pins each in 50 um
 east     92     BLOB2 to BLOB1 less 20 um each side: 734 um     77 um on Metal3
 south    26     the three gaps of the south row, 148 um each    at most 10 pins a gap
 =======  =====  ==============================================  ==============================
 
-clk_core stays at the east end of the north window, now at x = 1,038 um, 202 um from the die's middle line.
+The lane groups face the channel under COEF1 (y = 476 to 635 um) and stay within the middle third of the west edge.
+clk_core stays at the east end of the north window, at x = 1,038 um, 202 um west of the die's middle line.
 
 Power grid
 ~~~~~~~~~~
 
 The grid keeps the standard part's pitches: Metal5 straps of 2.0 um at 20 um over the SRAMs and TopMetal1 straps of
-2.2 um at 75.6 um, 33 of each rail. The chip's TopMetal2 straps keep their 350 um pitch for each rail, with VDD at
-y = 87.5, 437.5, 787.5 and 1,137.5 um and VSS at 262.5, 612.5 and 962.5 um, so the block's VSS gets three rows of
-feed points against four in the standard part, and its top edge lies 277 um from the last one. The standard part
-dropped 0.100% (VDD) and 0.094% (VSS) at 7.5 ns. With about the same current over 22% less area, and the drop along
-the TopMetal1 straps growing with the square of the longest span (277 against 175 um), we expect at most 0.25% on VDD
-and 0.4% on VSS, against the 3% bound.
+2.2 um at 75.6 um, 33 pin shapes of each rail. The chip's TopMetal2 straps keep their 350 um pitch for each rail, with
+VDD at y = 87.5, 437.5, 787.5 and 1,137.5 um and VSS at 262.5, 612.5 and 962.5 um, which gives 132 VDD and 96 VSS feed
+points (``scripts/power_sources.py`` on the routed DEF). The block's top edge lies 277 um from the last VSS row and
+its bottom edge 87.5 um from the first VDD row. The standard part already had one-sided ends of about 250 um and
+dropped 0.100% (VDD) and 0.094% (VSS) at 7.5 ns, so with about the same current over 22% less area we expect 0.1% to
+0.2% on each rail against the 3% bound.
 
 Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
 The clk_core tree keeps its build: SRAM read clusters for the 11 ports with at most 56 capture registers, leaves of
-8 sinks and a skew target of 0.2 ns. The longest span from the pin to a corner falls from about 1,900 to 1,480 um, so
-insertion should fall from 1.88 ns, against the 3.0 ns limit, and skew stay within the 0.6 ns limit. The lane trees
-and the Gray bus pairs stay beside their pins on the west edge, as before.
+8 sinks and a skew target of 0.2 ns. The pin stays 1,432 um from the east edge, so the farthest corner is only about
+6% nearer than in the standard part (2,660 against 2,823 um, Manhattan) and insertion stays near 1.9 ns against the
+3.0 ns limit. Skew is the figure to watch, since the standard part kept only 43 ps under the 0.6 ns limit.
 
-The core reset tree reaches about 9,100 clear pins. The kit's fanout limit of 8 holds, so the tree keeps five levels
-and about 1,300 buffers. The recovery slack of 3.97 ns at 7.5 ns would allow a higher fanout, but the Liberty limit
-forbids it. Each buffer is sized by the span that it drives, which is shorter here, so the tree needs no change and
-its sizes follow the new spans.
+The tree builder buffers each cluster's net again on its way to the macro. Where the read of a clustered port then
+misses at the clock tree stage, the macro's clock pin moves up past the tree's last buffer on its branch, one level at
+a time, until the read meets or the pin reaches the cluster buffer's net. The stage's own skew check holds the tree to
+0.6 ns after the move.
+
+The lane trees and the Gray bus pairs stay beside their pins on the west edge. The core reset tree reaches 9,084 clear
+pins. The kit's fanout limit of 8 holds, so the tree keeps five levels and 1,318 buffers. The recovery slack of 3.97 ns
+at 7.5 ns would allow a higher fanout, but the Liberty limit forbids it. Each buffer is sized by the span that it
+drives, which is shorter here, so the tree needs no change and its sizes follow the new spans.
 
 Spares
 ~~~~~~
 
 The spare stage keeps its plan of 38 clusters by unit. It places each cluster at its unit's centre on a trial
-placement, which is now smaller, and the floorplan check keeps its rules for the clusters' reach (20 cells of the unit
-within 30 um) and spread (100 um between a unit's clusters).
+placement, and the floorplan check keeps its rules for the clusters' reach (20 cells of the unit within 30 um) and
+spread (100 um between a unit's clusters).

@@ -55,6 +55,8 @@ if {[llength $clusters] != 22} { error "clock tree: [expr {[llength $clusters] /
 
 set cluster_cells {}
 set cluster_rows {}
+set cluster_registers {}
+set cluster_nets {}
 foreach {macro port} $clusters {
     set clock_net [[[$block findInst $macro] findITerm ${port}_CLK] getNet]
     set registers {}
@@ -68,8 +70,10 @@ foreach {macro port} $clusters {
     }
     set root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $macro/${port}_CLK] \
         -buffer_name sram_clock -net_name sram_clock]
+    lappend cluster_registers [lmap iterm $registers { [$iterm getInst] getName }]
     lappend cluster_cells [get_full_name $root]
     set net [[[$block findInst $macro] findITerm ${port}_CLK] getNet]
+    lappend cluster_nets [$net getName]
     foreach iterm $registers {
         $iterm disconnect
         $iterm connect $net
@@ -100,11 +104,41 @@ read_modes
 estimate_parasitics -placement
 report_scenes tree
 
-# CLUSTER REPORT
+# CLUSTER LEAD
+# The tree builder buffers a cluster's net again on its way to the macro, and can leave the macro behind its capture
+# registers: on one compact placement BLOB0's port A lagged by 0.2 ns and its read missed by 0.085 ns. Where a read
+# misses, the macro's clock pin moves up past the tree's last buffer on its branch, one level at a time, until the
+# read meets or the pin reaches the cluster buffer's own net, and a buffer left driving nothing is taken out.
+# Moving up never makes the macro the earliest sink by more than a level, and the skew check below holds the tree.
 proc read_slack {macro port} {
     set paths [find_timing_paths -path_delay max -scene func_slow -from [get_pins $macro/${port}_CLK]]
     return [get_property [lindex $paths 0] slack]
 }
+set moved_levels 0
+foreach {macro port} $clusters net_name $cluster_nets {
+    set pin [[$block findInst $macro] findITerm ${port}_CLK]
+    while {[read_slack $macro $port] < 0.0 && [[$pin getNet] getName] ne $net_name} {
+        set net [$pin getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+        set buffer [$driver getInst]
+        set buffer_name [$buffer getName]
+        set slack [read_slack $macro $port]
+        $pin disconnect
+        $pin connect [[$buffer findITerm A] getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        incr moved_levels
+        estimate_parasitics -placement
+        puts [format "cluster lead: %s/%s_CLK past %s, read slack %.3f to %.3f ns" $macro $port $buffer_name \
+            $slack [read_slack $macro $port]]
+    }
+}
+puts "cluster lead: $moved_levels levels skipped"
+
+# CLUSTER REPORT
 set report [open $::env(FLOW_REPORTS)/sram_clusters.txt w]
 puts $report "port\tcapture_registers\tleaf_buffers\tread_slack_ns"
 foreach {macro port} $clusters row $cluster_rows {

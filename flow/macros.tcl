@@ -115,17 +115,20 @@ foreach {low high above} [list $macro(coef1) $macro(coef0) $pair_north $macro(co
 }
 
 # COEF2 SOUTH SIDE
-# COEF2's pins face north, but resampler 2 also reads the delay line under it, and the gated netlist of release
+# Where COEF2's pins face north, resampler 2 still reads the delay line under it, and the gated netlist of release
 # 1.1 drew 58% of the resampler's cells beside the macro into the strip on its south side. A partial blockage over
 # that strip, from COEF2's west end to ALN2, keeps cells there to 30% and leaves ALN2's pin side to its delay line.
-# Over the whole width the delay logic crowded ALN2's corner and left a track of overflow there.
-set strip_density [layout_value blockages coef2_south density]
-set low [$macro(aln1) getBBox]
-set high [$macro(coef2) getBBox]
-set east [$macro(aln2) getBBox]
-create_blockage -max_density $strip_density -region [list [expr {double([$high xMin]) / $dbu}] \
-    [expr {double([$low yMax]) / $dbu + $halo}] [expr {double([$east xMin]) / $dbu - $halo}] \
-    [expr {double([$high yMin]) / $dbu - $halo}]]
+# Over the whole width the delay logic crowded ALN2's corner and left a track of overflow there. A description
+# that turns COEF2 to face the strip leaves the blockage out.
+if {[dict exists $::layout blockages coef2_south]} {
+    set strip_density [layout_value blockages coef2_south density]
+    set low [$macro(aln1) getBBox]
+    set high [$macro(coef2) getBBox]
+    set east [$macro(aln2) getBBox]
+    create_blockage -max_density $strip_density -region [list [expr {double([$high xMin]) / $dbu}] \
+        [expr {double([$low yMax]) / $dbu + $halo}] [expr {double([$east xMin]) / $dbu - $halo}] \
+        [expr {double([$high yMin]) / $dbu - $halo}]]
+}
 
 # ALN1 NORTH-EAST CORNER
 # The tie cells of ALN1's constant BIST and mask pins gathered in the column just east of its halo, and their

@@ -92,4 +92,18 @@ check_placement
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -verbose 1
 check_antennas
 
+# DIODE GAPS
+# Where the router puts in a diode, it refills the rest of the filler's gap from every filler master, decap cells
+# included (a decap_4 beside one diode in a compact layout). They are swapped for plain fillers of the same width.
+set fill_4 [[ord::get_db] findMaster sg13g2_fill_4]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_decap_4"} {
+        $inst swapMaster $fill_4
+        puts "diode gaps: [$inst getName] is a sg13g2_fill_4 again"
+    } elseif {[string match sg13g2_decap_* $master]} {
+        error "route: [$inst getName] is a $master, which no plain filler replaces"
+    }
+}
+
 write_db $::env(FLOW_OUTPUT)
