@@ -64,6 +64,9 @@ if [ $built -eq 0 ]; then
         step check-handoff-$grade $make --no-print-directory check-handoff GRADE=$grade
         step report-gates-$grade $make --no-print-directory report-gates GRADE=$grade
     done
+    # The hand-off check's wrong cases read the standard grade's tables from check-handoff above.
+    step check-handoff-bad $make --no-print-directory check-handoff-bad
+    step check-floorplan-bad $make --no-print-directory check-floorplan-bad
     # The clock tables of both grades come from check-clocks above.
     step mtbf $make --no-print-directory mtbf
     grep -h '^figures:\|^SIGNOFF' "$logs/signoff.log" "$logs/signoff-133.log" | tee -a "$summary"
