@@ -106,24 +106,39 @@ report_scenes tree
 
 # CLUSTER LEAD
 # The tree builder buffers a cluster's net again on its way to the macro, and can leave the macro behind its capture
-# registers: on one compact placement BLOB0's port A lagged by 0.2 ns and its read missed by 0.085 ns. Where a read
-# misses, the macro's clock pin moves up past the tree's last buffer on its branch, one level at a time, until the
-# read meets or the pin reaches the cluster buffer's own net, and a buffer left driving nothing is taken out.
-# Moving up never makes the macro the earliest sink by more than a level, and the skew check below holds the tree.
+# registers: on one compact placement BLOB0's port A lagged by 0.2 ns and its read missed by 0.085 ns, and on the
+# next delay line 1's read port lagged by 0.101 ns after routing, against the clock check's limit of 0.1 ns. Where a
+# read misses or the macro lags its earliest capture register by more than half that limit, the macro's clock pin
+# moves up past the tree's last buffer on its branch, one level at a time, until both hold or the pin reaches the
+# cluster buffer's own net, and a buffer left driving nothing is taken out. The skew check below holds the tree.
+set lag_limit 0.05
 proc read_slack {macro port} {
     set paths [find_timing_paths -path_delay max -scene func_slow -from [get_pins $macro/${port}_CLK]]
     return [get_property [lindex $paths 0] slack]
 }
+proc late_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
+    if {![regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+        error "clock tree: [get_full_name $pin] has no clk_core arrival"
+    }
+    return $late
+}
+proc cluster_lag {macro port registers} {
+    set earliest [tcl::mathfunc::min {*}[lmap name $registers { late_arrival [get_pins $name/CLK] }]]
+    return [expr {[late_arrival [get_pins $macro/${port}_CLK]] - $earliest}]
+}
 set moved_levels 0
-foreach {macro port} $clusters net_name $cluster_nets {
+foreach {macro port} $clusters registers $cluster_registers net_name $cluster_nets {
     set pin [[$block findInst $macro] findITerm ${port}_CLK]
-    while {[read_slack $macro $port] < 0.0 && [[$pin getNet] getName] ne $net_name} {
+    while {([read_slack $macro $port] < 0.0 || [cluster_lag $macro $port $registers] > $lag_limit)
+           && [[$pin getNet] getName] ne $net_name} {
         set net [$pin getNet]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
         set buffer [$driver getInst]
         set buffer_name [$buffer getName]
         set slack [read_slack $macro $port]
+        set lag [cluster_lag $macro $port $registers]
         $pin disconnect
         $pin connect [[$buffer findITerm A] getNet]
         if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
@@ -132,8 +147,8 @@ foreach {macro port} $clusters net_name $cluster_nets {
         }
         incr moved_levels
         estimate_parasitics -placement
-        puts [format "cluster lead: %s/%s_CLK past %s, read slack %.3f to %.3f ns" $macro $port $buffer_name \
-            $slack [read_slack $macro $port]]
+        puts [format "cluster lead: %s/%s_CLK past %s, read slack %.3f to %.3f ns, lag %.3f to %.3f ns" $macro $port \
+            $buffer_name $slack [read_slack $macro $port] $lag [cluster_lag $macro $port $registers]]
     }
 }
 puts "cluster lead: $moved_levels levels skipped"
