@@ -1123,7 +1123,7 @@ the south. Both grades come from one layout. The outline, macro places, densitie
 adjustments are given in ``flow/compact.json``, which every layout stage reads, and the floorplan check holds the
 placed and routed DEFs to the same file. The figures below were derived from the folded netlist (54,658 cells before
 scan) before the first layout run of this part. Where the layout runs L1 to L9 changed them, the change and its run
-are given (runs/L1-compact-floorplan.rst).
+are given (runs L1 to L12, ``runs/L1-compact-floorplan.rst``).
 
 Outline
 ~~~~~~~
@@ -1147,7 +1147,7 @@ into five columns of 492 um from west to east and holds each column's standard-c
 The estimate, by the units' areas in the netlist, put the deskew and lane logic in the first column (about 58%) and
 the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The partial
 blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout reads
-53%, 57%, 48%, 62% and 63% (run L9).
+54%, 57%, 48%, 62% and 63% (run L12).
 
 Macros
 ~~~~~~
@@ -1194,7 +1194,10 @@ a 79 um strip under COEF2 held to 30% by a partial blockage, and a 240 um west c
   takes resampler 2 and the delay lines' read logic, and the strip's 30% blockage went.
 - L9: the clock tree left BLOB0's port A 0.2 ns behind its capture registers (read -0.085 ns at the clock tree). The
   tree stage now moves a macro's clock pin up past the tree's last buffer on its branch while its read misses
-  (Clock and reset trees below).
+  (L10, Clock and reset trees below).
+- L11: the router's diode refill left a decap cell, which the route stage now swaps for a plain filler, and the
+  clock check found delay line 1's read port 0.101 ns behind its registers. The cluster lead step also acts on a
+  macro that lags by more than 0.05 ns at the tree stage (L12, the layout).
 
 Channels between macros are at least 40 um. The soft blockages between BLOB0 and BLOB1 and between the backs of COEF0
 and COEF1, and the partial blockages at the COEF ends, at ALN1's north-east corner and at the COEF west ends keep the
@@ -1235,9 +1238,10 @@ The clk_core tree keeps its build: SRAM read clusters for the 11 ports with at m
 3.0 ns limit. Skew is the figure to watch, since the standard part kept only 43 ps under the 0.6 ns limit.
 
 The tree builder buffers each cluster's net again on its way to the macro. Where the read of a clustered port then
-misses at the clock tree stage, the macro's clock pin moves up past the tree's last buffer on its branch, one level at
-a time, until the read meets or the pin reaches the cluster buffer's net. The stage's own skew check holds the tree to
-0.6 ns after the move.
+misses at the clock tree stage, or the macro lags its earliest capture register by more than 0.05 ns (half the clock
+check's limit), the macro's clock pin moves up past the tree's last buffer on its branch, one level at a time, until
+both hold or the pin reaches the cluster buffer's net. The stage's own skew check holds the tree to 0.6 ns after the
+move. On L12 it moved two pins, and the routed tree reads 1.950 ns of insertion and 0.572 ns of skew.
 
 The lane trees and the Gray bus pairs stay beside their pins on the west edge. The core reset tree reaches 9,084 clear
 pins. The kit's fanout limit of 8 holds, so the tree keeps five levels and 1,318 buffers. The recovery slack of 3.97 ns

@@ -1,8 +1,8 @@
-L1 to L11: the compact floorplan
+L1 to L12: the compact floorplan
 ================================
 
 The compact part's first floorplan (``doc/plan.rst``, Compact part) kept the standard part's arrangement in the
-2,479.68 x 1,239.84 um die. Eleven layout runs on the folded netlist (54,658 cells) took it to a routed layout that
+2,479.68 x 1,239.84 um die. Twelve layout runs on the folded netlist (54,658 cells) took it to a routed layout that
 passes the floorplan check and sign-off's timing at 7.5 ns. Each run went through placement and the route stage's
 global route, which starts detailed routing only with no overflow and setup within 0.085 ns. Placement takes about
 50 s and the whole layout about 3.5 minutes on 8 threads here, so each run tested one diagnosed cause.
@@ -24,7 +24,8 @@ L7     Metal4 and Metal5 held back by 0.10 (dropped)              2          1  
 L8     lane groups centred at y = 515 um, upper layers at 0.15    0          0         +0.073       routed, check fails
 L9     COEF2 turned south over a 181 um strip, lanes at 556 um    0          0         -0.149       stopped
 L10    the tree stage's cluster lead step                         0          0         +0.063       routed
-L11    decap refill of the router's diodes swapped back, 8 threads  0        0         +0.063       the layout
+L11    decap refill of the router's diodes swapped back, 8 threads  0        0         +0.063       routed, clocks fail
+L12    cluster lead also for a macro that lags by over 0.05 ns    0          0         +0.014       the layout
 =====  =========================================================  =========  ========  ===========  ==================
 
 Setup is the flow's func_slow figure at 7.5 ns after the route stage's repair. L10 ran on 6 threads in a folder of
@@ -96,33 +97,52 @@ rule M1.b. The route stage swaps such a cell for the plain filler of the same wi
 
     diode gaps: FILLER_ANT_2 is a sg13g2_fill_4 again
 
+On L11 the project's clock check failed on delay line 1's read port, clocked 0.101 ns after its earliest capture
+register against a limit of 0.1 ns, although its read kept 1.085 ns at 8.51 ns::
+
+    FAIL sram:lead: u_delay1.u_ram.u_macro/B_CLK is clocked 0.101 ns after its earliest capture register, limit 0.1 ns
+
+At the tree stage the same port lagged by 0.073 ns. The cluster lead step now also moves a macro's pin up while it
+lags its earliest capture register by more than 0.05 ns, half the check's limit (L12)::
+
+    cluster lead: u_delay1.u_ram.u_macro/B_CLK past clkbuf_leaf_0_sram_clock14117, read slack 0.129 to 0.286 ns, lag 0.073 to -0.104 ns
+    cluster lead: u_labeler.u_blob0.u_macro/A_CLK past clkbuf_leaf_0_sram_clock14123, read slack -0.085 to 0.002 ns, lag 0.044 to -0.078 ns
+    clk_core skew 0.493 ns (limit 0.6): earliest 1.432 ns at u_delay1.u_ram.u_macro/B_CLK, latest 1.924 ns ...
+
+On L12 the flow's extracted figure at 7.5 ns is -0.081 ns, on one path from the fusion's line counter to delay line
+0's read index through a ``sg13g2_nand2_1`` that drives 0.140 pF with a 1.31 ns slew. Sign-off's own extraction
+reads that path and the rest better: its timing group passes with setup +0.035 ns and hold +0.058 ns.
+
 Before and after
 ----------------
 
 Flow figures are the router's on its own extraction, scaled as sign-off scales it. Sign-off's timing figures come
 from ``signoff run signoff/pteropod_compact_133.toml --only timing`` on each database.
 
-========================================  ==========================  ==========================
-figure                                    L8                          L11
-========================================  ==========================  ==========================
-utilization placed / routed               68.42% / 69.83%             68.47% / 69.90%
-column densities at placement             0.53 0.57 0.49 0.63 0.63    0.54 0.57 0.48 0.62 0.63
-global-route overflow, placed / route     0 / 0                       0 / 0
-floorplan check                           2 faults                    passes
-setup / hold, flow, 7.5 ns                -0.024 / +0.038 ns          -0.002 / +0.048 ns
-setup / hold, sign-off, 7.5 ns            +0.088 / +0.037 ns          +0.024 / +0.060 ns
-clk_core skew at the tree stage           0.483 ns                    0.483 ns
-DRC and antenna markers                   0 / 0                       0 / 0
-========================================  ==========================  ==========================
+========================================  ==================  ==================  ==================
+figure                                    L8                  L11                 L12
+========================================  ==================  ==================  ==================
+utilization placed / routed               68.42% / 69.83%     68.47% / 69.90%     68.47% / 69.95%
+column densities at placement             0.53 0.57 0.49      0.54 0.57 0.48      the same as L11
+                                          0.63 0.63           0.62 0.63
+global-route overflow, placed / route     0 / 0               0 / 0               0 / 0
+floorplan check                           2 faults            passes              passes
+setup / hold, flow, 7.5 ns                -0.024 / +0.038 ns  -0.002 / +0.048 ns  -0.081 / +0.044 ns
+setup / hold, sign-off, 7.5 ns            +0.088 / +0.037 ns  +0.024 / +0.060 ns  +0.035 / +0.058 ns
+clk_core skew, tree stage / routed        0.483 / not run     0.483 / not run     0.493 / 0.572 ns
+worst SRAM lag behind its registers       not run             0.101 ns (fails)    0.010 ns
+DRC and antenna markers                   0 / 0               0 / 0               0 / 0
+========================================  ==================  ==================  ==================
 
-L11 keeps 24 ps of setup at 7.5 ns against L8's 88 ps, because the BLOB0 read that L8's tree happened to lead now
-leads by one skipped level only. The whole sign-offs of L11 are F19 and F20.
+The routed clk_core skew comes from ``make check-clocks`` (limit 0.6 ns). L12 keeps 35 ps of setup at 7.5 ns
+against L8's 88 ps, because the two reads whose macros the tree left behind now lead by one skipped level only.
+The whole sign-offs of L12 are F19 and F20.
 
 Open
 ----
 
-- The cluster lead step takes its decision from the tree stage's placement parasitics. It moved one pin here, and a
-  read that misses only after routing is left to sign-off.
+- The cluster lead step takes its decision from the tree stage's placement parasitics. It moved two pins here, and a
+  read or lag that fails only after routing is left to sign-off and the clock check.
 - The column rule bounds each column's density against its free area, not against its capacity under the partial
   blockages (row Y10 of the design review).
 - L8's whole sign-off was stopped during its decks when L11 replaced it. Its other groups had passed at 8.51 ns,
