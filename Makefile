@@ -63,11 +63,11 @@ ci:
 	$(MAKE) flag-unit-previous
 	$(MAKE) bench-previous
 	$(MAKE) spare-pairs-bad
-	$(MAKE) check-floorplan-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/$(TOP)_compact.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP)_compact.early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS and the hand-off views, then the whole sign-off of each speed
