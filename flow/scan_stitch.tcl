@@ -184,6 +184,31 @@ for {set chain 0} {$chain < 12} {incr chain} {
     if {[llength $order($chain)] == 0} { error "scan: chain $chain is empty" }
 }
 
+# SECOND STAGES
+# A first stage's scan output goes to its own second stage, which moves up behind it in the chain, so that the
+# first stage drives one flop beside it. On the compact layout the APB bridge's core-reset indicator stood apart
+# from the rest of its chain, and the chain's hop from its first stage to the next band loaded it with 255 fF.
+set second_stages 0
+foreach inst $flops {
+    set source [data_source [$inst findITerm D]]
+    if {$source eq "" || ![info exists first($source)] || !$first($source)} continue
+    if {$domain($source) ne $domain($inst)} continue
+    set second($source) $inst
+}
+for {set chain 0} {$chain < 12} {incr chain} {
+    foreach inst $order($chain) {
+        if {!$first($inst) || ![info exists second($inst)]} continue
+        set follower $second($inst)
+        set position [lsearch -exact $order($chain) $follower]
+        if {$position < 0} continue
+        set order($chain) [lreplace $order($chain) $position $position]
+        set position [lsearch -exact $order($chain) $inst]
+        set order($chain) [linsert $order($chain) [expr {$position + 1}] $follower]
+        incr second_stages
+    }
+}
+puts "scan: $second_stages second stages follow their first stages"
+
 # CHAIN ENDS
 # Where a chain would end on a first stage, the last other flop of the chain moves to its end.
 for {set chain 0} {$chain < 12} {incr chain} {
