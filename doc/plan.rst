@@ -1123,7 +1123,7 @@ the south. Both grades come from one layout. The outline, macro places, densitie
 adjustments are given in ``flow/compact.json``, which every layout stage reads, and the floorplan check holds the
 placed and routed DEFs to the same file. The figures below were derived from the folded netlist (54,658 cells before
 scan) before the first layout run of this part. Where the layout runs L1 to L9 changed them, the change and its run
-are given (runs L1 to L12, ``runs/L1-compact-floorplan.rst``).
+are given (runs L1 to L13, ``runs/L1-compact-floorplan.rst``).
 
 Outline
 ~~~~~~~
@@ -1147,7 +1147,7 @@ into five columns of 492 um from west to east and holds each column's standard-c
 The estimate, by the units' areas in the netlist, put the deskew and lane logic in the first column (about 58%) and
 the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The partial
 blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout reads
-54%, 57%, 48%, 62% and 63% (run L12).
+54%, 57%, 48%, 62% and 63% (run L13).
 
 Macros
 ~~~~~~
@@ -1197,7 +1197,10 @@ a 79 um strip under COEF2 held to 30% by a partial blockage, and a 240 um west c
   (L10, Clock and reset trees below).
 - L11: the router's diode refill left a decap cell, which the route stage now swaps for a plain filler, and the
   clock check found delay line 1's read port 0.101 ns behind its registers. The cluster lead step also acts on a
-  macro that lags by more than 0.05 ns at the tree stage (L12, the layout).
+  macro that lags by more than 0.05 ns at the tree stage (L12).
+- L12: the MTBF check found the APB bridge's core-reset indicator, placed beside the core reset synchronizer in the
+  band, driving a 255 fF scan hop from its first stage. Scan stitching now puts each second stage right behind its
+  first stage (L13, the layout).
 
 Channels between macros are at least 40 um. The soft blockages between BLOB0 and BLOB1 and between the backs of COEF0
 and COEF1, and the partial blockages at the COEF ends, at ALN1's north-east corner and at the COEF west ends keep the
@@ -1241,7 +1244,7 @@ The tree builder buffers each cluster's net again on its way to the macro. Where
 misses at the clock tree stage, or the macro lags its earliest capture register by more than 0.05 ns (half the clock
 check's limit), the macro's clock pin moves up past the tree's last buffer on its branch, one level at a time, until
 both hold or the pin reaches the cluster buffer's net. The stage's own skew check holds the tree to 0.6 ns after the
-move. On L12 it moved two pins, and the routed tree reads 1.950 ns of insertion and 0.572 ns of skew.
+move. It moved two pins on L12 and none on L13, whose routed tree reads 1.852 ns of insertion and 0.504 ns of skew.
 
 The lane trees and the Gray bus pairs stay beside their pins on the west edge. The core reset tree reaches 9,084 clear
 pins. The kit's fanout limit of 8 holds, so the tree keeps five levels and 1,318 buffers. The recovery slack of 3.97 ns

@@ -1,8 +1,8 @@
-L1 to L12: the compact floorplan
+L1 to L13: the compact floorplan
 ================================
 
 The compact part's first floorplan (``doc/plan.rst``, Compact part) kept the standard part's arrangement in the
-2,479.68 x 1,239.84 um die. Twelve layout runs on the folded netlist (54,658 cells) took it to a routed layout that
+2,479.68 x 1,239.84 um die. Thirteen layout runs on the folded netlist (54,658 cells) took it to a routed layout that
 passes the floorplan check and sign-off's timing at 7.5 ns. Each run went through placement and the route stage's
 global route, which starts detailed routing only with no overflow and setup within 0.085 ns. Placement takes about
 50 s and the whole layout about 3.5 minutes on 8 threads here, so each run tested one diagnosed cause.
@@ -25,7 +25,8 @@ L8     lane groups centred at y = 515 um, upper layers at 0.15    0          0  
 L9     COEF2 turned south over a 181 um strip, lanes at 556 um    0          0         -0.149       stopped
 L10    the tree stage's cluster lead step                         0          0         +0.063       routed
 L11    decap refill of the router's diodes swapped back, 8 threads  0        0         +0.063       routed, clocks fail
-L12    cluster lead also for a macro that lags by over 0.05 ns    0          0         +0.014       the layout
+L12    cluster lead also for a macro that lags by over 0.05 ns    0          0         +0.014       routed, MTBF fails
+L13    second stages follow their first stages on the scan chains  0          0         +0.062       the layout
 =====  =========================================================  =========  ========  ===========  ==================
 
 Setup is the flow's func_slow figure at 7.5 ns after the route stage's repair. L10 ran on 6 threads in a folder of
@@ -136,13 +137,38 @@ DRC and antenna markers                   0 / 0               0 / 0             
 
 The routed clk_core skew comes from ``make check-clocks`` (limit 0.6 ns). L12 keeps 35 ps of setup at 7.5 ns
 against L8's 88 ps, because the two reads whose macros the tree left behind now lead by one skipped level only.
-The whole sign-offs of L12 are F19 and F20.
+L12's whole sign-off at 8.51 ns passed (29 checks, setup +0.215 ns, hold +0.058 ns, 53.30 mW), but the project's
+MTBF check stopped on it::
+
+    FAIL cell: first stage u_apb.u_core_reset.stage1 is sg13g2_sdfrbpq_2, and only sg13g2_sdfrbpq_1 is characterized
+    FAIL load: u_apb.u_core_reset.stage1 drives 254.6 fF, above the simulated 50.0 fF
+
+The APB bridge's indicator of the core reset is placed beside the core reset synchronizer in the band (x = 658 um,
+y = 571 um), away from the rest of the APB chain under the north window. The chain climbs in 20 um bands, and in
+this band it ran from the second stage to the first stage and then up to the next band, so the first stage drove
+the hop and repair upsized it. Scan stitching now puts every second stage right behind its first stage, 52 of them
+(L13). The first stage then drives only its second stage beside it, and the MTBF check passes on L13.
+
+========================================  ==================
+figure                                    L13
+========================================  ==================
+utilization placed / routed               68.48% / 69.83%
+global-route overflow, placed / route     0 / 0
+floorplan check                           passes
+setup / hold, flow, 7.5 ns                +0.062 / +0.047 ns
+clk_core insertion / skew, routed         1.852 / 0.504 ns
+worst SRAM lag behind its registers       0.057 ns
+cluster lead                              no level skipped
+DRC and antenna markers                   0 / 0
+========================================  ==================
+
+The tree of L13 led every clustered macro without the cluster lead step. The whole sign-offs of L13 are F19 and F20.
 
 Open
 ----
 
-- The cluster lead step takes its decision from the tree stage's placement parasitics. It moved two pins here, and a
-  read or lag that fails only after routing is left to sign-off and the clock check.
+- The cluster lead step takes its decision from the tree stage's placement parasitics. It moved two pins on L12 and none on
+  L13, and a read or lag that fails only after routing is left to sign-off and the clock check.
 - The column rule bounds each column's density against its free area, not against its capacity under the partial
   blockages (row Y10 of the design review).
 - L8's whole sign-off was stopped during its decks when L11 replaced it. Its other groups had passed at 8.51 ns,

@@ -66,3 +66,16 @@ F18,2026-12-24,main (E3's database),TAPS 3 + spares at 7.5 ns,signoff run pterop
 M10,2026-12-25,ac5716e,TAPS 3 + spares at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 2.0 + ECO),0.904,0.000,0.059,0,0,65091,1135357,54.47,FAIL: ECO sign-off at 8.51 ns PASS 31 checks with release bars and record 17/17; the 7.5 ns sign-off found no build/eco/src/design_133.json (make eco did not write it); DEFs equal E3's; stopped
 M11,2026-12-25,711dfcd,TAPS 3 + spares at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 2.1: release 2.0 + ECO),0.904 / 0.143,0.000,0.059,0,0,65091,1135357,54.47,every step PASS in 82 min; ECO SIGNOFF PASS 31 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEFs equal M8 (ab0e8dc7c0be) and E3 (3c459adead9a); every own check on the ECO database at both grades
 T3,2026-12-25,6da2daa,,function group on the folded sources at 8.51 and 7.5 ns (lock design bench coverage mutants) + xcheck slip-unit core-stop-sweep unittest,,,,,,,,,bench 12 of 12 runs (19/19 items) at both grades; lines 98.92% branches 97.10%; mutants 27/30 and control 15/20 at both grades with mutant 91 caught and the survivors of T2; run sums 39.1 s and 30.8 s; gatesim not run (no layout of the folded sources)
+L1,2026-12-25,f11eac3,TAPS 3 + spares at 7.5 ns,route stage (global route),0.137,0.000,0.067,32,,62039,1092666,68.48,compact part: the plan's floorplan; placed overflow 3; overflow at COEF0's corners; stopped
+L2,2026-12-25,f11eac3+,TAPS 3 + spares at 7.5 ns,route stage (global route),0.095,0.000,0.073,2,,61856,1090440,68.40,COEF0 and COEF1 30 um lower; overflow at the COEF west ends; stopped
+L3,2026-12-25,f11eac3+,TAPS 3 + spares at 7.5 ns,route stage (global route),0.122,0.000,0.073,1,,61932,1090286,68.40,west column 250 um and blockage at the pair's west end; overflow at BLOB0's south-west corner; stopped
+L4,2026-12-25,7fd8b3f,TAPS 3 + spares at 7.5 ns,routed,0.017,0.000,0.022,0,0,61806,1090687,68.41,BLOB0 corner blockage; routed but the placed design overflowed 3 beside the COEF pair's east end
+L5,2026-12-25,7fd8b3f+,TAPS 3 + spares at 7.5 ns,route stage (global route),0.074,0.000,0.062,4,,61849,1089761,68.38,pair's turn blockage up to the north row; placed overflow 0; route overflow at the turn region's west edge; stopped
+L6,2026-12-25,7fd8b3f+,TAPS 3 + spares at 7.5 ns,route stage (global route),0.071,0.000,0.059,1,,,,,Metal3 adjustment 0.35; one track on Metal5; stopped
+L7,2026-12-25,7fd8b3f+,TAPS 3 + spares at 7.5 ns,route stage (global route),0.075,0.000,0.067,1,,,,,upper layers at 0.10 (dropped); placed overflow 2; tightest area beside the lane pins; stopped
+L8,2026-12-25,829cbc8,TAPS 3 + spares at 7.5 ns,routed,-0.024,-0.061,0.038,0,0,61929,1090857,68.42,lane groups centred at y = 515 um; sign-off timing at 7.5 ns +0.088 / +0.037; floorplan check 2 faults (COEF2 orientation and a normalizer 2 spare cluster)
+L9,2026-12-25,829cbc8+,TAPS 3 + spares at 7.5 ns,route stage (global route),-0.149,-1.126,0.088,0,,61905,1092416,68.47,COEF2 turned south over a 181 um strip and lanes at 556 um; floorplan check passes on the placement; BLOB0 port A read -0.085 ns behind the tree; stopped
+L10,2026-12-25,829cbc8+,TAPS 3 + spares at 7.5 ns,routed,-0.002,-0.003,0.048,0,0,61905,1092416,68.47,cluster lead step (6 threads); sign-off timing at 7.5 ns +0.024 / +0.060; one decap cell from the router's diode refill
+L11,2026-12-25,66d281e,TAPS 3 + spares at 7.5 ns,routed,-0.002,-0.003,0.048,0,0,61905,1092416,68.47,decap swapped for a filler (8 threads); clock check fails on delay line 1's read port 0.101 ns behind its registers
+L12,2026-12-25,fd0ee7e,TAPS 3 + spares at 7.5 ns,routed,-0.081,-0.081,0.044,0,0,61905,1092416,68.47,cluster lead for lag over 0.05 ns too; clock check passes (skew 0.572 ns); sign-off timing at 7.5 ns +0.035 / +0.058; whole sign-off at 8.51 ns PASS; MTBF check fails on the APB core-reset indicator (254.6 fF)
+L13,2026-12-25,84ae608,TAPS 3 + spares at 7.5 ns,routed,0.062,0.000,0.047,0,0,61876,1092652,68.48,second stages follow their first stages on the scan chains (52 moved); MTBF passes; clk_core skew 0.504 ns; the compact layout
