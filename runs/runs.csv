@@ -79,3 +79,7 @@ L10,2026-12-25,829cbc8+,TAPS 3 + spares at 7.5 ns,routed,-0.002,-0.003,0.048,0,0
 L11,2026-12-25,66d281e,TAPS 3 + spares at 7.5 ns,routed,-0.002,-0.003,0.048,0,0,61905,1092416,68.47,decap swapped for a filler (8 threads); clock check fails on delay line 1's read port 0.101 ns behind its registers
 L12,2026-12-25,fd0ee7e,TAPS 3 + spares at 7.5 ns,routed,-0.081,-0.081,0.044,0,0,61905,1092416,68.47,cluster lead for lag over 0.05 ns too; clock check passes (skew 0.572 ns); sign-off timing at 7.5 ns +0.035 / +0.058; whole sign-off at 8.51 ns PASS; MTBF check fails on the APB core-reset indicator (254.6 fF)
 L13,2026-12-25,84ae608,TAPS 3 + spares at 7.5 ns,routed,0.062,0.000,0.047,0,0,61876,1092652,68.48,second stages follow their first stages on the scan chains (52 moved); MTBF passes; clk_core skew 0.504 ns; the compact layout
+F19,2026-12-25,84ae608 (L13),TAPS 3 + spares at 7.5 ns,signoff run pteropod_compact --record,1.082,0.000,0.042,0,0,65167,1133107,69.83,SIGNOFF PASS 29 checks at 8.51 ns with every goal; 53.17 mW; IR 0.081% / 0.103%; record written; 29 min at 12 threads
+F20,2026-12-25,84ae608 (L13),TAPS 3 + spares at 7.5 ns,signoff run pteropod_compact_133 --record,0.102,0.000,0.042,0,0,65167,1133107,69.83,SIGNOFF PASS 29 checks at 7.5 ns with every goal; 56.73 mW; IR 0.090% / 0.111%; record written; 28 min at 10 threads
+K2,2026-12-25,84ae608 (L13),TAPS 3 + spares at 7.5 ns,own checks on the compact layout at both grades,,,,,,,,,every own check of make signoff passes: scan (12 chains placed and routed) xcheck slip-unit stop sweep flag units floorplan (placed and routed) and wrong cases equivalence and equivalence with release 2.0 (3 registers) clocks (skew 0.504 ns) Gray hand-off gate enables and MTBF (2.72e15 / 1.65e11 years)
+C5,2026-12-25,1a31aaa,TAPS 3 + spares at 7.5 ns,.ci/run on a clean clone with an empty HOME,,,,0,,,,68.48,CI passed in 6 min 51 s: unit tests; compact lock design bench mutants coverage at 8.51 ns and lock design bench at 7.5 ns; unit benches and wrong cases; placement; equivalence of the placed netlist; early sign-off; floorplan check and its wrong cases
