@@ -1,15 +1,152 @@
 Integration notes
 =================
 
-Pteropod is delivered as a hard block for the readout chip, with one instance per chip. It measures 2,804.76 x
-1,402.38 um and is placed with its lane pins on the west edge, facing the digitizers. These notes cover what the chip
-needs to place, feed, clock and time it. The function and the registers are in the interface note
-(``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
+Pteropod is delivered as a hard block for the readout chip, with one instance per chip, in two parts with the same
+function and ports: the compact part (release 3.0, 2,479.68 x 1,239.84 um) and the standard part (release 2.1,
+2,804.76 x 1,402.38 um). Either is placed with its lane pins on the west edge, facing the digitizers. These notes
+cover what the chip needs to place, feed, clock and time the block. The function and the registers are in the
+interface note (``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
 
-The figures are measured on the routed database of release 2.0, by ``make check-handoff`` at each grade and the
+The compact part's figures are in its own section, each with the run that measured it. Elsewhere the figures are
+measured on the routed database of release 2.0, the standard part, by ``make check-handoff`` at each grade and the
 sign-off runs of that database (runs F13 at 7.5 ns and F14 at 8.51 ns in ``runs/``), unless another run is named or
 they are called estimates. Release 2.1, an ECO in metal on that database, keeps them within the figures of its own
 section. The SRAMs are timed from the kit's slow and fast Liberty views.
+
+Compact part (release 3.0)
+--------------------------
+
+The compact part is release 2.1's function in a block of 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x
+1,240 um in its chip, placed like the standard part with its lane pins on the west edge. Ports, register map,
+modes, clocks, throughput, latency and both grades are release 2.1's, and ``ID`` reads 0x50504302. The views are
+built by ``make handoff`` into ``build/handoff/`` under the same names as before, from the layout of L12.
+
+=========================  ==========================  ==========================
+compact part               standard grade (8.51 ns)    133 MHz grade (7.5 ns)
+=========================  ==========================  ==========================
+setup / hold, sign-off     +0.215 / +0.058 ns (F19)    +0.035 / +0.058 ns (L12)
+power on the workload      53.30 mW (F19), limit 56.0
+static IR drop, VDD / VSS  0.096% / 0.088% (F19)
+=========================  ==========================  ==========================
+
+At 8.51 ns the worst setup figure is ``rst_n`` into the core reset synchronizer against its 4.0 ns bound, and
+register data keeps +1.014 ns. The 7.5 ns figures are sign-off's timing group on the same database (L12).
+The whole sign-off at 7.5 ns (F20) had not reported when these notes were written.
+
+The chip sees the following differences from the standard part. Everything else in these notes holds for both
+parts, unless it names a part or a run.
+
+- The outline, the pins' places and the supply pins (below).
+- The chip's TopMetal2 straps must stand at the rows given below, 350 um apart for each rail as before, so the block
+  has 132 VDD and 96 VSS feed points instead of 148 and 149.
+- At the slow corner the clk_core tree reaches its sinks about 0.06 ns later and the clk_apb tree about 0.2 ns
+  later, and the port budgets are counted from other reference pins, so the chip balances its trees to the figures
+  below.
+- The synchronizer MTBF check fails on L12 (K2, ``make mtbf``). The first stage of the APB's core reset synchronizer
+  (``u_apb.u_core_reset.stage1``) is a ``sg13g2_sdfrbpq_2`` that drives 254.6 fF, while the characterization covers
+  the ``_1`` cell with 50 fF, so the MTBF figures under Synchronizers hold for the standard part only.
+
+Pins
+~~~~
+
+Positions are pin centres along their edge from the south-west corner, read from the routed DEF
+(``build/pnr/final.def`` of L12). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
+Metal3 east and west.
+
+=======  ======  =============================================  ====================  ===========================
+edge     pins    group                                          position (um)         notes
+=======  ======  =============================================  ====================  ===========================
+west     14      ``lane0_data[11:0]``, ``lane0_sync``,          y 591.36 to 602.28    group region 591 to 641,
+                 ``clk_lane0``                                                        ``clk_lane0`` at 602.28
+west     14      ``lane1_data[11:0]``, ``lane1_sync``,          y 531.72 to 542.64    region 531 to 581,
+                 ``clk_lane1``                                                        ``clk_lane1`` at 542.64
+west     14      ``lane2_data[11:0]``, ``lane2_sync``,          y 471.24 to 482.16    region 471 to 521,
+                 ``clk_lane2``                                                        ``clk_lane2`` at 482.16
+east     66      ``rec_data[63:0]``, ``rec_valid``,             y 541.80 to 644.28
+                 ``rec_ready``
+east     26      ``pix_score[15:0]``, ``pix_column[8:0]``,      y 665.28 to 693.00
+                 ``pix_valid``
+north    90      APB, ``clk_apb``, ``presetn``                  x 432.96 to 1,022.40  ``apb_pprot`` and
+                                                                                      ``apb_penable`` not read
+north    2       ``rst_n``, ``clk_core``                        x 1,033.92, 1,037.76
+south    26      ``scan_in[11:0]``, ``scan_out[11:0]``,         x 432.96 to 1,680.00  in the three gaps of the
+                 ``scan_en``, ``scan_mode``                                           south SRAM row
+=======  ======  =============================================  ====================  ===========================
+
+The lane groups stand at a 60 um pitch centred at y = 556 um, facing the channel under COEF1, lane 0 northmost, and
+each group's pins fill the south end of its 50 um region. The north pins lie in the window between ALN0 and BLOB0
+(x = 432.7 to 1,037.9 um), with ``clk_core`` at its east end, and the east pins in the window between BLOB2 and
+BLOB1 (y = 251.1 to 985.5 um). On the south edge ``scan_in[0]``, ``[1]``, ``[8]``, ``[9]``, ``[10]`` and their
+outputs use the western gap (x = 432.96 to 580.80 um), ``scan_mode``, ``scan_en`` and chains 2, 3, 4 and 11 the
+middle one (x = 1,024.32 to 1,159.68 um), and chains 5, 6 and 7 the eastern one (x = 1,614.72 to 1,680.00 um).
+``pteropod.lef`` holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF (254 pins, K2).
+
+Supply
+~~~~~~
+
+The supply pins are TopMetal1 straps, 2.2 um wide, at 75.6 um for each rail, running south to north over the core
+(y = 11.1 to 1,228.7 um). VDD has 33 straps from x = 23.68 to 2,442.88 um. VSS has 32 from x = 61.48 to
+2,405.08 um, 37.8 um east of each VDD strap, and a 33rd shape of 236 um in the channel between BLOB0 and BLOB1
+(x = 1,768.64 um, y = 993.5 to 1,229.1 um), which no chip strap crosses. The x positions are those of the IR
+check's feed points in ``signoff/pteropod_common.toml`` (``[power]``, generated from the routed DEF).
+
+The chip's TopMetal2 straps must cross the block west to east at these rows, from the block's south edge:
+
+====  =======================================  ===========
+rail  y (um)                                   feed points
+====  =======================================  ===========
+VDD   87.5, 437.5, 787.5, 1,137.5              132
+VSS   262.5, 612.5, 962.5                      96
+====  =======================================  ===========
+
+The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
+these points as ideal sources, the block drops 0.096% on VDD and 0.088% on VSS at 8.51 ns (F19),
+against the 3% limit, so the chip's own grid keeps nearly all of it.
+
+Clocks and reference pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's clock arrivals below come from the own checks' clock tables of L12
+(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K2): every
+register and SRAM clock pin, timed on the router's extraction with sign-off's RC factors and the 5% derates, early
+and late. The hand-off check gives the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin (K2,
+``make check-handoff``).
+
+=========  ======  ==================  ==================  ==================  ==================
+clock      sinks   slow, early / late  fast, early / late  hand-off, slow      hand-off, fast
+=========  ======  ==================  ==================  ==================  ==================
+clk_core   9,215   1.378 to 1.950 ns   0.558 to 0.765 ns   1.403 to 1.975 ns   0.592 to 0.802 ns
+clk_lane0  145     0.439 to 0.510 ns   0.180 to 0.214 ns   0.422 to 0.487 ns   0.199 to 0.233 ns
+clk_lane1  145     0.458 to 0.545 ns   0.185 to 0.224 ns   0.409 to 0.484 ns   0.193 to 0.230 ns
+clk_lane2  145     0.471 to 0.551 ns   0.189 to 0.225 ns   0.465 to 0.540 ns   0.212 to 0.249 ns
+clk_apb    94      0.638 to 0.728 ns   0.249 to 0.295 ns   0.588 to 0.668 ns   0.260 to 0.304 ns
+=========  ======  ==================  ==================  ==================  ==================
+
+The standard part's clk_core reached its sinks in 1.346 to 1.904 ns at the slow corner and 0.578 to 0.794 ns at
+the fast one on the hand-off check (release 2.0), so the compact tree is about 0.06 ns later at the slow corner and
+about as wide.
+
+The hand-off SDCs count every port budget from the clock's arrival at one register clock pin, and these pins differ
+from the standard part's. They are the same at both grades and in both modes (``build/handoff/run/grade_8.51/`` and
+``grade_7.5/func_references.tsv``, ``shift_references.tsv``). The chip's trees must be balanced to the arrival at
+these pins:
+
+=========  ===========================================  ==================  ==================
+clock      reference pin on L12                         slow, early / late  fast, early / late
+=========  ===========================================  ==================  ==================
+clk_core   ``u_lane0.word[9]$_DFFE_PP0P_/CLK``           1.582 / 1.784 ns    0.630 / 0.717 ns
+clk_lane0  ``u_lane0.buffer[2][1]$_DFFE_PP0P_/CLK``      0.442 / 0.508 ns    0.182 / 0.212 ns
+clk_lane1  ``u_lane1.u_reset.stage1$_DFF_PN0_/CLK``      0.469 / 0.532 ns    0.190 / 0.218 ns
+clk_lane2  ``u_lane2.buffer[3][7]$_DFFE_PP0P_/CLK``      0.475 / 0.543 ns    0.193 / 0.223 ns
+clk_apb    ``u_apb.held_wdata[26]$_DFFE_PP0P_/CLK``      0.639 / 0.723 ns    0.251 / 0.287 ns
+=========  ===========================================  ==================  ==================
+
+A new layout of the compact part can move these pins, so the chip takes them from the SDCs that come with the views
+and not from this table. Both hand-off SDCs read on the hand-off views alone, propagate all five clocks and give
+sign-off's port slacks within 0.0 ps, and both grades' timing models agree with flat timing of the hand-off netlist
+within 1.5 ps at every compared port and both corners (K2, ``make check-handoff`` at ``GRADE=8.51`` and
+``GRADE=7.5``). The port figures at the pins in Port timing below are the standard part's and were not measured on
+the compact part.
 
 Release 2.1
 -----------
@@ -24,7 +161,7 @@ Release 2.1 is release 2.0's layout changed in metal only, at both grades. The c
 Everything else the chip sees is release 2.0's: outline, pins, LEF abstract, supply, clocks, modes, register map,
 throughput and latency, and both grades. The base layers and Metal1, TopVia1 and TopMetal1 are unchanged, and the
 masks Via1 to Via4 and Metal2 to Metal5 change. The GDS, netlist, SPEF, timing models and SDCs are new views of
-the same footprint, built by ``make eco-handoff`` into ``build/eco/handoff/``.
+the same footprint, built by ``make eco-handoff`` into ``build/eco/handoff/`` at the release commit, 711dfcd.
 
 =========================  ==========================  ==========================
 release 2.1                standard grade              133 MHz grade
@@ -184,7 +321,8 @@ must therefore cover the block on every layer, and not only on TopMetal2.
 Pins
 ----
 
-Positions are the pin centres along their edge, from the south-west corner of the block, in the routed DEF.
+The standard part's pins are given here, as pin centres along their edge from the south-west corner of the block,
+in the routed DEF. The compact part's are in its own section.
 
 =======  ========  ======================================  =====================  ====================
 edge     layer     pins                                    position (um)          notes
@@ -218,7 +356,7 @@ has one every 75.6 um, and the VDD and VSS straps alternate 37.8 um apart. Below
 every SRAM to meet its upright Metal4 supply pins.
 
 The chip's TopMetal2 straps must cross the block west to east and drop vias onto the TopMetal1 pins. TopMetal2 is
-otherwise unused by the block. The block was analysed with one strap of each rail every 350 um, VDD at y = 87.5 +
+otherwise unused by the block. The standard part was analysed with one strap of each rail every 350 um, VDD at y = 87.5 +
 350k um and VSS at y = 262.5 + 350k um from the south edge, which gives 148 VDD and 149 VSS feed points. The chip's
 straps must be at least that dense. Denser straps feed the block at more points and drop less inside it.
 
@@ -244,9 +382,9 @@ clk_apb    20 ns       APB side of the bridge only
 The five clocks are asynchronous to each other. Every crossing has its own synchronizer inside the block, so the chip
 must not time them together.
 
-Insertion delay from the clock pin to every register and SRAM clock pin, measured on the routed block with the
-corner's hand-off SPEF, a 0.15 ns transition at the pin and the block's derates (``make check-handoff``, the same at
-both grades):
+Insertion delay of the standard part from the clock pin to every register and SRAM clock pin, measured on the
+routed block with the corner's hand-off SPEF, a 0.15 ns transition at the pin and the block's derates
+(``make check-handoff``, the same at both grades):
 
 =========  ======  =================  =================
 clock      sinks   slow corner        fast corner
@@ -272,8 +410,9 @@ Synchronizers
 -------------
 
 Every crossing passes through two flops of the receiving clock, ``sync_bus`` for levels and Gray pointers and
-``reset_sync`` for reset releases. The routed block has 38 first stages. Each is an ``sg13g2_sdfrbpq_1`` whose output
-drives only its second stage and one scan input, at most 46.6 fF with the wire at the slow corner.
+``reset_sync`` for reset releases. The standard part's routed block has 38 first stages. Each is an
+``sg13g2_sdfrbpq_1`` whose output drives only its second stage and one scan input, at most 46.6 fF with the wire at
+the slow corner. The compact part's figures are open (its own section).
 
 ================================  ======  ==========  ========================================
 crossing                          flops   into        changes at most
