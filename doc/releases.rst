@@ -1,10 +1,11 @@
 Releases
 ========
 
-Pteropod has had six releases, each rebuilt and signed off from its own commit. Release 2.0 is one layout, closed
-at 7.5 ns, that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes keep what each release
-changed, how we rebuilt it, and the open items in full. The short status, the targets and the release table are in
-``README.rst``.
+Pteropod has had seven releases. Releases 1.0 to 2.1 are the standard part, 2,804.76 x 1,402.38 um, each rebuilt and
+signed off from its own commit. Release 3.0 is the compact part, 2,479.68 x 1,239.84 um, which main builds. Each
+part is one layout that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes keep what each
+release changed, how we rebuilt it, and the open items in full. The short status, the targets and the release table
+are in ``README.rst``.
 
 .. image:: figures/spares.png
    :width: 480
@@ -12,9 +13,161 @@ changed, how we rebuilt it, and the open items in full. The short status, the ta
 .. image:: figures/clock_gates.png
    :width: 480
 
-The first picture shows only the spare cells: the three lane clusters in green beside the receivers on the west
-edge, the other 35 in yellow among their units, and their tie cells in red. The second shows only the clock gates,
-the labeler's 120 in green and the 180 of release 1.0 in yellow.
+The pictures are of the compact part's layout (L12). The first picture shows only the spare cells: the three lane
+clusters in green beside the receivers on the west edge, the other 35 in yellow among their units, and their tie cells
+in red. The second shows only the clock gates, the labeler's 120 in green and the 180 of release 1.0 in yellow.
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact part: release 2.1's function in a new layout on a die of 2,479.68 x 1,239.84 um (322
+rows), for a chip slot of 2,480 x 1,240 um with the same neighbours on the same edges. Both grades come from one
+layout and one GDS, as before. The registers, ports, throughput and latency are release 2.1's, and ``ID`` still reads
+0x50504302. The standard part stays release 2.1 and rebuilds from commit 711dfcd. We changed the following:
+
+- Release 2.1's ``eco/rtl.patch`` and ``eco/tests.patch`` are folded into ``rtl/`` and ``tb/`` (commit 6da2daa), and
+  the bench runs of ``design.json`` and ``design_133.json`` are release 2.1's. The ECO flow, its configurations and
+  the mask comparison left main, because ``rtl/`` now holds the change. On the folded sources every bench run passes
+  at both grades with exactly the figures of release 2.1's patched copy (T3).
+- The model sets ``line_timeout`` only when the timeout comes with a nonzero active enable, and a unit test fails on
+  the old rule.
+- ``signoff/pteropod_compact.toml`` (8.51 ns) and ``signoff/pteropod_compact_133.toml`` (7.5 ns) sign the compact
+  part off with its own locked limits, which bound the die to the slot and its area from below (at least
+  3,070,000 um2). The IR check's feed points are generated from the compact part's routed DEF by
+  ``scripts/power_sources.py``, 132 on VDD and 96 on VSS.
+- The layout description ``flow/compact.json`` holds the outline, macro places, densities, pin windows, grid and
+  global-route adjustments, and every layout stage reads it. The floorplan check takes its targets from the same
+  file: the die in the slot to within a row, utilization at placement, each of five columns' standard-cell density,
+  and every macro's place, orientation, halo and channel. Its new wrong case is derived from the placed design. The
+  plan derives the floorplan (``doc/plan.rst``, Compact part).
+- Twelve layout runs took the plan's floorplan to the layout (L1 to L12). COEF0 and COEF1 moved 30 um down for a
+  200 um channel under the north row, the west column widened to 250 um, and partial blockages went to the COEF
+  pair's west end and BLOB0's south-west corner. The pair's turn blockage now reaches the north row's halo. The
+  route stage holds back a third of Metal3 (0.35 in place of 0.5).
+- The three lane groups stand at a 60 um pitch centred at y = 556 um, facing the open channel under COEF1 instead
+  of the COEF pair.
+- COEF2 is turned to face the delay lines across a 181 um strip that holds resampler 2 and the delay lines' read
+  logic, and the strip's 30% blockage is gone.
+- The clock tree stage has a cluster lead step. Where a clustered SRAM read misses at the tree stage, or the macro
+  lags its earliest capture register by more than 0.05 ns, the macro's clock pin moves up past the tree's last buffer
+  on its branch, one level at a time. On L12 it moved BLOB0's port A and delay line 1's read port.
+- The router's antenna repair can refill a diode's gap with ``sg13g2_decap_4``, which breaks the kit's Metal1 spacing
+  rule M1.b. The route stage swaps such a cell for the plain filler of the same width.
+- The hand-off SDCs state ``set_propagated_clock [all_clocks]`` without a condition, and ``make check-handoff``
+  reads each of them with nothing set beforehand and fails on a clock left ideal. Two of its wrong cases are now
+  derived from the build's own SDCs. ``doc/integration.rst`` gives an erratum for release 2.1's SDCs.
+- ``make equivalence-previous`` holds the netlist to release 2.0 (commit 5516dc1). The proof against release 2.0's
+  RTL must end with a difference, and a sweep that pairs every register by name with release 2.0's netlist must
+  find exactly ``error_flags[7]``, ``read_data[0]`` and ``read_data[1]`` different, with no point undecided.
+  ``make equivalence-previous-routed`` runs it on the routed netlist, and ``make equivalence-previous-bad`` runs its
+  three wrong cases.
+- ``make flag-unit`` runs the timeout flag's unit bench, which must fail on release 2.0's register file
+  (``make flag-unit-previous``), and ``make bench-previous`` runs the bench's ``line_timeout`` test on release 2.0's
+  RTL, where it must fail on exactly release 2.1's seven checks.
+- CI runs the compact part's configurations (lock, design, bench, mutants and coverage at 8.51 ns, lock, design and
+  bench at 7.5 ns), the model's unit tests, the slip crossing's unit bench, the clk_core stop sweep with its wrong
+  cases, the timeout flag's benches, the ``line_timeout`` test on release 2.0's RTL and the spare pair wrong case,
+  then placement, the equivalence of the placed netlist, sign-off's early checks and the floorplan check with its
+  wrong cases.
+- ``make signoff`` builds the compact part, signs it off at both grades one after the other and runs every own
+  check on its database at both grades, with the hand-off, floorplan and equivalence checks' wrong cases.
+- The compact plan was reviewed twice from the documents, and rows C1 to C4 and Y1 to Y16 of
+  ``doc/design_review.rst`` record the cases and the run that covers each.
+
+The compact part's figures against release 2.1's, from the layout of L12, its sign-off at 8.51 ns (F19), sign-off's
+timing group at 7.5 ns on the same database (L12) and the own checks on it (K2):
+
+==========================================  ============================  ============================
+figure                                      release 2.1 (R7, F17, F18)    release 3.0 (L12, F19, K2)
+==========================================  ============================  ============================
+die                                         2,804.76 x 1,402.38 um        2,479.68 x 1,239.84 um
+placed cells, utilization routed            65,091, 54.47%                65,369, 69.95%
+wire length                                 3,497 mm                      3,267 mm
+setup slack, 8.51 ns / 7.5 ns               +0.904 / +0.143 ns            +0.215 / +0.035 ns
+hold slack                                  +0.059 ns                     +0.058 ns
+power on the workload, 8.51 ns              53.71 mW                      53.30 mW
+static IR drop, VDD / VSS, 8.51 ns          0.089% / 0.083%               0.096% / 0.088%
+chip strap feed points, VDD / VSS           148 / 149                     132 / 96
+clk_core insertion / skew                   1.878 / 0.557 ns              1.950 / 0.572 ns
+lane insertion / skew at port registers     0.549 / 0.067 ns              0.543 / 0.080 ns
+Gray buses, launch to sync / bit skew       0.481 / 0.067 ns              0.458 / 0.106 ns
+lines, branches                             98.9%, 97.1%                  98.9%, 97.1%
+mutants, control mutants                    27 of 30, 15 of 20            27 of 30, 15 of 20
+==========================================  ============================  ============================
+
+The whole sign-off at 7.5 ns (F20) had not reported when these figures were taken, so its power, IR drop and
+decks are not given here.
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These weak points stay open in release 3.0. Release 2.1's items that concern its ECO in metal stay with the standard
+part (Open items of release 2.1 below).
+
+- The synchronizer MTBF check fails on L12 (K2, ``make mtbf``). The first stage of the APB's core reset
+  synchronizer, ``u_apb.u_core_reset.stage1``, is a ``sg13g2_sdfrbpq_2`` that drives 254.6 fF, while the
+  characterization of K1 covers the ``_1`` cell with 50 fF. The MTBF figures themselves come from ngspice runs
+  without layout parasitics or mismatch, at the slow and typical corners only.
+- At 7.5 ns sign-off's timing group keeps +0.035 ns of setup on L12. The flow's own extraction reads
+  -0.081 ns on one path, from the fusion's line counter to delay line 0's read index through a ``sg13g2_nand2_1`` that
+  drives 0.140 pF with a 1.31 ns slew. On the flow's extraction BLOB0's port A read keeps +0.005 ns at 7.5 ns, and
+  the clk_core skew of 0.572 ns keeps 28 ps under its limit (K2).
+- The worst setup figure at 8.51 ns is ``rst_n`` into the core reset synchronizer, which repair reached through 30
+  buffers in 3.58 ns, +0.215 ns inside the 4.0 ns bound (F19). The same path sets no figure at 7.5 ns only because
+  a clk_core path is worse there.
+- The cluster lead step takes its decision from the tree stage's placement parasitics. It moved two pins on L12,
+  and a read or lag that fails only after routing is left to sign-off and ``make check-clocks``.
+- The floorplan check bounds each column's density against its free area, not against its capacity under the
+  partial blockages (review row Y10). On L12 the columns read 0.54, 0.57, 0.48, 0.62 and 0.63 against 0.72 (K2).
+- Eight mutants of the fixed draw survive at both grades (F19, T3). Mutant 2 (``record_count[27]`` stuck at 0)
+  needs 2^27 records. Mutant 14 inverts the clock of one register-file byte gate, which writes the byte half a cycle
+  early, and no port shows it. Mutant 27 (merge-log entry 2 without its reset) and control mutant 95 (entry 19
+  written whenever the log count points at it) touch only an entry at or above the count, which the gap pass never
+  reads. Control mutant 93 changes the lockstep's ``line_incoming`` term, which adds one cycle at delays above 0,
+  within the latency bound. Control mutant 94, the emitter's idle term in the flush step, looks unreachable, which
+  was argued from the RTL, not proved. Control mutant 96 changes only the undefined read data of a coefficient
+  write, and control mutant 99 takes the inbox end marker as a background pixel, which causes extra label reads
+  only.
+- No bench run opens the gate of inbox entry 23 (K2, ``make gate-cover``). The entry looks unreachable while
+  ``INBOX_READY`` is 12, but this is measured, not proved.
+- The bench's twelve runs took 38.3 s together at 8.51 ns (F19) and 39.1 s in T3, near the 40 s that sign-off allows.
+  The locked bench can't be cut, so ``make signoff`` runs nothing beside a sign-off and leaves it one core.
+- The bench's check of ``pready`` and ``pslverr`` just after ``presetn`` falls starts once the power-on pulse has
+  released the resets, because a reset synchronizer that powers up asserted gives its flops no edge at that first
+  fall (T2).
+- 404 of 31,395 compare points of sign-off's RTL-to-netlist comparison rest on 20,000 random cycles, not a proof
+  (F19): the resamplers' multiplier products and accumulators, the normalizers' partial products and the
+  ``mean_scaled`` bits.
+- The SRAMs are black boxes in DRC and LVS. The kit's density rules are not part of sign-off. They failed on release
+  1.0 (D2) and were not run on the compact part, so the chip's fill pass must cover the block on every layer.
+- No spare has been used in the compact part's layout (0 of 638, K2). No spare flop has been used or spliced into a
+  chain, the spare flops are never reset and stay unknown until clocked, and whether a pair of spare inverters gives
+  enough delay for a hold fix in metal is unchecked. The floorplan check keeps its own copy of the spare tables of
+  ``flow/spares.tcl``, and a unit test fails when the two differ.
+- The extraction rules are nominal. The hand-off SPEFs and the flow's own timing scale every capacitance by 1.12 and
+  0.88, as sign-off does, and leave resistance as extracted. Power leaves out glitches.
+- The timing models' clock-to-output arcs carry no derates, so the chip must apply the block's 5% derates to them.
+  No ``shift`` model is written. The port timing at the pins, counted from the clock at each pin, was measured on the
+  standard part only, where the clk_core outputs missed their budgets by up to 0.41 ns at 133 MHz.
+- The hand-off SDCs name the reference pin that sign-off picks with both corners loaded, while sign-off
+  times each corner in a session of its own. On release 2.0 the port slacks differed by up to 0.8 ps at the slow
+  corner and 1.5 ps at the fast one. The compact part's difference was not measured.
+- The core reset tree's buffers are sized by the span they drive, not by slew. Sign-off's slew check passes on every
+  pin (F19).
+- The power saving holds for the workload, which has no merges and no line waiting in the inbox. A scene with many
+  merges draws more.
+- A receiver stall that holds a group of closures back for five line ends or more loses the record order across line
+  ends, because the labeler's line codes are kept modulo 7. The interface states this, and case ``long_stall``
+  checks that every record still leaves exactly once.
+- Two faults of the slip crossing pass the unit bench (U1): a core synchronizer and an acknowledge synchronizer that
+  reset to 0. A line that lost samples keeps its pixel count and order, but its scores are undefined from the loss
+  on, and ``slip`` does not say which line lost samples.
+- The longest lossless clk_core stop is measured on the lane receiver alone (K2, ``make core-stop-sweep``): 43.01 ns
+  at the worst of 40 phases at 8.51 ns and 45.00 ns at 7.5 ns, 24.50 and 27.50 ns after the reasoned allowance for
+  synchronizers that resolve one edge late. The whole block was not swept.
+- The bench's clocks keep the interface's stop rules, but no checker watches them, and no gate-level run with timing
+  was made. A task that ends on a falling edge of clk_core, followed by ``rst_n`` in the same time step, races in the
+  bench and is avoided rather than removed.
 
 Release 2.1
 -----------
@@ -199,10 +352,11 @@ applied, and ``make signoff`` on a clean clone of it passed every step in 94 min
 commit 48e22be, which ``make signoff`` rebuilt and signed off in 50 minutes (M4, F7). Release 1.0 is commit a327f38,
 57 minutes (M2, F6). The chip's side of the hand-off is in ``doc/integration.rst``.
 
-Open items
-----------
+Open items of release 2.1
+-------------------------
 
-These weak points stay open in release 2.1, where release 2.0's items are kept unless 2.1 closed them:
+These weak points stay open in release 2.1, the standard part, where release 2.0's items are kept unless 2.1 closed
+them:
 
 - Release 2.1's ECO, in metal, is new (E3):
 
@@ -306,13 +460,13 @@ Repository
 folder              content
 ==================  ==========================================================================
 ``rtl/``            SystemVerilog, one module per file; ``pteropod.sv`` is the top
-``tb/``             the self-checking testbench, the slip crossing's unit bench, the scan shift and four-state
-                    benches
+``tb/``             the self-checking testbench, the unit benches of the slip crossing and the timeout flag, the
+                    clk_core stop sweep, the scan shift and four-state benches
 ``model/``          the bit-exact reference model and the case generator
 ``tests/``          model unit tests; ``tests/cases/`` holds generated cases and bad inputs
 ``constraints/``    ``func.sdc`` and ``shift.sdc``
-``flow/``           one Tcl script per layout stage, the spare stage among them, driven by ``flow/flow.mk``
-``eco/``            the ECO flow: netlist comparison and one script per ECO step; no patch in release 1.3
+``flow/``           one Tcl script per layout stage, driven by ``flow/flow.mk``, and the compact part's layout
+                    description ``flow/compact.json``
 ``scripts/``        the project's own checks (floorplan, clocks, Gray buses, hand-off views) and reports
 ``signoff/``        sign-off configuration, locked limits and the open items
 ``tools/``          everything that names the team's tools
