@@ -19,19 +19,19 @@ Compact part (release 3.0)
 The compact part is release 2.1's function in a block of 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x
 1,240 um in its chip, placed like the standard part with its lane pins on the west edge. Ports, register map,
 modes, clocks, throughput, latency and both grades are release 2.1's, and ``ID`` reads 0x50504302. The views are
-built by ``make handoff`` into ``build/handoff/`` under the same names as before, from the layout of L12.
+built by ``make handoff`` into ``build/handoff/`` under the same names as before, from the layout of L13.
 
 =========================  ==========================  ==========================
 compact part               standard grade (8.51 ns)    133 MHz grade (7.5 ns)
 =========================  ==========================  ==========================
-setup / hold, sign-off     +0.215 / +0.058 ns (F19)    +0.035 / +0.058 ns (L12)
-power on the workload      53.30 mW (F19), limit 56.0
-static IR drop, VDD / VSS  0.096% / 0.088% (F19)
+setup / hold, sign-off     +1.082 / +0.042 ns (F19)    +0.102 / +0.042 ns (F20)
+power on the workload      53.17 mW (F19), limit 56.0  56.73 mW (F20), limit 63.5
+static IR drop, VDD / VSS  0.081% / 0.103% (F19)       0.090% / 0.111% (F20)
 =========================  ==========================  ==========================
 
-At 8.51 ns the worst setup figure is ``rst_n`` into the core reset synchronizer against its 4.0 ns bound, and
-register data keeps +1.014 ns. The 7.5 ns figures are sign-off's timing group on the same database (L12).
-The whole sign-off at 7.5 ns (F20) had not reported when these notes were written.
+In both grades the worst setup path is BLOB0's port A read into the labeler, and the worst hold path the labeler's
+column into LBL's address at the fast corner. Both sign-offs end with ``SIGNOFF PASS``, the kit's extra DRC rules
+included.
 
 The chip sees the following differences from the standard part. Everything else in these notes holds for both
 parts, unless it names a part or a run.
@@ -39,18 +39,17 @@ parts, unless it names a part or a run.
 - The outline, the pins' places and the supply pins (below).
 - The chip's TopMetal2 straps must stand at the rows given below, 350 um apart for each rail as before, so the block
   has 132 VDD and 96 VSS feed points instead of 148 and 149.
-- At the slow corner the clk_core tree reaches its sinks about 0.06 ns later and the clk_apb tree about 0.2 ns
+- The clock trees differ. At the slow corner clk_core spans about the same range and clk_apb arrives about 0.1 ns
   later, and the port budgets are counted from other reference pins, so the chip balances its trees to the figures
   below.
-- The synchronizer MTBF check fails on L12 (K2, ``make mtbf``). The first stage of the APB's core reset synchronizer
-  (``u_apb.u_core_reset.stage1``) is a ``sg13g2_sdfrbpq_2`` that drives 254.6 fF, while the characterization covers
-  the ``_1`` cell with 50 fF, so the MTBF figures under Synchronizers hold for the standard part only.
+- The synchronizers' MTBF at the slow corner is 2.7e15 years at 8.51 ns and 1.7e11 years at 7.5 ns, with every
+  first stage a ``sg13g2_sdfrbpq_1`` that drives at most 38.7 fF (K2, ``make mtbf``).
 
 Pins
 ~~~~
 
 Positions are pin centres along their edge from the south-west corner, read from the routed DEF
-(``build/pnr/final.def`` of L12). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
+(``build/pnr/final.def`` of L13). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
 Metal3 east and west.
 
 =======  ======  =============================================  ====================  ===========================
@@ -100,51 +99,51 @@ VSS   262.5, 612.5, 962.5                      96
 ====  =======================================  ===========
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
-these points as ideal sources, the block drops 0.096% on VDD and 0.088% on VSS at 8.51 ns (F19),
-against the 3% limit, so the chip's own grid keeps nearly all of it.
+these points as ideal sources, the block drops 0.081% on VDD and 0.103% on VSS at 8.51 ns (F19) and 0.090% and 0.111%
+at 7.5 ns (F20), against the 3% limit, so the chip's own grid keeps nearly all of it.
 
 Clocks and reference pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's clock arrivals below come from the own checks' clock tables of L12
+The block's clock arrivals below come from the own checks' clock tables of L13
 (``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K2): every
 register and SRAM clock pin, timed on the router's extraction with sign-off's RC factors and the 5% derates, early
-and late. The hand-off check gives the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin (K2,
+and late. The hand-off check times the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin (K2,
 ``make check-handoff``).
 
 =========  ======  ==================  ==================  ==================  ==================
 clock      sinks   slow, early / late  fast, early / late  hand-off, slow      hand-off, fast
 =========  ======  ==================  ==================  ==================  ==================
-clk_core   9,215   1.378 to 1.950 ns   0.558 to 0.765 ns   1.403 to 1.975 ns   0.592 to 0.802 ns
-clk_lane0  145     0.439 to 0.510 ns   0.180 to 0.214 ns   0.422 to 0.487 ns   0.199 to 0.233 ns
-clk_lane1  145     0.458 to 0.545 ns   0.185 to 0.224 ns   0.409 to 0.484 ns   0.193 to 0.230 ns
-clk_lane2  145     0.471 to 0.551 ns   0.189 to 0.225 ns   0.465 to 0.540 ns   0.212 to 0.249 ns
-clk_apb    94      0.638 to 0.728 ns   0.249 to 0.295 ns   0.588 to 0.668 ns   0.260 to 0.304 ns
+clk_core   9,215   1.349 to 1.852 ns   0.530 to 0.750 ns   1.390 to 1.896 ns   0.568 to 0.792 ns
+clk_lane0  145     0.511 to 0.597 ns   0.205 to 0.241 ns   0.451 to 0.527 ns   0.213 to 0.247 ns
+clk_lane1  145     0.451 to 0.528 ns   0.182 to 0.214 ns   0.438 to 0.508 ns   0.203 to 0.234 ns
+clk_lane2  145     0.471 to 0.547 ns   0.191 to 0.222 ns   0.458 to 0.528 ns   0.212 to 0.243 ns
+clk_apb    94      0.552 to 0.635 ns   0.215 to 0.253 ns   0.498 to 0.570 ns   0.225 to 0.260 ns
 =========  ======  ==================  ==================  ==================  ==================
 
-The standard part's clk_core reached its sinks in 1.346 to 1.904 ns at the slow corner and 0.578 to 0.794 ns at
-the fast one on the hand-off check (release 2.0), so the compact tree is about 0.06 ns later at the slow corner and
-about as wide.
+The standard part's trees reached their sinks in 1.346 to 1.904 ns (clk_core) and 0.393 to 0.452 ns (clk_apb) at
+the slow corner on the hand-off check (release 2.0). The compact clk_core tree spans about the same range, and its
+clk_apb tree arrives about 0.1 ns later.
 
 The hand-off SDCs count every port budget from the clock's arrival at one register clock pin, and these pins differ
 from the standard part's. They are the same at both grades and in both modes (``build/handoff/run/grade_8.51/`` and
 ``grade_7.5/func_references.tsv``, ``shift_references.tsv``). The chip's trees must be balanced to the arrival at
 these pins:
 
-=========  ===========================================  ==================  ==================
-clock      reference pin on L12                         slow, early / late  fast, early / late
-=========  ===========================================  ==================  ==================
-clk_core   ``u_lane0.word[9]$_DFFE_PP0P_/CLK``           1.582 / 1.784 ns    0.630 / 0.717 ns
-clk_lane0  ``u_lane0.buffer[2][1]$_DFFE_PP0P_/CLK``      0.442 / 0.508 ns    0.182 / 0.212 ns
-clk_lane1  ``u_lane1.u_reset.stage1$_DFF_PN0_/CLK``      0.469 / 0.532 ns    0.190 / 0.218 ns
-clk_lane2  ``u_lane2.buffer[3][7]$_DFFE_PP0P_/CLK``      0.475 / 0.543 ns    0.193 / 0.223 ns
-clk_apb    ``u_apb.held_wdata[26]$_DFFE_PP0P_/CLK``      0.639 / 0.723 ns    0.251 / 0.287 ns
-=========  ===========================================  ==================  ==================
+=========  ====================================================  ==================  ==================
+clock      reference pin on L13                                  slow, early / late  fast, early / late
+=========  ====================================================  ==================  ==================
+clk_core   ``u_labeler.g_log[24].second[4]$_DFFE_PP0P_/CLK``     1.497 / 1.720 ns    0.603 / 0.701 ns
+clk_lane0  ``u_lane0.buffer[7][5]$_DFFE_PP0P_/CLK``              0.516 / 0.585 ns    0.207 / 0.237 ns
+clk_lane1  ``u_lane1.buffer[4][6]$_DFFE_PP0P_/CLK``              0.458 / 0.522 ns    0.185 / 0.213 ns
+clk_lane2  ``u_lane2.buffer[3][6]$_DFFE_PP0P_/CLK``              0.474 / 0.540 ns    0.192 / 0.221 ns
+clk_apb    ``u_apb.held_wdata[10]$_DFFE_PP0P_/CLK``              0.559 / 0.631 ns    0.218 / 0.249 ns
+=========  ====================================================  ==================  ==================
 
 A new layout of the compact part can move these pins, so the chip takes them from the SDCs that come with the views
 and not from this table. Both hand-off SDCs read on the hand-off views alone, propagate all five clocks and give
 sign-off's port slacks within 0.0 ps, and both grades' timing models agree with flat timing of the hand-off netlist
-within 1.5 ps at every compared port and both corners (K2, ``make check-handoff`` at ``GRADE=8.51`` and
+within 1.2 ps at every compared port and both corners (K2, ``make check-handoff`` at ``GRADE=8.51`` and
 ``GRADE=7.5``). The port figures at the pins in Port timing below are the standard part's and were not measured on
 the compact part.
 
@@ -412,7 +411,7 @@ Synchronizers
 Every crossing passes through two flops of the receiving clock, ``sync_bus`` for levels and Gray pointers and
 ``reset_sync`` for reset releases. The standard part's routed block has 38 first stages. Each is an
 ``sg13g2_sdfrbpq_1`` whose output drives only its second stage and one scan input, at most 46.6 fF with the wire at
-the slow corner. The compact part's figures are open (its own section).
+the slow corner. The compact part's first stages drive at most 38.7 fF (K2, its own section).
 
 ================================  ======  ==========  ========================================
 crossing                          flops   into        changes at most
