@@ -13,7 +13,7 @@ are in ``README.rst``.
 .. image:: figures/clock_gates.png
    :width: 480
 
-The pictures are of the compact part's layout (L12). The first picture shows only the spare cells: the three lane
+The pictures are of the compact part's layout. The first picture shows only the spare cells: the three lane
 clusters in green beside the receivers on the west edge, the other 35 in yellow among their units, and their tie cells
 in red. The second shows only the clock gates, the labeler's 120 in green and the 180 of release 1.0 in yellow.
 
@@ -40,7 +40,7 @@ layout and one GDS, as before. The registers, ports, throughput and latency are 
   file: the die in the slot to within a row, utilization at placement, each of five columns' standard-cell density,
   and every macro's place, orientation, halo and channel. Its new wrong case is derived from the placed design. The
   plan derives the floorplan (``doc/plan.rst``, Compact part).
-- Twelve layout runs took the plan's floorplan to the layout (L1 to L12). COEF0 and COEF1 moved 30 um down for a
+- Thirteen layout runs took the plan's floorplan to the layout (L1 to L13). COEF0 and COEF1 moved 30 um down for a
   200 um channel under the north row, the west column widened to 250 um, and partial blockages went to the COEF
   pair's west end and BLOB0's south-west corner. The pair's turn blockage now reaches the north row's halo. The
   route stage holds back a third of Metal3 (0.35 in place of 0.5).
@@ -50,7 +50,11 @@ layout and one GDS, as before. The registers, ports, throughput and latency are 
   logic, and the strip's 30% blockage is gone.
 - The clock tree stage has a cluster lead step. Where a clustered SRAM read misses at the tree stage, or the macro
   lags its earliest capture register by more than 0.05 ns, the macro's clock pin moves up past the tree's last buffer
-  on its branch, one level at a time. On L12 it moved BLOB0's port A and delay line 1's read port.
+  on its branch, one level at a time. It moved BLOB0's port A and delay line 1's read port on L12, and the tree of
+  L13 needed no move.
+- Scan stitching puts each synchronizer's second stage right behind its first stage on the chain, so the first
+  stage drives only the flop beside it. On L12 the APB's core-reset indicator had driven a 255 fF hop from its
+  first stage, which repair upsized, and the MTBF check failed (L13).
 - The router's antenna repair can refill a diode's gap with ``sg13g2_decap_4``, which breaks the kit's Metal1 spacing
   rule M1.b. The route stage swaps such a cell for the plain filler of the same width.
 - The hand-off SDCs state ``set_propagated_clock [all_clocks]`` without a condition, and ``make check-handoff``
@@ -74,29 +78,31 @@ layout and one GDS, as before. The registers, ports, throughput and latency are 
 - The compact plan was reviewed twice from the documents, and rows C1 to C4 and Y1 to Y16 of
   ``doc/design_review.rst`` record the cases and the run that covers each.
 
-The compact part's figures against release 2.1's, from the layout of L12, its sign-off at 8.51 ns (F19), sign-off's
-timing group at 7.5 ns on the same database (L12) and the own checks on it (K2):
+The compact part's figures against the standard part's, from the layout of L13, its sign-offs F19 (8.51 ns) and F20
+(7.5 ns) and the own checks on it (K2):
 
 ==========================================  ============================  ============================
-figure                                      release 2.1 (R7, F17, F18)    release 3.0 (L12, F19, K2)
+figure                                      release 2.0 and 2.1 (R7,      release 3.0 (L13, F19, F20,
+                                            F13 to F18)                   K2)
 ==========================================  ============================  ============================
 die                                         2,804.76 x 1,402.38 um        2,479.68 x 1,239.84 um
-placed cells, utilization routed            65,091, 54.47%                65,369, 69.95%
-wire length                                 3,497 mm                      3,267 mm
-setup slack, 8.51 ns / 7.5 ns               +0.904 / +0.143 ns            +0.215 / +0.035 ns
-hold slack                                  +0.059 ns                     +0.058 ns
-power on the workload, 8.51 ns              53.71 mW                      53.30 mW
-static IR drop, VDD / VSS, 8.51 ns          0.089% / 0.083%               0.096% / 0.088%
+placed cells, utilization routed            65,091, 54.47%                65,157, 69.83%
+wire length                                 3,497 mm                      3,293 mm
+setup slack, 8.51 ns / 7.5 ns               +0.904 / +0.143 ns            +1.082 / +0.102 ns
+hold slack                                  +0.059 ns                     +0.042 ns
+power on the workload, 8.51 ns / 7.5 ns     53.71 / 57.31 mW              53.17 / 56.73 mW
+static IR drop, VDD / VSS, 8.51 ns          0.089% / 0.083%               0.081% / 0.103%
 chip strap feed points, VDD / VSS           148 / 149                     132 / 96
-clk_core insertion / skew                   1.878 / 0.557 ns              1.950 / 0.572 ns
-lane insertion / skew at port registers     0.549 / 0.067 ns              0.543 / 0.080 ns
-Gray buses, launch to sync / bit skew       0.481 / 0.067 ns              0.458 / 0.106 ns
+clk_core insertion / skew                   1.878 / 0.557 ns              1.852 / 0.504 ns
+lane insertion / skew at port registers     0.549 / 0.067 ns              0.588 / 0.073 ns
+Gray buses, launch to sync / bit skew       0.481 / 0.067 ns              0.536 / 0.105 ns
+synchronizer MTBF, 8.51 ns / 7.5 ns         2.4e15 / 1.4e11 years         2.7e15 / 1.7e11 years
 lines, branches                             98.9%, 97.1%                  98.9%, 97.1%
 mutants, control mutants                    27 of 30, 15 of 20            27 of 30, 15 of 20
 ==========================================  ============================  ============================
 
-The whole sign-off at 7.5 ns (F20) had not reported when these figures were taken, so its power, IR drop and
-decks are not given here.
+Both sign-offs end with ``SIGNOFF PASS`` (29 checks each, the kit's extra DRC rules included). Release 3.0 is built
+by main, and the layout of L13 is at commit COMMIT_L11.
 
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,22 +110,15 @@ Open items of release 3.0
 These weak points stay open in release 3.0. Release 2.1's items that concern its ECO in metal stay with the standard
 part (Open items of release 2.1 below).
 
-- The synchronizer MTBF check fails on L12 (K2, ``make mtbf``). The first stage of the APB's core reset
-  synchronizer, ``u_apb.u_core_reset.stage1``, is a ``sg13g2_sdfrbpq_2`` that drives 254.6 fF, while the
-  characterization of K1 covers the ``_1`` cell with 50 fF. The MTBF figures themselves come from ngspice runs
-  without layout parasitics or mismatch, at the slow and typical corners only.
-- At 7.5 ns sign-off's timing group keeps +0.035 ns of setup on L12. The flow's own extraction reads
-  -0.081 ns on one path, from the fusion's line counter to delay line 0's read index through a ``sg13g2_nand2_1`` that
-  drives 0.140 pF with a 1.31 ns slew. On the flow's extraction BLOB0's port A read keeps +0.005 ns at 7.5 ns, and
-  the clk_core skew of 0.572 ns keeps 28 ps under its limit (K2).
-- The worst setup figure at 8.51 ns is ``rst_n`` into the core reset synchronizer, which repair reached through 30
-  buffers in 3.58 ns, +0.215 ns inside the 4.0 ns bound (F19). The same path sets no figure at 7.5 ns only because
-  a clk_core path is worse there.
-- The cluster lead step takes its decision from the tree stage's placement parasitics. It moved two pins on L12,
-  and a read or lag that fails only after routing is left to sign-off and ``make check-clocks``.
+- At 7.5 ns sign-off keeps +0.102 ns of setup on BLOB0's port A read (F20), against +0.143 ns in the standard part.
+  The clk_core skew of 0.504 ns keeps 96 ps below its limit (K2). On the flow's extraction BLOB0's port A read keeps
+  +0.084 ns at 7.5 ns, and every SRAM read port lags its capture registers by at most 0.057 ns against the clock
+  check's 0.1 ns (K2).
+- The cluster lead step takes its decision from the tree stage's placement parasitics. It moved two pins on L12 and
+  none on L13, and a read or lag that fails only after routing is left to sign-off and ``make check-clocks``.
 - The floorplan check bounds each column's density against its free area, not against its capacity under the
-  partial blockages (review row Y10). On L12 the columns read 0.54, 0.57, 0.48, 0.62 and 0.63 against 0.72 (K2).
-- Eight mutants of the fixed draw survive at both grades (F19, T3). Mutant 2 (``record_count[27]`` stuck at 0)
+  partial blockages (review row Y10). On L13 the columns read 0.54, 0.57, 0.48, 0.62 and 0.63 against 0.72 (K2).
+- Eight mutants of the fixed draw survive at both grades (F19, F20). Mutant 2 (``record_count[27]`` stuck at 0)
   needs 2^27 records. Mutant 14 inverts the clock of one register-file byte gate, which writes the byte half a cycle
   early, and no port shows it. Mutant 27 (merge-log entry 2 without its reset) and control mutant 95 (entry 19
   written whenever the log count points at it) touch only an entry at or above the count, which the gap pass never
@@ -130,20 +129,23 @@ part (Open items of release 2.1 below).
   only.
 - No bench run opens the gate of inbox entry 23 (K2, ``make gate-cover``). The entry looks unreachable while
   ``INBOX_READY`` is 12, but this is measured, not proved.
-- The bench's twelve runs took 38.3 s together at 8.51 ns (F19) and 39.1 s in T3, near the 40 s that sign-off allows.
-  The locked bench can't be cut, so ``make signoff`` runs nothing beside a sign-off and leaves it one core.
+- The bench's twelve runs took 33.3 s together at 8.51 ns (F19) and 29.1 s at 7.5 ns (F20), and up to 39.1 s in T3,
+  against the 40 s that sign-off allows. The locked bench can't be cut, so ``make signoff`` runs nothing beside a
+  sign-off and leaves it one core.
 - The bench's check of ``pready`` and ``pslverr`` just after ``presetn`` falls starts once the power-on pulse has
   released the resets, because a reset synchronizer that powers up asserted gives its flops no edge at that first
   fall (T2).
-- 404 of 31,395 compare points of sign-off's RTL-to-netlist comparison rest on 20,000 random cycles, not a proof
+- 403 of 31,395 compare points of sign-off's RTL-to-netlist comparison rest on 20,000 random cycles, not a proof
   (F19): the resamplers' multiplier products and accumulators, the normalizers' partial products and the
   ``mean_scaled`` bits.
 - The SRAMs are black boxes in DRC and LVS. The kit's density rules are not part of sign-off. They failed on release
   1.0 (D2) and were not run on the compact part, so the chip's fill pass must cover the block on every layer.
-- No spare has been used in the compact part's layout (0 of 638, K2). No spare flop has been used or spliced into a
+- No spare is used in the compact part's layout (0 of 638, K2). No spare flop has been used or spliced into a
   chain, the spare flops are never reset and stay unknown until clocked, and whether a pair of spare inverters gives
   enough delay for a hold fix in metal is unchecked. The floorplan check keeps its own copy of the spare tables of
   ``flow/spares.tcl``, and a unit test fails when the two differ.
+- The synchronizer MTBF (K1, K2) comes from ngspice runs of the kit's cell netlist without layout parasitics or
+  mismatch, at the slow and typical corners only.
 - The extraction rules are nominal. The hand-off SPEFs and the flow's own timing scale every capacitance by 1.12 and
   0.88, as sign-off does, and leave resistance as extracted. Power leaves out glitches.
 - The timing models' clock-to-output arcs carry no derates, so the chip must apply the block's 5% derates to them.
