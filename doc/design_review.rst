@@ -542,7 +542,7 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - The outline was bounded above only, and the compact part's utilization was not stated, so a die well inside the slot or a layout far denser than planned would have passed.
      - high
      - The locked limits bound ``die_area_um2`` from below as well (at least 3,070,000 um2, which among the dies that fit the slot only the 322-row die of 3,074,406 um2 meets). The plan derives the placement utilization and the column densities, and the floorplan check holds them.
-     - Sign-off ``goals`` (``die_width_um``, ``die_height_um``, ``die_area_um2``); ``make check-floorplan`` and its wrong case. F19: ``goals`` pass, die 2,479.68 x 1,239.84 um and 3,074,406 um2. ``make check-floorplan`` on L12 (K2): passes, utilization 68.47%, columns 0.54 to 0.63, and its wrong case fails as it must.
+     - Sign-off ``goals`` (``die_width_um``, ``die_height_um``, ``die_area_um2``); ``make check-floorplan`` and its wrong case. F19: ``goals`` pass, die 2,479.68 x 1,239.84 um and 3,074,406 um2. ``make check-floorplan`` on L13 (K2): passes, utilization 68.48%, columns 0.54 to 0.63, and its wrong case fails as it must.
    * - C2
      - The new bench lock stops sign-off at commits before the fold: ``make signoff RELEASE=1`` at 711dfcd compares that commit's ``tb/`` with the lock, which holds release 2.1's benches.
      - medium
@@ -562,79 +562,79 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - Macro rows and channels in the 2,459.52 x 1,217.16 um core. North row: ALN0 402.61 um, the pin window 645.23 um, BLOB0 685.49 um, a channel of 40.27 um and BLOB1 685.49 um, with 0.43 um left. South row: ALN1, ALN2 and LBL of 402.61 um with gaps of 188.27, 188.27 and 189.23 um, then BLOB2, with 0.43 um left. Height: two macro rows of 219.77 um, the band of 774.37 um and 3.25 um above the north row. Band: three COEF macros of 64.36 um, 78.85 um under COEF2, 290.96 um between COEF2 and COEF1, 41.48 um back to back and 170.00 um up to the north row.
      - none
      - None needed. Both rows and the band add up exactly to the core, every pair of macros keeps at least 40.27 um, and the COEF macros end at x = 1,034.56 um, 23.36 um west of BLOB0 and 170 um below it.
-     - The macro stage's channel check; ``make check-floorplan`` (keep-outs, channels, rows and orientation). K2 on L12: passes (10 macros at their places, channels at least 40 um), with the macro places that L1 to L9 moved.
+     - The macro stage's channel check; ``make check-floorplan`` (keep-outs, channels, rows and orientation). K2 on L13: passes (10 macros at their places, channels at least 40 um), with the macro places that L1 to L9 moved.
    * - Y2
      - Pins against their windows at two tracks (0.96 um on Metal2, 0.84 um on Metal3). North: 92 pins need 88.3 um of the 605.23 um window, and the APB's 90 get a region of 590.23 um. West: 14 pins a lane need 11.8 um of a 50 um group. East: 92 pins need 77.3 um of 734.37 um (26 pixel pins in 320.47 um, 66 record pins in 393.90 um). South: at most 10 pins, 9.6 um of a 148.27 um gap.
      - none
      - None needed. The fullest window, a lane group, uses 24% of its length. clk_core stands at x = 1,037.92 um, 201.92 um from the middle line and in the half of the window nearest it.
-     - The pin stage's check for unplaced ports; ``make check-floorplan`` (pins: edges, north window, middle third of the west edge, south gaps). K2 on L12: passes, 252 signal pins on their edges; ``clk_core`` stands at x = 1,037.76 um.
+     - The pin stage's check for unplaced ports; ``make check-floorplan`` (pins: edges, north window, middle third of the west edge, south gaps). K2 on L13: passes, 252 signal pins on their edges, and ``clk_core`` stands at x = 1,037.76 um.
    * - Y3
      - The COEF read at 7.5 ns from the macros' new places. Each COEF keeps its pin side towards its resampler, in a channel of 170 um (resampler 0) or 291 um (the channel of resamplers 1 and 2). Its 64 ``A_DOUT`` pins spread over 763 um of the edge and the 36 tap bits over its western 449 um (x = 260.7 to 709.2 um). The kit's slow arc from ``A_CLK`` is 5.15 to 5.47 ns (5.41 to 5.74 ns derated) and rises by about 2.3 ns/pF, up to the pin's limit of 0.064 pF. A capture register at the taps' middle, 225 um from the farthest tap pin, adds about 39 fF (0.09 ns) and 9 ps of wire. ALN2 now lies wholly under COEF2, so its read data reaches resampler 2 round COEF2's east end in about 950 um (about 800 um in the standard part).
      - none
      - None needed. The COEF reads kept 0.86 ns in run R7, and about 0.75 ns remain with a capture register at the taps. The ALN2 route runs between registers through the delay line's 2-entry FIFO, about 0.4 ns of buffered wire. A ``DOUT`` wire of more than about 350 um would pass the pin's load limit, and repair buffers it.
-     - ``make check-clocks GRADE=7.5`` (COEF reads, writes and input hold, where R7 left +45 ps at COEF2's address); ``signoff run signoff/pteropod_compact_133.toml`` (``slack``, ``electrical``). K2 at 7.5 ns: COEF reads +0.824, +1.403 and +0.710 ns, input hold at least +0.044 ns. L12 (sign-off's timing and electrical groups at 7.5 ns): pass, setup +0.035 ns.
+     - ``make check-clocks GRADE=7.5`` (COEF reads, writes and input hold, where R7 left +45 ps at COEF2's address); ``signoff run signoff/pteropod_compact_133.toml`` (``slack``, ``electrical``). K2 at 7.5 ns: COEF reads +0.697, +1.438 and +0.514 ns, input hold at least +0.069 ns. F20: ``slack`` and ``electrical`` pass, setup +0.102 ns.
    * - Y4
      - Hold at the lane ports at the fast corner. The minimum input delay is 1.0 ns against the lane clock at its pin, so the tree's insertion at the port registers comes off it. By the first review's estimate (R8) a 1.5 ns tree misses by 0.24 ns, so hold fails above about 1.26 ns of insertion. The standard part's lane trees reach their port registers in 0.549 ns (R7), and took 0.780 ns on the first layout with spares (P5).
      - none
      - None needed. Each lane keeps its pins, pitch and tree beside them, in a west column now 240 um wide instead of 200 um, so insertion should stay at 0.55 to 0.8 ns and leave 0.45 to 0.7 ns to the point where hold fails. Hold padding on the lane inputs remains the remedy if a tree grows.
-     - Sign-off ``slack`` (hold at the fast and slow corners) of both compact configurations; ``make check-clocks GRADE=7.5`` (lane insertion and skew at the port registers against 1.5 and 0.5 ns). F19: hold +0.058 ns; L12 at 7.5 ns: +0.058 ns. K2: lane insertion 0.543 ns and skew 0.080 ns at the worst lane.
+     - Sign-off ``slack`` (hold at the fast and slow corners) of both compact configurations; ``make check-clocks GRADE=7.5`` (lane insertion and skew at the port registers against 1.5 and 0.5 ns). F19: hold +0.042 ns, F20: +0.042 ns. K2: lane insertion 0.588 ns and skew 0.073 ns at the worst lane.
    * - Y5
      - Gray pointer buses against 4.0 ns from launch to the first synchronizer and 1.0 ns of bit skew. R7 measured 0.481 and 0.067 ns, and the worst layout so far 0.630 and 0.224 ns (R5). Launch and synchronizer flops stay together in the lane column beside the pins.
      - none
      - None needed. Even 400 um between launch and synchronizer adds about 0.2 ns, which leaves more than 3 ns and 0.7 ns.
-     - ``make check-gray GRADE=7.5``; sign-off ``crossings`` and ``constrained`` (the ``set_max_delay 4.0`` bounds) of both compact configurations. K2 at 7.5 ns: worst bus 0.458 ns, worst bit skew 0.106 ns. F19: ``crossings`` and ``constrained`` pass.
+     - ``make check-gray GRADE=7.5``; sign-off ``crossings`` and ``constrained`` (the ``set_max_delay 4.0`` bounds) of both compact configurations. K2 at 7.5 ns: worst bus 0.536 ns, worst bit skew 0.105 ns. F19 and F20: ``crossings`` and ``constrained`` pass.
    * - Y6
      - Static IR drop with the chip's TopMetal2 straps every 350 um. The plan scales the drop with the square of the longest span, 277 against 175 um, but the standard part's worst spans were already ends fed from one side: 251 um of VSS strap below its first row (y = 262.5 um, core from 11.34 um) and 254 um of VDD above its last (1,137.5 um, core to 1,391.04 um). In the compact part VDD is at most 175 um from a feed point (91 um at the top), and VSS ends in 251 um (south) and 266 um (north). The 13.6 um offset and 75.6 um pitch give 33 VDD straps but only 32 VSS straps (a 33rd would stand at x = 2,480.68 um), so 132 VDD and 96 VSS feed points against 148 and 149. At 57.31 mW (47.8 mA) each VSS strap carries 1.23 uA/um, and TopMetal1 (0.021 ohm/sq, 2.2 um) has 9.5 mohm/um, so the north end drops 0.41 mV on the strap (0.035%) against 0.28 mV for the standard part's south end.
      - low
      - The plan's derivation compares like spans and gives 32 VSS straps and 96 feed points. We expect about 0.1 to 0.15% on each rail, well under the plan's 0.25% and 0.4% and the 3% limit. A slot whose VSS straps fall at the worst phase (a row just above y = 190 um) would leave a 339 um end and about 0.67 mV on the strap, still far inside. The integration notes give the compact part's strap rows and measured drop, so that the chip knows its own share.
-     - ``signoff run signoff/pteropod_compact_133.toml`` and ``signoff/pteropod_compact.toml`` (``power``, ``ir``). F19: 0.096% on VDD and 0.088% on VSS at 53.30 mW.
+     - ``signoff run signoff/pteropod_compact_133.toml`` and ``signoff/pteropod_compact.toml`` (``power``, ``ir``). F19: 0.081% on VDD and 0.103% on VSS at 53.17 mW, F20: 0.090% and 0.111% at 56.73 mW.
    * - Y7
      - The IR check's feed points stand in ``signoff/pteropod_common.toml`` and were generated from the standard part's DEF. A compact configuration that includes that file would feed 16 of its 148 VDD points and 53 of its 149 VSS points where the compact die has no strap (x up to 2,783 um, and the VSS row at y = 1,312.5 um), and none at the compact part's own. ``flow/compact.json`` gives the chip's strap pitch and first rows, but no script reads them, and ``scripts/power_sources.py`` keeps its own copy (a quarter and three quarters of the pitch).
      - medium
      - The feed points move from the common file to each part's own configuration. The compact part's are generated from its routed DEF by ``scripts/power_sources.py`` (132 VDD and 96 VSS points expected), which takes the pitch and first rows from the layout description where one is given, so the two copies cannot differ.
-     - ``signoff run signoff/pteropod_compact_133.toml`` and ``signoff/pteropod_compact.toml`` (``power``, ``ir``); the generator's comment lines (rows and point counts) in each configuration. F19: ``ir`` feeds VDD at 132 and VSS at 96 points. They stand in ``signoff/pteropod_common.toml``, which only the compact configurations now include.
+     - ``signoff run signoff/pteropod_compact_133.toml`` and ``signoff/pteropod_compact.toml`` (``power``, ``ir``); the generator's comment lines (rows and point counts) in each configuration. F19 and F20: ``ir`` feeds VDD at 132 and VSS at 96 points. They stand in ``signoff/pteropod_common.toml``, which only the compact configurations now include.
    * - Y8
      - The labeler's merge loop against the BLOB and LBL places. BLOB0 and BLOB1 face south at y = 1,005.48 um, BLOB2 and LBL face north at y = 231.11 um, 774.37 um apart (936.91 um in the standard part). LBL's read data (x = 1,194 to 1,592 um) reaches BLOB0's read address (x = 1,370 to 1,397 um) in 774 to 996 um of wire along the axes (937 to 1,247 um before). The merge logic under BLOB0 reaches BLOB2's read address in about 1,420 um (about 1,590 um before), and the read addresses of BLOB0 and BLOB1 stay 725.8 um apart. Each field's add can sit by its own macro, so only the label and the run's values travel.
      - none
      - None needed. Each distance of the loop shrinks by 160 to 250 um or stays, and the longest, about 1.4 mm, is about 0.6 ns of buffered wire (an estimate at 0.4 ns/mm) in a 7.5 ns cycle. The standard part met 7.5 ns with these paths off its worst list (R7). The loop's two cycles and its forwarding are set by the RTL and do not change.
-     - ``signoff run signoff/pteropod_compact_133.toml`` (``slack``, ``gatesim``); ``make check-clocks GRADE=7.5`` (BLOB and LBL reads, writes and input hold). K2 at 7.5 ns: BLOB reads at least +0.005 ns (BLOB0 port A), LBL reads +0.323 ns, writes and input hold pass. F19: ``gatesim`` passes at 8.51 ns.
+     - ``signoff run signoff/pteropod_compact_133.toml`` (``slack``, ``gatesim``); ``make check-clocks GRADE=7.5`` (BLOB and LBL reads, writes and input hold). K2 at 7.5 ns: BLOB reads at least +0.084 ns (BLOB0 port A), LBL reads +0.318 ns, writes and input hold pass. F20: ``slack`` (+0.102 ns, the BLOB0 port A read) and ``gatesim`` pass.
    * - Y9
      - Pixel latency from the elastic-buffer read to ``pix_*``. Of the plan's 14 stages, two carry the pixel to the east edge. The fusion sits in the third column (x = 994 to 1,486 um) and the pixel pins at x = 2,479.68 um between y = 665 and 985 um, about 1,000 to 1,500 um away (1,100 to 1,700 um in the standard part). The output budget leaves 7.5 - 4.3 - 0.225 = 2.975 ns from the port registers to the pins.
      - none
      - None needed. The layout changes no cycle, so the bound keeps its 2 cycles of margin (105 of 120 ns at 7.5 ns). Each transport stage carries at most about 750 um, about 0.3 ns of buffered wire.
-     - The testbench's latency check on every pixel (``test=workload`` and every case at 7.5 ns); sign-off ``slack`` and ``clocks`` (port budgets from the port registers) of both compact configurations. T3: every bench run passes at 7.5 ns. F19 and L12 at 7.5 ns: ``slack`` and ``clocks`` pass.
+     - The testbench's latency check on every pixel (``test=workload`` and every case at 7.5 ns); sign-off ``slack`` and ``clocks`` (port budgets from the port registers) of both compact configurations. T3 and F20: every bench run passes at 7.5 ns. F19 and F20: ``slack`` and ``clocks`` pass.
    * - Y10
      - The third column and the COEF end blockages. The partial blockages round the COEF east ends (15%, 150 um on either side, 60 um past the macros) were set when the ends stood at x = 994 um and the normalizers and fusion lay east of them. With the ends at x = 1,034.56 um the two regions (x = 884.56 to 1,184.56 um) put 76,580 um2 of the third column's 408,660 um2 of free area under 15%. At the placer's 0.64 the column then holds at most 0.64 x 332,080 + 0.15 x 76,580 = 224,000 um2, 55% of its free area, while the plan puts 78% (about 319,000 um2) there. About 95,000 um2, some 30% of that logic, must move into the second and fourth columns. The floorplan check's bound of 72% of the free area cannot be reached in that column while the placer keeps its own target, so it does not watch what the plan says it watches.
      - medium
      - Keep the blockages (row Y11). The plan's column table gives each column's capacity at 0.64 with the partial blockages at their own density (about 202,700, 224,600, 224,000, 262,600 and 236,500 um2 from west to east, 1.150 mm2 in all against 1.104 mm2 placed with the spares) and expects the labeler's merge logic under the east half of BLOB0 and in the fourth column. The column rule in ``flow/compact.json`` and in the floorplan check is set against that capacity instead of the free area (for example at most 1.05 times it), with a wrong case that packs the third column.
-     - ``make check-floorplan`` (column rule) and its wrong case; global-route overflow of the placed design in CI; ``signoff run signoff/pteropod_compact_133.toml`` (``slack``). K2 on L12: columns 0.54, 0.57, 0.48, 0.62 and 0.63, still against 0.72 of the free area. The placed design's global route has no overflow and sign-off's setup at 7.5 ns is +0.035 ns (L12).
+     - ``make check-floorplan`` (column rule) and its wrong case; global-route overflow of the placed design in CI; ``signoff run signoff/pteropod_compact_133.toml`` (``slack``). K2 on L13: columns 0.54, 0.57, 0.48, 0.62 and 0.63, still against 0.72 of the free area. The placed design's global route has no overflow (L13), and sign-off's setup at 7.5 ns is +0.102 ns (F20).
    * - Y11
      - The register file's pocket and the turn at COEF0's north-east corner. The register file and the APB bridge (about 106,300 um2 placed) sit under the north pin window, in a pocket of 625.23 x 233.02 um between the halos of ALN0 and BLOB0 (145,690 um2). They fill 73% of it against 48% of the standard part's 950 um pocket, and at 0.64 about 13,100 um2 spill into resampler 0's channel (6,700 um2 at 0.45 before). Run P4 found that 184 of the 285 nets at that turn were the register file's, and that a TopMetal1 strap's via stacks took a third of the first free column east of the COEF ends. In the compact part a VSS strap stands at x = 1,044.28 um on the edge of the COEF halo (1,044.56 um), and the turn region of the COEF0 and COEF1 stack ends 100 um below BLOB0's halo (141.6 um in the standard part).
      - medium
      - None in ``flow/compact.json`` before the first global route, since P4's cause is present again and the blockages keep their P4 form. The global route of the placed design must show no overflow between x = 1,035 and 1,185 um and y = 740 and 1,000 um. If it does, the turn region of the COEF0 and COEF1 stack is carried north to BLOB0's halo (160 um above COEF0) before any other change.
-     - Global-route overflow of the placed design in CI and of the route stage; ``make check-floorplan`` (congestion); ``signoff run signoff/pteropod_compact_133.toml`` (``routing``). L4 showed the overflow at x = 1,044 um, and the pair's turn blockage was extended to the north row's halo (L5). L12: no overflow; F19: ``routing`` passes.
+     - Global-route overflow of the placed design in CI and of the route stage; ``make check-floorplan`` (congestion); ``signoff run signoff/pteropod_compact_133.toml`` (``routing``). L4 showed the overflow at x = 1,044 um, and the pair's turn blockage was extended to the north row's halo (L5). L13: no overflow. F19 and F20: ``routing`` passes.
    * - Y12
      - ALN2 under COEF2. ALN2 (x = 600.96 to 1,003.57 um) now lies wholly under COEF2 (250.08 to 1,034.56 um), where 117.8 um of it stood east of COEF2's end in the standard part. Both its ports reach the band only along the 58.85 um clear strip and round COEF2's ends. The turn region of COEF2 comes down to 8.85 um above ALN2's halo over the east 119 um of its pin edge (31.5 um in the standard part), where 5 of its 16 read data bits leave.
      - none
      - None needed. The strip has about 140 tracks on each horizontal layer (Metal3 and Metal5) for about 60 nets of ALN2's ports and delay line 2's own wiring. Two full rows over the halo and 15% of the 50 um above them hold those five capture registers and their leaf buffer. A register moved 120 um west along the strip adds about 21 fF and 0.05 ns to the read of this 512x16 macro. Its arc is about 0.2 ns shorter than the blob stores', whose reads kept 0.139 ns in R7.
-     - Global-route overflow of the placed design; ``make check-clocks GRADE=7.5`` (ALN2's read). L8 found resampler 2 south-east of COEF2, and COEF2 was turned to face the delay lines (L9). K2 at 7.5 ns: ALN2's read +0.264 ns.
+     - Global-route overflow of the placed design; ``make check-clocks GRADE=7.5`` (ALN2's read). L8 found resampler 2 south-east of COEF2, and COEF2 was turned to face the delay lines (L9). K2 at 7.5 ns: ALN2's read +0.242 ns.
    * - Y13
      - Spare clusters' reach (20 cells of the unit within 30 um) and spread (100 um between a unit's clusters). A cluster stands 30 um clear of every macro and clear of every blockage. The narrowest place left is the strip over ALN2, 18.85 um high (y = 261.11 to 279.96 um) and 293.6 um long between the partial blockages (x = 590.96 to 884.56 um), which takes a two-row cluster (7.56 um) of the logic kit (about 48 um long). The lane kit (about 110 um long) fits in the lane column, 210 um wide beside the COEF macros. At 0.64 a 30 um circle (2,827 um2) holds about 1.4 times as many of its unit's cells as at 0.45. The labeler's 12 clusters at 110 um need about 126,000 um2 against about 630,000 um2 of labeler.
      - none
      - None needed. Every unit keeps room for its clusters, and the denser placement helps the 20-cell rule.
-     - ``make check-floorplan`` (``spare_clusters``, ``spare_spread``); the spare stage's second trial (24 cells within 30 um). K2 on L12: passes, 38 clusters beside their units, the closest two of a unit 139.9 um apart. L8 had left a normalizer 2 cluster in the south row's gap.
+     - ``make check-floorplan`` (``spare_clusters``, ``spare_spread``); the spare stage's second trial (24 cells within 30 um). K2 on L13: passes, 38 clusters beside their units, the closest two of a unit 139.9 um apart. L8 had left a normalizer 2 cluster in the south row's gap.
    * - Y14
      - clk_core insertion. The plan says the longest span from the pin to a corner falls from about 1,900 to 1,480 um. The pin stands 1,431.68 um west of the core's east edge in both parts, because BLOB0, its channel and BLOB1 are placed from that edge, and it is now 201.92 um west of the middle line instead of 39.50 um. The farthest corner (south-east) is 1,887 um away in a straight line and 2,660 um along the axes, against 1,996 and 2,823 um, about 6% closer, and the trunk to the die centre grows from 741 to 822 um.
      - low
      - The plan gives these spans and expects insertion near R7's 1.88 ns less a few percent, still far under 3.0 ns. Skew is the figure to watch, because R7 left 43 ps under the 0.6 ns limit with the read clusters' lead counted.
-     - ``make check-clocks GRADE=7.5`` and ``GRADE=8.51``; sign-off ``clocks`` of both compact configurations. K2 at both grades: insertion 1.950 ns, skew 0.572 ns. F19: ``clocks`` passes.
+     - ``make check-clocks GRADE=7.5`` and ``GRADE=8.51``; sign-off ``clocks`` of both compact configurations. K2 at both grades: insertion 1.852 ns, skew 0.504 ns. F19 and F20: ``clocks`` passes.
    * - Y15
      - The west column for the lanes and the deskew. The plan says that at 200 um its 178,000 um2 would hold their 0.113 mm2 at 63%, but those are the figures of the 240 um column over the band (230 x 774.37 um). At 200 um it would have 147,100 um2 and be 77% full. The partial blockage west of COEF2 puts 16,436 um2 of the column under 30%, so at 0.64 the column holds about 105,500 um2 against 119,300 um2 of lanes, deskew and their five spare clusters, and about 14,000 um2 of the deskew spills east between the COEF macros (about 43,000 um2 at 0.45 in the standard part's 200 um column).
      - low
      - The plan's sentence gives both widths and the expected spill. No layout change is needed, since the 240 um column already cuts the spill to a third.
-     - ``make check-floorplan`` (first column); ``make check-gray GRADE=7.5``. K2 on L12: the first column, 250 um wide since L3, reads 0.54, and ``make check-gray GRADE=7.5`` passes.
+     - ``make check-floorplan`` (first column); ``make check-gray GRADE=7.5``. K2 on L13: the first column, 250 um wide since L3, reads 0.54, and ``make check-gray GRADE=7.5`` passes.
    * - Y16
      - Placement utilization. The plan derives 68.4% from 1.089 mm2 of placed cells, which leaves out the spare clusters' 15,061 um2 that placement also holds (0.5 point, so 68.8%), and ``flow/compact.json`` holds 0.68 +/- 0.015 where the plan says 68.4% +/- 1.5%.
      - low
      - The plan and ``flow/compact.json`` agree on 68.8% with the spares (``utilization.placed`` 0.688) and keep the tolerance of 1.5 points.
-     - ``make check-floorplan`` (utilization) on the placed design. K2 on L12: 68.47%, within 0.684 +/- 0.015 of ``flow/compact.json``, which keeps 0.684 and not the row's 0.688.
+     - ``make check-floorplan`` (utilization) on the placed design. K2 on L13: 68.48%, within 0.684 +/- 0.015 of ``flow/compact.json``, which keeps 0.684 and not the row's 0.688.
