@@ -557,7 +557,7 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - Moving CI to the compact part would have dropped today's unit-level checks.
      - medium
      - CI keeps every item that still applies (the model's unit tests, the slip crossing's unit bench, the clk_core stop sweep) and adds the compact part's.
-     - ``.ci/run`` on a clean clone.
+     - ``.ci/run`` on a clean clone. C5: passes in 6 min 51 s, with the unit tests, the unit benches and their wrong cases among its steps.
    * - Y1
      - Macro rows and channels in the 2,459.52 x 1,217.16 um core. North row: ALN0 402.61 um, the pin window 645.23 um, BLOB0 685.49 um, a channel of 40.27 um and BLOB1 685.49 um, with 0.43 um left. South row: ALN1, ALN2 and LBL of 402.61 um with gaps of 188.27, 188.27 and 189.23 um, then BLOB2, with 0.43 um left. Height: two macro rows of 219.77 um, the band of 774.37 um and 3.25 um above the north row. Band: three COEF macros of 64.36 um, 78.85 um under COEF2, 290.96 um between COEF2 and COEF1, 41.48 um back to back and 170.00 um up to the north row.
      - none

@@ -100,7 +100,8 @@ VSS   262.5, 612.5, 962.5                      96
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
 these points as ideal sources, the block drops 0.081% on VDD and 0.103% on VSS at 8.51 ns (F19) and 0.090% and 0.111%
-at 7.5 ns (F20), against the 3% limit, so the chip's own grid keeps nearly all of it.
+at 7.5 ns (F20), against the 3% limit, so the chip's own grid keeps nearly all of it. VSS drops the more, because of
+that 277 um end.
 
 Clocks and reference pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -110,10 +110,10 @@ Open items of release 3.0
 These weak points stay open in release 3.0. Release 2.1's items that concern its ECO in metal stay with the standard
 part (Open items of release 2.1 below).
 
-- At 7.5 ns sign-off keeps +0.102 ns of setup on BLOB0's port A read (F20), against +0.143 ns in the standard part.
-  The clk_core skew of 0.504 ns keeps 96 ps below its limit (K2). On the flow's extraction BLOB0's port A read keeps
-  +0.084 ns at 7.5 ns, and every SRAM read port lags its capture registers by at most 0.057 ns against the clock
-  check's 0.1 ns (K2).
+- At 7.5 ns sign-off keeps +0.102 ns of setup on BLOB0's port A read (F20), against +0.143 ns in the standard part,
+  and hold keeps +0.042 ns at the fast corner, 17 ps less than there (F19, F20). The clk_core skew of 0.504 ns keeps
+  96 ps below its limit (K2). On the flow's extraction BLOB0's port A read keeps +0.084 ns at 7.5 ns, and every SRAM
+  read port lags its capture registers by at most 0.057 ns against the clock check's 0.1 ns (K2).
 - The cluster lead step takes its decision from the tree stage's placement parasitics. It moved two pins on L12 and
   none on L13, and a read or lag that fails only after routing is left to sign-off and ``make check-clocks``.
 - The floorplan check bounds each column's density against its free area, not against its capacity under the
