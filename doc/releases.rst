@@ -102,7 +102,7 @@ mutants, control mutants                    27 of 30, 15 of 20            27 of 
 ==========================================  ============================  ============================
 
 Both sign-offs end with ``SIGNOFF PASS`` (29 checks each, the kit's extra DRC rules included). Release 3.0 is built
-by main, and the layout of L13 is at commit COMMIT_L11.
+by main, and the layout of L13 is at commit 84ae608.
 
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

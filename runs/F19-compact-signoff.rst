@@ -29,7 +29,7 @@ utilization placed / routed                    54.5% routed                   68
 densest column, placed / routed                not measured                   0.630 / 0.651 (fifth, east)
 cells without fillers, routed                  65,091                         65,167
 of them reset tree / hold / spares             1,318 / not counted / 878      1,318 / 976 / 878
-wire length, vias                              3.499 mm, not recorded         3.293 mm, 481,948
+wire length, vias                              3,499 mm, not recorded         3,293 mm, 481,948
 global-route overflow, placed / route          0 / 0                          0 / 0
 setup, func slow, 8.51 ns                      +0.904 ns                      +1.082 ns
 setup, func slow, 7.5 ns                       +0.143 ns                      +0.102 ns
