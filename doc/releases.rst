@@ -101,8 +101,10 @@ lines, branches                             98.9%, 97.1%                  98.9%,
 mutants, control mutants                    27 of 30, 15 of 20            27 of 30, 15 of 20
 ==========================================  ============================  ============================
 
-Both sign-offs end with ``SIGNOFF PASS`` (29 checks each, the kit's extra DRC rules included). Release 3.0 is built
-by main, and the layout of L13 is at commit 84ae608.
+Both sign-offs end with ``SIGNOFF PASS`` (29 checks each, the kit's extra DRC rules included). The layout of L13 is
+at commit 84ae608, and release 3.0 is commit 35ff1d8. ``make signoff RELEASE=1`` on a clean clone of it rebuilt the
+same DEF (``bcf9378582a2``) and passed every step in 59 minutes, with both sign-offs at the release bars and their
+records compared, 17 of 17 figures each (M12).
 
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
