@@ -84,3 +84,4 @@ F20,2026-12-25,84ae608 (L13),TAPS 3 + spares at 7.5 ns,signoff run pteropod_comp
 K2,2026-12-25,84ae608 (L13),TAPS 3 + spares at 7.5 ns,own checks on the compact layout at both grades,,,,,,,,,every own check of make signoff passes: scan (12 chains placed and routed) xcheck slip-unit stop sweep flag units floorplan (placed and routed) and wrong cases equivalence and equivalence with release 2.0 (3 registers) clocks (skew 0.504 ns) Gray hand-off gate enables and MTBF (2.72e15 / 1.65e11 years)
 C5,2026-12-25,1a31aaa,TAPS 3 + spares at 7.5 ns,.ci/run on a clean clone with an empty HOME,,,,0,,,,68.48,CI passed in 6 min 51 s: unit tests; compact lock design bench mutants coverage at 8.51 ns and lock design bench at 7.5 ns; unit benches and wrong cases; placement; equivalence of the placed netlist; early sign-off; floorplan check and its wrong cases
 M12,2026-12-25,35ff1d8,TAPS 3 + spares at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.0: compact part),1.082 / 0.102,0.000,0.042,0,0,65167,1133107,69.83,every step PASS in 59 min; SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L13 (bcf9378582a2); every own check at both grades
+C6,2026-12-25,ff2590b,TAPS 3 + spares at 7.5 ns,.ci/run on a clean clone with an empty HOME,,,,0,,,,68.48,CI passed in 5 min 15 s on the release 3.0 records commit (the same steps as C5)
