@@ -48,7 +48,8 @@ Times that the block counts in core cycles, such as ``LINE_TIMEOUT``, are 12% sh
 clock       period     slower or stopped
 ==========  =========  ==============================================================================
 clk_core    8.51 ns    legal, with losses flagged by ``slip``. No sample is lost while the clk_core period
-            (7.5 ns)   is at most the lane periods, apart from the stops below.
+            (7.5 ns)   is at most the lane periods and the delay lines keep the plan's rule of delay and lag,
+                       apart from the stops below.
 clk_laneC   9.998 ns   legal. A lane clock is the lane's sample rate (see "Lanes").
 clk_apb     20 ns      legal. Accesses take longer.
 ==========  =========  ==============================================================================
@@ -76,8 +77,10 @@ A lane delivers one sample on every rising edge of its clock. ``laneC_sync`` is 
 low on every other sample. A line is followed by blanking samples, which are dropped. The three lanes share one line
 trigger, so the same line starts on each lane within 8 samples of the others.
 
-A sample is read from the lane's elastic buffer at most one lane period plus four core periods (44.0 ns at the nominal
-clocks, 40.0 ns in the 133 MHz grade) after the lane edge that captures it at the pin. This bound is used by the pixel latency below.
+A sample is read from the lane's elastic buffer at most four core periods after the lane edge that follows the one
+that captures it at the pin (one lane period later while the lane clock runs). While the lane clock runs, that is
+44.0 ns after the capture at the nominal clocks and 40.0 ns in the 133 MHz grade. This bound is used by the pixel
+latency below.
 
 Each lane's elastic buffer holds exactly 8 samples. A sample that arrives while 8 samples of its lane are unread is lost
 and sets ``slip``. The read pointer reaches the lane side through two lane clock flops, so a write on either of the first
@@ -105,7 +108,9 @@ Each aligned line produces up to 512 pixels in column order, starting at column 
 cycle per pixel. There is no back-pressure on this port. A line has fewer than 512 pixels when it ends early (a short
 line, or a ``line_length`` too small for the pitch), and the pixels it has are still sent.
 
-The score is the sum of the three normalized channels, saturated to 16 bits (see the plan (``doc/plan.rst``)). A disabled channel adds 0.
+The score is the sum of the three normalized channels, saturated to 16 bits (see the plan (``doc/plan.rst``)). A
+disabled channel adds 0. Its delay line is written with 0, so after it is enabled again, positions from its disabled
+time read as valid 0.
 
 Lines that lost samples
   A sample lost in an elastic buffer (``slip``) or a skew FIFO (``skew_overflow``) is missing from the aligned stream.
@@ -117,8 +122,8 @@ Lines that lost samples
     line, and the records built from them,
   - with a delay above 0, the same for pixels of the next line, because each line is read from ``d`` positions
     earlier in the aligned stream and so takes the end of the line before,
-  - if the line has 512 pixels, the normalization of the next two lines that have 512 pixels, because only such
-    lines update the statistics.
+  - if the line has 512 pixels, the normalization of every later line up to and including the third that has 512
+    pixels, because only such lines update the statistics.
 
 Lost line sync
   If the lost sample is a lane's line sync, the deskew drops that lane's words up to its next line sync. The other
@@ -157,10 +162,12 @@ Lane clock stops
   arrives, so no line starts (a lane 24 samples behind does this in the testbench) and ``line_timeout`` is set again
   after each clear until the source realigns its lanes.
 
-Latency: a pixel leaves at most 16 core cycles after the elastic-buffer read of the last lane sample of its own line that
-any enabled channel needs for it. For channel ``c`` and pixel ``k`` that is sample ``i(k,c) + TAPS - 1`` of the line,
-where ``i(k,c)`` is the integer part of the pixel's input position (see the resampler in the plan (``doc/plan.rst``)). With a delay ``d``
-the samples come from ``d`` positions earlier in the aligned stream, and the pixel can only leave earlier, never later.
+Latency: pixel ``k`` leaves at most 16 core cycles after the last of the enabled lanes' elastic-buffer reads of
+sample ``j`` of its own line, where ``j`` is the largest ``i(k,c) + TAPS - 1`` over the enabled channels and
+``i(k,c)`` is the integer part of the pixel's input position in channel ``c`` (see the resampler in the plan
+(``doc/plan.rst``)). The deskew issues sample ``j`` of every enabled lane together, so the pixel waits for it on
+each of them. With a delay ``d`` the samples come from ``d`` positions earlier in the aligned stream, and the pixel
+can only leave earlier, never later. The bound holds with clk_core at its signed-off period.
 
 Particle records
 ----------------
@@ -181,14 +188,17 @@ bits    field        meaning
 
 A particle is closed at the end of the first line that holds none of its pixels, or when the line timeout ends the
 line sequence (see below). Records of particles that close at the same line end leave in an order that is not specified.
-Records of particles that close at different line ends leave in the order of those line ends, unless ``rec_ready``
-holds a group back for five line ends or more. The labeler then passes that group over, and its remaining records
-leave among those of later line ends, when its line code comes round again or after the line timeout. Every closed
-particle still leaves exactly one record, and the ``sequence`` field still counts up by one.
+Records of particles that close at different line ends leave in the order of those line ends, unless a group waits
+for five line ends or more, because ``rec_ready`` is low or because particles close faster than the sizer takes
+them. The labeler then passes that group over, and its remaining records leave among those of later line ends, when
+its line code comes round again or after the line timeout. Every closed particle still leaves exactly one record,
+and the ``sequence`` field still counts up by one.
 
 Latency: with no record queued ahead, a record leaves within two line periods plus 32 core cycles of the particle's last
-pixel at ``pix_*``. While ``rec_ready`` is low, records wait in the record FIFO and closed particles wait in the blob
-table with their labels. A long stall therefore ends in label overflow, never in a lost or partial record.
+pixel at ``pix_*``. A line period is the interval between two consecutive aligned line starts, the longer of those
+that begin with the particle's last line and with its closing line. While ``rec_ready`` is low, records wait in the
+record FIFO and closed particles wait in the blob table with their labels. A long stall therefore ends in label
+overflow, never in a lost or partial record.
 
 Throughput: at least one record every 10 core cycles over a burst of closures, with ``rec_ready`` high.
 
@@ -207,7 +217,8 @@ An access ends with ``pslverr`` high and no effect when:
 - the address is not in the map below,
 - it writes a read-only register (a read of a write-only field returns 0),
 - it reaches a coefficient word while that channel is not stopped (``STATUS.stopped``),
-- clk_core's domain is in reset. Such an access completes at once, in the first access cycle.
+- clk_core's domain is in reset. Such an access completes at once, in the first access cycle. The bridge sees the
+  domain leave reset two clk_apb rising edges after it does, and an access that starts before then also ends so.
 
 Register map
 ------------
@@ -223,7 +234,7 @@ address  name              type  reset       fields
 0x008    STATUS            RO    0x38        [2:0] active enable, [5:3] stopped, [6] line_active,
                                              [7] records_pending
 0x00C    ERROR             W1C   0x0         sticky error flags, below
-0x010    LINE_LENGTH       RW    0x400       [10:0] samples per aligned line (staged)
+0x010    LINE_LENGTH       RW    0x400       [10:0] samples per aligned line (staged), 0 acts as 1
 0x014    LINE_TIMEOUT      RW    0x100       [11:0] timeout in units of 16 core cycles, 0 disables
 0x018    THRESHOLD         RW    0x0         [15:0] high, [31:16] low, two's complement (staged)
 0x01C    OVERFLOW_COUNT    RO    0x0         [15:0] runs lost to label overflow, saturating
@@ -238,13 +249,20 @@ address  name              type  reset       fields
 0x400+   COEF c            RW    none        at 0x400 + 0x200 * c + 8 * phase + 4 * half, phase = 0..63
 =======  ================  ====  ==========  =================================================================
 
-Writing OVERFLOW_COUNT with any value clears it, which is the one write allowed to a counter. LINE_COUNT and
-RECORD_COUNT are read-only.
+Any write to OVERFLOW_COUNT clears it, whatever its data and ``pstrb``. LINE_COUNT and RECORD_COUNT are read-only.
 
 ``CTRL.enable[c]`` stages channel ``c``. ``STATUS.active enable`` shows the copy that the datapath uses.
 ``STATUS.stopped[c]`` is set 40 core cycles after the last pixel of the last line of channel ``c`` once its active
-enable is 0, so that the line's statistics update has finished. Only then can software reach that channel's
-coefficient words.
+enable is 0, so that the line's statistics update has finished. If the enable falls later, the bit is set at once.
+It clears as soon as the active enable is 1. Only while it is set can software reach that channel's coefficient
+words.
+
+``STATUS.line_active`` is 1 while the deskew is in an aligned line, from its first sample until its last or until a
+line sync or the timeout ends it. ``STATUS.records_pending`` is 1 while the labeler holds closed particles that it
+has not yet passed to the sizer, and for a short time after each line end or line timeout while it steps its line
+codes. A group that the labeler has passed over (see "Particle records") is counted again only when its line code
+comes round or after the line timeout. Records in the sizer, in the record FIFO and at ``rec_*`` are not counted, so
+the bit alone does not show that every record has left.
 
 ``CTRL.lane_reset[c]`` holds lane ``c`` in reset while it is 1 (see Resets).
 
@@ -273,7 +291,10 @@ bit    flag                set when
 
 The line timeout sets its flag only while a channel is enabled. The timer counts core cycles from the release of the
 core reset, the last aligned line start or the last expiry. It expires in the cycle in which ``16 * LINE_TIMEOUT``
-cycles have passed, unless an aligned line starts in that cycle, and the timeout is signalled in the next cycle. ``line_timeout`` is set at the end of that cycle if ``STATUS.active enable`` is nonzero
+cycles have passed, unless an aligned line starts in that cycle, and the timeout is signalled in the next cycle. A
+write that sets ``LINE_TIMEOUT`` to a nonzero value whose ``16 * LINE_TIMEOUT`` is at or below the count already
+reached expires it at once. ``line_timeout`` is set at the end of the cycle in which the timeout is signalled if
+``STATUS.active enable`` is nonzero
 in it. An active enable that changes at the start of that cycle counts with its new value, so a channel whose enable
 falls then sets no flag and one whose enable rises then does. A staged ``CTRL.enable`` counts only once it has been
 copied to the active enable. The copy that a timeout itself makes, by ending the line, comes after the cycle in which
@@ -349,7 +370,7 @@ starts at the first line sync that all enabled lanes show together.
 while the lanes leave reset on their own clocks. Each elastic buffer then takes the first 8 samples and loses the
 rest, and ``slip`` is set for those losses once clk_core runs. No channel is enabled after ``rst_n``, so the deskew
 drops these samples and no pixel is affected. Software clears ``slip`` before it enables the channels. APB accesses
-end with ``pslverr`` until clk_core's domain leaves reset.
+end with ``pslverr`` until the bridge sees clk_core's domain leave reset (see "APB").
 
 A lane reset alone drops the samples at that lane's pins until it ends, without a flag. During a line the deskew
 waits for the lane, and the other enabled lanes fill their skew FIFOs and set ``skew_overflow`` once they are full.

@@ -42,7 +42,7 @@ crosses to the other clock through a 2-flop synchronizer. A sample that finds th
 passes it by a request and acknowledge handshake (see "Slip crossing" below).
 
 The core side reads the buffer whenever it is not empty. The read is registered, so the word reaches the deskew one cycle
-after the read. Pin to read takes at most one lane period plus four core periods.
+after the read. The read comes at most four core periods after the lane edge that writes the word.
 
 Deskew
 ~~~~~~
@@ -184,9 +184,10 @@ entry being written is forwarded to a read of the same label. Each column's labe
 passes.
 
 In detail, a run produces a pair at each of its pixels that has background above it and the first column of a
-previous-line run above and to its right, when that run's root differs from the run's label. A pair equal to the last
-pair produced in the line is not logged again. A run that starts clear of a comb of one particle therefore logs one
-pair, however many teeth it crosses, and three if another particle sits between two of the teeth.
+previous-line run above and to its right, when that run's root differs from the run's label. A pair with the same
+run label and the same root as the last pair produced in the line is not logged again. A run that starts clear of a
+comb of one particle therefore logs one pair, however many teeth it crosses, and three if another particle sits
+between two of the teeth.
 
 In the gap after the line, the logged pairs are joined with full finds. The lower root wins, and the loser's entry is
 added into the winner's once. Then every label of the log is pointed at its final root, so every label in LBL is a root
@@ -195,10 +196,10 @@ that lost a merge are freed after the next line, since LBL still names them unti
 
 Each label keeps the index of the last line that touched it, modulo 7, and a label whose code is two lines old is
 closed. The emitter takes one code at a time, oldest first, and reads its closed labels out to the sizer. When a code
-becomes six lines old while its group still waits for the record FIFO, the emitter moves on to the next code, because
-the next line start will hand that code to a new line. The rest of the group leaves when the emitter comes round to
-its code again, or in the idle steps after a line timeout. Record order across line ends therefore holds only while
-``rec_ready`` keeps no group waiting for five line ends (case ``long_stall``).
+becomes six lines old while its group still waits for the sizer or the record FIFO, the emitter moves on to the next
+code, because the next line start will hand that code to a new line. The rest of the group leaves when the emitter
+comes round to its code again, or in the idle steps after a line timeout. Record order across line ends therefore
+holds only while no group waits five line ends (case ``long_stall``).
 
 The log holds 32 pairs. A pair that finds it full is dropped and sets ``merge_overflow``. The gap pass takes
 ``13 + 11 P + 2 H`` cycles for ``P`` logged pairs, where ``H`` counts the parent hops of its finds beyond the first.
@@ -423,15 +424,19 @@ Delay and lag
   position by exactly the delay, plus at most 2 positions of FIFO, so every delay from 0 to 511 is legal. With unequal
   pitches the channels are held to one pixel rate, and the channel with the smaller pitch reads more slowly than its
   samples arrive. Over a line of ``m`` samples its read trails by up to ``lag = m * (1 - pitch_min / pitch_max)``
-  samples. The rule is ``delay + lag <= 511``. A violation sets ``delay_overrun``.
+  samples. With clk_core slower than its signed-off period, a pitch ``p`` below ``f_lane / f_core`` adds
+  ``m * (1 - p * f_core / f_lane)`` samples of lag, and the rule counts it. The rule is ``delay + lag <= 511``. A
+  violation sets ``delay_overrun``.
 
 Minimum line gap
   A line's end reaches the labeler about 15 cycles after its last aligned sample, and the next line's first pixel about
   13 cycles after its first sample, so the labeler sees the blanking ``B`` (in core cycles) less 2. The pass may run
   into the next line by the 12 pixels that the inbox takes without holding the lockstep. A line with ``P`` merges
   therefore keeps the next line's pixel latency when ``B >= 3 + 11 P + 2 H``. For ``P = 4`` and ``H = 9`` that is 65
-  cycles, or 56 lane samples at 0.851 samples per cycle. The latency bounds hold only with that gap. A shorter gap,
-  down to one sample, delays the next line's pixels but loses nothing and changes no record. The cases use at least 84 samples, and the merge-overflow case 656.
+  cycles, or 56 lane samples at 0.851 samples per cycle. The latency bounds hold only with that gap. A pass longer
+  than the gap also delays the lines after the next until later blanking and the lanes' idle cycles have absorbed it.
+  A shorter gap, down to one sample, delays the next line's pixels but loses nothing and changes no record. The cases
+  use at least 84 samples, and the merge-overflow case 656.
 
 Speed grades
 ------------
