@@ -26,7 +26,7 @@ space := $(subst ,, )
 
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
-        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad FORCE
+        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad gap-merge FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -154,6 +154,26 @@ bench-previous:
 	@! grep -v -F -f $(BENCH_PREVIOUS_DIR)/misses.txt $(BENCH_PREVIOUS_DIR)/errors.txt \
 	    || { echo "bench-previous: release $(FLAG_PREVIOUS_RELEASE)'s RTL failed a check that release 2.1 does not change"; exit 1; }
 	@echo "the line_timeout test fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL on release 2.1's checks alone"
+
+# MERGE PASS AGAINST THE DELAY LINES (OPEN)
+# Lines with 30 merges every third line and two samples of blanking, at delay 511 (both grades) and at delay 100
+# (8.51 ns, where the merge passes outrun the idle cycles). The labeler holds the lockstep during each pass, so the
+# delay lines overrun and the pixels after the merge lines differ. These runs fail on rtl/ and stay out of CI until
+# the labeler no longer holds the lockstep. The target fails while any run fails.
+GAP_MERGE_DIR = $(BUILD)/gap_merge
+GAP_MERGE_RUNS = 8.51:gap_merge_511 7.5:gap_merge_511 8.51:gap_merge_100
+
+gap-merge:
+	@rm -rf $(GAP_MERGE_DIR) && mkdir -p $(GAP_MERGE_DIR)
+	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(GAP_MERGE_DIR)/files.f
+	@failed=0; for run in $(GAP_MERGE_RUNS); do \
+	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/$${name}_$$period.log; \
+	    $(call unit_sim_run,$(GAP_MERGE_DIR)/files.f,pteropod_tb) +test=cases +case=$$name +tight +period_ns=$$period \
+	        > $$log 2>&1; \
+	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns: PASS"; \
+	    else echo "$$name at $$period ns: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
+	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
+	    done; test $$failed = 0 || { echo "gap-merge: the delay lines overrun behind the merge passes"; exit 1; }
 
 # CLK_CORE STOP SWEEP
 # One lane receiver at the nominal lane period: the longest loss-free interval between two clk_core edges at 40

@@ -421,10 +421,10 @@ Line length
 
 Delay and lag
   The delay line holds only samples that are still to be read. At equal pitches the read position trails the write
-  position by exactly the delay, plus at most 2 positions of FIFO, so every delay from 0 to 511 is legal. With unequal
-  pitches the channels are held to one pixel rate, and the channel with the smaller pitch reads more slowly than its
-  samples arrive. Over a line of ``m`` samples its read trails by up to ``lag = m * (1 - pitch_min / pitch_max)``
-  samples. With clk_core slower than its signed-off period, a pitch ``p`` below ``f_lane / f_core`` adds
+  position by exactly the delay, plus at most 2 positions of FIFO, so every delay from 0 to 511 is legal while the
+  lockstep is not held (see Minimum line gap). With unequal pitches the channels are held to one pixel rate, and the
+  channel with the smaller pitch reads more slowly than its samples arrive. Over a line of ``m`` samples its read
+  trails by up to ``lag = m * (1 - pitch_min / pitch_max)`` samples. With clk_core slower than its signed-off period, a pitch ``p`` below ``f_lane / f_core`` adds
   ``m * (1 - p * f_core / f_lane)`` samples of lag, and the rule counts it. The rule is ``delay + lag <= 511``. A
   violation sets ``delay_overrun``.
 
@@ -435,8 +435,13 @@ Minimum line gap
   therefore keeps the next line's pixel latency when ``B >= 3 + 11 P + 2 H``. For ``P = 4`` and ``H = 9`` that is 65
   cycles, or 56 lane samples at 0.851 samples per cycle. The latency bounds hold only with that gap. A pass longer
   than the gap also delays the lines after the next until later blanking and the lanes' idle cycles have absorbed it.
-  A shorter gap, down to one sample, delays the next line's pixels but loses nothing and changes no record. The cases
-  use at least 84 samples, and the merge-overflow case 656.
+  A shorter gap, down to one sample, delays the next line's pixels. The samples that arrive while the lockstep is held
+  wait in the delay lines and count as lag in the rule above. A pass of ``C`` cycles holds the lockstep for about
+  ``C - 12`` cycles, so at 0.851 samples per cycle a 30-pair pass (389 cycles) needs about 320 positions beyond the
+  delay, and at delay 511 any hold longer than one sample overwrites a sample still to be read. Passes that come
+  faster than the blanking and idle cycles pay them back add up, and at 8.51 ns a line with 30 merges in every third
+  line of 514 samples with two samples of blanking outruns them (cases ``gap_merge_511`` and ``gap_merge_100``, which
+  fail). The cases use at least 84 samples, and the merge-overflow case 656.
 
 Speed grades
 ------------

@@ -837,6 +837,35 @@ def case_overrun():
     return config, lanes, layout, result, gap, None, META_NO_SCORES, "scores not compared (meta word 6 bit 8)"
 
 
+def case_gap_merge(name, delay, lines):
+    config = base_config(27, high=650, low=450)
+    config.delay = [delay] * 3
+    config.line_timeout = 0x200
+    config.line_length = line_length_for(config)
+    layout = plain_layout(lines, config.line_length, config.line_length)
+    scene = Scene(config, layout, 2701, baseline=[200, 240, 180], noise=[1, 1, 1])
+
+    # From line 6, blocks of three lines: 30 single pixels and a small particle, one run under the 30
+    # (30 logged pairs), and an empty line. The lanes leave two samples of blanking before every line. The
+    # run's line sets the deviation that scales the next two lines, so all three channels are drawn alike.
+    image = set()
+    for first in range(6, lines - 3, 3):
+        image |= {(first, 100 + 4 * index) for index in range(30)}
+        image |= {(first, 400), (first, 401)}
+        image |= {(first + 1, column) for column in range(98, 219)}
+    rng = random.Random(2702)
+    for line, column in sorted(image):
+        scene.pixel(line, column, [round(400 * rng.uniform(0.95, 1.05)) for _ in range(3)])
+    lanes = scene.lanes()
+    blanking = 2
+    result = simulate(config, lanes, layout, None, exact_blanking=blanking)
+    check_common(name, result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"{name}: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert not result.flags >> model.ERR_DELAY_OVERRUN & 7
+    return config, lanes, layout, result, blanking, blanking, 0, f"merges per line {result.merges}"
+
+
 # OVERFLOW
 
 LABELS = 511
@@ -1012,6 +1041,8 @@ CASES = {
     "label_stall": case_label_stall,
     "long_stall": case_long_stall,
     "merge_overflow": case_merge_overflow,
+    "gap_merge_511": lambda: case_gap_merge("gap_merge_511", 511, 16),
+    "gap_merge_100": lambda: case_gap_merge("gap_merge_100", 100, 22),
 }
 
 
