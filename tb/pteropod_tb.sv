@@ -1206,6 +1206,8 @@ module pteropod_tb;
   bit          request_compare;
   logic [31:0] request_expected;
   string       request_what;
+  bit          apb_back_to_back;   // a request made as the last access ends takes the next cycle as its setup phase
+  realtime     apb_end_time;
 
   initial begin : apb_server
     requests_done = 0;
@@ -1215,8 +1217,10 @@ module pteropod_tb;
       apb_waits = 0;
       result_rdata = '0;
       result_failed = 0;
-      @(posedge clk_apb);
-      #1.0;
+      if (!apb_back_to_back || $realtime != apb_end_time) begin
+        @(posedge clk_apb);
+        #1.0;
+      end
       if (presetn) begin
         apb_psel = 1;
         apb_penable = 0;
@@ -1255,6 +1259,7 @@ module pteropod_tb;
         if (!apb_aborted) begin
           @(posedge clk_apb);
           #1.0;
+          apb_end_time = $realtime;
         end
       end
       apb_idle_bus();
@@ -1993,6 +1998,195 @@ module pteropod_tb;
     arm_watchdog(line_total * line_period * 2.0 + 200000.0, "traffic after the last reset");
     start_lines(0, line_total, 1);
     finish_case();
+  endtask
+
+  // TEST: PRESETN WITH A SLOW CORE
+  // Presetn withdraws a read or a write early in the access while clk_core runs slower than signed off, so the core
+  // may still carry the withdrawn access out after the release. Four accesses follow back to back from the first
+  // cycle after the release. A read must return its own register's word or end with PSLVERR, and a read right after
+  // an acknowledged write must find that write's word. The run's own period comes first, and there every access
+  // must also keep to 2 to 12 wait states.
+  localparam int SlowRegisters = 6;
+  localparam int SlowPeriods = 8;
+  localparam int SlowSteps = 30;      // presetn falls per access kind and period, 2 ns apart from the rise of psel
+
+  logic [11:0] slow_address [SlowRegisters];
+  logic [31:0] slow_mask [SlowRegisters];
+  logic [31:0] slow_value [SlowRegisters];
+  logic [31:0] slow_other [SlowRegisters];   // the word that a withdrawn or refused write may have left instead
+  bit          slow_open [SlowRegisters];
+  string       slow_where;
+  int          slow_cases;
+  int          slow_reads;
+  int          slow_wrong;
+  int          slow_refused;
+  int          slow_longest;
+  bit          slow_timed;
+  int          slow_written;                 // the register of the last acknowledged write, until the next read
+
+  // A nonzero word that no register holds or may hold, so that a read of another register's word shows.
+  function automatic logic [31:0] slow_word(int index);
+    logic [31:0] word;
+    bit taken;
+    do begin
+      word = random_next() & slow_mask[index];
+      taken = word == '0;
+      for (int r = 0; r < SlowRegisters; r++)
+        if (word == slow_value[r] || (slow_open[r] && word == slow_other[r]))
+          taken = 1;
+    end while (taken);
+    return word;
+  endfunction
+
+  function automatic int slow_pick(int avoid, int also_avoid, bit settled);
+    int index;
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      index = random_range(0, SlowRegisters - 1);
+      if (index != avoid && index != also_avoid && !(settled && slow_open[index]))
+        return index;
+    end
+    for (index = 0; index == avoid || index == also_avoid; index++)
+      ;
+    return index;
+  endfunction
+
+  task automatic slow_read(int index);
+    logic [31:0] data;
+    bit failed;
+    string what = index == slow_written ? "read after its acknowledged write" : "read";
+    slow_written = -1;
+    apb_access(0, slow_address[index], '0, 4'h0, data, failed);
+    slow_reads++;
+    if (apb_waits > slow_longest)
+      slow_longest = apb_waits;
+    if (slow_timed && !apb_aborted && !failed)
+      check_waits(slow_address[index]);
+    if (apb_aborted)
+      report_error($sformatf("after presetn: read of %h aborted (%s)", slow_address[index], slow_where));
+    else if (failed)
+      slow_refused++;
+    else if (data === slow_value[index] || (slow_open[index] && data === slow_other[index])) begin
+      slow_value[index] = data;
+      slow_open[index] = 0;
+    end else begin
+      slow_wrong++;
+      report_error($sformatf("after presetn: %s of %h returned %h, expected %h%s (%s)", what, slow_address[index], data,
+                             slow_value[index], slow_open[index] ? $sformatf(" or %h", slow_other[index]) : "",
+                             slow_where));
+    end
+  endtask
+
+  // A write that ends with PSLVERR or is withdrawn may or may not have landed.
+  task automatic slow_write(int index);
+    logic [31:0] word = slow_word(index);
+    logic [31:0] unused;
+    bit failed;
+    apb_access(1, slow_address[index], word, 4'hF, unused, failed);
+    if (apb_waits > slow_longest)
+      slow_longest = apb_waits;
+    if (slow_timed && !apb_aborted && !failed)
+      check_waits(slow_address[index]);
+    if (apb_aborted)
+      report_error($sformatf("after presetn: write of %h aborted (%s)", slow_address[index], slow_where));
+    if (failed)
+      slow_refused++;
+    if (apb_aborted || failed) begin
+      slow_other[index] = word;
+      slow_open[index] = 1;
+    end else begin
+      slow_value[index] = word;
+      slow_open[index] = 0;
+      slow_written = index;
+    end
+  endtask
+
+  // One case: the withdrawn access, then from the first cycle after the release two reads of other registers and a
+  // write with its read between them, and a read of the withdrawn access's register last.
+  task automatic slow_case(bit write, realtime fall, realtime low, bit write_first);
+    int target = slow_pick(-1, -1, 1);
+    int other = slow_pick(target, -1, 0);
+    int written = slow_pick(target, other, 1);
+    logic [31:0] word = slow_word(target);
+    logic [31:0] data;
+    bit failed;
+    slow_cases++;
+    slow_where = $sformatf("clk_core %0.2f ns, presetn %0.1f ns after psel rose for a %s of %h", core_period, fall,
+                           write ? "write" : "read", slow_address[target]);
+    // The acknowledge of the access before has fallen, so the request rises at the setup edge.
+    repeat (10) @(posedge clk_apb);
+    #0.5;
+    // The server raises psel 1 ns after the next edge, and the fall counts from there.
+    fork
+      apb_access(write, slow_address[target], word, 4'hF, data, failed);
+      begin
+        @(posedge clk_apb);
+        #(1.0 + fall);
+        presetn = 0;
+        #(low);
+        presetn = 1;
+      end
+    join
+    if (write) begin
+      slow_other[target] = word;
+      slow_open[target] = 1;
+    end
+    slow_written = -1;
+    apb_back_to_back = 1;
+    if (write_first) begin
+      slow_write(written);
+      slow_read(written);
+      slow_read(other);
+    end else begin
+      slow_read(other);
+      slow_write(written);
+      slow_read(written);
+    end
+    slow_read(target);
+    apb_back_to_back = 0;
+  endtask
+
+  task automatic test_presetn_slow_core();
+    realtime run_period = core_period;
+    realtime periods [SlowPeriods] = '{run_period, 20.3, 22.2, 24.0, 26.9, 30.0, 33.7, 39.1};
+    logic [31:0] data;
+    slow_address = '{AddrThreshold, AddrChannel, AddrCalPoint, AddrCalPoint + 12'h4, AddrCalPoint + 12'h8, AddrCalSlope};
+    slow_mask = '{32'hFFFF_FFFF, 32'h0000_01FF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h0000_FFFF};
+    arm_watchdog(SlowPeriods * 2 * SlowSteps * 4000.0 + 100000.0, "presetn with a slow clk_core");
+    for (int p = 0; p < SlowPeriods && !run_done; p++) begin
+      core_period = periods[p];
+      slow_timed = p == 0;
+      slow_cases = 0;
+      slow_reads = 0;
+      slow_wrong = 0;
+      slow_refused = 0;
+      slow_longest = 0;
+      slow_written = -1;
+      slow_where = $sformatf("clk_core %0.2f ns, set-up", core_period);
+      for (int r = 0; r < SlowRegisters; r++) begin
+        slow_value[r] = '0;
+        slow_open[r] = 0;
+      end
+      for (int r = 0; r < SlowRegisters; r++)
+        slow_write(r);
+
+      // Reads and writes withdrawn alternately in their setup cycle and first two access cycles, presetn 60 to 65.2 ns
+      // long
+      for (int step = 0; step < 2 * SlowSteps && !run_done; step++)
+        slow_case(step % 2 == 1, 2.0 * (step / 2) + 0.37, 60.0 + 1.3 * (step % 5), (step / 2) % 2 == 1);
+
+      slow_where = $sformatf("clk_core %0.2f ns, final reads", core_period);
+      for (int r = 0; r < SlowRegisters; r++)
+        slow_read(r);
+      if (!run_done)
+        $display("BENCH PRESETN clk_core %0.2f ns: %0d cases, %0d reads, %0d wrong, %0d with PSLVERR, up to %0d wait states",
+                 core_period, slow_cases, slow_reads, slow_wrong, slow_refused, slow_longest);
+    end
+
+    // The registers go back to their reset values for the tests after this one.
+    core_period = run_period;
+    slow_timed = 0;
+    for (int r = 0; r < SlowRegisters; r++)
+      apb_settle(1, slow_address[r], '0, data);
   endtask
 
   // TEST: APB AND COEFFICIENTS
@@ -2929,6 +3123,8 @@ module pteropod_tb;
     apb_busy = 0;
     resets_released = 0;
     apb_cycle = 0;
+    apb_back_to_back = 0;
+    apb_end_time = -1.0;
     idle_strobe = -1;
     stop_after_lines = 0;
     requests_made = 0;
@@ -3004,7 +3200,8 @@ module pteropod_tb;
       test_name = "cases";
     for (int i = 0; i < count_items(test_name); i++)
       if (!(item(test_name, i) inside {"workload", "reset_alone", "reset_together", "apb", "lane_errors",
-                                       "backpressure", "buffer_depth", "cases", "line_timeout"})) begin
+                                       "backpressure", "buffer_depth", "cases", "line_timeout",
+                                       "presetn_slow_core"})) begin
         report_error($sformatf("unknown test %s", item(test_name, i)));
         finish_run();
       end
@@ -3054,6 +3251,7 @@ module pteropod_tb;
         "backpressure": test_backpressure();
         "buffer_depth": test_buffer_depth();
         "cases": run_case_list();
+        "presetn_slow_core": test_presetn_slow_core();
         default: test_line_timeout();
       endcase
     finish_run();
