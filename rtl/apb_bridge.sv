@@ -56,8 +56,6 @@ module apb_bridge (
     .q     (core_req)
   );
 
-  // The acknowledge keeps its synchronizer through presetn, so a new request waits for the previous access's
-  // acknowledge to fall.
   sync_bus #(.WIDTH(1)) u_ack_sync (
     .clk   (clk_apb),
     .rst_n (core_running),
@@ -73,11 +71,10 @@ module apb_bridge (
   logic        start;
   logic        pending;
 
-  // An access starts in its setup phase, or in its access phase when presetn's release hid the setup phase.
-  // The cycle that shows pready is the old access's last, not a new one.
-  assign start = apb_psel && !pending && !apb_pready;
+  // An access starts in its setup phase, or later in its access phase while presetn's release or the handshake of the
+  // access before holds it back. The cycle that shows pready is the old access's last, not a new one.
+  assign start = apb_rst_n && apb_psel && !pending && !apb_pready && !request && !acknowledge;
 
-  // The held words must not move while a request may be seen by the core, so presetn leaves them alone.
   always_ff @(posedge clk_apb or negedge core_running) begin
     if (!core_running) begin
       held_write <= 1'b0;
@@ -98,32 +95,32 @@ module apb_bridge (
   assign core_strb  = held_strb;
 
   // ACCESS CONTROL
-  // The request rises only once the acknowledge of the previous access has fallen.
   logic complete;
   logic refuse;
 
   assign complete = pending && request && acknowledge;
   assign refuse   = (start || pending) && !core_running;
 
+  // Presetn leaves the request to the core reset alone. A request that presetn withdraws from the bus still runs its
+  // handshake to the end, because the core may already be carrying it out and its acknowledge would otherwise
+  // complete the next access.
+  always_ff @(posedge clk_apb or negedge core_running) begin
+    if (!core_running) request <= 1'b0;
+    else if (acknowledge) request <= 1'b0;
+    else if (start) request <= 1'b1;
+  end
+
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       pending     <= 1'b0;
-      request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       apb_pready  <= complete || refuse;
       apb_pslverr <= (complete && core_err) || refuse;
 
-      if (refuse || complete) begin
-        pending <= 1'b0;
-        request <= 1'b0;
-      end else if (start) begin
-        pending <= 1'b1;
-        request <= !acknowledge;
-      end else if (pending && !acknowledge) begin
-        request <= 1'b1;
-      end
+      if (refuse || complete) pending <= 1'b0;
+      else if (start) pending <= 1'b1;
     end
   end
 
@@ -134,15 +131,15 @@ module apb_bridge (
 
   // ASSERTIONS
   // A request never rises over the acknowledge of an earlier access.
-  apb_request_after_ack: assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
+  apb_request_after_ack: assert property (@(posedge clk_apb) disable iff (!core_running)
     $rose(request) |-> $past(!acknowledge));
 
   // pready is one cycle wide.
   apb_pready_pulse: assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
     apb_pready |=> !apb_pready);
 
-  // Held words stay put while the request is up.
-  apb_held_stable: assert property (@(posedge clk_apb) disable iff (!apb_rst_n || !core_running)
-    request && $past(request) |-> $stable({held_write, held_addr, held_wdata, held_strb}));
+  // Held words stay put from the rise of the request until its acknowledge has fallen, presetn or not.
+  apb_held_stable: assert property (@(posedge clk_apb) disable iff (!core_running)
+    request || acknowledge |=> $stable({held_write, held_addr, held_wdata, held_strb}));
 
 endmodule
