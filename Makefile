@@ -26,7 +26,7 @@ space := $(subst ,, )
 
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
-        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad FORCE
+        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core presetn-slow-core-previous FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -154,6 +154,44 @@ bench-previous:
 	@! grep -v -F -f $(BENCH_PREVIOUS_DIR)/misses.txt $(BENCH_PREVIOUS_DIR)/errors.txt \
 	    || { echo "bench-previous: release $(FLAG_PREVIOUS_RELEASE)'s RTL failed a check that release 2.1 does not change"; exit 1; }
 	@echo "the line_timeout test fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL on release 2.1's checks alone"
+
+# PRESETN WITH A SLOW CLK_CORE
+# The bench's presetn_slow_core test lets presetn withdraw reads and writes early in the access, at the run's period
+# and with clk_core at 20.3 to 39.1 ns, and checks the four accesses that follow back to back from the first cycle
+# after the release. It must pass on rtl/. On release 3.0's RTL (commit 35ff1d8), whose bridge dropped its request
+# at presetn, it must fail on wrong reads alone, and each entry of PRESETN_MISSES is part of one BENCH ERROR line.
+PRESETN_DIR = $(BUILD)/presetn_slow_core
+PRESETN_RUN = +test=presetn_slow_core +seed=15 +period_ns=8.51
+PRESETN_PREVIOUS_RELEASE = 35ff1d8
+PRESETN_MISSES = "after presetn: read of" "after presetn: read after its acknowledged write of"
+
+presetn-slow-core:
+	@mkdir -p $(PRESETN_DIR)
+	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(PRESETN_DIR)/files.f
+	@$(call unit_sim_run,$(PRESETN_DIR)/files.f,pteropod_tb) $(PRESETN_RUN) > $(PRESETN_DIR)/run.log 2>&1; \
+	    echo $$? > $(PRESETN_DIR)/status
+	@grep -h "^BENCH" $(PRESETN_DIR)/run.log | tail -12
+	@test "$$(cat $(PRESETN_DIR)/status)" = 0 && test "$$(tail -1 $(PRESETN_DIR)/run.log)" = "BENCH PASS" \
+	    || { echo "presetn-slow-core: the presetn_slow_core test failed"; exit 1; }
+
+presetn-slow-core-previous:
+	@rm -rf $(PRESETN_DIR)/previous && mkdir -p $(PRESETN_DIR)/previous/source
+	@git archive $(PRESETN_PREVIOUS_RELEASE) $(RTL) | tar -x -C $(PRESETN_DIR)/previous/source
+	@printf '%s\n' $(XCHECK_MODELS) $(addprefix $(PRESETN_DIR)/previous/source/,$(RTL)) tb/pteropod_tb.sv \
+	    > $(PRESETN_DIR)/previous/files.f
+	@$(call unit_sim_run,$(PRESETN_DIR)/previous/files.f,pteropod_tb) $(PRESETN_RUN) \
+	    > $(PRESETN_DIR)/previous/run.log 2>&1; echo $$? > $(PRESETN_DIR)/previous/status
+	@grep -h "^BENCH PRESETN\|^BENCH ERROR\|^BENCH FAIL" $(PRESETN_DIR)/previous/run.log | head -16
+	@grep -q "^BENCH FAIL" $(PRESETN_DIR)/previous/run.log && ! grep -q "^BENCH PASS" $(PRESETN_DIR)/previous/run.log \
+	    || { echo "presetn-slow-core-previous: the test did not fail on release $(PRESETN_PREVIOUS_RELEASE)'s RTL"; exit 1; }
+	@printf '%s\n' $(PRESETN_MISSES) > $(PRESETN_DIR)/previous/misses.txt
+	@grep "^BENCH ERROR" $(PRESETN_DIR)/previous/run.log > $(PRESETN_DIR)/previous/errors.txt || true
+	@while read -r miss; do grep -q -F "$$miss" $(PRESETN_DIR)/previous/errors.txt \
+	    || { echo "presetn-slow-core-previous: no miss '$$miss' on release $(PRESETN_PREVIOUS_RELEASE)'s RTL"; exit 1; }; \
+	    done < $(PRESETN_DIR)/previous/misses.txt
+	@! grep -v -F -f $(PRESETN_DIR)/previous/misses.txt $(PRESETN_DIR)/previous/errors.txt \
+	    || { echo "presetn-slow-core-previous: release $(PRESETN_PREVIOUS_RELEASE)'s RTL failed a check other than the new ones"; exit 1; }
+	@echo "the presetn_slow_core test fails on release $(PRESETN_PREVIOUS_RELEASE)'s RTL on its wrong reads alone"
 
 # CLK_CORE STOP SWEEP
 # One lane receiver at the nominal lane period: the longest loss-free interval between two clk_core edges at 40
