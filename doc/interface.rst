@@ -334,7 +334,8 @@ Resets
 reset          min. low    what it clears
 =============  ==========  ======================================================================================
 rst_n          100 ns      everything but the APB bridge: lanes, core datapath, registers (to their reset values)
-presetn        60 ns       the APB bridge only; registers and the datapath keep running
+presetn        60 ns       the bus side of the APB bridge. Registers, the datapath and an access that the core has
+                           taken keep running.
 lane_reset[c]  4 lane      lane ``c``'s pin registers and elastic buffer, and its skew FIFO on the core side
                periods
 =============  ==========  ======================================================================================
@@ -357,5 +358,7 @@ If the line timeout expires first, the line ends with ``line_timeout``. If the r
 is 0, the line goes on with that lane's samples from where its source then is, and its pixels from the reset on
 are not defined. A line sync that reaches the head of an enabled FIFO ends the line as a short line.
 
-``presetn`` alone completes an outstanding access without effect; a write may or may not have reached the register,
-and software must repeat it.
+``presetn`` alone ends an outstanding access on the bus without a result. A write may or may not reach the register,
+and software must repeat it. An access that clk_core's domain has already taken is still carried out there, and the
+first access after the release waits until it has finished, which adds to its wait states. Every access therefore
+returns its own register's data or ``pslverr``.

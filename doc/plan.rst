@@ -229,8 +229,11 @@ APB bridge and register file
 The bridge holds the address, data and strobes of an access, and raises a request level that is synchronized into
 clk_core. The register file carries out the access, holds the read data and error, and raises an acknowledge that is
 synchronized back. The bridge then completes the access and drops the request, and the core drops the acknowledge in
-turn (a four-phase handshake). The held words are stable while the request is high. A synchronized copy of the core
-reset lets the bridge end accesses at once while clk_core's domain is in reset.
+turn (a four-phase handshake). The bridge takes a new access only once the request and the acknowledge are both
+low, so the held words are stable from the rise of the request until the acknowledge has fallen. ``presetn`` clears
+the bus side of the bridge but not the handshake. A request that it withdraws stays high until its acknowledge
+arrives, and that acknowledge completes no access. A synchronized copy of the core reset clears the handshake and lets
+the bridge end accesses at once while clk_core's domain is in reset.
 
 Coefficient accesses use the COEF macro's port while the channel is stopped. The macro and its pin registers are
 clocked whenever a coefficient access is pending, whatever the channel's clock gate does.

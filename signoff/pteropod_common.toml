@@ -54,7 +54,7 @@ reason = "the core's acknowledge level of the slip request returns to the lane t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request", "u_regs.acknowledge"]
-reason = "four-phase request and acknowledge levels of the APB bridge"
+reason = "four-phase request and acknowledge levels of the APB bridge, cleared by the core reset alone, so that every handshake runs to its end through presetn"
 
 [[crossing]]
 scheme = "qualified"
@@ -66,7 +66,7 @@ reason = "elastic buffer entries are read only after the synchronized write poin
 scheme = "qualified"
 from = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata", "u_apb.held_strb"]
 to = ["u_regs.request_write", "u_regs.request_addr", "u_regs.request_wdata", "u_regs.request_strb"]
-reason = "the held access is stable while the request is high, and the core captures it only after the synchronized request rises"
+reason = "the held access is loaded only while the request and the acknowledge are both low, so it is stable from the rise of the request until the acknowledge has fallen, and the core captures it only after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
