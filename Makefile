@@ -26,7 +26,8 @@ space := $(subst ,, )
 
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
-        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core presetn-slow-core-previous FORCE
+        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core presetn-slow-core-previous \
+        bridge-unit bridge-unit-previous FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -192,6 +193,44 @@ presetn-slow-core-previous:
 	@! grep -v -F -f $(PRESETN_DIR)/previous/misses.txt $(PRESETN_DIR)/previous/errors.txt \
 	    || { echo "presetn-slow-core-previous: release $(PRESETN_PREVIOUS_RELEASE)'s RTL failed a check other than the new ones"; exit 1; }
 	@echo "the presetn_slow_core test fails on release $(PRESETN_PREVIOUS_RELEASE)'s RTL on its wrong reads alone"
+
+# UNIT BENCH OF THE APB BRIDGE
+# tb/apb_bridge_tb.sv runs the bridge alone with a stand-in for the register file's access sequence. Presetn withdraws
+# a read or a write in 100 cases at each of nine clk_core periods from 8.51 to 40 ns, and the core reset falls as
+# the core answers a withdrawn read. It must pass on rtl/, and on release 3.0's bridge it must fail on wrong reads and
+# moved held words alone (BRIDGE_MISSES).
+BRIDGE_UNIT_DIR = $(BUILD)/bridge_unit
+BRIDGE_UNIT_RTL = rtl/apb_bridge.sv rtl/sync_bus.sv rtl/reset_sync.sv
+BRIDGE_UNIT_BENCH = tb/apb_bridge_tb.sv
+BRIDGE_MISSES = "wrong read:" "held words moved"
+
+bridge-unit:
+	@mkdir -p $(BRIDGE_UNIT_DIR)
+	@printf '%s\n' $(BRIDGE_UNIT_RTL) $(BRIDGE_UNIT_BENCH) > $(BRIDGE_UNIT_DIR)/files.f
+	@$(call unit_sim_run,$(BRIDGE_UNIT_DIR)/files.f,apb_bridge_tb) > $(BRIDGE_UNIT_DIR)/run.log 2>&1; \
+	    echo $$? > $(BRIDGE_UNIT_DIR)/status
+	@grep -h "^BENCH BRIDGE\|^BENCH ERROR\|^BENCH PASS\|^BENCH FAIL" $(BRIDGE_UNIT_DIR)/run.log | head -16
+	@test "$$(cat $(BRIDGE_UNIT_DIR)/status)" = 0 && test "$$(tail -1 $(BRIDGE_UNIT_DIR)/run.log)" = "BENCH PASS" \
+	    || { echo "bridge-unit: the bridge's bench failed"; exit 1; }
+
+bridge-unit-previous:
+	@rm -rf $(BRIDGE_UNIT_DIR)/previous && mkdir -p $(BRIDGE_UNIT_DIR)/previous
+	@git archive $(PRESETN_PREVIOUS_RELEASE) $(BRIDGE_UNIT_RTL) | tar -x -C $(BRIDGE_UNIT_DIR)/previous
+	@printf '%s\n' $(addprefix $(BRIDGE_UNIT_DIR)/previous/,$(BRIDGE_UNIT_RTL)) $(BRIDGE_UNIT_BENCH) \
+	    > $(BRIDGE_UNIT_DIR)/previous.f
+	@$(call unit_sim_run,$(BRIDGE_UNIT_DIR)/previous.f,apb_bridge_tb) > $(BRIDGE_UNIT_DIR)/previous.log 2>&1; \
+	    echo $$? > $(BRIDGE_UNIT_DIR)/previous.status
+	@grep -h "^BENCH BRIDGE\|^BENCH FAIL" $(BRIDGE_UNIT_DIR)/previous.log
+	@grep -q "^BENCH FAIL" $(BRIDGE_UNIT_DIR)/previous.log && ! grep -q "^BENCH PASS" $(BRIDGE_UNIT_DIR)/previous.log \
+	    || { echo "bridge-unit-previous: the bridge's bench did not fail on release $(PRESETN_PREVIOUS_RELEASE)'s RTL"; exit 1; }
+	@printf '%s\n' $(BRIDGE_MISSES) > $(BRIDGE_UNIT_DIR)/misses.txt
+	@grep "^BENCH ERROR" $(BRIDGE_UNIT_DIR)/previous.log > $(BRIDGE_UNIT_DIR)/previous_errors.txt || true
+	@while read -r miss; do grep -q -F "$$miss" $(BRIDGE_UNIT_DIR)/previous_errors.txt \
+	    || { echo "bridge-unit-previous: no miss '$$miss' on release $(PRESETN_PREVIOUS_RELEASE)'s RTL"; exit 1; }; \
+	    done < $(BRIDGE_UNIT_DIR)/misses.txt
+	@! grep -v -F -f $(BRIDGE_UNIT_DIR)/misses.txt $(BRIDGE_UNIT_DIR)/previous_errors.txt \
+	    || { echo "bridge-unit-previous: release $(PRESETN_PREVIOUS_RELEASE)'s RTL failed a check other than the new ones"; exit 1; }
+	@echo "the bridge's bench fails on release $(PRESETN_PREVIOUS_RELEASE)'s RTL on wrong reads and moved held words alone"
 
 # CLK_CORE STOP SWEEP
 # One lane receiver at the nominal lane period: the longest loss-free interval between two clk_core edges at 40
