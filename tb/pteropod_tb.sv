@@ -2045,8 +2045,9 @@ module pteropod_tb;
       if (index != avoid && index != also_avoid && !(settled && slow_open[index]))
         return index;
     end
-    for (index = 0; index == avoid || index == also_avoid; index++)
-      ;
+    index = 0;
+    while (index == avoid || index == also_avoid)
+      index++;
     return index;
   endfunction
 
@@ -2062,7 +2063,7 @@ module pteropod_tb;
     if (slow_timed && !apb_aborted && !failed)
       check_waits(slow_address[index]);
     if (apb_aborted)
-      report_error($sformatf("after presetn: read of %h aborted (%s)", slow_address[index], slow_where));
+      report_error($sformatf("after presetn: aborted read of %h (%s)", slow_address[index], slow_where));
     else if (failed)
       slow_refused++;
     else if (data === slow_value[index] || (slow_open[index] && data === slow_other[index])) begin
@@ -2087,7 +2088,7 @@ module pteropod_tb;
     if (slow_timed && !apb_aborted && !failed)
       check_waits(slow_address[index]);
     if (apb_aborted)
-      report_error($sformatf("after presetn: write of %h aborted (%s)", slow_address[index], slow_where));
+      report_error($sformatf("after presetn: aborted write of %h (%s)", slow_address[index], slow_where));
     if (failed)
       slow_refused++;
     if (apb_aborted || failed) begin
