@@ -105,9 +105,12 @@ module apb_bridge (
   // handshake to the end, because the core may already be carrying it out and its acknowledge would otherwise
   // complete the next access.
   always_ff @(posedge clk_apb or negedge core_running) begin
-    if (!core_running) request <= 1'b0;
-    else if (acknowledge) request <= 1'b0;
-    else if (start) request <= 1'b1;
+    if (!core_running)
+      request <= 1'b0;
+    else if (acknowledge)
+      request <= 1'b0;
+    else if (start)
+      request <= 1'b1;
   end
 
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
@@ -119,8 +122,10 @@ module apb_bridge (
       apb_pready  <= complete || refuse;
       apb_pslverr <= (complete && core_err) || refuse;
 
-      if (refuse || complete) pending <= 1'b0;
-      else if (start) pending <= 1'b1;
+      if (refuse || complete)
+        pending <= 1'b0;
+      else if (start)
+        pending <= 1'b1;
     end
   end
 
