@@ -974,8 +974,7 @@ module labeler (
             gap_state <= (timeout_pending || timeout) ? GAP_TIMEOUT : GAP_IDLE;
           end
         end
-        // Two line steps close every label that looks open, including a closed label whose
-        // code came round to the current line while it waited for the sizer.
+        // Two line steps close every label that looks open.
         GAP_TIMEOUT: begin
           timeout_pending <= 1'b0;
           flush_left <= 3'd7;
@@ -996,8 +995,8 @@ module labeler (
 
   // CLOSED PARTICLE EMISSION
   // A label touched last in line m is open during line m + 1 and closed from its end on.
-  // Closures are emitted oldest line first. A code still unemitted when the line index
-  // comes round to it again is skipped and closes once more two lines later.
+  // Closures are emitted oldest line first. A group still waiting when the next line
+  // takes its code moves to the next code in that line step and joins its group.
   logic       emit_known;
   logic       emit_ok;
   logic [8:0] emit_label;
@@ -1088,8 +1087,7 @@ module labeler (
     end
   end
 
-  // After a timeout every used label is closed, but one whose code came round while it
-  // waited looks open. Idle line steps, each taken once all closed codes are drained, bring
+  // After a timeout, idle line steps, each taken once all closed codes are drained, bring
   // every code past the emitter.
   assign flush_step = flush_left != 0 && !line_busy && !timeout_pending && !timeout &&
                       emit_state == EMIT_IDLE && emit_known && !emit_ok && emit_age == 3'd2;
@@ -1172,7 +1170,7 @@ module labeler (
   logic       run_touch;
 
   assign run_touch = run_start && !start_lost;
-  assign emit_free = emit_state == EMIT_FREE && !run_touch && !gap_touch;
+  assign emit_free = emit_state == EMIT_FREE && !run_touch && !gap_touch && !emit_wrap;
   assign op_valid = run_touch || gap_touch || emit_free;
   assign op_touch = run_touch || gap_touch;
   assign op_alloc = run_touch && !start_has_root;
@@ -1189,6 +1187,7 @@ module labeler (
     .touch_code      (line_code),
     .emit_code       (emit_code),
     .emit_switch     (emit_switch),
+    .emit_join       (emit_wrap),
     .emit_known      (emit_known),
     .alloc_ok        (alloc_ok),
     .alloc_label     (alloc_label),

@@ -14,6 +14,7 @@ module labeler_table (
   // SEARCH
   input  logic [2:0] emit_code,      // line code being emitted
   input  logic       emit_switch,    // emit_code changes at the end of this cycle
+  input  logic       emit_join,      // labels of emit_code move to the next code, with op_valid low
   output logic       alloc_ok,
   output logic [8:0] alloc_label,
   output logic       emit_known,     // the emission result reflects the current codes
@@ -24,7 +25,8 @@ module labeler_table (
   localparam logic [2:0] FREE = 3'd7;
 
   // A label holds FREE or the index modulo 7 of the last line that touched it. Whether that
-  // means open or closed follows from the current line index alone, so nothing is updated in bulk.
+  // means open or closed follows from the current line index alone. The one bulk update is a
+  // join, which moves every label of emit_code to the next code before a line takes it.
   logic [2:0] code_q [512];          // the registers of the groups below
 
   // DECODER
@@ -46,9 +48,10 @@ module labeler_table (
 
   // CODES
   // The codes are clocked in groups of 8 labels, each behind a clock gate that opens only in the cycles in which
-  // the decoder selects one of its labels. Label 0 is never written and keeps FREE from reset.
+  // the decoder selects one of its labels, or in a join. Label 0 is never written and keeps FREE from reset.
   logic [2:0] new_code;
-  assign new_code = op_touch ? touch_code : FREE;
+  logic [511:0] candidates;
+  assign new_code = emit_join ? (emit_code == 3'd6 ? 3'd0 : emit_code + 3'd1) : (op_touch ? touch_code : FREE);
 
   logic [63:0] group_enable;
 
@@ -56,7 +59,7 @@ module labeler_table (
     logic       gclk;
     logic [2:0] codes [8];
 
-    assign group_enable[g] = pre_high[g / 8] & pre_mid[g % 8];
+    assign group_enable[g] = (pre_high[g / 8] & pre_mid[g % 8]) | emit_join;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -72,7 +75,7 @@ module labeler_table (
         end
       end else begin
         for (int j = 0; j < 8; j++) begin
-          if (8 * g + j != 0 && select[8 * g + j]) begin
+          if (8 * g + j != 0 && (select[8 * g + j] || (emit_join && candidates[8 * g + j]))) begin
             codes[j] <= new_code;
           end
         end
@@ -87,14 +90,14 @@ module labeler_table (
   // SHARED SEARCH
   // One encoder serves both searches. The allocation candidate is refreshed in the cycle
   // after it is consumed or a label is freed, and the emission search runs otherwise.
+  // A join takes the emission comparators to select its labels, so a refresh waits a cycle.
   logic alloc_dirty_q;
   logic search_alloc;
   logic [2:0] search_code;
-  logic [511:0] candidates;
   logic found;
   logic [8:0] index;
 
-  assign search_alloc = alloc_dirty_q;
+  assign search_alloc = alloc_dirty_q && !emit_join;
   assign search_code = search_alloc ? FREE : emit_code;
 
   always_comb begin
@@ -169,5 +172,7 @@ module labeler_table (
     op_valid && op_touch && !op_alloc |-> code_q[op_label] == touch_code || code_q[op_label] == last_code);
   labeler_code_range: assert property (@(posedge clk) disable iff (!checking)
     touch_code != FREE && emit_code != FREE);
+  labeler_join_alone: assert property (@(posedge clk) disable iff (!checking)
+    emit_join |-> !op_valid && emit_switch);
 
 endmodule
