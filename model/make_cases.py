@@ -124,6 +124,7 @@ class Layout:
     lengths: samples of every aligned line, in order.
     lost: per lane, the file words that the testbench makes its elastic buffer drop.
     stall_line: aligned line from whose start rec_ready is held low until a line timeout has passed, or 0.
+    held_through: last aligned line, through whose end rec_ready is held low from the start, or 0.
     depth_line, depth_stop: first file line of the elastic-buffer bursts and the word before which each lane
     stops, or 0.
     """
@@ -135,6 +136,7 @@ class Layout:
         self.lengths = []
         self.lost = {}
         self.stall_line = 0
+        self.held_through = 0
         self.depth_line = 0
         self.depth_stop = 0
 
@@ -301,6 +303,9 @@ def write_case(name, config, lanes, layout, result, gap, exact_blanking=None, me
         layout.depth_line,
         layout.depth_stop,
     ]
+    # words 14 and 15 only where the bench holds rec_ready through the scan, so the other cases keep their files
+    if layout.held_through:
+        meta += [layout.held_through, model.joined_through(layout.held_through)]
     assert len(config.timeout_before) <= 1 and 0 not in config.timeout_before
     assert not (config.timeout_before and config.between_lines), "one hold of the lanes per case"
     hex_file(folder / "meta.hex", meta)
@@ -956,6 +961,82 @@ def case_long_stall():
     return config, lanes, layout, result, gap, None, META_ORDER_FREE, "records of 12 line ends, order free"
 
 
+def warm_layout(config, lines, warm, length):
+    """Lines of length samples after warm lines of LINE_LENGTH, which the case writes down before line warm.
+
+    Lines shorter than 512 pixels leave the normalizer's statistics as the warm lines set them.
+    """
+    config.between_lines = {warm: [(0x010, length)]}
+    layout = Layout(config.line_length)
+    position = 0
+    for line in range(lines):
+        size = config.line_length if line < warm else length
+        layout.files.append([position + i if i < size else None for i in range(config.line_length)])
+        layout.syncs.append([0])
+        layout.lengths.append(size)
+        position += size
+    return layout
+
+
+def case_scan_end_stall():
+    config = base_config(32)
+    config.line_length = line_length_for(config)
+    layout = warm_layout(config, 17, 3, config.line_length - 1)
+    layout.held_through = 16
+    scene = Scene(config, layout, 3201, baseline=[300, 280, 320], noise=[3, 3, 3])
+    rng = random.Random(3202)
+
+    # Nine single pixels 60 columns apart on each even line from 4 to 14, one column further right on each, so
+    # that nine particles close at each of six line ends. Rec_ready is low from the start until line 16 has
+    # ended, so the groups of line ends 5 to 11 wait five line ends or more.
+    image = set()
+    for k, line in enumerate(range(4, 15, 2)):
+        for column in range(10 + k, 491 + k, 60):
+            scene.pixel(line, column, [rng.randrange(340, 460) for _ in range(3)])
+            image.add((line, column))
+
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, model.line_gap(4))
+    gap = check_common("scan_end_stall", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"scan_end_stall: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert all(p.area == 1 for p in result.particles) and not result.flags
+    assert result.pixel_counts == [512] * 3 + [511] * 14, result.pixel_counts
+    closing = [r[1] for r in result.records]
+    assert closing == sorted([5, 7, 9, 11, 13, 15] * 9), closing
+    joined = model.joined_through(layout.held_through)
+    assert joined == 12, joined
+    note = f"rec_ready low through line {layout.held_through}, line ends up to {joined} joined"
+    return config, lanes, layout, result, gap, None, 0, note
+
+
+def case_sizer_backlog():
+    config = base_config(33, high=2000, low=1500)
+    config.line_length = line_length_for(config)
+    layout = warm_layout(config, 15, 3, config.line_length - 1)
+    scene = Scene(config, layout, 3301, baseline=[300, 280, 320], noise=[3, 3, 3])
+    rng = random.Random(3302)
+
+    # 238 single pixels two columns apart on each of lines 4, 6 and 8, run with clk_core at 9.99 ns and rec_ready
+    # high. The sizer falls behind, so the group of line end 9 still waits at line end 14, the last, with fewer
+    # than 511 labels ever held. The groups before it are sent before line end 11, so their order holds.
+    image = set()
+    for line in (4, 6, 8):
+        for index in range(238):
+            column = 10 + 2 * index
+            scene.pixel(line, column, [rng.randrange(340, 460) for _ in range(3)])
+            image.add((line, column))
+
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, model.line_gap(4))
+    gap = check_common("sizer_backlog", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"sizer_backlog: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert all(p.area == 1 for p in result.particles) and not result.flags
+    assert [r[1] for r in result.records] == [5] * 238 + [7] * 238 + [9] * 238
+    return config, lanes, layout, result, gap, None, 0, "three lines of 238 closures, clk_core at 9.99 ns"
+
+
 def case_merge_overflow():
     config = base_config(23, high=100, low=60)
     config.line_length = line_length_for(config)
@@ -1011,6 +1092,8 @@ CASES = {
     "label_overflow": case_label_overflow,
     "label_stall": case_label_stall,
     "long_stall": case_long_stall,
+    "scan_end_stall": case_scan_end_stall,
+    "sizer_backlog": case_sizer_backlog,
     "merge_overflow": case_merge_overflow,
 }
 

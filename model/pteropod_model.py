@@ -69,7 +69,7 @@ class Config:
     cal_ratio: list = field(default_factory=lambda: [0] * 16)
     cal_diameter: list = field(default_factory=lambda: [0] * 16)
     cal_slope: list = field(default_factory=lambda: [0] * 15)
-    between_lines: dict = field(default_factory=dict)      # aligned line -> DELAY writes made before it
+    between_lines: dict = field(default_factory=dict)      # aligned line -> DELAY or LINE_LENGTH writes before it
     timeout_before: list = field(default_factory=list)     # aligned lines that start after a line timeout
 
     def enabled(self):
@@ -228,7 +228,8 @@ def elastic_losses(bursts):
     return lost
 
 
-def deskew(streams, enable, line_length):
+def deskew(streams, enable, line_length, lengths=None):
+    """lengths: aligned line -> LINE_LENGTH from that line on, written while the lanes wait before it."""
     enabled = [c for c in range(CHANNELS) if enable >> c & 1]
     lines = []
     if not enabled:
@@ -236,6 +237,8 @@ def deskew(streams, enable, line_length):
     position = [0] * CHANNELS
     stream_position = 0
     while True:
+        line_length = (lengths or {}).get(len(lines), line_length)
+
         # hunting
         for c in enabled:
             while position[c] < len(streams[c]) and not streams[c][position[c]][0]:
@@ -578,17 +581,25 @@ def line_delays(config, count):
     current = list(config.delay)
     for index in range(count):
         for address, data in config.between_lines.get(index, []):
+            if address == 0x010:
+                continue
             channel, register = divmod(address - 0x030, 0x10)
             if not (0 <= channel < CHANNELS and register == 0):
-                raise ValueError(f"a write between lines to {address:#x} is not a DELAY register")
+                raise ValueError(f"a write between lines to {address:#x} is not a DELAY or LINE_LENGTH register")
             current[channel] = data & 0x1FF
         delays.append(list(current))
     return delays
 
 
+def line_lengths(config):
+    """Aligned line -> LINE_LENGTH written before it, as deskew takes them."""
+    return {index: data & 0x7FF for index, pairs in config.between_lines.items()
+            for address, data in pairs if address == 0x010}
+
+
 def run(config, lanes, words_per_line, blanking=None, exact=False, lost=None):
     streams = lane_streams(lanes, words_per_line, blanking, exact, lost)
-    lines = deskew(streams, config.enable, config.line_length)
+    lines = deskew(streams, config.enable, config.line_length, line_lengths(config))
     enabled = config.enabled()
     delays = line_delays(config, len(lines))
     flags = 0
@@ -672,6 +683,21 @@ def run(config, lanes, words_per_line, blanking=None, exact=False, lost=None):
 
     return Result(lines, pixels, particles, records, flags, counts, merges,
                   [p for p in particles if p.closing is None])
+
+
+# RECORD ORDER
+JOIN_WAIT = 5                          # line ends that a group of closures waits in the labeler before it joins the next
+
+
+def joined_through(held_through):
+    """Last line end whose records may leave among those of later line ends, or 0.
+
+    Records leave in the order of the line ends at which their particles close, and those of one line end in any
+    order. A group still in the blob table JOIN_WAIT line ends after it closed joins the group of the next line
+    end, and the joined group leaves in any order. With every closure held from the first one through line end
+    held_through, the groups of line ends up to held_through - JOIN_WAIT + 1 become one.
+    """
+    return held_through - JOIN_WAIT + 1 if held_through >= JOIN_WAIT else 0
 
 
 def line_gap(merges, rate=LANE_RATE):

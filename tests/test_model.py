@@ -249,6 +249,16 @@ class DeskewTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.line_delays(tiny_config(between_lines={1: [(0x034, 0x5000)]}), 2)
 
+    def test_line_length_written_between_lines(self):
+        config = tiny_config(line_length=5, between_lines={1: [(0x010, 3)]})
+        self.assertEqual(model.line_lengths(config), {1: 3})
+        self.assertEqual(model.line_delays(config, 2), [[0, 0, 0], [0, 0, 0]])
+        words = lane([[10, 11, 12, 13, 14], [20, 21, 22, 23, 24], [30, 31, 32, 33, 34]])
+        streams = [[(w >> 12 & 1, w & 0xFFF) for w in words]] * 3
+        lines = model.deskew(streams, 0b111, 5, model.line_lengths(config))
+        self.assertEqual([(line.samples[0], line.end) for line in lines],
+                         [([10, 11, 12, 13, 14], "full"), ([20, 21, 22], "full"), ([30, 31, 32], "full")])
+
 
 # NORMALIZER AND FUSION
 
@@ -699,6 +709,27 @@ class DelayChangeCaseTest(unittest.TestCase):
         self.assertEqual(case_words("delay_change", "meta.hex")[9], 2)
         self.assertEqual(model.line_delays(config, 10)[5:7], [[32, 5, 20], [200, 5, 0]])
         self.assertEqual(result.flags, 0)
+
+
+class ScanEndCaseTest(unittest.TestCase):
+    def test_groups_join_after_five_line_ends(self):
+        self.assertEqual(model.joined_through(4), 0)
+        self.assertEqual(model.joined_through(5), 1)
+        self.assertEqual(model.joined_through(16), 12)
+
+    def test_scan_end_stall_holds_rec_ready_through_its_last_line(self):
+        config, _, layout, result, _, _, _, _ = make_cases.case_scan_end_stall()
+        meta = case_words("scan_end_stall", "meta.hex")
+        self.assertEqual(meta[14:16], [16, 12])
+        self.assertEqual(len(result.lines), 17)
+        self.assertEqual([len(line.samples[0]) for line in result.lines], [514] * 3 + [513] * 14)
+        self.assertEqual(case_words("scan_end_stall", "changes.hex"), [3 << 48 | 0x010 << 32 | 513])
+        self.assertEqual((config.line_timeout, len(result.records)), (0, 54))
+
+    def test_sizer_backlog_keeps_the_short_meta(self):
+        _, _, _, result, _, _, _, _ = make_cases.case_sizer_backlog()
+        self.assertEqual(len(case_words("sizer_backlog", "meta.hex")), 14)
+        self.assertEqual([r[1] for r in result.records], [5] * 238 + [7] * 238 + [9] * 238)
 
 
 class LaneHoldCaseTest(unittest.TestCase):
