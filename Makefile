@@ -26,7 +26,7 @@ space := $(subst ,, )
 
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
-        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad FORCE
+        scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad scan-end scan-end-previous FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -154,6 +154,55 @@ bench-previous:
 	@! grep -v -F -f $(BENCH_PREVIOUS_DIR)/misses.txt $(BENCH_PREVIOUS_DIR)/errors.txt \
 	    || { echo "bench-previous: release $(FLAG_PREVIOUS_RELEASE)'s RTL failed a check that release 2.1 does not change"; exit 1; }
 	@echo "the line_timeout test fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL on release 2.1's checks alone"
+
+# RECORDS AT THE END OF A SCAN
+# The bench's scan_end test ends each case with LINE_TIMEOUT at 0 and no further line. scan_end_stall runs at
+# 8.51 ns with rec_ready low until its last line has ended, and sizer_backlog at 9.99 ns with rec_ready high, where
+# the sizer alone falls five line ends behind. Both must pass on rtl/. On release 3.0's RTL (commit 35ff1d8) both
+# must fail, on exactly the checks of SCAN_END_MISSES and on no other. Each entry is part of one BENCH ERROR line.
+# That RTL comes from the repository's history, so the checkout needs the commit.
+SCAN_END_DIR = $(BUILD)/scan_end
+SCAN_END_RELEASE = 35ff1d8
+SCAN_END_STALL_RUN = +test=scan_end +case=scan_end_stall +seed=15 +period_ns=8.51
+SCAN_END_BACKLOG_RUN = +test=scan_end +case=sizer_backlog +seed=16 +period_ns=9.99
+SCAN_END_MISSES = "only 45 of 54 records arrived" "pairs of records out of line-end order, first record 9 (line end 7)" \
+    "STATUS 00000007 with 45 of 54 records out after the scan" "only 679 of 714 records arrived" \
+    "STATUS 00000007 with 679 of 714 records out after the scan"
+
+# scan_end_runs FOLDER, RTL FILES
+define scan_end_runs
+	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/pteropod_tb.sv > $(1)/files.f
+	@$(call unit_sim_run,$(1)/files.f,pteropod_tb) $(SCAN_END_STALL_RUN) > $(1)/stall.log 2>&1; echo $$? > $(1)/stall.status
+	@$(call unit_sim_run,$(1)/files.f,pteropod_tb) $(SCAN_END_BACKLOG_RUN) > $(1)/backlog.log 2>&1; \
+	    echo $$? > $(1)/backlog.status
+endef
+
+scan-end:
+	@rm -rf $(SCAN_END_DIR)/rtl && mkdir -p $(SCAN_END_DIR)/rtl
+	$(call scan_end_runs,$(SCAN_END_DIR)/rtl,$(RTL))
+	@grep -h "^BENCH SCAN END\|^BENCH ERROR" $(SCAN_END_DIR)/rtl/stall.log $(SCAN_END_DIR)/rtl/backlog.log | head -12
+	@for run in stall backlog; do test "$$(cat $(SCAN_END_DIR)/rtl/$$run.status)" = 0 \
+	    && test "$$(tail -1 $(SCAN_END_DIR)/rtl/$$run.log)" = "BENCH PASS" \
+	    || { echo "scan-end: the $$run run failed"; exit 1; }; done
+	@echo "scan-end: every record leaves after the scan on rtl/"
+
+scan-end-previous:
+	@rm -rf $(SCAN_END_DIR)/previous && mkdir -p $(SCAN_END_DIR)/previous/source
+	@git archive $(SCAN_END_RELEASE) $(RTL) | tar -x -C $(SCAN_END_DIR)/previous/source
+	$(call scan_end_runs,$(SCAN_END_DIR)/previous,$(addprefix $(SCAN_END_DIR)/previous/source/,$(RTL)))
+	@grep -h "^BENCH ERROR\|^BENCH FAIL" $(SCAN_END_DIR)/previous/stall.log $(SCAN_END_DIR)/previous/backlog.log
+	@for run in stall backlog; do grep -q "^BENCH FAIL" $(SCAN_END_DIR)/previous/$$run.log \
+	    && ! grep -q "^BENCH PASS" $(SCAN_END_DIR)/previous/$$run.log \
+	    || { echo "scan-end-previous: the $$run run did not fail on release $(SCAN_END_RELEASE)'s RTL"; exit 1; }; done
+	@printf '%s\n' $(SCAN_END_MISSES) > $(SCAN_END_DIR)/previous/misses.txt
+	@grep -h "^BENCH ERROR" $(SCAN_END_DIR)/previous/stall.log $(SCAN_END_DIR)/previous/backlog.log \
+	    > $(SCAN_END_DIR)/previous/errors.txt || true
+	@while read -r miss; do grep -q -F "$$miss" $(SCAN_END_DIR)/previous/errors.txt \
+	    || { echo "scan-end-previous: no miss '$$miss' on release $(SCAN_END_RELEASE)'s RTL"; exit 1; }; \
+	    done < $(SCAN_END_DIR)/previous/misses.txt
+	@! grep -v -F -f $(SCAN_END_DIR)/previous/misses.txt $(SCAN_END_DIR)/previous/errors.txt \
+	    || { echo "scan-end-previous: release $(SCAN_END_RELEASE)'s RTL failed a check that the repair does not change"; exit 1; }
+	@echo "the scan_end test fails on release $(SCAN_END_RELEASE)'s RTL on the emitter's checks alone"
 
 # CLK_CORE STOP SWEEP
 # One lane receiver at the nominal lane period: the longest loss-free interval between two clk_core edges at 40

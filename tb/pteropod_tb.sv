@@ -164,6 +164,8 @@ module pteropod_tb;
   int          stall_line;      // 0: none, else rec_ready is low from this line until after the timeout
   int          depth_line;      // 0: none, else the first file line of the elastic-buffer bursts
   int          depth_stop;
+  int          held_through;    // 0: none, else the last line, through whose end rec_ready is low from the start
+  int          joined_through;  // 0: none, else the last line end whose records may leave among later ones
 
   // CHECK MODES
   bit          scores_defined;
@@ -694,6 +696,8 @@ module pteropod_tb;
     stall_line = int'(meta[11]);
     depth_line = int'(meta[12]);
     depth_stop = int'(meta[13]);
+    held_through = int'(meta[14]);
+    joined_through = int'(meta[15]);
     stride = exact_blank >= 0 ? samples + exact_blank : samples;
     if (line_total < 1 || line_total > MaxLines || samples < 1 || line_total * stride > MaxLaneWords ||
         reg_total < 1 || reg_total > MaxRegs || pixel_total > MaxPixels || 2 * record_total > MaxRecordWords) begin
@@ -2895,6 +2899,83 @@ module pteropod_tb;
     end
   endtask
 
+  // TEST: RECORDS AT THE END OF A SCAN
+  // No line follows the case's last one and LINE_TIMEOUT is 0, so nothing but the labeler itself can send what it
+  // still holds. A case with held_through keeps rec_ready low from the start until its last line has ended. The
+  // others keep it high, and the sizer alone sets the pace.
+  task automatic test_scan_end();
+    for (int i = 0; i < count_items(case_list); i++) begin
+      if (i > 0)
+        core_reset_between_cases();
+      scan_end_case(item(case_list, i));
+    end
+  endtask
+
+  // Line ends up to joined_through count as one, since the labeler joined their groups while they waited.
+  function automatic int order_key(int q);
+    int closing = int'(record_words[2 * q + 1][15:0]);
+    return closing <= joined_through ? 0 : closing;
+  endfunction
+
+  task automatic scan_end_case(string name);
+    logic [31:0] data;
+    int saved_ready = ready_mode;
+    int ahead = 0;
+    int first_early;
+    int first_late;
+    load_case(name);
+    // Records are matched in any order and their order is checked once all have arrived, so that one record out
+    // of place gives one error and the count of records stays exact.
+    records_order_free = 1;
+    update_line_period();
+    if (case_line_timeout != 0 || pause_line != 0)
+      report_error($sformatf("case %s sets a line timeout", name));
+    if (held_through != 0 && held_through != aligned_total - 1)
+      report_error($sformatf("case %s holds rec_ready through line %0d, not through its last line %0d", name,
+                             held_through, aligned_total - 1));
+    configure(0);
+    begin_segment();
+    arm_watchdog(line_total * line_period * 2.0 + 400000.0, "a scan that ends with records held");
+    if (held_through > 0)
+      ready_mode = 2;
+    start_lines(0, line_total, 1);
+    write_between_lines();
+    wait_lines_done();
+    #(line_period);
+    if (held_through > 0) begin
+      apb_read(AddrStatus, data);
+      if (data[7] !== 1'b1)
+        report_error($sformatf("STATUS %h shows no records pending while the receiver stalls", data));
+      ready_mode = 0;
+    end
+    finish_case();
+    ready_mode = saved_ready;
+
+    for (int q = 0; q < record_total; q++)
+      for (int r = 0; r < record_total; r++)
+        if (record_matched[q] && record_matched[r] && order_key(r) < order_key(q) &&
+            record_accept_time[q] < record_accept_time[r]) begin
+          if (ahead == 0) begin
+            first_early = r;
+            first_late = q;
+          end
+          ahead++;
+        end
+    if (ahead > 0)
+      report_error($sformatf("%0d pairs of records out of line-end order, first record %0d (line end %0d) after record %0d (line end %0d)",
+                             ahead, first_early, record_words[2 * first_early + 1][15:0], first_late,
+                             record_words[2 * first_late + 1][15:0]));
+
+    // The labeler still holds exactly the records that have not arrived.
+    apb_read(AddrStatus, data);
+    if (data[7] !== (records_received < record_total))
+      report_error($sformatf("STATUS %h with %0d of %0d records out after the scan", data, records_received,
+                             record_total));
+    if (!run_done)
+      $display("BENCH SCAN END %s: %0d of %0d records after the scan, line ends up to %0d joined, STATUS %h", name,
+               records_received, record_total, joined_through, data[7:0]);
+  endtask
+
   // MAIN
   initial begin : main
     apb_psel = 0;
@@ -2923,6 +3004,8 @@ module pteropod_tb;
     stall_line = 0;
     depth_line = 0;
     depth_stop = 0;
+    held_through = 0;
+    joined_through = 0;
     reset_tail = 0;
     reset_seen = 0;
     last_output_time = 0;
@@ -3004,7 +3087,7 @@ module pteropod_tb;
       test_name = "cases";
     for (int i = 0; i < count_items(test_name); i++)
       if (!(item(test_name, i) inside {"workload", "reset_alone", "reset_together", "apb", "lane_errors",
-                                       "backpressure", "buffer_depth", "cases", "line_timeout"})) begin
+                                       "backpressure", "buffer_depth", "cases", "line_timeout", "scan_end"})) begin
         report_error($sformatf("unknown test %s", item(test_name, i)));
         finish_run();
       end
@@ -3054,6 +3137,7 @@ module pteropod_tb;
         "backpressure": test_backpressure();
         "buffer_depth": test_buffer_depth();
         "cases": run_case_list();
+        "scan_end": test_scan_end();
         default: test_line_timeout();
       endcase
     finish_run();
