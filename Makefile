@@ -190,7 +190,7 @@ scan-end-previous:
 	@rm -rf $(SCAN_END_DIR)/previous && mkdir -p $(SCAN_END_DIR)/previous/source
 	@git archive $(SCAN_END_RELEASE) $(RTL) | tar -x -C $(SCAN_END_DIR)/previous/source
 	$(call scan_end_runs,$(SCAN_END_DIR)/previous,$(addprefix $(SCAN_END_DIR)/previous/source/,$(RTL)))
-	@grep -h "^BENCH ERROR\|^BENCH FAIL" $(SCAN_END_DIR)/previous/stall.log $(SCAN_END_DIR)/previous/backlog.log
+	@grep -h "^BENCH ERROR\|^BENCH FAIL" $(SCAN_END_DIR)/previous/stall.log $(SCAN_END_DIR)/previous/backlog.log || true
 	@for run in stall backlog; do grep -q "^BENCH FAIL" $(SCAN_END_DIR)/previous/$$run.log \
 	    && ! grep -q "^BENCH PASS" $(SCAN_END_DIR)/previous/$$run.log \
 	    || { echo "scan-end-previous: the $$run run did not fail on release $(SCAN_END_RELEASE)'s RTL"; exit 1; }; done

@@ -180,11 +180,14 @@ bits    field        meaning
 ======  ===========  ==========================================================================================
 
 A particle is closed at the end of the first line that holds none of its pixels, or when the line timeout ends the
-line sequence (see below). Records of particles that close at the same line end leave in an order that is not specified.
-Records of particles that close at different line ends leave in the order of those line ends, unless ``rec_ready``
-holds a group back for five line ends or more. The labeler then passes that group over, and its remaining records
-leave among those of later line ends, when its line code comes round again or after the line timeout. Every closed
-particle still leaves exactly one record, and the ``sequence`` field still counts up by one.
+line sequence (see below). Every closed particle leaves exactly one record once ``rec_ready`` is high, whatever
+``LINE_TIMEOUT`` holds and whether more lines come, and the ``sequence`` field counts up by one.
+
+Records of particles that close at the same line end leave in an order that is not specified. Records of particles
+that close at different line ends leave in the order of those line ends, unless the receiver or the sizer holds a
+group back for five line ends. The rest of that group then joins the group of the next line end, and the two leave
+mixed. In general, records of line ends ``a < b`` keep their order unless a closed particle of line end ``a`` still
+waits in the labeler at line end ``b + 4``.
 
 Latency: with no record queued ahead, a record leaves within two line periods plus 32 core cycles of the particle's last
 pixel at ``pix_*``. While ``rec_ready`` is low, records wait in the record FIFO and closed particles wait in the blob
@@ -240,6 +243,9 @@ address  name              type  reset       fields
 
 Writing OVERFLOW_COUNT with any value clears it, which is the one write allowed to a counter. LINE_COUNT and
 RECORD_COUNT are read-only.
+
+``STATUS.records_pending`` is 1 while the labeler holds a closed label: a closed particle whose record has not yet
+gone to the sizer, or a merge loser not yet freed. Records in the record FIFO or on ``rec_data`` do not count.
 
 ``CTRL.enable[c]`` stages channel ``c``. ``STATUS.active enable`` shows the copy that the datapath uses.
 ``STATUS.stopped[c]`` is set 40 core cycles after the last pixel of the last line of channel ``c`` once its active

@@ -194,11 +194,17 @@ or one hop from it on the next line. Roots that no run of the line touched are c
 that lost a merge are freed after the next line, since LBL still names them until then.
 
 Each label keeps the index of the last line that touched it, modulo 7, and a label whose code is two lines old is
-closed. The emitter takes one code at a time, oldest first, and reads its closed labels out to the sizer. When a code
-becomes six lines old while its group still waits for the record FIFO, the emitter moves on to the next code, because
-the next line start will hand that code to a new line. The rest of the group leaves when the emitter comes round to
-its code again, or in the idle steps after a line timeout. Record order across line ends therefore holds only while
-``rec_ready`` keeps no group waiting for five line ends (case ``long_stall``).
+closed. The emitter takes one code at a time, oldest first, and reads its closed labels out to the sizer. A code that
+is six lines old goes to the next line at the next line step. If its group still waits for the sizer at that step,
+the table moves every label of the code to the next code in the same cycle, and the emitter goes on with the joined
+group. The emitter's comparators select the labels, and every clock gate of the table opens for that cycle. A closed
+label therefore never takes the code of an open line, so every closed particle leaves with no further line and no
+line timeout, and ``records_pending`` stays high until the last one has gone to the sizer.
+
+Records leave in the order of the line ends at which their particles close. A group still waiting five line ends
+after it closed leaves mixed with the group of the next line end, in label order, and that joined group may join the
+next one in turn. Records of line ends ``a < b`` therefore keep their order unless a record of ``a`` is still in the
+blob table at line end ``b + 4`` (cases ``scan_end_stall``, ``sizer_backlog`` and ``long_stall``).
 
 The log holds 32 pairs. A pair that finds it full is dropped and sets ``merge_overflow``. The gap pass takes
 ``13 + 11 P + 2 H`` cycles for ``P`` logged pairs, where ``H`` counts the parent hops of its finds beyond the first.
@@ -406,7 +412,8 @@ cells with 9,586 flip-flops and 180 clock gates. Release 1.1 adds 120 clock gate
 logic, and its netlist holds 54,298 cells with the same 9,586 flip-flops and 300 clock gates.
 
 The labeler is the largest unit. Its label table keeps a line code for each of the 511 labels, so that closing and
-freeing need no bulk logic, and it carries a 32-pair merge log. Each normalizer holds a bit-exact 17 x 21 multiplier.
+freeing need no bulk logic beyond one write enable term per label for joined groups, and it carries a 32-pair merge
+log. Each normalizer holds a bit-exact 17 x 21 multiplier.
 
 Limits of the configuration
 ---------------------------
