@@ -187,12 +187,14 @@ bits    field        meaning
 ======  ===========  ==========================================================================================
 
 A particle is closed at the end of the first line that holds none of its pixels, or when the line timeout ends the
-line sequence (see below). Records of particles that close at the same line end leave in an order that is not specified.
-Records of particles that close at different line ends leave in the order of those line ends, unless a group waits
-for five line ends or more, because ``rec_ready`` is low or because particles close faster than the sizer takes
-them. The labeler then passes that group over, and its remaining records leave among those of later line ends, when
-its line code comes round again or after the line timeout. Every closed particle still leaves exactly one record,
-and the ``sequence`` field still counts up by one.
+line sequence (see below). Every closed particle leaves exactly one record once ``rec_ready`` is high, whatever
+``LINE_TIMEOUT`` holds and whether more lines come, and the ``sequence`` field counts up by one.
+
+Records of particles that close at the same line end leave in an order that is not specified. Records of particles
+that close at different line ends leave in the order of those line ends, unless a group waits for five line ends or
+more, because ``rec_ready`` is low or because particles close faster than the sizer takes them. The rest of that
+group then joins the group of the next line end, and the two leave mixed. In general, records of line ends ``a < b`` keep their order unless a closed particle of line end ``a`` still
+waits in the labeler at line end ``b + 4``.
 
 Latency: with no record queued ahead, a record leaves within two line periods plus 32 core cycles of the particle's last
 pixel at ``pix_*``. A line period is the interval between two consecutive aligned line starts, the longer of those
@@ -251,6 +253,9 @@ address  name              type  reset       fields
 
 Any write to OVERFLOW_COUNT clears it, whatever its data and ``pstrb``. LINE_COUNT and RECORD_COUNT are read-only.
 
+``STATUS.records_pending`` is 1 while the labeler holds a closed label: a closed particle whose record has not yet
+gone to the sizer, or a merge loser not yet freed. Records in the record FIFO or on ``rec_data`` do not count.
+
 ``CTRL.enable[c]`` stages channel ``c``. ``STATUS.active enable`` shows the copy that the datapath uses.
 ``STATUS.stopped[c]`` is set 40 core cycles after the last pixel of the last line of channel ``c`` once its active
 enable is 0, so that the line's statistics update has finished. If the enable falls later, the bit is set at once.
@@ -260,8 +265,7 @@ words.
 ``STATUS.line_active`` is 1 while the deskew is in an aligned line, from its first sample until its last or until a
 line sync or the timeout ends it. ``STATUS.records_pending`` is 1 while the labeler holds closed particles that it
 has not yet passed to the sizer, and for a short time after each line end or line timeout while it steps its line
-codes. A group that the labeler has passed over (see "Particle records") is counted again only when its line code
-comes round or after the line timeout. Records in the sizer, in the record FIFO and at ``rec_*`` are not counted, so
+codes. Records in the sizer, in the record FIFO and at ``rec_*`` are not counted, so
 the bit alone does not show that every record has left.
 
 ``CTRL.lane_reset[c]`` holds lane ``c`` in reset while it is 1 (see Resets).
