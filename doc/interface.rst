@@ -241,6 +241,8 @@ address  name              type  reset       fields
 Writing OVERFLOW_COUNT with any value clears it, which is the one write allowed to a counter. LINE_COUNT and
 RECORD_COUNT are read-only.
 
+An aligned line always takes its first sample, so ``LINE_LENGTH`` 0 gives lines of one sample, as 1 does.
+
 ``CTRL.enable[c]`` stages channel ``c``. ``STATUS.active enable`` shows the copy that the datapath uses.
 ``STATUS.stopped[c]`` is set 40 core cycles after the last pixel of the last line of channel ``c`` once its active
 enable is 0, so that the line's statistics update has finished. Only then can software reach that channel's

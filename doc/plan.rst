@@ -57,13 +57,16 @@ stopped or was reset cannot hold the alignment a line out of step. The deskew is
   previous line behind for the whole next line when the lanes run at the core rate.
 - In a line: an aligned sample (one word from each enabled FIFO) is issued in every cycle in which every enabled FIFO
   holds a word, up to ``line_length`` samples. The line then ends and the deskew hunts again, so the rest of the line's
-  samples and the blanking are dropped.
+  samples and the blanking are dropped. The first sample is always issued, so ``line_length`` 0 and 1 both give lines
+  of one sample, which start and end in the same cycle.
 - A head with sync 1 in any enabled FIFO after the first sample of a line ends the line at once. That is a short line
   and sets ``short_line``. The heads are kept for the next line.
 - Disabled lanes are read and dropped. With no channel enabled, no line starts.
 
 The assertion ``deskew_no_stall`` fails in any cycle in which the deskew is in a line, all enabled FIFOs hold a word, no
-head ends the line, and no sample is issued.
+head ends the line, and no sample is issued. The assertion ``deskew_hunt_drained`` fails if, after a hunting cycle that
+started no line, an enabled FIFO holds a head without sync, unless that FIFO was in lane reset or full with a word
+arriving in that cycle.
 
 Line timeout
   A counter counts core cycles since the release of the core reset, the last aligned line start or the last expiry,

@@ -262,11 +262,12 @@ module deskew (
 
   deskew_no_stall: assert property (no_stall);
 
-  // One cycle into hunting, an enabled FIFO holds nothing ahead of its first line sync.
+  // After a hunting cycle, an enabled FIFO holds nothing ahead of its first line sync. A line of one sample starts
+  // and ends in the same cycle, which pops the sync head and drains nothing, so that cycle does not count as hunting.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
     deskew_hunt_drained: assert property (@(posedge clk) disable iff (!rst_n)
-      (!in_line && $past(!in_line && enable[c] && !lane_reset[c] && !crowded[c]) && enable[c] && !empty[c])
-        |-> head_sync[c]);
+      (!in_line && $past(!in_line && !start && enable[c] && !lane_reset[c] && !crowded[c]) && enable[c] &&
+       !empty[c]) |-> head_sync[c]);
   end
 
 endmodule

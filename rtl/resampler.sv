@@ -317,13 +317,15 @@ module resampler
   end
 
   // CHECKS
+  // A stopped channel is clocked only for coefficient accesses, so fix_next can stay set into a cycle in which the
+  // other channels emit. An emit with line_enable 0 does not take the emit branch, so the fix step still runs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
       a_pop_has_head: assert (!pop || (head_valid && !head_eol));
       a_emit_has_window: assert (!(emit && line_enable) || (gap_now <= 0));
       a_issue_has_coefficient: assert (!(emit_next && line_enable) || ready);
-      a_no_fix_on_emit: assert (!(emit && fix_next));
+      a_no_fix_on_emit: assert (!(emit && line_enable && fix_next));
       a_window_bounded: assert ((gap_next >= gap_now) && (gap_now >= -GAP_W'(AHEAD)));
     end
   end
