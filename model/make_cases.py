@@ -820,6 +820,56 @@ def case_coef_access():
     return config, lanes, layout, result, gap, None, 0, ""
 
 
+def case_coef_stopped():
+    config = base_config(34, enable=0b011)
+    config.pitch = [PITCH_ONE, 0x4800, PITCH_ONE]
+    config.offset = [0, 0x1000, 0]
+    config.delay = [4, 12, 0]
+    config.line_length = line_length_for(config)
+    layout = plain_layout(5, config.line_length, config.line_length)
+    scene = Scene(config, layout, 3401, baseline=[290, 320, 300], noise=[3, 3, 3])
+    rng = random.Random(3402)
+    # lines 0 and 1 only warm up the normalizers
+    random_particles(scene, rng, (2.0, 3.5), 10)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, model.line_gap(4))
+    gap = check_common("coef_stopped", result, layout)
+    assert result.records and not result.flags
+    return config, lanes, layout, result, gap, None, 0, "channel 2 stopped"
+
+
+def case_line_length_one():
+    # Source lines of 1 to 8 samples, each file line 8 words long with the rest of it blanking. Lines 0 to 2 and
+    # 19 to 21 run at LINE_LENGTH 8, lines 3 to 10 at 1 and lines 11 to 18 at 0, which the deskew takes as 1.
+    config = base_config(35, high=0, low=0)
+    config.delay = [0, 5, 12]
+    config.line_length = 8
+    config.line_timeout = 0x100
+    config.between_lines = {3: [(0x010, 1)], 11: [(0x010, 0)], 19: [(0x010, 8)]}
+    sources = [8] * 3 + list(range(1, 9)) + list(range(8, 0, -1)) + [8] * 3
+    layout = Layout(8)
+    position = 0
+    for line, source in enumerate(sources):
+        length = 8 if line < 3 or line >= 19 else 1
+        layout.files.append([position + i if i < length else None for i in range(8)])
+        layout.syncs.append([0])
+        layout.lengths.append(length)
+        position += length
+    scene = Scene(config, layout, 3501, baseline=[300, 280, 320], noise=[40, 40, 40])
+    lanes = scene.lanes()
+    # words past each source line are blanking, with data 0
+    for c in range(model.CHANNELS):
+        for line, source in enumerate(sources):
+            for index in range(source, 8):
+                lanes[c][8 * line + index] = 0
+    result = simulate(config, lanes, layout, model.line_gap(4))
+    gap = check_common("line_length_one", result, layout)
+    assert [line.length for line in result.lines] == layout.lengths
+    assert result.pixel_counts == [8 - model.TAPS + 1 if n == 8 else 0 for n in layout.lengths]
+    assert len(result.records) == 2 and result.flags == 1 << model.ERR_LINE_TIMEOUT
+    return config, lanes, layout, result, gap, None, 0, "LINE_LENGTH 1 before line 3, 0 before 11, 8 before 19"
+
+
 def case_overrun():
     config = base_config(21, high=0x7FFF, low=0x7FFF)
     config.pitch = [0x3800, 0x8000, 0x3800]
@@ -1007,6 +1057,8 @@ CASES = {
     "timeout_emission": case_timeout_emission,
     "reset_restart": case_reset_restart,
     "coef_access": case_coef_access,
+    "coef_stopped": case_coef_stopped,
+    "line_length_one": case_line_length_one,
     "overrun": case_overrun,
     "label_overflow": case_label_overflow,
     "label_stall": case_label_stall,

@@ -229,7 +229,12 @@ def elastic_losses(bursts):
 
 
 def deskew(streams, enable, line_length):
+    """line_length: LINE_LENGTH, or a list of it per aligned line whose last entry holds for the lines after it.
+
+    A line takes at least one sample, so LINE_LENGTH 0 acts as 1.
+    """
     enabled = [c for c in range(CHANNELS) if enable >> c & 1]
+    lengths = line_length if isinstance(line_length, list) else [line_length]
     lines = []
     if not enabled:
         return lines
@@ -245,10 +250,11 @@ def deskew(streams, enable, line_length):
 
         # in a line
         samples = [[] for _ in range(CHANNELS)]
+        length = max(lengths[min(len(lines), len(lengths) - 1)], 1)
         count = 0
         end = "full"
         while True:
-            if count == line_length:
+            if count == length:
                 break
             if any(position[c] + count >= len(streams[c]) for c in enabled):
                 end = "stall"
@@ -572,23 +578,38 @@ def line_delays(config, count):
     """Per aligned line, the delay of each channel.
 
     Writes in config.between_lines are made before their line starts, while no line is
-    in progress, so that line and the ones after it take the new delays.
+    in progress, so that line and the ones after it take the new delays. Besides DELAY
+    they may write LINE_LENGTH, which line_lengths follows.
     """
     delays = []
     current = list(config.delay)
     for index in range(count):
         for address, data in config.between_lines.get(index, []):
+            if address == 0x010:
+                continue
             channel, register = divmod(address - 0x030, 0x10)
             if not (0 <= channel < CHANNELS and register == 0):
-                raise ValueError(f"a write between lines to {address:#x} is not a DELAY register")
+                raise ValueError(f"a write between lines to {address:#x} is not a DELAY or LINE_LENGTH register")
             current[channel] = data & 0x1FF
         delays.append(list(current))
     return delays
 
 
+def line_lengths(config):
+    """LINE_LENGTH per aligned line up to the last write between lines, which holds for the lines after it."""
+    lengths = []
+    current = config.line_length
+    for index in range(max(config.between_lines, default=0) + 1):
+        for address, data in config.between_lines.get(index, []):
+            if address == 0x010:
+                current = data & 0x7FF
+        lengths.append(current)
+    return lengths
+
+
 def run(config, lanes, words_per_line, blanking=None, exact=False, lost=None):
     streams = lane_streams(lanes, words_per_line, blanking, exact, lost)
-    lines = deskew(streams, config.enable, config.line_length)
+    lines = deskew(streams, config.enable, line_lengths(config))
     enabled = config.enabled()
     delays = line_delays(config, len(lines))
     flags = 0

@@ -228,6 +228,23 @@ class DeskewTest(unittest.TestCase):
         self.assertEqual(model.elastic_losses([(40, True)]), [])
         self.assertEqual(model.elastic_losses([(8, False), (4, True), (9, False), (4, True)]), [7, 8, 19, 20, 21])
 
+    def test_line_length_zero_takes_one_sample(self):
+        words = lane([[1, 2, 3], [4, 5, 6]])
+        streams = [[(w >> 12 & 1, w & 0xFFF) for w in words]] * 3
+        for length in (0, 1):
+            lines = model.deskew(streams, 0b111, length)
+            self.assertEqual([(line.samples[0], line.end) for line in lines], [([1], "full"), ([4], "full")])
+
+    def test_line_length_written_between_lines(self):
+        config = tiny_config(line_length=3, delay=[2, 0, 0],
+                             between_lines={1: [(0x010, 1)], 2: [(0x010, 0)], 3: [(0x010, 2), (0x030, 1)]})
+        self.assertEqual(model.line_lengths(config), [3, 1, 0, 2])
+        self.assertEqual(model.line_delays(config, 5), [[2, 0, 0]] * 3 + [[1, 0, 0]] * 2)
+        words = lane([[1, 2, 3], [4, 5, 6], [7, 8, 9], [10, 11, 12], [13, 14, 15]])
+        streams = [[(w >> 12 & 1, w & 0xFFF) for w in words]] * 3
+        lines = model.deskew(streams, 0b111, model.line_lengths(config))
+        self.assertEqual([line.samples[0] for line in lines], [[1, 2, 3], [4], [7], [10, 11], [13, 14]])
+
     def test_delay_reads_back_across_lines(self):
         words = lane([[10, 11, 12, 13, 14], [20, 21, 22, 23, 24]])
         streams = [[(w >> 12 & 1, w & 0xFFF) for w in words]] * 3
@@ -699,6 +716,16 @@ class DelayChangeCaseTest(unittest.TestCase):
         self.assertEqual(case_words("delay_change", "meta.hex")[9], 2)
         self.assertEqual(model.line_delays(config, 10)[5:7], [[32, 5, 20], [200, 5, 0]])
         self.assertEqual(result.flags, 0)
+
+
+class LineLengthCaseTest(unittest.TestCase):
+    def test_lines_of_one_sample(self):
+        config, _, layout, result, _, _, _, _ = make_cases.case_line_length_one()
+        self.assertEqual(case_words("line_length_one", "changes.hex"),
+                         [3 << 48 | 0x010 << 32 | 1, 11 << 48 | 0x010 << 32, 19 << 48 | 0x010 << 32 | 8])
+        self.assertEqual(model.line_lengths(config)[-1], 8)
+        self.assertEqual([line.length for line in result.lines], [8] * 3 + [1] * 16 + [8] * 3)
+        self.assertEqual(sum(result.pixel_counts[3:19]), 0)
 
 
 class LaneHoldCaseTest(unittest.TestCase):
