@@ -2149,6 +2149,104 @@ module pteropod_tb;
     finish_case();
   endtask
 
+  // TEST: COEFFICIENTS OF A STOPPED CHANNEL BESIDE RUNNING ONES
+  // The case leaves one channel disabled. That channel runs once and is stopped, and each of its 128 coefficient
+  // words is then written and read back while the case's lines play on the other two. Its resampler and normalizer
+  // are clocked only for these accesses, for about four of an access's twenty core cycles. To make accesses meet
+  // line starts, every lane stops before each line sync, and an access then releases the lanes a set number of core
+  // cycles after the APB edge that raises its request. Both crossings are counted from that edge, so the line start
+  // falls at a fixed cycle of the access. It must fall on the last cycle that the access clocks, so the count runs
+  // 0, 1, 2 over the lines, around the count of 1 that reaches that cycle at both grades.
+  localparam realtime ReleaseDelay = 3.0;      // keeps the lane edges clear of the core edges at both grades
+
+  task automatic coef_sweep_access(int channel, int index, ref logic [31:0] pattern [64][2]);
+    int word = index % 128;
+    if (index < 128) begin
+      pattern[word / 2][word % 2] = random_next();
+      apb_write(coef_address(channel, word / 2, word % 2), pattern[word / 2][word % 2]);
+    end else begin
+      apb_expect(coef_address(channel, word / 2, word % 2), pattern[word / 2][word % 2],
+                 "coefficient of the stopped channel");
+    end
+  endtask
+
+  task automatic test_coef_stopped();
+    logic [31:0] data;
+    logic [31:0] pattern [64][2];
+    int channel = -1;
+    int polls = 0;
+    int index = 0;
+    int line = 0;
+    int beside_lines = 0;
+
+    load_case(case_list);
+    for (int c = 0; c < 3; c++)
+      if (!case_enable[c])
+        channel = c;
+    if (channel < 0 || case_enable == 3'b000) begin
+      report_error($sformatf("case %s does not leave exactly one channel disabled (enable %b)", case_name,
+                             case_enable));
+      return;
+    end
+    lane_skew = '{0, 0, 0};
+    skew_range = 0;
+    update_line_period();
+    configure(0);
+
+    // The channel runs, then stops
+    apb_write(AddrCtrl, 32'h7);
+    expect_status(8'h07, 8'h3F, "with every channel enabled");
+    apb_write(AddrCtrl, ctrl_value);
+    do begin
+      apb_read(AddrStatus, data);
+      polls++;
+    end while (!data[3 + channel] && polls < 64 && !run_done);
+    if (!data[3 + channel] || data[2:0] !== case_enable)
+      report_error($sformatf("channel %0d did not stop after %0d polls: STATUS %h", channel, polls, data));
+
+    // Every word written, then read back, and read again until the lanes are done
+    begin_segment();
+    arm_watchdog(line_total * line_period * 2.0 + 400000.0, "coefficient accesses beside running channels");
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = 0;
+      lane_stop_word[c] = 0;
+    end
+    start_lines(0, line_total, 1);
+    while ((index < 256 || line < line_total) && !run_done) begin
+      if (line < line_total && lane_held[0] && lane_held[1] && lane_held[2]) begin
+        for (int c = 0; c < 3; c++)
+          lane_stop_line[c] = line + 1 < line_total ? line + 1 : -1;
+        repeat (4) @(posedge clk_apb);
+        fork
+          coef_sweep_access(channel, index, pattern);
+          begin
+            @(posedge apb_psel);
+            @(posedge clk_apb);
+            repeat (line % 3) @(posedge clk_core);
+            #(ReleaseDelay);
+            for (int c = 0; c < 3; c++)
+              lane_hold[c] = 0;
+          end
+        join
+        line++;
+      end else begin
+        coef_sweep_access(channel, index, pattern);
+      end
+      if (player_running || !lanes_idle())
+        beside_lines++;
+      index++;
+    end
+    for (int c = 0; c < 3; c++) begin
+      lane_stop_line[c] = -1;
+      lane_stop_word[c] = -1;
+    end
+    expect_status({2'b00, 3'(1 << channel), case_enable}, 8'h3F, "after the accesses");
+    finish_case();
+    if (!run_done)
+      $display("BENCH COEF channel %0d stopped after %0d polls: %0d accesses, %0d of them beside lines, %0d released lines",
+               channel, polls, index, beside_lines, line);
+  endtask
+
   // TEST: ELASTIC BUFFER DEPTH
   // Every lane stops before the same word of a line, and the core empties the buffers. One lane then gets 8 edges
   // with clk_core held, 4 with it running, 9 with it held and 4 with it running, and the buffer is emptied after
@@ -3004,7 +3102,8 @@ module pteropod_tb;
       test_name = "cases";
     for (int i = 0; i < count_items(test_name); i++)
       if (!(item(test_name, i) inside {"workload", "reset_alone", "reset_together", "apb", "lane_errors",
-                                       "backpressure", "buffer_depth", "cases", "line_timeout"})) begin
+                                       "backpressure", "buffer_depth", "cases", "line_timeout",
+                                       "coef_stopped"})) begin
         report_error($sformatf("unknown test %s", item(test_name, i)));
         finish_run();
       end
@@ -3054,6 +3153,7 @@ module pteropod_tb;
         "backpressure": test_backpressure();
         "buffer_depth": test_buffer_depth();
         "cases": run_case_list();
+        "coef_stopped": test_coef_stopped();
         default: test_line_timeout();
       endcase
     finish_run();
