@@ -118,6 +118,13 @@ $(eval $(call xcheck_run,netlist,$(XCHECK_NETLIST)))
 # unit_sim_run FILE LIST, TOP
 unit_sim_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1
 
+# ASSERTION FAILURES IN A SIMULATION LOG
+# An assertion that fails prints an error line and then a line with its scope, and the run goes on and exits with 1.
+# sim_failed_assertions LOG: the hierarchical name of each failure, one a line
+# sim_error_lines LOG: the number of error lines of every kind, assertion failures included
+sim_failed_assertions = sed -n '/^ERROR: .*\[ProcAssertFail\]/{n;s/.*Scope: //p}' $(1)
+sim_error_lines = grep -c '^ERROR:' $(1)
+
 # SCAN SHIFT SIMULATION
 # The netlist starts from a state drawn from the seed and runs in two states, while the bench stays in four.
 # Two-state is a trial mode in this release, so after a version change the same seeds are run again without the
