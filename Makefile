@@ -25,7 +25,8 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
-        slip-unit flag-unit flag-unit-previous bench-previous core-stop-sweep core-stop-sweep-bad scan-sim scan-sim-routed \
+        slip-unit flag-unit flag-unit-previous bench-previous bench-asserts bench-asserts-previous core-stop-sweep \
+        core-stop-sweep-bad scan-sim scan-sim-routed \
         scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -62,6 +63,8 @@ ci:
 	$(MAKE) flag-unit
 	$(MAKE) flag-unit-previous
 	$(MAKE) bench-previous
+	$(MAKE) bench-asserts
+	$(MAKE) bench-asserts-previous
 	$(MAKE) spare-pairs-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -154,6 +157,62 @@ bench-previous:
 	@! grep -v -F -f $(BENCH_PREVIOUS_DIR)/misses.txt $(BENCH_PREVIOUS_DIR)/errors.txt \
 	    || { echo "bench-previous: release $(FLAG_PREVIOUS_RELEASE)'s RTL failed a check that release 2.1 does not change"; exit 1; }
 	@echo "the line_timeout test fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL on release 2.1's checks alone"
+
+# ASSERTIONS ON LEGAL INPUT
+# Two bench runs in which release 3.0 (commit 35ff1d8) stops a legal case with an assertion. The first writes
+# LINE_LENGTH 1 and then 0 between lines whose sources hold 1 to 8 samples, with 100 samples of blanking. The second
+# writes and reads back the 128 coefficient words of a stopped channel while five lines play on the other two. On
+# rtl/ each run must pass with no assertion failing. On release 3.0's RTL each must fail on its entry of ASSERT_MISS
+# and on no other assertion or check, with every simulator error an assertion failure. That RTL comes from the
+# repository's history, so the checkout needs the commit.
+ASSERT_DIR = $(BUILD)/bench_asserts
+ASSERT_RELEASE = 35ff1d8
+ASSERT_RUNS = line_length coef_stopped
+ASSERT_ARGS_line_length = +test=cases +case=line_length_one +gap=100 +seed=21
+ASSERT_ARGS_coef_stopped = +test=coef_stopped +case=coef_stopped +seed=22
+ASSERT_MISS_line_length = deskew_hunt_drained
+ASSERT_MISS_coef_stopped = a_no_fix_on_emit
+
+# assert_run FOLDER, RUN: the run's log, exit status and failed assertions (count and name) in FOLDER
+define assert_run
+	@$(call unit_sim_run,$(1)/files.f,pteropod_tb) $(ASSERT_ARGS_$(2)) > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
+	@$(call sim_failed_assertions,$(1)/$(2).log) | sed 's/.*\.//' | sort | uniq -c > $(1)/$(2).asserts
+	@echo "$(2): exit $$(cat $(1)/$(2).status), $$(grep -c '^BENCH ERROR' $(1)/$(2).log) bench errors," \
+	    "$$(grep -h '^BENCH PASS\|^BENCH FAIL' $(1)/$(2).log), failed assertions: $$(awk '{ printf "%s x%s ", $$2, $$1 } END { if (NR == 0) printf "none" }' $(1)/$(2).asserts)"
+
+endef
+
+# assert_previous_check RUN
+define assert_previous_check
+	@grep -q "^BENCH PASS" $(ASSERT_DIR)/previous/$(1).log && ! grep -q "^BENCH ERROR" $(ASSERT_DIR)/previous/$(1).log \
+	    || { echo "bench-asserts-previous: $(1) failed a bench check on release $(ASSERT_RELEASE)'s RTL"; exit 1; }
+	@test "$$(awk '{ print $$2 }' $(ASSERT_DIR)/previous/$(1).asserts)" = "$(ASSERT_MISS_$(1))" \
+	    || { echo "bench-asserts-previous: $(1) did not fail on $(ASSERT_MISS_$(1)) alone on release $(ASSERT_RELEASE)'s RTL"; exit 1; }
+	@test "$$(cat $(ASSERT_DIR)/previous/$(1).status)" != 0 \
+	    && test "$$($(call sim_error_lines,$(ASSERT_DIR)/previous/$(1).log))" = "$$(awk '{ n += $$1 } END { print n }' $(ASSERT_DIR)/previous/$(1).asserts)" \
+	    || { echo "bench-asserts-previous: $(1) ended with errors other than its assertion"; exit 1; }
+
+endef
+
+bench-asserts:
+	@rm -rf $(ASSERT_DIR)/rtl && mkdir -p $(ASSERT_DIR)/rtl
+	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(ASSERT_DIR)/rtl/files.f
+	$(foreach run,$(ASSERT_RUNS),$(call assert_run,$(ASSERT_DIR)/rtl,$(run)))
+	@for run in $(ASSERT_RUNS); do \
+	    test "$$(cat $(ASSERT_DIR)/rtl/$$run.status)" = 0 && grep -q "^BENCH PASS" $(ASSERT_DIR)/rtl/$$run.log \
+	    && ! grep -q "^BENCH ERROR\|^BENCH FAIL" $(ASSERT_DIR)/rtl/$$run.log && ! test -s $(ASSERT_DIR)/rtl/$$run.asserts \
+	    || { echo "bench-asserts: $$run failed"; exit 1; }; \
+	done
+	@echo "bench-asserts: both runs pass on rtl/ with no assertion failing"
+
+bench-asserts-previous:
+	@rm -rf $(ASSERT_DIR)/previous && mkdir -p $(ASSERT_DIR)/previous/source
+	@git archive $(ASSERT_RELEASE) $(RTL) | tar -x -C $(ASSERT_DIR)/previous/source
+	@printf '%s\n' $(XCHECK_MODELS) $(addprefix $(ASSERT_DIR)/previous/source/,$(RTL)) tb/pteropod_tb.sv \
+	    > $(ASSERT_DIR)/previous/files.f
+	$(foreach run,$(ASSERT_RUNS),$(call assert_run,$(ASSERT_DIR)/previous,$(run)))
+	$(foreach run,$(ASSERT_RUNS),$(call assert_previous_check,$(run)))
+	@echo "bench-asserts-previous: each run fails on release $(ASSERT_RELEASE)'s RTL on its assertion alone"
 
 # CLK_CORE STOP SWEEP
 # One lane receiver at the nominal lane period: the longest loss-free interval between two clk_core edges at 40
