@@ -256,6 +256,8 @@ Any write to OVERFLOW_COUNT clears it, whatever its data and ``pstrb``. LINE_COU
 ``STATUS.records_pending`` is 1 while the labeler holds a closed label: a closed particle whose record has not yet
 gone to the sizer, or a merge loser not yet freed. Records in the record FIFO or on ``rec_data`` do not count.
 
+An aligned line always takes its first sample, so ``LINE_LENGTH`` 0 gives lines of one sample, as 1 does.
+
 ``CTRL.enable[c]`` stages channel ``c``. ``STATUS.active enable`` shows the copy that the datapath uses.
 ``STATUS.stopped[c]`` is set 40 core cycles after the last pixel of the last line of channel ``c`` once its active
 enable is 0, so that the line's statistics update has finished. If the enable falls later, the bit is set at once.

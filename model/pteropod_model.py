@@ -228,17 +228,19 @@ def elastic_losses(bursts):
     return lost
 
 
-def deskew(streams, enable, line_length, lengths=None):
-    """lengths: aligned line -> LINE_LENGTH from that line on, written while the lanes wait before it."""
+def deskew(streams, enable, line_length):
+    """line_length: LINE_LENGTH, or a list of it per aligned line whose last entry holds for the lines after it.
+
+    A line takes at least one sample, so LINE_LENGTH 0 acts as 1.
+    """
     enabled = [c for c in range(CHANNELS) if enable >> c & 1]
+    lengths = line_length if isinstance(line_length, list) else [line_length]
     lines = []
     if not enabled:
         return lines
     position = [0] * CHANNELS
     stream_position = 0
     while True:
-        line_length = (lengths or {}).get(len(lines), line_length)
-
         # hunting
         for c in enabled:
             while position[c] < len(streams[c]) and not streams[c][position[c]][0]:
@@ -248,10 +250,11 @@ def deskew(streams, enable, line_length, lengths=None):
 
         # in a line
         samples = [[] for _ in range(CHANNELS)]
+        length = max(lengths[min(len(lines), len(lengths) - 1)], 1)
         count = 0
         end = "full"
         while True:
-            if count == line_length:
+            if count == length:
                 break
             if any(position[c] + count >= len(streams[c]) for c in enabled):
                 end = "stall"
@@ -575,7 +578,8 @@ def line_delays(config, count):
     """Per aligned line, the delay of each channel.
 
     Writes in config.between_lines are made before their line starts, while no line is
-    in progress, so that line and the ones after it take the new delays.
+    in progress, so that line and the ones after it take the new delays. Besides DELAY
+    they may write LINE_LENGTH, which line_lengths follows.
     """
     delays = []
     current = list(config.delay)
@@ -592,14 +596,20 @@ def line_delays(config, count):
 
 
 def line_lengths(config):
-    """Aligned line -> LINE_LENGTH written before it, as deskew takes them."""
-    return {index: data & 0x7FF for index, pairs in config.between_lines.items()
-            for address, data in pairs if address == 0x010}
+    """LINE_LENGTH per aligned line up to the last write between lines, which holds for the lines after it."""
+    lengths = []
+    current = config.line_length
+    for index in range(max(config.between_lines, default=0) + 1):
+        for address, data in config.between_lines.get(index, []):
+            if address == 0x010:
+                current = data & 0x7FF
+        lengths.append(current)
+    return lengths
 
 
 def run(config, lanes, words_per_line, blanking=None, exact=False, lost=None):
     streams = lane_streams(lanes, words_per_line, blanking, exact, lost)
-    lines = deskew(streams, config.enable, config.line_length, line_lengths(config))
+    lines = deskew(streams, config.enable, line_lengths(config))
     enabled = config.enabled()
     delays = line_delays(config, len(lines))
     flags = 0
