@@ -87,7 +87,12 @@
       "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow,timeout_emission +seed=9",
       "+test=backpressure +case=label_stall,label_overflow,long_stall +seed=10",
       "+test=cases +case=coef_access,reset_restart,merge_repeat +seed=11",
-      "+test=buffer_depth,line_timeout +case=buffer_depth +seed=13"
+      "+test=buffer_depth,line_timeout +case=buffer_depth +seed=13",
+      "+test=presetn_slow_core +seed=15",
+      "+test=scan_end +case=scan_end_stall +seed=15",
+      "+test=scan_end +case=sizer_backlog +seed=16 +period_ns=9.99",
+      "+test=cases +case=line_length_one +gap=100 +seed=21",
+      "+test=coef_stopped +case=coef_stopped +seed=22"
     ]
   },
   "spec": "doc/plan.rst",
