@@ -65,6 +65,12 @@ ci:
 	$(MAKE) bench-previous
 	$(MAKE) bench-asserts
 	$(MAKE) bench-asserts-previous
+	$(MAKE) presetn-slow-core
+	$(MAKE) presetn-slow-core-previous
+	$(MAKE) bridge-unit
+	$(MAKE) bridge-unit-previous
+	$(MAKE) scan-end
+	$(MAKE) scan-end-previous
 	$(MAKE) spare-pairs-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)

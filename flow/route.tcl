@@ -94,16 +94,45 @@ check_antennas
 
 # DIODE GAPS
 # Where the router puts in a diode, it refills the rest of the filler's gap from every filler master, decap cells
-# included (a decap_4 beside one diode in a compact layout). They are swapped for plain fillers of the same width.
-set fill_4 [[ord::get_db] findMaster sg13g2_fill_4]
+# included (a decap_4 or decap_8 beside one diode in a compact layout). Each is replaced by plain fillers that fill
+# the same width, widest first.
+set plain_fillers {}
+foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+    set master [[ord::get_db] findMaster $name]
+    lappend plain_fillers [list $master [$master getWidth]]
+}
+set refills 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_decap_4"} {
-        $inst swapMaster $fill_4
-        puts "diode gaps: [$inst getName] is a sg13g2_fill_4 again"
-    } elseif {[string match sg13g2_decap_* $master]} {
-        error "route: [$inst getName] is a $master, which no plain filler replaces"
+    set master [$inst getMaster]
+    if {![string match sg13g2_decap_* [$master getName]]} {
+        continue
     }
+    set name [$inst getName]
+    set left [$master getWidth]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set part 0
+    foreach filler $plain_fillers {
+        lassign $filler fill width
+        while {$left >= $width} {
+            set piece [odb::dbInst_create $block $fill ${name}_$part]
+            $piece setOrient $orient
+            $piece setLocation $x $y
+            $piece setPlacementStatus FIRM
+            incr x $width
+            incr left -$width
+            incr part
+        }
+    }
+    if {$left != 0} {
+        error "route: $name leaves a gap of $left database units that no plain filler fills"
+    }
+    puts "diode gaps: $name is $part plain fillers"
+    incr refills
+}
+if {$refills > 0} {
+    global_connect
 }
 
 write_db $::env(FLOW_OUTPUT)

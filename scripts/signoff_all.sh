@@ -53,6 +53,14 @@ if [ $built -eq 0 ]; then
     step flag-unit $make --no-print-directory flag-unit
     step flag-unit-previous $make --no-print-directory flag-unit-previous
     step bench-previous $make --no-print-directory bench-previous
+    step presetn-slow-core $make --no-print-directory presetn-slow-core
+    step presetn-slow-core-previous $make --no-print-directory presetn-slow-core-previous
+    step bridge-unit $make --no-print-directory bridge-unit
+    step bridge-unit-previous $make --no-print-directory bridge-unit-previous
+    step scan-end $make --no-print-directory scan-end
+    step scan-end-previous $make --no-print-directory scan-end-previous
+    step bench-asserts $make --no-print-directory bench-asserts
+    step bench-asserts-previous $make --no-print-directory bench-asserts-previous
     step check-floorplan $make --no-print-directory check-floorplan
     step check-floorplan-routed $make --no-print-directory check-floorplan-routed
     step equivalence-previous $make --no-print-directory equivalence-previous-routed
