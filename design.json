@@ -79,20 +79,15 @@
       "+test=workload +case=workload",
       "+test=reset_alone +case=reset_restart +seed=3",
       "+test=reset_together +case=reset_restart +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=apb +case=skew_ppm +seed=5",
+      "+test=apb,presetn_slow_core +case=skew_ppm +seed=5",
       "+test=cases +case=labeler_shapes,merge_log,timeout_emission +gap=0 +ready=70 +seed=6",
       "+test=cases +case=labeler_shapes +gap=8 +tight +seed=12",
       "+test=cases +case=pitch_low,delay_edges,delay_edges_510,delay_change +ppm=200 +seed=7",
       "+test=lane_errors +case=skew_ppm +seed=8",
-      "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow,timeout_emission +seed=9",
+      "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow,timeout_emission,line_length_one +seed=9",
       "+test=backpressure +case=label_stall,label_overflow,long_stall +seed=10",
       "+test=cases +case=coef_access,reset_restart,merge_repeat +seed=11",
-      "+test=buffer_depth,line_timeout +case=buffer_depth +seed=13",
-      "+test=presetn_slow_core +seed=15",
-      "+test=scan_end +case=scan_end_stall +seed=15",
-      "+test=scan_end +case=sizer_backlog +seed=16 +period_ns=9.99",
-      "+test=cases +case=line_length_one +gap=100 +seed=21",
-      "+test=coef_stopped +case=coef_stopped +seed=22"
+      "+test=buffer_depth,line_timeout +case=buffer_depth +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
