@@ -1,54 +1,119 @@
 #!/usr/bin/env python3
-"""Hold the points that the checker's paired sweep finds different to the list that the change expects.
+"""Hold the points that the checker's paired sweep finds different to the list of changes that the releases made.
 
-The report must end without a proof (exit 2, points left), list each differing point as a register's data input,
-leave no point undecided, and name exactly the registers of the expected list.
+An entry of the list is a cell's exact name, which must differ, or a scope such as u_apb.*, which must hold at least
+one differing point. Every differing point must match an entry, and no compare point may be left open.
 """
 import argparse
 import json
+import re
 import sys
+
+SHOWN = 4
+
+
+def read_entries(path):
+    names, scopes = [], []
+    for line in open(path):
+        entry = line.strip()
+        if not entry or entry.startswith("#"):
+            continue
+        if entry.endswith(".*"):
+            scopes.append(entry)
+        else:
+            names.append(entry)
+    return names, scopes
+
+
+def some(items):
+    items = sorted(items)
+    text = ", ".join(items[:SHOWN])
+    return text + (f" and {len(items) - SHOWN} more" if len(items) > SHOWN else "")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("expected", help="one register per line, as the netlist names it")
+    parser.add_argument("expected", help="one cell name or scope (u_apb.*) per line, as the netlist names them")
     args = parser.parse_args()
+
+    # Verdict and its points
+    # Counts and points are read from the verdict's reason alone. The diagnosis is a later pass on a budget of its
+    # own: diagnosis.undecided counts the points that it did not get to (every point that does not differ, once it
+    # has many differences to report), and its failing list stops short of the points found.
     try:
         report = json.load(open(args.report))
         if report["exit_code"] != 2:
             print(f"points: FAIL the sweep ended with {report['verdict']} (exit {report['exit_code']}), not with points left")
             return 1
-        diagnosis = report["diagnosis"]
-        failing = diagnosis["failing"]
-        undecided = diagnosis["undecided"]
-        found = diagnosis["failing_found"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        print(f"points: can't read the sweep's report {args.report}: {error}")
+        reasons = report["reasons"]
+        if [reason["code"] for reason in reasons] != ["points-left"]:
+            print(f"points: FAIL the sweep ended for {[reason['code'] for reason in reasons]}, not for points left alone")
+            return 1
+        counts = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", reasons[0]["detail"])
+        if not counts:
+            print(f"points: FAIL the verdict gives no counts: {reasons[0]['detail']}")
+            return 1
+        differing, undecided = int(counts.group(1)), int(counts.group(2))
+        listed = reasons[0]["objects"]
+        listed_count = reasons[0]["objects_count"]
+    except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
+        print(f"points: FAIL can't read the sweep's report {args.report}: {error}")
         return 1
-    expected = sorted(line.strip() for line in open(args.expected) if line.strip() and not line.startswith("#"))
+
     faults = []
     if undecided:
-        faults.append(f"{undecided} points are not decided")
-    if found != len(failing):
-        faults.append(f"the report lists {len(failing)} of {found} differing points")
-    points = []
-    for item in failing:
-        golden, candidate = item.get("golden", ""), item.get("candidate", "")
-        register, _, pin = golden.rpartition(":")
-        if golden != candidate or pin != "data":
-            faults.append(f"differing point {golden} / {candidate} is not one register's data input")
-        points.append(register)
-    points.sort()
-    for register in points:
-        print(f"points: next state of {register} differs")
-    if points != expected:
-        faults.append(f"the differing registers {points} are not the expected {expected}")
+        open_points = [item.split(" ", 1)[-1] for item in listed if item.startswith("open ")]
+        faults.append(f"compare points not decided ({undecided}): {some(open_points)}")
+    if len(listed) != listed_count or listed_count != differing + undecided:
+        faults.append(f"the report lists {len(listed)} of {differing + undecided} points")
+
+    # Points by cell
+    pins = {}
+    for item in listed:
+        kind, _, point = item.partition(" ")
+        if kind == "open":
+            continue
+        if kind != "differs":
+            faults.append(f"point {item} is neither differing nor open")
+            continue
+        cell, colon, pin = point.rpartition(":")
+        if not colon:
+            cell, pin = point, "port"
+        pins.setdefault(cell, []).append(pin)
+
+    # Entries
+    names, scopes = read_entries(args.expected)
+    for name in names:
+        if name in pins:
+            print(f"points: {name} differs at {' and '.join(pins[name])}")
+        else:
+            faults.append(f"{name} does not differ")
+    held = {scope: [] for scope in scopes}
+    unmatched = {}
+    for cell in pins:
+        if cell in names:
+            continue
+        scope = max((scope for scope in scopes if cell.startswith(scope[:-1])), key=len, default=None)
+        if scope:
+            held[scope].append(cell)
+        else:
+            unmatched.setdefault(cell.split(".")[0], []).append(cell)
+    for scope, cells in held.items():
+        if cells:
+            kinds = sorted({pin for cell in cells for pin in pins[cell]})
+            counts = ", ".join(f"{sum(pins[cell].count(kind) for cell in cells)} at {kind}" for kind in kinds)
+            print(f"points: {len(cells)} cells differ under {scope} ({counts})")
+        else:
+            faults.append(f"no cell under {scope} differs")
+    for unit, cells in sorted(unmatched.items()):
+        faults.append(f"differing cells in {unit} that match no entry ({len(cells)}): {some(cells)}")
+
     for fault in faults:
         print(f"points: FAIL {fault}")
     if faults:
         return 1
-    print(f"points: exactly the {len(expected)} expected registers differ, no point undecided")
+    print(f"points: every one of the {differing} differing points matches the list, and no point is open")
     return 0
 
 

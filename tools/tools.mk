@@ -136,13 +136,18 @@ scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) 
     --build-threads $(SCAN_SIM_THREADS) --two-state=random:$(2) --two-state-module $(TOP)
 
 # EQUIVALENCE WITH THE PREVIOUS RELEASE
-# The netlist against release 2.0 (commit 5516dc1), whose line_timeout rule and ID value release 2.1 changes. Two
-# results must hold. The proof against release 2.0's RTL ends NOT-EQUIVALENT with a trace, not undecided. A sweep
-# with every register paired by name between release 2.0's netlist and this one finds exactly the registers of
-# PREVIOUS_POINTS different and leaves no point undecided. Release 2.0's netlist is its RTL through this synthesis
-# script and constraints, which that commit shares, built in a folder of its own. The proof reads each library clock
-# gate as the enable of the flops behind it (clock_gates: as_enables), while the sweep pairs gates as cells. The RTL
-# comes from the repository's history, so the checkout needs that commit.
+# The netlist against release 2.0 (commit 5516dc1). Release 2.1 changes the line_timeout rule and the ID value,
+# release 3.1 the APB bridge and the labeler's emitter and label table. Two results must hold. The proof against
+# release 2.0's RTL ends NOT-EQUIVALENT with a trace, not undecided. A sweep with every register paired by name
+# between release 2.0's netlist and this one must leave no compare point open, and every point that it finds
+# different must match an entry of PREVIOUS_POINTS. An entry is a cell's exact name, which must differ, or a scope
+# such as u_apb.*, under which at least one cell must differ. The labeler's scope is its table alone, because a
+# scope of the whole labeler would also take in the inbox gates of the wrong case below. The open points are the
+# verdict's "N are not decided", and never the report's diagnosis.undecided, which counts what the diagnosis did not
+# get to. Release 2.0's netlist is its RTL through this synthesis script and constraints, which that commit shares,
+# built in a folder of its own. The proof reads each library clock gate as the enable of the flops behind it
+# (clock_gates: as_enables), while the sweep pairs gates as cells. The RTL comes from the repository's history, so
+# the checkout needs that commit.
 PREVIOUS_RELEASE = 5516dc1
 PREVIOUS_DIR ?= $(BUILD)/eqcheck_previous
 PREVIOUS_NETLIST ?= $(SYNTH_NETLIST)
@@ -162,7 +167,7 @@ define previous_release_netlist
 	    > $(PREVIOUS_RELEASE_DIR)/synth.out 2>&1 || { tail -20 $(PREVIOUS_RELEASE_DIR)/synth.out; exit 1; }
 endef
 
-# previous_sweep FOLDER, RELEASE 2.0 NETLIST, NETLIST
+# previous_sweep FOLDER, RELEASE 2.0 NETLIST, NETLIST, optional extra job line
 define previous_sweep
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@python3 tools/strip_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/previous.v
@@ -170,6 +175,7 @@ define previous_sweep
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
 	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
 	    tools/eqcheck_pairs.job > $(1)/job.yaml
+	$(if $(4),@echo '$(strip $(4))' >> $(1)/job.yaml)
 	@cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1; grep -h "Verdict" run.log | tail -1
 endef
 
@@ -199,25 +205,43 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 	python3 tools/eqcheck_points.py $(PREVIOUS_DIR)/sweep/report.json $(PREVIOUS_POINTS)
 	touch $@
 
-# Each wrong case must be refused. Release 2.0's own netlist ends its proof without a difference and finds none in
-# its sweep against itself. The sweep above, held to a list that lacks read_data[1], finds one register too many.
-# The netlist of the RTL with the take term removed from the inbox gates' enable, a change that release 2.1 does
-# not make, ends its proof with a difference as it must, and its sweep finds the 23 inbox gate inputs besides.
+# Each wrong case must be refused for its own reason. Release 2.0's own netlist ends its proof without a difference
+# and finds none in its sweep against itself. The sweep above is held to a list that lacks read_data[1], to one
+# without the labeler's entries and to one with a scope of the sizer, where nothing differs. The same sweep with a
+# step budget leaves points of the label table open while every differing point matches. The netlist of the RTL
+# with the take term removed from the inbox gates' enable, a change that no release makes, ends its proof with a
+# difference as it must, and its sweep finds the inbox gate inputs besides.
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
+# With eqcheck 0.14.0 this budget leaves the table's emit_label and emit_ok open and decides every other point.
+PREVIOUS_OPEN_STEPS = 100000000
+
+# previous_refused REPORT, LIST, LINE THAT THE REFUSAL PRINTS, CASE
+previous_refused = python3 tools/eqcheck_points.py $(1) $(2) > $(PREVIOUS_BAD_DIR)/points.out; status=$$?; \
+    test $$status -eq 1 && grep -h "$(3)" $(PREVIOUS_BAD_DIR)/points.out \
+    || { cat $(PREVIOUS_BAD_DIR)/points.out; echo "$(4) was accepted or refused for another reason"; exit 1; }
+
 equivalence-previous-bad: $(PREVIOUS_PASS)
 	@rm -rf $(PREVIOUS_BAD_DIR) && mkdir -p $(PREVIOUS_BAD_DIR)/rtl && cp $(RTL) $(PREVIOUS_BAD_DIR)/rtl
+
 	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/itself \
 	    PREVIOUS_NETLIST=$(PREVIOUS_BASE) > $(PREVIOUS_BAD_DIR)/itself.out 2>&1; status=$$?; \
 	    test $$status -ne 0 && grep -q "^equivalence-previous: the proof .* not with a difference" $(PREVIOUS_BAD_DIR)/itself.out \
 	    || { cat $(PREVIOUS_BAD_DIR)/itself.out; echo "the proof of release $(PREVIOUS_RELEASE)'s own netlist was accepted"; exit 1; }
 	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/itself/run/run.log | tail -1
 	$(call previous_sweep,$(PREVIOUS_BAD_DIR)/itself/sweep,$(PREVIOUS_BASE),$(PREVIOUS_BASE))
-	@python3 tools/eqcheck_points.py $(PREVIOUS_BAD_DIR)/itself/sweep/report.json $(PREVIOUS_POINTS); \
-	    test $$? -eq 1 || { echo "the sweep of release $(PREVIOUS_RELEASE)'s netlist against itself was accepted"; exit 1; }
-	@python3 tools/eqcheck_points.py $(PREVIOUS_DIR)/sweep/report.json $(PREVIOUS_BAD)/points_short.txt; \
-	    test $$? -eq 1 || { echo "a list without read_data[1] was accepted"; exit 1; }
+	@$(call previous_refused,$(PREVIOUS_BAD_DIR)/itself/sweep/report.json,$(PREVIOUS_POINTS),^points: FAIL the sweep ended with EQUIVALENT,the sweep of release $(PREVIOUS_RELEASE)'s netlist against itself)
+
+	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD)/points_short.txt,^points: FAIL differing cells in u_regs that match no entry (1): u_regs.read_data\[1\],a list without read_data[1])
+	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD)/points_no_labeler.txt,^points: FAIL differing cells in u_labeler that match no entry,a list without the labeler's entries)
+	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD)/points_sizer.txt,^points: FAIL no cell under u_sizer.\* differs,a list with a scope of the sizer)
+
+	$(call previous_sweep,$(PREVIOUS_BAD_DIR)/open,$(PREVIOUS_BASE),$(PREVIOUS_NETLIST),budget_steps: $(PREVIOUS_OPEN_STEPS))
+	@$(call previous_refused,$(PREVIOUS_BAD_DIR)/open/report.json,$(PREVIOUS_POINTS),^points: FAIL compare points not decided ([1-9][0-9]*),a sweep with open points)
+	@test $$(grep -c "^points: FAIL" $(PREVIOUS_BAD_DIR)/points.out) -eq 1 \
+	    || { echo "the sweep with open points was refused for more than them"; exit 1; }
+
 	@patch -s -p1 -d $(PREVIOUS_BAD_DIR) < $(PREVIOUS_BAD)/inbox_take.patch
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(PREVIOUS_BAD_DIR)/synth \
 	    RTL="$(addprefix $(PREVIOUS_BAD_DIR)/rtl/,$(notdir $(RTL)))" > $(PREVIOUS_BAD_DIR)/synth.out 2>&1 \
@@ -225,7 +249,7 @@ equivalence-previous-bad: $(PREVIOUS_PASS)
 	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/inbox \
 	    PREVIOUS_NETLIST=$(PREVIOUS_BAD_DIR)/synth/$(TOP).v > $(PREVIOUS_BAD_DIR)/inbox.out 2>&1; status=$$?; \
 	    test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(PREVIOUS_BAD_DIR)/inbox/run/run.log \
-	    && grep -q "^points: FAIL differing point u_labeler.g_inbox" $(PREVIOUS_BAD_DIR)/inbox.out \
+	    && grep -q "^points: FAIL differing cells in u_labeler that match no entry ([0-9]*): u_labeler.g_inbox" $(PREVIOUS_BAD_DIR)/inbox.out \
 	    || { cat $(PREVIOUS_BAD_DIR)/inbox.out; echo "the sweep passed or missed the inbox gates on $(PREVIOUS_BAD)"; exit 1; }
 	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/inbox/sweep/run.log | tail -1
 	@grep -h "^points: FAIL" $(PREVIOUS_BAD_DIR)/inbox.out | head -3
