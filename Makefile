@@ -40,6 +40,11 @@ synth: $(SYNTH_NETLIST)
 
 equivalence: $(EQUIV_PASS)
 
+# The netlist against release 2.0 must differ where releases 2.1 and 3.1 change it and nowhere else. The proof against
+# release 2.0's RTL must end with a difference. A sweep with registers paired by name must leave no compare point
+# open, and every point it finds different must match tests/cases/equiv_previous_points/expected.txt, whose entries
+# are exact cell names, each of which must differ, or unit scopes such as u_apb.*, each holding at least one
+# differing cell.
 equivalence-previous: $(PREVIOUS_PASS)
 
 # The routed netlist pairs with release 2.0's by register name, and its spare flops stay without a partner and
