@@ -98,7 +98,7 @@ def main():
         if scope:
             held[scope].append(cell)
         else:
-            unmatched.setdefault(cell.split(".")[0], []).append(cell)
+            unmatched.setdefault(cell.split(".")[0] if "." in cell else "the top level", []).append(cell)
     for scope, cells in held.items():
         if cells:
             kinds = sorted({pin for cell in cells for pin in pins[cell]})
