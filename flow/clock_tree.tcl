@@ -94,8 +94,12 @@ foreach name $cluster_cells { set_dont_touch [get_cells $name] }
 detailed_placement
 puts "sram clusters: [expr {[llength $clusters] / 2}] ports, [llength $cluster_cells] buffers"
 
+# The tree builder narrows its cells to the buffers alone on some netlists, and its root and gated
+# branches then took buf_1 to buf_8 cells and 0.35 ns more insertion than with inverters. The list names both.
+set clock_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -apply_ndr none -buf_list $clock_tree_cells
 
 # PORT BUDGETS
 # The constraints place the port delays against the mean clock arrival, which exists only now.
@@ -110,8 +114,11 @@ report_scenes tree
 # next delay line 1's read port lagged by 0.101 ns after routing, against the clock check's limit of 0.1 ns. Where a
 # read misses or the macro lags its earliest capture register by more than half that limit, the macro's clock pin
 # moves up past the tree's last buffer on its branch, one level at a time, until both hold or the pin reaches the
-# cluster buffer's own net, and a buffer left driving nothing is taken out. The skew check below holds the tree.
+# cluster buffer's own net, and a buffer left driving nothing is taken out. A move that would clock the macro more
+# than 0.2 ns ahead of its earliest capture register is undone and ends the moves of that port, because one level
+# near the root is worth 0.3 ns, which the tree's skew has no room for. The skew check below holds the tree.
 set lag_limit 0.05
+set lead_limit 0.2
 proc read_slack {macro port} {
     set paths [find_timing_paths -path_delay max -scene func_slow -from [get_pins $macro/${port}_CLK]]
     return [get_property [lindex $paths 0] slack]
@@ -141,12 +148,21 @@ foreach {macro port} $clusters registers $cluster_registers net_name $cluster_ne
         set lag [cluster_lag $macro $port $registers]
         $pin disconnect
         $pin connect [[$buffer findITerm A] getNet]
+        estimate_parasitics -placement
+        if {[cluster_lag $macro $port $registers] < -$lead_limit} {
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+            puts [format "cluster lead: %s/%s_CLK stays behind %s, read slack %.3f ns, lag %.3f ns" $macro $port \
+                $buffer_name $slack $lag]
+            break
+        }
         if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $net
+            estimate_parasitics -placement
         }
         incr moved_levels
-        estimate_parasitics -placement
         puts [format "cluster lead: %s/%s_CLK past %s, read slack %.3f to %.3f ns, lag %.3f to %.3f ns" $macro $port \
             $buffer_name $slack [read_slack $macro $port] $lag [cluster_lag $macro $port $registers]]
     }
