@@ -154,7 +154,8 @@ ROUTED_PICTURE = doc/figures/routed.png
 
 $(eval $(call pnr_stage,clock_tree,$(BACKEND_INPUTS),repair))
 $(eval $(call pnr_stage,route,$(BACKEND_INPUTS),clock_tree,FLOW_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)))
-$(eval $(call pnr_stage,final,$(BACKEND_INPUTS) flow/extracted.tcl scripts/scale_spef.py,route,FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)))
+$(eval $(call pnr_stage,eco,$(BACKEND_INPUTS) flow/extracted.tcl scripts/scale_spef.py,route,FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)))
+$(eval $(call pnr_stage,final,$(BACKEND_INPUTS) flow/extracted.tcl scripts/scale_spef.py,eco,FLOW_RC_SLOW=$(RC_FACTOR_slow) FLOW_RC_FAST=$(RC_FACTOR_fast)))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/final.odb
 	@test -s $@ || { echo "$@ is missing: remove $< to finish again"; exit 1; }
