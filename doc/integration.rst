@@ -19,22 +19,23 @@ Compact part (release 3.1)
 The compact part is release 3.1, release 3.0's function with three faults of its RTL repaired, in a block of
 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x 1,240 um in its chip, placed like the standard part with its
 lane pins on the west edge. Ports, register map, modes, clocks, throughput, latency and both grades are release
-2.1's, and ``ID`` reads 0x50504302. Release 3.1 is laid out again (L15) from its own synthesis on release 3.0's
+2.1's, and ``ID`` reads 0x50504302. Release 3.1 is laid out again (L16) from its own synthesis on release 3.0's
 floorplan. Releases 3.0 and 3.1 share the outline and the supply pins, and every signal pin keeps its edge, layer and
-group region, although some pins moved along their edge (Pins, below). The clock arrivals and reference pins are
-L15's. The views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
+group region, but the pin placer moved about 200 of the 250 pins within their regions for the new netlist, so the
+chip takes release 3.1's LEF and reroutes to it (Pins, below). The clock arrivals and reference pins are
+L16's. The views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
 
 =========================  ==========================  ==============================
 compact part               standard grade (8.51 ns)    133 MHz grade (7.5 ns)
 =========================  ==========================  ==============================
-setup / hold, sign-off     +0.306 / +0.076 ns (F22)    @F23_SETUP / @F23_HOLD (F23)
-power on the workload      52.61 mW (F22), limit 56.0  @F23_POWER (F23), limit 63.5
-static IR drop, VDD / VSS  0.089% / 0.098% (F22)       @F23_IR (F23)
+setup / hold, sign-off     +0.306 / +0.076 ns (F23)    +0.089 / +0.076 ns (F24)
+power on the workload      52.61 mW (F23), limit 56.0  56.08 mW (F24), limit 63.5
+static IR drop, VDD / VSS  0.089% / 0.098% (F23)       0.096% / 0.104% (F24)
 =========================  ==========================  ==============================
 
 At 8.51 ns the worst setup figure is ``rst_n`` into the core reset synchronizer against its 4.0 ns bound, and
 register data keeps +1.069 ns on BLOB0's port A read into the labeler. The worst hold path is the labeler's
-``res_label`` into BLOB0's port A data input at the fast corner. F22 ends with ``SIGNOFF PASS`` (29 checks), the
+``res_label`` into BLOB0's port A data input at the fast corner. F23 ends with ``SIGNOFF PASS`` (29 checks), the
 kit's extra DRC rules included.
 
 The chip sees the following differences from the standard part. Everything else in these notes holds for both
@@ -46,13 +47,14 @@ parts, unless it names a part or a run.
 - The clock trees differ. At the slow corner clk_core arrives about 0.1 ns later and clk_apb at about the same
   time, and the port budgets are counted from other reference pins, so the chip balances its trees to the figures
   below.
-- The synchronizers' MTBF on L15 is @MTBF (K4, ``make mtbf``).
+- The synchronizers' MTBF on L16 at the slow corner is 2.1e15 years at 8.51 ns and 1.3e11 years at 7.5 ns, with every
+  first stage a ``sg13g2_sdfrbpq_1`` that drives at most 45.8 fF (K5, ``make mtbf``).
 
 Pins
 ~~~~
 
 Positions are pin centres along their edge from the south-west corner, read from the routed DEF
-(``build/pnr/final.def`` of L15). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
+(``build/pnr/final.def`` of L16). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
 Metal3 east and west.
 
 =======  ======  =============================================  ====================  ===========================
@@ -81,7 +83,7 @@ each group's pins fill the south end of its 50 um region. The north pins lie in 
 BLOB1 (y = 251.1 to 985.5 um). On the south edge ``scan_in[0]``, ``[1]``, ``[8]``, ``[9]``, ``[10]`` and their
 outputs use the western gap (x = 432.96 to 580.80 um), ``scan_mode``, ``scan_en`` and chains 2, 3, 4 and 11 the
 middle one (x = 1,024.32 to 1,152.00 um), and chains 5, 6 and 7 the eastern one (x = 1,614.72 to 1,654.08 um).
-``pteropod.lef`` holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF (254 pins, K4).
+``pteropod.lef`` holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF (254 pins, K5).
 
 Supply
 ~~~~~~
@@ -91,7 +93,7 @@ The supply pins are TopMetal1 straps, 2.2 um wide, at 75.6 um for each rail, run
 2,442.88 um. VSS has 32 from x = 61.48 to 2,405.08 um, 37.8 um east of each VDD strap, and a 33rd shape of 236 um in
 the channel between BLOB0 and BLOB1 (x = 1,768.64 um, y = 993.5 to 1,229.1 um), which no chip strap crosses. The
 x positions are those of the IR check's feed points in ``signoff/pteropod_common.toml`` (``[power]``, generated
-from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L15).
+from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L16).
 
 The chip's TopMetal2 straps must cross the block west to east at these rows, from the block's south edge:
 
@@ -103,17 +105,17 @@ VSS   262.5, 612.5, 962.5                      96
 ====  =======================================  ===========
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
-these points as ideal sources, the block drops 0.089% on VDD and 0.098% on VSS at 8.51 ns (F22) and @F23_IR at
-7.5 ns (F23), against the 3% limit, so the chip's own grid keeps nearly all of it. VSS drops the more, because of
+these points as ideal sources, the block drops 0.089% on VDD and 0.098% on VSS at 8.51 ns (F23) and 0.096% and
+0.104% at 7.5 ns (F24), against the 3% limit, so the chip's own grid keeps nearly all of it. VSS drops the more, because of
 that 277 um end.
 
 Clocks and reference pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's clock arrivals below come from the own checks' clock tables of L15
-(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K4): every
+The block's clock arrivals below come from the own checks' clock tables of L16
+(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K5): every
 register and SRAM clock pin, timed on the router's extraction with sign-off's RC factors and the 5% derates, early
-and late. The hand-off check times the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin (K4,
+and late. The hand-off check times the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin (K5,
 ``make check-handoff``).
 
 =========  ======  ==================  ==================  ==================  ==================
@@ -136,7 +138,7 @@ from the standard part's. They are the same at both grades and in both modes (``
 trees must be balanced to the arrival at these pins:
 
 =========  ====================================================  ==================  ==================
-clock      reference pin on L15                                  slow, early / late  fast, early / late
+clock      reference pin on L16                                  slow, early / late  fast, early / late
 =========  ====================================================  ==================  ==================
 clk_core   ``u_regs.record_count[7]$_DFF_PP0_/CLK``              1.656 / 1.864 ns    0.668 / 0.760 ns
 clk_lane0  ``u_lane0.buffer[1][2]$_DFFE_PP0P_/CLK``              0.490 / 0.557 ns    0.197 / 0.227 ns
@@ -148,7 +150,7 @@ clk_apb    ``u_apb.apb_prdata[19]$_DFFE_PP0P_/CLK``              0.410 / 0.469 n
 A new layout of the compact part can move these pins, so the chip takes them from the SDCs that come with the views
 and not from this table. Both hand-off SDCs read on the hand-off views alone, propagate all five clocks and give
 sign-off's port slacks within 0.0 ps, and both grades' timing models agree with flat timing of the hand-off netlist
-within 1.1 ps at every compared port and both corners (K4, ``make check-handoff`` at ``GRADE=8.51`` and
+within 1.1 ps at every compared port and both corners (K5, ``make check-handoff`` at ``GRADE=8.51`` and
 ``GRADE=7.5``). The port figures at the pins in Port timing below are the standard part's and were not measured on
 the compact part.
 

@@ -265,10 +265,10 @@ It clears as soon as the active enable is 1. Only while it is set can software r
 words.
 
 ``STATUS.line_active`` is 1 while the deskew is in an aligned line, from its first sample until its last or until a
-line sync or the timeout ends it. ``STATUS.records_pending`` is 1 while the labeler holds closed particles that it
-has not yet passed to the sizer, and for a short time after each line end or line timeout while it steps its line
-codes. Records in the sizer, in the record FIFO and at ``rec_*`` are not counted, so
-the bit alone does not show that every record has left.
+line sync or the timeout ends it. ``STATUS.records_pending`` is 1 while the labeler holds closed particles that it has
+not yet passed to the sizer, and for a short time after each line end or line timeout while it steps its line codes.
+Records in the sizer, in the record FIFO and at ``rec_*`` are not counted, so the bit alone does not show that every
+record has left.
 
 ``CTRL.lane_reset[c]`` holds lane ``c`` in reset while it is 1 (see Resets).
 

@@ -1266,8 +1266,17 @@ The clk_core tree keeps its build: SRAM read clusters for the 11 ports with at m
 The tree builder buffers each cluster's net again on its way to the macro. Where the read of a clustered port then
 misses at the clock tree stage, or the macro lags its earliest capture register by more than 0.05 ns (half the clock
 check's limit), the macro's clock pin moves up past the tree's last buffer on its branch, one level at a time, until
-both hold or the pin reaches the cluster buffer's net. The stage's own skew check holds the tree to 0.6 ns after the
-move. It moved two pins on L12 and none on L13, whose routed tree reads 1.852 ns of insertion and 0.504 ns of skew.
+both hold or the pin reaches the cluster buffer's net. A move that would clock the macro more than 0.2 ns ahead of its
+earliest capture register is undone and ends the moves of that port, because one level near the root is worth about
+0.3 ns, which the skew limit has no room for. The stage's own skew check holds the tree to 0.6 ns after the moves. It
+moved two pins on L12, none on L13 and both BLOB0 ports one level each on L16. The tree builder is given its cells by
+name, buffers and inverters both, since on release 3.1's netlist it kept to the buffers alone and its tree came 0.35
+ns later (L14). L16's routed tree reads 1.993 ns of insertion and 0.578 ns of skew.
+
+The route stage repairs on global routes, which read some long nets lighter than the extracted wires. An ECO stage
+between route and final extracts the routed design and, where func_slow keeps less than 0.08 ns at 7.5 ns, repairs
+setup on those wires and places and routes its cells incrementally. The margin covers the final stage's metal fill,
+about 0.05 ns on the delay lines' read addresses (L16).
 
 The lane trees and the Gray bus pairs stay beside their pins on the west edge. The core reset tree reaches 9,084 clear
 pins. The kit's fanout limit of 8 holds, so the tree keeps five levels and 1,318 buffers. The recovery slack of 3.97 ns

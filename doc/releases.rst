@@ -1,11 +1,11 @@
 Releases
 ========
 
-Pteropod has had seven releases. Releases 1.0 to 2.1 are the standard part, 2,804.76 x 1,402.38 um, each rebuilt and
-signed off from its own commit. Release 3.0 is the compact part, 2,479.68 x 1,239.84 um, which main builds. Each
-part is one layout that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes keep what each
-release changed, how we rebuilt it, and the open items in full. The short status, the targets and the release table
-are in ``README.rst``.
+Pteropod has had eight releases. Releases 1.0 to 2.1 are the standard part, 2,804.76 x 1,402.38 um, each rebuilt and
+signed off from its own commit. Releases 3.0 and 3.1 are the compact part, 2,479.68 x 1,239.84 um, and main builds
+release 3.1. Each part is one layout that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes
+keep what each release changed, how we rebuilt it, and the open items in full. The short status, the targets and the
+release table are in ``README.rst``.
 
 .. image:: figures/spares.png
    :width: 480
@@ -16,6 +16,135 @@ are in ``README.rst``.
 The pictures are of the compact part's layout. The first picture shows only the spare cells: the three lane
 clusters in green beside the receivers on the west edge, the other 35 in yellow among their units, and their tie cells
 in red. The second shows only the clock gates, the labeler's 120 in green and the 180 of release 1.0 in yellow.
+
+Release 3.1
+-----------
+
+Release 3.1 is the compact part with three of four faults of release 3.0's RTL repaired, laid out again from
+synthesis on release 3.0's floorplan. Ports, registers, the die and ``ID`` (0x50504302) are release 3.0's, so
+software can't tell the two releases apart by ``ID``. We changed the following:
+
+- The APB bridge no longer lets ``presetn`` drop a request that clk_core may already be carrying out. The request
+  is reset by the core reset alone, a request that ``presetn`` withdraws runs its handshake to the end and completes
+  nothing, and an access starts only once the request and the acknowledge are both low and the bus is out of reset,
+  so the held words stay still until the acknowledge has fallen. With clk_core slower than signed off, the first
+  access after ``presetn`` waits for the withdrawn one (T4).
+- When a closed group's line code becomes six lines old while the group still waits for the sizer or the record
+  FIFO, the label table moves its labels to the next code in that line step, and the emitter goes on with the
+  joined group. Every closed particle now leaves with no further line and no timeout, and ``records_pending`` stays
+  high until the last one has gone to the sizer. Records of line ends ``a < b`` keep their order unless a record of
+  ``a`` is still in the blob table at line end ``b + 4`` (T5).
+- ``deskew_hunt_drained`` no longer takes the cycle that starts and ends a one-sample line (``LINE_LENGTH`` 1 or 0)
+  as hunting, and ``a_no_fix_on_emit`` checks only a resampler whose line is enabled. Neither changes the data path
+  (T7).
+- The model takes ``LINE_LENGTH`` written between lines, gives ``LINE_LENGTH`` 0 one sample as the deskew does, and
+  states the record order rule. No earlier case changed.
+- New checks, each of which fails on release 3.0's RTL on its own checks alone: ``make presetn-slow-core`` and
+  ``bridge-unit`` (clk_core from 20.3 to 40 ns), ``make scan-end`` (cases ``scan_end_stall`` and ``sizer_backlog``)
+  and ``make bench-asserts`` (cases ``line_length_one`` and ``coef_stopped``), with their ``-previous`` targets. CI
+  and ``make signoff`` run all eight. The bench's fourth run adds ``presetn_slow_core`` and its ninth
+  ``line_length_one``, within sign-off's twelve runs.
+- ``make equivalence-previous`` still holds the netlist to release 2.0. The register sweep must now find
+  ``error_flags[7]``, ``read_data[0]``, ``read_data[1]`` and the emitter's ``emit_state[0]`` different, some register
+  under ``u_apb`` and under ``u_labeler.u_table``, and nothing else, with no point undecided.
+- The plan and the interface state 16 rules that were false or missing (record order, pixel latency with unequal
+  pitches, delay lines at a slower clk_core, the elastic-buffer read bound, normalization after a damaged line, a
+  disabled channel's delay line, the line period of the record latency, ``STATUS`` bits, ``LINE_TIMEOUT`` lowered
+  while it counts, ``OVERFLOW_COUNT`` and ``pstrb``, ``LINE_LENGTH`` 0, APB after ``rst_n``, latency at a slower
+  clk_core, lines after a long merge pass and repeated merge pairs).
+- The route stage replaces any decap cell that the router puts into a diode's gap by plain fillers of the same
+  width. The clock tree stage names the tree's cells, buffers and inverters both, and undoes a cluster lead move
+  that would clock a macro more than 0.2 ns ahead of its earliest capture register. A new ECO stage repairs setup on
+  the routed design's extracted wires, where the delay lines' read addresses had come out 0.2 ns slower than on
+  the global routes (L14 to L16, ``runs/L14-release31-layout.rst``).
+- The pins keep their edges, layers and group windows, but the pin placer put many of them elsewhere within their
+  windows for the new netlist, so the chip takes release 3.1's LEF (``doc/integration.rst``).
+- ``eco/release_1.2`` and ``eco/release_2.1`` keep the scripts, patches and sign-off configurations of the two metal
+  changes. They run from a checkout of commit 1410088 and 711dfcd, and are not part of the build.
+
+The fault that stays open is the gap pass against the delay lines (T6). While the labeler joins a line's merges it
+takes no pixel, and the lockstep stops after 12, so the samples that arrive wait in the delay lines. At delay 511
+one sample of room is left, and a 30-pair pass holds the lockstep for 378 cycles. At 8.51 ns, lines with 30 merges
+in every third line and two samples of blanking also outrun the labeler at any delay. A repair must let the labeler
+take pixels while the pass runs, or hold about 330 pixels of its input, 8.6 kbit, which the compact part has no
+room for. The plan states the rule that holds: samples held back by a pass count as lag in ``delay + lag <= 511``.
+``make gap-merge`` runs the failing cases and is not part of CI.
+
+Release 3.1's figures against release 3.0's, from the layout of L16, its sign-offs F23 (8.51 ns) and F24 (7.5 ns)
+and the own checks on it (K5):
+
+==========================================  ============================  ============================
+figure                                      release 3.0 (L13, F19, F20,   release 3.1 (L16, F23, F24,
+                                            K2)                           K5)
+==========================================  ============================  ============================
+synthesized cells without the SRAMs         54,648                        55,001
+placed cells, utilization routed            65,157, 69.83%                65,457, 69.96%
+wire length                                 3,293 mm                      3,275 mm
+setup slack, 8.51 ns / 7.5 ns               +1.082 / +0.102 ns            +0.306 / +0.089 ns
+hold slack                                  +0.042 ns                     +0.076 / +0.076 ns
+power on the workload, 8.51 ns / 7.5 ns     53.17 / 56.73 mW              52.61 / 56.08 mW
+static IR drop, VDD / VSS, 8.51 ns          0.081% / 0.103%               0.089% / 0.098%
+clk_core insertion / skew                   1.852 / 0.504 ns              1.993 / 0.578 ns
+SRAM lag, worst read at 7.5 ns              0.057 ns, +0.084 ns           0.085 ns, +0.062 ns
+lane insertion / skew at port registers     0.588 / 0.073 ns              0.583 / 0.077 ns
+Gray buses, launch to sync / bit skew       0.536 / 0.105 ns              0.517 / 0.141 ns
+synchronizer MTBF, 8.51 ns / 7.5 ns         2.7e15 / 1.7e11 years         2.1e15 / 1.3e11 years
+lines, branches                             98.9%, 97.1%                  98.9%, 97.0%
+mutants, control mutants                    27 of 30, 15 of 20            27 of 30, 15 of 20
+==========================================  ============================  ============================
+
+At 8.51 ns the worst setup path is now the core reset synchronizer's recovery from ``rst_n`` (+0.306 ns), and
+register data keep +1.069 ns on BLOB0's port A read. Both sign-offs end with ``SIGNOFF PASS`` with the kit's extra
+DRC rules. The layout of L16 is at commit b9c0e5d.
+
+Open items of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's open items below stay open in release 3.1 unless this list changes them.
+
+- The gap pass against the delay lines stays open (T6, ``make gap-merge``), as described above.
+- At 7.5 ns sign-off keeps +0.089 ns of setup on BLOB0's port A read (F24), 13 ps less than release 3.0, and
+  hold keeps +0.076 ns at the fast corner (F23, F24).
+- clk_core skew is 0.578 ns against its 0.6 ns limit, 74 ps more than on L13, because the tree comes about 0.15 ns
+  later and BLOB0's port B pin leads its registers by 0.18 ns after a cluster lead move (L15, K5). Why the tree
+  builder kept to the buffers on release 3.1's netlist was not found; naming the cells was enough.
+- The router's extraction reads the delay lines' paths about 0.2 ns slower than sign-off's, and the own clock check
+  uses it. The ECO stage repairs them to a margin of 0.08 ns that was set from one layout's fill loss (L16).
+- The pin placer moved many pins within their windows for the new netlist, and nothing holds a release's pins to
+  the one before. ``ID`` reads 0x50504302 in both releases, so software can't tell them apart.
+- The equivalence sweep against release 2.0 accepts any register of ``u_apb`` and of ``u_labeler.u_table`` as
+  changed, at any pin, so a further change inside those two scopes would pass it. Its differences are taken from
+  any paired state, not only from reachable ones.
+- The emitter's join opens every clock gate of the label table for one cycle at each line step that needs it. The
+  power of a workload with receiver stalls was not measured.
+- ``sizer_backlog`` runs at 9.99 ns, because at 8.51 ns a five-line backlog of the sizer runs out of labels first.
+  The order check of ``scan_end`` runs after every record has arrived, so that test skips the per-record latency
+  check, and ``long_stall`` still checks no order.
+- The ``coef_stopped`` test times the line starts against the coefficient accesses to this RTL's clock crossings.
+  If either crossing changes, only ``bench-asserts-previous`` would show that the test no longer hits the case.
+- ``presetn_slow_core`` and the bridge's unit bench use register accesses and, in the unit bench, a stand-in for the
+  register file. A clk_core stop during a withdrawn access was not simulated, and synchronizers resolve on the first
+  edge in simulation. At 39.1 ns the first access after ``presetn`` waits up to 23 wait states.
+- ``scan_end`` and ``coef_stopped`` run from their make targets and CI, not in sign-off's twelve bench runs, so
+  sign-off's coverage and mutants do not see them.
+
+Faults of releases 1.0 to 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release up to 3.0 has the same code in the four places, so each of them has these faults. The new checks were
+run on release 3.0's RTL only.
+
+- ``presetn`` alone, with clk_core slower than signed off or stopped during the access, can make the next access
+  return the previous access's read data or acknowledge a write early. Keep clk_core at its signed-off period while
+  ``presetn`` is used alone, or reset both domains together.
+- With ``LINE_TIMEOUT`` 0, records held back for five line ends (a low ``rec_ready`` or a sizer backlog) can stay in
+  the blob table until more lines run. Keep ``LINE_TIMEOUT`` nonzero, or send two more lines after a scan.
+- At equal pitches, a line gap shorter than a merge pass can overrun the delay lines: by the plan's rule, a 30-pair
+  pass overruns delays above about 190 samples at 8.51 ns and 225 at 7.5 ns, and merge-heavy lines with little
+  blanking can overrun any delay at 8.51 ns. Release 3.1 keeps this fault. Keep the plan's minimum line gap.
+- ``deskew_hunt_drained`` fires with ``LINE_LENGTH`` 1 or 0, and ``a_no_fix_on_emit`` in a stopped channel's
+  resampler during coefficient accesses, which stops a simulation with assertions on. The data are right. Turn the
+  two assertions off in such simulations.
 
 Release 3.0
 -----------
