@@ -105,8 +105,8 @@ VSS   262.5, 612.5, 962.5                      96
 ====  =======================================  ===========
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
-these points as ideal sources, the block drops 0.089% on VDD and 0.098% on VSS at 8.51 ns (F23) and 0.096% and
-0.104% at 7.5 ns (F24), against the 3% limit, so the chip's own grid keeps nearly all of it. VSS drops the more, because of
+these points as ideal sources, the block drops 0.089% on VDD and 0.098% on VSS at 8.51 ns (F23) and 0.096% and 0.104%
+at 7.5 ns (F24), against the 3% limit, so the chip's own grid keeps nearly all of it. VSS drops the more, because of
 that 277 um end.
 
 Clocks and reference pins

@@ -93,9 +93,11 @@ lines, branches                             98.9%, 97.1%                  98.9%,
 mutants, control mutants                    27 of 30, 15 of 20            27 of 30, 15 of 20
 ==========================================  ============================  ============================
 
-At 8.51 ns the worst setup path is now the core reset synchronizer's recovery from ``rst_n`` (+0.306 ns), and
-register data keep +1.069 ns on BLOB0's port A read. Both sign-offs end with ``SIGNOFF PASS`` with the kit's extra
-DRC rules. The layout of L16 is at commit b9c0e5d.
+At 8.51 ns the worst setup path is now the core reset synchronizer's recovery from ``rst_n`` (+0.306 ns), and register
+data keep +1.069 ns on BLOB0's port A read. Both sign-offs end with ``SIGNOFF PASS`` with the kit's extra DRC rules.
+The layout of L16 is at commit b9c0e5d, and release 3.1 is commit d8e6f21. ``make signoff RELEASE=1`` on a clean clone
+of it rebuilt the same DEF (``92e62bae3bac``) and passed every step in 67 minutes, with both sign-offs at the release
+bars and their records compared, 17 of 17 figures each (M13).
 
 Open items of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
