@@ -99,3 +99,4 @@ F24,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,signoff run pteropod_compact_
 K5,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,own checks on L16 at both grades,,,,,,,,,every own check of make signoff passes incl. release 3.1's checks and their runs on 35ff1d8; clocks 1.993 / 0.578 ns; Gray 0.517 / 0.141 ns; hand-off within 1.1 ps; MTBF 2.1e15 / 1.3e11 years; equivalence with release 2.0 (1666 points in the listed scopes); make gap-merge fails as listed (T6)
 C7,2026-12-25,2053a95,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 9 min 7 s beside the 7.5 ns sign-off F24, with release 3.1's checks and their runs on release 3.0's RTL
 M13,2026-12-25,d8e6f21,release 3.1 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.1),0.306 / 0.089,0.000,0.076,0,0,55001,1137000,69.96,every step PASS in 67 min; SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L16 (92e62bae3bac); every own check and release 3.1's checks at both grades
+C8,2026-12-25,46178ee,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 7 min 1 s on the commit with release 3.1's records (the same steps as C7)
