@@ -253,11 +253,6 @@ address  name              type  reset       fields
 
 Any write to OVERFLOW_COUNT clears it, whatever its data and ``pstrb``. LINE_COUNT and RECORD_COUNT are read-only.
 
-``STATUS.records_pending`` is 1 while the labeler holds a closed label: a closed particle whose record has not yet
-gone to the sizer, or a merge loser not yet freed. Records in the record FIFO or on ``rec_data`` do not count.
-
-An aligned line always takes its first sample, so ``LINE_LENGTH`` 0 gives lines of one sample, as 1 does.
-
 ``CTRL.enable[c]`` stages channel ``c``. ``STATUS.active enable`` shows the copy that the datapath uses.
 ``STATUS.stopped[c]`` is set 40 core cycles after the last pixel of the last line of channel ``c`` once its active
 enable is 0, so that the line's statistics update has finished. If the enable falls later, the bit is set at once.
@@ -265,10 +260,10 @@ It clears as soon as the active enable is 1. Only while it is set can software r
 words.
 
 ``STATUS.line_active`` is 1 while the deskew is in an aligned line, from its first sample until its last or until a
-line sync or the timeout ends it. ``STATUS.records_pending`` is 1 while the labeler holds closed particles that it has
-not yet passed to the sizer, and for a short time after each line end or line timeout while it steps its line codes.
-Records in the sizer, in the record FIFO and at ``rec_*`` are not counted, so the bit alone does not show that every
-record has left.
+line sync or the timeout ends it. ``STATUS.records_pending`` is 1 while the labeler holds a closed label (a closed
+particle whose record has not yet gone to the sizer, or a merge loser not yet freed), and for a short time after
+each line end or line timeout while it steps its line codes. Records in the sizer, in the record FIFO and at
+``rec_*`` are not counted, so the bit alone does not show that every record has left.
 
 ``CTRL.lane_reset[c]`` holds lane ``c`` in reset while it is 1 (see Resets).
 

@@ -92,9 +92,9 @@ T7,2026-12-25,3386edb,RTL,bench-asserts and bench-asserts-previous (line_length_
 L14,2026-12-25,a33e635,release 3.1 at 7.5 ns,layout from synthesis on release 3.0's floorplan,-0.101,-0.217,0.036,0,0,55011,1145028,70.23,diode-gap decap_8 replaced by fillers; sign-off slack at 7.5 ns +0.099 / +0.071; make check-clocks fails: clk_core skew 0.724 ns (tree builder kept to buffers; BLOB0 port B led by 0.309 ns)
 F21,2026-12-25,e996cc0 (L14),release 3.1 at 7.5 ns,signoff run pteropod_compact --record (stopped in drc),,,,,,,,,stopped once L14 was set aside: 27 checks passed before drc (LVS IR power routing mutants gatesim among them); no record written
 L15,2026-12-25,521cd20,release 3.1 at 7.5 ns,layout with the tree's cells named and the cluster lead bound,-0.120,-0.629,0.040,0,0,55011,1136972,69.96,clk_core insertion 1.993 ns skew 0.578 ns; SRAM lag at most 0.085 ns; sign-off slack at 7.5 ns +0.089 / +0.076; DEF 0d58da683497
-F22,2026-12-25,521cd20 (L15),release 3.1 at 7.5 ns,signoff run pteropod_compact --record,0.306,0.000,0.076,0,0,55001,1136972,69.96,SIGNOFF PASS 29 checks at 8.51 ns; 52.61 mW; IR 0.089% / 0.098%; record replaced by F23 once L15's 7.5 ns clock check failed
+F22,2026-12-25,521cd20 (L15),release 3.1 at 8.51 ns,signoff run pteropod_compact --record,0.306,0.000,0.076,0,0,55001,1136972,69.96,SIGNOFF PASS 29 checks at 8.51 ns; 52.61 mW; IR 0.089% / 0.098%; record replaced by F23 once L15's 7.5 ns clock check failed
 L16,2026-12-25,b9c0e5d,release 3.1 at 7.5 ns,ECO stage on extracted wires after route,0.003,0.000,0.040,0,0,55001,1137000,69.96,24 cells resized and one hold buffer; check-clocks passes at both grades (skew 0.578 ns; SRAM lag at most 0.085 ns); DEF 92e62bae3bac
-F23,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,signoff run pteropod_compact --record,0.306,0.000,0.076,0,0,55001,1137000,69.96,SIGNOFF PASS 29 checks at 8.51 ns with every goal; setup on data +1.069 ns; 52.61 mW; IR 0.089% / 0.098%; lines 98.92% branches 96.98%; mutants 27/30 and 15/20; record written
+F23,2026-12-25,b9c0e5d (L16),release 3.1 at 8.51 ns,signoff run pteropod_compact --record,0.306,0.000,0.076,0,0,55001,1137000,69.96,SIGNOFF PASS 29 checks at 8.51 ns with every goal; setup on data +1.069 ns; 52.61 mW; IR 0.089% / 0.098%; lines 98.92% branches 96.98%; mutants 27/30 and 15/20; record written
 F24,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,signoff run pteropod_compact_133 --record,0.089,0.000,0.076,0,0,55001,1137000,69.96,SIGNOFF PASS 29 checks at 7.5 ns with every goal; BLOB0 port A read; 56.08 mW; IR 0.096% / 0.104%; record written
 K5,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,own checks on L16 at both grades,,,,,,,,,every own check of make signoff passes incl. release 3.1's checks and their runs on 35ff1d8; clocks 1.993 / 0.578 ns; Gray 0.517 / 0.141 ns; hand-off within 1.1 ps; MTBF 2.1e15 / 1.3e11 years; equivalence with release 2.0 (1666 points in the listed scopes); make gap-merge fails as listed (T6)
 C7,2026-12-25,2053a95,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 9 min 7 s beside the 7.5 ns sign-off F24, with release 3.1's checks and their runs on release 3.0's RTL
