@@ -1,4 +1,4 @@
-// Streaming 8-connected particle labeler with merge resolution in the line gap.
+// Streaming 8-connected particle labeler that resolves merges while the next line streams in.
 module labeler (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,21 +33,11 @@ module labeler (
 
   localparam int LOG_DEPTH = 32;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [2:0] {
     GAP_IDLE,
     GAP_DRAIN,
-    GAP_LOAD,
-    GAP_HOP_WAIT,
-    GAP_HOP_CHECK,
-    GAP_JOIN,
-    GAP_LOSER_WAIT,
-    GAP_LOSER_READY,
-    GAP_COMPRESS_B,
-    GAP_NEXT,
-    GAP_FLAT_READ,
-    GAP_FLAT_WAIT,
-    GAP_FLAT_WRITE,
     GAP_CLOSE,
+    GAP_SETTLE,
     GAP_TIMEOUT,
     GAP_TIMEOUT_AGAIN,
     GAP_FLUSH
@@ -87,7 +77,7 @@ module labeler (
   logic [8:0]  pb0_addr;
   logic [31:0] pb0_wdata;
   logic [31:0] pb0_rdata;
-  logic        pb12_en;              // BLOB1 and BLOB2 port B, emission reads only
+  logic        pb12_en;              // BLOB1 and BLOB2 port B, reads only
   logic [8:0]  pb12_addr;
   logic [31:0] pb1_rdata;
   logic [31:0] pb2_rdata;
@@ -200,8 +190,8 @@ module labeler (
   logic        kill_reads;           // a timeout voids label reads in flight
 
   // INBOX
-  // Pixels of a new line wait here while the gap pass of the previous line runs, so a line
-  // that follows closely is not held back at the channels. The lockstep stops issuing
+  // Pixels of a new line wait here while the previous line drains and its union table
+  // is loaded, so a line that follows closely is not held back at the channels. The lockstep stops issuing
   // pixels when the inbox could no longer take everything still on its way.
   localparam int INBOX_DEPTH = 24;
   localparam int INBOX_READY = 12;          // entries below which new pixels may be issued
@@ -274,7 +264,30 @@ module labeler (
   assign s0_read_next = s0_valid && s0_next_column < prev_count;
   assign s0_read_zero = s0_valid && s0_first && prev_count != 0;
 
-  // STAGES 1 TO 3: LABEL AND PARENT LOOKUP
+  // STAGES 1 TO 3: LABEL READ AND ROOT TRANSLATION
+  // The labels of the previous line are roots as of that line's start. Those that lost a merge in it are found
+  // among the losers of its union table and replaced by their final roots.
+  localparam int UNION_DEPTH = 32;
+
+  logic [8:0]  xlat_loser [UNION_DEPTH];   // the registers of the entries below
+  logic [8:0]  xlat_root [UNION_DEPTH];
+  logic [5:0]  xlat_count;
+
+  function automatic logic [8:0] translate(input logic [8:0] label, input logic [8:0] losers [UNION_DEPTH],
+                                           input logic [8:0] roots [UNION_DEPTH], input logic [5:0] count);
+    logic       hit;
+    logic [8:0] root;
+    hit = 1'b0;
+    root = '0;
+    for (int i = 0; i < UNION_DEPTH; i++) begin
+      if (6'(i) < count && losers[i] == label) begin
+        hit = 1'b1;
+        root = root | roots[i];
+      end
+    end
+    return hit ? root : label;
+  endfunction
+
   logic        s1_valid;
   logic        s1_end;
   logic        s1_first;
@@ -299,35 +312,14 @@ module labeler (
   logic        s3_fg;
   logic [8:0]  s3_column;
   logic [23:0] s3_scatter;
-  logic        s3_lookup;
-  logic        s3_self;
-  logic        s3_reuse;
-  logic [8:0]  s3_label;
-  logic        s3_lookup_zero;
-
-  logic [8:0]  prev_label;           // previous-line label of the column under the current pixel
+  logic [8:0]  s3_root_next;
+  logic [8:0]  s3_root_zero;
 
   logic [8:0]  s2_label_next;
   logic [8:0]  s2_label_zero;
-  logic [8:0]  s2_label_here;
-  logic        s2_reuse;
-  logic        s2_want;
-  logic        s2_lookup;
-  logic        s2_self;
-  logic        s2_lookup_zero;
-  logic        rmw_write_now;
-  logic [8:0]  rmw_write_label;
 
   assign s2_label_next = s2_read_next ? lbl_b_q : 9'd0;
   assign s2_label_zero = s2_read_zero ? lbl_a_q : 9'd0;
-  assign s2_label_here = s2_first ? s2_label_zero : prev_label;
-  assign s2_reuse = s2_label_next != 0 && s2_label_next == s2_label_here;
-  assign s2_want = s2_valid && s2_label_next != 0 && !s2_reuse;
-
-  // A label whose entry is being written is a root, so its parent is itself.
-  assign s2_self = s2_want && rmw_write_now && rmw_write_label == s2_label_next;
-  assign s2_lookup = s2_want && !s2_self;
-  assign s2_lookup_zero = s2_valid && s2_first && s2_label_zero != 0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,12 +345,8 @@ module labeler (
       s3_fg <= 1'b0;
       s3_column <= '0;
       s3_scatter <= '0;
-      s3_lookup <= 1'b0;
-      s3_self <= 1'b0;
-      s3_reuse <= 1'b0;
-      s3_label <= '0;
-      s3_lookup_zero <= 1'b0;
-      prev_label <= '0;
+      s3_root_next <= '0;
+      s3_root_zero <= '0;
     end else begin
       s1_valid <= s0_valid;
       s1_end <= s0_end;
@@ -382,14 +370,8 @@ module labeler (
       s3_fg <= s2_fg;
       s3_column <= s2_column;
       s3_scatter <= s2_scatter;
-      s3_lookup <= s2_lookup;
-      s3_self <= s2_self;
-      s3_reuse <= s2_valid & s2_reuse;
-      s3_label <= s2_label_next;
-      s3_lookup_zero <= s2_lookup_zero;
-      if (s2_valid) begin
-        prev_label <= s2_label_next;
-      end
+      s3_root_next <= translate(s2_label_next, xlat_loser, xlat_root, xlat_count);
+      s3_root_zero <= translate(s2_label_zero, xlat_loser, xlat_root, xlat_count);
     end
   end
 
@@ -400,26 +382,17 @@ module labeler (
   logic        s4_fg;
   logic [8:0]  s4_column;
   logic [23:0] s4_scatter;
-  logic        s4_lookup;
-  logic        s4_self;
-  logic        s4_reuse;
-  logic [8:0]  s4_label;
-  logic        s4_lookup_zero;
+  logic [8:0]  s4_next;
+  logic [8:0]  s4_zero;
 
   logic [8:0]  window_here;          // root above the last pixel
   logic [8:0]  window_right;         // root above and right of the last pixel
 
-  logic [8:0]  s4_root_zero;
   logic [8:0]  s4_root_here;
   logic [8:0]  s4_root_left;
-  logic [8:0]  s4_root_next;
 
-  assign s4_root_zero = s4_lookup_zero ? pa0_q[8:0] : 9'd0;
   assign s4_root_left = s4_first ? 9'd0 : window_here;
-  assign s4_root_here = s4_first ? s4_root_zero : window_right;
-  assign s4_root_next = s4_lookup ? pb0_q[8:0] :
-                        s4_self ? s4_label :
-                        s4_reuse ? s4_root_here : 9'd0;
+  assign s4_root_here = s4_first ? s4_zero : window_right;
 
   logic        s5_valid;
   logic        s5_end;
@@ -438,11 +411,8 @@ module labeler (
       s4_fg <= 1'b0;
       s4_column <= '0;
       s4_scatter <= '0;
-      s4_lookup <= 1'b0;
-      s4_self <= 1'b0;
-      s4_reuse <= 1'b0;
-      s4_label <= '0;
-      s4_lookup_zero <= 1'b0;
+      s4_next <= '0;
+      s4_zero <= '0;
       s5_valid <= 1'b0;
       s5_end <= 1'b0;
       s5_fg <= 1'b0;
@@ -460,11 +430,8 @@ module labeler (
       s4_fg <= s3_fg;
       s4_column <= s3_column;
       s4_scatter <= s3_scatter;
-      s4_lookup <= s3_lookup;
-      s4_self <= s3_self;
-      s4_reuse <= s3_reuse;
-      s4_label <= s3_label;
-      s4_lookup_zero <= s3_lookup_zero;
+      s4_next <= s3_root_next;
+      s4_zero <= s3_root_zero;
       s5_valid <= s4_valid;
       s5_end <= s4_end;
       s5_fg <= s4_fg;
@@ -472,10 +439,10 @@ module labeler (
       s5_scatter <= s4_scatter;
       s5_left <= s4_root_left;
       s5_here <= s4_root_here;
-      s5_right <= s4_root_next;
+      s5_right <= s4_next;
       if (s4_valid) begin
         window_here <= s4_root_here;
-        window_right <= s4_root_next;
+        window_right <= s4_next;
       end
     end
   end
@@ -585,64 +552,20 @@ module labeler (
   assign lbl_b_addr = s0_next_column[8:0];
 
   // MERGE LOG
-  logic [8:0]  log_first [LOG_DEPTH];    // the registers of the entries below
-  logic [8:0]  log_second [LOG_DEPTH];
+  // Logged pairs are joined as they come, in a table of the roots that lost a merge in this line, each with its
+  // current root. At the line end the table becomes the translation of the next line's labels and the list of
+  // totals to move, so no pass over the pairs is needed in the gap.
   logic [5:0]  log_count;
   logic        last_ok;
   logic [8:0]  last_first;
   logic [8:0]  last_second;
   logic        log_push;
   logic        log_full_drop;
-  logic        log_back;               // gap pass writes a resolved pair back
-  logic [4:0]  log_index;
-  logic [8:0]  back_first;
-  logic [8:0]  back_second;
-
-  // Pushes come from the line and write-backs from the gap pass, never in one cycle.
-  logic        log_write;
-  logic [4:0]  log_write_index;
-  logic [8:0]  log_write_first;
-  logic [8:0]  log_write_second;
-
-  assign log_write = log_push || log_back;
-  assign log_write_index = log_back ? log_index : log_count[4:0];
-  assign log_write_first = log_back ? back_first : pair_first;
-  assign log_write_second = log_back ? back_second : pair_second;
 
   logic pair_repeat;
   assign pair_repeat = last_ok && last_first == pair_first && last_second == pair_second;
   assign log_push = pair_valid && !pair_repeat && log_count != 6'(LOG_DEPTH);
   assign log_full_drop = pair_valid && !pair_repeat && log_count == 6'(LOG_DEPTH);
-
-  // Each log entry is clocked behind its own clock gate, open only in the cycles that write it.
-  for (genvar i = 0; i < LOG_DEPTH; i++) begin : g_log
-    logic       gclk;
-    logic       write;
-    logic [8:0] first;
-    logic [8:0] second;
-
-    assign write = log_write && log_write_index == 5'(i);
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write),
-      .test_enable (scan_en),
-      .gclk        (gclk)
-    );
-
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        first <= '0;
-        second <= '0;
-      end else if (write) begin
-        first <= log_write_first;
-        second <= log_write_second;
-      end
-    end
-
-    assign log_first[i] = first;
-    assign log_second[i] = second;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -666,24 +589,142 @@ module labeler (
     end
   end
 
-  logic [8:0] entry_first;
-  logic [8:0] entry_second;
-  assign entry_first = log_first[log_index];
-  assign entry_second = log_second[log_index];
+  // UNION TABLE
+  logic [8:0]  union_loser [UNION_DEPTH];  // the registers of the entries below
+  logic [8:0]  union_root [UNION_DEPTH];
+  logic [5:0]  union_count;
+  logic        pair_req;
+  logic [8:0]  pair_a;
+  logic [8:0]  pair_b;
+  logic        join_req;
+  logic [8:0]  join_winner;
+  logic [8:0]  join_loser;
+  logic [8:0]  pair_root_a;
+  logic [8:0]  pair_root_b;
+  logic        swap;                   // the table moves to the translation at the line end
+
+  assign pair_root_a = translate(pair_a, union_loser, union_root, union_count);
+  assign pair_root_b = translate(pair_b, union_loser, union_root, union_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_req <= 1'b0;
+      pair_a <= '0;
+      pair_b <= '0;
+      join_req <= 1'b0;
+      join_winner <= '0;
+      join_loser <= '0;
+      union_count <= '0;
+    end else begin
+      pair_req <= log_push;
+      if (log_push) begin
+        pair_a <= pair_first;
+        pair_b <= pair_second;
+      end
+
+      // lower root wins
+      join_req <= pair_req && pair_root_a != pair_root_b;
+      if (pair_req) begin
+        join_winner <= pair_root_a < pair_root_b ? pair_root_a : pair_root_b;
+        join_loser <= pair_root_a < pair_root_b ? pair_root_b : pair_root_a;
+      end
+
+      if (join_req) begin
+        union_count <= union_count + 6'd1;
+      end
+      if (swap) begin
+        union_count <= '0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < UNION_DEPTH; i++) begin : g_union
+    logic       gclk;
+    logic       fill;
+    logic       rename;
+    logic [8:0] loser;
+    logic [8:0] root;
+
+    assign fill = join_req && union_count == 6'(i);
+    assign rename = join_req && 6'(i) < union_count && root == join_loser;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill || rename),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        loser <= '0;
+        root <= '0;
+      end else begin
+        if (fill) begin
+          loser <= join_loser;
+        end
+        root <= join_winner;
+      end
+    end
+
+    assign union_loser[i] = loser;
+    assign union_root[i] = root;
+  end
+
+  // TRANSLATION
+  // Loaded from the union table at the line end and read by the whole next line. Its entries are also the totals
+  // still to be moved, from the loser's entry into its root's, in table order.
+  logic [5:0]  move_next;
+  logic        moves_done;
+
+  assign moves_done = move_next == xlat_count;
+
+  for (genvar i = 0; i < UNION_DEPTH; i++) begin : g_xlat
+    logic       gclk;
+    logic       load;
+    logic [8:0] loser;
+    logic [8:0] root;
+
+    assign load = swap && 6'(i) < union_count;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        loser <= '0;
+        root <= '0;
+      end else begin
+        loser <= union_loser[i];
+        root <= union_root[i];
+      end
+    end
+
+    assign xlat_loser[i] = loser;
+    assign xlat_root[i] = root;
+  end
 
   // ENTRY UPDATE
   // A record is read on phase 0, added two cycles later and written on phase 1, so
   // records at most every other cycle never meet on port A. The last result is forwarded
-  // to a read that was issued before it was written.
+  // to a read that was issued before it was written. A move takes a phase 0 slot that no
+  // run record needs: port A reads the root's entry and port B the loser's in the same cycle.
   logic        record_pending;         // run totals wait for phase 0
-  logic        gap_issue;              // gap pass adds a loser entry into the winner
-  logic [8:0]  gap_winner;
+  logic        move_issue;             // a loser's totals go into its root
+  logic        move_mark;              // the loser's parent is written on port B
+  logic [8:0]  move_loser;
+  logic [8:0]  move_root;
   logic        run_issue;
   logic        issue;
   logic [8:0]  issue_label;
   logic [3:0]  rmw_stage;              // issues 1 to 4 cycles ago
 
   logic        add_new;
+  logic        add_moved;              // the addend is the loser's entry at port B
   logic [8:0]  add_label;
   logic [15:0] add_area;
   logic [8:0]  add_min;
@@ -703,10 +744,11 @@ module labeler (
   logic run_record;
   assign run_record = run_stop && !run_lost;
   assign run_issue = (run_record || record_pending) && !phase;
-  assign issue = run_issue || gap_issue;
-  assign issue_label = run_issue ? run_label : gap_winner;
-  assign rmw_write_now = rmw_stage[2];
-  assign rmw_write_label = res_label;
+  assign move_loser = xlat_loser[move_next[4:0]];
+  assign move_root = xlat_root[move_next[4:0]];
+  assign move_issue = !moves_done && !phase && !run_record && !record_pending;
+  assign issue = run_issue || move_issue;
+  assign issue_label = run_issue ? run_label : move_root;
 
   logic        base_forward;
   logic [15:0] base_area;
@@ -715,6 +757,13 @@ module labeler (
   logic [15:0] base_sum0;
   logic [15:0] base_sum1;
   logic [15:0] base_sum2;
+
+  logic [15:0] term_area;
+  logic [8:0]  term_min;
+  logic [8:0]  term_max;
+  logic [15:0] term_sum0;
+  logic [15:0] term_sum1;
+  logic [15:0] term_sum2;
 
   assign base_forward = rmw_stage[3] && res_label == add_label;
 
@@ -741,6 +790,22 @@ module labeler (
       base_sum1 = pa2_q[15:0];
       base_sum2 = pa2_q[31:16];
     end
+
+    if (add_moved) begin
+      term_area = pb1_q[15:0];
+      term_min = pb0_q[17:9];
+      term_max = pb0_q[26:18];
+      term_sum0 = pb1_q[31:16];
+      term_sum1 = pb2_q[15:0];
+      term_sum2 = pb2_q[31:16];
+    end else begin
+      term_area = add_area;
+      term_min = add_min;
+      term_max = add_max;
+      term_sum0 = add_sum0;
+      term_sum1 = add_sum1;
+      term_sum2 = add_sum2;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -749,6 +814,7 @@ module labeler (
       record_pending <= 1'b0;
       rmw_stage <= '0;
       add_new <= 1'b0;
+      add_moved <= 1'b0;
       add_label <= '0;
       add_area <= '0;
       add_min <= '0;
@@ -774,6 +840,7 @@ module labeler (
 
       if (run_issue) begin
         add_new <= run_new;
+        add_moved <= 1'b0;
         add_label <= run_label;
         add_area <= acc_area;
         add_min <= acc_min;
@@ -781,25 +848,20 @@ module labeler (
         add_sum0 <= acc_sum0;
         add_sum1 <= acc_sum1;
         add_sum2 <= acc_sum2;
-      end else if (gap_issue) begin
+      end else if (move_issue) begin
         add_new <= 1'b0;
-        add_label <= gap_winner;
-        add_area <= pa1_q[15:0];
-        add_min <= pa0_q[17:9];
-        add_max <= pa0_q[26:18];
-        add_sum0 <= pa1_q[31:16];
-        add_sum1 <= pa2_q[15:0];
-        add_sum2 <= pa2_q[31:16];
+        add_moved <= 1'b1;
+        add_label <= move_root;
       end
 
       if (rmw_stage[1]) begin
         res_label <= add_label;
-        res_area <= add_sat(base_area, add_area);
-        res_min <= add_min < base_min ? add_min : base_min;
-        res_max <= add_max > base_max ? add_max : base_max;
-        res_sum0 <= add_sat(base_sum0, add_sum0);
-        res_sum1 <= add_sat(base_sum1, add_sum1);
-        res_sum2 <= add_sat(base_sum2, add_sum2);
+        res_area <= add_sat(base_area, term_area);
+        res_min <= term_min < base_min ? term_min : base_min;
+        res_max <= term_max > base_max ? term_max : base_max;
+        res_sum0 <= add_sat(base_sum0, term_sum0);
+        res_sum1 <= add_sat(base_sum1, term_sum1);
+        res_sum2 <= add_sat(base_sum2, term_sum2);
       end
     end
   end
@@ -807,57 +869,44 @@ module labeler (
   logic rmw_idle;
   assign rmw_idle = !record_pending && rmw_stage[2:0] == 3'b000 && !run_record;
 
-  // GAP PASS
-  // Pairs are joined with full finds through the parent links, the lower root winning and
-  // taking the loser's totals. Start labels are pointed at the winner to keep chains short,
-  // and a final pass in reverse join order points every loser at its last root.
-  logic [4:0]  gap_index;
-  logic [8:0]  find_a;
-  logic [8:0]  find_b;
-  logic        found_a;
-  logic        found_b;
-  logic [8:0]  origin_a;
-  logic [8:0]  origin_b;
-  logic [8:0]  winner;
-  logic [8:0]  loser;
-  logic        linked;
+  // MOVES
+  logic [8:0] mark_loser;
+  logic [8:0] mark_root;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_next <= '0;
+      xlat_count <= '0;
+      move_mark <= 1'b0;
+      mark_loser <= '0;
+      mark_root <= '0;
+    end else begin
+      move_mark <= move_issue;
+      if (move_issue) begin
+        move_next <= move_next + 6'd1;
+        mark_loser <= move_loser;
+        mark_root <= move_root;
+      end
+      if (swap) begin
+        move_next <= '0;
+        xlat_count <= union_count;
+      end
+    end
+  end
+
+  // LINE STEPS
   logic        line_step;            // a line or a timeout has closed
   logic        gap_touch;
   logic [8:0]  gap_touch_label;
+  logic        merges_settled;
 
-  logic [8:0]  hop_a;
-  logic [8:0]  hop_b;
-  logic        next_found_a;
-  logic        next_found_b;
-  logic [8:0]  next_find_a;
-  logic [8:0]  next_find_b;
-
-  logic        hop_hold;
-  logic        flat_hold;
-  logic [8:0]  join_winner;
-  logic [8:0]  join_loser;
-
-  assign hop_hold = rmw_stage[2] && !next_found_a;
-  assign flat_hold = rmw_stage[2];
-  assign join_winner = find_a < find_b ? find_a : find_b;
-  assign join_loser = find_a < find_b ? find_b : find_a;
-  assign hop_a = pa0_q[8:0];
-  assign hop_b = pb0_q[8:0];
-  assign next_found_a = found_a || hop_a == find_a;
-  assign next_found_b = found_b || hop_b == find_b;
-  assign next_find_a = found_a ? find_a : hop_a;
-  assign next_find_b = found_b ? find_b : hop_b;
-
-  assign log_index = gap_index;
+  // The other root of a logged pair is touched in the next cycle, which never starts a run.
+  assign gap_touch = pair_req;
+  assign gap_touch_label = pair_b;
+  assign merges_settled = !pair_req && !join_req && moves_done && !move_mark;
+  assign swap = gap_state == GAP_DRAIN && rmw_idle && merges_settled;
   assign line_step = gap_state == GAP_CLOSE || gap_state == GAP_TIMEOUT || gap_state == GAP_TIMEOUT_AGAIN ||
                      gap_state == GAP_FLUSH;
-  assign gap_touch = gap_state == GAP_LOSER_WAIT || gap_state == GAP_LOSER_READY;
-  assign gap_touch_label = gap_state == GAP_LOSER_WAIT ? winner : loser;
-  assign gap_issue = gap_state == GAP_LOSER_READY && !phase;
-  assign gap_winner = winner;
-  assign log_back = gap_state == GAP_NEXT;
-  assign back_first = winner;
-  assign back_second = linked ? loser : winner;
   assign kill_reads = gap_state == GAP_TIMEOUT;
 
   logic line_done;
@@ -869,16 +918,6 @@ module labeler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_state <= GAP_IDLE;
-      gap_index <= '0;
-      find_a <= '0;
-      find_b <= '0;
-      found_a <= 1'b0;
-      found_b <= 1'b0;
-      origin_a <= '0;
-      origin_b <= '0;
-      winner <= '0;
-      loser <= '0;
-      linked <= 1'b0;
       timeout_pending <= 1'b0;
       flush_left <= '0;
     end else begin
@@ -891,7 +930,7 @@ module labeler (
           if (line_done) begin
             gap_state <= GAP_DRAIN;
           end else if ((timeout_pending || timeout) && !line_busy) begin
-            gap_state <= GAP_TIMEOUT;
+            gap_state <= GAP_SETTLE;
           end else if (flush_step) begin
             flush_left <= flush_left - 3'd1;
             gap_state <= GAP_FLUSH;
@@ -901,77 +940,17 @@ module labeler (
           end
         end
         GAP_DRAIN: begin
-          if (rmw_idle) begin
-            gap_index <= '0;
-            gap_state <= log_count != 0 ? GAP_LOAD : GAP_CLOSE;
-          end
-        end
-        GAP_LOAD: begin
-          find_a <= entry_first;
-          find_b <= entry_second;
-          origin_a <= entry_first;
-          origin_b <= entry_second;
-          found_a <= 1'b0;
-          found_b <= 1'b0;
-          gap_state <= GAP_HOP_WAIT;
-        end
-        GAP_HOP_WAIT: begin
-          gap_state <= GAP_HOP_CHECK;
-        end
-        GAP_HOP_CHECK: begin
-          // Port A may still carry the previous pair's entry write, so a hop waits for it.
-          if (!hop_hold) begin
-            found_a <= next_found_a;
-            found_b <= next_found_b;
-            find_a <= next_find_a;
-            find_b <= next_find_b;
-            gap_state <= (next_found_a && next_found_b) ? GAP_JOIN : GAP_HOP_WAIT;
-          end
-        end
-        GAP_JOIN: begin
-          linked <= find_a != find_b;
-          winner <= join_winner;
-          loser <= join_loser;
-          gap_state <= find_a != find_b ? GAP_LOSER_WAIT : GAP_COMPRESS_B;
-        end
-        GAP_LOSER_WAIT: begin
-          gap_state <= GAP_LOSER_READY;
-        end
-        GAP_LOSER_READY: begin
-          if (!phase) begin
-            gap_state <= GAP_NEXT;
-          end
-        end
-        GAP_COMPRESS_B: begin
-          gap_state <= GAP_NEXT;
-        end
-        GAP_NEXT: begin
-          if (gap_index == 5'(log_count - 6'd1)) begin
-            gap_state <= GAP_FLAT_READ;
-          end else begin
-            gap_index <= gap_index + 5'd1;
-            gap_state <= GAP_LOAD;
-          end
-        end
-        GAP_FLAT_READ: begin
-          gap_state <= entry_first != entry_second ? GAP_FLAT_WAIT : GAP_FLAT_WRITE;
-        end
-        GAP_FLAT_WAIT: begin
-          gap_state <= GAP_FLAT_WRITE;
-        end
-        GAP_FLAT_WRITE: begin
-          if (flat_hold) begin
-            gap_state <= GAP_FLAT_WRITE;
-          end else if (gap_index == 0) begin
+          if (swap) begin
             gap_state <= GAP_CLOSE;
-          end else begin
-            gap_index <= gap_index - 5'd1;
-            gap_state <= GAP_FLAT_READ;
           end
         end
         GAP_CLOSE: begin
-          if (rmw_idle) begin
-            gap_state <= (timeout_pending || timeout) ? GAP_TIMEOUT : GAP_IDLE;
+          gap_state <= (timeout_pending || timeout) ? GAP_SETTLE : GAP_IDLE;
+        end
+        // Moves finish before a timeout closes their labels.
+        GAP_SETTLE: begin
+          if (rmw_idle && moves_done && !move_mark) begin
+            gap_state <= GAP_TIMEOUT;
           end
         end
         // Two line steps close every label that looks open.
@@ -1003,6 +982,10 @@ module labeler (
   logic [8:0] emit_current;
   logic [8:0] hold_min;
   logic [8:0] hold_max;
+  logic [15:0] hold_area;
+  logic [15:0] hold_sum0;
+  logic [15:0] hold_sum1;
+  logic [15:0] hold_sum2;
   logic [2:0] emit_age;              // lines since emit_code, modulo 7
   logic       emit_read;
   logic       emit_switch;
@@ -1089,7 +1072,7 @@ module labeler (
 
   // After a timeout, idle line steps, each taken once all closed codes are drained, bring
   // every code past the emitter.
-  assign flush_step = flush_left != 0 && !line_busy && !timeout_pending && !timeout &&
+  assign flush_step = flush_left != 0 && !line_busy && !timeout_pending && !timeout && moves_done &&
                       emit_state == EMIT_IDLE && emit_known && !emit_ok && emit_age == 3'd2;
   assign emit_wrap = line_step && emit_age == 3'd6;
   assign emit_switch = emit_wrap ||
@@ -1105,6 +1088,10 @@ module labeler (
       blob_valid <= 1'b0;
       hold_min <= '0;
       hold_max <= '0;
+      hold_area <= '0;
+      hold_sum0 <= '0;
+      hold_sum1 <= '0;
+      hold_sum2 <= '0;
     end else begin
       if (line_step) begin
         line_code <= next_code(line_code);
@@ -1129,6 +1116,10 @@ module labeler (
             blob_valid <= 1'b1;
             hold_min <= pb0_q[17:9];
             hold_max <= pb0_q[26:18];
+            hold_area <= pb1_q[15:0];
+            hold_sum0 <= pb1_q[31:16];
+            hold_sum1 <= pb2_q[15:0];
+            hold_sum2 <= pb2_q[31:16];
             emit_state <= EMIT_HOLD;
           end else begin
             emit_state <= EMIT_FREE;
@@ -1155,10 +1146,11 @@ module labeler (
     end
   end
 
-  assign blob_area = pb1_q[15:0];
-  assign blob_sum0 = pb1_q[31:16];
-  assign blob_sum1 = pb2_q[15:0];
-  assign blob_sum2 = pb2_q[31:16];
+  // Port B also serves the moves, so the record is held in flops.
+  assign blob_area = hold_area;
+  assign blob_sum0 = hold_sum0;
+  assign blob_sum1 = hold_sum1;
+  assign blob_sum2 = hold_sum2;
   assign blob_col_min = hold_min;
   assign blob_col_max = hold_max;
 
@@ -1209,72 +1201,34 @@ module labeler (
       pa_addr = res_label;
     end else if (issue) begin
       pa_en = 1'b1;
-    end else if (s2_lookup_zero) begin
-      pa_en = 1'b1;
-      pa_addr = s2_label_zero;
-    end else if (gap_state == GAP_LOAD) begin
-      pa_en = 1'b1;
-      pa_addr = entry_first;
-    end else if (gap_state == GAP_HOP_CHECK && !next_found_a && !hop_hold) begin
-      pa_en = 1'b1;
-      pa_addr = hop_a;
-    end else if (gap_state == GAP_JOIN && find_a != find_b) begin
-      pa_en = 1'b1;
-      pa_addr = find_a < find_b ? find_b : find_a;
-    end else if (gap_state == GAP_FLAT_WRITE && entry_first != entry_second && !flat_hold) begin
-      // Loser totals were moved to the winner, so only the parent field still matters.
-      pa_en = 1'b1;
-      pa_write = 1'b1;
-      pa_addr = entry_second;
-      pa_wdata0 = {23'd0, pb0_q[8:0]};
-      pa_wdata1 = '0;
-      pa_wdata2 = '0;
     end
   end
 
-  // BLOB0 PORT B
+  // BLOB PORT B
+  // A loser is read with its move and pointed at its root in the next cycle, which marks it for silent freeing.
+  // Its totals now live in the root, so the rest of its word is cleared.
   always_comb begin
     pb0_en = 1'b0;
     pb0_write = 1'b0;
-    pb0_addr = s2_label_next;
-    pb0_wdata = {23'd0, winner};
-    pb0_taken = 1'b1;
-    if (s2_lookup) begin
+    pb0_addr = emit_label;
+    pb0_wdata = {23'd0, mark_root};
+    pb12_en = 1'b0;
+    pb12_addr = emit_label;
+    pb0_taken = move_issue || move_mark;
+    if (move_issue) begin
       pb0_en = 1'b1;
-    end else if (gap_state == GAP_LOAD) begin
-      pb0_en = 1'b1;
-      pb0_addr = entry_second;
-    end else if (gap_state == GAP_HOP_CHECK && !next_found_b && !hop_hold) begin
-      pb0_en = 1'b1;
-      pb0_addr = hop_b;
-    end else if (gap_state == GAP_JOIN) begin
-      // start labels that are not roots point at the winner to keep later finds short
-      pb0_en = origin_a != find_a;
-      pb0_write = 1'b1;
-      pb0_addr = origin_a;
-      pb0_wdata = {23'd0, join_winner};
-    end else if (gap_state == GAP_LOSER_WAIT || gap_state == GAP_COMPRESS_B) begin
-      pb0_en = origin_b != winner && origin_b != loser;
-      pb0_write = 1'b1;
-      pb0_addr = origin_b;
-    end else if (gap_state == GAP_LOSER_READY && !phase) begin
+      pb0_addr = move_loser;
+      pb12_en = 1'b1;
+      pb12_addr = move_loser;
+    end else if (move_mark) begin
       pb0_en = 1'b1;
       pb0_write = 1'b1;
-      pb0_addr = loser;
-    end else if (gap_state == GAP_FLAT_READ && entry_first != entry_second) begin
+      pb0_addr = mark_loser;
+    end else if (emit_read) begin
       pb0_en = 1'b1;
-      pb0_addr = entry_first;
-    end else begin
-      pb0_taken = 1'b0;
-      if (emit_read) begin
-        pb0_en = 1'b1;
-        pb0_addr = emit_label;
-      end
+      pb12_en = 1'b1;
     end
   end
-
-  assign pb12_en = emit_read;
-  assign pb12_addr = emit_label;
 
   // EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1309,14 +1263,11 @@ module labeler (
   labeler_rmw_slots: assert property (@(posedge clk) disable iff (!checking)
     issue |-> !phase && !rmw_stage[0] && !rmw_stage[2]);
   labeler_port_a_single: assert property (@(posedge clk) disable iff (!checking)
-    $onehot0({rmw_stage[2], issue, s2_lookup_zero, gap_state == GAP_LOAD,
-              gap_state == GAP_HOP_CHECK && !next_found_a && !hop_hold,
-              gap_state == GAP_JOIN && find_a != find_b,
-              gap_state == GAP_FLAT_WRITE && entry_first != entry_second && !flat_hold}));
+    $onehot0({rmw_stage[2], issue}));
+  labeler_port_b_single: assert property (@(posedge clk) disable iff (!checking)
+    $onehot0({move_issue, move_mark, emit_read}));
   labeler_gap_clear: assert property (@(posedge clk) disable iff (!checking)
     s2_valid |-> !gap_active || gap_state == GAP_DRAIN);
-  labeler_first_pixel_quiet: assert property (@(posedge clk) disable iff (!checking)
-    s2_valid && s2_first |-> rmw_stage == 4'b0000 && !record_pending);
   labeler_pixel_order: assert property (@(posedge clk) disable iff (!checking)
     px_valid |-> !px_line_end);
   labeler_inbox_room: assert property (@(posedge clk) disable iff (!checking)
@@ -1325,12 +1276,18 @@ module labeler (
     in_valid && inbox_count == '0 |-> {1'b0, px_column} == line_count);
   labeler_run_spacing: assert property (@(posedge clk) disable iff (!checking)
     run_record |=> !run_record);
-  labeler_log_single: assert property (@(posedge clk) disable iff (!checking)
-    !(log_push && log_back));
-  // The gap pass reads and writes back only entries pushed since the last close, so an entry's reset value
-  // and a write into an entry at or above the count are never seen.
-  labeler_log_read_written: assert property (@(posedge clk) disable iff (!checking)
-    gap_state inside {[GAP_LOAD:GAP_FLAT_WRITE]} |-> 6'(gap_index) < log_count);
+  labeler_pair_spacing: assert property (@(posedge clk) disable iff (!checking)
+    log_push |=> !log_push);
+  // A join takes two current roots, so every loser appears once in the table and its root is no loser.
+  logic [8:0] check_loser_root;
+  logic [8:0] check_winner_root;
+  assign check_loser_root = translate(join_loser, union_loser, union_root, union_count);
+  assign check_winner_root = translate(join_winner, union_loser, union_root, union_count);
+  labeler_join_roots: assert property (@(posedge clk) disable iff (!checking)
+    join_req |-> union_count < 6'(UNION_DEPTH) && join_winner < join_loser &&
+                 check_loser_root == join_loser && check_winner_root == join_winner);
+  labeler_moves_before_swap: assert property (@(posedge clk) disable iff (!checking)
+    swap |-> moves_done && !move_mark && !join_req && !pair_req);
   labeler_touch_single: assert property (@(posedge clk) disable iff (!checking)
     !(run_touch && gap_touch));
   labeler_blob_stable: assert property (@(posedge clk) disable iff (!checking)
