@@ -552,7 +552,8 @@ module pteropod_tb;
         line_capacity[a] = capacity_mode;
       lines_triggered = exact_blank >= 0 ? line_total : line + 1;
     end
-    last_trigger = $realtime;
+    // Exact blanking plays every remaining line from this trigger, so the last line starts later.
+    last_trigger = exact_blank >= 0 ? $realtime + (line_total - 1 - line) * line_period : $realtime;
   endtask
 
   task automatic play_lines(int first, int last, bit record);
