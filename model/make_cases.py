@@ -921,6 +921,102 @@ def case_gap_merge(name, delay, lines):
     return config, lanes, layout, result, blanking, blanking, 0, f"merges per line {result.merges}"
 
 
+def blanked_layout(line_length, samples, blankings):
+    """One file line of aligned lines, line i with samples[i] words from its sync and blankings[i] words after it.
+
+    Every line takes line_length words, so the first blanking words of a shorter line are part of it.
+    """
+    layout = Layout(0)
+    entries, syncs = [], []
+    position = 0
+    for line, words in enumerate(samples):
+        assert words + blankings[line] >= line_length, f"line {line} is shorter than LINE_LENGTH"
+        syncs.append(len(entries))
+        entries += [position + i if i < line_length else None for i in range(words + blankings[line])]
+        layout.lengths.append(line_length)
+        position += line_length
+    layout.files.append(entries)
+    layout.syncs.append(syncs)
+    layout.words_per_line = len(entries)
+    return layout
+
+
+def case_gap_merge_463():
+    config = base_config(37, high=620, low=600)
+    config.delay = [463] * 3
+    config.line_timeout = 0x200
+    config.line_length = line_length_for(config)
+
+    # Four warm-up lines of 514 samples, then lines of 513 samples, each line followed by 1 to 4 words of blanking.
+    # LINE_LENGTH stays at 514, so a line after the warm-up takes its first blanking word as its last sample. The
+    # bench waits for the final line timeout only until a timeout after its first file line has ended, so all lines
+    # go into one file line, and a file line must be shorter than the timeout, which allows 11 lines.
+    lines = 11
+    samples = [config.line_length] * 4 + [config.line_length - 1] * (lines - 4)
+    rng = random.Random(3702)
+    blankings = [rng.randint(1, 4) for _ in range(lines)]
+    layout = blanked_layout(config.line_length, samples, blankings)
+    scene = Scene(config, layout, 3701, baseline=[200, 240, 180], noise=[1, 1, 1])
+
+    # From line 6, blocks of three lines: 30 single pixels and a particle of 2 lines by 6 columns, one run from
+    # column 98 under the 30 pixels, and an empty line. The last block ends with the run, which the timeout closes.
+    # The first block is scaled by the deviation of an empty line, where noise alone scores up to 576, so both
+    # thresholds lie above that.
+    image = set()
+    for first in range(6, lines, 3):
+        image |= {(first, 100 + 4 * index) for index in range(30)}
+        image |= {(line, column) for line in (first, first + 1) for column in range(400, 406)}
+        image |= {(first + 1, column) for column in range(98, 219)}
+    rng = random.Random(3703)
+    for line, column in sorted(image):
+        scene.pixel(line, column, [round(400 * rng.uniform(0.95, 1.05)) for _ in range(3)])
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None, exact_blanking=0)
+    check_common("gap_merge_463", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"gap_merge_463: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert result.merges == [30 if line >= 6 and line % 3 == 1 else 0 for line in range(lines)], result.merges
+    assert result.flags == 1 << model.ERR_LINE_TIMEOUT
+    note = f"blanking after each line {blankings}, merges per line {result.merges}"
+    return config, lanes, layout, result, min(blankings), 0, 0, note
+
+
+def case_merge_every_line():
+    config = base_config(36, high=100, low=50)
+    config.delay = [511] * 3
+    config.line_length = line_length_for(config)
+    lines = 20
+    layout = plain_layout(lines, config.line_length, config.line_length)
+    scene = Scene(config, layout, 3601, baseline=[200, 240, 180], noise=[1, 1, 1])
+
+    # Three bands take turns. On line n band n mod 3 holds 33 single pixels four columns apart, band
+    # (n - 1) mod 3 one run under the 33 pixels of line n - 1, which logs 32 pairs, and band (n - 2) mod 3
+    # nothing. Every line but the last carries the pattern, so the normalizer sees the same density from line 0,
+    # and the foreground starts on line 2.
+    bands = (8, 178, 348)
+    drawn = set()
+    for line in range(lines - 1):
+        start = bands[line % 3]
+        drawn |= {(line, start + 4 * index) for index in range(33)}
+        if line > 0:
+            start = bands[(line - 1) % 3]
+            drawn |= {(line, column) for column in range(start - 1, start + 130)}
+    rng = random.Random(3602)
+    for line, column in sorted(drawn):
+        scene.pixel(line, column, [round(400 * rng.uniform(0.95, 1.05)) for _ in range(3)])
+    image = {(line, column) for line, column in drawn if line >= 2}
+    lanes = scene.lanes()
+    blanking = 1
+    result = simulate(config, lanes, layout, None, exact_blanking=blanking)
+    check_common("merge_every_line", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"merge_every_line: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    merge_lines = range(3, lines - 1)
+    assert result.merges == [model.MERGE_LOG if line in merge_lines else 0 for line in range(lines)], result.merges
+    assert len(merge_lines) >= 6 and not result.flags
+    return config, lanes, layout, result, blanking, blanking, 0, f"merges per line {result.merges}"
+
+
 # OVERFLOW
 
 LABELS = 511
@@ -1178,6 +1274,8 @@ CASES = {
     "merge_overflow": case_merge_overflow,
     "gap_merge_511": lambda: case_gap_merge("gap_merge_511", 511, 16),
     "gap_merge_100": lambda: case_gap_merge("gap_merge_100", 100, 22),
+    "gap_merge_463": case_gap_merge_463,
+    "merge_every_line": case_merge_every_line,
 }
 
 
