@@ -27,7 +27,7 @@ space := $(subst ,, )
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous bench-asserts bench-asserts-previous core-stop-sweep \
         core-stop-sweep-bad scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core \
-        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge scan-end scan-end-previous FORCE
+        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous scan-end scan-end-previous FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -76,6 +76,8 @@ ci:
 	$(MAKE) bridge-unit-previous
 	$(MAKE) scan-end
 	$(MAKE) scan-end-previous
+	$(MAKE) gap-merge
+	$(MAKE) gap-merge-previous
 	$(MAKE) spare-pairs-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -169,25 +171,54 @@ bench-previous:
 	    || { echo "bench-previous: release $(FLAG_PREVIOUS_RELEASE)'s RTL failed a check that release 2.1 does not change"; exit 1; }
 	@echo "the line_timeout test fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL on release 2.1's checks alone"
 
-# MERGE PASS AGAINST THE DELAY LINES (OPEN)
-# Lines with 30 merges every third line and two samples of blanking, at delay 511 (both grades) and at delay 100
-# (8.51 ns, where the merge passes outrun the idle cycles). The labeler holds the lockstep during each pass, so the
-# delay lines overrun and the pixels after the merge lines differ. These runs fail on rtl/ and stay out of CI until
-# the labeler no longer holds the lockstep. The target fails while any run fails.
+# MERGE PASS AGAINST THE DELAY LINES
+# Cases with many merge pairs on a line and little blanking, each run at both grades with latency unchecked.
+# gap_merge_511 and gap_merge_100 log 30 pairs every third line with two samples of blanking, at delay 511 and 100.
+# gap_merge_463 logs the same pairs at delay 463 with 1 to 4 words of blanking after each line, and merge_every_line
+# logs 32 pairs, the merge log's size, on 16 lines in a row with one sample of blanking at delay 511. Every run must
+# pass on rtl/. On release 3.1's RTL (commit d8e6f21), where the labeler holds the lockstep during the gap pass,
+# every run must fail, and its first error must be a wrong pixel or an ERROR read with a delay_overrun bit set. That
+# RTL comes from the repository's history, so the checkout needs the commit.
 GAP_MERGE_DIR = $(BUILD)/gap_merge
-GAP_MERGE_RUNS = 8.51:gap_merge_511 7.5:gap_merge_511 8.51:gap_merge_100
+GAP_MERGE_RELEASE = d8e6f21
+GAP_MERGE_CASES = gap_merge_511 gap_merge_100 gap_merge_463 merge_every_line
+GAP_MERGE_RUNS = $(foreach name,$(GAP_MERGE_CASES),8.51:$(name) 7.5:$(name))
+GAP_MERGE_MISS = ^BENCH ERROR [0-9.]* ns \[[a-z_0-9]*\] (pixel [0-9]* \(line [0-9]*( column [0-9]*)?\): (score|column)|ERROR reads [0-9a-f]{5}[1-79a-f])
+
+# gap_merge_runs FOLDER, RTL FILES: one log a run, named after the case and the period
+define gap_merge_runs
+	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/pteropod_tb.sv > $(1)/files.f
+	@for run in $(GAP_MERGE_RUNS); do \
+	    period=$${run%%:*}; name=$${run#*:}; \
+	    $(call unit_sim_run,$(1)/files.f,pteropod_tb) +test=cases +case=$$name +tight +period_ns=$$period \
+	        > $(1)/$${name}_$$period.log 2>&1; \
+	    done
+endef
 
 gap-merge:
-	@rm -rf $(GAP_MERGE_DIR) && mkdir -p $(GAP_MERGE_DIR)
-	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(GAP_MERGE_DIR)/files.f
+	@rm -rf $(GAP_MERGE_DIR)/rtl && mkdir -p $(GAP_MERGE_DIR)/rtl
+	$(call gap_merge_runs,$(GAP_MERGE_DIR)/rtl,$(RTL))
 	@failed=0; for run in $(GAP_MERGE_RUNS); do \
-	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/$${name}_$$period.log; \
-	    $(call unit_sim_run,$(GAP_MERGE_DIR)/files.f,pteropod_tb) +test=cases +case=$$name +tight +period_ns=$$period \
-	        > $$log 2>&1; \
+	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/rtl/$${name}_$$period.log; \
 	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns: PASS"; \
 	    else echo "$$name at $$period ns: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
 	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
-	    done; test $$failed = 0 || { echo "gap-merge: the delay lines overrun behind the merge passes"; exit 1; }
+	    done; test $$failed = 0 || { echo "gap-merge: a run failed on rtl/"; exit 1; }
+	@echo "gap-merge: every run passes on rtl/"
+
+gap-merge-previous:
+	@rm -rf $(GAP_MERGE_DIR)/previous && mkdir -p $(GAP_MERGE_DIR)/previous/source
+	@git archive $(GAP_MERGE_RELEASE) $(RTL) | tar -x -C $(GAP_MERGE_DIR)/previous/source
+	$(call gap_merge_runs,$(GAP_MERGE_DIR)/previous,$(addprefix $(GAP_MERGE_DIR)/previous/source/,$(RTL)))
+	@failed=0; for run in $(GAP_MERGE_RUNS); do \
+	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/previous/$${name}_$$period.log; \
+	    echo "$$name at $$period ns: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $$log | tail -1)," \
+	        "$$(grep -c '^BENCH ERROR' $$log) errors, first: $$(grep -m1 '^BENCH ERROR' $$log)"; \
+	    grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
+	        && grep -m1 '^BENCH ERROR' $$log | grep -q -E '$(GAP_MERGE_MISS)' \
+	        || { echo "gap-merge-previous: $$name at $$period ns did not fail on a wrong pixel or a delay overrun"; failed=1; }; \
+	    done; test $$failed = 0 || exit 1
+	@echo "gap-merge-previous: every run fails on release $(GAP_MERGE_RELEASE)'s RTL on wrong pixels or a delay overrun"
 
 # PRESETN WITH A SLOW CLK_CORE
 # The bench's presetn_slow_core test lets presetn withdraw reads and writes early in the access, at the run's period

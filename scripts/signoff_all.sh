@@ -59,6 +59,8 @@ if [ $built -eq 0 ]; then
     step bridge-unit-previous $make --no-print-directory bridge-unit-previous
     step scan-end $make --no-print-directory scan-end
     step scan-end-previous $make --no-print-directory scan-end-previous
+    step gap-merge $make --no-print-directory gap-merge
+    step gap-merge-previous $make --no-print-directory gap-merge-previous
     step bench-asserts $make --no-print-directory bench-asserts
     step bench-asserts-previous $make --no-print-directory bench-asserts-previous
     step check-floorplan $make --no-print-directory check-floorplan
