@@ -178,17 +178,19 @@ bench-previous:
 # logs 32 pairs, the merge log's size, on 16 lines in a row with one sample of blanking at delay 511. Every run must
 # pass on rtl/. On release 3.1's RTL (commit d8e6f21), where the labeler holds the lockstep during the gap pass,
 # every run must fail, and its first error must be a wrong pixel or an ERROR read with a delay_overrun bit set. That
-# RTL comes from the repository's history, so the checkout needs the commit.
+# RTL comes from the repository's history, so the checkout needs the commit. gap_merge_100 at 7.5 ns is left out
+# there, because at that grade release 3.1's gap passes keep up with the 100-sample room and the run passes.
 GAP_MERGE_DIR = $(BUILD)/gap_merge
 GAP_MERGE_RELEASE = d8e6f21
 GAP_MERGE_CASES = gap_merge_511 gap_merge_100 gap_merge_463 merge_every_line
 GAP_MERGE_RUNS = $(foreach name,$(GAP_MERGE_CASES),8.51:$(name) 7.5:$(name))
+GAP_MERGE_PREVIOUS_RUNS = $(filter-out 7.5:gap_merge_100,$(GAP_MERGE_RUNS))
 GAP_MERGE_MISS = ^BENCH ERROR [0-9.]* ns \[[a-z_0-9]*\] (pixel [0-9]* \(line [0-9]*( column [0-9]*)?\): (score|column)|ERROR reads [0-9a-f]{5}[1-79a-f])
 
-# gap_merge_runs FOLDER, RTL FILES: one log a run, named after the case and the period
+# gap_merge_runs FOLDER, RTL FILES, RUNS: one log a run, named after the case and the period
 define gap_merge_runs
 	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/pteropod_tb.sv > $(1)/files.f
-	@for run in $(GAP_MERGE_RUNS); do \
+	@for run in $(3); do \
 	    period=$${run%%:*}; name=$${run#*:}; \
 	    $(call unit_sim_run,$(1)/files.f,pteropod_tb) +test=cases +case=$$name +tight +period_ns=$$period \
 	        > $(1)/$${name}_$$period.log 2>&1; \
@@ -197,7 +199,7 @@ endef
 
 gap-merge:
 	@rm -rf $(GAP_MERGE_DIR)/rtl && mkdir -p $(GAP_MERGE_DIR)/rtl
-	$(call gap_merge_runs,$(GAP_MERGE_DIR)/rtl,$(RTL))
+	$(call gap_merge_runs,$(GAP_MERGE_DIR)/rtl,$(RTL),$(GAP_MERGE_RUNS))
 	@failed=0; for run in $(GAP_MERGE_RUNS); do \
 	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/rtl/$${name}_$$period.log; \
 	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns: PASS"; \
@@ -209,8 +211,8 @@ gap-merge:
 gap-merge-previous:
 	@rm -rf $(GAP_MERGE_DIR)/previous && mkdir -p $(GAP_MERGE_DIR)/previous/source
 	@git archive $(GAP_MERGE_RELEASE) $(RTL) | tar -x -C $(GAP_MERGE_DIR)/previous/source
-	$(call gap_merge_runs,$(GAP_MERGE_DIR)/previous,$(addprefix $(GAP_MERGE_DIR)/previous/source/,$(RTL)))
-	@failed=0; for run in $(GAP_MERGE_RUNS); do \
+	$(call gap_merge_runs,$(GAP_MERGE_DIR)/previous,$(addprefix $(GAP_MERGE_DIR)/previous/source/,$(RTL)),$(GAP_MERGE_PREVIOUS_RUNS))
+	@failed=0; for run in $(GAP_MERGE_PREVIOUS_RUNS); do \
 	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/previous/$${name}_$$period.log; \
 	    echo "$$name at $$period ns: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $$log | tail -1)," \
 	        "$$(grep -c '^BENCH ERROR' $$log) errors, first: $$(grep -m1 '^BENCH ERROR' $$log)"; \
