@@ -178,10 +178,11 @@ BLOB2    31:16    sum of s_2
 
 LBL (two-port 512x16) holds the label of every column of the previous line in bits 8:0.
 
-Within a line the parent links are frozen. For each column the labeler reads the previous line's label from LBL and
-its parent from BLOB0 (one hop), which is the label's root at the start of the line. A run of foreground pixels takes the
-first root that it touches among the three previous-line columns beside its first pixel, or else a new label. Every
-other root that the run touches is logged as a merge pair with the run's label. The run's area, column span and sums go
+Within a line the roots are frozen. For each column the labeler reads the previous line's label from LBL. That label
+was a root when the previous line started, and if it lost a merge in that line the translation bank (below) gives its
+root. A run of foreground pixels takes the first root that it touches among the three previous-line columns beside its
+first pixel, or else a new label. Every other root that the run touches is logged as a merge pair with the run's
+label. The run's area, column span and sums go
 into the entry of its label when the run ends, by a read at the BLOB pins, an add in the next cycle, and a write. The
 entry being written is forwarded to a read of the same label. Each column's label is written to LBL as the line
 passes.
@@ -192,10 +193,26 @@ run label and the same root as the last pair produced in the line is not logged 
 comb of one particle therefore logs one pair, however many teeth it crosses, and three if another particle sits
 between two of the teeth.
 
-In the gap after the line, the logged pairs are joined with full finds. The lower root wins, and the loser's entry is
-added into the winner's once. Then every label of the log is pointed at its final root, so every label in LBL is a root
-or one hop from it on the next line. Roots that no run of the line touched are closed and passed to the sizer. Labels
-that lost a merge are freed after the next line, since LBL still names them until then.
+Pairs are joined while the line runs, in a union table of 32 entries. Both labels of a pair are roots, and the table
+holds one entry for each root that has lost a join in this line, with the lower root of its class. In the cycle after
+a pair is logged, each of its labels is looked up in the table, and if the two roots differ the higher one loses. It
+takes a new entry, and every entry whose root it was takes the winner in the next cycle. Pairs come at most every
+other cycle, so a lookup always sees the previous join. The pair's other root is touched in the cycle after it is
+logged, which never starts a run, so every label of a class is open at the line end.
+
+At the line end the table is copied into the translation bank in one cycle and starts empty for the next line. While
+that line runs, the bank maps each label read from LBL that lost a join to its final root, and any other label is its
+own root. The bank is also the list of moves, one per entry, which add the loser's entry into its root's. A move
+takes a phase 0 slot of the entry update that no run record takes. Port A reads the root's entry and port B the
+loser's in that slot, and in the next cycle port B writes the loser's parent field with its root and clears the rest
+of its word. Moves into one root are forwarded like run records. At 512 pixels a line has at most 256 runs, so at
+least 46 of its phase 0 slots are free at 0.851 samples per cycle, and the 32 moves of a full log end within the
+next line (104 cycles at most in ``merge_every_line``). The bank is reloaded only when the previous line's moves are
+done, and a timeout closes nothing until then.
+
+Roots that no run of the line touched are closed and passed to the sizer. Labels that lost a merge are freed after the
+next line, since LBL still names them until then. The emitter sees a parent field that is not the label itself and
+frees the label without a record.
 
 Each label keeps the index of the last line that touched it, modulo 7, and a label whose code is two lines old is
 closed. The emitter takes one code at a time, oldest first, and reads its closed labels out to the sizer. A code that
@@ -210,12 +227,11 @@ after it closed leaves mixed with the group of the next line end, in label order
 next one in turn. Records of line ends ``a < b`` therefore keep their order unless a record of ``a`` is still in the
 blob table at line end ``b + 4`` (cases ``scan_end_stall``, ``sizer_backlog`` and ``long_stall``).
 
-The log holds 32 pairs. A pair that finds it full is dropped and sets ``merge_overflow``. The gap pass takes
-``13 + 11 P + 2 H`` cycles for ``P`` logged pairs, where ``H`` counts the parent hops of its finds beyond the first.
-``H`` is at most ``P (P - 1)`` and was at most 9 in every shape tested. While the pass runs, the next line's pixels
-wait in a 24-entry inbox at the labeler's input. When the inbox holds 12 pixels the lockstep stops issuing pixels,
-which delays that line. New labels are the lowest free label. When none is free a run is treated as background, sets
-``label_overflow`` and increments ``OVERFLOW_COUNT``.
+The log holds 32 pairs. A pair that finds it full is dropped and sets ``merge_overflow``. The labeler takes one pixel
+per core cycle. At each line end it stops for the few cycles in which the line drains and the bank is loaded, and the
+next line's pixels wait in a 24-entry inbox at its input. When the inbox holds 12 pixels the lockstep stops issuing
+pixels, which never happens at the rated clocks (see Minimum line gap). New labels are the lowest free label. When none
+is free a run is treated as background, sets ``label_overflow`` and increments ``OVERFLOW_COUNT``.
 
 Sizer
 ~~~~~
@@ -310,17 +326,19 @@ lane elastic buffers, each       104    0.40    29                              
 ===============================  =====  ======  =================  ===================  ==========================
 
 The label table, the inbox and the merge log hold 2,733 flops and 13.7 mW but load in almost no cycle. The inbox
-fills only while a line end drains or the gap pass runs and pixels keep arriving, and the merge log only when a line
-joins two labels. Neither happens in the workload. These three groups are gated:
+fills only while a line end drains and pixels keep arriving, and the merge log only when a line joins two labels.
+Neither happens in the workload. These three groups are gated:
 
 - Label codes are gated in groups of 8 labels (24 flops). The enable is the decoder's group select, so a group
-  opens only in the cycle that writes one of its labels. Every writer of a code (allocation, touch, free, the gap
-  pass and the timeout) goes through the table's single write port and that decoder. A gate per label would need
+  opens only in the cycle that writes one of its labels. Every writer of a code (allocation, touch, free, the pair
+  touch and the timeout) goes through the table's single write port and that decoder. A gate per label would need
   511 gates of 3 flops, whose own clock power (about 1.9 uW each, the 1.0 gates' mean) and clock pins on the tree
   would cost about a fifth of the saving.
 - Each inbox entry (26 flops) has a gate that opens on a push into it or on a take, which moves every entry one
   place towards the head.
-- Each merge-log entry (18 flops) has a gate that opens when the log writes that entry.
+- Each merge-log entry (18 flops) has a gate that opens when the log writes that entry. Release 3.2 replaces the log
+  by the union table and the translation bank, whose 64 entries of 18 flops each have a gate that opens when the
+  entry is written (a new loser or a new root in the table, the load at a line end in the bank).
 
 Each gate's enable is the same signal that selects the load in its registers' next-state logic, so the two
 cannot differ, and the next-state logic is that of 1.0. A gate therefore removes only edges in cycles that load
@@ -434,27 +452,22 @@ Line length
 
 Delay and lag
   The delay line holds only samples that are still to be read. At equal pitches the read position trails the write
-  position by exactly the delay, plus at most 2 positions of FIFO, so every delay from 0 to 511 is legal while the
-  lockstep is not held (see Minimum line gap). With unequal pitches the channels are held to one pixel rate, and the
+  position by exactly the delay, plus at most 2 positions of FIFO, so every delay from 0 to 511 is legal. With unequal
+  pitches the channels are held to one pixel rate, and the
   channel with the smaller pitch reads more slowly than its samples arrive. Over a line of ``m`` samples its read
   trails by up to ``lag = m * (1 - pitch_min / pitch_max)`` samples. With clk_core slower than its signed-off period, a pitch ``p`` below ``f_lane / f_core`` adds
   ``m * (1 - p * f_core / f_lane)`` samples of lag, and the rule counts it. The rule is ``delay + lag <= 511``. A
   violation sets ``delay_overrun``.
 
 Minimum line gap
-  A line's end reaches the labeler about 15 cycles after its last aligned sample, and the next line's first pixel about
-  13 cycles after its first sample, so the labeler sees the blanking ``B`` (in core cycles) less 2. The pass may run
-  into the next line by the 12 pixels that the inbox takes without holding the lockstep. A line with ``P`` merges
-  therefore keeps the next line's pixel latency when ``B >= 3 + 11 P + 2 H``. For ``P = 4`` and ``H = 9`` that is 65
-  cycles, or 56 lane samples at 0.851 samples per cycle. The latency bounds hold only with that gap. A pass longer
-  than the gap also delays the lines after the next until later blanking and the lanes' idle cycles have absorbed it.
-  A shorter gap, down to one sample, delays the next line's pixels. The samples that arrive while the lockstep is held
-  wait in the delay lines and count as lag in the rule above. A pass of ``C`` cycles holds the lockstep for about
-  ``C - 12`` cycles, so at 0.851 samples per cycle a 30-pair pass (389 cycles) needs about 320 positions beyond the
-  delay, and at delay 511 any hold longer than one sample overwrites a sample still to be read. Passes that come
-  faster than the blanking and idle cycles pay them back add up, and at 8.51 ns a line with 30 merges in every third
-  line of 514 samples with two samples of blanking outruns them (cases ``gap_merge_511`` and ``gap_merge_100``, which
-  fail). The cases use at least 84 samples, and the merge-overflow case 656.
+  There is none. A line's end reaches the labeler about 15 cycles after its last aligned sample, and the next line's
+  first pixel about 13 cycles after its first sample. The labeler stops taking pixels only while the end passes its
+  pipeline and the translation bank is loaded, and its merges are joined during the line and moved during the next,
+  so the stop does not grow with them. In run T8 a pixel waited at most 5 cycles and the inbox held at most 5
+  pixels, so the lockstep was never held. At equal pitches a gap down to one sample therefore loses nothing and
+  changes no record, at any delay from 0 to 511 and with up to 32 logged pairs in every line. The cases
+  ``gap_merge_511``, ``gap_merge_100``, ``gap_merge_463`` and ``merge_every_line`` check this at both grades. Most
+  other cases keep a gap of at least 84 samples, and the merge-overflow case 656.
 
 Speed grades
 ------------
@@ -479,9 +492,8 @@ about 0.4 ns more than their budgets, so the chip must balance its clk_core tree
 grade (``doc/integration.rst``, Port timing).
 
 In cycles the design is unchanged, so latency and throughput follow the period. The aligned stream runs at up to
-100.02 / 133.33 = 0.750 samples per core cycle, the 16-cycle latency bound is 120 ns, and the line gap of 65 cycles
-that keeps the pixel latency with four merges is 49 lane samples. The lane clocks keep their 100 MHz limit, so the
-pixel rate does not rise with the grade. What the faster grade gives is a shorter latency in ns, a shorter line gap
+100.02 / 133.33 = 0.750 samples per core cycle, and the 16-cycle latency bound is 120 ns. The lane clocks keep their
+100 MHz limit, so the pixel rate does not rise with the grade. What the faster grade gives is a shorter latency in ns
 and more headroom for the core's work per line. The pitch floor of 0.875 keeps its reason from the standard grade.
 At 0.750 samples per cycle a lower pitch would not build a backlog, but the range stays the same in both grades.
 ``LINE_TIMEOUT`` counts core cycles, so the same value times out 12% sooner in the 133 MHz grade.
@@ -617,7 +629,7 @@ The Gray pointer buses are placed with their launch and first synchronizer flops
 most 1.0 ns and launch to first synchronizer at most 4.0 ns, which the constraints bound with ``set_max_delay``.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate the register file, the FIFO entries, disabled
-channels and, from release 1.1, the labeler's label codes, inbox and merge log (300 gates in all). Their test enable is
+channels and the labeler's label codes, inbox, union table and translation bank (332 gates in all). Their test enable is
 ``scan_en``. The kit marks the cell as not for synthesis, so each gate is placed in the RTL.
 
 Test structures
