@@ -18,10 +18,16 @@ foreach inst [$block getInsts] {
     if {[string match {u_reset_core.stage2*} [$inst getName]]} { set stage2 $inst }
 }
 if {$stage2 eq ""} { error "reset tree: no u_reset_core.stage2 register" }
-# Beside the mux, the register's output feeds only the next scan flop of its chain.
+# Beside the mux, the register's output feeds only the next scan flop of its chain. A placement buffer that fed the
+# chain before it was stitched again drives nothing now, and the route stage removes it.
 set stage2_loads {}
 foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
     if {[$iterm getInst] eq $stage2 || [[$iterm getMTerm] getName] eq "SCD"} continue
+    set load [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        set output [[$load findITerm X] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} continue
+    }
     lappend stage2_loads $iterm
 }
 if {[llength $stage2_loads] != 1
