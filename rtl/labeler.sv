@@ -141,9 +141,6 @@ module labeler (
   // PIN REGISTERS
   logic [8:0]  lbl_a_q;
   logic [8:0]  lbl_b_q;
-  logic [26:0] pa0_q;
-  logic [31:0] pa1_q;
-  logic [31:0] pa2_q;
   logic [26:0] pb0_q;
   logic [31:0] pb1_q;
   logic [31:0] pb2_q;
@@ -152,32 +149,25 @@ module labeler (
     if (!rst_n) begin
       lbl_a_q <= '0;
       lbl_b_q <= '0;
-      pa0_q <= '0;
-      pa1_q <= '0;
-      pa2_q <= '0;
       pb0_q <= '0;
       pb1_q <= '0;
       pb2_q <= '0;
     end else begin
       lbl_a_q <= lbl_a_rdata[8:0];
       lbl_b_q <= lbl_b_rdata[8:0];
-      pa0_q <= pa_rdata0[26:0];
-      pa1_q <= pa_rdata1;
-      pa2_q <= pa_rdata2;
       pb0_q <= pb0_rdata[26:0];
       pb1_q <= pb1_rdata;
       pb2_q <= pb2_rdata;
     end
   end
 
-  // Upper bits of the label word and the spare BLOB0 bits are written as 0 and never read.
+  // Upper bits of the label word and the spare BLOB0 bits are written as 0 and never read. Port A only writes.
   logic unused_rdata;
-  assign unused_rdata = ^{lbl_a_rdata[15:9], lbl_b_rdata[15:9], pa_rdata0[31:27], pb0_rdata[31:27]};
+  assign unused_rdata = ^{lbl_a_rdata[15:9], lbl_b_rdata[15:9], pa_rdata0, pa_rdata1, pa_rdata2, pb0_rdata[31:27]};
 
   // SHARED CONTROL
   gap_state_t  gap_state;
   emit_state_t emit_state;
-  logic        phase;                // RMW reads on phase 0, writes on phase 1
   logic [2:0]  line_code;            // index of the current line modulo 7
   logic [2:0]  emit_code;            // line code of the closures being emitted
   logic [9:0]  prev_count;           // pixels of the previous line, 0 after reset or timeout
@@ -272,6 +262,10 @@ module labeler (
   logic [8:0]  xlat_loser [UNION_DEPTH];   // the registers of the entries below
   logic [8:0]  xlat_root [UNION_DEPTH];
   logic [5:0]  xlat_count;
+  logic        xlat_active;            // the bank holds the previous line's joins
+  logic [5:0]  xlat_used;
+
+  assign xlat_used = xlat_active ? xlat_count : 6'd0;
 
   function automatic logic [8:0] translate(input logic [8:0] label, input logic [8:0] losers [UNION_DEPTH],
                                            input logic [8:0] roots [UNION_DEPTH], input logic [5:0] count);
@@ -370,8 +364,8 @@ module labeler (
       s3_fg <= s2_fg;
       s3_column <= s2_column;
       s3_scatter <= s2_scatter;
-      s3_root_next <= translate(s2_label_next, xlat_loser, xlat_root, xlat_count);
-      s3_root_zero <= translate(s2_label_zero, xlat_loser, xlat_root, xlat_count);
+      s3_root_next <= translate(s2_label_next, xlat_loser, xlat_root, xlat_used);
+      s3_root_zero <= translate(s2_label_zero, xlat_loser, xlat_root, xlat_used);
     end
   end
 
@@ -677,8 +671,6 @@ module labeler (
   logic [5:0]  move_next;
   logic        moves_done;
 
-  assign moves_done = move_next == xlat_count;
-
   for (genvar i = 0; i < UNION_DEPTH; i++) begin : g_xlat
     logic       gclk;
     logic       load;
@@ -709,22 +701,25 @@ module labeler (
   end
 
   // ENTRY UPDATE
-  // A record is read on phase 0, added two cycles later and written on phase 1, so
-  // records at most every other cycle never meet on port A. The last result is forwarded
-  // to a read that was issued before it was written. A move takes a phase 0 slot that no
-  // run record needs: port A reads the root's entry and port B the loser's in the same cycle.
-  logic        record_pending;         // run totals wait for phase 0
+  // One update may issue in each cycle. It reads the entry on port B, adds two cycles later and writes on port A in
+  // the next cycle. The last three results are kept and forwarded, newest first, to an update that read before they
+  // were written. A read of the label being written in the same cycle is left out, and the forward replaces it.
   logic        move_issue;             // a loser's totals go into its root
-  logic        move_mark;              // the loser's parent is written on port B
   logic [8:0]  move_loser;
   logic [8:0]  move_root;
   logic        run_issue;
   logic        issue;
   logic [8:0]  issue_label;
-  logic [3:0]  rmw_stage;              // issues 1 to 4 cycles ago
+  logic        issue_read;
+  logic [4:0]  rmw_stage;              // issues 1 to 5 cycles ago
+
+  logic        issue_new;              // the update of issue_* waits here one cycle
+  logic        issue_moved;
+  logic [8:0]  issue_label_q;
+  logic [81:0] issue_term;
 
   logic        add_new;
-  logic        add_moved;              // the addend is the loser's entry at port B
+  logic        add_moved;              // the addend is the loser's entry, read ahead
   logic [8:0]  add_label;
   logic [15:0] add_area;
   logic [8:0]  add_min;
@@ -741,78 +736,57 @@ module labeler (
   logic [15:0] res_sum1;
   logic [15:0] res_sum2;
 
+  logic [8:0]  old1_label;             // results one and two cycles older than res
+  logic [81:0] old1_value;
+  logic [8:0]  old2_label;
+  logic [81:0] old2_value;
+
+  logic [81:0] hold_loser;             // {sum2, sum1, sum0, area, max, min} of the loser being moved
+  logic        write_now;
+
   logic run_record;
   assign run_record = run_stop && !run_lost;
-  assign run_issue = (run_record || record_pending) && !phase;
-  assign move_loser = xlat_loser[move_next[4:0]];
-  assign move_root = xlat_root[move_next[4:0]];
-  assign move_issue = !moves_done && !phase && !run_record && !record_pending;
+  assign run_issue = run_record;
   assign issue = run_issue || move_issue;
   assign issue_label = run_issue ? run_label : move_root;
+  assign write_now = rmw_stage[2];
+  assign issue_read = issue && !(write_now && res_label == issue_label);
 
-  logic        base_forward;
-  logic [15:0] base_area;
-  logic [8:0]  base_min;
-  logic [8:0]  base_max;
-  logic [15:0] base_sum0;
-  logic [15:0] base_sum1;
-  logic [15:0] base_sum2;
+  logic [81:0] base_value;
+  logic [81:0] term_value;
+  logic [81:0] res_value;
+  logic [81:0] read_value;
 
-  logic [15:0] term_area;
-  logic [8:0]  term_min;
-  logic [8:0]  term_max;
-  logic [15:0] term_sum0;
-  logic [15:0] term_sum1;
-  logic [15:0] term_sum2;
-
-  assign base_forward = rmw_stage[3] && res_label == add_label;
+  assign res_value = {res_sum2, res_sum1, res_sum0, res_area, res_max, res_min};
+  assign read_value = {pb2_q[31:16], pb2_q[15:0], pb1_q[31:16], pb1_q[15:0], pb0_q[26:18], pb0_q[17:9]};
 
   always_comb begin
     if (add_new) begin
-      base_area = '0;
-      base_min = 9'd511;
-      base_max = 9'd0;
-      base_sum0 = '0;
-      base_sum1 = '0;
-      base_sum2 = '0;
-    end else if (base_forward) begin
-      base_area = res_area;
-      base_min = res_min;
-      base_max = res_max;
-      base_sum0 = res_sum0;
-      base_sum1 = res_sum1;
-      base_sum2 = res_sum2;
+      base_value = {16'd0, 16'd0, 16'd0, 16'd0, 9'd0, 9'd511};
+    end else if (rmw_stage[2] && res_label == add_label) begin
+      base_value = res_value;
+    end else if (rmw_stage[3] && old1_label == add_label) begin
+      base_value = old1_value;
+    end else if (rmw_stage[4] && old2_label == add_label) begin
+      base_value = old2_value;
     end else begin
-      base_area = pa1_q[15:0];
-      base_min = pa0_q[17:9];
-      base_max = pa0_q[26:18];
-      base_sum0 = pa1_q[31:16];
-      base_sum1 = pa2_q[15:0];
-      base_sum2 = pa2_q[31:16];
+      base_value = read_value;
     end
 
     if (add_moved) begin
-      term_area = pb1_q[15:0];
-      term_min = pb0_q[17:9];
-      term_max = pb0_q[26:18];
-      term_sum0 = pb1_q[31:16];
-      term_sum1 = pb2_q[15:0];
-      term_sum2 = pb2_q[31:16];
+      term_value = hold_loser;
     end else begin
-      term_area = add_area;
-      term_min = add_min;
-      term_max = add_max;
-      term_sum0 = add_sum0;
-      term_sum1 = add_sum1;
-      term_sum2 = add_sum2;
+      term_value = {add_sum2, add_sum1, add_sum0, add_area, add_max, add_min};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 1'b0;
-      record_pending <= 1'b0;
       rmw_stage <= '0;
+      issue_new <= 1'b0;
+      issue_moved <= 1'b0;
+      issue_label_q <= '0;
+      issue_term <= '0;
       add_new <= 1'b0;
       add_moved <= 1'b0;
       add_label <= '0;
@@ -829,67 +803,114 @@ module labeler (
       res_sum0 <= '0;
       res_sum1 <= '0;
       res_sum2 <= '0;
+      old1_label <= '0;
+      old1_value <= '0;
+      old2_label <= '0;
+      old2_value <= '0;
     end else begin
-      phase <= ~phase;
-      rmw_stage <= {rmw_stage[2:0], issue};
-      if (run_record && phase) begin
-        record_pending <= 1'b1;
-      end else if (run_issue) begin
-        record_pending <= 1'b0;
-      end
+      rmw_stage <= {rmw_stage[3:0], issue};
 
       if (run_issue) begin
-        add_new <= run_new;
-        add_moved <= 1'b0;
-        add_label <= run_label;
-        add_area <= acc_area;
-        add_min <= acc_min;
-        add_max <= acc_max;
-        add_sum0 <= acc_sum0;
-        add_sum1 <= acc_sum1;
-        add_sum2 <= acc_sum2;
+        issue_new <= run_new;
+        issue_moved <= 1'b0;
+        issue_label_q <= run_label;
+        issue_term <= {acc_sum2, acc_sum1, acc_sum0, acc_area, acc_max, acc_min};
       end else if (move_issue) begin
-        add_new <= 1'b0;
-        add_moved <= 1'b1;
-        add_label <= move_root;
+        issue_new <= 1'b0;
+        issue_moved <= 1'b1;
+        issue_label_q <= move_root;
+      end
+
+      if (rmw_stage[0]) begin
+        add_new <= issue_new;
+        add_moved <= issue_moved;
+        add_label <= issue_label_q;
+        {add_sum2, add_sum1, add_sum0, add_area, add_max, add_min} <= issue_term;
       end
 
       if (rmw_stage[1]) begin
         res_label <= add_label;
-        res_area <= add_sat(base_area, term_area);
-        res_min <= term_min < base_min ? term_min : base_min;
-        res_max <= term_max > base_max ? term_max : base_max;
-        res_sum0 <= add_sat(base_sum0, term_sum0);
-        res_sum1 <= add_sat(base_sum1, term_sum1);
-        res_sum2 <= add_sat(base_sum2, term_sum2);
+        res_area <= add_sat(base_value[33:18], term_value[33:18]);
+        res_min <= term_value[8:0] < base_value[8:0] ? term_value[8:0] : base_value[8:0];
+        res_max <= term_value[17:9] > base_value[17:9] ? term_value[17:9] : base_value[17:9];
+        res_sum0 <= add_sat(base_value[49:34], term_value[49:34]);
+        res_sum1 <= add_sat(base_value[65:50], term_value[65:50]);
+        res_sum2 <= add_sat(base_value[81:66], term_value[81:66]);
       end
+      old1_label <= res_label;
+      old1_value <= res_value;
+      old2_label <= old1_label;
+      old2_value <= old1_value;
     end
   end
 
   logic rmw_idle;
-  assign rmw_idle = !record_pending && rmw_stage[2:0] == 3'b000 && !run_record;
+  assign rmw_idle = !run_record && rmw_stage[2:0] == 3'b000;
 
   // MOVES
-  logic [8:0] mark_loser;
-  logic [8:0] mark_root;
+  // The loser's entry is read ahead on port B, the root's update issues in a cycle without a run record, and the
+  // loser's parent field is then written with its root on port A, which marks it for silent freeing.
+  typedef enum logic [1:0] {
+    MOVE_IDLE,
+    MOVE_ISSUE,
+    MOVE_MARK
+  } move_state_t;
+
+  move_state_t move_state;
+  logic        move_fetch;
+  logic        move_write_mark;
+  logic [1:0]  fetch_stage;
+
+  assign move_loser = xlat_loser[move_next[4:0]];
+  assign move_root = xlat_root[move_next[4:0]];
+  assign move_fetch = move_state == MOVE_IDLE && move_next != xlat_count && !run_record;
+  assign move_issue = move_state == MOVE_ISSUE && !run_record;
+  assign move_write_mark = move_state == MOVE_MARK && !write_now;
+  assign moves_done = move_state == MOVE_IDLE && move_next == xlat_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      move_state <= MOVE_IDLE;
       move_next <= '0;
       xlat_count <= '0;
-      move_mark <= 1'b0;
-      mark_loser <= '0;
-      mark_root <= '0;
+      xlat_active <= 1'b0;
+      fetch_stage <= '0;
+      hold_loser <= '0;
     end else begin
-      move_mark <= move_issue;
-      if (move_issue) begin
-        move_next <= move_next + 6'd1;
-        mark_loser <= move_loser;
-        mark_root <= move_root;
+      fetch_stage <= {fetch_stage[0], move_fetch};
+      if (fetch_stage[1]) begin
+        hold_loser <= read_value;
       end
+
+      case (move_state)
+        MOVE_IDLE: begin
+          if (move_fetch) begin
+            move_state <= MOVE_ISSUE;
+          end
+        end
+        MOVE_ISSUE: begin
+          if (move_issue) begin
+            move_state <= MOVE_MARK;
+          end
+        end
+        MOVE_MARK: begin
+          if (move_write_mark) begin
+            move_next <= move_next + 6'd1;
+            move_state <= MOVE_IDLE;
+          end
+        end
+        default: begin
+          move_state <= MOVE_IDLE;
+        end
+      endcase
+
+      // A line without joins leaves the bank to its moves and translates nothing.
       if (swap) begin
-        move_next <= '0;
-        xlat_count <= union_count;
+        xlat_active <= union_count != 0;
+        if (union_count != 0) begin
+          move_next <= '0;
+          xlat_count <= union_count;
+        end
       end
     end
   end
@@ -903,7 +924,7 @@ module labeler (
   // The other root of a logged pair is touched in the next cycle, which never starts a run.
   assign gap_touch = pair_req;
   assign gap_touch_label = pair_b;
-  assign merges_settled = !pair_req && !join_req && moves_done && !move_mark;
+  assign merges_settled = !pair_req && !join_req && (union_count == 0 || moves_done);
   assign swap = gap_state == GAP_DRAIN && rmw_idle && merges_settled;
   assign line_step = gap_state == GAP_CLOSE || gap_state == GAP_TIMEOUT || gap_state == GAP_TIMEOUT_AGAIN ||
                      gap_state == GAP_FLUSH;
@@ -949,7 +970,7 @@ module labeler (
         end
         // Moves finish before a timeout closes their labels.
         GAP_SETTLE: begin
-          if (rmw_idle && moves_done && !move_mark) begin
+          if (rmw_idle && moves_done) begin
             gap_state <= GAP_TIMEOUT;
           end
         end
@@ -1077,7 +1098,7 @@ module labeler (
   assign emit_wrap = line_step && emit_age == 3'd6;
   assign emit_switch = emit_wrap ||
                        (emit_state == EMIT_IDLE && emit_known && !emit_ok && emit_age > 3'd2 && !line_step);
-  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !pb0_taken;
+  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !pb0_taken && moves_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1188,46 +1209,31 @@ module labeler (
   );
 
   // BLOB PORT A
+  // A marked loser's totals now live in its root, so the rest of its entry is cleared.
   always_comb begin
-    pa_en = 1'b0;
-    pa_write = 1'b0;
-    pa_addr = issue_label;
+    pa_en = write_now || move_write_mark;
+    pa_write = 1'b1;
+    pa_addr = res_label;
     pa_wdata0 = {5'd0, res_max, res_min, res_label};
     pa_wdata1 = {res_sum0, res_area};
     pa_wdata2 = {res_sum2, res_sum1};
-    if (rmw_stage[2]) begin
-      pa_en = 1'b1;
-      pa_write = 1'b1;
-      pa_addr = res_label;
-    end else if (issue) begin
-      pa_en = 1'b1;
+    if (!write_now) begin
+      pa_addr = move_loser;
+      pa_wdata0 = {23'd0, move_root};
+      pa_wdata1 = '0;
+      pa_wdata2 = '0;
     end
   end
 
   // BLOB PORT B
-  // A loser is read with its move and pointed at its root in the next cycle, which marks it for silent freeing.
-  // Its totals now live in the root, so the rest of its word is cleared.
   always_comb begin
-    pb0_en = 1'b0;
+    pb0_taken = issue || move_fetch;
+    pb0_en = issue_read || move_fetch || emit_read;
     pb0_write = 1'b0;
-    pb0_addr = emit_label;
-    pb0_wdata = {23'd0, mark_root};
-    pb12_en = 1'b0;
-    pb12_addr = emit_label;
-    pb0_taken = move_issue || move_mark;
-    if (move_issue) begin
-      pb0_en = 1'b1;
-      pb0_addr = move_loser;
-      pb12_en = 1'b1;
-      pb12_addr = move_loser;
-    end else if (move_mark) begin
-      pb0_en = 1'b1;
-      pb0_write = 1'b1;
-      pb0_addr = mark_loser;
-    end else if (emit_read) begin
-      pb0_en = 1'b1;
-      pb12_en = 1'b1;
-    end
+    pb0_addr = issue ? issue_label : (move_fetch ? move_loser : emit_label);
+    pb0_wdata = '0;
+    pb12_en = pb0_en;
+    pb12_addr = pb0_addr;
   end
 
   // EVENTS
@@ -1260,12 +1266,13 @@ module labeler (
     pa_en && pb0_en && (pa_write || pb0_write) |-> pa_addr != pb0_addr);
   labeler_blob12_ports: assert property (@(posedge clk) disable iff (!checking)
     pa_en && pb12_en && pa_write |-> pa_addr != pb12_addr);
-  labeler_rmw_slots: assert property (@(posedge clk) disable iff (!checking)
-    issue |-> !phase && !rmw_stage[0] && !rmw_stage[2]);
   labeler_port_a_single: assert property (@(posedge clk) disable iff (!checking)
-    $onehot0({rmw_stage[2], issue}));
+    $onehot0({write_now, move_write_mark}));
   labeler_port_b_single: assert property (@(posedge clk) disable iff (!checking)
-    $onehot0({move_issue, move_mark, emit_read}));
+    $onehot0({issue, move_fetch, emit_read}));
+  // Closed labels wait for the moves, so no record leaves without its losers' totals.
+  labeler_emit_after_moves: assert property (@(posedge clk) disable iff (!checking)
+    emit_read |-> moves_done);
   labeler_gap_clear: assert property (@(posedge clk) disable iff (!checking)
     s2_valid |-> !gap_active || gap_state == GAP_DRAIN);
   labeler_pixel_order: assert property (@(posedge clk) disable iff (!checking)
@@ -1287,7 +1294,7 @@ module labeler (
     join_req |-> union_count < 6'(UNION_DEPTH) && join_winner < join_loser &&
                  check_loser_root == join_loser && check_winner_root == join_winner);
   labeler_moves_before_swap: assert property (@(posedge clk) disable iff (!checking)
-    swap |-> moves_done && !move_mark && !join_req && !pair_req);
+    swap |-> (union_count == 0 || moves_done) && !join_req && !pair_req);
   labeler_touch_single: assert property (@(posedge clk) disable iff (!checking)
     !(run_touch && gap_touch));
   labeler_blob_stable: assert property (@(posedge clk) disable iff (!checking)
