@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Hold the points that the checker's paired sweep finds different to the list of changes that the releases made.
 
-An entry of the list is a cell's exact name, which must differ, or a scope such as u_apb.*, which must hold at least
-one differing point. Every differing point must match an entry, and no compare point may be left open.
+An entry of the list is a cell's exact name, which must differ or lack a partner, or a scope that ends in * (u_apb.*,
+u_labeler.g_union*), which must hold at least one differing cell or register without partner. Every differing
+point and every register without partner must match an entry, and no compare point may be left open.
 """
 import argparse
 import json
@@ -18,11 +19,25 @@ def read_entries(path):
         entry = line.strip()
         if not entry or entry.startswith("#"):
             continue
-        if entry.endswith(".*"):
+        if entry.endswith("*"):
             scopes.append(entry)
         else:
             names.append(entry)
     return names, scopes
+
+
+def read_cut(path):
+    cells = []
+    for line in open(path):
+        design, _, cell = line.strip().partition(" ")
+        if design not in ("golden", "candidate") or not cell:
+            raise ValueError(f"{path}: not a design and a cell: {line.strip()}")
+        cells.append(cell)
+    return cells
+
+
+def scope_of(cell, scopes):
+    return max((scope for scope in scopes if cell.startswith(scope[:-1])), key=len, default=None)
 
 
 def some(items):
@@ -35,6 +50,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("expected", help="one cell name or scope (u_apb.*) per line, as the netlist names them")
+    parser.add_argument("--cut", required=True, help="the registers without partner, one a line after their design")
     args = parser.parse_args()
 
     # Verdict and its points
@@ -59,6 +75,11 @@ def main():
         listed_count = reasons[0]["objects_count"]
     except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
         print(f"points: FAIL can't read the sweep's report {args.report}: {error}")
+        return 1
+    try:
+        cut = read_cut(args.cut)
+    except (OSError, ValueError) as error:
+        print(f"points: FAIL can't read the registers without partner: {error}")
         return 1
 
     faults = []
@@ -87,33 +108,56 @@ def main():
     for name in names:
         if name in pins:
             print(f"points: {name} differs at {' and '.join(pins[name])}")
+        elif name in cut:
+            print(f"points: {name} has no partner")
         else:
-            faults.append(f"{name} does not differ")
+            faults.append(f"{name} does not differ and has a partner")
     held = {scope: [] for scope in scopes}
     unmatched = {}
     for cell in pins:
         if cell in names:
             continue
-        scope = max((scope for scope in scopes if cell.startswith(scope[:-1])), key=len, default=None)
+        scope = scope_of(cell, scopes)
         if scope:
             held[scope].append(cell)
         else:
             unmatched.setdefault(cell.split(".")[0] if "." in cell else "the top level", []).append(cell)
-    for scope, cells in held.items():
-        if cells:
-            kinds = sorted({pin for cell in cells for pin in pins[cell]})
-            counts = ", ".join(f"{sum(pins[cell].count(kind) for cell in cells)} at {kind}" for kind in kinds)
-            print(f"points: {len(cells)} cells differ under {scope} ({counts})")
+
+    # Registers without partner
+    alone = {scope: [] for scope in scopes}
+    stray = []
+    for cell in cut:
+        if cell in names:
+            continue
+        scope = scope_of(cell, scopes)
+        if scope:
+            alone[scope].append(cell)
         else:
-            faults.append(f"no cell under {scope} differs")
+            stray.append(cell)
+
+    for scope in scopes:
+        cells = held[scope]
+        kinds = sorted({pin for cell in cells for pin in pins[cell]})
+        counts = ", ".join(f"{sum(pins[cell].count(kind) for cell in cells)} at {kind}" for kind in kinds)
+        if cells and alone[scope]:
+            print(f"points: {len(cells)} cells differ under {scope} ({counts}), {len(alone[scope])} have no partner")
+        elif cells:
+            print(f"points: {len(cells)} cells differ under {scope} ({counts})")
+        elif alone[scope]:
+            print(f"points: {len(alone[scope])} registers under {scope} have no partner")
+        else:
+            faults.append(f"no cell under {scope} differs or lacks a partner")
     for unit, cells in sorted(unmatched.items()):
         faults.append(f"differing cells in {unit} that match no entry ({len(cells)}): {some(cells)}")
+    if stray:
+        faults.append(f"registers without partner that match no entry ({len(stray)}): {some(stray)}")
 
     for fault in faults:
         print(f"points: FAIL {fault}")
     if faults:
         return 1
-    print(f"points: every one of the {differing} differing points matches the list, and no point is open")
+    print(f"points: every one of the {differing} differing points and {len(cut)} registers without partner matches "
+          f"the list, and no point is open")
     return 0
 
 

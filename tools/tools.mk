@@ -137,17 +137,23 @@ scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) 
 
 # EQUIVALENCE WITH THE PREVIOUS RELEASE
 # The netlist against release 2.0 (commit 5516dc1). Release 2.1 changes the line_timeout rule and the ID value,
-# release 3.1 the APB bridge and the labeler's emitter and label table. Two results must hold. The proof against
-# release 2.0's RTL ends NOT-EQUIVALENT with a trace, not undecided. A sweep with every register paired by name
-# between release 2.0's netlist and this one must leave no compare point open, and every point that it finds
-# different must match an entry of PREVIOUS_POINTS. An entry is a cell's exact name, which must differ, or a scope
-# such as u_apb.*, under which at least one cell must differ. The labeler's scope is its table alone, because a
-# scope of the whole labeler would also take in the inbox gates of the wrong case below. The open points are the
-# verdict's "N are not decided", and never the report's diagnosis.undecided, which counts what the diagnosis did not
-# get to. Release 2.0's netlist is its RTL through this synthesis script and constraints, which that commit shares,
-# built in a folder of its own. The proof reads each library clock gate as the enable of the flops behind it
-# (clock_gates: as_enables), while the sweep pairs gates as cells. The RTL comes from the repository's history, so
-# the checkout needs that commit.
+# release 3.1 the APB bridge and the labeler's emitter and label table, and the present labeler its merges: a union
+# table and a translation bank replace the gap pass, loser totals move in the entry update, and the emitter holds
+# its record in flops. Two results must hold. The proof against release 2.0's RTL ends NOT-EQUIVALENT with a trace,
+# not undecided. A sweep with every register paired by name between release 2.0's netlist and this one must leave
+# no compare point open, and every point that it finds different, and every register without partner, must match
+# an entry of PREVIOUS_POINTS. An entry is a cell's exact name, which must differ or lack a partner, or a scope
+# ending in * (u_apb.*, u_labeler.g_union*), under which at least one cell must differ or lack a partner. The
+# labeler is listed register by register, so its pipeline data, run accumulation and SRAM read registers are still
+# held to release 2.0. The inbox is listed as a whole, since the gap pass no longer stops its take.
+# The sweep refuses a register without partner that something reads, so cut_registers.py first removes every such
+# register from both netlists and drives its nets from an input of its own. A point that reads one differs whether
+# or not the designs agree there (the sizer's registers that take the record's area and sums), and logic that feeds
+# only such registers is compared nowhere. The open points are the verdict's "N are not decided", and never the
+# report's diagnosis.undecided, which counts what the diagnosis did not get to. Release 2.0's netlist is its RTL
+# through this synthesis script and constraints, which that commit shares, built in a folder of its own. The proof
+# reads each library clock gate as the enable of the flops behind it (clock_gates: as_enables), while the sweep pairs
+# gates as cells. The RTL comes from the repository's history, so the checkout needs that commit.
 PREVIOUS_RELEASE = 5516dc1
 PREVIOUS_DIR ?= $(BUILD)/eqcheck_previous
 PREVIOUS_NETLIST ?= $(SYNTH_NETLIST)
@@ -169,9 +175,11 @@ endef
 
 # previous_sweep FOLDER, RELEASE 2.0 NETLIST, NETLIST, optional extra job line
 define previous_sweep
-	@rm -rf $(1) && mkdir -p $(1)/in
-	@python3 tools/strip_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/previous.v
-	@python3 tools/strip_ports.py --top $(TOP) --port scan_out $(3) $(1)/in/net.v
+	@rm -rf $(1) && mkdir -p $(1)/in $(1)/whole
+	@python3 tools/strip_ports.py --top $(TOP) --port scan_out $(2) $(1)/whole/previous.v
+	@python3 tools/strip_ports.py --top $(TOP) --port scan_out $(3) $(1)/whole/net.v
+	@python3 tools/cut_registers.py --top $(TOP) $(addprefix --liberty ,$(SLOW_LIBS)) --list $(1)/cut.txt \
+	    $(1)/whole/previous.v $(1)/whole/net.v $(1)/in/previous.v $(1)/in/net.v
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
 	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
 	    tools/eqcheck_pairs.job > $(1)/job.yaml
@@ -180,7 +188,7 @@ define previous_sweep
 endef
 
 $(PREVIOUS_DIR)/inputs.sha: $(PREVIOUS_NETLIST) $(PREVIOUS_POINTS) tools/synth.tcl $(SYNTH_SDC) tools/eqcheck_previous.job \
-    tools/eqcheck_pairs.job tools/eqcheck_points.py tools/strip_ports.py FORCE
+    tools/eqcheck_pairs.job tools/eqcheck_points.py tools/strip_ports.py tools/cut_registers.py FORCE
 	@mkdir -p $(PREVIOUS_DIR)
 	@tools/stamp.sh $@ "$$($(SYNTH) --version) $$($(EQCHECK) --version) $(PREVIOUS_RELEASE) $(PREVIOUS_NETLIST)" \
 	    $(filter-out FORCE,$^)
@@ -202,23 +210,24 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 	@python3 -c 'import json, sys; print("against $(PREVIOUS_RELEASE):", json.load(open(sys.argv[1]))["why"])' \
 	    $(PREVIOUS_DIR)/run/report.json
 	$(call previous_sweep,$(PREVIOUS_DIR)/sweep,$(PREVIOUS_BASE),$(PREVIOUS_NETLIST))
-	python3 tools/eqcheck_points.py $(PREVIOUS_DIR)/sweep/report.json $(PREVIOUS_POINTS)
+	python3 tools/eqcheck_points.py $(PREVIOUS_DIR)/sweep/report.json $(PREVIOUS_POINTS) --cut $(PREVIOUS_DIR)/sweep/cut.txt
 	touch $@
 
 # Each wrong case must be refused for its own reason. Release 2.0's own netlist ends its proof without a difference
-# and finds none in its sweep against itself. The sweep above is held to a list that lacks read_data[1], to one
-# without the labeler's entries and to one with a scope of the sizer, where nothing differs. The same sweep with a
-# step budget leaves points of the label table open while every differing point matches. The netlist of the RTL
-# with the take term removed from the inbox gates' enable, a change that no release makes, ends its proof with a
-# difference as it must, and its sweep finds the inbox gate inputs besides.
+# and finds none in its sweep against itself. The sweep above is held to the list without read_data[1], to the list
+# without the labeler's entries and to the list with a scope of the fusion unit, where nothing differs. The same
+# sweep with a step budget leaves points open while every differing point matches. The netlist of the RTL with the
+# push term removed from the deskew entry gates' enable, a change that no release makes, ends its proof with a
+# difference as it must, and its sweep finds the deskew gate inputs besides.
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
-# With eqcheck 0.14.0 this budget leaves the table's emit_label and emit_ok open and decides every other point.
-PREVIOUS_OPEN_STEPS = 100000000
+# With eqcheck 0.14.0 this budget left 1,065 to 1,148 points open on 1, 2 and 4 threads, and decided every
+# differing point. From 21,000,000 steps none is open.
+PREVIOUS_OPEN_STEPS = 19000000
 
 # previous_refused REPORT, LIST, LINE THAT THE REFUSAL PRINTS, CASE
-previous_refused = python3 tools/eqcheck_points.py $(1) $(2) > $(PREVIOUS_BAD_DIR)/points.out; status=$$?; \
+previous_refused = python3 tools/eqcheck_points.py $(1) $(2) --cut $(dir $(1))cut.txt > $(PREVIOUS_BAD_DIR)/points.out; status=$$?; \
     test $$status -eq 1 && grep -h "$(3)" $(PREVIOUS_BAD_DIR)/points.out \
     || { cat $(PREVIOUS_BAD_DIR)/points.out; echo "$(4) was accepted or refused for another reason"; exit 1; }
 
@@ -233,24 +242,27 @@ equivalence-previous-bad: $(PREVIOUS_PASS)
 	$(call previous_sweep,$(PREVIOUS_BAD_DIR)/itself/sweep,$(PREVIOUS_BASE),$(PREVIOUS_BASE))
 	@$(call previous_refused,$(PREVIOUS_BAD_DIR)/itself/sweep/report.json,$(PREVIOUS_POINTS),^points: FAIL the sweep ended with EQUIVALENT,the sweep of release $(PREVIOUS_RELEASE)'s netlist against itself)
 
-	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD)/points_short.txt,^points: FAIL differing cells in u_regs that match no entry (1): u_regs.read_data\[1\],a list without read_data[1])
-	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD)/points_no_labeler.txt,^points: FAIL differing cells in u_labeler that match no entry,a list without the labeler's entries)
-	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD)/points_sizer.txt,^points: FAIL no cell under u_sizer.\* differs,a list with a scope of the sizer)
+	@grep -v -x -F 'u_regs.read_data[1]$$_DFF_PP0_' $(PREVIOUS_POINTS) > $(PREVIOUS_BAD_DIR)/points_short.txt
+	@grep -v '^u_labeler\.' $(PREVIOUS_POINTS) > $(PREVIOUS_BAD_DIR)/points_no_labeler.txt
+	@{ cat $(PREVIOUS_POINTS); echo 'u_fusion.*'; } > $(PREVIOUS_BAD_DIR)/points_fusion.txt
+	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD_DIR)/points_short.txt,^points: FAIL differing cells in u_regs that match no entry (1): u_regs.read_data\[1\],a list without read_data[1])
+	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD_DIR)/points_no_labeler.txt,^points: FAIL differing cells in u_labeler that match no entry,a list without the labeler's entries)
+	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD_DIR)/points_fusion.txt,^points: FAIL no cell under u_fusion.\* differs,a list with a scope of the fusion unit)
 
 	$(call previous_sweep,$(PREVIOUS_BAD_DIR)/open,$(PREVIOUS_BASE),$(PREVIOUS_NETLIST),budget_steps: $(PREVIOUS_OPEN_STEPS))
 	@$(call previous_refused,$(PREVIOUS_BAD_DIR)/open/report.json,$(PREVIOUS_POINTS),^points: FAIL compare points not decided ([1-9][0-9]*),a sweep with open points)
 	@test $$(grep -c "^points: FAIL" $(PREVIOUS_BAD_DIR)/points.out) -eq 1 \
 	    || { echo "the sweep with open points was refused for more than them"; exit 1; }
 
-	@patch -s -p1 -d $(PREVIOUS_BAD_DIR) < $(PREVIOUS_BAD)/inbox_take.patch
+	@patch -s -p1 -d $(PREVIOUS_BAD_DIR) < $(PREVIOUS_BAD)/deskew_push.patch
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(PREVIOUS_BAD_DIR)/synth \
 	    RTL="$(addprefix $(PREVIOUS_BAD_DIR)/rtl/,$(notdir $(RTL)))" > $(PREVIOUS_BAD_DIR)/synth.out 2>&1 \
 	    || { tail -20 $(PREVIOUS_BAD_DIR)/synth.out; exit 1; }
-	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/inbox \
-	    PREVIOUS_NETLIST=$(PREVIOUS_BAD_DIR)/synth/$(TOP).v > $(PREVIOUS_BAD_DIR)/inbox.out 2>&1; status=$$?; \
-	    test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(PREVIOUS_BAD_DIR)/inbox/run/run.log \
-	    && grep -q "^points: FAIL differing cells in u_labeler that match no entry ([0-9]*): u_labeler.g_inbox" $(PREVIOUS_BAD_DIR)/inbox.out \
-	    || { cat $(PREVIOUS_BAD_DIR)/inbox.out; echo "the sweep passed or missed the inbox gates on $(PREVIOUS_BAD)"; exit 1; }
-	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/inbox/sweep/run.log | tail -1
-	@grep -h "^points: FAIL" $(PREVIOUS_BAD_DIR)/inbox.out | head -3
+	@$(MAKE) --no-print-directory equivalence-previous PREVIOUS_DIR=$(PREVIOUS_BAD_DIR)/deskew \
+	    PREVIOUS_NETLIST=$(PREVIOUS_BAD_DIR)/synth/$(TOP).v > $(PREVIOUS_BAD_DIR)/deskew.out 2>&1; status=$$?; \
+	    test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(PREVIOUS_BAD_DIR)/deskew/run/run.log \
+	    && grep -q "^points: FAIL differing cells in u_deskew that match no entry ([0-9]*): u_deskew\..*u_gate" $(PREVIOUS_BAD_DIR)/deskew.out \
+	    || { cat $(PREVIOUS_BAD_DIR)/deskew.out; echo "the sweep passed or missed the deskew gates on $(PREVIOUS_BAD)"; exit 1; }
+	@grep -h "Verdict" $(PREVIOUS_BAD_DIR)/deskew/sweep/run.log | tail -1
+	@grep -h "^points: FAIL" $(PREVIOUS_BAD_DIR)/deskew.out | head -3
 	@echo "equivalence with $(PREVIOUS_RELEASE) fails on every wrong case as it must"
