@@ -182,10 +182,25 @@ Within a line the roots are frozen. For each column the labeler reads the previo
 was a root when the previous line started, and if it lost a merge in that line the translation bank (below) gives its
 root. A run of foreground pixels takes the first root that it touches among the three previous-line columns beside its
 first pixel, or else a new label. Every other root that the run touches is logged as a merge pair with the run's
-label. The run's area, column span and sums go
-into the entry of its label when the run ends, by a read at the BLOB pins, an add in the next cycle, and a write. The
-entry being written is forwarded to a read of the same label. Each column's label is written to LBL as the line
-passes.
+label. When the run ends, its area, column span and sums go into the entry of its label by an update. Each column's
+label is written to LBL as the line passes.
+
+An update reads the entry on port B at its issue, registers it at the pins, adds two cycles after the issue and
+writes on port A in the next cycle. One update can issue in each cycle. The last three results are forwarded, newest
+first, to an update that read before they were written, and a read of the label being written in the same cycle is
+left out. The ports of the three BLOB macros are shared as follows, with the first user in each column taking the
+port in a cycle:
+
+==================  =======================================  ==============================================
+user                port A (writes)                          port B (reads)
+==================  =======================================  ==============================================
+update              result, three cycles after the issue     the entry, at the issue
+move                the loser's mark                         the loser's entry, read ahead
+emitter                                                      the closed label's entry
+==================  =======================================  ==============================================
+
+A run record issues its update in the cycle in which the run ends, and runs end at most every other cycle. A new
+label's first update starts from an empty entry with its own parent, so a freed label's old word is never read.
 
 In detail, a run produces a pair at each of its pixels that has background above it and the first column of a
 previous-line run above and to its right, when that run's root differs from the run's label. A pair with the same
@@ -200,19 +215,24 @@ takes a new entry, and every entry whose root it was takes the winner in the nex
 other cycle, so a lookup always sees the previous join. The pair's other root is touched in the cycle after it is
 logged, which never starts a run, so every label of a class is open at the line end.
 
-At the line end the table is copied into the translation bank in one cycle and starts empty for the next line. While
-that line runs, the bank maps each label read from LBL that lost a join to its final root, and any other label is its
-own root. The bank is also the list of moves, one per entry, which add the loser's entry into its root's. A move
-takes a phase 0 slot of the entry update that no run record takes. Port A reads the root's entry and port B the
-loser's in that slot, and in the next cycle port B writes the loser's parent field with its root and clears the rest
-of its word. Moves into one root are forwarded like run records. At 512 pixels a line has at most 256 runs, so at
-least 46 of its phase 0 slots are free at 0.851 samples per cycle, and the 32 moves of a full log end within the
-next line (104 cycles at most in ``merge_every_line``). The bank is reloaded only when the previous line's moves are
-done, and a timeout closes nothing until then.
+At the line end the table is copied into the translation bank in one cycle and starts empty for the next line. The
+table and the bank count their used entries, and only entries below the count are looked up or moved, so neither is
+cleared. While the next line runs, the bank maps each label read from LBL that lost a join to its final root, and any
+other label is its own root. That line's labels are read only after its line end has loaded the bank.
 
-Roots that no run of the line touched are closed and passed to the sizer. Labels that lost a merge are freed after the
-next line, since LBL still names them until then. The emitter sees a parent field that is not the label itself and
-frees the label without a record.
+The bank also lists the moves, one per entry, which add the loser's area and sums into its root's and widen the
+root's column span. A move reads the loser's entry on port B in a cycle without a run record, issues the root's
+update in a later such cycle with that entry as the addend, and then writes the loser's parent field with its root on
+port A, clearing the rest of its entry. A move therefore takes at least three cycles, and a run record delays it by
+at most one. In run T8 the 32 moves of a full log took at most 134 cycles. At the next line end a table that holds
+joins waits for the moves left in the bank before it is loaded. A line without joins leaves the bank to its moves and
+translates nothing. The emitter reads no closed label while moves are left, and a timeout closes nothing until they
+are done. A timeout that ends a line ends it like a line sync first, so that line's joins are loaded and moved
+too.
+
+Roots that no run of the line touched are closed and passed to the sizer. A line end with no pixels steps the codes
+too. Labels that lost a merge are freed after the next line, since LBL still names them until then. The emitter sees
+a parent field that is not the label itself and frees the label without a record.
 
 Each label keeps the index of the last line that touched it, modulo 7, and a label whose code is two lines old is
 closed. The emitter takes one code at a time, oldest first, and reads its closed labels out to the sizer. A code that
@@ -227,10 +247,12 @@ after it closed leaves mixed with the group of the next line end, in label order
 next one in turn. Records of line ends ``a < b`` therefore keep their order unless a record of ``a`` is still in the
 blob table at line end ``b + 4`` (cases ``scan_end_stall``, ``sizer_backlog`` and ``long_stall``).
 
-The log holds 32 pairs. A pair that finds it full is dropped and sets ``merge_overflow``. The labeler takes one pixel
-per core cycle. At each line end it stops for the few cycles in which the line drains and the bank is loaded, and the
-next line's pixels wait in a 24-entry inbox at its input. When the inbox holds 12 pixels the lockstep stops issuing
-pixels, which never happens at the rated clocks (see Minimum line gap). New labels are the lowest free label. When none
+The log counts the logged pairs of a line, whether they join two classes or not, and holds 32. The 33rd logged pair
+and every later one of the line are dropped, and each sets ``merge_overflow`` in the next cycle. The labeler takes one
+pixel per core cycle. At each line end it stops taking pixels until the end has passed its six pipeline stages, the
+last update is written and the bank is loaded, and the next line's pixels wait in a 24-entry inbox at its input. When
+the inbox holds 12 pixels the lockstep stops issuing pixels, which leaves room for the pixels already on their way
+(see Minimum line gap). New labels are the lowest free label. When none
 is free a run is treated as background, sets ``label_overflow`` and increments ``OVERFLOW_COUNT``.
 
 Sizer
@@ -469,6 +491,12 @@ Minimum line gap
   ``gap_merge_511``, ``gap_merge_100``, ``gap_merge_463`` and ``merge_every_line`` check this at both grades. Most
   other cases keep a gap of at least 84 samples, and the merge-overflow case 656.
 
+  The moves of a line must end before the next line end that brings joins of its own. A move takes three to six
+  cycles with a run ending every other cycle, so 32 moves take at most about 200 cycles. Lines of 512 pixels last at
+  least 530 cycles (pitch 0.875 in the standard grade), so joins in every line hold at every pitch. A shorter line
+  with joins after a line with many joins waits at its end for the moves, and the next line's pixels wait in the
+  inbox meanwhile. A line without joins never waits.
+
 Speed grades
 ------------
 
@@ -520,9 +548,10 @@ A buffer (``sram_clock*``, ``sg13g2_buf_8``) takes the macro's clock pin and dri
 (``sram_capture*``, ``sg13g2_buf_2``) for every eight capture registers. The tree builder counts the time behind the
 cluster and taps it early, so the capture registers arrive with the rest of the tree, the macro leads them by one leaf
 buffer (about 0.15 ns), and both share the tree down to the cluster, where pessimism removal gives the common path
-back. This covers the delay lines' read ports and both ports of the label table and the three blob stores, 11 ports
-in all. The COEF ports have 64 capture registers each and keep about 0.8 ns on their reads, so they are left to the
-tree. A port that only writes (the delay lines' A ports) has no capture registers and no cluster. ``make
+back. This covers the delay lines' read ports, both ports of the label table and the B ports of the three blob
+stores, 8 ports in all. The COEF ports have 64 capture registers each and keep about 0.8 ns on their reads, so they
+are left to the tree. A port that only writes (the A ports of the delay lines and the blob stores) has no capture
+registers and no cluster. ``make
 check-clocks`` lists every SRAM clock pin with its arrival, its earliest capture register, the lead, and the worst
 read, write and input hold slack. It fails where a macro lags its registers by more than 0.1 ns and wherever a read,
 a write or an input hold misses, so a small lag that still fails the read is caught by the read slack.
@@ -1173,11 +1202,14 @@ Utilization
 The netlist holds 0.891 mm2 of standard cells. Scan adds 0.139 mm2 and placement repair about 5.7%, so about
 1.089 mm2 is placed. With the macros' 0.957 mm2 that is 68.4% of the core at placement, against 54.5% in the standard
 part (run R7), and the tree and hold repair add about 1.5 points more by routing. The spare clusters' 15,061 um2 are
-part of the placed cells. The floorplan check holds placement to 68.4% +/- 1.5%.
+part of the placed cells. Release 3.2's labeler adds about 3,100 cells for its union table, translation bank and
+moves, and 1.196 mm2 is placed (run L19), so the floorplan check holds placement to 72% +/- 1.5%.
 
-The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 57% of
-it on average (38% in the standard part). The placer's target density rises from 0.45 to 0.64, which leaves the
-spreading that routability-driven placement needs without reaching the average. The floorplan check divides the core
+The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 63% of
+it on average (38% in the standard part). The placer's target density is 0.67, which leaves the spreading that
+routability-driven placement needs above the average. At 0.64, which suited the smaller netlist, the placed design
+of release 3.2 overflowed one Metal4 track beside the union table and the bank (run L18). The spare stage's trial
+placement uses the same density, so that each cluster lands where its unit is placed. The floorplan check divides the core
 into five columns of 492 um from west to east and holds each column's standard-cell area to 72% of its free area.
 The estimate, by the units' areas in the netlist, put the deskew and lane logic in the first column (about 58%) and
 the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The partial
@@ -1270,7 +1302,7 @@ dropped 0.100% (VDD) and 0.094% (VSS) at 7.5 ns, so with about the same current 
 Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
-The clk_core tree keeps its build: SRAM read clusters for the 11 ports with at most 56 capture registers, leaves of
+The clk_core tree keeps its build: SRAM read clusters for the 8 ports with at most 56 capture registers, leaves of
 8 sinks and a skew target of 0.2 ns. The pin stays 1,432 um from the east edge, so the farthest corner is only about
 6% nearer than in the standard part (2,660 against 2,823 um, Manhattan) and insertion stays near 1.9 ns against the
 3.0 ns limit. Skew is the figure to watch, since the standard part kept only 43 ps under the 0.6 ns limit.

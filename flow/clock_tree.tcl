@@ -51,7 +51,8 @@ set clusters {}
 foreach {macro port count} [sram_read_ports] {
     if {$count <= $sram_cluster_limit} { lappend clusters $macro $port }
 }
-if {[llength $clusters] != 22} { error "clock tree: [expr {[llength $clusters] / 2}] SRAM read clusters, not 11" }
+# The delay lines read on port B, the label table on both ports and the blob stores on port B only.
+if {[llength $clusters] != 16} { error "clock tree: [expr {[llength $clusters] / 2}] SRAM read clusters, not 8" }
 
 set cluster_cells {}
 set cluster_rows {}

@@ -68,7 +68,7 @@ if {[info exists ::env(SPARES_TRIAL)]} {
     set_global_routing_layer_adjustment Metal2 [layout_value routing metal2_adjustment]
     set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustment]
     set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
-    global_placement -timing_driven -routability_driven -density 0.45
+    global_placement -timing_driven -routability_driven -density [layout_value utilization place_density]
     set trial [open $::env(SPARES_TRIAL) w]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![regexp {^(u_[a-z]+[0-9]?)[./]} [$inst getName] -> unit]} continue
