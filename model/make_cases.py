@@ -351,7 +351,7 @@ def check_common(name, result, layout, rate=model.LANE_RATE, merge_overflow=Fals
     assert not result.open_particles or result.flags >> model.ERR_LINE_TIMEOUT & 1, \
         f"{name}: particles left open with the timeout off"
     if merge_overflow:
-        # the log stops at its last entry, so the gap pass never runs longer than with a full log
+        # the log stops at its last entry, so the blanking of a full log is enough
         assert max(result.merges) > model.MERGE_LOG, f"{name}: merge log does not overflow"
         assert result.flags >> model.ERR_MERGE_OVERFLOW & 1
         merges = model.MERGE_LOG

@@ -711,5 +711,8 @@ def joined_through(held_through):
 
 
 def line_gap(merges, rate=LANE_RATE):
-    """Blanking in lane samples that the labeler's gap pass needs after a line with the given merges."""
+    """Blanking in lane samples that most cases leave after a line with the given merges.
+
+    The labeler needs none of it. The margin keeps the cases' pixel latency checks away from the line ends.
+    """
     return max(84, math.ceil((2 + 24 * merges) * rate))

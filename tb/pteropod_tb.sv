@@ -899,7 +899,7 @@ module pteropod_tb;
     int line = int'(pixel_words[index][51:36]);
     int need = int'(pixel_words[index][35:25]);
     realtime latest = -1;
-    // A line that follows a long gap pass waits for the inbox, so it has no latency bound.
+    // Blanking below the case's line gap, or a case that waives it, leaves the pixels without a latency bound.
     if (tight_gap || latency_free)
       return -1;
     for (int c = 0; c < 3; c++)

@@ -693,7 +693,7 @@ class OverflowCaseTest(unittest.TestCase):
         self.assertEqual([index for index, count in enumerate(merges) if count > model.MERGE_LOG], [4])
         self.assertGreater(merges[4], 32)
 
-        # 16 + 24 * 32 = 784 cycles of gap pass, 14 of them hidden behind the next line's pipeline
+        # the case's blanking after a full log: (2 + 24 * 32) cycles at the lane rate
         self.assertEqual(gap, math.ceil(770 * 100.02 / 117.5))
         self.assertEqual(gap, 656)
         self.assertEqual(result.flags, 1 << model.ERR_MERGE_OVERFLOW)
