@@ -207,6 +207,12 @@ class Scene:
             key = (line, c, column + CENTRE[model.TAPS])
             self.content[key] = self.content.get(key, 0) + amplitudes[c]
 
+    def samples(self, line, channel, values):
+        """Sets the samples of a line on one channel to the given values, noise aside."""
+        for sample, value in enumerate(values):
+            key = (line, channel, sample)
+            self.content[key] = self.content.get(key, 0) + value - self.baseline[channel]
+
     def lanes(self):
         starts = self.layout.starts
         total = self.layout.stream_length
@@ -1017,6 +1023,179 @@ def case_merge_every_line():
     return config, lanes, layout, result, blanking, blanking, 0, f"merges per line {result.merges}"
 
 
+def chained_layout(line_length, lengths, blankings):
+    """One file line of aligned lines, line i with lengths[i] samples and blankings[i] words after it.
+
+    A line shorter than line_length ends at the next line's sync, so no blanking may follow it.
+    """
+    layout = Layout(0)
+    entries, syncs = [], []
+    position = 0
+    for length, blanking in zip(lengths, blankings):
+        assert length == line_length or (0 < length < line_length and blanking == 0)
+        syncs.append(len(entries))
+        entries += list(range(position, position + length)) + [None] * blanking
+        layout.lengths.append(length)
+        position += length
+    layout.files.append(entries)
+    layout.syncs.append(syncs)
+    layout.words_per_line = len(entries)
+    return layout
+
+
+def case_merge_short_after():
+    config = base_config(39, high=100, low=50)
+    config.delay = [511] * 3
+    config.line_length = line_length_for(config)
+
+    # Blocks of three lines: 33 single pixels four columns apart, one run under them that logs 32 pairs, and a
+    # line of 1 to 3 samples whose end is the next block's sync. Full lines leave one word of blanking. A full
+    # empty line ends the last short line. Lines of fewer than 512 pixels leave the normalizer as it is, so the
+    # foreground starts on line 3, the third full line.
+    shorts = [1, 2, 3, 1, 2, 3, 1, 2]
+    lengths, blankings = [], []
+    for short in shorts:
+        lengths += [config.line_length, config.line_length, short]
+        blankings += [1, 1, 0]
+    lengths.append(config.line_length)
+    blankings.append(0)
+    layout = chained_layout(config.line_length, lengths, blankings)
+    scene = Scene(config, layout, 3901, baseline=[200, 240, 180], noise=[1, 1, 1])
+
+    start = 150
+    drawn = set()
+    for block in range(len(shorts)):
+        drawn |= {(3 * block, start + 4 * index) for index in range(33)}
+        drawn |= {(3 * block + 1, column) for column in range(start - 1, start + 130)}
+    rng = random.Random(3902)
+    for line, column in sorted(drawn):
+        scene.pixel(line, column, [round(400 * rng.uniform(0.95, 1.05)) for _ in range(3)])
+    image = {(line, column) for line, column in drawn if line >= 3}
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None, exact_blanking=0)
+    check_common("merge_short_after", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"merge_short_after: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert [line.length for line in result.lines] == lengths
+    merge_lines = range(4, len(lengths) - 1, 3)
+    assert result.merges == [model.MERGE_LOG if line in merge_lines else 0 for line in range(len(lengths))], \
+        result.merges
+    assert result.flags == 1 << model.ERR_SHORT_LINE
+    closing = [r[1] for r in result.records]
+    assert closing == [line + 1 for line in merge_lines], closing
+    note = f"short lines of {shorts} samples, merges per line {result.merges}"
+    return config, lanes, layout, result, 1, 0, 0, note
+
+
+# DENSE ROWS
+
+def fused_terms(config, length):
+    """Per pixel, the (channel, sample, weight) terms of its resampled values summed over the channels."""
+    terms = []
+    for k in range(model.line_pixels(length, config)):
+        row = []
+        for c in config.enabled():
+            index, phase = model.index_and_phase(k, config.pitch[c], config.offset[c])
+            for t, tap in enumerate(config.taps(c, phase)):
+                row.append((c, index + t, tap / 1024))
+        terms.append(row)
+    return terms
+
+
+DRAW_MIDDLE = 2045
+DRAW_SWING = 2025
+
+
+def draw_row(terms, length, lit, margin, sweeps=400):
+    """Samples per channel whose summed resampled value is margin above three times DRAW_MIDDLE on lit pixels
+    and margin below it on the others.
+
+    Each sweep moves the samples of every pixel that misses its bound onto that bound, in the least squares
+    sense, and clips them to DRAW_SWING either side of DRAW_MIDDLE.
+    """
+    middle = DRAW_MIDDLE
+    floor, ceiling = middle - DRAW_SWING, middle + DRAW_SWING
+    values = [[middle] * length for _ in range(model.CHANNELS)]
+    for _ in range(sweeps):
+        missed = False
+        for row, on in zip(terms, lit):
+            total = sum(weight * values[c][sample] for c, sample, weight in row)
+            bound = model.CHANNELS * middle + (margin if on else -margin)
+            if (total < bound) if on else (total > bound):
+                missed = True
+                step = (bound - total) / sum(weight * weight for _, _, weight in row)
+                for c, sample, weight in row:
+                    values[c][sample] = min(ceiling, max(floor, values[c][sample] + step * weight))
+        if not missed:
+            return [[round(v) for v in channel] for channel in values]
+    raise ValueError("no samples draw this row")
+
+
+def case_merge_dense_0875():
+    config = base_config(38, high=8, low=4)
+    config.pitch = [0x3800] * 3
+    config.offset = [0, 0x1000, 0x1800]
+    config.delay = [511] * 3
+    config.line_length = line_length_for(config)
+    lines = 64
+    layout = plain_layout(lines, config.line_length, config.line_length)
+    scene = Scene(config, layout, 3801, baseline=[200, 240, 180], noise=[1, 1, 1])
+
+    # One-pixel runs two columns apart. A single channel at pitch 0.875 cannot draw them for more than a few
+    # columns, so the channels take offsets of 0, 1/4 and 3/8 of a sample and each row is solved for their sum.
+    # An offset of half a sample or more overruns the delay lines at this pitch, delay and blanking at 8.51 ns
+    # without any foreground, so the offsets stay below it.
+    #
+    # Every even column outside three bands is a vertical stripe. The bands take turns as in
+    # merge_every_line: on line n band n mod 3 holds 33 single pixels at even columns, band (n - 1) mod 3 the 32
+    # pixels at the odd columns between those of line n - 1, each of which logs a pair, and band (n - 2) mod 3
+    # nothing.
+    bands = (40, 212, 384)
+
+    def row_image(line):
+        lit = {k for k in range(0, model.COLUMNS, 2) if not any(b <= k <= b + 64 for b in bands)}
+        lit |= set(range(bands[line % 3], bands[line % 3] + 65, 2))
+        lit |= set(range(bands[(line - 1) % 3] + 1, bands[(line - 1) % 3] + 64, 2))
+        return lit
+
+    # Every pixel of line 0 reads positions before the first sample, so its deviation is 0 and line 2 is scaled
+    # into saturation. Line 1 is drawn flat and bright and line 2 as a faint copy of the pattern, so that line 2
+    # lies below line 1's mean on every channel and lights nothing, and the foreground starts on line 3.
+    terms = fused_terms(config, config.line_length)
+    solved = {}
+    image = set()
+    for c in range(3):
+        scene.samples(1, c, [3500] * config.line_length)
+    for line in range(2, lines - 1):
+        lit = row_image(line)
+        key = tuple(sorted(lit))
+        if key not in solved:
+            solved[key] = draw_row(terms, config.line_length, [k in lit for k in range(model.COLUMNS)], 1200)
+        for c in range(3):
+            if line == 2:
+                scene.samples(line, c, [DRAW_MIDDLE + round((v - DRAW_MIDDLE) / 4) for v in solved[key][c]])
+            else:
+                scene.samples(line, c, solved[key][c])
+        if line > 2:
+            image |= {(line, k) for k in lit}
+
+    lanes = scene.lanes()
+    blanking = 1
+    result = simulate(config, lanes, layout, None, exact_blanking=blanking)
+    check_common("merge_dense_0875", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"merge_dense_0875: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    rows = [model.runs([(line, k) in lit for k in range(model.COLUMNS)]) for line in range(lines)]
+    assert all(start == end for row in rows for start, end in row)
+    runs = [len(row) for row in rows]
+    assert min(runs[3:lines - 1]) >= 200, runs
+    merge_lines = range(4, lines - 1)
+    assert result.merges == [model.MERGE_LOG if line in merge_lines else 0 for line in range(lines)], result.merges
+    assert len(merge_lines) >= 8 and not result.flags
+    note = f"one-pixel runs per line {runs[4]}, merges per line {result.merges}"
+    return config, lanes, layout, result, blanking, blanking, 0, note
+
+
 # OVERFLOW
 
 LABELS = 511
@@ -1276,6 +1455,8 @@ CASES = {
     "gap_merge_100": lambda: case_gap_merge("gap_merge_100", 100, 22),
     "gap_merge_463": case_gap_merge_463,
     "merge_every_line": case_merge_every_line,
+    "merge_dense_0875": case_merge_dense_0875,
+    "merge_short_after": case_merge_short_after,
 }
 
 
