@@ -175,14 +175,17 @@ bench-previous:
 # Cases with many merge pairs on a line and little blanking, each run at both grades with latency unchecked.
 # gap_merge_511 and gap_merge_100 log 30 pairs every third line with two samples of blanking, at delay 511 and 100.
 # gap_merge_463 logs the same pairs at delay 463 with 1 to 4 words of blanking after each line, and merge_every_line
-# logs 32 pairs, the merge log's size, on 16 lines in a row with one sample of blanking at delay 511. Every run must
-# pass on rtl/. On release 3.1's RTL (commit d8e6f21), where the labeler holds the lockstep during the gap pass,
-# every run must fail, and its first error must be a wrong pixel or an ERROR read with a delay_overrun bit set. That
-# RTL comes from the repository's history, so the checkout needs the commit. gap_merge_100 at 7.5 ns is left out
-# there, because at that grade release 3.1's gap passes keep up with the 100-sample room and the run passes.
+# logs 32 pairs, the merge log's size, on 16 lines in a row with one sample of blanking at delay 511. Two more cases run
+# at delay 511 with one sample of blanking. merge_dense_0875 logs 32 pairs on 59 lines in a row at pitch 0.875, among
+# 222 one-pixel runs a line, and merge_short_after follows each line of 32 pairs with a line of 1 to 3 samples that the
+# next line's sync ends. Every run must pass on rtl/. On release 3.1's RTL (commit d8e6f21), where the labeler holds the
+# lockstep during the gap pass, every run must fail, and its first error must be a wrong pixel or an ERROR read with a
+# delay_overrun bit set. That RTL comes from the repository's history, so the checkout needs the commit. gap_merge_100
+# at 7.5 ns is left out there, because at that grade release 3.1's gap passes keep up with the 100-sample room and the
+# run passes.
 GAP_MERGE_DIR = $(BUILD)/gap_merge
 GAP_MERGE_RELEASE = d8e6f21
-GAP_MERGE_CASES = gap_merge_511 gap_merge_100 gap_merge_463 merge_every_line
+GAP_MERGE_CASES = gap_merge_511 gap_merge_100 gap_merge_463 merge_every_line merge_dense_0875 merge_short_after
 GAP_MERGE_RUNS = $(foreach name,$(GAP_MERGE_CASES),8.51:$(name) 7.5:$(name))
 GAP_MERGE_PREVIOUS_RUNS = $(filter-out 7.5:gap_merge_100,$(GAP_MERGE_RUNS))
 GAP_MERGE_MISS = ^BENCH ERROR [0-9.]* ns \[[a-z_0-9]*\] (pixel [0-9]* \(line [0-9]*( column [0-9]*)?\): (score|column)|ERROR reads [0-9a-f]{5}[1-79a-f])
