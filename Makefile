@@ -44,8 +44,9 @@ equivalence: $(EQUIV_PASS)
 # and nowhere else. The proof against release 2.0's RTL must end with a difference. A sweep with registers paired by
 # name must leave no compare point open, and every point it finds different, and every register that only one of the
 # netlists holds, must match tests/cases/equiv_previous_points/expected.txt. Its entries are exact cell names, each
-# of which must differ or lack a partner, or scopes ending in * such as u_apb.* or u_labeler.g_union*, each holding
-# at least one such cell. The labeler is listed register by register, and its inbox as a whole.
+# of which must differ or lack a partner, or scopes ending in * such as u_apb.held_* or u_labeler.g_union*, each
+# holding at least one such cell. The labeler is listed register by register, its entry banks pin by pin and its
+# inbox as a whole.
 equivalence-previous: $(PREVIOUS_PASS)
 
 # The routed netlist pairs with release 2.0's by register name, and its spare flops stay without a partner and
