@@ -138,14 +138,15 @@ scan_sim_run = $(SIM) sim -f $(1) --top scan_tb --timescale 1ns/1ps --seed $(2) 
 # EQUIVALENCE WITH THE PREVIOUS RELEASE
 # The netlist against release 2.0 (commit 5516dc1). Release 2.1 changes the line_timeout rule and the ID value,
 # release 3.1 the APB bridge and the labeler's emitter and label table, and the present labeler its merges: a union
-# table and a translation bank replace the gap pass, loser totals move in the entry update, and the emitter holds
-# its record in flops. Two results must hold. The proof against release 2.0's RTL ends NOT-EQUIVALENT with a trace,
-# not undecided. A sweep with every register paired by name between release 2.0's netlist and this one must leave
-# no compare point open, and every point that it finds different, and every register without partner, must match
-# an entry of PREVIOUS_POINTS. An entry is a cell's exact name, which must differ or lack a partner, or a scope
-# ending in * (u_apb.*, u_labeler.g_union*), under which at least one cell must differ or lack a partner. The
-# labeler is listed register by register, so its pipeline data, run accumulation and SRAM read registers are still
-# held to release 2.0. The inbox is listed as a whole, since the gap pass no longer stops its take.
+# table and a translation bank replace the gap pass, loser totals move in an entry update that issues one update per
+# cycle, reading on port B and writing on port A, and the emitter holds its record in flops. Two results must hold.
+# The proof against release 2.0's RTL ends NOT-EQUIVALENT with a trace, not undecided. A sweep with every register
+# paired by name between release 2.0's netlist and this one must leave no compare point open, and every point that
+# it finds different, and every register without partner, must match an entry of PREVIOUS_POINTS. An entry is a
+# cell's exact name, which must differ or lack a partner, or a scope ending in * (u_apb.held_*, u_labeler.g_union*),
+# under which at least one cell must differ or lack a partner. The labeler is listed register by register and its
+# entry banks pin by pin, so its pipeline data, run accumulation, port B read registers and the banks' other pins
+# are still held to release 2.0. The inbox is listed as a whole, since the gap pass no longer stops its take.
 # The sweep refuses a register without partner that something reads, so cut_registers.py first removes every such
 # register from both netlists and drives its nets from an input of its own. A point that reads one differs whether
 # or not the designs agree there (the sizer's registers that take the record's area and sums), and logic that feeds
@@ -222,8 +223,8 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
-# With eqcheck 0.14.0 this budget left 1,065 to 1,148 points open on 1, 2 and 4 threads, and decided every
-# differing point. From 21,000,000 steps none is open.
+# With eqcheck 0.14.0 this budget left 739 or 740 points open on 1, 2 and 4 threads, and decided every differing
+# point. 20,000,000 steps left 6 and 21,000,000 none.
 PREVIOUS_OPEN_STEPS = 19000000
 
 # previous_refused REPORT, LIST, LINE THAT THE REFUSAL PRINTS, CASE
