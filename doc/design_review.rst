@@ -16,7 +16,11 @@ first review of the compact part (``doc/plan.rst``, Compact part, with ``flow/co
 a second review that worked its sizes, pins, timing, power grid, congestion and spares through with numbers, made from
 the requirements, the plan, the interface and the layout description alone. In those rows the standard part's macro
 places are the ones that release 2.0's macro script gives, and macro pins and arcs are those of the kit's LEF and slow
-Liberty views. Rows with severity none record a case that was worked through and found to hold. Testbench runs are
+Liberty views. Rows M1 to M20 come from the review of release 3.2's labeler, which joins merges during the line and
+moves their totals during the next (``doc/plan.rst``, Labeler and the line limits), made from the requirements and
+the plan alone. M1 and M2 were found on the plan's first form, whose moves shared the update slots with the run
+records and whose bank always waited for the moves. Rows with severity none record a case that was worked through
+and found to hold. Testbench runs are
 named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
 .. list-table::
@@ -638,3 +642,103 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - low
      - The plan and ``flow/compact.json`` agree on 68.8% with the spares (``utilization.placed`` 0.688) and keep the tolerance of 1.5 points.
      - ``make check-floorplan`` (utilization) on the placed design. K2 on L13: 68.48%, within 0.684 +/- 0.015 of ``flow/compact.json``, which keeps 0.684 and not the row's 0.688.
+   * - M1
+     - Pitch 0.875 in the 8.51 ns grade. A 512-pixel line needs about 450 samples, 530 cycles with one sample of blanking. When a run record and a move shared one update slot every other cycle, a line of 256 one-pixel runs left about 8 of its 265 slots for the 32 moves of the line before. The bank waited about 48 cycles at the next line end, the inbox reached 12 and the lockstep was held, so delays above about 480 overran.
+     - high
+     - The update issues once per cycle, reads on port B and writes on port A, and forwards the last three results. A move reads its loser ahead and issues its update in any cycle without a run record, so a line of 256 runs leaves about 270 cycles for its 32 moves.
+     - Case ``merge_dense_0875`` (pitch 0.875, delay 511, one sample of blanking, many runs and 32 pairs in every line) at both grades in ``make gap-merge`` and the sign-off bench.
+   * - M2
+     - A one-sample line after a line with 32 joins. The end of the short line waited for about 31 moves before it could load the bank, while the next line's pixels reached the inbox, so the lockstep was held for about 45 cycles and delays above about 475 overran.
+     - high
+     - A line without joins leaves the bank to its moves and translates nothing, and the emitter reads no closed label while moves are left. A line with joins after a line with many joins still waits at its end, and the plan states the bound (moves take three to six cycles, so lines that follow a line with 32 joins and have joins of their own need about 200 cycles).
+     - Case ``merge_short_after`` at both grades in ``make gap-merge``; assertion ``labeler_emit_after_moves`` in every bench run.
+   * - M3
+     - A timeout in a line with joins. If the line's table were not moved before the timeout closed every label, a joined particle would leave as two records.
+     - medium
+     - None in the RTL. A timeout that ends a line ends it like a line sync, so the line's joins are loaded into the bank, and the timeout's two line steps wait until every move is done. The plan states both.
+     - Reading of the RTL. No case times out a line while its moves are pending, which is listed as open.
+   * - M4
+     - The ``merge_overflow`` rule was ambiguous between logged pairs and table entries, and records differ between the two readings when pairs join labels already in one class.
+     - medium
+     - The plan states that the log counts logged pairs, whether they join or not, drops the 33rd and later pairs of a line and flags each in the next cycle. The union table has an entry per join, so it never holds more than the log.
+     - Cases ``merge_overflow`` and ``merge_repeat`` (the model counts pairs the same way).
+   * - M5
+     - The BLOB port schedule was not given, so the emitter's reads and the record reads of the sizer could not be checked against the moves.
+     - medium
+     - The plan gives a table of port A and port B users and their order. Port A only writes (update results, then marks), and port B only reads (the update's read, then a move's read ahead, then the emitter).
+     - Assertions ``labeler_port_a_single``, ``labeler_port_b_single``, ``labeler_blob0_ports`` and ``labeler_blob12_ports`` in every bench run; sign-off figure ``bench_blob_cycles``.
+   * - M6
+     - Capacity lines with the lanes at the core period leave almost no idle cycle, so a fixed stop at each line end could build up in the inbox.
+     - medium
+     - None. The capacity lines of ``test=workload`` hold no joins and keep 1.000 cycles per pixel. A capacity line with 256 runs and 32 joins was not run.
+     - ``test=workload`` (``bench_pixel_cycles_milli`` 1000 at both grades).
+   * - M7
+     - The stop at a line end and the inbox's size were not derived.
+     - low
+     - The plan names the stop (the six pipeline stages, the last update and the bank load) and the figures of run T8 (a pixel waited at most 5 cycles, the inbox held at most 5 pixels, the lockstep was never held).
+     - Run T8.
+   * - M8
+     - LBL labels of a line read before the bank was loaded would take an old root.
+     - low
+     - None in the RTL. A line's pixels leave the inbox only when the line end before it has loaded the bank, and the plan states it.
+     - Reading of the RTL (the inbox releases the next line only when the gap state is idle again).
+   * - M9
+     - A freed loser reallocated as a new label would keep its old word (parent and columns).
+     - low
+     - None in the RTL. A new label's first update starts from an empty entry with its own parent, and the plan states it.
+     - Reading of the RTL (the first update of a new label adds to an empty entry).
+   * - M10
+     - The union table and bank entries have no valid bit, so starting empty needs a rule.
+     - low
+     - The table and the bank count their used entries, and only entries below the count are looked up or moved. The plan states it.
+     - Assertion ``labeler_join_roots``; every case with joins.
+   * - M11
+     - Stale text: the size section's 32-pair log, moves that add column fields, lines without pixels.
+     - low
+     - The plan says that moves add area and sums and widen the column span, that a line end without pixels steps the codes, and the size section names the union table and the bank.
+     - Document review.
+   * - M12
+     - Delay 511 at a line start has no margin, and the trail reads as 513 positions with the FIFO.
+     - low
+     - None. The rule and the delay line are those of release 3.0.
+     - Cases ``delay_edges`` (511) and ``merge_every_line`` (delay 511, one sample of blanking).
+   * - M13
+     - Pair spacing. A pair needs background above its pixel and a run start above and to its right, so pairs are two cycles apart and a lookup always sees the previous join.
+     - none
+     - None needed.
+     - Assertion ``labeler_pair_spacing``.
+   * - M14
+     - A loser's root losing later in the line: (5, 9), then (3, 5), then (7, 9). Each pair makes at most one loser, and the renaming keeps every root current.
+     - none
+     - None needed.
+     - Assertion ``labeler_join_roots``; case ``merge_log``.
+   * - M15
+     - Both labels already in one class, and a label that lost earlier and is later a run label. No entry is taken for the first, and the second looks up its winner.
+     - none
+     - None needed.
+     - Cases ``merge_repeat`` and ``labeler_shapes``.
+   * - M16
+     - A join with a label allocated in the same line. The new label is the lowest free one, the older root loses, and its records move into the new label.
+     - none
+     - None needed.
+     - Case ``labeler_shapes``.
+   * - M17
+     - Freeing while the bank names the label. A loser closes after the next line with its move done and is freed, and the next load drops it from the bank before it can be allocated again.
+     - none
+     - None needed.
+     - Case ``merge_every_line``.
+   * - M18
+     - Record content and order. Saturating sums and the column span combine in any order, and particles close at the same line ends as before.
+     - none
+     - None needed.
+     - Every case's record check.
+   * - M19
+     - Move budgets at pitch 1.0 and 2.0 in both grades, with 256 runs in a line, leave far more cycles than 32 moves need.
+     - none
+     - None needed.
+     - Cases ``merge_every_line`` and ``gap_merge_511``.
+   * - M20
+     - Speed grade figures (0.750 samples per cycle, 120 ns latency bound, the timeout 12% sooner) and a delay change between lines at equal pitches.
+     - none
+     - None needed.
+     - Case ``delay_change``; ``test=workload`` at 7.5 ns.
