@@ -860,13 +860,21 @@ module labeler (
   logic        move_fetch;
   logic        move_write_mark;
   logic [1:0]  fetch_stage;
+  logic [2:0]  move_stage;             // a move's root update issued 1 to 3 cycles ago
+  logic [1:0]  bank_steps;             // line steps since the bank was loaded, up to 2
+  logic        line_step;              // a line or a timeout has closed
+  logic        emit_wait;
 
   assign move_loser = xlat_loser[move_next[4:0]];
   assign move_root = xlat_root[move_next[4:0]];
   assign move_fetch = move_state == MOVE_IDLE && move_next != xlat_count && !run_record;
   assign move_issue = move_state == MOVE_ISSUE && !run_record;
   assign move_write_mark = move_state == MOVE_MARK && !write_now;
-  assign moves_done = move_state == MOVE_IDLE && move_next == xlat_count;
+  assign moves_done = move_state == MOVE_IDLE && move_next == xlat_count && move_stage == 3'b000;
+
+  // The bank's labels were touched in the line that loaded it, so they close only at the second line step after
+  // the load. Only then must the emitter wait for the moves.
+  assign emit_wait = !moves_done && bank_steps == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -875,9 +883,15 @@ module labeler (
       xlat_count <= '0;
       xlat_active <= 1'b0;
       fetch_stage <= '0;
+      move_stage <= '0;
+      bank_steps <= '0;
       hold_loser <= '0;
     end else begin
       fetch_stage <= {fetch_stage[0], move_fetch};
+      move_stage <= {move_stage[1:0], move_issue};
+      if (line_step && bank_steps != 2'd2) begin
+        bank_steps <= bank_steps + 2'd1;
+      end
       if (fetch_stage[1]) begin
         hold_loser <= read_value;
       end
@@ -910,13 +924,13 @@ module labeler (
         if (union_count != 0) begin
           move_next <= '0;
           xlat_count <= union_count;
+          bank_steps <= '0;
         end
       end
     end
   end
 
   // LINE STEPS
-  logic        line_step;            // a line or a timeout has closed
   logic        gap_touch;
   logic [8:0]  gap_touch_label;
   logic        merges_settled;
@@ -1098,7 +1112,7 @@ module labeler (
   assign emit_wrap = line_step && emit_age == 3'd6;
   assign emit_switch = emit_wrap ||
                        (emit_state == EMIT_IDLE && emit_known && !emit_ok && emit_age > 3'd2 && !line_step);
-  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !pb0_taken && moves_done;
+  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !pb0_taken && !emit_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1270,9 +1284,18 @@ module labeler (
     $onehot0({write_now, move_write_mark}));
   labeler_port_b_single: assert property (@(posedge clk) disable iff (!checking)
     $onehot0({issue, move_fetch, emit_read}));
-  // Closed labels wait for the moves, so no record leaves without its losers' totals.
+  // While moves are left the emitter reads no label of the bank, so no record leaves without its losers' totals.
+  logic emit_in_bank;
+  always_comb begin
+    emit_in_bank = 1'b0;
+    for (int i = 0; i < UNION_DEPTH; i++) begin
+      if (6'(i) < xlat_count && (xlat_loser[i] == emit_label || xlat_root[i] == emit_label)) begin
+        emit_in_bank = 1'b1;
+      end
+    end
+  end
   labeler_emit_after_moves: assert property (@(posedge clk) disable iff (!checking)
-    emit_read |-> moves_done);
+    emit_read && !moves_done |-> !emit_in_bank);
   labeler_gap_clear: assert property (@(posedge clk) disable iff (!checking)
     s2_valid |-> !gap_active || gap_state == GAP_DRAIN);
   labeler_pixel_order: assert property (@(posedge clk) disable iff (!checking)

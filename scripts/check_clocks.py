@@ -22,7 +22,7 @@ COLUMNS = ["clock", "pin", "kind", "role", "scene", "early_ns", "late_ns"]
 # An SRAM read takes nearly the whole 7.5 ns period, so each macro clock pin may lag the earliest register that
 # captures its outputs by at most SRAM_LAG_NS. Reads, writes and hold at the macro inputs must all meet.
 SRAM_CLOCK_PINS = 17        # seven two-port macros and three single-port ones
-SRAM_READ_PORTS = 14        # every port but the delay lines' write ports
+SRAM_READ_PORTS = 11        # the COEF ports, the delay lines and blob stores on port B, and both LBL ports
 SRAM_LAG_NS = 0.1
 MACRO_COLUMNS = ["pin", "clock_ns", "captures", "capture_min_ns", "capture_mean_ns", "lead_ns", "read_slack_ns",
                  "write_slack_ns", "input_hold_ns"]
