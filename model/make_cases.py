@@ -1043,16 +1043,15 @@ def chained_layout(line_length, lengths, blankings):
     return layout
 
 
-def case_merge_short_after():
+def short_after_blocks(name, shorts):
     config = base_config(39, high=100, low=50)
     config.delay = [511] * 3
     config.line_length = line_length_for(config)
 
     # Blocks of three lines: 33 single pixels four columns apart, one run under them that logs 32 pairs, and a
-    # line of 1 to 3 samples whose end is the next block's sync. Full lines leave one word of blanking. A full
+    # short line, drawn empty, whose end is the next block's sync. Full lines leave one word of blanking. A full
     # empty line ends the last short line. Lines of fewer than 512 pixels leave the normalizer as it is, so the
     # foreground starts on line 3, the third full line.
-    shorts = [1, 2, 3, 1, 2, 3, 1, 2]
     lengths, blankings = [], []
     for short in shorts:
         lengths += [config.line_length, config.line_length, short]
@@ -1073,9 +1072,9 @@ def case_merge_short_after():
     image = {(line, column) for line, column in drawn if line >= 3}
     lanes = scene.lanes()
     result = simulate(config, lanes, layout, None, exact_blanking=0)
-    check_common("merge_short_after", result, layout)
+    check_common(name, result, layout)
     lit = {(p.line, p.column) for p in result.pixels if p.fg}
-    assert lit == image, f"merge_short_after: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert lit == image, f"{name}: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
     assert [line.length for line in result.lines] == lengths
     merge_lines = range(4, len(lengths) - 1, 3)
     assert result.merges == [model.MERGE_LOG if line in merge_lines else 0 for line in range(len(lengths))], \
@@ -1085,6 +1084,15 @@ def case_merge_short_after():
     assert closing == [line + 1 for line in merge_lines], closing
     note = f"short lines of {shorts} samples, merges per line {result.merges}"
     return config, lanes, layout, result, 1, 0, 0, note
+
+
+def case_short_after_full():
+    return short_after_blocks("short_after_full", [1, 2, 3, 1, 2, 3, 1, 2])
+
+
+def case_merge_short_after():
+    # From 18 samples on, short lines keep up at both grades when no pairs come before them
+    return short_after_blocks("merge_short_after", [20, 21, 22, 20, 21, 22, 20, 21])
 
 
 # DENSE ROWS
@@ -1456,6 +1464,7 @@ CASES = {
     "gap_merge_463": case_gap_merge_463,
     "merge_every_line": case_merge_every_line,
     "merge_dense_0875": case_merge_dense_0875,
+    "short_after_full": case_short_after_full,
     "merge_short_after": case_merge_short_after,
 }
 
