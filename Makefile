@@ -27,7 +27,7 @@ space := $(subst ,, )
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous bench-asserts bench-asserts-previous core-stop-sweep \
         core-stop-sweep-bad scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core \
-        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous scan-end scan-end-previous FORCE
+        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous short-line-stall scan-end scan-end-previous FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -179,12 +179,12 @@ bench-previous:
 # gap_merge_463 logs the same pairs at delay 463 with 1 to 4 words of blanking after each line, and merge_every_line
 # logs 32 pairs, the merge log's size, on 16 lines in a row with one sample of blanking at delay 511. Two more cases run
 # at delay 511 with one sample of blanking. merge_dense_0875 logs 32 pairs on 59 lines in a row at pitch 0.875, among
-# 222 one-pixel runs a line, and merge_short_after follows each line of 32 pairs with a line of 1 to 3 samples that the
-# next line's sync ends. Every run must pass on rtl/. On release 3.1's RTL (commit d8e6f21), where the labeler holds the
-# lockstep during the gap pass, every run must fail, and its first error must be a wrong pixel or an ERROR read with a
-# delay_overrun bit set. That RTL comes from the repository's history, so the checkout needs the commit. gap_merge_100
-# at 7.5 ns is left out there, because at that grade release 3.1's gap passes keep up with the 100-sample room and the
-# run passes.
+# 222 one-pixel runs a line, and merge_short_after follows each line of 32 pairs with an empty line of 20 to 22 samples
+# that the next line's sync ends. Without the pairs, lines of that length keep up at both grades. Every run must pass
+# on rtl/. On release 3.1's RTL (commit d8e6f21), where the labeler holds the lockstep during the gap pass, every run
+# must fail, and its first error must be a wrong pixel or an ERROR read with a delay_overrun bit set. That RTL comes
+# from the repository's history, so the checkout needs the commit. gap_merge_100 at 7.5 ns is left out there, because
+# at that grade release 3.1's gap passes keep up with the 100-sample room and the run passes.
 GAP_MERGE_DIR = $(BUILD)/gap_merge
 GAP_MERGE_RELEASE = d8e6f21
 GAP_MERGE_CASES = gap_merge_511 gap_merge_100 gap_merge_463 merge_every_line merge_dense_0875 merge_short_after
@@ -202,16 +202,21 @@ define gap_merge_runs
 	    done
 endef
 
-gap-merge:
-	@rm -rf $(GAP_MERGE_DIR)/rtl && mkdir -p $(GAP_MERGE_DIR)/rtl
-	$(call gap_merge_runs,$(GAP_MERGE_DIR)/rtl,$(RTL),$(GAP_MERGE_RUNS))
-	@failed=0; for run in $(GAP_MERGE_RUNS); do \
-	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/rtl/$${name}_$$period.log; \
+# gap_merge_passed FOLDER, RUNS, TARGET: a line a run, and a failure unless every run passed
+define gap_merge_passed
+	@failed=0; for run in $(2); do \
+	    period=$${run%%:*}; name=$${run#*:}; log=$(1)/$${name}_$$period.log; \
 	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns: PASS"; \
 	    else echo "$$name at $$period ns: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
 	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
-	    done; test $$failed = 0 || { echo "gap-merge: a run failed on rtl/"; exit 1; }
-	@echo "gap-merge: every run passes on rtl/"
+	    done; test $$failed = 0 || { echo "$(3): a run failed on rtl/"; exit 1; }
+	@echo "$(3): every run passes on rtl/"
+endef
+
+gap-merge:
+	@rm -rf $(GAP_MERGE_DIR)/rtl && mkdir -p $(GAP_MERGE_DIR)/rtl
+	$(call gap_merge_runs,$(GAP_MERGE_DIR)/rtl,$(RTL),$(GAP_MERGE_RUNS))
+	$(call gap_merge_passed,$(GAP_MERGE_DIR)/rtl,$(GAP_MERGE_RUNS),gap-merge)
 
 gap-merge-previous:
 	@rm -rf $(GAP_MERGE_DIR)/previous && mkdir -p $(GAP_MERGE_DIR)/previous/source
@@ -226,6 +231,21 @@ gap-merge-previous:
 	        || { echo "gap-merge-previous: $$name at $$period ns did not fail on a wrong pixel or a delay overrun"; failed=1; }; \
 	    done; test $$failed = 0 || exit 1
 	@echo "gap-merge-previous: every run fails on release $(GAP_MERGE_RELEASE)'s RTL on wrong pixels or a delay overrun"
+
+# SHORT LINE AFTER A FULL LINE
+# At each line end the labeler stops taking pixels for several cycles, while the end passes its six pipeline stages
+# and the bank is loaded. A line of a few samples after a full line brings two such stops close together, so the
+# inbox reaches 12 pixels, the lockstep stops issuing and the delay lines overrun at delay 511. short_after_full
+# follows full lines, with one sample of blanking, by lines of 1 to 3 samples at delay 511, and its runs at both
+# grades must pass on rtl/. Its drawing logs 32 pairs on the line before each short line, but the same lines fail
+# without them. rtl/ does not meet this, so the target is not part of CI.
+SHORT_LINE_DIR = $(BUILD)/short_line_stall
+SHORT_LINE_RUNS = 8.51:short_after_full 7.5:short_after_full
+
+short-line-stall:
+	@rm -rf $(SHORT_LINE_DIR) && mkdir -p $(SHORT_LINE_DIR)
+	$(call gap_merge_runs,$(SHORT_LINE_DIR),$(RTL),$(SHORT_LINE_RUNS))
+	$(call gap_merge_passed,$(SHORT_LINE_DIR),$(SHORT_LINE_RUNS),short-line-stall)
 
 # PRESETN WITH A SLOW CLK_CORE
 # The bench's presetn_slow_core test lets presetn withdraw reads and writes early in the access, at the run's period
