@@ -844,8 +844,20 @@ module labeler (
     end
   end
 
-  logic rmw_idle;
+  logic       rmw_idle;
+  logic [2:0] run_stage;               // run records issued 1 to 3 cycles ago
+  logic       runs_written;
+
   assign rmw_idle = !run_record && rmw_stage[2:0] == 3'b000;
+  assign runs_written = !run_record && run_stage == 3'b000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_stage <= '0;
+    end else begin
+      run_stage <= {run_stage[1:0], run_issue};
+    end
+  end
 
   // MOVES
   // The loser's entry is read ahead on port B, the root's update issues in a cycle without a run record, and the
@@ -939,7 +951,9 @@ module labeler (
   assign gap_touch = pair_req;
   assign gap_touch_label = pair_b;
   assign merges_settled = !pair_req && !join_req && (union_count == 0 || moves_done);
-  assign swap = gap_state == GAP_DRAIN && rmw_idle && merges_settled;
+  // The line's run records are written before a load, so that the moves read the losers' last totals. Moves of the
+  // bank do not hold a line end without joins.
+  assign swap = gap_state == GAP_DRAIN && runs_written && merges_settled;
   assign line_step = gap_state == GAP_CLOSE || gap_state == GAP_TIMEOUT || gap_state == GAP_TIMEOUT_AGAIN ||
                      gap_state == GAP_FLUSH;
   assign kill_reads = gap_state == GAP_TIMEOUT;
