@@ -19,7 +19,8 @@ places are the ones that release 2.0's macro script gives, and macro pins and ar
 Liberty views. Rows M1 to M20 come from the review of release 3.2's labeler, which joins merges during the line and
 moves their totals during the next (``doc/plan.rst``, Labeler and the line limits), made from the requirements and
 the plan alone. M1 and M2 were found on the plan's first form, whose moves shared the update slots with the run
-records and whose bank always waited for the moves. Rows with severity none record a case that was worked through
+records and whose bank always waited for the moves. Rows N1 to N16 come from a second review of the changed plan,
+made in the same way. Rows with severity none record a case that was worked through
 and found to hold. Testbench runs are
 named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
@@ -650,8 +651,8 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
    * - M2
      - A one-sample line after a line with 32 joins. The end of the short line waited for about 31 moves before it could load the bank, while the next line's pixels reached the inbox, so the lockstep was held for about 45 cycles and delays above about 475 overran.
      - high
-     - A line without joins leaves the bank to its moves and translates nothing, and the emitter reads no closed label while moves are left. A line with joins after a line with many joins still waits at its end, and the plan states the bound (moves take three to six cycles, so lines that follow a line with 32 joins and have joins of their own need about 200 cycles).
-     - Case ``merge_short_after`` at both grades in ``make gap-merge``; assertion ``labeler_emit_after_moves`` in every bench run.
+     - A line without joins leaves the bank to its moves, waits only for its own run records and translates nothing, and the emitter reads no label of the bank while moves are left. A line with joins after a line with many joins still waits at its end, and the plan states the bound (about ``4 n + 8`` cycles after the load). A line of a few samples right after a full line is limited by the line ends' own stops, with or without joins (the plan's short-line limit).
+     - Case ``merge_short_after`` (empty lines of 20 to 22 samples after 32 joins) at both grades in ``make gap-merge`` and the sign-off bench; ``make short-line-stall`` (lines of 1 to 3 samples) fails as a listed miss.
    * - M3
      - A timeout in a line with joins. If the line's table were not moved before the timeout closed every label, a joined particle would leave as two records.
      - medium
@@ -742,3 +743,83 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - none
      - None needed.
      - Case ``delay_change``; ``test=workload`` at 7.5 ns.
+   * - N1
+     - A move counted as done at its mark, one to two cycles before its root's update was written. A bank load, the emitter or a deferred timeout could then read the root's old word, and the root's record would miss the loser's totals with no flag.
+     - high
+     - A move is done only once its root's update is written, and a load also waits until the line's own run records are written. No label of the bank is emitted while moves are left.
+     - Assertion ``labeler_emit_after_moves`` in every bench run; cases ``merge_every_line``, ``merge_dense_0875`` and ``merge_short_after``. A case in which the root loses again in the short line that follows was not written.
+   * - N2
+     - The emitter waited for every move, so a particle that closed at a line end with 32 joins left 134 to 200 cycles late, and the sizer idled for that long in every line.
+     - high
+     - The emitter waits for moves only from the second line step after the bank's load, since the bank's labels were touched in the line that loaded it and close no earlier.
+     - Assertion ``labeler_emit_after_moves``; the record latency checks of the runs without ``+tight`` (``labeler_shapes``, ``merge_log``). The merge cases run with ``+tight``, which leaves their record latency unchecked.
+   * - N3
+     - A short line with joins after a line with 32 joins waits at its end for the moves. The lockstep is then held for up to about 180 cycles, which adds lag that the delay rule did not count.
+     - high
+     - None in the RTL. The plan states the wait, its bound of about ``4 n + 8`` cycles after the load, and that each held cycle adds 0.851 samples of lag (0.750 at 7.5 ns) to the rule ``delay + lag <= 511``. A line without joins never waits.
+     - Case ``merge_short_after`` (empty short lines after 32 joins, passes). No case has joins in the short line, which is listed as open.
+   * - N4
+     - The bank must translate only in the line right after its load, or a label freed and allocated again would be mapped to an old root.
+     - medium
+     - None in the RTL. Translation is switched on by a load and off at every line end without one. The plan states it.
+     - Cases ``gap_merge_511`` and ``gap_merge_463``, where a line without joins follows each line with joins.
+   * - N5
+     - A timeout while moves are left holds the next line until the moves end.
+     - medium
+     - None in the RTL. The plan states the wait and that its held cycles count as lag.
+     - Not run. No case times out while moves are left, which is listed as open.
+   * - N6
+     - The emission order was stated twice, oldest code first in the labeler and lowest label in the sizer.
+     - medium
+     - The sizer now takes the entries in the order the emitter reads them, and the labeler section keeps the one rule.
+     - Document review; the record order checks of ``scan_end_stall`` and ``long_stall``.
+   * - N7
+     - The new entries' clock gates and the power of about 900 more flops were not estimated.
+     - low
+     - Each gate's enable is its entries' load select. The power is measured by sign-off on the layout.
+     - Sign-off ``power`` at both grades (F27, F28).
+   * - N8
+     - The move engine's storage and its time bound were not stated.
+     - low
+     - The plan states one move in hand (one loser's entry, one mark) and one bound, about ``4 n + 8`` cycles after the load.
+     - Run T8 (32 moves in at most 140 cycles).
+   * - N9
+     - The line-end stop and T8's conditions were not given.
+     - low
+     - The plan gives T8's pitches, delay and blanking with its figures, and names the short-line limit.
+     - Run T8; ``make short-line-stall`` (a listed miss).
+   * - N10
+     - A root that only a dropped pair names is never touched and closes as a record of its own.
+     - low
+     - The plan states it next to the ``merge_overflow`` rule.
+     - Case ``merge_overflow``.
+   * - N11
+     - The count of clustered SRAM read ports and the shared capture registers of the blob B ports.
+     - low
+     - The plan names the 8 clustered ports (three delay-line reads, both LBL ports, the three blob B ports) and the shared capture registers.
+     - ``make check-clocks`` at both grades (11 read ports with the COEF ports).
+   * - N12
+     - The column figures of the utilization section were those of release 3.0.
+     - low
+     - The plan gives the columns of L21.
+     - ``make check-floorplan`` on L21.
+   * - N13
+     - Forwarding of updates into one label issued 1, 2, 3 and 4 cycles apart, and a move right after the root's run record.
+     - none
+     - None needed.
+     - Cases ``labeler_shapes``, ``merge_every_line`` and ``merge_dense_0875``.
+   * - N14
+     - Lines of 512 pixels with joins in every line: moves end within 140 of at least 530 cycles.
+     - none
+     - None needed.
+     - Cases ``merge_every_line`` and ``merge_dense_0875``.
+   * - N15
+     - 256 runs with 32 moves from the line before, and the labels left free.
+     - none
+     - None needed.
+     - Case ``merge_dense_0875``.
+   * - N16
+     - Delays 0 to 511 at equal pitches while the lockstep is not held.
+     - none
+     - None needed.
+     - Cases ``delay_edges`` and ``merge_every_line``.

@@ -223,12 +223,16 @@ other label is its own root. That line's labels are read only after its line end
 The bank also lists the moves, one per entry, which add the loser's area and sums into its root's and widen the
 root's column span. A move reads the loser's entry on port B in a cycle without a run record, issues the root's
 update in a later such cycle with that entry as the addend, and then writes the loser's parent field with its root on
-port A, clearing the rest of its entry. A move therefore takes at least three cycles, and a run record delays it by
-at most one. In run T8 the 32 moves of a full log took at most 134 cycles. At the next line end a table that holds
-joins waits for the moves left in the bank before it is loaded. A line without joins leaves the bank to its moves and
-translates nothing. The emitter reads no closed label while moves are left, and a timeout closes nothing until they
-are done. A timeout that ends a line ends it like a line sync first, so that line's joins are loaded and moved
-too.
+port A, clearing the rest of its entry. A move is done once that update is written. One move is in hand at a time,
+so the engine holds one loser's entry and one mark. With a run ending every other cycle a move takes four cycles, so
+``n`` moves end about ``4 n + 8`` cycles after the load. In run T8 the 32 moves of a full log took at most 140 cycles.
+
+At the next line end a table that holds joins waits for the moves left in the bank before it is loaded. A line
+without joins leaves the bank to its moves and translates nothing. The bank's labels were touched in the line that
+loaded it, so they close at the second line step after the load at the earliest, and only from then on does the
+emitter wait for moves that are left. A timeout closes nothing until the moves are done, and the next line waits in
+the inbox meanwhile. A timeout that ends a line ends it like a line sync first, so that line's joins are loaded and
+moved too.
 
 Roots that no run of the line touched are closed and passed to the sizer. A line end with no pixels steps the codes
 too. Labels that lost a merge are freed after the next line, since LBL still names them until then. The emitter sees
@@ -248,7 +252,9 @@ next one in turn. Records of line ends ``a < b`` therefore keep their order unle
 blob table at line end ``b + 4`` (cases ``scan_end_stall``, ``sizer_backlog`` and ``long_stall``).
 
 The log counts the logged pairs of a line, whether they join two classes or not, and holds 32. The 33rd logged pair
-and every later one of the line are dropped, and each sets ``merge_overflow`` in the next cycle. The labeler takes one
+and every later one of the line are dropped, and each sets ``merge_overflow`` in the next cycle. The union table
+cannot fill before the log. A root that only a dropped pair names is not touched by it, so it may close as a record
+of its own. The labeler takes one
 pixel per core cycle. At each line end it stops taking pixels until the end has passed its six pipeline stages, the
 last update is written and the bank is loaded, and the next line's pixels wait in a 24-entry inbox at its input. When
 the inbox holds 12 pixels the lockstep stops issuing pixels, which leaves room for the pixels already on their way
@@ -258,8 +264,8 @@ is free a run is treated as background, sets ``label_overflow`` and increments `
 Sizer
 ~~~~~
 
-The sizer takes the lowest closed label, reads its 96-bit entry, frees the label and builds the record. The scatter ratio
-is
+The sizer takes each closed particle's entry in the order in which the emitter reads it out and builds the record.
+The scatter ratio is
 
    ``ratio = min(4095, floor((S_1 + S_2) * 256 / S_0))``, and 4095 when ``S_0 = 0``.
 
@@ -460,7 +466,8 @@ logic, and its netlist holds 54,298 cells with the same 9,586 flip-flops and 300
 
 The labeler is the largest unit. Its label table keeps a line code for each of the 511 labels, so that closing and
 freeing need no bulk logic beyond one write enable term per label for joined groups, and it carries a 32-pair merge
-log. Each normalizer holds a bit-exact 17 x 21 multiplier.
+log. Release 3.2 replaces the log's storage by a 32-entry union table and a 32-entry translation bank with their
+lookups and the move engine, which take the synthesized netlist to 59,236 cells with 10,507 registers (run L21). Each normalizer holds a bit-exact 17 x 21 multiplier.
 
 Limits of the configuration
 ---------------------------
@@ -482,20 +489,24 @@ Delay and lag
   violation sets ``delay_overrun``.
 
 Minimum line gap
-  There is none. A line's end reaches the labeler about 15 cycles after its last aligned sample, and the next line's
-  first pixel about 13 cycles after its first sample. The labeler stops taking pixels only while the end passes its
-  pipeline and the translation bank is loaded, and its merges are joined during the line and moved during the next,
-  so the stop does not grow with them. In run T8 a pixel waited at most 5 cycles and the inbox held at most 5
-  pixels, so the lockstep was never held. At equal pitches a gap down to one sample therefore loses nothing and
-  changes no record, at any delay from 0 to 511 and with up to 32 logged pairs in every line. The cases
-  ``gap_merge_511``, ``gap_merge_100``, ``gap_merge_463`` and ``merge_every_line`` check this at both grades. Most
-  other cases keep a gap of at least 84 samples, and the merge-overflow case 656.
+  Lines of 512 pixels need none. A line's end reaches the labeler about 15 cycles after its last aligned sample, and
+  the next line's first pixel about 13 cycles after its first sample. The labeler stops taking pixels only while the
+  end passes its pipeline and the translation bank is loaded, and its merges are joined during the line and moved
+  during the next, so the stop does not grow with them. In run T8 (pitch 1.0 and 0.875, delay 511, one sample of
+  blanking) a pixel waited at most 8 cycles at a line end and the inbox held at most 8 pixels, so the lockstep was
+  never held. At equal pitches a gap down to one sample therefore loses nothing and changes no record, at any delay
+  from 0 to 511 and with up to 32 logged pairs in every line. The cases ``gap_merge_511``, ``gap_merge_100``,
+  ``gap_merge_463``, ``merge_every_line``, ``merge_dense_0875`` and ``merge_short_after`` check this at both
+  grades. Most other cases keep a gap of at least 84 samples, and the merge-overflow case 656.
 
-  The moves of a line must end before the next line end that brings joins of its own. A move takes three to six
-  cycles with a run ending every other cycle, so 32 moves take at most about 200 cycles. Lines of 512 pixels last at
-  least 530 cycles (pitch 0.875 in the standard grade), so joins in every line hold at every pitch. A shorter line
-  with joins after a line with many joins waits at its end for the moves, and the next line's pixels wait in the
-  inbox meanwhile. A line without joins never waits.
+  Short lines are limited in two ways. Each line end stops the labeler, so two line ends a few samples apart add
+  their stops. In run T8 an empty line right after a full line at delay 511 needed at least 18 samples at 8.51 ns
+  and 8 at 7.5 ns, or the inbox reached 12 and the delay lines overran (``short_after_full``, ``make
+  short-line-stall``, which fails). And a line with joins waits at its end for the moves of the line
+  before, which end about ``4 n + 8`` cycles after that line's end for ``n`` joins, so such a line must last that
+  long. A line without joins never waits. While the labeler waits, the lockstep is held once the inbox holds 12
+  pixels, and each held cycle adds 0.851 samples of lag in the standard grade (0.750 in the 133 MHz grade), which the
+  rule ``delay + lag <= 511`` counts. A timeout while moves are left holds the next line in the same way.
 
 Speed grades
 ------------
@@ -549,7 +560,8 @@ A buffer (``sram_clock*``, ``sg13g2_buf_8``) takes the macro's clock pin and dri
 cluster and taps it early, so the capture registers arrive with the rest of the tree, the macro leads them by one leaf
 buffer (about 0.15 ns), and both share the tree down to the cluster, where pessimism removal gives the common path
 back. This covers the delay lines' read ports, both ports of the label table and the B ports of the three blob
-stores, 8 ports in all. The COEF ports have 64 capture registers each and keep about 0.8 ns on their reads, so they
+stores, 8 ports in all. At a blob B port the updates, the moves and the emitter share one set of capture
+registers. The COEF ports have 64 capture registers each and keep about 0.8 ns on their reads, so they
 are left to the tree. A port that only writes (the A ports of the delay lines and the blob stores) has no capture
 registers and no cluster. ``make
 check-clocks`` lists every SRAM clock pin with its arrival, its earliest capture register, the lead, and the worst
@@ -1203,7 +1215,7 @@ The netlist holds 0.891 mm2 of standard cells. Scan adds 0.139 mm2 and placement
 1.089 mm2 is placed. With the macros' 0.957 mm2 that is 68.4% of the core at placement, against 54.5% in the standard
 part (run R7), and the tree and hold repair add about 1.5 points more by routing. The spare clusters' 15,061 um2 are
 part of the placed cells. Release 3.2's labeler adds about 3,100 cells for its union table, translation bank and
-moves, and 1.196 mm2 is placed (run L19), so the floorplan check holds placement to 72% +/- 1.5%.
+moves, and 1.199 mm2 is placed (run L21), so the floorplan check holds placement to 72% +/- 1.5%.
 
 The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 63% of
 it on average (38% in the standard part). The placer's target density is 0.67, which leaves the spreading that
@@ -1214,7 +1226,7 @@ into five columns of 492 um from west to east and holds each column's standard-c
 The estimate, by the units' areas in the netlist, put the deskew and lane logic in the first column (about 58%) and
 the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The partial
 blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout reads
-54%, 57%, 48%, 62% and 63% (run L13).
+54%, 57%, 48%, 62% and 63% (run L13), and release 3.2's 60%, 63%, 53%, 68% and 69% (run L21).
 
 Macros
 ~~~~~~
