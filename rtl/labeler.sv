@@ -745,8 +745,12 @@ module labeler (
   logic        write_now;
 
   logic run_record;
+  logic record_pending;                // a run record put back one cycle for the emitter
+  logic emit_read;
   assign run_record = run_stop && !run_lost;
-  assign run_issue = run_record;
+  // The emitter's read goes first, and a run record that meets it issues in the next cycle, before the next run can
+  // end. This keeps the emitter at one record every eight cycles in dense lines.
+  assign run_issue = record_pending || (run_record && !emit_read);
   assign issue = run_issue || move_issue;
   assign issue_label = run_issue ? run_label : move_root;
   assign write_now = rmw_stage[2];
@@ -848,14 +852,16 @@ module labeler (
   logic [2:0] run_stage;               // run records issued 1 to 3 cycles ago
   logic       runs_written;
 
-  assign rmw_idle = !run_record && rmw_stage[2:0] == 3'b000;
-  assign runs_written = !run_record && run_stage == 3'b000;
+  assign rmw_idle = !run_record && !record_pending && rmw_stage[2:0] == 3'b000;
+  assign runs_written = !run_record && !record_pending && run_stage == 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_stage <= '0;
+      record_pending <= 1'b0;
     end else begin
       run_stage <= {run_stage[1:0], run_issue};
+      record_pending <= run_record && emit_read;
     end
   end
 
@@ -879,8 +885,9 @@ module labeler (
 
   assign move_loser = xlat_loser[move_next[4:0]];
   assign move_root = xlat_root[move_next[4:0]];
-  assign move_fetch = move_state == MOVE_IDLE && move_next != xlat_count && !run_record;
-  assign move_issue = move_state == MOVE_ISSUE && !run_record;
+  assign move_fetch = move_state == MOVE_IDLE && move_next != xlat_count && !run_record && !record_pending &&
+                      !emit_read;
+  assign move_issue = move_state == MOVE_ISSUE && !run_record && !record_pending && !emit_read;
   assign move_write_mark = move_state == MOVE_MARK && !write_now;
   assign moves_done = move_state == MOVE_IDLE && move_next == xlat_count && move_stage == 3'b000;
 
@@ -1036,12 +1043,10 @@ module labeler (
   logic [15:0] hold_sum1;
   logic [15:0] hold_sum2;
   logic [2:0] emit_age;              // lines since emit_code, modulo 7
-  logic       emit_read;
   logic       emit_switch;
   logic       emit_free;
   logic       emit_wrap;
   logic       gap_active;
-  logic       pb0_taken;
 
   function automatic logic [2:0] next_code(input logic [2:0] code);
     return code == 3'd6 ? 3'd0 : code + 3'd1;
@@ -1126,7 +1131,7 @@ module labeler (
   assign emit_wrap = line_step && emit_age == 3'd6;
   assign emit_switch = emit_wrap ||
                        (emit_state == EMIT_IDLE && emit_known && !emit_ok && emit_age > 3'd2 && !line_step);
-  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !pb0_taken && !emit_wait;
+  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !record_pending && !emit_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1255,7 +1260,6 @@ module labeler (
 
   // BLOB PORT B
   always_comb begin
-    pb0_taken = issue || move_fetch;
     pb0_en = issue_read || move_fetch || emit_read;
     pb0_write = 1'b0;
     pb0_addr = issue ? issue_label : (move_fetch ? move_loser : emit_label);
