@@ -777,7 +777,7 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - The new entries' clock gates and the power of about 900 more flops were not estimated.
      - low
      - Each gate's enable is its entries' load select. The power is measured by sign-off on the layout.
-     - Sign-off ``power`` at both grades (F27, F28).
+     - Sign-off ``power`` at both grades (F28, F29).
    * - N8
      - The move engine's storage and its time bound were not stated.
      - low
@@ -801,8 +801,8 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
    * - N12
      - The column figures of the utilization section were those of release 3.0.
      - low
-     - The plan gives the columns of L21.
-     - ``make check-floorplan`` on L21.
+     - The plan gives the columns of L22.
+     - ``make check-floorplan`` on L22.
    * - N13
      - Forwarding of updates into one label issued 1, 2, 3 and 4 cycles apart, and a move right after the root's run record.
      - none

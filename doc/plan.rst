@@ -188,8 +188,7 @@ label is written to LBL as the line passes.
 An update reads the entry on port B at its issue, registers it at the pins, adds two cycles after the issue and
 writes on port A in the next cycle. One update can issue in each cycle. The last three results are forwarded, newest
 first, to an update that read before they were written, and a read of the label being written in the same cycle is
-left out. The ports of the three BLOB macros are shared as follows, with the first user in each column taking the
-port in a cycle:
+left out. The ports of the three BLOB macros are shared as follows:
 
 ==================  =======================================  ==============================================
 user                port A (writes)                          port B (reads)
@@ -199,7 +198,10 @@ move                the loser's mark                         the loser's entry, 
 emitter                                                      the closed label's entry
 ==================  =======================================  ==============================================
 
-A run record issues its update in the cycle in which the run ends, and runs end at most every other cycle. A new
+Port A takes an update's result before a mark. Port B takes, in this order, a run record that was put back a cycle,
+the emitter, a run record, a move's update and a move's read ahead. A run record issues its update in the cycle in
+which the run ends, or in the next one when the emitter reads in that cycle, and runs end at most every other cycle,
+so a run record never waits longer. The emitter then keeps one record every eight cycles in dense lines. A new
 label's first update starts from an empty entry with its own parent, so a freed label's old word is never read.
 
 In detail, a run produces a pair at each of its pixels that has background above it and the first column of a

@@ -136,7 +136,8 @@ proc cluster_lag {macro port registers} {
     return [expr {[late_arrival [get_pins $macro/${port}_CLK]] - $earliest}]
 }
 set moved_levels 0
-foreach {macro port} $clusters registers $cluster_registers net_name $cluster_nets {
+proc lead_moves {macro port registers net_name} {
+    global block lag_limit lead_limit moved_levels
     set pin [[$block findInst $macro] findITerm ${port}_CLK]
     while {([read_slack $macro $port] < 0.0 || [cluster_lag $macro $port $registers] > $lag_limit)
            && [[$pin getNet] getName] ne $net_name} {
@@ -145,10 +146,18 @@ foreach {macro port} $clusters registers $cluster_registers net_name $cluster_ne
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
         set buffer [$driver getInst]
         set buffer_name [$buffer getName]
+        # The tree has inverters too, so the pin moves past an inverter only together with the one above it.
+        set target [[$buffer findITerm A] getNet]
+        if {[string match sg13g2_inv_* [[$buffer getMaster] getName]]} {
+            set upper [$target getFirstOutput]
+            if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]
+                || ![string match sg13g2_inv_* [[[$upper getInst] getMaster] getName]]} break
+            set target [[[$upper getInst] findITerm A] getNet]
+        }
         set slack [read_slack $macro $port]
         set lag [cluster_lag $macro $port $registers]
         $pin disconnect
-        $pin connect [[$buffer findITerm A] getNet]
+        $pin connect $target
         estimate_parasitics -placement
         if {[cluster_lag $macro $port $registers] < -$lead_limit} {
             $pin disconnect
@@ -167,6 +176,23 @@ foreach {macro port} $clusters registers $cluster_registers net_name $cluster_ne
         puts [format "cluster lead: %s/%s_CLK past %s, read slack %.3f to %.3f ns, lag %.3f to %.3f ns" $macro $port \
             $buffer_name $slack [read_slack $macro $port] $lag [cluster_lag $macro $port $registers]]
     }
+}
+foreach {macro port} $clusters registers $cluster_registers net_name $cluster_nets {
+    lead_moves $macro $port $registers $net_name
+}
+
+# The COEF ports have no cluster. Left to the tree, COEF2 lagged its capture registers by 0.110 ns on L22, so the
+# same moves run on their clock pins, up to the last tree buffer below the channel's clock gate.
+foreach {macro port count} [sram_read_ports] {
+    if {$count <= $sram_cluster_limit} continue
+    set registers {}
+    foreach register [get_fanout -from [get_pins $macro/${port}_DOUT*] -endpoints_only -only_cells] {
+        set name [string map {[ \\[ ] \\]} [get_full_name $register]]
+        set clock [get_pins -quiet $name/CLK]
+        if {$clock ne "" && [string is double -strict [late_arrival $clock]]} { lappend registers $name }
+    }
+    puts "cluster lead: $macro/${port}_CLK with [llength $registers] timed capture registers"
+    lead_moves $macro $port $registers ""
 }
 puts "cluster lead: $moved_levels levels skipped"
 

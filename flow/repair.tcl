@@ -88,11 +88,11 @@ report_tns
 # CONGESTION
 # Global route of the placed floorplan must end without overflow. Metal2 and Metal3 are reduced most because
 # crowding them is what slows the detailed router on this kit. The total overflow is the last figure of the
-# router's final table.
+# router's final table. The router gets the route stage's 100 rounds against congestion.
 set_global_routing_layer_adjustment Metal2 [layout_value routing metal2_adjustment]
 set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustment]
 set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
-with_output_to_variable route_log { global_route -allow_congestion -verbose }
+with_output_to_variable route_log { global_route -allow_congestion -congestion_iterations 100 -verbose }
 puts $route_log
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> \
         overflow_h overflow_v overflow]} {
