@@ -801,8 +801,8 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
    * - N12
      - The column figures of the utilization section were those of release 3.0.
      - low
-     - The plan gives the columns of L22.
-     - ``make check-floorplan`` on L22.
+     - The plan gives the columns of L23.
+     - ``make check-floorplan`` on L23.
    * - N13
      - Forwarding of updates into one label issued 1, 2, 3 and 4 cycles apart, and a move right after the root's run record.
      - none

@@ -469,7 +469,8 @@ logic, and its netlist holds 54,298 cells with the same 9,586 flip-flops and 300
 The labeler is the largest unit. Its label table keeps a line code for each of the 511 labels, so that closing and
 freeing need no bulk logic beyond one write enable term per label for joined groups, and it carries a 32-pair merge
 log. Release 3.2 replaces the log's storage by a 32-entry union table and a 32-entry translation bank with their
-lookups and the move engine, which take the synthesized netlist to 59,236 cells with 10,507 registers (run L21). Each normalizer holds a bit-exact 17 x 21 multiplier.
+lookups and the move engine, which take the synthesized netlist to 59,234 cells with 10,508 registers (run L23).
+Each normalizer holds a bit-exact 17 x 21 multiplier.
 
 Limits of the configuration
 ---------------------------
@@ -565,7 +566,8 @@ back. This covers the delay lines' read ports, both ports of the label table and
 stores, 8 ports in all. At a blob B port the updates, the moves and the emitter share one set of capture
 registers. The COEF ports have 64 capture registers each and keep about 0.8 ns on their reads, so they
 are left to the tree. A port that only writes (the A ports of the delay lines and the blob stores) has no capture
-registers and no cluster. ``make
+registers and no cluster. The lead moves described in ``flow/clock_tree.tcl`` also run on the COEF ports, and a
+macro's clock pin passes a tree inverter only together with the one above it, so that its clock keeps its sense. ``make
 check-clocks`` lists every SRAM clock pin with its arrival, its earliest capture register, the lead, and the worst
 read, write and input hold slack. It fails where a macro lags its registers by more than 0.1 ns and wherever a read,
 a write or an input hold misses, so a small lag that still fails the read is caught by the read slack.
@@ -1217,18 +1219,21 @@ The netlist holds 0.891 mm2 of standard cells. Scan adds 0.139 mm2 and placement
 1.089 mm2 is placed. With the macros' 0.957 mm2 that is 68.4% of the core at placement, against 54.5% in the standard
 part (run R7), and the tree and hold repair add about 1.5 points more by routing. The spare clusters' 15,061 um2 are
 part of the placed cells. Release 3.2's labeler adds about 3,100 cells for its union table, translation bank and
-moves, and 1.199 mm2 is placed (run L21), so the floorplan check holds placement to 72% +/- 1.5%.
+moves, and 1.197 mm2 is placed (run L23), so the floorplan check holds placement to 72% +/- 1.5%.
 
 The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 63% of
 it on average (38% in the standard part). The placer's target density is 0.67, which leaves the spreading that
 routability-driven placement needs above the average. At 0.64, which suited the smaller netlist, the placed design
 of release 3.2 overflowed one Metal4 track beside the union table and the bank (run L18). The spare stage's trial
-placement uses the same density, so that each cluster lands where its unit is placed. The floorplan check divides the core
+placement uses the same density, so that each cluster lands where its unit is placed. After the clock tree the
+route stage still found one or two tracks over the reduced capacities beside the labeler at every density tried,
+on edges where the router reported free tracks. Detailed routing therefore starts with up to two such tracks (two on
+L23), while the placed design's check allows none. The floorplan check divides the core
 into five columns of 492 um from west to east and holds each column's standard-cell area to 72% of its free area.
 The estimate, by the units' areas in the netlist, put the deskew and lane logic in the first column (about 58%) and
 the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The partial
 blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout reads
-54%, 57%, 48%, 62% and 63% (run L13), and release 3.2's 60%, 63%, 53%, 68% and 69% (run L21).
+54%, 57%, 48%, 62% and 63% (run L13), and release 3.2's 60%, 63%, 53%, 68% and 69% (run L23).
 
 Macros
 ~~~~~~

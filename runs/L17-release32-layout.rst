@@ -20,12 +20,17 @@ L19     placer density 0.67, spare trial at that density     18f3020   71.96%   
 L20     a move done once its root is written, the emitter    6d31a4a   72.05%    4       -0.007
         waits only for a bank whose labels can close
 L21     a line end waits only for its own run records        c2ea974   71.99%    0       +0.035    0.478
+L22     the emitter's read goes ahead of a run record        e140e5d   71.97%    0       +0.045    0.553
+L23     100 router rounds, two tracks in the margin, lead     e140e5d   71.97%    0       +0.026    0.542
+        moves on the COEF ports past inverter pairs
 ======  ===================================================  ========  ========  ======  ========  =========
 
 L17 was laid out before the first review of the plan, which showed that its moves could starve at pitch 0.875 and
 that its bank always waited for the moves (design review M1, M2). L18 and L20 were set aside for the floorplan check
-and for a fault that a case found (below). L21 is release 3.2's layout, with 0 router DRC markers and no antenna
-fault, and 73.39% utilization after routing.
+and for a fault that a case found (below). L21 was set aside when ``make scan-end`` lost four records to label
+overflow on its RTL (below), and L22 when its route stage stopped on one track of overflow and COEF2 lagged its
+capture registers by 0.110 ns. L23 is release 3.2's layout, with 0 router DRC markers, no antenna fault and 73.37%
+utilization after routing.
 
 Reset tree
 ----------
@@ -39,8 +44,12 @@ SRAM read clusters
 
 The blob stores now read on port B only, so port A has no capture registers. L18's clock tree stage stopped on its
 count of 11 read clusters. It now expects 8, and ``scripts/check_clocks.py`` expects 11 read ports with the COEF
-ports. On L21 ``make check-clocks`` reads insertion 1.808 ns and skew 0.478 ns at both grades, and every SRAM clock
-pin lags its capture registers by at most 0.063 ns.
+ports. The COEF ports have no cluster, and on L22 COEF2 lagged its capture registers by 0.110 ns against the check's
+0.1 ns. Clustering the COEF ports too (L23's first trial) put seven tracks of overflow on the route stage's global
+route, so instead the stage's lead moves now also run on the COEF ports. The tree uses inverters, and a first trial
+moved COEF2's pin past one and inverted its clock, so a pin now passes an inverter only with the one above it. On L23
+``make check-clocks`` reads insertion 2.059 ns and skew 0.542 ns at both grades, and every SRAM clock pin lags its
+capture registers by at most 0.020 ns (COEF2 moved past one inverter pair, lag 0.072 to -0.092 ns at the stage).
 
 Placement density
 -----------------
@@ -62,6 +71,14 @@ placer's density is 0.67, and the floorplan check expects 72% +/- 1.5% placed. T
 moves with the netlist on this floorplan: L20's netlist, which differs from L19's by a few registers, overflowed
 four tracks, and L21's none (tightest area 102% of what detailed routing can fill, at x = 1,915 um, y = 806 um).
 
+After the clock tree, L22's route stage stopped on one Metal2 track over the reduced capacity at x = 1,757 um,
+y = 734 um, on an edge where the router reported free tracks. Placements at densities 0.66, 0.68, 0.69 and 0.70
+gave one to four such tracks at the route stage, and one site of padding round the union table's and the bank's
+registers gave one while breaking eight spare clusters. With 100 rounds against congestion instead of 50 one track
+stayed. The route stage now starts detailed routing with up to two tracks over the reduced capacities where the
+router reports free tracks on every such edge, and the placed design's check still allows none. L23 started with
+two and routed with 0 DRC markers.
+
 The line-end fault of L20
 -------------------------
 
@@ -70,6 +87,16 @@ waited for the entry update to be idle while the previous line's moves kept it b
 reached 21. A line end now waits only for its own run records before the bank's load, and the case passes at both
 grades (T8).
 
+Records under a sizer backlog
+-----------------------------
+
+``make scan-end`` ran on L21's RTL and lost four of ``sizer_backlog``'s 714 records at 9.99 ns to label overflow
+(``ERROR`` 0x800, ``OVERFLOW_COUNT`` 4). Since the update read on port B, a run record took port B in the cycle in
+which the emitter wanted to read, and the emitter's records came every 10 cycles instead of 8 in dense lines, so the
+labels were freed later. The first labeler of L17 still passed. Now the emitter's read goes first and a run record
+that meets it issues one cycle later, before the next run can end (commit e140e5d). The case passes again, with
+714 of 714 records, and ``bench_blob_cycles`` stays 8.
+
 Not checked
 -----------
 
@@ -77,4 +104,5 @@ Not checked
   size, placement, structure, grid, antenna, electrical, macros, corners, slack, coverage, constrained, exceptions,
   clocks, sdc) before it was stopped for L20.
 - The density was chosen from four placements of one netlist. Why 0.66 still overflowed and 0.67 did not was not
-  looked into further.
+  looked into further. The routing margin beside the labeler is small, and a further change of the netlist may
+  need the floorplan to give the labeler room (a partial blockage or a wider east band).
