@@ -29,13 +29,15 @@ views are built by ``make handoff`` into ``build/handoff/`` under the same names
 =========================  ==============================  ==============================
 compact part               standard grade (8.51 ns)        133 MHz grade (7.5 ns)
 =========================  ==============================  ==============================
-setup / hold, sign-off     @@SIGNOFF@@ (F28)               @@SIGNOFF@@ (F29)
-power on the workload      @@SIGNOFF@@ (F28), limit 56.0   @@SIGNOFF@@ (F29), limit 63.5
-static IR drop, VDD / VSS  @@SIGNOFF@@ (F28)               @@SIGNOFF@@ (F29)
+setup / hold, sign-off     +0.845 / +0.084 ns (F28)        +0.115 / +0.084 ns (F29)
+power on the workload      55.65 mW (F28), limit 56.0      59.52 mW (F29), limit 63.5
+static IR drop, VDD / VSS  0.122% / 0.126% (F28)           0.137% / 0.141% (F29)
 =========================  ==============================  ==============================
 
-At 8.51 ns the worst setup figure is @@SIGNOFF@@, and register data keeps @@SIGNOFF@@. The worst hold path is
-@@SIGNOFF@@. F28 ends with @@SIGNOFF@@, the kit's extra DRC rules included.
+At 8.51 ns the worst setup figure is the core reset's recovery at the APB's core reset synchronizer (+0.845 ns),
+and register data keeps +1.072 ns. At 7.5 ns BLOB0's port B read into the labeler keeps +0.115 ns. The worst hold
+path is a lane data input into its port register in shift mode at the fast corner (+0.084 ns). F28 and F29 end
+with ``SIGNOFF PASS`` (29 checks), the kit's extra DRC rules included.
 
 The chip sees the following differences from the standard part. Everything else in these notes holds for both
 parts, unless it names a part or a run.
@@ -107,8 +109,8 @@ VSS   262.5, 612.5, 962.5                      96
 ====  =======================================  ===========
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
-these points as ideal sources, the block drops @@SIGNOFF@@ on VDD and @@SIGNOFF@@ on VSS at 8.51 ns (F28) and
-@@SIGNOFF@@ and @@SIGNOFF@@ at 7.5 ns (F29), against the 3% limit, so the chip's own grid keeps nearly all of it.
+these points as ideal sources, the block drops 0.122% on VDD and 0.126% on VSS at 8.51 ns (F28) and
+0.137% and 0.141% at 7.5 ns (F29), against the 3% limit, so the chip's own grid keeps nearly all of it.
 VSS drops the more, because of that 277 um end.
 
 Clocks and reference pins

@@ -1,9 +1,9 @@
 Releases
 ========
 
-Pteropod has had eight releases. Releases 1.0 to 2.1 are the standard part, 2,804.76 x 1,402.38 um, each rebuilt and
-signed off from its own commit. Releases 3.0 and 3.1 are the compact part, 2,479.68 x 1,239.84 um, and main builds
-release 3.1. Each part is one layout that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes
+Pteropod has had nine releases. Releases 1.0 to 2.1 are the standard part, 2,804.76 x 1,402.38 um, each rebuilt and
+signed off from its own commit. Releases 3.0 to 3.2 are the compact part, 2,479.68 x 1,239.84 um, and main builds
+release 3.2. Each part is one layout that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes
 keep what each release changed, how we rebuilt it, and the open items in full. The short status, the targets and the
 release table are in ``README.rst``.
 
@@ -16,6 +16,115 @@ release table are in ``README.rst``.
 The pictures are of the compact part's layout. The first picture shows only the spare cells: the three lane
 clusters in green beside the receivers on the west edge, the other 35 in yellow among their units, and their tie cells
 in red. The second shows only the clock gates, the labeler's 120 in green and the 180 of release 1.0 in yellow.
+
+Release 3.2
+-----------
+
+Release 3.2 is the compact part with the fourth fault of release 3.0's RTL repaired: merge passes no longer overwrite
+the delay lines. The labeler was redesigned so that it takes one pixel per core cycle while a line's merges are
+resolved, and the part was laid out again from synthesis on release 3.0's floorplan. Ports, registers, the die and
+``ID`` (0x50504302) are those of release 3.1. We changed the following:
+
+- The labeler joins merge pairs while the line runs, in a union table of the roots that lost a join and their
+  current roots. At the line end the table is loaded into a translation bank, which maps the previous line's labels
+  to their roots for the whole next line in place of the parent reads, and lists the moves that add each loser's
+  totals into its root's. The moves run during the next line in cycles that the run records leave. The entry update
+  now issues once per cycle, reads on port B, writes on port A and forwards its last three results. The gap pass and
+  its hold of the pixel input are gone (``doc/plan.rst``, Labeler).
+- At equal pitches every delay from 0 to 511 is legal again, and a line gap down to one sample loses nothing and
+  changes no record, with up to 32 logged pairs in every line of 512 pixels, at both grades. The plan no longer
+  counts samples held back by a pass as lag. It states the limits that remain for short lines (below).
+- New cases ``gap_merge_463`` (the input that shows the fault at delay 463 with 1 to 4 samples of blanking),
+  ``merge_every_line`` (32 pairs in every line, one sample of blanking, delay 511), ``merge_dense_0875`` (pitch
+  0.875 with about 220 runs and 32 pairs in every line) and ``merge_short_after`` (short empty lines after lines
+  with 32 pairs), with ``gap_merge_511`` and ``gap_merge_100``. All six run at both grades in ``make gap-merge``, in
+  the sign-off bench's sixth run and in CI. ``make gap-merge-previous`` requires every one of them to fail on
+  release 3.1's RTL, except ``gap_merge_100`` at 7.5 ns, which release 3.1 keeps up with.
+- The testbench counts its horizon from the last line's start in cases whose lanes play every line from one trigger,
+  so their final line timeout is read.
+- ``make equivalence-previous`` still holds the netlist to release 2.0. Registers that only one netlist has are cut
+  before the sweep, and the list names the labeler's new and changed registers one by one or by small scopes. The
+  inbox is listed as a whole, and the wrong case with a changed gate enable moved to the deskew's entry gates.
+- The layout's placer density rose from 0.64 to 0.67 and the spare stage's trial placement now uses it, the global
+  router takes 100 rounds against congestion, the reset tree stage passes over a dangling placement buffer, and the
+  clock tree builds 8 SRAM read clusters (L17 to L22, ``runs/L17-release32-layout.rst``).
+- The plan's labeler was reviewed twice from the requirements and the plan alone (``doc/design_review.rst``, rows
+  M1 to M20 and N1 to N16). The first review led to the update once per cycle and to line ends without joins that
+  do not wait for moves, and the second to a move counting as done only once its root is written and to the
+  emitter waiting only for a bank whose labels can close.
+
+Release 3.2's figures against release 3.1's, from the layout of L23, its sign-offs F28 (8.51 ns) and F29 (7.5 ns)
+and the own checks on it (K7):
+
+==========================================  ============================  ============================
+figure                                      release 3.1 (L16, F23, F24,   release 3.2 (L23, F28, F29,
+                                            K5)                           K7)
+==========================================  ============================  ============================
+synthesized cells without the SRAMs         55,001                        59,224
+placed cells, utilization routed            65,457, 69.96%                67,018, 73.37%
+setup slack, 8.51 ns / 7.5 ns               +0.306 / +0.089 ns            +0.845 / +0.115 ns
+hold slack                                  +0.076 / +0.076 ns            +0.084 / +0.084 ns
+power on the workload, 8.51 ns / 7.5 ns     52.61 / 56.08 mW              55.65 / 59.52 mW
+static IR drop, VDD / VSS, 8.51 ns          0.089% / 0.098%               0.122% / 0.126%
+clk_core insertion / skew                   1.993 / 0.578 ns              2.059 / 0.542 ns
+SRAM lag, worst read at 7.5 ns              0.085 ns, +0.062 ns           0.020 ns, +0.095 ns
+lane insertion / skew at port registers     0.583 / 0.077 ns              0.588 / 0.073 ns
+Gray buses, launch to sync / bit skew       0.517 / 0.141 ns              0.462 / 0.071 ns
+synchronizer MTBF, 8.51 ns / 7.5 ns         2.1e15 / 1.3e11 years         2.1e15 / 1.3e11 years
+lines, branches                             98.9%, 97.0%                  99.3%, 98.1%
+mutants, control mutants                    27 of 30, 15 of 20            28 of 30, 16 of 20
+==========================================  ============================  ============================
+
+At 8.51 ns the worst setup figure is the core reset's recovery at the APB's core reset synchronizer (+0.845 ns), and
+register data keep +1.072 ns. At 7.5 ns BLOB0's port B read keeps +0.115 ns. Both sign-offs end with ``SIGNOFF
+PASS`` with the kit's extra DRC rules. Every own check of ``make signoff`` passes on L23 at both grades (K7), except
+``make short-line-stall``, which is a listed miss.
+
+Open items of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1's open items stay open in release 3.2 unless this list changes them. The gap pass fault is closed.
+
+- Short lines. Two line ends a few samples apart add their stops: in run T8 an empty line right after a full line at
+  delay 511 needed at least 18 samples at 8.51 ns and 8 at 7.5 ns, and the limit is not monotonic in the length.
+  ``make short-line-stall`` runs ``short_after_full`` (lines of 1 to 3 samples) and fails at both grades as a
+  listed miss, outside CI. Every release has this limit.
+- A line with joins of its own right after a line with many joins waits at its end for the moves (about ``4 n + 8``
+  cycles for ``n`` joins), and a timeout while moves are left holds the next line. The plan counts the held cycles as
+  lag, but no case runs either.
+- A probe found wrong pixels without ``delay_overrun`` at delay 400 when a short line after a full line filled the
+  inbox to 21, and an overrun at pitch 0.875, delay 511 and one sample of blanking with a channel offset of 0x2000 or
+  more, which the plan's lag rule does not predict. Both come from code that release 3.2 did not change and were not
+  looked into further.
+- ``make equivalence-previous`` cuts the registers that only one netlist has, so the logic feeding only them (the
+  union table, the bank and the moves) is compared nowhere, and the inbox is listed as a whole, so a change of its
+  gate enables would pass. Only the bench covers them.
+- The placed design's global route keeps no overflow, but the route stage starts detailed routing with up to two
+  tracks over the reduced capacities where the router reports free tracks (two on L23), and the routing margin
+  beside the labeler is small (L17 to L23).
+- Three mutant survivors act in the new labeler and have no test yet (F28, F29): survivor 12 (the clock gate enable
+  of bank entry 4 inverted, which matters only if the next line's fifth join comes before entry 4's translation and
+  move are done), survivor 90 (``gap_active`` stuck at 0, which matters only if a line end waits long enough for the
+  next line's first pixel to reach the translation before the bank is loaded) and survivor 95 (a flush step's
+  emitter condition, after a timeout).
+- The merge cases run with ``+tight``, which leaves their pixel and record latency unchecked. ``ID`` still reads
+  0x50504302, so software can't tell releases 3.0, 3.1 and 3.2 apart, and the pin placer moved pins within their
+  windows again.
+
+Faults of releases 1.0 to 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these releases keeps the gap pass fault: while a line's merges are joined the labeler takes no pixel, so at
+equal pitches a short line gap after a line with many merges overwrites the delay lines.
+
+- Release 1.0 keeps this fault.
+- Release 1.1 keeps this fault.
+- Release 1.2 keeps this fault.
+- Release 1.3 keeps this fault.
+- Release 2.0 keeps this fault.
+- Release 2.1 keeps this fault.
+- Release 3.0 keeps this fault.
+- Release 3.1 keeps this fault.
 
 Release 3.1
 -----------

@@ -100,3 +100,17 @@ K5,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,own checks on L16 at both grad
 C7,2026-12-25,2053a95,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 9 min 7 s beside the 7.5 ns sign-off F24, with release 3.1's checks and their runs on release 3.0's RTL
 M13,2026-12-25,d8e6f21,release 3.1 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.1),0.306 / 0.089,0.000,0.076,0,0,55001,1137000,69.96,every step PASS in 67 min; SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L16 (92e62bae3bac); every own check and release 3.1's checks at both grades
 C8,2026-12-25,46178ee,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 7 min 1 s on the commit with release 3.1's records (the same steps as C7)
+T8,2026-12-25,c2ea974,release 3.2,labeler line ends and moves under merge load (counters on a copy of the labeler),,,,,,,,,a pixel waited at most 8 cycles at a line end and the inbox held at most 8; labeler_ready never low; 32 moves in at most 140 cycles; no line end waited for moves; empty short line after a full line needs 18 samples at 8.51 ns and 8 at 7.5 ns without pairs
+L17,2026-12-25,9e04ffb,release 3.2 at 7.5 ns,layout of the first labeler (moves in free update slots),0.030,0.000,0.066,0,0,58091,,72.59,clk_core insertion 1.894 ns skew 0.549 ns; set aside after the review found M1 and M2
+F25,2026-12-25,9e04ffb (L17),release 3.2 at 8.51 ns,signoff run pteropod_compact --record (stopped),,,,,,,,,stopped for the second labeler; bench and the checks it reached passed; record not kept
+L18,2026-12-25,18f3020,release 3.2 at 7.5 ns,update once per cycle on port B; 8 SRAM read clusters,0.032,0.000,0.044,1,0,59310,,73.48,placed design overflowed one Metal4 track and placed utilization 71.95% outside 68.4% +/- 1.5%
+L19,2026-12-25,972e8ac,release 3.2 at 7.5 ns,placer density 0.67 and the spare trial at the same density,0.057,0.000,0.033,0,0,59310,,73.48,every floorplan check passes; clk_core skew 0.545 ns
+F26,2026-12-25,972e8ac (L19),release 3.2 at 8.51 ns,signoff run pteropod_compact --record (stopped),,,,,,,,,every check reached passed (bench to sdc); stopped for the second review's repairs; record not kept
+L20,2026-12-25,6d31a4a,release 3.2 at 7.5 ns,a move done once its root is written; emitter waits only for a bank that can close,-0.007,-0.007,0.069,4,0,59374,,73.43,placed design overflowed four tracks; set aside when merge_short_after found the line-end wait
+L21,2026-12-25,c2ea974,release 3.2 at 7.5 ns,a line end waits only for its own run records,0.035,0.000,0.052,0,0,59236,,73.39,every floorplan check and check-clocks pass (skew 0.478 ns); set aside when scan-end lost four sizer_backlog records
+F27,2026-12-25,c2ea974 (L21),release 3.2 at 8.51 ns,signoff run pteropod_compact --record (stopped),,,,,,,,,every check reached passed (up to rtl); stopped for the emitter repair; record not kept
+L22,2026-12-25,e140e5d,release 3.2 at 7.5 ns,the emitter's read goes ahead of a run record,0.045,0.000,0.055,1,0,59234,,73.36,route stage stopped on one Metal2 track over the reduced capacity; COEF2 lagged its capture registers by 0.110 ns
+L23,2026-12-26,aae8a6e,release 3.2 at 7.5 ns,100 router rounds; two tracks in the margin; lead moves on the COEF ports past inverter pairs,0.026,0.000,0.082,0,0,59234,1238711,73.37,route stage started with two tracks over the reduced capacity where free; 0 DRC; clk_core insertion 2.059 ns skew 0.542 ns; SRAM lag at most 0.020 ns
+F28,2026-12-26,44c7aa4 (L23),release 3.2 at 8.51 ns,signoff run pteropod_compact --record,0.845,0.000,0.084,0,0,59224,1239000,73.37,SIGNOFF PASS 29 checks at 8.51 ns; setup on data +1.072 ns; 55.65 mW; IR 0.122% / 0.126%; lines 99.32% branches 98.07%; mutants 28/30 and 16/20; record written
+F29,2026-12-26,44c7aa4 (L23),release 3.2 at 7.5 ns,signoff run pteropod_compact_133 --record,0.115,0.000,0.084,0,0,59224,1239000,73.37,SIGNOFF PASS 29 checks at 7.5 ns; setup on BLOB0's port B read; 59.52 mW; IR 0.137% / 0.141%; lines 99.32% branches 98.07%; mutants 28/30 and 16/20; record written
+K7,2026-12-26,44c7aa4 (L23),release 3.2,own checks on L23 at both grades,,,,,,,,,37 of 38 steps pass incl. the checks of releases 2.1 to 3.2 on the RTL before; clocks 2.059 / 0.542 ns; SRAM lag at most 0.020 ns; Gray 0.462 / 0.071 ns; hand-off within 2.5 ps; MTBF 2.1e15 / 1.3e11 years; equivalence with release 2.0 (2835 points in the listed registers); make short-line-stall fails as listed
