@@ -1095,6 +1095,78 @@ def case_merge_short_after():
     return short_after_blocks("merge_short_after", [20, 21, 22, 20, 21, 22, 20, 21])
 
 
+# TRANSLATION BANK
+
+def case_bank_late_read():
+    config = base_config(40, high=1000, low=700)
+    config.line_length = line_length_for(config)
+    layout = plain_layout(12, config.line_length, config.line_length)
+    scene = Scene(config, layout, 4001, baseline=[200, 240, 180], noise=[1, 1, 1])
+
+    # Labels are handed out lowest first, so the pixel at (5, 303) takes a lower label than the one at (6, 300).
+    # Line 7 logs four joins under the five pixels at columns 10 to 18, then a fifth at column 302, whose loser
+    # is the run's own label. The run's columns 299 to 304 thus hold the loser of bank entry 4 for line 8.
+    # Line 8 logs five joins under the pixels at columns 40 to 50 and only then reads columns 299 to 304, which
+    # must still translate through entry 4 as the previous line left it.
+    left = {(6, 10 + 2 * index) for index in range(5)} | {(7, column) for column in range(9, 20)}
+    right = {(5, 303), (6, 303), (6, 300)} | {(7, column) for column in range(299, 305)}
+    right |= {(8, column) for column in range(300, 303)}
+    middle = {(7, 40 + 2 * index) for index in range(6)} | {(8, column) for column in range(39, 52)}
+
+    shapes = [left, right, middle]
+    rng = random.Random(4002)
+    for shape in shapes:
+        amplitudes = [round(a * rng.uniform(0.9, 1.1)) for a in (400, 40, 380)]
+        for line, column in sorted(shape):
+            scene.pixel(line, column, amplitudes)
+    image = set().union(*shapes)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, model.line_gap(4))
+    gap = check_common("bank_late_read", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"bank_late_read: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert result.merges[7] == 5 and result.merges[8] == 5, result.merges
+    assert len(result.records) == len(shapes) and not result.flags
+    return config, lanes, layout, result, gap, None, 0, f"merges per line {result.merges}"
+
+
+def case_short_joins_after():
+    config = base_config(41, high=1000, low=700)
+    config.delay = [100] * 3
+    config.line_length = line_length_for(config)
+    short = 20
+    lengths = [config.line_length] * 6 + [short] + [config.line_length] * 5
+    blankings = [1] * 6 + [0] + [1] * 5
+    layout = chained_layout(config.line_length, lengths, blankings)
+    scene = Scene(config, layout, 4101, baseline=[200, 240, 180], noise=[1, 1, 1])
+
+    # Line 5 logs 32 joins under the pixels of line 4, so its bank keeps the moves busy for about 136 cycles after
+    # its end. The short line 6 logs one join of its own, in which the run's label (from column 2) loses to the older
+    # label at column 6, and its end waits for those moves before its table is loaded, while line 7 waits in the
+    # inbox. The run of line 7 starts under columns 1 to 7 of the short line, which only that table translates, and
+    # ends after the loser's move. The delay of 100 leaves room for the lag of that wait.
+    comb = {(4, 150 + 4 * index) for index in range(33)} | {(5, column) for column in range(149, 280)}
+    hook = {(4, 6), (5, 6), (5, 2)} | {(6, column) for column in range(1, 8)}
+    hook |= {(7, column) for column in range(0, 160)}
+
+    shapes = [comb, hook]
+    rng = random.Random(4102)
+    for shape in shapes:
+        amplitudes = [round(a * rng.uniform(0.9, 1.1)) for a in (400, 40, 380)]
+        for line, column in sorted(shape):
+            scene.pixel(line, column, amplitudes)
+    image = set().union(*shapes)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None, exact_blanking=0)
+    check_common("short_joins_after", result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == image, f"short_joins_after: foreground differs from the drawing: {sorted(lit ^ image)[:8]}"
+    assert [line.length for line in result.lines] == lengths
+    assert result.merges[5] == model.MERGE_LOG and result.merges[6] == 1, result.merges
+    assert len(result.records) == len(shapes) and result.flags == 1 << model.ERR_SHORT_LINE, result.flags
+    return config, lanes, layout, result, 1, 0, 0, f"short line of {short} samples, merges per line {result.merges}"
+
+
 # DENSE ROWS
 
 def fused_terms(config, length):
@@ -1466,6 +1538,8 @@ CASES = {
     "merge_dense_0875": case_merge_dense_0875,
     "short_after_full": case_short_after_full,
     "merge_short_after": case_merge_short_after,
+    "bank_late_read": case_bank_late_read,
+    "short_joins_after": case_short_joins_after,
 }
 
 
