@@ -27,7 +27,7 @@ space := $(subst ,, )
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous bench-asserts bench-asserts-previous core-stop-sweep \
         core-stop-sweep-bad scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core \
-        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous short-line-stall scan-end scan-end-previous FORCE
+        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous mutant-cases mutant-cases-bad short-line-stall scan-end scan-end-previous FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -80,6 +80,8 @@ ci:
 	$(MAKE) scan-end-previous
 	$(MAKE) gap-merge
 	$(MAKE) gap-merge-previous
+	$(MAKE) mutant-cases
+	$(MAKE) mutant-cases-bad
 	$(MAKE) spare-pairs-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -231,6 +233,62 @@ gap-merge-previous:
 	        || { echo "gap-merge-previous: $$name at $$period ns did not fail on a wrong pixel or a delay overrun"; failed=1; }; \
 	    done; test $$failed = 0 || exit 1
 	@echo "gap-merge-previous: every run fails on release $(GAP_MERGE_RELEASE)'s RTL on wrong pixels or a delay overrun"
+
+# SURVIVING MUTANTS OF THE LABELER
+# Cases for mutants of rtl/labeler.sv that the sign-off's mutant check left alive. bank_late_read logs five joins in
+# a line before it reads the columns that hold the loser of the previous line's fifth join, so bank entry 4 must hold
+# its value through the line. short_joins_after has a short line with a join right after a line of 32 joins, so its
+# end waits for the moves while the next line waits in the inbox. short_joins_after needs one sample of blanking and
+# runs with +tight, bank_late_read keeps its gap and its latency checks. Every run must pass on rtl/. Each case's
+# folder holds labeler.patch, its mutant, and every run on the patched RTL must end in BENCH FAIL with an error of
+# that case. The flush step's idle term of the emitter has no case. While the emitter holds a label, the label table
+# still finds it at emit_code, so the step's other terms are never all true then.
+MUTANT_DIR = $(BUILD)/mutant_cases
+MUTANT_CASES = bank_late_read short_joins_after
+MUTANT_TIGHT = short_joins_after
+MUTANT_PERIODS = 8.51 7.5
+
+# mutant_runs FILE LIST, CASE, FOLDER: one log per period, named after the case and the period
+define mutant_runs
+	for period in $(MUTANT_PERIODS); do \
+	    tight=; case " $(MUTANT_TIGHT) " in *" $(2) "*) tight=+tight;; esac; \
+	    $(call unit_sim_run,$(1),pteropod_tb) +test=cases +case=$(2) $$tight +period_ns=$$period \
+	        > $(3)/$(2)_$$period.log 2>&1; \
+	done
+endef
+
+mutant-cases:
+	@rm -rf $(MUTANT_DIR)/rtl && mkdir -p $(MUTANT_DIR)/rtl
+	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(MUTANT_DIR)/rtl/files.f
+	@$(foreach name,$(MUTANT_CASES),$(call mutant_runs,$(MUTANT_DIR)/rtl/files.f,$(name),$(MUTANT_DIR)/rtl);)
+	@failed=0; for name in $(MUTANT_CASES); do for period in $(MUTANT_PERIODS); do \
+	    log=$(MUTANT_DIR)/rtl/$${name}_$$period.log; \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL\|^BENCH ERROR" $$log; then \
+	        echo "$$name at $$period ns: PASS"; \
+	    else echo "$$name at $$period ns: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
+	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
+	    done; done; test $$failed = 0 || { echo "mutant-cases: a run failed on rtl/"; exit 1; }
+	@echo "mutant-cases: every run passes on rtl/"
+
+mutant-cases-bad:
+	@rm -rf $(MUTANT_DIR)/bad && mkdir -p $(MUTANT_DIR)/bad
+	@for name in $(MUTANT_CASES); do \
+	    mkdir -p $(MUTANT_DIR)/bad/$$name/source && tar -c $(RTL) | tar -x -C $(MUTANT_DIR)/bad/$$name/source \
+	    && patch -s -p1 -d $(MUTANT_DIR)/bad/$$name/source < tests/cases/$$name/labeler.patch \
+	    && ! cmp -s rtl/labeler.sv $(MUTANT_DIR)/bad/$$name/source/rtl/labeler.sv \
+	    || { echo "mutant-cases-bad: tests/cases/$$name/labeler.patch does not apply to rtl/"; exit 1; }; \
+	    printf '%s\n' $(XCHECK_MODELS) $(addprefix $(MUTANT_DIR)/bad/$$name/source/,$(RTL)) tb/pteropod_tb.sv \
+	        > $(MUTANT_DIR)/bad/$$name/files.f; \
+	    done
+	@$(foreach name,$(MUTANT_CASES),$(call mutant_runs,$(MUTANT_DIR)/bad/$(name)/files.f,$(name),$(MUTANT_DIR)/bad/$(name));)
+	@failed=0; for name in $(MUTANT_CASES); do for period in $(MUTANT_PERIODS); do \
+	    log=$(MUTANT_DIR)/bad/$$name/$${name}_$$period.log; \
+	    echo "$$name mutant at $$period ns: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $$log | tail -1)," \
+	        "$$(grep -c '^BENCH ERROR' $$log) errors, first: $$(grep -m1 '^BENCH ERROR' $$log)"; \
+	    grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log && grep -q "^BENCH ERROR .*\[$$name\]" $$log \
+	        || { echo "mutant-cases-bad: $$name at $$period ns did not fail on its mutant"; failed=1; }; \
+	    done; done; test $$failed = 0 || exit 1
+	@echo "mutant-cases-bad: every case fails on its mutant"
 
 # SHORT LINE AFTER A FULL LINE
 # At each line end the labeler stops taking pixels for several cycles, while the end passes its six pipeline stages

@@ -61,6 +61,8 @@ if [ $built -eq 0 ]; then
     step scan-end-previous $make --no-print-directory scan-end-previous
     step gap-merge $make --no-print-directory gap-merge
     step gap-merge-previous $make --no-print-directory gap-merge-previous
+    step mutant-cases $make --no-print-directory mutant-cases
+    step mutant-cases-bad $make --no-print-directory mutant-cases-bad
     step bench-asserts $make --no-print-directory bench-asserts
     step bench-asserts-previous $make --no-print-directory bench-asserts-previous
     step check-floorplan $make --no-print-directory check-floorplan
