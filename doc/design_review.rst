@@ -757,7 +757,7 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - A short line with joins after a line with 32 joins waits at its end for the moves. The lockstep is then held for up to about 180 cycles, which adds lag that the delay rule did not count.
      - high
      - None in the RTL. The plan states the wait, its bound of about ``4 n + 8`` cycles after the load, and that each held cycle adds 0.851 samples of lag (0.750 at 7.5 ns) to the rule ``delay + lag <= 511``. A line without joins never waits.
-     - Case ``merge_short_after`` (empty short lines after 32 joins, passes). No case has joins in the short line, which is listed as open.
+     - Cases ``merge_short_after`` (empty short lines after 32 joins) and ``short_joins_after`` (a 20-sample line with one join after 32 joins, delay 100), both passing. No case runs it near delay 511, which is listed as open.
    * - N4
      - The bank must translate only in the line right after its load, or a label freed and allocated again would be mapped to an old root.
      - medium

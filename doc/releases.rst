@@ -91,7 +91,8 @@ Release 3.1's open items stay open in release 3.2 unless this list changes them.
   listed miss, outside CI. Every release has this limit.
 - A line with joins of its own right after a line with many joins waits at its end for the moves (about ``4 n + 8``
   cycles for ``n`` joins), and a timeout while moves are left holds the next line. The plan counts the held cycles as
-  lag, but no case runs either.
+  lag. ``short_joins_after`` runs the first at delay 100 (T9), and no case runs it near delay 511 or runs the
+  second.
 - A probe found wrong pixels without ``delay_overrun`` at delay 400 when a short line after a full line filled the
   inbox to 21, and an overrun at pitch 0.875, delay 511 and one sample of blanking with a channel offset of 0x2000 or
   more, which the plan's lag rule does not predict. Both come from code that release 3.2 did not change and were not
@@ -102,11 +103,12 @@ Release 3.1's open items stay open in release 3.2 unless this list changes them.
 - The placed design's global route keeps no overflow, but the route stage starts detailed routing with up to two
   tracks over the reduced capacities where the router reports free tracks (two on L23), and the routing margin
   beside the labeler is small (L17 to L23).
-- Three mutant survivors act in the new labeler and have no test yet (F28, F29): survivor 12 (the clock gate enable
-  of bank entry 4 inverted, which matters only if the next line's fifth join comes before entry 4's translation and
-  move are done), survivor 90 (``gap_active`` stuck at 0, which matters only if a line end waits long enough for the
-  next line's first pixel to reach the translation before the bank is loaded) and survivor 95 (a flush step's
-  emitter condition, after a timeout).
+- Three mutant survivors of F28 and F29 act in the new labeler. ``make mutant-cases`` (in CI, outside sign-off's
+  bench runs) now catches survivor 12 (the clock gate of bank entry 4 inverted) with ``bank_late_read`` and survivor
+  90 (``gap_active`` stuck at 0) with ``short_joins_after``, each of which fails on its mutant (T9). Sign-off's
+  mutant figures still count both as survivors. Survivor 95 (a flush step's emitter condition) has no case: by
+  reading the RTL its other terms are never all true while the emitter is busy, and eight cases showed no such
+  cycle.
 - The merge cases run with ``+tight``, which leaves their pixel and record latency unchecked. ``ID`` still reads
   0x50504302, so software can't tell releases 3.0, 3.1 and 3.2 apart, and the pin placer moved pins within their
   windows again.
