@@ -78,7 +78,10 @@ mutants, control mutants                    27 of 30, 15 of 20            28 of 
 At 8.51 ns the worst setup figure is the core reset's recovery at the APB's core reset synchronizer (+0.845 ns), and
 register data keep +1.072 ns. At 7.5 ns BLOB0's port B read keeps +0.115 ns. Both sign-offs end with ``SIGNOFF
 PASS`` with the kit's extra DRC rules. Every own check of ``make signoff`` passes on L23 at both grades (K7), except
-``make short-line-stall``, which is a listed miss.
+``make short-line-stall``, which is a listed miss. The layout of L23 is at commit aae8a6e, and release 3.2 is
+commit c791414. ``make signoff RELEASE=1`` on a clean clone of it rebuilt the same DEF (``d6d6a96961e2``) and passed
+every step in 87 minutes, with both sign-offs at the release bars and their records compared, 17 of 17 figures each
+(M14).
 
 Open items of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -115,3 +115,6 @@ F28,2026-12-26,44c7aa4 (L23),release 3.2 at 8.51 ns,signoff run pteropod_compact
 F29,2026-12-26,44c7aa4 (L23),release 3.2 at 7.5 ns,signoff run pteropod_compact_133 --record,0.115,0.000,0.084,0,0,59224,1239000,73.37,SIGNOFF PASS 29 checks at 7.5 ns; setup on BLOB0's port B read; 59.52 mW; IR 0.137% / 0.141%; lines 99.32% branches 98.07%; mutants 28/30 and 16/20; record written
 K7,2026-12-26,44c7aa4 (L23),release 3.2,own checks on L23 at both grades,,,,,,,,,37 of 38 steps pass incl. the checks of releases 2.1 to 3.2 on the RTL before; clocks 2.059 / 0.542 ns; SRAM lag at most 0.020 ns; Gray 0.462 / 0.071 ns; hand-off within 2.5 ps; MTBF 2.1e15 / 1.3e11 years; equivalence with release 2.0 (2835 points in the listed registers); make short-line-stall fails as listed
 T9,2026-12-26,5187e2e,release 3.2,cases for the labeler's mutant survivors 12 and 90,,,,,,,,,bank_late_read and short_joins_after pass on rtl/ at both grades and each fails on its mutant (3 record errors); survivor 95 has no case (its other terms never all true while the emitter is busy; zero such cycles in eight cases)
+C9,2026-12-26,c791414,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 9 min 16 s beside the layout of M14, with the merge cases on rtl/ and on release 3.1's RTL
+C10,2026-12-26,d6f4bac,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 11 min 24 s beside M14's sign-offs, with mutant-cases and mutant-cases-bad added
+M14,2026-12-26,c791414,release 3.2 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.2),0.845 / 0.115,0.000,0.084,0,0,59224,1239000,73.37,every step PASS in 87 min; SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L23 (d6d6a96961e2); every own check at both grades
