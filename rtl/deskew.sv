@@ -77,7 +77,9 @@ module deskew (
     for (genvar i = 0; i < DEPTH; i++) begin : g_mark
       assign held[i]   = 5'(4'(i - 32'(rd_ptr[3:0]))) < count;
       assign marked[i] = held[i] && entry[i][12];
-      if (i == 0 || i == DEPTH - 1) begin : g_always
+      if (i == 0) begin : g_first
+        assign ahead[i] = marked[i] && rd_ptr[3:0] == 4'd0;
+      end else if (i == DEPTH - 1) begin : g_last
         assign ahead[i] = marked[i];
       end else begin : g_rest
         assign ahead[i] = marked[i] && 4'(i) >= rd_ptr[3:0];
