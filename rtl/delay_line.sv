@@ -39,11 +39,20 @@ module delay_line
   localparam int COUNT_W = $clog2(DEPTH + 3);
 
   // WRITE SIDE
+  // The last HOLD samples wait in registers before they go into the macro, so a position is overwritten HOLD
+  // samples later than its 512 addresses alone allow. A line that starts just behind a short line then still finds
+  // its first samples at delay 511.
+  localparam int HOLD = 8;
+
   logic [POS_W-1:0]    write_count;           // next stream position
   logic                written_full;          // 512 or more samples since reset
   logic                write_valid;
   logic [8:0]          write_addr;
   logic [SAMPLE_W-1:0] write_data;
+  logic [SAMPLE_W-1:0] recent [HOLD];         // position write_count - 1 - index
+  logic [POS_W-1:0]    leaving;
+
+  assign leaving = write_count - POS_W'(HOLD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,12 +61,17 @@ module delay_line
       write_valid  <= 1'b0;
       write_addr   <= '0;
       write_data   <= '0;
+      for (int i = 0; i < HOLD; i++)
+        recent[i] <= '0;
     end else begin
-      write_valid <= sample_valid;
+      write_valid <= sample_valid && (written_full || write_count >= POS_W'(HOLD));
       if (sample_valid) begin
         write_count <= write_count + 1'b1;
-        write_addr  <= write_count[8:0];
-        write_data  <= sample;
+        write_addr  <= leaving[8:0];
+        write_data  <= recent[HOLD-1];
+        recent[0]   <= sample;
+        for (int i = 1; i < HOLD; i++)
+          recent[i] <= recent[i-1];
         if (write_count == POS_W'(511))
           written_full <= 1'b1;
       end
@@ -121,6 +135,8 @@ module delay_line
   logic               issue_macro;
   logic               issue_direct;
   logic               from_incoming;
+  logic               from_recent;
+  logic [2:0]         recent_index;
   logic               from_write;
   logic               overrun_now;
   logic [ENTRY_W-1:0] direct_entry;
@@ -129,12 +145,14 @@ module delay_line
     issue = (line_active || ahead_now) && line_enable && !line_done && (room || restart) &&
             readable && !(line_active && line_read);
     from_incoming = (pos == write_count);
-    from_write    = write_valid && (pos[8:0] == write_addr);
-    issue_slow    = issue && ((lead != '0) || (!from_incoming && !from_write));
+    from_recent   = (distance != '0) && (distance <= POS_W'(HOLD));
+    recent_index  = 3'(distance - POS_W'(1));
+    from_write    = write_valid && (pos[8:0] == write_addr) && !from_recent;
+    issue_slow    = issue && ((lead != '0) || (!from_incoming && !from_recent && !from_write));
     issue_macro   = issue_slow && (lead == '0);
     issue_direct  = issue && !issue_slow;
-    overrun_now   = issue && (lead == '0) && (distance > POS_W'(512));
-    direct_entry  = {1'b0, from_incoming ? sample : write_data};
+    overrun_now   = issue && (lead == '0) && (distance > POS_W'(512 + HOLD));
+    direct_entry  = {1'b0, from_incoming ? sample : (from_recent ? recent[recent_index] : write_data)};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
