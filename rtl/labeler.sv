@@ -35,8 +35,6 @@ module labeler (
 
   typedef enum logic [2:0] {
     GAP_IDLE,
-    GAP_DRAIN,
-    GAP_CLOSE,
     GAP_SETTLE,
     GAP_TIMEOUT,
     GAP_TIMEOUT_AGAIN,
@@ -178,10 +176,11 @@ module labeler (
   logic [2:0]  flush_left;           // idle line steps still allowed after a timeout
   logic        flush_step;
   logic        kill_reads;           // a timeout voids label reads in flight
+  logic        swap;                 // the line closes, and a table with joins moves to the translation
 
   // INBOX
-  // Pixels of a new line wait here while the previous line drains and its union table
-  // is loaded, so a line that follows closely is not held back at the channels. The lockstep stops issuing
+  // The first pixel of a line waits here until the previous line's end has passed five stages, so that the end
+  // has closed the line before the pixel's labels are translated. Line ends never wait. The lockstep stops issuing
   // pixels when the inbox could no longer take everything still on its way.
   localparam int INBOX_DEPTH = 24;
   localparam int INBOX_READY = 12;          // entries below which new pixels may be issued
@@ -189,7 +188,7 @@ module labeler (
 
   logic [INBOX_W-1:0] inbox [INBOX_DEPTH];   // the registers of the entries below
   logic [4:0]         inbox_count;
-  logic               inbox_hold;           // a line end went in, the next line waits
+  logic               pixel_hold;           // the next line's pixels wait for the close of the last line end
   logic               arrive;
   logic [INBOX_W-1:0] arrive_entry;
   logic               head_present;
@@ -576,7 +575,7 @@ module labeler (
         last_first <= pair_first;
         last_second <= pair_second;
       end
-      if (gap_state == GAP_CLOSE) begin
+      if (swap) begin
         log_count <= '0;
         last_ok <= 1'b0;
       end
@@ -595,7 +594,6 @@ module labeler (
   logic [8:0]  join_loser;
   logic [8:0]  pair_root_a;
   logic [8:0]  pair_root_b;
-  logic        swap;                   // the table moves to the translation at the line end
 
   assign pair_root_a = translate(pair_a, union_loser, union_root, union_count);
   assign pair_root_b = translate(pair_b, union_loser, union_root, union_count);
@@ -667,9 +665,12 @@ module labeler (
 
   // TRANSLATION
   // Loaded from the union table at the line end and read by the whole next line. Its entries are also the totals
-  // still to be moved, from the loser's entry into its root's, in table order.
+  // still to be moved, from the loser's entry into its root's, in table order. Moves still left in the bank when the
+  // next table with joins is loaded go on from the queue bank.
   logic [5:0]  move_next;
   logic        moves_done;
+  logic        bank_left;              // the bank has moves left
+  logic        spill;                  // the bank's moves go to the queue bank as the table is loaded
 
   for (genvar i = 0; i < UNION_DEPTH; i++) begin : g_xlat
     logic       gclk;
@@ -698,6 +699,44 @@ module labeler (
 
     assign xlat_loser[i] = loser;
     assign xlat_root[i] = root;
+  end
+
+  // QUEUE BANK
+  logic [8:0]  queue_loser [UNION_DEPTH];  // the registers of the entries below
+  logic [8:0]  queue_root [UNION_DEPTH];
+  logic [5:0]  queue_next;
+  logic [5:0]  queue_count;
+  logic        queue_left;
+
+  assign queue_left = queue_next != queue_count;
+
+  for (genvar i = 0; i < UNION_DEPTH; i++) begin : g_queue
+    logic       gclk;
+    logic       load;
+    logic [8:0] loser;
+    logic [8:0] root;
+
+    assign load = spill && 6'(i) >= move_next && 6'(i) < xlat_count;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        loser <= '0;
+        root <= '0;
+      end else begin
+        loser <= xlat_loser[i];
+        root <= xlat_root[i];
+      end
+    end
+
+    assign queue_loser[i] = loser;
+    assign queue_root[i] = root;
   end
 
   // ENTRY UPDATE
@@ -848,11 +887,9 @@ module labeler (
     end
   end
 
-  logic       rmw_idle;
   logic [2:0] run_stage;               // run records issued 1 to 3 cycles ago
   logic       runs_written;
 
-  assign rmw_idle = !run_record && !record_pending && rmw_stage[2:0] == 3'b000;
   assign runs_written = !run_record && !record_pending && run_stage == 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -867,7 +904,8 @@ module labeler (
 
   // MOVES
   // The loser's entry is read ahead on port B, the root's update issues in a cycle without a run record, and the
-  // loser's parent field is then written with its root on port A, which marks it for silent freeing.
+  // loser's parent field is then written with its root on port A, which marks it for silent freeing. The queue
+  // bank's moves go first. The entry in hand is registered, so a move's addresses never pass the bank multiplexers.
   typedef enum logic [1:0] {
     MOVE_IDLE,
     MOVE_ISSUE,
@@ -879,21 +917,38 @@ module labeler (
   logic        move_write_mark;
   logic [1:0]  fetch_stage;
   logic [2:0]  move_stage;             // a move's root update issued 1 to 3 cycles ago
-  logic [1:0]  bank_steps;             // line steps since the bank was loaded, up to 2
+  logic [1:0]  bank_steps;             // line steps since the bank was loaded, its own close included, up to 2
   logic        line_step;              // a line or a timeout has closed
   logic        emit_wait;
+  logic        queue_active;           // the queue bank was loaded and its last move is not yet written
+  logic [1:0]  close_fence;            // line closes 1 and 2 cycles ago
+  logic [8:0]  last_root;              // root of the last move issued
+  logic        chain_wait;
 
-  assign move_loser = xlat_loser[move_next[4:0]];
-  assign move_root = xlat_root[move_next[4:0]];
-  assign move_fetch = move_state == MOVE_IDLE && move_next != xlat_count && !run_record && !record_pending &&
-                      !emit_read;
+  logic [5:0]  queue_after;            // indices once this cycle's mark is done
+  logic        queue_left_after;
+  logic [5:0]  bank_after;
+
+  assign bank_left = move_next != xlat_count;
+  assign queue_after = queue_next + 6'(move_write_mark && queue_left);
+  assign queue_left_after = queue_after != queue_count;
+  assign bank_after = move_next + 6'(move_write_mark && !queue_left);
+
+  // A move's loser may be the root of the move before it, from the older bank, whose update is not yet written.
+  assign chain_wait = move_stage != 3'b000 && last_root == move_loser;
+
+  assign move_fetch = move_state == MOVE_IDLE && (queue_left || bank_left) && close_fence == 2'b00 && !chain_wait &&
+                      !run_record && !record_pending && !emit_read;
   assign move_issue = move_state == MOVE_ISSUE && !run_record && !record_pending && !emit_read;
   assign move_write_mark = move_state == MOVE_MARK && !write_now;
-  assign moves_done = move_state == MOVE_IDLE && move_next == xlat_count && move_stage == 3'b000;
+  assign moves_done = move_state == MOVE_IDLE && !queue_left && !bank_left && move_stage == 3'b000;
 
-  // The bank's labels were touched in the line that loaded it, so they close only at the second line step after
-  // the load. Only then must the emitter wait for the moves.
-  assign emit_wait = !moves_done && bank_steps == 2'd2;
+  // The bank's labels were touched in the line that loaded it, so they close at the next line step after the
+  // load at the earliest. Only then must the emitter wait for the moves. The queue bank's labels may close at once.
+  assign emit_wait = !moves_done && (bank_steps == 2'd2 || queue_active);
+
+  // A table with joins is loaded over a bank with moves left only while the queue bank is free.
+  assign spill = swap && union_count != 0 && bank_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -901,18 +956,38 @@ module labeler (
       move_next <= '0;
       xlat_count <= '0;
       xlat_active <= 1'b0;
+      queue_next <= '0;
+      queue_count <= '0;
+      queue_active <= 1'b0;
       fetch_stage <= '0;
       move_stage <= '0;
+      close_fence <= '0;
       bank_steps <= '0;
       hold_loser <= '0;
+      last_root <= '0;
+      move_loser <= '0;
+      move_root <= '0;
     end else begin
       fetch_stage <= {fetch_stage[0], move_fetch};
       move_stage <= {move_stage[1:0], move_issue};
+      close_fence <= {close_fence[0], swap};
       if (line_step && bank_steps != 2'd2) begin
         bank_steps <= bank_steps + 2'd1;
       end
       if (fetch_stage[1]) begin
         hold_loser <= read_value;
+      end
+      if (move_issue) begin
+        last_root <= move_root;
+      end
+
+      // entry in hand, stale for a cycle after a load, which the close fence covers
+      if (queue_left_after) begin
+        move_loser <= queue_loser[queue_after[4:0]];
+        move_root <= queue_root[queue_after[4:0]];
+      end else begin
+        move_loser <= xlat_loser[bank_after[4:0]];
+        move_root <= xlat_root[bank_after[4:0]];
       end
 
       case (move_state)
@@ -928,7 +1003,6 @@ module labeler (
         end
         MOVE_MARK: begin
           if (move_write_mark) begin
-            move_next <= move_next + 6'd1;
             move_state <= MOVE_IDLE;
           end
         end
@@ -937,40 +1011,71 @@ module labeler (
         end
       endcase
 
+      queue_next <= queue_after;
+      move_next <= bank_after;
+      if (queue_active && !queue_left && move_state == MOVE_IDLE && move_stage == 3'b000) begin
+        queue_active <= 1'b0;
+      end
+
       // A line without joins leaves the bank to its moves and translates nothing.
       if (swap) begin
         xlat_active <= union_count != 0;
         if (union_count != 0) begin
           move_next <= '0;
           xlat_count <= union_count;
-          bank_steps <= '0;
+          bank_steps <= 2'd1;
+        end
+        if (spill) begin
+          queue_next <= bank_after;
+          queue_count <= xlat_count;
+          queue_active <= 1'b1;
         end
       end
     end
   end
 
-  // LINE STEPS
+  // LINE CLOSE
+  // A line closes two cycles after its end leaves the pipeline, when its last join is in the table. The close
+  // loads the table into the bank and steps the line. A close that finds both banks with moves left waits, and so
+  // do the next line's pixels.
+  logic        s6_end;
+  logic        s7_end;
+  logic [3:0]  close_count;            // line ends that reached the close and wait for it
+  logic        close_due;
+  logic        close_room;
+  logic        close_risk;
+  logic        line_busy;
   logic        gap_touch;
   logic [8:0]  gap_touch_label;
-  logic        merges_settled;
+
+  assign close_due = s7_end || close_count != 0;
+  assign close_room = union_count == 0 || !bank_left || !queue_left;
+  assign swap = close_due && close_room;
+  assign close_risk = (s5_end || s6_end || close_due) && bank_left && queue_left &&
+                      (union_count != 0 || log_push || pair_req || join_req);
+  assign pixel_hold = s0_end || s1_end || s2_end || s3_end || s4_end || close_risk;
 
   // The other root of a logged pair is touched in the next cycle, which never starts a run.
   assign gap_touch = pair_req;
   assign gap_touch_label = pair_b;
-  assign merges_settled = !pair_req && !join_req && (union_count == 0 || moves_done);
-  // The line's run records are written before a load, so that the moves read the losers' last totals. Moves of the
-  // bank do not hold a line end without joins.
-  assign swap = gap_state == GAP_DRAIN && runs_written && merges_settled;
-  assign line_step = gap_state == GAP_CLOSE || gap_state == GAP_TIMEOUT || gap_state == GAP_TIMEOUT_AGAIN ||
-                     gap_state == GAP_FLUSH;
+  assign line_step = swap || gap_state == GAP_TIMEOUT || gap_state == GAP_TIMEOUT_AGAIN || gap_state == GAP_FLUSH;
   assign kill_reads = gap_state == GAP_TIMEOUT;
+  assign line_busy = in_line || s0_end || s1_end || s2_end || s3_end || s4_end || s5_end || s6_end || close_due;
 
-  logic line_done;
-  assign line_done = s5_end;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_end <= 1'b0;
+      s7_end <= 1'b0;
+      close_count <= '0;
+    end else begin
+      s6_end <= s5_end;
+      s7_end <= s6_end;
+      close_count <= close_count + 4'(s7_end) - 4'(swap);
+    end
+  end
 
-  logic line_busy;
-  assign line_busy = in_line || s0_end || s1_end || s2_end || s3_end || s4_end || s5_end;
-
+  // LINE STEPS AT A TIMEOUT
+  // Run records are written before a timeout closes their labels. Moves left go on, and the emitter waits for them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_state <= GAP_IDLE;
@@ -983,9 +1088,7 @@ module labeler (
 
       case (gap_state)
         GAP_IDLE: begin
-          if (line_done) begin
-            gap_state <= GAP_DRAIN;
-          end else if ((timeout_pending || timeout) && !line_busy) begin
+          if ((timeout_pending || timeout) && !line_busy) begin
             gap_state <= GAP_SETTLE;
           end else if (flush_step) begin
             flush_left <= flush_left - 3'd1;
@@ -995,17 +1098,8 @@ module labeler (
             flush_left <= '0;
           end
         end
-        GAP_DRAIN: begin
-          if (swap) begin
-            gap_state <= GAP_CLOSE;
-          end
-        end
-        GAP_CLOSE: begin
-          gap_state <= (timeout_pending || timeout) ? GAP_SETTLE : GAP_IDLE;
-        end
-        // Moves finish before a timeout closes their labels.
         GAP_SETTLE: begin
-          if (rmw_idle && moves_done) begin
+          if (runs_written) begin
             gap_state <= GAP_TIMEOUT;
           end
         end
@@ -1066,7 +1160,8 @@ module labeler (
     arrive_entry = {px_line_end, px_fg, px_scatter2, px_scatter1, px_scatter0};
     head_present = (inbox_count != '0) || arrive;
     head_entry   = (inbox_count != '0) ? inbox[0] : arrive_entry;
-    take         = head_present && !inbox_hold && !gap_active;
+    take         = head_present && !gap_active &&
+                   (head_entry[INBOX_W-1] ? !close_count[3] : !pixel_hold);
     take_stored  = take && (inbox_count != '0);
     push         = arrive && !(take && (inbox_count == '0));
     in_end       = take && head_entry[INBOX_W-1];
@@ -1110,15 +1205,9 @@ module labeler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inbox_count   <= '0;
-      inbox_hold    <= 1'b0;
       labeler_ready <= 1'b0;
     end else begin
       inbox_count <= inbox_count + 5'(push) - 5'(take_stored);
-
-      if (in_end)
-        inbox_hold <= 1'b1;
-      else if (!gap_active && !(s0_end || s1_end || s2_end || s3_end || s4_end || s5_end))
-        inbox_hold <= 1'b0;
 
       labeler_ready <= inbox_count < 5'(INBOX_READY);
     end
@@ -1131,7 +1220,7 @@ module labeler (
   assign emit_wrap = line_step && emit_age == 3'd6;
   assign emit_switch = emit_wrap ||
                        (emit_state == EMIT_IDLE && emit_known && !emit_ok && emit_age > 3'd2 && !line_step);
-  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !record_pending && !emit_wait;
+  assign emit_read = emit_state == EMIT_IDLE && emit_ok && !gap_active && !swap && !record_pending && !emit_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1302,7 +1391,7 @@ module labeler (
     $onehot0({write_now, move_write_mark}));
   labeler_port_b_single: assert property (@(posedge clk) disable iff (!checking)
     $onehot0({issue, move_fetch, emit_read}));
-  // While moves are left the emitter reads no label of the bank, so no record leaves without its losers' totals.
+  // While moves are left the emitter reads no label of the banks, so no record leaves without its losers' totals.
   logic emit_in_bank;
   always_comb begin
     emit_in_bank = 1'b0;
@@ -1310,12 +1399,16 @@ module labeler (
       if (6'(i) < xlat_count && (xlat_loser[i] == emit_label || xlat_root[i] == emit_label)) begin
         emit_in_bank = 1'b1;
       end
+      if (6'(i) >= queue_next && 6'(i) < queue_count &&
+          (queue_loser[i] == emit_label || queue_root[i] == emit_label)) begin
+        emit_in_bank = 1'b1;
+      end
     end
   end
   labeler_emit_after_moves: assert property (@(posedge clk) disable iff (!checking)
     emit_read && !moves_done |-> !emit_in_bank);
   labeler_gap_clear: assert property (@(posedge clk) disable iff (!checking)
-    s2_valid |-> !gap_active || gap_state == GAP_DRAIN);
+    s2_valid |-> !gap_active);
   labeler_pixel_order: assert property (@(posedge clk) disable iff (!checking)
     px_valid |-> !px_line_end);
   labeler_inbox_room: assert property (@(posedge clk) disable iff (!checking)
@@ -1334,8 +1427,8 @@ module labeler (
   labeler_join_roots: assert property (@(posedge clk) disable iff (!checking)
     join_req |-> union_count < 6'(UNION_DEPTH) && join_winner < join_loser &&
                  check_loser_root == join_loser && check_winner_root == join_winner);
-  labeler_moves_before_swap: assert property (@(posedge clk) disable iff (!checking)
-    swap |-> (union_count == 0 || moves_done) && !join_req && !pair_req);
+  labeler_load_room: assert property (@(posedge clk) disable iff (!checking)
+    swap |-> (union_count == 0 || !bank_left || !queue_left) && !join_req && !pair_req);
   labeler_touch_single: assert property (@(posedge clk) disable iff (!checking)
     !(run_touch && gap_touch));
   labeler_blob_stable: assert property (@(posedge clk) disable iff (!checking)
