@@ -127,6 +127,8 @@ class Layout:
     held_through: last aligned line, through whose end rec_ready is held low from the start, or 0.
     depth_line, depth_stop: first file line of the elastic-buffer bursts and the word before which each lane
     stops, or 0.
+    timeouts_in_blanking: the line timeouts before config.timeout_before expire in blanking that the lane files
+    hold, so the lanes do not pause for them.
     """
 
     def __init__(self, words_per_line):
@@ -139,6 +141,7 @@ class Layout:
         self.held_through = 0
         self.depth_line = 0
         self.depth_stop = 0
+        self.timeouts_in_blanking = False
 
     @property
     def starts(self):
@@ -260,9 +263,9 @@ def coefficient_phase(address):
     return channel, rest // 8
 
 
-def case_writes(name, config, lanes, layout, exact_blanking):
+def case_writes(name, config, lanes, layout, exact_blanking, written):
     """Register writes without the coefficient words of phases that no pixel reads, most of the APB time."""
-    writes = model.config_writes(config)
+    writes = model.config_writes(written)
     used = phases_read(config)
 
     # the outputs must not depend on the words left out, so the case is run again with noise in them
@@ -283,10 +286,31 @@ def case_writes(name, config, lanes, layout, exact_blanking):
     return kept
 
 
+def written_config(config, layout):
+    """The configuration as the case files write it.
+
+    Timeouts in the lanes' own blanking need a file line longer than LINE_TIMEOUT, and the testbench refuses a
+    LINE_TIMEOUT below the file line period when it is written before the run. It goes with the first writes
+    between lines instead.
+    """
+    if not layout.timeouts_in_blanking:
+        return config
+    assert config.line_timeout and config.timeout_before and config.between_lines
+    written = copy.deepcopy(config)
+    first = min(written.between_lines)
+    assert first < min(config.timeout_before)
+    written.between_lines[first] = written.between_lines[first] + [(0x014, config.line_timeout)]
+    written.line_timeout = 0
+    written.timeout_before = []
+    return written
+
+
 def write_case(name, config, lanes, layout, result, gap, exact_blanking=None, meta_flags=0):
     folder = ROOT / "tests" / "cases" / name
     folder.mkdir(parents=True, exist_ok=True)
-    writes = case_writes(name, config, lanes, layout, exact_blanking)
+    model_config = config
+    config = written_config(config, layout)
+    writes = case_writes(name, model_config, lanes, layout, exact_blanking, config)
     compare_scores = not meta_flags & META_NO_SCORES
     pixels = [(p.score & 0xFFFF if compare_scores else 0) | p.column << 16 | p.need << 25 | p.line << 36
               for p in result.pixels]
@@ -1506,6 +1530,171 @@ def case_merge_overflow():
     return config, lanes, layout, result, gap, None, 0, f"merges per line {result.merges}"
 
 
+# LINE ENDS
+# Three warm-up lines of 514 samples in the first file line set the normalizers. The shorter LINE_LENGTH is written
+# before the second file line, which holds every other line with its own blanking. Those lines have fewer than 512
+# pixels, so the normalizers keep the warm-up statistics (line 1 carries a run of 131 pixels for the deviation, and
+# line 2 is empty for the mean). The testbench bounds a record by two file line periods at least, which here span
+# the whole scan, so only the pixel bound is tight.
+
+WARM_LINES = 3
+COMB_FIRST = 150                        # first of the 33 single pixels four columns apart
+
+
+def line_end_layout(config, length, lines, seed):
+    """Lines of (samples, blanking words after them) in one file line after the warm-up lines.
+
+    A line shorter than LINE_LENGTH ends at the next line's sync, so no blanking may follow it.
+    """
+    assert all(samples == length or (0 < samples < length and after == 0) for samples, after in lines[:-1])
+    config.between_lines = {WARM_LINES: [(0x010, length)]}
+    blanking = random.Random(seed)
+    layout = Layout(0)
+    position = 0
+    for group in ([(config.line_length, blanking.randint(1, 2)) for _ in range(WARM_LINES)], lines):
+        entries, syncs = [], []
+        for samples, after in group:
+            syncs.append(len(entries))
+            entries += list(range(position, position + samples)) + [None] * after
+            layout.lengths.append(samples)
+            position += samples
+        layout.files.append(entries)
+        layout.syncs.append(syncs)
+    layout.words_per_line = max(len(entries) for entries in layout.files)
+    for entries in layout.files:
+        entries += [None] * (layout.words_per_line - len(entries))
+    return layout
+
+
+def line_end_scene(config, layout, seed, drawn):
+    scene = Scene(config, layout, seed, baseline=[200, 240, 180], noise=[1, 1, 1])
+    warm = {(1, column) for column in range(COMB_FIRST - 1, COMB_FIRST + 130)}
+    rng = random.Random(seed + 1)
+    for line, column in sorted(drawn | warm):
+        scene.pixel(line, column, [round(400 * rng.uniform(0.95, 1.05)) for _ in range(3)])
+    return scene
+
+
+def comb(line, first=COMB_FIRST, teeth=33, step=4):
+    """Single pixels on a line and one run under them on the next, which logs teeth - 1 pairs."""
+    pixels = {(line, first + step * index) for index in range(teeth)}
+    return pixels | {(line + 1, column) for column in range(first - 1, first + step * (teeth - 1) + 2)}
+
+
+def check_line_ends(name, layout, result, drawn):
+    check_common(name, result, layout)
+    lit = {(p.line, p.column) for p in result.pixels if p.fg}
+    assert lit == drawn, f"{name}: foreground differs from the drawing: {sorted(lit ^ drawn)[:8]}"
+    assert [line.length for line in result.lines] == layout.lengths
+    assert not result.flags >> model.ERR_DELAY_OVERRUN & 7
+    assert result.pixel_counts[:WARM_LINES] == [model.COLUMNS] * WARM_LINES
+    assert all(count < model.COLUMNS for count in result.pixel_counts[WARM_LINES:])
+
+
+SHORT_ROWS = [[1, 1, 1], [8], [3, 5], [2, 7, 4], [1], [6, 8], [1, 1, 1], [5, 2, 8]]
+
+
+def short_rows(name, delay, rows, seed):
+    config = base_config(seed, high=100, low=50)
+    config.delay = [delay] * 3
+    config.line_length = line_length_for(config)
+    length = config.line_length - 1
+
+    # Blocks of two full lines and a row of short lines: 33 single pixels, then one run under them (32 pairs) on
+    # even blocks and an empty line on odd ones. The row starts one word after the second line, and each of its
+    # lines, drawn empty, ends at the next line's sync.
+    rng = random.Random(seed)
+    lines, drawn, merge_lines, short_lines, closing = [], set(), [], [], []
+    for index, row in enumerate(rows):
+        first = WARM_LINES + len(lines)
+        if index % 2 == 0:
+            drawn |= comb(first)
+            merge_lines.append(first + 1)
+            closing.append(first + 2)
+        else:
+            drawn |= {(first, COMB_FIRST + 4 * tooth) for tooth in range(33)}
+            closing += [first + 1] * 33
+        lines += [(length, rng.randint(1, 2)), (length, 1)] + [(short, 0) for short in row]
+        short_lines += range(first + 2, first + 2 + len(row))
+    lines.append((length, 0))
+    layout = line_end_layout(config, length, lines, seed)
+    scene = line_end_scene(config, layout, seed * 100 + 1, drawn)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None)
+    check_line_ends(name, layout, result, drawn)
+    assert [index for index, line in enumerate(result.lines) if line.end == "short"] == short_lines
+    assert result.merges == [model.MERGE_LOG if line in merge_lines else 0 for line in range(len(result.lines))], \
+        result.merges
+    assert result.flags == 1 << model.ERR_SHORT_LINE
+    assert [r[1] for r in result.records] == closing, [r[1] for r in result.records]
+    note = f"rows of short lines {rows}, merges per line {result.merges}"
+    return config, lanes, layout, result, 1, None, 0, note
+
+
+def joins_after_joins(name, length, delay, pairs, right, seed):
+    config = base_config(seed, high=100, low=50)
+    config.delay = [delay] * 3
+    config.line_length = line_length_for(config)
+
+    # Blocks of four lines, all full at this LINE_LENGTH. 33 single pixels at even columns. One run under them
+    # (32 pairs) and single pixels further right. One run under those and single pixels at the even columns left
+    # and right of it, so that a run ends every other cycle. An empty line that closes every particle.
+    rng = random.Random(seed)
+    lines, drawn, closing = [], set(), []
+    for block in range(8):
+        first = WARM_LINES + 4 * block
+        tail = range(right + 2 * pairs + 4, length - 2, 2)
+        drawn |= comb(first, first=2, teeth=33, step=2)
+        drawn |= comb(first + 1, first=right, teeth=pairs + 1, step=2)
+        drawn |= {(first + 2, column) for column in [*range(0, 69, 2), *tail]}
+        lines += [(length, rng.randint(1, 2)) for _ in range(4)]
+        closing += [first + 3] * (2 + len(tail))
+    lines.append((length, 0))
+    layout = line_end_layout(config, length, lines, seed)
+    scene = line_end_scene(config, layout, seed * 100 + 1, drawn)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None)
+    check_line_ends(name, layout, result, drawn)
+    assert all(line.end == "full" for line in result.lines)
+    assert result.merges == [0] * WARM_LINES + [0, model.MERGE_LOG, pairs, 0] * 8 + [0], result.merges
+    assert [r[1] for r in result.records] == closing and not result.flags, [r[1] for r in result.records]
+    note = f"LINE_LENGTH {length}, merges per line {result.merges}"
+    return config, lanes, layout, result, 1, None, 0, note
+
+
+def timeout_moves(name, delay, timeout, seed):
+    config = base_config(seed, high=100, low=50)
+    config.delay = [delay] * 3
+    config.line_length = line_length_for(config)
+    config.line_timeout = timeout
+    length = config.line_length - 1
+
+    # Blocks of two lines: 33 single pixels, then one run under them (32 pairs) and a particle of two pixels at
+    # column 400. LINE_TIMEOUT is 640 cycles at 8.51 ns and 720 at 7.5 ns. The run's line leaves 36 to 56 words of
+    # blanking, in which the timeout expires 37 or 38 cycles after its last sample, and the next block's line starts
+    # 4 to 29 samples after the expiry. The moves of the 32 pairs then still run.
+    rng = random.Random(seed)
+    lines, drawn, timeouts = [], set(), []
+    for block in range(4):
+        first = WARM_LINES + 2 * block
+        drawn |= comb(first) | {(first + 1, 400), (first + 1, 401)}
+        lines += [(length, rng.randint(1, 2)), (length, rng.randint(36, 56))]
+        timeouts.append(first + 2)
+    lines.append((length, 0))
+    config.timeout_before = timeouts
+    layout = line_end_layout(config, length, lines, seed)
+    layout.timeouts_in_blanking = True
+    scene = line_end_scene(config, layout, seed * 100 + 1, drawn)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None)
+    check_line_ends(name, layout, result, drawn)
+    assert result.merges == [0] * WARM_LINES + [0, model.MERGE_LOG] * 4 + [0], result.merges
+    assert [r[1] for r in result.records] == [model.TIMEOUT] * 8, result.records
+    assert result.flags == 1 << model.ERR_LINE_TIMEOUT
+    note = f"LINE_TIMEOUT {timeout:#x} before lines {timeouts}, merges per line {result.merges}"
+    return config, lanes, layout, result, 1, None, 0, note
+
+
 CASES = {
     "workload": case_workload,
     "skew_ppm": case_skew_ppm,
@@ -1540,6 +1729,16 @@ CASES = {
     "merge_short_after": case_merge_short_after,
     "bank_late_read": case_bank_late_read,
     "short_joins_after": case_short_joins_after,
+    "short_lengths": lambda: short_rows("short_lengths", 511, [[2], [24], [9], [17], [5], [13], [21], [3]], 44),
+    "short_rows": lambda: short_rows("short_rows", 511, SHORT_ROWS, 45),
+    "short_rows_400": lambda: short_rows("short_rows_400", 400, SHORT_ROWS, 46),
+    "joins_after_joins": lambda: joins_after_joins("joins_after_joins", 93, 511, 7, 72, 47),
+    "joins_after_joins_100": lambda: joins_after_joins("joins_after_joins_100", 100, 432, 7, 72, 48),
+    "joins_after_joins_81": lambda: joins_after_joins("joins_after_joins_81", 81, 511, 3, 71, 49),
+    "timeout_moves": lambda: timeout_moves("timeout_moves", 511, 0x28, 50),
+    "timeout_moves_133": lambda: timeout_moves("timeout_moves_133", 511, 0x2D, 50),
+    "timeout_moves_432": lambda: timeout_moves("timeout_moves_432", 432, 0x28, 50),
+    "timeout_moves_432_133": lambda: timeout_moves("timeout_moves_432_133", 432, 0x2D, 50),
 }
 
 
