@@ -27,7 +27,8 @@ space := $(subst ,, )
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous bench-asserts bench-asserts-previous core-stop-sweep \
         core-stop-sweep-bad scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core \
-        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous mutant-cases mutant-cases-bad short-line-stall scan-end scan-end-previous FORCE
+        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous mutant-cases mutant-cases-bad short-line-stall line-ends line-ends-previous scan-end \
+        scan-end-previous FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -304,6 +305,51 @@ short-line-stall:
 	@rm -rf $(SHORT_LINE_DIR) && mkdir -p $(SHORT_LINE_DIR)
 	$(call gap_merge_runs,$(SHORT_LINE_DIR),$(RTL),$(SHORT_LINE_RUNS))
 	$(call gap_merge_passed,$(SHORT_LINE_DIR),$(SHORT_LINE_RUNS),short-line-stall)
+
+# LINE ENDS CLOSE TOGETHER
+# Each case runs at its grade with the pixel and record latency checked. short_lengths follows full lines by short
+# lines of 2 to 24 samples and short_rows by rows of one to three lines of 1 to 8 samples, both at delay 511, and
+# short_rows_400 is short_rows at delay 400. The joins_after_joins cases log 7 or 3 pairs on the line after one with
+# 32 pairs, at LINE_LENGTH 93, 100 and 81. The timeout_moves cases let the line timeout expire 37 or 38 cycles after a
+# line with 32 pairs and start the next line 4 to 29 samples later, at delay 511 and 432, with LINE_TIMEOUT set per
+# grade (_133 at 7.5 ns). Every run must pass on rtl/. On release 3.2's RTL (commit c791414) every run must fail, and
+# its first error must be a wrong pixel, an ERROR read with a delay_overrun bit, a late pixel or a late record.
+LINE_ENDS_DIR = $(BUILD)/line_ends
+LINE_ENDS_RELEASE = c791414
+LINE_ENDS_RUNS = 8.51:short_lengths 7.5:short_lengths 8.51:short_rows 7.5:short_rows 8.51:short_rows_400 \
+                 7.5:short_rows_400 8.51:joins_after_joins 8.51:joins_after_joins_100 8.51:joins_after_joins_81 \
+                 7.5:joins_after_joins_81 8.51:timeout_moves 7.5:timeout_moves_133 8.51:timeout_moves_432 \
+                 7.5:timeout_moves_432_133
+LINE_ENDS_MISS = ^BENCH ERROR [0-9.]* ns \[[a-z_0-9]*\] (pixel [0-9]* \(line [0-9]*( column [0-9]*)?\)(: (score|column)| left at| missing at its deadline)|record [0-9]* \([0-9a-f]*\) (left at|missing at its deadline)|ERROR reads [0-9a-f]{5}[1-79a-f])
+
+# line_ends_runs FOLDER, RTL FILES: one log a run, named after the case and the period
+define line_ends_runs
+	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/pteropod_tb.sv > $(1)/files.f
+	@for run in $(LINE_ENDS_RUNS); do \
+	    period=$${run%%:*}; name=$${run#*:}; \
+	    $(call unit_sim_run,$(1)/files.f,pteropod_tb) +test=cases +case=$$name +period_ns=$$period \
+	        > $(1)/$${name}_$$period.log 2>&1; \
+	    done
+endef
+
+line-ends:
+	@rm -rf $(LINE_ENDS_DIR)/rtl && mkdir -p $(LINE_ENDS_DIR)/rtl
+	$(call line_ends_runs,$(LINE_ENDS_DIR)/rtl,$(RTL))
+	$(call gap_merge_passed,$(LINE_ENDS_DIR)/rtl,$(LINE_ENDS_RUNS),line-ends)
+
+line-ends-previous:
+	@rm -rf $(LINE_ENDS_DIR)/previous && mkdir -p $(LINE_ENDS_DIR)/previous/source
+	@git archive $(LINE_ENDS_RELEASE) $(RTL) | tar -x -C $(LINE_ENDS_DIR)/previous/source
+	$(call line_ends_runs,$(LINE_ENDS_DIR)/previous,$(addprefix $(LINE_ENDS_DIR)/previous/source/,$(RTL)))
+	@failed=0; for run in $(LINE_ENDS_RUNS); do \
+	    period=$${run%%:*}; name=$${run#*:}; log=$(LINE_ENDS_DIR)/previous/$${name}_$$period.log; \
+	    echo "$$name at $$period ns: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $$log | tail -1)," \
+	        "$$(grep -c '^BENCH ERROR' $$log) errors, first: $$(grep -m1 '^BENCH ERROR' $$log)"; \
+	    grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
+	        && grep -m1 '^BENCH ERROR' $$log | grep -q -E '$(LINE_ENDS_MISS)' \
+	        || { echo "line-ends-previous: $$name at $$period ns did not fail on a wrong pixel, an overrun or a late output"; failed=1; }; \
+	    done; test $$failed = 0 || exit 1
+	@echo "line-ends-previous: every run fails on release $(LINE_ENDS_RELEASE)'s RTL on a wrong pixel, an overrun or a late output"
 
 # PRESETN WITH A SLOW CLK_CORE
 # The bench's presetn_slow_core test lets presetn withdraw reads and writes early in the access, at the run's period
