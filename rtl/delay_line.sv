@@ -94,7 +94,9 @@ module delay_line
   // Reads run ahead of the line as far as the written positions and the FIFO allow, and
   // between lines they fetch the first samples of the next line, which starts at the
   // current write position. The resampler takes an entry only once the line is known to
-  // hold its sample, so entries read past a short line are flushed unused.
+  // hold its sample, so entries read past a short line are flushed unused. A line waiting
+  // as pending that starts at most two positions after the current line's end is read on
+  // into the same FIFO, and at the handover the entries ahead of its first sample are dropped.
   logic [POS_W-1:0] read_pos;
   logic [POS_W-1:0] read_index;
   logic [POS_W-1:0] pop_index;
@@ -103,9 +105,13 @@ module delay_line
   logic [8:0]       pending_lead;
   logic             ahead_valid;                // the FIFO holds the next line's first samples
   logic [POS_W-1:0] ahead_base;
+  logic             pending_held;               // a line waits as pending
+  logic [2:0]       discard;                    // entries ahead of the line's first sample
+  logic             drop;                       // such an entry leaves the head
 
   logic             ahead_now;
   logic             ahead_match;
+  logic             fresh;                      // a line starts from idle away from its prefetched samples
   logic             restart;
   logic             flush;
   logic [POS_W-1:0] pos;
@@ -114,18 +120,33 @@ module delay_line
   logic [POS_W-1:0] distance;
   logic             readable;
   logic             line_read;
+  logic [POS_W-1:0] pending_offset;             // the pending line's start in the current line's indices
+  logic             read_on;
+  logic [POS_W-1:0] head_pos;
+  logic [POS_W-1:0] keep_drop;
+  logic             keep;
 
   always_comb begin
     ahead_now   = !line_active && prefetch && line_enable;
     ahead_match = ahead_valid && (ahead_base == new_start);
-    restart     = (line_start_now || ahead_now) && !ahead_match;
-    flush       = line_done || restart;
+    fresh       = (line_start_now || ahead_now) && !ahead_match;
+    restart     = fresh || (line_done && line_start && !line_from_pending);
     pos         = restart ? new_start : read_pos;
     lead        = restart ? new_lead : lead_left;
     index       = restart ? '0 : read_index;
     distance    = write_count - pos;
     readable    = (lead != '0) || (distance != '0) || sample_valid;
-    line_read   = line_final && (index >= POS_W'(line_samples));
+    pending_offset = pending_start - (pos - index);
+    read_on     = pending_held && (pending_lead == '0) && (pending_offset >= POS_W'(line_samples)) &&
+                  (pending_offset <= POS_W'(line_samples) + POS_W'(2));
+    line_read   = line_final && (index >= POS_W'(line_samples)) && !read_on;
+
+    // At the handover the FIFO holds positions head_pos to read_pos - 1, in flight included.
+    head_pos    = read_pos - read_index + pop_index;
+    keep_drop   = pending_start - head_pos;
+    keep        = line_done && line_start && line_from_pending && (pending_lead == '0) &&
+                  (keep_drop <= read_pos - head_pos);
+    flush       = (line_done && !keep) || restart;
   end
 
   // READ ISSUE
@@ -142,7 +163,7 @@ module delay_line
   logic [ENTRY_W-1:0] direct_entry;
 
   always_comb begin
-    issue = (line_active || ahead_now) && line_enable && !line_done && (room || restart) &&
+    issue = (line_active || ahead_now) && line_enable && (!line_done || restart) && (room || restart) &&
             readable && !(line_active && line_read);
     from_incoming = (pos == write_count);
     from_recent   = (distance != '0) && (distance <= POS_W'(HOLD));
@@ -165,19 +186,33 @@ module delay_line
       ahead_base    <= '0;
       pending_start <= '0;
       pending_lead  <= '0;
+      pending_held  <= 1'b0;
+      discard       <= '0;
       delay_overrun <= 1'b0;
     end else begin
       delay_overrun <= overrun_now;
 
-      if (line_done) begin
-        read_index  <= '0;
+      if (keep) begin
+        read_index  <= read_pos - pending_start;
         pop_index   <= '0;
         ahead_valid <= 1'b0;
-        if (line_start) begin
-          read_pos  <= line_from_pending ? pending_start : new_start;
-          lead_left <= line_from_pending ? pending_lead : new_lead;
+        lead_left   <= '0;
+        discard     <= 3'(keep_drop);
+      end else if (line_done) begin
+        read_index  <= index + POS_W'(issue);
+        pop_index   <= '0;
+        ahead_valid <= 1'b0;
+        discard     <= '0;
+        if (line_start && line_from_pending) begin
+          read_pos  <= pending_start;
+          lead_left <= pending_lead;
+        end else if (line_start) begin
+          read_pos  <= pos + POS_W'(issue);
+          lead_left <= (issue && (lead != '0)) ? lead - 1'b1 : lead;
         end
       end else begin
+        if (drop)
+          discard   <= discard - 3'd1;
         read_pos    <= pos + POS_W'(issue);
         read_index  <= index + POS_W'(issue);
         lead_left   <= (issue && (lead != '0)) ? lead - 1'b1 : lead;
@@ -191,6 +226,10 @@ module delay_line
         pending_start <= new_start;
         pending_lead  <= new_lead;
       end
+      if (pending_load)
+        pending_held <= 1'b1;
+      else if (line_done)
+        pending_held <= 1'b0;
     end
   end
 
@@ -263,6 +302,7 @@ module delay_line
   logic [COUNT_W-1:0] in_flight;
   logic [COUNT_W-1:0] next_count;
   logic               confirmed;
+  logic               take;
 
   always_comb begin
     first_new = pin_new ? {pin_invalid, pin_invalid ? {SAMPLE_W{1'b0}} : pin_data} : direct_data;
@@ -277,13 +317,15 @@ module delay_line
 
     held       = fifo_count + COUNT_W'(pin_new) + COUNT_W'(direct_new);
     in_flight  = held + COUNT_W'(read_pending);
-    room       = in_flight < COUNT_W'(DEPTH) + COUNT_W'(pop);
-    next_count = held - COUNT_W'(pop);
+    drop       = (discard != '0) && (held != '0);
+    take       = pop || drop;
+    room       = in_flight < COUNT_W'(DEPTH) + COUNT_W'(take);
+    next_count = held - COUNT_W'(take);
 
     confirmed    = (pop_index < POS_W'(line_samples)) ||
                    ((pop_index == POS_W'(line_samples)) && line_incoming);
     head_eol     = line_final && (pop_index == POS_W'(line_samples));
-    head_valid   = !restart && (head_eol || ((held != '0) && confirmed));
+    head_valid   = !fresh && (discard == '0) && (head_eol || ((held != '0) && confirmed));
     head_invalid = merged[0][ENTRY_W-1];
     head_data    = merged[0][SAMPLE_W-1:0];
   end
@@ -298,7 +340,7 @@ module delay_line
     end else begin
       fifo_count <= next_count;
       for (int i = 0; i < DEPTH; i++)
-        fifo[i] <= pop ? merged[i+1] : merged[i];
+        fifo[i] <= take ? merged[i+1] : merged[i];
     end
   end
 
@@ -310,7 +352,8 @@ module delay_line
       a_fifo_fits: assert (flush || (next_count <= COUNT_W'(DEPTH)));
       a_pop_has_head: assert (!pop || (head_valid && !head_eol));
       a_read_not_ahead: assert (!(issue && (lead == '0)) || ((distance != '0) || sample_valid));
-      a_read_in_line: assert (!(issue && line_active && line_final) || (index < POS_W'(line_samples)));
+      a_read_in_line: assert (!(issue && line_active && line_final) || (index < POS_W'(line_samples)) || read_on);
+      a_drop_in_reach: assert (!keep || (keep_drop < POS_W'(8)));
       a_pop_in_line: assert (!pop || line_active);
     end
   end
