@@ -76,12 +76,13 @@ module channel_lockstep
 
     line_start_now = sample_first && !current_valid;
     // A line of fewer than TAPS samples has no pixel, so it ends without waiting for the
-    // channels to find its end. Pixels and line ends wait while the labeler's inbox could
+    // channels to find its end. A channel that cannot make the next pixel ends the line in
+    // the cycle of its last pixel. Pixels and line ends wait while the labeler's inbox could
     // not take everything already on its way.
-    normal_done    = current_valid && !emit && labeler_ready &&
-                     ((pixel == PIXEL_W'(COLUMNS)) || |(chan_cannot & current_enable) ||
-                      (current_enable == '0) ||
-                      (current_final && (current_count < LINE_LENGTH_W'(TAPS))));
+    normal_done    = current_valid && labeler_ready &&
+                     (|(chan_cannot & current_enable) ||
+                      (!emit && ((pixel == PIXEL_W'(COLUMNS)) || (current_enable == '0) ||
+                                 (current_final && (current_count < LINE_LENGTH_W'(TAPS))))));
     forced_done    = sample_first && current_valid && pending_valid;
     line_done      = normal_done || forced_done;
 

@@ -91,7 +91,7 @@ module resampler
     need     = start_fresh || (gap > -GAP_W'(AHEAD));
     pop      = line_active && line_enable && head_valid && !head_eol && need;
     taken    = pop ? GAP_W'(1) : '0;
-    cannot   = line_active && line_enable && head_valid && head_eol && (gap_now > 0);
+    cannot   = line_active && line_enable && head_valid && head_eol && (gap > 0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
