@@ -177,6 +177,9 @@ module labeler (
   logic        flush_step;
   logic        kill_reads;           // a timeout voids label reads in flight
   logic        swap;                 // the line closes, and a table with joins moves to the translation
+  logic        run_touch;
+  logic        gap_touch;
+  logic        emit_wrap;
 
   // INBOX
   // The first pixel of a line waits here until the previous line's end has passed five stages, so that the end
@@ -664,14 +667,7 @@ module labeler (
   end
 
   // TRANSLATION
-  // Loaded from the union table at the line end and read by the whole next line. Its entries are also the totals
-  // still to be moved, from the loser's entry into its root's, in table order. Moves still left in the bank when the
-  // next table with joins is loaded go on from the queue bank.
-  logic [5:0]  move_next;
-  logic        moves_done;
-  logic        bank_left;              // the bank has moves left
-  logic        spill;                  // the bank's moves go to the queue bank as the table is loaded
-
+  // Loaded from the union table at the line end and read by the whole next line.
   for (genvar i = 0; i < UNION_DEPTH; i++) begin : g_xlat
     logic       gclk;
     logic       load;
@@ -701,22 +697,35 @@ module labeler (
     assign xlat_root[i] = root;
   end
 
-  // QUEUE BANK
-  logic [8:0]  queue_loser [UNION_DEPTH];  // the registers of the entries below
-  logic [8:0]  queue_root [UNION_DEPTH];
-  logic [5:0]  queue_next;
-  logic [5:0]  queue_count;
-  logic        queue_left;
+  logic        moves_done;
 
-  assign queue_left = queue_next != queue_count;
+  // MOVE QUEUE
+  // Every join also enters the loser and its winner at that moment, in join order. Moved in that order, a loser's
+  // totals reach its winner before the winner's own move, if it loses later, so no entry needs its final root. A
+  // line's entries are moved once the line has closed.
+  localparam int QUEUE_DEPTH = 64;
+  localparam int QUEUE_ROOM = 57;           // entries below which new pixels may be taken
 
-  for (genvar i = 0; i < UNION_DEPTH; i++) begin : g_queue
+  logic [8:0]  queue_loser [QUEUE_DEPTH];  // the registers of the entries below
+  logic [8:0]  queue_root [QUEUE_DEPTH];
+  logic [5:0]  queue_head;
+  logic [5:0]  queue_tail;
+  logic [6:0]  queue_old;               // entries of lines closed two or more line steps ago
+  logic [6:0]  queue_last;              // entries of the line closed at the last line step
+  logic [5:0]  queue_open;              // entries of the open line
+  logic [6:0]  queue_used;
+  logic        queue_full;
+
+  assign queue_used = queue_old + queue_last + 7'(queue_open);
+  assign queue_full = queue_used >= 7'(QUEUE_ROOM);
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic       gclk;
     logic       load;
     logic [8:0] loser;
     logic [8:0] root;
 
-    assign load = spill && 6'(i) >= move_next && 6'(i) < xlat_count;
+    assign load = join_req && queue_tail == 6'(i);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -730,8 +739,8 @@ module labeler (
         loser <= '0;
         root <= '0;
       end else begin
-        loser <= xlat_loser[i];
-        root <= xlat_root[i];
+        loser <= join_loser;
+        root <= join_winner;
       end
     end
 
@@ -903,66 +912,65 @@ module labeler (
   end
 
   // MOVES
-  // The loser's entry is read ahead on port B, the root's update issues in a cycle without a run record, and the
-  // loser's parent field is then written with its root on port A, which marks it for silent freeing. The queue
-  // bank's moves go first. The entry in hand is registered, so a move's addresses never pass the bank multiplexers.
+  // The loser's entry is read ahead on port B, the winner's update issues in a cycle without a run record, and the
+  // loser is then freed in the label table, so the emitter never meets a loser. The entry in hand is registered, so
+  // a move's addresses never pass the queue multiplexer.
   typedef enum logic [1:0] {
     MOVE_IDLE,
     MOVE_ISSUE,
-    MOVE_MARK
+    MOVE_FREE
   } move_state_t;
 
   move_state_t move_state;
   logic        move_fetch;
-  logic        move_write_mark;
+  logic        move_free;
   logic [1:0]  fetch_stage;
   logic [2:0]  move_stage;             // a move's root update issued 1 to 3 cycles ago
-  logic [1:0]  bank_steps;             // line steps since the bank was loaded, its own close included, up to 2
   logic        line_step;              // a line or a timeout has closed
   logic        emit_wait;
-  logic        queue_active;           // the queue bank was loaded and its last move is not yet written
+  logic        moves_left;
+  logic        move_old;               // the move in hand is of a line closed two steps ago
+  logic [2:0]  old_stage;              // such a move's root update issued 1 to 3 cycles ago
   logic [1:0]  close_fence;            // line closes 1 and 2 cycles ago
   logic [8:0]  last_root;              // root of the last move issued
   logic        chain_wait;
+  logic [5:0]  head_after;
+  logic        done_old;
+  logic        done_last;
 
-  logic [5:0]  queue_after;            // indices once this cycle's mark is done
-  logic        queue_left_after;
-  logic [5:0]  bank_after;
+  assign moves_left = queue_old != '0 || queue_last != '0;
+  assign head_after = queue_head + 6'(move_free);
+  assign done_old = move_free && queue_old != '0;
+  assign done_last = move_free && queue_old == '0;
 
-  assign bank_left = move_next != xlat_count;
-  assign queue_after = queue_next + 6'(move_write_mark && queue_left);
-  assign queue_left_after = queue_after != queue_count;
-  assign bank_after = move_next + 6'(move_write_mark && !queue_left);
-
-  // A move's loser may be the root of the move before it, from the older bank, whose update is not yet written.
+  // The loser may be the winner of the move before, whose update is not yet written.
   assign chain_wait = move_stage != 3'b000 && last_root == move_loser;
 
-  assign move_fetch = move_state == MOVE_IDLE && (queue_left || bank_left) && close_fence == 2'b00 && !chain_wait &&
+  assign move_fetch = move_state == MOVE_IDLE && moves_left && close_fence == 2'b00 && !chain_wait &&
                       !run_record && !record_pending && !emit_read;
   assign move_issue = move_state == MOVE_ISSUE && !run_record && !record_pending && !emit_read;
-  assign move_write_mark = move_state == MOVE_MARK && !write_now;
-  assign moves_done = move_state == MOVE_IDLE && !queue_left && !bank_left && move_stage == 3'b000;
+  assign move_free = move_state == MOVE_FREE && !run_touch && !gap_touch && !emit_wrap;
+  assign moves_done = move_state == MOVE_IDLE && !moves_left && move_stage == 3'b000;
 
-  // The bank's labels were touched in the line that loaded it, so they close at the next line step after the
-  // load at the earliest. Only then must the emitter wait for the moves. The queue bank's labels may close at once.
-  assign emit_wait = !moves_done && (bank_steps == 2'd2 || queue_active);
-
-  // A table with joins is loaded over a bank with moves left only while the queue bank is free.
-  assign spill = swap && union_count != 0 && bank_left;
+  // A line's labels close at the second line step after its own close at the earliest, so only the moves of lines
+  // closed two steps ago hold the emitter.
+  assign emit_wait = queue_old != '0 || (move_old && move_state != MOVE_IDLE) || old_stage != 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       move_state <= MOVE_IDLE;
-      move_next <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_old <= '0;
+      queue_last <= '0;
+      queue_open <= '0;
       xlat_count <= '0;
       xlat_active <= 1'b0;
-      queue_next <= '0;
-      queue_count <= '0;
-      queue_active <= 1'b0;
       fetch_stage <= '0;
       move_stage <= '0;
+      move_old <= 1'b0;
+      old_stage <= '0;
       close_fence <= '0;
-      bank_steps <= '0;
       hold_loser <= '0;
       last_root <= '0;
       move_loser <= '0;
@@ -970,24 +978,24 @@ module labeler (
     end else begin
       fetch_stage <= {fetch_stage[0], move_fetch};
       move_stage <= {move_stage[1:0], move_issue};
+      old_stage <= {old_stage[1:0], move_issue && move_old};
       close_fence <= {close_fence[0], swap};
-      if (line_step && bank_steps != 2'd2) begin
-        bank_steps <= bank_steps + 2'd1;
-      end
       if (fetch_stage[1]) begin
         hold_loser <= read_value;
       end
       if (move_issue) begin
         last_root <= move_root;
       end
+      if (move_fetch) begin
+        move_old <= queue_old != '0;
+      end
 
-      // entry in hand, stale for a cycle after a load, which the close fence covers
-      if (queue_left_after) begin
-        move_loser <= queue_loser[queue_after[4:0]];
-        move_root <= queue_root[queue_after[4:0]];
-      end else begin
-        move_loser <= xlat_loser[bank_after[4:0]];
-        move_root <= xlat_root[bank_after[4:0]];
+      // entry in hand, stale only while the head entry is written, which no move reads before its line closes
+      move_loser <= queue_loser[head_after];
+      move_root <= queue_root[head_after];
+      queue_head <= head_after;
+      if (join_req) begin
+        queue_tail <= queue_tail + 6'd1;
       end
 
       case (move_state)
@@ -998,11 +1006,11 @@ module labeler (
         end
         MOVE_ISSUE: begin
           if (move_issue) begin
-            move_state <= MOVE_MARK;
+            move_state <= MOVE_FREE;
           end
         end
-        MOVE_MARK: begin
-          if (move_write_mark) begin
+        MOVE_FREE: begin
+          if (move_free) begin
             move_state <= MOVE_IDLE;
           end
         end
@@ -1011,24 +1019,21 @@ module labeler (
         end
       endcase
 
-      queue_next <= queue_after;
-      move_next <= bank_after;
-      if (queue_active && !queue_left && move_state == MOVE_IDLE && move_stage == 3'b000) begin
-        queue_active <= 1'b0;
+      if (line_step) begin
+        queue_old <= queue_old - 7'(done_old) + queue_last - 7'(done_last);
+        queue_last <= 7'(queue_open);
+        queue_open <= '0;
+      end else begin
+        queue_old <= queue_old - 7'(done_old);
+        queue_last <= queue_last - 7'(done_last);
+        queue_open <= queue_open + 6'(join_req);
       end
 
-      // A line without joins leaves the bank to its moves and translates nothing.
+      // A line without joins translates nothing.
       if (swap) begin
         xlat_active <= union_count != 0;
         if (union_count != 0) begin
-          move_next <= '0;
           xlat_count <= union_count;
-          bank_steps <= 2'd1;
-        end
-        if (spill) begin
-          queue_next <= bank_after;
-          queue_count <= xlat_count;
-          queue_active <= 1'b1;
         end
       end
     end
@@ -1036,41 +1041,30 @@ module labeler (
 
   // LINE CLOSE
   // A line closes two cycles after its end leaves the pipeline, when its last join is in the table. The close
-  // loads the table into the bank and steps the line. A close that finds both banks with moves left waits, and so
-  // do the next line's pixels.
+  // loads the table into the translation bank and steps the line. The next line's first pixel waits until the end
+  // has passed stage 4, and every pixel waits while the move queue is nearly full.
   logic        s6_end;
   logic        s7_end;
-  logic [3:0]  close_count;            // line ends that reached the close and wait for it
-  logic        close_due;
-  logic        close_room;
-  logic        close_risk;
   logic        line_busy;
-  logic        gap_touch;
   logic [8:0]  gap_touch_label;
 
-  assign close_due = s7_end || close_count != 0;
-  assign close_room = union_count == 0 || !bank_left || !queue_left;
-  assign swap = close_due && close_room;
-  assign close_risk = (s5_end || s6_end || close_due) && bank_left && queue_left &&
-                      (union_count != 0 || log_push || pair_req || join_req);
-  assign pixel_hold = s0_end || s1_end || s2_end || s3_end || s4_end || close_risk;
+  assign swap = s7_end;
+  assign pixel_hold = s0_end || s1_end || s2_end || s3_end || s4_end || queue_full;
 
   // The other root of a logged pair is touched in the next cycle, which never starts a run.
   assign gap_touch = pair_req;
   assign gap_touch_label = pair_b;
   assign line_step = swap || gap_state == GAP_TIMEOUT || gap_state == GAP_TIMEOUT_AGAIN || gap_state == GAP_FLUSH;
   assign kill_reads = gap_state == GAP_TIMEOUT;
-  assign line_busy = in_line || s0_end || s1_end || s2_end || s3_end || s4_end || s5_end || s6_end || close_due;
+  assign line_busy = in_line || s0_end || s1_end || s2_end || s3_end || s4_end || s5_end || s6_end || s7_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_end <= 1'b0;
       s7_end <= 1'b0;
-      close_count <= '0;
     end else begin
       s6_end <= s5_end;
       s7_end <= s6_end;
-      close_count <= close_count + 4'(s7_end) - 4'(swap);
     end
   end
 
@@ -1139,7 +1133,6 @@ module labeler (
   logic [2:0] emit_age;              // lines since emit_code, modulo 7
   logic       emit_switch;
   logic       emit_free;
-  logic       emit_wrap;
   logic       gap_active;
 
   function automatic logic [2:0] next_code(input logic [2:0] code);
@@ -1161,7 +1154,7 @@ module labeler (
     head_present = (inbox_count != '0) || arrive;
     head_entry   = (inbox_count != '0) ? inbox[0] : arrive_entry;
     take         = head_present && !gap_active &&
-                   (head_entry[INBOX_W-1] ? !close_count[3] : !pixel_hold);
+                   (head_entry[INBOX_W-1] || !pixel_hold);
     take_stored  = take && (inbox_count != '0);
     push         = arrive && !(take && (inbox_count == '0));
     in_end       = take && head_entry[INBOX_W-1];
@@ -1254,19 +1247,14 @@ module labeler (
           emit_state <= EMIT_CHECK;
         end
         EMIT_CHECK: begin
-          // A merge loser reaches here one line after its merge and is freed silently.
-          if (pb0_q[8:0] == emit_current) begin
-            blob_valid <= 1'b1;
-            hold_min <= pb0_q[17:9];
-            hold_max <= pb0_q[26:18];
-            hold_area <= pb1_q[15:0];
-            hold_sum0 <= pb1_q[31:16];
-            hold_sum1 <= pb2_q[15:0];
-            hold_sum2 <= pb2_q[31:16];
-            emit_state <= EMIT_HOLD;
-          end else begin
-            emit_state <= EMIT_FREE;
-          end
+          blob_valid <= 1'b1;
+          hold_min <= pb0_q[17:9];
+          hold_max <= pb0_q[26:18];
+          hold_area <= pb1_q[15:0];
+          hold_sum0 <= pb1_q[31:16];
+          hold_sum1 <= pb2_q[15:0];
+          hold_sum2 <= pb2_q[31:16];
+          emit_state <= EMIT_HOLD;
         end
         EMIT_HOLD: begin
           if (blob_ready) begin
@@ -1302,14 +1290,13 @@ module labeler (
   logic       op_touch;
   logic       op_alloc;
   logic [8:0] op_label;
-  logic       run_touch;
 
   assign run_touch = run_start && !start_lost;
-  assign emit_free = emit_state == EMIT_FREE && !run_touch && !gap_touch && !emit_wrap;
-  assign op_valid = run_touch || gap_touch || emit_free;
+  assign emit_free = emit_state == EMIT_FREE && !run_touch && !gap_touch && !emit_wrap && !move_free;
+  assign op_valid = run_touch || gap_touch || move_free || emit_free;
   assign op_touch = run_touch || gap_touch;
   assign op_alloc = run_touch && !start_has_root;
-  assign op_label = run_touch ? start_label : (gap_touch ? gap_touch_label : emit_current);
+  assign op_label = run_touch ? start_label : (gap_touch ? gap_touch_label : (move_free ? move_loser : emit_current));
 
   labeler_table u_table (
     .clk             (clk),
@@ -1331,20 +1318,13 @@ module labeler (
   );
 
   // BLOB PORT A
-  // A marked loser's totals now live in its root, so the rest of its entry is cleared.
   always_comb begin
-    pa_en = write_now || move_write_mark;
+    pa_en = write_now;
     pa_write = 1'b1;
     pa_addr = res_label;
     pa_wdata0 = {5'd0, res_max, res_min, res_label};
     pa_wdata1 = {res_sum0, res_area};
     pa_wdata2 = {res_sum2, res_sum1};
-    if (!write_now) begin
-      pa_addr = move_loser;
-      pa_wdata0 = {23'd0, move_root};
-      pa_wdata1 = '0;
-      pa_wdata2 = '0;
-    end
   end
 
   // BLOB PORT B
@@ -1387,8 +1367,9 @@ module labeler (
     pa_en && pb0_en && (pa_write || pb0_write) |-> pa_addr != pb0_addr);
   labeler_blob12_ports: assert property (@(posedge clk) disable iff (!checking)
     pa_en && pb12_en && pa_write |-> pa_addr != pb12_addr);
-  labeler_port_a_single: assert property (@(posedge clk) disable iff (!checking)
-    $onehot0({write_now, move_write_mark}));
+  // Losers are freed by their moves, so every closed label the emitter reads is a root.
+  labeler_emit_root: assert property (@(posedge clk) disable iff (!checking)
+    emit_state == EMIT_CHECK |-> pb0_q[8:0] == emit_current);
   labeler_port_b_single: assert property (@(posedge clk) disable iff (!checking)
     $onehot0({issue, move_fetch, emit_read}));
   // While moves are left the emitter reads no label of the banks, so no record leaves without its losers' totals.
@@ -1399,8 +1380,9 @@ module labeler (
       if (6'(i) < xlat_count && (xlat_loser[i] == emit_label || xlat_root[i] == emit_label)) begin
         emit_in_bank = 1'b1;
       end
-      if (6'(i) >= queue_next && 6'(i) < queue_count &&
-          (queue_loser[i] == emit_label || queue_root[i] == emit_label)) begin
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (7'(6'(i) - queue_head) < queue_used && (queue_loser[i] == emit_label || queue_root[i] == emit_label)) begin
         emit_in_bank = 1'b1;
       end
     end
@@ -1427,8 +1409,10 @@ module labeler (
   labeler_join_roots: assert property (@(posedge clk) disable iff (!checking)
     join_req |-> union_count < 6'(UNION_DEPTH) && join_winner < join_loser &&
                  check_loser_root == join_loser && check_winner_root == join_winner);
-  labeler_load_room: assert property (@(posedge clk) disable iff (!checking)
-    swap |-> (union_count == 0 || !bank_left || !queue_left) && !join_req && !pair_req);
+  labeler_close_settled: assert property (@(posedge clk) disable iff (!checking)
+    swap |-> !join_req && !pair_req);
+  labeler_queue_room: assert property (@(posedge clk) disable iff (!checking)
+    join_req |-> queue_used < 7'(QUEUE_DEPTH));
   labeler_touch_single: assert property (@(posedge clk) disable iff (!checking)
     !(run_touch && gap_touch));
   labeler_blob_stable: assert property (@(posedge clk) disable iff (!checking)
