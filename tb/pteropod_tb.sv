@@ -990,15 +990,25 @@ module pteropod_tb;
     return -1;
   endfunction
 
+  function automatic realtime measured_period(int line);
+    if (line + 1 < aligned_total && line_start_time[line] >= 0 && line_start_time[line + 1] >= 0)
+      return line_start_time[line + 1] - line_start_time[line];
+    return -1;
+  endfunction
+
   // Two line periods around the particle's last line, plus 32 core cycles.
   // A closure by line timeout has no line end to count from and no stated latency, so only its arrival by the end
   // of the case is checked.
+  // Where a file line holds several aligned lines, the bench's line period spans all of them, so the bound takes
+  // the longer of the measured periods that begin with the last line and with the closing line, as stated.
   function automatic realtime record_deadline(int q, realtime queued_since);
     int line = int'(record_words[2 * q + 1][31:16]);
+    int closing = int'(record_words[2 * q + 1][15:0]);
     int column = int'(record_words[2 * q + 1][40:32]);
     int index = find_pixel(line, column);
     realtime base;
     realtime span = 0;
+    realtime longer;
     if (record_words[2 * q + 1][15:0] == 16'hFFFF || tight_gap || latency_free)
       return -1;
     if (index < 0 || index >= pixel_next)
@@ -1006,6 +1016,13 @@ module pteropod_tb;
     base = pixel_time[index];
     if (queued_since > base)
       base = queued_since;
+    if (aligned_total > line_total) begin
+      longer = measured_period(line);
+      if (measured_period(closing) > longer)
+        longer = measured_period(closing);
+      if (longer >= 0)
+        return base + 2.0 * longer + 32.0 * core_period;
+    end
     for (int l = line; l < line + 2; l++) begin
       realtime period = line_period;
       if (l + 1 < aligned_total && line_start_time[l] >= 0 && line_start_time[l + 1] >= 0)
