@@ -42,7 +42,7 @@ module delay_line
   // The last HOLD samples wait in registers before they go into the macro, so a position is overwritten HOLD
   // samples later than its 512 addresses alone allow. A line that starts just behind a short line then still finds
   // its first samples at delay 511.
-  localparam int HOLD = 8;
+  localparam int HOLD = 4;
 
   logic [POS_W-1:0]    write_count;           // next stream position
   logic                written_full;          // 512 or more samples since reset
@@ -157,7 +157,7 @@ module delay_line
   logic               issue_direct;
   logic               from_incoming;
   logic               from_recent;
-  logic [2:0]         recent_index;
+  logic [1:0]         recent_index;
   logic               from_write;
   logic               overrun_now;
   logic [ENTRY_W-1:0] direct_entry;
@@ -167,7 +167,7 @@ module delay_line
             readable && !(line_active && line_read);
     from_incoming = (pos == write_count);
     from_recent   = (distance != '0) && (distance <= POS_W'(HOLD));
-    recent_index  = 3'(distance - POS_W'(1));
+    recent_index  = 2'(distance - POS_W'(1));
     from_write    = write_valid && (pos[8:0] == write_addr) && !from_recent;
     issue_slow    = issue && ((lead != '0) || (!from_incoming && !from_recent && !from_write));
     issue_macro   = issue_slow && (lead == '0);
