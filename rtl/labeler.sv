@@ -913,17 +913,20 @@ module labeler (
 
   // MOVES
   // The loser's entry is read ahead on port B, the winner's update issues in a cycle without a run record, and the
-  // loser is then freed in the label table, so the emitter never meets a loser. The entry in hand is registered, so
-  // a move's addresses never pass the queue multiplexer.
-  typedef enum logic [1:0] {
+  // loser is then freed in the label table, so the emitter never meets a loser. The next move's read ahead may go
+  // while the free waits for the table. The entry in hand is registered, so a move's addresses never pass the queue
+  // multiplexer.
+  typedef enum logic {
     MOVE_IDLE,
-    MOVE_ISSUE,
-    MOVE_FREE
+    MOVE_ISSUE
   } move_state_t;
 
   move_state_t move_state;
   logic        move_fetch;
   logic        move_free;
+  logic        free_pending;           // a moved loser waits for the label table
+  logic [8:0]  free_label;
+  logic        move_ready;             // a closed line's entry is not yet fetched
   logic [1:0]  fetch_stage;
   logic [2:0]  move_stage;             // a move's root update issued 1 to 3 cycles ago
   logic        line_step;              // a line or a timeout has closed
@@ -939,17 +942,19 @@ module labeler (
   logic        done_last;
 
   assign moves_left = queue_old != '0 || queue_last != '0;
-  assign head_after = queue_head + 6'(move_free);
+  assign move_ready = queue_old + queue_last > 7'(free_pending) + 7'(move_state == MOVE_ISSUE);
+  assign head_after = queue_head + 6'(move_issue);
   assign done_old = move_free && queue_old != '0;
   assign done_last = move_free && queue_old == '0;
 
   // The loser may be the winner of the move before, whose update is not yet written.
   assign chain_wait = move_stage != 3'b000 && last_root == move_loser;
 
-  assign move_fetch = move_state == MOVE_IDLE && moves_left && close_fence == 2'b00 && !chain_wait &&
+  assign move_fetch = move_state == MOVE_IDLE && move_ready && close_fence == 2'b00 && !chain_wait &&
                       !run_record && !record_pending && !emit_read;
-  assign move_issue = move_state == MOVE_ISSUE && !run_record && !record_pending && !emit_read;
-  assign move_free = move_state == MOVE_FREE && !run_touch && !gap_touch && !emit_wrap;
+  assign move_issue = move_state == MOVE_ISSUE && (!free_pending || move_free) && !run_record && !record_pending &&
+                      !emit_read;
+  assign move_free = free_pending && !run_touch && !gap_touch && !emit_wrap;
   assign moves_done = move_state == MOVE_IDLE && !moves_left && move_stage == 3'b000;
 
   // A line's labels close at the second line step after its own close at the earliest, so only the moves of lines
@@ -959,6 +964,8 @@ module labeler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       move_state <= MOVE_IDLE;
+      free_pending <= 1'b0;
+      free_label <= '0;
       queue_head <= '0;
       queue_tail <= '0;
       queue_old <= '0;
@@ -985,6 +992,10 @@ module labeler (
       end
       if (move_issue) begin
         last_root <= move_root;
+        free_label <= move_loser;
+        free_pending <= 1'b1;
+      end else if (move_free) begin
+        free_pending <= 1'b0;
       end
       if (move_fetch) begin
         move_old <= queue_old != '0;
@@ -1006,16 +1017,8 @@ module labeler (
         end
         MOVE_ISSUE: begin
           if (move_issue) begin
-            move_state <= MOVE_FREE;
-          end
-        end
-        MOVE_FREE: begin
-          if (move_free) begin
             move_state <= MOVE_IDLE;
           end
-        end
-        default: begin
-          move_state <= MOVE_IDLE;
         end
       endcase
 
@@ -1296,7 +1299,7 @@ module labeler (
   assign op_valid = run_touch || gap_touch || move_free || emit_free;
   assign op_touch = run_touch || gap_touch;
   assign op_alloc = run_touch && !start_has_root;
-  assign op_label = run_touch ? start_label : (gap_touch ? gap_touch_label : (move_free ? move_loser : emit_current));
+  assign op_label = run_touch ? start_label : (gap_touch ? gap_touch_label : (move_free ? free_label : emit_current));
 
   labeler_table u_table (
     .clk             (clk),
@@ -1375,14 +1378,15 @@ module labeler (
   // While moves are left the emitter reads no label of the banks, so no record leaves without its losers' totals.
   logic emit_in_bank;
   always_comb begin
-    emit_in_bank = 1'b0;
+    emit_in_bank = free_pending && free_label == emit_label;
     for (int i = 0; i < UNION_DEPTH; i++) begin
       if (6'(i) < xlat_count && (xlat_loser[i] == emit_label || xlat_root[i] == emit_label)) begin
         emit_in_bank = 1'b1;
       end
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (7'(6'(i) - queue_head) < queue_used && (queue_loser[i] == emit_label || queue_root[i] == emit_label)) begin
+      if (6'(i) - queue_head < queue_tail - queue_head &&
+          (queue_loser[i] == emit_label || queue_root[i] == emit_label)) begin
         emit_in_bank = 1'b1;
       end
     end
