@@ -95,8 +95,8 @@ module delay_line
   // between lines they fetch the first samples of the next line, which starts at the
   // current write position. The resampler takes an entry only once the line is known to
   // hold its sample, so entries read past a short line are flushed unused. A line waiting
-  // as pending that starts at most two positions after the current line's end is read on
-  // into the same FIFO, and at the handover the entries ahead of its first sample are dropped.
+  // as pending that starts right after the current line's last sample is read on into the
+  // same FIFO, which holds its first samples at the handover.
   logic [POS_W-1:0] read_pos;
   logic [POS_W-1:0] read_index;
   logic [POS_W-1:0] pop_index;
@@ -106,8 +106,8 @@ module delay_line
   logic             ahead_valid;                // the FIFO holds the next line's first samples
   logic [POS_W-1:0] ahead_base;
   logic             pending_held;               // a line waits as pending
-  logic [2:0]       discard;                    // entries ahead of the line's first sample
-  logic             drop;                       // such an entry leaves the head
+  logic             pending_next;               // and starts right after the current line's last sample
+  logic [POS_W-1:0] line_base;                  // the current line's start position
 
   logic             ahead_now;
   logic             ahead_match;
@@ -120,10 +120,7 @@ module delay_line
   logic [POS_W-1:0] distance;
   logic             readable;
   logic             line_read;
-  logic [POS_W-1:0] pending_offset;             // the pending line's start in the current line's indices
   logic             read_on;
-  logic [POS_W-1:0] head_pos;
-  logic [POS_W-1:0] keep_drop;
   logic             keep;
 
   always_comb begin
@@ -136,16 +133,11 @@ module delay_line
     index       = restart ? '0 : read_index;
     distance    = write_count - pos;
     readable    = (lead != '0) || (distance != '0) || sample_valid;
-    pending_offset = pending_start - (pos - index);
-    read_on     = pending_held && (pending_lead == '0) && (pending_offset >= POS_W'(line_samples)) &&
-                  (pending_offset <= POS_W'(line_samples) + POS_W'(2));
+    read_on     = pending_held && pending_next && (pending_lead == '0);
     line_read   = line_final && (index >= POS_W'(line_samples)) && !read_on;
 
-    // At the handover the FIFO holds positions head_pos to read_pos - 1, in flight included.
-    head_pos    = read_pos - read_index + pop_index;
-    keep_drop   = pending_start - head_pos;
-    keep        = line_done && line_start && line_from_pending && (pending_lead == '0) &&
-                  (keep_drop <= read_pos - head_pos);
+    // A line cut short by a third line's sync may leave samples that it never took.
+    keep        = line_done && line_start && line_from_pending && read_on && (pop_index == POS_W'(line_samples));
     flush       = (line_done && !keep) || restart;
   end
 
@@ -187,22 +179,21 @@ module delay_line
       pending_start <= '0;
       pending_lead  <= '0;
       pending_held  <= 1'b0;
-      discard       <= '0;
+      pending_next  <= 1'b0;
+      line_base     <= '0;
       delay_overrun <= 1'b0;
     end else begin
       delay_overrun <= overrun_now;
 
       if (keep) begin
-        read_index  <= read_pos - pending_start;
+        read_index  <= read_index - POS_W'(line_samples);
         pop_index   <= '0;
         ahead_valid <= 1'b0;
         lead_left   <= '0;
-        discard     <= 3'(keep_drop);
       end else if (line_done) begin
         read_index  <= index + POS_W'(issue);
         pop_index   <= '0;
         ahead_valid <= 1'b0;
-        discard     <= '0;
         if (line_start && line_from_pending) begin
           read_pos  <= pending_start;
           lead_left <= pending_lead;
@@ -211,8 +202,6 @@ module delay_line
           lead_left <= (issue && (lead != '0)) ? lead - 1'b1 : lead;
         end
       end else begin
-        if (drop)
-          discard   <= discard - 3'd1;
         read_pos    <= pos + POS_W'(issue);
         read_index  <= index + POS_W'(issue);
         lead_left   <= (issue && (lead != '0)) ? lead - 1'b1 : lead;
@@ -226,10 +215,14 @@ module delay_line
         pending_start <= new_start;
         pending_lead  <= new_lead;
       end
-      if (pending_load)
+      if (pending_load) begin
         pending_held <= 1'b1;
-      else if (line_done)
+        pending_next <= !line_done && (new_start == line_base + POS_W'(line_samples));
+      end else if (line_done) begin
         pending_held <= 1'b0;
+      end
+      if (line_start)
+        line_base <= line_from_pending ? pending_start : new_start;
     end
   end
 
@@ -302,7 +295,6 @@ module delay_line
   logic [COUNT_W-1:0] in_flight;
   logic [COUNT_W-1:0] next_count;
   logic               confirmed;
-  logic               take;
 
   always_comb begin
     first_new = pin_new ? {pin_invalid, pin_invalid ? {SAMPLE_W{1'b0}} : pin_data} : direct_data;
@@ -317,15 +309,13 @@ module delay_line
 
     held       = fifo_count + COUNT_W'(pin_new) + COUNT_W'(direct_new);
     in_flight  = held + COUNT_W'(read_pending);
-    drop       = (discard != '0) && (held != '0);
-    take       = pop || drop;
-    room       = in_flight < COUNT_W'(DEPTH) + COUNT_W'(take);
-    next_count = held - COUNT_W'(take);
+    room       = in_flight < COUNT_W'(DEPTH) + COUNT_W'(pop);
+    next_count = held - COUNT_W'(pop);
 
     confirmed    = (pop_index < POS_W'(line_samples)) ||
                    ((pop_index == POS_W'(line_samples)) && line_incoming);
     head_eol     = line_final && (pop_index == POS_W'(line_samples));
-    head_valid   = !fresh && (discard == '0) && (head_eol || ((held != '0) && confirmed));
+    head_valid   = !fresh && (head_eol || ((held != '0) && confirmed));
     head_invalid = merged[0][ENTRY_W-1];
     head_data    = merged[0][SAMPLE_W-1:0];
   end
@@ -340,7 +330,7 @@ module delay_line
     end else begin
       fifo_count <= next_count;
       for (int i = 0; i < DEPTH; i++)
-        fifo[i] <= take ? merged[i+1] : merged[i];
+        fifo[i] <= pop ? merged[i+1] : merged[i];
     end
   end
 
@@ -353,7 +343,7 @@ module delay_line
       a_pop_has_head: assert (!pop || (head_valid && !head_eol));
       a_read_not_ahead: assert (!(issue && (lead == '0)) || ((distance != '0) || sample_valid));
       a_read_in_line: assert (!(issue && line_active && line_final) || (index < POS_W'(line_samples)) || read_on);
-      a_drop_in_reach: assert (!keep || (keep_drop < POS_W'(8)));
+      a_keep_in_reach: assert (!keep || (read_pos - pending_start == read_index - POS_W'(line_samples)));
       a_pop_in_line: assert (!pop || line_active);
     end
   end
