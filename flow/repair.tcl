@@ -7,8 +7,14 @@ check_macros $block
 # registers and not where the placer pulled it towards the enable logic. Gates whose registers spread over more
 # than 600 um (the channel gates, the sizer's FIFO gates and the register file's active gate) stay where the
 # placer put them. From the centre of such a spread every register is far, and with them moved the clk_core skew
-# at the slow corner was 0.50 ns against 0.38 ns.
+# at the slow corner was 0.50 ns against 0.38 ns. A gate of at most 8 registers spread over more than 100 um takes
+# its registers along to that centre. Left spread, the register file's byte gates of CTRL and THRESHOLD, whose
+# flops the placer pulled towards the lanes and the fusion, needed three cell levels behind the gate, and their
+# flops arrived 0.2 ns after the rest of the tree (skew 0.665 ns after the clock tree of run L24b).
 set spread_limit [expr {600 * $dbu}]
+set gather_limit [expr {100 * $dbu}]
+set gather_sinks 8
+set gathered_count 0
 set gates [open $::env(FLOW_REPORTS)/clock_gates.txt w]
 puts $gates "gate\tsinks\tx_um\ty_um\tmoved_um\tspan_x_um\tspan_y_um"
 set gate_count 0
@@ -41,6 +47,16 @@ foreach inst [$block getInsts] {
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
         incr moved_count
+        if {[llength $xs] <= $gather_sinks && ($span_x > $gather_limit || $span_y > $gather_limit)} {
+            foreach iterm [$net getITerms] {
+                set sink [$iterm getInst]
+                if {$sink eq $inst} continue
+                set sink_master [$sink getMaster]
+                $sink setLocation [expr {$x - [$sink_master getWidth] / 2}] [expr {$y - [$sink_master getHeight] / 2}]
+                $sink setPlacementStatus PLACED
+            }
+            incr gathered_count
+        }
     }
     puts $gates [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" [$inst getName] [llength $xs] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$moved / $dbu}] \
@@ -48,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 close $gates
 if {$gate_count == 0} { error "clock gates: no sg13g2_slgcp_1 in the design" }
-puts "clock gates: $moved_count of $gate_count moved to the centre of their clock pins"
+puts "clock gates: $moved_count of $gate_count moved to the centre of their clock pins, $gathered_count with their registers"
 
 # LEGALIZE
 # The stitched chains add wires and the gates have moved, so the cells are legalized before the timer reads
