@@ -182,9 +182,9 @@ module labeler (
   logic        emit_wrap;
 
   // INBOX
-  // The first pixel of a line waits here until the previous line's end has passed five stages, so that the end
-  // has closed the line before the pixel's labels are translated. Line ends never wait. The lockstep stops issuing
-  // pixels when the inbox could no longer take everything still on its way.
+  // The first pixel of a line waits here while the previous line's end is in stages 0 to 4, so that the line has
+  // closed before the pixel's labels are translated. Line ends never wait. The lockstep stops issuing pixels when the
+  // inbox could no longer take everything still on its way.
   localparam int INBOX_DEPTH = 24;
   localparam int INBOX_READY = 12;          // entries below which new pixels may be issued
   localparam int INBOX_W = 26;              // {end, fg, scatter2, scatter1, scatter0}
@@ -1052,7 +1052,10 @@ module labeler (
   logic [8:0]  gap_touch_label;
 
   assign swap = s7_end;
-  assign pixel_hold = s0_end || s1_end || s2_end || s3_end || s4_end || queue_full;
+  // A line's first pixel also waits for a pending timeout to step, so that no new label is touched before the
+  // timeout closes the old ones.
+  assign pixel_hold = s0_end || s1_end || s2_end || s3_end || s4_end || queue_full ||
+                      (expect_first && (timeout_pending || timeout));
 
   // The other root of a logged pair is touched in the next cycle, which never starts a run.
   assign gap_touch = pair_req;
