@@ -1695,6 +1695,68 @@ def timeout_moves(name, delay, timeout, seed):
     return config, lanes, layout, result, 1, None, 0, note
 
 
+RULE_ROWS = [[1, 1, 1], [3, 3, 3], [8, 8, 8], [16, 16, 16], [24, 24, 24], [3, 8, 16], [2, 5, 24], [3, 3, 3]]
+
+
+def line_rule_edge(name, delay, seed):
+    config = base_config(seed, high=100, low=50)
+    config.delay = [delay] * 3
+    config.line_length = line_length_for(config)
+    length = config.line_length - 1
+
+    # Blocks of two longer lines and a row of three short lines, at the interface's shortest average: each longer
+    # line has 256 samples less the three short lines beside it, so the four consecutive lines that end or start
+    # with a row span exactly 256 samples. Every line but the last ends at the next line's sync. The first longer
+    # line of every other block holds 33 single pixels four columns apart and the second the run under them (32
+    # pairs).
+    lines, drawn, merge_lines, short_lines = [], set(), [], []
+    before = RULE_ROWS[0]
+    for index, row in enumerate(RULE_ROWS):
+        first = WARM_LINES + len(lines)
+        if index % 2 == 0:
+            drawn |= comb(first, first=20)
+            merge_lines.append(first + 1)
+        lines += [(256 - sum(before), 0), (256 - sum(row), 0)] + [(short, 0) for short in row]
+        before = row
+        short_lines += [first, first + 1] + list(range(first + 2, first + 2 + len(row)))
+    lines.append((length, 0))
+    layout = line_end_layout(config, length, lines, seed)
+    scene = line_end_scene(config, layout, seed * 100 + 1, drawn)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None)
+    check_line_ends(name, layout, result, drawn)
+    assert [index for index, line in enumerate(result.lines) if line.end == "short"] == short_lines
+    periods = [samples for samples, _ in lines[:-1]]
+    assert all(sum(periods[i:i + 4]) >= 256 for i in range(len(periods) - 3)), periods
+    assert result.merges == [model.MERGE_LOG if line in merge_lines else 0 for line in range(len(result.lines))], \
+        result.merges
+    assert result.flags == 1 << model.ERR_SHORT_LINE
+    note = f"rows {RULE_ROWS} between lines of 256 less the row, merges per line {result.merges}"
+    return config, lanes, layout, result, 1, None, 0, note
+
+
+def line_rule_0875(name, delay, seed):
+    config = base_config(seed, high=0x7FFF, low=0x7FFF)
+    config.delay = [delay] * 3
+    config.pitch = [0x3800] * 3
+    config.line_length = line_length_for(config)
+    length = config.line_length - 1
+
+    # Lines of 128 samples at pitch 0.875, the shortest the interface allows below pitch 1.0, each ended by the next
+    # line's sync. The scene draws no particle, because the drawing needs pitch 1.0, and the thresholds lie above the
+    # noise, so the case checks the pixels, their latency and the flags.
+    lines = [(128, 0)] * 24 + [(length, 0)]
+    layout = line_end_layout(config, length, lines, seed)
+    scene = Scene(config, layout, seed * 100 + 1, baseline=[200, 240, 180], noise=[1, 1, 1])
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None)
+    check_line_ends(name, layout, result, set())
+    assert not result.records and result.flags == 1 << model.ERR_SHORT_LINE
+    assert min(result.pixel_counts[WARM_LINES:-1]) > 128
+    note = f"lines of 128 samples at pitch 0.875, {result.pixel_counts[WARM_LINES]} pixels each"
+    return config, lanes, layout, result, 1, None, 0, note
+
+
 CASES = {
     "workload": case_workload,
     "skew_ppm": case_skew_ppm,
@@ -1739,6 +1801,9 @@ CASES = {
     "timeout_moves_133": lambda: timeout_moves("timeout_moves_133", 511, 0x2D, 50),
     "timeout_moves_432": lambda: timeout_moves("timeout_moves_432", 432, 0x28, 50),
     "timeout_moves_432_133": lambda: timeout_moves("timeout_moves_432_133", 432, 0x2D, 50),
+    "line_rule_edge": lambda: line_rule_edge("line_rule_edge", 511, 51),
+    "line_rule_edge_0": lambda: line_rule_edge("line_rule_edge_0", 0, 51),
+    "line_rule_0875": lambda: line_rule_0875("line_rule_0875", 511, 52),
 }
 
 
