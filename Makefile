@@ -83,6 +83,9 @@ ci:
 	$(MAKE) gap-merge-previous
 	$(MAKE) mutant-cases
 	$(MAKE) mutant-cases-bad
+	$(MAKE) line-ends
+	$(MAKE) line-ends-previous
+	$(MAKE) short-line-stall
 	$(MAKE) spare-pairs-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -177,7 +180,7 @@ bench-previous:
 	@echo "the line_timeout test fails on release $(FLAG_PREVIOUS_RELEASE)'s RTL on release 2.1's checks alone"
 
 # MERGE PASS AGAINST THE DELAY LINES
-# Cases with many merge pairs on a line and little blanking, each run at both grades with latency unchecked.
+# Cases with many merge pairs on a line and little blanking, each run at both grades, with latency checked on rtl/.
 # gap_merge_511 and gap_merge_100 log 30 pairs every third line with two samples of blanking, at delay 511 and 100.
 # gap_merge_463 logs the same pairs at delay 463 with 1 to 4 words of blanking after each line, and merge_every_line
 # logs 32 pairs, the merge log's size, on 16 lines in a row with one sample of blanking at delay 511. Two more cases run
@@ -185,7 +188,8 @@ bench-previous:
 # 222 one-pixel runs a line, and merge_short_after follows each line of 32 pairs with an empty line of 20 to 22 samples
 # that the next line's sync ends. Without the pairs, lines of that length keep up at both grades. Every run must pass
 # on rtl/. On release 3.1's RTL (commit d8e6f21), where the labeler holds the lockstep during the gap pass, every run
-# must fail, and its first error must be a wrong pixel or an ERROR read with a delay_overrun bit set. That RTL comes
+# with latency unchecked must fail, and its first error must be a wrong pixel or an ERROR read with a delay_overrun
+# bit set. That RTL comes
 # from the repository's history, so the checkout needs the commit. gap_merge_100 at 7.5 ns is left out there, because
 # at that grade release 3.1's gap passes keep up with the 100-sample room and the run passes.
 GAP_MERGE_DIR = $(BUILD)/gap_merge
@@ -195,12 +199,12 @@ GAP_MERGE_RUNS = $(foreach name,$(GAP_MERGE_CASES),8.51:$(name) 7.5:$(name))
 GAP_MERGE_PREVIOUS_RUNS = $(filter-out 7.5:gap_merge_100,$(GAP_MERGE_RUNS))
 GAP_MERGE_MISS = ^BENCH ERROR [0-9.]* ns \[[a-z_0-9]*\] (pixel [0-9]* \(line [0-9]*( column [0-9]*)?\): (score|column)|ERROR reads [0-9a-f]{5}[1-79a-f])
 
-# gap_merge_runs FOLDER, RTL FILES, RUNS: one log a run, named after the case and the period
+# gap_merge_runs FOLDER, RTL FILES, RUNS, PLUSARGS: one log a run, named after the case and the period
 define gap_merge_runs
 	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/pteropod_tb.sv > $(1)/files.f
 	@for run in $(3); do \
 	    period=$${run%%:*}; name=$${run#*:}; \
-	    $(call unit_sim_run,$(1)/files.f,pteropod_tb) +test=cases +case=$$name +tight +period_ns=$$period \
+	    $(call unit_sim_run,$(1)/files.f,pteropod_tb) +test=cases +case=$$name $(4) +period_ns=$$period \
 	        > $(1)/$${name}_$$period.log 2>&1; \
 	    done
 endef
@@ -224,7 +228,7 @@ gap-merge:
 gap-merge-previous:
 	@rm -rf $(GAP_MERGE_DIR)/previous && mkdir -p $(GAP_MERGE_DIR)/previous/source
 	@git archive $(GAP_MERGE_RELEASE) $(RTL) | tar -x -C $(GAP_MERGE_DIR)/previous/source
-	$(call gap_merge_runs,$(GAP_MERGE_DIR)/previous,$(addprefix $(GAP_MERGE_DIR)/previous/source/,$(RTL)),$(GAP_MERGE_PREVIOUS_RUNS))
+	$(call gap_merge_runs,$(GAP_MERGE_DIR)/previous,$(addprefix $(GAP_MERGE_DIR)/previous/source/,$(RTL)),$(GAP_MERGE_PREVIOUS_RUNS),+tight)
 	@failed=0; for run in $(GAP_MERGE_PREVIOUS_RUNS); do \
 	    period=$${run%%:*}; name=$${run#*:}; log=$(GAP_MERGE_DIR)/previous/$${name}_$$period.log; \
 	    echo "$$name at $$period ns: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $$log | tail -1)," \
@@ -292,12 +296,8 @@ mutant-cases-bad:
 	@echo "mutant-cases-bad: every case fails on its mutant"
 
 # SHORT LINE AFTER A FULL LINE
-# At each line end the labeler stops taking pixels for several cycles, while the end passes its six pipeline stages
-# and the bank is loaded. A line of a few samples after a full line brings two such stops close together, so the
-# inbox reaches 12 pixels, the lockstep stops issuing and the delay lines overrun at delay 511. short_after_full
-# follows full lines, with one sample of blanking, by lines of 1 to 3 samples at delay 511, and its runs at both
-# grades must pass on rtl/. Its drawing logs 32 pairs on the line before each short line, but the same lines fail
-# without them. rtl/ does not meet this, so the target is not part of CI.
+# short_after_full follows full lines, with one sample of blanking, by lines of 1 to 3 samples at delay 511, with 32
+# logged pairs on the line before each short line, and its runs at both grades must pass on rtl/ with latency checked.
 SHORT_LINE_DIR = $(BUILD)/short_line_stall
 SHORT_LINE_RUNS = 8.51:short_after_full 7.5:short_after_full
 
@@ -312,20 +312,25 @@ short-line-stall:
 # short_rows_400 is short_rows at delay 400. The joins_after_joins cases log 7 or 3 pairs on the line after one with
 # 32 pairs, at LINE_LENGTH 93, 100 and 81. The timeout_moves cases let the line timeout expire 37 or 38 cycles after a
 # line with 32 pairs and start the next line 4 to 29 samples later, at delay 511 and 432, with LINE_TIMEOUT set per
-# grade (_133 at 7.5 ns). Every run must pass on rtl/. On release 3.2's RTL (commit c791414) every run must fail, and
-# its first error must be a wrong pixel, an ERROR read with a delay_overrun bit, a late pixel or a late record.
+# grade (_133 at 7.5 ns). line_rule_edge runs rows of three lines of 1 to 24 samples between longer lines at the
+# shortest average line period that the interface allows, at delay 511 and (_0) at delay 0, and line_rule_0875 lines
+# of 128 samples, the shortest allowed at pitch 0.875. Every run must pass on rtl/. On release 3.2's RTL (commit
+# c791414) every run must fail, and its first error must be a wrong pixel, an ERROR read with a delay_overrun bit, a
+# late pixel or a late record. line_rule_0875 at 7.5 ns is left out there, because release 3.2 keeps up with it.
 LINE_ENDS_DIR = $(BUILD)/line_ends
 LINE_ENDS_RELEASE = c791414
 LINE_ENDS_RUNS = 8.51:short_lengths 7.5:short_lengths 8.51:short_rows 7.5:short_rows 8.51:short_rows_400 \
                  7.5:short_rows_400 8.51:joins_after_joins 8.51:joins_after_joins_100 8.51:joins_after_joins_81 \
                  7.5:joins_after_joins_81 8.51:timeout_moves 7.5:timeout_moves_133 8.51:timeout_moves_432 \
-                 7.5:timeout_moves_432_133
+                 7.5:timeout_moves_432_133 8.51:line_rule_edge 7.5:line_rule_edge 8.51:line_rule_edge_0 \
+                 7.5:line_rule_edge_0 8.51:line_rule_0875 7.5:line_rule_0875
+LINE_ENDS_PREVIOUS_RUNS = $(filter-out 7.5:line_rule_0875,$(LINE_ENDS_RUNS))
 LINE_ENDS_MISS = ^BENCH ERROR [0-9.]* ns \[[a-z_0-9]*\] (pixel [0-9]* \(line [0-9]*( column [0-9]*)?\)(: (score|column)| left at| missing at its deadline)|record [0-9]* \([0-9a-f]*\) (left at|missing at its deadline)|ERROR reads [0-9a-f]{5}[1-79a-f])
 
-# line_ends_runs FOLDER, RTL FILES: one log a run, named after the case and the period
+# line_ends_runs FOLDER, RTL FILES, RUNS: one log a run, named after the case and the period
 define line_ends_runs
 	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/pteropod_tb.sv > $(1)/files.f
-	@for run in $(LINE_ENDS_RUNS); do \
+	@for run in $(3); do \
 	    period=$${run%%:*}; name=$${run#*:}; \
 	    $(call unit_sim_run,$(1)/files.f,pteropod_tb) +test=cases +case=$$name +period_ns=$$period \
 	        > $(1)/$${name}_$$period.log 2>&1; \
@@ -334,14 +339,14 @@ endef
 
 line-ends:
 	@rm -rf $(LINE_ENDS_DIR)/rtl && mkdir -p $(LINE_ENDS_DIR)/rtl
-	$(call line_ends_runs,$(LINE_ENDS_DIR)/rtl,$(RTL))
+	$(call line_ends_runs,$(LINE_ENDS_DIR)/rtl,$(RTL),$(LINE_ENDS_RUNS))
 	$(call gap_merge_passed,$(LINE_ENDS_DIR)/rtl,$(LINE_ENDS_RUNS),line-ends)
 
 line-ends-previous:
 	@rm -rf $(LINE_ENDS_DIR)/previous && mkdir -p $(LINE_ENDS_DIR)/previous/source
 	@git archive $(LINE_ENDS_RELEASE) $(RTL) | tar -x -C $(LINE_ENDS_DIR)/previous/source
-	$(call line_ends_runs,$(LINE_ENDS_DIR)/previous,$(addprefix $(LINE_ENDS_DIR)/previous/source/,$(RTL)))
-	@failed=0; for run in $(LINE_ENDS_RUNS); do \
+	$(call line_ends_runs,$(LINE_ENDS_DIR)/previous,$(addprefix $(LINE_ENDS_DIR)/previous/source/,$(RTL)),$(LINE_ENDS_PREVIOUS_RUNS))
+	@failed=0; for run in $(LINE_ENDS_PREVIOUS_RUNS); do \
 	    period=$${run%%:*}; name=$${run#*:}; log=$(LINE_ENDS_DIR)/previous/$${name}_$$period.log; \
 	    echo "$$name at $$period ns: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $$log | tail -1)," \
 	        "$$(grep -c '^BENCH ERROR' $$log) errors, first: $$(grep -m1 '^BENCH ERROR' $$log)"; \

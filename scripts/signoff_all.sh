@@ -63,6 +63,9 @@ if [ $built -eq 0 ]; then
     step gap-merge-previous $make --no-print-directory gap-merge-previous
     step mutant-cases $make --no-print-directory mutant-cases
     step mutant-cases-bad $make --no-print-directory mutant-cases-bad
+    step line-ends $make --no-print-directory line-ends
+    step line-ends-previous $make --no-print-directory line-ends-previous
+    step short-line-stall $make --no-print-directory short-line-stall
     step bench-asserts $make --no-print-directory bench-asserts
     step bench-asserts-previous $make --no-print-directory bench-asserts-previous
     step check-floorplan $make --no-print-directory check-floorplan
