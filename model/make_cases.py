@@ -1757,6 +1757,50 @@ def line_rule_0875(name, delay, seed):
     return config, lanes, layout, result, 1, None, 0, note
 
 
+def timeout_cut_line(name, delay, period, timeout, seed):
+    config = base_config(seed, high=100, low=50)
+    config.delay = [delay] * 3
+    config.line_length = line_length_for(config)
+    config.line_timeout = timeout
+    length, after = 503, 3
+
+    # Nine lines of 503 samples, each followed by three words of blanking. The timeout expires 2 or 3 cycles after a
+    # line's last sample, while that line is still on its way to the labeler, and the next line starts 2 or 3 cycles
+    # later. Even lines carry 16 single pixels and odd lines 8 runs, each right under two pixels of the line above,
+    # so every particle is one line high and closes at the timeout that follows its line.
+    expiry = 16 * timeout * period * 100.02 / 1000      # samples from the line's start, lanes at 100.02 MHz
+    assert length + 0.5 < expiry < length + after - 1.5, f"{name}: the timeout expires at sample {expiry:.1f}"
+    singles = [100 + 8 * index for index in range(16)]
+    lines, drawn = [], set()
+    for line in range(WARM_LINES, WARM_LINES + 9):
+        if (line - WARM_LINES) % 2 == 0:
+            drawn |= {(line, column) for column in singles}
+        else:
+            drawn |= {(line, column) for first in singles[::2] for column in range(first - 1, first + 10)}
+        lines.append((length, after))
+    lines[-1] = (length, 0)
+    timeouts = list(range(WARM_LINES + 1, WARM_LINES + 9))
+    config.timeout_before = timeouts
+    layout = line_end_layout(config, length, lines, seed)
+    layout.timeouts_in_blanking = True
+    scene = line_end_scene(config, layout, seed * 100 + 1, drawn)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None)
+    check_line_ends(name, layout, result, drawn)
+    assert result.merges == [0] * len(result.lines), result.merges
+    assert result.flags == 1 << model.ERR_LINE_TIMEOUT
+
+    # every record closes at the timeout after its own line, and without the timeouts the lines join into 8
+    closing = [(model.TIMEOUT, line) for line in range(WARM_LINES, WARM_LINES + 9)
+               for _ in range(16 if (line - WARM_LINES) % 2 == 0 else 8)]
+    assert [(r[1], r[2]) for r in result.records] == closing, result.records
+    joined = copy.deepcopy(config)
+    joined.timeout_before = []
+    assert len(simulate(joined, lanes, layout, None).records) == 8
+    note = f"LINE_TIMEOUT {timeout:#x} before lines {timeouts}, expiry at sample {expiry:.1f} of {length}"
+    return config, lanes, layout, result, 1, None, 0, note
+
+
 CASES = {
     "workload": case_workload,
     "skew_ppm": case_skew_ppm,
@@ -1804,6 +1848,10 @@ CASES = {
     "line_rule_edge": lambda: line_rule_edge("line_rule_edge", 511, 51),
     "line_rule_edge_0": lambda: line_rule_edge("line_rule_edge_0", 0, 51),
     "line_rule_0875": lambda: line_rule_0875("line_rule_0875", 511, 52),
+    "timeout_cut_line": lambda: timeout_cut_line("timeout_cut_line", 511, 8.51, 0x25, 51),
+    "timeout_cut_line_133": lambda: timeout_cut_line("timeout_cut_line_133", 511, 7.5, 0x2A, 51),
+    "timeout_cut_line_5": lambda: timeout_cut_line("timeout_cut_line_5", 5, 8.51, 0x25, 52),
+    "timeout_cut_line_5_133": lambda: timeout_cut_line("timeout_cut_line_5_133", 5, 7.5, 0x2A, 52),
 }
 
 
