@@ -312,19 +312,25 @@ short-line-stall:
 # short_rows_400 is short_rows at delay 400. The joins_after_joins cases log 7 or 3 pairs on the line after one with
 # 32 pairs, at LINE_LENGTH 93, 100 and 81. The timeout_moves cases let the line timeout expire 37 or 38 cycles after a
 # line with 32 pairs and start the next line 4 to 29 samples later, at delay 511 and 432, with LINE_TIMEOUT set per
-# grade (_133 at 7.5 ns). line_rule_edge runs rows of three lines of 1 to 24 samples between longer lines at the
-# shortest average line period that the interface allows, at delay 511 and (_0) at delay 0, and line_rule_0875 lines
-# of 128 samples, the shortest allowed at pitch 0.875. Every run must pass on rtl/. On release 3.2's RTL (commit
-# c791414) every run must fail, and its first error must be a wrong pixel, an ERROR read with a delay_overrun bit, a
-# late pixel or a late record. line_rule_0875 at 7.5 ns is left out there, because release 3.2 keeps up with it.
+# grade (_133 at 7.5 ns). The timeout_cut_line cases let it expire 2 or 3 cycles after the last sample of a line that
+# has not yet reached the labeler and start the next line 2 or 3 cycles later, at delay 511 and 5, so that a first
+# pixel taken before the timeout's line steps would join particles across the timeout. line_rule_edge runs rows of
+# three lines of 1 to 24 samples between longer lines at the shortest average line period that the interface allows,
+# at delay 511 and (_0) at delay 0, and line_rule_0875 lines of 128 samples, the shortest allowed at pitch 0.875.
+# Every run must pass on rtl/. On release 3.2's RTL (commit c791414) every run must fail, and its first error must be
+# a wrong pixel, an ERROR read with a delay_overrun bit, a late pixel or a late record. Left out there are the
+# timeout_cut_line cases, which release 3.2 passes because it held every line's pixels until the timeout had
+# stepped, and line_rule_0875 at 7.5 ns, which release 3.2 keeps up with.
 LINE_ENDS_DIR = $(BUILD)/line_ends
 LINE_ENDS_RELEASE = c791414
 LINE_ENDS_RUNS = 8.51:short_lengths 7.5:short_lengths 8.51:short_rows 7.5:short_rows 8.51:short_rows_400 \
                  7.5:short_rows_400 8.51:joins_after_joins 8.51:joins_after_joins_100 8.51:joins_after_joins_81 \
                  7.5:joins_after_joins_81 8.51:timeout_moves 7.5:timeout_moves_133 8.51:timeout_moves_432 \
                  7.5:timeout_moves_432_133 8.51:line_rule_edge 7.5:line_rule_edge 8.51:line_rule_edge_0 \
-                 7.5:line_rule_edge_0 8.51:line_rule_0875 7.5:line_rule_0875
-LINE_ENDS_PREVIOUS_RUNS = $(filter-out 7.5:line_rule_0875,$(LINE_ENDS_RUNS))
+                 7.5:line_rule_edge_0 8.51:line_rule_0875 7.5:line_rule_0875 8.51:timeout_cut_line \
+                 7.5:timeout_cut_line_133 8.51:timeout_cut_line_5 7.5:timeout_cut_line_5_133
+LINE_ENDS_PREVIOUS_RUNS = $(filter-out 7.5:line_rule_0875 %:timeout_cut_line %:timeout_cut_line_133 \
+                          %:timeout_cut_line_5 %:timeout_cut_line_5_133,$(LINE_ENDS_RUNS))
 LINE_ENDS_MISS = ^BENCH ERROR [0-9.]* ns \[[a-z_0-9]*\] (pixel [0-9]* \(line [0-9]*( column [0-9]*)?\)(: (score|column)| left at| missing at its deadline)|record [0-9]* \([0-9a-f]*\) (left at|missing at its deadline)|ERROR reads [0-9a-f]{5}[1-79a-f])
 
 # line_ends_runs FOLDER, RTL FILES, RUNS: one log a run, named after the case and the period
