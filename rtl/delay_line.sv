@@ -4,6 +4,7 @@ module delay_line
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,             // test enable of the clock gates
 
   // ALIGNED STREAM AND ACTIVE DELAY
   input  logic                     sample_valid,
@@ -39,43 +40,54 @@ module delay_line
   localparam int COUNT_W = $clog2(DEPTH + 3);
 
   // WRITE SIDE
-  // The last HOLD samples wait in registers before they go into the macro, so a position is overwritten HOLD
-  // samples later than its 512 addresses alone allow. A line that starts just behind a short line then still finds
-  // its first samples at delay 511.
+  // A sample waits in one of HOLD registers and goes into the macro as the sample HOLD positions later arrives and
+  // takes its register, so a position is overwritten HOLD samples later than its 512 addresses alone allow. A line
+  // that starts just behind a short line then still finds its first samples at delay 511. Each register is clocked
+  // only when it takes a sample.
   localparam int HOLD = 4;
 
   logic [POS_W-1:0]    write_count;           // next stream position
   logic                written_full;          // 512 or more samples since reset
+  logic [1:0]          hold_next;             // register of position write_count - HOLD, the next to leave
+  logic [SAMPLE_W-1:0] hold_data [HOLD];
   logic                write_valid;
-  logic [8:0]          write_addr;
-  logic [SAMPLE_W-1:0] write_data;
-  logic [SAMPLE_W-1:0] recent [HOLD];         // position write_count - 1 - index
   logic [POS_W-1:0]    leaving;
 
   assign leaving = write_count - POS_W'(HOLD);
+  assign write_valid = sample_valid && (written_full || write_count >= POS_W'(HOLD));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count  <= '0;
       written_full <= 1'b0;
-      write_valid  <= 1'b0;
-      write_addr   <= '0;
-      write_data   <= '0;
-      for (int i = 0; i < HOLD; i++)
-        recent[i] <= '0;
-    end else begin
-      write_valid <= sample_valid && (written_full || write_count >= POS_W'(HOLD));
-      if (sample_valid) begin
-        write_count <= write_count + 1'b1;
-        write_addr  <= leaving[8:0];
-        write_data  <= recent[HOLD-1];
-        recent[0]   <= sample;
-        for (int i = 1; i < HOLD; i++)
-          recent[i] <= recent[i-1];
-        if (write_count == POS_W'(511))
-          written_full <= 1'b1;
-      end
+      hold_next    <= '0;
+    end else if (sample_valid) begin
+      write_count <= write_count + 1'b1;
+      hold_next   <= hold_next + 2'd1;
+      if (write_count == POS_W'(511))
+        written_full <= 1'b1;
     end
+  end
+
+  for (genvar i = 0; i < HOLD; i++) begin : g_held
+    logic                gclk;
+    logic [SAMPLE_W-1:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sample_valid && hold_next == 2'(i)),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n)
+        data <= '0;
+      else
+        data <= sample;
+    end
+
+    assign hold_data[i] = data;
   end
 
   // START OF A NEW LINE
@@ -150,7 +162,7 @@ module delay_line
   logic               from_incoming;
   logic               from_recent;
   logic [1:0]         recent_index;
-  logic               from_write;
+  logic               from_write;                 // the position whose register goes into the macro now
   logic               overrun_now;
   logic [ENTRY_W-1:0] direct_entry;
 
@@ -159,13 +171,13 @@ module delay_line
             readable && !(line_active && line_read);
     from_incoming = (pos == write_count);
     from_recent   = (distance != '0) && (distance <= POS_W'(HOLD));
-    recent_index  = 2'(distance - POS_W'(1));
-    from_write    = write_valid && (pos[8:0] == write_addr) && !from_recent;
+    recent_index  = hold_next - 2'(distance);
+    from_write    = write_valid && (pos[8:0] == leaving[8:0]) && !from_recent;
     issue_slow    = issue && ((lead != '0) || (!from_incoming && !from_recent && !from_write));
     issue_macro   = issue_slow && (lead == '0);
     issue_direct  = issue && !issue_slow;
-    overrun_now   = issue && (lead == '0) && (distance > POS_W'(512 + HOLD));
-    direct_entry  = {1'b0, from_incoming ? sample : (from_recent ? recent[recent_index] : write_data)};
+    overrun_now   = issue && (lead == '0) && ((distance > POS_W'(512 + HOLD)) || from_write);
+    direct_entry  = {1'b0, from_incoming ? sample : (from_recent ? hold_data[recent_index] : hold_data[hold_next])};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,7 +192,6 @@ module delay_line
       pending_lead  <= '0;
       pending_held  <= 1'b0;
       pending_next  <= 1'b0;
-      line_base     <= '0;
       delay_overrun <= 1'b0;
     end else begin
       delay_overrun <= overrun_now;
@@ -221,9 +232,25 @@ module delay_line
       end else if (line_done) begin
         pending_held <= 1'b0;
       end
-      if (line_start)
-        line_base <= line_from_pending ? pending_start : new_start;
+
     end
+  end
+
+  // The line's start position is clocked only at a line start.
+  logic line_base_gclk;
+
+  clock_gate u_line_base_gate (
+    .clk         (clk),
+    .enable      (line_start),
+    .test_enable (scan_en),
+    .gclk        (line_base_gclk)
+  );
+
+  always_ff @(posedge line_base_gclk or negedge rst_n) begin
+    if (!rst_n)
+      line_base <= '0;
+    else
+      line_base <= line_from_pending ? pending_start : new_start;
   end
 
   // ALN MACRO
@@ -236,8 +263,8 @@ module delay_line
     .clk     (clk),
     .a_en    (write_valid),
     .a_write (1'b1),
-    .a_addr  (write_addr),
-    .a_wdata ({4'b0000, write_data}),
+    .a_addr  (leaving[8:0]),
+    .a_wdata ({4'b0000, hold_data[hold_next]}),
     .a_rdata (ram_unused),
     .b_en    (issue_macro),
     .b_write (1'b0),
@@ -338,7 +365,7 @@ module delay_line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      a_aln_one_port_per_address: assert (!(write_valid && issue_macro && (write_addr == pos[8:0])));
+      a_aln_one_port_per_address: assert (!(write_valid && issue_macro && (leaving[8:0] == pos[8:0])));
       a_fifo_fits: assert (flush || (next_count <= COUNT_W'(DEPTH)));
       a_pop_has_head: assert (!pop || (head_valid && !head_eol));
       a_read_not_ahead: assert (!(issue && (lead == '0)) || ((distance != '0) || sample_valid));

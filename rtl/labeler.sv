@@ -938,6 +938,7 @@ module labeler (
   logic [8:0]  last_root;              // root of the last move issued
   logic        chain_wait;
   logic [5:0]  head_after;
+  logic        head_fill;              // a join wrote the head's entry in the last cycle
   logic        done_old;
   logic        done_last;
 
@@ -965,12 +966,6 @@ module labeler (
     if (!rst_n) begin
       move_state <= MOVE_IDLE;
       free_pending <= 1'b0;
-      free_label <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_old <= '0;
-      queue_last <= '0;
-      queue_open <= '0;
       xlat_count <= '0;
       xlat_active <= 1'b0;
       fetch_stage <= '0;
@@ -979,9 +974,7 @@ module labeler (
       old_stage <= '0;
       close_fence <= '0;
       hold_loser <= '0;
-      last_root <= '0;
-      move_loser <= '0;
-      move_root <= '0;
+      head_fill <= 1'b0;
     end else begin
       fetch_stage <= {fetch_stage[0], move_fetch};
       move_stage <= {move_stage[1:0], move_issue};
@@ -991,8 +984,6 @@ module labeler (
         hold_loser <= read_value;
       end
       if (move_issue) begin
-        last_root <= move_root;
-        free_label <= move_loser;
         free_pending <= 1'b1;
       end else if (move_free) begin
         free_pending <= 1'b0;
@@ -1000,14 +991,7 @@ module labeler (
       if (move_fetch) begin
         move_old <= queue_old != '0;
       end
-
-      // entry in hand, stale only while the head entry is written, which no move reads before its line closes
-      move_loser <= queue_loser[head_after];
-      move_root <= queue_root[head_after];
-      queue_head <= head_after;
-      if (join_req) begin
-        queue_tail <= queue_tail + 6'd1;
-      end
+      head_fill <= join_req && queue_tail == head_after;
 
       case (move_state)
         MOVE_IDLE: begin
@@ -1022,6 +1006,74 @@ module labeler (
         end
       endcase
 
+      // A line without joins translates nothing.
+      if (swap) begin
+        xlat_active <= union_count != 0;
+        if (union_count != 0) begin
+          xlat_count <= union_count;
+        end
+      end
+    end
+  end
+
+  // The move's registers below are clocked only in the cycles that change them.
+  logic issue_gclk;
+  logic pick_gclk;
+  logic count_gclk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (move_issue),
+    .test_enable (scan_en),
+    .gclk        (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_root <= '0;
+      free_label <= '0;
+    end else begin
+      last_root <= move_root;
+      free_label <= move_loser;
+    end
+  end
+
+  // The entry in hand is loaded as the head moves, and again a cycle after a join writes the head's entry, which no
+  // move reads before its line closes.
+  clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (move_issue || head_fill),
+    .test_enable (scan_en),
+    .gclk        (pick_gclk)
+  );
+
+  always_ff @(posedge pick_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_loser <= '0;
+      move_root <= '0;
+    end else begin
+      move_loser <= queue_loser[head_after];
+      move_root <= queue_root[head_after];
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (join_req || move_issue || move_free || line_step),
+    .test_enable (scan_en),
+    .gclk        (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_old <= '0;
+      queue_last <= '0;
+      queue_open <= '0;
+    end else begin
+      queue_head <= head_after;
+      queue_tail <= queue_tail + 6'(join_req);
       if (line_step) begin
         queue_old <= queue_old - 7'(done_old) + queue_last - 7'(done_last);
         queue_last <= 7'(queue_open);
@@ -1030,14 +1082,6 @@ module labeler (
         queue_old <= queue_old - 7'(done_old);
         queue_last <= queue_last - 7'(done_last);
         queue_open <= queue_open + 6'(join_req);
-      end
-
-      // A line without joins translates nothing.
-      if (swap) begin
-        xlat_active <= union_count != 0;
-        if (union_count != 0) begin
-          xlat_count <= union_count;
-        end
       end
     end
   end

@@ -284,6 +284,7 @@ module pteropod (
   delay_line u_delay0 (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .sample_valid      (out_valid),
     .sample            (out_sample0),
     .delay             (delay0),
@@ -309,6 +310,7 @@ module pteropod (
   delay_line u_delay1 (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .sample_valid      (out_valid),
     .sample            (out_sample1),
     .delay             (delay1),
@@ -334,6 +336,7 @@ module pteropod (
   delay_line u_delay2 (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .sample_valid      (out_valid),
     .sample            (out_sample2),
     .delay             (delay2),
