@@ -19,17 +19,24 @@ foreach inst [$block getInsts] {
 }
 if {$stage2 eq ""} { error "reset tree: no u_reset_core.stage2 register" }
 # Beside the mux, the register's output feeds only the next scan flop of its chain. A placement buffer that fed the
-# chain before it was stitched again drives nothing now, and the route stage removes it.
-set stage2_loads {}
-foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
-    if {[$iterm getInst] eq $stage2 || [[$iterm getMTerm] getName] eq "SCD"} continue
-    set load [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
-        set output [[$load findITerm X] getNet]
-        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} continue
+# chain before it was stitched again drives nothing now, and the route stage removes it. Placement repair may also
+# have put a buffer between the register and the mux (run L24), so the loads are looked for behind buffers.
+proc stage2_loads_of {net driver} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            set output [[$load findITerm X] getNet]
+            if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} continue
+            lappend loads {*}[stage2_loads_of $output $load]
+            continue
+        }
+        lappend loads $iterm
     }
-    lappend stage2_loads $iterm
+    return $loads
 }
+set stage2_loads [stage2_loads_of [[$stage2 findITerm Q] getNet] $stage2]
 if {[llength $stage2_loads] != 1
     || ![string match sg13g2_mux2_* [[[[lindex $stage2_loads 0] getInst] getMaster] getName]]} {
     error "reset tree: u_reset_core.stage2 must drive one mux and scan inputs, not [llength $stage2_loads] other pins"
