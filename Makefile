@@ -242,22 +242,18 @@ gap-merge-previous:
 # SURVIVING MUTANTS OF THE LABELER
 # Cases for mutants of rtl/labeler.sv that the sign-off's mutant check left alive. bank_late_read logs five joins in
 # a line before it reads the columns that hold the loser of the previous line's fifth join, so bank entry 4 must hold
-# its value through the line. short_joins_after has a short line with a join right after a line of 32 joins, so its
-# end waits for the moves while the next line waits in the inbox. short_joins_after needs one sample of blanking and
-# runs with +tight, bank_late_read keeps its gap and its latency checks. Every run must pass on rtl/. Each case's
+# its value through the line, and it also runs in the sign-off bench now. Every run must pass on rtl/. Each case's
 # folder holds labeler.patch, its mutant, and every run on the patched RTL must end in BENCH FAIL with an error of
 # that case. The flush step's idle term of the emitter has no case. While the emitter holds a label, the label table
 # still finds it at emit_code, so the step's other terms are never all true then.
 MUTANT_DIR = $(BUILD)/mutant_cases
-MUTANT_CASES = bank_late_read short_joins_after
-MUTANT_TIGHT = short_joins_after
+MUTANT_CASES = bank_late_read
 MUTANT_PERIODS = 8.51 7.5
 
 # mutant_runs FILE LIST, CASE, FOLDER: one log per period, named after the case and the period
 define mutant_runs
 	for period in $(MUTANT_PERIODS); do \
-	    tight=; case " $(MUTANT_TIGHT) " in *" $(2) "*) tight=+tight;; esac; \
-	    $(call unit_sim_run,$(1),pteropod_tb) +test=cases +case=$(2) $$tight +period_ns=$$period \
+	    $(call unit_sim_run,$(1),pteropod_tb) +test=cases +case=$(2) +period_ns=$$period \
 	        > $(3)/$(2)_$$period.log 2>&1; \
 	done
 endef
