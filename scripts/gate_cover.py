@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-GATES = 396
+GATES = 414
 LINE = re.compile(r"^GATE (\S+) edges=(\d+) enabled=(\d+) test=(\d+) unknown=(\d+)$")
 INDEX = re.compile(r"\[(\d+)\]")
 
