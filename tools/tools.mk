@@ -216,7 +216,7 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 
 # Each wrong case must be refused for its own reason. Release 2.0's own netlist ends its proof without a difference
 # and finds none in its sweep against itself. The sweep above is held to the list without read_data[1], to the list
-# without the labeler's entries and to the list with a scope of the fusion unit, where nothing differs. The same
+# without the labeler's entries and to the list with a scope of channel 0's normalizer, where nothing differs. The same
 # sweep with a step budget leaves points open while every differing point matches. The netlist of the RTL with the
 # push term removed from the deskew entry gates' enable, a change that no release makes, ends its proof with a
 # difference as it must, and its sweep finds the deskew gate inputs besides.
@@ -245,10 +245,10 @@ equivalence-previous-bad: $(PREVIOUS_PASS)
 
 	@grep -v -x -F 'u_regs.read_data[1]$$_DFF_PP0_' $(PREVIOUS_POINTS) > $(PREVIOUS_BAD_DIR)/points_short.txt
 	@grep -v '^u_labeler\.' $(PREVIOUS_POINTS) > $(PREVIOUS_BAD_DIR)/points_no_labeler.txt
-	@{ cat $(PREVIOUS_POINTS); echo 'u_fusion.*'; } > $(PREVIOUS_BAD_DIR)/points_fusion.txt
+	@{ cat $(PREVIOUS_POINTS); echo 'u_normalizer0.*'; } > $(PREVIOUS_BAD_DIR)/points_normalizer.txt
 	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD_DIR)/points_short.txt,^points: FAIL differing cells in u_regs that match no entry (1): u_regs.read_data\[1\],a list without read_data[1])
 	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD_DIR)/points_no_labeler.txt,^points: FAIL differing cells in u_labeler that match no entry,a list without the labeler's entries)
-	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD_DIR)/points_fusion.txt,^points: FAIL no cell under u_fusion.\* differs,a list with a scope of the fusion unit)
+	@$(call previous_refused,$(PREVIOUS_DIR)/sweep/report.json,$(PREVIOUS_BAD_DIR)/points_normalizer.txt,^points: FAIL no cell under u_normalizer0.\* differs,a list with a scope of a normalizer)
 
 	$(call previous_sweep,$(PREVIOUS_BAD_DIR)/open,$(PREVIOUS_BASE),$(PREVIOUS_NETLIST),budget_steps: $(PREVIOUS_OPEN_STEPS))
 	@$(call previous_refused,$(PREVIOUS_BAD_DIR)/open/report.json,$(PREVIOUS_POINTS),^points: FAIL compare points not decided ([1-9][0-9]*),a sweep with open points)
