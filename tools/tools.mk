@@ -223,9 +223,10 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
-# With eqcheck 0.14.0 this budget left 739 or 740 points open on 1, 2 and 4 threads, and decided every differing
-# point. 20,000,000 steps left 6 and 21,000,000 none.
-PREVIOUS_OPEN_STEPS = 19000000
+# With eqcheck 0.14.0 and release 3.3's netlist this budget left 107 points open on 8 threads, among them 3 of the
+# 3,661 differing points, each beside decided points of its entry. 19,000,000 steps left 2,351 open, more than the
+# report lists, and 200,000,000 left 39.
+PREVIOUS_OPEN_STEPS = 40000000
 
 # previous_refused REPORT, LIST, LINE THAT THE REFUSAL PRINTS, CASE
 previous_refused = python3 tools/eqcheck_points.py $(1) $(2) --cut $(dir $(1))cut.txt > $(PREVIOUS_BAD_DIR)/points.out; status=$$?; \
