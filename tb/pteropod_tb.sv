@@ -139,7 +139,7 @@ module pteropod_tb;
   logic [63:0] pixel_words [MaxPixels];
   logic [63:0] record_words [MaxRecordWords];
   logic [63:0] flag_words [1];
-  logic [63:0] change_words [MaxChanges];   // {line, address, data}, written while the lanes wait before the line
+  logic [63:0] change_words [MaxChanges];   // {line, wait, address, data}, see write_between_lines
   int          line_total;      // file lines
   int          aligned_total;   // aligned lines, one per sync
   int          aligned_file [3][MaxLines];
@@ -776,8 +776,9 @@ module pteropod_tb;
                              depth_stop));
     for (int i = 0; i < change_total; i++) begin
       int line = int'(change_words[i][63:48]);
-      if (line < 1 || line >= aligned_total || aligned_offset[reference_lane][line] != 0 ||
-          (i > 0 && line < int'(change_words[i - 1][63:48])) || exact_blank >= 0)
+      bit in_line = change_words[i][47:44] != '0;
+      if (line < 1 || line >= aligned_total || (i > 0 && line < int'(change_words[i - 1][63:48])) ||
+          (!in_line && (aligned_offset[reference_lane][line] != 0 || exact_blank >= 0)))
         report_error($sformatf("case %s: the write between lines %0d cannot be placed", name, i));
     end
     foreach (line_first_pixel[i])
@@ -1591,11 +1592,23 @@ module pteropod_tb;
   endtask
 
   // Writes of the case made before an aligned line. The lanes wait before the line, and the writes go out once
-  // the pixels of every earlier line have left, so they land between lines.
+  // the pixels of every earlier line have left, so they land between lines. A nonzero wait field (bits 47:44)
+  // sends the writes while the line before runs instead, 2 * (wait - 1) core cycles after its sync reaches the
+  // lane pins, and the lanes do not wait. The bench cannot see where such a write lands, so only the case's
+  // pixels, which take the new values from the named line on, show that it landed in the line before.
   task automatic write_between_lines();
     int i = 0;
     while (i < change_total) begin
       int line = int'(change_words[i][63:48]);
+      int wait_cycles = 2 * int'(change_words[i][47:44]) - 2;
+      if (wait_cycles >= 0) begin
+        while (line_start_time[line - 1] < 0 && !run_done)
+          @(negedge clk_core);
+        repeat (wait_cycles) @(negedge clk_core);
+        for (; i < change_total && int'(change_words[i][63:48]) == line; i++)
+          apb_write(change_words[i][43:32], change_words[i][31:0]);
+        continue;
+      end
       hold_line = aligned_file[reference_lane][line];
       while (!player_holding && player_running)
         @(negedge clk_core);
