@@ -129,6 +129,8 @@ class Layout:
     stops, or 0.
     timeouts_in_blanking: the line timeouts before config.timeout_before expire in blanking that the lane files
     hold, so the lanes do not pause for them.
+    write_waits: aligned line -> wait field w from 1 to 15. The writes of config.between_lines before that line
+    go out 2 * (w - 1) core cycles after the line before reaches the lane pins, and the lanes do not pause for them.
     """
 
     def __init__(self, words_per_line):
@@ -142,6 +144,7 @@ class Layout:
         self.depth_line = 0
         self.depth_stop = 0
         self.timeouts_in_blanking = False
+        self.write_waits = {}
 
     @property
     def starts(self):
@@ -345,9 +348,10 @@ def write_case(name, config, lanes, layout, result, gap, exact_blanking=None, me
     hex_file(folder / "pixels.hex", pixels)
     hex_file(folder / "records.hex", records)
     hex_file(folder / "flags.hex", [result.flags])
-    # writes made while the lanes wait before an aligned line, as {line, address, data}
-    changes = [line << 48 | address << 32 | data for line, pairs in sorted(config.between_lines.items())
-               for address, data in pairs]
+    # writes before an aligned line, as {line, wait, address, data}, made while the lanes wait unless a wait is given
+    assert all(0 < wait < 16 and line in config.between_lines for line, wait in layout.write_waits.items())
+    changes = [line << 48 | layout.write_waits.get(line, 0) << 44 | address << 32 | data
+               for line, pairs in sorted(config.between_lines.items()) for address, data in pairs]
     if changes:
         hex_file(folder / "changes.hex", changes)
     return len(writes)
@@ -1801,6 +1805,38 @@ def timeout_cut_line(name, delay, period, timeout, seed):
     return config, lanes, layout, result, 1, None, 0, note
 
 
+# DELAY WRITTEN DURING A LINE
+# DELAY is staged, so a write while a line runs takes effect at the next line start.
+
+def delay_in_line(name, delays, seed):
+    config = base_config(seed, high=100, low=50)
+    config.delay = [delays[0]] * 3
+    config.line_length = line_length_for(config)
+    length = config.line_length - 1
+
+    # Blocks of a line of 200 samples and two lines of 4, each line ended by the next one's sync. A line of 4 samples
+    # ends only a cycle or two after the next line's first sample, which meanwhile waits as pending. Channel 2's
+    # DELAY changes for the first line of every block, written 4 cycles after the block's last line reaches the lane
+    # pins, so the write lands within that line of 4 samples and the pending line does not start where the current
+    # one ends. Each line of 200 samples carries 9 single pixels.
+    blocks = 6
+    lines = [(200, 0), (4, 0), (4, 0)] * blocks + [(length, 0)]
+    layout = line_end_layout(config, length, lines, seed)
+    for block in range(1, blocks + 1):
+        line = WARM_LINES + 3 * block
+        config.between_lines[line] = [(0x050, delays[block % len(delays)])]
+        layout.write_waits[line] = 3
+    drawn = {(line, 40 + 16 * index + 4 * (line % 2)) for line in range(WARM_LINES, len(layout.lengths) - 1, 3)
+             for index in range(9)}
+    scene = line_end_scene(config, layout, seed * 100 + 1, drawn)
+    lanes = scene.lanes()
+    result = simulate(config, lanes, layout, None)
+    check_line_ends(name, layout, result, drawn)
+    assert result.flags == 1 << model.ERR_SHORT_LINE, result.flags
+    note = f"channel 2's DELAY {delays[1:] + delays[:1]} in turn from line {WARM_LINES + 3}, written in the line before"
+    return config, lanes, layout, result, 1, None, 0, note
+
+
 CASES = {
     "workload": case_workload,
     "skew_ppm": case_skew_ppm,
@@ -1852,6 +1888,7 @@ CASES = {
     "timeout_cut_line_133": lambda: timeout_cut_line("timeout_cut_line_133", 511, 7.5, 0x2A, 51),
     "timeout_cut_line_5": lambda: timeout_cut_line("timeout_cut_line_5", 5, 8.51, 0x25, 52),
     "timeout_cut_line_5_133": lambda: timeout_cut_line("timeout_cut_line_5_133", 5, 7.5, 0x2A, 52),
+    "delay_in_line": lambda: delay_in_line("delay_in_line", (40, 70), 53),
 }
 
 

@@ -577,9 +577,9 @@ class Result:
 def line_delays(config, count):
     """Per aligned line, the delay of each channel.
 
-    Writes in config.between_lines are made before their line starts, while no line is
-    in progress, so that line and the ones after it take the new delays. Besides DELAY
-    they may write LINE_LENGTH, which line_lengths follows.
+    Writes in config.between_lines land after the line before has started and before
+    their line starts, so that line and the ones after it take the new delays. Besides
+    DELAY they may write LINE_LENGTH, which line_lengths follows.
     """
     delays = []
     current = list(config.delay)
