@@ -214,7 +214,8 @@ define gap_merge_passed
 	@failed=0; for run in $(2); do \
 	    period=$${run%%:*}; name=$${run#*:}; log=$(1)/$${name}_$$period.log; \
 	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns: PASS"; \
-	    else echo "$$name at $$period ns: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
+	    else echo "$$name at $$period ns: FAIL, exit status $$(cat $(MUTANT_DIR)/rtl/$${name}_$$period.status)," \
+	        "$$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
 	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
 	    done; test $$failed = 0 || { echo "$(3): a run failed on rtl/"; exit 1; }
 	@echo "$(3): every run passes on rtl/"
@@ -239,22 +240,33 @@ gap-merge-previous:
 	    done; test $$failed = 0 || exit 1
 	@echo "gap-merge-previous: every run fails on release $(GAP_MERGE_RELEASE)'s RTL on wrong pixels or a delay overrun"
 
-# SURVIVING MUTANTS OF THE LABELER
-# Cases for mutants of rtl/labeler.sv that the sign-off's mutant check left alive. bank_late_read logs five joins in
-# a line before it reads the columns that hold the loser of the previous line's fifth join, so bank entry 4 must hold
-# its value through the line, and it also runs in the sign-off bench now. Every run must pass on rtl/. Each case's
-# folder holds labeler.patch, its mutant, and every run on the patched RTL must end in BENCH FAIL with an error of
-# that case. The flush step's idle term of the emitter has no case. While the emitter holds a label, the label table
-# still finds it at emit_code, so the step's other terms are never all true then.
+# SURVIVING MUTANTS
+# Cases for mutants that the sign-off's mutant check left alive. Each case's folder holds one patch named after the
+# RTL file that it changes (labeler.patch changes rtl/labeler.sv), and the patch must apply to rtl/ and change that
+# file alone. Every run must pass on rtl/, and every run on the patched RTL must end in BENCH FAIL with an error of
+# that case.
+# - bank_late_read is for bank entry 4 of the labeler loading when it should hold. It logs five joins in a line
+#   before it reads the columns that hold the loser of the previous line's fifth join, and it also runs in the
+#   sign-off bench.
+# - delay_in_line is for the delay line's read_on without its pending terms. Channel 2's DELAY is written during a
+#   line of 4 samples whose end the next line waits for as pending, so that line must be fetched from its own start.
+# Three mutants have no case. The flush step's idle term of the emitter cannot matter, because while the emitter
+# holds a label the label table still finds it at emit_code. pending_held of the delay line without its reset cannot
+# matter either, because pending_next is reset and is set only together with pending_held. The delay line's
+# pending_next without its !line_done term needs a third line to start in the cycle in which the current line ends,
+# after a middle line that had all its samples taken, with a DELAY write landing between the middle and third line
+# starts. In every run we tried, lines overlapped that way only after a middle line of 1 sample, which the
+# resampler never takes.
 MUTANT_DIR = $(BUILD)/mutant_cases
-MUTANT_CASES = bank_late_read
+MUTANT_CASES = bank_late_read delay_in_line
 MUTANT_PERIODS = 8.51 7.5
 
-# mutant_runs FILE LIST, CASE, FOLDER: one log per period, named after the case and the period
+# mutant_runs FILE LIST, CASE, FOLDER: one log and one exit status per period, named after the case and the period
 define mutant_runs
 	for period in $(MUTANT_PERIODS); do \
 	    $(call unit_sim_run,$(1),pteropod_tb) +test=cases +case=$(2) +period_ns=$$period \
 	        > $(3)/$(2)_$$period.log 2>&1; \
+	    echo $$? > $(3)/$(2)_$$period.status; \
 	done
 endef
 
@@ -264,9 +276,11 @@ mutant-cases:
 	@$(foreach name,$(MUTANT_CASES),$(call mutant_runs,$(MUTANT_DIR)/rtl/files.f,$(name),$(MUTANT_DIR)/rtl);)
 	@failed=0; for name in $(MUTANT_CASES); do for period in $(MUTANT_PERIODS); do \
 	    log=$(MUTANT_DIR)/rtl/$${name}_$$period.log; \
-	    if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL\|^BENCH ERROR" $$log; then \
+	    if test "$$(cat $(MUTANT_DIR)/rtl/$${name}_$$period.status)" = 0 && grep -q "^BENCH PASS" $$log \
+	        && ! grep -q "^BENCH FAIL\|^BENCH ERROR" $$log; then \
 	        echo "$$name at $$period ns: PASS"; \
-	    else echo "$$name at $$period ns: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
+	    else echo "$$name at $$period ns: FAIL, exit status $$(cat $(MUTANT_DIR)/rtl/$${name}_$$period.status)," \
+	        "$$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
 	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
 	    done; done; test $$failed = 0 || { echo "mutant-cases: a run failed on rtl/"; exit 1; }
 	@echo "mutant-cases: every run passes on rtl/"
@@ -274,10 +288,17 @@ mutant-cases:
 mutant-cases-bad:
 	@rm -rf $(MUTANT_DIR)/bad && mkdir -p $(MUTANT_DIR)/bad
 	@for name in $(MUTANT_CASES); do \
+	    patches=$$(ls tests/cases/$$name/*.patch 2>/dev/null); \
+	    test $$(echo $$patches | wc -w) = 1 \
+	        || { echo "mutant-cases-bad: tests/cases/$$name holds $$(echo $$patches | wc -w) patches, not one"; exit 1; }; \
+	    target=rtl/$$(basename $$patches .patch).sv; \
+	    echo " $(RTL) " | grep -q " $$target " \
+	        || { echo "mutant-cases-bad: $$patches names $$target, which is not an RTL file"; exit 1; }; \
 	    mkdir -p $(MUTANT_DIR)/bad/$$name/source && tar -c $(RTL) | tar -x -C $(MUTANT_DIR)/bad/$$name/source \
-	    && patch -s -p1 -d $(MUTANT_DIR)/bad/$$name/source < tests/cases/$$name/labeler.patch \
-	    && ! cmp -s rtl/labeler.sv $(MUTANT_DIR)/bad/$$name/source/rtl/labeler.sv \
-	    || { echo "mutant-cases-bad: tests/cases/$$name/labeler.patch does not apply to rtl/"; exit 1; }; \
+	    && patch -s -p1 -d $(MUTANT_DIR)/bad/$$name/source < $$patches \
+	    && test "$$(for file in $(RTL); do cmp -s $$file $(MUTANT_DIR)/bad/$$name/source/$$file || echo $$file; done)" \
+	        = $$target \
+	    || { echo "mutant-cases-bad: $$patches does not apply to rtl/ or does not change $$target alone"; exit 1; }; \
 	    printf '%s\n' $(XCHECK_MODELS) $(addprefix $(MUTANT_DIR)/bad/$$name/source/,$(RTL)) tb/pteropod_tb.sv \
 	        > $(MUTANT_DIR)/bad/$$name/files.f; \
 	    done
