@@ -27,7 +27,7 @@ space := $(subst ,, )
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous bench-asserts bench-asserts-previous core-stop-sweep \
         core-stop-sweep-bad scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core \
-        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous mutant-cases mutant-cases-bad short-line-stall line-ends line-ends-previous scan-end \
+        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous mutant-cases mutant-cases-bad short-line-stall delay-keep line-ends line-ends-previous scan-end \
         scan-end-previous FORCE
 .DELETE_ON_ERROR:
 
@@ -214,8 +214,7 @@ define gap_merge_passed
 	@failed=0; for run in $(2); do \
 	    period=$${run%%:*}; name=$${run#*:}; log=$(1)/$${name}_$$period.log; \
 	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns: PASS"; \
-	    else echo "$$name at $$period ns: FAIL, exit status $$(cat $(MUTANT_DIR)/rtl/$${name}_$$period.status)," \
-	        "$$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
+	    else echo "$$name at $$period ns: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
 	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
 	    done; test $$failed = 0 || { echo "$(3): a run failed on rtl/"; exit 1; }
 	@echo "$(3): every run passes on rtl/"
@@ -322,6 +321,23 @@ short-line-stall:
 	@rm -rf $(SHORT_LINE_DIR) && mkdir -p $(SHORT_LINE_DIR)
 	$(call gap_merge_runs,$(SHORT_LINE_DIR),$(RTL),$(SHORT_LINE_RUNS))
 	$(call gap_merge_passed,$(SHORT_LINE_DIR),$(SHORT_LINE_RUNS),short-line-stall)
+
+# DELAY WRITTEN BESIDE A PENDING LINE
+# delay_keep_early writes channel 2's DELAY two cycles after the sync of a line of 4 samples reaches the lane pins,
+# between lines of 256 samples. The delay line reads on for a pending line whose start the new DELAY moved, so
+# a_keep_in_reach fails and pixels come out wrong at both grades. It is a listed miss and stays out of CI.
+DELAY_KEEP_DIR = $(BUILD)/delay_keep
+DELAY_KEEP_RUNS = 8.51:delay_keep_early 7.5:delay_keep_early
+
+delay-keep:
+	@rm -rf $(DELAY_KEEP_DIR) && mkdir -p $(DELAY_KEEP_DIR)
+	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(DELAY_KEEP_DIR)/files.f
+	@for run in $(DELAY_KEEP_RUNS); do \
+	    period=$${run%%:*}; name=$${run#*:}; \
+	    $(call unit_sim_run,$(DELAY_KEEP_DIR)/files.f,pteropod_tb) +test=cases +case=$$name +period_ns=$$period \
+	        > $(DELAY_KEEP_DIR)/$${name}_$$period.log 2>&1 || true; \
+	    done
+	$(call gap_merge_passed,$(DELAY_KEEP_DIR),$(DELAY_KEEP_RUNS),delay-keep)
 
 # LINE ENDS CLOSE TOGETHER
 # Each case runs at its grade with the pixel and record latency checked. short_lengths follows full lines by short

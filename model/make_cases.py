@@ -1808,24 +1808,25 @@ def timeout_cut_line(name, delay, period, timeout, seed):
 # DELAY WRITTEN DURING A LINE
 # DELAY is staged, so a write while a line runs takes effect at the next line start.
 
-def delay_in_line(name, delays, seed):
+def delay_in_line(name, delays, seed, longer=300, wait=3):
     config = base_config(seed, high=100, low=50)
     config.delay = [delays[0]] * 3
     config.line_length = line_length_for(config)
     length = config.line_length - 1
 
-    # Blocks of a line of 200 samples and two lines of 4, each line ended by the next one's sync. A line of 4 samples
+    # Blocks of a longer line and two lines of 4 samples, each line ended by the next one's sync, which keeps every
+    # four lines at an average period of at least 64 samples. A line of 4 samples
     # ends only a cycle or two after the next line's first sample, which meanwhile waits as pending. Channel 2's
-    # DELAY changes for the first line of every block, written 4 cycles after the block's last line reaches the lane
-    # pins, so the write lands within that line of 4 samples and the pending line does not start where the current
-    # one ends. Each line of 200 samples carries 9 single pixels.
+    # DELAY changes for the first line of every block, written 2 * (wait - 1) cycles after the block's last line
+    # reaches the lane pins, so the write lands within that line of 4 samples and the pending line does not start
+    # where the current one ends. Each longer line carries 9 single pixels.
     blocks = 6
-    lines = [(200, 0), (4, 0), (4, 0)] * blocks + [(length, 0)]
+    lines = [(longer, 0), (4, 0), (4, 0)] * blocks + [(length, 0)]
     layout = line_end_layout(config, length, lines, seed)
     for block in range(1, blocks + 1):
         line = WARM_LINES + 3 * block
         config.between_lines[line] = [(0x050, delays[block % len(delays)])]
-        layout.write_waits[line] = 3
+        layout.write_waits[line] = wait
     drawn = {(line, 40 + 16 * index + 4 * (line % 2)) for line in range(WARM_LINES, len(layout.lengths) - 1, 3)
              for index in range(9)}
     scene = line_end_scene(config, layout, seed * 100 + 1, drawn)
@@ -1889,6 +1890,7 @@ CASES = {
     "timeout_cut_line_5": lambda: timeout_cut_line("timeout_cut_line_5", 5, 8.51, 0x25, 52),
     "timeout_cut_line_5_133": lambda: timeout_cut_line("timeout_cut_line_5_133", 5, 7.5, 0x2A, 52),
     "delay_in_line": lambda: delay_in_line("delay_in_line", (40, 70), 53),
+    "delay_keep_early": lambda: delay_in_line("delay_keep_early", (40, 70), 53, longer=256, wait=2),
 }
 
 
