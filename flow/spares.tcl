@@ -393,6 +393,16 @@ proc own_cells {cluster unit} {
     }
     return $count
 }
+# A legal spot can lie 20 um from its target beside a macro halo, so a cluster placed nearer than 105 um to
+# another of its unit moves too.
+proc near_sibling {point others} {
+    foreach other $others {
+        if {hypot([lindex $point 0] - [lindex $other 0], [lindex $point 1] - [lindex $other 1]) < 105 * $::dbu} {
+            return 1
+        }
+    }
+    return 0
+}
 set moves {}
 for {set round 1} {$round <= 3} {incr round} {
     write_db [file rootname $::env(FLOW_OUTPUT)]_round.odb
@@ -400,11 +410,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set moved 0
     foreach cluster [lsort [array names placed]] {
         set unit [lindex $placed($cluster) 0]
-        if {[own_cells $cluster $unit] >= 24} continue
         set siblings {}
         foreach other [array names placed] {
             if {$other ne $cluster && [lindex $placed($other) 0] eq $unit} { lappend siblings [cluster_centre $other] }
         }
+        if {[own_cells $cluster $unit] >= 24 && ![near_sibling [cluster_centre $cluster] $siblings]} continue
         set bin [expr {20 * $dbu}]
         set density [dict create]
         foreach point $points($unit) {
