@@ -81,7 +81,7 @@
       "+test=reset_together +case=reset_restart +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=apb,presetn_slow_core +case=skew_ppm +seed=5",
       "+test=cases +case=labeler_shapes,merge_log,timeout_emission +gap=0 +ready=70 +seed=6",
-      "+test=cases +case=labeler_shapes,merge_every_line,gap_merge_463,gap_merge_511,gap_merge_100,merge_dense_0875,merge_short_after +gap=8 +tight +seed=12",
+      "+test=cases +case=labeler_shapes,merge_every_line,gap_merge_463,gap_merge_511,gap_merge_100,merge_dense_0875,merge_short_after +gap=8 +seed=12",
       "+test=cases +case=pitch_low,delay_edges,delay_edges_510,delay_change +ppm=200 +seed=7",
       "+test=lane_errors +case=skew_ppm +seed=8",
       "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow,timeout_emission,line_length_one,short_lengths,short_rows,joins_after_joins_81,timeout_moves,line_rule_edge,short_after_full,timeout_cut_line +seed=9",

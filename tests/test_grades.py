@@ -1,4 +1,5 @@
-"""Each speed grade's design description and constraints differ from the standard grade's only in clk_core's period."""
+"""Each speed grade's design description and constraints differ from the standard grade's only in clk_core's period
+and, for the bench, in the cases whose LINE_TIMEOUT is set for one grade."""
 import json
 import subprocess
 import sys
@@ -22,7 +23,7 @@ class GradeDesign(unittest.TestCase):
         result = check(ROOT / "design.json", ROOT / "design_133.json")
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
-    def test_only_the_core_period_differs(self):
+    def test_only_the_core_period_and_grade_cases_differ(self):
         standard = json.loads((ROOT / "design.json").read_text())
         fast = json.loads((ROOT / "design_133.json").read_text())
         core = [c for c in fast["clocks"] if c["port"] == "clk_core"]
@@ -30,8 +31,21 @@ class GradeDesign(unittest.TestCase):
         for clock in fast["clocks"]:
             if clock["port"] != "clk_core":
                 self.assertIn(clock, standard["clocks"])
-        self.assertEqual({k: v for k, v in fast.items() if k != "clocks"},
-                         {k: v for k, v in standard.items() if k != "clocks"})
+        self.assertEqual({k: v for k, v in fast.items() if k not in ("clocks", "bench")},
+                         {k: v for k, v in standard.items() if k not in ("clocks", "bench")})
+        self.assertEqual({k: v for k, v in fast["bench"].items() if k != "plusargs"},
+                         {k: v for k, v in standard["bench"].items() if k != "plusargs"})
+        for line, graded in zip(standard["bench"]["plusargs"], fast["bench"]["plusargs"], strict=True):
+            words, graded_words = line.split(), graded.split()
+            self.assertEqual(len(words), len(graded_words))
+            for word, graded_word in zip(words, graded_words):
+                if word != graded_word:
+                    names = word.removeprefix("+case=").split(",")
+                    graded_names = graded_word.removeprefix("+case=").split(",")
+                    self.assertTrue(word.startswith("+case=") and graded_word.startswith("+case="), graded_word)
+                    for name, graded_name in zip(names, graded_names, strict=True):
+                        self.assertIn(graded_name, (name, name + "_133"))
+                        self.assertTrue((ROOT / "tests" / "cases" / graded_name).is_dir(), graded_name)
 
     def test_stale_file_fails(self):
         fast = json.loads((ROOT / "design_133.json").read_text())
