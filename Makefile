@@ -325,19 +325,28 @@ short-line-stall:
 # DELAY WRITTEN BESIDE A PENDING LINE
 # delay_keep_early writes channel 2's DELAY two cycles after the sync of a line of 4 samples reaches the lane pins,
 # between lines of 256 samples. The delay line reads on for a pending line whose start the new DELAY moved, so
-# a_keep_in_reach fails and pixels come out wrong at both grades. It is a listed miss and stays out of CI.
+# a_keep_in_reach fails and pixels come out wrong at both grades. delay_in_line writes it 4 cycles after the sync,
+# and after the cases of the sign-off bench's eleventh run (seed 11) at 8.51 ns the first pixel after one of its
+# blocks leaves a fraction of a cycle after its bound. Both are listed misses and stay out of CI. A run is a period,
+# a seed and the cases that run one after the other.
 DELAY_KEEP_DIR = $(BUILD)/delay_keep
-DELAY_KEEP_RUNS = 8.51:delay_keep_early 7.5:delay_keep_early
+DELAY_KEEP_FIRST = coef_access,reset_restart,merge_repeat,short_rows_400,joins_after_joins,joins_after_joins_100
+DELAY_KEEP_THEN = timeout_moves_432,line_rule_edge_0,line_rule_0875,bank_late_read,short_joins_after,delay_in_line
+DELAY_KEEP_RUNS = 8.51:1:delay_keep_early 7.5:1:delay_keep_early 8.51:11:$(DELAY_KEEP_FIRST),$(DELAY_KEEP_THEN)
 
 delay-keep:
 	@rm -rf $(DELAY_KEEP_DIR) && mkdir -p $(DELAY_KEEP_DIR)
 	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(DELAY_KEEP_DIR)/files.f
-	@for run in $(DELAY_KEEP_RUNS); do \
-	    period=$${run%%:*}; name=$${run#*:}; \
-	    $(call unit_sim_run,$(DELAY_KEEP_DIR)/files.f,pteropod_tb) +test=cases +case=$$name +period_ns=$$period \
-	        > $(DELAY_KEEP_DIR)/$${name}_$$period.log 2>&1 || true; \
-	    done
-	$(call gap_merge_passed,$(DELAY_KEEP_DIR),$(DELAY_KEEP_RUNS),delay-keep)
+	@failed=0; for run in $(DELAY_KEEP_RUNS); do \
+	    period=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; cases=$${rest#*:}; name=$${cases##*,}; \
+	    log=$(DELAY_KEEP_DIR)/$${name}_$$period.log; \
+	    $(call unit_sim_run,$(DELAY_KEEP_DIR)/files.f,pteropod_tb) +test=cases +case=$$cases +seed=$$seed \
+	        +period_ns=$$period > $$log 2>&1; \
+	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns, seed $$seed: PASS"; \
+	    else echo "$$name at $$period ns, seed $$seed: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
+	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
+	    done; test $$failed = 0 || { echo "delay-keep: a run failed on rtl/"; exit 1; }
+	@echo "delay-keep: every run passes on rtl/"
 
 # LINE ENDS CLOSE TOGETHER
 # Each case runs at its grade with the pixel and record latency checked. short_lengths follows full lines by short
