@@ -36,4 +36,74 @@ if {$misses} {
     report_scenes repaired
 }
 
+# CLOCK SKEW
+# The core tree is balanced on estimates, and the extracted wires can spread it further: on L24j a register-file
+# gate whose flops lie 600 um apart put them at 2.022 ns late, and LBL's clock pins, which lead their capture
+# registers by one leaf buffer of their read cluster, at 1.420 ns early, 0.602 ns of skew against the 0.6 ns limit.
+# Making the late leaves stronger loaded their driver and made the skew worse. Instead, while the skew is over
+# 0.58 ns and the earliest pin is an SRAM clock pin behind a leaf buffer of its read cluster, that buffer becomes
+# the kit's shortest delay cell, as long as the macro then lags its earliest capture register by at most 0.05 ns,
+# the clock tree stage's own bound. The 0.02 ns below the limit leave room for the final stage's metal fill.
+proc core_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+        with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
+        if {![regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+            error "eco: [get_full_name $pin] has no clk_core arrival"
+        }
+        lappend arrivals [list $pin $early $late]
+    }
+    return $arrivals
+}
+proc late_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
+    regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late
+    return $late
+}
+proc macro_lag {pin} {
+    set macro [get_cells -of_objects $pin]
+    set port [string index [get_property $pin lib_pin_name] 0]
+    set registers [get_fanout -from [get_pins [get_full_name $macro]/${port}_DOUT*] -endpoints_only -only_cells]
+    set earliest [tcl::mathfunc::min {*}[lmap register $registers { late_arrival [get_pins [get_full_name $register]/CLK] }]]
+    return [expr {[late_arrival $pin] - $earliest}]
+}
+set skew_target 0.58
+set arrivals [core_arrivals]
+set delayed {}
+for {set round 1} {$round <= 4} {incr round} {
+    set first [lindex [lsort -real -index 1 $arrivals] 0]
+    set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 2 }]]
+    lassign $first pin earliest
+    puts [format "eco: clk_core skew %.3f ns, earliest %s" [expr {$latest - $earliest}] [get_full_name $pin]]
+    if {$latest - $earliest <= $skew_target} break
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set cell [get_cells -of_objects $driver]
+    if {![[[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]
+        || ![string match clkbuf_leaf_*_sram_clock* [get_full_name $cell]]
+        || [get_property $cell ref_name] ne "sg13g2_buf_1"} {
+        puts "eco: the earliest pin is not an SRAM clock pin behind a read cluster's leaf buffer"
+        break
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    puts "eco: [get_full_name $cell] becomes sg13g2_dlygate4sd1_1"
+    replace_cell $cell sg13g2_dlygate4sd1_1
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_skew_drc.rpt -verbose 1
+    check_antennas
+    read_extracted [file rootname $::env(FLOW_OUTPUT)]_skew
+    report_scenes skew
+    puts [format "eco: %s lags its earliest capture register by %.3f ns" [get_full_name $pin] [macro_lag $pin]]
+    if {[macro_lag $pin] > 0.05} {
+        error "eco: [get_full_name $pin] lags its capture registers by more than 0.05 ns"
+    }
+    set arrivals [core_arrivals]
+}
+
 write_db $::env(FLOW_OUTPUT)
