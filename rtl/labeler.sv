@@ -838,7 +838,6 @@ module labeler (
       issue_new <= 1'b0;
       issue_moved <= 1'b0;
       issue_label_q <= '0;
-      issue_term <= '0;
       add_new <= 1'b0;
       add_moved <= 1'b0;
       add_label <= '0;
@@ -866,7 +865,6 @@ module labeler (
         issue_new <= run_new;
         issue_moved <= 1'b0;
         issue_label_q <= run_label;
-        issue_term <= {acc_sum2, acc_sum1, acc_sum0, acc_area, acc_max, acc_min};
       end else if (move_issue) begin
         issue_new <= 1'b0;
         issue_moved <= 1'b1;
@@ -893,6 +891,24 @@ module labeler (
       old1_value <= res_value;
       old2_label <= old1_label;
       old2_value <= old1_value;
+    end
+  end
+
+  // A run's addend is clocked only when the run issues.
+  logic term_gclk;
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (run_issue),
+    .test_enable (scan_en),
+    .gclk        (term_gclk)
+  );
+
+  always_ff @(posedge term_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_term <= '0;
+    end else begin
+      issue_term <= {acc_sum2, acc_sum1, acc_sum0, acc_area, acc_max, acc_min};
     end
   end
 
@@ -973,16 +989,12 @@ module labeler (
       move_old <= 1'b0;
       old_stage <= '0;
       close_fence <= '0;
-      hold_loser <= '0;
       head_fill <= 1'b0;
     end else begin
       fetch_stage <= {fetch_stage[0], move_fetch};
       move_stage <= {move_stage[1:0], move_issue};
       old_stage <= {old_stage[1:0], move_issue && move_old};
       close_fence <= {close_fence[0], swap};
-      if (fetch_stage[1]) begin
-        hold_loser <= read_value;
-      end
       if (move_issue) begin
         free_pending <= 1'b1;
       end else if (move_free) begin
@@ -1013,6 +1025,24 @@ module labeler (
           xlat_count <= union_count;
         end
       end
+    end
+  end
+
+  // The loser's entry is clocked only when a move's read ahead returns it.
+  logic loser_gclk;
+
+  clock_gate u_loser_gate (
+    .clk         (clk),
+    .enable      (fetch_stage[1]),
+    .test_enable (scan_en),
+    .gclk        (loser_gclk)
+  );
+
+  always_ff @(posedge loser_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_loser <= '0;
+    end else begin
+      hold_loser <= read_value;
     end
   end
 

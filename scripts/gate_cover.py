@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-GATES = 414
+GATES = 416
 LINE = re.compile(r"^GATE (\S+) edges=(\d+) enabled=(\d+) test=(\d+) unknown=(\d+)$")
 INDEX = re.compile(r"\[(\d+)\]")
 
