@@ -91,9 +91,11 @@ def main():
 
     # Points by cell
     pins = {}
+    undecided_cells = set()
     for item in listed:
         kind, _, point = item.partition(" ")
         if kind == "open":
+            undecided_cells.add(point.rpartition(":")[0] or point)
             continue
         if kind != "differs":
             faults.append(f"point {item} is neither differing nor open")
@@ -145,6 +147,9 @@ def main():
             print(f"points: {len(cells)} cells differ under {scope} ({counts})")
         elif alone[scope]:
             print(f"points: {len(alone[scope])} registers under {scope} have no partner")
+        elif any(cell.startswith(scope[:-1]) for cell in undecided_cells):
+            # Its cells are open, which is a fault of its own above, not a scope that nothing differs under.
+            print(f"points: the cells under {scope} are not decided")
         else:
             faults.append(f"no cell under {scope} differs or lacks a partner")
     for unit, cells in sorted(unmatched.items()):

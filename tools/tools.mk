@@ -223,9 +223,9 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
-# With eqcheck 0.14.0 and release 3.3's netlist this budget left 107 points open on 8 threads, among them 3 of the
-# 3,661 differing points, each beside decided points of its entry. 19,000,000 steps left 2,351 open, more than the
-# report lists, and 200,000,000 left 39.
+# With eqcheck 0.14.0 and release 3.3's final netlist this budget left 137 points open on 8 threads, among them the
+# three delay lines' delay_overrun, which only 400,000,000 steps decided, so an entry whose cells are all open is
+# not held to differ. 10,000,000 steps left more points open than the report lists.
 PREVIOUS_OPEN_STEPS = 40000000
 
 # previous_refused REPORT, LIST, LINE THAT THE REFUSAL PRINTS, CASE
