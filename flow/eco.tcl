@@ -106,4 +106,83 @@ for {set round 1} {$round <= 4} {incr round} {
     set arrivals [core_arrivals]
 }
 
+# SYNCHRONIZERS
+# Repair treats a synchronizer like any flop. On L24l hold repair put a buffer between the stages of lane 0's slip
+# synchronizer, design repair gave three first stages of lane 0's read pointer drive 2, and the core reset
+# synchronizer's first stage drove 162.6 fF of scan wire to resampler 1, so the MTBF check could not rate them. Each
+# first stage goes back to the characterized sg13g2_sdfrbpq_1 and drives its second stage directly, and its other
+# loads, the scan path, move to a buffer placed beside it.
+set sync_buffers 0
+set sync_fixes {}
+foreach first [$block getInsts] {
+    if {![string match *stage1* [$first getName]] || [[$first getMaster] isBlock]} continue
+    set second [$block findInst [string map {stage1 stage2} [$first getName]]]
+    if {$second eq "NULL"} { error "eco: [$first getName] has no second stage" }
+    lappend sync_fixes [list $first $second]
+}
+if {[llength $sync_fixes] == 0} { error "eco: no synchronizer first stage found" }
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+remove_fillers
+global_route -start_incremental
+foreach pair $sync_fixes {
+    lassign $pair first second
+    if {[[$first getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        puts "eco: [$first getName] goes back from [[$first getMaster] getName] to sg13g2_sdfrbpq_1"
+        replace_cell [$first getName] sg13g2_sdfrbpq_1
+    }
+    set q_net [[$first findITerm Q] getNet]
+    set d_term [$second findITerm D]
+    set d_net [$d_term getNet]
+    if {$d_net ne $q_net} {
+        set driver ""
+        foreach iterm [$d_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+            || [[$driver findITerm A] getNet] ne $q_net} {
+            error "eco: [$second getName] takes D from neither [$first getName] nor a buffer on it"
+        }
+        puts "eco: [$driver getName] between [$first getName] and [$second getName] is taken out"
+        foreach iterm [$d_net getITerms] {
+            if {[$iterm getInst] eq $driver} continue
+            $iterm disconnect
+            $iterm connect $q_net
+        }
+        [$driver findITerm A] disconnect
+        [$driver findITerm X] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $d_net
+    }
+    set others {}
+    foreach iterm [$q_net getITerms] {
+        if {[$iterm getInst] ne $first && [$iterm getInst] ne $second} { lappend others $iterm }
+    }
+    if {[llength $others] == 0} continue
+    incr sync_buffers
+    set buffer [odb::dbInst_create $block $buffer_master "sync_scan_buffer_$sync_buffers"]
+    set scan_net [odb::dbNet_create $block "sync_scan_net_$sync_buffers"]
+    lassign [$first getLocation] x y
+    $buffer setOrient [$first getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $q_net
+    [$buffer findITerm X] connect $scan_net
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $scan_net
+    }
+}
+puts "eco: [llength $sync_fixes] synchronizers, $sync_buffers scan paths on a buffer of their own"
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_sync_drc.rpt -verbose 1
+check_antennas
+read_extracted [file rootname $::env(FLOW_OUTPUT)]_sync
+report_scenes synchronizers
+
 write_db $::env(FLOW_OUTPUT)
