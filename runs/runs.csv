@@ -118,3 +118,19 @@ T9,2026-12-26,5187e2e,release 3.2,cases for the labeler's mutant survivors 12 an
 C9,2026-12-26,c791414,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 9 min 16 s beside the layout of M14, with the merge cases on rtl/ and on release 3.1's RTL
 C10,2026-12-26,d6f4bac,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 11 min 24 s beside M14's sign-offs, with mutant-cases and mutant-cases-bad added
 M14,2026-12-26,c791414,release 3.2 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.2),0.845 / 0.115,0.000,0.084,0,0,59224,1239000,73.37,every step PASS in 87 min; SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L23 (d6d6a96961e2); every own check at both grades
+T10,2026-12-26,74775a7,release 3.3,line ends moves and the line-period rule,,,,,,,,,32 moves end at most 115 cycles after the close in the line-end cases and 190 in merge_dense_0875 at 8.51 ns; queue peak 53 of 57; inbox at most 9; rows of short lines outside the rule and 24/24/24/184 at pitch 0.875 leave pixels late at 8.51 ns
+L24a,2026-12-26,ee57dd0~,release 3.3 at 7.5 ns,release 3.3's first RTL at placer density 0.67,-0.221,-7.516,0.241,12,,,,,route stage stopped on overflow and setup
+L24c,2026-12-26,564205a~,release 3.3 at 7.5 ns,a clock gate of few registers moves to them,0.054,0.000,0.065,0,0,,,,routed; power 57.025 mW at 8.51 ns against 56.0 (P24c)
+L24e,2026-12-26,000253c,release 3.3 at 7.5 ns,placer density 0.72 with clock-gated new registers,0.121,0.000,0.076,6,,,,,route stage stopped (limit 2)
+L24f,2026-12-26,000253c,release 3.3 at 7.5 ns,route stage margin 8 tracks,0.058,0.000,0.076,6,0,,,,routed with 0 DRC from six tracks over
+L24h,2026-12-26,ccb1b04,release 3.3 at 7.5 ns,swelling aimed at 0.75 and route stage margin 16,0.057,0.000,0.041,14,0,62062,1360043,77.41,routed; floorplan check failed the spare spread (98.3 um) and two columns over 72%
+L24i,2026-12-26,cf228f9~,release 3.3 at 7.5 ns,spare clusters kept 105 um apart after legalizing,0.042,0.000,,4,0,62062,,,placed design overflowed two tracks above COEF0's west end
+L24j,2026-12-26,cf228f9,release 3.3 at 7.5 ns,swelling aimed at 0.72,0.049,0.000,0.059,5,0,62062,1358496,77.36,placed without overflow; 0 DRC; clk_core skew 0.472 ns at the tree; DEF d2f3903d26be
+T11,2026-12-26,be1a161,release 3.3,cases for the delay line's mutant survivors,,,,,,,,,delay_in_line kills survivor 23 at both grades; 26 cannot matter; 24 has no case; delay_keep_early and delay_in_line after run 11's cases are listed misses (make delay-keep)
+L24k,2026-12-26,7978e29,release 3.3 at 7.5 ns,ECO stage turns LBL's cluster leaf buffers into delay cells,0.049,0.000,0.048,5,0,62062,1358510,77.36,clk_core skew 0.602 ns on L24j -> 0.574 ns in the own clock check; LBL lags its capture registers by at most 0.013 ns; DEF 9c2ea6a94bb6; sign-off at 8.51 ns read 56.01 mW against 56.0 (not kept)
+L24l,2026-12-26,ce3711e,release 3.3 at 7.5 ns,two more clock gates and swelling aimed at 0.73,0.017,0.000,0.045,0,0,62006,1353640,77.20,placed without overflow; route stage 0 tracks over; 0 DRC; clk_core skew 0.568 ns in the own clock check; DEF b87393580aaf; MTBF check refused three synchronizer structures; sign-off at 8.51 ns passed every check it reached (power 54.12 mW by the instance table) before it was stopped (not kept)
+L24m,2026-12-26,88ba6f3,release 3.3 at 7.5 ns,ECO stage puts the synchronizers back,0.017,0.000,0.045,0,0,62006,1353635,77.20,three first stages back to sdfrbpq_1; hold buffer between lane 0's slip synchronizer stages taken out; core reset first stage's scan path on its own buffer; 0 DRC; DEF 316832a745a8
+F30,2026-12-26,88ba6f3 (L24m),release 3.3 at 8.51 ns,signoff run pteropod_compact --record,0.436,0.000,0.060,0,0,61996,1353600,77.20,SIGNOFF PASS 29 checks at 8.51 ns; recovery of the core reset synchronizer's second stage +0.436 ns and data +1.027 ns; 54.12 mW; IR 0.104% / 0.117%; lines 99.29% branches 97.96%; mutants 26/30 and 15/20; record written
+K8,2026-12-26,88ba6f3 (L24m),release 3.3,own checks on release 3.3's RTL and on L24m at both grades,,,,,,,,,every step passes but make mtbf (core reset synchronizer's first stage 193.1 fF against 50 fF) and make delay-keep (listed miss); clocks 1.954 / 0.568 ns; SRAM lag at most 0.093 ns; Gray 0.467 / 0.094 ns; hand-off within 1.9 ps; gate cover 415 of 416 gates open
+C11,2026-12-26,64e3c4e,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 42 min 12 s under nice beside F30 and the own checks
+F31,2026-12-26,88ba6f3 (L24m),release 3.3 at 7.5 ns,signoff run pteropod_compact_133 --record,0.117,0.000,0.060,0,0,61996,1353600,77.20,SIGNOFF PASS 29 checks at 7.5 ns; setup on BLOB0's port B read; 57.74 mW; IR 0.119% / 0.132%; lines 99.29% branches 97.96%; mutants 26/30 and 15/20; record written
