@@ -20,8 +20,11 @@ Liberty views. Rows M1 to M20 come from the review of release 3.2's labeler, whi
 moves their totals during the next (``doc/plan.rst``, Labeler and the line limits), made from the requirements and
 the plan alone. M1 and M2 were found on the plan's first form, whose moves shared the update slots with the run
 records and whose bank always waited for the moves. Rows N1 to N16 come from a second review of the changed plan,
-made in the same way. Rows with severity none record a case that was worked through
-and found to hold. Testbench runs are
+made in the same way. Rows P1 to P17 come from the review of release 3.3's labeler, whose line ends no longer stop the
+pixels and whose moves come from a queue in join order, and rows Q1 to Q20 from a review of the pixel path at line
+ends and of the interface's line-period rule (``doc/plan.rst``, Delay line, Resampler, Labeler and the line limits),
+each made from the requirements and the plan alone. Release 3.3 closes rows N3 and N5. Rows with severity none record
+a case that was worked through and found to hold. Testbench runs are
 named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test class (``tests/test_model.py``).
 
 .. list-table::
@@ -823,3 +826,188 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - none
      - None needed.
      - Cases ``delay_edges`` and ``merge_every_line``.
+   * - P1
+     - At pitch 0.875 and 8.51 ns, lines of 24, 24, 24 and 184 samples repeated, which average 64 samples over four lines, give the labeler about 5 cycles more work than time in every four lines, so the inbox reaches 12, the lockstep stops and pixels are lost at delay 511.
+     - high
+     - The interface's rule adds that with a pitch below 1.0 every line period must be at least 128 samples, and the plan derives the labeler's limit of 112 samples at 8.51 ns. The RTL is unchanged.
+     - Run T10: that sequence filled the inbox to 12 and missed pixel latency at 8.51 ns; lines of 112 and 128 samples passed at both grades. Case ``line_rule_0875``.
+   * - P2
+     - The plan reported a pixel latency miss at pitch 0.875 after three lines of 3 samples and also claimed that no line misses a bound at equal pitches.
+     - medium
+     - The rule of P1 excludes that sequence, and the plan says so.
+     - Run T10.
+   * - P3
+     - The closing of a line's labels was stated two ways, so the emitter's wait for moves could be read as one step too late, and a root could leave without a loser's totals.
+     - medium
+     - None in the RTL, which makes line ``k``'s moves old at the close of line ``k + 1``, the step that closes its labels. The plan states that rule once.
+     - Assertion ``labeler_emit_after_moves`` in every run; case ``short_after_full`` (32 joins, then a line of 1 to 3 samples).
+   * - P4
+     - Two closes one cycle apart could let the emitter read a label in the cycle in which the line's last run record is written.
+     - none
+     - None needed: the emitter takes a new code only after the step and its search result a cycle later, after that write.
+     - Assertions ``labeler_blob0_ports`` and ``labeler_blob12_ports`` in every run; cases ``short_rows`` and ``line_rule_edge``.
+   * - P5
+     - The first move after a close could read a loser in the cycle in which a put-back run record writes it.
+     - none
+     - None needed: moves wait two cycles after the close, and the put-back record is written before.
+     - Assertions ``labeler_blob0_ports``; cases ``merge_every_line`` and ``joins_after_joins``.
+   * - P6
+     - A timeout that cuts a line, followed at once by a new line, could let the new line's first pixel in before the timeout's line steps, so the new labels joined particles that the timeout should close.
+     - high
+     - The first pixel of a line also waits while a timeout is pending (commit 564205a).
+     - Case ``timeout_cut_line``; the ``timeout_moves`` cases.
+   * - P7
+     - When a move counts as done was not stated, and a loser whose free still waits for the label table could be emitted.
+     - medium
+     - None in the RTL, where the queue's counts keep a move until its loser is freed and the emitter also waits for updates in flight. The plan states when a move is done.
+     - Assertion ``labeler_emit_after_moves``, which also checks the loser that waits for its free.
+   * - P8
+     - A particle that closes right after a line with 32 chained joins waits for all of that line's moves.
+     - none
+     - None needed: the record bound counts the longer of the line periods of the particle's last and closing lines (``doc/interface.rst``, Particle records).
+     - Record latency checks of ``short_after_full`` and the ``joins_after_joins`` cases.
+   * - P9
+     - The labeler's stage table is not in the plan, so the 5-cycle wait, the 57 entries and the 12-entry stop cannot be checked from it.
+     - medium
+     - Not done. The numbers are checked by assertions (``labeler_close_settled``, ``labeler_queue_room``, ``labeler_inbox_room``).
+     - Every bench run; run T10.
+   * - P10
+     - The move queue's peak is shown by one measurement, not derived.
+     - medium
+     - Not derived. The plan gives the measured peak of 53 against the stop at 57.
+     - Run T10 (``merge_dense_0875`` at 8.51 ns).
+   * - P11
+     - A group six lines old that still waits for moves, not for the sizer, was not said to join the next code.
+     - low
+     - None in the RTL, which joins any labels left. The plan says so.
+     - Cases ``scan_end_stall`` and ``long_stall``.
+   * - P12
+     - The queue's storage, gating and power were not stated.
+     - low
+     - The plan states 64 entries written only at a join, each behind its own clock gate. Sign-off measures the power.
+     - Sign-off ``power`` at both grades (F30, F31); gate cover 416 gates.
+   * - P13
+     - The section title and a figure spoke of gaps where the rule is about periods, and one sentence said a line ends where a run ends.
+     - low
+     - Wording changed.
+     - Document review.
+   * - P14
+     - A loser that loses again, in the same line or a later one, and a loser freed and taken again in the next line.
+     - none
+     - None needed.
+     - Cases ``merge_every_line``, ``joins_after_joins`` and ``bank_late_read``.
+   * - P15
+     - Port B's order, a run record put back one cycle and forwarding of three results.
+     - none
+     - None needed.
+     - Cases ``merge_dense_0875`` and ``labeler_shapes``.
+   * - P16
+     - Deadlock with the queue at 57, or with ``rec_ready`` held low.
+     - none
+     - None needed.
+     - Cases ``long_stall`` and ``merge_dense_0875``.
+   * - P17
+     - The rule at pitch 1.0 and 8.51 ns, and at every pitch at 7.5 ns.
+     - none
+     - None needed.
+     - Case ``line_rule_edge``; run T10.
+   * - Q1
+     - As P1, with lines of 247, 3, 3 and 3 samples at pitch 0.875.
+     - high
+     - As P1.
+     - As P1.
+   * - Q2
+     - As P3, with a full line of 32 joins followed by a line of 1 sample.
+     - high
+     - As P3.
+     - As P3.
+   * - Q3
+     - The record latency bound was not defined in the plan.
+     - medium
+     - None: the interface defines it (Particle records).
+     - Record latency checks of every run without ``+tight``.
+   * - Q4
+     - As P2.
+     - medium
+     - As P2.
+     - As P2.
+   * - Q5
+     - Rows of 1-sample lines cost the deskew two cycles each, which could delay the next line's first pixels at delay 0.
+     - medium
+     - None in the RTL.
+     - Case ``line_rule_edge_0`` passes at both grades.
+   * - Q6
+     - The pixel bound at a delay above 0 has no stated unit in the plan.
+     - medium
+     - None: the interface counts it from the elastic-buffer read of the pixel's own samples, and a delay makes a pixel only earlier.
+     - Cases ``delay_edges`` and ``line_rule_edge``.
+   * - Q7
+     - The cycle in which a short line ends was stated two ways.
+     - low
+     - The plan says that a line ends as soon as a channel is known not to produce the next pixel, at the earliest with the last pixel, and that no pixel waits for its line's end.
+     - Cases ``short_rows`` and ``line_rule_edge``.
+   * - Q8
+     - Read literally, hunting dropped a leading lane's words that follow its stored sync.
+     - medium
+     - Wording: an arriving word without sync is dropped only while its FIFO holds no sync, as the RTL does.
+     - Case ``short_after_full`` with lanes 5 samples apart.
+   * - Q9
+     - Only one pending line is described.
+     - medium
+     - None in the RTL: a third sync ends the current line at once. The plan says so.
+     - Not run in this release.
+   * - Q10
+     - A line start in the cycle in which a timeout is signalled.
+     - medium
+     - Not changed and not run in this release.
+     - Not run.
+   * - Q11
+     - The capacity-line figure does not give its line length and blanking.
+     - low
+     - Not changed.
+     - Sign-off bench figure ``pixel_cycles_milli`` 1000.
+   * - Q12
+     - The inbox stop at 12 is not derived.
+     - low
+     - Not derived. Assertion ``labeler_inbox_room`` checks the 24 entries.
+     - Every bench run.
+   * - Q13
+     - The delay line's trail and overrun wording.
+     - low
+     - Wording changed: the read trails by at most the delay, and a read further behind than 516 positions is an overrun.
+     - Case ``overrun``.
+   * - Q14
+     - 512 pixels at pitch 2.0 need 1025 samples, not 1026.
+     - low
+     - Corrected.
+     - Document review.
+   * - Q15
+     - A figure said a line ends where a run ends.
+     - low
+     - Corrected.
+     - Document review.
+   * - Q16
+     - Lanes up to 8 samples apart with lines shorter than the skew.
+     - none
+     - None needed (after the deskew fix of this release).
+     - Case ``short_after_full``.
+   * - Q17
+     - The rule at pitch 1.0 and 8.51 ns, and at pitch 0.875 and 7.5 ns.
+     - none
+     - None needed.
+     - Run T10; case ``line_rule_edge``.
+   * - Q18
+     - Delay 511 with lines ended by the next sync at pitch 1.0.
+     - none
+     - None needed.
+     - Cases ``short_rows`` and ``line_rule_edge``.
+   * - Q19
+     - The move queue's stop at 57 leaves room for the pairs in the pipeline.
+     - none
+     - None needed.
+     - Assertion ``labeler_queue_room``.
+   * - Q20
+     - The plan's latency and rate arithmetic.
+     - none
+     - None needed.
+     - Document review.

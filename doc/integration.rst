@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Pteropod is delivered as a hard block for the readout chip, with one instance per chip, in two parts with the same
-function and ports: the compact part (release 3.2, 2,479.68 x 1,239.84 um) and the standard part (release 2.1,
+function and ports: the compact part (release 3.3, 2,479.68 x 1,239.84 um) and the standard part (release 2.1,
 2,804.76 x 1,402.38 um). Either is placed with its lane pins on the west edge, facing the digitizers. These notes
 cover what the chip needs to place, feed, clock and time the block. The function and the registers are in the
 interface note (``doc/interface.rst``), and the derivations in the plan (``doc/plan.rst``).
@@ -13,31 +13,33 @@ sign-off runs of that database (runs F13 at 7.5 ns and F14 at 8.51 ns in ``runs/
 they are called estimates. Release 2.1, an ECO in metal on that database, keeps them within the figures of its own
 section. The SRAMs are timed from the kit's slow and fast Liberty views.
 
-Compact part (release 3.2)
+Compact part (release 3.3)
 --------------------------
 
-The compact part is release 3.2, release 3.1's function with the labeler's merge repair, in a block of
-2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x 1,240 um in its chip, placed like the standard part with its
-lane pins on the west edge. The labeler now joins a line's merges during the line and moves their totals during the
-next (``doc/plan.rst``, Labeler). Ports, register map, modes, clocks, throughput, latency and both grades are release
-2.1's, and ``ID`` reads 0x50504302. Release 3.2 is laid out again (L23) from its own synthesis on release 3.0's
-floorplan. Releases 3.1 and 3.2 share the outline and the supply pins, and every signal pin keeps its edge, layer and
-group region, but the pin placer moved 207 of the 252 signal pins within their regions for the new netlist, so the
-chip takes release 3.2's LEF and reroutes to it (Pins, below). The clock arrivals and reference pins are L23's. The
-views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
+The compact part is release 3.3, release 3.1's function with the labeler's merge repair and line ends that no
+longer hold the pixel stream, in a block of 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x 1,240 um in its
+chip, placed like the standard part with its lane pins on the west edge. The labeler joins a line's merges during
+the line and moves their totals from a queue during the lines that follow (``doc/plan.rst``, Labeler). Ports,
+register map, modes, clocks, throughput, latency and both grades are release 2.1's, and ``ID`` reads 0x50504302. The
+digitizers must keep the line-period rule of the interface note (Lanes). Release 3.3 is laid out again (L24m) from
+its own synthesis on release 3.0's floorplan. Releases 3.1 to 3.3 share the outline and the supply pins, and every
+signal pin keeps its edge, layer and group region, but the pin placer moved 203 of the 252 signal pins within their
+regions for the new netlist, so the chip takes release 3.3's LEF and reroutes to it (Pins, below). The clock
+arrivals and reference pins are L24m's. The views are built by ``make handoff`` into ``build/handoff/`` under the
+same names as before.
 
 =========================  ==============================  ==============================
 compact part               standard grade (8.51 ns)        133 MHz grade (7.5 ns)
 =========================  ==============================  ==============================
-setup / hold, sign-off     +0.845 / +0.084 ns (F28)        +0.115 / +0.084 ns (F29)
-power on the workload      55.65 mW (F28), limit 56.0      59.52 mW (F29), limit 63.5
-static IR drop, VDD / VSS  0.122% / 0.126% (F28)           0.137% / 0.141% (F29)
+setup / hold, sign-off     +0.436 / +0.060 ns (F30)        +0.117 / +0.060 ns (F31)
+power on the workload      54.12 mW (F30), limit 56.0      57.74 mW (F31), limit 63.5
+static IR drop, VDD / VSS  0.104% / 0.117% (F30)           0.119% / 0.132% (F31)
 =========================  ==============================  ==============================
 
-At 8.51 ns the worst setup figure is the core reset's recovery at the APB's core reset synchronizer (+0.845 ns),
-and register data keeps +1.072 ns. At 7.5 ns BLOB0's port B read into the labeler keeps +0.115 ns. The worst hold
-path is a lane data input into its port register in shift mode at the fast corner (+0.084 ns). F28 and F29 end
-with ``SIGNOFF PASS`` (29 checks), the kit's extra DRC rules included.
+At 8.51 ns the worst setup figure is the recovery of the core reset synchronizer's second stage (+0.436 ns), and
+register data keeps +1.027 ns. At 7.5 ns BLOB0's port B read into the labeler keeps +0.117 ns. The worst hold path runs
+from the labeler's result registers into BLOB2's port A at the fast corner (+0.060 ns). F30 and F31 end with ``SIGNOFF
+PASS`` (29 checks), the kit's extra DRC rules included.
 
 The chip sees the following differences from the standard part. Everything else in these notes holds for both
 parts, unless it names a part or a run.
@@ -45,49 +47,50 @@ parts, unless it names a part or a run.
 - The outline, the pins' places and the supply pins (below).
 - The chip's TopMetal2 straps must stand at the rows given below, 350 um apart for each rail as before, so the block
   has 132 VDD and 96 VSS feed points instead of 148 and 149.
-- The clock trees differ. At the slow corner clk_core arrives about 0.2 ns later and clk_apb at about the same
-  time, and the port budgets are counted from other reference pins, so the chip balances its trees to the figures
-  below.
-- The synchronizers' MTBF on L23 at the slow corner is 2.1e15 years at 8.51 ns and 1.3e11 years at 7.5 ns, with every
-  first stage a ``sg13g2_sdfrbpq_1`` that drives at most 27.2 fF (K7, ``make mtbf``).
+- The clock trees differ. At the slow corner clk_core arrives about 0.02 ns later and clk_apb about 0.1 ns later,
+  and the port budgets are counted from other reference pins, so the chip balances its trees to the figures below.
+- ``make mtbf`` does not rate L24m: the core reset synchronizer's second stage stands 206 um from its first, which
+  drives 193.1 fF against the 50 fF that the characterization covers (K8). On L24k, an earlier layout of release
+  3.3, the MTBF at the slow corner was 2.0e15 years at 8.51 ns and 1.2e11 years at 7.5 ns, with every first stage a
+  ``sg13g2_sdfrbpq_1`` that drove at most 16.9 fF.
 
 Pins
 ~~~~
 
 Positions are pin centres along their edge from the south-west corner, read from the routed DEF
-(``build/pnr/final.def`` of L23). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
+(``build/pnr/final.def`` of L24m). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
 Metal3 east and west.
 
 =======  ======  =============================================  ====================  ===========================
 edge     pins    group                                          position (um)         notes
 =======  ======  =============================================  ====================  ===========================
-west     14      ``lane0_data[11:0]``, ``lane0_sync``,          y 600.60 to 611.52    group region 591 to 641,
-                 ``clk_lane0``                                                        ``clk_lane0`` at 611.52
-west     14      ``lane1_data[11:0]``, ``lane1_sync``,          y 531.72 to 542.64    region 531 to 581,
-                 ``clk_lane1``                                                        ``clk_lane1`` at 542.64
+west     14      ``lane0_data[11:0]``, ``lane0_sync``,          y 630.00 to 640.92    group region 591 to 641,
+                 ``clk_lane0``                                                        ``clk_lane0`` at 640.92
+west     14      ``lane1_data[11:0]``, ``lane1_sync``,          y 565.32 to 576.24    region 531 to 581,
+                 ``clk_lane1``                                                        ``clk_lane1`` at 565.32
 west     14      ``lane2_data[11:0]``, ``lane2_sync``,          y 471.24 to 482.16    region 471 to 521,
                  ``clk_lane2``                                                        ``clk_lane2`` at 482.16
-east     66      ``rec_data[63:0]``, ``rec_valid``,             y 589.68 to 644.28
+east     66      ``rec_data[63:0]``, ``rec_valid``,             y 314.16 to 644.28
                  ``rec_ready``
-east     26      ``pix_score[15:0]``, ``pix_column[8:0]``,      y 690.48 to 971.88
+east     26      ``pix_score[15:0]``, ``pix_column[8:0]``,      y 665.28 to 691.32
                  ``pix_valid``
 north    90      APB, ``clk_apb``, ``presetn``                  x 432.96 to 1,022.40  ``apb_pprot`` and
                                                                                       ``apb_penable`` not read
 north    2       ``rst_n``, ``clk_core``                        x 1,033.92, 1,037.76
-south    26      ``scan_in[11:0]``, ``scan_out[11:0]``,         x 432.96 to 1,642.56  in the three gaps of the
+south    26      ``scan_in[11:0]``, ``scan_out[11:0]``,         x 432.96 to 1,637.76  in the three gaps of the
                  ``scan_en``, ``scan_mode``                                           south SRAM row
 =======  ======  =============================================  ====================  ===========================
 
-The lane groups stand at a 60 um pitch centred at y = 556 um, facing the channel under COEF1, lane 0 northmost. The
-pins of lanes 1 and 2 fill the south end of their 50 um regions, and lane 0's start 9.6 um above it. The north pins
-lie in the window between ALN0 and BLOB0 (x = 432.7 to 1,037.9 um), with ``clk_core`` at its east end, and the east
-pins in the window between BLOB2 and BLOB1 (y = 251.1 to 985.5 um). On the south edge ``scan_in[0]``, ``[1]``,
-``[8]``, ``[9]``, ``[10]`` and their outputs use the western gap (x = 432.96 to 580.80 um), ``scan_mode``,
-``scan_en`` and chains 2, 3, 4 and 11 the middle one (x = 1,024.32 to 1,145.28 um), and chains 5, 6 and 7 the
-eastern one (x = 1,614.72 to 1,642.56 um).
-Against release 3.1 every lane 0, record, pixel and scan output pin moved, and every north pin but ``apb_pprot[2]``,
-``rst_n`` and ``clk_core``. ``pteropod.lef`` holds every pin's shape, and ``make check-handoff`` holds it to the
-routed DEF (254 pins, K7).
+The lane groups stand at a 60 um pitch centred at y = 556 um, facing the channel under COEF1, lane 0 northmost. The pins
+of lane 2 fill the south end of its 50 um region, lane 1's start 34.3 um above it and lane 0's 39.0 um. The north pins
+lie in the window between ALN0 and BLOB0 (x = 432.7 to 1,037.9 um), with ``clk_core`` at its east end, and the east pins
+in the window between BLOB2 and BLOB1 (y = 251.1 to 985.5 um). On the south edge ``scan_in[0]``, ``[1]``, ``[8]``,
+``[9]``, ``[10]`` and their outputs use the western gap (x = 432.96 to 580.80 um), ``scan_mode``, ``scan_en`` and chains
+2, 3, 4 and 11 the middle one (x = 1,024.32 to 1,155.84 um), and chains 5, 6 and 7 the eastern one (x = 1,614.72 to
+1,637.76 um). Against release 3.2, 203 of the 252 signal pins moved within their regions: every lane 0, lane 1, pixel
+and scan output pin, 52 of the 66 record pins, and every APB pin but ``apb_penable``, ``apb_pprot`` and one
+``apb_prdata``. Lane 2, the scan inputs and controls, ``clk_core`` and ``rst_n`` kept their places. ``pteropod.lef``
+holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF (254 pins, K8).
 
 Supply
 ~~~~~~
@@ -97,7 +100,7 @@ The supply pins are TopMetal1 straps, 2.2 um wide, at 75.6 um for each rail, run
 2,442.88 um. VSS has 32 from x = 61.48 to 2,405.08 um, 37.8 um east of each VDD strap, and a 33rd shape of 236 um in
 the channel between BLOB0 and BLOB1 (x = 1,768.64 um, y = 993.5 to 1,229.1 um), which no chip strap crosses. The
 x positions are those of the IR check's feed points in ``signoff/pteropod_common.toml`` (``[power]``, generated
-from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L23).
+from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L24).
 
 The chip's TopMetal2 straps must cross the block west to east at these rows, from the block's south edge:
 
@@ -109,32 +112,32 @@ VSS   262.5, 612.5, 962.5                      96
 ====  =======================================  ===========
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
-these points as ideal sources, the block drops 0.122% on VDD and 0.126% on VSS at 8.51 ns (F28) and
-0.137% and 0.141% at 7.5 ns (F29), against the 3% limit, so the chip's own grid keeps nearly all of it.
+these points as ideal sources, the block drops 0.104% on VDD and 0.117% on VSS at 8.51 ns (F30) and
+0.119% and 0.132% at 7.5 ns (F31), against the 3% limit, so the chip's own grid keeps nearly all of it.
 VSS drops the more, because of that 277 um end.
 
 Clocks and reference pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's clock arrivals below come from the own checks' clock tables of L23
-(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K7): every
+The block's clock arrivals below come from the own checks' clock tables of L24m
+(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K8): every
 register and SRAM clock pin, timed on the router's extraction with sign-off's RC factors and the 5% derates, early
 and late. The hand-off check times the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin, and
-reads the same arrivals at both grades (K7, ``make check-handoff``).
+reads the same arrivals at both grades (K8, ``make check-handoff``).
 
 =========  ======  ==================  ==================  ==================  ==================
 clock      sinks   slow, early / late  fast, early / late  hand-off, slow      hand-off, fast
 =========  ======  ==================  ==================  ==================  ==================
-clk_core   10,128  1.517 to 2.059 ns   0.615 to 0.859 ns   1.539 to 2.081 ns   0.648 to 0.895 ns
-clk_lane0  145     0.388 to 0.450 ns   0.163 to 0.191 ns   0.393 to 0.451 ns   0.189 to 0.216 ns
-clk_lane1  145     0.516 to 0.595 ns   0.204 to 0.238 ns   0.513 to 0.590 ns   0.230 to 0.265 ns
-clk_lane2  145     0.392 to 0.467 ns   0.164 to 0.195 ns   0.402 to 0.474 ns   0.191 to 0.223 ns
-clk_apb    94      0.381 to 0.454 ns   0.161 to 0.195 ns   0.403 to 0.473 ns   0.191 to 0.226 ns
+clk_core   11,465  1.386 to 1.954 ns   0.547 to 0.788 ns   1.368 to 1.921 ns   0.564 to 0.803 ns
+clk_lane0  145     0.493 to 0.569 ns   0.194 to 0.225 ns   0.496 to 0.571 ns   0.222 to 0.255 ns
+clk_lane1  145     0.403 to 0.469 ns   0.169 to 0.197 ns   0.406 to 0.468 ns   0.194 to 0.222 ns
+clk_lane2  145     0.444 to 0.520 ns   0.181 to 0.213 ns   0.445 to 0.516 ns   0.205 to 0.237 ns
+clk_apb    94      0.462 to 0.532 ns   0.183 to 0.213 ns   0.488 to 0.559 ns   0.217 to 0.249 ns
 =========  ======  ==================  ==================  ==================  ==================
 
 The standard part's trees reached their sinks in 1.346 to 1.904 ns (clk_core) and 0.393 to 0.452 ns (clk_apb) at
-the slow corner on the hand-off check (release 2.0). The compact clk_core tree arrives about 0.2 ns later over
-about the same span, and its clk_apb tree 0.01 to 0.02 ns later.
+the slow corner on the hand-off check (release 2.0). The compact clk_core tree arrives about 0.02 ns later over
+about the same span, and its clk_apb tree about 0.1 ns later.
 
 The hand-off SDCs count every port budget from the clock's arrival at one register clock pin, and these pins differ
 from the standard part's. They are the same at both grades and in both modes (``func_references.tsv`` in
@@ -142,19 +145,19 @@ from the standard part's. They are the same at both grades and in both modes (``
 trees must be balanced to the arrival at these pins:
 
 =========  ====================================================  ==================  ==================
-clock      reference pin on L23                                  slow, early / late  fast, early / late
+clock      reference pin on L24m                                 slow, early / late  fast, early / late
 =========  ====================================================  ==================  ==================
-clk_core   ``u_deskew.g_lane[1].g_entry[4].q[0]$_DFF_PP0_/CLK``  1.687 / 1.925 ns    0.678 / 0.782 ns
-clk_lane0  ``u_lane0.buffer[7][10]$_DFFE_PP0P_/CLK``             0.392 / 0.448 ns    0.164 / 0.190 ns
-clk_lane1  ``u_lane1.buffer[6][2]$_DFFE_PP0P_/CLK``              0.518 / 0.588 ns    0.205 / 0.236 ns
-clk_lane2  ``u_lane2.buffer[2][10]$_DFFE_PP0P_/CLK``             0.401 / 0.459 ns    0.168 / 0.194 ns
-clk_apb    ``u_apb.held_addr[6]$_DFFE_PP0P_/CLK``                0.391 / 0.449 ns    0.165 / 0.191 ns
+clk_core   ``u_labeler.g_queue[3].loser[2]$_DFF_PP0_/CLK``       1.555 / 1.814 ns    0.620 / 0.736 ns
+clk_lane0  ``u_lane0.buffer[7][7]$_DFFE_PP0P_/CLK``              0.496 / 0.563 ns    0.195 / 0.224 ns
+clk_lane1  ``u_lane1.buffer[1][6]$_DFFE_PP0P_/CLK``              0.407 / 0.466 ns    0.169 / 0.196 ns
+clk_lane2  ``u_lane2.buffer[0][9]$_DFFE_PP0P_/CLK``              0.448 / 0.511 ns    0.182 / 0.210 ns
+clk_apb    ``u_apb.apb_prdata[1]$_DFFE_PP0P_/CLK``               0.467 / 0.529 ns    0.184 / 0.211 ns
 =========  ====================================================  ==================  ==================
 
 A new layout of the compact part can move these pins, so the chip takes them from the SDCs that come with the views
 and not from this table. Both hand-off SDCs read on the hand-off views alone, propagate all five clocks and give
 sign-off's port slacks within 0.0 ps, and both grades' timing models agree with flat timing of the hand-off netlist
-within 2.5 ps at every compared port and both corners (K7, ``make check-handoff`` at ``GRADE=8.51`` and
+within 1.9 ps at every compared port and both corners (K8, ``make check-handoff`` at ``GRADE=8.51`` and
 ``GRADE=7.5``). The port figures at the pins in Port timing below are the standard part's and were not measured on
 the compact part.
 

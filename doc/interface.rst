@@ -75,7 +75,9 @@ Lanes
 
 A lane delivers one sample on every rising edge of its clock. ``laneC_sync`` is high on the first sample of a line and
 low on every other sample. A line is followed by blanking samples, which are dropped. The three lanes share one line
-trigger, so the same line starts on each lane within 8 samples of the others.
+trigger, so the same line starts on each lane within 8 samples of the others. Over any four consecutive lines, the
+line periods must average at least 64 samples, and with a pitch below 1.0 on an enabled channel every line period
+must be at least 128 samples.
 
 A sample is read from the lane's elastic buffer at most four core periods after the lane edge that follows the one
 that captures it at the pin (one lane period later while the lane clock runs). While the lane clock runs, that is

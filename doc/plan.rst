@@ -52,7 +52,7 @@ line the new word is dropped. While hunting the head is dropped instead, so that
 stopped or was reset cannot hold the alignment a line out of step. The deskew is either hunting or in a line, and uses the active enables (below).
 
 - Hunting: every word ahead of the first stored sync of each enabled FIFO is dropped at once, and an arriving word
-  without sync is dropped as well. When every enabled FIFO has a head with sync 1, the aligned line starts and the
+  without sync is dropped as well while its FIFO holds no sync. When every enabled FIFO has a head with sync 1, the aligned line starts and the
   first aligned sample is issued in that cycle. Dropping one word per cycle would leave a lane that ran ahead in the
   previous line behind for the whole next line when the lanes run at the core rate.
 - In a line: an aligned sample (one word from each enabled FIFO) is issued in every cycle in which every enabled FIFO
@@ -86,17 +86,22 @@ Delay line
 
 Each channel writes every aligned sample into its ALN macro (two-port 512x16, port A writes, port B reads) at address
 ``W mod 512``, where ``W`` counts the channel's aligned samples since reset. Bit 12 of the word is 0 and bits 15:13
-are 0. A counter of the samples written since reset saturates at 512.
+are 0. A counter of the samples written since reset saturates at 512. The last 4 samples wait in registers and go
+into the macro 4 samples after they arrive.
 
 For aligned line ``L`` that starts at stream position ``S``, the resampler reads the stream from position ``S - d``
 (``d`` the active delay), one sample per cycle at most, and never a position that is not yet written. A position earlier
 than the first sample written since reset reads as value 0 with the *invalid* bit set. Each position is read from the
 macro once. The read data is registered at the macro pins and then passes a 2-entry FIFO, so reads keep pace with writes
-while the resampler is held by its output. When the position to be read is the one being written in that cycle
-(delay 0) the write data is taken instead and the macro is not read.
+while the resampler is held by its output. A position that is arriving in that cycle, still in the registers or
+being written is taken from there and the macro is not read.
 
-A write to position ``W`` overwrites ``W - 512``. If that position is still to be read for the current line, the write
-goes ahead and sets ``delay_overrun``.
+A line that waits as pending behind the current one and starts at most two positions after the current line's last
+sample is read on into the same FIFO, and at the handover the entries ahead of its first sample leave the FIFO head.
+A line that starts in the cycle in which the previous one ends issues its first read in that cycle.
+
+The macro write of position ``W`` overwrites ``W - 512``, 4 samples after ``W`` arrived, so a position can be read
+until 516 later positions have arrived. A read further behind sets ``delay_overrun`` and returns the new sample.
 
 Resampler
 ~~~~~~~~~
@@ -119,7 +124,9 @@ OR of the invalid bits of its ``TAPS`` samples.
 
 A line of ``m`` samples has pixels ``k`` for which ``k < 512`` and ``i(k) + TAPS - 1 < m``. The three channels emit pixel
 ``k`` in the same cycle, once every enabled channel has its window for ``k``. A line ends for all channels at the
-first ``k`` that some enabled channel cannot produce. A disabled channel produces 0 and does not hold the others.
+first ``k`` that some enabled channel cannot produce, as soon as that is known and at the earliest in the cycle in which
+pixel ``k - 1`` is emitted, so no pixel waits for its line's end. One line can wait as pending behind the current one,
+and the sync of a third ends the current line at once. A disabled channel produces 0 and does not hold the others.
 
 The coefficient word of ``phase(k)`` is read from the channel's COEF macro (single-port 64x64) once per pixel and
 registered at the macro pins. The window ``x[i(k)] .. x[i(k) + TAPS - 1]`` is kept in flops.
@@ -167,7 +174,7 @@ three BLOB macros (two-port 512x32):
 =======  =======  ==========================================
 macro    bits     field
 =======  =======  ==========================================
-BLOB0    8:0      parent label
+BLOB0    8:0      the label itself
 BLOB0    17:9     smallest column
 BLOB0    26:18    largest column
 BLOB1    15:0     area
@@ -194,12 +201,12 @@ left out. The ports of the three BLOB macros are shared as follows:
 user                port A (writes)                          port B (reads)
 ==================  =======================================  ==============================================
 update              result, three cycles after the issue     the entry, at the issue
-move                the loser's mark                         the loser's entry, read ahead
+move                                                         the loser's entry, read ahead
 emitter                                                      the closed label's entry
 ==================  =======================================  ==============================================
 
-Port A takes an update's result before a mark. Port B takes, in this order, a run record that was put back a cycle,
-the emitter, a run record, a move's update and a move's read ahead. A run record issues its update in the cycle in
+Port B takes, in this order, a run record that was put back a cycle, the emitter, a run record, a move's update and a
+move's read ahead. A run record issues its update in the cycle in
 which the run ends, or in the next one when the emitter reads in that cycle, and runs end at most every other cycle,
 so a run record never waits longer. The emitter then keeps one record every eight cycles in dense lines. A new
 label's first update starts from an empty entry with its own parent, so a freed label's old word is never read.
@@ -217,34 +224,45 @@ takes a new entry, and every entry whose root it was takes the winner in the nex
 other cycle, so a lookup always sees the previous join. The pair's other root is touched in the cycle after it is
 logged, which never starts a run, so every label of a class is open at the line end.
 
-At the line end the table is copied into the translation bank in one cycle and starts empty for the next line. The
-table and the bank count their used entries, and only entries below the count are looked up or moved, so neither is
-cleared. While the next line runs, the bank maps each label read from LBL that lost a join to its final root, and any
-other label is its own root. That line's labels are read only after its line end has loaded the bank.
+A line end passes the pipeline like a pixel. Two cycles after it leaves the last stage, the line's last join is in
+the table, and the line closes: the table is copied into the translation bank in one cycle and starts empty for the
+next line, the log starts empty, and the line steps. The table and the bank count their used entries, and only
+entries below the count are looked up, so neither is cleared. While the next line runs, the bank maps each label read
+from LBL that lost a join to its final root, and any other label is its own root. A line without joins translates
+nothing. The first pixel after a line end waits in the inbox while the end is in the first five stages, so that its
+labels are translated after the close. No close waits for anything else.
 
-The bank also lists the moves, one per entry, which add the loser's area and sums into its root's and widen the
-root's column span. A move reads the loser's entry on port B in a cycle without a run record, issues the root's
-update in a later such cycle with that entry as the addend, and then writes the loser's parent field with its root on
-port A, clearing the rest of its entry. A move is done once that update is written. One move is in hand at a time,
-so the engine holds one loser's entry and one mark. With a run ending every other cycle a move takes four cycles, so
-``n`` moves end about ``4 n + 8`` cycles after the load. In run T8 the 32 moves of a full log took at most 140 cycles.
+Each join also enters its loser and its winner at that moment in the move queue, 64 entries in join order. A move
+adds the loser's area and sums into the winner's entry and widens the winner's column span. Moved in join order, a
+loser's totals reach its winner before the winner's own move if it loses later in the line or in a later line, so no
+entry needs its final root. A line's entries are moved from two cycles after its close, when its last run records are
+written. A move reads the loser's entry on port B in a cycle without a run record, issues the winner's update in a
+later such cycle with that entry as the addend, and then frees the loser in the label table. The next move's read
+ahead may go while the free waits for the table, so a move takes two cycles when the ports are free. A read ahead of
+a loser that is the winner of an update still in flight waits for that update. A move is done once its loser is
+freed and the winner's update is written. In run T10 the 32 moves of a full log ended at most 115 cycles after the
+close in the line-end cases and 190 cycles in ``merge_dense_0875`` at 8.51 ns, where a run ends every other cycle and
+the emitter is busy. The queue's entries are written only at a join, each behind its own clock gate.
 
-At the next line end a table that holds joins waits for the moves left in the bank before it is loaded. A line
-without joins leaves the bank to its moves and translates nothing. The bank's labels were touched in the line that
-loaded it, so they close at the second line step after the load at the earliest, and only from then on does the
-emitter wait for moves that are left. A timeout closes nothing until the moves are done, and the next line waits in
-the inbox meanwhile. A timeout that ends a line ends it like a line sync first, so that line's joins are loaded and
-moved too.
+A label that lost a join is freed by its move, so the emitter never meets one. LBL may still name it in the line it
+lost in, but the next line translates every such read through the bank, so a loser freed and taken again as a new
+label in that line is never confused with its old self. The labels that line ``k`` touched last close at the close
+of line ``k + 1``, the second line step counting line ``k``'s own close. From that step on the moves of line ``k``
+count as old, and the emitter reads no label while an old move is not done. A timeout waits only for the line's run
+records before it steps twice, and the emitter then waits for the moves. The first pixel of the line after a timeout
+waits until both steps are done. A timeout that
+ends a line ends it like a line sync first, so that line's joins are moved too. New pixels wait while the queue holds 57
+entries or more, which leaves room for the pairs still in the pipeline. In run T10 it held at most 53, in
+``merge_dense_0875`` at 8.51 ns, and 32 in every other case.
 
 Roots that no run of the line touched are closed and passed to the sizer. A line end with no pixels steps the codes
-too. Labels that lost a merge are freed after the next line, since LBL still names them until then. The emitter sees
-a parent field that is not the label itself and frees the label without a record.
+too.
 
 Each label keeps the index of the last line that touched it, modulo 7, and a label whose code is two lines old is
 closed. The emitter takes one code at a time, oldest first, and reads its closed labels out to the sizer. A code that
-is six lines old goes to the next line at the next line step. If its group still waits for the sizer at that step,
-the table moves every label of the code to the next code in the same cycle, and the emitter goes on with the joined
-group. The emitter's comparators select the labels, and every clock gate of the table opens for that cycle. A closed
+is six lines old goes to the next line at the next line step. If its group still holds labels at that step, whether
+they wait for the sizer or for moves, the table moves every label of the code to the next code in the same cycle, and
+the emitter goes on with the joined group. The emitter's comparators select the labels, and every clock gate of the table opens for that cycle. A closed
 label therefore never takes the code of an open line, so every closed particle leaves with no further line and no
 line timeout, and ``records_pending`` stays high until the last one has gone to the sizer.
 
@@ -256,11 +274,9 @@ blob table at line end ``b + 4`` (cases ``scan_end_stall``, ``sizer_backlog`` an
 The log counts the logged pairs of a line, whether they join two classes or not, and holds 32. The 33rd logged pair
 and every later one of the line are dropped, and each sets ``merge_overflow`` in the next cycle. The union table
 cannot fill before the log. A root that only a dropped pair names is not touched by it, so it may close as a record
-of its own. The labeler takes one
-pixel per core cycle. At each line end it stops taking pixels until the end has passed its six pipeline stages, the
-last update is written and the bank is loaded, and the next line's pixels wait in a 24-entry inbox at its input. When
-the inbox holds 12 pixels the lockstep stops issuing pixels, which leaves room for the pixels already on their way
-(see Minimum line gap). New labels are the lowest free label. When none
+of its own. The labeler takes one pixel or line end per core cycle from a 24-entry inbox at its input. When the inbox
+holds 12 entries the lockstep stops issuing pixels, which leaves room for the pixels already on their way (see Minimum
+line gap). New labels are the lowest free label. When none
 is free a run is treated as background, sets ``label_overflow`` and increments ``OVERFLOW_COUNT``.
 
 Sizer
@@ -382,6 +398,14 @@ stay open in many cycles. The rest of the labeler and the sizer change rarely, b
 pipeline and accumulator fields, each with its own enable, and the goal does not need them. Gates on the lane buffers
 would save about 0.35 mW per lane and add gated branches to lane trees that must stay within 1.5 ns of insertion.
 
+Release 3.3 gates its new registers in the same way. Each of the move queue's 64 entries has a gate that opens
+when a join writes it, each delay line's four held samples sit in a ring whose slots each have a gate that opens
+when a sample is written into it, a delay line's line base opens only at a line start, and the labeler's move
+issue, pick and queue count registers, the update's addend and the moved loser's entry have a gate each. An early
+layout of release 3.3 with the queue's gates but without the other 20 drew 57.03 mW on the workload at 8.51 ns (run
+P24c). With all but the last two it drew 56.01 mW (L24k). On L24m the last two gates' 164 flops draw 0.02 mW
+instead of 0.78 mW, the clock tree 12.42 mW instead of 13.47 mW on a shorter placement, and the block 54.12 mW (F30).
+
 The gates are the kit's latch-based integrated clock gate behind the ``clock_gate`` wrapper, placed in the RTL. We
 chose instances over gates inferred by synthesis because the test enable is wired to ``scan_en`` in the source, the
 grain follows the decoder rather than a cost estimate, and the gates keep stable names for the layout scripts. In
@@ -470,7 +494,9 @@ The labeler is the largest unit. Its label table keeps a line code for each of t
 freeing need no bulk logic beyond one write enable term per label for joined groups, and it carries a 32-pair merge
 log. Release 3.2 replaces the log's storage by a 32-entry union table and a 32-entry translation bank with their
 lookups and the move engine, which take the synthesized netlist to 59,234 cells with 10,508 registers (run L23).
-Each normalizer holds a bit-exact 17 x 21 multiplier.
+Release 3.3 adds the 64-entry move queue, four held samples and a pending read-on in each delay line, and their clock
+gates, so the netlist holds 62,006 cells with 11,845 registers and 416 clock gates (run L24), of which the labeler
+has 25,820 cells and 221 gates. Each normalizer holds a bit-exact 17 x 21 multiplier.
 
 Limits of the configuration
 ---------------------------
@@ -479,12 +505,14 @@ Pitch
   0.875 to 2.0 (UQ2.14 0x3800 to 0x8000).
 
 Line length
-  512 pixels need ``i(511) + TAPS <= line_length``, so ``line_length >= offset + 511 * pitch + TAPS``. At pitch 2.0
-  that is 1026 samples. A shorter line gives fewer pixels.
+  512 pixels need ``i(511) + TAPS <= line_length``. At pitch 2.0 that is 1025 samples. A shorter line gives fewer
+  pixels.
 
 Delay and lag
   The delay line holds only samples that are still to be read. At equal pitches the read position trails the write
-  position by exactly the delay, plus at most 2 positions of FIFO, so every delay from 0 to 511 is legal. With unequal
+  position by at most the delay, so every delay from 0 to 511 is legal for every line
+  that the interface allows. A line that starts right behind short lines starts its reads a few cycles late, which the
+  4 samples held in registers cover. With unequal
   pitches the channels are held to one pixel rate, and the
   channel with the smaller pitch reads more slowly than its samples arrive. Over a line of ``m`` samples its read
   trails by up to ``lag = m * (1 - pitch_min / pitch_max)`` samples. With clk_core slower than its signed-off period, a pitch ``p`` below ``f_lane / f_core`` adds
@@ -492,24 +520,31 @@ Delay and lag
   violation sets ``delay_overrun``.
 
 Minimum line gap
-  Lines of 512 pixels need none. A line's end reaches the labeler about 15 cycles after its last aligned sample, and
-  the next line's first pixel about 13 cycles after its first sample. The labeler stops taking pixels only while the
-  end passes its pipeline and the translation bank is loaded, and its merges are joined during the line and moved
-  during the next, so the stop does not grow with them. In run T8 (pitch 1.0 and 0.875, delay 511, one sample of
-  blanking) a pixel waited at most 8 cycles at a line end and the inbox held at most 8 pixels, so the lockstep was
-  never held. At equal pitches a gap down to one sample therefore loses nothing and changes no record, at any delay
-  from 0 to 511 and with up to 32 logged pairs in every line. The cases ``gap_merge_511``, ``gap_merge_100``,
-  ``gap_merge_463``, ``merge_every_line``, ``merge_dense_0875`` and ``merge_short_after`` check this at both
-  grades. Most other cases keep a gap of at least 84 samples, and the merge-overflow case 656.
+  No line needs a gap. The labeler takes a line end in one cycle, and only the next line's first pixel waits, while
+  the end is in its first five stages. Its joins are moved during the lines that follow, and no line end or timeout
+  waits for them. A line with pixels that ends at the next line's sync ends in the cycle of its last pixel, and the
+  next line is read on into the same FIFO. At equal pitches no line therefore loses a sample, changes a record or
+  misses a latency bound, at any delay from 0 to 511, with up to 32 logged pairs in every line.
 
-  Short lines are limited in two ways. Each line end stops the labeler, so two line ends a few samples apart add
-  their stops. In run T8 an empty line right after a full line at delay 511 needed at least 18 samples at 8.51 ns
-  and 8 at 7.5 ns, or the inbox reached 12 and the delay lines overran (``short_after_full``, ``make
-  short-line-stall``, which fails). And a line with joins waits at its end for the moves of the line
-  before, which end about ``4 n + 8`` cycles after that line's end for ``n`` joins, so such a line must last that
-  long. A line without joins never waits. While the labeler waits, the lockstep is held once the inbox holds 12
-  pixels, and each held cycle adds 0.851 samples of lag in the standard grade (0.750 in the 133 MHz grade), which the
-  rule ``delay + lag <= 511`` counts. A timeout while moves are left holds the next line in the same way.
+  What limits line ends close together is their rate. The deskew spends a cycle on every line end beyond the line's
+  samples, a short line with pixels keeps the lockstep about one cycle longer than its samples last, and the labeler
+  holds the next line's first pixel for five cycles. Lines of a few samples that never pause would therefore fall
+  behind, and the interface asks that over any four consecutive lines the line periods average at least 64 samples.
+  At pitches below 1.0 a line has more pixels than samples, up to 1.143 at 0.875, and the labeler, which takes one
+  pixel a cycle, keeps up with lines of ``m`` samples at 8.51 ns only while ``1.175 m >= 1.143 (m - 3) + 7``, that is
+  ``m >= 112``. The interface therefore asks for every line period to be at least 128 samples at such pitches. In run
+  T10 rows of lines of 24 samples with a line of 184 samples after every third one, at pitch 0.875 and 8.51 ns, filled
+  the inbox to 12 and lost pixel latency, and lines of 112 and 128 samples did not.
+  In run T10 rows of three lines of 1, 3, 8, 16 and 24 samples between lines at exactly that average kept every pixel,
+  record and bound at delay 511 and both grades (``line_rule_edge``), and rows of five lines of 3 samples or twelve
+  of 16 samples after full lines did not at 8.51 ns. The cases ``short_lengths``, ``short_rows``, ``short_rows_400``,
+  ``joins_after_joins`` (three line lengths), ``timeout_moves`` (two delays, each grade), ``line_rule_edge`` and
+  ``short_after_full`` check this with every latency bound, and the merge cases ``gap_merge_511``, ``gap_merge_100``,
+  ``gap_merge_463``, ``merge_every_line``, ``merge_dense_0875`` and ``merge_short_after`` check it under many merges.
+  Most other cases keep a gap of at least 84 samples, and the merge-overflow case 656.
+
+  At pitch 0.875 the pixels leave at 0.973 per cycle, and a row of three lines of 3 samples after a full line, which
+  the rule excludes, left the next line's first pixels up to one cycle after their bound at 8.51 ns in run T10.
 
 Speed grades
 ------------
@@ -1218,22 +1253,31 @@ Utilization
 The netlist holds 0.891 mm2 of standard cells. Scan adds 0.139 mm2 and placement repair about 5.7%, so about
 1.089 mm2 is placed. With the macros' 0.957 mm2 that is 68.4% of the core at placement, against 54.5% in the standard
 part (run R7), and the tree and hold repair add about 1.5 points more by routing. The spare clusters' 15,061 um2 are
-part of the placed cells. Release 3.2's labeler adds about 3,100 cells for its union table, translation bank and
-moves, and 1.197 mm2 is placed (run L23), so the floorplan check holds placement to 72% +/- 1.5%.
+part of the placed cells. Release 3.2's labeler added about 3,100 cells for its union table, translation bank and
+moves, and release 3.3 about 2,800 more for the move queue, the delay lines' held samples and their clock gates.
+Release 3.3 places 1.305 mm2 (run L24m), so the floorplan check holds placement to 76% +/- 1.5%.
 
-The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 63% of
-it on average (38% in the standard part). The placer's target density is 0.67, which leaves the spreading that
-routability-driven placement needs above the average. At 0.64, which suited the smaller netlist, the placed design
-of release 3.2 overflowed one Metal4 track beside the union table and the bank (run L18). The spare stage's trial
-placement uses the same density, so that each cluster lands where its unit is placed. After the clock tree the
-route stage still found one or two tracks over the reduced capacities beside the labeler at every density tried,
-on edges where the router reported free tracks. Detailed routing therefore starts with up to two such tracks (two on
-L23), while the placed design's check allows none. The floorplan check divides the core
-into five columns of 492 um from west to east and holds each column's standard-cell area to 72% of its free area.
-The estimate, by the units' areas in the netlist, put the deskew and lane logic in the first column (about 58%) and
-the normalizers, fusion and the labeler's merge logic in the third (about 78% if none of it spread). The partial
-blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout reads
-54%, 57%, 48%, 62% and 63% (run L13), and release 3.2's 60%, 63%, 53%, 68% and 69% (run L23).
+The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 68.3% of
+it on average (38% in the standard part). The placer's target density is 0.72, which leaves some spreading above the
+average, and its routability swelling aims at 0.73 of the reduced capacity. At 0.67, which suited release
+3.2, the placed design of release 3.3 overflowed five Metal2 tracks beside the union table, and with the swelling
+aimed at the full capacity two to six tracks stayed below COEF1's west end. Aims from 0.70 to 0.78 left the placed
+design of the final netlist with zero to seven tracks over, moving from place to place, and 0.73 left none with every
+spare cluster beside its unit (run L24). The spare stage's trial
+placement uses the same density, so that each cluster lands where its unit is placed. After the clock tree and
+repair the route stage still finds tracks over the reduced capacities below COEF1 (14 on L24), on edges where the
+router reports free tracks. Detailed routing therefore starts with up to 16 such tracks, while the placed design's
+check allows none.
+
+The floorplan check divides the core into five columns of 492 um from west to east and holds each column's
+standard-cell area to 80% of its free area. The estimate, by the units' areas in the netlist, put the deskew and lane
+logic in the first column and the normalizers, fusion and the labeler's merge logic in the third. The partial
+blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout read 54%,
+57%, 48%, 62% and 63% (run L13) and release 3.2's 60%, 63%, 53%, 68% and 69% (run L23). Release 3.3's labeler, 42%
+of the cells, lies in the two east columns beside its BLOB macros and LBL, and they read 72% and 77% placed and 75%
+and 79.8% routed (run L24m) against an average of 68.3%. The bound rose from 72% to 80% with it, which the placed
+design's global route without overflow and the routed design without DRC markers bear out, and the east column's
+routed figure stands just inside it.
 
 Macros
 ~~~~~~
@@ -1340,6 +1384,26 @@ The route stage repairs on global routes, which read some long nets lighter than
 between route and final extracts the routed design and, where func_slow keeps less than 0.08 ns at 7.5 ns, repairs
 setup on those wires and places and routes its cells incrementally. The margin covers the final stage's metal fill,
 about 0.05 ns on the delay lines' read addresses (L16).
+
+The same stage then measures the clk_core skew on the extracted wires. The tree is balanced on estimates, and on
+one of release 3.3's layouts (L24j) the routed tree spread 0.13 ns further than the clock tree stage had read, to
+0.602 ns: a
+register-file gate whose flops lie 600 um apart arrived last, and LBL's clock pins, one leaf buffer ahead of their
+capture registers, first. While the skew is over 0.58 ns and the earliest pin is an SRAM clock pin behind a leaf
+buffer of its read cluster, that buffer becomes the kit's shortest delay cell, as long as the macro then lags its
+earliest capture register by at most 0.05 ns. LBL then gives up its lead, and on L24k its reads kept 0.182 ns at
+7.5 ns.
+Stronger leaves on the late branch loaded its driver and made the skew worse (0.641 ns). On L24k the two LBL leaves
+became delay cells, LBL lags its capture registers by at most 0.013 ns, and the routed tree read 2.022 ns of
+insertion and 0.574 ns of skew. On L24l the stage found 0.568 ns and changed nothing.
+
+Repair treats a synchronizer like any flop, and on L24l hold repair put a buffer between the stages of lane 0's slip
+synchronizer, design repair gave three first stages of lane 0's read pointer drive 2, and the core reset
+synchronizer's first stage drove 162.6 fF of scan wire to resampler 1. The MTBF check rates only the characterized
+first stage at up to 50 fF with its second stage on its output, so it failed. The ECO stage therefore puts every
+first stage back to ``sg13g2_sdfrbpq_1``, takes out a buffer between the stages, and moves any other load of a first
+stage, which is its scan path, to a buffer placed beside it. On L24m, the final layout, it changed those five places
+and hold kept +0.042 ns at the fast corner.
 
 The lane trees and the Gray bus pairs stay beside their pins on the west edge. The core reset tree reaches 9,084 clear
 pins. The kit's fanout limit of 8 holds, so the tree keeps five levels and 1,318 buffers. The recovery slack of 3.97 ns

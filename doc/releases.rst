@@ -1,9 +1,9 @@
 Releases
 ========
 
-Pteropod has had nine releases. Releases 1.0 to 2.1 are the standard part, 2,804.76 x 1,402.38 um, each rebuilt and
-signed off from its own commit. Releases 3.0 to 3.2 are the compact part, 2,479.68 x 1,239.84 um, and main builds
-release 3.2. Each part is one layout that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes
+Pteropod has had ten releases. Releases 1.0 to 2.1 are the standard part, 2,804.76 x 1,402.38 um, each rebuilt and
+signed off from its own commit. Releases 3.0 to 3.3 are the compact part, 2,479.68 x 1,239.84 um, and main builds
+release 3.3. Each part is one layout that we sign off in two speed grades of clk_core, 8.51 ns and 7.5 ns. These notes
 keep what each release changed, how we rebuilt it, and the open items in full. The short status, the targets and the
 release table are in ``README.rst``.
 
@@ -15,7 +15,167 @@ release table are in ``README.rst``.
 
 The pictures are of the compact part's layout. The first picture shows only the spare cells: the three lane
 clusters in green beside the receivers on the west edge, the other 35 in yellow among their units, and their tie cells
-in red. The second shows only the clock gates, the labeler's 120 in green and the 180 of release 1.0 in yellow.
+in red. The second shows only the clock gates, the labeler's 221 in green and the other 195 in yellow.
+
+Release 3.3
+-----------
+
+Release 3.3 is the compact part with the last fault of release 3.0's RTL that held the pixel stream repaired: line
+ends and waits for moves no longer stop the labeler, hold the lockstep or overwrite the delay lines. The labeler,
+the delay lines, the resamplers' line end and the deskew changed, and the part was laid out again from synthesis on
+release 3.0's floorplan (L24). Ports, registers, the die and ``ID`` (0x50504302) are those of release 3.2. We
+changed the following:
+
+- The labeler takes a line end in one cycle. It passes the pipeline like a pixel, the line closes two cycles after
+  it leaves, and only the next line's first pixel waits, for five cycles at most. Each join enters a 64-entry move
+  queue in join order, and a move adds the loser's totals into its winner and frees the loser, so the emitter meets
+  only roots and no line end or timeout waits for moves. New pixels wait while the queue holds 57 entries
+  (``doc/plan.rst``, Labeler).
+- Each delay line holds its last 4 samples in clock-gated registers and writes a held sample into the macro 4
+  samples after it arrived, so a line that starts right behind short lines still finds its first samples at delay
+  511. A pending line that starts at most two positions after the current line's last sample is read on into the
+  same FIFO.
+- A resampler that cannot make the next pixel ends the line in the cycle of its last pixel, and the lockstep ends
+  the line with it, so no pixel waits for its line's end.
+- The deskew's search for a hunting lane's first stored sync took FIFO entry 0 as ahead of the read pointer
+  wherever the pointer stood. With lanes skewed by more than a short line, a lane skipped a sync and the aligned
+  stream lost the next line. Every earlier release has this fault.
+- The interface states the digitizer's line-period rule: over any four consecutive lines the line periods average at
+  least 64 samples, and with a pitch below 1.0 on an enabled channel every line period is at least 128 samples
+  (``doc/interface.rst``, Lanes; run T10). Every input of the repair lies within it, a row of three lines of one
+  sample after a full line included.
+- New cases for the four inputs that showed the fault: ``timeout_moves`` (a timeout 10 to 40 cycles after the last
+  sample of a line with 32 joins, at delays 511 and 432 and each grade's ``LINE_TIMEOUT``), ``short_lengths`` (short
+  lines of 2 to 24 samples after full lines), ``short_rows`` and ``short_rows_400`` (rows of one to three lines of 1
+  to 8 samples) and ``joins_after_joins`` (blocks of four lines of 93, 100 and 81 samples with 32 and 7 joins). With
+  ``timeout_cut_line`` (a timeout 2 or 3 cycles after a line's last sample, the next line 2 or 3 cycles later) and
+  ``line_rule_edge``, ``line_rule_edge_0`` and ``line_rule_0875`` at the edge of the rule, they run in ``make
+  line-ends`` at their grades with every latency bound, and ``make line-ends-previous`` requires each of the four
+  inputs' cases to fail on release 3.2's RTL. ``make short-line-stall`` passes. All three join CI and ``make
+  signoff``, and the sign-off bench's ninth and eleventh runs take the cases at each grade.
+- The merge cases now run with latency checked. Where one line of a lane file holds several aligned lines, the
+  testbench takes a record's bound from the longer measured line period of its last and closing lines, as the
+  interface states.
+- ``make equivalence-previous`` lists release 3.3's changed registers, and its wrong cases use channel 0's normalizer
+  for a scope where nothing differs and 40,000,000 steps for the sweep with open points.
+- The flow's placer density rose from 0.67 to 0.72, the floorplan check expects 76% placed, and the route stage
+  starts detailed routing with up to 16 tracks over the reduced capacities where every such edge has free tracks.
+  The reset tree stage follows buffers to the scan bypass mux, and a clock gate of at most 8 registers spread over
+  more than 100 um moves to them (L24a to L24m, ``runs/L24-release33-layout.rst``).
+- The new registers are behind 84 new clock gates, 416 in all. The power check of an early layout (L24c) read
+  57.03 mW against the 56.0 mW limit, and the sign-off of L24k 56.01 mW, before the last two gates (the update's
+  addend and the moved loser's entry).
+- The flow's spare stage also moves a cluster that legalizing left within 105 um of another of its unit, the
+  routability swelling aims at 0.73 of the reduced capacity, and the floorplan check holds each column's cells to
+  80% of its free area, since the labeler fills the two east columns to 73% and 77% (L24i, L24j). The ECO stage
+  measures the clk_core skew on the extracted wires and turns the leaf buffer of an earliest SRAM clock pin into a
+  delay cell while the skew is over 0.58 ns, which took L24j's 0.602 ns to 0.574 ns (L24k). It also puts every
+  synchronizer first stage back to the characterized cell with its second stage on its output and its scan path on
+  a buffer of its own, after repair had touched five of them on L24l (L24m).
+- ``delay_in_line`` writes ``DELAY`` during a line of 4 samples, so a pending line does not start where the current
+  one ends. ``make mutant-cases`` runs it with ``bank_late_read``, each on its own mutant too, and now takes a patch of
+  any RTL file. The testbench can send a case's writes while the line before runs (T11).
+- The 133 MHz grade's design description swaps the timeout cases for their 7.5 ns versions, and the sign-off bench's
+  sixth run checks latency on the merge cases.
+- The plan's labeler and line ends were reviewed twice from the requirements and the plan alone
+  (``doc/design_review.rst``, rows P1 to P17 and Q1 to Q20). Their high findings led to the line-period rule at
+  pitches below 1.0, to one statement of when a line's moves count as old, and to the first pixel after a line end
+  also waiting for a pending timeout (commit 564205a).
+
+Release 3.3's figures against release 3.2's, from the layout of L24m, its sign-offs F30 (8.51 ns) and F31 (7.5 ns)
+and the own checks on it (K8):
+
+==========================================  ============================  ============================
+figure                                      release 3.2 (L23, F28, F29,   release 3.3 (L24m, F30, F31,
+                                            K7)                           K8)
+==========================================  ============================  ============================
+synthesized cells without the SRAMs         59,224                        61,996
+placed cells, utilization routed            67,018, 73.37%                70,589, 77.20%
+setup slack, 8.51 ns / 7.5 ns               +0.845 / +0.115 ns            +0.436 / +0.117 ns
+hold slack                                  +0.084 / +0.084 ns            +0.060 / +0.060 ns
+power on the workload, 8.51 ns / 7.5 ns     55.65 / 59.52 mW              54.12 / 57.74 mW
+static IR drop, VDD / VSS, 8.51 ns          0.122% / 0.126%               0.104% / 0.117%
+clk_core insertion / skew                   2.059 / 0.542 ns              1.954 / 0.568 ns
+SRAM lag, worst read at 7.5 ns              0.020 ns, +0.095 ns           0.093 ns, +0.115 ns
+lane insertion / skew at port registers     0.588 / 0.073 ns              0.560 / 0.068 ns
+Gray buses, launch to sync / bit skew       0.462 / 0.071 ns              0.467 / 0.094 ns
+synchronizer MTBF, 8.51 ns / 7.5 ns         2.1e15 / 1.3e11 years         not rated (``make mtbf`` fails)
+lines, branches                             99.3%, 98.1%                  99.3%, 98.0%
+mutants, control mutants                    28 of 30, 16 of 20            26 of 30, 15 of 20
+==========================================  ============================  ============================
+
+At 8.51 ns the worst setup figure is the recovery of the core reset synchronizer's second stage (+0.436 ns), and
+register data keep +1.027 ns. At 7.5 ns BLOB0's port B read keeps +0.117 ns. Both sign-offs end with ``SIGNOFF PASS``
+with the kit's extra DRC rules. Every own check of ``make signoff`` passes on L24m at both grades (K8) except ``make
+mtbf``, which refuses the core reset synchronizer's first stage at 193.1 fF, and ``make delay-keep`` fails as a listed
+miss. The layout of L24m is at commit 88ba6f3, which is release 3.3's build, and the records and notes came in the
+commits after it. The release bars were not applied: neither sign-off ran with ``--release``, and no clean clone rebuilt
+the layout.
+
+Open items of release 3.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2's open items stay open in release 3.3 unless this list changes them. The short-line stall, the wait for
+moves at a line end and at a timeout, and the survivors 12 and 90 are closed.
+
+- The interface's line-period rule is new. Lines of a few samples that never pause still outrun the deskew, the
+  lockstep and the labeler (T10): at pitch 1.0 rows of five lines of 3 samples or twelve of 16 after full lines leave
+  pixels late at 8.51 ns, and at pitch 0.875 a row of three lines of 3 samples after a full line leaves the next
+  line's first pixels up to one cycle late. The rule excludes both, and no case outside it runs in CI.
+- ``DELAY`` written during a short line (T11). Written 2 cycles after the sync of a line of 4 samples, it makes the
+  delay line read on for a pending line that the new value moved: ``a_keep_in_reach`` fails and pixels come out
+  wrong by one LSB at both grades. Written 4 cycles after, the next line's first pixel can leave 0.2 ns after its
+  bound at 8.51 ns. ``make delay-keep`` runs both and fails, as a listed miss outside CI.
+- Mutant survivors. F30's mutant check leaves 4 of 30 (survivor 2, bit 27 of ``RECORD_COUNT`` stuck at 0, and
+  three in the delay line's pending read-on) and 5 of 20 control mutants (``gap_active`` stuck at 0, a lockstep line
+  start term, the emitter's flush step term, a COEF read enable term and the inbox head's line-end bit). Survivor 23
+  (``read_on`` without its pending terms) is caught by ``delay_in_line`` in ``make mutant-cases``, which the sign-off
+  bench does not run because of the latency miss above. ``pending_held`` without its reset cannot matter, because
+  ``pending_next`` is reset and set only with it. ``pending_next`` without its ``!line_done`` term needs three lines
+  to overlap in a way that no run produced, and is not proven equivalent. The emitter's flush step term still has no
+  case, and the other control survivors were not looked into.
+- The move queue's peak of 53 of the 57 at which pixels wait was measured on ``merge_dense_0875`` at 8.51 ns, and the
+  plan gives no stage table from which the 5-cycle wait, the 57 and the inbox stop at 12 can be derived (review
+  rows P9 and P10). Assertions check all three in every run.
+- A timeout that expires in the cycle in which the next line starts was not run (review row Q10). ``timeout_cut_line``
+  runs it 2 and 3 cycles apart, and passes on release 3.2 as well, so ``make line-ends-previous`` leaves it out.
+- The testbench's record bound takes the longer measured line period of a record's last and closing lines only
+  where one line of a lane file holds several aligned lines. A timeout that cuts a line short is not modelled.
+- ``make equivalence-previous`` cuts the registers that only one netlist has, so the logic that feeds only the move
+  queue, the held samples and the other new registers is compared nowhere. Only the bench covers them.
+- The route stage starts detailed routing with up to 16 tracks over the reduced capacities where the router reports
+  free tracks on every such edge (none on L24m), the floorplan check's column bound rose to 80%, and the swelling aim
+  of 0.73 came from a few placements. The routing margin below COEF1 and beside the labeler is small.
+- The release bars were not applied. F30 and F31 wrote the records, and neither a sign-off with ``--release`` nor
+  ``make signoff RELEASE=1`` on a clean clone ran on this layout.
+- ``make mtbf`` fails on L24m: the core reset synchronizer's second stage stands 206 um from its first, which drives
+  193.1 fF against the 50 fF that the characterization covers. A characterization at 200 fF was refused too, since
+  the first stage's output had not settled within the 2 ns that a run observes. No stage of the flow keeps a
+  synchronizer's stages together, and the ECO stage repairs only the cell, the buffer between the stages and the
+  scan path.
+- The ECO stage repairs clk_core skew only where the earliest pin is an SRAM clock pin behind its read cluster, and
+  the register-file gate whose flops lie 600 um apart keeps its long branch (L24j, L24k).
+- ``ID`` still reads 0x50504302, so software can't tell releases 3.0 to 3.3 apart, and the pin placer moved 203
+  pins within their windows, so the chip takes release 3.3's LEF.
+
+Faults of releases 1.0 to 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these releases keeps two faults. Each line end stops the labeler for a while, and a line with joins or a
+timeout waits for the moves of the line before (releases 1.0 to 3.1 for the whole merge pass), so short lines and
+lines close together hold the lockstep and overwrite the delay lines at large delays. And a hunting deskew lane takes
+FIFO entry 0 as ahead of its read pointer wherever the pointer stands, so with lanes skewed by more than a short
+line the aligned stream loses the next line.
+
+- Release 1.0 keeps both faults.
+- Release 1.1 keeps both faults.
+- Release 1.2 keeps both faults.
+- Release 1.3 keeps both faults.
+- Release 2.0 keeps both faults.
+- Release 2.1 keeps both faults.
+- Release 3.0 keeps both faults.
+- Release 3.1 keeps both faults.
+- Release 3.2 keeps both faults.
 
 Release 3.2
 -----------
