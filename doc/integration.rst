@@ -16,17 +16,16 @@ section. The SRAMs are timed from the kit's slow and fast Liberty views.
 Compact part (release 3.3)
 --------------------------
 
-The compact part is release 3.3, release 3.1's function with the labeler's merge repair and line ends that no
-longer hold the pixel stream, in a block of 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x 1,240 um in its
-chip, placed like the standard part with its lane pins on the west edge. The labeler joins a line's merges during
-the line and moves their totals from a queue during the lines that follow (``doc/plan.rst``, Labeler). Ports,
-register map, modes, clocks, throughput, latency and both grades are release 2.1's, and ``ID`` reads 0x50504302. The
-digitizers must keep the line-period rule of the interface note (Lanes). Release 3.3 is laid out again (L24m) from
-its own synthesis on release 3.0's floorplan. Releases 3.1 to 3.3 share the outline and the supply pins, and every
-signal pin keeps its edge, layer and group region, but the pin placer moved 203 of the 252 signal pins within their
-regions for the new netlist, so the chip takes release 3.3's LEF and reroutes to it (Pins, below). The clock
-arrivals and reference pins are L24m's. The views are built by ``make handoff`` into ``build/handoff/`` under the
-same names as before.
+The compact part is release 3.3, release 3.1's function with the labeler's merge repair and line ends that no longer
+hold the pixel stream, in a block of 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x 1,240 um in its chip,
+placed like the standard part with its lane pins on the west edge. The labeler joins a line's merges during the line and
+moves their totals from a queue during the lines that follow (``doc/plan.rst``, Labeler). Ports, register map, modes,
+clocks, throughput, latency and both grades are release 2.1's, and ``ID`` reads 0x50504302. The digitizers must keep the
+line-period rule of the interface note (Lanes). Release 3.3 is laid out again (L24m, commit 88ba6f3) from its own
+synthesis on release 3.0's floorplan. Releases 3.1 to 3.3 share the outline and the supply pins, and every signal pin
+keeps its edge, layer and group region, but the pin placer moved 203 of the 252 signal pins within their regions for the
+new netlist, so the chip takes release 3.3's LEF and reroutes to it (Pins, below). The clock arrivals and reference pins
+are L24m's. The views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
 
 =========================  ==============================  ==============================
 compact part               standard grade (8.51 ns)        133 MHz grade (7.5 ns)

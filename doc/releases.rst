@@ -57,7 +57,8 @@ changed the following:
   testbench takes a record's bound from the longer measured line period of its last and closing lines, as the
   interface states.
 - ``make equivalence-previous`` lists release 3.3's changed registers, and its wrong cases use channel 0's normalizer
-  for a scope where nothing differs and 40,000,000 steps for the sweep with open points.
+  for a scope where nothing differs and 40,000,000 steps for the sweep with open points. An entry whose cells are
+  all open is not also called empty, since the open points fail on their own.
 - The flow's placer density rose from 0.67 to 0.72, the floorplan check expects 76% placed, and the route stage
   starts detailed routing with up to 16 tracks over the reduced capacities where every such edge has free tracks.
   The reset tree stage follows buffers to the scan bypass mux, and a clock gate of at most 8 registers spread over
@@ -109,8 +110,9 @@ register data keep +1.027 ns. At 7.5 ns BLOB0's port B read keeps +0.117 ns. Bot
 with the kit's extra DRC rules. Every own check of ``make signoff`` passes on L24m at both grades (K8) except ``make
 mtbf``, which refuses the core reset synchronizer's first stage at 193.1 fF, and ``make delay-keep`` fails as a listed
 miss. The layout of L24m is at commit 88ba6f3, which is release 3.3's build, and the records and notes came in the
-commits after it. The release bars were not applied: neither sign-off ran with ``--release``, and no clean clone rebuilt
-the layout.
+commits after it. F32 signed L24m off again at 8.51 ns with the release bars and the record compared (17 of 17 figures),
+with ``SIGNOFF PASS``, and as a release run it left out the kit's extra DRC rules that F30 ran. The 7.5 ns grade was not
+signed off with the release bars, and no clean clone rebuilt the layout.
 
 Open items of release 3.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,8 +148,8 @@ moves at a line end and at a timeout, and the survivors 12 and 90 are closed.
 - The route stage starts detailed routing with up to 16 tracks over the reduced capacities where the router reports
   free tracks on every such edge (none on L24m), the floorplan check's column bound rose to 80%, and the swelling aim
   of 0.73 came from a few placements. The routing margin below COEF1 and beside the labeler is small.
-- The release bars were not applied. F30 and F31 wrote the records, and neither a sign-off with ``--release`` nor
-  ``make signoff RELEASE=1`` on a clean clone ran on this layout.
+- The release bars were applied at 8.51 ns only (F32). F30 and F31 wrote the records, and neither the 7.5 ns
+  sign-off with ``--release`` nor ``make signoff RELEASE=1`` on a clean clone ran on this layout.
 - ``make mtbf`` fails on L24m: the core reset synchronizer's second stage stands 206 um from its first, which drives
   193.1 fF against the 50 fF that the characterization covers. A characterization at 200 fF was refused too, since
   the first stage's output had not settled within the 2 ns that a run observes. No stage of the flow keeps a

@@ -134,3 +134,4 @@ F30,2026-12-26,88ba6f3 (L24m),release 3.3 at 8.51 ns,signoff run pteropod_compac
 K8,2026-12-26,88ba6f3 (L24m),release 3.3,own checks on release 3.3's RTL and on L24m at both grades,,,,,,,,,every step passes but make mtbf (core reset synchronizer's first stage 193.1 fF against 50 fF) and make delay-keep (listed miss); clocks 1.954 / 0.568 ns; SRAM lag at most 0.093 ns; Gray 0.467 / 0.094 ns; hand-off within 1.9 ps; gate cover 415 of 416 gates open
 C11,2026-12-26,64e3c4e,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 42 min 12 s under nice beside F30 and the own checks
 F31,2026-12-26,88ba6f3 (L24m),release 3.3 at 7.5 ns,signoff run pteropod_compact_133 --record,0.117,0.000,0.060,0,0,61996,1353600,77.20,SIGNOFF PASS 29 checks at 7.5 ns; setup on BLOB0's port B read; 57.74 mW; IR 0.119% / 0.132%; lines 99.29% branches 97.96%; mutants 26/30 and 15/20; record written
+F32,2026-12-26,88ba6f3 (L24m),release 3.3 at 8.51 ns,signoff run pteropod_compact --release,0.436,0.000,0.060,0,0,61996,1353600,77.20,SIGNOFF PASS 30 checks with the release bars; record 17 of 17 figures within 2%; extra DRC rules left out by the release run
