@@ -184,5 +184,14 @@ detailed_route -output_drc $::env(FLOW_REPORTS)/eco_sync_drc.rpt -verbose 1
 check_antennas
 read_extracted [file rootname $::env(FLOW_OUTPUT)]_sync
 report_scenes synchronizers
+set farthest {0.0 none}
+foreach pair $sync_fixes {
+    lassign $pair first second
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > [lindex $farthest 0]} { set farthest [list $distance [$first getName]] }
+}
+puts [format "eco: the farthest second stage lies %.1f um from its first stage %s" {*}$farthest]
 
 write_db $::env(FLOW_OUTPUT)

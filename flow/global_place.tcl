@@ -11,9 +11,33 @@ set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustme
 set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
 # Release 3.3's cells fill 68.5% of the room outside the macros, above the 0.67 target that suited release 3.2, so
 # the target is 0.72. Swelling cells for routes up to the full reduced capacity left two to six Metal2 tracks over it
-# beside the union table and below COEF1's west end; aiming at three quarters of it left none (trials of run L24).
+# beside the union table and below COEF1's west end; aiming at 0.73 of it (route_aim) left none and put every spare
+# cluster beside its unit (trials of run L24).
 global_placement -timing_driven -routability_driven -density [layout_value utilization place_density] \
     -routability_target_rc_metric [layout_value utilization route_aim]
+
+# SYNCHRONIZERS
+# The placer treats a synchronizer like any two flops. On L24m it put the core reset synchronizer's first stage
+# 192 um from its second, whose loads pulled it to the reset tree's root, and the routed wire between them loaded the
+# first stage with 193 fF, four times the load at which the MTBF check characterizes it. Each first stage is put
+# beside its second stage, whose output is the timed path, before the scan chains are stitched by location; its
+# input is the crossing, whose wire the constraints' max delay bounds.
+set moved 0
+set farthest 0.0
+foreach first [$block getInsts] {
+    if {![string match *stage1* [$first getName]] || [[$first getMaster] isBlock]} continue
+    set second [$block findInst [string map {stage1 stage2} [$first getName]]]
+    if {$second eq "NULL"} { error "global place: [$first getName] has no second stage" }
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $distance)}]
+    $first setLocation [expr {$x2 + [[$second getMaster] getWidth]}] $y2
+    incr moved
+}
+if {$moved == 0} { error "global place: no synchronizer first stage found" }
+puts [format "global place: %d synchronizer first stages put beside their second stages, the farthest was %.1f um away" \
+    $moved $farthest]
 
 estimate_parasitics -placement
 report_worst_slack -max
