@@ -324,11 +324,12 @@ short-line-stall:
 
 # DELAY WRITTEN BESIDE A PENDING LINE
 # delay_keep_early writes channel 2's DELAY two cycles after the sync of a line of 4 samples reaches the lane pins,
-# between lines of 256 samples. The delay line reads on for a pending line whose start the new DELAY moved, so
-# a_keep_in_reach fails and pixels come out wrong at both grades. delay_in_line writes it 4 cycles after the sync,
-# and after the cases of the sign-off bench's eleventh run (seed 11) at 8.51 ns the first pixel after one of its
-# blocks leaves a fraction of a cycle after its bound. Both are listed misses and stay out of CI. A run is a period,
-# a seed and the cases that run one after the other.
+# between lines of 256 samples. delay_in_line writes it 4 cycles after the sync and runs after the cases of the
+# sign-off bench's eleventh run (seed 11) at 8.51 ns, where the first pixel after each of its blocks must still meet
+# its bound. delay_keep_early stays a listed miss outside CI. Its write lands during the first line of 4 samples of
+# a block, so the new DELAY already holds for the second, while the case expects it from the next longer line, and
+# 4 pixels of those second lines differ by one LSB. A run is a period, a seed and the cases that run one after the
+# other.
 DELAY_KEEP_DIR = $(BUILD)/delay_keep
 DELAY_KEEP_FIRST = coef_access,reset_restart,merge_repeat,short_rows_400,joins_after_joins,joins_after_joins_100
 DELAY_KEEP_THEN = timeout_moves_432,line_rule_edge_0,line_rule_0875,bank_late_read,short_joins_after,delay_in_line

@@ -139,17 +139,20 @@ module delay_line
     ahead_now   = !line_active && prefetch && line_enable;
     ahead_match = ahead_valid && (ahead_base == new_start);
     fresh       = (line_start_now || ahead_now) && !ahead_match;
-    restart     = fresh || (line_done && line_start && !line_from_pending);
-    pos         = restart ? new_start : read_pos;
-    lead        = restart ? new_lead : lead_left;
-    index       = restart ? '0 : read_index;
-    distance    = write_count - pos;
-    readable    = (lead != '0) || (distance != '0) || sample_valid;
     read_on     = pending_held && pending_next && (pending_lead == '0);
-    line_read   = line_final && (index >= POS_W'(line_samples)) && !read_on;
 
     // A line cut short by a third line's sync may leave samples that it never took.
     keep        = line_done && line_start && line_from_pending && read_on && (pop_index == POS_W'(line_samples));
+
+    // A pending line that is not read on is read from its own start in its start cycle, as a line that starts at
+    // its sync is, so it does not fall a cycle behind the channels that read on.
+    restart     = fresh || (line_done && line_start && !keep);
+    pos         = restart ? (line_from_pending ? pending_start : new_start) : read_pos;
+    lead        = restart ? (line_from_pending ? pending_lead : new_lead) : lead_left;
+    index       = restart ? '0 : read_index;
+    distance    = write_count - pos;
+    readable    = (lead != '0) || (distance != '0) || sample_valid;
+    line_read   = line_final && (index >= POS_W'(line_samples)) && !read_on;
     flush       = (line_done && !keep) || restart;
   end
 
@@ -205,10 +208,7 @@ module delay_line
         read_index  <= index + POS_W'(issue);
         pop_index   <= '0;
         ahead_valid <= 1'b0;
-        if (line_start && line_from_pending) begin
-          read_pos  <= pending_start;
-          lead_left <= pending_lead;
-        end else if (line_start) begin
+        if (line_start) begin
           read_pos  <= pos + POS_W'(issue);
           lead_left <= (issue && (lead != '0)) ? lead - 1'b1 : lead;
         end

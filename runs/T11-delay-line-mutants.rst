@@ -71,3 +71,81 @@ Not checked
 - ``delay_in_line`` depends on where the write lands, which the bench cannot see. Only its expected pixels show
   that it landed in the line before, and the wait was chosen from the runs above.
 - The patch mutates all three delay lines, where sign-off mutated one.
+
+Repair
+------
+
+Both misses had one cause in ``rtl/delay_line.sv``. When a pending line was not read on, because the new ``DELAY``
+had moved its start away from the current line's end, its start cycle took neither the read-on branch nor the
+restart. Nothing was read in that cycle, ``read_pos`` was loaded with ``pending_start`` for the next one, and
+``read_index`` kept the count of the line before. A trace of channel 2 in ``delay_keep_early`` at 8.51 ns shows it:
+
+- 38411 ns: the first line of 4 samples of a block starts from its sync at 2286, with ``DELAY`` 40. The write is
+  staged 17 ns later and copied at 38445 ns, before the second line of 4 samples starts.
+- 38453 ns: that second line waits as pending at 2260 (``DELAY`` 70), not at 2290, so ``pending_next`` is 0.
+- 38462 ns: it starts from pending without read-on, with ``read_index`` still 5 from the line before.
+- 38496 ns: the longer line waits as pending at 2264, right after the second line's end, so ``pending_next`` is 1.
+- 38530 ns: it is read on with ``read_pos`` 2266 and ``read_index`` 11, 5 ahead of the 6 reads made since 2260, and
+  ``a_keep_in_reach`` fires.
+
+In ``delay_in_line`` the same start cost a cycle. Channels 0 and 1 read on while channel 2 issued its first read of
+the moved line one cycle after the line start, so the first pixel of the block's longer line waited for channel 2.
+
+The fix makes such a start a restart from ``pending_start`` and ``pending_lead``, with ``read_index`` cleared and a
+read issued in the start cycle, as a line that starts at its sync already does. A start that is read on (``keep``)
+is unchanged, no assertion changed, and the change is 11 lines. Mutant 23's patch only moved with the lines around
+it, and it still fails ``delay_in_line`` at both grades.
+
+``delay_keep_early`` still fails on the same 4 pixels. Its write lands in the block's first line of 4 samples (above),
+and by the interface the new ``DELAY`` then holds from the second one, while the case expects it from the next longer
+line. We made a variant of the case with the same lanes, registers and write time, whose model takes the new
+``DELAY`` from the second line of 4 samples. Only those 4 expected pixels change, and the variant passes at both
+grades on the repaired RTL. On the old RTL it matches every pixel but fires ``a_keep_in_reach`` 6 times at each grade.
+The case was not changed, so ``make delay-keep`` still fails as a listed miss.
+
+First pixels of the block's longer lines in ``delay_in_line``, after the cases of the sign-off bench's eleventh run
+(seed 11), as time left before their bound in ns:
+
+=======  ==================  =====================================  ========================================
+period   version             lines 6, 9, 12                         lines 15, 18, 21
+=======  ==================  =====================================  ========================================
+8.51 ns  before              1.06, 0.44, -0.18                      7.71, 7.09, 6.47
+8.51 ns  after               9.57, 8.95, 8.33                       16.22, 15.60, 14.98
+7.5 ns   before              13.35, 18.35, 15.85                    13.35, 25.85, 15.85
+7.5 ns   after               20.85, 25.85, 23.35                    20.85, 25.85, 23.35
+=======  ==================  =====================================  ========================================
+
+====================================================  ===========================  ===========================
+run                                                   before                       after
+====================================================  ===========================  ===========================
+``delay_keep_early``, 8.51 / 7.5 ns                   4 / 4 pixels, 5 / 6 fires    4 / 4 pixels, no fire
+variant with ``DELAY`` from the second short line     PASS / PASS, 6 / 6 fires     PASS / PASS, no fire
+``delay_in_line`` after the eleventh run, 8.51 ns     first pixel of line 12 late  PASS
+``delay_in_line`` after the eleventh run, 7.5 ns      PASS                         PASS
+``delay_in_line`` after the ninth run, 8.51 ns        first pixel of line 15 late  PASS
+``delay_in_line`` after the sixth run, 8.51 ns        first pixel of line 21 late  PASS
+the 12 sign-off bench runs at each grade              not run                      24 of 24 PASS
+====================================================  ===========================  ===========================
+
+A "fire" is a failure of ``a_keep_in_reach``. The table of writes above was run again, with its cases made the same
+way. Every row gives the same pass or fail on pixels as before, and no row fires an assertion. The rows with a write
+2 cycles after the sync match the model with the new ``DELAY`` from the block's second line of 4 samples, pixel for
+pixel. The rows with a write 8 cycles after it match, in their first 12 errors, the model with the new ``DELAY`` one
+line later than the case expects. There the write is staged in the cycle in which the deskew starts the next line
+(8.51 ns) or in the cycle after (7.5 ns), and it is copied only after that line.
+
+``make line-ends``, ``short-line-stall``, ``gap-merge``, ``mutant-cases``, ``mutant-cases-bad``, ``bench-asserts``,
+``scan-end``, ``presetn-slow-core``, the RTL part of ``xcheck``, ``lint`` and the unit tests pass on the repaired RTL.
+
+Open
+----
+
+- ``delay_keep_early`` expects the new ``DELAY`` one line later than the interface gives it, so its expected pixels
+  must be made again before ``make delay-keep`` can pass.
+- A write staged in the cycle in which the deskew starts a line, or in the cycle after, is copied only after that
+  line. The interface does not say in which line such a write lands.
+- ``make delay-keep`` reads only the last line of each log, and a run with ``BENCH PASS`` counts as passed even when
+  an assertion fails.
+- The restart now depends on ``keep``, whose compare of ``pop_index`` with ``line_samples`` lies before the ALN
+  macro's read address. Synthesis, timing, equivalence with the previous release and sign-off's mutant and coverage
+  checks were not run on this change.
