@@ -27,7 +27,7 @@ space := $(subst ,, )
 .PHONY: all synth equivalence equivalence-previous equivalence-previous-routed equivalence-previous-bad lint ci signoff \
         slip-unit flag-unit flag-unit-previous bench-previous bench-asserts bench-asserts-previous core-stop-sweep \
         core-stop-sweep-bad scan-sim scan-sim-routed scan-sim-bad xcheck xcheck-bad mtbf mtbf-bad presetn-slow-core \
-        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous mutant-cases mutant-cases-bad short-line-stall delay-keep line-ends line-ends-previous scan-end \
+        presetn-slow-core-previous bridge-unit bridge-unit-previous gap-merge gap-merge-previous mutant-cases mutant-cases-bad short-line-stall delay-keep delay-keep-previous line-ends line-ends-previous scan-end \
         scan-end-previous FORCE
 .DELETE_ON_ERROR:
 
@@ -86,6 +86,8 @@ ci:
 	$(MAKE) line-ends
 	$(MAKE) line-ends-previous
 	$(MAKE) short-line-stall
+	$(MAKE) delay-keep
+	$(MAKE) delay-keep-previous
 	$(MAKE) spare-pairs-bad
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -323,31 +325,62 @@ short-line-stall:
 	$(call gap_merge_passed,$(SHORT_LINE_DIR),$(SHORT_LINE_RUNS),short-line-stall)
 
 # DELAY WRITTEN BESIDE A PENDING LINE
-# delay_keep_early writes channel 2's DELAY two cycles after the sync of a line of 4 samples reaches the lane pins,
-# between lines of 256 samples. delay_in_line writes it 4 cycles after the sync and runs after the cases of the
+# delay_keep_early writes channel 2's DELAY 6 cycles after the first of two lines of 4 samples reaches the lane pins,
+# between lines of 256 samples, so the new DELAY holds from the second line of 4, whose start it moves away from the
+# end of the first. delay_in_line writes it 4 cycles after the second line's sync and runs after the cases of the
 # sign-off bench's eleventh run (seed 11) at 8.51 ns, where the first pixel after each of its blocks must still meet
-# its bound. delay_keep_early stays a listed miss outside CI. Its write lands during the first line of 4 samples of
-# a block, so the new DELAY already holds for the second, while the case expects it from the next longer line, and
-# 4 pixels of those second lines differ by one LSB. A run is a period, a seed and the cases that run one after the
-# other.
+# its bound. A run is a period, a seed and the cases that run one after the other, and it passes only with exit
+# status 0 (no assertion failed) and BENCH PASS. On the RTL of commit 88ba6f3, whose delay line started such a
+# pending line a cycle late and with a stale read index, every run must fail: delay_keep_early on a_keep_in_reach
+# and the eleventh run on a late pixel.
 DELAY_KEEP_DIR = $(BUILD)/delay_keep
+DELAY_KEEP_RELEASE = 88ba6f3
 DELAY_KEEP_FIRST = coef_access,reset_restart,merge_repeat,short_rows_400,joins_after_joins,joins_after_joins_100
 DELAY_KEEP_THEN = timeout_moves_432,line_rule_edge_0,line_rule_0875,bank_late_read,short_joins_after,delay_in_line
 DELAY_KEEP_RUNS = 8.51:1:delay_keep_early 7.5:1:delay_keep_early 8.51:11:$(DELAY_KEEP_FIRST),$(DELAY_KEEP_THEN)
+DELAY_KEEP_PREVIOUS_MISS = ^BENCH ERROR [0-9.]* ns \[delay_in_line\] pixel [0-9]* \(line [0-9]* column [0-9]*\) left at
+
+# delay_keep_runs FOLDER, RTL FILES: one log a run, named after its last case and the period, and its exit status
+define delay_keep_runs
+	@printf '%s\n' $(XCHECK_MODELS) $(2) tb/pteropod_tb.sv > $(1)/files.f
+	@for run in $(DELAY_KEEP_RUNS); do \
+	    period=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; cases=$${rest#*:}; name=$${cases##*,}; \
+	    log=$(1)/$${name}_$$period.log; \
+	    $(call unit_sim_run,$(1)/files.f,pteropod_tb) +test=cases +case=$$cases +seed=$$seed \
+	        +period_ns=$$period > $$log 2>&1; echo $$? > $$log.status; \
+	    done
+endef
 
 delay-keep:
-	@rm -rf $(DELAY_KEEP_DIR) && mkdir -p $(DELAY_KEEP_DIR)
-	@printf '%s\n' $(XCHECK_MODELS) $(RTL) tb/pteropod_tb.sv > $(DELAY_KEEP_DIR)/files.f
+	@rm -rf $(DELAY_KEEP_DIR)/rtl && mkdir -p $(DELAY_KEEP_DIR)/rtl
+	$(call delay_keep_runs,$(DELAY_KEEP_DIR)/rtl,$(RTL))
 	@failed=0; for run in $(DELAY_KEEP_RUNS); do \
 	    period=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; cases=$${rest#*:}; name=$${cases##*,}; \
-	    log=$(DELAY_KEEP_DIR)/$${name}_$$period.log; \
-	    $(call unit_sim_run,$(DELAY_KEEP_DIR)/files.f,pteropod_tb) +test=cases +case=$$cases +seed=$$seed \
-	        +period_ns=$$period > $$log 2>&1; \
-	    if test "$$(tail -1 $$log)" = "BENCH PASS"; then echo "$$name at $$period ns, seed $$seed: PASS"; \
-	    else echo "$$name at $$period ns, seed $$seed: FAIL, $$(grep -c '^BENCH ERROR' $$log) errors, first:"; \
+	    log=$(DELAY_KEEP_DIR)/rtl/$${name}_$$period.log; \
+	    if test "$$(cat $$log.status)" = 0 && test "$$(tail -1 $$log)" = "BENCH PASS"; then \
+	        echo "$$name at $$period ns, seed $$seed: PASS"; \
+	    else echo "$$name at $$period ns, seed $$seed: FAIL, exit $$(cat $$log.status)," \
+	        "$$(grep -c '^BENCH ERROR' $$log) errors, $$($(call sim_failed_assertions,$$log) | wc -l) assertion failures"; \
 	        grep -m1 '^BENCH ERROR' $$log; failed=1; fi; \
 	    done; test $$failed = 0 || { echo "delay-keep: a run failed on rtl/"; exit 1; }
 	@echo "delay-keep: every run passes on rtl/"
+
+delay-keep-previous:
+	@rm -rf $(DELAY_KEEP_DIR)/previous && mkdir -p $(DELAY_KEEP_DIR)/previous/source
+	@git archive $(DELAY_KEEP_RELEASE) $(RTL) | tar -x -C $(DELAY_KEEP_DIR)/previous/source
+	$(call delay_keep_runs,$(DELAY_KEEP_DIR)/previous,$(addprefix $(DELAY_KEEP_DIR)/previous/source/,$(RTL)))
+	@failed=0; for run in $(DELAY_KEEP_RUNS); do \
+	    period=$${run%%:*}; rest=$${run#*:}; cases=$${rest#*:}; name=$${cases##*,}; \
+	    log=$(DELAY_KEEP_DIR)/previous/$${name}_$$period.log; \
+	    asserts=$$($(call sim_failed_assertions,$$log) | sort | uniq -c | tr -s ' \n' ' '); \
+	    echo "$$name at $$period ns: exit $$(cat $$log.status), $$(tail -1 $$log), assertions:$$asserts" \
+	        "first error: $$(grep -m1 '^BENCH ERROR' $$log)"; \
+	    case $$name in \
+	    delay_keep_early) $(call sim_failed_assertions,$$log) | grep -q 'a_keep_in_reach$$' ;; \
+	    *) grep -m1 '^BENCH ERROR' $$log | grep -q -E '$(DELAY_KEEP_PREVIOUS_MISS)' ;; \
+	    esac || { echo "delay-keep-previous: $$name at $$period ns did not fail as expected"; failed=1; }; \
+	    done; test $$failed = 0 || exit 1
+	@echo "delay-keep-previous: every run fails on commit $(DELAY_KEEP_RELEASE)'s RTL"
 
 # LINE ENDS CLOSE TOGETHER
 # Each case runs at its grade with the pixel and record latency checked. short_lengths follows full lines by short

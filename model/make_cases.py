@@ -1808,7 +1808,7 @@ def timeout_cut_line(name, delay, period, timeout, seed):
 # DELAY WRITTEN DURING A LINE
 # DELAY is staged, so a write while a line runs takes effect at the next line start.
 
-def delay_in_line(name, delays, seed, longer=300, wait=3):
+def delay_in_line(name, delays, seed, longer=300, wait=3, early=False):
     config = base_config(seed, high=100, low=50)
     config.delay = [delays[0]] * 3
     config.line_length = line_length_for(config)
@@ -1820,11 +1820,13 @@ def delay_in_line(name, delays, seed, longer=300, wait=3):
     # DELAY changes for the first line of every block, written 2 * (wait - 1) cycles after the block's last line
     # reaches the lane pins, so the write lands within that line of 4 samples and the pending line does not start
     # where the current one ends. Each longer line carries 9 single pixels.
+    # With early set, the write goes out 2 * (wait - 1) cycles after the block's first line of 4 samples reaches the
+    # lane pins. It then lands while that line is the aligned one, so the new DELAY holds from the second line of 4.
     blocks = 6
     lines = [(longer, 0), (4, 0), (4, 0)] * blocks + [(length, 0)]
     layout = line_end_layout(config, length, lines, seed)
     for block in range(1, blocks + 1):
-        line = WARM_LINES + 3 * block
+        line = WARM_LINES + 3 * block - (1 if early else 0)
         config.between_lines[line] = [(0x050, delays[block % len(delays)])]
         layout.write_waits[line] = wait
     drawn = {(line, 40 + 16 * index + 4 * (line % 2)) for line in range(WARM_LINES, len(layout.lengths) - 1, 3)
@@ -1834,7 +1836,8 @@ def delay_in_line(name, delays, seed, longer=300, wait=3):
     result = simulate(config, lanes, layout, None)
     check_line_ends(name, layout, result, drawn)
     assert result.flags == 1 << model.ERR_SHORT_LINE, result.flags
-    note = f"channel 2's DELAY {delays[1:] + delays[:1]} in turn from line {WARM_LINES + 3}, written in the line before"
+    first = WARM_LINES + 3 - (1 if early else 0)
+    note = f"channel 2's DELAY {delays[1:] + delays[:1]} in turn from line {first}, written in the line before"
     return config, lanes, layout, result, 1, None, 0, note
 
 
@@ -1890,7 +1893,7 @@ CASES = {
     "timeout_cut_line_5": lambda: timeout_cut_line("timeout_cut_line_5", 5, 8.51, 0x25, 52),
     "timeout_cut_line_5_133": lambda: timeout_cut_line("timeout_cut_line_5_133", 5, 7.5, 0x2A, 52),
     "delay_in_line": lambda: delay_in_line("delay_in_line", (40, 70), 53),
-    "delay_keep_early": lambda: delay_in_line("delay_keep_early", (40, 70), 53, longer=256, wait=2),
+    "delay_keep_early": lambda: delay_in_line("delay_keep_early", (40, 70), 53, longer=256, wait=4, early=True),
 }
 
 

@@ -96,12 +96,15 @@ read issued in the start cycle, as a line that starts at its sync already does. 
 is unchanged, no assertion changed, and the change is 11 lines. Mutant 23's patch only moved with the lines around
 it, and it still fails ``delay_in_line`` at both grades.
 
-``delay_keep_early`` still fails on the same 4 pixels. Its write lands in the block's first line of 4 samples (above),
-and by the interface the new ``DELAY`` then holds from the second one, while the case expects it from the next longer
-line. We made a variant of the case with the same lanes, registers and write time, whose model takes the new
-``DELAY`` from the second line of 4 samples. Only those 4 expected pixels change, and the variant passes at both
-grades on the repaired RTL. On the old RTL it matches every pixel but fires ``a_keep_in_reach`` 6 times at each grade.
-The case was not changed, so ``make delay-keep`` still fails as a listed miss.
+``delay_keep_early`` still failed on the same 4 pixels. Its write lands in the block's first line of 4 samples
+(above), and by the interface the new ``DELAY`` then holds from the second one, while the case expected it from the
+next longer line. The case was wrong, not the RTL, and it is now made so that the model takes the new ``DELAY`` from
+the second line of 4 samples. The case generator can only time a write from the line before the one that it belongs
+to, so the write now goes out 6 cycles after the first line of 4 samples reaches the lane pins, where it went 2
+cycles after the second line before, which is about a cycle earlier. Lanes, registers and records are the same, and
+4 expected pixels changed. The new case passes at both grades on the repaired RTL. On the old RTL it matches every
+pixel but fires ``a_keep_in_reach`` 6 times at each grade, so ``make delay-keep`` now passes only when a run also
+exits without a failed assertion, and ``make delay-keep-previous`` must fail on commit 88ba6f3's RTL.
 
 First pixels of the block's longer lines in ``delay_in_line``, after the cases of the sign-off bench's eleventh run
 (seed 11), as time left before their bound in ns:
@@ -118,8 +121,8 @@ period   version             lines 6, 9, 12                         lines 15, 18
 ====================================================  ===========================  ===========================
 run                                                   before                       after
 ====================================================  ===========================  ===========================
-``delay_keep_early``, 8.51 / 7.5 ns                   4 / 4 pixels, 5 / 6 fires    4 / 4 pixels, no fire
-variant with ``DELAY`` from the second short line     PASS / PASS, 6 / 6 fires     PASS / PASS, no fire
+``delay_keep_early`` as first made, 8.51 / 7.5 ns     4 / 4 pixels, 5 / 6 fires    4 / 4 pixels, no fire
+``delay_keep_early`` as made now                      PASS / PASS, 6 / 6 fires     PASS / PASS, no fire
 ``delay_in_line`` after the eleventh run, 8.51 ns     first pixel of line 12 late  PASS
 ``delay_in_line`` after the eleventh run, 7.5 ns      PASS                         PASS
 ``delay_in_line`` after the ninth run, 8.51 ns        first pixel of line 15 late  PASS
@@ -140,12 +143,7 @@ line later than the case expects. There the write is staged in the cycle in whic
 Open
 ----
 
-- ``delay_keep_early`` expects the new ``DELAY`` one line later than the interface gives it, so its expected pixels
-  must be made again before ``make delay-keep`` can pass.
 - A write staged in the cycle in which the deskew starts a line, or in the cycle after, is copied only after that
   line. The interface does not say in which line such a write lands.
-- ``make delay-keep`` reads only the last line of each log, and a run with ``BENCH PASS`` counts as passed even when
-  an assertion fails.
 - The restart now depends on ``keep``, whose compare of ``pop_index`` with ``line_samples`` lies before the ALN
-  macro's read address. Synthesis, timing, equivalence with the previous release and sign-off's mutant and coverage
-  checks were not run on this change.
+  macro's read address. Its timing is in the layout's own record and sign-off (L26, F34, F35).

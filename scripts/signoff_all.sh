@@ -66,6 +66,8 @@ if [ $built -eq 0 ]; then
     step line-ends $make --no-print-directory line-ends
     step line-ends-previous $make --no-print-directory line-ends-previous
     step short-line-stall $make --no-print-directory short-line-stall
+    step delay-keep $make --no-print-directory delay-keep
+    step delay-keep-previous $make --no-print-directory delay-keep-previous
     step bench-asserts $make --no-print-directory bench-asserts
     step bench-asserts-previous $make --no-print-directory bench-asserts-previous
     step check-floorplan $make --no-print-directory check-floorplan
