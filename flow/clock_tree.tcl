@@ -196,6 +196,34 @@ foreach {macro port count} [sram_read_ports] {
 }
 puts "cluster lead: $moved_levels levels skipped"
 
+# SRAM WRITE PORTS
+# A port that only writes hangs alone on a leaf buffer, sized for that one pin, so its clock arrives up to 0.1 ns
+# before any register (L26b) and sets the tree's skew. Each such buffer becomes the kit's shortest delay cell here,
+# where the hold repair below still pads the port's inputs; in the ECO stage the same change left BLOB1's port A
+# with 0.034 ns of hold.
+set write_ports 0
+set read_pins {}
+foreach {macro port count} [sram_read_ports] { lappend read_pins $macro/${port}_CLK }
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {A B} {
+        set iterm [$inst findITerm ${port}_CLK]
+        if {$iterm eq "NULL" || "[$inst getName]/${port}_CLK" in $read_pins} continue
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2
+            || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        puts "sram write ports: [$driver getName] before [$inst getName]/${port}_CLK becomes sg13g2_dlygate4sd1_1"
+        replace_cell [$driver getName] sg13g2_dlygate4sd1_1
+        incr write_ports
+    }
+}
+if {$write_ports == 0} { error "clock tree: no SRAM write port behind a buffer of its own" }
+detailed_placement
+
 # CLUSTER REPORT
 set report [open $::env(FLOW_REPORTS)/sram_clusters.txt w]
 puts $report "port\tcapture_registers\tleaf_buffers\tread_slack_ns"

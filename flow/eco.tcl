@@ -40,10 +40,13 @@ if {$misses} {
 # The core tree is balanced on estimates, and the extracted wires can spread it further: on L24j a register-file
 # gate whose flops lie 600 um apart put them at 2.022 ns late, and LBL's clock pins, which lead their capture
 # registers by one leaf buffer of their read cluster, at 1.420 ns early, 0.602 ns of skew against the 0.6 ns limit.
-# Making the late leaves stronger loaded their driver and made the skew worse. Instead, while the skew is over
-# 0.58 ns and the earliest pin is an SRAM clock pin behind a leaf buffer of its read cluster, that buffer becomes
-# the kit's shortest delay cell, as long as the macro then lags its earliest capture register by at most 0.05 ns,
-# the clock tree stage's own bound. The 0.02 ns below the limit leave room for the final stage's metal fill.
+# Making the late leaves stronger loaded their driver and made the skew worse. The tree builder also brings SRAM
+# clock pins in up to 0.1 ns before the earliest register (L26b), write ports behind leaf buffers of their own
+# included. So while the skew is over 0.58 ns and the earliest pin is an SRAM clock pin whose buffer drives that
+# pin alone, the buffer becomes the kit's shortest delay cell. The change stands only if the macro then lags its
+# earliest capture register by at most 0.05 ns, the clock tree stage's own bound, and hold into the port's other
+# pins keeps 0.05 ns at the fast corner; otherwise the buffer goes back and the rounds end. The 0.02 ns below the
+# limit leave room for the final stage's metal fill.
 proc core_arrivals {} {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
@@ -64,24 +67,47 @@ proc macro_lag {pin} {
     set macro [get_cells -of_objects $pin]
     set port [string index [get_property $pin lib_pin_name] 0]
     set registers [get_fanout -from [get_pins [get_full_name $macro]/${port}_DOUT*] -endpoints_only -only_cells]
+    if {[llength $registers] == 0} { return -inf }
     set earliest [tcl::mathfunc::min {*}[lmap register $registers { late_arrival [get_pins [get_full_name $register]/CLK] }]]
     return [expr {[late_arrival $pin] - $earliest}]
 }
+proc port_hold {pin} {
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    set port [string index [get_property $pin lib_pin_name] 0]
+    set inputs {}
+    foreach input [get_pins -quiet $macro/${port}_* -filter "direction==input"] {
+        if {![string match *_CLK [get_full_name $input]]} { lappend inputs $input }
+    }
+    if {[llength $inputs] == 0} { return inf }
+    set paths [find_timing_paths -path_delay min -scene func_fast -to $inputs]
+    if {[llength $paths] == 0} { return inf }
+    return [get_property [lindex $paths 0] slack]
+}
+proc skew_route {stem} {
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_skew_drc.rpt -verbose 1
+    check_antennas
+    read_extracted [file rootname $::env(FLOW_OUTPUT)]_$stem
+}
 set skew_target 0.58
 set arrivals [core_arrivals]
-set delayed {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set first [lindex [lsort -real -index 1 $arrivals] 0]
     set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 2 }]]
     lassign $first pin earliest
     puts [format "eco: clk_core skew %.3f ns, earliest %s" [expr {$latest - $earliest}] [get_full_name $pin]]
     if {$latest - $earliest <= $skew_target} break
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
     set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
     if {![[[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]
-        || ![string match clkbuf_leaf_*_sram_clock* [get_full_name $cell]]
-        || [get_property $cell ref_name] ne "sg13g2_buf_1"} {
-        puts "eco: the earliest pin is not an SRAM clock pin behind a read cluster's leaf buffer"
+        || ![string match sg13g2_buf_* $master]
+        || [llength [get_pins -of_objects $net -filter "direction==input"]] != 1} {
+        puts "eco: the earliest pin is not an SRAM clock pin behind a buffer of its own"
         break
     }
 
@@ -91,17 +117,22 @@ for {set round 1} {$round <= 4} {incr round} {
     replace_cell $cell sg13g2_dlygate4sd1_1
     detailed_placement
     check_placement
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement
-    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_skew_drc.rpt -verbose 1
-    check_antennas
-    read_extracted [file rootname $::env(FLOW_OUTPUT)]_skew
+    skew_route skew
     report_scenes skew
-    puts [format "eco: %s lags its earliest capture register by %.3f ns" [get_full_name $pin] [macro_lag $pin]]
-    if {[macro_lag $pin] > 0.05} {
-        error "eco: [get_full_name $pin] lags its capture registers by more than 0.05 ns"
+    set lag [macro_lag $pin]
+    set hold [port_hold $pin]
+    puts [format "eco: %s lags its earliest capture register by %.3f ns, hold into its port %.3f ns" \
+        [get_full_name $pin] $lag $hold]
+    if {$lag > 0.05 || $hold < 0.05} {
+        remove_fillers
+        global_route -start_incremental
+        puts "eco: [get_full_name $cell] goes back to $master"
+        replace_cell $cell $master
+        detailed_placement
+        check_placement
+        skew_route skew
+        report_scenes skew
+        break
     }
     set arrivals [core_arrivals]
 }
