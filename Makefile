@@ -251,6 +251,7 @@ gap-merge-previous:
 #   sign-off bench.
 # - delay_in_line is for the delay line's read_on without its pending terms. Channel 2's DELAY is written during a
 #   line of 4 samples whose end the next line waits for as pending, so that line must be fetched from its own start.
+#   It also runs in the sign-off bench, as the last case of the eleventh run.
 # Three mutants have no case. The flush step's idle term of the emitter cannot matter, because while the emitter
 # holds a label the label table still finds it at emit_code. pending_held of the delay line without its reset cannot
 # matter either, because pending_next is reset and is set only together with pending_held. The delay line's
@@ -327,9 +328,9 @@ short-line-stall:
 # DELAY WRITTEN BESIDE A PENDING LINE
 # delay_keep_early writes channel 2's DELAY 6 cycles after the first of two lines of 4 samples reaches the lane pins,
 # between lines of 256 samples, so the new DELAY holds from the second line of 4, whose start it moves away from the
-# end of the first. delay_in_line writes it 4 cycles after the second line's sync and runs after the cases of the
-# sign-off bench's eleventh run (seed 11) at 8.51 ns, where the first pixel after each of its blocks must still meet
-# its bound. A run is a period, a seed and the cases that run one after the other, and it passes only with exit
+# end of the first. delay_in_line writes it 4 cycles after the second line's sync and is the last case of the
+# sign-off bench's eleventh run (seed 11), here at 8.51 ns, where the first pixel after each of its blocks must still
+# meet its bound. A run is a period, a seed and the cases that run one after the other, and it passes only with exit
 # status 0 (no assertion failed) and BENCH PASS. On the RTL of commit 88ba6f3, whose delay line started such a
 # pending line a cycle late and with a stale read index, every run must fail: delay_keep_early on a_keep_in_reach
 # and the eleventh run on a late pixel.

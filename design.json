@@ -86,7 +86,7 @@
       "+test=lane_errors +case=skew_ppm +seed=8",
       "+test=cases +case=short_line,timeout_last_line,overrun,merge_overflow,timeout_emission,line_length_one,short_lengths,short_rows,joins_after_joins_81,timeout_moves,line_rule_edge,short_after_full,timeout_cut_line +seed=9",
       "+test=backpressure +case=label_stall,label_overflow,long_stall +seed=10",
-      "+test=cases +case=coef_access,reset_restart,merge_repeat,short_rows_400,joins_after_joins,joins_after_joins_100,timeout_moves_432,line_rule_edge_0,line_rule_0875,bank_late_read,short_joins_after +seed=11",
+      "+test=cases +case=coef_access,reset_restart,merge_repeat,short_rows_400,joins_after_joins,joins_after_joins_100,timeout_moves_432,line_rule_edge_0,line_rule_0875,bank_late_read,short_joins_after,delay_in_line +seed=11",
       "+test=buffer_depth,line_timeout +case=buffer_depth +seed=13"
     ]
   },
