@@ -135,3 +135,18 @@ K8,2026-12-26,88ba6f3 (L24m),release 3.3,own checks on release 3.3's RTL and on 
 C11,2026-12-26,64e3c4e,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 42 min 12 s under nice beside F30 and the own checks
 F31,2026-12-26,88ba6f3 (L24m),release 3.3 at 7.5 ns,signoff run pteropod_compact_133 --record,0.117,0.000,0.060,0,0,61996,1353600,77.20,SIGNOFF PASS 29 checks at 7.5 ns; setup on BLOB0's port B read; 57.74 mW; IR 0.119% / 0.132%; lines 99.29% branches 97.96%; mutants 26/30 and 15/20; record written
 F32,2026-12-26,88ba6f3 (L24m),release 3.3 at 8.51 ns,signoff run pteropod_compact --release,0.436,0.000,0.060,0,0,61996,1353600,77.20,SIGNOFF PASS 30 checks with the release bars; record 17 of 17 figures within 2%; extra DRC rules left out by the release run
+L25,2026-12-27,99801a7,release 3.3 at 7.5 ns,first stages put beside their second stages after global placement,0.042,0.000,0.036,0,0,62006,1348970,77.04,L24m rebuilt first with the same DEF 316832a745a8; largest first-stage load 14.8 fF (was 193.1 fF); MTBF 2.13e15 / 1.29e11 years; clk_core skew 0.557 ns; DEF 6084e44c80e9; replaced by L26 before its 7.5 ns sign-off
+F33,2026-12-27,99801a7 (L25),release 3.3 at 8.51 ns,signoff run pteropod_compact --record,0.743,0.000,0.057,0,0,61996,1348970,77.04,SIGNOFF PASS 29 checks; recovery from the core reset synchronizer into the bridge's core reset synchronizer +0.743 ns and data +1.033 ns; 53.65 mW; IR 0.098% / 0.126%; mutants 26/30 and 15/20; record written (replaced by F34)
+L26a,2026-12-27,7c19128,release 3.3 with the delay line repair at 7.5 ns,L25's flow,0.043,0.000,0.045,25,0,62027,,77.17,placed design overflowed by 25 tracks below the COEF2 and COEF1 west ends; clk_core skew 0.550 ns; east column routed 79.4%; synchronizer pairs up to 201 um apart (31.9 fF); DEF 25a19a2e6108
+L26b,2026-12-27,7c19128,release 3.3 with the delay line repair at 7.5 ns,first stages put back after repair's legalization,0.058,0.000,0.044,,0,62027,,,clk_core skew 0.628 ns (register file active copies late at 2.046 ns and SRAM clock pins early at 1.418 ns); pairs within 25 um
+L26c,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,register file active copies on four gates (RTL trial),0.076,0.000,0.045,,0,61676,,,clk_core skew 0.612 ns; the tree builder moved channel 0's gate 300 um from its registers; not kept
+L26d,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,ECO skew rounds on any SRAM pin behind its own buffer with a hold guard,0.058,0.000,0.044,,0,62027,,,BLOB1 port A kept 0.034 ns of hold with the delay cell so the change was undone; clk_core skew 0.622 ns
+L26e,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,tree builder allowed to copy clock gates,0.058,0.000,0.044,,0,62027,,,no gate copied; same result as L26d
+L26f,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,clock gates held in place through the tree,0.022,0.000,0.058,,0,62027,,,clk_core skew 0.654 ns by the ECO stage; not kept
+L26g,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,L26a with L26d's ECO rounds,0.043,0.000,0.045,25,0,62027,,77.17,same DEF as L26a (25a19a2e6108)
+L26h,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,COEF west blockages 200 um along the pin edge,0.078,0.000,0.018,0,0,62027,,,clk_core skew 0.617 ns then 0.588 ns after two ECO rounds by the ECO stage
+L26i,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,SRAM write ports on a delay cell before hold repair,0.083,0.000,0.056,0,0,62027,,77.23,clk_core skew 0.575 ns; east column routed 80.1%
+L26j,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,wider COEF west blockage on the south side only,0.101,0.000,0.031,0,0,62027,,77.40,clk_core skew 0.563 ns; east column routed 80.8%
+L26k,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,partial blockage over the east column (placement only),,,,319442,,62027,,,placement left the east column empty; dropped
+L26l,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,L26j without the write ports' delay cells,0.019,0.000,0.045,0,0,62027,,,clk_core skew 0.565 ns; east column routed 80.7%; pairs up to 232 um (41.7 fF)
+L26m,2026-12-27,777be36,release 3.3 with the delay line repair at 7.5 ns,L26j with first stages put back after repair,0.035,0.000,0.046,0,0,62027,1365537,77.59,placed 75.74% without overflow; route stage 1 track over; 0 DRC; clk_core skew 0.563 ns; largest first-stage load 10.1 fF; MTBF 1.86e15 / 1.13e11 years; east column routed 80.6% against 80% (make check-floorplan-routed fails); DEF 31a79ff039c5
