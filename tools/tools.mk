@@ -223,10 +223,11 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
-# With eqcheck 0.14.0 and release 3.3's final netlist this budget left 137 points open on 8 threads, among them the
-# three delay lines' delay_overrun, which only 400,000,000 steps decided, so an entry whose cells are all open is
-# not held to differ. 10,000,000 steps left more points open than the report lists.
-PREVIOUS_OPEN_STEPS = 40000000
+# With eqcheck 0.14.0 and the netlist of L24m, 40,000,000 steps left 137 points open on 8 threads, so an entry whose
+# cells are all open is not held to differ. After the delay line repair (L26m) that budget decided every point,
+# 30,000,000 too, and 15,000,000 left 2,333 open, more than the report lists; 20,000,000 leaves 122 open, those of
+# delay line 0's FIFO, in two runs.
+PREVIOUS_OPEN_STEPS = 20000000
 
 # previous_refused REPORT, LIST, LINE THAT THE REFUSAL PRINTS, CASE
 previous_refused = python3 tools/eqcheck_points.py $(1) $(2) --cut $(dir $(1))cut.txt > $(PREVIOUS_BAD_DIR)/points.out; status=$$?; \
