@@ -16,29 +16,29 @@ section. The SRAMs are timed from the kit's slow and fast Liberty views.
 Compact part (release 3.3)
 --------------------------
 
-The compact part is release 3.3, release 3.1's function with the labeler's merge repair and line ends that no longer
-hold the pixel stream, in a block of 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x 1,240 um in its chip,
+The compact part is release 3.3, release 3.1's function with the labeler's merge repair, line ends that no longer
+hold the pixel stream and the delay line's repaired start of a moved pending line, in a block of 2,479.68 x 1,239.84 um (322 rows), for a slot of 2,480 x 1,240 um in its chip,
 placed like the standard part with its lane pins on the west edge. The labeler joins a line's merges during the line and
 moves their totals from a queue during the lines that follow (``doc/plan.rst``, Labeler). Ports, register map, modes,
 clocks, throughput, latency and both grades are release 2.1's, and ``ID`` reads 0x50504302. The digitizers must keep the
-line-period rule of the interface note (Lanes). Release 3.3 is laid out again (L24m, commit 88ba6f3) from its own
-synthesis on release 3.0's floorplan. Releases 3.1 to 3.3 share the outline and the supply pins, and every signal pin
-keeps its edge, layer and group region, but the pin placer moved 203 of the 252 signal pins within their regions for the
-new netlist, so the chip takes release 3.3's LEF and reroutes to it (Pins, below). The clock arrivals and reference pins
-are L24m's. The views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
+line-period rule of the interface note (Lanes). Release 3.3 is laid out again (L26m, commit 777be36, records at
+a5ccbcf) from its own synthesis on release 3.0's floorplan. Releases 3.1 to 3.3 share the outline and the supply pins,
+and every signal pin keeps its edge, layer and group region, but the pin placer moved 197 of the 252 signal pins
+within their regions for the new netlist, so the chip takes the LEF of L26m and reroutes to it (Pins, below). It
+replaces the views of L24m, release 3.3's first layout. The clock arrivals and reference pins are L26m's. The views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
 
 =========================  ==============================  ==============================
 compact part               standard grade (8.51 ns)        133 MHz grade (7.5 ns)
 =========================  ==============================  ==============================
-setup / hold, sign-off     +0.436 / +0.060 ns (F30)        +0.117 / +0.060 ns (F31)
-power on the workload      54.12 mW (F30), limit 56.0      57.74 mW (F31), limit 63.5
-static IR drop, VDD / VSS  0.104% / 0.117% (F30)           0.119% / 0.132% (F31)
+setup / hold, sign-off     +0.982 / +0.031 ns (F34)        +0.100 / +0.031 ns (F35)
+power on the workload      55.88 mW (F34), limit 56.0      59.73 mW (F35), limit 63.5
+static IR drop, VDD / VSS  0.103% / 0.141% (F34)           0.118% / 0.159% (F35)
 =========================  ==============================  ==============================
 
-At 8.51 ns the worst setup figure is the recovery of the core reset synchronizer's second stage (+0.436 ns), and
-register data keeps +1.027 ns. At 7.5 ns BLOB0's port B read into the labeler keeps +0.117 ns. The worst hold path runs
-from the labeler's result registers into BLOB2's port A at the fast corner (+0.060 ns). F30 and F31 end with ``SIGNOFF
-PASS`` (29 checks), the kit's extra DRC rules included.
+At 8.51 ns the worst setup figure is the recovery from the core reset synchronizer into the bridge's core reset
+synchronizer (+0.982 ns), and register data keeps +1.079 ns. At 7.5 ns BLOB0's port B read into the labeler keeps
++0.100 ns. The worst hold path runs from resampler 0's phase register into COEF0's address at the fast corner
+(+0.031 ns). F34 and F35 end with ``SIGNOFF PASS`` (29 checks), the kit's extra DRC rules included.
 
 The chip sees the following differences from the standard part. Everything else in these notes holds for both
 parts, unless it names a part or a run.
@@ -46,50 +46,49 @@ parts, unless it names a part or a run.
 - The outline, the pins' places and the supply pins (below).
 - The chip's TopMetal2 straps must stand at the rows given below, 350 um apart for each rail as before, so the block
   has 132 VDD and 96 VSS feed points instead of 148 and 149.
-- The clock trees differ. At the slow corner clk_core arrives about 0.02 ns later and clk_apb about 0.1 ns later,
+- The clock trees differ. At the slow corner clk_core arrives about 0.24 ns later and clk_apb about 0.11 ns earlier,
   and the port budgets are counted from other reference pins, so the chip balances its trees to the figures below.
-- ``make mtbf`` does not rate L24m: the core reset synchronizer's second stage stands 206 um from its first, which
-  drives 193.1 fF against the 50 fF that the characterization covers (K8). On L24k, an earlier layout of release
-  3.3, the MTBF at the slow corner was 2.0e15 years at 8.51 ns and 1.2e11 years at 7.5 ns, with every first stage a
-  ``sg13g2_sdfrbpq_1`` that drove at most 16.9 fF.
+- The block's synchronizer MTBF at the slow corner is 1.86e15 years at 8.51 ns and 1.13e11 years at 7.5 ns, with
+  every first stage a ``sg13g2_sdfrbpq_1`` beside its second stage that drives at most 10.1 fF (K9, ``make mtbf``).
 
 Pins
 ~~~~
 
 Positions are pin centres along their edge from the south-west corner, read from the routed DEF
-(``build/pnr/final.def`` of L24m). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
+(``build/pnr/final.def`` of L26m). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
 Metal3 east and west.
 
 =======  ======  =============================================  ====================  ===========================
 edge     pins    group                                          position (um)         notes
 =======  ======  =============================================  ====================  ===========================
 west     14      ``lane0_data[11:0]``, ``lane0_sync``,          y 630.00 to 640.92    group region 591 to 641,
-                 ``clk_lane0``                                                        ``clk_lane0`` at 640.92
-west     14      ``lane1_data[11:0]``, ``lane1_sync``,          y 565.32 to 576.24    region 531 to 581,
-                 ``clk_lane1``                                                        ``clk_lane1`` at 565.32
-west     14      ``lane2_data[11:0]``, ``lane2_sync``,          y 471.24 to 482.16    region 471 to 521,
+                 ``clk_lane0``                                                        ``clk_lane0`` at 630.00
+west     14      ``lane1_data[11:0]``, ``lane1_sync``,          y 531.72 to 542.64    region 531 to 581,
+                 ``clk_lane1``                                                        ``clk_lane1`` at 542.64
+west     14      ``lane2_data[11:0]``, ``lane2_sync``,          y 482.16 to 493.08    region 471 to 521,
                  ``clk_lane2``                                                        ``clk_lane2`` at 482.16
-east     66      ``rec_data[63:0]``, ``rec_valid``,             y 314.16 to 644.28
+east     66      ``rec_data[63:0]``, ``rec_valid``,             y 589.68 to 644.28
                  ``rec_ready``
-east     26      ``pix_score[15:0]``, ``pix_column[8:0]``,      y 665.28 to 691.32
+east     26      ``pix_score[15:0]``, ``pix_column[8:0]``,      y 672.84 to 929.04
                  ``pix_valid``
 north    90      APB, ``clk_apb``, ``presetn``                  x 432.96 to 1,022.40  ``apb_pprot`` and
                                                                                       ``apb_penable`` not read
 north    2       ``rst_n``, ``clk_core``                        x 1,033.92, 1,037.76
-south    26      ``scan_in[11:0]``, ``scan_out[11:0]``,         x 432.96 to 1,637.76  in the three gaps of the
+south    26      ``scan_in[11:0]``, ``scan_out[11:0]``,         x 432.96 to 1,656.96  in the three gaps of the
                  ``scan_en``, ``scan_mode``                                           south SRAM row
 =======  ======  =============================================  ====================  ===========================
 
 The lane groups stand at a 60 um pitch centred at y = 556 um, facing the channel under COEF1, lane 0 northmost. The pins
-of lane 2 fill the south end of its 50 um region, lane 1's start 34.3 um above it and lane 0's 39.0 um. The north pins
-lie in the window between ALN0 and BLOB0 (x = 432.7 to 1,037.9 um), with ``clk_core`` at its east end, and the east pins
-in the window between BLOB2 and BLOB1 (y = 251.1 to 985.5 um). On the south edge ``scan_in[0]``, ``[1]``, ``[8]``,
-``[9]``, ``[10]`` and their outputs use the western gap (x = 432.96 to 580.80 um), ``scan_mode``, ``scan_en`` and chains
-2, 3, 4 and 11 the middle one (x = 1,024.32 to 1,155.84 um), and chains 5, 6 and 7 the eastern one (x = 1,614.72 to
-1,637.76 um). Against release 3.2, 203 of the 252 signal pins moved within their regions: every lane 0, lane 1, pixel
-and scan output pin, 52 of the 66 record pins, and every APB pin but ``apb_penable``, ``apb_pprot`` and one
-``apb_prdata``. Lane 2, the scan inputs and controls, ``clk_core`` and ``rst_n`` kept their places. ``pteropod.lef``
-holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF (254 pins, K8).
+of lanes 1 and 2 start at the south end of their 50 um regions and lane 0's 39.0 um above it. The north pins lie in the
+window between ALN0 and BLOB0 (x = 432.7 to 1,037.9 um), with ``clk_core`` at its east end, and the east pins in the
+window between BLOB2 and BLOB1 (y = 251.1 to 985.5 um). On the south edge ``scan_in[0]``, ``[1]``, ``[8]``, ``[9]``,
+``[10]`` and their outputs use the western gap (x = 432.96 to 580.80 um), ``scan_mode``, ``scan_en`` and chains 2, 3,
+4 and 11 the middle one (x = 1,024.32 to 1,154.88 um), and chains 5, 6 and 7 the eastern one (x = 1,614.72 to
+1,656.96 um). Against release 3.2, 197 of the 252 signal pins moved within their regions: every pixel and scan output
+pin, 46 of the 66 record pins, every lane 0 and lane 2 pin but ``clk_lane2``, and every APB pin but
+``apb_penable`` and ``apb_pprot``. Lane 1, ``clk_lane2``, the scan inputs and controls, ``clk_core`` and ``rst_n``
+kept their places. The placer placed them for L26m's netlist, and 216 of them stand elsewhere than on L24m, release
+3.3's first layout. ``pteropod.lef`` holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF.
 
 Supply
 ~~~~~~
@@ -99,7 +98,7 @@ The supply pins are TopMetal1 straps, 2.2 um wide, at 75.6 um for each rail, run
 2,442.88 um. VSS has 32 from x = 61.48 to 2,405.08 um, 37.8 um east of each VDD strap, and a 33rd shape of 236 um in
 the channel between BLOB0 and BLOB1 (x = 1,768.64 um, y = 993.5 to 1,229.1 um), which no chip strap crosses. The
 x positions are those of the IR check's feed points in ``signoff/pteropod_common.toml`` (``[power]``, generated
-from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L24).
+from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L26m).
 
 The chip's TopMetal2 straps must cross the block west to east at these rows, from the block's south edge:
 
@@ -111,32 +110,32 @@ VSS   262.5, 612.5, 962.5                      96
 ====  =======================================  ===========
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
-these points as ideal sources, the block drops 0.104% on VDD and 0.117% on VSS at 8.51 ns (F30) and
-0.119% and 0.132% at 7.5 ns (F31), against the 3% limit, so the chip's own grid keeps nearly all of it.
+these points as ideal sources, the block drops 0.103% on VDD and 0.141% on VSS at 8.51 ns (F34) and
+0.118% and 0.159% at 7.5 ns (F35), against the 3% limit, so the chip's own grid keeps nearly all of it.
 VSS drops the more, because of that 277 um end.
 
 Clocks and reference pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's clock arrivals below come from the own checks' clock tables of L24m
-(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K8): every
+The block's clock arrivals below come from the own checks' clock tables of L26m
+(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K9): every
 register and SRAM clock pin, timed on the router's extraction with sign-off's RC factors and the 5% derates, early
 and late. The hand-off check times the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin, and
-reads the same arrivals at both grades (K8, ``make check-handoff``).
+reads the same arrivals at both grades (M15, ``make check-handoff``).
 
 =========  ======  ==================  ==================  ==================  ==================
 clock      sinks   slow, early / late  fast, early / late  hand-off, slow      hand-off, fast
 =========  ======  ==================  ==================  ==================  ==================
-clk_core   11,465  1.386 to 1.954 ns   0.547 to 0.788 ns   1.368 to 1.921 ns   0.564 to 0.803 ns
-clk_lane0  145     0.493 to 0.569 ns   0.194 to 0.225 ns   0.496 to 0.571 ns   0.222 to 0.255 ns
-clk_lane1  145     0.403 to 0.469 ns   0.169 to 0.197 ns   0.406 to 0.468 ns   0.194 to 0.222 ns
-clk_lane2  145     0.444 to 0.520 ns   0.181 to 0.213 ns   0.445 to 0.516 ns   0.205 to 0.237 ns
-clk_apb    94      0.462 to 0.532 ns   0.183 to 0.213 ns   0.488 to 0.559 ns   0.217 to 0.249 ns
+clk_core   11,465  1.538 to 2.101 ns   0.651 to 0.884 ns   1.580 to 2.144 ns   0.690 to 0.926 ns
+clk_lane0  145     0.432 to 0.505 ns   0.176 to 0.206 ns   0.424 to 0.493 ns   0.199 to 0.232 ns
+clk_lane1  145     0.425 to 0.497 ns   0.173 to 0.205 ns   0.399 to 0.462 ns   0.190 to 0.221 ns
+clk_lane2  145     0.395 to 0.461 ns   0.164 to 0.196 ns   0.402 to 0.463 ns   0.190 to 0.222 ns
+clk_apb    94      0.356 to 0.412 ns   0.142 to 0.168 ns   0.283 to 0.322 ns   0.140 to 0.161 ns
 =========  ======  ==================  ==================  ==================  ==================
 
 The standard part's trees reached their sinks in 1.346 to 1.904 ns (clk_core) and 0.393 to 0.452 ns (clk_apb) at
-the slow corner on the hand-off check (release 2.0). The compact clk_core tree arrives about 0.02 ns later over
-about the same span, and its clk_apb tree about 0.1 ns later.
+the slow corner on the hand-off check (release 2.0). On the same check the compact clk_core tree arrives about
+0.24 ns later over about the same span, and its clk_apb tree about 0.11 ns earlier.
 
 The hand-off SDCs count every port budget from the clock's arrival at one register clock pin, and these pins differ
 from the standard part's. They are the same at both grades and in both modes (``func_references.tsv`` in
@@ -144,19 +143,19 @@ from the standard part's. They are the same at both grades and in both modes (``
 trees must be balanced to the arrival at these pins:
 
 =========  ====================================================  ==================  ==================
-clock      reference pin on L24m                                 slow, early / late  fast, early / late
+clock      reference pin on L26m                                 slow, early / late  fast, early / late
 =========  ====================================================  ==================  ==================
-clk_core   ``u_labeler.g_queue[3].loser[2]$_DFF_PP0_/CLK``       1.555 / 1.814 ns    0.620 / 0.736 ns
-clk_lane0  ``u_lane0.buffer[7][7]$_DFFE_PP0P_/CLK``              0.496 / 0.563 ns    0.195 / 0.224 ns
-clk_lane1  ``u_lane1.buffer[1][6]$_DFFE_PP0P_/CLK``              0.407 / 0.466 ns    0.169 / 0.196 ns
-clk_lane2  ``u_lane2.buffer[0][9]$_DFFE_PP0P_/CLK``              0.448 / 0.511 ns    0.182 / 0.210 ns
-clk_apb    ``u_apb.apb_prdata[1]$_DFFE_PP0P_/CLK``               0.467 / 0.529 ns    0.184 / 0.211 ns
+clk_core   ``u_labeler.s5_right[1]$_DFF_PP0_/CLK``               1.686 / 1.908 ns    0.713 / 0.817 ns
+clk_lane0  ``u_lane0.u_rd_sync.stage2[2]$_DFF_PP0_/CLK``         0.439 / 0.500 ns    0.177 / 0.204 ns
+clk_lane1  ``u_lane1.buffer[1][11]$_DFFE_PP0P_/CLK``             0.432 / 0.493 ns    0.177 / 0.204 ns
+clk_lane2  ``u_lane2.buffer[6][6]$_DFFE_PP0P_/CLK``              0.401 / 0.459 ns    0.168 / 0.194 ns
+clk_apb    ``u_apb.apb_prdata[10]$_DFFE_PP0P_/CLK``              0.358 / 0.410 ns    0.143 / 0.167 ns
 =========  ====================================================  ==================  ==================
 
 A new layout of the compact part can move these pins, so the chip takes them from the SDCs that come with the views
 and not from this table. Both hand-off SDCs read on the hand-off views alone, propagate all five clocks and give
 sign-off's port slacks within 0.0 ps, and both grades' timing models agree with flat timing of the hand-off netlist
-within 1.9 ps at every compared port and both corners (K8, ``make check-handoff`` at ``GRADE=8.51`` and
+within 2.5 ps at every compared port and both corners (M15, ``make check-handoff`` at ``GRADE=8.51`` and
 ``GRADE=7.5``). The port figures at the pins in Port timing below are the standard part's and were not measured on
 the compact part.
 

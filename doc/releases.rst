@@ -34,7 +34,9 @@ changed the following:
 - Each delay line holds its last 4 samples in clock-gated registers and writes a held sample into the macro 4
   samples after it arrived, so a line that starts right behind short lines still finds its first samples at delay
   511. A pending line that starts at most two positions after the current line's last sample is read on into the
-  same FIFO.
+  same FIFO. A pending line that a new ``DELAY`` moved away from that position starts from its own first sample in
+  its start cycle, with the read count cleared (T11). Before that repair it started a cycle late and with the last
+  line's read count, so a ``DELAY`` written during a line of 4 samples gave wrong pixels and a late first pixel.
 - A resampler that cannot make the next pixel ends the line in the cycle of its last pixel, and the lockstep ends
   the line with it, so no pixel waits for its line's end.
 - The deskew's search for a hunting lane's first stored sync took FIFO entry 0 as ahead of the read pointer
@@ -75,7 +77,17 @@ changed the following:
   a buffer of its own, after repair had touched five of them on L24l (L24m).
 - ``delay_in_line`` writes ``DELAY`` during a line of 4 samples, so a pending line does not start where the current
   one ends. ``make mutant-cases`` runs it with ``bank_late_read``, each on its own mutant too, and now takes a patch of
-  any RTL file. The testbench can send a case's writes while the line before runs (T11).
+  any RTL file. The testbench can send a case's writes while the line before runs (T11). ``make delay-keep`` runs
+  ``delay_keep_early`` at both grades and ``delay_in_line`` after the sign-off bench's eleventh run, and needs each
+  run to pass without a failed assertion. ``make delay-keep-previous`` must fail on commit 88ba6f3's RTL. Both join CI
+  and ``make signoff``. ``delay_keep_early`` first expected the new ``DELAY`` a line later than the interface gives
+  it, and was made again.
+- The layout was made again for the delay line repair (L26m, ``runs/L26-release33-relayout.rst``). After global
+  placement and again after repair's legalization each synchronizer first stage goes beside its second stage, so
+  the core reset synchronizer's stages no longer lie 206 um apart (L25). The clock tree stage puts each SRAM write
+  port that hangs alone on a leaf buffer behind the kit's shortest delay cell before hold repair, since those pins
+  arrived up to 0.1 ns before any register, and the partial blockages at the COEF west ends reach 220 um along
+  their south sides, where the placed design overflowed.
 - The 133 MHz grade's design description swaps the timeout cases for their 7.5 ns versions, and the sign-off bench's
   sixth run checks latency on the merge cases.
 - The plan's labeler and line ends were reviewed twice from the requirements and the plan alone
@@ -83,36 +95,43 @@ changed the following:
   pitches below 1.0, to one statement of when a line's moves count as old, and to the first pixel after a line end
   also waiting for a pending timeout (commit 564205a).
 
-Release 3.3's figures against release 3.2's, from the layout of L24m, its sign-offs F30 (8.51 ns) and F31 (7.5 ns)
-and the own checks on it (K8):
+Release 3.3's figures against release 3.2's, from the layout of L26m, its sign-offs F34 (8.51 ns) and F35 (7.5 ns)
+and the own checks on it (K9, M15):
 
 ==========================================  ============================  ============================
-figure                                      release 3.2 (L23, F28, F29,   release 3.3 (L24m, F30, F31,
-                                            K7)                           K8)
+figure                                      release 3.2 (L23, F28, F29,   release 3.3 (L26m, F34, F35,
+                                            K7)                           K9)
 ==========================================  ============================  ============================
-synthesized cells without the SRAMs         59,224                        61,996
-placed cells, utilization routed            67,018, 73.37%                70,589, 77.20%
-setup slack, 8.51 ns / 7.5 ns               +0.845 / +0.115 ns            +0.436 / +0.117 ns
-hold slack                                  +0.084 / +0.084 ns            +0.060 / +0.060 ns
-power on the workload, 8.51 ns / 7.5 ns     55.65 / 59.52 mW              54.12 / 57.74 mW
-static IR drop, VDD / VSS, 8.51 ns          0.122% / 0.126%               0.104% / 0.117%
-clk_core insertion / skew                   2.059 / 0.542 ns              1.954 / 0.568 ns
-SRAM lag, worst read at 7.5 ns              0.020 ns, +0.095 ns           0.093 ns, +0.115 ns
-lane insertion / skew at port registers     0.588 / 0.073 ns              0.560 / 0.068 ns
-Gray buses, launch to sync / bit skew       0.462 / 0.071 ns              0.467 / 0.094 ns
-synchronizer MTBF, 8.51 ns / 7.5 ns         2.1e15 / 1.3e11 years         not rated (``make mtbf`` fails)
-lines, branches                             99.3%, 98.1%                  99.3%, 98.0%
-mutants, control mutants                    28 of 30, 16 of 20            26 of 30, 15 of 20
+synthesized cells without the SRAMs         59,224                        62,017
+placed cells, utilization routed            67,018, 73.37%                71,046, 77.59%
+setup slack, 8.51 ns / 7.5 ns               +0.845 / +0.115 ns            +0.982 / +0.100 ns
+hold slack                                  +0.084 / +0.084 ns            +0.031 / +0.031 ns
+power on the workload, 8.51 ns / 7.5 ns     55.65 / 59.52 mW              55.88 / 59.73 mW
+static IR drop, VDD / VSS, 8.51 ns          0.122% / 0.126%               0.103% / 0.141%
+clk_core insertion / skew                   2.059 / 0.542 ns              2.101 / 0.563 ns
+SRAM lag, worst read at 7.5 ns              0.020 ns, +0.095 ns           0.026 ns, +0.089 ns
+lane insertion / skew at port registers     0.588 / 0.073 ns              0.494 / 0.065 ns
+Gray buses, launch to sync / bit skew       0.462 / 0.071 ns              0.482 / 0.053 ns
+synchronizer MTBF, 8.51 ns / 7.5 ns         2.1e15 / 1.3e11 years         1.9e15 / 1.1e11 years
+lines, branches                             99.3%, 98.1%                  99.5%, 97.8%
+mutants, control mutants                    28 of 30, 16 of 20            27 of 30, 15 of 20 (M15)
 ==========================================  ============================  ============================
 
-At 8.51 ns the worst setup figure is the recovery of the core reset synchronizer's second stage (+0.436 ns), and
-register data keep +1.027 ns. At 7.5 ns BLOB0's port B read keeps +0.117 ns. Both sign-offs end with ``SIGNOFF PASS``
-with the kit's extra DRC rules. Every own check of ``make signoff`` passes on L24m at both grades (K8) except ``make
-mtbf``, which refuses the core reset synchronizer's first stage at 193.1 fF, and ``make delay-keep`` fails as a listed
-miss. The layout of L24m is at commit 88ba6f3, which is release 3.3's build, and the records and notes came in the
-commits after it. F32 signed L24m off again at 8.51 ns with the release bars and the record compared (17 of 17 figures),
-with ``SIGNOFF PASS``, and as a release run it left out the kit's extra DRC rules that F30 ran. The 7.5 ns grade was not
-signed off with the release bars, and no clean clone rebuilt the layout.
+At 8.51 ns the worst setup figure is the recovery from the core reset synchronizer into the bridge's core reset
+synchronizer (+0.982 ns), and register data keep +1.079 ns. At 7.5 ns BLOB0's port B read keeps +0.100 ns. Hold keeps
++0.031 ns into COEF0's address at the fast corner. Both sign-offs end with ``SIGNOFF PASS`` with the kit's extra DRC
+rules. The layout of L26m is at commit 777be36, and commit a5ccbcf adds its records. ``make signoff RELEASE=1`` on a clean clone of a5ccbcf (M15) rebuilt
+the same DEF (31a79ff039c5) in 63 minutes and signed it off at both grades with the release bars and the records
+compared (``SIGNOFF PASS``, 30 checks, 17 of 17 figures each). Its own checks passed except the floorplan check of the
+routed DEF (east column 80.6% against 80%) and the equivalence check's wrong case of a sweep with open points, whose
+budget of 40,000,000 steps decided every point of the new netlist; with 20,000,000 (commit 60a401d) it passed on the
+same clone.
+
+The first layout of release 3.3, L24m at commit 88ba6f3, was signed off at both grades (F30, F31) and at 8.51 ns with
+the release bars (F32), but ``make mtbf`` refused its core reset synchronizer (193.1 fF on the first stage), and the
+delay line repair came after it. L25 placed the synchronizer pairs together and was signed off at 8.51 ns (F33) before
+the repair replaced it. Their records are in ``runs/F30-release33-signoff.rst`` and
+``runs/F33-release33-relayout-signoff.rst``.
 
 Open items of release 3.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,18 +143,18 @@ moves at a line end and at a timeout, and the survivors 12 and 90 are closed.
   lockstep and the labeler (T10): at pitch 1.0 rows of five lines of 3 samples or twelve of 16 after full lines leave
   pixels late at 8.51 ns, and at pitch 0.875 a row of three lines of 3 samples after a full line leaves the next
   line's first pixels up to one cycle late. The rule excludes both, and no case outside it runs in CI.
-- ``DELAY`` written during a short line (T11). Written 2 cycles after the sync of a line of 4 samples, it makes the
-  delay line read on for a pending line that the new value moved: ``a_keep_in_reach`` fails and pixels come out
-  wrong by one LSB at both grades. Written 4 cycles after, the next line's first pixel can leave 0.2 ns after its
-  bound at 8.51 ns. ``make delay-keep`` runs both and fails, as a listed miss outside CI.
-- Mutant survivors. F30's mutant check leaves 4 of 30 (survivor 2, bit 27 of ``RECORD_COUNT`` stuck at 0, and
-  three in the delay line's pending read-on) and 5 of 20 control mutants (``gap_active`` stuck at 0, a lockstep line
-  start term, the emitter's flush step term, a COEF read enable term and the inbox head's line-end bit). Survivor 23
-  (``read_on`` without its pending terms) is caught by ``delay_in_line`` in ``make mutant-cases``, which the sign-off
-  bench does not run because of the latency miss above. ``pending_held`` without its reset cannot matter, because
-  ``pending_next`` is reset and set only with it. ``pending_next`` without its ``!line_done`` term needs three lines
-  to overlap in a way that no run produced, and is not proven equivalent. The emitter's flush step term still has no
-  case, and the other control survivors were not looked into.
+- A staged write that lands in the cycle in which the deskew starts a line, or in the cycle after, is copied only
+  after that line (T11). The interface does not say in which line such a write lands.
+- Mutant survivors. M15's release runs leave 3 of 30 (survivor 2, bit 27 of ``RECORD_COUNT`` stuck at 0, and two in
+  the delay line's pending read-on, where F34 and F35 left three) and 5 of 20 control mutants (``gap_active`` stuck at 0, a lockstep
+  line start term, the emitter's flush step term, a COEF read enable term and the inbox head's line-end bit).
+  Survivor 23 (``read_on`` without its pending terms) is now caught by ``delay_in_line`` as the last case of the
+  sign-off bench's eleventh run. ``pending_held`` without its reset cannot matter,
+  because ``pending_next`` is reset and set only with it. ``pending_next`` without its ``!line_done`` term needs three
+  lines to overlap in a way that no run produced, and is not proven equivalent. The emitter's flush step term still has
+  no case, and the other control survivors were not looked into. Mutant 0 (a data bit of delay line 1's FIFO entry) is
+  set aside as an unused read in runs from the main checkout, but on one clean clone sign-off's analysis did not finish
+  within its time and kept it alive (C12), so the score there depends on the checkout's path.
 - The move queue's peak of 53 of the 57 at which pixels wait was measured on ``merge_dense_0875`` at 8.51 ns, and the
   plan gives no stage table from which the 5-cycle wait, the 57 and the inbox stop at 12 can be derived (review
   rows P9 and P10). Assertions check all three in every run.
@@ -146,17 +165,14 @@ moves at a line end and at a timeout, and the survivors 12 and 90 are closed.
 - ``make equivalence-previous`` cuts the registers that only one netlist has, so the logic that feeds only the move
   queue, the held samples and the other new registers is compared nowhere. Only the bench covers them.
 - The route stage starts detailed routing with up to 16 tracks over the reduced capacities where the router reports
-  free tracks on every such edge (none on L24m), the floorplan check's column bound rose to 80%, and the swelling aim
+  free tracks on every such edge (one on L26m), the floorplan check's column bound rose to 80%, and the swelling aim
   of 0.73 came from a few placements. The routing margin below COEF1 and beside the labeler is small.
-- The release bars were applied at 8.51 ns only (F32). F30 and F31 wrote the records, and neither the 7.5 ns
-  sign-off with ``--release`` nor ``make signoff RELEASE=1`` on a clean clone ran on this layout.
-- ``make mtbf`` fails on L24m: the core reset synchronizer's second stage stands 206 um from its first, which drives
-  193.1 fF against the 50 fF that the characterization covers. A characterization at 200 fF was refused too, since
-  the first stage's output had not settled within the 2 ns that a run observes. No stage of the flow keeps a
-  synchronizer's stages together, and the ECO stage repairs only the cell, the buffer between the stages and the
-  scan path.
-- The ECO stage repairs clk_core skew only where the earliest pin is an SRAM clock pin behind its read cluster, and
-  the register-file gate whose flops lie 600 um apart keeps its long branch (L24j, L24k).
+- ``make check-floorplan-routed`` fails on L26m: the east column, placed at 77.7%, routes at 80.6% against the check's
+  80%, after the clock tree, hold repair and port buffers. It routes without DRC markers, and the placed design
+  without overflow. A partial blockage over the column emptied it at placement (L26k), and nothing else was tried.
+- The ECO stage and the clock tree stage move SRAM clock pins later, but the register file's active copies, 163
+  flops on one gate spread over 835 um, keep their long branch, because the tree builder moves each clock gate next
+  to a leaf of its parent tree (L26c). clk_core skew is 0.563 ns on L26m against the 0.6 ns limit.
 - ``ID`` still reads 0x50504302, so software can't tell releases 3.0 to 3.3 apart, and the pin placer moved 203
   pins within their windows, so the chip takes release 3.3's LEF.
 

@@ -55,4 +55,5 @@ Not checked
 
 - Why legalization and repair moved a few pairs up to 64 um apart again was not looked into. Marking the pairs so
   that later stages keep them adjacent was not tried, because the loads stay far below the characterized 50 fF.
-- The Gray check's figures on L25 are in the own-check run K9.
+- L25 was signed off at 8.51 ns only (F33, ``runs/F33-release33-relayout-signoff.rst``). The delay line repair
+  replaced it before its 7.5 ns sign-off, and its later layout needed the pairs put back once more (L26).

@@ -150,3 +150,9 @@ L26j,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns
 L26k,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,partial blockage over the east column (placement only),,,,319442,,62027,,,placement left the east column empty; dropped
 L26l,2026-12-27,7c19128 + trial,release 3.3 with the delay line repair at 7.5 ns,L26j without the write ports' delay cells,0.019,0.000,0.045,0,0,62027,,,clk_core skew 0.565 ns; east column routed 80.7%; pairs up to 232 um (41.7 fF)
 L26m,2026-12-27,777be36,release 3.3 with the delay line repair at 7.5 ns,L26j with first stages put back after repair,0.035,0.000,0.046,0,0,62027,1365537,77.59,placed 75.74% without overflow; route stage 1 track over; 0 DRC; clk_core skew 0.563 ns; largest first-stage load 10.1 fF; MTBF 1.86e15 / 1.13e11 years; east column routed 80.6% against 80% (make check-floorplan-routed fails); DEF 31a79ff039c5
+F34,2026-12-27,777be36 (L26m),release 3.3 at 8.51 ns,signoff run pteropod_compact --record,0.982,0.000,0.031,0,0,62017,1365537,77.59,SIGNOFF PASS 29 checks; recovery from the core reset synchronizer into the bridge's +0.982 ns and data +1.079 ns; hold into COEF0's address; 55.88 mW; IR 0.103% / 0.141%; lines 99.47% branches 97.82%; mutants 26/30 and 15/20; record written
+F35,2026-12-27,777be36 (L26m),release 3.3 at 7.5 ns,signoff run pteropod_compact_133 --record,0.100,0.000,0.031,0,0,62017,1365537,77.59,SIGNOFF PASS 29 checks; setup on BLOB0's port B read; 59.73 mW; IR 0.118% / 0.159%; mutants 26/30 and 15/20; record written
+K9,2026-12-27,777be36 (L26m),release 3.3,own checks on L26m in the working build,,,,,,,,,check-floorplan; check-clocks and check-gray at both grades; make mtbf; equivalence of the placed netlist; early sign-off of the placed DEF; check-floorplan-bad and delay-keep / delay-keep-previous pass; check-floorplan-routed fails (east column 80.6% against 80%); clocks 2.101 / 0.563 ns; SRAM lag at most 0.026 ns; Gray 0.482 / 0.053 ns; MTBF 1.86e15 / 1.13e11 years
+C12,2026-12-27,777be36,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,failed at sign-off's mutant check: 25 of 30 against 85% because mutant 0 was not set aside on the clone; with delay_in_line in the bench's eleventh run the same check on a clone gave 26 of 30
+C13,2026-12-27,a5ccbcf,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 17 min 35 s under nice beside M15; mutants 27 of 30 (mutant 0 set aside on this clone) and 15 of 20
+M15,2026-12-27,a5ccbcf,release 3.3 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.3),0.982 / 0.100,0.000,0.031,0,0,62017,1365537,77.59,make signoff FAIL in 63 min: SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L26m (31a79ff039c5); every own check passes but check-floorplan-routed (east column 80.6% against 80%) and equivalence-previous-bad (its 40000000-step sweep decided every point; passes on the same clone with 20000000 from 60a401d); hand-off within 2.5 ps
