@@ -404,9 +404,8 @@ when a sample is written into it, a delay line's line base opens only at a line 
 issue, pick and queue count registers, the update's addend and the moved loser's entry have a gate each. An early
 layout of release 3.3 with the queue's gates but without the other 20 drew 57.03 mW on the workload at 8.51 ns (run
 P24c). With all but the last two it drew 56.01 mW (L24k). On L24m the last two gates' 164 flops draw 0.02 mW
-instead of 0.78 mW, the clock tree 12.42 mW instead of 13.47 mW on a shorter placement, and the block 54.12 mW (F30). The
-relayout for the delay line repair (L26m) draws 55.88 mW (F34), 0.12 mW inside the limit, with a clock tree of
-14.91 mW against L25's 12.84 mW, and 111 mm more routed wire.
+instead of 0.78 mW, the clock tree 12.42 mW instead of 13.47 mW on a shorter placement, and the block 54.12 mW (F30).  L26m
+draws 55.88 mW (F34), 0.12 mW inside the limit, 14.91 mW of it in the clock tree.
 
 The gates are the kit's latch-based integrated clock gate behind the ``clock_gate`` wrapper, placed in the RTL. We
 chose instances over gates inferred by synthesis because the test enable is wired to ``scan_en`` in the source, the
@@ -1276,12 +1275,11 @@ standard-cell area to 80% of its free area. The estimate, by the units' areas in
 logic in the first column and the normalizers, fusion and the labeler's merge logic in the third. The partial
 blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout read 54%,
 57%, 48%, 62% and 63% (run L13) and release 3.2's 60%, 63%, 53%, 68% and 69% (run L23). Release 3.3's labeler, 42%
-of the cells, lies in the two east columns beside its BLOB macros and LBL, and they read 72% and 77% placed and 75%
-and 79.8% routed (run L24m) against an average of 68.3%. The bound rose from 72% to 80% with it, which the placed
-design's global route without overflow and the routed design without DRC markers bear out, and the east column's
-routed figure stands just inside it. After the delay line repair the east column placed at 77.7% and routed at
-80.6% (run L26m), with the clock tree, hold repair and port buffers adding three points, so the routed check fails
-there while the placed check passes.
+of the cells, lies in the two east columns beside its BLOB macros and LBL, and on L26m they read 74.2% and 77.7%
+placed and 77.3% and 80.6% routed, against an average of 68.3%. The bound is
+80%, which the placed design's global route without overflow and the routed design without DRC markers bear out. The
+clock tree, hold repair and port buffers add three points to the east column after placement, so the routed check
+fails there (80.6%) while the placed check passes, and the miss is listed.
 
 Macros
 ~~~~~~
@@ -1401,27 +1399,22 @@ Stronger leaves on the late branch loaded its driver and made the skew worse (0.
 became delay cells, LBL lags its capture registers by at most 0.013 ns, and the routed tree read 2.022 ns of
 insertion and 0.574 ns of skew. On L24l the stage found 0.568 ns and changed nothing.
 
-The tree builder gives an SRAM port that only writes a leaf buffer of its own, which drives that one pin fast, and
-on the layouts of the delay line repair those pins came up to 0.1 ns before any register (L26b). Delaying them in
-the ECO stage left BLOB1's port A with 0.034 ns of hold (L26d), so the clock tree stage now turns each such buffer
-into the kit's shortest delay cell before its hold repair, which pads the port's inputs. The ECO stage's rounds take
-any SRAM clock pin behind a buffer of its own, and undo a change that leaves the port under 0.05 ns of hold. On
-L26m four write ports took the delay cell (ALN0 and ALN1 share a leaf), the ECO stage undid its one change, and the
-routed tree reads 2.101 ns of insertion and 0.563 ns of skew. The latest pins are the register file's active copies,
-163 flops on one gate over 835 um. Four gates for them did not help, because the tree builder moves each gate next
-to a leaf of its parent tree (L26c).
+The tree builder gives an SRAM port that only writes a leaf buffer of its own, which drives that one pin fast, so
+those pins arrive up to 0.1 ns before any register (L26b). The clock tree stage turns each such buffer into the
+kit's shortest delay cell before its hold repair, which pads the port's inputs. Made after routing, the same change
+leaves too little hold (L26d). The ECO stage's rounds take any SRAM clock pin behind a buffer of its own, and undo
+a change that leaves the port under 0.05 ns of hold. On L26m four write ports have the delay cell (ALN0 and ALN1
+share a leaf), and the routed tree reads 2.101 ns of insertion and 0.563 ns of skew. The latest pins are the register
+file's active copies, 163 flops on one gate over 835 um. The tree builder moves each clock gate next to a leaf of its
+parent tree, so separate gates for them do not shorten that branch (L26c).
 
-Repair treats a synchronizer like any flop, and on L24l hold repair put a buffer between the stages of lane 0's slip
-synchronizer, design repair gave three first stages of lane 0's read pointer drive 2, and the core reset
-synchronizer's first stage drove 162.6 fF of scan wire to resampler 1. The MTBF check rates only the characterized
-first stage at up to 50 fF with its second stage on its output, so it failed. The ECO stage therefore puts every
-first stage back to ``sg13g2_sdfrbpq_1``, takes out a buffer between the stages, and moves any other load of a first
-stage, which is its scan path, to a buffer placed beside it. On L24m it changed those five places and hold kept
-+0.042 ns at the fast corner, but the core reset synchronizer's stages stood 206 um apart and the first stage drove
-193.1 fF, so the check still failed. The placer had drawn the second stage towards the reset tree's bypass mux. Each
-first stage is therefore put beside its second stage after global placement, before the chains are stitched, and
-again after repair's legalization, which had moved some pairs up to 232 um apart (L26l). On L26m the farthest pair
-stands 25 um apart, the largest first-stage load is 10.1 fF, and no scan path needs a buffer of its own.
+Repair treats a synchronizer like any flop: it can upsize a first stage, put a hold buffer between the stages or leave
+a long scan wire on the first stage, and the placer can pull the stages apart. The MTBF check rates only the
+characterized first stage at up to 50 fF with its second stage on its output. Each first stage is therefore put beside
+its second stage after global placement, before the chains are stitched, and again after repair's legalization. The
+ECO stage puts every first stage back to ``sg13g2_sdfrbpq_1``, takes out a buffer between the stages, and moves any
+other load of a first stage to a buffer placed beside it. On L26m the farthest pair stands 25 um apart, the largest
+first-stage load is 10.1 fF, and no scan path needs a buffer of its own.
 
 The lane trees and the Gray bus pairs stay beside their pins on the west edge. The core reset tree reaches 9,084 clear
 pins. The kit's fanout limit of 8 holds, so the tree keeps five levels and 1,318 buffers. The recovery slack of 3.97 ns

@@ -197,10 +197,9 @@ foreach {macro port count} [sram_read_ports] {
 puts "cluster lead: $moved_levels levels skipped"
 
 # SRAM WRITE PORTS
-# A port that only writes hangs alone on a leaf buffer, sized for that one pin, so its clock arrives up to 0.1 ns
-# before any register (L26b) and sets the tree's skew. Each such buffer becomes the kit's shortest delay cell here,
-# where the hold repair below still pads the port's inputs; in the ECO stage the same change left BLOB1's port A
-# with 0.034 ns of hold.
+# A port that only writes hangs alone on a leaf buffer sized for that one pin, so its clock arrives up to 0.1 ns
+# before any register and sets the tree's skew. Each such buffer becomes the kit's shortest delay cell here, before
+# the hold repair below, which pads the port's inputs. Made after routing, the same change leaves too little hold.
 set write_ports 0
 set read_pins {}
 foreach {macro port count} [sram_read_ports] { lappend read_pins $macro/${port}_CLK }

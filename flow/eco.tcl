@@ -37,16 +37,14 @@ if {$misses} {
 }
 
 # CLOCK SKEW
-# The core tree is balanced on estimates, and the extracted wires can spread it further: on L24j a register-file
-# gate whose flops lie 600 um apart put them at 2.022 ns late, and LBL's clock pins, which lead their capture
-# registers by one leaf buffer of their read cluster, at 1.420 ns early, 0.602 ns of skew against the 0.6 ns limit.
-# Making the late leaves stronger loaded their driver and made the skew worse. The tree builder also brings SRAM
-# clock pins in up to 0.1 ns before the earliest register (L26b), write ports behind leaf buffers of their own
-# included. So while the skew is over 0.58 ns and the earliest pin is an SRAM clock pin whose buffer drives that
-# pin alone, the buffer becomes the kit's shortest delay cell. The change stands only if the macro then lags its
-# earliest capture register by at most 0.05 ns, the clock tree stage's own bound, and hold into the port's other
-# pins keeps 0.05 ns at the fast corner; otherwise the buffer goes back and the rounds end. The 0.02 ns below the
-# limit leave room for the final stage's metal fill.
+# The core tree is balanced on estimates, and the extracted wires can spread it past the 0.6 ns limit. The latest
+# pins are the register file's widely spread gated flops, where stronger leaves only load their driver, and the
+# earliest are SRAM clock pins, which lead their capture registers by a leaf buffer. So while the skew is over
+# 0.58 ns and the earliest pin is an SRAM clock pin whose buffer drives that pin alone, the buffer becomes the kit's
+# shortest delay cell. The change stands only if the macro then lags its earliest capture register by at most
+# 0.05 ns, the clock tree stage's own bound, and hold into the port's other pins keeps 0.05 ns at the fast corner;
+# otherwise the buffer goes back and the rounds end. The 0.02 ns below the limit leave room for the metal fill of
+# the final stage.
 proc core_arrivals {} {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
@@ -138,11 +136,10 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # SYNCHRONIZERS
-# Repair treats a synchronizer like any flop. On L24l hold repair put a buffer between the stages of lane 0's slip
-# synchronizer, design repair gave three first stages of lane 0's read pointer drive 2, and the core reset
-# synchronizer's first stage drove 162.6 fF of scan wire to resampler 1, so the MTBF check could not rate them. Each
-# first stage goes back to the characterized sg13g2_sdfrbpq_1 and drives its second stage directly, and its other
-# loads, the scan path, move to a buffer placed beside it.
+# Repair treats a synchronizer like any flop: it may upsize a first stage, put a hold buffer between the stages or
+# leave a long scan wire on the first stage, and the MTBF check rates only the characterized cell with its second
+# stage on its output. Each first stage goes back to sg13g2_sdfrbpq_1 and drives its second stage directly, and its
+# other loads, the scan path, move to a buffer placed beside it.
 set sync_buffers 0
 set sync_fixes {}
 foreach first [$block getInsts] {

@@ -9,19 +9,17 @@ read_constraints
 set_global_routing_layer_adjustment Metal2 [layout_value routing metal2_adjustment]
 set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustment]
 set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
-# Release 3.3's cells fill 68.5% of the room outside the macros, above the 0.67 target that suited release 3.2, so
-# the target is 0.72. Swelling cells for routes up to the full reduced capacity left two to six Metal2 tracks over it
-# beside the union table and below COEF1's west end; aiming at 0.73 of it (route_aim) left none and put every spare
-# cluster beside its unit (trials of run L24).
+# The cells fill 68.5% of the room outside the macros, so the target density is 0.72. Cells swell for routes up to
+# 0.73 of the reduced capacity (route_aim): swollen up to the full capacity, they leave Metal2 tracks over it beside
+# the union table and below COEF1's west end.
 global_placement -timing_driven -routability_driven -density [layout_value utilization place_density] \
     -routability_target_rc_metric [layout_value utilization route_aim]
 
 # SYNCHRONIZERS
-# The placer treats a synchronizer like any two flops. On L24m it put the core reset synchronizer's first stage
-# 192 um from its second, whose loads pulled it to the reset tree's root, and the routed wire between them loaded the
-# first stage with 193 fF, four times the load at which the MTBF check characterizes it. Each first stage is put
-# beside its second stage, whose output is the timed path, before the scan chains are stitched by location; its
-# input is the crossing, whose wire the constraints' max delay bounds.
+# The placer treats a synchronizer like any two flops and can pull its stages far apart, which loads the first stage
+# beyond the 50 fF at which the MTBF check characterizes it. Each first stage is put beside its second stage before
+# the chains are stitched by location. The second stage keeps its place, since its output is the timed path, and the
+# first stage's input is the crossing, whose wire the constraints' max delay bounds.
 set moved 0
 set farthest 0.0
 foreach first [$block getInsts] {

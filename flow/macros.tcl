@@ -161,9 +161,8 @@ create_blockage -max_density $corner_density -region [list \
 # corner blocked, higher up. With the whole west end blocked, a later placement crowded the north-west corner
 # instead and left a track of Metal5 overflow beside COEF2's pin edge. A partial blockage from 100 um west of the
 # macro to 60 um along its pin edge keeps the cells there to 30%. In the compact part's lower band the west end
-# of the COEF0 and COEF1 pair overflowed the same way, so the pair gets one too. With release 3.3's delay line repair
-# the horizontal tracks just south of both west ends overflowed by one on 18 gcell edges, up to 215 um along the pin
-# edge, so on that side the blockage reaches south_east_um along it.
+# of the COEF0 and COEF1 pair overflowed the same way, so the pair gets one too. The horizontal tracks just south of
+# both west ends fill up to 215 um along the pin edge, so on that side the blockage reaches south_east_um along it.
 set end_west [layout_value blockages coef_west west_um]
 set end_east [layout_value blockages coef_west east_um]
 set end_south_east [layout_value blockages coef_west south_east_um]

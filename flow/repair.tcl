@@ -79,9 +79,8 @@ detailed_placement
 improve_placement
 
 # SYNCHRONIZERS
-# Legalization in the crowded lane columns can push the two stages of a synchronizer 100 um apart each way (run
-# L26a), although global placement left them side by side. A first stage more than 20 um from its second goes back
-# beside it, and only the cells that then overlap are legalized again.
+# Legalization in the crowded lane columns can push the two stages of a synchronizer apart again. A first stage more
+# than 20 um from its second goes back beside it, and only the cells that then overlap are legalized again.
 set max_pair [expr {20 * $dbu}]
 set reseated 0
 foreach first [$block getInsts] {
