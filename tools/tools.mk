@@ -223,10 +223,9 @@ $(PREVIOUS_PASS): $(PREVIOUS_DIR)/inputs.sha
 PREVIOUS_BAD = tests/cases/equiv_previous_bad
 PREVIOUS_BAD_DIR = $(BUILD)/eqcheck_previous_bad
 
-# With eqcheck 0.14.0 and the netlist of L24m, 40,000,000 steps left 137 points open on 8 threads, so an entry whose
-# cells are all open is not held to differ. After the delay line repair (L26m) that budget decided every point,
-# 30,000,000 too, and 15,000,000 left 2,333 open, more than the report lists; 20,000,000 leaves 122 open, those of
-# delay line 0's FIFO, in two runs.
+# With eqcheck 0.14.0 on 8 threads, 20,000,000 steps leave 122 points of the final netlist open, those of delay
+# line 0's FIFO. 30,000,000 decide every point, and 15,000,000 leave more open than the report lists. An entry
+# whose cells are all open is not held to differ.
 PREVIOUS_OPEN_STEPS = 20000000
 
 # previous_refused REPORT, LIST, LINE THAT THE REFUSAL PRINTS, CASE
