@@ -156,3 +156,4 @@ K9,2026-12-27,777be36 (L26m),release 3.3,own checks on L26m in the working build
 C12,2026-12-27,777be36,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,failed at sign-off's mutant check: 25 of 30 against 85% because mutant 0 was not set aside on the clone; with delay_in_line in the bench's eleventh run the same check on a clone gave 26 of 30
 C13,2026-12-27,a5ccbcf,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 17 min 35 s under nice beside M15; mutants 27 of 30 (mutant 0 set aside on this clone) and 15 of 20
 M15,2026-12-27,a5ccbcf,release 3.3 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.3),0.982 / 0.100,0.000,0.031,0,0,62017,1365537,77.59,make signoff FAIL in 63 min: SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L26m (31a79ff039c5); every own check passes but check-floorplan-routed (east column 80.6% against 80%) and equivalence-previous-bad (its 40000000-step sweep decided every point; passes on the same clone with 20000000 from 60a401d); hand-off within 2.5 ps
+C14,2026-12-27,4204fd4,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 10 min 30 s alone; mutants 27 of 30 and 15 of 20
