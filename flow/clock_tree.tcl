@@ -223,6 +223,206 @@ foreach inst [$block getInsts] {
 if {$write_ports == 0} { error "clock tree: no SRAM write port behind a buffer of its own" }
 detailed_placement
 
+# SKEW ROUNDS
+# The tree builder balances the branches behind clock gates only coarsely, and taps the SRAM read clusters so early
+# that their macros' clock pins set the early end of the tree. Where a gate lands in its parent tree moves its whole
+# branch: channel 2's gate on a late leaf left its branch 0.1 ns after the rest of the tree (L27a). The routed
+# design's skew read 0.02 to 0.13 ns above the estimate here (L26m, L27c, L27f), so the rounds aim at
+# skew_round_target. While the core skew is over it, one change a round is tried, and each is kept only if the skew
+# falls:
+# - the latest pin's nearest clock gate, or else its leaf buffer, moves up past the tree buffer above it (past an
+#   inverter only together with the one above it); a buffer left driving nothing is taken out;
+# - else the earliest pin's SRAM port gets a weaker clock buffer, one size at a time down to the kit's shortest delay
+#   cell: a read cluster's root, which takes the macro and its capture registers later together and leaves the read
+#   as it was, or for a COEF port the buffer that drives its pin alone.
+# The rounds end when neither change is kept. Then each read cluster whose macro pin still arrives more than the
+# target before the latest pin gets weaker root buffers while the skew does not rise. The hold repair below pads
+# what the earlier branches and later clusters cost.
+set skew_round_target 0.45
+set skew_round_limit 40
+set cluster_root_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+proc core_skew {} {
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+        with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
+        if {![regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+            error "clock tree: [get_full_name $pin] has no clk_core arrival"
+        }
+        if {$earliest eq "" || $early < $first} { set first $early; set earliest $pin }
+        if {$latest eq "" || $late > $last} { set last $late; set latest $pin }
+    }
+    return [list [expr {$last - $first}] $first $earliest $last $latest]
+}
+proc pin_iterm {pin} {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+# The tree cells above a clock pin, nearest first, up to the first clock gate.
+proc cells_above {iterm} {
+    set cells {}
+    while {true} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return $cells }
+        set inst [$driver getInst]
+        lappend cells $inst
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { return $cells }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} { return $cells }
+    }
+}
+# Moves the clock input of a gate or buffer up past the tree buffer that drives it; returns what undoes it.
+proc tap_move {inst} {
+    set pin [$inst findITerm [expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} { return "" }
+    set buffer [$driver getInst]
+    set target [[$buffer findITerm A] getNet]
+    if {[string match sg13g2_inv_* [[$buffer getMaster] getName]]} {
+        set upper [$target getFirstOutput]
+        if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]
+            || ![string match sg13g2_inv_* [[[$upper getInst] getMaster] getName]]} { return "" }
+        set target [[[$upper getInst] findITerm A] getNet]
+    }
+    $pin disconnect
+    $pin connect $target
+    return [list $pin $net $buffer]
+}
+# The buffer that takes an SRAM clock pin later without changing its read: a read cluster's root, which the macro
+# shares with its capture registers, or else, for a port with no cluster (the COEF ports, whose reads keep about
+# 0.8 ns), a buffer that drives the pin alone, while the read keeps read_floor; a step costs it under 0.1 ns.
+set read_floor 0.4
+proc cluster_root {pin} {
+    set inst [[pin_iterm $pin] getInst]
+    if {![[$inst getMaster] isBlock]} { return "" }
+    set net [[pin_iterm $pin] getNet]
+    set own ""
+    while {true} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set root [$driver getInst]
+        if {[string match sram_clock* [$root getName]]} break
+        if {![string match clkbuf_* [$root getName]] || [llength [$net getITerms]] != 2} {
+            set root $own
+            break
+        }
+        # The tree builder may give the macro pin a buffer of its own below the cluster's root.
+        if {$own eq ""} { set own $root }
+        if {![string match clkbuf_*sram_clock* [$root getName]]} {
+            set root $own
+            break
+        }
+        set net [[$root findITerm A] getNet]
+    }
+    if {$root eq "" || ![string match sg13g2_buf_* [[$root getMaster] getName]]} { return "" }
+    if {![string match sram_clock* [$root getName]]} {
+        set port [string index [get_property $pin lib_pin_name] 0]
+        if {[read_slack [$inst getName] $port] < $::read_floor} { return "" }
+    }
+    return $root
+}
+set tap_moves 0
+set weaker_roots 0
+set rounds 0
+while {$rounds < $skew_round_limit} {
+    incr rounds
+    lassign [core_skew] skew early earliest late latest
+    puts [format "skew rounds: clk_core skew %.3f ns, earliest %s, latest %s" $skew [get_full_name $earliest] \
+        [get_full_name $latest]]
+    if {$skew <= $skew_round_target} break
+    set above [cells_above [pin_iterm $latest]]
+    set gate [lindex $above end]
+    set tried {}
+    if {$gate ne "" && [string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} { lappend tried $gate }
+    if {[llength $above] > 0 && [lindex $above 0] ne $gate} { lappend tried [lindex $above 0] }
+    set kept 0
+    foreach inst $tried {
+        set move [tap_move $inst]
+        if {$move eq ""} continue
+        lassign $move pin net buffer
+        estimate_parasitics -placement
+        set moved_skew [lindex [core_skew] 0]
+        if {$moved_skew < $skew} {
+            puts [format "skew rounds: %s past %s, skew %.3f to %.3f ns" [$inst getName] [$buffer getName] $skew \
+                $moved_skew]
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                estimate_parasitics -placement
+            }
+            incr tap_moves
+            set kept 1
+            break
+        }
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        puts [format "skew rounds: %s stays behind %s, skew %.3f ns with the move" [$inst getName] \
+            [$buffer getName] $moved_skew]
+    }
+    if {$kept} continue
+    set root [cluster_root $earliest]
+    if {$root eq ""} break
+    set master [[$root getMaster] getName]
+    set step [lsearch $cluster_root_cells $master]
+    if {$step < 0 || $step == [llength $cluster_root_cells] - 1} break
+    set weaker [lindex $cluster_root_cells [expr {$step + 1}]]
+    unset_dont_touch [get_cells [$root getName]]
+    replace_cell [$root getName] $weaker
+    set_dont_touch [get_cells [$root getName]]
+    estimate_parasitics -placement
+    set slowed_skew [lindex [core_skew] 0]
+    if {$slowed_skew >= $skew} {
+        unset_dont_touch [get_cells [$root getName]]
+        replace_cell [$root getName] $master
+        set_dont_touch [get_cells [$root getName]]
+        estimate_parasitics -placement
+        puts [format "skew rounds: %s stays %s, skew %.3f ns as %s" [$root getName] $master $slowed_skew $weaker]
+        break
+    }
+    puts [format "skew rounds: %s before %s becomes %s, skew %.3f to %.3f ns" [$root getName] \
+        [get_full_name $earliest] $weaker $skew $slowed_skew]
+    incr weaker_roots
+}
+proc early_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
+    if {![regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+        error "clock tree: [get_full_name $pin] has no clk_core arrival"
+    }
+    return $early
+}
+foreach {macro port} $clusters {
+    set pin [get_pins $macro/${port}_CLK]
+    while {true} {
+        lassign [core_skew] skew early earliest late latest
+        if {$late - [early_arrival $pin] <= $skew_round_target} break
+        set root [cluster_root $pin]
+        if {$root eq ""} break
+        set master [[$root getMaster] getName]
+        set step [lsearch $cluster_root_cells $master]
+        if {$step < 0 || $step == [llength $cluster_root_cells] - 1} break
+        set weaker [lindex $cluster_root_cells [expr {$step + 1}]]
+        unset_dont_touch [get_cells [$root getName]]
+        replace_cell [$root getName] $weaker
+        set_dont_touch [get_cells [$root getName]]
+        estimate_parasitics -placement
+        set slowed_skew [lindex [core_skew] 0]
+        if {$slowed_skew > $skew} {
+            unset_dont_touch [get_cells [$root getName]]
+            replace_cell [$root getName] $master
+            set_dont_touch [get_cells [$root getName]]
+            estimate_parasitics -placement
+            break
+        }
+        puts [format "skew rounds: %s before %s becomes %s, skew %.3f to %.3f ns" [$root getName] \
+            [get_full_name $pin] $weaker $skew $slowed_skew]
+        incr weaker_roots
+    }
+}
+puts "skew rounds: $tap_moves clock inputs moved up, $weaker_roots cluster roots made weaker"
+detailed_placement
+
 # CLUSTER REPORT
 set report [open $::env(FLOW_REPORTS)/sram_clusters.txt w]
 puts $report "port\tcapture_registers\tleaf_buffers\tread_slack_ns"
@@ -236,6 +436,10 @@ close $report
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+detailed_placement
+# Repair can move a register off a sagging supply rail, a synchronizer's second stage too, which then leaves its first
+# stage a long wire to drive.
+puts "clock tree: [reseat_synchronizers 20.0] synchronizer first stages put back beside their second stages"
 detailed_placement
 check_placement
 
@@ -253,19 +457,9 @@ report_design_area
 # register and SRAM clock pin at the slow corner, with no credit for the shared tree. Estimates here read
 # higher than extraction, so a tree over the limit now is stopped before routing.
 set skew_limit 0.6
-set earliest {}
-set latest {}
-foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
-    with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
-    if {![regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
-        error "clock tree: [get_full_name $pin] has no clk_core arrival"
-    }
-    if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
-    if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
-}
-set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+lassign [core_skew] skew early earliest late latest
 set line [format "clk_core skew %.3f ns (limit %.1f): earliest %.3f ns at %s, latest %.3f ns at %s" $skew $skew_limit \
-    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+    $early [get_full_name $earliest] $late [get_full_name $latest]]
 puts $line
 set report [open $clocks a]
 puts $report $line

@@ -9,11 +9,29 @@ read_constraints
 set_global_routing_layer_adjustment Metal2 [layout_value routing metal2_adjustment]
 set_global_routing_layer_adjustment Metal3 [layout_value routing metal3_adjustment]
 set_global_routing_layer_adjustment Metal4-Metal5 [layout_value routing upper_adjustment]
+
+# EAST ROOM
+# The labeler fills the room between BLOB1 and BLOB2, from their west edges to the core's east edge, where the east
+# ports' buffers join it. Left alone, the placer packed the floorplan check's east column to 77.7% of its room
+# outside the halos, above the target density, and the clock tree, hold repair and port buffers added three points
+# more (L26m). A partial blockage over the room at 95% lowers the placer's share of it to that much of the target:
+# the column then placed at 75.1% and routed at 77.8% (L27f). The legalizer treats a partial blockage as a full one
+# and would move every cell out, so the blockage holds for global placement alone.
+set north [[$block findInst u_labeler.u_blob1.u_macro] getBBox]
+set south [[$block findInst u_labeler.u_blob2.u_macro] getBBox]
+set core [$block getCoreArea]
+set halo [layout_value macros halo_um]
+set dbu [$block getDbUnitsPerMicron]
+set east_room [create_blockage -max_density [layout_value blockages east_room density] -region [list \
+    [expr {double([$north xMin]) / $dbu - $halo}] [expr {double([$south yMax]) / $dbu + $halo}] \
+    [expr {double([$core xMax]) / $dbu}] [expr {double([$north yMin]) / $dbu - $halo}]]]
+
 # The cells fill 68.5% of the room outside the macros, so the target density is 0.72. Cells swell for routes up to
 # 0.73 of the reduced capacity (route_aim): swollen up to the full capacity, they leave Metal2 tracks over it beside
 # the union table and below COEF1's west end.
 global_placement -timing_driven -routability_driven -density [layout_value utilization place_density] \
     -routability_target_rc_metric [layout_value utilization route_aim]
+odb::dbBlockage_destroy $east_room
 
 # SYNCHRONIZERS
 # The placer treats a synchronizer like any two flops and can pull its stages far apart, which loads the first stage

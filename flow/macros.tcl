@@ -97,8 +97,10 @@ create_blockage -soft -region [list [expr {double([$a xMin]) / $dbu}] [expr {dou
 # COEF END TURNS
 # Every route between the north row and the band's south half passes the east ends of the COEF macros, and
 # the vertical tracks beside them were full at a density of 0.45 (register file nets above all). Partial
-# blockages around each end, over the COEF0 and COEF1 pair as one, keep the cells there to 15% and leave the
-# tracks to the routes that turn round the ends. At 20% the fully balanced clock tree left 2 tracks of overflow
+# blockages around each end, over the COEF0 and COEF1 pair as one, hold global placement there to 15% of the target
+# density, and the legalizer, which treats every partial blockage as a full one, then moves those cells out, so the
+# ends keep no cells and leave the tracks to the routes that turn round the ends. The other partial blockages below
+# end empty the same way. At 20% the fully balanced clock tree left 2 tracks of overflow
 # just above the north-east corner of COEF0. In the compact part the register file's routes come down from a
 # pocket only 200 um above COEF0, and the placed design's global route overflowed beside the pair's east end, so
 # the pair's region reaches up to the north row's halo (pair_north_um above COEF0).
@@ -117,7 +119,7 @@ foreach {low high above} [list $macro(coef1) $macro(coef0) $pair_north $macro(co
 # COEF2 SOUTH SIDE
 # Where COEF2's pins face north, resampler 2 still reads the delay line under it, and the gated netlist of release
 # 1.1 drew 58% of the resampler's cells beside the macro into the strip on its south side. A partial blockage over
-# that strip, from COEF2's west end to ALN2, keeps cells there to 30% and leaves ALN2's pin side to its delay line.
+# that strip, from COEF2's west end to ALN2, at 30% keeps it clear and leaves ALN2's pin side to its delay line.
 # Over the whole width the delay logic crowded ALN2's corner and left a track of overflow there. A description
 # that turns COEF2 to face the strip leaves the blockage out.
 if {[dict exists $::layout blockages coef2_south]} {
@@ -132,8 +134,8 @@ if {[dict exists $::layout blockages coef2_south]} {
 
 # ALN1 NORTH-EAST CORNER
 # The tie cells of ALN1's constant BIST and mask pins gathered in the column just east of its halo, and their
-# routes up to the pin edge left a track of overflow on Metal2 at the corner. A partial blockage there keeps the
-# cells to 30% and spreads the ties along the pin edge.
+# routes up to the pin edge left a track of overflow on Metal2 at the corner. A partial blockage at 30% keeps the
+# corner clear and spreads the ties along the pin edge.
 set corner_width [layout_value blockages aln1_corner width_um]
 set corner_depth [layout_value blockages aln1_corner depth_um]
 set corner_density [layout_value blockages aln1_corner density]
@@ -145,8 +147,8 @@ create_blockage -max_density $corner_density -region [list [expr {double([$low x
 # BLOB0 SOUTH-WEST CORNER
 # The register file fills the north pin window, and its configuration buses to the sizer and the normalizers run
 # down past BLOB0's south-west corner into the band. The compact part's first routes left a track of vertical
-# overflow at that corner. A partial blockage in the window's south-east corner keeps the cells there to 30% and
-# leaves the tracks to the buses.
+# overflow at that corner. A partial blockage at 30% keeps the window's south-east corner clear and leaves the
+# tracks to the buses.
 set corner_width [layout_value blockages blob0_corner width_um]
 set corner_depth [layout_value blockages blob0_corner depth_um]
 set corner_density [layout_value blockages blob0_corner density]
@@ -160,7 +162,7 @@ create_blockage -max_density $corner_density -region [list \
 # west end left one to two tracks of vertical Metal2 overflow there, first at the south-west corner and, with that
 # corner blocked, higher up. With the whole west end blocked, a later placement crowded the north-west corner
 # instead and left a track of Metal5 overflow beside COEF2's pin edge. A partial blockage from 100 um west of the
-# macro to 60 um along its pin edge keeps the cells there to 30%. In the compact part's lower band the west end
+# macro to 60 um along its pin edge, at 30%, keeps that end clear. In the compact part's lower band the west end
 # of the COEF0 and COEF1 pair overflowed the same way, so the pair gets one too. The horizontal tracks just south of
 # both west ends fill up to 215 um along the pin edge, so on that side the blockage reaches south_east_um along it.
 set end_west [layout_value blockages coef_west west_um]

@@ -79,20 +79,8 @@ detailed_placement
 improve_placement
 
 # SYNCHRONIZERS
-# Legalization in the crowded lane columns can push the two stages of a synchronizer apart again. A first stage more
-# than 20 um from its second goes back beside it, and only the cells that then overlap are legalized again.
-set max_pair [expr {20 * $dbu}]
-set reseated 0
-foreach first [$block getInsts] {
-    if {![string match *stage1* [$first getName]] || [[$first getMaster] isBlock]} continue
-    set second [$block findInst [string map {stage1 stage2} [$first getName]]]
-    lassign [$first getLocation] x1 y1
-    lassign [$second getLocation] x2 y2
-    if {abs($x1 - $x2) + abs($y1 - $y2) <= $max_pair} continue
-    $first setLocation [expr {$x2 + [[$second getMaster] getWidth]}] $y2
-    incr reseated
-}
-puts "repair: $reseated synchronizer first stages put back beside their second stages"
+# Legalization in the crowded lane columns can push the two stages of a synchronizer apart again.
+puts "repair: [reseat_synchronizers 20.0] synchronizer first stages put back beside their second stages"
 detailed_placement
 check_placement
 

@@ -70,6 +70,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(FLOW_REPORTS)
 
+# SYNCHRONIZER PAIRS
+# A first stage more than limit_um from its second goes back beside it, and the count is returned; the caller
+# legalizes, so that only the cells that then overlap move. The second stage keeps its place, since its output is
+# the timed path.
+proc reseat_synchronizers {limit_um} {
+    set limit [expr {$limit_um * [$::block getDbUnitsPerMicron]}]
+    set reseated 0
+    foreach first [$::block getInsts] {
+        if {![string match *stage1* [$first getName]] || [[$first getMaster] isBlock]} continue
+        set second [$::block findInst [string map {stage1 stage2} [$first getName]]]
+        if {$second eq "NULL"} { error "synchronizers: [$first getName] has no second stage" }
+        lassign [$first getLocation] x1 y1
+        lassign [$second getLocation] x2 y2
+        if {abs($x1 - $x2) + abs($y1 - $y2) <= $limit} continue
+        $first setLocation [expr {$x2 + [[$second getMaster] getWidth]}] $y2
+        incr reseated
+    }
+    return $reseated
+}
+
 # MACRO LEGALITY
 # Every macro must be fixed, on the manufacturing grid, inside the core, and clear of every other macro.
 proc check_macros {block} {
