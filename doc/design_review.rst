@@ -885,7 +885,7 @@ named by their plusargs (``tb/pteropod_tb.sv``), and model checks by their test 
      - The queue's storage, gating and power were not stated.
      - low
      - The plan states 64 entries written only at a join, each behind its own clock gate. Sign-off measures the power.
-     - Sign-off ``power`` at both grades (F30, F31 on L24m; F34, F35 on L26m); gate cover 416 gates.
+     - Sign-off ``power`` at both grades (F30, F31 on L24m; F34, F35 on L26m; F36, F37 on L27f); gate cover 416 gates.
    * - P13
      - The section title and a figure spoke of gaps where the rule is about periods, and one sentence said a line ends where a run ends.
      - low

@@ -21,24 +21,25 @@ hold the pixel stream and the delay line's repaired start of a moved pending lin
 placed like the standard part with its lane pins on the west edge. The labeler joins a line's merges during the line and
 moves their totals from a queue during the lines that follow (``doc/plan.rst``, Labeler). Ports, register map, modes,
 clocks, throughput, latency and both grades are release 2.1's, and ``ID`` reads 0x50504302. The digitizers must keep the
-line-period rule of the interface note (Lanes). Release 3.3 is laid out again (L26m, commit 777be36, records at
-a5ccbcf) from its own synthesis on release 3.0's floorplan. Releases 3.1 to 3.3 share the outline and the supply pins,
-and every signal pin keeps its edge, layer and group region, but the pin placer moved 197 of the 252 signal pins
-within their regions for the new netlist, so the chip takes the LEF of L26m and reroutes to it (Pins, below). It
-replaces the views of L24m, release 3.3's first layout. The clock arrivals and reference pins are L26m's. The views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
+line-period rule of the interface note (Lanes). Release 3.3 is laid out again (L27f, commit 9fcf6d0) from its own
+synthesis on release 3.0's floorplan. Releases 3.1 to 3.3 share the outline and the supply pins, and every signal pin
+keeps its edge, layer and group region, but the pin placer moved 197 of the 252 signal pins within their regions for
+release 3.3's netlist, so the chip takes release 3.3's LEF and reroutes to it (Pins, below). L27f keeps the pins of
+L26m, the layout before it, and its views replace those of L24m and L26m. The clock arrivals and reference pins are
+L27f's. The views are built by ``make handoff`` into ``build/handoff/`` under the same names as before.
 
 =========================  ==============================  ==============================
 compact part               standard grade (8.51 ns)        133 MHz grade (7.5 ns)
 =========================  ==============================  ==============================
-setup / hold, sign-off     +0.982 / +0.031 ns (F34)        +0.100 / +0.031 ns (F35)
-power on the workload      55.88 mW (F34), limit 56.0      59.73 mW (F35), limit 63.5
-static IR drop, VDD / VSS  0.103% / 0.141% (F34)           0.118% / 0.159% (F35)
+setup / hold, sign-off     +0.137 / +0.057 ns (F36)        +0.091 / +0.057 ns (F37)
+power on the workload      54.74 mW (F36), limit 56.0      58.41 mW (F37), limit 63.5
+static IR drop, VDD / VSS  0.094% / 0.129% (F36)           0.100% / 0.147% (F37)
 =========================  ==============================  ==============================
 
-At 8.51 ns the worst setup figure is the recovery from the core reset synchronizer into the bridge's core reset
-synchronizer (+0.982 ns), and register data keeps +1.079 ns. At 7.5 ns BLOB0's port B read into the labeler keeps
-+0.100 ns. The worst hold path runs from resampler 0's phase register into COEF0's address at the fast corner
-(+0.031 ns). F34 and F35 end with ``SIGNOFF PASS`` (29 checks), the kit's extra DRC rules included.
+At 8.51 ns the worst setup figure is the recovery from ``rst_n`` into lane 2's reset synchronizer under the 4.0 ns
+bound (+0.137 ns), and register data keeps +1.071 ns. At 7.5 ns BLOB0's port B read into the labeler keeps +0.091 ns.
+The worst hold path runs from resampler 2's phase register into COEF2's address at the fast corner (+0.057 ns). F36
+and F37 end with ``SIGNOFF PASS`` (29 checks), the kit's extra DRC rules included.
 
 The chip sees the following differences from the standard part. Everything else in these notes holds for both
 parts, unless it names a part or a run.
@@ -46,16 +47,16 @@ parts, unless it names a part or a run.
 - The outline, the pins' places and the supply pins (below).
 - The chip's TopMetal2 straps must stand at the rows given below, 350 um apart for each rail as before, so the block
   has 132 VDD and 96 VSS feed points instead of 148 and 149.
-- The clock trees differ. At the slow corner clk_core arrives about 0.24 ns later and clk_apb about 0.11 ns earlier,
+- The clock trees differ. At the slow corner clk_core arrives about 0.3 ns later and clk_apb at about the same time,
   and the port budgets are counted from other reference pins, so the chip balances its trees to the figures below.
-- The block's synchronizer MTBF at the slow corner is 1.86e15 years at 8.51 ns and 1.13e11 years at 7.5 ns, with
-  every first stage a ``sg13g2_sdfrbpq_1`` beside its second stage that drives at most 10.1 fF (K9, ``make mtbf``).
+- The block's synchronizer MTBF at the slow corner is 1.88e15 years at 8.51 ns and 1.14e11 years at 7.5 ns, with
+  every first stage a ``sg13g2_sdfrbpq_1`` beside its second stage that drives at most 12.5 fF (K10, ``make mtbf``).
 
 Pins
 ~~~~
 
 Positions are pin centres along their edge from the south-west corner, read from the routed DEF
-(``build/pnr/final.def`` of L26m). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
+(``build/pnr/final.def`` of L27f, whose pins are L26m's). Every signal pin is 0.2 um wide on its edge, on Metal2 north and south and on
 Metal3 east and west.
 
 =======  ======  =============================================  ====================  ===========================
@@ -87,8 +88,8 @@ window between BLOB2 and BLOB1 (y = 251.1 to 985.5 um). On the south edge ``scan
 1,656.96 um). Against release 3.2, 197 of the 252 signal pins moved within their regions: every pixel and scan output
 pin, 46 of the 66 record pins, every lane 0 and lane 2 pin but ``clk_lane2``, and every APB pin but
 ``apb_penable`` and ``apb_pprot``. Lane 1, ``clk_lane2``, the scan inputs and controls, ``clk_core`` and ``rst_n``
-kept their places. The placer placed them for L26m's netlist, and 216 of them stand elsewhere than on L24m, release
-3.3's first layout. ``pteropod.lef`` holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF.
+kept their places. The placer placed them for L26m's netlist, which L27f keeps, and 216 of them stand elsewhere than
+on L24m, release 3.3's first layout. ``pteropod.lef`` holds every pin's shape, and ``make check-handoff`` holds it to the routed DEF.
 
 Supply
 ~~~~~~
@@ -98,7 +99,7 @@ The supply pins are TopMetal1 straps, 2.2 um wide, at 75.6 um for each rail, run
 2,442.88 um. VSS has 32 from x = 61.48 to 2,405.08 um, 37.8 um east of each VDD strap, and a 33rd shape of 236 um in
 the channel between BLOB0 and BLOB1 (x = 1,768.64 um, y = 993.5 to 1,229.1 um), which no chip strap crosses. The
 x positions are those of the IR check's feed points in ``signoff/pteropod_common.toml`` (``[power]``, generated
-from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L26m).
+from the routed DEF by ``scripts/power_sources.py``, which gives the same points on L27f).
 
 The chip's TopMetal2 straps must cross the block west to east at these rows, from the block's south edge:
 
@@ -110,32 +111,32 @@ VSS   262.5, 612.5, 962.5                      96
 ====  =======================================  ===========
 
 The block's north edge lies 277 um from the last VSS row and its south edge 87.5 um from the first VDD row. Fed at
-these points as ideal sources, the block drops 0.103% on VDD and 0.141% on VSS at 8.51 ns (F34) and
-0.118% and 0.159% at 7.5 ns (F35), against the 3% limit, so the chip's own grid keeps nearly all of it.
+these points as ideal sources, the block drops 0.094% on VDD and 0.129% on VSS at 8.51 ns (F36) and
+0.100% and 0.147% at 7.5 ns (F37), against the 3% limit, so the chip's own grid keeps nearly all of it.
 VSS drops the more, because of that 277 um end.
 
 Clocks and reference pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's clock arrivals below come from the own checks' clock tables of L26m
-(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K9): every
+The block's clock arrivals below come from the own checks' clock tables of L27f
+(``build/pnr/grade_8.51/clock_latency.tsv`` and ``grade_7.5/clock_latency.tsv``, which are equal, K10): every
 register and SRAM clock pin, timed on the router's extraction with sign-off's RC factors and the 5% derates, early
 and late. The hand-off check times the same trees on the hand-off SPEFs with a 0.15 ns transition at the pin, and
-reads the same arrivals at both grades (M15, ``make check-handoff``).
+reads the same arrivals at both grades (K10, ``make check-handoff``).
 
 =========  ======  ==================  ==================  ==================  ==================
 clock      sinks   slow, early / late  fast, early / late  hand-off, slow      hand-off, fast
 =========  ======  ==================  ==================  ==================  ==================
-clk_core   11,465  1.538 to 2.101 ns   0.651 to 0.884 ns   1.580 to 2.144 ns   0.690 to 0.926 ns
-clk_lane0  145     0.432 to 0.505 ns   0.176 to 0.206 ns   0.424 to 0.493 ns   0.199 to 0.232 ns
-clk_lane1  145     0.425 to 0.497 ns   0.173 to 0.205 ns   0.399 to 0.462 ns   0.190 to 0.221 ns
-clk_lane2  145     0.395 to 0.461 ns   0.164 to 0.196 ns   0.402 to 0.463 ns   0.190 to 0.222 ns
-clk_apb    94      0.356 to 0.412 ns   0.142 to 0.168 ns   0.283 to 0.322 ns   0.140 to 0.161 ns
+clk_core   11,465  1.629 to 2.181 ns   0.641 to 0.882 ns   1.655 to 2.207 ns   0.675 to 0.919 ns
+clk_lane0  145     0.360 to 0.462 ns   0.149 to 0.193 ns   0.360 to 0.451 ns   0.183 to 0.230 ns
+clk_lane1  145     0.343 to 0.429 ns   0.139 to 0.179 ns   0.334 to 0.407 ns   0.160 to 0.201 ns
+clk_lane2  145     0.389 to 0.456 ns   0.165 to 0.196 ns   0.402 to 0.465 ns   0.192 to 0.224 ns
+clk_apb    94      0.382 to 0.448 ns   0.162 to 0.190 ns   0.400 to 0.464 ns   0.191 to 0.220 ns
 =========  ======  ==================  ==================  ==================  ==================
 
 The standard part's trees reached their sinks in 1.346 to 1.904 ns (clk_core) and 0.393 to 0.452 ns (clk_apb) at
 the slow corner on the hand-off check (release 2.0). On the same check the compact clk_core tree arrives about
-0.24 ns later over about the same span, and its clk_apb tree about 0.11 ns earlier.
+0.3 ns later over about the same span, and its clk_apb tree at about the same time.
 
 The hand-off SDCs count every port budget from the clock's arrival at one register clock pin, and these pins differ
 from the standard part's. They are the same at both grades and in both modes (``func_references.tsv`` in
@@ -143,19 +144,19 @@ from the standard part's. They are the same at both grades and in both modes (``
 trees must be balanced to the arrival at these pins:
 
 =========  ====================================================  ==================  ==================
-clock      reference pin on L26m                                 slow, early / late  fast, early / late
+clock      reference pin on L27f                                 slow, early / late  fast, early / late
 =========  ====================================================  ==================  ==================
-clk_core   ``u_labeler.s5_right[1]$_DFF_PP0_/CLK``               1.686 / 1.908 ns    0.713 / 0.817 ns
-clk_lane0  ``u_lane0.u_rd_sync.stage2[2]$_DFF_PP0_/CLK``         0.439 / 0.500 ns    0.177 / 0.204 ns
-clk_lane1  ``u_lane1.buffer[1][11]$_DFFE_PP0P_/CLK``             0.432 / 0.493 ns    0.177 / 0.204 ns
-clk_lane2  ``u_lane2.buffer[6][6]$_DFFE_PP0P_/CLK``              0.401 / 0.459 ns    0.168 / 0.194 ns
-clk_apb    ``u_apb.apb_prdata[10]$_DFFE_PP0P_/CLK``              0.358 / 0.410 ns    0.143 / 0.167 ns
+clk_core   ``u_fusion.transport_score[1][12]$_DFF_PP0_/CLK``     1.789 / 2.017 ns    0.712 / 0.811 ns
+clk_lane0  ``spare_lane0_3/CLK``                                 0.368 / 0.447 ns    0.151 / 0.189 ns
+clk_lane1  ``u_lane1.buffer[1][7]$_DFFE_PP0P_/CLK``              0.348 / 0.422 ns    0.143 / 0.176 ns
+clk_lane2  ``u_lane2.buffer[0][6]$_DFFE_PP0P_/CLK``              0.395 / 0.454 ns    0.168 / 0.195 ns
+clk_apb    ``u_apb.apb_prdata[2]$_DFFE_PP0P_/CLK``               0.386 / 0.443 ns    0.163 / 0.188 ns
 =========  ====================================================  ==================  ==================
 
 A new layout of the compact part can move these pins, so the chip takes them from the SDCs that come with the views
 and not from this table. Both hand-off SDCs read on the hand-off views alone, propagate all five clocks and give
 sign-off's port slacks within 0.0 ps, and both grades' timing models agree with flat timing of the hand-off netlist
-within 2.5 ps at every compared port and both corners (M15, ``make check-handoff`` at ``GRADE=8.51`` and
+within 3.4 ps at every compared port and both corners (K10, ``make check-handoff`` at ``GRADE=8.51`` and
 ``GRADE=7.5``). The port figures at the pins in Port timing below are the standard part's and were not measured on
 the compact part.
 

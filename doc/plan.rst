@@ -404,8 +404,9 @@ when a sample is written into it, a delay line's line base opens only at a line 
 issue, pick and queue count registers, the update's addend and the moved loser's entry have a gate each. An early
 layout of release 3.3 with the queue's gates but without the other 20 drew 57.03 mW on the workload at 8.51 ns (run
 P24c). With all but the last two it drew 56.01 mW (L24k). On L24m the last two gates' 164 flops draw 0.02 mW
-instead of 0.78 mW, the clock tree 12.42 mW instead of 13.47 mW on a shorter placement, and the block 54.12 mW (F30).  L26m
-draws 55.88 mW (F34), 0.12 mW inside the limit, 14.91 mW of it in the clock tree.
+instead of 0.78 mW, the clock tree 12.42 mW instead of 13.47 mW on a shorter placement, and the block 54.12 mW (F30).
+L26m drew 55.88 mW (F34), 14.91 mW of it in the clock tree, and L27f draws 54.74 mW (F36), 13.67 mW of it in the clock
+tree.
 
 The gates are the kit's latch-based integrated clock gate behind the ``clock_gate`` wrapper, placed in the RTL. We
 chose instances over gates inferred by synthesis because the test enable is wired to ``scan_en`` in the source, the
@@ -1256,9 +1257,9 @@ The netlist holds 0.891 mm2 of standard cells. Scan adds 0.139 mm2 and placement
 part (run R7), and the tree and hold repair add about 1.5 points more by routing. The spare clusters' 15,061 um2 are
 part of the placed cells. Release 3.2's labeler added about 3,100 cells for its union table, translation bank and
 moves, and release 3.3 about 2,800 more for the move queue, the delay lines' held samples and their clock gates.
-Release 3.3 places 1.310 mm2 (run L26m), so the floorplan check holds placement to 76% +/- 1.5%.
+Release 3.3 places 1.316 mm2 (run L27f), so the floorplan check holds placement to 76% +/- 1.5%.
 
-The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 68.3% of
+The room for standard cells is the core less the macros and their 10 um halos, 1.911 mm2, so the cells fill 68.9% of
 it on average (38% in the standard part). The placer's target density is 0.72, which leaves some spreading above the
 average, and its routability swelling aims at 0.73 of the reduced capacity. At 0.67, which suited release
 3.2, the placed design of release 3.3 overflowed five Metal2 tracks beside the union table, and with the swelling
@@ -1275,11 +1276,14 @@ standard-cell area to 80% of its free area. The estimate, by the units' areas in
 logic in the first column and the normalizers, fusion and the labeler's merge logic in the third. The partial
 blockages at the COEF ends lie in the third column, so the placer moves that logic east: the placed layout read 54%,
 57%, 48%, 62% and 63% (run L13) and release 3.2's 60%, 63%, 53%, 68% and 69% (run L23). Release 3.3's labeler, 42%
-of the cells, lies in the two east columns beside its BLOB macros and LBL, and on L26m they read 74.2% and 77.7%
-placed and 77.3% and 80.6% routed, against an average of 68.3%. The bound is
-80%, which the placed design's global route without overflow and the routed design without DRC markers bear out. The
-clock tree, hold repair and port buffers add three points to the east column after placement, so the routed check
-fails there (80.6%) while the placed check passes, and the miss is listed.
+of the cells, lies in the two east columns beside its BLOB macros and LBL, and the placer packs the room between
+BLOB1 and BLOB2 above its target density. On L26m the east column placed at 77.7%, and the clock tree, hold repair
+and port buffers took it to 80.6% routed. Global placement therefore sees a partial blockage at 95% over that room,
+from the BLOB macros' west halo edge to the core's east edge, which lowers the placer's share there to 95% of the
+target. The legalizer treats a partial blockage as a full one and would empty it, as it empties the flow's other
+partial blockages, so the blockage is taken away before legalization. On L27f the two east columns read 73.8% and
+75.1% placed and 76.4% and 77.8% routed, against a placed average of 68.9%. The bound is 80%, which the placed design's
+global route without overflow and the routed design without DRC markers bear out.
 
 Macros
 ~~~~~~
@@ -1403,18 +1407,32 @@ The tree builder gives an SRAM port that only writes a leaf buffer of its own, w
 those pins arrive up to 0.1 ns before any register (L26b). The clock tree stage turns each such buffer into the
 kit's shortest delay cell before its hold repair, which pads the port's inputs. Made after routing, the same change
 leaves too little hold (L26d). The ECO stage's rounds take any SRAM clock pin behind a buffer of its own, and undo
-a change that leaves the port under 0.05 ns of hold. On L26m four write ports have the delay cell (ALN0 and ALN1
-share a leaf), and the routed tree reads 2.101 ns of insertion and 0.563 ns of skew. The latest pins are the register
-file's active copies, 163 flops on one gate over 835 um. The tree builder moves each clock gate next to a leaf of its
-parent tree, so separate gates for them do not shorten that branch (L26c).
+a change that leaves the port under 0.05 ns of hold. On L27f, as on L26m, four write ports have the delay cell
+(ALN0 and ALN1 share a leaf). The tree builder moves each clock gate next to a leaf of its parent tree, so separate gates for the
+register file's active copies do not shorten their branch (L26c).
+
+Where a gate lands in its parent tree moves its whole branch, and on L27a channel 2's gate stood on a leaf 0.35 ns
+later than on L26m, which left its branch 0.1 ns after the rest of the tree. The clock tree stage therefore runs skew
+rounds before its hold repair, aimed at 0.45 ns because the routed skew read 0.02 to 0.13 ns above the stage's
+estimate (L26m, L27c, L27f). Each round tries one change and keeps it only if the skew falls: the latest pin's clock
+gate, or else its leaf buffer, moves up one level of the tree; else the earliest SRAM port gets a weaker clock
+buffer, one size at a time down to the shortest delay cell. For a read cluster that is the cluster's root, which
+takes the macro and its capture registers later together and keeps the read; for a COEF port, which has no cluster,
+it is the buffer that drives its pin alone, while the read keeps 0.4 ns. The rounds end when neither change holds,
+and every read cluster still more than 0.45 ns ahead of the latest pin then takes weaker roots while the skew does not
+rise. On L27f channel 2's gate moved up one level, 16 roots and buffers took a step (COEF1's own buffer became the
+delay cell, and its read keeps 0.849 ns at 7.5 ns), and the routed tree reads 2.181 ns of insertion and 0.552 ns of
+skew (``runs/L27-east-room.rst``).
 
 Repair treats a synchronizer like any flop: it can upsize a first stage, put a hold buffer between the stages or leave
 a long scan wire on the first stage, and the placer can pull the stages apart. The MTBF check rates only the
 characterized first stage at up to 50 fF with its second stage on its output. Each first stage is therefore put beside
-its second stage after global placement, before the chains are stitched, and again after repair's legalization. The
+its second stage after global placement, before the chains are stitched, and again after the legalization of the
+repair stage and of the clock tree stage's repair, which can move a register off a sagging supply rail (132 um on
+L27b). The
 ECO stage puts every first stage back to ``sg13g2_sdfrbpq_1``, takes out a buffer between the stages, and moves any
-other load of a first stage to a buffer placed beside it. On L26m the farthest pair stands 25 um apart, the largest
-first-stage load is 10.1 fF, and no scan path needs a buffer of its own.
+other load of a first stage to a buffer placed beside it. On L27f the farthest pair stands 26.3 um apart, the largest
+first-stage load is 12.5 fF, and no scan path needs a buffer of its own.
 
 The lane trees and the Gray bus pairs stay beside their pins on the west edge. The core reset tree reaches 9,084 clear
 pins. The kit's fanout limit of 8 holds, so the tree keeps five levels and 1,318 buffers. The recovery slack of 3.97 ns

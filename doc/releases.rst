@@ -88,6 +88,13 @@ changed the following:
   port that hangs alone on a leaf buffer behind the kit's shortest delay cell before hold repair, since those pins
   arrived up to 0.1 ns before any register, and the partial blockages at the COEF west ends reach 220 um along
   their south sides, where the placed design overflowed.
+- The layout was made again once more, because on L26m the floorplan check's east column routed at 80.6% against its
+  80% (L27f, ``runs/L27-east-room.rst``). Global placement sees a partial blockage at 95% over the room between
+  BLOB1 and BLOB2, which is taken away before legalization, since the legalizer treats a partial blockage as a full
+  one. The clock tree stage runs skew rounds before its hold repair: a late clock gate or leaf buffer moves up the
+  tree, and an early SRAM port gets a weaker clock buffer, a read cluster's root or a COEF port's own buffer, each
+  kept only if the skew falls. The tree stage also puts synchronizer first stages back beside their second stages
+  after its repair. The signal pins stand where they stood on L26m.
 - The 133 MHz grade's design description swaps the timeout cases for their 7.5 ns versions, and the sign-off bench's
   sixth run checks latency on the merge cases.
 - The plan's labeler and line ends were reviewed twice from the requirements and the plan alone
@@ -95,43 +102,41 @@ changed the following:
   pitches below 1.0, to one statement of when a line's moves count as old, and to the first pixel after a line end
   also waiting for a pending timeout (commit 564205a).
 
-Release 3.3's figures against release 3.2's, from the layout of L26m, its sign-offs F34 (8.51 ns) and F35 (7.5 ns)
-and the own checks on it (K9, M15):
+Release 3.3's figures against release 3.2's, from the layout of L27f, its sign-offs F36 (8.51 ns) and F37 (7.5 ns)
+and the own checks on it (K10):
 
 ==========================================  ============================  ============================
-figure                                      release 3.2 (L23, F28, F29,   release 3.3 (L26m, F34, F35,
-                                            K7)                           K9)
+figure                                      release 3.2 (L23, F28, F29,   release 3.3 (L27f, F36, F37,
+                                            K7)                           K10)
 ==========================================  ============================  ============================
 synthesized cells without the SRAMs         59,224                        62,017
-placed cells, utilization routed            67,018, 73.37%                71,046, 77.59%
-setup slack, 8.51 ns / 7.5 ns               +0.845 / +0.115 ns            +0.982 / +0.100 ns
-hold slack                                  +0.084 / +0.084 ns            +0.031 / +0.031 ns
-power on the workload, 8.51 ns / 7.5 ns     55.65 / 59.52 mW              55.88 / 59.73 mW
-static IR drop, VDD / VSS, 8.51 ns          0.122% / 0.126%               0.103% / 0.141%
-clk_core insertion / skew                   2.059 / 0.542 ns              2.101 / 0.563 ns
-SRAM lag, worst read at 7.5 ns              0.020 ns, +0.095 ns           0.026 ns, +0.089 ns
-lane insertion / skew at port registers     0.588 / 0.073 ns              0.494 / 0.065 ns
-Gray buses, launch to sync / bit skew       0.462 / 0.071 ns              0.482 / 0.053 ns
+placed cells, utilization routed            67,018, 73.37%                71,392, 77.43%
+setup slack, 8.51 ns / 7.5 ns               +0.845 / +0.115 ns            +0.137 / +0.091 ns
+hold slack                                  +0.084 / +0.084 ns            +0.057 / +0.057 ns
+power on the workload, 8.51 ns / 7.5 ns     55.65 / 59.52 mW              54.74 / 58.41 mW
+static IR drop, VDD / VSS, 8.51 ns          0.122% / 0.126%               0.094% / 0.129%
+clk_core insertion / skew                   2.059 / 0.542 ns              2.181 / 0.552 ns
+SRAM lag, worst read at 7.5 ns              0.020 ns, +0.095 ns           0.064 ns, +0.086 ns
+lane insertion / skew at port registers     0.588 / 0.073 ns              0.455 / 0.082 ns
+Gray buses, launch to sync / bit skew       0.462 / 0.071 ns              0.700 / 0.254 ns
 synchronizer MTBF, 8.51 ns / 7.5 ns         2.1e15 / 1.3e11 years         1.9e15 / 1.1e11 years
-lines, branches                             99.3%, 98.1%                  99.5%, 97.8%
-mutants, control mutants                    28 of 30, 16 of 20            27 of 30, 15 of 20 (M15)
+lines, branches                             99.3%, 98.1%                  99.5%, 98.1%
+mutants, control mutants                    28 of 30, 16 of 20            27 / 26 of 30, 15 of 20
 ==========================================  ============================  ============================
 
-At 8.51 ns the worst setup figure is the recovery from the core reset synchronizer into the bridge's core reset
-synchronizer (+0.982 ns), and register data keep +1.079 ns. At 7.5 ns BLOB0's port B read keeps +0.100 ns. Hold keeps
-+0.031 ns into COEF0's address at the fast corner. Both sign-offs end with ``SIGNOFF PASS`` with the kit's extra DRC
-rules. The layout of L26m is at commit 777be36, and commit a5ccbcf adds its records. ``make signoff RELEASE=1`` on a clean clone of a5ccbcf (M15) rebuilt
-the same DEF (31a79ff039c5) in 63 minutes and signed it off at both grades with the release bars and the records
-compared (``SIGNOFF PASS``, 30 checks, 17 of 17 figures each). Its own checks passed except the floorplan check of the
-routed DEF (east column 80.6% against 80%) and the equivalence check's wrong case of a sweep with open points, whose
-budget of 40,000,000 steps decided every point of the new netlist; with 20,000,000 (commit 60a401d) it passed on the
-same clone.
+At 8.51 ns the worst setup figure is the recovery from ``rst_n`` into lane 2's reset synchronizer (+0.137 ns under
+the 4.0 ns bound), and register data keep +1.071 ns. At 7.5 ns BLOB0's port B read keeps +0.091 ns. Hold keeps
++0.057 ns into COEF2's address at the fast corner. Both sign-offs end with ``SIGNOFF PASS`` with the kit's extra DRC
+rules. The layout of L27f is at commit 9fcf6d0. The mutant figures are 27 of 30 at 8.51 ns and 26 of 30 at 7.5 ns,
+where mutant 0 was not set aside (below).
 
 The first layout of release 3.3, L24m at commit 88ba6f3, was signed off at both grades (F30, F31) and at 8.51 ns with
 the release bars (F32), but ``make mtbf`` refused its core reset synchronizer (193.1 fF on the first stage), and the
 delay line repair came after it. L25 placed the synchronizer pairs together and was signed off at 8.51 ns (F33) before
-the repair replaced it. Their records are in ``runs/F30-release33-signoff.rst`` and
-``runs/F33-release33-relayout-signoff.rst``.
+the repair replaced it. L26m at commit 777be36, the layout of the delay line repair, was signed off at both grades
+(F34, F35) and by ``make signoff RELEASE=1`` on a clean clone of a5ccbcf (M15), whose own checks failed the floorplan
+check of the routed DEF (east column 80.6% against 80%) before L27f replaced it. Their records are in
+``runs/F30-release33-signoff.rst`` and ``runs/F33-release33-relayout-signoff.rst``.
 
 Open items of release 3.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,16 +150,16 @@ moves at a line end and at a timeout, and the survivors 12 and 90 are closed.
   line's first pixels up to one cycle late. The rule excludes both, and no case outside it runs in CI.
 - A staged write that lands in the cycle in which the deskew starts a line, or in the cycle after, is copied only
   after that line (T11). The interface does not say in which line such a write lands.
-- Mutant survivors. M15's release runs leave 3 of 30 (survivor 2, bit 27 of ``RECORD_COUNT`` stuck at 0, and two in
-  the delay line's pending read-on, where F34 and F35 left three) and 5 of 20 control mutants (``gap_active`` stuck at 0, a lockstep
+- Mutant survivors. F36 leaves 3 of 30 (survivor 2, bit 27 of ``RECORD_COUNT`` stuck at 0, and survivors 24 and 26
+  in the delay line's pending read-on) and 5 of 20 control mutants (``gap_active`` stuck at 0, a lockstep
   line start term, the emitter's flush step term, a COEF read enable term and the inbox head's line-end bit).
   Survivor 23 (``read_on`` without its pending terms) is now caught by ``delay_in_line`` as the last case of the
   sign-off bench's eleventh run. ``pending_held`` without its reset cannot matter,
   because ``pending_next`` is reset and set only with it. ``pending_next`` without its ``!line_done`` term needs three
   lines to overlap in a way that no run produced, and is not proven equivalent. The emitter's flush step term still has
   no case, and the other control survivors were not looked into. Mutant 0 (a data bit of delay line 1's FIFO entry) is
-  set aside as an unused read in runs from the main checkout, but on one clean clone sign-off's analysis did not finish
-  within its time and kept it alive (C12), so the score there depends on the checkout's path.
+  set aside as an unused read in F36, but F37 on the same checkout, and one clean clone before (C12), kept it alive
+  because sign-off's analysis did not finish within its time, so the score depends on the run.
 - The move queue's peak of 53 of the 57 at which pixels wait was measured on ``merge_dense_0875`` at 8.51 ns, and the
   plan gives no stage table from which the 5-cycle wait, the 57 and the inbox stop at 12 can be derived (review
   rows P9 and P10). Assertions check all three in every run.
@@ -165,14 +170,18 @@ moves at a line end and at a timeout, and the survivors 12 and 90 are closed.
 - ``make equivalence-previous`` cuts the registers that only one netlist has, so the logic that feeds only the move
   queue, the held samples and the other new registers is compared nowhere. Only the bench covers them.
 - The route stage starts detailed routing with up to 16 tracks over the reduced capacities where the router reports
-  free tracks on every such edge (one on L26m), the floorplan check's column bound rose to 80%, and the swelling aim
+  free tracks on every such edge (one on L27f), the floorplan check's column bound rose to 80%, and the swelling aim
   of 0.73 came from a few placements. The routing margin below COEF1 and beside the labeler is small.
-- ``make check-floorplan-routed`` fails on L26m: the east column, placed at 77.7%, routes at 80.6% against the check's
-  80%, after the clock tree, hold repair and port buffers. It routes without DRC markers, and the placed design
-  without overflow. A partial blockage over the column emptied it at placement (L26k), and nothing else was tried.
-- The ECO stage and the clock tree stage move SRAM clock pins later, but the register file's active copies, 163
-  flops on one gate spread over 835 um, keep their long branch, because the tree builder moves each clock gate next
-  to a leaf of its parent tree (L26c). clk_core skew is 0.563 ns on L26m against the 0.6 ns limit.
+- The east room's partial blockage holds the east column to 77.8% routed on L27f against the check's 80%. Its
+  density of 95% is the only one that was laid out, and the legalizer's handling of partial blockages was read from
+  one layout's cell counts, not from the tool's documentation.
+- clk_core skew is 0.552 ns on L27f against the 0.6 ns limit. The skew rounds of the clock tree stage work on
+  estimates, which read 0.02 to 0.13 ns under the routed skew on three layouts, so another placement can still
+  route above the limit, and the stage stops the flow only when its estimate is over 0.6 ns. The register file's
+  active copies, 163 flops on one gate spread over 835 um, keep their long branch (L26c).
+- At 8.51 ns the recovery from ``rst_n`` into lane 2's reset synchronizer keeps +0.137 ns under the 4.0 ns bound
+  (F36). Four hold delay cells stand on the ``rst_n`` trunk, 2.45 ns at the slow corner, and which hold check asked
+  for them was not traced.
 - ``ID`` still reads 0x50504302, so software can't tell releases 3.0 to 3.3 apart, and the pin placer moved 203
   pins within their windows, so the chip takes release 3.3's LEF.
 

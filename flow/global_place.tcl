@@ -26,7 +26,7 @@ set east_room [create_blockage -max_density [layout_value blockages east_room de
     [expr {double([$north xMin]) / $dbu - $halo}] [expr {double([$south yMax]) / $dbu + $halo}] \
     [expr {double([$core xMax]) / $dbu}] [expr {double([$north yMin]) / $dbu - $halo}]]]
 
-# The cells fill 68.5% of the room outside the macros, so the target density is 0.72. Cells swell for routes up to
+# The cells fill 68.9% of the room outside the macros, so the target density is 0.72. Cells swell for routes up to
 # 0.73 of the reduced capacity (route_aim): swollen up to the full capacity, they leave Metal2 tracks over it beside
 # the union table and below COEF1's west end.
 global_placement -timing_driven -routability_driven -density [layout_value utilization place_density] \

@@ -157,3 +157,11 @@ C12,2026-12-27,777be36,release 3.3,.ci/run on a clean clone with an empty HOME,,
 C13,2026-12-27,a5ccbcf,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 17 min 35 s under nice beside M15; mutants 27 of 30 (mutant 0 set aside on this clone) and 15 of 20
 M15,2026-12-27,a5ccbcf,release 3.3 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.3),0.982 / 0.100,0.000,0.031,0,0,62017,1365537,77.59,make signoff FAIL in 63 min: SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L26m (31a79ff039c5); every own check passes but check-floorplan-routed (east column 80.6% against 80%) and equivalence-previous-bad (its 40000000-step sweep decided every point; passes on the same clone with 20000000 from 60a401d); hand-off within 2.5 ps
 C14,2026-12-27,4204fd4,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 10 min 30 s alone; mutants 27 of 30 and 15 of 20
+L27a,2026-12-27,1d08dcb + trial,release 3.3 with the delay line repair at 7.5 ns,95% partial blockage over the east room for global placement alone,,,,0,,62027,1316403,75.95,placed columns 64.4/69.9/59.8/73.8/75.1%; clock tree stage stopped at 0.669 ns of skew (channel 2's gate on a late leaf); not routed
+L27b,2026-12-27,1d08dcb + trial,release 3.3 with the delay line repair at 7.5 ns,clock gate of the latest pin moved up the tree while the skew falls,,,,0,0,62027,,77.39,east column routed 77.6%; ECO stage's skew 0.599 ns; a synchronizer pair 155.8 um apart after the tree stage's repair
+L27c,2026-12-27,1d08dcb + trial,release 3.3 with the delay line repair at 7.5 ns,first stages put back after the tree stage's repair,,,,0,0,62027,,,own clock check 0.671 ns (fails); ECO stage undid its SRAM delay cell (hold 0.036 ns); farthest pair 28.7 um
+L27d,2026-12-27,1d08dcb + trial,release 3.3 with the delay line repair at 7.5 ns,earliest read cluster's root one size weaker while the skew falls,,,,0,0,62027,,,own clock check 0.619 ns (fails); a delay cell as the root read 0.815 ns and was refused
+L27e,2026-12-27,1d08dcb + trial,release 3.3 with the delay line repair at 7.5 ns,every read cluster's root weaker while the skew does not rise,0.025,0.000,0.026,0,0,62027,,,own clock check 0.583 ns; sign-off slack/clocks/electrical at 7.5 ns: setup +0.092 ns hold +0.060 ns; at 8.51 ns 54.69 mW and recovery +0.681 ns; DEF 6047630bf021
+L27f,2026-12-27,9fcf6d0,release 3.3 with the delay line repair at 7.5 ns,a COEF port's own buffer weaker too while its read keeps 0.4 ns,0.056,0.000,0.060,0,0,62027,1360688,77.43,placed 75.95% without overflow; route stage 1 track over; 0 DRC; east column 75.1% placed and 77.8% routed; clk_core 2.181 / 0.552 ns; farthest synchronizer pair 26.3 um; pins as on L26m; DEF e630054850bd
+F36,2026-12-27,9fcf6d0 (L27f),release 3.3 at 8.51 ns,signoff run pteropod_compact --record,0.137,0.000,0.057,0,0,62017,1360688,77.43,SIGNOFF PASS 29 checks; recovery from rst_n into lane 2's reset synchronizer +0.137 ns and data +1.071 ns; hold into COEF2's address; 54.74 mW (clock tree 13.67 mW); IR 0.094% / 0.129%; lines 99.47% branches 98.11%; mutants 27/30 and 15/20; record written
+F37,2026-12-27,9fcf6d0 (L27f),release 3.3 at 7.5 ns,signoff run pteropod_compact_133 --record,0.091,0.000,0.057,0,0,62017,1360688,77.43,SIGNOFF PASS 29 checks; setup on BLOB0's port B read; 58.41 mW; IR 0.100% / 0.147%; mutants 26/30 (mutant 0 not set aside) and 15/20; record written

@@ -31,34 +31,34 @@ pteropod_133,timed_endpoints,59844
 pteropod_133,wire_length_um,3.49725e+06
 pteropod_compact,bench_blob_cycles,8
 pteropod_compact,bench_pixel_cycles_milli,1000
-pteropod_compact,cell_area_um2,1.36554e+06
+pteropod_compact,cell_area_um2,1.36069e+06
 pteropod_compact,core_area_um2,2.99363e+06
 pteropod_compact,die_area_um2,3.07441e+06
 pteropod_compact,excepted_endpoints,664
 pteropod_compact,exceptions,46
-pteropod_compact,hold_slack_ns,0.031246
+pteropod_compact,hold_slack_ns,0.056891
 pteropod_compact,max_delays_ns,4
 pteropod_compact,period_ns,8.51
-pteropod_compact,power_mw,55.8768
-pteropod_compact,setup_slack_ns,0.982374
+pteropod_compact,power_mw,54.7422
+pteropod_compact,setup_slack_ns,0.1368
 pteropod_compact,synth_cells,62017
 pteropod_compact,timed_endpoints,73552
-pteropod_compact,wire_length_um,3.7976e+06
+pteropod_compact,wire_length_um,3.83199e+06
 pteropod_compact_133,bench_blob_cycles,8
 pteropod_compact_133,bench_pixel_cycles_milli,1000
-pteropod_compact_133,cell_area_um2,1.36554e+06
+pteropod_compact_133,cell_area_um2,1.36069e+06
 pteropod_compact_133,core_area_um2,2.99363e+06
 pteropod_compact_133,die_area_um2,3.07441e+06
 pteropod_compact_133,excepted_endpoints,664
 pteropod_compact_133,exceptions,46
-pteropod_compact_133,hold_slack_ns,0.031246
+pteropod_compact_133,hold_slack_ns,0.056891
 pteropod_compact_133,max_delays_ns,4
 pteropod_compact_133,period_ns,7.5
-pteropod_compact_133,power_mw,59.7316
-pteropod_compact_133,setup_slack_ns,0.099682
+pteropod_compact_133,power_mw,58.4065
+pteropod_compact_133,setup_slack_ns,0.09123
 pteropod_compact_133,synth_cells,62017
 pteropod_compact_133,timed_endpoints,73552
-pteropod_compact_133,wire_length_um,3.7976e+06
+pteropod_compact_133,wire_length_um,3.83199e+06
 pteropod_eco,bench_blob_cycles,8
 pteropod_eco,bench_pixel_cycles_milli,1000
 pteropod_eco,cell_area_um2,1.13536e+06
