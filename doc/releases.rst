@@ -127,8 +127,11 @@ mutants, control mutants                    28 of 30, 16 of 20            27 / 2
 At 8.51 ns the worst setup figure is the recovery from ``rst_n`` into lane 2's reset synchronizer (+0.137 ns under
 the 4.0 ns bound), and register data keep +1.071 ns. At 7.5 ns BLOB0's port B read keeps +0.091 ns. Hold keeps
 +0.057 ns into COEF2's address at the fast corner. Both sign-offs end with ``SIGNOFF PASS`` with the kit's extra DRC
-rules. The layout of L27f is at commit 9fcf6d0. The mutant figures are 27 of 30 at 8.51 ns and 26 of 30 at 7.5 ns,
-where mutant 0 was not set aside (below).
+rules. The layout of L27f is at commit 9fcf6d0, and commit e8fee24 adds its records. ``make signoff RELEASE=1`` on a
+clean clone of e8fee24 (M16) rebuilt the same DEF (e630054850bd) in 71 minutes, signed it off at both grades with the
+release bars and the records compared (``SIGNOFF PASS``, 30 checks, 17 of 17 figures each), and every own check
+passed (``make signoff: PASS``). The mutant figures are 27 of 30 at 8.51 ns and 26 of 30 at 7.5 ns in F36 and F37,
+and the other way round in M16, as mutant 0 was set aside or not (below).
 
 The first layout of release 3.3, L24m at commit 88ba6f3, was signed off at both grades (F30, F31) and at 8.51 ns with
 the release bars (F32), but ``make mtbf`` refused its core reset synchronizer (193.1 fF on the first stage), and the
@@ -158,8 +161,8 @@ moves at a line end and at a timeout, and the survivors 12 and 90 are closed.
   because ``pending_next`` is reset and set only with it. ``pending_next`` without its ``!line_done`` term needs three
   lines to overlap in a way that no run produced, and is not proven equivalent. The emitter's flush step term still has
   no case, and the other control survivors were not looked into. Mutant 0 (a data bit of delay line 1's FIFO entry) is
-  set aside as an unused read in F36, but F37 on the same checkout, and one clean clone before (C12), kept it alive
-  because sign-off's analysis did not finish within its time, so the score depends on the run.
+  set aside as an unused read in F36 and in M16's 7.5 ns run, but F37, M16's 8.51 ns run and CI (C12, C15) kept it
+  alive because sign-off's analysis did not finish within its time, so the score depends on the run.
 - The move queue's peak of 53 of the 57 at which pixels wait was measured on ``merge_dense_0875`` at 8.51 ns, and the
   plan gives no stage table from which the 5-cycle wait, the 57 and the inbox stop at 12 can be derived (review
   rows P9 and P10). Assertions check all three in every run.

@@ -1,5 +1,5 @@
-F36 and F37: sign-off of release 3.3's layout L27f
-==================================================
+F36, F37 and M16: sign-off of release 3.3's layout L27f
+========================================================
 
 F36 (8.51 ns, ``-j 14``) and F37 (7.5 ns, ``-j 12``) signed off L27f (commit 9fcf6d0, DEF e630054850bd) with
 ``--record``, one after the other, from the working build in which the layout was made; F37 ran beside the own
@@ -111,3 +111,65 @@ hold delay cells (2.45 ns at the slow corner) ahead of the lane reset synchroniz
 
 Mutant 0 (a data bit of delay line 1's FIFO entry) was set aside by rule in F36 and survived in F37, on the same
 checkout, where sign-off's analysis did not finish within its time.
+
+M16: ``make signoff RELEASE=1`` on a clean clone
+------------------------------------------------
+
+M16 ran ``make signoff RELEASE=1`` on a clean clone of commit e8fee24, with the specification's lock beside it and an
+empty ``HOME``, from 14:13 to 15:24 UTC; CI (C15) ran at low priority beside it for its first 17 minutes. It rebuilt
+the DEF of L27f (e630054850bd). Its summary, with the figures lines cut at 116 characters::
+
+    synthesis                    PASS      9 s
+    layout                       PASS    358 s
+    handoff                      PASS    252 s
+    signoff                      PASS   1109 s
+    signoff-133                  PASS   1032 s
+    scan-sim                     PASS      7 s
+    scan-sim-routed              PASS     10 s
+    xcheck                       PASS      4 s
+    slip-unit                    PASS      0 s
+    core-stop-sweep              PASS      1 s
+    flag-unit                    PASS      0 s
+    flag-unit-previous           PASS      0 s
+    bench-previous               PASS      1 s
+    presetn-slow-core            PASS      5 s
+    presetn-slow-core-previous   PASS      1 s
+    bridge-unit                  PASS      0 s
+    bridge-unit-previous         PASS      0 s
+    scan-end                     PASS      6 s
+    scan-end-previous            PASS      1 s
+    gap-merge                    PASS     65 s
+    gap-merge-previous           PASS      4 s
+    mutant-cases                 PASS     10 s
+    mutant-cases-bad             PASS      8 s
+    line-ends                    PASS    108 s
+    line-ends-previous           PASS      8 s
+    short-line-stall             PASS     10 s
+    delay-keep                   PASS     36 s
+    delay-keep-previous          PASS     38 s
+    bench-asserts                PASS      3 s
+    bench-asserts-previous       PASS      1 s
+    check-floorplan              PASS      2 s
+    check-floorplan-routed       PASS      4 s
+    equivalence-previous         PASS     24 s
+    equivalence-previous-bad     PASS     69 s
+    gate-cover                   PASS    134 s
+    check-clocks-8.51            PASS     22 s
+    check-gray-8.51              PASS     21 s
+    check-handoff-8.51           PASS    262 s
+    report-gates-8.51            PASS     22 s
+    check-clocks-7.5             PASS     25 s
+    check-gray-7.5               PASS     24 s
+    check-handoff-7.5            PASS    256 s
+    report-gates-7.5             PASS     22 s
+    check-handoff-bad            PASS    101 s
+    check-floorplan-bad          PASS      6 s
+    mtbf                         PASS    182 s
+    figures: bench_pixel_cycles_milli=1000 bench_blob_cycles=8 synth_cells=62017 die_area_um2=3.0744e+06 core_area_um2=2
+    SIGNOFF PASS pteropod_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_pixel_cycles_milli=1000 bench_blob_cycles=8 synth_cells=62017 die_area_um2=3.0744e+06 core_area_um2=2
+    SIGNOFF PASS pteropod_compact_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: PASS
+
+Both sign-offs compared their records: ``PASS  record  17 of 17 items passed`` at each grade. The 8.51 ns run kept
+mutant 0 alive (26 of 30), and the 7.5 ns run set it aside (27 of 30).
