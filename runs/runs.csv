@@ -168,3 +168,4 @@ F37,2026-12-27,9fcf6d0 (L27f),release 3.3 at 7.5 ns,signoff run pteropod_compact
 K10,2026-12-27,9fcf6d0 (L27f),release 3.3,own checks on L27f in a working build of the same DEF,,,,,,,,,check-floorplan and check-floorplan-routed (east column 77.8%); check-clocks check-gray check-handoff report-gates at both grades; check-handoff-bad; check-floorplan-bad; make mtbf; scan-sim-routed; gate-cover; equivalence-previous-routed and equivalence-previous-bad all pass; clocks 2.181 / 0.552 ns; SRAM lag at most 0.064 ns; Gray 0.700 / 0.254 ns; MTBF 1.88e15 / 1.14e11 years (12.5 fF); hand-off within 3.4 ps
 C15,2026-12-27,e8fee24,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 17 min 6 s under nice beside M16; mutants 26 of 30 (mutant 0 alive on this clone) and 15 of 20
 M16,2026-12-27,e8fee24,release 3.3 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.3),0.137 / 0.091,0.000,0.057,0,0,62017,1360688,77.43,make signoff PASS in 71 min (C15 beside it for 17 min): SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L27f (e630054850bd); every own check passes (check-floorplan-routed east column 77.8%; clocks 2.181 / 0.552 ns; MTBF 1.88e15 / 1.14e11 years; hand-off within 3.4 ps); mutants 26/30 at 8.51 ns and 27/30 at 7.5 ns
+C16,2026-12-27,ecef5e2,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed (exit 0) in 14 min 27 s alone; mutants 27 of 30 (mutant 0 set aside) and 15 of 20
