@@ -91,6 +91,24 @@ first stage more than 20 um from its second after its repair, as the repair stag
 ``reseat_synchronizers`` in ``flow/setup.tcl``). On L27f it put back 10 first stages in the tree stage, and the
 farthest pair stands 26.3 um apart after the ECO stage.
 
+The check on both layouts (K11)
+-------------------------------
+
+K11 ran the floorplan check of ``make check-floorplan-routed`` (``scripts/check_floorplan.py`` and
+``flow/compact.json`` at commit 2cd3f8c) on two routed DEFs with their own place and route summaries: L26m's
+(31a79ff039c5, rebuilt by M15 on a clean clone) and L27f's (e630054850bd, rebuilt by M16 on a clean clone).
+
+::
+
+    L26m  exit 1
+    FAIL bands: column 5 of 5 (x 1977.70 to 2469.60 um): 0.806, 0.2991 mm2 of cells in 0.3711 mm2 outside the macros and halos, more than 0.8
+    floorplan check FAILED: 1 faults
+    L27f  exit 0
+    ok   bands: column 5 of 5 (x 1977.70 to 2469.60 um): 0.778, 0.2886 mm2 of cells in 0.3711 mm2 outside the macros and halos, at most 0.8
+    ok   utilization: placed 0.7595, routed 0.7743 of a 2.994 mm2 core without its 44750 fillers, +0.0148 after placement
+
+The other four columns of L27f read 0.664, 0.724, 0.616 and 0.764, and all 25 lines of the check pass.
+
 Results
 -------
 

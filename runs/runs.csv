@@ -8,7 +8,7 @@ P3,2026-12-23,1c257d5,TAPS 3,global placement + repair + scan,0.824,0.000,,1,,61
 P4,2026-12-23,1c257d5,TAPS 3,global placement + repair + scan,0.958,0.000,,0,,61065,1072193,52.83,partial blockages at the COEF ends clear the overflow
 R1,2026-12-23,1c257d5,TAPS 3,routed + GDS,1.012,0.000,0.035,0,0,,1118238,54.03,signoff slack/electrical/clocks pass; own clk_core skew 0.642 ns over 0.6
 R2,2026-12-23,c0c85cc,TAPS 3,routed + GDS,0.888,0.000,0.049,0,0,,1116618,53.98,tree held to 0.2 ns bound; own clk_core skew 0.357 ns and insertion 1.593 ns; blockages 15%; scan_out gated by scan_mode
-F1,2026-12-23,34e87cd~,TAPS 3,whole sign-off,,,,,,,,,R1 layout; failed structure (unread APB inputs), gatesim/power/ir (scan_out toggling in func) and mutants
+F1,2026-12-23,34e87cd~,TAPS 3,whole sign-off,,,,,,,,,"R1 layout; failed structure (unread APB inputs), gatesim/power/ir (scan_out toggling in func) and mutants"
 F2,2026-12-23,de07b49,TAPS 3,whole sign-off,0.908,0.000,0.033,0,0,53953,1116604,53.98,R2 layout; 27 passed; power and ir failed on the workload's lane period
 F3,2026-12-23,9171a46,TAPS 3,whole sign-off,0.908,0.000,0.033,0,0,53953,1116604,53.98,SIGNOFF PASS; 69.75 mW; IR drop 0.093% at the chip strap crossings
 R3,2026-12-23,c55f3bf,TAPS 3,routed + fill + GDS,0.875,0.000,0.071,0,0,,1116618,53.98,metal fill on Metal1 to TopMetal1 (260505 shapes); own clk_core skew 0.346 ns and insertion 1.623 ns
@@ -31,7 +31,7 @@ C1,2026-12-23,a505080,TAPS 3,route + power/slack/clocks (gated labeler),0.762,0.
 C2,2026-12-23,a505080,,clock gate coverage (RTL bench),,,,,,,,,299 of 300 gates open in the 12 bench runs; inbox entry 23 never; no unknown enable
 E1,2026-12-23,4fa411a,TAPS 3,equivalence with the release 1.0 RTL,,,,,,54298,,,gated netlist equivalent to the 1.0 RTL with gates read as enables; wrong case (inbox take term removed) gives no proof
 C3,2026-12-23,e112e49,TAPS 3,route + power/slack/clocks (spread gates kept),0.762,0.000,0.061,0,0,54298,1118681,54.04,291 of 300 gates moved; power 51.91 mW; clk_core insertion/skew 1.838/0.382 ns; worst enable setup 1.408 ns; IR 0.084%
-M3,2026-12-23,662a5f2,TAPS 3,make signoff from a clean clone,0.762,0.000,0.061,0,0,54288,1118681,54.04,SIGNOFF PASS (29 checks, 5 goals, 51.91 mW) but make signoff FAIL: check-floorplan orientation of COEF2 (42% north); every other step passed
+M3,2026-12-23,662a5f2,TAPS 3,make signoff from a clean clone,0.762,0.000,0.061,0,0,54288,1118681,54.04,"SIGNOFF PASS (29 checks, 5 goals, 51.91 mW) but make signoff FAIL: check-floorplan orientation of COEF2 (42% north); every other step passed"
 C4,2026-12-23,381dc0e,TAPS 3,route + sign-off record (COEF2 south strip blockage),0.872,0.000,0.048,0,0,54288,1116444,53.98,M3 failed the floorplan orientation check (42% of resampler 2 north of COEF2); 30% blockage on the strip up to ALN2 gives 75%; power 51.72 mW; skew 0.377 ns; IR 0.128%
 M4,2026-12-23,48e22be,TAPS 3,make signoff from a clean clone (release 1.1),0.872,0.000,0.048,0,0,54288,1116444,53.98,SIGNOFF PASS with power 51.72 mW against the 56.0 goal; every own check passes; 50 min; release run in F7
 F7,2026-12-23,48e22be,TAPS 3,release sign-off (release 1.1),0.872,0.000,0.048,0,0,54288,1116444,53.98,SIGNOFF PASS with --release on the M4 database; 5 of 5 goals; record compared 17 of 17; 753 s
@@ -97,7 +97,7 @@ L16,2026-12-25,b9c0e5d,release 3.1 at 7.5 ns,ECO stage on extracted wires after 
 F23,2026-12-25,b9c0e5d (L16),release 3.1 at 8.51 ns,signoff run pteropod_compact --record,0.306,0.000,0.076,0,0,55001,1137000,69.96,SIGNOFF PASS 29 checks at 8.51 ns with every goal; setup on data +1.069 ns; 52.61 mW; IR 0.089% / 0.098%; lines 98.92% branches 96.98%; mutants 27/30 and 15/20; record written
 F24,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,signoff run pteropod_compact_133 --record,0.089,0.000,0.076,0,0,55001,1137000,69.96,SIGNOFF PASS 29 checks at 7.5 ns with every goal; BLOB0 port A read; 56.08 mW; IR 0.096% / 0.104%; record written
 K5,2026-12-25,b9c0e5d (L16),release 3.1 at 7.5 ns,own checks on L16 at both grades,,,,,,,,,every own check of make signoff passes incl. release 3.1's checks and their runs on 35ff1d8; clocks 1.993 / 0.578 ns; Gray 0.517 / 0.141 ns; hand-off within 1.1 ps; MTBF 2.1e15 / 1.3e11 years; equivalence with release 2.0 (1666 points in the listed scopes); make gap-merge fails as listed (T6)
-C7,2026-12-25,2053a95,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 9 min 7 s beside the 7.5 ns sign-off F24, with release 3.1's checks and their runs on release 3.0's RTL
+C7,2026-12-25,2053a95,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,"CI passed in 9 min 7 s beside the 7.5 ns sign-off F24, with release 3.1's checks and their runs on release 3.0's RTL"
 M13,2026-12-25,d8e6f21,release 3.1 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.1),0.306 / 0.089,0.000,0.076,0,0,55001,1137000,69.96,every step PASS in 67 min; SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L16 (92e62bae3bac); every own check and release 3.1's checks at both grades
 C8,2026-12-25,46178ee,release 3.1,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 7 min 1 s on the commit with release 3.1's records (the same steps as C7)
 T8,2026-12-25,c2ea974,release 3.2,labeler line ends and moves under merge load (counters on a copy of the labeler),,,,,,,,,a pixel waited at most 8 cycles at a line end and the inbox held at most 8; labeler_ready never low; 32 moves in at most 140 cycles; no line end waited for moves; empty short line after a full line needs 18 samples at 8.51 ns and 8 at 7.5 ns without pairs
@@ -115,8 +115,8 @@ F28,2026-12-26,44c7aa4 (L23),release 3.2 at 8.51 ns,signoff run pteropod_compact
 F29,2026-12-26,44c7aa4 (L23),release 3.2 at 7.5 ns,signoff run pteropod_compact_133 --record,0.115,0.000,0.084,0,0,59224,1239000,73.37,SIGNOFF PASS 29 checks at 7.5 ns; setup on BLOB0's port B read; 59.52 mW; IR 0.137% / 0.141%; lines 99.32% branches 98.07%; mutants 28/30 and 16/20; record written
 K7,2026-12-26,44c7aa4 (L23),release 3.2,own checks on L23 at both grades,,,,,,,,,37 of 38 steps pass incl. the checks of releases 2.1 to 3.2 on the RTL before; clocks 2.059 / 0.542 ns; SRAM lag at most 0.020 ns; Gray 0.462 / 0.071 ns; hand-off within 2.5 ps; MTBF 2.1e15 / 1.3e11 years; equivalence with release 2.0 (2835 points in the listed registers); make short-line-stall fails as listed
 T9,2026-12-26,5187e2e,release 3.2,cases for the labeler's mutant survivors 12 and 90,,,,,,,,,bank_late_read and short_joins_after pass on rtl/ at both grades and each fails on its mutant (3 record errors); survivor 95 has no case (its other terms never all true while the emitter is busy; zero such cycles in eight cases)
-C9,2026-12-26,c791414,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 9 min 16 s beside the layout of M14, with the merge cases on rtl/ and on release 3.1's RTL
-C10,2026-12-26,d6f4bac,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 11 min 24 s beside M14's sign-offs, with mutant-cases and mutant-cases-bad added
+C9,2026-12-26,c791414,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,"CI passed in 9 min 16 s beside the layout of M14, with the merge cases on rtl/ and on release 3.1's RTL"
+C10,2026-12-26,d6f4bac,release 3.2,.ci/run on a clean clone with an empty HOME,,,,,,,,,"CI passed in 11 min 24 s beside M14's sign-offs, with mutant-cases and mutant-cases-bad added"
 M14,2026-12-26,c791414,release 3.2 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.2),0.845 / 0.115,0.000,0.084,0,0,59224,1239000,73.37,every step PASS in 87 min; SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L23 (d6d6a96961e2); every own check at both grades
 T10,2026-12-26,74775a7,release 3.3,line ends moves and the line-period rule,,,,,,,,,32 moves end at most 115 cycles after the close in the line-end cases and 190 in merge_dense_0875 at 8.51 ns; queue peak 53 of 57; inbox at most 9; rows of short lines outside the rule and 24/24/24/184 at pitch 0.875 leave pixels late at 8.51 ns
 L24a,2026-12-26,ee57dd0~,release 3.3 at 7.5 ns,release 3.3's first RTL at placer density 0.67,-0.221,-7.516,0.241,12,,,,,route stage stopped on overflow and setup
@@ -169,3 +169,4 @@ K10,2026-12-27,9fcf6d0 (L27f),release 3.3,own checks on L27f in a working build 
 C15,2026-12-27,e8fee24,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed in 17 min 6 s under nice beside M16; mutants 26 of 30 (mutant 0 alive on this clone) and 15 of 20
 M16,2026-12-27,e8fee24,release 3.3 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.3),0.137 / 0.091,0.000,0.057,0,0,62017,1360688,77.43,make signoff PASS in 71 min (C15 beside it for 17 min): SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L27f (e630054850bd); every own check passes (check-floorplan-routed east column 77.8%; clocks 2.181 / 0.552 ns; MTBF 1.88e15 / 1.14e11 years; hand-off within 3.4 ps); mutants 26/30 at 8.51 ns and 27/30 at 7.5 ns
 C16,2026-12-27,ecef5e2,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed (exit 0) in 14 min 27 s alone; mutants 27 of 30 (mutant 0 set aside) and 15 of 20
+K11,2026-12-27,2cd3f8c,release 3.3,the routed floorplan check on L26m's and L27f's DEFs,,,,,,,,,check_floorplan.py of 2cd3f8c: L26m (31a79ff039c5 from M15) fails with exit 1 (east column 0.806 > 0.8); L27f (e630054850bd from M16) passes with exit 0 (east column 0.778; columns 0.664 0.724 0.616 0.764 0.778)
