@@ -170,3 +170,4 @@ C15,2026-12-27,e8fee24,release 3.3,.ci/run on a clean clone with an empty HOME,,
 M16,2026-12-27,e8fee24,release 3.3 at 7.5 ns,make signoff RELEASE=1 from a clean clone (release 3.3),0.137 / 0.091,0.000,0.057,0,0,62017,1360688,77.43,make signoff PASS in 71 min (C15 beside it for 17 min): SIGNOFF PASS 30 checks at 8.51 and 7.5 ns with release bars and records 17/17; DEF equal to L27f (e630054850bd); every own check passes (check-floorplan-routed east column 77.8%; clocks 2.181 / 0.552 ns; MTBF 1.88e15 / 1.14e11 years; hand-off within 3.4 ps); mutants 26/30 at 8.51 ns and 27/30 at 7.5 ns
 C16,2026-12-27,ecef5e2,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed (exit 0) in 14 min 27 s alone; mutants 27 of 30 (mutant 0 set aside) and 15 of 20
 K11,2026-12-27,2cd3f8c,release 3.3,the routed floorplan check on L26m's and L27f's DEFs,,,,,,,,,check_floorplan.py of 2cd3f8c: L26m (31a79ff039c5 from M15) fails with exit 1 (east column 0.806 > 0.8); L27f (e630054850bd from M16) passes with exit 0 (east column 0.778; columns 0.664 0.724 0.616 0.764 0.778)
+C17,2026-12-27,4b83338,release 3.3,.ci/run on a clean clone with an empty HOME,,,,,,,,,CI passed (exit 0) in 12 min 17 s alone; the floorplan check's wrong cases fail as they must
